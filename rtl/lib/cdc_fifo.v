@@ -1,0 +1,107 @@
+module cdc_fifo #(
+    parameter WIDTH = 32,
+    parameter ADDR_W = 4
+) (
+    input  wire             wr_clk,
+    input  wire             wr_rst,
+    input  wire             wr_valid,
+    output wire             wr_ready,
+    input  wire [WIDTH-1:0] wr_data,
+    output wire [ADDR_W:0]  wr_level,
+
+    input  wire             rd_clk,
+    input  wire             rd_rst,
+    output wire             rd_valid,
+    input  wire             rd_ready,
+    output wire [WIDTH-1:0] rd_data
+);
+
+    localparam DEPTH = 1 << ADDR_W;
+
+    // either side's reset clears both sides: asserted at once, released per clock
+    wire rst_any = wr_rst | rd_rst;
+    wire wr_clear, rd_clear;
+    reset_sync wr_reset (.clk(wr_clk), .rst_async(rst_any), .rst(wr_clear));
+    reset_sync rd_reset (.clk(rd_clk), .rst_async(rst_any), .rst(rd_clear));
+
+    reg [WIDTH-1:0] mem [0:DEPTH-1];
+
+    // write side
+    reg [ADDR_W:0] wr_bin = 0;
+    reg [ADDR_W:0] wr_gray = 0;
+    (* keep *) reg [ADDR_W:0] rd_gray_w1 = 0;
+    (* keep *) reg [ADDR_W:0] rd_gray_w2 = 0;
+
+    function [ADDR_W:0] gray2bin(input [ADDR_W:0] g);
+        integer i;
+        begin
+            gray2bin[ADDR_W] = g[ADDR_W];
+            for (i = ADDR_W - 1; i >= 0; i = i - 1)
+                gray2bin[i] = gray2bin[i+1] ^ g[i];
+        end
+    endfunction
+
+    wire [ADDR_W:0] rd_bin_w = gray2bin(rd_gray_w2);
+    assign wr_level = wr_bin - rd_bin_w;
+    assign wr_ready = !wr_clear && (wr_level != DEPTH);
+    wire wr_fire = wr_valid && wr_ready;
+    wire [ADDR_W:0] wr_bin_next = wr_bin + 1'b1;
+
+    always @(posedge wr_clk)
+        if (wr_fire)
+            mem[wr_bin[ADDR_W-1:0]] <= wr_data;
+
+    always @(posedge wr_clk or posedge wr_clear)
+        if (wr_clear) begin
+            wr_bin <= 0;
+            wr_gray <= 0;
+            rd_gray_w1 <= 0;
+            rd_gray_w2 <= 0;
+        end else begin
+            rd_gray_w1 <= rd_gray;
+            rd_gray_w2 <= rd_gray_w1;
+            if (wr_fire) begin
+                wr_bin <= wr_bin_next;
+                wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+            end
+        end
+
+    // read side, registered output stage
+    reg [ADDR_W:0] rd_bin = 0;
+    reg [ADDR_W:0] rd_gray = 0;
+    (* keep *) reg [ADDR_W:0] wr_gray_r1 = 0;
+    (* keep *) reg [ADDR_W:0] wr_gray_r2 = 0;
+    reg             out_valid = 1'b0;
+    reg [WIDTH-1:0] out_data;
+
+    wire have_data = (rd_gray != wr_gray_r2);
+    wire out_take = !out_valid || rd_ready;
+    wire rd_fire = have_data && out_take;
+    wire [ADDR_W:0] rd_bin_next = rd_bin + 1'b1;
+
+    always @(posedge rd_clk)
+        if (rd_fire)
+            out_data <= mem[rd_bin[ADDR_W-1:0]];
+
+    always @(posedge rd_clk or posedge rd_clear)
+        if (rd_clear) begin
+            rd_bin <= 0;
+            rd_gray <= 0;
+            wr_gray_r1 <= 0;
+            wr_gray_r2 <= 0;
+            out_valid <= 1'b0;
+        end else begin
+            wr_gray_r1 <= wr_gray;
+            wr_gray_r2 <= wr_gray_r1;
+            if (rd_fire) begin
+                rd_bin <= rd_bin_next;
+                rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+            end
+            if (out_take)
+                out_valid <= have_data;
+        end
+
+    assign rd_valid = out_valid && !rd_clear;
+    assign rd_data = out_data;
+
+endmodule

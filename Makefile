@@ -1,0 +1,66 @@
+RTL := $(sort $(shell find rtl -name '*.v'))
+LPF := constraints/kob.lpf
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --timing -Irtl/lib
+STAGE := python3 scripts/stage.py
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
+export PYTHONPATH := $(CURDIR)/model
+
+.PHONY: all ci lint test test-model test-pins test-units test-top synth pack pnr pnr-seeds bit model mutants long clean
+
+all: lint test synth pack
+
+lint:
+	$(VERILATOR_LINT) tb/models/ecp5_sim.v $(RTL) --top-module kob_top
+
+test: test-model test-pins test-units test-top
+
+test-model:
+	python3 -m pytest -q tests/model
+
+test-pins:
+	python3 -m pytest -q tests/test_pins.py
+
+test-units:
+	scripts/run_units.sh
+
+test-top:
+	scripts/run_top.sh ci
+
+synth: build/synth/kob_top.json
+
+build/synth/kob_top.json: $(RTL) scripts/synth.sh
+	$(STAGE) synth --in $(RTL) scripts/synth.sh --out $@ -- scripts/synth.sh
+	python3 scripts/report_synth.py build/synth/stat.txt
+
+pack: build/synth/kob_top.json $(LPF)
+	@mkdir -p build/pack
+	$(STAGE) pack --in build/synth/kob_top.json $(LPF) -- \
+	    $(NEXTPNR) --json build/synth/kob_top.json --lpf $(LPF) --pack-only \
+	    --log build/pack/pack.log --quiet
+	python3 scripts/check_pins.py $(LPF) --netlist build/synth/kob_top.json
+
+pnr: build/synth/kob_top.json $(LPF)
+	scripts/pnr.sh $(SEED)
+
+pnr-seeds: build/synth/kob_top.json $(LPF)
+	for seed in $(SEEDS); do scripts/pnr.sh $$seed & done; wait
+	python3 scripts/report_pnr.py $(addprefix build/pnr/seed,$(SEEDS))
+
+bit:
+	ecppack --compress build/pnr/seed$(SEED)/kob_top.config build/pnr/seed$(SEED)/kob_top.bit
+
+model:
+	$(MAKE) -C murphi
+
+mutants:
+	python3 scripts/mutants.py run
+
+long:
+	scripts/run_top.sh long
+
+clean:
+	rm -rf build/*
+
+ci: lint test synth pack mutants

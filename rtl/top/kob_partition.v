@@ -1,0 +1,358 @@
+`include "kob_defs.vh"
+
+module kob_partition #(
+    parameter PARTITION = 0
+) (
+    input  wire        clk_core,
+    input  wire        core_rst,
+    input  wire        clk_tx,
+    input  wire        tx_rst,
+    input  wire        clk_sram,
+    input  wire        clk_sram_rd,
+    input  wire        sram_rst,
+    input  wire [31:0] time_now,
+    input  wire [31:0] time_gray,
+
+    // feed lines A and B
+    input  wire [1:0]  rx_clk,
+    input  wire [1:0]  rx_rst,
+    input  wire [7:0]  rgmii_rxd,
+    input  wire [1:0]  rgmii_rx_ctl,
+    output wire [1:0]  line_up,
+
+    // consumer port
+    output wire        rgmii_txc,
+    output wire [3:0]  rgmii_txd,
+    output wire        rgmii_tx_ctl,
+
+    // sram
+    output wire        sram_clk,
+    output wire [19:0] sram_a,
+    output wire [35:0] sram_dq_o,
+    output wire [35:0] sram_dq_oe,
+    input  wire [35:0] sram_dq_i,
+    output wire [3:0]  sram_bw_n,
+    output wire        sram_we_n,
+    output wire        sram_ce_n,
+    output wire        sram_oe_n,
+    output wire        sram_adv_ld_n,
+    output wire        sram_cke_n,
+    output wire        sram_zz,
+
+    // register bus, word offset inside the partition
+    input  wire        bus_req,
+    input  wire        bus_we,
+    input  wire [11:0] bus_addr,
+    input  wire [31:0] bus_wdata,
+    output reg         bus_ack,
+    output reg  [31:0] bus_rdata
+);
+
+    // register decode
+    reg        reg_req_q;
+    reg        reg_we_q;
+    reg [2:0]  reg_block_q;
+    reg [5:0]  reg_offset_q;
+    reg [31:0] reg_wdata_q;
+    reg        reg_valid_q;
+    reg        reg_pending;
+    reg [2:0]  reg_block_pending;
+
+    always @(posedge clk_core) begin
+        reg_req_q <= bus_req && !core_rst;
+        if (bus_req) begin
+            reg_we_q <= bus_we;
+            reg_block_q <= bus_addr[8:6];
+            reg_offset_q <= bus_addr[5:0];
+            reg_wdata_q <= bus_wdata;
+            reg_valid_q <= (bus_addr[11:9] == 3'd0);
+        end
+    end
+
+    wire [7:0] unit_req;
+    genvar block;
+    generate
+        for (block = 0; block < 8; block = block + 1) begin : g_select
+            assign unit_req[block] = reg_req_q && reg_valid_q && (reg_block_q == block);
+        end
+    endgenerate
+
+    wire [31:0] rdata_rx_a, rdata_rx_b, rdata_arbiter, rdata_decoder;
+    wire [31:0] rdata_cache, rdata_spill, rdata_tx;
+    reg  [31:0] rdata_book;
+
+    always @(posedge clk_core) begin
+        if (core_rst) begin
+            reg_pending <= 1'b0;
+            bus_ack <= 1'b0;
+        end else begin
+            reg_pending <= reg_req_q;
+            bus_ack <= reg_pending;
+        end
+        if (reg_req_q)
+            reg_block_pending <= reg_valid_q ? reg_block_q : 3'd7;
+        if (reg_pending)
+            case (reg_block_pending)
+                3'd0: bus_rdata <= rdata_rx_a;
+                3'd1: bus_rdata <= rdata_rx_b;
+                3'd2: bus_rdata <= rdata_arbiter;
+                3'd3: bus_rdata <= rdata_decoder;
+                3'd4: bus_rdata <= rdata_cache;
+                3'd5: bus_rdata <= rdata_spill;
+                3'd6: bus_rdata <= rdata_tx;
+                default: bus_rdata <= rdata_book;
+            endcase
+    end
+
+    // receive lines
+    wire         a_valid, a_ready, b_valid, b_ready;
+    wire [255:0] a_data, b_data;
+    wire [31:0]  a_time, b_time;
+
+    rx_line #(
+        .DEFAULT_DST_MAC(48'h02_4B_4F_42_00_00 | (PARTITION << 8)),
+        .DEFAULT_DST_IP(32'h0A_00_00_01 | (PARTITION << 8)),
+        .DEFAULT_DST_PORT(30000 + 2 * PARTITION)
+    ) line_a (
+        .rx_clk(rx_clk[0]),
+        .rx_rst(rx_rst[0]),
+        .rgmii_rxd(rgmii_rxd[3:0]),
+        .rgmii_rx_ctl(rgmii_rx_ctl[0]),
+        .time_gray(time_gray),
+        .clk_core(clk_core),
+        .core_rst(core_rst),
+        .msg_valid(a_valid),
+        .msg_ready(a_ready),
+        .msg_data(a_data),
+        .msg_time(a_time),
+        .line_up(line_up[0]),
+        .reg_req(unit_req[0]),
+        .reg_we(reg_we_q),
+        .reg_addr(reg_offset_q),
+        .reg_wdata(reg_wdata_q),
+        .reg_rdata(rdata_rx_a)
+    );
+
+    rx_line #(
+        .DEFAULT_DST_MAC(48'h02_4B_4F_42_00_01 | (PARTITION << 8)),
+        .DEFAULT_DST_IP(32'h0A_00_00_02 | (PARTITION << 8)),
+        .DEFAULT_DST_PORT(30001 + 2 * PARTITION)
+    ) line_b (
+        .rx_clk(rx_clk[1]),
+        .rx_rst(rx_rst[1]),
+        .rgmii_rxd(rgmii_rxd[7:4]),
+        .rgmii_rx_ctl(rgmii_rx_ctl[1]),
+        .time_gray(time_gray),
+        .clk_core(clk_core),
+        .core_rst(core_rst),
+        .msg_valid(b_valid),
+        .msg_ready(b_ready),
+        .msg_data(b_data),
+        .msg_time(b_time),
+        .line_up(line_up[1]),
+        .reg_req(unit_req[1]),
+        .reg_we(reg_we_q),
+        .reg_addr(reg_offset_q),
+        .reg_wdata(reg_wdata_q),
+        .reg_rdata(rdata_rx_b)
+    );
+
+    // arbitration and decode
+    wire         fwd_valid, fwd_ready;
+    wire [255:0] fwd_data;
+    wire [31:0]  fwd_time;
+    wire [15:0]  fwd_epoch;
+    wire [15:0]  epoch;
+
+    arbiter arbiter (
+        .clk(clk_core),
+        .rst(core_rst),
+        .a_valid(a_valid),
+        .a_ready(a_ready),
+        .a_data(a_data),
+        .a_time(a_time),
+        .a_up(line_up[0]),
+        .b_valid(b_valid),
+        .b_ready(b_ready),
+        .b_data(b_data),
+        .b_time(b_time),
+        .b_up(line_up[1]),
+        .fwd_valid(fwd_valid),
+        .fwd_ready(fwd_ready),
+        .fwd_data(fwd_data),
+        .fwd_time(fwd_time),
+        .fwd_epoch(fwd_epoch),
+        .epoch(epoch),
+        .reg_req(unit_req[2]),
+        .reg_we(reg_we_q),
+        .reg_addr(reg_offset_q),
+        .reg_wdata(reg_wdata_q),
+        .reg_rdata(rdata_arbiter)
+    );
+
+    wire             op_valid, op_ready;
+    wire [`OP_W-1:0] op_data;
+
+    decoder decoder (
+        .clk(clk_core),
+        .rst(core_rst),
+        .fwd_valid(fwd_valid),
+        .fwd_ready(fwd_ready),
+        .fwd_data(fwd_data),
+        .fwd_time(fwd_time),
+        .fwd_epoch(fwd_epoch),
+        .op_valid(op_valid),
+        .op_ready(op_ready),
+        .op_data(op_data),
+        .reg_req(unit_req[3]),
+        .reg_we(reg_we_q),
+        .reg_addr(reg_offset_q),
+        .reg_wdata(reg_wdata_q),
+        .reg_rdata(rdata_decoder)
+    );
+
+    // book buffer registers
+    wire         book_busy, book_done, book_stale;
+    wire [575:0] book_record;
+    reg          book_req;
+    reg  [15:0]  book_series;
+    reg          book_ready;
+
+    always @(posedge clk_core) begin
+        if (core_rst) begin
+            book_req <= 1'b0;
+            book_ready <= 1'b0;
+            book_series <= 16'd0;
+        end else begin
+            book_req <= 1'b0;
+            if (unit_req[7] && reg_we_q && reg_offset_q == 6'h00 && !book_busy && !book_req) begin
+                book_req <= 1'b1;
+                book_series <= reg_wdata_q[15:0];
+                book_ready <= 1'b0;
+            end
+            if (book_done)
+                book_ready <= 1'b1;
+        end
+    end
+
+    wire [63:0] book_spare;
+    genvar word;
+    generate
+        for (word = 0; word < 16; word = word + 1) begin : g_spare
+            assign book_spare[4*word +: 4] = book_record[36*word + 32 +: 4];
+        end
+    endgenerate
+
+    always @(posedge clk_core)
+        if (unit_req[7])
+            casez (reg_offset_q)
+                6'h00: rdata_book <= {16'd0, book_series};
+                6'h01: rdata_book <= {29'd0, book_stale && book_ready, book_ready, book_busy || book_req};
+                6'h02: rdata_book <= book_spare[31:0];
+                6'h03: rdata_book <= book_spare[63:32];
+                6'b01????: rdata_book <= book_record[36*reg_offset_q[3:0] +: 32];
+                default: rdata_book <= 32'd0;
+            endcase
+
+    // directory, cache and spill
+    wire         miss_valid, miss_ready, miss_victim_dirty;
+    wire [2:0]   miss_mshr;
+    wire [15:0]  miss_series, miss_victim_series;
+    wire [575:0] miss_victim_record;
+    wire         fill_valid, fill_ready;
+    wire [2:0]   fill_mshr;
+    wire [575:0] fill_record;
+    wire             delta_valid, delta_ready;
+    wire [`DL_W-1:0] delta_data;
+
+    cache_unit cache (
+        .clk(clk_core),
+        .rst(core_rst),
+        .op_valid(op_valid),
+        .op_ready(op_ready),
+        .op_data(op_data),
+        .book_req(book_req),
+        .book_series(book_series),
+        .book_busy(book_busy),
+        .book_done(book_done),
+        .book_record(book_record),
+        .book_stale(book_stale),
+        .miss_valid(miss_valid),
+        .miss_ready(miss_ready),
+        .miss_mshr(miss_mshr),
+        .miss_series(miss_series),
+        .miss_victim_dirty(miss_victim_dirty),
+        .miss_victim_series(miss_victim_series),
+        .miss_victim_record(miss_victim_record),
+        .fill_valid(fill_valid),
+        .fill_ready(fill_ready),
+        .fill_mshr(fill_mshr),
+        .fill_record(fill_record),
+        .delta_valid(delta_valid),
+        .delta_ready(delta_ready),
+        .delta_data(delta_data),
+        .reg_req(unit_req[4]),
+        .reg_we(reg_we_q),
+        .reg_addr(reg_offset_q),
+        .reg_wdata(reg_wdata_q),
+        .reg_rdata(rdata_cache)
+    );
+
+    spill_unit spill (
+        .clk_core(clk_core),
+        .core_rst(core_rst),
+        .clk_sram(clk_sram),
+        .sram_rst(sram_rst),
+        .clk_sram_rd(clk_sram_rd),
+        .miss_valid(miss_valid),
+        .miss_ready(miss_ready),
+        .miss_mshr(miss_mshr),
+        .miss_series(miss_series),
+        .miss_victim_dirty(miss_victim_dirty),
+        .miss_victim_series(miss_victim_series),
+        .miss_victim_record(miss_victim_record),
+        .fill_valid(fill_valid),
+        .fill_ready(fill_ready),
+        .fill_mshr(fill_mshr),
+        .fill_record(fill_record),
+        .sram_clk(sram_clk),
+        .sram_a(sram_a),
+        .sram_dq_o(sram_dq_o),
+        .sram_dq_oe(sram_dq_oe),
+        .sram_dq_i(sram_dq_i),
+        .sram_bw_n(sram_bw_n),
+        .sram_we_n(sram_we_n),
+        .sram_ce_n(sram_ce_n),
+        .sram_oe_n(sram_oe_n),
+        .sram_adv_ld_n(sram_adv_ld_n),
+        .sram_cke_n(sram_cke_n),
+        .sram_zz(sram_zz),
+        .reg_req(unit_req[5]),
+        .reg_we(reg_we_q),
+        .reg_addr(reg_offset_q),
+        .reg_wdata(reg_wdata_q),
+        .reg_rdata(rdata_spill)
+    );
+
+    // consumer port
+    tx_port tx (
+        .clk_core(clk_core),
+        .core_rst(core_rst),
+        .delta_valid(delta_valid),
+        .delta_ready(delta_ready),
+        .delta_data(delta_data),
+        .epoch(epoch),
+        .clk_tx(clk_tx),
+        .tx_rst(tx_rst),
+        .time_now(time_now),
+        .rgmii_txc(rgmii_txc),
+        .rgmii_txd(rgmii_txd),
+        .rgmii_tx_ctl(rgmii_tx_ctl),
+        .reg_req(unit_req[6]),
+        .reg_we(reg_we_q),
+        .reg_addr(reg_offset_q),
+        .reg_wdata(reg_wdata_q),
+        .reg_rdata(rdata_tx)
+    );
+
+endmodule

@@ -1,6 +1,111 @@
 Interface
 =========
 
+The engine is the module ``kob_top``. This document gives what is seen at
+its ports and registers. Formats and rules are those of the specification.
+
+Top-level ports
+---------------
+
+Feed line ``i`` is line ``l`` (A = 0, B = 1) of partition ``p`` with
+``i = 2p + l``. Its RGMII signals are bit ``i`` of the clock and control
+buses and bits ``4i + 3`` to ``4i`` of the data buses. Consumer port ``p``
+uses bit ``p`` and bits ``4p + 3`` to ``4p`` in the same way, and
+``sram0_*`` and ``sram1_*`` (``sramP_*`` below) belong to partitions 0
+and 1. Partition 0's pins are in the left banks (6 and 7) and partition 1's
+in the right banks (3 and 2), all at 1.8 V. The bridge, oscillator, button
+and LEDs are in the top banks at 3.3 V. The pin plan gives every pin and its
+I/O standard.
+
+================== === ==========================================================
+Port               Dir Seen at the port
+================== === ==========================================================
+osc_25m            in  25 MHz reference of PLL A, on ``URC_GPLL1T_IN``
+btn_rst_n          in  board reset, active low, asynchronous
+led[3:0]           out high lights the LED: 0 both PLLs locked, 1 both lines of
+                       partition 0 up, 2 both lines of partition 1 up, 3 blinks at
+                       2.6 Hz (bit 24 of a ``clk_core`` count) while the core
+                       clock runs
+feed_rxc[3:0]      in  receive clock of line ``i``, 125 MHz +-100 ppm, delayed
+                       by the PHY so that data is centred on its edges, on a
+                       PCLK pin
+feed_rxd[15:0]     in  receive data, bits 3:0 of a byte at the rising edge and
+                       bits 7:4 at the falling edge
+feed_rx_ctl[3:0]   in  RX_DV at the rising edge, RX_DV xor RX_ER at the falling
+                       edge
+feed_txc[3:0]      out ``clk_tx`` forwarded, 125 MHz, so that the transmit side
+                       of each feed PHY sees a running, idle interface
+feed_txd[15:0]     out zero
+feed_tx_ctl[3:0]   out low
+cons_txc[1:0]      out ``clk_tx`` forwarded, 125 MHz, edges aligned with the
+                       data (the PHY adds the clock delay)
+cons_txd[7:0]      out transmit data, bits 3:0 of a byte at the rising edge and
+                       bits 7:4 at the falling edge
+cons_tx_ctl[1:0]   out TX_EN at the rising edge, TX_EN xor TX_ER at the falling
+                       edge. TX_ER is never asserted.
+mdc[1:0]           out low, port 0 for the left PHYs and port 1 for the right
+mdio[1:0]          io  never driven, held high by the board
+phy_rst_n[5:0]     out PHY resets, active low: 0 feed 0A, 1 feed 0B, 2 consumer
+                       0, 3 feed 1A, 4 feed 1B, 5 consumer 1
+sramP_clk          out ``clk_sram`` forwarded, 150 MHz
+sramP_a[19:0]      out word address ``{series, word}``
+sramP_dq[35:0]     io  record word, bit ``j`` of the word on ``dq[j]``
+sramP_bw_n[3:0]    out byte write enables, ``bw_n[k]`` covers ``dq[9k + 8:9k]``,
+                       all low in every write
+sramP_we_n         out low for a write access, high for a read
+sramP_ce_n         out low to start an access, high to deselect
+sramP_oe_n         out low while the SRAM may drive read data
+sramP_adv_ld_n     out low, so every access loads its own address
+sramP_cke_n        out held low
+sramP_zz           out held low
+usb_clk            in  60 MHz clock of the bridge, on a PCLK pin
+usb_d[7:0]         io  FIFO data
+usb_rxf_n          in  low while the bridge holds a byte for the FPGA
+usb_txe_n          in  low while the bridge can take a byte
+usb_rd_n           out low to read one byte in each cycle
+usb_wr_n           out low to write one byte in each cycle
+usb_oe_n           out low to let the bridge drive ``usb_d``
+usb_siwu_n         out held high
+================== === ==========================================================
+
+Feed lines carry the frames of the specification's Receive frames section.
+A line whose receive clock stops is down within 64 core cycles and the
+synchronizer delay. The feed PHYs never transmit a frame.
+
+Each consumer port sends the frames of the Transmit frames section, each
+preceded by seven bytes of 0x55 and the SFD and followed by at least 12
+bytes of gap. TX_CTL falls at once when the transmit domain enters reset,
+within a byte if need be, and stays low until the domain leaves reset and
+the gap has passed.
+
+All six ``phy_rst_n`` outputs are low from the board reset until PLL A has
+been locked for ``PHY_RESET_CYCLES`` cycles of ``clk_tx`` (a parameter of
+the reset controller, default 1,250,000 or 10 ms, which a testbench can
+shorten). A later loss of lock and ``RESET_CONTROL`` leave them high, so the
+feed links stay up. The engine does not use MDIO, so every PHY must come up
+from its strap pins in 1000 Mb/s RGMII mode with its receive and transmit
+clock delays enabled.
+
+The SRAM samples every address and control at the rising edge of
+``sramP_clk``. An access starts at an edge with ``ce_n`` and ``adv_ld_n``
+low. The SRAM drives read data for an access at edge ``n`` after edge
+``n + 2`` and holds it past edge ``n + 3``, and the FPGA drives write data
+for an access at edge ``n`` around edge ``n + 2``. The FPGA never drives
+``dq`` in a cycle in which the SRAM drives it. A refill reads, and a
+write-back writes, words 0 to 15 of one series in ascending order, and
+refill reads may come between the words of a write-back. While the SRAM
+domain is in reset ``ce_n`` is high and ``dq`` is not driven. While PLL A
+is unlocked ``sramP_clk`` may stop.
+
+All bridge signals change and are sampled at the rising edge of
+``usb_clk``. The FPGA lowers ``usb_oe_n`` one cycle before ``usb_rd_n`` and
+takes a byte at every edge where ``usb_rd_n`` and ``usb_rxf_n`` are both
+low. It drives ``usb_d`` only while it writes, and the bridge takes a byte
+at every edge where ``usb_wr_n`` and ``usb_txe_n`` are both low. While the
+host domain is in reset ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` are high
+and ``usb_d`` is not driven. The bytes follow the specification's Register
+bus section.
+
 Registers
 ---------
 
@@ -169,3 +274,72 @@ the write of ``BOOK_SERIES`` reached the core, and none after. A miss refills
 the series as any other operation would. The whole record and its stale
 state are copied into the buffer in one slot, so the words read belong to one
 version of the record. A write to ``BOOK_SERIES`` while busy is ignored.
+
+``BOOK_STATUS.busy`` is set by an accepted write of ``BOOK_SERIES`` and
+cleared when the copy is made. ``done`` is set at the copy and cleared by
+the next accepted write. ``stale`` is the series' stale state for the read's
+epoch. The spare and word registers change only at the copy, so the host
+waits for ``done`` before reading them. ``BOOK_SERIES`` reads back the
+series of the last accepted read, and a core reset clears it with ``busy``
+and ``done``.
+
+``RESET_CONTROL`` bits 6:0 read back as written and bit 7 reads as zero.
+
+Requests that meet
+------------------
+
+=============================== ==============================================
+Requests                        Outcome
+=============================== ==============================================
+host book read and update of    The read enters the operation stream when the
+the same series                 write of ``BOOK_SERIES`` reaches the core. It
+                                sees every update forwarded before that and
+                                none after, and the record is copied in one
+                                slot.
+both lines delivering one       Line A's copy is forwarded and line B's
+number in the same cycle        counts as a duplicate. Otherwise the first
+                                copy to reach the arbiter is forwarded.
+refill and update of the same   The update is parked behind the refill and
+series                          replayed after it, in arrival order. No
+                                update of a series reaches the cache before
+                                its refill is written.
+counter read while the counter  The read returns the count of one core cycle
+counts                          between the request reaching the core and the
+                                answer leaving it. An event inside that
+                                window may or may not be included.
+write of ``BOOK_SERIES`` while  Ignored. The read in flight completes with its
+busy                            own series.
+deltas of different series      Their order on the consumer port is free.
+                                Deltas of one series leave in the order in
+                                which the arbiter forwarded their messages.
+register access to a partition  Answered with status 1 and, for a read, zero
+while the core is in reset      data.
+=============================== ==============================================
+
+A write to a register that its unit is using takes effect as follows.
+
+=============================== ==============================================
+Register                        Effect
+=============================== ==============================================
+``CONTROL``                     The arbiter and the MAC apply the new
+                                enable within a few cycles. A frame in
+                                progress in the MAC is dropped from that
+                                point without a frame count.
+``DST_MAC_*``, ``DST_IP``,      Written only while ``CONTROL.enable`` is
+``DST_PORT``                    clear. Otherwise a frame may be judged
+                                against a mix of old and new values, and its
+                                counts and messages are not predicted.
+``HOLD_CYCLES``                 Takes effect in the next core cycle, for a
+                                running timer as well.
+transmit header registers       Written only while the port is idle. A frame
+                                that starts while they change may carry a mix
+                                of old and new values. Holding the transmit
+                                domain in reset while they are written makes
+                                the port idle, and the frame in flight is
+                                then resent with the new values.
+``BOOK_SERIES``                 Starts a book read unless one is busy.
+``RESET_CONTROL``               Takes effect at once. A domain stays in reset
+                                while its bit is set. Bit 7 resets the host
+                                domain after the write's status byte.
+``SCRATCH``                     No effect.
+=============================== ==============================================

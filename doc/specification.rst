@@ -51,6 +51,11 @@ other  unknown        consumes its sequence number, counted, no book change
 A message whose CRC fails is dropped in the receive MAC and counted. It
 never reaches the arbiter.
 
+A heartbeat uses only ``seq`` and ``crc``, and its other fields are ignored.
+A message of unknown type (0 or 8 to 255) is forwarded by the arbiter like
+any other, so it advances the expected number, and is then dropped and
+counted by the decoder. The CRC of ``123456789`` in ASCII is 0xCBF43926.
+
 Receive frames
 --------------
 
@@ -78,12 +83,62 @@ Messages released before that stand, because each carries its own CRC.
 Each released message carries the arrival time, the time base value sampled
 at the frame's start-of-frame delimiter.
 
+Source addresses and the source port are not checked. Bytes between the last
+message and the frame check sequence are ignored, but the frame check
+sequence covers them. The arrival time lags the last bit of the SFD at the
+pins by at most 8 ticks (64 ns).
+
+Frame and message counts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bytes are counted from the first byte after the SFD (byte 0), so the
+Ethernet, IPv4 and UDP headers take bytes 0 to 41 and message ``k`` takes
+bytes ``42 + 32k`` to ``73 + 32k``. Every frame that the MAC receives counts
+in exactly one frame counter of its line, the first row that matches:
+
+================== ============================================================
+Counter            Frame
+================== ============================================================
+FRAMES_FILTERED    fails a filter check, or ends before byte 42
+FRAMES_TRUNCATED   accepted, and data valid falls before the last byte of the
+                   last message that its UDP length announces
+FRAMES_FCS_ERROR   accepted and not truncated, with a wrong frame check
+                   sequence or a receive error at any byte
+FRAMES_OK          every other frame
+================== ============================================================
+
+A truncated frame therefore counts only as truncated, although its frame
+check sequence fails as well. A frame that ends inside its frame check
+sequence has all its messages and counts as an FCS error. A receive error
+inside the headers does not stop the filter, which judges the bytes as
+received. If it accepts the frame, the frame counts as an FCS error and
+releases no message.
+
+Each message of an accepted frame that is received whole, before data valid
+falls and before any receive error, counts in exactly one of
+MESSAGE_CRC_ERROR, FIFO_OVERFLOW and MESSAGES, checked in that order. So a
+corrupt message that meets a full line FIFO counts as a CRC error. A message
+cut short by the end of the frame or by a receive error, and every message
+after it, is dropped without a count.
+
+``CONTROL.enable`` reaches the MAC through a synchronizer. While it is
+clear the MAC ignores the line. A frame that starts then is neither
+received nor counted, and a frame in progress when it clears is dropped
+from that point without a frame count. Messages released before that, and
+any still in the line FIFO, reach the arbiter, which discards and counts
+them.
+
 Time base
 ---------
 
 The time base is a 32-bit count of ``clk_tx`` cycles (8 ns). It is
 distributed Gray-coded and synchronized into each domain that stamps with
 it. All timestamps in deltas and registers are in these 8 ns ticks.
+
+The time base has no reset, because a jump back to zero would be a
+multi-bit step of its Gray code. It counts from configuration, stops while
+``clk_tx`` stops and wraps every 2^32 ticks (34.4 s), so timestamps are
+compared modulo 2^32 and carry no absolute meaning.
 
 Record
 ------
@@ -113,6 +168,33 @@ is stale for an operation carrying epoch ``e`` unless ``fresh`` is set and
 ``snap_epoch`` equals ``e``. A record that was never written is all zero
 apart from its tag, so it is empty and stale.
 
+The spare field lies in the words as follows.
+
+======== ================ ===================================================
+Words    Bits 35:32 hold  Fields
+======== ================ ===================================================
+0, 1     S[7:0]           tag
+2        S[11:8]          bid_valid
+3        S[15:12]         ask_valid
+4 to 7   S[31:16]         snap_epoch
+8        S[35:32]         snap_open, fresh and two reserved bits
+9 to 11  S[47:36]         reserved
+12 to 15 S[63:48]         updated
+======== ================ ===================================================
+
+The price and quantity words of an invalid level are not defined, apart
+from those of a record that was never written, and a reader masks them with
+the valid bits. Word ``w`` of series ``s`` is held in the SRAM at address
+``{s, w}`` (20 bits).
+
+The 16-bit ``updated`` field and the 14 reserved bits S[47:34] are the
+room that the record keeps for the later release. That release stores a
+last-update time in ``updated``, in a unit it fixes, and derives the 16-bit
+per-series age of the delta from it. The crossed-book and locked-book flags
+of that release need no room in the record, because they follow from level
+0 of both sides after the operation. This release writes all of these bits
+as zero.
+
 Operation
 ---------
 
@@ -133,6 +215,10 @@ qty        32    quantity
 arrival    32    arrival time
 epoch      16    gap epoch in force when the arbiter forwarded the message
 ========== ===== ==================================================
+
+Message types 1 to 6 become kinds 0 to 5. Messages of unknown type make no
+operation. A read carries the series written to ``BOOK_SERIES``, the epoch
+in force when it enters the stream and zero in every other field.
 
 Book update
 -----------
@@ -177,6 +263,29 @@ and the update still follows the price. A snapshot that loses a message to a
 confirmed gap leaves the series stale, because the gap changes the epoch
 between its start and its end.
 
+Every operation other than a read builds at most one delta. The delta takes
+``seq``, ``arrival`` and ``epoch`` from its operation and the other fields
+from this table.
+
+================= ====== ================ ================ ================
+Delta             side   level            price            qty
+================= ====== ================ ================ ================
+insert            side   ``p``            new price        new quantity
+change            side   changed level    price            new quantity
+delete            side   removed level    removed price    0
+clear             0      0                0                0
+snapshot start    0      0                0                0
+snapshot complete 0      0                0                0
+================= ====== ================ ================ ================
+
+Only insert, change and delete deltas are compared with the message's level
+field (bits 1:0) for the level mismatch counter. A level that falls off
+level 3 makes no delta of its own. Levels updated while a snapshot is open
+change the book as usual and their deltas carry the stale flag, because the
+series stays stale until the snapshot completes. A snapshot end that only
+clears ``snap_open`` changes the record but builds no delta. Every
+operation that changes the record marks its way dirty. A read never does.
+
 Delta
 -----
 
@@ -212,6 +321,13 @@ Internally the cache unit hands the builder a 167-bit delta of series,
 seq, op (3 bits), side, level, stale, price, qty, arrival and epoch, in
 that order from the most significant bit.
 
+A partition status delta carries series 0xFFFF, seq 0, op 7, side 0, its
+reason in bits 2:1, the stale flag set, zero price, quantity, arrival and
+age, and the partition's epoch at the moment it is sent. When a core reset
+and an epoch change are both due, the reason is core reset. Departure is
+the time base value when the delta's first byte is at the transmit pins,
+within 4 ticks.
+
 Transmit frames
 ---------------
 
@@ -228,6 +344,34 @@ due, otherwise with the oldest queued delta. A status delta is due when the
 partition's epoch differs from the epoch of the last status delta sent in a
 completed frame, or when the core domain has left reset since the last
 status delta sent in a completed frame.
+
+A frame of ``k`` deltas is laid out as below, counted from the first byte
+after the SFD.
+
+========== ==================================================================
+Bytes      Content
+========== ==================================================================
+0-5        destination MAC (``DST_MAC_HI``, ``DST_MAC_LO``)
+6-11       source MAC (``SRC_MAC_HI``, ``SRC_MAC_LO``)
+12-13      0x0800
+14-33      IPv4 header with total length 28 + 32k, flags and offset 0x4000,
+           source ``SRC_IP`` and destination ``DST_IP``
+34-41      UDP header with ports from ``PORTS``, length 8 + 32k, checksum 0
+42-41+32k  the ``k`` deltas
+last 4     frame check sequence
+========== ==================================================================
+
+Every frame is preceded by seven bytes of 0x55 and the SFD 0xD5 and
+followed by at least 12 bytes of interframe gap. While deltas are queued,
+the next frame starts as soon as that gap has passed. A queued delta is one
+that is in the queue and not yet placed in a frame. The identification
+field has no defined start value and is not checked.
+
+The delta sequence number is zero for the first delta sent after the board
+reset or a core reset. A transmit reset rewinds it to the number of the
+first slot of the first frame not completed, so the resent deltas keep
+their numbers. A resent delta carries the departure time of its new
+sending.
 
 Arbiter
 -------
@@ -255,6 +399,49 @@ disabled line's messages are discarded.
 
 After a reset the arbiter takes the first message or heartbeat that it sees:
 ``E`` becomes its number. The epoch resets to zero.
+
+Hold timer and confirmation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line has passed ``E`` while the message at its head is ahead of ``E`` or
+the last heartbeat it delivered carried a number ahead of ``E``. The timer
+counts core cycles while at least one line has passed ``E`` and clears in
+every cycle in which none has. So a hole that the other line fills stops
+the timer, and the next hole starts it from zero. A write of
+``HOLD_CYCLES`` takes effect in the next cycle, and a running timer that has
+already reached the new value confirms the gap at once.
+
+The lowest number held is the lowest of the numbers up to which the lines
+have passed ``E``, a head message or a heartbeat number, and a disabled
+line holds nothing. The lost counter adds the distance from the
+old ``E`` to that number. The hold expiry counter counts only gaps that the
+timer confirmed. A heartbeat from either line counts as a heartbeat, unless
+its line is disabled. When both lines present their first number after a
+reset in the same cycle, line A's is taken and line B's is then judged
+against it.
+
+The arbiter handles a message at the head of a line, forwarded or dropped,
+in at most 4 core cycles. The default hold time covers an A/B skew of up to
+3.0 us between the two copies of a message at the receive pins (see
+Performance).
+
+Epoch and stale state
+~~~~~~~~~~~~~~~~~~~~~
+
+The epoch is a 16-bit count of confirmed gaps. It is zero after the board
+and core resets, increments at each confirmed gap and wraps from 65,535 to
+0. Every operation carries the epoch in force when the arbiter forwarded its
+message, and its delta carries the same epoch.
+
+Because the epoch wraps, a series whose snapshot completed under epoch
+``e`` looks fresh again when the epoch returns to ``e``. That takes a
+multiple of 65,536 confirmed gaps with no new snapshot of the series. Each
+confirmed gap skips at least one number, so it needs at least 65,536 lost
+messages, 16.8 ms of the feed at line rate. The engine does not guard
+against this. A host that must exclude it treats a partition as stale once
+its gap counter has advanced by 65,536 since the last snapshot it relies
+on. The send-time stale rule cannot alias, because a delta stays queued
+for at most about 70 us unless the host holds the transmit domain in reset.
 
 Directory, miss and refill
 --------------------------
@@ -288,6 +475,56 @@ has room for all 16 of its words. A victim buffer entry is freed when its
 write-back completes, and the valid map bit of its series is set when the
 write-back is issued.
 
+Ways, entries and the victim buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A way becomes the most recently used of its set when it is allocated for a
+miss and whenever an operation or a replay is written to it. The park queue
+of 4 operations includes the operation that missed. A landed refill and its
+replays are never held back by the operation at the head, so every stall
+ends once the refills in flight have landed and the write-backs have
+completed.
+
+The victim buffer holds 32 records. An entry is taken when the spill engine
+accepts a miss with a dirty victim and is freed when that write-back
+completes. Write-backs are issued in the order their entries were taken. A
+refill reads, and a write-back writes, words 0 to 15 of one record. A
+refill read waits at most for the write-back burst in progress.
+
+Where two operations meet on one series, way, set or victim buffer entry,
+the outcome is as follows.
+
+=============================== ==============================================
+Case                            Outcome
+=============================== ==============================================
+operation for a series whose    It matches the live entry, so it is parked at
+refill lands in the same cycle  the tail of that entry's queue and replayed
+                                after the operations parked before it.
+operation for a series whose    It is parked at the tail and replayed in turn.
+parked operations are being     The entry stays live and the way pending
+replayed                        until it has been written.
+two operations for one missing  The first allocates the entry and the second
+series                          parks on it.
+two misses to one set           Each takes its own way, the second the least
+                                recently used way that is not pending. A
+                                fifth miss to a set whose four ways are
+                                pending stalls until one is released.
+book read and update of one     They are handled in stream order, so the read
+series                          sees exactly the updates ahead of it.
+operation for a series whose    It misses as usual and its refill is served
+dirty victim is still in the    from the youngest victim buffer entry of the
+victim buffer                   series, which holds every update made before
+                                the eviction.
+series evicted dirty twice      Both copies stay in the victim buffer. Their
+before its first write-back     write-backs complete in eviction order, so
+completes                       the SRAM ends with the younger copy, and a
+                                refill takes the younger copy.
+refill and pending write-back   They cannot meet out of order. While the
+of one SRAM record              write-back is pending its entry serves the
+                                refill, and the entry is neither freed nor
+                                reused while a refill is copied from it.
+=============================== ==============================================
+
 Resets
 ------
 
@@ -319,6 +556,58 @@ by the board reset and the core reset, never by the transmit reset alone.
 Every crossing FIFO is otherwise cleared from both sides. No port accepts a
 transfer while the logic behind it is in reset.
 
+Reset sources and lock loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ============================================================
+Source            Domains held in reset
+================= ============================================================
+btn_rst_n low     every domain, and the PHYs through ``phy_rst_n``
+PLL A unlocked    ``clk_tx``, ``clk_sram`` and ``clk_core``, because PLL B
+                  takes its reference from PLL A and loses lock with it
+PLL B unlocked    ``clk_core``
+RESET_CONTROL     the domains whose bits are set
+================= ============================================================
+
+A domain leaves reset when every source has released it. A host domain
+reset returns ``RESET_CONTROL`` and ``SCRATCH`` to zero, so it also
+releases every domain that the host was holding in reset. After a loss of
+PLL A lock the engine behaves as after the board reset, except that the
+receive and host domains, the host block registers and the PHYs were never
+reset. While the core is in reset the receive MACs keep running, but their
+line FIFOs are not ready, so their messages are dropped without a count.
+The core leaving reset for any reason, the board reset included, makes a
+status delta with reason core reset due on both consumer ports.
+
+A core reset abandons the backing table. The valid map is cleared, so every
+series refills as an empty, stale record whatever the SRAM holds, and a
+write-back cut short by the reset does no harm. The SRAM domain may carry
+on meanwhile, because the command and write data FIFOs are cleared from both
+sides.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============ ==================================================================
+Domain       First access after its reset ends
+============ ==================================================================
+rx_clk[i]    A frame whose preamble starts in the first receive clock cycle
+             after the reset ends is received and counted in full. A frame
+             already in progress is ignored.
+clk_core     The directory and the valid map clear for 512 core cycles
+             (directory ``STATUS`` bit 8 and spill ``STATUS`` bit 10 are set
+             meanwhile). Messages wait in the line FIFOs, which take messages
+             again once both of their sides are out of reset, and the first
+             message forwarded sets ``E``. A register access is served once
+             the host block sees the core out of reset.
+clk_sram     The outstanding requests are issued again in order with the next
+             generation before any new request. A miss accepted in the first
+             core cycle after the reset is served after them.
+clk_tx       The port resends the first frame not completed, after a
+             12-byte interframe gap from the end of the reset.
+clk_host     The next byte read from the bridge starts a command.
+============ ==================================================================
+
 Register bus
 ------------
 
@@ -348,3 +637,106 @@ Offset Block
 
 Counters are 32 bits and wrap. The register tables are in the interface
 document.
+
+Commands are handled one at a time in the order they arrive. A read whose
+status is not 0 still returns four data bytes, all zero. An unknown command
+byte is answered by status 2 alone, and the next byte starts a new command.
+Addresses outside 0x1000 to 0x2FFF are answered in the host domain without
+the core, and those not listed read as zero. A write that sets bit 7 of
+``RESET_CONTROL`` is answered first, and the host domain reset starts once
+its status byte has been written to the bridge. The host must wait for that
+status byte before it sends the next command.
+
+Counters
+--------
+
+Every counter counts up by one per event, except the lost counter, which
+adds the numbers skipped. Partition counters are held in the core domain.
+Events of the receive, SRAM and transmit domains reach them as pulses a few
+cycles late, so reading a counter never waits on another clock and only a
+core reset clears one. A read returns the count of one core cycle between
+the request reaching the core and the answer leaving it.
+
+When no frame is arriving and no operation, refill or frame is in flight,
+these sums hold in each partition, counted since the last core reset.
+
+=========================================== ===================================
+Sum                                         Equals
+=========================================== ===================================
+FRAMES_OK + FRAMES_FCS_ERROR +              frames received on the line
+FRAMES_FILTERED + FRAMES_TRUNCATED          while it was enabled
+MESSAGES of both lines                      FORWARDED + DUPLICATES +
+                                            HEARTBEATS + DISCARDED
+FORWARDED                                   OPERATIONS + UNKNOWN
+OPERATIONS + book reads started             HITS + PARKED
+PARKED                                      REPLAYED
+OPERATIONS                                  DELTAS + NO_CHANGE
+MISSES                                      REFILL_SRAM + REFILL_VICTIM +
+                                            REFILL_EMPTY
+DIRTY_EVICTIONS                             WRITEBACKS
+DELTAS + STATUS_SENT                        DELTAS_SENT
+=========================================== ===================================
+
+HITS counts operations, reads included, that find their series in a way
+that is not pending. A replay is not a hit. NO_CHANGE counts operations
+other than reads that build no delta. A miss that takes an invalid way
+counts as neither a dirty nor a clean eviction.
+
+Performance
+-----------
+
+The figures below are what verification checks. Their arithmetic and the
+assumed figures behind them are in the Derivations document.
+
+================================================ ============================
+Figure                                           Value
+================================================ ============================
+message rate of a partition before framing       3.91 M/s, 22.4 core cycles
+                                                 per message
+peak message rate of a partition (full 1,500-    3.74 M/s, 23.4 core cycles
+byte frames)                                     per message
+hit latency, last bit of the frame carrying the  at most 1.5 us (budget
+message at the receive pins to the last bit of   1.035 us from the message's
+its delta at an idle consumer port               own last bit)
+miss latency, measured the same way              at most 1.85 us (the hit
+                                                 limit plus one refill of
+                                                 0.35 us)
+status delta, confirmation of a gap to the last  at most 1.1 us
+bit of the status delta at the pins
+status delta, hole first seen to the last bit    at most the hold time plus
+of the status delta                              1.1 us (5.1 us by default)
+A/B skew covered by the default hold time        3.0 us
+output capacity with 64-delta frames             3.78 M deltas/s
+SRAM capacity at 105 M words/s                   3.28 M misses/s
+longest run of consecutive dirty misses that the 119, at the peak rate,
+victim buffer carries without a stall            starting with the first
+                                                 message of a frame
+================================================ ============================
+
+An idle consumer port is one with no frame in flight and its interframe gap
+passed when the delta is built. Latency is measured from the copy of the
+message that the arbiter forwarded. Every delta of a run of 119 consecutive
+dirty misses must meet the miss latency and no record may be lost. A longer
+run may stall the directory, which must then lose nothing. The status delta
+bound holds at the status delta's own bytes. A consumer that waits for the
+frame check sequence of a 64-slot frame learns of the gap up to 16.2 us
+later.
+
+A hold time longer than the line FIFO can absorb at line rate makes it
+overflow, and the messages lost are counted as overflows.
+
+================= ========== ==============================================
+Queue             Depth      Must cover
+================= ========== ==============================================
+line FIFO         at least   the hold time and a directory stall (18
+                  24         messages), and the 512-cycle clear after a
+                  messages   core reset (23 messages), plus one crossing
+miss entries      8          at most 3 live at the peak rate
+park queue        4          the missed operation and 2 more for its series
+                  operations during a refill behind a write-back
+victim buffer     32 records a run of 119 dirty misses
+read data FIFO    at least   two refills, so a refill read can be issued
+                  32 words   while the previous record drains
+delta queue       256        a frame in flight, the next frame and a
+                  deltas     released hold backlog (147), with 109 to spare
+================= ========== ==============================================

@@ -1,0 +1,59 @@
+from model_support import (ASK, BID, NEW, SNAP_END, SNAP_START, book_reg, counter, directory_reg, engine, msg,
+                     simulate, singles)
+
+OWN = 0x0107
+
+
+def host_reads(series, start_ns=30000):
+    commands = [engine.HostCommand(start_ns, 'write', book_reg(0, 'BOOK_SERIES'), series)]
+    addresses = [book_reg(0, 'BOOK_STATUS'), book_reg(0, 'BOOK_SPARE_LO'), book_reg(0, 'BOOK_SPARE_HI')]
+    addresses += [book_reg(0, 'BOOK_WORD', word) for word in range(16)]
+    for index, addr in enumerate(addresses):
+        commands.append(engine.HostCommand(start_ns + 20000 + 3000 * index, 'read', addr))
+    return commands
+
+
+def answers(result):
+    found = {}
+    for _, addr, data in result.reads:
+        assert addr not in found, 'address 0x%04X read twice' % addr
+        found[addr] = data
+    return found
+
+
+def expect(result, status, spare_lo, spare_hi, words):
+    got = answers(result)
+    assert got[book_reg(0, 'BOOK_STATUS')] == status
+    assert got[book_reg(0, 'BOOK_SPARE_LO')] == spare_lo
+    assert got[book_reg(0, 'BOOK_SPARE_HI')] == spare_hi
+    for word, value in words.items():
+        assert got[book_reg(0, 'BOOK_WORD', word)] == value, 'word %d' % word
+
+
+def test_read_of_fresh_book():
+    messages = [msg(1, series=OWN, type=SNAP_START), msg(2, series=OWN, side=BID, price=100, qty=10),
+                msg(3, series=OWN, side=BID, price=90, qty=20), msg(4, series=OWN, side=ASK, price=110, qty=5),
+                msg(5, series=OWN, type=SNAP_END)]
+    result = simulate({(0, 'a'): singles(0, 'a', messages)}, host=host_reads(OWN))
+    words = {0: 100, 1: 10, 2: 90, 3: 20, 8: 110, 9: 5}
+    expect(result, 0b010, 0x01 | 0b0011 << 8 | 0b0001 << 12, 0b10, words)
+    assert counter(result, directory_reg(0, 'BOOK_READS')) == 1
+
+
+def test_read_of_untouched_series():
+    result = simulate({}, host=host_reads(0x0A42, start_ns=5000))
+    expect(result, 0b110, 0x0A, 0, {word: 0 for word in range(16)})
+
+
+def test_read_after_levels_without_snapshot():
+    messages = [msg(1, series=OWN, type=NEW, side=ASK, price=120, qty=3),
+                msg(2, series=OWN, type=NEW, side=ASK, price=115, qty=4)]
+    result = simulate({(0, 'a'): singles(0, 'a', messages)}, host=host_reads(OWN))
+    words = {8: 115, 9: 4, 10: 120, 11: 3}
+    expect(result, 0b110, 0x01 | 0b0011 << 12, 0, words)
+
+
+def test_host_block_identity():
+    host = [engine.HostCommand(1000, 'read', 0x0000), engine.HostCommand(4000, 'read', 0x0001)]
+    got = answers(simulate({}, host=host, duration_ns=20000))
+    assert got == {0x0000: 0x4B4F4231, 0x0001: 0x00010000}

@@ -69,7 +69,7 @@ module kob_top (
     wire       core_rst, sram_rst, tx_rst, host_rst;
     wire [3:0] req_rx;
     wire       req_core, req_sram, req_tx, req_host;
-    wire [7:0] reset_status;
+    wire [9:0] reset_status;
 
     reset_ctrl resets (
         .btn_rst_n(btn_rst_n),
@@ -137,7 +137,7 @@ module kob_top (
         .req_host(req_host),
         .pll_a_lock(pll_a_lock),
         .pll_b_lock(pll_b_lock),
-        .reset_status(reset_status),
+        .reset_status(reset_status[9:2]),
         .time_gray(time_gray)
     );
 

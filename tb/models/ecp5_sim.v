@@ -176,3 +176,56 @@ module EHXPLLL #(
     initial if (CLKOS3_ENABLE == "ENABLED") run_clock(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, 3);
 
 endmodule
+
+// fixed input delay, modelled as a plain wire because the testbench pins carry the board timing
+module DELAYG #(
+    parameter DEL_MODE = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  wire A,
+    output wire Z
+);
+
+    assign Z = A;
+
+endmodule
+
+module IFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire CD,
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    output reg  Q
+);
+
+    initial Q = 1'b0;
+
+    always @(posedge SCLK or posedge CD)
+        if (CD)
+            Q <= 1'b0;
+        else if (SP)
+            Q <= D;
+
+endmodule
+
+module OFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire CD,
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    output reg  Q
+);
+
+    initial Q = 1'b0;
+
+    always @(posedge SCLK or posedge CD)
+        if (CD)
+            Q <= 1'b0;
+        else if (SP)
+            Q <= D;
+
+endmodule

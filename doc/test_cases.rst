@@ -1,0 +1,397 @@
+Test cases
+==========
+
+The top-level testbench is driven by test cases and judged by a reference
+model. ``scripts/gen_cases.py`` writes each case as a folder of text files
+under ``tests/cases``. The testbench plays the feed frames on the four
+receive lines and the commands on the USB bridge, and writes what it sees at
+the consumer ports and the bridge to an observed file.
+``scripts/check_case.py`` runs the model of ``model/kobmodel`` on the same
+case and compares. The model follows the Specification at the level of
+messages, deltas and registers. It has no notion of the design's internal
+latency, so every case keeps its timing-dependent decisions a stated margin
+away from their edges, and the checker applies rules instead of exact
+values where a reset makes the outcome open.
+
+Case folder
+-----------
+
+============= =================================================================
+File          Contents
+============= =================================================================
+case.json     description, run length, clock offsets, clock stops, board
+              resets and checker options
+p0a.frames    frames of line A of partition 0, one per line (likewise
+              ``p0b``, ``p1a``, ``p1b``). A missing file is a silent line
+              whose receive clock runs.
+host.cmds     host commands, one per line
+============= =================================================================
+
+Lines starting with ``#`` are comments. Every generated file carries one
+naming its generator (``generated_by`` in case.json).
+
+================= ==============================================================
+case.json key     Meaning
+================= ==============================================================
+description       what the case covers
+duration_ns       end of the run. The testbench goes on past it until every
+                  host command has been answered.
+ppm               frequency offset of each receive clock (``p0a`` to ``p1b``)
+                  and of the 25 MHz oscillator (``clk_osc``), in ppm, positive
+                  for a fast clock. The checker takes the time base to count
+                  at 125 MHz times (1 + ``clk_osc`` / 10^6).
+clock_stops       ``[line, start_ns, end_ns]``: the line's receive clock stops
+                  for that interval. No frame is sent meanwhile.
+board_resets      ``[start_ns, length_ns]``: ``btn_rst_n`` low, the first at 0
+checks            options of the checker (table below)
+================= ==============================================================
+
+A frame line is ``<time_ns> <hex bytes> [rxer=<byte>]``. The bytes run from
+the destination MAC to the frame check sequence. ``time_ns`` is when the
+first preamble byte starts at the receive pins, and the testbench adds the
+seven preamble bytes and the SFD in front. With ``rxer=k`` the testbench
+asserts RX_ER on byte ``k``, counted from 0 at the first byte after the SFD.
+Frames of one line never overlap, and each leaves at least 12 bytes of gap
+at the line's own clock rate.
+
+A command line is ``<time_ns> read <addr>`` or ``<time_ns> write <addr>
+<data>``, both in hex. Commands run in order, each starting at its time or
+when the one before has been answered, whichever is later. Domain resets
+are writes of ``RESET_CONTROL``. Every command must be answered within
+1.5 us of its start.
+
+Observed file
+-------------
+
+========================================== ===================================
+Record                                     Written for
+========================================== ===================================
+``frame <p> <t_start_ns> <hex bytes>``     every frame on consumer port ``p``,
+                                           bytes from destination MAC to FCS,
+                                           a frame cut by a reset included
+``read <addr> <status> <data> <t_ns>``     every read
+``write <addr> <status> <t_ns>``           every write
+========================================== ===================================
+
+``t_start_ns`` is when the first preamble byte starts at the pins and
+``t_ns`` when the command's first byte is handed to the bridge. Status and
+data are hex. A command left without an answer for 10 us is recorded with
+status ``none`` and data ``-``.
+
+What the model predicts
+-----------------------
+
+The model takes the release time of message ``k`` of a frame as the frame
+start plus ``(8 + 42 + 32(k + 1)) x 8`` ns, at the nominal line rate. Both
+lines are assumed to reach the arbiter equally fast, so copies take part in
+arbitration in release order, line A first on a tie. From there it applies
+the receive filter, the arbiter with its hold timer and line states, the
+decoder and the book update of the Specification. Its result holds the
+deltas of each partition in build order with the stale flag as built, the
+status deltas where they fall due, the final book of every series touched,
+the expected counters and the expected value of every host read.
+
+The design's own delays are covered by margins instead. The model runs the
+arbitration seven times, with each line 300 ns late, the hold time 500 ns
+shorter and longer, and every host command taking effect at its earliest and
+latest moment. If any of these runs forwards a different sequence or
+confirms a different gap, the model reports the case as having no margin.
+The generator refuses such a case and the checker fails it.
+
+================================= ===========================================
+Timing assumption                 Value
+================================= ===========================================
+line latency difference           300 ns
+hold timer                        500 ns either side of ``HOLD_CYCLES``
+host command duration             at most 1.5 us, effect within it
+engine ready after a board reset  10 us after the reset ends
+line down after its clock stops   64 core cycles (731 ns)
+book buffer valid                 10 us after the ``BOOK_SERIES`` write ends
+quiet time around a book read     2 us without an update of that series
+================================= ===========================================
+
+A counter is predicted from the events counted before the read. Events
+within 2 us (receive), 5 us (arbiter, decoder) or 30 us (directory, spill)
+before the read may or may not be included, so the model gives a range and
+an exact value only when the range is one number. The cases read counters
+once the traffic has settled.
+
+Counters
+~~~~~~~~
+
+The directory is modelled with true LRU, dirty state and the valid map. It
+is exact while every operation comes at least 2 us after the previous miss
+of its partition, because every refill, replay and write-back has then
+finished (a miss and its write-back take about 0.6 us in the Derivations
+document). Once operations come closer, which way a miss takes and whether
+an operation parks depend on refill timing, so the directory and spill
+counters fall back to what still holds.
+
+============================ ===================================================
+Counters                     Prediction
+============================ ===================================================
+receive line                 exact, a range for frames near a reset of the line
+arbiter                      exact, with ``EXPECTED``, ``EPOCH`` and ``STATUS``,
+                             the range over the seven timing runs
+decoder                      ``OPERATIONS`` and ``UNKNOWN`` exact
+delta counts                 ``DELTAS``, ``NO_CHANGE``, ``LEVEL_MISMATCH`` and
+                             ``BOOK_READS`` exact
+directory and spill          exact while operations are 2 us apart after
+                             misses (``REFILL_VICTIM`` and ``STALL_CYCLES``
+                             zero)
+misses after that            ``MISSES`` and ``REFILL_EMPTY`` exact (the series
+                             touched since the last core reset) while no set
+                             has seen more than four series, otherwise at
+                             least that number
+evictions after that         ``DIRTY_EVICTIONS``, ``CLEAN_EVICTIONS``,
+                             ``REFILL_SRAM``, ``REFILL_VICTIM`` and
+                             ``WRITEBACKS`` zero in the same condition,
+                             otherwise checked by sums
+victim buffer after that     ``VB_HIGH_WATER`` zero in the same condition,
+                             otherwise 1 to 32 once a dirty eviction has
+                             occurred
+parking after that           ``HITS``, ``PARKED``, ``REPLAYED`` and
+                             ``STALL_CYCLES`` by sums only
+SRAM reset                   ``REISSUED`` zero without an SRAM reset
+unit status                  directory and spill ``STATUS`` zero once settled,
+                             the spill one only without an SRAM reset, whose
+                             generation bit is open
+transmit port                from the observed frames since the last core
+                             reset. ``FRAMES``, ``DELTAS_SENT`` and
+                             ``STATUS_SENT`` count them, ``DELTA_SEQ`` is one
+                             past the last delta sequence number,
+                             ``QUEUE_HIGH_WATER`` lies between the most deltas
+                             in one frame and 256, and ``ABORTED`` is at most
+                             the number of transmit resets.
+============================ ===================================================
+
+The checker applies the sums of the Specification's Counters section to the
+last reads of a case, made after the traffic has settled.
+
+Checker
+-------
+
+The checker reads the case, runs the model (or loads a result saved with
+``--save-expected``), decodes the observed file and prints each mismatch
+and a summary line. It exits with 0 when everything matches, 1 on any
+mismatch and 2 when a file cannot be read. A model warning counts as a
+mismatch, because the case then gives no verdict.
+
+Frames
+~~~~~~
+
+Every consumer frame must have a good frame check sequence, the header of
+the Specification's Transmit frames section with the addresses and ports of
+the transmit registers, a UDP length of 1 to 64 deltas that matches the
+frame, and zero in the reserved delta fields and flag bits. Frames of a port
+must not overlap or break the 12-byte gap. A frame with a bad frame check
+sequence is accepted only within a transmit or core reset window, and
+outside a core reset window each of its whole deltas must come again in a
+later good frame with the same delta sequence number and contents. Delta
+sequence numbers count up by one across the good frames of a port from 0,
+and restart at 0 only across a core reset window. The IP identification is
+not checked.
+
+Deltas
+~~~~~~
+
+Deltas are matched to the model per series. Within a series they must come
+in the model's order, and across series the order is free. A delta that is
+missing, repeated, out of order or not in the model is a mismatch, and every
+field of a matched delta is compared. The stale flag must be set when the
+delta was built stale or when its epoch differs from the epoch of the last
+status delta sent before it on that port (0 before the first), and clear
+otherwise.
+
+Status deltas must come in the model's order with reason, epoch, stale set
+and zero in every other field but departure and the sequence number. The one
+after a confirmed gap must end at the pins within 1,230 ns of the model's
+confirmation time. That is the Specification's 1.1 us from confirmation plus
+80 ns for release and crossing and 4 core cycles in the arbiter, which come
+before confirmation but after the model's time. The one after a core reset
+through ``RESET_CONTROL`` must end within 10 us of the release write. The
+one after a board reset is not timed.
+
+Time stamps and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The time base offset is unknown, so the checker takes it from the
+departures. Between board resets the departures minus the pin time of each
+delta's first byte must lie within a spread of 8 ticks (the Specification's
+4 ticks either way). The arrival stamp must then lie within 8 ticks after
+the last bit of the SFD of a copy of the message that was released within
+300 ns of the first copy. That copy is taken as the one forwarded.
+
+Where ``latency_limit_ns`` is given, every delta of a message released after
+``latency_after_ns`` must end at the pins within that limit of the last bit
+of the frame that carried the forwarded copy. With
+``miss_latency_limit_ns``, the first update of a series since the last core
+reset, which always misses, gets that limit instead.
+
+Host reads
+~~~~~~~~~~
+
+The observed host records must match ``host.cmds`` one for one. Each must
+start no earlier than its time and no later than the model's bound for it,
+which assumes 1.5 us per command. Its status must be the expected one, which
+is 0 unless the core is in reset (1) or may be (0 or 1), and a status other
+than 0 must come with zero data. A read with an expected value must return
+it, and a read with a predicted range must fall inside it. Reads of the
+transmit counters are compared with the observed frames, and the last reads
+of a case, made once the traffic has settled, must satisfy the sums of the
+Specification's Counters section.
+
+Reset windows
+~~~~~~~~~~~~~
+
+A core reset, through ``RESET_CONTROL`` or the board reset, has a window from
+2 us before its earliest start to 5 us after its latest end. Which messages
+inside it are lost cannot be known. A message released inside it, and every
+later message of a series that such a message touched until that series'
+next snapshot start outside the window, may build a delta or not. Such a
+delta is checked by these rules.
+
+- Its series and sequence number belong to such a message, and it comes at
+  most once and in sequence order within its series.
+- Its operation fits the message type, and side, price and quantity follow
+  the message (zero for clear and snapshot deltas).
+- It is stale unless its epoch is the port's current epoch.
+- After the status delta of a core reset, every delta of a series is stale
+  until a snapshot complete delta of that series has been sent.
+
+Every delta outside these sets is checked exactly, a status delta with
+reason core reset must follow each core reset, and the books and counters
+that the window makes open are read as ranges or not predicted. Receive
+resets leave the deltas exact, because the other line carries every
+message, and only open the counters of that line and the duplicates. SRAM
+and transmit resets leave every delta exact.
+
+Checker options
+~~~~~~~~~~~~~~~
+
+========================== ======================================================
+``checks`` key             Meaning
+========================== ======================================================
+latency_limit_ns           hit latency limit, as above
+miss_latency_limit_ns      miss latency limit for first updates
+latency_after_ns           latency is checked for messages released after this
+latency_series             list of ``[partition, series]`` to check, default all
+status_limit_ns            limit after a confirmed gap (default 1,230)
+reset_status_limit_ns      limit after a core reset release (default 10,000)
+arrival_copy_margin_ns     copies released this close to the first may carry the
+                           arrival stamp (default 300)
+arrival_lag_ticks          largest arrival lag after the SFD (default 8)
+departure_tolerance_ticks  departure error either way (default 4)
+counters_min               ``{name: value}``, last read at least that value
+counters_max               ``{name: value}``, last read at most that value
+counters_greater           ``[[name, name]]``, first last read above the second
+read_limits                ``[{name, time_ns, min, max}]`` for one timed read
+========================== ======================================================
+
+Names are written as ``P0.DIRECTORY.MISSES`` or ``P1.SPILL.VB_HIGH_WATER``.
+
+Cases
+-----
+
+Every case sends traffic on both partitions with the four receive clocks
+between -100 and +100 ppm, reads the host and line registers at the start,
+and ends with reads of every counter of both partitions and of one or two
+books per partition.
+
+=============== ================================================================
+Case            Covers
+=============== ================================================================
+basic           snapshots, then updates of every kind (insert at each level,
+                fall off level 3, change, delete, clear, no change, wrong
+                level field) on a few series, A and B skewed both ways
+cache_thrash    1,040 series in five sets of partition 0, about one miss per
+                625 ns, re-touched victims, back-to-back operations on one
+                missing series, and a second pass that refills from the SRAM;
+                a three-set thrash on partition 1
+errors          on one line at a time, with the good copy on the other: bad
+                FCS, bad message CRC, each filter failure, 47 and zero
+                messages, a truncated frame, RX_ER inside a message and inside
+                the FCS, unknown types, and line 1B disabled while its port is
+                changed
+gap             both lines losing a message, the same while the output queue is
+                deep, a late copy filling a hole under a longer
+                ``HOLD_CYCLES``, a gap confirmed by the hold timer, one
+                confirmed at once because the other line's clock has stopped,
+                three messages lost at once, and recovery by snapshot
+snapshot_gap    a snapshot losing a level message to a gap and staying stale,
+                and a snapshot of an evicted series parked behind its refill
+                while a gap is confirmed, so that it completes under its own
+                epoch and the series is stale afterwards
+evict_touch     a dirty least recently used series evicted by a miss in its set
+                and touched by the very next operation, in four patterns per
+                partition, then its book read back
+dirty_run       119 consecutive dirty misses with SRAM refills at the peak
+                rate from the first message of a frame, with no directory
+                stall allowed, and a run of 260 that must fill the victim
+                buffer and stall without losing anything
+idle_corrupt    both lines idle for 30 us, then a message with a bad CRC on one
+                line and the good copy up to 2.9 us later on the other
+heartbeat_wrap  heartbeats carrying N before message N, a lost tail found by
+                heartbeats, a tail lost on one line only, feeds starting at
+                2^31 - 25 and 2^32 - 90, and two messages lost across the wrap
+latency         single-message frames on idle ports with either line first,
+                hits within 1.5 us and first updates within 1.85 us
+resets          core, each receive line, SRAM, transmit and host reset alone in
+                mid-traffic, each followed at once by an access to its domain,
+                with a frame in flight at the transmit reset and write-backs
+                and refills in flight at the SRAM reset
+clock_loss      the receive clock of the lagging line of partition 0 and of the
+                leading line of partition 1 stopping for 20 us and 15 us, with
+                reads of the line and arbiter status meanwhile
+book_reads      host book reads of a series that hits, one evicted to the
+                SRAM, one never written and one on partition 1, during
+                updates of other series
+=============== ================================================================
+
+cache_thrash and dirty_run run for about 0.7 ms, because more than 1,024
+misses at the Specification's miss rate, and a warm-up that puts 400
+written-back series behind a full set of dirty ways, cannot be shorter. The
+others carry 40 us to 200 us of traffic. Host reads take most of each run.
+
+The miss latency of dirty_run cannot be measured at the pins, because the
+consumer port is busy at the peak rate. The case checks instead that
+``STALL_CYCLES`` is still 0 after the run of 119, that ``VB_HIGH_WATER``
+reaches 32 and ``STALL_CYCLES`` rises during the run of 260, and that no
+delta is lost.
+
+Running
+-------
+
+The cases are written, one run is checked and the checker's own test is run
+as follows.
+
+.. code-block:: sh
+
+   python3 scripts/gen_cases.py
+   python3 scripts/gen_cases.py --only gap
+   python3 scripts/check_case.py tests/cases/gap observed.txt
+   python3 model/check_faults.py
+
+The long case is written to ``build/model/long`` together with the model's
+result, which the checker can load instead of running the model again.
+
+.. code-block:: sh
+
+   python3 scripts/gen_cases.py --long --duration-us 27000
+   python3 scripts/check_case.py build/model/long observed.txt \
+       --expected build/model/long/expected.json
+
+The long case sends full 46-message frames on all four lines for the chosen
+time, every message changing one of 1,500 series per partition, with line
+0A 100 ppm fast. 27 ms gives 202,000 messages, which the model handles in
+about 25 s.
+
+``model/check_faults.py`` writes, for six of the cases, the observed file of
+an ideal design (``kobmodel.emulate``), which must pass, and then copies
+with one planted fault each: a wrong price, stale flag, crossed flag, epoch,
+arrival or departure time, a delta left out, swapped, added or repeated, a
+broken FCS, IP checksum or MAC address, a skipped delta sequence number, a
+missing or late status delta, late frames, a wrong counter, status, book
+word or sum, a missing read, a coverage counter at zero, a stall in the
+first dirty run, a fresh book after a core reset and a changed resend. Each
+must fail.

@@ -1,0 +1,410 @@
+#!/usr/bin/env python3
+"""Show that scripts/check_case.py passes an ideal run and catches each planted fault."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.join(HERE, '..')
+sys.path.insert(0, HERE)
+
+from kobmodel import emulate as em  # noqa: E402
+from kobmodel import engine as en  # noqa: E402
+from kobmodel import formats as fm  # noqa: E402
+from kobmodel import registers as rg  # noqa: E402
+
+
+class Observed:
+    def __init__(self, lines):
+        self.lines = list(lines)
+
+    def frames(self, partition=None):
+        for index, text in enumerate(self.lines):
+            parts = text.split()
+            if parts[0] == 'frame' and (partition is None or int(parts[1]) == partition):
+                yield index, int(parts[1]), float(parts[2]), bytes.fromhex(parts[3])
+
+    def set_frame(self, index, partition, time, data):
+        self.lines[index] = 'frame %d %.0f %s' % (partition, time, data.hex())
+
+    def rebuild(self, index, change):
+        """Apply change to the list of raw deltas of one frame and write the frame back."""
+        parts = self.lines[index].split()
+        partition, time, data = int(parts[1]), float(parts[2]), bytes.fromhex(parts[3])
+        parsed = fm.parse_frame(data)
+        raws = [bytearray(data[42 + 32 * i:74 + 32 * i]) for i in range(len(parsed['deltas']))]
+        raws = change(raws)
+        self.set_frame(index, partition, time, fm.consumer_frame(partition, [bytes(r) for r in raws],
+                                                                 ip_id=parsed['ip_id']))
+
+    def data_delta(self, partition=0, skip=3, want=None):
+        """Index of a frame and slot holding a data delta, after skipping a few."""
+        for index, p, _, data in self.frames(partition):
+            for slot, delta in enumerate(fm.parse_frame(data)['deltas']):
+                if delta['op'] != fm.OP_STATUS and (want is None or want(delta)):
+                    if skip == 0:
+                        return index, slot, delta
+                    skip -= 1
+        raise LookupError('no data delta')
+
+    def host_record(self, name, last=True):
+        addr = rg.lookup(name)
+        found = [i for i, text in enumerate(self.lines)
+                 if text.split()[0] == 'read' and int(text.split()[1], 16) == addr]
+        if not found:
+            raise LookupError(name)
+        return found[-1] if last else found[0]
+
+
+def set_field(raw, offset, size, value):
+    raw[offset:offset + size] = (value % (1 << (8 * size))).to_bytes(size, 'big')
+
+
+def fault_price(obs):
+    index, slot, _ = obs.data_delta()
+
+    def change(raws):
+        set_field(raws[slot], 8, 4, int.from_bytes(raws[slot][8:12], 'big') + 1)
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_stale(obs):
+    index, slot, _ = obs.data_delta(skip=20)
+
+    def change(raws):
+        raws[slot][7] ^= 0x08
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_crossed(obs):
+    index, slot, _ = obs.data_delta(skip=7)
+
+    def change(raws):
+        raws[slot][7] |= 0x10
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_epoch(obs):
+    index, slot, _ = obs.data_delta(skip=11)
+
+    def change(raws):
+        set_field(raws[slot], 30, 2, int.from_bytes(raws[slot][30:32], 'big') + 1)
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_drop_delta(obs):
+    for index, _, _, data in obs.frames(0):
+        deltas = fm.parse_frame(data)['deltas']
+        if len(deltas) > 2 and all(d['op'] != fm.OP_STATUS for d in deltas):
+            obs.rebuild(index, lambda raws: raws[:1] + raws[2:])
+            return
+    raise LookupError('no frame of three deltas')
+
+
+def fault_swap(obs):
+    """Swap the contents of two deltas of one series, keeping the slots' numbers and times."""
+    seen = {}
+    for index, _, _, data in obs.frames(0):
+        for slot, delta in enumerate(fm.parse_frame(data)['deltas']):
+            if delta['op'] == fm.OP_STATUS:
+                continue
+            if delta['series'] in seen and seen[delta['series']][0] == index:
+                first = seen[delta['series']][1]
+
+                def change(raws, first=first, slot=slot):
+                    a, b = bytes(raws[first]), bytes(raws[slot])
+                    raws[first][0:20] = b[0:20]
+                    raws[first][28:32] = b[28:32]
+                    raws[slot][0:20] = a[0:20]
+                    raws[slot][28:32] = a[28:32]
+                    return raws
+                obs.rebuild(index, change)
+                return
+            seen[delta['series']] = (index, slot)
+    raise LookupError('no frame with two deltas of one series')
+
+
+def fault_drop_status(obs):
+    for index, _, _, data in obs.frames(0):
+        deltas = fm.parse_frame(data)['deltas']
+        for slot, delta in enumerate(deltas):
+            if delta['op'] == fm.OP_STATUS and delta['epoch'] > 0:
+                if len(deltas) == 1:
+                    del obs.lines[index]
+                else:
+                    obs.rebuild(index, lambda raws, slot=slot: raws[:slot] + raws[slot + 1:])
+                return
+    raise LookupError('no status delta after a gap')
+
+
+def fault_status_epoch(obs):
+    for index, _, _, data in obs.frames(0):
+        for slot, delta in enumerate(fm.parse_frame(data)['deltas']):
+            if delta['op'] == fm.OP_STATUS:
+                def change(raws, slot=slot):
+                    raws[slot][31] ^= 1
+                    return raws
+                obs.rebuild(index, change)
+                return
+
+
+def fault_status_late(obs):
+    """A design whose status delta falls due 2 us after the gap is confirmed."""
+    obs.lines = em.emulate(obs.stimulus, obs.result, status_ns=2000.0)
+
+
+def fault_fcs(obs):
+    index, partition, time, data = list(obs.frames(0))[5]
+    obs.set_frame(index, partition, time, data[:-1] + bytes([data[-1] ^ 0xFF]))
+
+
+def fault_ip_checksum(obs):
+    index, partition, time, data = list(obs.frames(1))[3]
+    data = bytearray(data[:-4])
+    data[24] ^= 0x01
+    obs.set_frame(index, partition, time, bytes(data) + fm.crc32(data).to_bytes(4, 'little'))
+
+
+def fault_dst_mac(obs):
+    index, partition, time, data = list(obs.frames(1))[4]
+    data = bytearray(data[:-4])
+    data[5] ^= 0x01
+    obs.set_frame(index, partition, time, bytes(data) + fm.crc32(data).to_bytes(4, 'little'))
+
+
+def fault_repeat_frame(obs):
+    frames = list(obs.frames(0))
+    index, partition, time, data = frames[-1]
+    obs.lines.append('frame %d %.0f %s' % (partition, time + 20000, data.hex()))
+
+
+def fault_dseq(obs):
+    index, slot, _ = obs.data_delta(skip=9)
+
+    def change(raws):
+        set_field(raws[slot], 24, 4, int.from_bytes(raws[slot][24:28], 'big') + 1)
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_arrival(obs):
+    index, slot, _ = obs.data_delta(skip=13)
+
+    def change(raws):
+        set_field(raws[slot], 16, 4, int.from_bytes(raws[slot][16:20], 'big') + 20)
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_departure(obs):
+    index, slot, _ = obs.data_delta(skip=17)
+
+    def change(raws):
+        set_field(raws[slot], 20, 4, int.from_bytes(raws[slot][20:24], 'big') + 12)
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_extra(obs):
+    """A delta with a sequence number that no message carried, added to the last frame of the port."""
+    frames = list(obs.frames(0))
+    index = frames[-1][0]
+    _, _, delta = obs.data_delta(skip=2)
+
+    def change(raws):
+        extra = bytearray(raws[-1])
+        extra[0:20] = fm.delta(delta['series'], delta['seq'] + 100000, delta['op'], delta['side'],
+                               delta['level'], delta['stale'], delta['price'], delta['qty'])[0:20]
+        set_field(extra, 20, 4, int.from_bytes(extra[20:24], 'big') + 32)
+        set_field(extra, 24, 4, int.from_bytes(extra[24:28], 'big') + 1)
+        return raws + [extra]
+    obs.rebuild(index, change)
+
+
+def fault_late(obs):
+    """Send every consumer frame after the warm-up 700 ns later, departure times included."""
+    frames = list(obs.frames())
+    cut = frames[len(frames) // 2][2]
+    for index, partition, time, data in frames:
+        if time >= cut:
+            obs.set_frame(index, partition, time + 700, data)
+
+            def change(raws):
+                for raw in raws:
+                    set_field(raw, 20, 4, int.from_bytes(raw[20:24], 'big') + round(700 / 8))
+                return raws
+            obs.rebuild(index, change)
+
+
+def fault_read_value(obs):
+    index = obs.host_record('P0.DECODER.OPERATIONS')
+    parts = obs.lines[index].split()
+    parts[3] = '%08x' % (int(parts[3], 16) + 1)
+    obs.lines[index] = ' '.join(parts)
+
+
+def fault_read_status(obs):
+    index = obs.host_record('P1.ARBITER.FORWARDED')
+    parts = obs.lines[index].split()
+    parts[2] = '01'
+    obs.lines[index] = ' '.join(parts)
+
+
+def fault_book_word(obs):
+    index = obs.host_record('P0.BOOK_WORD[0]', last=False)
+    parts = obs.lines[index].split()
+    parts[3] = '%08x' % (int(parts[3], 16) ^ 0x10)
+    obs.lines[index] = ' '.join(parts)
+
+
+def fault_missing_read(obs):
+    del obs.lines[obs.host_record('P0.ARBITER.GAPS')]
+
+
+def fault_invariant(obs):
+    for name in ('P1.DIRECTORY.HITS',):
+        index = obs.host_record(name)
+        parts = obs.lines[index].split()
+        parts[3] = '%08x' % (int(parts[3], 16) + 1)
+        obs.lines[index] = ' '.join(parts)
+
+
+def fault_coverage(obs):
+    moved = None
+    for name in ('P0.SPILL.REFILL_VICTIM', 'P0.SPILL.REFILL_EMPTY'):
+        index = obs.host_record(name)
+        parts = obs.lines[index].split()
+        value = int(parts[3], 16)
+        parts[3] = '%08x' % (0 if moved is None else value + moved)
+        moved = value if moved is None else moved
+        obs.lines[index] = ' '.join(parts)
+
+
+def fault_stall(obs):
+    index = obs.host_record('P0.DIRECTORY.STALL_CYCLES', last=False)
+    parts = obs.lines[index].split()
+    parts[3] = '%08x' % 5
+    obs.lines[index] = ' '.join(parts)
+
+
+def fault_reset_stale(obs):
+    """Clear the stale flag of the first delta of a series after the core reset."""
+    windows = obs.windows
+    for index, _, time, data in obs.frames(0):
+        if time < windows[-1][1]:
+            continue
+        for slot, delta in enumerate(fm.parse_frame(data)['deltas']):
+            if delta['op'] == fm.OP_SNAPSHOT_START:
+                def change(raws, slot=slot):
+                    raws[slot][7] &= ~0x08
+                    return raws
+                obs.rebuild(index, change)
+                return
+    raise LookupError('no snapshot start after the core reset')
+
+
+def fault_resend(obs):
+    """Change the price of the first delta of the frame that follows a frame cut by a transmit reset."""
+    frames = list(obs.frames(0))
+    for number, (index, partition, time, data) in enumerate(frames):
+        if not fm.fcs_ok(data):
+            following = frames[number + 1][0]
+
+            def change(raws):
+                set_field(raws[0], 8, 4, int.from_bytes(raws[0][8:12], 'big') ^ 0x100)
+                return raws
+            obs.rebuild(following, change)
+            return
+    raise LookupError('no frame cut by a transmit reset')
+
+
+def fault_garbage(obs):
+    obs.lines.insert(3, 'frame 0 12x4 0011')
+
+
+FAULTS = [
+    ('basic', fault_price, 'price of one delta changed'),
+    ('basic', fault_stale, 'stale flag of one delta flipped'),
+    ('basic', fault_crossed, 'crossed-book flag set'),
+    ('basic', fault_epoch, 'build epoch of one delta changed'),
+    ('basic', fault_drop_delta, 'one delta left out of a frame'),
+    ('basic', fault_swap, 'two deltas of one series swapped'),
+    ('basic', fault_fcs, 'frame check sequence broken'),
+    ('basic', fault_ip_checksum, 'IPv4 header checksum broken'),
+    ('basic', fault_dst_mac, 'destination MAC changed'),
+    ('basic', fault_repeat_frame, 'last frame sent twice'),
+    ('basic', fault_dseq, 'delta sequence number skipped'),
+    ('basic', fault_arrival, 'arrival time 20 ticks late'),
+    ('basic', fault_departure, 'departure time 12 ticks late'),
+    ('basic', fault_extra, 'delta that no message caused'),
+    ('basic', fault_read_value, 'counter read one too high'),
+    ('basic', fault_read_status, 'read answered with status 1'),
+    ('basic', fault_book_word, 'book word read back wrong'),
+    ('basic', fault_missing_read, 'host read left out'),
+    ('basic', fault_invariant, 'HITS one too high'),
+    ('gap', fault_drop_status, 'status delta of a gap left out'),
+    ('gap', fault_status_epoch, 'epoch of a status delta changed'),
+    ('gap', fault_status_late, 'status delta due 2 us after a gap'),
+    ('latency', fault_late, 'consumer frames 700 ns late'),
+    ('cache_thrash', fault_coverage, 'no refill from the victim buffer'),
+    ('dirty_run', fault_stall, 'directory stalled in the first run'),
+    ('resets', fault_reset_stale, 'book marked fresh after a core reset before its snapshot'),
+    ('resets', fault_resend, 'resent frame differs from the one cut by the reset'),
+    ('basic', fault_garbage, 'unreadable line'),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--cases', default=os.path.join(ROOT, 'tests', 'cases'))
+    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'model', 'faults'))
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    script = os.path.join(ROOT, 'scripts', 'check_case.py')
+
+    clean = {}
+    failures = 0
+    for name in sorted({case for case, _, _ in FAULTS}):
+        folder = os.path.join(args.cases, name)
+        stimulus = en.load_case(folder)
+        result = en.simulate(stimulus)
+        lines = em.emulate(stimulus, result)
+        clean[name] = (folder, result, lines)
+        path = os.path.join(args.work, name + '.observed')
+        with open(path, 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        code = subprocess.run([sys.executable, script, folder, path], capture_output=True, text=True)
+        status = 'ok' if code.returncode == 0 else 'FAILED'
+        failures += code.returncode != 0
+        print('%-13s ideal run          exit %d  %s' % (name, code.returncode, status))
+        if code.returncode:
+            print(code.stdout)
+
+    for number, (name, fault, text) in enumerate(FAULTS):
+        folder, result, lines = clean[name]
+        observed = Observed(lines)
+        observed.windows = result.windows
+        observed.stimulus = en.load_case(folder)
+        observed.result = result
+        fault(observed)
+        path = os.path.join(args.work, '%s.%s.observed' % (name, fault.__name__[len('fault_'):]))
+        with open(path, 'w') as handle:
+            handle.write('\n'.join(observed.lines) + '\n')
+        code = subprocess.run([sys.executable, script, folder, path, '--errors', '1'],
+                              capture_output=True, text=True)
+        caught = code.returncode in (1, 2)
+        failures += not caught
+        first = (code.stdout.splitlines() or [''])[0] if code.returncode == 1 else code.stderr.strip()
+        print('%-13s %-55s exit %d  %s' % (name, text, code.returncode, first[:110] if caught else 'NOT CAUGHT'))
+    print('%d passed, %d failed' % (len(clean) + len(FAULTS) - failures, failures))
+    return 1 if failures else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,126 @@
+from . import formats as fm
+
+# operation kinds
+KIND_NEW = 0
+KIND_CHANGE = 1
+KIND_DELETE = 2
+KIND_CLEAR = 3
+KIND_SNAPSHOT_START = 4
+KIND_SNAPSHOT_END = 5
+KIND_READ = 6
+
+KIND_OF_TYPE = {fm.NEW: KIND_NEW, fm.CHANGE: KIND_CHANGE, fm.DELETE: KIND_DELETE,
+                fm.CLEAR: KIND_CLEAR, fm.SNAPSHOT_START: KIND_SNAPSHOT_START,
+                fm.SNAPSHOT_END: KIND_SNAPSHOT_END}
+
+LEVELS = 4
+
+
+class Record:
+    __slots__ = ('series', 'bid', 'ask', 'snap_epoch', 'snap_open', 'fresh', 'written')
+
+    def __init__(self, series):
+        self.series = series
+        self.written = False
+        self.bid = []
+        self.ask = []
+        self.snap_epoch = 0
+        self.snap_open = False
+        self.fresh = False
+
+    def copy(self):
+        other = Record(self.series)
+        other.bid = list(self.bid)
+        other.ask = list(self.ask)
+        other.snap_epoch = self.snap_epoch
+        other.snap_open = self.snap_open
+        other.fresh = self.fresh
+        other.written = self.written
+        return other
+
+    def stale(self, epoch):
+        return not (self.fresh and self.snap_epoch == epoch)
+
+    def book(self):
+        return {'bid': list(self.bid), 'ask': list(self.ask), 'snap_open': self.snap_open,
+                'fresh': self.fresh, 'snap_epoch': self.snap_epoch}
+
+    def spare(self):
+        bid_valid = (1 << len(self.bid)) - 1
+        ask_valid = (1 << len(self.ask)) - 1
+        return ((self.series >> 8) | (bid_valid << 8) | (ask_valid << 12) | (self.snap_epoch << 16)
+                | (int(self.snap_open) << 32) | (int(self.fresh) << 33))
+
+    def words(self):
+        """Bits 31:0 of the 16 record words, None where a written record's level is not valid."""
+        if not self.written:
+            return [0] * 16
+        words = [None] * 16
+        for side, levels in enumerate((self.bid, self.ask)):
+            for level, (price, qty) in enumerate(levels):
+                words[8 * side + 2 * level] = price
+                words[8 * side + 2 * level + 1] = qty
+        return words
+
+
+def better(side, a, b):
+    return a > b if side == 0 else a < b
+
+
+def update(record, kind, side, level, price, qty, epoch):
+    """Apply one operation. Returns (op, level, price, qty) of the delta, or None."""
+    if kind == KIND_READ:
+        return None
+
+    if kind == KIND_CLEAR:
+        if record.bid or record.ask:
+            record.bid = []
+            record.ask = []
+            return (fm.OP_CLEAR, 0, 0, 0)
+        return None
+
+    if kind == KIND_SNAPSHOT_START:
+        record.bid = []
+        record.ask = []
+        record.snap_open = True
+        record.fresh = False
+        record.snap_epoch = epoch
+        return (fm.OP_SNAPSHOT_START, 0, 0, 0)
+
+    if kind == KIND_SNAPSHOT_END:
+        done = record.snap_open and record.snap_epoch == epoch
+        record.snap_open = False
+        if done:
+            record.fresh = True
+            return (fm.OP_SNAPSHOT_COMPLETE, 0, 0, 0)
+        return None
+
+    levels = record.ask if side else record.bid
+    found = None
+    for index, (level_price, _) in enumerate(levels):
+        if level_price == price:
+            found = index
+            break
+
+    if kind in (KIND_NEW, KIND_CHANGE):
+        if found is not None:
+            if levels[found][1] != qty:
+                levels[found] = (price, qty)
+                return (fm.OP_CHANGE, found, price, qty)
+            return None
+        if kind == KIND_CHANGE:
+            return None
+        position = sum(1 for level_price, _ in levels if better(side, level_price, price))
+        if position >= LEVELS:
+            return None
+        levels.insert(position, (price, qty))
+        del levels[LEVELS:]
+        return (fm.OP_INSERT, position, price, qty)
+
+    if kind == KIND_DELETE:
+        if found is None:
+            return None
+        del levels[found]
+        return (fm.OP_DELETE, found, price, 0)
+
+    raise ValueError('unknown operation kind %r' % kind)

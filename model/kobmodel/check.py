@@ -1,0 +1,585 @@
+import json
+import os
+import statistics
+
+from . import engine as en
+from . import formats as fm
+from . import registers as rg
+
+MOD = 1 << 32
+FIELDS = ('series', 'seq', 'op', 'side', 'level', 'price', 'qty', 'epoch', 'crossed', 'locked', 'age')
+
+
+class ParseError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self, name, limit=40):
+        self.name = name
+        self.limit = limit
+        self.errors = []
+        self.figures = {}
+
+    def error(self, text):
+        self.errors.append(text)
+
+    def summary(self):
+        figures = ', '.join('%s %s' % (k, v) for k, v in self.figures.items())
+        state = 'PASS' if not self.errors else 'FAIL, %d mismatches' % len(self.errors)
+        return 'check_case %s: %s (%s)' % (self.name, state, figures)
+
+
+def signed(value):
+    value %= MOD
+    return value - MOD if value >= 1 << 31 else value
+
+
+def read_observed(path):
+    frames = {0: [], 1: []}
+    host = []
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.strip()
+            if not text or text.startswith('#'):
+                continue
+            parts = text.split()
+            try:
+                if parts[0] == 'frame' and len(parts) == 4:
+                    partition = int(parts[1])
+                    if partition not in (0, 1):
+                        raise ValueError('partition %d' % partition)
+                    frames[partition].append((float(parts[2]), bytes.fromhex(parts[3])))
+                elif parts[0] == 'read' and len(parts) == 5:
+                    status = None if parts[2] == 'none' else int(parts[2], 16)
+                    data = None if parts[3] == '-' else int(parts[3], 16)
+                    host.append({'kind': 'read', 'addr': int(parts[1], 16), 'status': status, 'data': data,
+                                 'time': float(parts[4])})
+                elif parts[0] == 'write' and len(parts) == 4:
+                    status = None if parts[2] == 'none' else int(parts[2], 16)
+                    host.append({'kind': 'write', 'addr': int(parts[1], 16), 'status': status,
+                                 'time': float(parts[3])})
+                else:
+                    raise ValueError('unknown record')
+            except (ValueError, IndexError) as error:
+                raise ParseError('%s line %d: %s: %s' % (path, number, error, text[:80]))
+    for partition in frames:
+        frames[partition].sort(key=lambda item: item[0])
+    return frames, host
+
+
+def delta_times(start, slot, tx_byte_ns):
+    first = start + (fm.PREAMBLE_BYTES + fm.HEADER_BYTES + fm.DELTA_BYTES * slot) * tx_byte_ns
+    return first, first + fm.DELTA_BYTES * tx_byte_ns
+
+
+def check(case_dir, observed_path, expected=None, result=None):
+    name = os.path.basename(os.path.normpath(case_dir))
+    report = Report(name)
+    try:
+        stimulus = en.load_case(case_dir)
+    except (OSError, ValueError, KeyError) as error:
+        raise ParseError('case %s: %s' % (case_dir, error))
+    frames, host = read_observed(observed_path)
+    if result is None:
+        if expected is not None:
+            with open(expected) as handle:
+                result = en.Result.from_json(json.load(handle))
+        else:
+            result = en.simulate(stimulus)
+    for warning in result.warnings:
+        report.error('model: the case keeps no margin here: %s' % warning)
+
+    checks = stimulus.checks
+    timeline = en.Timeline(stimulus, [])
+    tx_byte_ns = en.BYTE_NS / (1 + stimulus.clk_osc_ppm * 1e-6)
+    tick_per_ns = 1.0 / tx_byte_ns
+    core_windows = [tuple(w) for w in result.windows]
+    tx_windows = core_windows + timeline.windows('tx')
+    segment_starts = sorted(s for s, _ in timeline.board)
+    observed_release = {index: record['time'] for index, record in enumerate(host)}
+
+    ports = {}
+    for partition in (0, 1):
+        ports[partition] = check_port(partition, frames[partition], result, timeline, checks, report,
+                                      tx_byte_ns, tick_per_ns, core_windows, tx_windows, segment_starts,
+                                      observed_release)
+    check_host(stimulus, result, host, ports, report, timeline)
+
+    report.figures['frames'] = sum(len(frames[p]) for p in (0, 1))
+    report.figures['deltas'] = sum(p['deltas'] for p in ports.values())
+    report.figures['status'] = sum(p['status'] for p in ports.values())
+    report.figures['host'] = len(host)
+    latencies = [p['latency'] for p in ports.values() if p['latency'] is not None]
+    if latencies:
+        report.figures['max latency'] = '%.0f ns' % max(latencies)
+    return report
+
+
+def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, tick_per_ns, core_windows,
+               tx_windows, segment_starts, observed_release):
+    label = 'P%d' % partition
+    error = lambda text: report.error('%s %s' % (label, text))
+    header = header_values(partition, timeline)
+
+    # frames and their deltas in send order
+    sent = []
+    bad = []
+    previous_end = None
+    for number, (start, data) in enumerate(frames):
+        parsed = fm.parse_frame(data)
+        end = start + (fm.PREAMBLE_BYTES + len(data)) * tx_byte_ns
+        if previous_end is not None and start < previous_end + fm.INTERFRAME_BYTES * tx_byte_ns - 1:
+            error('frame at %.0f ns starts before the previous frame and its gap have ended' % start)
+        previous_end = end
+        if not parsed['fcs_ok']:
+            if not en.in_windows(start, tx_windows) and not en.in_windows(end, tx_windows):
+                error('frame at %.0f ns has a bad FCS outside every reset window' % start)
+            bad.append((start, parsed))
+            continue
+        for text in parsed['errors']:
+            error('frame at %.0f ns: %s' % (start, text))
+        for key, value in header.items():
+            if parsed[key] != value:
+                error('frame at %.0f ns: %s is 0x%x, expected 0x%x' % (start, key, parsed[key], value))
+        for slot, delta in enumerate(parsed['deltas']):
+            raw = data[fm.HEADER_BYTES + 32 * slot:fm.HEADER_BYTES + 32 * slot + 32]
+            first, last = delta_times(start, slot, tx_byte_ns)
+            sent.append({'delta': delta, 'flags': raw[7], 'start': start, 'slot': slot, 'first': first,
+                         'last': last, 'frame': number, 'slots': len(parsed['deltas'])})
+
+    # delta sequence numbers
+    expected_dseq = 0
+    previous = None
+    for item in sent:
+        dseq = item['delta']['dseq']
+        if dseq != expected_dseq:
+            restarted = dseq == 0 and previous is not None and any(
+                s <= item['start'] and e >= previous['start'] for s, e in core_windows)
+            if not restarted:
+                error('delta sequence %d at %.0f ns where %d was due' % (dseq, item['first'], expected_dseq))
+        expected_dseq = (dseq + 1) % MOD
+        previous = item
+
+    # deltas of frames that failed must come again with the same numbers
+    good_keys = {}
+    for item in sent:
+        good_keys.setdefault(item['delta']['dseq'], []).append(item)
+    for start, parsed in bad:
+        if en.in_windows(start, core_windows):
+            continue
+        for delta in parsed['deltas']:
+            later = [i for i in good_keys.get(delta['dseq'], []) if i['start'] > start]
+            if delta['op'] == fm.OP_STATUS:
+                if not any(i['delta']['op'] == fm.OP_STATUS and i['start'] > start
+                           and i['delta']['epoch'] == delta['epoch'] for i in sent):
+                    error('status delta of the failed frame at %.0f ns is never sent again' % start)
+                continue
+            if not any(all(i['delta'][k] == delta[k] for k in FIELDS) for i in later):
+                error('delta %d (series %d seq %d) of the failed frame at %.0f ns is never sent again '
+                      'with the same number' % (delta['dseq'], delta['series'], delta['seq'], start))
+
+    # The time base starts at an unknown moment, so its offset from pin time is taken from the
+    # departures of each board-reset segment, which lie within 4 ticks of the pins.
+    offsets = {}
+    segments = {}
+    for item in sent:
+        segment = sum(1 for s in segment_starts if s <= item['first'])
+        value = signed(item['delta']['departure'] - round(item['first'] * tick_per_ns))
+        segments.setdefault(segment, []).append((value, item))
+    spread = checks.get('departure_tolerance_ticks', 4)
+    for segment, values in segments.items():
+        low = min(v for v, _ in values)
+        high = max(v for v, _ in values)
+        offsets[segment] = (high - spread - 1, low + spread + 1)
+        if high - low > 2 * spread + 1:
+            middle = statistics.median_low([v for v, _ in values])
+            worst = max(values, key=lambda item: abs(item[0] - middle))
+            error('departure %d of delta %d is %d ticks off the time base of the other deltas'
+                  % (worst[1]['delta']['departure'], worst[1]['delta']['dseq'], worst[0] - middle))
+
+    def arrival_window(time):
+        segment = sum(1 for s in segment_starts if s <= time)
+        if segment not in offsets:
+            return None
+        base = round(time * tick_per_ns)
+        return base + offsets[segment][0], base + offsets[segment][1] + arrival_lag
+
+    arrival_lag = checks.get('arrival_lag_ticks', 8)
+    copy_margin = checks.get('arrival_copy_margin_ns', en.LINE_MARGIN_NS)
+
+    # status deltas and the stale flag by the send-time rule
+    model = result.deltas[partition]
+    info = result.delta_info[partition]
+    model_status = [(d, i) for d, i in zip(model, info) if i['kind'] == 'status']
+    observed_status = [item for item in sent if item['delta']['op'] == fm.OP_STATUS]
+    status_limit = checks.get('status_limit_ns', en.STATUS_GAP_NS)
+    reset_limit = checks.get('reset_status_limit_ns', en.STATUS_LIMIT_NS)
+    for index, (delta, extra) in enumerate(model_status):
+        if index >= len(observed_status):
+            error('status delta %d (reason %d epoch %d) never sent' % (index, delta['reason'], delta['epoch']))
+            continue
+        got = observed_status[index]['delta']
+        for key in ('series', 'seq', 'side', 'level', 'stale', 'price', 'qty', 'epoch', 'crossed',
+                    'locked', 'age', 'arrival'):
+            want = 0 if key == 'arrival' else delta[key]
+            if got[key] != want:
+                error('status delta %d: %s is %d, expected %d' % (index, key, got[key], want))
+        trigger = extra['trigger_ns']
+        limit = status_limit
+        if extra.get('cause') == 'board':
+            continue
+        if extra.get('cause') == 'host':
+            limit = reset_limit
+            if extra.get('release_command') in observed_release:
+                trigger = observed_release[extra['release_command']]
+        if observed_status[index]['last'] - trigger > limit:
+            error('status delta %d (epoch %d) at the pins %.0f ns after its cause, limit %.0f ns'
+                  % (index, delta['epoch'], observed_status[index]['last'] - trigger, limit))
+    for item in observed_status[len(model_status):]:
+        error('status delta at %.0f ns (reason %d epoch %d) not expected'
+              % (item['first'], item['delta']['level'], item['delta']['epoch']))
+
+    # data deltas per series, exact order within a series
+    expected_by_series = {}
+    for delta, extra in zip(model, info):
+        if extra['kind'] == 'data':
+            expected_by_series.setdefault(delta['series'], []).append((delta, extra))
+    position = {series: 0 for series in expected_by_series}
+    loose = result.loose[partition]
+    epoch_now = 0
+    fresh_since_reset = None
+    latency_limit = checks.get('latency_limit_ns')
+    miss_limit = checks.get('miss_latency_limit_ns')
+    latency_after = checks.get('latency_after_ns', 0)
+    latency_series = checks.get('latency_series')
+    worst = None
+    data_count = 0
+    reset_times = [r['start'][1] for r in result.resets if r['domain'] == 'core']
+    for item in sent:
+        got = item['delta']
+        if item['flags'] & 0xC0:
+            error('delta %d has flag bits 7:6 set' % got['dseq'])
+        if got['op'] == fm.OP_STATUS:
+            epoch_now = got['epoch']
+            if got['level'] == fm.REASON_CORE_RESET:
+                fresh_since_reset = set()
+            continue
+        data_count += 1
+        series = got['series']
+        expected_list = expected_by_series.get(series, [])
+        index = position.get(series, 0)
+        match = None
+        for j in range(index, len(expected_list)):
+            if expected_list[j][0]['seq'] == got['seq']:
+                match = j
+                break
+        entry = None
+        if match is not None:
+            for skipped in expected_list[index:match]:
+                if not skipped[1]['optional']:
+                    error('series %d: delta of seq %d missing before seq %d'
+                          % (series, skipped[0]['seq'], got['seq']))
+            position[series] = match + 1
+            delta, extra = expected_list[match]
+            if extra['optional']:
+                entry = loose.get((series, got['seq']))
+            else:
+                for key in FIELDS:
+                    if got[key] != delta[key]:
+                        error('series %d seq %d: %s is %d, expected %d'
+                              % (series, got['seq'], key, got[key], delta[key]))
+                want_stale = int(bool(delta['stale']) or got['epoch'] != epoch_now)
+                if got['stale'] != want_stale:
+                    error('series %d seq %d: stale is %d, expected %d (built %d, epoch %d, port epoch %d)'
+                          % (series, got['seq'], got['stale'], want_stale, delta['stale'], got['epoch'],
+                             epoch_now))
+                copies = extra['copies']
+                first = extra['first_ns']
+        elif (series, got['seq']) in loose:
+            entry = loose[(series, got['seq'])]
+        else:
+            seen = any(d['seq'] == got['seq'] for d, _ in expected_list[:index])
+            error('series %d seq %d: %s delta at %.0f ns' % (series, got['seq'],
+                                                              'repeated or reordered' if seen else 'unexpected',
+                                                              item['first']))
+            continue
+        if entry is not None:
+            check_loose(got, entry, error)
+            copies = entry['copies']
+            first = entry['first_ns']
+            if got['epoch'] != epoch_now and not got['stale']:
+                error('series %d seq %d: sent clear with epoch %d while the port epoch is %d'
+                      % (series, got['seq'], got['epoch'], epoch_now))
+
+        # after a core reset a book is stale until its own snapshot completes
+        if fresh_since_reset is not None and any(first >= t for t in reset_times):
+            if got['op'] == fm.OP_SNAPSHOT_COMPLETE:
+                fresh_since_reset.add(series)
+            elif got['op'] == fm.OP_SNAPSHOT_START:
+                fresh_since_reset.discard(series)
+            elif series not in fresh_since_reset and not got['stale']:
+                error('series %d seq %d: clear of stale after a core reset before its snapshot completed'
+                      % (series, got['seq']))
+
+        # the arrival stamp names the forwarded copy among those released close to the first
+        forwarded = []
+        windows_seen = []
+        for release, sfd, frame_end in copies:
+            if release > first + copy_margin:
+                continue
+            window = arrival_window(sfd)
+            if window is None:
+                forwarded.append(frame_end)
+                continue
+            windows_seen.append(signed(got['arrival'] - window[0]))
+            if 0 <= signed(got['arrival'] - window[0]) <= window[1] - window[0]:
+                forwarded.append(frame_end)
+        if not forwarded:
+            error('series %d seq %d: arrival %d is %s ticks after the earliest allowed stamp of every copy'
+                  % (series, got['seq'], got['arrival'], windows_seen))
+            continue
+
+        limit = miss_limit if extra_first_touch(match, expected_list, entry) and miss_limit else latency_limit
+        if limit is not None and first >= latency_after and entry is None and (
+                latency_series is None or [partition, series] in latency_series):
+            latency = item['last'] - max(forwarded)
+            worst = latency if worst is None else max(worst, latency)
+            if latency > limit:
+                error('series %d seq %d: latency %.0f ns over the limit of %.0f ns'
+                      % (series, got['seq'], latency, limit))
+
+    for series, expected_list in expected_by_series.items():
+        for delta, extra in expected_list[position[series]:]:
+            if not extra['optional']:
+                error('series %d seq %d: delta never sent (op %d)' % (series, delta['seq'], delta['op']))
+
+    return {'deltas': len(sent), 'status': len(observed_status), 'data': data_count, 'latency': worst,
+            'sent': sent, 'bad': bad}
+
+
+def extra_first_touch(match, expected_list, entry):
+    if entry is not None or match is None:
+        return False
+    return bool(expected_list[match][1].get('first_touch'))
+
+
+def check_loose(got, entry, error):
+    allowed = {fm.NEW: (fm.OP_INSERT, fm.OP_CHANGE), fm.CHANGE: (fm.OP_CHANGE,), fm.DELETE: (fm.OP_DELETE,),
+               fm.CLEAR: (fm.OP_CLEAR,), fm.SNAPSHOT_START: (fm.OP_SNAPSHOT_START,),
+               fm.SNAPSHOT_END: (fm.OP_SNAPSHOT_COMPLETE,)}.get(entry['type'], ())
+    where = 'series %d seq %d' % (got['series'], got['seq'])
+    if got['op'] not in allowed:
+        error('%s: op %d cannot come from a message of type %d' % (where, got['op'], entry['type']))
+        return
+    if got['op'] in (fm.OP_INSERT, fm.OP_CHANGE, fm.OP_DELETE):
+        want = (entry['side'], entry['price'], 0 if got['op'] == fm.OP_DELETE else entry['qty'])
+        if (got['side'], got['price'], got['qty']) != want:
+            error('%s: side, price and quantity %s do not follow the message %s'
+                  % (where, (got['side'], got['price'], got['qty']), want))
+    elif (got['side'], got['level'], got['price'], got['qty']) != (0, 0, 0, 0):
+        error('%s: a book-wide delta carries side, level, price or quantity' % where)
+    if got['crossed'] or got['locked'] or got['age']:
+        error('%s: reserved fields set' % where)
+
+
+def header_values(partition, timeline):
+    value = lambda name: timeline.value(rg.address(partition, 'tx', name), en.INFINITY)
+    ports = value('PORTS')
+    return {'dst_mac': (value('DST_MAC_HI') & 0xFFFF) << 32 | value('DST_MAC_LO'),
+            'src_mac': (value('SRC_MAC_HI') & 0xFFFF) << 32 | value('SRC_MAC_LO'),
+            'src_ip': value('SRC_IP'), 'dst_ip': value('DST_IP'),
+            'src_port': ports >> 16, 'dst_port': ports & 0xFFFF}
+
+
+def check_host(stimulus, result, host, ports, report, timeline):
+    error = report.error
+    expected = result.host
+    observed = list(host)
+    matched = []
+    cursor = 0
+    for entry in expected:
+        record = observed[cursor] if cursor < len(observed) else None
+        if record is None or record['kind'] != entry['kind'] or record['addr'] != entry['addr']:
+            if entry['optional']:
+                continue
+            if record is None:
+                error('host %s of %s at %d ns never answered' % (entry['kind'], entry['name'], entry['time_ns']))
+                continue
+            error('host record %d is a %s of 0x%04x where a %s of %s was due'
+                  % (cursor, record['kind'], record['addr'], entry['kind'], entry['name']))
+            return
+        cursor += 1
+        matched.append((entry, record))
+    for record in observed[cursor:]:
+        error('host record %s of 0x%04x at %.0f ns was not sent' % (record['kind'], record['addr'],
+                                                                    record['time']))
+
+    last_traffic = max([result.facts[p].get('last_traffic_ns', 0) for p in (0, 1)] + [0])
+    final = {}
+    for entry, record in matched:
+        where = '%s of %s at %d ns' % (entry['kind'], entry['name'], entry['time_ns'])
+        if record['time'] < entry['time_ns'] - 1:
+            error('%s started at %.0f ns, before its time' % (where, record['time']))
+        if record['time'] > entry['start'][2] + 1:
+            error('%s started at %.0f ns, later than the model allows (%.0f ns)'
+                  % (where, record['time'], entry['start'][2]))
+        if entry['status'] is not None and record['status'] not in entry['status']:
+            error('%s: status %s, expected %s' % (where, record['status'], entry['status']))
+        if entry['kind'] == 'read' and record['status'] not in (0, None) and record['data'] != 0:
+            error('%s: status %d with data 0x%08x, not zero' % (where, record['status'], record['data']))
+        if entry['kind'] != 'read' or record['status'] != 0:
+            continue
+        data = record['data']
+        if data is None:
+            error('%s: status 0 without data' % where)
+            continue
+        if entry['expected'] is not None and data != entry['expected']:
+            error('%s: read 0x%08x, expected 0x%08x' % (where, data, entry['expected']))
+        bounds = entry['bounds']
+        if bounds is not None and entry['expected'] is None:
+            low, high = bounds
+            if data < low or (high is not None and data > high):
+                error('%s: read %d, expected %d to %s' % (where, data, low, high))
+        if entry['addr'] >= 0x1000 and record['time'] > last_traffic + en.SETTLE_NS['directory']:
+            final[entry['addr']] = (data, record['time'])
+        elif entry['addr'] >= 0x1000:
+            final.pop(entry['addr'], None)
+        check_tx_register(entry, record, ports, result, report)
+
+    check_invariants(result, final, report, timeline)
+    check_limits(stimulus.checks, matched, final, report)
+
+
+def check_tx_register(entry, record, ports, result, report):
+    addr = entry['addr']
+    partition = (addr >> 12) - 1
+    if partition not in (0, 1) or not 0x180 <= (addr & 0xFFF) < 0x1C0:
+        return
+    offset = (addr & 0xFFF) - 0x180
+    name = next((n for n, o in rg.TX.items() if o == offset), None)
+    sent = ports[partition]['sent']
+    time = record['time']
+    if sent and sent[-1]['last'] + 2000.0 > time:
+        return
+    reset_ends = [r['end'][2] + en.RESET_AFTER_NS for r in result.resets if r['domain'] == 'core']
+    reset_starts = [r['start'][1] - en.RESET_BEFORE_NS for r in result.resets if r['domain'] == 'core']
+    since = max([e for e in reset_ends if e < time] + [-1.0])
+    start = max([s for s in reset_starts if s < time] + [-1.0])
+    if since < 0:
+        return
+    counted = [i for i in sent if i['last'] <= time]
+    certain = [i for i in counted if i['start'] > since]
+    unsure = [i for i in counted if start <= i['start'] <= since]
+    frames = lambda items: len({i['frame'] for i in items})
+    data = record['data']
+    where = 'read of %s at %.0f ns' % (entry['name'], time)
+    limits = {
+        'FRAMES': (frames(certain), frames(certain) + frames(unsure)),
+        'DELTAS_SENT': (len(certain), len(certain) + len(unsure)),
+        'STATUS_SENT': tuple(sum(1 for i in items if i['delta']['op'] == fm.OP_STATUS)
+                             for items in (certain, certain + unsure)),
+        'STATUS': (0, 0),
+    }
+    if name == 'DELTA_SEQ' and counted:
+        want = (counted[-1]['delta']['dseq'] + 1) % MOD
+        limits['DELTA_SEQ'] = (want, want)
+    if name == 'QUEUE_HIGH_WATER':
+        most = max([sum(1 for i in counted if i['frame'] == f and i['delta']['op'] != fm.OP_STATUS)
+                    for f in {i['frame'] for i in certain}] + [0])
+        if not most <= data <= 256:
+            report.error('%s: %d, expected %d to 256' % (where, data, most))
+        return
+    if name == 'ABORTED':
+        resets = sum(1 for r in result.resets if r['domain'] == 'tx' and r['cause'] == 'host')
+        if data > resets:
+            report.error('%s: %d frames aborted by %d transmit resets' % (where, data, resets))
+        return
+    if name in limits:
+        low, high = limits[name]
+        if not low <= data <= high:
+            report.error('%s: %d, the observed frames give %d to %d' % (where, data, low, high))
+
+
+def check_invariants(result, final, report, timeline):
+    core_resets = [r for r in result.resets if r['domain'] == 'core' and r['cause'] != 'board']
+    for partition in (0, 1):
+        def value(block, name):
+            item = final.get(rg.address(partition, block, name))
+            return None if item is None else item[0]
+
+        def rule(text, names, test):
+            values = [value(block, name) for block, name in names]
+            if any(v is None for v in values):
+                return
+            if not test(*values):
+                report.error('P%d counters break %s: %s' % (partition, text,
+                                                           ', '.join('%s %d' % (n[1], v)
+                                                                     for n, v in zip(names, values))))
+
+        d = lambda name: ('directory', name)
+        s = lambda name: ('spill', name)
+        rule('MISSES = REFILL_SRAM + REFILL_VICTIM + REFILL_EMPTY',
+             [d('MISSES'), s('REFILL_SRAM'), s('REFILL_VICTIM'), s('REFILL_EMPTY')],
+             lambda m, a, b, c: m == a + b + c)
+        rule('PARKED = REPLAYED', [d('PARKED'), d('REPLAYED')], lambda a, b: a == b)
+        rule('HITS + PARKED = OPERATIONS + BOOK_READS',
+             [d('HITS'), d('PARKED'), ('decoder', 'OPERATIONS'), d('BOOK_READS')],
+             lambda h, p, o, r: h + p == o + r)
+        rule('MISSES <= PARKED', [d('MISSES'), d('PARKED')], lambda m, p: m <= p)
+        rule('WRITEBACKS = DIRTY_EVICTIONS', [s('WRITEBACKS'), d('DIRTY_EVICTIONS')], lambda w, e: w == e)
+        rule('DELTAS + NO_CHANGE = OPERATIONS', [d('DELTAS'), d('NO_CHANGE'), ('decoder', 'OPERATIONS')],
+             lambda a, b, o: a + b == o)
+        rule('FORWARDED = OPERATIONS + UNKNOWN',
+             [('arbiter', 'FORWARDED'), ('decoder', 'OPERATIONS'), ('decoder', 'UNKNOWN')],
+             lambda f, o, u: f == o + u)
+        rule('VB_HIGH_WATER within 1 to 32 after a dirty eviction',
+             [s('VB_HIGH_WATER'), d('DIRTY_EVICTIONS')],
+             lambda h, e: h <= 32 and (e == 0 or h >= 1))
+        if not core_resets:
+            fills = result.facts[partition].get('empty_way_fills')
+            if fills is not None:
+                rule('DIRTY_EVICTIONS + CLEAN_EVICTIONS = MISSES - %d fills of empty ways' % fills,
+                     [d('DIRTY_EVICTIONS'), d('CLEAN_EVICTIONS'), d('MISSES')],
+                     lambda a, b, m: a + b == m - fills)
+            rx_resets = [r for r in result.resets if r['domain'].startswith('rx%d' % partition)
+                         and r['cause'] != 'board']
+            if not rx_resets:
+                rule('MESSAGES of both lines = FORWARDED + DUPLICATES + HEARTBEATS + DISCARDED',
+                     [('arbiter', 'FORWARDED'), ('arbiter', 'DUPLICATES'), ('arbiter', 'HEARTBEATS'),
+                      ('arbiter', 'DISCARDED'), ('a', 'MESSAGES'), ('b', 'MESSAGES')],
+                     lambda f, d2, h, x, ma, mb: f + d2 + h + x == ma + mb)
+        rule('DELTAS + STATUS_SENT = DELTAS_SENT', [d('DELTAS'), ('tx', 'STATUS_SENT'), ('tx', 'DELTAS_SENT')],
+             lambda a, b, c: a + b == c)
+
+
+def check_limits(checks, matched, final, report):
+    for key, test, text in (('counters_min', lambda v, limit: v >= limit, 'at least'),
+                            ('counters_max', lambda v, limit: v <= limit, 'at most')):
+        for name, limit in checks.get(key, {}).items():
+            addr = rg.lookup(name)
+            item = final.get(addr)
+            if item is None:
+                report.error('%s has no final read to check against %s %d' % (name, text, limit))
+            elif not test(item[0], limit):
+                report.error('%s is %d, expected %s %d' % (name, item[0], text, limit))
+    for larger, smaller in checks.get('counters_greater', []):
+        values = [final.get(rg.lookup(name)) for name in (larger, smaller)]
+        if None in values:
+            report.error('%s and %s have no final reads to compare' % (larger, smaller))
+        elif values[0][0] <= values[1][0]:
+            report.error('%s is %d, not above %s at %d' % (larger, values[0][0], smaller, values[1][0]))
+    for limit in checks.get('read_limits', []):
+        addr = rg.lookup(limit['name'])
+        found = [record for entry, record in matched
+                 if entry['addr'] == addr and entry['kind'] == 'read' and entry['time_ns'] == limit['time_ns']]
+        if not found or found[0]['status'] != 0:
+            report.error('%s at %d ns has no read to check' % (limit['name'], limit['time_ns']))
+            continue
+        data = found[0]['data']
+        if 'min' in limit and data < limit['min']:
+            report.error('%s at %d ns is %d, expected at least %d' % (limit['name'], limit['time_ns'], data,
+                                                                    limit['min']))
+        if 'max' in limit and data > limit['max']:
+            report.error('%s at %d ns is %d, expected at most %d' % (limit['name'], limit['time_ns'], data,
+                                                                   limit['max']))

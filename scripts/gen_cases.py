@@ -1,0 +1,1044 @@
+#!/usr/bin/env python3
+"""Write the top-level test cases into tests/cases, or a long full-rate case into build/."""
+
+import argparse
+import json
+import os
+import random
+import sys
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..')
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+
+from kobmodel import book as bk  # noqa: E402
+from kobmodel import engine as en  # noqa: E402
+from kobmodel import formats as fm  # noqa: E402
+from kobmodel import registers as rg  # noqa: E402
+
+GENERATOR = 'scripts/gen_cases.py'
+START_NS = 17000
+SETTLE_NS = 35000
+WRAP = 1 << 32
+
+
+class Feed:
+    """Sequence numbers and a shadow of the books of one partition, to choose meaningful updates."""
+
+    def __init__(self, rng, partition, first):
+        self.rng = rng
+        self.partition = partition
+        self.seq = first % WRAP
+        self.books = {}
+
+    def message(self, type_, series, side=0, level=0, price=0, qty=0):
+        body = fm.message(self.seq, series, type_, side, level, price, qty, stamp=self.seq * 7)
+        self.seq = (self.seq + 1) % WRAP
+        kind = bk.KIND_OF_TYPE.get(type_)
+        if kind is not None:
+            record = self.books.setdefault(series, bk.Record(series))
+            bk.update(record, kind, side, level, price, qty, 0)
+        return body
+
+    def heartbeat(self):
+        return fm.heartbeat(self.seq)
+
+    def snapshot(self, series, bids=2, asks=2, mid=None):
+        mid = mid if mid is not None else self.rng.randrange(2000, 60000)
+        out = [self.message(fm.SNAPSHOT_START, series)]
+        for level in range(bids):
+            out.append(self.message(fm.NEW, series, 0, level, mid - 1 - 3 * level, self.rng.randrange(1, 500)))
+        for level in range(asks):
+            out.append(self.message(fm.NEW, series, 1, level, mid + 1 + 3 * level, self.rng.randrange(1, 500)))
+        out.append(self.message(fm.SNAPSHOT_END, series))
+        return out
+
+    def update(self, series, wrong_level=0.1, quiet=0.15):
+        """A random update of one series; about one in seven changes nothing."""
+        rng = self.rng
+        record = self.books.setdefault(series, bk.Record(series))
+        side = rng.randrange(2)
+        levels = record.ask if side else record.bid
+        reference = levels[0][0] if levels else rng.randrange(2000, 60000)
+        choice = rng.random()
+        if choice < quiet:
+            kind = rng.choice(('missing change', 'missing delete', 'same new', 'deep new'))
+            if kind == 'missing change':
+                return self.message(fm.CHANGE, series, side, 0, reference + 7777, 5)
+            if kind == 'missing delete':
+                return self.message(fm.DELETE, series, side, 0, reference + 7777, 0)
+            if kind == 'same new' and levels:
+                index = rng.randrange(len(levels))
+                return self.message(fm.NEW, series, side, index, levels[index][0], levels[index][1])
+            if len(levels) == 4:
+                worse = levels[3][0] - 50 if side == 0 else levels[3][0] + 50
+                return self.message(fm.NEW, series, side, 3, worse, 9)
+            return self.message(fm.CHANGE, series, side, 0, reference + 7777, 5)
+        if choice < 0.45 or not levels:
+            offset = rng.randrange(-12, 13)
+            price = max(1, reference + offset)
+            position = sum(1 for p, _ in levels if bk.better(side, p, price))
+            level = position if rng.random() > wrong_level else rng.randrange(4)
+            if any(p == price for p, _ in levels):
+                return self.message(fm.CHANGE, series, side, level, price, rng.randrange(1, 900))
+            return self.message(fm.NEW, series, side, min(level, 3), price, rng.randrange(1, 900))
+        index = rng.randrange(len(levels))
+        level = index if rng.random() > wrong_level else rng.randrange(4)
+        if choice < 0.8:
+            qty = levels[index][1] + rng.randrange(1, 50)
+            return self.message(fm.CHANGE, series, side, level, levels[index][0], qty)
+        if choice < 0.97:
+            return self.message(fm.DELETE, series, side, level, levels[index][0], 0)
+        return self.message(fm.CLEAR, series)
+
+
+class Case:
+    def __init__(self, name, description, seed, first_seq=None):
+        self.name = name
+        self.description = description
+        self.rng = random.Random(seed)
+        rng = self.rng
+        self.ppm = {(p, l): round(rng.uniform(-100, 100), 1) for p in (0, 1) for l in 'ab'}
+        self.osc = round(rng.uniform(-50, 50), 1)
+        self.frames = {(p, l): [] for p in (0, 1) for l in 'ab'}
+        self.busy = {(p, l): 0.0 for p in (0, 1) for l in 'ab'}
+        self.host = []
+        self.host_late = 0.0
+        self.host_nominal = 0.0
+        self.stops = []
+        self.checks = {}
+        first_seq = first_seq or (rng.randrange(1, 1 << 24), rng.randrange(1, 1 << 24))
+        self.feeds = [Feed(rng, p, first_seq[p]) for p in (0, 1)]
+        self.books_to_read = {0: [], 1: []}
+
+    def byte_ns(self, partition, line):
+        return en.BYTE_NS / (1 + self.ppm[(partition, line)] * 1e-6)
+
+    def put(self, partition, line, time, data, rxer=None):
+        key = (partition, line)
+        time = int(round(time))
+        if time < self.busy[key] - 0.5:
+            raise ValueError('%s: p%d%s frame at %d ns overlaps the one before (free at %.0f)'
+                             % (self.name, partition, line, time, self.busy[key]))
+        self.frames[key].append(en.FrameEvent(time, data, rxer))
+        self.busy[key] = time + (fm.PREAMBLE_BYTES + len(data) + fm.INTERFRAME_BYTES) \
+            * self.byte_ns(partition, line) + 1
+
+    def line_frame(self, partition, line, messages, change):
+        change = change or {}
+        if change.get('skip'):
+            return None, None
+        bodies = []
+        for index, body in enumerate(messages):
+            if index in change.get('drop', ()):
+                continue
+            if index in change.get('corrupt', ()):
+                body = body[:31] + bytes([body[31] ^ 0x5A])
+            bodies.append(body)
+        if not bodies and 'frame' not in change:
+            return None, None
+        data = fm.feed_frame(partition, line, bodies, **change.get('frame', {}))
+        if 'pad' in change:
+            data = data[:-4] + bytes(change['pad'])
+            data = data + fm.crc32(data).to_bytes(4, 'little')
+        if 'cut' in change:
+            data = data[:change['cut']]
+        return data, change.get('rxer')
+
+    def send(self, partition, time, messages, skew=0.0, a=None, b=None):
+        """One frame on each line, B starting skew ns after A. Returns when both lines are free."""
+        frame_a, rxer_a = self.line_frame(partition, 'a', messages, a)
+        frame_b, rxer_b = self.line_frame(partition, 'b', messages, b)
+        start = max(time, self.busy[(partition, 'a')] if frame_a else 0,
+                    self.busy[(partition, 'b')] - skew if frame_b else 0)
+        if frame_a:
+            self.put(partition, 'a', start, frame_a, rxer_a)
+        if frame_b:
+            self.put(partition, 'b', start + skew, frame_b, rxer_b)
+        return start
+
+    def stream(self, partition, time, messages, per_frame=46, skew=0.0, spacing=0.0):
+        """Back-to-back frames of the messages on both lines. Returns the start of the last frame."""
+        start = time
+        for offset in range(0, len(messages), per_frame):
+            start = self.send(partition, start, messages[offset:offset + per_frame], skew)
+            start += spacing
+        return start
+
+    def free(self, partition=None):
+        keys = [k for k in self.busy if partition is None or k[0] == partition]
+        return max(self.busy[k] for k in keys)
+
+    def read(self, time, addr):
+        self.host.append(en.HostCommand(int(time), 'read', addr))
+        self.host_late = max(time, self.host_late + en.HOST_COMMAND_NS)
+        self.host_nominal = max(time, self.host_nominal + en.HOST_NOMINAL_NS)
+
+    def write(self, time, addr, data):
+        self.host.append(en.HostCommand(int(time), 'write', addr, data))
+        self.host_late = max(time, self.host_late + en.HOST_COMMAND_NS)
+        self.host_nominal = max(time, self.host_nominal + en.HOST_NOMINAL_NS)
+
+    def after_host(self, time):
+        """A time at which a new host command starts at once, whatever the commands before took."""
+        return max(time, self.host_late + en.HOST_COMMAND_NS + 1000)
+
+    def reg(self, partition, block, name):
+        return rg.address(partition, block, name)
+
+    def book_read(self, time, partition, series, words=range(16)):
+        self.write(time, self.reg(partition, 'book', 'BOOK_SERIES'), series)
+        time += 12000
+        for name in ('BOOK_STATUS', 'BOOK_SPARE_LO', 'BOOK_SPARE_HI'):
+            self.read(time, self.reg(partition, 'book', name))
+        for word in words:
+            self.read(time, rg.address(partition, 'book', 'BOOK_WORD[%d]' % word))
+        return time
+
+    def first_reads(self, time):
+        for addr in (rg.ID, rg.VERSION, rg.HOST_STATUS):
+            self.read(time, addr)
+        self.write(time, rg.SCRATCH, 0x5CA1AB1E)
+        self.read(time, rg.SCRATCH)
+        for partition in (0, 1):
+            for line in 'ab':
+                for name in ('CONTROL', 'DST_MAC_HI', 'DST_MAC_LO', 'DST_IP', 'DST_PORT', 'STATUS'):
+                    self.read(time, self.reg(partition, line, name))
+            self.read(time, self.reg(partition, 'arbiter', 'HOLD_CYCLES'))
+
+    def final_reads(self, time=None):
+        """Counters of both partitions once everything has settled, then some books."""
+        time = self.after_host(time if time is not None else self.free() + SETTLE_NS)
+        for addr in (rg.ID, rg.HOST_STATUS, rg.RESET_CONTROL):
+            self.read(time, addr)
+        for partition in (0, 1):
+            for block in ('a', 'b', 'arbiter', 'decoder', 'directory', 'spill', 'tx'):
+                for name in rg.COUNTERS[block]:
+                    self.read(time, self.reg(partition, block, name))
+            for block, name in (('a', 'STATUS'), ('b', 'STATUS'), ('arbiter', 'EXPECTED'),
+                                ('arbiter', 'EPOCH'), ('arbiter', 'STATUS'), ('directory', 'STATUS'),
+                                ('spill', 'STATUS'), ('tx', 'STATUS')):
+                self.read(time, self.reg(partition, block, name))
+        chosen = {p: self.books_to_read[p] or sorted(self.feeds[p].books)[:2] for p in (0, 1)}
+        for partition in (0, 1):
+            time = self.book_read(self.after_host(time), partition, chosen[partition][0])
+        for partition in (0, 1):
+            for series in chosen[partition][1:2]:
+                time = self.book_read(self.after_host(time), partition, series, words=range(4))
+        return time
+
+    def stimulus(self):
+        duration = int(max(self.host_nominal, self.free()) + 20000)
+        return en.Stimulus(lines={k: v for k, v in self.frames.items()}, host=list(self.host),
+                           clock_stops=list(self.stops), duration_ns=duration, ppm=dict(self.ppm),
+                           clk_osc_ppm=self.osc, board_resets=[en.POWER_ON], checks=self.checks,
+                           description=self.description, generated_by=GENERATOR)
+
+
+def distinct_sets(rng, count, avoid=()):
+    sets = rng.sample([s for s in range(256) if s not in avoid], count)
+    return [(rng.randrange(256) << 8) | s for s in sets]
+
+
+def spread_updates(case, partition, series, count, time, skew, per_frame=(1, 12), gap=(300, 1500)):
+    feed = case.feeds[partition]
+    messages = [feed.update(case.rng.choice(series)) for _ in range(count)]
+    offset = 0
+    while offset < len(messages):
+        size = case.rng.randint(*per_frame)
+        time = case.send(partition, time, messages[offset:offset + size],
+                         skew + case.rng.uniform(-40, 40)) + case.rng.uniform(*gap)
+        offset += size
+    return time
+
+
+# the cases
+
+def case_basic():
+    case = Case('basic', 'Snapshots then updates of every kind on a few series of both partitions, '
+                'A and B carrying every message with skew.', 1)
+    case.first_reads(13000)
+    for partition, skew in ((0, 350.0), (1, -220.0)):
+        feed = case.feeds[partition]
+        series = distinct_sets(case.rng, 6)
+        snapshots = []
+        for s in series:
+            snapshots += feed.snapshot(s, bids=case.rng.randint(1, 4), asks=case.rng.randint(1, 4))
+        time = case.stream(partition, START_NS, snapshots, per_frame=case.rng.randint(5, 17), skew=skew,
+                           spacing=400)
+        time = spread_updates(case, partition, series, 110, time + 2000, skew)
+        messages = feed.snapshot(series[0], 4, 4) + [feed.update(series[0]) for _ in range(6)]
+        time = case.send(partition, time + 1000, messages, skew)
+        deep = [feed.message(fm.NEW, series[1], 0, level, 100 - level, 5) for level in range(4)]
+        deep += [feed.message(fm.NEW, series[1], 0, 0, 200, 6), feed.message(fm.NEW, series[1], 0, 3, 1, 7),
+                 feed.message(fm.DELETE, series[1], 0, 2, 99, 0), feed.message(fm.CLEAR, series[1]),
+                 feed.message(fm.CLEAR, series[1]), feed.message(fm.SNAPSHOT_END, series[1])]
+        case.send(partition, time + 1000, deep, skew)
+        case.books_to_read[partition] = series[:2]
+    case.final_reads()
+    return case
+
+
+def case_cache_thrash():
+    case = Case('cache_thrash', 'More than 1,024 series of partition 0 in five sets of the directory, so that '
+                'misses, dirty victims, refills from the victim buffer and the SRAM, and parked operations '
+                'all occur; a smaller thrash of three sets on partition 1.', 2)
+    case.first_reads(13000)
+    rng = case.rng
+    plans = {0: (5, 208, 0.8), 1: (3, 48, 0.5)}
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        count, tags, rate = plans[partition]
+        sets = rng.sample(range(256), count)
+        tag_order = rng.sample(range(256), tags)
+        order = [(tag << 8) | s for tag in tag_order for s in sets]
+        messages = []
+        recent = []
+        for index, series in enumerate(order):
+            messages.append(feed.message(fm.NEW, series, index & 1, 0, 1000 + index, 10 + index % 90))
+            recent.append(series)
+            if index % 7 == 6 and len(recent) > 4 * count:
+                victim = recent[-1 - 4 * count]
+                messages.append(feed.message(fm.CHANGE, victim, 0, 0, 1000 + order.index(victim), 999))
+            if index % 11 == 5:
+                messages.append(feed.message(fm.NEW, series, index & 1, 1,
+                                             1000 + index + (-3 if index & 1 == 0 else 3), 42))
+        for series in order[:60]:
+            messages.append(feed.message(fm.DELETE, series, order.index(series) & 1, 0,
+                                         1000 + order.index(series), 0))
+        per_frame = 8
+        frame_ns = (fm.PREAMBLE_BYTES + fm.HEADER_BYTES + 32 * per_frame + 4 + 12) * 8
+        spacing = per_frame * 500.0 / rate - frame_ns
+        case.stream(partition, START_NS, messages, per_frame=per_frame, skew=rng.uniform(-300, 300),
+                    spacing=spacing)
+        case.books_to_read[partition] = [order[0], order[-1]]
+    case.checks = {
+        'counters_min': {'P0.DIRECTORY.MISSES': 1025, 'P0.DIRECTORY.DIRTY_EVICTIONS': 1,
+                         'P0.SPILL.REFILL_VICTIM': 1, 'P0.SPILL.REFILL_SRAM': 1,
+                         'P1.DIRECTORY.DIRTY_EVICTIONS': 1},
+        'counters_greater': [['P0.DIRECTORY.PARKED', 'P0.DIRECTORY.MISSES']],
+        'arrival_copy_margin_ns': 100000,
+    }
+    case.final_reads()
+    return case
+
+
+def case_errors():
+    case = Case('errors', 'Receive errors on one line at a time, each covered by the good copy on the other '
+                'line: bad FCS, bad message CRC, a filtered frame of every filter reason, a truncated frame, '
+                'RX_ER, unknown message types, and a line disabled while its filter is changed.', 3)
+    case.first_reads(13000)
+    rng = case.rng
+    for partition, skew in ((0, 180.0), (1, -260.0)):
+        feed = case.feeds[partition]
+        series = distinct_sets(rng, 5)
+        snapshots = []
+        for s in series:
+            snapshots += feed.snapshot(s, 3, 3)
+        time = case.stream(partition, START_NS, snapshots, per_frame=10, skew=skew, spacing=500)
+
+        def group(size=6):
+            return [feed.update(rng.choice(series), quiet=0.0) for _ in range(size)]
+
+        bad = 'a' if partition == 0 else 'b'
+        good = 'b' if bad == 'a' else 'a'
+        events = [
+            {bad: {'frame': {'fcs': 0x12345678}}},
+            {bad: {'corrupt': {2}}},
+            {good: {'corrupt': {4}}},
+            {bad: {'frame': {'dst_mac': 0x024B4F420F0F}}},
+            {bad: {'frame': {'ethertype': 0x86DD}}},
+            {bad: {'frame': {'ip_version_ihl': 0x65}}},
+            {bad: {'frame': {'ip_version_ihl': 0x46}}},
+            {bad: {'frame': {'ip_flags': 0x6000}}},
+            {bad: {'frame': {'ip_flags': 0x4010}}},
+            {bad: {'frame': {'ip_protocol': 6}}},
+            {bad: {'frame': {'ip_checksum': 0xBEEF}}},
+            {bad: {'frame': {'dst_ip': '10.0.9.9'}}},
+            {bad: {'frame': {'ip_total_length': 28 + 32 * 6 + 4}}},
+            {bad: {'frame': {'udp_length': 8 + 32 * 5}}},
+            {bad: {'frame': {'dst_port': 29999}}},
+            {good: {'cut': fm.HEADER_BYTES + 32 * 3 + 17}},
+            {bad: {'rxer': fm.HEADER_BYTES + 32 * 4 + 9}},
+            {good: {'rxer': fm.HEADER_BYTES + 32 * 6 + 2}},
+        ]
+        for change in events:
+            time = case.send(partition, time + rng.uniform(1500, 2500), group(), skew,
+                             a=change.get('a'), b=change.get('b')) + 500
+
+        # 47 messages and an empty frame fail the length rule
+        messages = group(47)
+        frame = fm.feed_frame(partition, bad, messages)
+        time = max(time + 2000, case.busy[(partition, bad)])
+        case.put(partition, bad, time, frame)
+        empty = fm.feed_frame(partition, bad, [])
+        empty = empty[:-4] + bytes(18)
+        case.put(partition, bad, case.busy[(partition, bad)] + 200, empty + fm.crc32(empty).to_bytes(4, 'little'))
+        case.put(partition, good, max(time + skew, case.busy[(partition, good)]),
+                 fm.feed_frame(partition, good, messages[:40]))
+        case.put(partition, good, case.busy[(partition, good)] + 100, fm.feed_frame(partition, good, messages[40:]))
+        time = case.free(partition) + 1000
+
+        unknown = [feed.update(series[0], quiet=0), feed.message(0, series[1]), feed.message(9, series[2]),
+                   feed.message(0xFF, 0xFFFF), feed.update(series[1], quiet=0)]
+        time = case.send(partition, time, unknown, skew) + 2000
+        case.books_to_read[partition] = series[:2]
+
+    # line 1B off, its port changed, then on again
+    feed = case.feeds[1]
+    series = sorted(feed.books)
+    time = case.after_host(case.free() + 3000)
+    control = case.reg(1, 'b', 'CONTROL')
+    port = case.reg(1, 'b', 'DST_PORT')
+    case.write(time, control, 0)
+    case.read(time + 2500, case.reg(1, 'b', 'STATUS'))
+    time = case.send(1, time + 6000, [feed.update(rng.choice(series), quiet=0) for _ in range(5)], 200.0)
+    time = case.send(1, time + 3000, [feed.update(rng.choice(series), quiet=0) for _ in range(5)], 200.0)
+    time = case.after_host(case.free(1) + 3000)
+    case.write(time, port, 30123)
+    case.write(time + 4000, control, 1)
+    case.read(time + 6500, port)
+    time += 12000
+    messages = [feed.update(rng.choice(series), quiet=0) for _ in range(5)]
+    time = case.send(1, time, messages, 200.0, b={'frame': {'dst_port': 30123}}) + 3000
+    messages = [feed.update(rng.choice(series), quiet=0) for _ in range(5)]
+    case.send(1, time, messages, 200.0)
+    case.final_reads()
+    return case
+
+
+def case_gap():
+    case = Case('gap', 'Messages lost on both lines: gaps confirmed by both lines passing the hole, by the '
+                'hold timer at the default and at a longer HOLD_CYCLES, by the other line being down, and a '
+                'late copy that fills the hole within the longer hold; stale deltas and recovery by '
+                'snapshot.', 4)
+    case.first_reads(13000)
+    rng = case.rng
+    hold = case.reg(0, 'arbiter', 'HOLD_CYCLES')
+    feed = case.feeds[0]
+    series = distinct_sets(rng, 5)
+    snapshots = []
+    for s in series:
+        snapshots += feed.snapshot(s, 3, 3)
+    time = case.stream(0, START_NS, snapshots, per_frame=12, skew=150.0, spacing=300)
+
+    def group(size=6):
+        return [feed.update(rng.choice(series), quiet=0.0) for _ in range(size)]
+
+    # both lines lose the same message
+    time = case.send(0, time + 3000, group(), 150.0) + 2000
+    time = case.send(0, time, group(), 150.0, a={'drop': {2}}, b={'drop': {2}}) + 2000
+    time = case.send(0, time + 4000, group(), 150.0) + 3000
+
+    # recovery of two series by snapshot
+    messages = feed.snapshot(series[0], 2, 2) + feed.snapshot(series[1], 1, 3) + group(4)
+    time = case.send(0, time, messages, 150.0) + 3000
+
+    # a gap confirmed in the middle of full frames, while the output queue is deep
+    burst = [feed.update(rng.choice(series), quiet=0.0) for _ in range(3 * 46)]
+    case.send(0, time, burst[:46], 150.0)
+    case.send(0, time, burst[46:92], 150.0, a={'drop': {30}}, b={'drop': {30}})
+    time = case.send(0, time, burst[92:], 150.0) + 16000
+    messages = feed.snapshot(series[0], 2, 2) + feed.snapshot(series[1], 2, 2)
+    time = case.send(0, time, messages, 150.0) + 4000
+
+    # a longer hold lets a copy 6 us late fill the hole
+    time = case.after_host(time)
+    case.write(time, hold, 700)
+    case.read(time + 2500, hold)
+    time += 8000
+    time = case.send(0, time, group(), 6000.0, a={'drop': {1}}) + 12000
+    time = case.after_host(time)
+    case.write(time, hold, 350)
+    time += 6000
+
+    # hold timer: line B silent well past the hold
+    time = case.send(0, time, group(), 200.0) + 3000
+    time = case.send(0, time, group(), 200.0, a={'drop': {3}}, b={'skip': True}) + 12000
+    time = case.send(0, time, group(), 200.0) + 3000
+
+    # line B down: its clock stops, and a hole on A is confirmed at once
+    stop = max(case.free(0) + 2000, case.after_host(0))
+    case.stops.append((0, 'b', int(stop), int(stop + 20000)))
+    case.read(stop + 2000, case.reg(0, 'arbiter', 'STATUS'))
+    time = stop + 6000
+    case.send(0, time, group(), 0.0, a={'drop': {2}}, b={'skip': True})
+    time = case.free(0) + 3000
+    time = case.send(0, time, group(), 0.0, b={'skip': True}) + 3000
+    case.busy[(0, 'b')] = max(case.busy[(0, 'b')], stop + 20000 + 1000)
+    time = max(time, stop + 22000)
+    messages = feed.snapshot(series[2], 2, 2) + group(5)
+    time = case.send(0, time, messages, 150.0) + 3000
+    case.books_to_read[0] = [series[0], series[3]]
+
+    # partition 1: three consecutive messages lost on both lines
+    feed1 = case.feeds[1]
+    series1 = distinct_sets(rng, 3)
+    messages = []
+    for s in series1:
+        messages += feed1.snapshot(s, 2, 2)
+    t1 = case.stream(1, START_NS + 5000, messages, per_frame=8, skew=-300.0, spacing=500)
+    updates = [feed1.update(rng.choice(series1), quiet=0) for _ in range(10)]
+    t1 = case.send(1, t1 + 5000, updates, -300.0, a={'drop': {4, 5, 6}}, b={'drop': {4, 5, 6}}) + 4000
+    updates = [feed1.update(rng.choice(series1), quiet=0) for _ in range(6)]
+    case.send(1, t1, updates, -300.0)
+    case.final_reads()
+    return case
+
+
+def case_snapshot_gap():
+    case = Case('snapshot_gap', 'A snapshot that loses a level message to a confirmed gap and stays stale, and '
+                'a snapshot of an evicted series parked behind its refill while a gap is confirmed.', 5)
+    case.first_reads(13000)
+    rng = case.rng
+    feed = case.feeds[0]
+    x, others = distinct_sets(rng, 1)[0], distinct_sets(rng, 3)
+    snapshots = []
+    for s in others:
+        snapshots += feed.snapshot(s, 2, 2)
+    time = case.stream(0, START_NS, snapshots, per_frame=8, skew=200.0, spacing=300) + 2000
+
+    # snapshot of X loses its second message on both lines
+    messages = feed.snapshot(x, 2, 2)
+    time = case.send(0, time, messages, 200.0, a={'drop': {2}}, b={'drop': {2}}) + 3000
+    messages = [feed.update(x, quiet=0), feed.update(others[0], quiet=0), feed.update(x, quiet=0)]
+    time = case.send(0, time, messages, 200.0) + 8000
+    time = case.send(0, time, feed.snapshot(x, 1, 1) + [feed.update(x, quiet=0)], 200.0) + 8000
+
+    # Y is evicted by four series of its set, then snapshotted behind a burst of misses
+    y = (0x37 << 8) | 0x5C
+    thrash = [(tag << 8) | 0x5C for tag in (0x11, 0x12, 0x13, 0x14)]
+    messages = [feed.message(fm.NEW, y, 0, 0, 500, 5)] + [feed.message(fm.NEW, s, 1, 0, 700, 6) for s in thrash]
+    time = case.send(0, time, messages, 200.0) + 6000
+    burst = [feed.message(fm.NEW, (tag << 8) | s, 0, 0, 300, 3)
+             for tag, s in zip(rng.sample(range(256), 12), rng.sample(range(256), 12)) if s != 0x5C]
+    tail = feed.snapshot(y, 2, 1)
+    lost = len(burst) + len(tail)
+    tail.append(feed.message(fm.NEW, others[1], 0, 0, 1, 1))
+    after = [feed.message(fm.NEW, s, 1, 0, 690 - i, 4) for i, s in enumerate(thrash[:3])]
+    messages = burst + tail + after
+    time = case.send(0, time, messages, 150.0, a={'drop': {lost}}, b={'drop': {lost}}) + 8000
+    time = case.send(0, time, [feed.update(y, quiet=0), feed.update(x, quiet=0)], 150.0) + 4000
+    case.books_to_read[0] = [y, x]
+
+    # partition 1: a snapshot across a gap confirmed by the hold timer
+    feed1 = case.feeds[1]
+    z = distinct_sets(rng, 1)[0]
+    t1 = case.send(1, START_NS + 3000, feed1.snapshot(z, 1, 1), 100.0) + 5000
+    messages = feed1.snapshot(z, 2, 2)
+    t1 = case.send(1, t1, messages, 100.0, a={'drop': {3}}, b={'skip': True}) + 15000
+    t1 = case.send(1, t1, [feed1.update(z, quiet=0) for _ in range(3)], 100.0) + 5000
+    case.books_to_read[1] = [z]
+    case.final_reads()
+    return case
+
+
+def case_evict_touch():
+    case = Case('evict_touch', 'A dirty least recently used series X evicted by a miss of Y in its set, with '
+                'the very next operation touching X, in several sets and patterns; then the books of X are '
+                'read back.', 6)
+    case.first_reads(13000)
+    rng = case.rng
+    for partition, skew in ((0, 120.0), (1, -90.0)):
+        feed = case.feeds[partition]
+        sets = rng.sample(range(256), 4)
+        time = START_NS
+        targets = []
+        for number, s in enumerate(sets):
+            tags = rng.sample(range(256), 6)
+            x, a, b, c, y, z = [(t << 8) | s for t in tags]
+            setup = [feed.message(fm.NEW, x, 0, 0, 5000, 10), feed.message(fm.NEW, x, 1, 0, 5010, 11)]
+            setup += [feed.message(fm.NEW, q, 0, 0, 4000 + i, 7) for i, q in enumerate((a, b, c))]
+            time = case.send(partition, time, setup, skew) + 3000
+            if number == 0:
+                touch = [feed.message(fm.NEW, y, 0, 0, 3000, 3), feed.message(fm.CHANGE, x, 0, 0, 5000, 77)]
+            elif number == 1:
+                touch = [feed.message(fm.NEW, y, 0, 0, 3000, 3), feed.message(fm.CHANGE, x, 1, 0, 5010, 55),
+                         feed.message(fm.NEW, x, 0, 1, 4990, 9), feed.message(fm.DELETE, x, 0, 0, 5000, 0)]
+            elif number == 2:
+                touch = []
+                for step in range(4):
+                    touch += [feed.message(fm.NEW, y, 0, step, 3000 - step, 3),
+                              feed.message(fm.NEW, z, 0, step, 2000 - step, 4),
+                              feed.message(fm.CHANGE, x, 0, 0, 5000, 100 + step)]
+            else:
+                touch = [feed.message(fm.NEW, y, 0, 0, 3000, 3), feed.message(fm.NEW, z, 0, 0, 2000, 4),
+                         feed.message(fm.CHANGE, x, 1, 0, 5010, 66), feed.message(fm.CHANGE, a, 0, 0, 4000, 8)]
+            time = case.send(partition, time, touch, skew) + 4000
+            targets.append(x)
+        case.books_to_read[partition] = targets[:2]
+        for x in targets[2:]:
+            case.book_read(case.after_host(time + 20000), partition, x)
+    case.final_reads(case.free() + 100000)
+    return case
+
+
+def case_dirty_run():
+    case = Case('dirty_run', 'A run of 119 consecutive dirty misses with refills from the SRAM at the peak '
+                'message rate, starting with the first message of a frame, which the directory must take '
+                'without a stall, and a run of 260 that fills the victim buffer and stalls the directory '
+                'without losing a message.', 7)
+    case.first_reads(13000)
+    rng = case.rng
+    feed = case.feeds[0]
+    sets = rng.sample(range(256), 33)
+    tags = rng.sample(range(256), 16)
+    second = [(t << 8) | s for t in tags[0:8] for s in sets]
+    first = [(t << 8) | s for t in tags[8:12] for s in sets]
+    warm = [(t << 8) | s for t in tags[12:16] for s in sets]
+    messages = []
+    for group in (second, first, warm):
+        for index, series in enumerate(group):
+            messages.append(feed.message(fm.NEW, series, 0, 0, 20000 + index, 1 + index % 50))
+    time = case.stream(0, START_NS, messages, per_frame=46, skew=250.0) + 40000
+    read_at = {}
+
+    def run(group, count, time):
+        messages = [feed.message(fm.NEW, series, 1, 0, 30000 + index, 2 + index % 60)
+                    for index, series in enumerate(group[:count])]
+        return case.stream(0, time, messages, per_frame=46, skew=250.0)
+
+    time = run(first, 119, time) + 45000
+    read_at['first'] = time
+    for name in ('VB_HIGH_WATER', 'WRITEBACKS'):
+        case.read(time, case.reg(0, 'spill', name))
+    case.read(time, case.reg(0, 'directory', 'STALL_CYCLES'))
+    time = run(second, 260, time + 10000) + 45000
+    read_at['second'] = time
+    case.read(time, case.reg(0, 'spill', 'VB_HIGH_WATER'))
+    case.read(time, case.reg(0, 'directory', 'STALL_CYCLES'))
+
+    feed1 = case.feeds[1]
+    series1 = distinct_sets(rng, 4)
+    messages = []
+    for s in series1:
+        messages += feed1.snapshot(s, 2, 2)
+    t1 = case.stream(1, START_NS + 2000, messages, per_frame=9, skew=-150.0, spacing=800)
+    spread_updates(case, 1, series1, 40, t1 + 3000, -150.0)
+    case.books_to_read[0] = [first[0], second[-1]]
+    case.checks = {
+        'read_limits': [{'name': 'P0.DIRECTORY.STALL_CYCLES', 'time_ns': int(read_at['first']), 'max': 0},
+                        {'name': 'P0.SPILL.VB_HIGH_WATER', 'time_ns': int(read_at['second']), 'min': 32},
+                        {'name': 'P0.DIRECTORY.STALL_CYCLES', 'time_ns': int(read_at['second']), 'min': 1}],
+        'counters_min': {'P0.DIRECTORY.DIRTY_EVICTIONS': 379, 'P0.SPILL.REFILL_SRAM': 379},
+        'arrival_copy_margin_ns': 100000,
+    }
+    case.final_reads()
+    return case
+
+
+def case_idle_corrupt():
+    case = Case('idle_corrupt', 'Both lines idle for longer than the hold time, then a message with a bad CRC '
+                'on one line while the good copy on the other line arrives up to 3 us later; nothing is lost '
+                'and no book goes stale.', 8)
+    case.first_reads(13000)
+    rng = case.rng
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        series = distinct_sets(rng, 3)
+        snapshots = []
+        for s in series:
+            snapshots += feed.snapshot(s, 2, 2)
+        time = case.stream(partition, START_NS + 1000 * partition, snapshots, per_frame=6, skew=100.0,
+                           spacing=400)
+        for late, bad in ((1000.0, 'a'), (2000.0, 'b'), (2900.0, 'a'), (2900.0, 'b')):
+            time += 30000
+            messages = [feed.update(rng.choice(series), quiet=0) for _ in range(4)]
+            skew = late if bad == 'a' else -late
+            change = {'corrupt': {0}}
+            time = case.send(partition, time, messages, skew, a=change if bad == 'a' else None,
+                             b=change if bad == 'b' else None)
+        case.books_to_read[partition] = series[:2]
+    case.final_reads()
+    return case
+
+
+def case_heartbeat_wrap():
+    case = Case('heartbeat_wrap', 'Heartbeats carrying N before message N, a lost tail found by heartbeats on '
+                'idle lines, and feeds that start near 2^31 and cross the 2^32 wrap.', 9,
+                first_seq=((1 << 31) - 25, WRAP - 90))
+    case.first_reads(13000)
+    rng = case.rng
+    for partition, skew in ((0, 240.0), (1, -170.0)):
+        feed = case.feeds[partition]
+        series = distinct_sets(rng, 3)
+        snapshots = []
+        for s in series:
+            snapshots += feed.snapshot(s, 2, 2)
+        time = case.stream(partition, START_NS, snapshots, per_frame=7, skew=skew, spacing=300) + 2000
+        updates = lambda n: [feed.update(rng.choice(series), quiet=0) for _ in range(n)]
+
+        time = case.send(partition, time, [feed.heartbeat()], skew) + 3000
+        time = case.send(partition, time, updates(5), skew) + 3000
+        time = case.send(partition, time, [feed.heartbeat()] + updates(3), skew) + 3000
+        time = case.send(partition, time, updates(4) + [feed.heartbeat()], skew) + 3000
+
+        # tail lost on both lines, found by the next heartbeats
+        time = case.send(partition, time, updates(4), skew, a={'drop': {3}}, b={'drop': {3}}) + 10000
+        time = case.send(partition, time, [feed.heartbeat()], skew) + 8000
+        time = case.send(partition, time, updates(3), skew) + 3000
+
+        # tail lost on A only; B fills it after A's heartbeat
+        time = case.send(partition, time, updates(4), 1200.0, a={'drop': {3}}) + 4000
+        time = case.send(partition, time, [feed.heartbeat()], 1200.0) + 4000
+        time = case.send(partition, time, updates(3) + feed.snapshot(series[0], 2, 2), skew) + 3000
+        case.books_to_read[partition] = series[:2]
+
+    # partition 1 also loses the two messages on each side of the wrap
+    feed = case.feeds[1]
+    series = sorted(feed.books)
+    time = case.free(1) + 3000
+    distance = (WRAP - feed.seq - 2) % WRAP
+    if distance < 1000:
+        fill = [feed.update(rng.choice(series), quiet=0) for _ in range(distance)]
+        time = case.stream(1, time, fill, per_frame=10, skew=-170.0, spacing=500) + 3000
+        messages = [feed.update(rng.choice(series), quiet=0) for _ in range(6)]
+        time = case.send(1, time, messages, -170.0, a={'drop': {1, 2}}, b={'drop': {1, 2}}) + 4000
+        case.send(1, time, [feed.update(rng.choice(series), quiet=0) for _ in range(4)], -170.0)
+    case.final_reads()
+    return case
+
+
+def case_latency():
+    case = Case('latency', 'Single-message frames on an idle output port, with either line first: updates of '
+                'warm series must reach the consumer pins within 1.5 us of the end of their frame, and first '
+                'updates of series never touched, which miss, within 1.85 us.', 10)
+    case.first_reads(13000)
+    rng = case.rng
+    series = {}
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        series[partition] = distinct_sets(rng, 6)
+        snapshots = []
+        for s in series[partition]:
+            snapshots += feed.snapshot(s, 3, 3)
+        case.stream(partition, START_NS, snapshots, per_frame=10, skew=100.0, spacing=300)
+    time = case.free() + 15000
+    after = time
+    cold = {p: distinct_sets(rng, 6, avoid=[s & 0xFF for s in series[p]]) for p in (0, 1)}
+    for step in range(32):
+        partition = step % 2
+        feed = case.feeds[partition]
+        skew = rng.choice((-1, 1)) * rng.uniform(0, 400)
+        if step % 5 == 4 and cold[partition]:
+            message = feed.message(fm.NEW, cold[partition].pop(), 0, 0, 7000 + step, 5)
+        else:
+            message = feed.update(rng.choice(series[partition]), quiet=0)
+        case.send(partition, time, [message], skew)
+        time += 3000 if partition else 500
+        case.books_to_read[partition] = series[partition][:2]
+    case.checks = {'latency_limit_ns': 1500, 'miss_latency_limit_ns': 1850, 'latency_after_ns': int(after)}
+    case.final_reads()
+    return case
+
+
+def case_resets():
+    case = Case('resets', 'Each clock domain reset alone through RESET_CONTROL in mid-traffic (core, each '
+                'receive line, SRAM, transmit, host), with an access right after each release.', 11)
+    case.first_reads(13000)
+    rng = case.rng
+    series = {}
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        series[partition] = distinct_sets(rng, 4)
+        snapshots = []
+        for s in series[partition]:
+            snapshots += feed.snapshot(s, 2, 2)
+        case.stream(partition, START_NS, snapshots, per_frame=8, skew=150.0 - 300 * partition, spacing=400)
+    thrash = [(tag << 8) | 0xA7 for tag in rng.sample(range(256), 7)]
+
+    def traffic(start, end, with_thrash=False):
+        times = {}
+        for partition in (0, 1):
+            feed = case.feeds[partition]
+            time = max(start, case.free(partition))
+            number = 0
+            while time < end:
+                size = rng.randint(2, 5)
+                messages = []
+                for _ in range(size):
+                    if with_thrash and partition == 0 and number % 2 == 0:
+                        messages.append(feed.message(fm.NEW, thrash[number // 2 % 7], 0, 0,
+                                                     100 + number % 13, 1 + number % 90))
+                    else:
+                        messages.append(feed.update(rng.choice(series[partition]), quiet=0))
+                    number += 1
+                time = case.send(partition, time, messages, 150.0 - 300 * partition) + rng.uniform(1500, 3000)
+            times[partition] = time
+        return max(times.values())
+
+    reset = rg.RESET_CONTROL
+
+    # core: traffic runs across the start, stops 2 us before the release and restarts 8 us after it
+    hold_start = case.after_host(case.free() + 10000)
+    release = hold_start + 6000
+    traffic(hold_start - 9000, release - 2500)
+    case.write(hold_start, reset, 1 << rg.RESET_CORE)
+    case.write(release, reset, 0)
+    case.read(release, case.reg(0, 'arbiter', 'EPOCH'))
+    case.read(release, case.reg(1, 'arbiter', 'EXPECTED'))
+    time = release + 8000
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        messages = []
+        for s in series[partition]:
+            messages += feed.snapshot(s, 2, 2)
+        case.stream(partition, time, messages, per_frame=9, skew=150.0 - 300 * partition, spacing=300)
+    time = traffic(case.free() + 2000, case.free() + 10000)
+
+    # each receive line
+    for bit, (partition, line) in enumerate(((0, 'a'), (0, 'b'), (1, 'a'), (1, 'b'))):
+        start = case.after_host(time)
+        case.write(start + 2000, reset, 1 << bit)
+        case.write(start + 6000, reset, 0)
+        case.read(start + 6000, case.reg(partition, line, 'STATUS'))
+        case.read(start + 6000, case.reg(partition, line, 'FRAMES_OK'))
+        time = traffic(start, start + 14000)
+
+    # SRAM with write-backs and refills in flight
+    start = case.after_host(time)
+    case.write(start + 6000, reset, 1 << rg.RESET_SRAM)
+    case.write(start + 9000, reset, 0)
+    case.read(start + 9000, case.reg(0, 'spill', 'STATUS'))
+    time = traffic(start, start + 20000, with_thrash=True)
+
+    # transmit while a long frame is in flight
+    start = case.after_host(time + 2000)
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        case.send(partition, start, [feed.update(rng.choice(series[partition]), quiet=0) for _ in range(40)],
+                  150.0 - 300 * partition)
+    case.write(start + 6000, reset, 1 << rg.RESET_TX)
+    case.write(start + 8000, reset, 0)
+    case.read(start + 8000, case.reg(0, 'tx', 'STATUS'))
+    time = traffic(case.free() + 1000, case.free() + 10000)
+
+    # host
+    time = case.after_host(time)
+    case.write(time, rg.SCRATCH, 0x600DF00D)
+    case.write(time + 2000, reset, 0x80)
+    case.read(time + 2000, rg.ID)
+    case.read(time + 2000, rg.SCRATCH)
+    time = traffic(time, time + 8000)
+    case.books_to_read = {0: series[0][:2], 1: series[1][:2]}
+    case.final_reads()
+    return case
+
+
+def case_clock_loss():
+    case = Case('clock_loss', 'The receive clock of one line stops for a while in mid-traffic, first the '
+                'lagging line of partition 0, then the leading line of partition 1; nothing is lost.', 12)
+    case.first_reads(13000)
+    rng = case.rng
+    series = {}
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        series[partition] = distinct_sets(rng, 4)
+        snapshots = []
+        for s in series[partition]:
+            snapshots += feed.snapshot(s, 2, 2)
+        case.stream(partition, START_NS, snapshots, per_frame=8, skew=200.0, spacing=400)
+        case.books_to_read[partition] = series[partition][:2]
+
+    for partition, dead, length in ((0, 'b', 20000), (1, 'a', 15000)):
+        feed = case.feeds[partition]
+        time = case.free() + 2000
+        time = spread_updates(case, partition, series[partition], 12, time, 200.0)
+        stop = max(case.free(partition) + 1500, case.after_host(0) - 3000)
+        case.stops.append((partition, dead, int(stop), int(stop + length)))
+        case.read(stop + 4000, case.reg(partition, dead, 'STATUS'))
+        case.read(stop + 4000, case.reg(partition, 'arbiter', 'STATUS'))
+        time = stop + 1000
+        while time < stop + length - 3000:
+            messages = [feed.update(rng.choice(series[partition]), quiet=0) for _ in range(rng.randint(2, 6))]
+            time = case.send(partition, time, messages, 0.0, **{dead: {'skip': True}}) + rng.uniform(800, 2000)
+        case.busy[(partition, dead)] = max(case.busy[(partition, dead)], stop + length + 1000)
+        spread_updates(case, partition, series[partition], 12, stop + length + 2000, 200.0)
+    case.final_reads()
+    return case
+
+
+def case_book_reads():
+    case = Case('book_reads', 'Host book reads of a series that hits, one that was evicted and misses, one '
+                'never written, one updated 5 us before and after its read, and one on partition 1, all '
+                'while other series are updated.', 13)
+    case.first_reads(13000)
+    rng = case.rng
+    feed = case.feeds[0]
+    busy = distinct_sets(rng, 4, avoid=(0x42, 0x43, 0x44, 0x45))
+    hit = (0x31 << 8) | 0x42
+    evicted = (0x32 << 8) | 0x43
+    neighbours = [(t << 8) | 0x43 for t in (0x50, 0x51, 0x52, 0x53)]
+    never = (0x33 << 8) | 0x44
+    moving = (0x34 << 8) | 0x45
+    snapshots = []
+    for s in busy + [hit, evicted, moving]:
+        snapshots += feed.snapshot(s, 3, 2)
+    time = case.stream(0, START_NS, snapshots, per_frame=10, skew=130.0, spacing=300) + 2000
+    time = case.send(0, time, [feed.message(fm.NEW, s, 0, 0, 10 + i, 1) for i, s in enumerate(neighbours)],
+                     130.0) + 3000
+    feed1 = case.feeds[1]
+    series1 = distinct_sets(rng, 3)
+    snapshots = []
+    for s in series1:
+        snapshots += feed1.snapshot(s, 2, 2)
+    case.stream(1, START_NS, snapshots, per_frame=6, skew=-100.0, spacing=400)
+
+    reads = []
+    read = time
+    for partition, series in ((0, hit), (0, evicted), (0, never), (0, moving), (1, series1[0])):
+        read = case.after_host(read + 30000 if reads else read + 5000)
+        case.book_read(read, partition, series)
+        reads.append(read)
+
+    # background traffic on the busy series while the reads run
+    end = reads[-1] + 20000
+    around = [reads[3] - 5000, reads[3] + 5000]
+    background = time
+    while background < end:
+        if around and background >= around[0] - 3000:
+            case.send(0, max(background, around.pop(0)), [feed.update(moving, quiet=0)], 130.0)
+            background = case.free(0) + 1000
+            continue
+        messages = [feed.update(rng.choice(busy), quiet=0) for _ in range(rng.randint(2, 5))]
+        background = case.send(0, background, messages, 130.0) + rng.uniform(1500, 4000)
+    t1 = START_NS + 20000
+    while t1 < end:
+        messages = [feed1.update(rng.choice(series1[1:]), quiet=0) for _ in range(rng.randint(1, 4))]
+        t1 = case.send(1, t1, messages, -100.0) + rng.uniform(2000, 5000)
+
+    case.books_to_read = {0: [busy[0], hit], 1: series1[:2]}
+    case.final_reads(case.free() + SETTLE_NS)
+    return case
+
+
+CASES = [case_basic, case_cache_thrash, case_errors, case_gap, case_snapshot_gap, case_evict_touch,
+         case_dirty_run, case_idle_corrupt, case_heartbeat_wrap, case_latency, case_resets, case_clock_loss,
+         case_book_reads]
+
+
+def long_case(duration_us, seed):
+    """Full 46-message frames on both lines of both partitions, every message changing a book."""
+    case = Case('long', 'Full-rate frames of 46 messages on all four lines for %d us, every message '
+                'changing a book, with line 0A 100 ppm fast.' % duration_us, seed)
+    case.ppm = {(0, 'a'): 100.0, (0, 'b'): 0.0, (1, 'a'): 0.0, (1, 'b'): -20.0}
+    case.osc = 0.0
+    case.first_reads(13000)
+    end = START_NS + duration_us * 1000.0
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        rng = random.Random(seed * 10 + partition)
+        series = rng.sample(range(65536), 1500)
+        prices = {}
+        time = START_NS
+        while time < end:
+            messages = []
+            for _ in range(46):
+                s = rng.choice(series)
+                state = prices.get(s, 0)
+                price = 1000 + s % 997
+                if state == 0:
+                    messages.append(feed.message(fm.NEW, s, 0, 0, price, 10))
+                elif state == 1:
+                    messages.append(feed.message(fm.CHANGE, s, 0, 0, price, 11))
+                else:
+                    messages.append(feed.message(fm.DELETE, s, 0, 0, price, 0))
+                prices[s] = (state + 1) % 3
+            time = case.send(partition, time, messages, 300.0 if partition == 0 else -200.0)
+    case.final_reads()
+    return case
+
+
+def write_case(case, folder, check=True):
+    stimulus = case.stimulus()
+    result = en.simulate(stimulus)
+    if result.warnings:
+        raise SystemExit('%s: the model finds no margin:\n  %s' % (case.name, '\n  '.join(result.warnings[:20])))
+    if check:
+        verify(case, result)
+    en.save_case(stimulus, folder)
+    return stimulus, result
+
+
+def verify(case, result):
+    """Generator-side checks that each case really covers what its description says."""
+    counters = {rg.name_of(a): v for a, v in result.counters.items()}
+    problems = []
+    for partition in (0, 1):
+        name = 'P%d.' % partition
+        if counters.get(name + 'A.FIFO_OVERFLOW', 0) or counters.get(name + 'B.FIFO_OVERFLOW', 0):
+            problems.append('overflow predicted')
+    if case.name == 'errors':
+        for partition in (0, 1):
+            filtered = sum(counters.get('P%d.%s.FRAMES_FILTERED' % (partition, l), 0) for l in 'AB')
+            if filtered < 14:
+                problems.append('P%d filtered only %d frames' % (partition, filtered))
+            if not counters.get('P%d.DECODER.UNKNOWN' % partition):
+                problems.append('no unknown message')
+            if counters.get('P%d.ARBITER.GAPS' % partition):
+                problems.append('a gap where none may be')
+    if case.name in ('idle_corrupt', 'errors', 'clock_loss', 'basic', 'latency', 'evict_touch'):
+        for partition in (0, 1):
+            if counters.get('P%d.ARBITER.GAPS' % partition, 0):
+                problems.append('P%d has a gap' % partition)
+    if case.name == 'gap':
+        gaps = result.facts[0]['gaps']
+        causes = sorted(g['cause'] for g in gaps)
+        if causes != ['both', 'both', 'down', 'timer']:
+            problems.append('gap causes %s' % causes)
+        if result.facts[1]['gaps'][0]['to'] - result.facts[1]['gaps'][0]['from'] != 3:
+            problems.append('partition 1 gap is not 3 messages')
+    if case.name == 'heartbeat_wrap':
+        for partition in (0, 1):
+            if len(result.facts[partition]['gaps']) < 1:
+                problems.append('P%d no gap from the heartbeat' % partition)
+        if [(g['from'], g['to']) for g in result.facts[1]['gaps']][-1:] != [(WRAP - 1, 1)]:
+            problems.append('P1 does not lose the messages on each side of the wrap')
+    if case.name == 'snapshot_gap':
+        ops = [d['op'] for d in result.deltas[0]]
+        if ops.count(fm.OP_STATUS) != 3:
+            problems.append('P0 status deltas %d' % ops.count(fm.OP_STATUS))
+        reads = result.facts[0]['book_reads']
+        if not reads or not all(r['stale'] for r in reads):
+            problems.append('a book read of partition 0 is not stale')
+    if case.name == 'resets':
+        if not any(i.get('optional') for p in (0, 1) for i in result.delta_info[p]):
+            problems.append('no message falls inside the core reset window')
+    if problems:
+        raise SystemExit('%s: %s' % (case.name, '; '.join(problems)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--out', default=os.path.join(ROOT, 'tests', 'cases'),
+                        help='folder for the cases (default tests/cases)')
+    parser.add_argument('--only', nargs='*', help='names of the cases to write')
+    parser.add_argument('--long', action='store_true', help='write the long full-rate case instead')
+    parser.add_argument('--duration-us', type=int, default=2000, help='traffic of the long case (default 2000)')
+    parser.add_argument('--seed', type=int, default=20, help='seed of the long case')
+    args = parser.parse_args()
+
+    if args.long:
+        out = args.out if args.out != parser.get_default('out') else os.path.join(ROOT, 'build', 'model', 'long')
+        case = long_case(args.duration_us, args.seed)
+        stimulus, result = write_case(case, out, check=False)
+        with open(os.path.join(out, 'expected.json'), 'w') as handle:
+            json.dump(result.to_json(), handle)
+        messages = sum(1 for frames in stimulus.lines.values() for f in frames) * 46
+        print('%s: %d message copies, %d deltas' % (out, messages, sum(len(d) for d in result.deltas.values())))
+        return 0
+
+    for make in CASES:
+        name = make.__name__[len('case_'):]
+        if args.only and name not in args.only:
+            continue
+        case = make()
+        stimulus, result = write_case(case, os.path.join(args.out, name))
+        deltas = sum(len(d) for d in result.deltas.values())
+        frames = sum(len(f) for f in stimulus.lines.values())
+        print('%-15s %6d frames %6d deltas %4d host commands %8.0f us' % (
+            name, frames, deltas, len(stimulus.host), stimulus.duration_ns / 1000.0))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

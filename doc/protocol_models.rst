@@ -1,0 +1,360 @@
+Protocol models
+===============
+
+The miss, write-back, refill and replay protocol of one partition is checked
+in two Murphi models before the RTL of ``cache_unit`` and ``spill_unit`` is
+written. The message model (``murphi/miss_protocol.m``) treats the directory,
+the miss entries, the spill engine and the SRAM as agents that exchange
+messages in any order the channels allow. The pipeline model
+(``murphi/update_pipeline.m``) steps the cache unit one core cycle at a time,
+with its directory, LRU, miss entries and park queues, and reduces the spill
+engine to what the cache port sees. Both are run with rumur, and each
+configuration completes in well under five minutes on two threads.
+
+Message model
+-------------
+
+Every agent below is a set of Murphi rules that fire in any order when their
+guards hold. Channels are FIFOs, and a message that its receiver does not
+expect in its present state stops the run with an error.
+
+=================== ==========================================================
+Agent or channel    State
+=================== ==========================================================
+operation source    one operation at the head of the partition's stream
+directory           per way valid, pending, dirty, tag and the record value,
+                    and the LRU way of the set
+miss entries        live, filled, refill series, way and a park queue
+miss request        one register from the cache to the spill engine, carrying
+                    the entry, the refill series and a dirty victim's record
+spill engine        victim buffer ring, list of outstanding SRAM requests in
+                    issue order, generation bit, valid map
+command FIFO        core to SRAM, refill reads and write-backs with their
+                    generation
+SRAM                one record per series, power-up contents that no
+                    operation expects
+completion FIFO     SRAM to core, read data and write-back completions
+fill channel        one refill landing from the spill engine to the cache
+=================== ==========================================================
+
+An operation is parked when its series matches a live entry, applied to the
+way when it hits, and otherwise allocates an entry and takes the LRU way that
+is not pending. The victim's record leaves with the miss request in the same
+step. The spill engine enters a dirty victim into the victim buffer and then
+decides the refill source of that request: the youngest victim buffer entry of
+the series, an empty record when the valid map bit is clear, or an SRAM read.
+Write-backs are issued from the victim buffer in allocation order, set the
+valid map bit when issued and free their entry when the completion arrives.
+A landed refill is replayed one parked operation at a time, and the last
+replay frees the entry and clears the way's pending bit.
+
+An SRAM domain reset can occur once in a run at any point. It clears the
+command FIFO, flips the generation and marks every outstanding request to be
+sent again, oldest first, before any new request. The completion FIFO keeps
+its contents across the reset, so completions of the old generation reach the
+spill engine and must be dropped.
+
+The case D3 of the design review is among the states explored. Series X is
+dirty and least recent, Y misses and evicts it, and the next operation touches
+X before the write-back. X must refill from the victim buffer and never from
+the stale SRAM copy.
+
+Each record holds a per-series update counter. An update adds one and a book
+read leaves it unchanged. Every operation carries the counter value that its
+series must have when it is applied, fixed at arrival, so the check at
+application covers both data and per-series order.
+
+Pipeline model
+--------------
+
+The cache port runs one record slot at a time. A slot lasts four core cycles
+and the next slot starts in the cycle after the write.
+
+===== ==================================================================
+Cycle Work
+===== ==================================================================
+D     Slot decision. For a new operation, the directory lookup, the match
+      against live entries, park, hit or miss with LRU, pending, dirty and
+      entry updates, all written in this cycle.
+R     Record read of the slot's way. A read in the cycle of a write
+      returns the old record, as the block RAM does.
+M     Modify. For a miss, the victim record goes into the miss request
+      register.
+W     Record write. A refill write marks its entry filled. The last replay
+      of an entry frees it and clears the way's pending bit.
+===== ==================================================================
+
+At the slot decision a waiting refill write goes first, then a replay, then
+the operation at the head of the stream. When two entries have replays ready
+either may go first, and the model tries both. A new operation that must
+stall does not take the slot, so a refill write or replay can still use it.
+
+The spill engine is reduced to one backing record per series (the newest copy
+outside the cache, which the message model shows the spill engine returns), a
+victim buffer credit that is returned at any time, and refills that arrive
+after any delay. Operations carry the epoch in force at arrival, and a gap can
+be confirmed between any two cycles.
+
+Sizes
+-----
+
+Each model runs in more than one configuration, because the smallest size
+at which every collision occurs is too large to check in five minutes with
+every kind of operation at once.
+
+================ ====== ==== ======= ===== ======= ===================== ========== ======
+Configuration    Series Ways Entries Park  Victim  Other                 States     Time
+                                     depth buffer
+================ ====== ==== ======= ===== ======= ===================== ========== ======
+miss_resets      3      2    2       2     2       updates, 1 SRAM reset 1,394,024  36 s
+miss_reads       3      2    2       2     1       updates, book reads   3,102,915  75 s
+miss_victims     3      2    2       1     2       updates, book reads   3,515,819  67 s
+pipeline_updates 3      2    2       2     1       updates               52,739     1 s
+pipeline_epochs  2      1    2       2     1       updates, snapshots,   794,226    9 s 
+                                                   one gap
+================ ====== ==== ======= ===== ======= ===================== ========== ======
+
+All series fall into one set. Three series on two ways is the least at which
+a miss must evict a live series while the other way can be pending. Two miss
+entries let two refills and their victims be outstanding together, so
+completions and refill landings of different entries interleave. A park depth
+of two holds the missing operation and one more, which gives a replay order
+and a park queue that can fill. Counters are taken modulo 2, because the shortest
+stale or reordered application is off by one update. The FIFOs between the
+domains hold one message each, which is enough for a request to wait in the
+command FIFO while an older completion waits in the completion FIFO when the
+reset comes.
+
+A victim buffer of two is needed for two copies of one series to wait at
+once, and that also needs clean evictions, which come only from book reads.
+Book reads, two victim buffer entries and a park depth of two together exceed
+five minutes, so ``miss_reads`` keeps the park depth and ``miss_victims``
+keeps the victim buffer. The snapshot and epoch rules need two series on one
+way to evict with snapshot state in the record, and ``pipeline_epochs`` is cut
+to that size.
+
+The times were measured with ``make -C murphi`` on two threads. The machine
+is shared, so they vary by about a third between runs.
+
+Properties
+----------
+
+Every property was seen to fail on a model with one rule broken. A fault is
+named by its model (M for the message model, P for the pipeline model) and the
+value of that model's FAULT constant, and ``make -C murphi mutants`` runs them
+all.
+
+================================= ======== ============================================ ========
+Property                          Models   Check                                        Fault
+================================= ======== ============================================ ========
+one way per series                both     invariant                                    M12, P7
+one miss entry per series         both     invariant                                    M10
+live entry keeps its way pending  both     invariant                                    M6, P8
+pending way has its entry         message  invariant                                    M11
+newest data where it is read next message  invariant that the value found where the     M1 to M4
+                                           protocol would read the series next equals
+                                           the updates applied so far
+clean victim matches backing copy pipeline assertion when a clean way is evicted        P4
+data and per-series order         both     assertion at every application               M7, P5
+no lost update                    both     invariant that applied plus waiting updates  M8
+                                           equals arrived updates
+no deadlock                       both     rumur deadlock detection (a state whose      M9, P3
+                                           enabled rules change nothing)
+unexpected message                message  errors on a completion that is not the       M5
+                                           oldest outstanding request, a refill for an
+                                           entry not waiting for one, a replay into a
+                                           way of another series
+victim buffer never overflows     both     assertion at victim entry                    M13
+no read waits on a write          pipeline invariant that a read is never issued while  P2
+                                           an earlier slot's write of that way is
+                                           pending
+epoch rule                        pipeline assertion that the stale state after each    P6
+                                           operation matches the snapshot history of
+                                           its series
+================================= ======== ============================================ ========
+
+A deadlock check alone does not show that every miss entry finishes, because
+new operations can always arrive. The models are still complete on this
+point, since a stuck entry lets operations of its series fill its park queue,
+after which the head stalls and the state is a deadlock.
+
+The assertions on a refill for an entry that does not wait for one, on a full
+fill channel, on a busy miss request register and on a completion for another
+entry or slot were never seen to fire, because no planted fault reaches them
+before another check.
+
+What the models leave out
+-------------------------
+
+Full sizes are not checked: 256 sets of 4 ways, 8 miss entries, park depth 4
+and a victim buffer of 32. A record moves as one message rather than 16
+words, and the rule that a refill read is issued only when the read data FIFO
+has room for 16 words is not modelled, since the completion FIFO simply holds
+the SRAM back. Each run allows one SRAM reset. The one-bit generation cannot
+tell apart completions from two resets back, and the model relies on the
+crossing FIFOs being cleared from both sides so that none survive. The core
+reset and the valid map clear after it are not modelled. The delta builder
+and its back-pressure, the host book buffer and the level contents of the
+record (prices, quantities, level valid bits) are absent. The pipeline model
+has no book reads, so its ways become dirty on every admitted operation and
+its clean-victim check is reached only by a planted fault. It writes the
+directory in the decision cycle and does not model the directory RAM latency.
+Slot lengths other than four cycles are not checked.
+
+Decisions
+---------
+
+The specification does not state the following, and both models depend on
+them. The RTL must follow them or the models must be changed first.
+
+Directory
+~~~~~~~~~
+
+1. The lookup order is park, then hit, then miss. An operation whose series
+   matches the refill series of a live entry parks even after the refill has
+   landed, until the entry is freed. A pending way never hits.
+2. The directory compares only refill series with live entries. A victim
+   series needs no match, because the dirty victim travels with the miss
+   request and is in the victim buffer before the spill engine decides any
+   later refill.
+3. The LRU is updated at the slot decision of a hit and of a miss, where the
+   allocated way becomes most recent. Refill writes and replays leave it
+   alone. The victim is the least recent way that is not pending.
+4. A miss stalls unless all of these hold at the slot decision: a free
+   entry, a way that is not pending, an empty miss request register, and,
+   when the victim is dirty, a victim buffer credit. The credit counts buffer
+   entries in use plus a dirty victim still in the miss request register.
+5. A park queue full stall holds the head of the partition's operation
+   stream, so operations of other series wait too. It ends when the entry's
+   refill lands and a replay frees a place.
+6. The dirty bit is set when a hit or a replay of any kind other than a book
+   read is admitted, whether or not the record changes. A refill write leaves
+   the way clean even when the record came from the victim buffer, because
+   that entry is still written back. A clean victim is dropped.
+
+Cache port
+~~~~~~~~~~
+
+7. The slot priority is refill write, then replay, then new operation. A new
+   operation that stalls does not hold the port. When it did, a stalled head
+   blocked the refill that would release it (faults M9 and P3).
+8. Replays of different entries may go in any order. Replays of one entry go
+   in arrival order, one per slot.
+9. The victim record is read in the miss slot and the miss request leaves at
+   the end of that slot's modify cycle. No refill for the entry can land
+   before the request has left, so the victim is read before the way is
+   overwritten.
+10. A slot's record read follows the previous slot's write by at least one
+    cycle. With four-cycle slots this needs no forwarding. A read in the
+    cycle of the write returned the old record (fault P2).
+11. The entry is freed and the way's pending bit cleared in the write cycle of
+    the last replay. With rule 7 no new operation is decided while a replay is
+    ready, so the pipeline model passes even when pending is cleared at the
+    refill write. The message model, where decisions and replays interleave,
+    fails in that case (fault M6). The pending bit stays until the last replay
+    so that the
+    protection does not depend on the priority of rule 7.
+
+Spill engine
+~~~~~~~~~~~~
+
+12. The miss request channel is in order. The spill engine enters the dirty
+    victim into the victim buffer and then decides the refill source of the
+    same request: youngest victim buffer entry of the series, empty record
+    when the valid map bit is clear, SRAM read otherwise. The decision stands
+    until the refill lands, because no entry for a pending series enters the
+    buffer and an entry leaves only after the SRAM holds its record.
+13. The victim buffer is a ring. Write-backs are issued in allocation order,
+    completions return in issue order and free the entry at the head. The
+    valid map bit is set when the write-back is issued and the entry is freed
+    when its completion arrives, so the newest copy is always in the buffer
+    or in the SRAM with its valid map bit set.
+14. A write-back is issued only when no miss request is waiting in the spill
+    engine, which is how refill reads go first.
+15. Completions are matched against the oldest outstanding request, by kind
+    and by entry or slot. A completion of the old generation is dropped before
+    this match. A mismatch is a protocol error and must raise a simulation
+    assertion in the RTL.
+16. An SRAM domain reset clears the command FIFO and flips the generation. The
+    spill engine keeps every outstanding refill read and write-back, with the
+    victim buffer entries of the write-backs, and sends them all again in
+    issue order before any new request. A refill that has already landed is
+    not sent again. Directory, miss entries and park queues are untouched, and
+    parked operations simply wait longer.
+17. A never-written series refills as an all-zero record, which is empty and
+    stale.
+
+Epoch
+~~~~~
+
+18. Snapshot start and snapshot end use the epoch carried by their own
+    operation at replay as at a hit. The partition's current epoch is never
+    used in the cache unit (fault P6).
+
+Directed tests from the counterexamples
+---------------------------------------
+
+Each planted fault gave a counterexample, written here as a sequence that a
+unit test of ``cache_unit`` with ``spill_unit`` can drive. X, Y, Z and W are
+series of one set, and the other ways of that set are filled first so that
+the victim named is the LRU way. The expected outcome is that of the design.
+
+====== ==================================================== ========================================
+Fault  Sequence                                             Expected
+====== ==================================================== ========================================
+M1     Update X and Y (cold misses) and let both refills    X refills from the victim buffer
+       land and replay. Update Z so that it evicts X dirty, (REFILL_VICTIM +1) with every earlier
+       then update X at once, before X's write-back is      update and no SRAM read for X.
+       issued. This is the case D3 of the design review.
+M2     Using book reads on the other series to keep their   The refill takes the younger copy.
+       ways clean, evict X dirty, refill it from the victim
+       buffer, update it and evict it dirty again while the
+       first write-back is still waiting. Touch X.
+M3     Update never-written Y, evict it dirty, and touch Y  Refill from the victim buffer,
+       before its write-back has been issued.               REFILL_EMPTY unchanged.
+M4     Evict X dirty and let its write-back be issued but   Refill from the victim buffer, SRAM
+       hold its completion (stall the SRAM). Touch X.       unchanged until the write completes.
+M5     Evict X dirty. Reset the SRAM domain after the SRAM  Completion dropped, write-back sent
+       has written X but before the completion reaches the  again (REISSUED +1), WRITEBACKS +1 in
+       core.                                                all, no protocol assertion.
+M6     Update X and Y (cold), park a second update of X,    Z's victim is never X's way, and X's
+       let X's refill land and then Y's, and present an     second update applies after the first.
+       update of Z while X's replays wait.
+M7     Update X (cold) and send a second update of X after  The second update parks (PARKED +2) and
+       X's refill has landed but before its replay.         applies after the first.
+M8     Update X (cold) and send four more updates of X      The fifth stalls the stream
+       before its refill lands.                             (STALL_CYCLES), all five apply in order.
+M9, P3 Update X (cold) and fill X's park queue, then send   The refill lands and replays drain while
+       one more X update.                                   the head stalls, then the stalled update
+                                                            applies.
+M10    Update X (cold) and again before the refill lands.   MISSES +1, PARKED +2.
+M11    Update X (cold), let it replay, then miss on the     X's way is eligible, no all-pending
+       other series of the set until X is the LRU way.      stall.
+M12    Hit X on a valid way.                                HITS +1, MISSES unchanged.
+M13    Hold write-backs and make 32 dirty evictions, then   The miss stalls, VB_HIGH_WATER = 32, no
+       one more dirty miss.                                 record lost after release.
+P2     Update X (cold) twice back to back, the second       The second update reads the refill
+       arriving while the first is decided. The refill      record and then the first update's
+       write is followed at once by the first replay.       result.
+P4     Update X (cold), let its one parked update replay,   DIRTY_EVICTIONS +1, X's later refill
+       and evict X with no further hit.                     shows the update.
+P5     Evict dirty X with a miss of never-written Y, whose  X's record is in the miss request, and a
+       refill is served empty at once.                      later refill of X shows its updates.
+P6     Send snapshot start for cold X under epoch e,        X stays stale, no clean snapshot
+       confirm a gap (epoch e + 1) before its refill lands, complete delta.
+       then send snapshot end under e + 1.
+P7     As M10, in the pipeline.                             One entry and one way for X.
+P8     As M6, in the pipeline.                              X's way stays pending until its last
+                                                            replay.
+====== ==================================================== ========================================
+
+Running
+-------
+
+``make -C murphi`` generates each configuration into ``build/murphi``,
+compiles it with ``gcc -O2 -mcx16`` and runs it on two threads under a
+300 s limit. A run passes only when rumur reports no error with a nonzero
+state count. When every configuration passes, ``build/murphi/READY`` lists
+their states and times. ``make -C murphi mutants`` builds every planted fault
+listed in ``murphi/mutants.txt`` and fails unless each is found, and found by
+the check named in that list.

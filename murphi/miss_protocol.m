@@ -1,0 +1,713 @@
+-- FAULT plants one known bug for the mutant runs, 0 is the design
+const
+  FAULT: 0;
+
+  WAYS: 2;
+  SERIES: 3;
+  ENTRIES: 2;
+  PARK_DEPTH: 2;
+  VB_DEPTH: 2;
+  CMD_DEPTH: 1;
+  DONE_DEPTH: 1;
+  VALUES: 2;
+  SRAM_RESETS: 1;
+  READS: false;
+
+  -- every backing record starts with this value, which no operation expects
+  JUNK: VALUES;
+  REQUESTS: ENTRIES + VB_DEPTH;
+
+type
+  series_t: scalarset(SERIES);
+  way_t: scalarset(WAYS);
+  entry_t: scalarset(ENTRIES);
+  slot_t: 0..VB_DEPTH - 1;
+  value_t: 0..VALUES - 1;
+  word_t: 0..VALUES;
+  generation_t: 0..1;
+
+  kind_t: enum { update, read };
+  source_t: enum { from_victim, from_empty, from_sram };
+  request_t: enum { refill_read, write_back };
+
+  operation_t: record
+    series: series_t;
+    kind: kind_t;
+    expect: value_t;
+  end;
+
+  way_state_t: record
+    valid: boolean;
+    pending: boolean;
+    dirty: boolean;
+    tag: series_t;
+    data: word_t;
+  end;
+
+  entry_state_t: record
+    live: boolean;
+    filled: boolean;
+    series: series_t;
+    way: way_t;
+    count: 0..PARK_DEPTH;
+    park: array [0..PARK_DEPTH - 1] of operation_t;
+  end;
+
+  miss_request_t: record
+    entry: entry_t;
+    series: series_t;
+    dirty: boolean;
+    victim: series_t;
+    data: word_t;
+  end;
+
+  victim_t: record
+    series: series_t;
+    data: word_t;
+  end;
+
+  outstanding_t: record
+    kind: request_t;
+    entry: entry_t;
+    slot: slot_t;
+    series: series_t;
+    sent: boolean;
+  end;
+
+  command_t: record
+    kind: request_t;
+    series: series_t;
+    data: word_t;
+    entry: entry_t;
+    slot: slot_t;
+    generation: generation_t;
+  end;
+
+  fill_t: record
+    entry: entry_t;
+    data: word_t;
+  end;
+
+var
+  -- operation source
+  head_valid: boolean;
+  head: operation_t;
+  truth: array [series_t] of value_t;
+  applied: array [series_t] of value_t;
+
+  -- directory and miss entries
+  way: array [way_t] of way_state_t;
+  lru: way_t;
+  entry: array [entry_t] of entry_state_t;
+
+  -- miss request channel, cache to spill engine
+  miss_valid: boolean;
+  miss: miss_request_t;
+
+  -- spill engine
+  victim_buffer: array [slot_t] of victim_t;
+  vb_head: slot_t;
+  vb_count: 0..VB_DEPTH;
+  vb_issued: 0..VB_DEPTH;
+  out_count: 0..REQUESTS;
+  outstanding: array [0..REQUESTS - 1] of outstanding_t;
+  generation: generation_t;
+  valid_map: array [series_t] of boolean;
+  resets_left: 0..1;
+
+  -- fill channel, spill engine to cache
+  fill_valid: boolean;
+  fill: fill_t;
+
+  -- crossing FIFOs and the SRAM
+  cmd_count: 0..CMD_DEPTH;
+  cmd: array [0..CMD_DEPTH - 1] of command_t;
+  done_count: 0..DONE_DEPTH;
+  done: array [0..DONE_DEPTH - 1] of command_t;
+  sram: array [series_t] of word_t;
+
+  -- only used by FAULT 1
+  late_valid: boolean;
+  late: victim_t;
+
+-- lookups
+
+function entry_for(s: series_t): boolean;
+begin
+  return exists e: entry_t do entry[e].live & entry[e].series = s end;
+end;
+
+function cached(s: series_t): boolean;
+begin
+  return exists w: way_t do (way[w].valid | way[w].pending) & way[w].tag = s end;
+end;
+
+function victim_way(): way_t;
+begin
+  if !way[lru].pending then return lru; endif;
+  for w: way_t do
+    if !way[w].pending then return w; endif;
+  endfor;
+  error "every way pending";
+end;
+
+function miss_lookup(s: series_t): boolean;
+begin
+  if FAULT = 10 then
+    return !exists w: way_t do way[w].valid & !way[w].pending & way[w].tag = s end;
+  endif;
+  if FAULT = 12 then
+    return !entry_for(s) & !exists w: way_t do way[w].pending & way[w].tag = s end;
+  endif;
+  return !entry_for(s) & !cached(s);
+end;
+
+function has_victim_way(): boolean;
+begin
+  return exists w: way_t do !way[w].pending end;
+end;
+
+function slot_at(i: 0..VB_DEPTH - 1): slot_t;
+begin
+  return (vb_head + i) % VB_DEPTH;
+end;
+
+-- youngest entry of the series, -1 when none
+function youngest_victim(s: series_t): -1..VB_DEPTH - 1;
+var found: -1..VB_DEPTH - 1;
+begin
+  found := -1;
+  for i: 0..VB_DEPTH - 1 do
+    if i < vb_count then
+      if victim_buffer[slot_at(i)].series = s then found := slot_at(i); endif;
+    endif;
+  endfor;
+  return found;
+end;
+
+function oldest_victim(s: series_t): -1..VB_DEPTH - 1;
+begin
+  for i: 0..VB_DEPTH - 1 do
+    if i < vb_count then
+      if victim_buffer[slot_at(i)].series = s then return slot_at(i); endif;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function refill_victim(s: series_t): -1..VB_DEPTH - 1;
+begin
+  if FAULT = 2 then return oldest_victim(s); endif;
+  return youngest_victim(s);
+end;
+
+function refill_source(s: series_t): source_t;
+begin
+  if FAULT = 3 & !valid_map[s] then return from_empty; endif;
+  if youngest_victim(s) != -1 then return from_victim; endif;
+  if !valid_map[s] then return from_empty; endif;
+  return from_sram;
+end;
+
+function all_sent(): boolean;
+begin
+  return forall i: 0..REQUESTS - 1 do i >= out_count | outstanding[i].sent end;
+end;
+
+-- where the protocol reads a series next, and what it finds there
+
+function spill_value(s: series_t): word_t;
+var slot: -1..VB_DEPTH - 1;
+begin
+  if miss_valid & miss.dirty & miss.victim = s then return miss.data; endif;
+  slot := youngest_victim(s);
+  if slot != -1 then return victim_buffer[slot].data; endif;
+  if valid_map[s] then return sram[s]; endif;
+  return 0;
+end;
+
+function in_flight_value(e: entry_t; s: series_t): word_t;
+begin
+  if fill_valid & fill.entry = e then return fill.data; endif;
+  for i: 0..DONE_DEPTH - 1 do
+    if i < done_count then
+      if done[i].generation = generation & done[i].kind = refill_read & done[i].entry = e then
+        return done[i].data;
+      endif;
+    endif;
+  endfor;
+  for i: 0..REQUESTS - 1 do
+    if i < out_count then
+      if outstanding[i].kind = refill_read & outstanding[i].entry = e then return sram[s]; endif;
+    endif;
+  endfor;
+  return spill_value(s);
+end;
+
+function next_value(s: series_t): word_t;
+begin
+  for w: way_t do
+    if way[w].valid & way[w].tag = s then return way[w].data; endif;
+  endfor;
+  for e: entry_t do
+    if entry[e].live & entry[e].series = s then return in_flight_value(e, s); endif;
+  endfor;
+  return spill_value(s);
+end;
+
+function waiting_updates(s: series_t): 0..PARK_DEPTH * ENTRIES + 1;
+var n: 0..PARK_DEPTH * ENTRIES + 1;
+begin
+  n := 0;
+  if head_valid & head.series = s & head.kind = update then n := n + 1; endif;
+  for e: entry_t do
+    for i: 0..PARK_DEPTH - 1 do
+      if entry[e].live & i < entry[e].count then
+        if entry[e].park[i].series = s & entry[e].park[i].kind = update then n := n + 1; endif;
+      endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
+-- record update
+
+procedure apply(var data: word_t; var dirty: boolean; op: operation_t);
+begin
+  assert data = op.expect "operation applied to a value that is not the newest of its series";
+  if op.kind = update then
+    data := (data + 1) % VALUES;
+    applied[op.series] := (applied[op.series] + 1) % VALUES;
+    dirty := true;
+  endif;
+end;
+
+-- two ways, so the other one becomes least recently used
+procedure touch(w: way_t);
+begin
+  for v: way_t do
+    if v != w then lru := v; endif;
+  endfor;
+end;
+
+procedure free_way(w: way_t);
+begin
+  way[w].valid := false;
+  way[w].pending := false;
+  way[w].dirty := false;
+  undefine way[w].tag;
+  undefine way[w].data;
+end;
+
+procedure push_done(c: command_t);
+begin
+  assert done_count < DONE_DEPTH "completion FIFO overflow";
+  done[done_count] := c;
+  done_count := done_count + 1;
+end;
+
+procedure push_fill(e: entry_t; data: word_t);
+begin
+  assert !fill_valid "fill channel overflow";
+  fill_valid := true;
+  fill.entry := e;
+  fill.data := data;
+end;
+
+procedure push_read(e: entry_t; s: series_t);
+begin
+  assert out_count < REQUESTS "too many outstanding requests";
+  outstanding[out_count].kind := refill_read;
+  outstanding[out_count].entry := e;
+  outstanding[out_count].series := s;
+  outstanding[out_count].sent := false;
+  out_count := out_count + 1;
+end;
+
+procedure push_write(slot: slot_t; s: series_t);
+begin
+  assert out_count < REQUESTS "too many outstanding requests";
+  outstanding[out_count].kind := write_back;
+  outstanding[out_count].slot := slot;
+  outstanding[out_count].series := s;
+  outstanding[out_count].sent := false;
+  out_count := out_count + 1;
+end;
+
+procedure pop_outstanding();
+begin
+  for i: 0..REQUESTS - 1 do
+    if i + 1 < out_count then outstanding[i] := outstanding[i + 1]; endif;
+  endfor;
+  out_count := out_count - 1;
+  undefine outstanding[out_count];
+end;
+
+procedure pop_victim();
+begin
+  undefine victim_buffer[vb_head];
+  vb_head := (vb_head + 1) % VB_DEPTH;
+  vb_count := vb_count - 1;
+end;
+
+procedure send_oldest();
+var i: 0..REQUESTS;
+begin
+  assert cmd_count < CMD_DEPTH "command FIFO overflow";
+  i := 0;
+  while outstanding[i].sent do i := i + 1; end;
+  outstanding[i].sent := true;
+
+  cmd[cmd_count].kind := outstanding[i].kind;
+  cmd[cmd_count].series := outstanding[i].series;
+  cmd[cmd_count].generation := generation;
+  if outstanding[i].kind = refill_read then
+    cmd[cmd_count].entry := outstanding[i].entry;
+  else
+    cmd[cmd_count].slot := outstanding[i].slot;
+    cmd[cmd_count].data := victim_buffer[outstanding[i].slot].data;
+    if FAULT = 4 & vb_count > 0 & outstanding[i].slot = vb_head then
+      pop_victim();
+      vb_issued := vb_issued - 1;
+    endif;
+  endif;
+  cmd_count := cmd_count + 1;
+end;
+
+startstate
+begin
+  head_valid := false;
+  undefine head;
+  for s: series_t do
+    truth[s] := 0;
+    applied[s] := 0;
+    valid_map[s] := false;
+    sram[s] := JUNK;
+  endfor;
+  for w: way_t do
+    free_way(w);
+    lru := w;
+  endfor;
+  for e: entry_t do
+    entry[e].live := false;
+    entry[e].filled := false;
+    entry[e].count := 0;
+    undefine entry[e].series;
+    undefine entry[e].way;
+    undefine entry[e].park;
+  endfor;
+  miss_valid := false;
+  undefine miss;
+  undefine victim_buffer;
+  vb_head := 0;
+  vb_count := 0;
+  vb_issued := 0;
+  out_count := 0;
+  undefine outstanding;
+  generation := 0;
+  resets_left := SRAM_RESETS;
+  fill_valid := false;
+  undefine fill;
+  cmd_count := 0;
+  undefine cmd;
+  done_count := 0;
+  undefine done;
+  late_valid := false;
+  undefine late;
+end;
+
+-- operations arrive in order, one at the head at a time
+
+ruleset s: series_t; k: kind_t do
+  rule "arrive"
+    !head_valid & (k = read -> READS)
+  ==>
+  begin
+    head_valid := true;
+    head.series := s;
+    head.kind := k;
+    head.expect := truth[s];
+    if k = update then truth[s] := (truth[s] + 1) % VALUES; endif;
+  end;
+end;
+
+-- directory
+
+ruleset e: entry_t do
+  rule "park behind a live miss entry"
+    head_valid & entry[e].live & entry[e].series = head.series & FAULT != 10
+    & (FAULT = 7 -> !entry[e].filled)
+    & (entry[e].count < PARK_DEPTH | FAULT = 8)
+  ==>
+  begin
+    if entry[e].count < PARK_DEPTH then
+      entry[e].park[entry[e].count] := head;
+      entry[e].count := entry[e].count + 1;
+    endif;
+    head_valid := false;
+    undefine head;
+  end;
+end;
+
+ruleset w: way_t do
+  rule "hit"
+    head_valid & (!entry_for(head.series) | FAULT = 7) & way[w].valid & way[w].tag = head.series
+    & (!way[w].pending | FAULT = 7)
+  ==>
+  begin
+    apply(way[w].data, way[w].dirty, head);
+    touch(w);
+    head_valid := false;
+    undefine head;
+  end;
+end;
+
+ruleset e: entry_t do
+  rule "miss"
+    head_valid & miss_lookup(head.series)
+    & !entry[e].live & has_victim_way() & !miss_valid
+    & (way[victim_way()].valid & way[victim_way()].dirty -> vb_count < VB_DEPTH | FAULT = 13)
+    & !late_valid
+  ==>
+  var w: way_t;
+  begin
+    w := victim_way();
+
+    miss_valid := true;
+    miss.entry := e;
+    miss.series := head.series;
+    miss.dirty := false;
+    undefine miss.victim;
+    undefine miss.data;
+    if way[w].valid & way[w].dirty then
+      if FAULT = 1 then
+        late_valid := true;
+        late.series := way[w].tag;
+        late.data := way[w].data;
+      else
+        miss.dirty := true;
+        miss.victim := way[w].tag;
+        miss.data := way[w].data;
+      endif;
+    endif;
+
+    free_way(w);
+    way[w].pending := true;
+    way[w].tag := head.series;
+    touch(w);
+
+    entry[e].live := true;
+    entry[e].filled := false;
+    entry[e].series := head.series;
+    entry[e].way := w;
+    entry[e].count := 1;
+    entry[e].park[0] := head;
+    head_valid := false;
+    undefine head;
+  end;
+end;
+
+-- the late victim stands for a record that waits for a cache slot of its own
+rule "late victim write"
+  late_valid & vb_count < VB_DEPTH
+==>
+begin
+  victim_buffer[slot_at(vb_count)] := late;
+  vb_count := vb_count + 1;
+  late_valid := false;
+  undefine late;
+end;
+
+-- spill engine
+
+rule "accept miss request"
+  miss_valid & all_sent()
+  & (refill_source(miss.series) = from_sram -> cmd_count < CMD_DEPTH)
+  & (refill_source(miss.series) != from_sram -> !fill_valid)
+==>
+begin
+  if miss.dirty then
+    assert vb_count < VB_DEPTH "victim buffer overflow";
+    victim_buffer[slot_at(vb_count)].series := miss.victim;
+    victim_buffer[slot_at(vb_count)].data := miss.data;
+    vb_count := vb_count + 1;
+  endif;
+
+  switch refill_source(miss.series)
+  case from_victim:
+    push_fill(miss.entry, victim_buffer[refill_victim(miss.series)].data);
+  case from_empty:
+    push_fill(miss.entry, 0);
+  case from_sram:
+    push_read(miss.entry, miss.series);
+    send_oldest();
+  endswitch;
+  miss_valid := false;
+  undefine miss;
+end;
+
+-- refill reads go first, so a write-back waits while a miss request does
+rule "issue write-back"
+  !miss_valid & all_sent() & vb_issued < vb_count & cmd_count < CMD_DEPTH
+==>
+var slot: slot_t;
+begin
+  slot := slot_at(vb_issued);
+  push_write(slot, victim_buffer[slot].series);
+  valid_map[victim_buffer[slot].series] := true;
+  vb_issued := vb_issued + 1;
+  send_oldest();
+end;
+
+-- after an SRAM reset every outstanding request goes again, oldest first
+rule "reissue request"
+  !all_sent() & cmd_count < CMD_DEPTH
+==>
+begin
+  send_oldest();
+end;
+
+rule "take completion"
+  done_count > 0
+  & (done[0].generation != generation | done[0].kind = write_back | !fill_valid)
+==>
+var d: command_t;
+begin
+  d := done[0];
+  for i: 0..DONE_DEPTH - 1 do
+    if i + 1 < done_count then done[i] := done[i + 1]; endif;
+  endfor;
+  done_count := done_count - 1;
+  undefine done[done_count];
+
+  if d.generation = generation | FAULT = 5 then
+    if out_count = 0 then error "completion with nothing outstanding"; endif;
+    if outstanding[0].kind != d.kind | !outstanding[0].sent then
+      error "completion out of order";
+    endif;
+    if d.kind = refill_read then
+      if outstanding[0].entry != d.entry then error "refill completion for another entry"; endif;
+      push_fill(d.entry, d.data);
+    else
+      if outstanding[0].slot != d.slot then error "write-back completion for another slot"; endif;
+      if FAULT != 4 then
+        pop_victim();
+        vb_issued := vb_issued - 1;
+      endif;
+    endif;
+    pop_outstanding();
+  endif;
+end;
+
+-- SRAM side
+
+rule "sram"
+  cmd_count > 0 & done_count < DONE_DEPTH
+==>
+var c: command_t;
+begin
+  c := cmd[0];
+  for i: 0..CMD_DEPTH - 1 do
+    if i + 1 < cmd_count then cmd[i] := cmd[i + 1]; endif;
+  endfor;
+  cmd_count := cmd_count - 1;
+  undefine cmd[cmd_count];
+
+  if c.kind = refill_read then
+    c.data := sram[c.series];
+  else
+    sram[c.series] := c.data;
+    undefine c.data;
+  endif;
+  push_done(c);
+end;
+
+-- the reset clears the command FIFO but, to cover the completion that the
+-- core side has already taken, leaves the completion FIFO as it was
+rule "sram domain reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  generation := 1 - generation;
+  cmd_count := 0;
+  undefine cmd;
+  for i: 0..REQUESTS - 1 do
+    if i < out_count then outstanding[i].sent := false; endif;
+  endfor;
+end;
+
+-- refill landing and replay
+
+rule "refill lands"
+  fill_valid & (FAULT = 9 -> !head_valid)
+==>
+var e: entry_t; w: way_t;
+begin
+  e := fill.entry;
+  if !entry[e].live | entry[e].filled then error "refill for an entry that does not wait for one"; endif;
+  w := entry[e].way;
+  if !way[w].pending | way[w].tag != entry[e].series then error "refill into a way of another series"; endif;
+  way[w].valid := true;
+  way[w].data := fill.data;
+  if FAULT = 6 then way[w].pending := false; endif;
+  entry[e].filled := true;
+  fill_valid := false;
+  undefine fill;
+end;
+
+ruleset e: entry_t do
+  rule "replay"
+    entry[e].live & entry[e].filled & entry[e].count > 0
+  ==>
+  var w: way_t;
+  begin
+    w := entry[e].way;
+    if !way[w].valid | way[w].tag != entry[e].series then
+      error "replay into a way of another series";
+    endif;
+    apply(way[w].data, way[w].dirty, entry[e].park[0]);
+    for i: 0..PARK_DEPTH - 1 do
+      if i + 1 < entry[e].count then entry[e].park[i] := entry[e].park[i + 1]; endif;
+    endfor;
+    entry[e].count := entry[e].count - 1;
+    undefine entry[e].park[entry[e].count];
+
+    if entry[e].count = 0 then
+      if FAULT != 11 then way[w].pending := false; endif;
+      entry[e].live := false;
+      entry[e].filled := false;
+      undefine entry[e].series;
+      undefine entry[e].way;
+    endif;
+  end;
+end;
+
+-- ownership
+
+invariant "one miss entry per series"
+  forall a: entry_t do forall b: entry_t do
+    a = b | !(entry[a].live & entry[b].live & entry[a].series = entry[b].series)
+  end end;
+
+invariant "one way per series"
+  forall a: way_t do forall b: way_t do
+    a = b | !((way[a].valid | way[a].pending) & (way[b].valid | way[b].pending) & way[a].tag = way[b].tag)
+  end end;
+
+invariant "a live entry keeps its way pending"
+  forall e: entry_t do
+    entry[e].live -> (way[entry[e].way].pending & way[entry[e].way].tag = entry[e].series)
+  end;
+
+invariant "a pending way has its entry"
+  forall w: way_t do
+    way[w].pending -> exists e: entry_t do entry[e].live & entry[e].way = w end
+  end;
+
+invariant "newest data where it is read next"
+  forall s: series_t do next_value(s) = applied[s] end;
+
+invariant "no lost update"
+  forall s: series_t do (applied[s] + waiting_updates(s)) % VALUES = truth[s] end;
+

@@ -341,9 +341,10 @@ due and the port is idle. The slot count of the frame is the number of
 deltas queued at that moment, at most 64, or one when only a status delta is
 due. Each slot is filled when it is sent: with the status delta if one is
 due, otherwise with the oldest queued delta. A status delta is due when the
-partition's epoch differs from the epoch of the last status delta sent in a
-completed frame, or when the core domain has left reset since the last
-status delta sent in a completed frame.
+partition's epoch differs from the epoch of the last status delta placed in a
+frame, or when the core domain has left reset since then. A frame that a
+transmit reset aborts does not count, so its status delta is placed again in
+the frame that resends it.
 
 A frame of ``k`` deltas is laid out as below, counted from the first byte
 after the SFD.
@@ -478,8 +479,8 @@ write-back is issued.
 Ways, entries and the victim buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A way becomes the most recently used of its set when it is allocated for a
-miss and whenever an operation or a replay is written to it. The park queue
+A way becomes the most recently used of its set when a hit or a miss is
+decided on it. Refill writes and replays leave the LRU order alone. The park queue
 of 4 operations includes the operation that missed. A landed refill and its
 replays are never held back by the operation at the head, so every stall
 ends once the refills in flight have landed and the write-backs have

@@ -25,6 +25,7 @@ module cdc_fifo #(
     reset_sync rd_reset (.clk(rd_clk), .rst_async(rst_any), .rst(rd_clear));
 
     reg [WIDTH-1:0] mem [0:DEPTH-1];
+    reg [ADDR_W:0] rd_gray = 0;
 
     // write side
     reg [ADDR_W:0] wr_bin = 0;
@@ -41,7 +42,8 @@ module cdc_fifo #(
         end
     endfunction
 
-    wire [ADDR_W:0] rd_bin_w = gray2bin(rd_gray_w2);
+    // the decoded read pointer is registered, so the level lags by a cycle and errs on the full side
+    reg [ADDR_W:0] rd_bin_w = 0;
     assign wr_level = wr_bin - rd_bin_w;
     assign wr_ready = !wr_clear && (wr_level != DEPTH);
     wire wr_fire = wr_valid && wr_ready;
@@ -57,9 +59,11 @@ module cdc_fifo #(
             wr_gray <= 0;
             rd_gray_w1 <= 0;
             rd_gray_w2 <= 0;
+            rd_bin_w <= 0;
         end else begin
             rd_gray_w1 <= rd_gray;
             rd_gray_w2 <= rd_gray_w1;
+            rd_bin_w <= gray2bin(rd_gray_w2);
             if (wr_fire) begin
                 wr_bin <= wr_bin_next;
                 wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
@@ -68,7 +72,6 @@ module cdc_fifo #(
 
     // read side, registered output stage
     reg [ADDR_W:0] rd_bin = 0;
-    reg [ADDR_W:0] rd_gray = 0;
     (* keep *) reg [ADDR_W:0] wr_gray_r1 = 0;
     (* keep *) reg [ADDR_W:0] wr_gray_r2 = 0;
     reg             out_valid = 1'b0;

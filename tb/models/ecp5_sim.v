@@ -1,5 +1,10 @@
 `timescale 1ps/1ps
 
+// behavioural models keep the primitives' full parameter and port lists
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNDRIVEN */
+
 module IDDRX1F (
     input  wire D,
     input  wire SCLK,
@@ -229,3 +234,7 @@ module OFS1P3DX #(
             Q <= D;
 
 endmodule
+
+/* verilator lint_on UNDRIVEN */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */

@@ -16,27 +16,7 @@ echo "lint rx_line"
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -I"$rtl/lib" \
     "$root/tb/models/ecp5_sim.v" $lib "$rtl/lib/cdc_fifo.v" $rx --top-module rx_line || status=1
 
-# icarus rejects cdc_fifo as written (rd_gray is used before its declaration),
-# so when that is the only complaint it gets a copy with the declaration moved up
-fifo="$rtl/lib/cdc_fifo.v"
-if ! iverilog -g2012 -I"$rtl/lib" -o tb_rx_line.vvp $tb $lib "$fifo" $rx 2> icarus.log; then
-    if grep -q "Unable to bind wire/reg/memory .rd_gray." icarus.log; then
-        echo "note: icarus runs with cdc_fifo declarations reordered"
-        python3 - "$fifo" cdc_fifo_icarus.v <<'PY'
-import sys
-text = open(sys.argv[1]).read()
-line = "    reg [ADDR_W:0] rd_gray = 0;\n"
-anchor = "    localparam DEPTH = 1 << ADDR_W;\n"
-assert text.count(line) == 1 and text.count(anchor) == 1
-open(sys.argv[2], "w").write(text.replace(line, "").replace(anchor, anchor + line))
-PY
-        fifo=$out/cdc_fifo_icarus.v
-        iverilog -g2012 -I"$rtl/lib" -o tb_rx_line.vvp $tb $lib "$fifo" $rx || status=1
-    else
-        cat icarus.log
-        status=1
-    fi
-fi
+iverilog -g2012 -I"$rtl/lib" -o tb_rx_line.vvp $tb $lib "$rtl/lib/cdc_fifo.v" $rx || status=1
 
 for ppm in 100 -100; do
     echo "icarus, receive clock $ppm ppm"

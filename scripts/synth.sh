@@ -7,7 +7,6 @@ files=$(find rtl -name '*.v' | sort | tr '\n' ' ')
 
 yosys -l $out/synth.log -q -p "
 read_verilog -DSYNTHESIS -Irtl/lib $files
-hierarchy -check -top kob_top
 synth_ecp5 -nowidelut -top kob_top -json $out/kob_top.json
 tee -q -o $out/stat.txt stat
 "

@@ -112,7 +112,7 @@ module kob_partition #(
     rx_line #(
         .DEFAULT_DST_MAC(48'h02_4B_4F_42_00_00 | (PARTITION << 8)),
         .DEFAULT_DST_IP(32'h0A_00_00_01 | (PARTITION << 8)),
-        .DEFAULT_DST_PORT(30000 + 2 * PARTITION)
+        .DEFAULT_DST_PORT(PARTITION ? 16'd30002 : 16'd30000)
     ) line_a (
         .rx_clk(rx_clk[0]),
         .rx_rst(rx_rst[0]),
@@ -136,7 +136,7 @@ module kob_partition #(
     rx_line #(
         .DEFAULT_DST_MAC(48'h02_4B_4F_42_00_01 | (PARTITION << 8)),
         .DEFAULT_DST_IP(32'h0A_00_00_02 | (PARTITION << 8)),
-        .DEFAULT_DST_PORT(30001 + 2 * PARTITION)
+        .DEFAULT_DST_PORT(PARTITION ? 16'd30003 : 16'd30001)
     ) line_b (
         .rx_clk(rx_clk[1]),
         .rx_rst(rx_rst[1]),
@@ -165,8 +165,8 @@ module kob_partition #(
     wire [15:0]  epoch;
 
     arbiter arbiter (
-        .clk(clk_core),
-        .rst(core_rst),
+        .clk_core(clk_core),
+        .core_rst(core_rst),
         .a_valid(a_valid),
         .a_ready(a_ready),
         .a_data(a_data),
@@ -194,8 +194,8 @@ module kob_partition #(
     wire [`OP_W-1:0] op_data;
 
     decoder decoder (
-        .clk(clk_core),
-        .rst(core_rst),
+        .clk_core(clk_core),
+        .core_rst(core_rst),
         .fwd_valid(fwd_valid),
         .fwd_ready(fwd_ready),
         .fwd_data(fwd_data),
@@ -335,7 +335,7 @@ module kob_partition #(
     );
 
     // consumer port
-    tx_port tx (
+    tx_port #(.PARTITION(PARTITION)) tx (
         .clk_core(clk_core),
         .core_rst(core_rst),
         .delta_valid(delta_valid),

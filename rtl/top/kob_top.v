@@ -69,7 +69,10 @@ module kob_top (
     wire       core_rst, sram_rst, tx_rst, host_rst;
     wire [3:0] req_rx;
     wire       req_core, req_sram, req_tx, req_host;
+    // status bits 1:0 repeat the lock signals that host_unit takes directly
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [9:0] reset_status;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reset_ctrl resets (
         .btn_rst_n(btn_rst_n),
@@ -95,11 +98,15 @@ module kob_top (
     );
 
     // time base
+    // the time base restarts only with the board reset or PLL A, never with the transmit domain
     wire [31:0] time_now, time_gray;
+    wire        time_rst;
+
+    reset_sync time_reset (.clk(clk_tx), .rst_async(!btn_rst_n || !pll_a_lock), .rst(time_rst));
 
     time_base timer (
         .clk(clk_tx),
-        .rst(tx_rst),
+        .rst(time_rst),
         .time_now(time_now),
         .time_gray(time_gray)
     );

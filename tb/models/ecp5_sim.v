@@ -4,6 +4,9 @@
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off UNDRIVEN */
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off BLKSEQ */
 
 module IDDRX1F (
     input  wire D,
@@ -138,20 +141,20 @@ module EHXPLLL #(
         LOCK = 1'b0;
     end
 
-    always @(posedge CLKI) begin
-        if (last_edge > 0) begin
-            in_period = $realtime - last_edge;
-            vco_period = in_period * CLKI_DIV / (CLKFB_DIV * FB_DIV);
-        end
-        last_edge = $realtime;
-        if (RST)
+    always @(posedge CLKI or posedge RST) begin
+        if (RST) begin
             edges = 0;
-        else if (edges < 16)
-            edges = edges + 1;
+        end else begin
+            if (last_edge > 0) begin
+                in_period = $realtime - last_edge;
+                vco_period = in_period * CLKI_DIV / (CLKFB_DIV * FB_DIV);
+            end
+            last_edge = $realtime;
+            if (edges < 16)
+                edges = edges + 1;
+        end
         LOCK <= !RST && edges >= 16;
     end
-
-    always @(posedge RST) LOCK <= 1'b0;
 
     function automatic real phase_delay(input integer div, input integer cphase, input integer fphase);
         phase_delay = vco_period * ((cphase - (div - 1)) + fphase / 8.0);
@@ -235,6 +238,9 @@ module OFS1P3DX #(
 
 endmodule
 
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on ZERODLY */
+/* verilator lint_on WIDTHEXPAND */
 /* verilator lint_on UNDRIVEN */
 /* verilator lint_on UNUSEDSIGNAL */
 /* verilator lint_on UNUSEDPARAM */

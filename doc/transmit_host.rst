@@ -1,0 +1,367 @@
+Transmit port and host block
+============================
+
+Each partition has one ``tx_port``. Its core side (``clk_core``) writes
+deltas into a dual-clock queue of 256 entries, and its transmit MAC
+(``tx_mac``, ``clk_tx``) packs them into frames of up to 64 slots and drives
+the RGMII pins through ODDRX1F cells (``rgmii_tx_ddr``). The ports are those
+of the microarchitecture. The parameter ``PARTITION`` sets the reset values
+of the header registers. The host block has one ``host_unit`` and the
+``time_base``.
+
+Delta queue
+-----------
+
+The queue is 256 entries of the 167-bit internal delta in five DP16KD
+blocks, written in ``clk_core`` and read in ``clk_tx``. The read data is
+registered twice, because the block RAM clock-to-out alone takes 4.1 ns of
+the 6 ns period at 167 MHz. Three 9-bit pointers manage it.
+
+======== ========== ============================================ =================
+Pointer  Domain     Advances                                     Crosses as
+======== ========== ============================================ =================
+write    clk_core   by one for each accepted delta               Gray, to clk_tx
+read     clk_tx     by one for each queued delta put in a slot   not crossed
+freed    clk_tx     to the read pointer when the last byte of a  Gray, to clk_core
+                    frame enters the output register
+======== ========== ============================================ =================
+
+The queue is full when the write pointer is 256 ahead of the freed pointer,
+and ``delta_ready`` is low while it is full or being cleared. Between frames
+the read pointer equals the freed pointer. A transmit reset sets it back to
+the freed pointer, so the port resends from the first delta that is not in
+a completed frame.
+
+============== ================ =================================== ===================
+Reset          Write pointer    Freed pointer, next delta sequence  Frame in flight
+                                number, epoch of the last status
+                                sent, core reset status pending
+============== ================ =================================== ===================
+core reset     zero             zero, zero, zero, set               ended, not counted
+transmit reset kept             kept                                ended, ``ABORTED``
+                                                                    counts it
+============== ================ =================================== ===================
+
+The core reset reaches ``clk_tx`` through a reset synchronizer, so the
+transmit side clears as soon as the core reset is asserted. The core side
+stays not ready until it has seen the transmit side leave that clear, and
+so never compares against a freed pointer from before the reset. The board
+reset always asserts the core reset, so the state that survives a transmit
+reset needs no board reset port of its own. The queue accepts deltas during
+a transmit reset, because neither of its pointers is reset by it.
+
+Frame assembly
+--------------
+
+The sequencer puts one byte per ``clk_tx`` cycle into the output register,
+which the ODDRX1F takes at the next edge. A frame is the preamble (7 bytes
+of 0x55 and 0xD5), 42 header bytes, the slots of 32 bytes and the frame
+check sequence, followed by 12 idle cycles. The next frame starts in the
+cycle after the twelfth, so back-to-back frames of 64 slots take 2,114 byte
+times and carry 3.784 M deltas/s.
+
+When a frame starts, the slot count is fixed at the number of queued deltas,
+at most 64, or 1 when only a status delta is due. The IPv4 total length, the
+UDP length and the header checksum follow from it and are ready before the
+preamble ends. The identification field is the count of completed frames,
+so a resent frame keeps its identification. The CRC takes the byte in the
+output register, and the first FCS byte uses the CRC of the last payload
+byte directly.
+
+A frame completes at the edge where its last FCS byte enters the output
+register. The freed pointer, the next delta sequence number and the status
+state are updated at that edge, and the ODDRX1F takes the byte at the next
+edge whatever happens. A transmit reset sampled at that edge or before
+clears the output register instead, so TX_CTL is low at the pins one cycle
+later, the frame fails its frame check and nothing is committed.
+
+Slot filling
+------------
+
+Each slot is chosen at its load edge ``L``, 32 cycles after the previous
+one.
+
+====== ================================================================
+Edge   Event
+====== ================================================================
+L      slot loaded with the status delta if one is due, else the next
+       queued delta, with its delta sequence number
+L + 1  byte 0 in the output register
+L + 2  byte 0 taken by the ODDRX1F and on the pins until L + 3
+L + 3  ``time_now`` written into bytes 20 to 23 (departure)
+L + 32 next slot loaded
+====== ================================================================
+
+Departure is therefore the time base value while byte 0 of the delta is on
+the pins. A status delta is due when the epoch differs from the epoch of
+the last status delta sent in this frame, or in the last completed frame if
+this frame has none yet, or when a core reset status is pending and not yet
+sent in this frame. Its reason is core reset when both are due. A queued
+delta leaves stale when it was built stale or its epoch differs from the
+current one.
+
+The due flag and the stale test are registered from the value that the
+current epoch takes at the same edge, and a status delta always carries
+that epoch. Every delta that follows a status delta on the wire, up to the
+next one, was therefore judged against the epoch of that status delta, and
+the testbench checks this rule on every delta.
+
+After a transmit reset the resent deltas keep their numbers as long as the
+same status deltas are due as before the reset. If the epoch changed during
+the reset, the resent frame starts with a status delta and the queued
+deltas behind it move up by one number. Every number is still sent once in
+a good frame.
+
+Epoch crossing
+--------------
+
+The core side copies ``epoch`` into a shadow register and flips a toggle.
+The transmit side synchronizes the toggle, takes the shadow and returns the
+toggle as an acknowledge. The core loads a new value only when the previous
+change has been acknowledged, so the transmit side always ends on the
+newest epoch, and a burst of changes may show as fewer status deltas.
+
+The change reaches the slot decision one core cycle, two synchronizer
+cycles and one capture cycle after ``epoch`` changes, 35.4 ns at most.
+
+==================================================== ==========
+Status delta after an epoch change                   Time
+==================================================== ==========
+crossing to the slot decision                        35.4 ns
+a slot loaded just before                            256 ns
+load to byte 0 at the pins                           16 ns
+status delta at the pins, frame in flight            307.4 ns
+rest of the last slot, FCS, gap, preamble, header    1,056 ns
+and the status delta, counted from the load edge
+last byte of the status delta, worst case            1,091.4 ns
+==================================================== ==========
+
+The worst case is a change that becomes visible just after the last slot
+of a frame was loaded, and it meets the 1.1 us of the specification.
+
+Counters
+--------
+
+The transmit port counters are held in the core domain and cleared only by
+the core reset. The transmit side records each completed or aborted frame
+in an event word (abort flag, slot count and status count) and signals it
+with a toggle through ``pulse_sync``. Events are at least 13 transmit
+cycles apart (a 12-cycle gap and one preamble byte), so the word is stable
+long before the core reads it. ``DELTA_SEQ`` reads the same counter as
+``DELTAS_SENT``, because both start from zero at the core reset and grow by
+the slots of each completed frame. The queued count in ``STATUS`` and
+``QUEUE_HIGH_WATER`` are the write pointer less the freed pointer as seen in
+``clk_core``, so a delta counts as queued until its frame completes.
+
+Time base
+---------
+
+``time_base`` counts ``clk_tx`` cycles and registers the binary value
+``time_now`` and its Gray code ``time_gray`` at the same edge. Its ``rst``
+must come from the board reset and PLL A lock only, never from the
+transmit bit of ``RESET_CONTROL``.
+
+Host unit
+---------
+
+``host_unit`` runs on the bridge clock ``clk_host``, except for the core
+side of the register handshake, which runs on ``clk_core``.
+
+============== === ===== ====================================================
+Port           Dir Width Meaning
+============== === ===== ====================================================
+clk_host       in  1     bridge clock, 60 MHz
+host_rst       in  1     host domain reset
+usb_d_i        in  8     bridge data from the pad
+usb_d_o        out 8     data to the pad
+usb_d_oe       out 8     output enable per bit, high while writing
+usb_rxf_n      in  1
+usb_txe_n      in  1
+usb_rd_n       out 1
+usb_wr_n       out 1
+usb_oe_n       out 1
+usb_siwu_n     out 1     held high
+req_rx         out 4     ``RESET_CONTROL`` bits 3:0, levels
+req_core       out 1     bit 4
+req_sram       out 1     bit 5
+req_tx         out 1     bit 6
+req_host       out 1     one-cycle pulse after a write of bit 7 is answered
+pll_a_lock     in  1     asynchronous
+pll_b_lock     in  1     asynchronous
+reset_status   in  8     asynchronous reset states of receive 0A to 1B, core,
+                         SRAM, transmit and the board, ``STATUS`` bits 9:2
+time_gray      in  32    time base, Gray code
+clk_core       in  1
+core_rst       in  1
+bus_req        out 1     one-cycle strobe, core domain
+bus_we         out 1     held from ``bus_req``
+bus_addr       out 16
+bus_wdata      out 32
+bus_ack        in  1     one-cycle strobe
+bus_rdata      in  32    valid with ``bus_ack``
+============== === ===== ====================================================
+
+The reset controller stretches ``req_host`` to the 16-cycle host reset.
+
+Bridge interface
+~~~~~~~~~~~~~~~~
+
+While it waits for a command the unit holds ``usb_oe_n`` low and lowers
+``usb_rd_n`` one cycle later. A byte is taken at every edge where both
+``usb_rd_n`` and ``usb_rxf_n`` are low. The unit decodes the command byte as
+it is taken, so ``usb_rd_n`` stays low for exactly the bytes of the
+command. Both rise with the last byte. The unit drives ``usb_d`` from the
+second cycle after that, and the bridge takes a reply byte at every edge
+where ``usb_wr_n`` and ``usb_txe_n`` are both low. ``usb_oe_n`` is lowered
+again one cycle after the unit stops driving.
+
+Commands
+~~~~~~~~
+
+Addresses 0x0000 to 0x00FF are the host registers, answered in the host
+domain. Addresses 0x1000 to 0x2FFF go to the core. Every other address is
+answered in the host domain with status 0 and zero data. ``RESET_CONTROL``
+and ``SCRATCH`` are cleared by the host reset, so the reset requests fall
+when the host domain is reset. ``STATUS`` and ``TIME`` are sampled from
+synchronizers at the cycle the command is executed.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The host side raises ``host_req`` with the write flag, address, data and a
+4-bit tag held steady, and lowers it when the answer or a timeout comes. The
+core side answers with ``core_ack``, the tag and the read data, held until
+the request falls (four-phase). A new request is raised only while the
+acknowledge is low.
+
+============ ===================================================================
+Core state   Behaviour
+============ ===================================================================
+wait low     after a core reset, until the request is seen low, so a request
+             standing from before the reset is never served
+idle         a request seen high issues ``bus_req`` with its fields and tag
+busy         waits for ``bus_ack``. If the request fell meanwhile, the answer
+             is dropped and the state returns to idle, otherwise the
+             acknowledge rises
+acked        lowers the acknowledge when the request falls
+============ ===================================================================
+
+The host accepts an acknowledge only when its tag matches the request. The
+tag counter is not reset by the host reset, so an answer to an aborted
+transaction never matches the next one. A late answer after a timeout is
+dropped on the core side, so the following request is served normally, and
+a stray acknowledge would still be ignored for its tag.
+
+The timeout is 64 host cycles from the cycle after the command's last byte,
+so a timed-out reply starts 67 cycles after that byte. A core in reset, seen
+through a synchronizer of ``core_rst``, is answered with status 1 before
+any request is raised, the reply starting 4 cycles after the last command
+byte, and a request in flight when the core enters reset is answered the
+same way. A core that never answers leaves the core side busy, and every
+later access times out until the core is reset. The host reset lowers the
+request and drops the transaction in flight without a reply. A write that
+reached the core before the reset may have taken effect.
+
+Verification
+------------
+
+``tb/unit/tx/run.sh`` and ``tb/unit/host/run.sh`` lint the units, run each
+testbench under Icarus and Verilator and exit non-zero on any failure. The
+transmit testbench logs pushes, epoch changes, resets, register reads and
+every frame seen at the pins, and ``check_tx.py`` decodes the frames and
+checks them.
+
+======================================= ======================================
+Check                                   Rule
+======================================= ======================================
+frame format                            preamble, addresses, IPv4 fields and
+                                        checksum, UDP length and zero
+                                        checksum, FCS, 1 to 64 slots
+packing                                 150 deltas queued under a transmit
+                                        reset leave as 64, 64 and 22 slots
+full rate                               frames of 64 slots back to back with
+                                        exactly 12 idle bytes between them
+deltas                                  each pushed delta once in a good frame,
+                                        in order, fields as pushed, delta
+                                        sequence numbers consecutive from 0
+departure                               the time base while byte 0 is on the
+                                        pins
+stale flag                              built stale or epoch different from
+                                        the last status delta before it
+status delta                            first after each core reset with
+                                        reason 1, at most one per epoch change,
+                                        no queued delta loaded after the
+                                        change is visible, bounds above
+transmit reset                          15 resets from the preamble to the
+                                        last FCS byte, in 1 ns steps across
+                                        the commit edge, and one in a status
+                                        frame, after which the resent deltas
+                                        keep their numbers
+core reset                              queue cleared, counters zero in the
+                                        first cycle after, a waiting delta
+                                        taken only once the transmit side has
+                                        left its clear and within 6 core
+                                        cycles, status delta with reason core
+                                        reset
+registers                               reset values, header writes used by
+                                        the next frame, every counter
+======================================= ======================================
+
+The host testbench has a bridge model that checks the read and write
+sequences and bus turnaround, and a core register responder with a chosen
+answer delay. It checks the host registers, core reads and writes at
+partition addresses, unlisted addresses, queued commands with stalls on
+both bridge flags, unknown command bytes, the timeout and its length, a
+late answer followed at once by another request, a core that never answers,
+a core in reset, 26 commands swept across the end of a core reset, a write
+cut by a short core reset, the same with the host kept from seeing that
+reset (never replayed), an acknowledge forced onto the next request
+(rejected by its tag), a host reset in mid-transaction with the next
+command read in the first cycle after it, and the host reset of
+``RESET_CONTROL`` bit 7. The forced cases stand in for a synchronizer that
+misses a short pulse.
+
+=========================================== =========================
+Result                                      Value
+=========================================== =========================
+push to last delta byte at an idle port     696.8 ns
+epoch change to status delta, frame in      at most 246.7 ns
+flight
+epoch change to last byte of its status     at most 1,080.5 ns
+delta
+back-to-back frames of 64 slots             3.784 M deltas/s
+first delta taken after a core reset, with  3 to 4 core cycles
+one waiting
+host timeout reply after the last command   67 host cycles
+byte
+core in reset reply after the last command  4 host cycles
+byte
+=========================================== =========================
+
+Where two figures are given, Icarus and Verilator order the reset
+synchronizers differently by one cycle.
+
+Timing
+------
+
+Each unit was placed and routed out of context with ``scripts/ooc.sh``. The
+transmit port uses a fabric stand-in for ``rgmii_tx_ddr``
+(``tb/unit/tx/ooc_rgmii_tx_ddr.v``), because nextpnr cannot place ODDRX1F
+without a pad.
+
+========== ========== ========== ========== ====== ======
+Unit       Clock      Target     Achieved   LUTs   FFs
+========== ========== ========== ========== ====== ======
+tx_port    clk_tx     167 MHz    190.0 MHz  1,640  1,776
+tx_port    clk_core   117 MHz    165.7 MHz
+host_unit  clk_host   80 MHz     150.5 MHz  371    430
+host_unit  clk_core   117 MHz    266.6 MHz
+time_base  clk        167 MHz    282.0 MHz  70     63
+========== ========== ========== ========== ====== ======
+
+LUTs are the TRELLIS_COMB cells that nextpnr reports, carry cells
+included. The transmit port also takes five DP16KD, and its critical path
+is the block RAM clock-to-out into the first read register (5.26 ns, 4.26 ns
+of it in the block RAM). The loads of the header and slot registers are
+decoded a cycle ahead, because their enables fan out to 336 and 256 flops,
+and the address part of the header checksum is summed over two cycles.

@@ -1,0 +1,250 @@
+Spill unit
+==========
+
+``spill_unit`` holds the backing table of one partition. The spill engine
+runs on ``clk_core`` and owns the victim buffer, the valid map and the lists
+of outstanding SRAM requests. The SRAM controller and the pad logic run on
+``clk_sram``. Five ``cdc_fifo`` instances connect the two. ``clk_sram_rd``
+clocks only the ``ODDRX1F`` that forwards the SRAM clock.
+
+=================== ===================================================
+Module              Contents
+=================== ===================================================
+spill_unit          spill_engine and spill_sram
+spill_engine        miss decision, request lists, generation, refill
+                    assembly, write-back push, registers
+spill_victim_buffer staging register and the 512x36 block RAM
+spill_valid_map     65,536-bit valid map in four block RAMs
+spill_sram          crossing FIFOs and reset crossings
+spill_sram_ctrl     scheduler of 16-word read and write bursts
+spill_sram_phy      command, data and capture pipeline, pad registers
+=================== ===================================================
+
+Normal operation
+----------------
+
+A miss is taken when the decision stage is free, no victim is being staged,
+the valid map can take a lookup and, for a dirty victim, the victim buffer
+has a free entry. A dirty victim takes the entry at the tail of the buffer
+in the same cycle, so any later miss sees it. The engine then chooses the
+refill source: the youngest buffer entry of the series, an empty record when
+the valid map bit is clear, or an SRAM read. The choice is made three cycles
+after the miss is taken, when the valid map answers.
+
+An empty record is zero except ``S[7:0]``, which holds ``series[15:8]``. A
+refill from the victim buffer copies the entry through the block RAM's read
+port. A refill from the SRAM joins the read list and its command is sent when
+the read data FIFO has room for its 16 words. Every refill is shifted into
+one 576-bit register as eight pairs of words and delivered as one
+``fill_valid`` transfer with its miss entry number.
+
+Write-backs leave the buffer in allocation order. Each sets the valid map bit
+of its series, pushes its 16 words into the write data FIFO and then its
+command. Its completion frees the entry at the head of the buffer.
+
+SRAM command timing
+-------------------
+
+Each record is 16 word accesses at ``{series, word}``, words 0 to 15. The
+controller keeps one read and one write burst. A read burst runs without a
+break, and it may start between two words of a write burst, which resumes
+after it. Edges below are ``clk_sram`` rising edges, counted from the edge
+at which an access enters the command registers. ``a`` is the phase of
+``clk_sram_rd`` (225 degrees, 4.17 ns), so SRAM edge ``n`` falls at edge 1
+plus ``a``.
+
+==== =================================== ===================================
+Edge Read                                Write
+==== =================================== ===================================
+0    command registers                   command registers, data stage 1
+1    command leaves the pad registers,   as for a read, data stage 2
+     SRAM edge ``n`` at 1 + ``a``
+2                                        data stage 3
+3    SRAM edge ``n + 2`` at 3 + ``a``,   data and output enable at the pads,
+     data driven 3.2 ns later            taken at SRAM edge ``n + 2``
+4                                        completion pushed
+5    ``IDDRX1F`` captures the word
+6    ``Q0`` presents it
+7    word registered, pushed in pairs
+==== =================================== ===================================
+
+The capture edge follows the pin behaviour of the interface document, in
+which read data appears after edge ``n + 2``. With ``t`` the sum of the pad
+delay and both flight times, the word is valid at the FPGA pins from edge 4
+plus ``a + t - 3.47`` ns to edge 4 plus ``a + t + 1.0`` ns, so at 225 degrees
+edge 5 lies inside the window for any ``t`` from 1.5 to 6.0 ns. The unit
+testbenches also run 207 degrees with ``t`` = 2.1 ns and 270 degrees with
+``t`` = 4.3 ns.
+
+The data bus needs two deselect cycles after a read before a write. The SRAM
+may drive for 3.0 ns after edge ``n + 3``, and the FPGA drives write data
+from ``a`` before the SRAM edge that takes it, which with one deselect cycle
+is only 2.5 ns after that edge. From a write to a read no cycle is needed.
+Both counts are parameters of the controller (``READ_TO_WRITE`` and
+``WRITE_TO_READ``). Alternating 16-word reads and writes take 34 cycles per
+32 words, 94 % of the 150 MHz word rate.
+
+FIFOs
+-----
+
+================ ========= ======== =================================================
+FIFO             Width     Depth    Derivation
+================ ========= ======== =================================================
+read command     22 bits   4        The credit below allows two reads in flight.
+write command    22 bits   4        A command follows its 16 words, and the data
+                                    FIFO holds two records, so at most two commands
+                                    wait.
+write data       36 bits   32 words Two records, so one write-back is pushed while
+                                    the controller drains the previous one.
+read data        78 bits   16 pairs Two refills, so a refill read is sent while the
+                                    previous record drains (32 words of credit).
+write completion 6 bits    8        The controller starts a burst only with three
+                                    places free, because its view of the level is a
+                                    cycle old and two completions may be on the way.
+================ ========= ======== =================================================
+
+Commands carry ``{generation, entry, series}``, where ``entry`` is the miss
+entry of a read or the buffer slot of a write-back. Read data pairs and
+completions carry ``{generation, entry}`` back. Words travel to the core in
+pairs, so the engine takes a record in eight core cycles and keeps pace with
+a burst.
+
+The engine counts credit in words, 32 after any reset. A read command takes
+16, and each pair of the current generation taken from the read data FIFO
+returns 2.
+
+Victim buffer
+-------------
+
+The buffer is a ring of 32 entries with head, issue and tail pointers. Entry
+``e`` holds word ``w`` of its record at address ``{e, w}`` of one 512x36
+block RAM. A dirty victim is loaded into a 576-bit staging register and
+written in 16 cycles, and no miss is taken meanwhile. Series numbers and
+in-use bits are kept in flip-flops. The youngest entry of a series is the
+highest match below the tail when the ring has wrapped there, and otherwise
+the highest match.
+
+The read port serves refill copies first and write-back words between them.
+Completions are not taken while a decision or a copy is in progress, so no
+entry is freed or reused under a copy. The buffer fills when the SRAM falls
+behind the misses, and a dirty miss then waits in ``miss_ready``.
+
+Valid map
+---------
+
+The map is 512 words of 128 bits in four block RAMs, indexed by
+``series[15:7]``. After a core reset it is cleared in 512 cycles, during
+which ``miss_ready`` is low and ``STATUS`` bit 10 is set. A lookup answers in
+three cycles. A set is a read-modify-write of two cycles, issued when a
+write-back starts, and no lookup is taken in its write cycle.
+
+Generation and reissue
+----------------------
+
+``sram_down`` is the SRAM reset taken into ``clk_core`` by a five-stage
+reset synchronizer, two stages longer than the clear inside ``cdc_fifo``, so
+the engine sees the reset for as long as the FIFOs are held empty. In its
+first cycle the engine flips the generation, restores the credit, drops a
+partly assembled SRAM refill and a write-back push in progress, and moves the
+issue pointers of the read list and of the buffer back to their heads. Every
+request sent and not completed is then sent again in its original order under
+the new generation, reads and write-backs each in their own order. A refill
+that has already been assembled is delivered and not read again.
+
+A miss can be taken during and after the reset. Its SRAM read joins the read
+list behind the reissued reads, and its write-back joins the buffer behind the
+reissued write-backs. Data and completions of the old generation are dropped.
+A completion of the current generation that does not belong to the oldest
+request of its kind stops the simulation with a message.
+
+A core reset clears the engine, the valid map and every FIFO, and also
+resets the SRAM controller, so a write burst whose data was cleared with the
+FIFO is abandoned. Accesses that have left the command registers still
+finish at the pads, so no write leaves a partial word.
+
+Registers
+---------
+
+====== ================ ==============================================================
+Offset Name             Meaning
+====== ================ ==============================================================
+0x00   STATUS           bits 5:0 buffer entries in use, bit 8 generation, bit 9
+                        ``sram_down``, bit 10 valid map clearing
+0x08   REFILL_SRAM      refills whose source was the SRAM, counted at the decision
+0x09   REFILL_VICTIM    refills served from the victim buffer
+0x0A   REFILL_EMPTY     refills of never-written series
+0x0B   WRITEBACKS       write-back completions of the current generation
+0x0C   VB_HIGH_WATER    most buffer entries in use
+0x0D   REISSUED         requests sent and not completed when an SRAM reset came
+====== ================ ==============================================================
+
+Results
+-------
+
+Out-of-context timing with ``scripts/ooc.sh`` and the pad registers replaced
+by flip-flops (``-DSPILL_FABRIC_IO``), on the default seed and two others:
+
+===== ============ ============ ==================================================
+Seed  clk_core     clk_sram     Worst path
+===== ============ ============ ==================================================
+1     123.4 MHz    202.6 MHz    ``cdc_fifo`` write side of the read data FIFO
+2     118.1 MHz    199.7 MHz    the same
+3     126.9 MHz    183.6 MHz    the same
+===== ============ ============ ==================================================
+
+The targets are 117 MHz and 200 MHz. In all three runs the ``clk_sram``
+limit is the full check inside the shared FIFO, a subtraction from the
+synchronized read pointer and a compare that drive the write enable of 20
+LUT RAM blocks. The unit uses 3,789 ``TRELLIS_COMB`` cells, 3,509
+flip-flops, 53 LUT RAM blocks and 5 block RAMs.
+
+Simulation figures come from ``tb/unit/spill/run.sh``:
+
+================================================= ===============================
+Figure                                            Value
+================================================= ===============================
+SRAM words per cycle, reads and writes both       95.0 % (142 M words/s)
+waiting
+refill latency, miss taken to fill, from the      306 ns mean, 308 ns max
+SRAM, misses 263 ns apart, all victims dirty
+the same from the victim buffer                   265 ns mean, 274 ns max
+the same for an empty record                      156 ns mean, 171 ns max
+buffer high water over 2,000 such misses          6 entries
+================================================= ===============================
+
+Every refill read from the SRAM keeps pace with misses 256 ns apart. A run
+in which every refill is served from the victim buffer is limited by the
+buffer's one read port, which then carries a copy and a write-back of 16
+words each per miss. Such a run (unit testbench with ``+pool=12 +repeat=100
++steady=1``) stalls on a full buffer from its 59th miss when misses come
+263 ns apart, and from its 133rd at 366 ns.
+
+Verification
+------------
+
+``tb/unit/spill/run.sh`` lints the unit and runs three testbenches under
+Icarus and Verilator. The two that include the SRAM side use unrelated core
+and SRAM clocks and a pin-level SRAM model that drives read data only inside
+its valid window and checks setup, hold and bus contention.
+
+=============== =================================================================
+Testbench       Checks
+=============== =================================================================
+tb_spill_sram   crossings, controller and pads against a behavioural core side:
+                every refill equals the last completed write-back, completions
+                return in order with their tags, read data never overflows its
+                FIFO, SRAM and core resets in mid-traffic
+tb_spill_engine the engine alone: completions and read data held across two SRAM
+                resets are dropped, the requests outstanding at each reset are
+                sent again under the next generation, a miss taken in the first
+                cycle after a reset is served, and the counters
+tb_spill_unit   random misses with clean and dirty victims from a behavioural
+                cache: every refill is the newest record of its series, a
+                never-written series is never read from the SRAM, write-backs
+                land, every refill source is used, a series is refilled from
+                the buffer while an older copy waits there, the buffer fills
+                and stalls a dirty miss, the counters add up, the valid map
+                clears in 512 cycles with ``miss_ready`` low, and SRAM and core
+                resets in mid-traffic, each followed by a miss in the first cycle
+                after it, lose nothing
+=============== =================================================================

@@ -1,0 +1,424 @@
+module spill_engine #(
+    parameter READ_CREDITS = 32
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         miss_valid,
+    output wire         miss_ready,
+    input  wire [2:0]   miss_mshr,
+    input  wire [15:0]  miss_series,
+    input  wire         miss_victim_dirty,
+    input  wire [15:0]  miss_victim_series,
+    input  wire [575:0] miss_victim_record,
+
+    output reg          fill_valid = 1'b0,
+    input  wire         fill_ready,
+    output reg  [2:0]   fill_mshr = 3'd0,
+    output reg  [575:0] fill_record = 576'd0,
+
+    input  wire         sram_down,
+    output reg          read_cmd_valid = 1'b0,
+    input  wire         read_cmd_ready,
+    output reg  [21:0]  read_cmd = 22'd0,
+    output reg          write_cmd_valid = 1'b0,
+    input  wire         write_cmd_ready,
+    output reg  [21:0]  write_cmd = 22'd0,
+    output reg          write_data_valid = 1'b0,
+    input  wire         write_data_ready,
+    output wire [35:0]  write_data,
+    input  wire         read_data_valid,
+    output wire         read_data_ready,
+    input  wire [77:0]  read_data,
+    input  wire         write_done_valid,
+    output wire         write_done_ready,
+    input  wire [5:0]   write_done_tag,
+
+    input  wire         reg_req,
+    input  wire         reg_we,
+    input  wire [5:0]   reg_addr,
+    input  wire [31:0]  reg_wdata,
+    output reg  [31:0]  reg_rdata = 32'd0
+);
+
+    reg generation = 1'b0;
+    reg down_seen = 1'b0;
+    wire down_start = sram_down && !down_seen;
+
+    // victim buffer ring, taken at the tail, written back from issue, freed at the head
+    reg [15:0] vb_series [0:31];
+    reg [31:0] vb_used = 32'd0;
+    reg [5:0]  vb_head = 6'd0;
+    reg [5:0]  vb_issue = 6'd0;
+    reg [5:0]  vb_tail = 6'd0;
+    wire [5:0] vb_count = vb_tail - vb_head;
+    wire       vb_full = vb_tail[5] != vb_head[5] && vb_tail[4:0] == vb_head[4:0];
+
+    // refills waiting for or reading the SRAM, oldest at head
+    reg [2:0]  read_mshr [0:7];
+    reg [15:0] read_series [0:7];
+    reg [3:0]  read_head = 4'd0;
+    reg [3:0]  read_issue = 4'd0;
+    reg [3:0]  read_tail = 4'd0;
+    reg [5:0]  credits = READ_CREDITS;
+    wire       read_full = read_tail[3] != read_head[3] && read_tail[2:0] == read_head[2:0];
+
+    wire valid_map_ready, valid_map_clearing, lookup_done, lookup_written;
+    wire staging_busy;
+    wire [4:0] staging_entry;
+    wire [35:0] buffer_word;
+
+    // miss in the decision stage
+    reg         decide_valid = 1'b0;
+    reg         decide_done = 1'b0;
+    reg [2:0]   decide_mshr = 3'd0;
+    reg [15:0]  decide_series = 16'd0;
+    reg [31:0]  decide_match = 32'd0;
+    reg [31:0]  decide_match_low = 32'd0;
+    reg         decide_hit = 1'b0;
+    reg [4:0]   decide_entry = 5'd0;
+    reg [1:0]   decide_source = 2'd0;
+
+    localparam SOURCE_SRAM = 2'd0;
+    localparam SOURCE_VICTIM = 2'd1;
+    localparam SOURCE_EMPTY = 2'd2;
+
+    // write-back in progress
+    reg        wb_active = 1'b0;
+    reg [4:0]  wb_word = 5'd0;
+    reg        wb_set_pending = 1'b0;
+    reg [15:0] wb_series = 16'd0;
+
+    // refill assembly, eight pairs of words shifted in from the top
+    localparam FILL_IDLE = 2'd0;
+    localparam FILL_SRAM = 2'd1;
+    localparam FILL_LOCAL = 2'd2;
+    reg [1:0]  fill_state = FILL_IDLE;
+    reg [3:0]  fill_pairs = 4'd0;
+    reg [4:0]  copy_word = 5'd0;
+    reg        copy_read = 1'b0;
+    reg [35:0] copy_low = 36'd0;
+
+    // miss acceptance
+    // the registers that take a miss sample their inputs in every cycle in which they are
+    // free, so the handshake itself drives only a few flip-flops
+    wire miss_take = miss_valid && miss_ready;
+
+    assign miss_ready = !rst && !valid_map_clearing && !decide_valid && !staging_busy && valid_map_ready
+                        && !wb_set_pending && !read_full && (!miss_victim_dirty || !vb_full);
+
+    // the youngest entry of the series is the highest match below the tail when there is
+    // one, because the ring has wrapped, and otherwise the highest match
+    integer i;
+    reg [31:0] match_now;
+    reg [31:0] below_tail;
+    always @* begin
+        for (i = 0; i < 32; i = i + 1) begin
+            match_now[i] = vb_used[i] && vb_series[i] == miss_series;
+            below_tail[i] = i < vb_tail[4:0];
+        end
+    end
+
+    function [4:0] highest;
+        input [31:0] bits;
+        reg [15:0] half;
+        reg [7:0]  quarter;
+        reg [3:0]  eighth;
+        reg        unused_lowest;
+        begin
+            highest[4] = |bits[31:16];
+            half = highest[4] ? bits[31:16] : bits[15:0];
+            highest[3] = |half[15:8];
+            quarter = highest[3] ? half[15:8] : half[7:0];
+            highest[2] = |quarter[7:4];
+            eighth = highest[2] ? quarter[7:4] : quarter[3:0];
+            highest[1] = |eighth[3:2];
+            highest[0] = highest[1] ? eighth[3] : eighth[1];
+            unused_lowest = eighth[0];
+        end
+    endfunction
+
+    wire [4:0] youngest = |decide_match_low ? highest(decide_match_low) : highest(decide_match);
+
+    // valid map, shared by lookups and the set at the start of each write-back
+    wire map_set = wb_set_pending && valid_map_ready;
+
+    spill_valid_map valid_map (
+        .clk(clk), .rst(rst), .clearing(valid_map_clearing),
+        .request_valid(miss_take || map_set), .request_ready(valid_map_ready),
+        .request_set(wb_set_pending), .request_series(wb_set_pending ? wb_series : miss_series),
+        .lookup_done(lookup_done), .lookup_written(lookup_written)
+    );
+
+    // a refill copy borrows the buffer's read port between write-back words
+    wire wb_port_free = !write_data_valid || write_data_ready;
+    wire copy_wants = fill_state == FILL_LOCAL && decide_source == SOURCE_VICTIM && copy_word != 5'd16;
+    wire copy_step = copy_wants && wb_port_free;
+    wire wb_step = wb_active && !wb_set_pending && wb_word != 5'd16 && wb_port_free && !copy_wants && !sram_down;
+
+    spill_victim_buffer buffer (
+        .clk(clk), .rst(rst),
+        .load(miss_take && miss_victim_dirty), .load_entry(vb_tail[4:0]), .load_record(miss_victim_record),
+        .staging_busy(staging_busy), .staging_entry(staging_entry),
+        .read_enable(copy_step || wb_step),
+        .read_entry(copy_step ? decide_entry : vb_issue[4:0]),
+        .read_word_index(copy_step ? copy_word[3:0] : wb_word[3:0]),
+        .read_word(buffer_word)
+    );
+
+    assign write_data = buffer_word;
+
+    // completions
+    wire data_stale = read_data[77] != generation;
+    wire fill_free = fill_state == FILL_IDLE && !fill_valid;
+    wire local_ready = decide_valid && decide_done && decide_source != SOURCE_SRAM;
+    wire sram_take = read_data_valid && !data_stale && !sram_down
+                     && (fill_state == FILL_SRAM || (fill_free && !local_ready));
+    assign read_data_ready = !rst && (sram_take || (read_data_valid && data_stale));
+
+    // frees wait while a decision or a copy may be using an entry
+    assign write_done_ready = !rst && !decide_valid && fill_state != FILL_LOCAL;
+    wire done_take = write_done_valid && write_done_ready && write_done_tag[5] == generation && !sram_down;
+
+    // counters
+    reg [31:0] refill_sram_count = 32'd0;
+    reg [31:0] refill_victim_count = 32'd0;
+    reg [31:0] refill_empty_count = 32'd0;
+    reg [31:0] writeback_count = 32'd0;
+    reg [31:0] high_water = 32'd0;
+    reg [31:0] reissue_count = 32'd0;
+
+    wire [3:0] reads_sent = read_issue - read_head;
+    wire [5:0] writes_sent = vb_issue - vb_head;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            generation <= 1'b0;
+            down_seen <= 1'b0;
+            vb_used <= 32'd0;
+            vb_head <= 6'd0;
+            vb_issue <= 6'd0;
+            vb_tail <= 6'd0;
+            read_head <= 4'd0;
+            read_issue <= 4'd0;
+            read_tail <= 4'd0;
+            credits <= READ_CREDITS;
+            decide_valid <= 1'b0;
+            decide_done <= 1'b0;
+            wb_active <= 1'b0;
+            wb_set_pending <= 1'b0;
+            fill_state <= FILL_IDLE;
+            fill_valid <= 1'b0;
+            read_cmd_valid <= 1'b0;
+            write_cmd_valid <= 1'b0;
+            write_data_valid <= 1'b0;
+            refill_sram_count <= 32'd0;
+            refill_victim_count <= 32'd0;
+            refill_empty_count <= 32'd0;
+            writeback_count <= 32'd0;
+            high_water <= 32'd0;
+            reissue_count <= 32'd0;
+        end else begin
+            down_seen <= sram_down;
+
+            // take a miss and its dirty victim
+            if (!decide_valid) begin
+                decide_mshr <= miss_mshr;
+                decide_series <= miss_series;
+                decide_match <= match_now;
+                decide_match_low <= match_now & below_tail;
+            end
+            if (!vb_full)
+                vb_series[vb_tail[4:0]] <= miss_victim_series;
+            if (miss_take) begin
+                decide_valid <= 1'b1;
+                decide_done <= 1'b0;
+                if (miss_victim_dirty) begin
+                    vb_used[vb_tail[4:0]] <= 1'b1;
+                    vb_tail <= vb_tail + 6'd1;
+                end
+            end
+
+            if ({26'd0, vb_count} > high_water)
+                high_water <= {26'd0, vb_count};
+
+            decide_hit <= |decide_match;
+            decide_entry <= youngest;
+
+            // choose the source once the valid map answers
+            if (decide_valid && !decide_done && lookup_done) begin
+                decide_done <= 1'b1;
+                if (decide_hit) begin
+                    decide_source <= SOURCE_VICTIM;
+                    refill_victim_count <= refill_victim_count + 32'd1;
+                end else if (!lookup_written) begin
+                    decide_source <= SOURCE_EMPTY;
+                    refill_empty_count <= refill_empty_count + 32'd1;
+                end else begin
+                    decide_source <= SOURCE_SRAM;
+                    refill_sram_count <= refill_sram_count + 32'd1;
+                    read_mshr[read_tail[2:0]] <= decide_mshr;
+                    read_series[read_tail[2:0]] <= decide_series;
+                    read_tail <= read_tail + 4'd1;
+                    decide_valid <= 1'b0;
+                end
+            end
+
+            // refill reads, each only when the read data FIFO has room for its 16 words
+            if (read_cmd_valid && read_cmd_ready) begin
+                read_cmd_valid <= 1'b0;
+                read_issue <= read_issue + 4'd1;
+            end else if (!read_cmd_valid && read_issue != read_tail && credits >= 6'd16 && !sram_down) begin
+                read_cmd_valid <= 1'b1;
+                read_cmd <= {generation, 2'd0, read_mshr[read_issue[2:0]], read_series[read_issue[2:0]]};
+            end
+
+            if (read_cmd_valid && read_cmd_ready)
+                credits <= credits - 6'd16 + (sram_take ? 6'd2 : 6'd0);
+            else if (sram_take)
+                credits <= credits + 6'd2;
+
+            // write-backs in order, each once its record is in the buffer
+            // the valid map bit is set as each one starts, and refill reads still go first
+            // in the SRAM controller
+            if (!wb_active && vb_issue != vb_tail && !sram_down && !(staging_busy && staging_entry == vb_issue[4:0])) begin
+                wb_active <= 1'b1;
+                wb_word <= 5'd0;
+                wb_set_pending <= 1'b1;
+                wb_series <= vb_series[vb_issue[4:0]];
+            end
+            if (map_set)
+                wb_set_pending <= 1'b0;
+
+            if (wb_step) begin
+                wb_word <= wb_word + 5'd1;
+                write_data_valid <= 1'b1;
+            end else if (write_data_ready || copy_step) begin
+                write_data_valid <= 1'b0;
+            end
+
+            if (wb_active && wb_word == 5'd16 && !write_data_valid && !write_cmd_valid && !sram_down) begin
+                write_cmd_valid <= 1'b1;
+                write_cmd <= {generation, vb_issue[4:0], wb_series};
+            end
+            if (write_cmd_valid && write_cmd_ready) begin
+                write_cmd_valid <= 1'b0;
+                wb_active <= 1'b0;
+                vb_issue <= vb_issue + 6'd1;
+            end
+
+            // write-back completions free the oldest entry
+            if (done_take) begin
+                vb_used[vb_head[4:0]] <= 1'b0;
+                vb_head <= vb_head + 6'd1;
+                writeback_count <= writeback_count + 32'd1;
+            end
+
+            // refill assembly
+            case (fill_state)
+                FILL_IDLE: begin
+                    fill_pairs <= 4'd0;
+                    if (fill_free && sram_take) begin
+                        fill_state <= FILL_SRAM;
+                    end else if (fill_free && local_ready) begin
+                        fill_state <= FILL_LOCAL;
+                        copy_word <= 5'd0;
+                    end
+                end
+                FILL_SRAM: begin
+                    if (sram_take && fill_pairs == 4'd7) begin
+                        fill_state <= FILL_IDLE;
+                        fill_valid <= 1'b1;
+                        fill_mshr <= read_mshr[read_head[2:0]];
+                        read_head <= read_head + 4'd1;
+                    end
+                end
+                default: begin
+                    if (decide_source == SOURCE_EMPTY || (copy_read && copy_word[0] == 1'b0)) begin
+                        if (fill_pairs == 4'd7) begin
+                            fill_state <= FILL_IDLE;
+                            fill_valid <= 1'b1;
+                            fill_mshr <= decide_mshr;
+                            decide_valid <= 1'b0;
+                        end
+                    end
+                end
+            endcase
+
+            if (sram_take || fill_state == FILL_LOCAL && (decide_source == SOURCE_EMPTY || (copy_read && copy_word[0] == 1'b0)))
+                fill_pairs <= fill_pairs + 4'd1;
+
+            if (copy_step)
+                copy_word <= copy_word + 5'd1;
+            copy_read <= copy_step;
+            if (copy_read)
+                copy_low <= buffer_word;
+
+            if (fill_valid && fill_ready)
+                fill_valid <= 1'b0;
+
+            // an SRAM reset loses the FIFOs and whatever was in flight, so everything
+            // outstanding is sent again, oldest first, under the next generation
+            if (down_start) begin
+                generation <= !generation;
+                read_issue <= read_head;
+                vb_issue <= vb_head;
+                credits <= READ_CREDITS;
+                read_cmd_valid <= 1'b0;
+                write_cmd_valid <= 1'b0;
+                write_data_valid <= 1'b0;
+                wb_active <= 1'b0;
+                wb_set_pending <= 1'b0;
+                if (fill_state == FILL_SRAM)
+                    fill_state <= FILL_IDLE;
+                reissue_count <= reissue_count + {28'd0, reads_sent + (read_cmd_valid && read_cmd_ready ? 4'd1 : 4'd0)}
+                                 + {26'd0, writes_sent + (write_cmd_valid && write_cmd_ready ? 6'd1 : 6'd0)};
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    // a completion that is not the oldest outstanding request of its kind is a protocol error
+    always @(posedge clk)
+        if (!rst) begin
+            if (sram_take && (read_head == read_issue || read_data[76:72] != {2'd0, read_mshr[read_head[2:0]]})) begin
+                $display("%t %m: read data does not belong to the oldest refill read", $time);
+                $finish;
+            end
+            if (done_take && (vb_head == vb_issue || write_done_tag[4:0] != vb_head[4:0])) begin
+                $display("%t %m: completion does not belong to the oldest write-back", $time);
+                $finish;
+            end
+        end
+`endif
+
+    // refill shift register
+    wire [3:0] empty_low = decide_series[11:8];
+    wire [3:0] empty_high = decide_series[15:12];
+    wire [71:0] empty_pair = fill_pairs == 4'd0 ? {empty_high, 32'd0, empty_low, 32'd0} : 72'd0;
+    wire [71:0] local_pair = decide_source == SOURCE_EMPTY ? empty_pair : {buffer_word, copy_low};
+    wire local_shift = fill_state == FILL_LOCAL && (decide_source == SOURCE_EMPTY || (copy_read && copy_word[0] == 1'b0));
+
+    always @(posedge clk)
+        if (sram_take || local_shift)
+            fill_record <= {sram_take ? read_data[71:0] : local_pair, fill_record[575:72]};
+
+    // register slave
+    always @(posedge clk) begin
+        reg_rdata <= 32'd0;
+        if (reg_req && !reg_we)
+            case (reg_addr)
+                6'h00: reg_rdata <= {21'd0, valid_map_clearing, sram_down, generation, 2'd0, vb_count};
+                6'h08: reg_rdata <= refill_sram_count;
+                6'h09: reg_rdata <= refill_victim_count;
+                6'h0A: reg_rdata <= refill_empty_count;
+                6'h0B: reg_rdata <= writeback_count;
+                6'h0C: reg_rdata <= high_water;
+                6'h0D: reg_rdata <= reissue_count;
+                default: reg_rdata <= 32'd0;
+            endcase
+    end
+
+    wire [31:0] unused_wdata = reg_wdata;
+
+endmodule

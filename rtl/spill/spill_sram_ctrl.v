@@ -1,0 +1,170 @@
+module spill_sram_ctrl #(
+    parameter READ_TO_WRITE = 2,
+    parameter WRITE_TO_READ = 0,
+    parameter DONE_ADDR_W = 2
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        read_cmd_valid,
+    output wire        read_cmd_ready,
+    input  wire [21:0] read_cmd,
+    input  wire        write_cmd_valid,
+    output wire        write_cmd_ready,
+    input  wire [21:0] write_cmd,
+    input  wire        write_data_valid,
+    output wire        write_data_ready,
+    input  wire [35:0] write_data,
+    input  wire [DONE_ADDR_W:0] done_level,
+
+    output reg         access_valid = 1'b0,
+    output reg         access_write = 1'b0,
+    output reg         access_last = 1'b0,
+    output reg  [5:0]  access_tag = 6'd0,
+    output reg  [19:0] access_address = 20'd0,
+    output reg  [35:0] access_data = 36'd0
+);
+
+    localparam DONE_DEPTH = 1 << DONE_ADDR_W;
+
+    // read record in progress
+    reg        read_busy = 1'b0;
+    reg [5:0]  read_tag = 6'd0;
+    reg [15:0] read_series = 16'd0;
+    reg [3:0]  read_word = 4'd0;
+    reg        read_last = 1'b0;
+
+    // write record in progress, paused while a read runs
+    reg        write_busy = 1'b0;
+    reg [5:0]  write_tag = 6'd0;
+    reg [15:0] write_series = 16'd0;
+    reg [3:0]  write_word = 4'd0;
+    reg        write_last = 1'b0;
+
+    // next command of each kind, held here so the FIFO pops stay off the burst logic
+    reg        read_next_valid = 1'b0;
+    reg [21:0] read_next = 22'd0;
+    reg        write_next_valid = 1'b0;
+    reg [21:0] write_next = 22'd0;
+
+    assign read_cmd_ready = !read_next_valid && !rst;
+    assign write_cmd_ready = !write_next_valid && !rst;
+
+    // two write data words, for the same reason
+    reg [35:0] data_head = 36'd0;
+    reg [35:0] data_tail = 36'd0;
+    reg [1:0]  data_count = 2'd0;
+    reg        data_ready = 1'b0;
+
+    assign write_data_ready = !data_count[1] && !rst;
+    wire data_in = write_data_valid && write_data_ready;
+
+    // deselect cycles where the data bus turns round
+    reg [3:0]  read_hold = 4'd0;
+    reg [3:0]  write_hold = 4'd0;
+    reg        read_hold_done = 1'b1;
+    reg        write_hold_done = 1'b1;
+
+    wire issue_read = read_busy && write_hold_done;
+    wire issue_write = !read_busy && write_busy && data_ready && read_hold_done;
+
+    // the level is a cycle old and leaves out up to two completions on their way (the burst
+    // ending now and one in the pad pipeline), so three places must be free
+    reg done_room = 1'b1;
+    always @(posedge clk)
+        done_room <= done_level <= DONE_DEPTH - 3;
+
+    wire take_read = (!read_busy || (issue_read && read_last)) && read_next_valid;
+    wire take_write = (!write_busy || (issue_write && write_last)) && write_next_valid && done_room;
+
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_busy <= 1'b0;
+            write_busy <= 1'b0;
+            read_hold <= 4'd0;
+            write_hold <= 4'd0;
+            read_hold_done <= 1'b1;
+            write_hold_done <= 1'b1;
+            access_valid <= 1'b0;
+            read_next_valid <= 1'b0;
+            write_next_valid <= 1'b0;
+            data_count <= 2'd0;
+            data_ready <= 1'b0;
+        end else begin
+            data_count <= data_count + {1'b0, data_in} - {1'b0, issue_write};
+            data_ready <= data_count + {1'b0, data_in} - {1'b0, issue_write} != 2'd0;
+            if (issue_write) begin
+                data_head <= data_count == 2'd2 ? data_tail : write_data;
+                data_tail <= write_data;
+            end else if (data_in) begin
+                if (data_count == 2'd0)
+                    data_head <= write_data;
+                else
+                    data_tail <= write_data;
+            end
+
+            if (read_cmd_valid && read_cmd_ready) begin
+                read_next_valid <= 1'b1;
+                read_next <= read_cmd;
+            end else if (take_read) begin
+                read_next_valid <= 1'b0;
+            end
+            if (write_cmd_valid && write_cmd_ready) begin
+                write_next_valid <= 1'b1;
+                write_next <= write_cmd;
+            end else if (take_write) begin
+                write_next_valid <= 1'b0;
+            end
+
+            if (take_read) begin
+                read_busy <= 1'b1;
+                read_tag <= read_next[21:16];
+                read_series <= read_next[15:0];
+                read_word <= 4'd0;
+                read_last <= 1'b0;
+            end else if (issue_read) begin
+                read_busy <= !read_last;
+                read_word <= read_word + 4'd1;
+                read_last <= read_word == 4'd14;
+            end
+
+            if (take_write) begin
+                write_busy <= 1'b1;
+                write_tag <= write_next[21:16];
+                write_series <= write_next[15:0];
+                write_word <= 4'd0;
+                write_last <= 1'b0;
+            end else if (issue_write) begin
+                write_busy <= !write_last;
+                write_word <= write_word + 4'd1;
+                write_last <= write_word == 4'd14;
+            end
+
+            if (issue_read) begin
+                read_hold <= READ_TO_WRITE;
+                read_hold_done <= READ_TO_WRITE == 0;
+            end else if (read_hold != 4'd0) begin
+                read_hold <= read_hold - 4'd1;
+                read_hold_done <= read_hold == 4'd1;
+            end
+
+            if (issue_write) begin
+                write_hold <= WRITE_TO_READ;
+                write_hold_done <= WRITE_TO_READ == 0;
+            end else if (write_hold != 4'd0) begin
+                write_hold <= write_hold - 4'd1;
+                write_hold_done <= write_hold == 4'd1;
+            end
+
+            access_valid <= issue_read || issue_write;
+        end
+
+        access_write <= !issue_read;
+        access_last <= issue_read ? read_last : write_last;
+        access_tag <= issue_read ? read_tag : write_tag;
+        access_address <= issue_read ? {read_series, read_word} : {write_series, write_word};
+        access_data <= data_head;
+    end
+
+endmodule

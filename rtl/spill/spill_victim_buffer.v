@@ -1,0 +1,48 @@
+module spill_victim_buffer (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         load,
+    input  wire [4:0]   load_entry,
+    input  wire [575:0] load_record,
+    output reg          staging_busy = 1'b0,
+    output reg  [4:0]   staging_entry = 5'd0,
+
+    input  wire         read_enable,
+    input  wire [4:0]   read_entry,
+    input  wire [3:0]   read_word_index,
+    output reg  [35:0]  read_word
+);
+
+    // 32 records of 16 words in one 512x36 block RAM, word w of entry e at {e, w}
+    reg [35:0] ram [0:511];
+
+    reg [575:0] staging;
+    reg [3:0]   staging_word = 4'd0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            staging_busy <= 1'b0;
+        end else if (load) begin
+            staging_busy <= 1'b1;
+            staging_word <= 4'd0;
+        end else if (staging_busy) begin
+            staging_word <= staging_word + 4'd1;
+            if (staging_word == 4'd15)
+                staging_busy <= 1'b0;
+        end
+        if (!staging_busy)
+            staging <= load_record;
+        if (load)
+            staging_entry <= load_entry;
+    end
+
+    always @(posedge clk)
+        if (staging_busy)
+            ram[{staging_entry, staging_word}] <= staging[36*staging_word +: 36];
+
+    always @(posedge clk)
+        if (read_enable)
+            read_word <= ram[{read_entry, read_word_index}];
+
+endmodule

@@ -1,0 +1,90 @@
+#!/bin/sh
+set -u
+cd "$(dirname "$0")/../../.."
+
+out=build/spill/unit
+rm -rf "$out"
+mkdir -p "$out"
+
+lib="rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/cdc_fifo.v"
+sram_rtl="rtl/spill/spill_sram.v rtl/spill/spill_sram_ctrl.v rtl/spill/spill_sram_phy.v"
+unit_rtl="rtl/spill/spill_unit.v rtl/spill/spill_engine.v rtl/spill/spill_valid_map.v rtl/spill/spill_victim_buffer.v $sram_rtl"
+models="tb/unit/spill/sram_board.v tb/unit/spill/sram_model.v tb/unit/spill/delay_line.v tb/models/ecp5_sim.v"
+lint="verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT --timing -Irtl/lib"
+
+passed=0
+failed=0
+step() {
+    name=$1
+    shift
+    if "$@" > "$out/$name.txt" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name"
+        tail -n 25 "$out/$name.txt"
+    fi
+}
+
+# a run passes only if the testbench says so at its end
+clean_close() {
+    "$@" && grep -q '^PASS tb_' "$out/$name.txt"
+}
+
+step lint_spill_unit $lint tb/unit/spill/lint.vlt tb/models/ecp5_sim.v $lib $unit_rtl --top-module spill_unit
+
+# controller, pads and crossings against the pin-level model
+step build_sram_icarus iverilog -g2012 -Irtl/lib -o "$out/sram_icarus" -s tb_spill_sram \
+    tb/unit/spill/tb_spill_sram.v $models $lib $sram_rtl
+step build_sram_verilator verilator --binary --timing -j 2 -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -Irtl/lib --top-module tb_spill_sram -Mdir "$out/sram_verilator" -o tb_verilator \
+    tb/unit/spill/tb_spill_sram.v $models $lib $sram_rtl
+
+# the clock plan's 225 degrees, and 207 and 270 degrees at the shortest and longest pad and trace delays
+step sram_icarus_seed1 clean_close vvp -n "$out/sram_icarus" +seed=1 +operations=1500
+step sram_icarus_phase207 clean_close vvp -n "$out/sram_icarus" +seed=2 +operations=1500 \
+    +phase=3833 +out_delay=1800 +in_delay=300
+step sram_icarus_phase270 clean_close vvp -n "$out/sram_icarus" +seed=3 +operations=1500 \
+    +phase=5000 +out_delay=3900 +in_delay=400
+step sram_verilator_seed1 clean_close "$out/sram_verilator/tb_verilator" +seed=1 +operations=6000
+step sram_verilator_phase207 clean_close "$out/sram_verilator/tb_verilator" +seed=4 +operations=4000 \
+    +phase=3833 +out_delay=1800 +in_delay=300
+step sram_verilator_phase270 clean_close "$out/sram_verilator/tb_verilator" +seed=5 +operations=4000 \
+    +phase=5000 +out_delay=3900 +in_delay=400
+step sram_verilator_resets clean_close "$out/sram_verilator/tb_verilator" +seed=7 +operations=8000 \
+    +resets=12 +core_resets=3
+step sram_verilator_saturated clean_close "$out/sram_verilator/tb_verilator" +seed=8 +operations=6000 +saturate=1
+
+# engine alone, with completions of the old generation held across SRAM resets
+engine_rtl="rtl/spill/spill_engine.v rtl/spill/spill_valid_map.v rtl/spill/spill_victim_buffer.v"
+step build_engine_icarus iverilog -g2012 -o "$out/engine_icarus" -s tb_spill_engine tb/unit/spill/tb_spill_engine.v $engine_rtl
+step build_engine_verilator verilator --binary --timing -j 2 -Wno-lint -Wno-style --top-module tb_spill_engine \
+    -Mdir "$out/engine_verilator" -o tb_verilator tb/unit/spill/tb_spill_engine.v $engine_rtl
+step engine_icarus clean_close vvp -n "$out/engine_icarus"
+step engine_verilator clean_close "$out/engine_verilator/tb_verilator"
+
+# spill unit against a behavioural cache, random misses with dirty and clean victims, SRAM and core
+# resets in mid-traffic with a miss in the first cycle after each, then a steady run of dirty misses
+step build_unit_icarus iverilog -g2012 -Irtl/lib -o "$out/unit_icarus" -s tb_spill_unit \
+    tb/unit/spill/tb_spill_unit.v $models $lib $unit_rtl
+step build_unit_verilator verilator --binary --timing -j 2 -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -Irtl/lib --top-module tb_spill_unit -Mdir "$out/unit_verilator" -o tb_verilator \
+    tb/unit/spill/tb_spill_unit.v $models $lib $unit_rtl
+
+step unit_icarus_seed1 clean_close vvp -n "$out/unit_icarus" +seed=1 +misses=600
+step unit_icarus_phase207 clean_close vvp -n "$out/unit_icarus" +seed=2 +misses=600 \
+    +phase=3833 +out_delay=1800 +in_delay=300
+step unit_verilator_seed1 clean_close "$out/unit_verilator/tb_verilator" +seed=1 +misses=3000
+step unit_verilator_seed2 clean_close "$out/unit_verilator/tb_verilator" +seed=2 +misses=3000 +fill_stall=70
+step unit_verilator_resets clean_close "$out/unit_verilator/tb_verilator" +seed=3 +misses=4000 \
+    +resets=16 +core_resets=2
+step unit_verilator_phase270 clean_close "$out/unit_verilator/tb_verilator" +seed=4 +misses=2000 \
+    +phase=5000 +out_delay=3900 +in_delay=400
+step unit_verilator_dirty_run clean_close "$out/unit_verilator/tb_verilator" +seed=5 +misses=2000 \
+    +gap=22 +steady=1 +dirty=100 +fill_stall=0 +resets=0 +core_resets=0 +coverage=0 +pool=256 +repeat=5
+
+grep -h '^efficiency' "$out/sram_verilator_saturated.txt"
+grep -h '^refill latency\|^counters' "$out/unit_verilator_dirty_run.txt"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -45,7 +45,8 @@ module cdc_fifo #(
     // the decoded read pointer is registered, so the level lags by a cycle and errs on the full side
     reg [ADDR_W:0] rd_bin_w = 0;
     assign wr_level = wr_bin - rd_bin_w;
-    assign wr_ready = !wr_clear && (wr_level != DEPTH);
+    reg wr_full = 1'b1;
+    assign wr_ready = !wr_clear && !wr_full;
     wire wr_fire = wr_valid && wr_ready;
     wire [ADDR_W:0] wr_bin_next = wr_bin + 1'b1;
 
@@ -60,7 +61,9 @@ module cdc_fifo #(
             rd_gray_w1 <= 0;
             rd_gray_w2 <= 0;
             rd_bin_w <= 0;
+            wr_full <= 1'b1;
         end else begin
+            wr_full <= wr_fire ? (wr_level == DEPTH - 1) : (wr_level == DEPTH);
             rd_gray_w1 <= rd_gray;
             rd_gray_w2 <= rd_gray_w1;
             rd_bin_w <= gray2bin(rd_gray_w2);

@@ -113,8 +113,8 @@ SRAM
 
 Each partition's SRAM is a 1M x 36 pipelined no-bus-latency synchronous SRAM
 with 1.8 V I/O. It registers address and controls on a rising clock edge,
-drives read data after the next edge and takes write data at the second
-edge after the address, so reads and writes use the data bus at the same
+drives read data after the second edge after the address and takes write
+data at that same edge, so reads and writes use the data bus at the same
 point of the pipeline.
 
 Every SRAM pad register runs on ``clk_sram``: address, controls and byte
@@ -152,9 +152,9 @@ at the I/O logic. Address, controls and write data change at
 after it, so at the SRAM the setup time is ``a`` and the hold time ``T - a``,
 less skew and jitter. A read issued at edge 0 is sampled by the SRAM at
 ``a``, and its data is valid at the FPGA pins from
-``a + t_out(max) + 2 t_fl(max) + T + tKQ`` to
-``a + t_out(min) + 2 t_fl(min) + 2T + tKQX``, which is 18.23 ns to 21.00 ns
-for ``a = 4.17 ns``. It is captured at the ``clk_sram`` edge at 3T = 20.00 ns.
+``a + t_out(max) + 2 t_fl(max) + 2T + tKQ`` to
+``a + t_out(min) + 2 t_fl(min) + 3T + tKQX``, which is 24.90 ns to 27.67 ns
+for ``a = 4.17 ns``. It is captured at the ``clk_sram`` edge at 4T = 26.67 ns.
 
 ================================= ======== ======== ======== ========
 Margin at a = 4.17 ns (225 deg)   Write    Write    Read     Read
@@ -190,7 +190,7 @@ Phase a       Write setup   Write hold     Read setup    Read hold
 point where the smaller read margin is largest. 180 degrees, the inverted
 ``clk_sram``, would leave only 0.07 ns of read hold.
 
-A read therefore returns its data to the capture register at the third
+A read therefore returns its data to the capture register at the fourth
 ``clk_sram`` edge after the edge that launches its address from the pad
 register, and ``IDDRX1F`` presents it on ``Q0`` one edge later.
 

@@ -129,6 +129,17 @@ Address Name          Type Meaning
                            state of receive 0A to 1B, core, SRAM, transmit
                            and the board reset
 0x0005  TIME          ro   time base as seen in the host domain
+0x0006  MDIO_COMMAND  rw   a write starts a management transaction unless one
+                           is busy, and is ignored while busy. Bits 15:0
+                           write data, 20:16 register address, 25:21 PHY
+                           address, bit 26 read when set, bit 27 bus (0 is
+                           ``mdc[0]`` and ``mdio[0]``, 1 is ``mdc[1]`` and
+                           ``mdio[1]``). Reads back the last accepted command
+0x0007  MDIO_STATUS   ro   bits 15:0 data of the last completed read, bit 16
+                           busy, bit 17 done (set when a transaction ends,
+                           cleared by the next accepted command), bit 18 no
+                           response (the second turnaround bit of the last
+                           read was high)
 ======= ============= ==== ===================================================
 
 Receive line (partition base + 0x000 for A, + 0x040 for B)

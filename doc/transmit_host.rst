@@ -173,14 +173,20 @@ Port           Dir Width Meaning
 clk_host       in  1     bridge clock, 60 MHz
 host_rst       in  1     host domain reset
 usb_d_i        in  8     bridge data from the pad
-usb_d_o        out 8     data to the pad
-usb_d_oe       out 8     output enable per bit, high while writing
+usb_d_o        out 8     data to the pad, from the output registers
+usb_d_oe       out 8     output enable per bit, high while the unit drives
+                         the bus
 usb_rxf_n      in  1
 usb_txe_n      in  1
 usb_rd_n       out 1
 usb_wr_n       out 1
 usb_oe_n       out 1
 usb_siwu_n     out 1     held high
+mdc            out 2     management clock of bus 0 (left PHYs) and bus 1
+                         (right PHYs), low while idle
+mdio_o         out 2     management data to the pad
+mdio_oe        out 2     management data enable, high while the unit drives
+mdio_i         in  2     management data from the pad, asynchronous
 req_rx         out 4     ``RESET_CONTROL`` bits 3:0, levels
 req_core       out 1     bit 4
 req_sram       out 1     bit 5
@@ -203,27 +209,84 @@ bus_rdata      in  32    valid with ``bus_ack``
 
 The reset controller stretches ``req_host`` to the 16-cycle host reset.
 
+Bridge pads
+~~~~~~~~~~~
+
+``host_pads`` holds the I/O registers of the bridge. Every bridge input
+(``usb_d``, ``usb_rxf_n`` and ``usb_txe_n``) passes a ``DELAYG`` in
+``SCLK_ZEROHOLD`` mode into an ``IFS1P3DX``, and ``usb_d`` leaves from an
+``OFS1P3DX``, as the bridge budget of the I/O timing document assumes.
+
+``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` leave from ``OFS1P3BX``
+registers. This preset type comes out of configuration high, whereas an
+``OFS1P3DX`` would hold all three strobes low until the first ``usb_clk``
+edge, and the bridge would hand over a byte and take one at that edge. The
+``PD`` inputs are tied low, and the host reset forces the register inputs
+high, so the strobes rise at the first clock edge of a host reset. The
+simulation library has no model of ``OFS1P3BX``, so ``host_pads`` uses a
+plain register in its place when ``SYNTHESIS`` is not defined.
+
+The bus enable ``usb_d_oe`` stays in the fabric. ``kob_top`` writes the pad
+as ``usb_d_oe ? usb_d_o : 1'bz``, and nextpnr then puts an inverter LUT in
+front of the pad's T input, which keeps any register out of the IOLOGIC
+tristate register. The bridge interface below gives the enable a spare cycle
+at each end instead, so its 2 to 5 ns of fabric delay are not part of the
+bridge budget.
+
 Bridge interface
 ~~~~~~~~~~~~~~~~
 
+A strobe decided in one cycle is at the pin in the next, and the flags and
+data that the bridge presents at an edge reach the logic one cycle after
+that edge. The unit keeps a copy of each strobe as it stands at the pin and
+as the bridge sampled it. A byte counts as taken when the sampled
+``usb_rd_n`` and the captured ``usb_rxf_n`` were both low at the same edge,
+and as sent when the sampled ``usb_wr_n`` and the captured ``usb_txe_n``
+were.
+
 While it waits for a command the unit holds ``usb_oe_n`` low and lowers
-``usb_rd_n`` one cycle later. A byte is taken at every edge where both
-``usb_rd_n`` and ``usb_rxf_n`` are low. The unit decodes the command byte as
-it is taken, so ``usb_rd_n`` stays low for exactly the bytes of the
-command. Both rise with the last byte. The unit drives ``usb_d`` from the
-second cycle after that, and the bridge takes a reply byte at every edge
-where ``usb_wr_n`` and ``usb_txe_n`` are both low. ``usb_oe_n`` is lowered
-again one cycle after the unit stops driving.
+``usb_rd_n`` from the next cycle. The length of a command is known only
+from its first byte, so the unit reads the command byte alone and then the
+two or six bytes that follow it. A read is issued only while the bytes still
+wanted outnumber the reads in flight, at most two. ``usb_rd_n`` may
+therefore stay low at edges where ``usb_rxf_n`` is high, but no byte is
+lost when ``usb_rxf_n`` rises and no byte of the next command is ever
+taken. With no stalls the three bytes of a read command are taken at the
+second, fourth and fifth edge after the one at which ``usb_oe_n`` falls.
+
+Replies are written at half rate. A byte is offered with ``usb_wr_n`` low
+for one cycle, the next offer waits until the outcome of that one is known,
+and a refused byte is offered again. Full rate cannot be reached with
+registered pads. When a byte is offered, whether the bridge took the one
+before is not yet known, and if the bridge refuses a byte and takes the next
+one, the order cannot be restored. A reply of five bytes takes 9 cycles
+without stalls.
+
+======================================== ====================================
+Event, counted from the edge at which    Edge
+the last command byte is taken
+======================================== ====================================
+``usb_oe_n`` high at the pin             2
+``usb_d`` driven                         3
+first ``usb_wr_n`` low at the pin        4
+first reply byte taken, host register    5
+first reply byte taken, core in reset    6
+first reply byte taken, timeout          69
+======================================== ====================================
+
+The unit releases the bus at the edge after the last reply byte is taken
+and lowers ``usb_oe_n`` one edge later. The bus is therefore never driven
+at an edge at which ``usb_oe_n`` is low or was low at the edge before.
 
 Commands
 ~~~~~~~~
 
 Addresses 0x0000 to 0x00FF are the host registers, answered in the host
 domain. Addresses 0x1000 to 0x2FFF go to the core. Every other address is
-answered in the host domain with status 0 and zero data. ``RESET_CONTROL``
-and ``SCRATCH`` are cleared by the host reset, so the reset requests fall
-when the host domain is reset. ``STATUS`` and ``TIME`` are sampled from
-synchronizers at the cycle the command is executed.
+answered in the host domain with status 0 and zero data. ``RESET_CONTROL``,
+``SCRATCH`` and ``MDIO_COMMAND`` are cleared by the host reset, so the reset
+requests fall when the host domain is reset. ``STATUS``, ``TIME`` and
+``MDIO_STATUS`` are sampled at the cycle the command is executed.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -252,15 +315,55 @@ transaction never matches the next one. A late answer after a timeout is
 dropped on the core side, so the following request is served normally, and
 a stray acknowledge would still be ignored for its tag.
 
-The timeout is 64 host cycles from the cycle after the command's last byte,
-so a timed-out reply starts 67 cycles after that byte. A core in reset, seen
-through a synchronizer of ``core_rst``, is answered with status 1 before
-any request is raised, the reply starting 4 cycles after the last command
-byte, and a request in flight when the core enters reset is answered the
-same way. A core that never answers leaves the core side busy, and every
-later access times out until the core is reset. The host reset lowers the
-request and drops the transaction in flight without a reply. A write that
-reached the core before the reset may have taken effect.
+The timeout is 64 host cycles, counted from the second edge after the
+command's last byte is taken. A core in reset, seen through a synchronizer
+of ``core_rst``, is answered with status 1 before any request is raised,
+and a request in flight when the core enters reset is answered the same
+way. A core that never answers leaves the core side busy, and every later
+access times out until the core is reset. The host reset lowers the request
+and drops the transaction in flight without a reply. A write that reached
+the core before the reset may have taken effect.
+
+PHY management
+~~~~~~~~~~~~~~
+
+``mdio_master`` runs the two clause 22 management buses in the host domain,
+one transaction at a time. A write of ``MDIO_COMMAND`` starts a transaction
+on the bus it selects unless one is busy, and ``MDIO_STATUS`` shows its
+progress and result. Only the selected bus is clocked.
+
+MDC is ``clk_host`` divided by 30 (``HALF_PERIOD`` of 15 cycles), 2.0 MHz
+with 250 ns high and 250 ns low, which keeps the 2.5 MHz limit of clause 22
+with room for the tolerance of the bridge clock. A frame is 32 ones of
+preamble, the start bits 01, the operation (01 write, 10 read), the PHY and
+register addresses, two turnaround bits and 16 data bits, most significant
+bit first. The unit changes MDIO at the clock edge at which MDC falls. In a
+read it releases MDIO for both turnaround bits and the data, and samples MDIO
+through a two-stage synchronizer at the edge at which it raises MDC.
+
+========================================================= =============
+Margin                                                    Value
+========================================================= =============
+unit data at the PHY, setup and hold around MDC rising    250 ns each
+PHY data (valid 300 ns after MDC rises) before the sample 166 ns, less
+                                                          the MDC pad and
+                                                          trace delay
+PHY data held after the sample                            33 ns and more
+========================================================= =============
+
+The second turnaround bit of a read is sampled as well. A PHY drives it low,
+so a high bit sets the no-response flag, and the data then reads 0xFFFF
+through the board pull-up. After the last rising edge MDC stays high and
+then low for 250 ns each before ``busy`` clears, so the next preamble starts
+no earlier than 500 ns after that edge, later than a PHY may still drive
+read data (300 ns). A transaction takes 32.25 us.
+
+A host reset stops the buses at once, with MDC low and MDIO released, and
+clears ``MDIO_COMMAND`` and ``MDIO_STATUS``. A PHY that was cut off in the
+data phase of a read keeps driving MDIO until it has seen the rest of its
+clocks. The first transaction on each bus after configuration or a host
+reset therefore starts with 32 clocks with MDIO released, which end such a
+read, and takes 48.25 us.
 
 Verification
 ------------
@@ -307,19 +410,64 @@ registers                               reset values, header writes used by
                                         the next frame, every counter
 ======================================= ======================================
 
-The host testbench has a bridge model that checks the read and write
-sequences and bus turnaround, and a core register responder with a chosen
-answer delay. It checks the host registers, core reads and writes at
-partition addresses, unlisted addresses, queued commands with stalls on
-both bridge flags, unknown command bytes, the timeout and its length, a
-late answer followed at once by another request, a core that never answers,
-a core in reset, 26 commands swept across the end of a core reset, a write
-cut by a short core reset, the same with the host kept from seeing that
-reset (never replayed), an acknowledge forced onto the next request
-(rejected by its tag), a host reset in mid-transaction with the next
-command read in the first cycle after it, and the host reset of
-``RESET_CONTROL`` bit 7. The forced cases stand in for a synchronizer that
-misses a short pulse.
+The host testbench has a model of the bridge, a core register responder with
+a chosen answer delay, and a PHY register model on each management bus. The
+bridge model draws RXF# and TXE# afresh at every edge, can open a one-cycle
+hole a chosen number of cycles after the first RD# or WR# of a command, and
+checks the strobes and the bus turnaround at every edge.
+
+======================================= ======================================
+Check                                   Rule
+======================================= ======================================
+host registers                          every value, ``MDIO_COMMAND`` and
+                                        ``MDIO_STATUS`` zero after reset,
+                                        unlisted addresses zero
+flag holes                              an RXF# hole at each of 16 positions
+                                        of a write with a read queued behind
+                                        it, a TXE# hole at each of 14
+                                        positions of a read reply
+soak                                    four runs of 120 random commands
+                                        queued back to back, with RXF# and
+                                        TXE# stalled in 20 to 85 % of cycles.
+                                        Every reply as predicted, every
+                                        command byte taken once, no extra
+                                        reply byte, and each flag seen to rise
+                                        under its strobe more than 20 times
+reply timing                            5, 6 and 69 edges as in the bridge
+                                        interface table
+register handshake                      core reads and writes, the timeout, a
+                                        late answer followed at once by
+                                        another request, a core that never
+                                        answers, a core in reset, 26 commands
+                                        swept across the end of a core reset,
+                                        a write cut by a short core reset and
+                                        the same with the host kept from
+                                        seeing that reset (never replayed), an
+                                        acknowledge forced onto the next
+                                        request (rejected by its tag)
+host reset                              in mid-transaction with the next
+                                        command read in the first cycle after
+                                        it, and through ``RESET_CONTROL`` bit 7
+management frames                       preamble of 32 ones, start and
+                                        operation bits, write turnaround 10,
+                                        the unit released through the
+                                        turnaround and data of a read and
+                                        never driving against the PHY, MDIO
+                                        steady 10 ns either side of MDC rising,
+                                        MDC period at least 400 ns with 160 ns
+                                        high and low
+management transactions                 reads and writes on both buses, whose
+                                        PHYs share address 1 and differ in
+                                        content, a read of an absent PHY, a
+                                        command while busy (ignored), the
+                                        released clocks ahead of the first
+                                        frame on each bus, and a host reset in
+                                        the data phase of a read followed by a
+                                        read on the same bus
+======================================= ======================================
+
+The forced cases stand in for a synchronizer that misses a short pulse. The
+PHY on bus 0 answers 290 ns after MDC rises and the one on bus 1 after 1 ns.
 
 =========================================== =========================
 Result                                      Value
@@ -332,10 +480,13 @@ delta
 back-to-back frames of 64 slots             3.784 M deltas/s
 first delta taken after a core reset, with  3 to 4 core cycles
 one waiting
-host timeout reply after the last command   67 host cycles
+host timeout reply after the last command   69 host cycles
 byte
-core in reset reply after the last command  4 host cycles
+core in reset reply after the last command  6 host cycles
 byte
+host register reply after the last command  5 host cycles
+byte
+MDC period                                  500 ns
 =========================================== =========================
 
 Where two figures are given, Icarus and Verilator order the reset
@@ -347,15 +498,16 @@ Timing
 Each unit was placed and routed out of context with ``scripts/ooc.sh``. The
 transmit port uses a fabric stand-in for ``rgmii_tx_ddr``
 (``tb/unit/tx/ooc_rgmii_tx_ddr.v``), because nextpnr cannot place ODDRX1F
-without a pad.
+without a pad. The host unit uses ``tb/unit/host/ooc_host_pads.v`` in place
+of ``host_pads`` for the same reason (``tb/unit/host/ooc.sh``).
 
 ========== ========== ========== ========== ====== ======
 Unit       Clock      Target     Achieved   LUTs   FFs
 ========== ========== ========== ========== ====== ======
 tx_port    clk_tx     167 MHz    190.0 MHz  1,640  1,776
 tx_port    clk_core   117 MHz    165.7 MHz
-host_unit  clk_host   80 MHz     150.5 MHz  371    430
-host_unit  clk_core   117 MHz    266.6 MHz
+host_unit  clk_host   80 MHz     148.7 MHz  560    601
+host_unit  clk_core   117 MHz    288.9 MHz
 time_base  clk        167 MHz    282.0 MHz  70     63
 ========== ========== ========== ========== ====== ======
 
@@ -365,3 +517,12 @@ is the block RAM clock-to-out into the first read register (5.26 ns, 4.26 ns
 of it in the block RAM). The loads of the header and slot registers are
 decoded a cycle ahead, because their enables fan out to 336 and 256 flops,
 and the address part of the header checksum is summed over two cycles.
+
+The host unit was also placed and routed on the full device with the bridge,
+management, LED and button pins of the pin plan (``tb/unit/host/run_pnr.sh``,
+seed 1). The script fails unless all 21 bridge registers are packed into the
+IOLOGIC, the three strobe registers are of the preset type and the ten input
+delays are set to 59 taps. ``usb_clk`` reached 154.3 MHz against 60 MHz.
+The longest path from a ``usb_clk`` register to a pad is 4.85 ns, the enable
+of ``mdio[0]``, which crosses to the left bank. The ``usb_d`` enables reach
+their T inputs 1.86 to 2.91 ns after their inverter LUTs.

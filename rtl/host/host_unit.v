@@ -3,14 +3,19 @@ module host_unit (
     input  wire        host_rst,
 
     input  wire [7:0]  usb_d_i,
-    output reg  [7:0]  usb_d_o = 8'd0,
+    output wire [7:0]  usb_d_o,
     output reg  [7:0]  usb_d_oe = 8'd0,
     input  wire        usb_rxf_n,
     input  wire        usb_txe_n,
-    output reg         usb_rd_n = 1'b1,
-    output reg         usb_wr_n = 1'b1,
-    output reg         usb_oe_n = 1'b1,
+    output wire        usb_rd_n,
+    output wire        usb_wr_n,
+    output wire        usb_oe_n,
     output wire        usb_siwu_n,
+
+    output wire [1:0]  mdc,
+    output wire [1:0]  mdio_o,
+    output wire [1:0]  mdio_oe,
+    input  wire [1:0]  mdio_i,
 
     output wire [3:0]  req_rx,
     output wire        req_core,
@@ -35,6 +40,8 @@ module host_unit (
     localparam [31:0] ID = 32'h4B4F4231;
     localparam [31:0] VERSION = 32'h00010000;
     localparam [5:0]  TIMEOUT = 6'd63;
+    localparam [7:0]  READ_COMMAND = 8'h52;
+    localparam [7:0]  WRITE_COMMAND = 8'h57;
 
     assign usb_siwu_n = 1'b1;
 
@@ -70,28 +77,93 @@ module host_unit (
     // host registers
     reg [6:0]  reset_control = 7'd0;
     reg [31:0] scratch = 32'd0;
+    reg [27:0] mdio_command = 28'd0;
+    reg        mdio_start = 1'b0;
 
     assign req_rx = reset_control[3:0];
     assign req_core = reset_control[4];
     assign req_sram = reset_control[5];
     assign req_tx = reset_control[6];
 
-    // command parser
-    localparam CMD = 3'd0, ARGS = 3'd1, EXEC = 3'd2, ISSUE = 3'd3, WAIT = 3'd4, REPLY = 3'd5;
+    // phy management
+    wire        mdio_busy, mdio_done, mdio_no_response;
+    wire [15:0] mdio_read_data;
 
-    reg [2:0]  state = CMD;
+    mdio_master mdio (
+        .clk(clk_host),
+        .rst(host_rst),
+        .start(mdio_start),
+        .bus(mdio_command[27]),
+        .read(mdio_command[26]),
+        .phy_address(mdio_command[25:21]),
+        .register_address(mdio_command[20:16]),
+        .write_data(mdio_command[15:0]),
+        .busy(mdio_busy),
+        .done(mdio_done),
+        .no_response(mdio_no_response),
+        .read_data(mdio_read_data),
+        .mdc(mdc),
+        .mdio_o(mdio_o),
+        .mdio_oe(mdio_oe),
+        .mdio_i(mdio_i)
+    );
+
+    // bridge pads
+    // A strobe decided in one cycle is at the pin in the next, and the bridge's answer comes back one
+    // cycle after the edge at which it sampled the strobe. The *_pin copies follow the pins and the
+    // *_sampled copies hold what the bridge saw at the last edge.
+    wire [7:0] data_in;
+    wire       rxf_n_in, txe_n_in;
+    reg  [7:0] data_out;
+    reg        rd_issue, wr_issue, oe_issue;
+    reg        rd_pin = 1'b0, rd_sampled = 1'b0;
+    reg        wr_pin = 1'b0, wr_sampled = 1'b0;
+    reg        oe_pin = 1'b0;
+
+    host_pads pads (
+        .clk(clk_host),
+        .usb_d_i(usb_d_i),
+        .usb_rxf_n(usb_rxf_n),
+        .usb_txe_n(usb_txe_n),
+        .data_in(data_in),
+        .rxf_n_in(rxf_n_in),
+        .txe_n_in(txe_n_in),
+        .data_out(data_out),
+        .rd_n_out(!rd_issue),
+        .wr_n_out(!wr_issue),
+        .oe_n_out(!oe_issue),
+        .usb_d_o(usb_d_o),
+        .usb_rd_n(usb_rd_n),
+        .usb_wr_n(usb_wr_n),
+        .usb_oe_n(usb_oe_n)
+    );
+
+    always @(posedge clk_host) begin
+        rd_pin <= rd_issue;
+        rd_sampled <= rd_pin;
+        wr_pin <= wr_issue;
+        wr_sampled <= wr_pin;
+        oe_pin <= oe_issue;
+    end
+
+    wire took = rd_sampled && !rxf_n_in;
+    wire sent = wr_sampled && !txe_n_in;
+
+    // command parser
+    localparam RECEIVE = 3'd0, EXEC = 3'd1, ISSUE = 3'd2, WAIT = 3'd3, REPLY = 3'd4;
+
+    reg [2:0]  state = RECEIVE;
+    reg        have_command = 1'b0;
+    reg [2:0]  wanted = 3'd1;
     reg [7:0]  command = 8'd0;
     reg [47:0] args = 48'd0;
-    reg [2:0]  args_left = 3'd0;
     reg [39:0] reply = 40'd0;
     reg [2:0]  reply_left = 3'd0;
     reg [5:0]  timer = 6'd0;
     reg        reset_after_reply = 1'b0;
 
-    wire        take = !usb_rd_n && !usb_rxf_n;
-    wire        sent = !usb_wr_n && !usb_txe_n;
-    wire        is_read = command == 8'h52;
-    wire        is_write = command == 8'h57;
+    wire        is_read = command == READ_COMMAND;
+    wire        is_write = command == WRITE_COMMAND;
     wire [15:0] addr = is_write ? args[47:32] : args[15:0];
     wire [31:0] wdata = args[31:0];
     wire        host_block = addr[15:8] == 8'h00;
@@ -106,61 +178,65 @@ module host_unit (
             8'h03: host_rdata = scratch;
             8'h04: host_rdata = {22'd0, status_sync};
             8'h05: host_rdata = time_host;
+            8'h06: host_rdata = {4'd0, mdio_command};
+            8'h07: host_rdata = {13'd0, mdio_no_response, mdio_done, mdio_busy, mdio_read_data};
             default: host_rdata = 32'd0;
         endcase
 
+    // strobes for the next cycle
+    // Reads in flight never exceed the bytes still wanted, so no byte of the next command is taken.
+    // A write waits for the outcome of the previous one, because a byte refused at one edge and its
+    // successor taken at the next could not be put back in order.
+    reg [2:0] wanted_after;
+    reg [2:0] reply_left_after;
+
+    always @* begin
+        wanted_after = wanted;
+        if (took)
+            wanted_after = !have_command ? (data_in == READ_COMMAND ? 3'd2 : data_in == WRITE_COMMAND ? 3'd6 : 3'd0)
+                                         : wanted - 3'd1;
+        reply_left_after = reply_left - {2'd0, sent};
+
+        oe_issue = !host_rst && state == RECEIVE;
+        rd_issue = !host_rst && state == RECEIVE && oe_pin && wanted_after > {2'd0, rd_pin};
+        wr_issue = !host_rst && state == REPLY && usb_d_oe[0] && !wr_pin && reply_left_after != 3'd0;
+        data_out = sent ? reply[31:24] : reply[39:32];
+    end
+
     always @(posedge clk_host)
         if (host_rst) begin
-            state <= CMD;
-            usb_rd_n <= 1'b1;
-            usb_wr_n <= 1'b1;
-            usb_oe_n <= 1'b1;
+            state <= RECEIVE;
+            have_command <= 1'b0;
+            wanted <= 3'd1;
             usb_d_oe <= 8'd0;
             host_req <= 1'b0;
             req_host <= 1'b0;
             reset_after_reply <= 1'b0;
             reset_control <= 7'd0;
             scratch <= 32'd0;
+            mdio_command <= 28'd0;
+            mdio_start <= 1'b0;
         end else begin
             req_host <= 1'b0;
+            mdio_start <= 1'b0;
 
             case (state)
-                // command byte
-                // rd_n follows oe_n by one cycle so the bridge turns the bus first
-                CMD: begin
-                    usb_oe_n <= 1'b0;
-                    if (!usb_oe_n)
-                        usb_rd_n <= 1'b0;
-                    if (take) begin
-                        command <= usb_d_i;
-                        if (usb_d_i == 8'h52) begin
-                            args_left <= 3'd2;
-                            state <= ARGS;
-                        end else if (usb_d_i == 8'h57) begin
-                            args_left <= 3'd6;
-                            state <= ARGS;
-                        end else begin
-                            usb_rd_n <= 1'b1;
-                            usb_oe_n <= 1'b1;
+                // command, address and data bytes
+                RECEIVE: begin
+                    wanted <= wanted_after;
+                    if (took) begin
+                        if (!have_command)
+                            command <= data_in;
+                        else
+                            args <= {args[39:0], data_in};
+                        have_command <= wanted_after != 3'd0;
+                        if (wanted_after == 3'd0) begin
+                            wanted <= 3'd1;
                             state <= EXEC;
                         end
                     end
                 end
 
-                // address and data bytes
-                ARGS: begin
-                    if (take) begin
-                        args <= {args[39:0], usb_d_i};
-                        args_left <= args_left - 3'd1;
-                        if (args_left == 3'd1) begin
-                            usb_rd_n <= 1'b1;
-                            usb_oe_n <= 1'b1;
-                            state <= EXEC;
-                        end
-                    end
-                end
-
-                // the bridge released the bus at the previous edge
                 EXEC: begin
                     timer <= 6'd0;
                     if (!is_read && !is_write) begin
@@ -179,6 +255,10 @@ module host_unit (
                         end
                         if (is_write && host_block && addr[7:0] == 8'h03)
                             scratch <= wdata;
+                        if (is_write && host_block && addr[7:0] == 8'h06 && !mdio_busy) begin
+                            mdio_command <= wdata[27:0];
+                            mdio_start <= 1'b1;
+                        end
                     end
                 end
 
@@ -216,19 +296,17 @@ module host_unit (
                 end
 
                 // status and data bytes
+                // OE# has been high at the pin since this state began, so the bus is driven from the
+                // next cycle, one cycle ahead of the first WR#, and released a cycle before OE# falls
+                // again. The enable is a fabric register and gets that cycle as its margin.
                 default: begin
                     usb_d_oe <= 8'hFF;
-                    usb_wr_n <= 1'b0;
-                    if (usb_wr_n)
-                        usb_d_o <= reply[39:32];
                     if (sent) begin
-                        usb_d_o <= reply[31:24];
                         reply <= {reply[31:0], 8'd0};
-                        reply_left <= reply_left - 3'd1;
-                        if (reply_left == 3'd1) begin
-                            usb_wr_n <= 1'b1;
+                        reply_left <= reply_left_after;
+                        if (reply_left_after == 3'd0) begin
                             usb_d_oe <= 8'd0;
-                            state <= CMD;
+                            state <= RECEIVE;
                             req_host <= reset_after_reply;
                             reset_after_reply <= 1'b0;
                         end

@@ -113,6 +113,7 @@ module kob_top (
 
     // host bridge
     wire [7:0]  usb_d_o, usb_d_oe;
+    wire [1:0]  mdio_o, mdio_oe;
     wire        bus_req, bus_we, bus_ack;
     wire [15:0] bus_addr;
     wire [31:0] bus_wdata, bus_rdata;
@@ -129,6 +130,10 @@ module kob_top (
         .usb_wr_n(usb_wr_n),
         .usb_oe_n(usb_oe_n),
         .usb_siwu_n(usb_siwu_n),
+        .mdc(mdc),
+        .mdio_o(mdio_o),
+        .mdio_oe(mdio_oe),
+        .mdio_i(mdio),
         .clk_core(clk_core),
         .core_rst(core_rst),
         .bus_req(bus_req),
@@ -295,9 +300,12 @@ module kob_top (
     assign feed_txd = 16'd0;
     assign feed_tx_ctl = 4'd0;
 
-    // management held idle, phys are strapped
-    assign mdc = 2'b00;
-    assign mdio = 2'bzz;
+    // phy management
+    generate
+        for (bit_index = 0; bit_index < 2; bit_index = bit_index + 1) begin : g_mdio_pad
+            assign mdio[bit_index] = mdio_oe[bit_index] ? mdio_o[bit_index] : 1'bz;
+        end
+    endgenerate
 
     // status leds
     reg [24:0] blink;

@@ -238,6 +238,26 @@ module OFS1P3DX #(
 
 endmodule
 
+module OFS1P3BX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire PD,
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    output reg  Q
+);
+
+    initial Q = 1'b1;
+
+    always @(posedge SCLK or posedge PD)
+        if (PD)
+            Q <= 1'b1;
+        else if (SP)
+            Q <= D;
+
+endmodule
+
 /* verilator lint_on BLKSEQ */
 /* verilator lint_on ZERODLY */
 /* verilator lint_on WIDTHEXPAND */

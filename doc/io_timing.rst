@@ -221,7 +221,10 @@ data sheet, table of synchronous FIFO interface signal timings) (D).
 Every bridge input must be captured in a PIO input register (``IFS1P3DX``)
 behind a ``DELAYG`` with ``DEL_MODE="SCLK_ZEROHOLD"`` (nextpnr sets 59 taps),
 and every bridge output must leave from a PIO output register
-(``OFS1P3BX``), before any logic. Both were placed and routed on these pins.
+(``OFS1P3DX`` for data, ``OFS1P3BX`` for the strobes, which must leave
+configuration high), before any logic. The data output enable stays in a
+fabric register, and the bridge protocol leaves it a spare cycle at each
+end. Both were placed and routed on these pins.
 The board must route ``usb_clk`` 0.2 to 0.3 ns (about 30 to 45 mm) shorter
 than every data and flag trace (B4), because the bridge gives no hold time
 after its clock edge.

@@ -1,0 +1,354 @@
+Cache unit
+==========
+
+``cache_unit`` holds the directory, the 8 miss entries with their park
+queues, the level cache and the book update of one partition. It handles one
+record operation at a time. A slot reads the whole record, applies the
+operation and writes the record back before the next slot reads, so two
+updates of one series in a row need no forwarding. A new slot is decided at
+most every 6 core cycles, and the lookup of the next slot runs while the
+level cache finishes the current one. The ports are those of the
+microarchitecture, with ``clk`` (``clk_core``) and ``rst`` (``core_rst``).
+
+=============== ============================================================
+Module          Contents
+=============== ============================================================
+cache_unit      operation head, slot sequencer, miss entries, park queues,
+                miss request, book buffer, counters, register slave
+directory       set RAM with tag, valid, pending and dirty per way and the
+                LRU bits, lookup and victim choice, clear after reset
+cache_level     two record banks, record as read, write-back, delta output
+cache_bank      one bank of 512 records
+book_update     compare, decode and shift of the book rules
+=============== ============================================================
+
+Level cache
+-----------
+
+The 1,024 records are held in two banks. Each bank is 512 records of 576
+bits, inferred as sixteen 512x36 block RAMs in pseudo dual port mode, so
+word ``w`` of a record lives in block RAM ``w`` of its bank and one read
+returns the whole record. The line index is ``{set[7:0], way[1:0]}``. Line
+bit 0 (way bit 0) picks the bank and bits 9:1 (``{set, way[1]}``) address it,
+so every set has two ways in each bank. Both banks are read in every cycle
+and the bank output is chosen as the record is captured. A read in the cycle
+of a write to the same line is never used.
+
+The record as read is loaded from the bank output into a register of its
+own, which feeds the book update, the miss request and the book buffer. A
+second register holds the data to write. It is loaded by a landing refill or
+by an operation that changed the record and is written in the next cycle. An
+operation that changes nothing is not written back.
+
+Slot pipeline
+-------------
+
+The table follows slot ``n``, decided in cycle D. The front end decides the
+slots and the level cache runs them. While the level cache works on slot
+``n``, the front end picks and looks up slot ``n + 1``, and its decision
+waits until the level cache is idle again.
+
+===== =========================================== ================================
+Cycle Front end (slot n + 1)                      Level cache (slot n)
+===== =========================================== ================================
+D     decision of slot n: park, stall, hit, miss  bank read address sampled
+      or replay, entry and park queue updates
+D+1   settle: the registered replay choice        record as read loaded from the
+      catches up with the decision                bank, directory write of slot n
+D+2   pick: replay ready, else the head operation price, quantity and epoch
+                                                  compares registered
+D+3   lookup: directory read address, compare    decode: level selects, valid
+      with the refill series of all 8 entries     bits, delta fields, changed
+D+4   read: directory output registered, entry    commit: write-back data, delta,
+      matches reduced                             miss request, book buffer
+D+5   compare: tag compare and LRU victim         write-back
+      registered
+D+6   decision of slot n + 1
+===== =========================================== ================================
+
+A slot is 6 cycles from decision to decision, and the hit latency from the
+operation being taken to its delta being taken is 10 cycles. A decision
+waits while the level cache is busy, while its write-back is pending and
+while a refill waits. The commit waits while the delta output register is
+full, so a busy builder holds the slot in its commit cycle. The split of the
+book update into a compare cycle and a decode cycle, the registered directory
+output and the registered replay choice are all there for timing, and each
+fits inside the 6 cycles that the level cache needs anyway.
+
+Directory and miss entries
+--------------------------
+
+The directory has 256 sets. Each set word holds, for each of its 4 ways,
+the valid, pending and dirty bits and the 8-bit tag (series bits 15:8), and
+6 pairwise LRU bits. Bit ``ij`` of the LRU (ways ``i < j``) is set when way
+``i`` is the more recent. The set word is written in the cycle after the
+decision that changes it, which is still two cycles ahead of the next
+lookup.
+
+At the decision, the head operation is handled as follows, in this order.
+
+1. When its series matches the refill series of a live entry, it parks at the
+   tail of that entry's queue, or stalls when the queue holds 4 operations.
+2. When a valid way that is not pending has its tag, it hits. The way becomes
+   the most recent of the set and, unless the operation is a book read, it is
+   marked dirty.
+3. Otherwise it misses. It stalls when no entry is free, when all 4 ways of
+   the set are pending or when the miss request register is still full.
+   Otherwise it takes the least recent way that is not pending, marks it
+   pending, invalid and clean with the new tag, makes it the most recent,
+   allocates the lowest free entry and parks as its first operation. The
+   victim record is read in the same slot and leaves in the miss request at
+   the commit, with ``miss_victim_dirty`` set when the victim way was valid
+   and dirty.
+
+A stalled operation stays at the head and does not hold the port. The front
+end picks it again in the next slot, after any refill or replay that is
+waiting. After reset
+the LRU bits are zero, which orders the ways 0 to 3 from least recent, so
+the first 4 misses of a set always take its 4 invalid ways.
+
+A refill is taken one cycle after ``fill_valid`` is seen, while the level
+cache is idle. Its record is written into the entry's way with the tag field
+S[7:0] set from the entry's series, and the entry is marked filled. A filled
+entry replays its parked operations in arrival order, one per slot, ahead of
+the head operation. A replay goes to the entry's way without a tag compare,
+marks the way dirty unless it is a book read and leaves the LRU alone. At
+the decision of the last replay the entry is freed and the way becomes
+valid and not pending. Operations of the series that arrive while the
+entry is live, including during its replays, park behind it.
+
+The slot priority is refill, then replay, then the head operation. A head
+operation that has reached its decision gives way when a replay has become
+ready during its lookup.
+
+Book update
+-----------
+
+``book_update`` computes the rules of the specification's Book update
+section. The compare cycle registers, for the operation's side, which valid
+levels are better than the price and which hold the price, which quantities
+are equal at the operation's quantity, and whether ``snap_epoch`` equals the
+operation's epoch. Bids compare with ``>`` and asks with ``<`` on their own
+carry chains. The decode cycle registers a one-hot select per level (keep,
+new, from the level above, from the level below, none) and the new valid
+bits, spare bits and delta fields. The commit builds the new record from
+these selects. The spare nibbles (bits 35:32) stay with their word and only
+bits 31:0 move.
+
+Levels that are not valid are written as zero, both after a delete and
+after a clear or a snapshot start, so a record that only ever passed through
+the cache has zero price and quantity words above its valid levels. The
+``changed`` result is set when the record differs from the one read, and
+``has_delta`` when the specification sends a delta. A snapshot start on a
+record that is already open under the same epoch, empty and not fresh sends
+its delta but does not change the record.
+
+Book reads
+----------
+
+A ``book_req`` is taken whenever the unit is out of reset and no book read
+is in flight, including during the directory clear, and ``book_busy`` rises
+in the next cycle. The read becomes an operation of kind read, placed after
+every operation already taken and after the operation offered on
+``op_valid`` in the cycle of the request, if there is one. Its epoch is that
+of the last operation taken from the decoder (zero after reset). It parks and
+misses like any other operation. At its commit the record as read and its
+stale state go to ``book_record`` and ``book_stale``, with a ``book_done``
+strobe in the next cycle.
+
+Reset
+-----
+
+``rst`` clears the head, the entries, the miss request, the delta output and
+the counters. The directory is then cleared for 512 cycles (each set is
+written twice, to match the valid map clear), and ``op_ready`` and
+``fill_ready`` stay low until the clear has ended. The first operation is
+taken in the cycle after the clear, 513 cycles after ``rst`` falls. The
+record banks are not cleared, because no way is valid.
+
+Tables and memories
+-------------------
+
+=================== ================== ============================== ========
+Table               Size               Storage                        EBR
+=================== ================== ============================== ========
+record banks        2 x 512 x 576      PDPW16KD 512x36, word ``w`` in 32
+                                       block ``w`` of its bank
+directory           256 x 50           2 DP16KD, output registered    2
+                                       in the fabric
+park queues         32 x 166           distributed RAM (84 RAMW)      0
+                    (8 entries x 4)
+miss entries        8 x 25             flip-flops                     0
+record as read      576                flip-flops                     0
+write-back data     576                flip-flops                     0
+miss request        613                flip-flops                     0
+book buffer         577                flip-flops                     0
+=================== ================== ============================== ========
+
+Registers
+---------
+
+The register slave decodes the directory and cache block (partition offset
+0x100). Reads are registered, writes are ignored and unlisted offsets read
+as zero.
+
+====== ================ ====================================================
+Offset Name             Counts or holds
+====== ================ ====================================================
+0x00   STATUS           bits 7:0 live miss entries, one bit per entry, bit 8
+                        directory clear in progress
+0x08   HITS             head operations, book reads included, that hit a way
+                        that is not pending
+0x09   MISSES           entries allocated
+0x0A   PARKED           operations parked, each missing operation included
+0x0B   REPLAYED         replays decided
+0x0C   STALL_CYCLES     cycles from a stall decision until the head
+                        operation is taken
+0x0D   DELTAS           deltas built
+0x0E   NO_CHANGE        operations other than book reads that built no delta
+0x0F   LEVEL_MISMATCH   insert, change and delete deltas at a level other
+                        than the operation's level field
+0x10   DIRTY_EVICTIONS  miss requests with a dirty victim
+0x11   CLEAN_EVICTIONS  misses whose victim way was valid and clean
+0x12   BOOK_READS       book reads copied to the book buffer
+====== ================ ====================================================
+
+Timing and size
+---------------
+
+The unit is timed out of context at 117 MHz, the core clock plus a third.
+The flow is ``scripts/ooc.sh`` (yosys ``synth_ecp5 -nowidelut``, then
+nextpnr-ecp5 with the static placer). On this design the static placer does
+not converge. The run was stopped at 60 minutes with its block RAM overlap
+still at 47 %, and the level cache alone stood at 50 % after 45 minutes.
+The figures below come from the same netlist and nextpnr options with
+``--placer heap``, on the default seed and seeds 2 to 4.
+
+============ ========== ======================================================
+Seed         Fmax (MHz) Critical path
+============ ========== ======================================================
+default      130.9      ``slot_entry`` through the read way to the bank address
+                        inputs, 7.64 ns
+2            136.9      the same
+3            128.4      the same
+4            124.8      the same, 8.01 ns
+============ ========== ======================================================
+
+Closure took the changes below, each found on the critical path of the run
+before it. Figures are for the default seed, with seeds 2 to 4 where they
+were run.
+
+=============================================== ==================== ====================
+Change                                          Before (MHz)         After (MHz)
+=============================================== ==================== ====================
+level cache alone, compare and decode split     120.9                136.6
+into two registered cycles
+whole unit, replay choice registered            96.7                 95.6
+directory write a cycle after the decision,     95.6                 96.1
+bank read enabled in every cycle
+refill taken a cycle after it is seen, commit   96.1                 104.7
+independent of ``delta_ready``
+directory output registered before the compare  104.7                125.4 (118.8, 123.0,
+                                                                     115.9)
+record as read in a register of its own         125.4 (118.8, 123.0, 123.1 (121.0, 120.6,
+                                                115.9)               118.1)
+level cache idle registered, entry updates by   123.1 (121.0, 120.6, 130.9 (136.9, 128.4,
+one-hot selects                                 118.1)               124.8)
+=============================================== ==================== ====================
+
+================ ======= =====================================================
+Resource         Used    Of which (synthesized by module)
+================ ======= =====================================================
+LUT4             4,309   book_update 2,052, cache_unit 1,269, cache_level
+                         1,173, directory 187 (4,681 before flattening)
+CCU2C            309     book_update 128, counters 176, directory 5
+TRELLIS_DPR16X4  84      park queues
+TRELLIS_FF       3,946
+DP16KD           34      record banks 32, directory 2
+TRELLIS_COMB     5,513   as counted by nextpnr
+================ ======= =====================================================
+
+Verification
+------------
+
+``tb/unit/cache/run.sh`` lints the RTL, builds both testbenches under Icarus
+and Verilator and runs the same list of runs under each. It prints one line
+per run and ends with the counts, and it exits non-zero on any failure.
+
+``tb_level`` drives ``cache_level`` directly with random operations on 24
+lines in both banks, refills between them and a random ``delta_ready``. It
+checks each record as read, every delta and the ``changed``, ``stale`` and
+level mismatch results against a behavioural model of the book rules written
+in the testbench, which edits decoded level arrays one step at a time.
+
+``tb_cache_unit`` drives ``cache_unit`` with a behavioural spill engine. The
+spill model takes miss requests with a random ``miss_ready``, keeps dirty
+victims in a victim buffer that writes back to a backing store after a random
+time, and lands refills after a random latency from the youngest victim
+buffer copy, else the backing store, else an all-zero record. The testbench
+checks every delta per series in order, every book read (record and stale
+state) and, at each dirty victim, that the record is one of the versions of
+its series no older than the last delta seen. It fails a second miss entry
+for one series, a victim whose refill is still outstanding, any ready port in
+reset or during the clear, any valid port after the first reset edge, and
+an operation not taken in the first cycle after the clear. At the end it
+reads every series back through the book port and compares the counters
+with its own counts.
+
+================ ============================================================
+Case             Sequence
+================ ============================================================
+evict_touch      a series is evicted dirty and touched at once, while its
+                 write-back is held, in two sets (review D3, model M1, M3,
+                 P5)
+twice_evicted    a series evicted dirty twice before the first write-back,
+                 the other ways kept clean with book reads (M2)
+set_full         four misses fill every way of a set with refills held, a
+                 fifth series of the set stalls the stream
+park_full        six updates of a missing series, the fifth stalls and holds
+                 the stream until the refill lands (M8, M9, P3)
+fill_window      the next update of a series arrives 0 to 15 cycles after its
+                 refill is released (M7, M10, P2)
+back_to_back     hit latency, then 200 updates of one cached series, which
+                 must be taken within 6 cycles each
+snapshot         snapshot start parked over a gap, snapshots completed and
+                 broken by an epoch change, stale book reads (P6)
+random           8 runs of 2,000 to 3,000 operations with book reads:
+                 default, mostly hits, heavy eviction with slow refills,
+                 ``miss_ready`` at 10 %, ``delta_ready`` at 15 %, many book
+                 reads, a reset in mid traffic, one set with slow write-backs
+================ ============================================================
+
+Each fault below was planted in a copy of the RTL, and ``run.sh`` failed on
+it. The run named is the first that failed.
+
+=============================================== ================================
+Fault                                           First failing run
+=============================================== ================================
+no park behind a live entry                     park_full
+a pending way may be the victim                 random, default
+entry freed at its first replay                 park_full
+ways never marked dirty                         evict_touch (and lint)
+insert shifts one level too few                 tb_level
+dirty victim sent as clean                      evict_touch
+book read ahead of the operation on offer       random, default
+park queue tail at first plus one               park_full
+delta output overwritten while full             random, ``delta_ready`` at 15 %
+directory clear of 256 cycles                   evict_touch
+decision before the previous write              random, default
+snapshot epoch compare always true              tb_level
+LRU never updated                               evict_touch
+wrong tag nibble on a refill                    evict_touch (and lint)
+=============================================== ================================
+
+Two planted changes were not detected, and neither changes what the ports
+see. With the separate write-back register a decision may start the level
+cache in the cycle a refill is taken without harm, so dropping the refill's
+priority at the decision changes only timing. Whether a head operation
+gives way to a replay that became ready during its lookup changes only the
+order of deltas of different series, which is free.
+
+The spill-side counterexamples of the protocol models (M4, M5 and the
+victim buffer limit M13) need the spill engine and are not covered here.
+The same seed gives different random streams under Icarus and Verilator, so
+the two simulators run different stimulus from one list.

@@ -1,0 +1,507 @@
+`include "kob_defs.vh"
+
+module cache_unit (
+    input  wire               clk,
+    input  wire               rst,
+
+    input  wire               op_valid,
+    output wire               op_ready,
+    input  wire [`OP_W-1:0]   op_data,
+
+    input  wire               book_req,
+    input  wire [15:0]        book_series,
+    output wire               book_busy,
+    output reg                book_done,
+    output reg  [575:0]       book_record,
+    output reg                book_stale,
+
+    output reg                miss_valid,
+    input  wire               miss_ready,
+    output reg  [2:0]         miss_mshr,
+    output reg  [15:0]        miss_series,
+    output reg                miss_victim_dirty,
+    output reg  [15:0]        miss_victim_series,
+    output reg  [575:0]       miss_victim_record,
+
+    input  wire               fill_valid,
+    output reg                fill_ready,
+    input  wire [2:0]         fill_mshr,
+    input  wire [575:0]       fill_record,
+
+    output wire               delta_valid,
+    input  wire               delta_ready,
+    output wire [`DL_W-1:0]   delta_data,
+
+    input  wire               reg_req,
+    input  wire               reg_we,
+    input  wire [5:0]         reg_addr,
+    // the block has no writable register
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0]        reg_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg  [31:0]        reg_rdata
+);
+
+    localparam SETTLE = 3'd0, PICK = 3'd1, LOOKUP = 3'd2, READ = 3'd3, COMPARE = 3'd4, DECIDE = 3'd5;
+    localparam DO_HIT = 2'd0, DO_MISS = 2'd1, DO_REPLAY = 2'd2;
+
+    wire clearing;
+    wire running = ~clearing;
+
+    // head of the operation stream
+    reg              head_valid;
+    reg [`OP_W-1:0]  head_op;
+    reg              book_active;
+    reg              book_waiting;
+    reg              book_behind;
+    reg [15:0]       book_target;
+    reg [15:0]       last_epoch;
+    wire             head_take;
+
+    // an operation already offered when a book read arrives goes ahead of
+    // the read, because it was forwarded before the request
+    assign op_ready  = running & ~head_valid & (~book_waiting | book_behind);
+    assign book_busy = book_active;
+
+    always @(posedge clk)
+        if (rst) begin
+            head_valid   <= 1'b0;
+            book_active  <= 1'b0;
+            book_waiting <= 1'b0;
+            book_behind  <= 1'b0;
+            last_epoch   <= 16'd0;
+        end else begin
+            if (book_req && !book_active) begin
+                book_active  <= 1'b1;
+                book_waiting <= 1'b1;
+                book_behind  <= op_valid & ~op_ready;
+                book_target  <= book_series;
+            end
+
+            if (op_valid && op_ready)
+                book_behind <= 1'b0;
+
+            if (running && !head_valid && book_waiting && !book_behind) begin
+                head_valid <= 1'b1;
+                head_op <= {`OP_W{1'b0}};
+                head_op[`OP_SERIES] <= book_target;
+                head_op[`OP_KIND] <= `KIND_READ;
+                head_op[`OP_EPOCH] <= last_epoch;
+                book_waiting <= 1'b0;
+            end else if (op_valid && op_ready) begin
+                head_valid <= 1'b1;
+                head_op <= op_data;
+                last_epoch <= op_data[`OP_EPOCH];
+            end else if (head_take)
+                head_valid <= 1'b0;
+
+            if (book_done)
+                book_active <= 1'b0;
+        end
+
+    // miss entries
+    reg  [7:0]  entry_live, entry_filled;
+    reg  [15:0] entry_series [0:7];
+    reg  [1:0]  entry_way [0:7];
+    reg  [2:0]  entry_count [0:7];
+    reg  [1:0]  entry_first [0:7];
+
+    // the replay choice is registered, so the pick waits one cycle after a
+    // decision for it to settle
+    wire [7:0] replay_ready = entry_live & entry_filled;
+    reg  [2:0] replay_pick;
+    reg        pick_any;
+    reg  [2:0] pick_entry;
+    reg  [4:0] pick_slot;
+    integer e;
+
+    always @(*) begin
+        replay_pick = 3'd0;
+        for (e = 7; e >= 0; e = e - 1)
+            if (replay_ready[e])
+                replay_pick = e[2:0];
+    end
+
+    always @(posedge clk) begin
+        pick_any   <= |replay_ready;
+        pick_entry <= replay_pick;
+        pick_slot  <= {replay_pick, entry_first[replay_pick]};
+    end
+
+    // slot sequencer: settle, pick, lookup, read, compare, decide
+    reg  [2:0]       stage;
+    reg  [`OP_W-1:0] slot_op;
+    reg              slot_replay;
+    reg  [2:0]       slot_entry;
+    wire [15:0]      slot_series = slot_op[`OP_SERIES];
+    wire [7:0]       slot_set = slot_series[7:0];
+
+    // park queues, 4 operations per entry
+    reg  [`OP_W-1:0] park [0:31];
+    reg              park_write;
+    reg  [4:0]       park_slot;
+
+    always @(posedge clk)
+        if (park_write)
+            park[park_slot] <= slot_op;
+
+    reg  [7:0] refill_match, free_select, slot_select;
+    reg        match_any, match_full, free_any, slot_last;
+    reg  [2:0] free_entry;
+    reg  [4:0] park_tail, free_slot;
+    reg        decide_park, decide_stall;
+    reg  [1:0] decide_kind;
+
+    wire level_idle;
+    wire fill_take = fill_valid & fill_ready;
+
+    reg  [7:0] series_equal, free_first;
+    reg  [2:0] free_index;
+    reg        match_at_full;
+    reg  [4:0] match_tail;
+    integer i;
+
+    always @(*) begin
+        free_index    = 3'd0;
+        match_at_full = 1'b0;
+        match_tail    = 5'd0;
+        free_first    = 8'd0;
+        for (i = 0; i < 8; i = i + 1)
+            series_equal[i] = entry_live[i] && entry_series[i] == slot_series;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (refill_match[i]) begin
+                match_at_full = entry_count[i][2];
+                match_tail    = {i[2:0], entry_first[i] + entry_count[i][1:0]};
+            end
+            if (!entry_live[i]) begin
+                free_index = i[2:0];
+                free_first = 8'd1 << i;
+            end
+        end
+    end
+
+    // pending-refill lookup over two cycles
+    always @(posedge clk) begin
+        refill_match <= series_equal;
+        match_any    <= |refill_match;
+        match_full   <= match_at_full;
+        park_tail    <= match_tail;
+        free_any     <= ~&entry_live;
+        free_entry   <= free_index;
+        free_select  <= free_first;
+        free_slot    <= {free_index, entry_first[free_index]};
+        slot_select  <= 8'd1 << slot_entry;
+        slot_last    <= entry_count[slot_entry] == 3'd1;
+    end
+
+    wire       dir_hit, dir_victim_valid, dir_victim_dirty, dir_all_pending;
+    wire [1:0] dir_hit_way, dir_victim_way;
+    wire [7:0] dir_victim_tag;
+
+    always @(*) begin
+        decide_park  = 1'b0;
+        decide_stall = 1'b0;
+        decide_kind  = DO_HIT;
+        if (slot_replay)
+            decide_kind = DO_REPLAY;
+        else if (match_any) begin
+            decide_park  = ~match_full;
+            decide_stall = match_full;
+        end else if (!dir_hit) begin
+            decide_kind  = DO_MISS;
+            decide_stall = ~free_any | dir_all_pending | miss_valid;
+        end
+    end
+
+    // a decision waits until the previous slot has written its record and no
+    // refill is waiting, and a head operation gives way to a replay that
+    // became ready during its lookup
+    reg replay_waiting;
+
+    always @(posedge clk)
+        replay_waiting <= |replay_ready;
+
+    wire decide_now = stage == DECIDE && level_idle && !fill_valid && (slot_replay || !replay_waiting);
+    wire give_way   = stage == DECIDE && level_idle && !fill_valid && !slot_replay && replay_waiting;
+    wire proceed    = decide_now && !decide_park && !decide_stall;
+    assign head_take = decide_now && !slot_replay && !decide_stall;
+
+    always @(posedge clk)
+        if (rst) begin
+            stage <= SETTLE;
+            slot_replay <= 1'b0;
+        end else
+            case (stage)
+                SETTLE:  stage <= PICK;
+                PICK:
+                    if (running && (pick_any || head_valid)) begin
+                        stage <= LOOKUP;
+                        slot_replay <= pick_any;
+                        slot_entry  <= pick_entry;
+                        slot_op     <= pick_any ? park[pick_slot] : head_op;
+                    end
+                LOOKUP:  stage <= READ;
+                READ:    stage <= COMPARE;
+                COMPARE: stage <= DECIDE;
+                DECIDE:  if (decide_now || give_way) stage <= SETTLE;
+                default: stage <= SETTLE;
+            endcase
+
+    // directory
+    wire [1:0] read_way = slot_replay ? entry_way[slot_entry] : dir_hit ? dir_hit_way : dir_victim_way;
+    wire       retire   = decide_kind == DO_REPLAY && slot_last;
+    wire       is_read  = slot_op[`OP_KIND] == `KIND_READ;
+
+    directory tags (
+        .clk          (clk),
+        .rst          (rst),
+        .clearing     (clearing),
+        .read_set     (slot_set),
+        .tag          (slot_series[15:8]),
+        .hit          (dir_hit),
+        .hit_way      (dir_hit_way),
+        .victim_way   (dir_victim_way),
+        .victim_valid (dir_victim_valid),
+        .victim_dirty (dir_victim_dirty),
+        .victim_tag   (dir_victim_tag),
+        .all_pending  (dir_all_pending),
+        .write        (proceed),
+        .write_set    (slot_set),
+        .write_way    (read_way),
+        .touch        (decide_kind != DO_REPLAY),
+        .allocate     (decide_kind == DO_MISS),
+        .retire       (retire),
+        .mark_dirty   (decide_kind != DO_MISS && !is_read)
+    );
+
+    // miss entries and park queues change at the decision, each entry by its
+    // own one-hot select
+    wire park_now   = decide_now && decide_park;
+    wire alloc_now  = proceed && decide_kind == DO_MISS;
+    wire replay_now = proceed && decide_kind == DO_REPLAY;
+    integer r;
+
+    always @(posedge clk)
+        if (rst)
+            park_write <= 1'b0;
+        else
+            park_write <= park_now | alloc_now;
+
+    always @(posedge clk)
+        park_slot <= park_now ? park_tail : free_slot;
+
+    always @(posedge clk)
+        if (rst) begin
+            entry_live   <= 8'd0;
+            entry_filled <= 8'd0;
+            for (r = 0; r < 8; r = r + 1) begin
+                entry_first[r] <= 2'd0;
+                entry_count[r] <= 3'd0;
+            end
+        end else
+            for (r = 0; r < 8; r = r + 1) begin
+                if (park_now && refill_match[r])
+                    entry_count[r] <= entry_count[r] + 3'd1;
+
+                if (alloc_now && free_select[r]) begin
+                    entry_live[r]   <= 1'b1;
+                    entry_filled[r] <= 1'b0;
+                    entry_series[r] <= slot_series;
+                    entry_way[r]    <= dir_victim_way;
+                    entry_count[r]  <= 3'd1;
+                end
+
+                if (replay_now && slot_select[r]) begin
+                    entry_first[r] <= entry_first[r] + 2'd1;
+                    entry_count[r] <= entry_count[r] - 3'd1;
+                    if (slot_last) begin
+                        entry_live[r]   <= 1'b0;
+                        entry_filled[r] <= 1'b0;
+                    end
+                end
+
+                if (fill_take && fill_mshr == r[2:0])
+                    entry_filled[r] <= 1'b1;
+            end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && fill_take && (!entry_live[fill_mshr] || entry_filled[fill_mshr])) begin
+            $display("%m: refill for entry %0d, which does not wait for one", fill_mshr);
+            $stop;
+        end
+`endif
+
+    // level cache
+    reg  [1:0]  level_kind;
+    reg  [2:0]  level_entry;
+    reg         level_victim_valid;
+    reg         level_victim_dirty;
+    reg  [15:0] level_victim;
+    wire        level_commit, level_stale, level_mismatch, level_has_delta;
+    wire [575:0] level_record;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [`OP_W-1:0] level_op;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg  [`OP_W-1:0] start_op;
+
+    always @(*) begin
+        start_op = slot_op;
+        if (decide_kind == DO_MISS)
+            start_op[`OP_KIND] = `KIND_READ;
+    end
+
+    always @(posedge clk)
+        if (proceed) begin
+            level_kind         <= decide_kind;
+            level_entry        <= decide_kind == DO_MISS ? free_entry : slot_entry;
+            level_victim_valid <= dir_victim_valid;
+            level_victim_dirty <= dir_victim_dirty;
+            level_victim       <= {dir_victim_tag, slot_set};
+        end
+
+    // refills land with their series' tag in S[7:0]
+    reg  [575:0] fill_tagged;
+    reg  [15:0]  fill_series;
+
+    always @(*) begin
+        fill_series = entry_series[fill_mshr];
+        fill_tagged = fill_record;
+        fill_tagged[32 +: 4] = fill_series[11:8];
+        fill_tagged[68 +: 4] = fill_series[15:12];
+    end
+
+    // refills are taken one cycle after they are seen, while the level cache
+    // is idle, and no decision starts the level in between because it gives
+    // way to a waiting refill
+    always @(posedge clk)
+        if (rst)
+            fill_ready <= 1'b0;
+        else
+            fill_ready <= running & level_idle & fill_valid & ~fill_ready;
+
+    cache_level level (
+        .clk            (clk),
+        .rst            (rst),
+        .start          (proceed),
+        .start_line     ({slot_set, read_way}),
+        .start_op       (start_op),
+        .idle           (level_idle),
+        .commit         (level_commit),
+        .op             (level_op),
+        .record         (level_record),
+        .stale          (level_stale),
+        .level_mismatch (level_mismatch),
+        .has_delta      (level_has_delta),
+        .fill_load      (fill_take),
+        .fill_line      ({fill_series[7:0], entry_way[fill_mshr]}),
+        .fill_record    (fill_tagged),
+        .delta_valid    (delta_valid),
+        .delta_ready    (delta_ready),
+        .delta_data     (delta_data)
+    );
+
+    wire level_read = level_op[`OP_KIND] == `KIND_READ;
+
+    // miss request with its victim
+    always @(posedge clk)
+        if (rst)
+            miss_valid <= 1'b0;
+        else if (level_commit && level_kind == DO_MISS)
+            miss_valid <= 1'b1;
+        else if (miss_ready)
+            miss_valid <= 1'b0;
+
+    always @(posedge clk)
+        if (level_commit && level_kind == DO_MISS) begin
+            miss_mshr          <= level_entry;
+            miss_series        <= level_op[`OP_SERIES];
+            miss_victim_dirty  <= level_victim_dirty;
+            miss_victim_series <= level_victim;
+            miss_victim_record <= level_record;
+        end
+
+    // host book buffer
+    always @(posedge clk)
+        if (rst)
+            book_done <= 1'b0;
+        else
+            book_done <= level_commit && level_kind != DO_MISS && level_read;
+
+    always @(posedge clk)
+        if (level_commit && level_kind != DO_MISS && level_read) begin
+            book_record <= level_record;
+            book_stale  <= level_stale;
+        end
+
+    // counters
+    reg        head_stalled;
+    reg [31:0] hits, misses, parked, replayed, stall_cycles, deltas, no_change,
+               mismatches, dirty_evictions, clean_evictions, book_reads;
+
+    wire done_op = level_commit && level_kind != DO_MISS;
+
+    always @(posedge clk)
+        if (rst) begin
+            head_stalled    <= 1'b0;
+            hits            <= 32'd0;
+            misses          <= 32'd0;
+            parked          <= 32'd0;
+            replayed        <= 32'd0;
+            stall_cycles    <= 32'd0;
+            deltas          <= 32'd0;
+            no_change       <= 32'd0;
+            mismatches      <= 32'd0;
+            dirty_evictions <= 32'd0;
+            clean_evictions <= 32'd0;
+            book_reads      <= 32'd0;
+        end else begin
+            if (decide_now && !slot_replay)
+                head_stalled <= decide_stall;
+            if (head_stalled)
+                stall_cycles <= stall_cycles + 32'd1;
+            if (proceed && decide_kind == DO_HIT)
+                hits <= hits + 32'd1;
+            if (proceed && decide_kind == DO_MISS)
+                misses <= misses + 32'd1;
+            if ((proceed && decide_kind == DO_MISS) || (decide_now && decide_park))
+                parked <= parked + 32'd1;
+            if (proceed && decide_kind == DO_REPLAY)
+                replayed <= replayed + 32'd1;
+            if (done_op && level_has_delta)
+                deltas <= deltas + 32'd1;
+            if (done_op && !level_has_delta && !level_read)
+                no_change <= no_change + 32'd1;
+            if (done_op && level_mismatch)
+                mismatches <= mismatches + 32'd1;
+            if (level_commit && level_kind == DO_MISS && level_victim_dirty)
+                dirty_evictions <= dirty_evictions + 32'd1;
+            if (level_commit && level_kind == DO_MISS && level_victim_valid && !level_victim_dirty)
+                clean_evictions <= clean_evictions + 32'd1;
+            if (done_op && level_read)
+                book_reads <= book_reads + 32'd1;
+        end
+
+    // register slave
+    always @(posedge clk)
+        if (reg_req && !reg_we)
+            case (reg_addr)
+                6'h00:   reg_rdata <= {23'd0, clearing, entry_live};
+                6'h08:   reg_rdata <= hits;
+                6'h09:   reg_rdata <= misses;
+                6'h0A:   reg_rdata <= parked;
+                6'h0B:   reg_rdata <= replayed;
+                6'h0C:   reg_rdata <= stall_cycles;
+                6'h0D:   reg_rdata <= deltas;
+                6'h0E:   reg_rdata <= no_change;
+                6'h0F:   reg_rdata <= mismatches;
+                6'h10:   reg_rdata <= dirty_evictions;
+                6'h11:   reg_rdata <= clean_evictions;
+                6'h12:   reg_rdata <= book_reads;
+                default: reg_rdata <= 32'd0;
+            endcase
+        else if (reg_req)
+            reg_rdata <= 32'd0;
+
+endmodule

@@ -1,0 +1,680 @@
+`timescale 1ns/1ps
+`include "kob_defs.vh"
+
+module tb_cache_unit;
+
+    reg clk = 1'b0;
+    always #5 clk = ~clk;
+
+    reg                rst = 1'b1;
+    reg                op_valid = 1'b0;
+    wire               op_ready;
+    reg  [`OP_W-1:0]   op_data = {`OP_W{1'b0}};
+    reg                book_req = 1'b0;
+    reg  [15:0]        book_series = 16'd0;
+    wire               book_busy, book_done, book_stale;
+    wire [575:0]       book_record;
+    wire               miss_valid;
+    reg                miss_ready = 1'b0;
+    wire [2:0]         miss_mshr;
+    wire [15:0]        miss_series, miss_victim_series;
+    wire               miss_victim_dirty;
+    wire [575:0]       miss_victim_record;
+    reg                fill_valid = 1'b0;
+    wire               fill_ready;
+    reg  [2:0]         fill_mshr = 3'd0;
+    reg  [575:0]       fill_record = 576'd0;
+    wire               delta_valid;
+    reg                delta_ready = 1'b0;
+    wire [`DL_W-1:0]   delta_data;
+    reg                reg_req = 1'b0;
+    reg  [5:0]         reg_addr = 6'd0;
+    wire [31:0]        reg_rdata;
+
+    cache_unit dut (
+        .clk                (clk),
+        .rst                (rst),
+        .op_valid           (op_valid),
+        .op_ready           (op_ready),
+        .op_data            (op_data),
+        .book_req           (book_req),
+        .book_series        (book_series),
+        .book_busy          (book_busy),
+        .book_done          (book_done),
+        .book_record        (book_record),
+        .book_stale         (book_stale),
+        .miss_valid         (miss_valid),
+        .miss_ready         (miss_ready),
+        .miss_mshr          (miss_mshr),
+        .miss_series        (miss_series),
+        .miss_victim_dirty  (miss_victim_dirty),
+        .miss_victim_series (miss_victim_series),
+        .miss_victim_record (miss_victim_record),
+        .fill_valid         (fill_valid),
+        .fill_ready         (fill_ready),
+        .fill_mshr          (fill_mshr),
+        .fill_record        (fill_record),
+        .delta_valid        (delta_valid),
+        .delta_ready        (delta_ready),
+        .delta_data         (delta_data),
+        .reg_req            (reg_req),
+        .reg_we             (1'b0),
+        .reg_addr           (reg_addr),
+        .reg_wdata          (32'd0),
+        .reg_rdata          (reg_rdata)
+    );
+
+    `include "book_model.vh"
+
+    // settings, from plusargs
+    integer seed = 1;
+    integer ops_wanted = 3000;
+    integer pool_count = 24;
+    integer sets_used = 4;
+    integer miss_ready_pct = 70;
+    integer delta_ready_pct = 80;
+    integer op_pct = 60;
+    integer book_permille = 20;
+    integer fill_min = 2;
+    integer fill_max = 60;
+    integer writeback_min = 10;
+    integer writeback_max = 200;
+    integer reset_at = 0;
+    reg [8*24-1:0] case_name = "random";
+
+    integer stream_seed, ready_seed, spill_seed;
+    integer errors = 0;
+    integer cycle = 0;
+
+    task fail(input [8*72-1:0] what);
+        begin
+            errors = errors + 1;
+            if (errors <= 25)
+                $display("FAIL %0t: %0s", $time, what);
+        end
+    endtask
+
+    // series pool and the book model of each series
+    reg [15:0]  pool [0:63];
+    reg [575:0] model_rec [0:63];
+    reg [575:0] versions [0:64*64-1];
+    integer     version_count [0:63];
+    integer     version_floor [0:63];
+    reg [`DL_W-1:0] expect_delta [0:64*256-1];
+    integer     expect_version [0:64*256-1];
+    integer     expect_head [0:63];
+    integer     expect_tail [0:63];
+
+    function integer pool_index(input [15:0] series);
+        integer k;
+        begin
+            pool_index = -1;
+            for (k = 0; k < pool_count; k = k + 1)
+                if (pool[k] == series)
+                    pool_index = k;
+        end
+    endfunction
+
+    task model_reset;
+        integer k;
+        begin
+            for (k = 0; k < 64; k = k + 1) begin
+                model_rec[k] = model_empty(pool[k]);
+                versions[64*k] = model_rec[k];
+                version_count[k] = 1;
+                version_floor[k] = 0;
+                expect_head[k] = 0;
+                expect_tail[k] = 0;
+            end
+        end
+    endtask
+
+    // counts since the last reset
+    integer ops_accepted, reads_started, reads_done, deltas_seen, misses_seen;
+    integer dirty_victims, model_no_change, model_mismatch, empty_way_fills;
+    integer refills_victim, refills_empty, refills_backing;
+    integer misses_in_set [0:255];
+
+    task counts_reset;
+        integer k;
+        begin
+            ops_accepted = 0;
+            reads_started = 0;
+            reads_done = 0;
+            deltas_seen = 0;
+            misses_seen = 0;
+            dirty_victims = 0;
+            model_no_change = 0;
+            model_mismatch = 0;
+            empty_way_fills = 0;
+            refills_victim = 0;
+            refills_empty = 0;
+            refills_backing = 0;
+            for (k = 0; k < 256; k = k + 1)
+                misses_in_set[k] = 0;
+        end
+    endtask
+
+    // operation stream: a queue filled by the scenario or the random source
+    reg [`OP_W-1:0] script [0:8191];
+    integer script_head = 0;
+    integer script_tail = 0;
+    integer generated = 0;
+    reg     random_stream = 1'b0;
+    reg [31:0] next_seq = 32'd100;
+    reg [15:0] epoch = 16'd0;
+    reg [15:0] last_epoch = 16'd0;
+
+    function [`OP_W-1:0] make_op(input [15:0] series, input [2:0] kind, input side,
+                                 input [1:0] level, input [31:0] price, input [31:0] qty);
+        begin
+            make_op = {`OP_W{1'b0}};
+            make_op[`OP_SEQ] = next_seq;
+            make_op[`OP_SERIES] = series;
+            make_op[`OP_KIND] = kind;
+            make_op[`OP_SIDE] = side;
+            make_op[`OP_LEVEL] = level;
+            make_op[`OP_PRICE] = price;
+            make_op[`OP_QTY] = qty;
+            make_op[`OP_ARRIVAL] = next_seq * 7;
+            make_op[`OP_EPOCH] = epoch;
+        end
+    endfunction
+
+    task send(input [15:0] series, input [2:0] kind, input side, input [1:0] level,
+              input [31:0] price, input [31:0] qty);
+        begin
+            script[script_tail % 8192] = make_op(series, kind, side, level, price, qty);
+            script_tail = script_tail + 1;
+            next_seq = next_seq + 1;
+        end
+    endtask
+
+    task send_update(input [15:0] series);
+        integer roll;
+        begin
+            roll = {$random(stream_seed)} % 100;
+            send(series, roll < 45 ? `KIND_NEW : roll < 65 ? `KIND_CHANGE : roll < 90 ? `KIND_DELETE :
+                         roll < 93 ? `KIND_CLEAR : roll < 97 ? `KIND_SNAP_START : `KIND_SNAP_END,
+                 $random(stream_seed), $random(stream_seed), 32'd96 + {$random(stream_seed)} % 12,
+                 32'd1 + {$random(stream_seed)} % 3);
+        end
+    endtask
+
+    // book reads queued by the scenario or drawn at random
+    reg [15:0]  read_queue [0:255];
+    integer     read_head = 0;
+    integer     read_tail = 0;
+    reg         read_outstanding = 1'b0;
+    reg [575:0] read_expect;
+    reg         read_expect_stale;
+    reg [15:0]  read_target;
+    reg         read_deferred = 1'b0;
+
+    task take_snapshot;
+        integer at;
+        begin
+            at = pool_index(read_target);
+            read_expect = model_rec[at];
+            read_expect_stale = model_stale(model_rec[at], last_epoch);
+        end
+    endtask
+
+    task read(input [15:0] series);
+        begin
+            read_queue[read_tail % 256] = series;
+            read_tail = read_tail + 1;
+        end
+    endtask
+
+    // stream side: operations, then book requests, in that order at each edge
+    integer idx;
+    reg [575:0]     new_rec;
+    reg             emit, mismatch, modified, stale_after, malformed;
+    reg [`DL_W-1:0] expected;
+
+    // the model and the counts restart with the unit
+    always @(posedge clk)
+        if (rst) begin
+            op_valid <= 1'b0;
+            book_req <= 1'b0;
+            model_reset;
+            counts_reset;
+            last_epoch = 16'd0;
+        end else begin
+            if (op_valid && op_ready) begin
+                idx = pool_index(op_data[`OP_SERIES]);
+                model_update(model_rec[idx], op_data, new_rec, emit, expected, mismatch, modified,
+                             stale_after, malformed);
+                if (malformed)
+                    fail("model record malformed");
+                if (modified) begin
+                    versions[64*idx + version_count[idx] % 64] = new_rec;
+                    version_count[idx] = version_count[idx] + 1;
+                end
+                if (emit) begin
+                    expect_delta[256*idx + expect_tail[idx] % 256] = expected;
+                    expect_version[256*idx + expect_tail[idx] % 256] = version_count[idx] - 1;
+                    expect_tail[idx] = expect_tail[idx] + 1;
+                end else
+                    model_no_change = model_no_change + 1;
+                if (mismatch)
+                    model_mismatch = model_mismatch + 1;
+                model_rec[idx] = new_rec;
+                last_epoch = op_data[`OP_EPOCH];
+                ops_accepted = ops_accepted + 1;
+                if (read_deferred) begin
+                    read_deferred = 1'b0;
+                    take_snapshot;
+                end
+            end
+
+            if (!op_valid || op_ready) begin
+                if (random_stream && script_head == script_tail && generated < ops_wanted) begin
+                    if ({$random(stream_seed)} % 100 < 2)
+                        epoch = epoch + 1;
+                    send_update(pool[{$random(stream_seed)} % pool_count]);
+                    generated = generated + 1;
+                end
+                if (script_head != script_tail && {$random(stream_seed)} % 100 < op_pct) begin
+                    op_valid <= 1'b1;
+                    op_data <= script[script_head % 8192];
+                    script_head = script_head + 1;
+                end else
+                    op_valid <= 1'b0;
+            end
+
+            // the unit takes a request in any cycle out of reset while it is
+            // not busy, and an operation offered but not taken goes first
+            if (book_req) begin
+                read_target = book_series;
+                reads_started = reads_started + 1;
+                read_deferred = op_valid && !op_ready;
+                if (!read_deferred)
+                    take_snapshot;
+                book_req <= 1'b0;
+            end else if (!book_busy && !read_outstanding) begin
+                if (read_head != read_tail) begin
+                    book_req <= 1'b1;
+                    book_series <= read_queue[read_head % 256];
+                    read_head = read_head + 1;
+                    read_outstanding = 1'b1;
+                end else if (random_stream && generated < ops_wanted &&
+                             {$random(stream_seed)} % 1000 < book_permille) begin
+                    book_req <= 1'b1;
+                    book_series <= pool[{$random(stream_seed)} % pool_count];
+                    read_outstanding = 1'b1;
+                end
+            end
+        end
+
+    always @(posedge clk)
+        if (!rst && book_done) begin
+            if (!read_outstanding)
+                fail("book read done with none asked");
+            if (book_record !== read_expect) begin
+                fail("book record differs from the model");
+                $display("  series %h got  %h", read_target, book_record);
+                $display("  series %h want %h", read_target, read_expect);
+            end
+            if (book_stale !== read_expect_stale)
+                fail("book stale differs from the model");
+            reads_done = reads_done + 1;
+            read_outstanding = 1'b0;
+        end
+
+    // delta side, per-series order
+    integer didx;
+
+    always @(posedge clk)
+        if (rst)
+            delta_ready <= 1'b0;
+        else begin
+            delta_ready <= {$random(ready_seed)} % 100 < delta_ready_pct;
+            if (delta_valid && delta_ready) begin
+                deltas_seen = deltas_seen + 1;
+                didx = pool_index(delta_data[`DL_SERIES]);
+                if (didx < 0)
+                    fail("delta for a series never sent");
+                else if (expect_head[didx] == expect_tail[didx])
+                    fail("delta that the model does not expect");
+                else begin
+                    if (delta_data !== expect_delta[256*didx + expect_head[didx] % 256]) begin
+                        fail("delta differs from the model");
+                        $display("  got  %h", delta_data);
+                        $display("  want %h", expect_delta[256*didx + expect_head[didx] % 256]);
+                    end
+                    version_floor[didx] = expect_version[256*didx + expect_head[didx] % 256];
+                    expect_head[didx] = expect_head[didx] + 1;
+                end
+            end
+        end
+
+    // spill engine model: refills after a random time from the newest copy
+    reg         hold_fills = 1'b0;
+    reg         hold_writebacks = 1'b0;
+    reg         miss_ready_low = 1'b0;
+    reg [575:0] backing [0:63];
+    reg         backing_written [0:63];
+    reg [15:0]  victim_series [0:1023];
+    reg [575:0] victim_record [0:1023];
+    integer     victim_time [0:1023];
+    integer     victim_head = 0;
+    integer     victim_tail = 0;
+    reg         entry_busy [0:7];
+    reg [15:0]  entry_series [0:7];
+    integer     entry_time [0:7];
+
+    function entry_waits_for(input [15:0] series);
+        integer k;
+        begin
+            entry_waits_for = 1'b0;
+            for (k = 0; k < 8; k = k + 1)
+                if (entry_busy[k] && entry_series[k] == series)
+                    entry_waits_for = 1'b1;
+        end
+    endfunction
+
+    task spill_reset;
+        integer k;
+        begin
+            for (k = 0; k < 64; k = k + 1) begin
+                backing[k] = model_empty(pool[k]);
+                backing_written[k] = 1'b0;
+            end
+            for (k = 0; k < 8; k = k + 1)
+                entry_busy[k] = 1'b0;
+            victim_head = 0;
+            victim_tail = 0;
+        end
+    endtask
+
+    integer sidx, v, k, pick;
+    reg     found;
+    reg [575:0] newest;
+
+    always @(posedge clk)
+        if (rst) begin
+            miss_ready <= 1'b0;
+            fill_valid <= 1'b0;
+            spill_reset;
+        end else begin
+            miss_ready <= !miss_ready_low && {$random(spill_seed)} % 100 < miss_ready_pct;
+
+            if (miss_valid && miss_ready) begin
+                misses_seen = misses_seen + 1;
+                misses_in_set[miss_series[7:0]] = misses_in_set[miss_series[7:0]] + 1;
+                if (misses_in_set[miss_series[7:0]] <= 4)
+                    empty_way_fills = empty_way_fills + 1;
+                if (entry_busy[miss_mshr])
+                    fail("miss request for an entry in use");
+                if (entry_waits_for(miss_series))
+                    fail("second miss entry for one series");
+                if (pool_index(miss_series) < 0)
+                    fail("miss for a series never sent");
+                if (miss_victim_dirty) begin
+                    dirty_victims = dirty_victims + 1;
+                    sidx = pool_index(miss_victim_series);
+                    if (sidx < 0)
+                        fail("dirty victim of a series never sent");
+                    else begin
+                        if (entry_waits_for(miss_victim_series))
+                            fail("victim evicted while its refill is outstanding");
+                        found = 1'b0;
+                        for (v = version_floor[sidx]; v < version_count[sidx]; v = v + 1)
+                            if (v + 64 >= version_count[sidx] && versions[64*sidx + v % 64] == miss_victim_record)
+                                found = 1'b1;
+                        if (!found) begin
+                            fail("dirty victim is not a current version of its series");
+                            $display("  series %h got %h", miss_victim_series, miss_victim_record);
+                            $display("  series %h has %h", miss_victim_series, model_rec[sidx]);
+                        end
+                        victim_series[victim_tail % 1024] = miss_victim_series;
+                        victim_record[victim_tail % 1024] = miss_victim_record;
+                        victim_time[victim_tail % 1024] = cycle + writeback_min +
+                            {$random(spill_seed)} % (writeback_max - writeback_min + 1);
+                        victim_tail = victim_tail + 1;
+                    end
+                end
+                entry_busy[miss_mshr] = 1'b1;
+                entry_series[miss_mshr] = miss_series;
+                entry_time[miss_mshr] = cycle + fill_min + {$random(spill_seed)} % (fill_max - fill_min + 1);
+            end
+
+            // write-backs complete in eviction order
+            if (!hold_writebacks && victim_head != victim_tail && cycle >= victim_time[victim_head % 1024]) begin
+                sidx = pool_index(victim_series[victim_head % 1024]);
+                backing[sidx] = victim_record[victim_head % 1024];
+                backing_written[sidx] = 1'b1;
+                victim_head = victim_head + 1;
+            end
+
+            if (fill_valid && fill_ready) begin
+                entry_busy[fill_mshr] = 1'b0;
+                fill_valid <= 1'b0;
+            end else if (!fill_valid && !hold_fills) begin
+                pick = -1;
+                for (k = 0; k < 8; k = k + 1)
+                    if (entry_busy[k] && cycle >= entry_time[k] && (pick < 0 || {$random(spill_seed)} % 2 == 0))
+                        pick = k;
+                if (pick >= 0) begin
+                    sidx = pool_index(entry_series[pick]);
+                    found = 1'b0;
+                    for (v = victim_head; v < victim_tail; v = v + 1)
+                        if (victim_series[v % 1024] == entry_series[pick]) begin
+                            found = 1'b1;
+                            newest = victim_record[v % 1024];
+                        end
+                    if (found)
+                        refills_victim = refills_victim + 1;
+                    else if (backing_written[sidx]) begin
+                        newest = backing[sidx];
+                        refills_backing = refills_backing + 1;
+                    end else begin
+                        newest = 576'd0;
+                        refills_empty = refills_empty + 1;
+                    end
+                    fill_valid <= 1'b1;
+                    fill_mshr <= pick;
+                    fill_record <= newest;
+                end
+            end
+        end
+
+    // no transfer in reset or while the directory clears: readies are low in
+    // every reset cycle, and registered valids from the first reset edge on
+    integer since_reset = 0;
+    integer in_reset = 0;
+    integer first_ready = -1;
+    integer first_accept = -1;
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (rst) begin
+            since_reset = 0;
+            first_ready = -1;
+            first_accept = -1;
+            if (op_ready || fill_ready)
+                fail("port ready in reset");
+            if (in_reset > 0 && (miss_valid || delta_valid || book_done || book_busy))
+                fail("port valid in reset");
+            in_reset = in_reset + 1;
+        end else begin
+            in_reset = 0;
+            since_reset = since_reset + 1;
+            if (first_ready < 0 && op_ready)
+                first_ready = since_reset;
+            if (first_accept < 0 && op_valid && op_ready)
+                first_accept = since_reset;
+            if (since_reset <= 512 && (op_ready || fill_ready))
+                fail("port ready while the directory clears");
+        end
+    end
+
+    // register reads, valid the cycle after the request
+    task reg_read(input [5:0] address, output [31:0] value);
+        begin
+            @(negedge clk);
+            reg_req = 1'b1;
+            reg_addr = address;
+            @(negedge clk);
+            reg_req = 1'b0;
+            value = reg_rdata;
+        end
+    endtask
+
+    function outstanding;
+        input dummy;
+        integer k;
+        begin
+            outstanding = script_head != script_tail || op_valid || !op_ready || read_outstanding ||
+                          read_head != read_tail || fill_valid || miss_valid || delta_valid ||
+                          (random_stream && generated < ops_wanted);
+            for (k = 0; k < 8; k = k + 1)
+                if (entry_busy[k])
+                    outstanding = 1'b1;
+            for (k = 0; k < pool_count; k = k + 1)
+                if (expect_head[k] != expect_tail[k])
+                    outstanding = 1'b1;
+        end
+    endfunction
+
+    // wait until nothing is in flight, for a number of quiet cycles
+    task settle(input integer limit);
+        integer quiet, waited;
+        begin
+            quiet = 0;
+            waited = 0;
+            while (quiet < 40 && waited < limit) begin
+                @(negedge clk);
+                waited = waited + 1;
+                if (outstanding(0))
+                    quiet = 0;
+                else
+                    quiet = quiet + 1;
+            end
+            if (quiet < 40)
+                fail("unit did not settle");
+        end
+    endtask
+
+    task cycles(input integer count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task check_register(input [5:0] address, input integer want, input [8*24-1:0] name);
+        reg [31:0] value;
+        begin
+            reg_read(address, value);
+            if (value !== want) begin
+                fail("register differs");
+                $display("  %0s = %0d, want %0d", name, value, want);
+            end
+        end
+    endtask
+
+    // final sweep: read every series back through the book port, then the counters
+    task finish_checks;
+        integer k;
+        reg [31:0] hits, parked, replayed, dirty, clean, misses, status;
+        begin
+            settle(200000);
+            for (k = 0; k < pool_count; k = k + 1)
+                read(pool[k]);
+            settle(200000);
+
+            check_register(6'h0D, deltas_seen, "DELTAS");
+            check_register(6'h12, reads_done, "BOOK_READS");
+            check_register(6'h0E, model_no_change, "NO_CHANGE");
+            check_register(6'h0F, model_mismatch, "LEVEL_MISMATCH");
+            check_register(6'h09, misses_seen, "MISSES");
+            check_register(6'h10, dirty_victims, "DIRTY_EVICTIONS");
+            reg_read(6'h08, hits);
+            reg_read(6'h0A, parked);
+            reg_read(6'h0B, replayed);
+            reg_read(6'h09, misses);
+            reg_read(6'h10, dirty);
+            reg_read(6'h11, clean);
+            reg_read(6'h00, status);
+            if (hits + parked !== ops_accepted + reads_started)
+                fail("HITS + PARKED differs from operations and reads");
+            if (parked !== replayed)
+                fail("PARKED differs from REPLAYED");
+            if (dirty + clean + empty_way_fills !== misses)
+                fail("evictions and empty-way fills differ from MISSES");
+            if (status !== 32'd0)
+                fail("STATUS not idle at the end");
+            $display("  hits %0d misses %0d parked %0d dirty %0d clean %0d refills %0d/%0d/%0d (victim/backing/empty)",
+                     hits, misses, parked, dirty, clean, refills_victim, refills_backing, refills_empty);
+        end
+    endtask
+
+    task setup_pool(input integer count, input integer sets);
+        integer k, j;
+        reg clash;
+        reg [15:0] candidate;
+        begin
+            pool_count = count;
+            for (k = 0; k < count; k = k + 1) begin
+                clash = 1'b1;
+                while (clash) begin
+                    candidate = {$random(stream_seed)} % 65536;
+                    candidate[7:0] = 8'h3c + 8'd37 * (k % sets);
+                    clash = 1'b0;
+                    for (j = 0; j < k; j = j + 1)
+                        if (pool[j] == candidate)
+                            clash = 1'b1;
+                end
+                pool[k] = candidate;
+            end
+        end
+    endtask
+
+    task start_after_reset;
+        begin
+            rst = 1'b1;
+            cycles(5);
+            rst = 1'b0;
+            cycles(520);
+        end
+    endtask
+
+    `include "scenarios.vh"
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if ($value$plusargs("ops=%d", ops_wanted)) ;
+        if ($value$plusargs("pool=%d", pool_count)) ;
+        if ($value$plusargs("sets=%d", sets_used)) ;
+        if ($value$plusargs("miss_ready=%d", miss_ready_pct)) ;
+        if ($value$plusargs("delta_ready=%d", delta_ready_pct)) ;
+        if ($value$plusargs("op_rate=%d", op_pct)) ;
+        if ($value$plusargs("book=%d", book_permille)) ;
+        if ($value$plusargs("fill_max=%d", fill_max)) ;
+        if ($value$plusargs("writeback_max=%d", writeback_max)) ;
+        if ($value$plusargs("reset_at=%d", reset_at)) ;
+        if ($value$plusargs("case=%s", case_name)) ;
+        stream_seed = seed;
+        ready_seed = seed ^ 32'h1234;
+        spill_seed = seed ^ 32'h7777;
+
+        run_scenario;
+
+        $display("tb_cache_unit %0s seed %0d: %0d operations, %0d reads, %0d deltas, %0d misses, %0d errors",
+                 case_name, seed, ops_accepted, reads_done, deltas_seen, misses_seen, errors);
+        if (errors == 0)
+            $display("PASS tb_cache_unit %0s", case_name);
+        else
+            $display("FAIL tb_cache_unit %0s", case_name);
+        $finish;
+    end
+
+    // a stuck unit fails rather than runs forever
+    initial begin
+        #5000000;
+        fail("time limit");
+        $display("FAIL tb_cache_unit %0s", case_name);
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,267 @@
+`timescale 1ns/1ps
+`include "kob_defs.vh"
+
+module tb_level;
+
+    reg clk = 1'b0;
+    always #5 clk = ~clk;
+
+    reg                rst = 1'b1;
+    reg                start = 1'b0;
+    reg  [9:0]         start_line = 10'd0;
+    reg  [`OP_W-1:0]   start_op = {`OP_W{1'b0}};
+    reg                fill_load = 1'b0;
+    reg  [9:0]         fill_line = 10'd0;
+    reg  [575:0]       fill_record = 576'd0;
+    reg                delta_ready = 1'b0;
+    wire               idle, commit, stale, level_mismatch, has_delta;
+    wire               changed = dut.changed;
+    wire [`OP_W-1:0]   op;
+    wire [575:0]       record;
+    wire               delta_valid;
+    wire [`DL_W-1:0]   delta_data;
+
+    cache_level dut (
+        .clk            (clk),
+        .rst            (rst),
+        .start          (start),
+        .start_line     (start_line),
+        .start_op       (start_op),
+        .idle           (idle),
+        .op             (op),
+        .commit         (commit),
+        .record         (record),
+        .stale          (stale),
+        .level_mismatch (level_mismatch),
+        .has_delta      (has_delta),
+        .fill_load      (fill_load),
+        .fill_line      (fill_line),
+        .fill_record    (fill_record),
+        .delta_valid    (delta_valid),
+        .delta_ready    (delta_ready),
+        .delta_data     (delta_data)
+    );
+
+    `include "book_model.vh"
+
+    integer seed = 1;
+    integer ready_seed = 7;
+    integer errors = 0;
+    integer operations = 0;
+    integer deltas_seen = 0;
+    integer quiet_cycles = 0;
+    integer ops_wanted = 4000;
+
+    reg [575:0] model_line [0:1023];
+    reg [15:0]  line_series [0:1023];
+    reg [9:0]   lines [0:23];
+    reg [31:0]  next_seq = 32'd1000;
+    reg [15:0]  epoch = 16'd0;
+
+    reg [`DL_W-1:0] expect_queue [0:1023];
+    integer expect_head = 0;
+    integer expect_tail = 0;
+
+    task fail(input [8*64-1:0] what);
+        begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("FAIL %0t: %0s", $time, what);
+        end
+    endtask
+
+    // delta side
+    always @(posedge clk)
+        if (!rst) begin
+            delta_ready <= ($random(ready_seed) & 3) != 0;
+            if (delta_valid && delta_ready) begin
+                deltas_seen = deltas_seen + 1;
+                if (expect_head == expect_tail)
+                    fail("unexpected delta");
+                else begin
+                    if (delta_data !== expect_queue[expect_head % 1024]) begin
+                        fail("delta differs from the model");
+                        $display("  got  %h", delta_data);
+                        $display("  want %h", expect_queue[expect_head % 1024]);
+                    end
+                    expect_head = expect_head + 1;
+                end
+            end
+        end
+
+    // one slot: start, wait for commit, check against the model
+    task run_op(input [9:0] line, input [2:0] kind, input side, input [1:0] level,
+                input [31:0] price, input [31:0] qty, input [15:0] op_epoch);
+        reg [575:0]     new_record;
+        reg             emit, mismatch, modified, stale_after, malformed;
+        reg [`DL_W-1:0] expected;
+        reg [`OP_W-1:0] next_op;
+        integer         gap;
+        begin
+            next_op = {`OP_W{1'b0}};
+            next_op[`OP_SEQ] = next_seq;
+            next_op[`OP_SERIES] = line_series[line];
+            next_op[`OP_KIND] = kind;
+            next_op[`OP_SIDE] = side;
+            next_op[`OP_LEVEL] = level;
+            next_op[`OP_PRICE] = price;
+            next_op[`OP_QTY] = qty;
+            next_op[`OP_ARRIVAL] = $random(seed);
+            next_op[`OP_EPOCH] = op_epoch;
+            next_seq = next_seq + 1;
+
+            @(negedge clk);
+            while (!idle)
+                @(negedge clk);
+            start = 1'b1;
+            start_line = line;
+            start_op = next_op;
+            @(negedge clk);
+            start = 1'b0;
+            while (!commit)
+                @(negedge clk);
+
+            model_update(model_line[line], next_op, new_record, emit, expected, mismatch, modified,
+                         stale_after, malformed);
+            if (malformed)
+                fail("model record malformed");
+            if (op !== next_op)
+                fail("slot operation lost");
+            if (record !== model_line[line]) begin
+                fail("record as read differs from the model");
+                $display("  line %0d got  %h", line, record);
+                $display("  line %0d want %h", line, model_line[line]);
+            end
+            if (has_delta !== emit)
+                fail("delta decision differs");
+            if (changed !== modified)
+                fail("changed flag differs");
+            if (stale !== stale_after)
+                fail("stale flag differs");
+            if (level_mismatch !== mismatch)
+                fail("level mismatch differs");
+            if (emit) begin
+                expect_queue[expect_tail % 1024] = expected;
+                expect_tail = expect_tail + 1;
+            end
+            model_line[line] = new_record;
+            operations = operations + 1;
+
+            gap = {$random(seed)} % 3;
+            repeat (gap)
+                @(negedge clk);
+        end
+    endtask
+
+    task fill(input [9:0] line, input [575:0] data);
+        begin
+            @(negedge clk);
+            while (!idle)
+                @(negedge clk);
+            fill_load = 1'b1;
+            fill_line = line;
+            fill_record = data;
+            @(negedge clk);
+            fill_load = 1'b0;
+            fill_record = {18{32'hdeadbeef}};
+            model_line[line] = data;
+        end
+    endtask
+
+    task random_op(input [9:0] line);
+        integer roll;
+        reg [2:0] kind;
+        begin
+            roll = {$random(seed)} % 100;
+            kind = roll < 35 ? `KIND_NEW : roll < 50 ? `KIND_CHANGE : roll < 70 ? `KIND_DELETE :
+                   roll < 74 ? `KIND_CLEAR : roll < 80 ? `KIND_SNAP_START :
+                   roll < 88 ? `KIND_SNAP_END : `KIND_READ;
+            if ({$random(seed)} % 50 == 0)
+                epoch = epoch + 1;
+            run_op(line, kind, $random(seed), $random(seed), 32'd96 + {$random(seed)} % 12,
+                   32'd1 + {$random(seed)} % 3, epoch);
+        end
+    endtask
+
+    integer i, n;
+    reg [575:0] data;
+    reg [9:0]   line;
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("ops=%d", ops_wanted))
+            ops_wanted = 4000;
+        ready_seed = seed ^ 32'h5a5a;
+
+        repeat (4) @(negedge clk);
+        rst = 1'b0;
+
+        // lines in both banks, first loaded as fills
+        for (i = 0; i < 24; i = i + 1) begin
+            line = (i < 2) ? i * 1023 : $random(seed);
+            lines[i] = line;
+            line_series[line] = {i[7:0], line[9:2]};
+            if (i % 3 == 0)
+                data = model_empty(line_series[line]);
+            else
+                model_random_record(line_series[line], seed, data);
+            fill(line, data);
+            @(negedge clk);
+        end
+
+        // directed: snapshot, a fifth insert, worse price, stale end
+        line = lines[0];
+        run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
+        for (n = 0; n < 5; n = n + 1)
+            run_op(line, `KIND_NEW, 0, n[1:0], 32'd100 + n, 32'd5, epoch);
+        run_op(line, `KIND_NEW, 0, 3, 32'd90, 32'd5, epoch);
+        run_op(line, `KIND_NEW, 1, 0, 32'd110, 32'd7, epoch);
+        run_op(line, `KIND_NEW, 1, 0, 32'd108, 32'd7, epoch);
+        run_op(line, `KIND_CHANGE, 1, 1, 32'd110, 32'd9, epoch);
+        run_op(line, `KIND_NEW, 1, 1, 32'd110, 32'd9, epoch);
+        run_op(line, `KIND_SNAP_END, 0, 0, 0, 0, epoch);
+        run_op(line, `KIND_READ, 0, 0, 0, 0, epoch);
+        run_op(line, `KIND_DELETE, 0, 0, 32'd104, 0, epoch);
+        run_op(line, `KIND_DELETE, 0, 0, 32'd103, 0, epoch);
+        run_op(line, `KIND_CLEAR, 0, 0, 0, 0, epoch);
+        run_op(line, `KIND_CLEAR, 0, 0, 0, 0, epoch);
+        run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
+        epoch = epoch + 1;
+        run_op(line, `KIND_SNAP_END, 0, 0, 0, 0, epoch);
+        run_op(line, `KIND_READ, 0, 0, 0, 0, epoch);
+
+        // random stream, back-to-back on a few lines
+        for (n = 0; n < ops_wanted; n = n + 1) begin
+            if ({$random(seed)} % 3 == 0)
+                line = lines[{$random(seed)} % 3];
+            else
+                line = lines[{$random(seed)} % 24];
+            random_op(line);
+            if ({$random(seed)} % 200 == 0) begin
+                model_random_record(line_series[line], seed, data);
+                fill(line, data);
+                @(negedge clk);
+            end
+        end
+
+        // read back every line
+        for (i = 0; i < 24; i = i + 1)
+            run_op(lines[i], `KIND_READ, 0, 0, 0, 0, epoch);
+
+        while (expect_head != expect_tail && quiet_cycles < 1000) begin
+            @(negedge clk);
+            quiet_cycles = quiet_cycles + 1;
+        end
+        if (expect_head != expect_tail)
+            fail("deltas missing at the end");
+
+        $display("tb_level: %0d operations, %0d deltas, %0d errors", operations, deltas_seen, errors);
+        if (errors == 0)
+            $display("PASS tb_level");
+        else
+            $display("FAIL tb_level");
+        $finish;
+    end
+
+endmodule

@@ -15,7 +15,7 @@ for pair in $clocks; do
     echo "ctx.addClock(\"${pair%%=*}\", ${pair#*=})" >> "$out/clocks.py"
 done
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer heap \
     --json "$out/$top.json" --pre-pack "$out/clocks.py" \
     --report "$out/report.json" --log "$out/pnr.log" --quiet
 

@@ -10,6 +10,7 @@ module cache_unit (
 
     input  wire               book_req,
     input  wire [15:0]        book_series,
+    input  wire [15:0]        epoch,
     output wire               book_busy,
     output reg                book_done,
     output reg  [575:0]       book_record,
@@ -55,7 +56,6 @@ module cache_unit (
     reg              book_waiting;
     reg              book_behind;
     reg [15:0]       book_target;
-    reg [15:0]       last_epoch;
     wire             head_take;
 
     // an operation already offered when a book read arrives goes ahead of
@@ -69,7 +69,6 @@ module cache_unit (
             book_active  <= 1'b0;
             book_waiting <= 1'b0;
             book_behind  <= 1'b0;
-            last_epoch   <= 16'd0;
         end else begin
             if (book_req && !book_active) begin
                 book_active  <= 1'b1;
@@ -86,12 +85,11 @@ module cache_unit (
                 head_op <= {`OP_W{1'b0}};
                 head_op[`OP_SERIES] <= book_target;
                 head_op[`OP_KIND] <= `KIND_READ;
-                head_op[`OP_EPOCH] <= last_epoch;
+                head_op[`OP_EPOCH] <= epoch;
                 book_waiting <= 1'b0;
             end else if (op_valid && op_ready) begin
                 head_valid <= 1'b1;
                 head_op <= op_data;
-                last_epoch <= op_data[`OP_EPOCH];
             end else if (head_take)
                 head_valid <= 1'b0;
 

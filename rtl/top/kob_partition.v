@@ -273,6 +273,7 @@ module kob_partition #(
         .op_data(op_data),
         .book_req(book_req),
         .book_series(book_series),
+        .epoch(epoch),
         .book_busy(book_busy),
         .book_done(book_done),
         .book_record(book_record),

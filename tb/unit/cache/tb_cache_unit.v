@@ -31,6 +31,8 @@ module tb_cache_unit;
     reg  [5:0]         reg_addr = 6'd0;
     wire [31:0]        reg_rdata;
 
+    reg [15:0] last_epoch = 16'd0;
+
     cache_unit dut (
         .clk                (clk),
         .rst                (rst),
@@ -39,6 +41,7 @@ module tb_cache_unit;
         .op_data            (op_data),
         .book_req           (book_req),
         .book_series        (book_series),
+        .epoch              (last_epoch),
         .book_busy          (book_busy),
         .book_done          (book_done),
         .book_record        (book_record),
@@ -163,7 +166,6 @@ module tb_cache_unit;
     reg     random_stream = 1'b0;
     reg [31:0] next_seq = 32'd100;
     reg [15:0] epoch = 16'd0;
-    reg [15:0] last_epoch = 16'd0;
 
     function [`OP_W-1:0] make_op(input [15:0] series, input [2:0] kind, input side,
                                  input [1:0] level, input [31:0] price, input [31:0] qty);

@@ -45,7 +45,7 @@ CHECKS = [
     ("rtl/spill/", "tb/unit/spill/run.sh"),
     ("rtl/tx/", "tb/unit/tx/run.sh"),
     ("rtl/host/", "tb/unit/host/run.sh"),
-    ("constraints/", "python3 scripts/check_pins.py constraints/kob.lpf --ports tests/cases/pins/ports.txt"),
+    ("constraints/", "python3 -m pytest -q tests/test_pins.py"),
 ]
 
 
@@ -69,7 +69,7 @@ def check_for(path):
     for prefix, command in CHECKS:
         if path.startswith(prefix):
             return command
-    return "scripts/run_top.sh ci basic"
+    return "TOP_CASES=basic scripts/run_top.sh ci"
 
 
 def candidates(kind):

@@ -1,0 +1,330 @@
+Verification
+============
+
+The top-level testbench ``tb_top`` (``tb/top/tb_top.v``) drives ``kob_top``
+at its pins. Models of the board stand in for the four feed PHYs, the two
+consumer PHYs, the two SRAMs with their traces and the USB FIFO bridge. A
+test case folder gives the frames on each feed line, the host commands and
+the clock and reset events. The testbench writes everything that leaves the
+consumer ports and every host transaction to an observed file, and checks the
+pin protocols itself as the run goes. ``scripts/check_case.py`` then compares
+the observed file with the reference model. The same testbench runs under
+Verilator, under Icarus for the four-state checks, and on the synthesized
+netlist.
+
+Structure
+---------
+
+=================== ======================= ==============================================
+Instance            Module                  Pins of ``kob_top``
+=================== ======================= ==============================================
+``dut``             ``kob_top``
+``line0..3``        ``rgmii_source``        ``feed_rxc[i]``, ``feed_rxd``, ``feed_rx_ctl``
+``port0..1``        ``rgmii_sink``          ``cons_txc[p]``, ``cons_txd``, ``cons_tx_ctl``
+``sram0..1_board``  ``sram_traces``         every ``sramP_*`` pin
+``sram0..1``        ``nbt_sram``            behind its board traces
+``bridge``          ``usb_fifo_bridge``     ``usb_*``
+=================== ======================= ==============================================
+
+Line ``i`` is ``p0a``, ``p0b``, ``p1a`` and ``p1b`` for ``i`` from 0 to 3, as
+in the interface document. The testbench itself generates ``osc_25m``,
+``usb_clk`` and ``btn_rst_n``, pulls ``mdio`` up and checks the remaining
+outputs. The models are in ``tb/models``. They share the line scanner
+``text_scan.vh`` and use ``tb/models/ecp5_sim.v`` for the ECP5 primitives.
+
+Clocks and resets
+-----------------
+
+Every clock edge is placed at an absolute time computed from the clock's
+frequency and offset, so that an offset of a fraction of a picosecond per
+period accumulates correctly over the run.
+
+============ =========== ========================== ==============================
+Clock        Frequency   Offset                     Start
+============ =========== ========================== ==============================
+osc_25m      25 MHz      ``clk_osc`` ppm of the     time zero
+                         case
+feed_rxc[i]  125 MHz     the line's ppm             random phase in one period
+usb_clk      60 MHz      none                       random phase in one period
+============ =========== ========================== ==============================
+
+The phases are drawn from a seed derived from the case folder's name, so a
+case always runs with the same phases. A clock stop of the case holds the
+line's receive clock low from its start to its end. The PLL outputs come
+from the behavioural ``EHXPLLL`` of ``tb/models/ecp5_sim.v``.
+
+``btn_rst_n`` is low for the first microsecond and for every entry of
+``board_resets``. The checks of output pins are armed 2 us after the last
+release of ``btn_rst_n``, when ``led[0]`` must show both PLLs locked, and
+disarmed while the button is pressed.
+
+Case settings file
+~~~~~~~~~~~~~~~~~~
+
+Verilog cannot read JSON, so ``tb/top/case_settings.py`` turns ``case.json``
+into a settings file of one entry per line. The testbench and each model read
+the entries they need. A missing or malformed ``case.json`` fails the case.
+
+==================================== ========================================
+Line                                 Meaning
+==================================== ========================================
+``duration <ns>``                    ``duration_ns``
+``osc <ppm>``                        ``ppm.clk_osc``
+``usb <ps>``                         phase of ``usb_clk``
+``seed <n>``                         seed of the bridge's stalls
+``line <name> <ppm> <ps>``           offset and phase of a receive clock
+``stop <name> <start> <end>``        a clock stop, in ns
+``reset <start> <length>``           a board reset, in ns
+==================================== ========================================
+
+Models
+------
+
+Feed PHY
+~~~~~~~~
+
+``rgmii_source`` reads ``<case>/<name>.frames`` one frame ahead of the one it
+sends. A missing file leaves the line silent with its clock running. Each
+frame starts at the first byte boundary at or after its time, or 12 bytes
+after the end of the frame before it if that is later, and never while the
+clock is stopped. It is sent as seven bytes of 0x55, the SFD 0xD5 and the
+frame bytes. The model steps in quarter periods of its own clock. RXD and
+RX_CTL change halfway between clock edges, as from a PHY with its receive
+clock delay on. The rising edge carries RXD bits 3:0 and RX_DV, the falling
+edge bits 7:4 and RX_DV xor RX_ER. ``rxer=<k>`` asserts RX_ER during byte
+``k`` counted from the first byte after the SFD. The model ignores
+``phy_rst_n``, because the PHY reset lasts 10 ms, longer than any case.
+
+Consumer PHY
+~~~~~~~~~~~~
+
+``rgmii_sink`` samples TXD and TX_CTL 2 ns after each edge of its
+``cons_txc``, a quarter period, which stands for the PHY's own transmit clock
+delay. A frame runs while TX_EN is high at the rising edge. Its start time is
+that of the rising edge where TX_EN is first seen, which is where the first
+preamble byte starts at the pins. The sink strips the seven 0x55 bytes and
+the SFD and writes the rest to the observed file, a bad FCS included.
+
+A transmit reset may cut a frame anywhere, so TX_CTL falling inside a byte,
+or a frame that ends inside its preamble, is accepted only inside a reset
+window. A window runs from the start of a host write that sets
+``RESET_CONTROL`` bit 4 or 6 until 2 us after the write that clears the last
+of them, and from a press of the button until 2 us after its release. The
+core reset is included because it clears the delta queue under the frame in
+flight. A cut frame is still recorded up to its last whole byte. A wrong
+preamble or SFD is always an error.
+
+SRAM
+~~~~
+
+``nbt_sram`` is a 1M x 36 pipelined no-bus-latency synchronous SRAM at its
+own pins. Every input is sampled at the rising edge of its clock, and
+``cke_n`` high makes the edge do nothing. An access at edge ``n`` has
+``ce_n`` and ``adv_ld_n`` low, ``we_n`` low for a write, and ``bw_n``
+sampled with the write, ``bw_n[k]`` covering ``dq[9k+8:9k]``. Write data is
+sampled at edge ``n + 2``. Read data is driven after edge ``n + 2`` and
+held past edge ``n + 3`` while ``oe_n`` is low. The memory starts unknown,
+and a word that was never written reads as X under Icarus and as random bits
+under Verilator, which has no X.
+
+========================================= ========
+SRAM figure                               Value
+========================================= ========
+clock to read data valid                  3.2 ns
+read data hold after the next edge, and   1.0 ns
+bus turn-on after an edge
+clock to high impedance                   3.0 ns
+setup of every input, write data included 1.2 ns
+hold of every input, write data included  0.3 ns
+========================================= ========
+
+The bus carries junk (X, or random bits) whenever the SRAM drives it outside
+the valid window, so a capture that is early or late shows up in the data.
+
+``sram_traces`` is the board between the FPGA's pins and the SRAM. It delays
+every FPGA output, the forwarded clock included, by one delay and the
+returning read data by another, with transport delay elements
+(``trace_delay``) so that no pulse is swallowed. The defaults are the assumed
+figures of the I/O timing document, section Figures: a PLL clock to output
+delay of 2.5 ns (the middle of E3) plus 0.35 ns of flight (B1) out, and the
+flight alone back. ``+sram_out_ps`` and ``+sram_in_ps`` set other values.
+Because the same delay applies to the clock and to the data, the SRAM's
+setup and hold are unaffected. Only the FPGA's read capture moves with the
+round trip.
+
+USB FIFO bridge
+~~~~~~~~~~~~~~~
+
+``usb_fifo_bridge`` is a synchronous 245 FIFO on ``usb_clk``. It changes
+``usb_rxf_n``, ``usb_txe_n`` and its data 7 ns after each rising edge and
+samples the FPGA's outputs at the edge. It drives ``usb_d`` whenever
+``usb_oe_n`` is low. A byte passes to the FPGA at each edge with
+``usb_rd_n`` and ``usb_rxf_n`` low, and from the FPGA at each edge with
+``usb_wr_n`` and ``usb_txe_n`` low.
+
+The model runs ``<case>/host.cmds`` in order. A command starts at its time,
+or when the one before it has taken its last answer byte if that is later,
+and its bytes reach ``usb_rxf_n`` at the next edge. A read sends 0x52 and the
+address and takes a status byte and four data bytes. A write sends 0x57, the
+address and the data and takes a status byte. So that the FPGA sees flow
+control, the model raises ``usb_txe_n`` for one to three cycles in one cycle
+in 16, and ``usb_rxf_n`` for one or two cycles before one command byte in 16
+other than the first. The command after a write of ``RESET_CONTROL`` that
+releases a domain (a bit cleared, or bit 7 set) runs with no stall, so that
+its access lands as early as the bridge allows after the reset ends. A command not
+answered within 20 us is an error. A board reset abandons the command in
+flight.
+
+Checks
+------
+
+Each check below counts as a testbench error, and any error makes the run
+fail. Messages name the model and the simulated time.
+
+========================================== ============================== ===================
+Check                                      Where                          When
+========================================== ============================== ===================
+no X or Z on ``cons_txd``, ``cons_tx_ctl`` ``rgmii_sink``, at each sample armed
+no X or Z on ``feed_txd``, ``feed_tx_ctl`` ``tb_top``, 2 ns after each    armed
+and both stay zero                         rising ``feed_txc``
+no X or Z on the SRAM controls, address    ``nbt_sram``, each edge        armed
+and byte writes
+no X or Z on ``usb_rd_n``, ``usb_wr_n``,   ``usb_fifo_bridge``, each edge armed
+``usb_oe_n``, ``usb_siwu_n``
+no X or Z on ``led``, ``mdc``,             ``tb_top``, each ``osc_25m``   armed
+``phy_rst_n``, and ``mdio`` not driven     edge
+``led[0]`` high when the checks arm        ``tb_top``                     2 us after a reset
+preamble and SFD, TX_ER, cut frames        ``rgmii_sink``                 always
+SRAM setup and hold, ``zz`` low, no burst  ``nbt_sram``                   armed, burst always
+write data driven on every enabled byte    ``nbt_sram``                   every write
+dq driven by both sides                    ``nbt_sram`` at the SRAM pins, always
+                                           ``sram_traces`` at the FPGA
+                                           pins
+``usb_d`` driven by both sides             ``usb_fifo_bridge``            always
+``usb_rd_n`` low only after a cycle of     ``usb_fifo_bridge``            always
+``usb_oe_n`` low
+a byte from the FPGA that no command       ``usb_fifo_bridge``            always
+waits for, or an unknown byte
+unreadable case files                      every model                    at the start
+consumer ports or bridge still busy 2 ms   ``tb_top``                     end of run
+after the case duration
+========================================== ============================== ===================
+
+Contention is judged from the FPGA's pad enables (``sramP_dq_oe`` and
+``usb_d_oe`` inside ``kob_top``) in the RTL runs. The netlist has no such
+nets, so there the FPGA's drive on ``sramP_dq`` is read from the pins while
+the board is not driving them, and a drive that overlaps returning read
+data shows as a value other than the one the board sent.
+
+Everything that needs the reference model is left to
+``scripts/check_case.py``: frame contents and order, deltas, latencies,
+status deltas and host read data.
+
+End of a run
+------------
+
+The run lasts ``duration_ns`` of the case. It then goes on until both
+consumer ports have been idle for 20 us and the bridge has run every
+command, for at most 2 ms more. The testbench closes the observed file,
+prints a summary of what each model saw and ends with ``tb_top: PASS``, or
+with ``tb_top: FAIL`` and a non-zero exit status. ``+stop_us=<us>`` ends a run
+early without the drain, for short four-state and netlist runs, and the
+checker is then not run.
+
+The observed file holds the records of the case format. Frame times have
+three decimals, host times one.
+
+================================================= ===========================
+Record                                            Written by
+================================================= ===========================
+``frame <partition> <t_start_ns> <hex>``          ``rgmii_sink``
+``read <addr> <status> <data> <t_ns>``            ``usb_fifo_bridge``
+``write <addr> <status> <t_ns>``                  ``usb_fifo_bridge``
+================================================= ===========================
+
+A command that got no answer is recorded with status ``none`` and data
+``-``.
+
+Running
+-------
+
+========================================== =====================================================
+Command                                    Does
+========================================== =====================================================
+``scripts/run_top.sh ci``                  model self-tests, one Verilator build in
+                                           ``build/top/verilator``, every CI case in parallel
+                                           (``TOP_JOBS``, default 6) and the checker on each,
+                                           then one line per entry and ``N passed, M failed``
+``scripts/run_top.sh selftest``            the model self-tests alone
+``scripts/run_top.sh icarus CASE [US]``    one case under Icarus, four-state, cut at ``US``
+                                           microseconds if given
+``scripts/run_top.sh long [DIR]``          the long full-rate case (default
+                                           ``build/top/long_case``, written by
+                                           ``scripts/gen_cases.py --long`` if missing)
+``scripts/run_top.sh gate CASE [US]``      one case on the netlist of ``scripts/synth.sh``
+``scripts/run_top.sh coverage PERCENT``    the CI cases with ``--coverage-line``, failing below
+                                           ``PERCENT`` of the RTL lines
+========================================== =====================================================
+
+The CI cases are the folders of ``tests/cases`` other than ``pins``. A case
+fails when its folder is missing or unreadable, when the simulation does not
+end with ``tb_top: PASS`` within ``TOP_CASE_TIMEOUT`` seconds (default 3600),
+or when the checker finds a mismatch. Each run leaves ``settings``,
+``sim.log``, ``observed.txt`` and ``check.log`` in its folder under
+``build/top``, and the simulated time and speed in ``speed``.
+``TOP_CASES`` narrows the list and ``TOP_MAKE_JOBS`` (default 2) sets the
+compile jobs.
+
+The netlist run reads ``build/synth/kob_top.json``, writes it out as Verilog
+with Yosys and simulates it under Verilator with the Yosys ECP5 cells
+(``common_sim.vh`` and ``ccu2c_sim.vh`` of ``/usr/local/share/yosys/ecp5``,
+read in place), ``$_TBUF_`` from ``simcells.v``, ``tb/models/ecp5_sim.v``
+and ``tb/models/ecp5_bram_sim.v``. The Yosys library declares ``DP16KD``
+only as a black box, so ``ecp5_bram_sim.v`` models it: widths 1 to 36,
+byte enables, the three write modes, output registers, chip select decode
+and both reset modes.
+
+Model self-tests
+~~~~~~~~~~~~~~~~
+
+Each model is run against a scripted partner before it meets the design.
+
+==================================== ==============================================================
+Self-test                            Passes when
+==================================== ==============================================================
+``selftest_loop_*``                  14 frames from ``rgmii_source`` (100 ppm, a clock stop, late
+                                     frames, one ``rxer``) come back through IDDRX1F and ODDRX1F
+                                     into ``rgmii_sink`` byte for byte, at one fixed latency, with
+                                     exactly one TX_ER error, or none inside a reset window
+                                     (``selftest_loop_window``)
+``selftest_sram_*``                  clean writes, reads, byte writes and a never-written read
+                                     check at the capture point, the data is X 1.5 ns past its
+                                     hold (Icarus), and each planted fault is caught: address hold,
+                                     write data setup, read-to-write turnaround contention,
+                                     undriven write data, burst, ``zz``, X on ``ce_n`` (Icarus)
+``selftest_traces_*``                read data crosses the board traces into a window shifted by
+                                     both delays, and an FPGA drive into returning data is flagged
+                                     at the SRAM pins and, under Icarus, at the FPGA pins
+``selftest_usb_*``                   eight commands give the expected records, the command after a
+                                     reset release starts at once, no error
+``selftest_usb_contention_caught``   a partner driving ``usb_d`` under ``usb_oe_n`` is flagged
+``selftest_usb_early_read_caught``   a partner lowering ``usb_rd_n`` with ``usb_oe_n`` is flagged
+``selftest_bram_netlist``            nine memories mapped by Yosys to DP16KD give the same read data
+                                     as their RTL over 36,000 cycles
+==================================== ==============================================================
+
+Limits
+------
+
+Verilator has no X or Z, so the unknown-value checks and the X read data of
+the SRAM act only under Icarus. Under Verilator an early or late read
+capture still shows as random data, which the checker sees.
+
+The behavioural PLL rounds each output half period to a picosecond, so the
+``clk_osc`` offset of a case reaches ``osc_25m`` but not the PLL outputs
+while it is below about 125 ppm. The transmit byte time and the time base
+then run at their nominal rate.
+
+The netlist run takes the FPGA's drive on ``sramP_dq`` from the pins, so a
+drive that starts while the returning read data carries the same value is
+not seen, and ``usb_d`` contention is judged by read-back alone.

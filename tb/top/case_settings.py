@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Write the settings file that the top-level testbench reads, from a case folder's case.json."""
+
+import argparse
+import json
+import os
+import random
+import sys
+import zlib
+
+LINES = ('p0a', 'p0b', 'p1a', 'p1b')
+RX_PERIOD_PS = 8000.0
+USB_PERIOD_PS = 1.0e6 / 60.0
+
+
+def settings(case_dir, seed=None):
+    with open(os.path.join(case_dir, 'case.json')) as handle:
+        case = json.load(handle)
+    name = os.path.basename(os.path.normpath(case_dir))
+    rng = random.Random(zlib.crc32(name.encode()) if seed is None else seed)
+
+    duration = int(case['duration_ns'])
+    if duration <= 0:
+        raise ValueError('duration_ns must be positive')
+    ppm = case['ppm']
+    out = ['duration %d' % duration,
+           'osc %.6f' % float(ppm['clk_osc']),
+           'usb %.1f' % rng.uniform(0.0, USB_PERIOD_PS),
+           'seed %d' % rng.randrange(1, 1 << 30)]
+    for line in LINES:
+        out.append('line %s %.6f %.1f' % (line, float(ppm[line]), rng.uniform(0.0, RX_PERIOD_PS)))
+    for line, start, end in case.get('clock_stops', []):
+        if line not in LINES or int(end) <= int(start):
+            raise ValueError('bad clock stop %s' % [line, start, end])
+        out.append('stop %s %d %d' % (line, int(start), int(end)))
+    for start, length in sorted(case.get('board_resets', [])):
+        if int(length) <= 0:
+            raise ValueError('bad board reset %s' % [start, length])
+        out.append('reset %d %d' % (int(start), int(length)))
+    return '\n'.join(out) + '\n'
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('case', help='case folder')
+    parser.add_argument('out', help='settings file to write')
+    parser.add_argument('--seed', type=int, help='seed of the clock phases (default from the case name)')
+    args = parser.parse_args()
+    try:
+        text = settings(args.case, args.seed)
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print('case_settings: %s: %s' % (args.case, error), file=sys.stderr)
+        return 1
+    with open(args.out, 'w') as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,417 @@
+`timescale 1ps/1ps
+
+module tb_top;
+
+`ifdef GATE_LEVEL
+    localparam integer PROBE = 0;
+`else
+    localparam integer PROBE = 1;
+`endif
+
+    localparam real ARM_DELAY = 2000000.0;
+    localparam real CUT_MARGIN = 2000000.0;
+    localparam real IDLE_TIME = 20000000.0;
+    localparam real DRAIN_LIMIT = 2000000000.0;
+    localparam integer MAX_RESETS = 16;
+
+    `include "text_scan.vh"
+
+    integer errors = 0;
+
+    task fail(input string text);
+        begin
+            errors = errors + 1;
+            if (errors <= 20)
+                $display("%0t tb_top: %0s", $time, text);
+        end
+    endtask
+
+    // case settings
+    string  settings_path;
+    string  observed_path;
+    integer settings_fd;
+    integer found;
+    integer ok;
+    integer ok_more;
+    reg [8*16-1:0] key;
+    real    value;
+    real    value_more;
+    real    duration = 0.0;
+    real    osc_ppm = 0.0;
+    real    usb_phase = 0.0;
+    integer reset_count = 0;
+    real    reset_start [0:MAX_RESETS-1];
+    real    reset_length [0:MAX_RESETS-1];
+    reg     settings_read = 1'b0;
+    integer observed_fd = 0;
+
+    initial begin
+        if (!$value$plusargs("settings=%s", settings_path))
+            fail("no +settings file");
+        if (!$value$plusargs("observed=%s", observed_path))
+            fail("no +observed file");
+        observed_fd = $fopen(observed_path, "w");
+        if (observed_fd == 0)
+            fail("cannot write the observed file");
+        settings_fd = $fopen(settings_path, "r");
+        if (settings_fd == 0) begin
+            fail("cannot open the settings file");
+        end else begin
+            line_number = 0;
+            read_line(settings_fd, found);
+            while (found != 0) begin
+                scan_word(key);
+                if (key == "duration") begin
+                    scan_real(duration, ok);
+                    if (ok == 0)
+                        fail("bad duration in the settings file");
+                end else if (key == "osc") begin
+                    scan_real(osc_ppm, ok);
+                    if (ok == 0)
+                        fail("bad osc entry in the settings file");
+                end else if (key == "usb") begin
+                    scan_real(usb_phase, ok);
+                    if (ok == 0)
+                        fail("bad usb entry in the settings file");
+                end else if (key == "reset") begin
+                    scan_real(value, ok);
+                    scan_real(value_more, ok_more);
+                    if (ok == 0 || ok_more == 0 || reset_count >= MAX_RESETS) begin
+                        fail("bad reset entry in the settings file");
+                    end else begin
+                        reset_start[reset_count] = value * 1000.0;
+                        reset_length[reset_count] = value_more * 1000.0;
+                        reset_count = reset_count + 1;
+                    end
+                end
+                read_line(settings_fd, found);
+            end
+            $fclose(settings_fd);
+        end
+        if (duration <= 0.0)
+            fail("no duration in the settings file");
+        settings_read = 1'b1;
+    end
+
+    // Clock edges are placed on absolute times so that a ppm offset does not round away.
+    reg  osc_25m = 1'b0;
+    reg  usb_clk = 1'b0;
+    real osc_edge = 0.0;
+    real usb_edge = 0.0;
+
+    initial begin
+        wait (settings_read);
+        forever begin
+            osc_edge = osc_edge + 20000.0 / (1.0 + osc_ppm * 1.0e-6);
+            #(osc_edge - $realtime);
+            osc_25m = !osc_25m;
+        end
+    end
+
+    initial begin
+        wait (settings_read);
+        usb_edge = usb_phase;
+        forever begin
+            #(usb_edge - $realtime);
+            usb_clk = !usb_clk;
+            usb_edge = usb_edge + 1.0e6 / 120.0;
+        end
+    end
+
+    // board resets
+    reg  btn_rst_n = 1'b0;
+    real reset_end = 1000000.0;
+    real board_release = 0.0;
+    integer index;
+
+    initial begin
+        wait (settings_read);
+        for (index = 0; index < reset_count; index = index + 1) begin
+            if (reset_start[index] > reset_end) begin
+                #(reset_end - $realtime);
+                btn_rst_n = 1'b1;
+                board_release = $realtime;
+                #(reset_start[index] - $realtime);
+                btn_rst_n = 1'b0;
+            end
+            if (reset_start[index] + reset_length[index] > reset_end)
+                reset_end = reset_start[index] + reset_length[index];
+        end
+        #(reset_end - $realtime);
+        btn_rst_n = 1'b1;
+        board_release = $realtime;
+    end
+
+    // design
+    wire [3:0]  led;
+    wire [3:0]  feed_rxc;
+    wire [15:0] feed_rxd;
+    wire [3:0]  feed_rx_ctl;
+    wire [3:0]  feed_txc;
+    wire [15:0] feed_txd;
+    wire [3:0]  feed_tx_ctl;
+    wire [1:0]  cons_txc;
+    wire [7:0]  cons_txd;
+    wire [1:0]  cons_tx_ctl;
+    wire [1:0]  mdc;
+    wire [1:0]  mdio;
+    wire [5:0]  phy_rst_n;
+    wire        sram0_clk, sram1_clk;
+    wire [19:0] sram0_a, sram1_a;
+    wire [35:0] sram0_dq, sram1_dq;
+    wire [3:0]  sram0_bw_n, sram1_bw_n;
+    wire        sram0_we_n, sram1_we_n;
+    wire        sram0_ce_n, sram1_ce_n;
+    wire        sram0_oe_n, sram1_oe_n;
+    wire        sram0_adv_ld_n, sram1_adv_ld_n;
+    wire        sram0_cke_n, sram1_cke_n;
+    wire        sram0_zz, sram1_zz;
+    wire [7:0]  usb_d;
+    wire        usb_rxf_n;
+    wire        usb_txe_n;
+    wire        usb_rd_n;
+    wire        usb_wr_n;
+    wire        usb_oe_n;
+    wire        usb_siwu_n;
+
+    pullup (mdio[0]);
+    pullup (mdio[1]);
+
+    kob_top dut (
+        .osc_25m(osc_25m), .btn_rst_n(btn_rst_n), .led(led),
+        .feed_rxc(feed_rxc), .feed_rxd(feed_rxd), .feed_rx_ctl(feed_rx_ctl),
+        .feed_txc(feed_txc), .feed_txd(feed_txd), .feed_tx_ctl(feed_tx_ctl),
+        .cons_txc(cons_txc), .cons_txd(cons_txd), .cons_tx_ctl(cons_tx_ctl),
+        .mdc(mdc), .mdio(mdio), .phy_rst_n(phy_rst_n),
+        .sram0_clk(sram0_clk), .sram0_a(sram0_a), .sram0_dq(sram0_dq), .sram0_bw_n(sram0_bw_n),
+        .sram0_we_n(sram0_we_n), .sram0_ce_n(sram0_ce_n), .sram0_oe_n(sram0_oe_n),
+        .sram0_adv_ld_n(sram0_adv_ld_n), .sram0_cke_n(sram0_cke_n), .sram0_zz(sram0_zz),
+        .sram1_clk(sram1_clk), .sram1_a(sram1_a), .sram1_dq(sram1_dq), .sram1_bw_n(sram1_bw_n),
+        .sram1_we_n(sram1_we_n), .sram1_ce_n(sram1_ce_n), .sram1_oe_n(sram1_oe_n),
+        .sram1_adv_ld_n(sram1_adv_ld_n), .sram1_cke_n(sram1_cke_n), .sram1_zz(sram1_zz),
+        .usb_clk(usb_clk), .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+        .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n)
+    );
+
+    // pad drivers, taken from the pin where the netlist has no pad enables left
+    wire [35:0] sram0_fpga_out, sram0_fpga_drive, sram1_fpga_out, sram1_fpga_drive;
+
+`ifdef GATE_LEVEL
+    wire usb_drive = 1'b0;
+
+    genvar pin;
+    generate
+        for (pin = 0; pin < 36; pin = pin + 1) begin : g_pad
+            assign sram0_fpga_drive[pin] = sram0_board.return_drive !== 1'b1 && sram0_dq[pin] !== 1'bz;
+            assign sram1_fpga_drive[pin] = sram1_board.return_drive !== 1'b1 && sram1_dq[pin] !== 1'bz;
+        end
+    endgenerate
+
+    assign sram0_fpga_out = sram0_dq;
+    assign sram1_fpga_out = sram1_dq;
+`else
+    wire usb_drive = |dut.usb_d_oe;
+
+    assign sram0_fpga_out = dut.sram0_dq_o;
+    assign sram0_fpga_drive = dut.sram0_dq_oe;
+    assign sram1_fpga_out = dut.sram1_dq_o;
+    assign sram1_fpga_drive = dut.sram1_dq_oe;
+`endif
+
+    // checks are armed once the board reset has been released for ARM_DELAY
+    reg armed = 1'b0;
+
+    always begin
+        #(100000.0);
+        if (!armed && btn_rst_n === 1'b1 && $realtime - board_release >= ARM_DELAY) begin
+            if (led[0] !== 1'b1)
+                fail("PLLs not locked after the board reset");
+            armed = 1'b1;
+        end
+    end
+
+    always @(negedge btn_rst_n)
+        armed = 1'b0;
+
+    // reset windows, inside which a consumer frame may be cut short
+    reg cut_window = 1'b1;
+
+    always begin
+        #(8000.0);
+        cut_window = btn_rst_n !== 1'b1 || $realtime < board_release + CUT_MARGIN
+                     || bridge.cut_held || $realtime < bridge.cut_release_time + CUT_MARGIN;
+    end
+
+    always @(posedge bridge.cut_held)
+        cut_window = 1'b1;
+
+    always @(negedge btn_rst_n)
+        cut_window = 1'b1;
+
+    // feed PHYs
+    rgmii_source #(.LINE("p0a")) line0 (.rxc(feed_rxc[0]), .rxd(feed_rxd[3:0]), .rx_ctl(feed_rx_ctl[0]));
+    rgmii_source #(.LINE("p0b")) line1 (.rxc(feed_rxc[1]), .rxd(feed_rxd[7:4]), .rx_ctl(feed_rx_ctl[1]));
+    rgmii_source #(.LINE("p1a")) line2 (.rxc(feed_rxc[2]), .rxd(feed_rxd[11:8]), .rx_ctl(feed_rx_ctl[2]));
+    rgmii_source #(.LINE("p1b")) line3 (.rxc(feed_rxc[3]), .rxd(feed_rxd[15:12]), .rx_ctl(feed_rx_ctl[3]));
+
+    // consumer PHYs
+    rgmii_sink #(.PARTITION(0)) port0 (
+        .txc(cons_txc[0]), .txd(cons_txd[3:0]), .tx_ctl(cons_tx_ctl[0]),
+        .armed(armed), .cut_allowed(cut_window), .observed_fd(observed_fd)
+    );
+    rgmii_sink #(.PARTITION(1)) port1 (
+        .txc(cons_txc[1]), .txd(cons_txd[7:4]), .tx_ctl(cons_tx_ctl[1]),
+        .armed(armed), .cut_allowed(cut_window), .observed_fd(observed_fd)
+    );
+
+    // SRAMs behind their board traces
+    // The default delays are the assumed pad output delay (2.5 ns) and trace flight time
+    // (0.35 ns) of the I/O timing budget. Read data returns over the trace alone.
+    integer sram_out_ps = 2850;
+    integer sram_in_ps = 350;
+
+    initial begin
+        if ($value$plusargs("sram_out_ps=%d", sram_out_ps)) ;
+        if ($value$plusargs("sram_in_ps=%d", sram_in_ps)) ;
+    end
+
+    wire        sram0_far_clk, sram0_far_cke_n, sram0_far_zz, sram0_far_ce_n, sram0_far_adv_ld_n;
+    wire        sram0_far_we_n, sram0_far_oe_n, sram0_far_out_enable;
+    wire [3:0]  sram0_far_bw_n;
+    wire [19:0] sram0_far_a;
+    wire [35:0] sram0_far_in, sram0_far_in_drive, sram0_far_out;
+    wire        sram1_far_clk, sram1_far_cke_n, sram1_far_zz, sram1_far_ce_n, sram1_far_adv_ld_n;
+    wire        sram1_far_we_n, sram1_far_oe_n, sram1_far_out_enable;
+    wire [3:0]  sram1_far_bw_n;
+    wire [19:0] sram1_far_a;
+    wire [35:0] sram1_far_in, sram1_far_in_drive, sram1_far_out;
+
+    sram_traces #(.PARTITION(0)) sram0_board (
+        .out_delay_ps(sram_out_ps), .in_delay_ps(sram_in_ps),
+        .clk_pin(sram0_clk), .cke_n_pin(sram0_cke_n), .zz_pin(sram0_zz), .ce_n_pin(sram0_ce_n),
+        .adv_ld_n_pin(sram0_adv_ld_n), .we_n_pin(sram0_we_n), .oe_n_pin(sram0_oe_n), .bw_n_pin(sram0_bw_n),
+        .a_pin(sram0_a), .dq_pin(sram0_dq), .fpga_out(sram0_fpga_out), .fpga_drive(sram0_fpga_drive),
+        .clk(sram0_far_clk), .cke_n(sram0_far_cke_n), .zz(sram0_far_zz), .ce_n(sram0_far_ce_n),
+        .adv_ld_n(sram0_far_adv_ld_n), .we_n(sram0_far_we_n), .oe_n(sram0_far_oe_n), .bw_n(sram0_far_bw_n),
+        .a(sram0_far_a), .dq_in(sram0_far_in), .dq_in_drive(sram0_far_in_drive), .dq_out(sram0_far_out),
+        .dq_out_enable(sram0_far_out_enable)
+    );
+    nbt_sram #(.PARTITION(0)) sram0 (
+        .clk(sram0_far_clk), .cke_n(sram0_far_cke_n), .zz(sram0_far_zz), .ce_n(sram0_far_ce_n),
+        .adv_ld_n(sram0_far_adv_ld_n), .we_n(sram0_far_we_n), .oe_n(sram0_far_oe_n), .bw_n(sram0_far_bw_n),
+        .a(sram0_far_a), .dq_in(sram0_far_in), .dq_in_drive(sram0_far_in_drive), .dq_out(sram0_far_out),
+        .dq_out_enable(sram0_far_out_enable), .armed(armed)
+    );
+
+    sram_traces #(.PARTITION(1)) sram1_board (
+        .out_delay_ps(sram_out_ps), .in_delay_ps(sram_in_ps),
+        .clk_pin(sram1_clk), .cke_n_pin(sram1_cke_n), .zz_pin(sram1_zz), .ce_n_pin(sram1_ce_n),
+        .adv_ld_n_pin(sram1_adv_ld_n), .we_n_pin(sram1_we_n), .oe_n_pin(sram1_oe_n), .bw_n_pin(sram1_bw_n),
+        .a_pin(sram1_a), .dq_pin(sram1_dq), .fpga_out(sram1_fpga_out), .fpga_drive(sram1_fpga_drive),
+        .clk(sram1_far_clk), .cke_n(sram1_far_cke_n), .zz(sram1_far_zz), .ce_n(sram1_far_ce_n),
+        .adv_ld_n(sram1_far_adv_ld_n), .we_n(sram1_far_we_n), .oe_n(sram1_far_oe_n), .bw_n(sram1_far_bw_n),
+        .a(sram1_far_a), .dq_in(sram1_far_in), .dq_in_drive(sram1_far_in_drive), .dq_out(sram1_far_out),
+        .dq_out_enable(sram1_far_out_enable)
+    );
+    nbt_sram #(.PARTITION(1)) sram1 (
+        .clk(sram1_far_clk), .cke_n(sram1_far_cke_n), .zz(sram1_far_zz), .ce_n(sram1_far_ce_n),
+        .adv_ld_n(sram1_far_adv_ld_n), .we_n(sram1_far_we_n), .oe_n(sram1_far_oe_n), .bw_n(sram1_far_bw_n),
+        .a(sram1_far_a), .dq_in(sram1_far_in), .dq_in_drive(sram1_far_in_drive), .dq_out(sram1_far_out),
+        .dq_out_enable(sram1_far_out_enable), .armed(armed)
+    );
+
+    // USB bridge
+    usb_fifo_bridge #(.PROBE(PROBE)) bridge (
+        .clk(usb_clk), .d(usb_d), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n), .rd_n(usb_rd_n), .wr_n(usb_wr_n),
+        .oe_n(usb_oe_n), .siwu_n(usb_siwu_n), .armed(armed), .board_reset(!btn_rst_n),
+        .fpga_drive(usb_drive), .observed_fd(observed_fd)
+    );
+
+    // remaining outputs
+    always @(posedge osc_25m)
+        if (armed) begin
+            if (^led === 1'bx)
+                fail($sformatf("unknown led %b", led));
+            if (^{mdc, phy_rst_n} === 1'bx)
+                fail($sformatf("unknown mdc %b or phy_rst_n %b", mdc, phy_rst_n));
+            if (mdio !== 2'b11)
+                fail("mdio driven");
+        end
+
+    genvar line;
+    generate
+        for (line = 0; line < 4; line = line + 1) begin : g_feed_tx
+            always @(posedge feed_txc[line]) begin
+                #(2000.0);
+                if (armed && ^{feed_txd[4*line+3:4*line], feed_tx_ctl[line]} === 1'bx)
+                    fail("unknown feed_txd or feed_tx_ctl");
+                else if (armed && {feed_txd[4*line+3:4*line], feed_tx_ctl[line]} !== 5'd0)
+                    fail("feed transmit side not idle");
+            end
+        end
+    endgenerate
+
+    // progress
+    real progress_step = 0.0;
+
+    initial begin
+        if ($value$plusargs("progress_us=%f", progress_step) && progress_step > 0.0)
+            forever begin
+                #(progress_step * 1.0e6);
+                $display("%0t tb_top: %0d and %0d frames, %0d host commands", $time, port0.frames,
+                         port1.frames, bridge.answered);
+            end
+    end
+
+    // end of run
+    integer total;
+
+    function automatic quiet(input integer unused);
+        real last;
+        begin
+            last = port0.last_active > port1.last_active ? port0.last_active : port1.last_active;
+            quiet = $realtime - last >= IDLE_TIME && !bridge.busy
+                    && bridge.next_command == bridge.command_count;
+        end
+    endfunction
+
+    // +stop_us cuts a run short for the four-state and netlist checks, without a drain
+    real stop_us = 0.0;
+
+    initial begin
+        wait (settings_read);
+        if ($value$plusargs("stop_us=%f", stop_us) && stop_us > 0.0) begin
+            #(stop_us * 1.0e6);
+            $display("tb_top: run cut at %0.1f us", stop_us);
+        end else begin
+            #(duration * 1000.0);
+            while (!quiet(0) && $realtime < duration * 1000.0 + DRAIN_LIMIT)
+                #(1000000.0);
+            if (!quiet(0))
+                fail("consumer ports or bridge still busy at the drain limit");
+        end
+        $fclose(observed_fd);
+
+        $display("tb_top: lines sent %0d %0d %0d %0d frames, %0d late", line0.frames_sent, line1.frames_sent,
+                 line2.frames_sent, line3.frames_sent,
+                 line0.late_frames + line1.late_frames + line2.late_frames + line3.late_frames);
+        $display("tb_top: ports received %0d and %0d frames, %0d with errors, %0d cut in the preamble",
+                 port0.frames, port1.frames, port0.error_frames + port1.error_frames,
+                 port0.cut_frames + port1.cut_frames);
+        $display("tb_top: SRAM 0 %0d reads %0d writes, SRAM 1 %0d reads %0d writes, %0d reads of never-written words",
+                 sram0.reads, sram0.writes, sram1.reads, sram1.writes, sram0.unwritten_reads + sram1.unwritten_reads);
+        $display("tb_top: bridge %0d of %0d commands answered, %0d abandoned, %0d stall cycles",
+                 bridge.answered, bridge.command_count, bridge.unanswered, bridge.stall_cycles);
+        total = errors + line0.errors + line1.errors + line2.errors + line3.errors + port0.errors + port1.errors
+                + sram0.errors + sram1.errors + sram0_board.errors + sram1_board.errors + bridge.errors;
+        $display("tb_top: simulated %0.1f us", $realtime / 1.0e6);
+        if (total == 0) begin
+            $display("tb_top: PASS");
+            $finish;
+        end else begin
+            $display("tb_top: FAIL, %0d errors", total);
+            $fatal(1, "testbench errors");
+        end
+    end
+
+endmodule

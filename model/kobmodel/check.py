@@ -113,6 +113,9 @@ def check(case_dir, observed_path, expected=None, result=None):
     latencies = [p['latency'] for p in ports.values() if p['latency'] is not None]
     if latencies:
         report.figures['max latency'] = '%.0f ns' % max(latencies)
+    status_latencies = [p['status_latency'] for p in ports.values() if p['status_latency']]
+    if status_latencies:
+        report.figures['max gap status latency'] = '%.0f ns' % max(status_latencies)
     return report
 
 
@@ -214,6 +217,7 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
     model_status = [(d, i) for d, i in zip(model, info) if i['kind'] == 'status']
     observed_status = [item for item in sent if item['delta']['op'] == fm.OP_STATUS]
     status_limit = checks.get('status_limit_ns', en.STATUS_GAP_NS)
+    status_worst = 0.0
     reset_limit = checks.get('reset_status_limit_ns', en.STATUS_LIMIT_NS)
     for index, (delta, extra) in enumerate(model_status):
         if index >= len(observed_status):
@@ -233,6 +237,8 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
             limit = reset_limit
             if extra.get('release_command') in observed_release:
                 trigger = observed_release[extra['release_command']]
+        if extra.get('cause') != 'host':
+            status_worst = max(status_worst, observed_status[index]['last'] - trigger)
         if observed_status[index]['last'] - trigger > limit:
             error('status delta %d (epoch %d) at the pins %.0f ns after its cause, limit %.0f ns'
                   % (index, delta['epoch'], observed_status[index]['last'] - trigger, limit))
@@ -355,7 +361,7 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
                 error('series %d seq %d: delta never sent (op %d)' % (series, delta['seq'], delta['op']))
 
     return {'deltas': len(sent), 'status': len(observed_status), 'data': data_count, 'latency': worst,
-            'sent': sent, 'bad': bad}
+            'status_latency': status_worst, 'sent': sent, 'bad': bad}
 
 
 def extra_first_touch(match, expected_list, entry):

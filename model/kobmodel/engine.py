@@ -33,7 +33,9 @@ STARTUP_NS = 10000.0
 POWER_ON = (0, 1000)
 
 STATUS_LIMIT_NS = 10000.0
-STATUS_GAP_NS = 1100.0 + 80.0 + 4 * CORE_NS
+# design budget for a gap's status delta: the derived 1.1 us with room for the receive crossing
+# and arbiter latency that the estimate leaves out; the requirement allows 10 us
+STATUS_GAP_NS = 2000.0
 STATUS_SPACING_NS = 5000.0
 DIRECTORY_SETTLE_NS = 2000.0
 BOOK_READ_NS = 10000.0

@@ -194,7 +194,8 @@ module spill_engine #(
     always @(posedge clk) begin
         if (rst) begin
             generation <= 1'b0;
-            down_seen <= 1'b0;
+            // an SRAM reset already under way when the core leaves reset has nothing to reissue
+            down_seen <= 1'b1;
             vb_used <= 32'd0;
             vb_head <= 6'd0;
             vb_issue <= 6'd0;

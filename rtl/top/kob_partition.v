@@ -49,31 +49,40 @@ module kob_partition #(
 );
 
     // register decode
+    // each unit gets its own copy of the request, loaded only when the unit is addressed, so the
+    // copies cannot merge and every unit's read mux is driven from nearby registers
     reg        reg_req_q;
-    reg        reg_we_q;
-    reg [2:0]  reg_block_q;
-    reg [5:0]  reg_offset_q;
-    reg [31:0] reg_wdata_q;
     reg        reg_valid_q;
+    reg [2:0]  reg_block_q;
     reg        reg_pending;
     reg [2:0]  reg_block_pending;
+    reg [7:0]  unit_req;
+    reg [7:0]  unit_we;
+    reg [47:0] unit_offset;
+    // the book block takes only the low half of its write data
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [255:0] unit_wdata;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk_core) begin
         reg_req_q <= bus_req && !core_rst;
         if (bus_req) begin
-            reg_we_q <= bus_we;
             reg_block_q <= bus_addr[8:6];
-            reg_offset_q <= bus_addr[5:0];
-            reg_wdata_q <= bus_wdata;
             reg_valid_q <= (bus_addr[11:9] == 3'd0);
         end
     end
 
-    wire [7:0] unit_req;
     genvar block;
     generate
         for (block = 0; block < 8; block = block + 1) begin : g_select
-            assign unit_req[block] = reg_req_q && reg_valid_q && (reg_block_q == block);
+            always @(posedge clk_core) begin
+                unit_req[block] <= bus_req && !core_rst && bus_addr[11:9] == 3'd0 && bus_addr[8:6] == block;
+                if (bus_req && bus_addr[8:6] == block) begin
+                    unit_we[block] <= bus_we;
+                    unit_offset[6*block +: 6] <= bus_addr[5:0];
+                    unit_wdata[32*block +: 32] <= bus_wdata;
+                end
+            end
         end
     endgenerate
 
@@ -127,9 +136,9 @@ module kob_partition #(
         .msg_time(a_time),
         .line_up(line_up[0]),
         .reg_req(unit_req[0]),
-        .reg_we(reg_we_q),
-        .reg_addr(reg_offset_q),
-        .reg_wdata(reg_wdata_q),
+        .reg_we(unit_we[0]),
+        .reg_addr(unit_offset[0 +: 6]),
+        .reg_wdata(unit_wdata[0 +: 32]),
         .reg_rdata(rdata_rx_a)
     );
 
@@ -151,9 +160,9 @@ module kob_partition #(
         .msg_time(b_time),
         .line_up(line_up[1]),
         .reg_req(unit_req[1]),
-        .reg_we(reg_we_q),
-        .reg_addr(reg_offset_q),
-        .reg_wdata(reg_wdata_q),
+        .reg_we(unit_we[1]),
+        .reg_addr(unit_offset[6 +: 6]),
+        .reg_wdata(unit_wdata[32 +: 32]),
         .reg_rdata(rdata_rx_b)
     );
 
@@ -184,9 +193,9 @@ module kob_partition #(
         .fwd_epoch(fwd_epoch),
         .epoch(epoch),
         .reg_req(unit_req[2]),
-        .reg_we(reg_we_q),
-        .reg_addr(reg_offset_q),
-        .reg_wdata(reg_wdata_q),
+        .reg_we(unit_we[2]),
+        .reg_addr(unit_offset[12 +: 6]),
+        .reg_wdata(unit_wdata[64 +: 32]),
         .reg_rdata(rdata_arbiter)
     );
 
@@ -205,9 +214,9 @@ module kob_partition #(
         .op_ready(op_ready),
         .op_data(op_data),
         .reg_req(unit_req[3]),
-        .reg_we(reg_we_q),
-        .reg_addr(reg_offset_q),
-        .reg_wdata(reg_wdata_q),
+        .reg_we(unit_we[3]),
+        .reg_addr(unit_offset[18 +: 6]),
+        .reg_wdata(unit_wdata[96 +: 32]),
         .reg_rdata(rdata_decoder)
     );
 
@@ -225,9 +234,9 @@ module kob_partition #(
             book_series <= 16'd0;
         end else begin
             book_req <= 1'b0;
-            if (unit_req[7] && reg_we_q && reg_offset_q == 6'h00 && !book_busy && !book_req) begin
+            if (unit_req[7] && unit_we[7] && unit_offset[47:42] == 6'h00 && !book_busy && !book_req) begin
                 book_req <= 1'b1;
-                book_series <= reg_wdata_q[15:0];
+                book_series <= unit_wdata[224 +: 16];
                 book_ready <= 1'b0;
             end
             if (book_done)
@@ -245,12 +254,12 @@ module kob_partition #(
 
     always @(posedge clk_core)
         if (unit_req[7])
-            casez (reg_offset_q)
+            casez (unit_offset[47:42])
                 6'h00: rdata_book <= {16'd0, book_series};
                 6'h01: rdata_book <= {29'd0, book_stale && book_ready, book_ready, book_busy || book_req};
                 6'h02: rdata_book <= book_spare[31:0];
                 6'h03: rdata_book <= book_spare[63:32];
-                6'b01????: rdata_book <= book_record[36*reg_offset_q[3:0] +: 32];
+                6'b01????: rdata_book <= book_record[36*unit_offset[45:42] +: 32];
                 default: rdata_book <= 32'd0;
             endcase
 
@@ -293,9 +302,9 @@ module kob_partition #(
         .delta_ready(delta_ready),
         .delta_data(delta_data),
         .reg_req(unit_req[4]),
-        .reg_we(reg_we_q),
-        .reg_addr(reg_offset_q),
-        .reg_wdata(reg_wdata_q),
+        .reg_we(unit_we[4]),
+        .reg_addr(unit_offset[24 +: 6]),
+        .reg_wdata(unit_wdata[128 +: 32]),
         .reg_rdata(rdata_cache)
     );
 
@@ -329,9 +338,9 @@ module kob_partition #(
         .sram_cke_n(sram_cke_n),
         .sram_zz(sram_zz),
         .reg_req(unit_req[5]),
-        .reg_we(reg_we_q),
-        .reg_addr(reg_offset_q),
-        .reg_wdata(reg_wdata_q),
+        .reg_we(unit_we[5]),
+        .reg_addr(unit_offset[30 +: 6]),
+        .reg_wdata(unit_wdata[160 +: 32]),
         .reg_rdata(rdata_spill)
     );
 
@@ -350,9 +359,9 @@ module kob_partition #(
         .rgmii_txd(rgmii_txd),
         .rgmii_tx_ctl(rgmii_tx_ctl),
         .reg_req(unit_req[6]),
-        .reg_we(reg_we_q),
-        .reg_addr(reg_offset_q),
-        .reg_wdata(reg_wdata_q),
+        .reg_we(unit_we[6]),
+        .reg_addr(unit_offset[36 +: 6]),
+        .reg_wdata(unit_wdata[192 +: 32]),
         .reg_rdata(rdata_tx)
     );
 

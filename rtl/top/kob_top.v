@@ -310,7 +310,10 @@ module kob_top (
     // status leds
     reg [24:0] blink;
     always @(posedge clk_core)
-        blink <= blink + 1'b1;
+        if (core_rst)
+            blink <= 25'd0;
+        else
+            blink <= blink + 1'b1;
 
     assign led[0] = pll_a_lock && pll_b_lock;
     assign led[1] = &line_up[1:0];

@@ -7,7 +7,7 @@ STAGE := python3 scripts/stage.py
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all ci lint test test-model test-pins test-units test-top synth pack pnr pnr-seeds bit model mutants long clean
+.PHONY: all ci lint test test-model test-pins test-units test-top synth pack pnr pnr-seeds bit model mutants long coverage gate icarus clean
 
 all: lint test synth pack
 
@@ -18,6 +18,7 @@ test: test-model test-pins test-units test-top
 
 test-model:
 	python3 -m pytest -q tests/model
+	python3 model/check_faults.py
 
 test-pins:
 	python3 -m pytest -q tests/test_pins.py
@@ -58,7 +59,17 @@ mutants:
 	python3 scripts/mutants.py run
 
 long:
-	scripts/run_top.sh long
+	python3 scripts/gen_cases.py --long --duration-us 27000
+	scripts/run_top.sh long build/model/long
+
+coverage:
+	scripts/run_top.sh coverage 90
+
+gate: synth
+	scripts/run_top.sh gate basic
+
+icarus:
+	scripts/run_top.sh icarus resets
 
 clean:
 	rm -rf build/*

@@ -6,7 +6,8 @@ gives a concrete case that broke it, how much that mattered, the change
 that the specification now carries, and the test or run that covers it.
 Rows D1 to D11 came from working the plan's rates, buffers, crossings and
 pins through. Rows S1 to S6 came from a second reading of the plan. A test
-reads planned until it has run and passed.
+shows the result of ``make ci`` and ``make model`` at the commit named in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,8 @@ reads planned until it has run and passed.
      - Frames carry up to 64 deltas (2,114 bytes on the wire, 3.78 M
        deltas/s, 1.2 % above the input).
      - long Verilator run with full frames on all four lines and the
-       normalizer clock 100 ppm fast (planned)
+       normalizer clock 100 ppm fast (run before the final fixes; see the
+       README)
    * - D2
      - A status delta made in the core waits behind up to 71 us of queued
        deltas. Letting it overtake them would send deltas built before the
@@ -35,17 +37,19 @@ reads planned until it has run and passed.
      - The transmit MAC makes the status delta from the synchronized epoch
        and puts it in the next slot of the frame in flight. A delta whose
        build epoch differs from the epoch at send time leaves stale.
-     - gap (planned)
+     - gap (passed)
    * - D3
      - Dirty series X is evicted by Y in the same set and its record waits
        for a cache slot. X misses again at once, is not parked, and refills
        from the older SRAM copy, losing every update since its last
        write-back.
      - high
-     - The victim record is read in the slot of the miss decision, the
-       pending-refill lookup also matches victim series, and a refill of a
-       series still in the victim buffer is served from there.
-     - ``make model``, evict_touch (planned)
+     - The victim record is read in the slot of the miss decision and enters
+       the victim buffer before any later refill is decided, so a refill of
+       a series still in the buffer is served from there. The protocol
+       models show that a victim-series match in the lookup is then
+       unnecessary, and none is built.
+     - ``make model``, evict_touch (passed)
    * - D4
      - Eight misses with dirty victims overflow a 4-record victim buffer (a
        cold bid-then-ask sweep fills it at the 17th miss). A refill read
@@ -55,7 +59,7 @@ reads planned until it has run and passed.
      - A victim buffer of 32 records, a directory stall when it is full, a
        refill read issued only with room for all 16 words, and a stated
        longest run of 119 dirty misses.
-     - dirty_run (planned)
+     - dirty_run (known miss, see the README)
    * - D5
      - Operations carried no sequence number, arrival time or epoch, so a
        delta could not name its cause. A snapshot parked behind a refill
@@ -65,7 +69,7 @@ reads planned until it has run and passed.
      - Operations carry the sequence number, arrival time and epoch of
        their message. A snapshot end compares with its own operation's
        epoch.
-     - snapshot_gap, ``make model`` (planned)
+     - snapshot_gap, ``make model`` (passed)
    * - D6
      - After a long idle, message 100 fails its CRC on A and A delivers 101.
        B has been silent for longer than the hold time, so the gap is
@@ -75,7 +79,7 @@ reads planned until it has run and passed.
      - The hold timer starts when the hole is first seen. A gap is confirmed
        when both lines pass it, when one does and the other is down, or when
        the timer expires.
-     - idle_corrupt (planned)
+     - idle_corrupt (passed)
    * - D7
      - A reset of the SRAM domain alone clears the controller's FIFO read
        pointers while the core's write pointers stay, so old commands and
@@ -86,7 +90,7 @@ reads planned until it has run and passed.
        synchronized into the other and both ports stay not ready. Commands
        and completions carry a generation bit, and outstanding requests are
        issued again.
-     - resets (planned)
+     - resets (passed)
    * - D8
      - A transmit reset ends the frame in flight with a bad FCS after its
        deltas have left the queue, so those book changes never reach the
@@ -94,7 +98,7 @@ reads planned until it has run and passed.
      - high
      - Queue entries are freed only when their frame has left, and the
        unsent frame is sent again with its original delta sequence numbers.
-     - resets (planned)
+     - resets (passed)
    * - D9
      - A heartbeat carrying N, taken while N is expected, advances the
        arbiter, and the real message N is dropped as a duplicate. After a
@@ -103,20 +107,20 @@ reads planned until it has run and passed.
      - medium
      - Heartbeats never advance the expected number. After a reset the
        arbiter takes the first number it sees.
-     - heartbeat_wrap (planned)
+     - heartbeat_wrap (passed)
    * - D10
      - The oscillator in bank 1 reaches only the upper-right PLL, so the
        second PLL cannot take it as drawn.
      - low
      - PLL B takes its reference from a PLL A output, and its lock follows
        PLL A's.
-     - pin check, clock_loss (planned)
+     - pin check, clock_loss (passed)
    * - D11
      - The hit budget allowed 50 ns and 40 ns for the two clock crossings,
        where about 80 ns and 70 ns are realistic.
      - low
      - Budget recomputed at 1.035 us against 1.5 us.
-     - latency, long Verilator run (planned)
+     - latency (passed), long Verilator run (run before the final fixes)
    * - S1
      - A snapshot that loses a message to a gap between its start and its
        end still marks its book fresh.
@@ -124,14 +128,14 @@ reads planned until it has run and passed.
      - The snapshot start stores its own epoch and sets an open bit. The
        end makes the series fresh only when the snapshot is open and the
        stored epoch equals the end's own.
-     - snapshot_gap, ``make model`` (planned)
+     - snapshot_gap, ``make model`` (passed)
    * - S2
      - A way that a refill has just filled can be chosen as a victim before
        the operations parked on it have been replayed.
      - high
      - The way stays pending until the last parked operation of its entry
        has been written.
-     - evict_touch, cache_thrash, ``make model`` (planned)
+     - evict_touch, cache_thrash, ``make model`` (passed)
    * - S3
      - A transmit reset clears the delta queue pointers that the resend
        needs, so the deltas of the aborted frame are lost.
@@ -139,25 +143,43 @@ reads planned until it has run and passed.
      - The freed pointer, the next delta sequence number and the epoch of
        the last status delta sent are reset only by the core and board
        resets.
-     - resets (planned)
+     - resets (passed)
    * - S4
      - A core reset drops queued messages and empties every book, and the
        consumer is not told.
      - high
      - Each consumer port sends a status delta with reason core reset
        whenever the core leaves reset.
-     - resets (planned)
+     - resets (passed)
    * - S5
      - The consumer learns that a partition has gone stale but never that a
        snapshot has made a series fresh again.
      - medium
      - A snapshot end that makes a series fresh sends a snapshot complete
        delta with the stale flag clear.
-     - snapshot_gap (planned)
+     - snapshot_gap (passed)
    * - S6
      - A host book read has no defined path into the cache, and read word by
        word it can mix two versions of a record.
      - medium
      - A book read is an operation of kind read in the directory's stream,
        and the whole record is copied to the book buffer in one slot.
-     - book_reads (planned)
+     - book_reads (passed)
+   * - M1
+     - Found by the pipeline model: a new operation that stalls while
+       holding the cache port keeps out the refill write whose landing
+       would end its stall, and the partition deadlocks.
+     - high
+     - A stalled new operation never holds the port. Refill writes go
+       first, then replays, then new operations.
+     - ``make model`` (the broken variant is caught), cache unit testbench
+       (passed)
+   * - M2
+     - Found by the message model: after an SRAM reset a completion of the
+       old generation is taken for a reissued request, and a refill lands
+       with data that was never read for it.
+     - high
+     - Completions of the old generation are dropped before they are
+       matched with the oldest outstanding request.
+     - ``make model`` (the broken variant is caught), spill unit testbench
+       (passed)

@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+import collections
+import json
+import re
+import sys
+
+# regions on the nextpnr grid, x is the column and y the row, corners inclusive
+REGIONS = {
+    "left": [(2, 2, 47, 93), (48, 23, 63, 93)],
+    "right": [(64, 23, 79, 93), (80, 2, 124, 93)],
+    "top": [(48, 2, 79, 22)],
+}
+
+# instance paths of the flattened netlist, the longest matching path decides
+PLACEMENT = [
+    ("partition0", "left"),
+    ("partition1", "right"),
+    ("host", "top"),
+    ("timer", "top"),
+]
+
+# yosys flattens with a dot, whatever nextpnr uses for its own hierarchy
+DELIMITER = "."
+
+FABRIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B")
+
+# input pins fed from inside the same slice, so driver and sink must share a region
+SLICE_PINS = ("DI", "FCI", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
+
+# highest share of a region's sites of one type that its cells may take
+FILL_LIMIT = 0.8
+
+USAGE = "usage: floorplan.py check PLACED.json\n       nextpnr-ecp5 ... --pre-place floorplan.py"
+
+
+class FloorplanError(Exception):
+    pass
+
+
+def path_of(name, placement=PLACEMENT):
+    best = None
+    for path, _ in placement:
+        if name.startswith(path + DELIMITER) and (best is None or len(path) > len(best)):
+            best = path
+    return best
+
+
+def overlaps(regions):
+    rectangles = [(region, rectangle) for region, group in regions.items() for rectangle in group]
+    faults = []
+    for index, (first, (ax0, ay0, ax1, ay1)) in enumerate(rectangles):
+        for second, (bx0, by0, bx1, by1) in rectangles[index + 1:]:
+            if ax0 <= bx1 and bx0 <= ax1 and ay0 <= by1 and by0 <= ay1:
+                faults.append(f"regions {first} and {second} overlap")
+    return faults
+
+
+def slice_groups(names, links):
+    parent = {name: name for name in names}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for first, second in links:
+        if first in parent and second in parent:
+            parent[root(first)] = root(second)
+    groups = collections.defaultdict(list)
+    for name in names:
+        groups[root(name)].append(name)
+    return [group for group in groups.values() if len(group) > 1]
+
+
+def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
+    region_by_path = dict(placement)
+    faults = overlaps(regions)
+    faults += [f"placement names undefined region {region}"
+               for region in sorted(set(region_by_path.values()) - set(regions))]
+    if faults:
+        raise FloorplanError("; ".join(faults))
+
+    cell_type = {}
+    region_of = {}
+    matched = collections.Counter()
+    skipped = collections.Counter()
+    loose = set(loose)
+    unconnected = 0
+    for name, kind in cells:
+        path = path_of(name, placement)
+        if kind not in FABRIC_TYPES:
+            if path is not None:
+                skipped[kind] += 1
+            continue
+        cell_type[name] = kind
+        if path is None:
+            continue
+        matched[path] += 1
+        if name in loose:
+            unconnected += 1
+        else:
+            region_of[name] = region_by_path[path]
+
+    # a slice group goes whole to the one region named by its members, or stays free
+    adopted = freed = 0
+    for group in slice_groups(list(cell_type), links):
+        named = {region_of[name] for name in group if name in region_of}
+        if len(named) == 1:
+            region = named.pop()
+            for name in group:
+                if name not in region_of:
+                    region_of[name] = region
+                    adopted += 1
+        elif len(named) > 1:
+            for name in group:
+                if region_of.pop(name, None) is not None:
+                    freed += 1
+
+    members = {region: [] for region in regions}
+    for name, region in region_of.items():
+        members[region].append((name, cell_type[name]))
+
+    faults = [f"instance path {path} matched no cell" for path, _ in placement if not matched[path]]
+    faults += [f"region {region} has no cell" for region, group in members.items() if not group]
+    if faults:
+        raise FloorplanError("; ".join(faults))
+    counts = {"matched": matched, "skipped": skipped, "adopted": adopted, "freed": freed, "unconnected": unconnected}
+    return members, counts
+
+
+def region_at(x, y, regions=REGIONS):
+    for region, rectangles in regions.items():
+        for x0, y0, x1, y1 in rectangles:
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                return region
+    return None
+
+
+def demand(members):
+    return {region: collections.Counter(kind for _, kind in group) for region, group in members.items()}
+
+
+def overfull(needed, capacity, limit=FILL_LIMIT):
+    faults = []
+    for region, counts in needed.items():
+        for kind, count in counts.items():
+            sites = capacity[region][kind]
+            if count > limit * sites:
+                faults.append(f"region {region} needs {count} {kind} of {sites} sites, more than {100 * limit:.0f} %")
+    return faults
+
+
+def report(members, counts, capacity, placement=PLACEMENT, regions=REGIONS):
+    for path, region in placement:
+        print(f"floorplan: {path} -> {region}, {counts['matched'][path]} cells")
+    for kind, count in sorted(counts["skipped"].items()):
+        print(f"floorplan: {count} {kind} cells left to their pins")
+    print(f"floorplan: {counts['adopted']} cells joined the region of their slice, "
+          f"{counts['freed']} left free because their slice spans two regions, "
+          f"{counts['unconnected']} left free because they have no connection")
+    needed = demand(members)
+    print("floorplan: region  type          cells  sites   fill")
+    for region in regions:
+        for kind in FABRIC_TYPES:
+            sites = capacity[region][kind]
+            cells = needed[region][kind]
+            if sites or cells:
+                fill = f"{100.0 * cells / sites:5.1f}%" if sites else "    -"
+                print(f"floorplan: {region:7s} {kind:13s} {cells:6d} {sites:6d}  {fill}")
+    sys.stdout.flush()
+
+
+# nextpnr pre-place hook
+
+def apply(context, placement=PLACEMENT, regions=REGIONS):
+    # the cell map's iterator only works in a plain for statement, not in a comprehension
+    cells = []
+    links = []
+    loose = []
+    for name, cell in context.cells:
+        cells.append((name, cell.type))
+        connected = False
+        for pin, port in cell.ports:
+            if port.net is None or port.net.driver.cell is None:
+                continue
+            if pin in SLICE_PINS:
+                links.append((name, port.net.driver.cell.name))
+            for _ in port.net.users:
+                connected = True
+                break
+        if not connected:
+            loose.append(name)
+    members, counts = assign(cells, links, placement, regions, loose)
+
+    capacity = {region: collections.Counter() for region in regions}
+    extra_bels = {region: [] for region in regions}
+    for bel in context.getBels():
+        location = context.getBelLocation(bel)
+        region = region_at(location.x, location.y, regions)
+        if region is None:
+            continue
+        bel_type = context.getBelType(bel)
+        if bel_type in FABRIC_TYPES:
+            capacity[region][bel_type] += 1
+        x0, y0, x1, y1 = regions[region][0]
+        if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+            extra_bels[region].append(bel)
+
+    faults = overfull(demand(members), capacity)
+    if faults:
+        raise FloorplanError("; ".join(faults))
+
+    # regions are made only once every check has passed, so a failed run constrains nothing
+    for region, rectangles in regions.items():
+        context.createRectangularRegion(region, *rectangles[0])
+        for bel in extra_bels[region]:
+            context.addBelToRegion(region, bel)
+    for region, group in members.items():
+        for name, _ in group:
+            context.constrainCellToRegion(name, region)
+
+    report(members, counts, capacity, placement, regions)
+
+
+# check of a placed netlist written by nextpnr --write
+
+BEL_LOCATION = re.compile(r"X(\d+)/Y(\d+)/")
+
+
+def netlist_cells(netlist):
+    modules = netlist["modules"]
+    top = next(name for name, module in modules.items() if module.get("attributes", {}).get("top"))
+    cells = modules[top]["cells"]
+    driver = {}
+    users = collections.Counter()
+    for name, cell in cells.items():
+        for pin, direction in cell.get("port_directions", {}).items():
+            for bit in cell.get("connections", {}).get(pin, []):
+                if direction == "output":
+                    driver[bit] = name
+                else:
+                    users[bit] += 1
+    links = []
+    loose = []
+    for name, cell in cells.items():
+        connections = cell.get("connections", {})
+        for pin in SLICE_PINS:
+            links += [(name, driver[bit]) for bit in connections.get(pin, []) if bit in driver]
+        if not any(bit in driver and users[bit] for bits in connections.values() for bit in bits):
+            loose.append(name)
+    return cells, links, loose
+
+
+def check_placement(netlist, placement=PLACEMENT, regions=REGIONS):
+    cells, links, loose = netlist_cells(netlist)
+    cell_list = [(name, cell["type"]) for name, cell in cells.items()]
+    members, counts = assign(cell_list, links, placement, regions, loose)
+    inside = collections.Counter()
+    faults = []
+    for region, group in members.items():
+        for name, _ in group:
+            bel = cells[name].get("attributes", {}).get("NEXTPNR_BEL", "")
+            location = BEL_LOCATION.match(bel)
+            if not location:
+                faults.append(f"{name} is not placed")
+            elif region_at(int(location.group(1)), int(location.group(2)), {region: regions[region]}) is None:
+                faults.append(f"{name} at X{location.group(1)}/Y{location.group(2)} is outside region {region}")
+            else:
+                inside[region] += 1
+    return inside, faults
+
+
+def main(argv):
+    if len(argv) != 2 or argv[0] != "check":
+        print(USAGE, file=sys.stderr)
+        return 2
+    try:
+        with open(argv[1]) as handle:
+            netlist = json.load(handle)
+        inside, faults = check_placement(netlist)
+    except (OSError, ValueError, KeyError, StopIteration, FloorplanError) as error:
+        print(f"floorplan check: {argv[1]}: {error!r}", file=sys.stderr)
+        return 1
+    for region in REGIONS:
+        print(f"floorplan check: {inside[region]} cells inside {region}")
+    for fault in faults[:20]:
+        print(f"floorplan check: {fault}", file=sys.stderr)
+    if len(faults) > 20:
+        print(f"floorplan check: {len(faults) - 20} more faults", file=sys.stderr)
+    return 1 if faults else 0
+
+
+if "ctx" in globals():
+    apply(globals()["ctx"])
+elif __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

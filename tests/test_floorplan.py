@@ -1,0 +1,306 @@
+import importlib.util
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "floorplan.py"
+
+spec = importlib.util.spec_from_file_location("floorplan", SCRIPT)
+floorplan = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(floorplan)
+
+# the instance names of kob_top around a little logic and one block RAM per unit
+DESIGN = """
+module fp_unit (input wire clk, input wire [35:0] d, output reg [35:0] q);
+    reg [35:0] mix;
+    reg [35:0] memory [0:511];
+    reg [8:0]  address;
+    reg [35:0] word;
+    always @(posedge clk) begin
+        mix <= d ^ {d[0], d[35:1]} ^ (mix & {mix[34:0], mix[35]});
+        address <= address + 9'd1;
+        memory[address] <= mix;
+        word <= memory[address ^ 9'h0A5];
+        q <= word ^ mix;
+    end
+endmodule
+
+module fp_partition (input wire clk, input wire [35:0] d, output wire [35:0] q);
+    wire [35:0] middle;
+    fp_unit cache (.clk(clk), .d(d), .q(middle));
+    fp_unit spill (.clk(clk), .d(middle), .q(q));
+endmodule
+
+module fp_top (input wire clk, input wire [35:0] d, output wire [35:0] q);
+    wire [35:0] left, right, stamp;
+    fp_unit timer (.clk(clk), .d(d), .q(stamp));
+    fp_partition partition0 (.clk(clk), .d(stamp), .q(left));
+    fp_partition PARTITION1 (.clk(clk), .d(stamp ^ 36'h5A5A5A5A5), .q(right));
+    fp_unit host (.clk(clk), .d(left ^ right), .q(q));
+endmodule
+"""
+
+
+def synthesize(tmp_path, second="partition1"):
+    source = tmp_path / "fp_top.v"
+    source.write_text(DESIGN.replace("PARTITION1", second))
+    netlist = tmp_path / "fp_top.json"
+    result = subprocess.run(["yosys", "-q", "-p", f"read_verilog {source}; synth_ecp5 -top fp_top -json {netlist}"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return netlist
+
+
+def place(tmp_path, netlist):
+    placed = tmp_path / "placed.json"
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--out-of-context",
+               "--placer", "static", "--threads", "1", "--seed", "1", "--json", str(netlist),
+               "--pre-place", str(SCRIPT), "--no-route", "--write", str(placed), "--log", str(tmp_path / "pnr.log")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr, placed
+
+
+def cell_names(names, cell_type="TRELLIS_COMB"):
+    return [(name, cell_type) for name in names]
+
+
+# region logic
+
+def test_every_path_lands_in_its_region():
+    cells = cell_names(["partition0.cache.a", "partition0.line_a.b", "partition1.spill.c",
+                        "host.d", "timer.e", "stage1_req", "$PACKER_GND"])
+    members, counts = floorplan.assign(cells)
+    assert [name for name, _ in members["left"]] == ["partition0.cache.a", "partition0.line_a.b"]
+    assert [name for name, _ in members["right"]] == ["partition1.spill.c"]
+    assert [name for name, _ in members["top"]] == ["host.d", "timer.e"]
+    assert counts["matched"]["partition0"] == 2 and not counts["skipped"]
+
+
+def test_renamed_instance_fails():
+    cells = cell_names(["partition0.cache.a", "part1.cache.b", "host.c", "timer.d"])
+    with pytest.raises(floorplan.FloorplanError, match="instance path partition1 matched no cell"):
+        floorplan.assign(cells)
+
+
+def test_slash_delimiter_fails():
+    cells = cell_names(["partition0/cache/a", "partition1/cache/b", "host/c", "timer/d"])
+    with pytest.raises(floorplan.FloorplanError, match="instance path partition0 matched no cell"):
+        floorplan.assign(cells)
+
+
+def test_path_needs_the_delimiter():
+    cells = cell_names(["partition0.a", "partition10.b", "partition1.c", "host.d", "timer.e"])
+    members, _ = floorplan.assign(cells)
+    assert [name for name, _ in members["right"]] == ["partition1.c"]
+
+
+def test_longest_path_wins():
+    placement = floorplan.PLACEMENT + [("partition0.spill", "sram")]
+    regions = dict(floorplan.REGIONS, sram=[(2, 94, 3, 94)])
+    cells = cell_names(["partition0.cache.a", "partition0.spill.b", "partition1.c", "host.d", "timer.e"])
+    members, _ = floorplan.assign(cells, (), placement, regions)
+    assert [name for name, _ in members["sram"]] == ["partition0.spill.b"]
+    assert [name for name, _ in members["left"]] == ["partition0.cache.a"]
+
+
+def test_empty_region_fails():
+    regions = dict(floorplan.REGIONS, spare=[(2, 94, 3, 94)])
+    cells = cell_names(["partition0.a", "partition1.b", "host.c", "timer.d"])
+    with pytest.raises(floorplan.FloorplanError, match="region spare has no cell"):
+        floorplan.assign(cells, (), floorplan.PLACEMENT, regions)
+
+
+def test_overlapping_regions_fail():
+    regions = dict(floorplan.REGIONS, top=[(40, 2, 79, 22)])
+    cells = cell_names(["partition0.a", "partition1.b", "host.c", "timer.d"])
+    with pytest.raises(floorplan.FloorplanError, match="regions left and top overlap"):
+        floorplan.assign(cells, (), floorplan.PLACEMENT, regions)
+
+
+def test_pin_cells_are_left_alone():
+    cells = [("partition0.a", "TRELLIS_COMB"), ("partition0.line_a.ddr", "IOLOGIC"),
+             ("partition1.b", "DP16KD"), ("host.c", "TRELLIS_FF"), ("timer.d", "TRELLIS_FF")]
+    members, counts = floorplan.assign(cells)
+    assert counts["skipped"]["IOLOGIC"] == 1
+    assert all(cell_type != "IOLOGIC" for cells in members.values() for _, cell_type in cells)
+
+
+def test_shared_slice_across_partitions_stays_free():
+    # yosys merged one decode lut of both partitions, and it feeds the flip-flop of partition 0 through DI
+    cells = [("partition1.valid_LUT4_Z", "TRELLIS_COMB"), ("partition0.valid_TRELLIS_FF_Q", "TRELLIS_FF"),
+             ("partition1.valid_TRELLIS_FF_Q", "TRELLIS_FF"), ("partition0.a", "TRELLIS_COMB"),
+             ("partition1.b", "TRELLIS_COMB"), ("host.c", "TRELLIS_FF"), ("timer.d", "TRELLIS_FF")]
+    links = [("partition0.valid_TRELLIS_FF_Q", "partition1.valid_LUT4_Z")]
+    members, counts = floorplan.assign(cells, links)
+    constrained = {name for group in members.values() for name, _ in group}
+    assert "partition1.valid_LUT4_Z" not in constrained and "partition0.valid_TRELLIS_FF_Q" not in constrained
+    assert "partition1.valid_TRELLIS_FF_Q" in constrained
+    assert counts["freed"] == 2
+
+
+def test_slice_partner_joins_its_region():
+    cells = [("usb_rxf_n_LUT4_Z", "TRELLIS_COMB"), ("host.state_TRELLIS_FF_Q", "TRELLIS_FF"),
+             ("count_CCU2C_S0$CCU2_COMB1", "TRELLIS_COMB"), ("partition0.count_CCU2C_S0$CCU2_COMB0", "TRELLIS_COMB"),
+             ("partition1.a", "TRELLIS_COMB"), ("timer.b", "TRELLIS_FF"), ("stage1_req", "TRELLIS_FF")]
+    links = [("host.state_TRELLIS_FF_Q", "usb_rxf_n_LUT4_Z"),
+             ("count_CCU2C_S0$CCU2_COMB1", "partition0.count_CCU2C_S0$CCU2_COMB0")]
+    members, counts = floorplan.assign(cells, links)
+    assert ("usb_rxf_n_LUT4_Z", "TRELLIS_COMB") in members["top"]
+    assert ("count_CCU2C_S0$CCU2_COMB1", "TRELLIS_COMB") in members["left"]
+    assert all(name != "stage1_req" for group in members.values() for name, _ in group)
+    assert counts["adopted"] == 2 and counts["freed"] == 0
+
+
+def test_regions_tile_the_logic_grid():
+    columns, rows = range(2, 125), range(2, 94)
+    assert all(floorplan.region_at(x, y) is not None for x in columns for y in rows)
+    assert not floorplan.overlaps(floorplan.REGIONS)
+    assert floorplan.region_at(63, 50) == "left" and floorplan.region_at(64, 50) == "right"
+    assert floorplan.region_at(60, 5) == "top" and floorplan.region_at(0, 50) is None
+
+
+def test_fill_limit():
+    capacity = {"left": {"DP16KD": 101}}
+    assert floorplan.overfull({"left": {"DP16KD": 80}}, capacity) == []
+    assert floorplan.overfull({"left": {"DP16KD": 81}}, capacity) == [
+        "region left needs 81 DP16KD of 101 sites, more than 80 %"]
+
+
+# nextpnr hook against a recording context
+
+class Location:
+    def __init__(self, x, y):
+        self.x, self.y = x, y
+
+
+class Cell:
+    def __init__(self, cell_type, name=None):
+        self.type = cell_type
+        self.name = name
+        self.ports = [("Z", Port(self))]
+
+
+class Net:
+    def __init__(self, driver, users):
+        self.driver = type("PortRef", (), {"cell": driver})()
+        self.users = [None] * users
+
+
+class Port:
+    def __init__(self, driver, users=1):
+        self.net = Net(driver, users)
+
+
+class RecordingContext:
+    def __init__(self, names, sites=4):
+        self.cells = [(name, Cell("TRELLIS_COMB", name)) for name in names]
+        self.bels = [(x, y) for x in (10, 60, 70, 100) for y in (5, 50) for _ in range(sites)]
+        self.calls = []
+
+    def getBels(self):
+        return list(range(len(self.bels)))
+
+    def getBelLocation(self, bel):
+        return Location(*self.bels[bel])
+
+    def getBelType(self, bel):
+        return "TRELLIS_COMB"
+
+    def createRectangularRegion(self, *arguments):
+        self.calls.append(("region",) + arguments)
+
+    def addBelToRegion(self, region, bel):
+        self.calls.append(("bel", region, self.bels[bel]))
+
+    def constrainCellToRegion(self, name, region):
+        self.calls.append(("cell", name, region))
+
+
+def test_hook_builds_regions_and_constrains():
+    context = RecordingContext(["partition0.a", "partition1.b", "host.c", "timer.d", "stage1_req"])
+    floorplan.apply(context)
+    assert ("region", "left", 2, 2, 47, 93) in context.calls
+    assert ("bel", "left", (60, 50)) in context.calls
+    assert ("bel", "right", (100, 5)) in context.calls
+    constrained = sorted(call[1:] for call in context.calls if call[0] == "cell")
+    assert constrained == [("host.c", "top"), ("partition0.a", "left"), ("partition1.b", "right"), ("timer.d", "top")]
+
+
+def test_hook_follows_slice_pins():
+    context = RecordingContext(["partition0.a", "partition1.b", "host.c", "timer.d", "usb_rxf_n_LUT4_Z"])
+    cells = dict(context.cells)
+    cells["host.c"].ports += [("DI", Port(cells["usb_rxf_n_LUT4_Z"])), ("M", Port(cells["partition0.a"]))]
+    floorplan.apply(context)
+    assert ("cell", "usb_rxf_n_LUT4_Z", "top") in context.calls
+    assert ("cell", "partition0.a", "left") in context.calls
+
+
+def test_hook_leaves_unconnected_cells_free():
+    # nextpnr seeds a cell without connections at a random site whatever its region, and the annealer then
+    # searches forever for a site of its region near that one
+    context = RecordingContext(["partition0.a", "partition0.mem$RAMW_BLOCK0", "partition1.b", "host.c", "timer.d"])
+    dict(context.cells)["partition0.mem$RAMW_BLOCK0"].ports = [("A", Port(None, users=0))]
+    floorplan.apply(context)
+    constrained = [call[1] for call in context.calls if call[0] == "cell"]
+    assert "partition0.a" in constrained and "partition0.mem$RAMW_BLOCK0" not in constrained
+
+
+def test_hook_leaves_design_untouched_on_fault():
+    context = RecordingContext(["partition0.a", "host.c", "timer.d"])
+    with pytest.raises(floorplan.FloorplanError):
+        floorplan.apply(context)
+    assert context.calls == []
+
+
+def test_hook_refuses_overfull_region():
+    names = [f"partition0.cell{index}" for index in range(10)] + ["partition1.a", "host.b", "timer.c"]
+    context = RecordingContext(names)
+    with pytest.raises(floorplan.FloorplanError, match="region left needs 10 TRELLIS_COMB of 12 sites"):
+        floorplan.apply(context)
+    assert context.calls == []
+
+
+# placement check
+
+def placed_netlist(cells):
+    names = list(cells)
+    netlist_cells = {}
+    for index, name in enumerate(names):
+        netlist_cells[name] = {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": cells[name]},
+                               "port_directions": {"A": "input", "Z": "output"},
+                               "connections": {"A": [(index + 1) % len(names) + 2], "Z": [index + 2]}}
+    return {"modules": {"fp_top": {"attributes": {"top": "00000000000000000000000000000001"},
+                                   "cells": netlist_cells}}}
+
+
+def test_check_finds_a_stray_cell():
+    netlist = placed_netlist({"partition0.a": "X10/Y50/SLICEA", "partition1.b": "X30/Y50/SLICEA",
+                              "host.c": "X60/Y5/SLICEA", "timer.d": "X61/Y5/SLICEB"})
+    inside, faults = floorplan.check_placement(netlist)
+    assert faults == ["partition1.b at X30/Y50 is outside region right"]
+    assert inside["left"] == 1 and inside["top"] == 2
+
+
+# nextpnr on a small netlist
+
+def test_nextpnr_places_cells_in_their_regions(tmp_path):
+    code, text, placed = place(tmp_path, synthesize(tmp_path))
+    assert code == 0, text
+    assert "floorplan: partition0 -> left" in text and "floorplan: timer -> top" in text
+    netlist = json.loads(placed.read_text())
+    inside, faults = floorplan.check_placement(netlist)
+    assert not faults, faults[:10]
+    assert inside["left"] and inside["right"] and inside["top"]
+    check = subprocess.run([sys.executable, str(SCRIPT), "check", str(placed)], capture_output=True, text=True)
+    assert check.returncode == 0, check.stdout + check.stderr
+
+
+def test_nextpnr_stops_on_renamed_instance(tmp_path):
+    code, text, placed = place(tmp_path, synthesize(tmp_path, second="partition_1"))
+    assert code != 0
+    assert "instance path partition1 matched no cell" in text
+    assert not placed.exists()

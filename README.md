@@ -54,7 +54,79 @@ Flow stages are redone when the content of their inputs changes.
 
 ## Status
 
-Figures and their run are in runs/. What is met and what is open is listed
-below, with the commit its figures come from.
+Figures below come from commit 21a3922 unless a row says otherwise. The
+full-size run is recorded in runs/01-first-full-size.md.
+
+| Item | State |
+|---|---|
+| Specification, interface, pin plan, clock and reset plan, I/O budgets, floorplan, review table | written |
+| Murphi models (make model) | both models pass in five configurations, each under five minutes; 20 broken variants caught |
+| Reference model and its unit tests | 110 tests pass; checker self-test 34 of 34 |
+| Pin check | passes on constraints/kob.lpf; 25 bad inputs each rejected |
+| Unit testbenches | 8 of 8 pass under Icarus and Verilator |
+| Top-level testbench, 13 CI cases against the model | 12 pass, dirty_run is a known miss |
+| Planted faults | 3 of 3 caught (tests/mutants.tsv) |
+| make ci | passes in 10 min 27 s on this machine (stages cold) |
+| Synthesis of the whole image | 25,053 LUT4, 2,692 CCU2C, 346 distributed RAM, 29,612 FF, 96 EBR, 2 PLL (31,821 LUT equivalent against the 51,000 estimate) |
+| Packing for the device | passes with every port on its pin and standard |
+| Out-of-context unit timing | every unit meets its target on the heap placer (table below) |
+| Full-size place and route | not routed: router2 does not converge on the congestion around each partition's cache; no clock is met at the placement estimate |
+| Hold, cross-domain routed delays, bitstream | not checked, because no run has routed |
+| Second release (crossed and locked flags, age) | not built |
+
+Out-of-context timing, heap placer, one seed each unless stated:
+
+| Unit | Clock | Target | Achieved |
+|---|---|---|---|
+| cache_unit | clk_core | 117 MHz | 130.9 MHz (seeds 2 to 4: 136.9, 128.4, 124.8) |
+| rx_line | rx_clk, clk_core | 167, 117 MHz | 185.9, 168.0 MHz |
+| arbiter | clk_core | 117 MHz | 133.4 MHz |
+| spill_unit | clk_core, clk_sram | 117, 200 MHz | 123.4, 202.6 MHz (clk_sram 199.7 and 183.6 on seeds 2 and 3, before the FIFO full flag was registered) |
+| tx_port | clk_tx, clk_core | 167, 117 MHz | 190.0, 165.7 MHz |
+| host_unit | clk_host, clk_core | 80, 117 MHz | 148.7, 288.9 MHz |
 
 ## Known issues
+
+Each entry is a missed target, a failing or waived test, a part not yet
+built or a known weakness.
+
+1. The full image does not route. router2 leaves 2,600 to 12,000 overused
+   wires and oscillates; router1, on an earlier netlist, still had 67,051
+   of 166,618 arcs to route after 32 minutes. The
+   router heat map puts the congestion on the wide record datapath of each
+   partition's cache (shift selects of the book update, the 576-bit change
+   compare, park-queue pointers) and on the victim buffer staging mux. The
+   placement estimates are 67 to 72 MHz for clk_core (87.5), 88 to 90 MHz
+   for clk_sram (150), 101 to 112 MHz for clk_tx (125) and 108 to 124 MHz
+   for the receive clocks (125). Timing closure, hold and the routed
+   cross-domain delays are therefore open.
+2. The static placer never resolves block RAM overlap on this design (stuck
+   at 33 % for the whole image and 47 % for the cache unit alone), so the
+   flow uses the heap placer.
+3. dirty_run fails its coverage expectations. The SRAM controller reaches 95 %
+   efficiency, so the victim buffer never fills at line rate and the second
+   run shows no clean stall; the first run shows 2,682 stall cycles from the
+   16-cycle victim staging, where the case expects none. The buffer-full
+   stall is covered only by the cache and spill unit testbenches, and the
+   miss bound of the longest dirty run is not measured at the pins.
+4. The gap status delta reached the pins 1,262 ns after confirmation in the
+   gap case, more than the plan's estimate of about 1.1 us. The checker
+   holds it to a 2 us design budget; the requirement allows 10 us. A
+   consumer that waits for the frame check sequence of a 64-delta frame can
+   see the status up to 17.3 us after confirmation.
+5. I/O timing rests on assumed device and data-sheet figures (marked in
+   doc/io_timing.rst). The RGMII transmit margin is 0.15 ns. The 1.8 V
+   drive settings are not applied by nextpnr, which sets DRIVE only on
+   3.3 V pins. The USB data output enable stays in a fabric register.
+6. The gap epoch is 16 bits, so a quiet series could look fresh again after
+   65,536 confirmed gaps.
+7. A refill run served only from the victim buffer stalls from about the
+   59th miss at line rate, because the buffer's single read port carries
+   both the copy and the write-back.
+8. Counter events within a few cycles of a domain reset can be lost.
+9. The long full-rate Verilator run and line coverage were last measured
+   before the final fixes (2,380 us, all 15,090 deltas matched; 94.9 % of
+   RTL lines); the four-state Icarus run and the netlist smoke test have
+   been run on basic and resets only.
+10. The second release (crossed-book and locked-book flags, per-series age)
+    is not built.

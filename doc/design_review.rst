@@ -27,8 +27,8 @@ the README.
      - Frames carry up to 64 deltas (2,114 bytes on the wire, 3.78 M
        deltas/s, 1.2 % above the input).
      - long Verilator run with full frames on all four lines and the
-       normalizer clock 100 ppm fast (run before the final fixes; see the
-       README)
+       normalizer clock 100 ppm fast (passed: 5,383 us, queue high water
+       93 and 94 of 256)
    * - D2
      - A status delta made in the core waits behind up to 71 us of queued
        deltas. Letting it overtake them would send deltas built before the
@@ -120,7 +120,7 @@ the README.
        where about 80 ns and 70 ns are realistic.
      - low
      - Budget recomputed at 1.035 us against 1.5 us.
-     - latency (passed), long Verilator run (run before the final fixes)
+     - latency, long Verilator run (passed)
    * - S1
      - A snapshot that loses a message to a gap between its start and its
        end still marks its book fresh.

@@ -68,6 +68,7 @@ runs/01-first-full-size.md.
 | Top-level testbench, 13 CI cases against the model | 12 pass, dirty_run is a known miss |
 | Planted faults | 3 of 3 caught (tests/mutants.tsv) |
 | Long full-rate Verilator run (make long) | 5,383 us of full 46-message frames on all four lines, line 0A 100 ppm fast: all 37,538 deltas match, delta queue high water 93 and 94 of 256, victim buffer high water 4 (commit 025b9bd) |
+| Four-state Icarus run, netlist smoke test | resets and basic pass, no unknown control output after reset (commit 0e2ce28) |
 | Line coverage of the top-level testbench (make coverage) | 94.9 % (1,954 of 2,059 RTL lines) against the 90 % target (commit 025b9bd) |
 | make ci | passes in 10 min 27 s on this machine (stages cold) |
 | Synthesis of the whole image | 25,053 LUT4, 2,692 CCU2C, 346 distributed RAM, 29,612 FF, 96 EBR, 2 PLL (31,821 LUT equivalent against the 51,000 estimate) |
@@ -127,8 +128,9 @@ built or a known weakness.
    59th miss at line rate, because the buffer's single read port carries
    both the copy and the write-back.
 8. Counter events within a few cycles of a domain reset can be lost.
-9. The four-state Icarus run and the netlist smoke test have been run on
-   the basic and resets cases only, before the final fixes. The long run
-   reads the queue high water once, at its end.
+9. The four-state Icarus run (make icarus, resets case) and the netlist
+   smoke test (make gate, basic case) passed at commit 0e2ce28 but run
+   outside make ci, on one case each. The long run reads the queue high
+   water once, at its end.
 10. The second release (crossed-book and locked-book flags, per-series age)
     is not built.

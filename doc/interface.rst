@@ -43,11 +43,15 @@ cons_txd[7:0]      out transmit data, bits 3:0 of a byte at the rising edge and
                        bits 7:4 at the falling edge
 cons_tx_ctl[1:0]   out TX_EN at the rising edge, TX_EN xor TX_ER at the falling
                        edge. TX_ER is never asserted.
-mdc[1:0]           out low, port 0 for the left PHYs and port 1 for the right
-mdio[1:0]          io  never driven, held high by the board
+mdc[1:0]           out management clock, 2.0 MHz during a transaction and low
+                       otherwise, port 0 for the left PHYs and port 1 for the
+                       right
+mdio[1:0]          io  management data, driven only by the MDIO master while
+                       it sends, held high by the board otherwise
 phy_rst_n[5:0]     out PHY resets, active low: 0 feed 0A, 1 feed 0B, 2 consumer
                        0, 3 feed 1A, 4 feed 1B, 5 consumer 1
-sramP_clk          out ``clk_sram`` forwarded, 150 MHz
+sramP_clk          out ``clk_sram_rd`` forwarded, 150 MHz, 225 degrees after
+                       ``clk_sram``
 sramP_a[19:0]      out word address ``{series, word}``
 sramP_dq[35:0]     io  record word, bit ``j`` of the word on ``dq[j]``
 sramP_bw_n[3:0]    out byte write enables, ``bw_n[k]`` covers ``dq[9k + 8:9k]``,
@@ -82,9 +86,9 @@ All six ``phy_rst_n`` outputs are low from the board reset until PLL A has
 been locked for ``PHY_RESET_CYCLES`` cycles of ``clk_tx`` (a parameter of
 the reset controller, default 1,250,000 or 10 ms, which a testbench can
 shorten). A later loss of lock and ``RESET_CONTROL`` leave them high, so the
-feed links stay up. The engine does not use MDIO, so every PHY must come up
-from its strap pins in 1000 Mb/s RGMII mode with its receive and transmit
-clock delays enabled.
+feed links stay up. Every PHY must come up from its strap pins in 1000 Mb/s
+RGMII mode with its receive and transmit clock delays enabled. The host can
+read and change PHY registers through ``MDIO_COMMAND`` and ``MDIO_STATUS``.
 
 The SRAM samples every address and control at the rising edge of
 ``sramP_clk``. An access starts at an edge with ``ce_n`` and ``adv_ld_n``

@@ -98,7 +98,8 @@ Port               Dir Width  Meaning
 ================== === ====== ============================================
 clk_core, core_rst in  1
 clk_sram, sram_rst in  1
-clk_sram_rd        in  1      read capture clock (phase of clk_sram)
+clk_sram_rd        in  1      clock forwarded to the SRAM, 225 degrees after
+                              clk_sram; every pad register runs on clk_sram
 miss_*, fill_*     --  --     as at cache_unit
 sram_clk           out 1      forwarded clock pad output (ODDRX1F inside)
 sram_a             out 20

@@ -4,11 +4,13 @@ import json
 import re
 import sys
 
-# regions on the nextpnr grid, x is the column and y the row, corners inclusive
+# regions on the nextpnr grid as (x0, y0, x1, y1), x is the column and y the row, corners inclusive
+# keep each region one rectangle, because the placer's refinement never finished on the full image with
+# L-shaped regions
 REGIONS = {
-    "left": [(2, 2, 47, 93), (48, 23, 63, 93)],
-    "right": [(64, 23, 79, 93), (80, 2, 124, 93)],
-    "top": [(48, 2, 79, 22)],
+    "left": (2, 2, 63, 93),
+    "right": (64, 2, 124, 93),
+    "top": (48, 2, 79, 22),
 }
 
 # instance paths of the flattened netlist, the longest matching path decides
@@ -45,13 +47,30 @@ def path_of(name, placement=PLACEMENT):
     return best
 
 
-def overlaps(regions):
-    rectangles = [(region, rectangle) for region, group in regions.items() for rectangle in group]
-    faults = []
-    for index, (first, (ax0, ay0, ax1, ay1)) in enumerate(rectangles):
-        for second, (bx0, by0, bx1, by1) in rectangles[index + 1:]:
+def inside(x, y, rectangle):
+    x0, y0, x1, y1 = rectangle
+    return x0 <= x <= x1 and y0 <= y <= y1
+
+
+def overlapping(regions):
+    pairs = []
+    names = list(regions)
+    for index, first in enumerate(names):
+        ax0, ay0, ax1, ay1 = regions[first]
+        for second in names[index + 1:]:
+            bx0, by0, bx1, by1 = regions[second]
             if ax0 <= bx1 and bx0 <= ax1 and ay0 <= by1 and by0 <= ay1:
-                faults.append(f"regions {first} and {second} overlap")
+                pairs.append((first, second))
+    return pairs
+
+
+def malformed(regions):
+    faults = []
+    for region, rectangle in regions.items():
+        if len(rectangle) != 4 or not all(isinstance(value, int) for value in rectangle):
+            faults.append(f"region {region} is not one rectangle (x0, y0, x1, y1)")
+        elif rectangle[0] > rectangle[2] or rectangle[1] > rectangle[3]:
+            faults.append(f"region {region} has its corners swapped")
     return faults
 
 
@@ -75,7 +94,7 @@ def slice_groups(names, links):
 
 def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
     region_by_path = dict(placement)
-    faults = overlaps(regions)
+    faults = malformed(regions)
     faults += [f"placement names undefined region {region}"
                for region in sorted(set(region_by_path.values()) - set(regions))]
     if faults:
@@ -129,22 +148,25 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
     return members, counts
 
 
-def region_at(x, y, regions=REGIONS):
-    for region, rectangles in regions.items():
-        for x0, y0, x1, y1 in rectangles:
-            if x0 <= x <= x1 and y0 <= y <= y1:
-                return region
-    return None
-
-
 def demand(members):
     return {region: collections.Counter(kind for _, kind in group) for region, group in members.items()}
 
 
-def overfull(needed, capacity, limit=FILL_LIMIT):
+def overfull(needed, capacity, regions=REGIONS, limit=FILL_LIMIT):
+    # the cells of a smaller region also count against every larger region that it overlaps, so the limit
+    # holds wherever they settle in the overlap
+    def area(region):
+        x0, y0, x1, y1 = regions[region]
+        return (x1 - x0 + 1) * (y1 - y0 + 1)
+
+    shared = {region: [region] for region in regions}
+    for first, second in overlapping(regions):
+        smaller, larger = sorted((first, second), key=area)
+        shared[larger].append(smaller)
     faults = []
-    for region, counts in needed.items():
-        for kind, count in counts.items():
+    for region in regions:
+        for kind in FABRIC_TYPES:
+            count = sum(needed[other][kind] for other in shared[region])
             sites = capacity[region][kind]
             if count > limit * sites:
                 faults.append(f"region {region} needs {count} {kind} of {sites} sites, more than {100 * limit:.0f} %")
@@ -194,28 +216,22 @@ def apply(context, placement=PLACEMENT, regions=REGIONS):
     members, counts = assign(cells, links, placement, regions, loose)
 
     capacity = {region: collections.Counter() for region in regions}
-    extra_bels = {region: [] for region in regions}
     for bel in context.getBels():
-        location = context.getBelLocation(bel)
-        region = region_at(location.x, location.y, regions)
-        if region is None:
-            continue
         bel_type = context.getBelType(bel)
-        if bel_type in FABRIC_TYPES:
-            capacity[region][bel_type] += 1
-        x0, y0, x1, y1 = regions[region][0]
-        if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
-            extra_bels[region].append(bel)
+        if bel_type not in FABRIC_TYPES:
+            continue
+        location = context.getBelLocation(bel)
+        for region, rectangle in regions.items():
+            if inside(location.x, location.y, rectangle):
+                capacity[region][bel_type] += 1
 
-    faults = overfull(demand(members), capacity)
+    faults = overfull(demand(members), capacity, regions)
     if faults:
         raise FloorplanError("; ".join(faults))
 
     # regions are made only once every check has passed, so a failed run constrains nothing
-    for region, rectangles in regions.items():
-        context.createRectangularRegion(region, *rectangles[0])
-        for bel in extra_bels[region]:
-            context.addBelToRegion(region, bel)
+    for region, rectangle in regions.items():
+        context.createRectangularRegion(region, *rectangle)
     for region, group in members.items():
         for name, _ in group:
             context.constrainCellToRegion(name, region)
@@ -256,7 +272,7 @@ def check_placement(netlist, placement=PLACEMENT, regions=REGIONS):
     cells, links, loose = netlist_cells(netlist)
     cell_list = [(name, cell["type"]) for name, cell in cells.items()]
     members, counts = assign(cell_list, links, placement, regions, loose)
-    inside = collections.Counter()
+    placed = collections.Counter()
     faults = []
     for region, group in members.items():
         for name, _ in group:
@@ -264,11 +280,11 @@ def check_placement(netlist, placement=PLACEMENT, regions=REGIONS):
             location = BEL_LOCATION.match(bel)
             if not location:
                 faults.append(f"{name} is not placed")
-            elif region_at(int(location.group(1)), int(location.group(2)), {region: regions[region]}) is None:
+            elif not inside(int(location.group(1)), int(location.group(2)), regions[region]):
                 faults.append(f"{name} at X{location.group(1)}/Y{location.group(2)} is outside region {region}")
             else:
-                inside[region] += 1
-    return inside, faults
+                placed[region] += 1
+    return placed, faults
 
 
 def main(argv):

@@ -1,3 +1,4 @@
+import collections
 import importlib.util
 import json
 import subprocess
@@ -100,7 +101,7 @@ def test_path_needs_the_delimiter():
 
 def test_longest_path_wins():
     placement = floorplan.PLACEMENT + [("partition0.spill", "sram")]
-    regions = dict(floorplan.REGIONS, sram=[(2, 94, 3, 94)])
+    regions = dict(floorplan.REGIONS, sram=(2, 80, 20, 93))
     cells = cell_names(["partition0.cache.a", "partition0.spill.b", "partition1.c", "host.d", "timer.e"])
     members, _ = floorplan.assign(cells, (), placement, regions)
     assert [name for name, _ in members["sram"]] == ["partition0.spill.b"]
@@ -108,17 +109,20 @@ def test_longest_path_wins():
 
 
 def test_empty_region_fails():
-    regions = dict(floorplan.REGIONS, spare=[(2, 94, 3, 94)])
+    regions = dict(floorplan.REGIONS, spare=(2, 80, 20, 93))
     cells = cell_names(["partition0.a", "partition1.b", "host.c", "timer.d"])
     with pytest.raises(floorplan.FloorplanError, match="region spare has no cell"):
         floorplan.assign(cells, (), floorplan.PLACEMENT, regions)
 
 
-def test_overlapping_regions_fail():
-    regions = dict(floorplan.REGIONS, top=[(40, 2, 79, 22)])
+def test_region_must_be_one_rectangle():
     cells = cell_names(["partition0.a", "partition1.b", "host.c", "timer.d"])
-    with pytest.raises(floorplan.FloorplanError, match="regions left and top overlap"):
-        floorplan.assign(cells, (), floorplan.PLACEMENT, regions)
+    shaped = dict(floorplan.REGIONS, left=[(2, 2, 47, 93), (48, 23, 63, 93)])
+    with pytest.raises(floorplan.FloorplanError, match="region left is not one rectangle"):
+        floorplan.assign(cells, (), floorplan.PLACEMENT, shaped)
+    swapped = dict(floorplan.REGIONS, top=(79, 2, 48, 22))
+    with pytest.raises(floorplan.FloorplanError, match="region top has its corners swapped"):
+        floorplan.assign(cells, (), floorplan.PLACEMENT, swapped)
 
 
 def test_pin_cells_are_left_alone():
@@ -155,19 +159,32 @@ def test_slice_partner_joins_its_region():
     assert counts["adopted"] == 2 and counts["freed"] == 0
 
 
-def test_regions_tile_the_logic_grid():
-    columns, rows = range(2, 125), range(2, 94)
-    assert all(floorplan.region_at(x, y) is not None for x in columns for y in rows)
-    assert not floorplan.overlaps(floorplan.REGIONS)
-    assert floorplan.region_at(63, 50) == "left" and floorplan.region_at(64, 50) == "right"
-    assert floorplan.region_at(60, 5) == "top" and floorplan.region_at(0, 50) is None
+def test_halves_tile_the_logic_grid():
+    left, right, top = floorplan.REGIONS["left"], floorplan.REGIONS["right"], floorplan.REGIONS["top"]
+    for x in range(2, 125):
+        for y in range(2, 94):
+            assert floorplan.inside(x, y, left) != floorplan.inside(x, y, right)
+    assert floorplan.inside(63, 50, left) and floorplan.inside(64, 50, right)
+    assert floorplan.inside(48, 2, top) and floorplan.inside(79, 22, top) and not floorplan.inside(60, 23, top)
+    assert sorted(floorplan.overlapping(floorplan.REGIONS)) == [("left", "top"), ("right", "top")]
 
 
 def test_fill_limit():
-    capacity = {"left": {"DP16KD": 101}}
-    assert floorplan.overfull({"left": {"DP16KD": 80}}, capacity) == []
-    assert floorplan.overfull({"left": {"DP16KD": 81}}, capacity) == [
+    regions = {"left": floorplan.REGIONS["left"]}
+    capacity = {"left": collections.Counter(DP16KD=101)}
+    assert floorplan.overfull({"left": collections.Counter(DP16KD=80)}, capacity, regions) == []
+    assert floorplan.overfull({"left": collections.Counter(DP16KD=81)}, capacity, regions) == [
         "region left needs 81 DP16KD of 101 sites, more than 80 %"]
+
+
+def test_overlapping_regions_share_their_sites():
+    capacity = {"left": collections.Counter(TRELLIS_COMB=100), "right": collections.Counter(TRELLIS_COMB=100),
+                "top": collections.Counter(TRELLIS_COMB=50)}
+    needed = {"left": collections.Counter(TRELLIS_COMB=70), "right": collections.Counter(TRELLIS_COMB=70),
+              "top": collections.Counter(TRELLIS_COMB=20)}
+    assert floorplan.overfull(needed, capacity) == [
+        "region left needs 90 TRELLIS_COMB of 100 sites, more than 80 %",
+        "region right needs 90 TRELLIS_COMB of 100 sites, more than 80 %"]
 
 
 # nextpnr hook against a recording context
@@ -213,9 +230,6 @@ class RecordingContext:
     def createRectangularRegion(self, *arguments):
         self.calls.append(("region",) + arguments)
 
-    def addBelToRegion(self, region, bel):
-        self.calls.append(("bel", region, self.bels[bel]))
-
     def constrainCellToRegion(self, name, region):
         self.calls.append(("cell", name, region))
 
@@ -223,9 +237,8 @@ class RecordingContext:
 def test_hook_builds_regions_and_constrains():
     context = RecordingContext(["partition0.a", "partition1.b", "host.c", "timer.d", "stage1_req"])
     floorplan.apply(context)
-    assert ("region", "left", 2, 2, 47, 93) in context.calls
-    assert ("bel", "left", (60, 50)) in context.calls
-    assert ("bel", "right", (100, 5)) in context.calls
+    regions = [call[1:] for call in context.calls if call[0] == "region"]
+    assert regions == [("left", 2, 2, 63, 93), ("right", 64, 2, 124, 93), ("top", 48, 2, 79, 22)]
     constrained = sorted(call[1:] for call in context.calls if call[0] == "cell")
     assert constrained == [("host.c", "top"), ("partition0.a", "left"), ("partition1.b", "right"), ("timer.d", "top")]
 
@@ -257,9 +270,9 @@ def test_hook_leaves_design_untouched_on_fault():
 
 
 def test_hook_refuses_overfull_region():
-    names = [f"partition0.cell{index}" for index in range(10)] + ["partition1.a", "host.b", "timer.c"]
+    names = [f"partition0.cell{index}" for index in range(12)] + ["partition1.a", "host.b", "timer.c"]
     context = RecordingContext(names)
-    with pytest.raises(floorplan.FloorplanError, match="region left needs 10 TRELLIS_COMB of 12 sites"):
+    with pytest.raises(floorplan.FloorplanError, match="region left needs 14 TRELLIS_COMB of 16 sites"):
         floorplan.apply(context)
     assert context.calls == []
 

@@ -57,7 +57,7 @@ D+1   settle: the registered replay choice        record as read loaded from the
       catches up with the decision                bank, directory write of slot n
 D+2   pick: replay ready, else the head operation price, quantity and epoch
                                                   compares registered
-D+3   lookup: directory read address, compare    decode: level selects, valid
+D+3   lookup: directory read address, compare     decode: level selects, valid
       with the refill series of all 8 entries     bits, delta fields, changed
 D+4   read: directory output registered, entry    commit: write-back data, delta,
       matches reduced                             miss request, book buffer

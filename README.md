@@ -134,3 +134,7 @@ built or a known weakness.
    water once, at its end.
 10. The second release (crossed-book and locked-book flags, per-series age)
     is not built.
+11. The floorplan (scripts/floorplan.py) is not yet usable on the full
+    image: with its L-shaped partition regions the heap placer's annealing
+    refinement made no progress for 40 minutes (run try_d in
+    runs/01-first-full-size.md).

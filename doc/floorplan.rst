@@ -3,11 +3,11 @@ Floorplan
 
 The image is placed in three regions of the LFE5U-85F fabric. Partition 0
 takes the left half of the die and partition 1 the right half, each next to
-its own SRAM and PHY pins. The host block and the time base take a strip at
-the top centre, next to the USB bridge pins, and cut a notch out of the top
-of both halves. ``scripts/floorplan.py`` creates the regions in nextpnr-ecp5
-before placement and constrains every logic cell of those instances to its
-region.
+its own SRAM and PHY pins. The host block and the time base are confined to
+a strip at the top centre, below the USB bridge pins, which overlaps the
+inner top corners of both halves. ``scripts/floorplan.py`` creates the
+regions in nextpnr-ecp5 before placement and constrains the logic cells of
+those instances to them.
 
 Device grid
 -----------
@@ -51,50 +51,61 @@ Bank Edge   Position                Signals
 Regions
 -------
 
-Corners are inclusive. The three regions tile the logic grid without
-overlap, so their capacities add up to the device.
+Each region is one rectangle, with inclusive corners.
 
-====== =============================== ============== ====== ====== ===
-Region Rectangles                      Instances      LUTs   FFs    EBR
-====== =============================== ============== ====== ====== ===
-left   x 2 to 47, y 2 to 93 and        ``partition0`` 39,728 39,728 101
-       x 48 to 63, y 23 to 93
-right  x 64 to 79, y 23 to 93 and      ``partition1`` 39,048 39,048 94
-       x 80 to 124, y 2 to 93
-top    x 48 to 79, y 2 to 22           ``host``,      4,864  4,864  13
-                                       ``timer``
-====== =============================== ============== ====== ====== ===
+====== ========================= ============== ====== ====== ===
+Region Rectangle                 Instances      LUTs   FFs    EBR
+====== ========================= ============== ====== ====== ===
+left   x 2 to 63, y 2 to 93      ``partition0`` 42,160 42,160 108
+right  x 64 to 124, y 2 to 93    ``partition1`` 41,480 41,480 100
+top    x 48 to 79, y 2 to 22     ``host``,      4,864  4,864  13
+                                 ``timer``
+====== ========================= ============== ====== ====== ===
 
-The capacities are the sites that nextpnr finds inside each region. The
-script prints them with every run.
+The capacities are the sites that nextpnr finds inside each region, and the
+script prints them with every run. The two halves tile the logic grid, and
+the top strip lies inside them, so its sites are counted in the halves as
+well. Partition logic may use the strip, but the host block and the time
+base may use nothing else.
 
 The split between the halves falls between columns 63 and 64, in the middle
-of the 123 logic columns, so the two halves differ by less than 2 % in LUTs.
-The left half has more block RAM because the block RAM columns are not
+of the 123 logic columns, so the two halves differ by 680 LUTs (1.6 %). The
+left half has more block RAM because the block RAM columns are not
 symmetric about the centre. The top strip spans 32 columns centred on the
-die and reaches down to the first block RAM row (y 22), so that each half
-gives up the same 2,432 LUT sites to it and the strip holds 13 block RAMs.
-Its right end lies under the bridge pins and its centre sits between the two
-partitions, which the register bus and the time base both have to reach.
+split, 16 from each half, and reaches down to the first block RAM row (y 22),
+so that it holds 13 block RAMs. Its right end lies under the bridge pins and
+its centre sits between the two partitions, which the register bus and the
+time base both have to reach.
+
+The strip overlaps the halves instead of being cut out of them, because the
+placer stalls on other shapes. With L-shaped partition regions (the halves
+less the strip) the heap placer finished its analytic phase on the full
+image, but its refinement made no progress for about 30 minutes after its
+tenth iteration, and the parallel refinement none for 8 minutes after its
+first, when the runs were stopped. The likely cause is that nextpnr bounds
+the moves of a cell by the bounding box of its region, which for an
+L-shaped region includes the notch. The script therefore accepts only one
+rectangle per region.
 
 The cells of a region may take at most 80 % of its sites of any type (the
 fill limit), which leaves the placer room to pack slices around control
-sets and carry chains. The unit estimates of the requirements give each
-partition 24,000 LUTs and 59 block RAMs and the host block 3,000 LUTs and 4
-block RAMs.
+sets and carry chains. The cells of a smaller region count against every
+larger region that it overlaps, so the host block counts against both
+halves. The unit estimates of the requirements give each partition 24,000
+LUTs and 59 block RAMs and the host block 3,000 LUTs and 4 block RAMs.
 
-====== =========== ======== =========== ========
-Region LUTs        LUT fill Block RAM   EBR fill
-====== =========== ======== =========== ========
-left   24,000      60.4 %   59          58.4 %
-right  24,000      61.5 %   59          62.8 %
-top    3,000       61.7 %   4           30.8 %
-====== =========== ======== =========== ========
+====== ============ ======== =========== ========
+Region LUTs         LUT fill Block RAM   EBR fill
+====== ============ ======== =========== ========
+left   27,000       64.0 %   63          58.3 %
+right  27,000       65.1 %   63          63.0 %
+top    3,000        61.7 %   4           30.8 %
+====== ============ ======== =========== ========
 
 The second release extends the cache and builder units by under a tenth.
 Taking the whole directory, cache and transmit estimate of 14,000 LUTs, that
 adds at most 1,400 LUTs per partition and brings the right region to
-65.0 %, still inside the fill limit.
+68.5 %, still inside the fill limit.
 
 Placement rules
 ---------------
@@ -144,12 +155,17 @@ input pins ``DI``, ``FCI``, ``FXA``, ``FXB``, ``WD`` and ``WAD0`` to
 ``WAD3`` into slice groups. A group whose named cells all belong to one
 region goes there whole, which also pulls in a partner named after a
 top-level net. A group whose cells name two regions is left free. This
-happens because Yosys merges identical logic across the partitions: the
-decode of ``bus_addr[11:9]`` in ``kob_partition`` is one LUT, named in
-partition 1, that feeds the ``reg_valid_q`` flip-flop of partition 0 through
-``DI``. Constraining it with partition 1 leaves nextpnr no legal site for
-it, and the heap placer then spends hundreds of millions of attempts before
-it gives up on that cell.
+happens because Yosys merges identical logic across the partitions. In one
+netlist the decode of the register address that both partitions made from
+the same pipeline registers became a single LUT, named in partition 1, that
+fed the ``reg_valid_q`` flip-flop of partition 0 through ``DI``.
+Constrained with partition 1 it had no legal site, and the heap placer spent
+250,375,437 attempts on it before it stopped with an error.
+
+A cell with no connection at all, such as the ``$RAMW_BLOCK`` placeholders
+that nextpnr adds for distributed RAM, is left free too. The heap placer
+puts such a cell on a random site without looking at its region, so a
+constraint would gain nothing and only leave the cell outside its region.
 
 The receive MACs and the SRAM controllers get no region of their own. Their
 pins are fixed, so the placer already draws them to their banks, and a
@@ -161,32 +177,39 @@ Running
 The floorplan is applied by adding ``--pre-place scripts/floorplan.py`` to
 the nextpnr-ecp5 command of the full image, for example::
 
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static \
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer heap \
         --json build/synth/kob_top.json --lpf constraints/kob.lpf \
-        --pre-place scripts/floorplan.py --write build/pnr/placed.json ...
+        --pre-place scripts/floorplan.py --write build/pnr/routed.json ...
 
 The script prints the cells matched by each instance path and a table of
 cells and sites per region and cell type::
 
-    floorplan: partition0 -> left, 50125 cells
-    floorplan: 884 cells joined the region of their slice, 4 left free because their slice spans two regions
+    floorplan: partition0 -> left, 30434 cells
+    floorplan: 1133 cells joined the region of their slice
+    floorplan: 12 cells left free because their slice spans two regions, 692 because they have no connection
     floorplan: region  type          cells  sites   fill
-    floorplan: left    TRELLIS_COMB   26852  39728   67.6%
+    floorplan: left    TRELLIS_COMB   16112  42160   38.2%
 
 It stops nextpnr with an error, before any region is created, when:
 
 - an instance path matches no cell, for example after an instance was
   renamed or the netlist was written with another delimiter,
 - a region receives no cell,
-- two regions overlap,
+- a region is not one rectangle or has its corners swapped,
 - the cells of a region exceed the fill limit.
 
-A placed netlist written with ``--write`` is checked with::
+A netlist written with ``--write`` is checked with::
 
-    python3 scripts/floorplan.py check build/pnr/placed.json
+    python3 scripts/floorplan.py check build/pnr/routed.json
 
-which reads the bel of every constrained cell and exits with status 1 if any
-lies outside its region or if an instance path matched no placed cell.
+which reads the bel of every constrained cell. It exits with status 1 if a
+cell lies more than 3 tiles outside its region, is not placed, or if an
+instance path matched no cell. Cells up to 3 tiles outside are listed as
+displaced. The annealer that refines the placement moves a cell onto a
+chosen site and puts the cell it finds there on the old site without
+checking that cell's region. Its moves start at a radius of 3 tiles and
+shrink, which sets the margin. This leaves a few cells next to a region's
+edge, 7 of them in the full image.
 
 Verification
 ------------
@@ -198,68 +221,74 @@ the instance names of ``kob_top`` and one block RAM per unit. It checks that
 every constrained cell is placed inside its region, and that nextpnr stops
 with the unmatched path when ``partition1`` is renamed.
 
-The full image could not be placed yet, because the cache and spill units
-do not exist. A stand-in of full size was built from the units that
-elaborate (receive lines, arbiter, decoder, transmit port, host block, time
-base, clocks and reset controller) and two stand-in units in place of
-``cache_unit`` and ``spill_unit``. These wrap the real ``cache_level`` and
-``spill_sram`` modules and add registered logic and block RAM until the
-image reaches about the estimated size: 54,295 ``TRELLIS_COMB``, 47,916
-flip-flops and 122 block RAMs after packing. The stand-in is not kept in the
-repository. Every run used the pin file and seed 1, and the heap runs used
-``--threads 1``.
+The full image was placed and routed with the options of ``scripts/pnr.sh``
+(heap placer at density 0.7, router2, seed 1) and ``--threads 1``, once with
+the floorplan and once without. After packing it has 33,733
+``TRELLIS_COMB``, 29,591 flip-flops and 96 block RAMs. The frequencies after
+placement are nextpnr's estimates before routing.
 
-=============== ========= ====================================================
-Placer          Floorplan Outcome
-=============== ========= ====================================================
-static          yes       Stopped after 12 minutes. The block RAM overlap of
-                          the analytic phase stayed at 26.2 % from about
-                          iteration 600 to iteration 1,972, so legalisation
-                          never started.
-static          no        The same stall, at the same overlap.
-heap            yes,      No legal site for the shared ``reg_valid_q``
-                without   decode LUT. Stopped after 250,375,437 attempts on
-                slice     that one cell.
-                groups
-heap            yes       Placed. All 102,008 constrained cells lie inside
-                          their regions (``floorplan.py check``).
-heap            no        Placed. 5,595 of the same cells lie outside the
-                          regions: 4,930 partition cells in the top strip
-                          (mostly receive line logic), 607 across the centre
-                          line and 58 host and time base cells outside the
-                          strip.
-=============== ========= ====================================================
+=============================== =============== ================
+Figure                          Without regions With the regions
+=============================== =============== ================
+HeAP placer time                156 s           165 s
+SA refinement time              329 s           360 s
+constrained cells more than 3   1,397           0
+tiles outside their region
+cells displaced by 1 to 3 tiles 1,691           7
+clk_core after placement        67.0 MHz        73.1 MHz
+clk_sram after placement        90.1 MHz        83.6 MHz
+clk_tx after placement          112.3 MHz       102.0 MHz
+routing                         about 5,000     routed after 59
+                                overused wires  router2 iterations
+                                from iteration
+                                9 to 22, then
+                                stopped
+clk_core routed                 not routed      70.6 MHz
+clk_sram routed                 not routed      106.5 MHz
+clk_tx routed                   not routed      114.1 MHz
+rx_clk[0] to rx_clk[3] routed   not routed      134.5 to 158.6 MHz
+clk_host routed                 not routed      96.1 MHz
+=============================== =============== ================
 
-The two heap placements compare as follows. The frequencies are nextpnr's
-estimates after placement, before routing.
+Without regions, 1,832 cells of partition 1 were placed in the left half and
+1,205 of the 1,311 host and time base cells outside the strip, between
+columns 26 and 85 and down to row 40. A single seed was run, so the
+difference in routing is not yet a measured property of the floorplan.
 
-========================= =============== ================
-Figure                    Without regions With the regions
-========================= =============== ================
-HeAP placer time          561 s           1,746 s
-of which legalisation     386 s           1,559 s
-SA refinement time        626 s           663 s
-clk_core                  48.8 MHz        52.1 MHz
-clk_sram                  77.9 MHz        73.6 MHz
-clk_tx                    84.1 MHz        77.5 MHz
-rx_clk[0]                 120.6 MHz       121.3 MHz
-rx_clk[1]                 121.4 MHz       84.7 MHz
-rx_clk[2]                 79.3 MHz        93.5 MHz
-rx_clk[3]                 97.3 MHz        98.0 MHz
-clk_host                  109.2 MHz       138.2 MHz
-========================= =============== ================
+The routed image with the floorplan still fails clk_core, clk_sram and
+clk_tx. The worst path of each starts at a reset flip-flop that serves both
+partitions and spends most of its time crossing the die: ``core_rst`` of
+``kob_top`` at (52, 8) with 7.3 ns of routing to the spill engine of
+partition 0 (14.2 ns in all), and the SRAM and transmit resets, whose
+flip-flops Yosys merged into one cell named in partition 0, with 8.3 ns and
+7.6 ns of routing to partition 1. A registered copy of each reset inside
+each partition, kept from merging, would take these paths off the centre
+line.
 
-Without regions the heap placer already keeps 99 % of each partition's
-cells on its own half, because the pins pull them there. The regions
-remove the remaining mixing at the centre line and keep the top strip for
-the host block and time base, at three times the HeAP placement time. On the
-stand-in they neither help nor hurt the estimated frequencies as a whole.
-The stand-in logic is not timed like the real units, so these figures show
-only that the floorplan is feasible at full size.
+Two other layouts were placed on the same image and rejected. L-shaped
+partition regions stalled the placer, as described under Regions. Disjoint
+regions (the strip as a column from x 56 to 71 and y 2 to 45, the
+partitions beside it and the lower centre in no region) still left one cell
+displaced, pushed out of the centre columns the 6,516 partition cells that
+the placer without regions had put there, and did not route: router2
+overuse rose from 5,164 at iteration 19 to 7,115 at iteration 30.
 
-ROUTING
+A stand-in of the estimated size was placed as well, built before the
+cache and spill units existed: the receive, arbiter, decoder, transmit,
+host, time base, clock and reset units of that time, and two stand-in units
+that wrap ``cache_level`` and ``spill_sram`` and add registered logic and
+block RAM. It packs to 54,295 ``TRELLIS_COMB``, 47,916 flip-flops and 122
+block RAMs, and the layout takes 63.2 % of the LUTs and 56.5 % of the block
+RAMs of the left half and 64.1 % and 61.0 % of the right half. The stand-in
+is not kept in the repository. With the layout above, the heap placer's
+legaliser made no progress in its third iteration for more than 30 minutes,
+and the run was stopped. An earlier L-shaped layout placed the same
+stand-in with every constrained cell inside its region, in 1,746 s of
+analytic placement against 561 s without regions. On this stand-in the
+static placer never reached legalisation, with or without the floorplan:
+the block RAM overlap of its analytic phase stayed at 26.2 % from about
+iteration 600 to iteration 1,972.
 
-The real image has not been placed with the floorplan. Placement with the
-static placer at full size, other seeds, sub-regions for the receive MACs
-and SRAM controllers, and hold and clock-crossing checks under the
-floorplan were not run.
+Other seeds, the static placer on the full image, sub-regions for the
+receive MACs and SRAM controllers, and hold and clock-crossing checks under
+the floorplan were not run.

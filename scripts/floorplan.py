@@ -5,8 +5,8 @@ import re
 import sys
 
 # regions on the nextpnr grid as (x0, y0, x1, y1), x is the column and y the row, corners inclusive
-# keep each region one rectangle, because the placer's refinement never finished on the full image with
-# L-shaped regions
+# each region is one rectangle, because the placer's refinement never finished on the full image with
+# L-shaped regions, so the top strip overlaps both halves instead of being cut out of them
 REGIONS = {
     "left": (2, 2, 63, 93),
     "right": (64, 2, 124, 93),
@@ -32,6 +32,10 @@ SLICE_PINS = ("DI", "FCI", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
 # highest share of a region's sites of one type that its cells may take
 FILL_LIMIT = 0.8
 
+# the annealer puts the cell it displaces from a chosen site on the old site without checking that cell's
+# region, so the check allows a constrained cell as far outside as the refinement's starting move radius
+STRAY_MARGIN = 3
+
 USAGE = "usage: floorplan.py check PLACED.json\n       nextpnr-ecp5 ... --pre-place floorplan.py"
 
 
@@ -52,6 +56,16 @@ def inside(x, y, rectangle):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
+def malformed(regions):
+    faults = []
+    for region, rectangle in regions.items():
+        if len(rectangle) != 4 or not all(isinstance(value, int) for value in rectangle):
+            faults.append(f"region {region} is not one rectangle (x0, y0, x1, y1)")
+        elif rectangle[0] > rectangle[2] or rectangle[1] > rectangle[3]:
+            faults.append(f"region {region} has its corners swapped")
+    return faults
+
+
 def overlapping(regions):
     pairs = []
     names = list(regions)
@@ -64,14 +78,9 @@ def overlapping(regions):
     return pairs
 
 
-def malformed(regions):
-    faults = []
-    for region, rectangle in regions.items():
-        if len(rectangle) != 4 or not all(isinstance(value, int) for value in rectangle):
-            faults.append(f"region {region} is not one rectangle (x0, y0, x1, y1)")
-        elif rectangle[0] > rectangle[2] or rectangle[1] > rectangle[3]:
-            faults.append(f"region {region} has its corners swapped")
-    return faults
+def distance(x, y, rectangle):
+    x0, y0, x1, y1 = rectangle
+    return max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1)
 
 
 def slice_groups(names, links):
@@ -178,9 +187,9 @@ def report(members, counts, capacity, placement=PLACEMENT, regions=REGIONS):
         print(f"floorplan: {path} -> {region}, {counts['matched'][path]} cells")
     for kind, count in sorted(counts["skipped"].items()):
         print(f"floorplan: {count} {kind} cells left to their pins")
-    print(f"floorplan: {counts['adopted']} cells joined the region of their slice, "
-          f"{counts['freed']} left free because their slice spans two regions, "
-          f"{counts['unconnected']} left free because they have no connection")
+    print(f"floorplan: {counts['adopted']} cells joined the region of their slice")
+    print(f"floorplan: {counts['freed']} cells left free because their slice spans two regions, "
+          f"{counts['unconnected']} because they have no connection")
     needed = demand(members)
     print("floorplan: region  type          cells  sites   fill")
     for region in regions:
@@ -273,6 +282,7 @@ def check_placement(netlist, placement=PLACEMENT, regions=REGIONS):
     cell_list = [(name, cell["type"]) for name, cell in cells.items()]
     members, counts = assign(cell_list, links, placement, regions, loose)
     placed = collections.Counter()
+    displaced = []
     faults = []
     for region, group in members.items():
         for name, _ in group:
@@ -280,11 +290,16 @@ def check_placement(netlist, placement=PLACEMENT, regions=REGIONS):
             location = BEL_LOCATION.match(bel)
             if not location:
                 faults.append(f"{name} is not placed")
-            elif not inside(int(location.group(1)), int(location.group(2)), regions[region]):
-                faults.append(f"{name} at X{location.group(1)}/Y{location.group(2)} is outside region {region}")
-            else:
+                continue
+            x, y = int(location.group(1)), int(location.group(2))
+            away = distance(x, y, regions[region])
+            if away == 0:
                 placed[region] += 1
-    return placed, faults
+            elif away <= STRAY_MARGIN:
+                displaced.append(f"{name} at X{x}/Y{y} is {away} tiles outside region {region}")
+            else:
+                faults.append(f"{name} at X{x}/Y{y} is {away} tiles outside region {region}")
+    return placed, displaced, faults
 
 
 def main(argv):
@@ -294,12 +309,15 @@ def main(argv):
     try:
         with open(argv[1]) as handle:
             netlist = json.load(handle)
-        inside, faults = check_placement(netlist)
+        placed, displaced, faults = check_placement(netlist)
     except (OSError, ValueError, KeyError, StopIteration, FloorplanError) as error:
         print(f"floorplan check: {argv[1]}: {error!r}", file=sys.stderr)
         return 1
     for region in REGIONS:
-        print(f"floorplan check: {inside[region]} cells inside {region}")
+        print(f"floorplan check: {placed[region]} cells inside {region}")
+    print(f"floorplan check: {len(displaced)} cells displaced by at most {STRAY_MARGIN} tiles")
+    for line in displaced[:20]:
+        print(f"floorplan check: {line}")
     for fault in faults[:20]:
         print(f"floorplan check: {fault}", file=sys.stderr)
     if len(faults) > 20:

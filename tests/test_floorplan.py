@@ -101,7 +101,7 @@ def test_path_needs_the_delimiter():
 
 def test_longest_path_wins():
     placement = floorplan.PLACEMENT + [("partition0.spill", "sram")]
-    regions = dict(floorplan.REGIONS, sram=(2, 80, 20, 93))
+    regions = dict(floorplan.REGIONS, left=(2, 2, 55, 79), sram=(2, 80, 55, 93))
     cells = cell_names(["partition0.cache.a", "partition0.spill.b", "partition1.c", "host.d", "timer.e"])
     members, _ = floorplan.assign(cells, (), placement, regions)
     assert [name for name, _ in members["sram"]] == ["partition0.spill.b"]
@@ -109,7 +109,7 @@ def test_longest_path_wins():
 
 
 def test_empty_region_fails():
-    regions = dict(floorplan.REGIONS, spare=(2, 80, 20, 93))
+    regions = dict(floorplan.REGIONS, spare=(56, 80, 71, 93))
     cells = cell_names(["partition0.a", "partition1.b", "host.c", "timer.d"])
     with pytest.raises(floorplan.FloorplanError, match="region spare has no cell"):
         floorplan.assign(cells, (), floorplan.PLACEMENT, regions)
@@ -123,6 +123,7 @@ def test_region_must_be_one_rectangle():
     swapped = dict(floorplan.REGIONS, top=(79, 2, 48, 22))
     with pytest.raises(floorplan.FloorplanError, match="region top has its corners swapped"):
         floorplan.assign(cells, (), floorplan.PLACEMENT, swapped)
+
 
 
 def test_pin_cells_are_left_alone():
@@ -167,6 +168,7 @@ def test_halves_tile_the_logic_grid():
     assert floorplan.inside(63, 50, left) and floorplan.inside(64, 50, right)
     assert floorplan.inside(48, 2, top) and floorplan.inside(79, 22, top) and not floorplan.inside(60, 23, top)
     assert sorted(floorplan.overlapping(floorplan.REGIONS)) == [("left", "top"), ("right", "top")]
+    assert not floorplan.malformed(floorplan.REGIONS)
 
 
 def test_fill_limit():
@@ -177,7 +179,7 @@ def test_fill_limit():
         "region left needs 81 DP16KD of 101 sites, more than 80 %"]
 
 
-def test_overlapping_regions_share_their_sites():
+def test_strip_counts_against_both_halves():
     capacity = {"left": collections.Counter(TRELLIS_COMB=100), "right": collections.Counter(TRELLIS_COMB=100),
                 "top": collections.Counter(TRELLIS_COMB=50)}
     needed = {"left": collections.Counter(TRELLIS_COMB=70), "right": collections.Counter(TRELLIS_COMB=70),
@@ -270,9 +272,9 @@ def test_hook_leaves_design_untouched_on_fault():
 
 
 def test_hook_refuses_overfull_region():
-    names = [f"partition0.cell{index}" for index in range(12)] + ["partition1.a", "host.b", "timer.c"]
+    names = [f"partition0.cell{index}" for index in range(11)] + ["partition1.a", "host.b", "timer.c"]
     context = RecordingContext(names)
-    with pytest.raises(floorplan.FloorplanError, match="region left needs 14 TRELLIS_COMB of 16 sites"):
+    with pytest.raises(floorplan.FloorplanError, match="region left needs 13 TRELLIS_COMB of 16 sites"):
         floorplan.apply(context)
     assert context.calls == []
 
@@ -292,10 +294,13 @@ def placed_netlist(cells):
 
 def test_check_finds_a_stray_cell():
     netlist = placed_netlist({"partition0.a": "X10/Y50/SLICEA", "partition1.b": "X30/Y50/SLICEA",
-                              "host.c": "X60/Y5/SLICEA", "timer.d": "X61/Y5/SLICEB"})
-    inside, faults = floorplan.check_placement(netlist)
-    assert faults == ["partition1.b at X30/Y50 is outside region right"]
-    assert inside["left"] == 1 and inside["top"] == 2
+                              "partition1.c": "X61/Y50/SLICEA", "host.d": "X60/Y5/SLICEA",
+                              "timer.e": "X61/Y26/SLICEB"})
+    placed, displaced, faults = floorplan.check_placement(netlist)
+    assert faults == ["partition1.b at X30/Y50 is 34 tiles outside region right",
+                      "timer.e at X61/Y26 is 4 tiles outside region top"]
+    assert displaced == ["partition1.c at X61/Y50 is 3 tiles outside region right"]
+    assert placed["left"] == 1 and placed["top"] == 1
 
 
 # nextpnr on a small netlist
@@ -305,9 +310,10 @@ def test_nextpnr_places_cells_in_their_regions(tmp_path):
     assert code == 0, text
     assert "floorplan: partition0 -> left" in text and "floorplan: timer -> top" in text
     netlist = json.loads(placed.read_text())
-    inside, faults = floorplan.check_placement(netlist)
+    placed_cells, displaced, faults = floorplan.check_placement(netlist)
     assert not faults, faults[:10]
-    assert inside["left"] and inside["right"] and inside["top"]
+    assert placed_cells["left"] and placed_cells["right"] and placed_cells["top"]
+    assert len(displaced) < sum(placed_cells.values()) / 100, displaced[:10]
     check = subprocess.run([sys.executable, str(SCRIPT), "check", str(placed)], capture_output=True, text=True)
     assert check.returncode == 0, check.stdout + check.stderr
 

@@ -74,8 +74,8 @@ runs/01-first-full-size.md.
 | Synthesis of the whole image | 25,053 LUT4, 2,692 CCU2C, 346 distributed RAM, 29,612 FF, 96 EBR, 2 PLL (31,821 LUT equivalent against the 51,000 estimate) |
 | Packing for the device | passes with every port on its pin and standard |
 | Out-of-context unit timing | every unit meets its target on the heap placer (table below) |
-| Full-size place and route | not routed: router2 does not converge on the congestion around each partition's cache; no clock is met at the placement estimate |
-| Hold, cross-domain routed delays, bitstream | not checked, because no run has routed |
+| Full-size place and route | routed with the floorplan on seed 1 (runs/02-floorplan-routed.md): clk_core 70.6 MHz (87.5), clk_sram 106.5 (150), clk_tx 114.1 (125) missed; receive clocks 134.5 to 158.6 (125) and usb_clk 96.1 (60) met. Without the floorplan router2 does not converge (runs/01-first-full-size.md) |
+| Hold, cross-domain routed delays, other seeds, bitstream | not checked |
 | Second release (crossed and locked flags, age) | not built |
 
 Out-of-context timing, heap placer, one seed each unless stated:
@@ -94,16 +94,15 @@ Out-of-context timing, heap placer, one seed each unless stated:
 Each entry is a missed target, a failing or waived test, a part not yet
 built or a known weakness.
 
-1. The full image does not route. router2 leaves 2,600 to 12,000 overused
-   wires and oscillates; router1, on an earlier netlist, still had 67,051
-   of 166,618 arcs to route after 32 minutes. The
-   router heat map puts the congestion on the wide record datapath of each
-   partition's cache (shift selects of the book update, the 576-bit change
-   compare, park-queue pointers) and on the victim buffer staging mux. The
-   placement estimates are 67 to 72 MHz for clk_core (87.5), 88 to 90 MHz
-   for clk_sram (150), 101 to 112 MHz for clk_tx (125) and 108 to 124 MHz
-   for the receive clocks (125). Timing closure, hold and the routed
-   cross-domain delays are therefore open.
+1. Timing is not met at full size. With the floorplan the image routes
+   (one seed), but clk_core reaches 70.6 MHz of 87.5, clk_sram 106.5 of
+   150 and clk_tx 114.1 of 125. The worst path of each starts at a domain
+   reset flip-flop shared by both partitions and crosses the die; each
+   partition needs its own registered copy. Without the floorplan, router2
+   does not converge (2,600 to 14,000 overused wires around each cache
+   unit) and router1, on an earlier netlist, still had 67,051 of 166,618
+   arcs to route after 32 minutes. Hold, the routed cross-domain delays
+   and the other three seeds are open.
 2. The static placer never resolves block RAM overlap on this design (stuck
    at 33 % for the whole image and 47 % for the cache unit alone), so the
    flow uses the heap placer.
@@ -134,7 +133,6 @@ built or a known weakness.
    water once, at its end.
 10. The second release (crossed-book and locked-book flags, per-series age)
     is not built.
-11. The floorplan (scripts/floorplan.py) is not yet usable on the full
-    image: with its L-shaped partition regions the heap placer's annealing
-    refinement made no progress for 40 minutes (run try_d in
-    runs/01-first-full-size.md).
+11. scripts/pnr.sh does not yet apply the floorplan. L-shaped regions
+    stalled the placer's refinement (run try_d), so the regions are three
+    rectangles and the host strip overlaps both halves.

@@ -4,7 +4,7 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-SYNCASYNCNET --timing -Irtl/lib
 STAGE := python3 scripts/stage.py
-NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --placer static
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: all ci lint test test-model test-pins test-units test-top synth pack pnr pnr-seeds bit model mutants long coverage gate icarus clean
@@ -21,7 +21,7 @@ test-model:
 	python3 model/check_faults.py
 
 test-pins:
-	python3 -m pytest -q tests/test_pins.py tests/test_floorplan.py
+	python3 -m pytest -q tests/test_pins.py tests/test_floorplan.py tests/test_report_pnr.py tests/test_check_resets.py
 
 test-units:
 	scripts/run_units.sh
@@ -34,6 +34,7 @@ synth: build/synth/kob_top.json
 build/synth/kob_top.json: $(RTL) scripts/synth.sh
 	$(STAGE) synth --in $(RTL) scripts/synth.sh --out $@ -- scripts/synth.sh
 	python3 scripts/report_synth.py build/synth/stat.txt
+	python3 scripts/check_resets.py build/synth/kob_top.json
 
 pack: build/synth/kob_top.json $(LPF)
 	@mkdir -p build/pack
@@ -42,15 +43,19 @@ pack: build/synth/kob_top.json $(LPF)
 	    --log build/pack/pack.log --quiet
 	python3 scripts/check_pins.py $(LPF) --netlist build/synth/kob_top.json
 
+PNR_INPUTS := build/synth/kob_top.json $(LPF) scripts/pnr.sh scripts/floorplan.py
+
 pnr: build/synth/kob_top.json $(LPF)
-	scripts/pnr.sh $(SEED)
+	$(STAGE) pnr-seed$(SEED) --in $(PNR_INPUTS) --out build/pnr/seed$(SEED)/status.txt -- scripts/pnr.sh $(SEED)
+	python3 scripts/report_pnr.py build/pnr/seed$(SEED)
 
 pnr-seeds: build/synth/kob_top.json $(LPF)
-	for seed in $(SEEDS); do scripts/pnr.sh $$seed & done; wait
+	for seed in $(SEEDS); do \
+	    $(STAGE) pnr-seed$$seed --in $(PNR_INPUTS) --out build/pnr/seed$$seed/status.txt -- scripts/pnr.sh $$seed & \
+	done; wait
 	python3 scripts/report_pnr.py $(addprefix build/pnr/seed,$(SEEDS))
 
-bit:
-	ecppack --compress build/pnr/seed$(SEED)/kob_top.config build/pnr/seed$(SEED)/kob_top.bit
+bit: pnr
 
 model:
 	$(MAKE) -C murphi

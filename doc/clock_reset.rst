@@ -159,6 +159,25 @@ at once (asynchronously) when any of its sources is active and released by a
 three-stage ``reset_sync`` on the domain's own clock, so the release falls on
 a rising edge of that clock, three edges after the last source goes away.
 
+The core, SRAM and transmit resets do not drive the units directly. Each unit
+of each partition, and the host side of the register bus, takes its own
+two-stage ``reset_copy`` of the domain reset: set at once with its source and
+released two edges after it, so every unit of a domain leaves reset on the
+same edge, five edges after the last source goes away. The copies sit next to
+the logic they reset, so no reset net crosses the die within one cycle, and
+the ``keep`` attribute on their process stops Yosys from merging the copies of
+different units back into one flip-flop.
+
+========== ====================================================================
+Domain     Copies in each partition
+========== ====================================================================
+clk_core   line A, line B, arbiter, decoder, cache unit, spill engine, transmit
+           port (core side), partition register decode; one more in
+           ``kob_top`` for the host side and the bus stages
+clk_sram   spill unit (SRAM controller and pads)
+clk_tx     transmit port (MAC and queue read side)
+========== ====================================================================
+
 ============ ============ ==================================================== =================
 Reset        Clock        Asserted while                                       ``STATUS`` bit
 ============ ============ ==================================================== =================
@@ -205,7 +224,8 @@ Stopped clocks
 ~~~~~~~~~~~~~~
 
 A reset reaches its domain even when the domain's clock is stopped, but the
-domain leaves reset only after three edges of its own clock. A receive domain
+domain leaves reset only after three edges of its own clock (five for the
+units that take a copy). A receive domain
 whose PHY clock has stopped therefore stays in reset until the clock returns,
 and the core, SRAM and transmit domains stay in reset while their PLL is
 unlocked. Nothing in another domain waits for it: the crossings see the

@@ -193,10 +193,15 @@ module arbiter (
                 fwd_valid <= 1'b0;
         end
 
+    // The output register loads whenever it is free, choosing the head that
+    // equals the expected number, so the 300-bit load needs neither the send
+    // decision nor its fan-out. Without a send, fwd_valid is low next cycle.
+    wire pick_a = message_a && equal_a;
+
     always @(posedge clk_core)
-        if (send_a || send_b) begin
-            fwd_data <= send_a ? a_data : b_data;
-            fwd_time <= send_a ? a_time : b_time;
+        if (out_free) begin
+            fwd_data <= pick_a ? a_data : b_data;
+            fwd_time <= pick_a ? a_time : b_time;
             fwd_epoch <= epoch;
         end
 

@@ -4,12 +4,12 @@ module kob_partition #(
     parameter PARTITION = 0
 ) (
     input  wire        clk_core,
-    input  wire        core_rst,
+    input  wire        core_rst_in,
     input  wire        clk_tx,
-    input  wire        tx_rst,
+    input  wire        tx_rst_in,
     input  wire        clk_sram,
     input  wire        clk_sram_rd,
-    input  wire        sram_rst,
+    input  wire        sram_rst_in,
     input  wire [31:0] time_now,
     input  wire [31:0] time_gray,
 
@@ -47,6 +47,22 @@ module kob_partition #(
     output reg         bus_ack,
     output reg  [31:0] bus_rdata
 );
+
+    // domain resets
+    // every unit takes its own registered copy, two stages from the domain's synchronizer
+    wire core_rst, rst_line_a, rst_line_b, rst_arbiter, rst_decoder, rst_cache, rst_spill, rst_tx_core;
+    wire rst_spill_sram, rst_tx;
+
+    reset_copy core_copy     (.clk(clk_core), .rst_in(core_rst_in), .rst(core_rst));
+    reset_copy line_a_copy   (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_line_a));
+    reset_copy line_b_copy   (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_line_b));
+    reset_copy arbiter_copy  (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_arbiter));
+    reset_copy decoder_copy  (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_decoder));
+    reset_copy cache_copy    (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_cache));
+    reset_copy spill_copy    (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_spill));
+    reset_copy tx_core_copy  (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_tx_core));
+    reset_copy spill_sram_copy (.clk(clk_sram), .rst_in(sram_rst_in), .rst(rst_spill_sram));
+    reset_copy tx_copy       (.clk(clk_tx), .rst_in(tx_rst_in), .rst(rst_tx));
 
     // register decode
     // each unit gets its own copy of the request, loaded only when the unit is addressed, so the
@@ -129,7 +145,7 @@ module kob_partition #(
         .rgmii_rx_ctl(rgmii_rx_ctl[0]),
         .time_gray(time_gray),
         .clk_core(clk_core),
-        .core_rst(core_rst),
+        .core_rst(rst_line_a),
         .msg_valid(a_valid),
         .msg_ready(a_ready),
         .msg_data(a_data),
@@ -153,7 +169,7 @@ module kob_partition #(
         .rgmii_rx_ctl(rgmii_rx_ctl[1]),
         .time_gray(time_gray),
         .clk_core(clk_core),
-        .core_rst(core_rst),
+        .core_rst(rst_line_b),
         .msg_valid(b_valid),
         .msg_ready(b_ready),
         .msg_data(b_data),
@@ -175,7 +191,7 @@ module kob_partition #(
 
     arbiter arbiter (
         .clk_core(clk_core),
-        .core_rst(core_rst),
+        .core_rst(rst_arbiter),
         .a_valid(a_valid),
         .a_ready(a_ready),
         .a_data(a_data),
@@ -204,7 +220,7 @@ module kob_partition #(
 
     decoder decoder (
         .clk_core(clk_core),
-        .core_rst(core_rst),
+        .core_rst(rst_decoder),
         .fwd_valid(fwd_valid),
         .fwd_ready(fwd_ready),
         .fwd_data(fwd_data),
@@ -276,7 +292,7 @@ module kob_partition #(
 
     cache_unit cache (
         .clk(clk_core),
-        .rst(core_rst),
+        .rst(rst_cache),
         .op_valid(op_valid),
         .op_ready(op_ready),
         .op_data(op_data),
@@ -310,9 +326,9 @@ module kob_partition #(
 
     spill_unit spill (
         .clk_core(clk_core),
-        .core_rst(core_rst),
+        .core_rst(rst_spill),
         .clk_sram(clk_sram),
-        .sram_rst(sram_rst),
+        .sram_rst(rst_spill_sram),
         .clk_sram_rd(clk_sram_rd),
         .miss_valid(miss_valid),
         .miss_ready(miss_ready),
@@ -347,13 +363,13 @@ module kob_partition #(
     // consumer port
     tx_port #(.PARTITION(PARTITION)) tx (
         .clk_core(clk_core),
-        .core_rst(core_rst),
+        .core_rst(rst_tx_core),
         .delta_valid(delta_valid),
         .delta_ready(delta_ready),
         .delta_data(delta_data),
         .epoch(epoch),
         .clk_tx(clk_tx),
-        .tx_rst(tx_rst),
+        .tx_rst(rst_tx),
         .time_now(time_now),
         .rgmii_txc(rgmii_txc),
         .rgmii_txd(rgmii_txd),

@@ -66,7 +66,7 @@ module kob_top (
 
     // resets
     wire [3:0] rx_rst;
-    wire       core_rst, sram_rst, tx_rst, host_rst;
+    wire       core_rst_sync, core_rst, sram_rst, tx_rst, host_rst;
     wire [3:0] req_rx;
     wire       req_core, req_sram, req_tx, req_host;
     // status bits 1:0 repeat the lock signals that host_unit takes directly
@@ -89,13 +89,16 @@ module kob_top (
         .req_tx(req_tx),
         .req_host(req_host),
         .rx_rst(rx_rst),
-        .core_rst(core_rst),
+        .core_rst(core_rst_sync),
         .sram_rst(sram_rst),
         .tx_rst(tx_rst),
         .host_rst(host_rst),
         .phy_rst_n(phy_rst_n),
         .status(reset_status)
     );
+
+    // core reset of the host side and the bus stages, as deep as the partitions' copies
+    reset_copy core_copy (.clk(clk_core), .rst_in(core_rst_sync), .rst(core_rst));
 
     // time base
     // the time base restarts only with the board reset or PLL A, never with the transmit domain
@@ -209,12 +212,12 @@ module kob_top (
 
     kob_partition #(.PARTITION(0)) partition0 (
         .clk_core(clk_core),
-        .core_rst(core_rst),
+        .core_rst_in(core_rst_sync),
         .clk_tx(clk_tx),
-        .tx_rst(tx_rst),
+        .tx_rst_in(tx_rst),
         .clk_sram(clk_sram),
         .clk_sram_rd(clk_sram_rd),
-        .sram_rst(sram_rst),
+        .sram_rst_in(sram_rst),
         .time_now(time_now),
         .time_gray(time_gray),
         .rx_clk(feed_rxc[1:0]),
@@ -247,12 +250,12 @@ module kob_top (
 
     kob_partition #(.PARTITION(1)) partition1 (
         .clk_core(clk_core),
-        .core_rst(core_rst),
+        .core_rst_in(core_rst_sync),
         .clk_tx(clk_tx),
-        .tx_rst(tx_rst),
+        .tx_rst_in(tx_rst),
         .clk_sram(clk_sram),
         .clk_sram_rd(clk_sram_rd),
-        .sram_rst(sram_rst),
+        .sram_rst_in(sram_rst),
         .time_now(time_now),
         .time_gray(time_gray),
         .rx_clk(feed_rxc[3:2]),

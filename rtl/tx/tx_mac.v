@@ -280,7 +280,6 @@ module tx_mac (
                 dseq_next <= dseq_next + 32'd1;
                 if (status_due) begin
                     frame_status_sent <= 1'b1;
-                    frame_status_epoch <= epoch_now;
                     if (status_reason)
                         frame_reset_sent <= 1'b1;
                     status_count <= status_count + 7'd1;
@@ -289,6 +288,12 @@ module tx_mac (
                 end
             end
         end
+
+    // outside the restart branch, because it is read only while
+    // frame_status_sent is set and restart clears that
+    always @(posedge clk_tx)
+        if (slot_load && status_due)
+            frame_status_epoch <= epoch_now;
 
     always @(posedge clk_tx)
         if (slot_load)

@@ -1,15 +1,39 @@
 #!/bin/sh
-# place and route of the whole image on one seed
+# place and route of the whole image on one seed, with the floorplan, then the bitstream
 # usage: scripts/pnr.sh SEED [OUTDIR] [extra nextpnr options]
+# exits 0 when routing finished, the floorplan held and the bitstream was packed; a missed clock
+# leaves nextpnr's exit code in rc.txt and is judged by scripts/report_pnr.py
 set -eu
 seed=${1:-1}
 out=${2:-build/pnr/seed$seed}
 shift $(( $# < 2 ? $# : 2 ))
 mkdir -p $out
+rm -f $out/routed.json $out/report.json $out/kob_top.config $out/kob_top.bit $out/status.txt
 
+set +e
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" \
     --placer heap --placer-heap-beta "${PNR_BETA:-0.7}" --router router2 \
+    --pre-place scripts/floorplan.py \
     --json build/synth/kob_top.json --lpf constraints/kob.lpf "$@" \
     --textcfg $out/kob_top.config --write $out/routed.json \
     --report $out/report.json --detailed-timing-report \
     --log $out/pnr.log --quiet
+rc=$?
+set -e
+echo "rc=$rc" > $out/rc.txt
+
+fail() {
+    echo "pnr seed $seed: $1" | tee $out/status.txt >&2
+    exit 1
+}
+
+grep -q "^Info: Routing complete" $out/pnr.log || fail "routing did not finish (exit $rc)"
+grep -q "^Info: Program finished normally" $out/pnr.log || fail "nextpnr stopped early (exit $rc)"
+other=$(grep "^ERROR:" $out/pnr.log | grep -v "^ERROR: Max frequency for clock .*(FAIL at " || true)
+[ -z "$other" ] || fail "errors other than missed clocks: $other"
+for file in routed.json report.json kob_top.config; do
+    [ -s $out/$file ] || fail "no $file written (exit $rc)"
+done
+python3 scripts/floorplan.py check $out/routed.json > $out/floorplan.txt || fail "floorplan check failed, see $out/floorplan.txt"
+ecppack --compress $out/kob_top.config $out/kob_top.bit || fail "ecppack failed"
+echo "pnr seed $seed: routed, floorplan held, bitstream packed, nextpnr exit $rc" | tee $out/status.txt

@@ -1,50 +1,205 @@
 #!/usr/bin/env python3
-"""Tabulate nextpnr-ecp5 reports of one or more place-and-route runs.
+"""Tabulate and check nextpnr-ecp5 runs of the whole image.
 
-Exits non-zero when a report is missing or unreadable, or when any clock
-misses its constraint on every run given.
+usage: report_pnr.py FOLDER [FOLDER ...]
+
+Each folder holds one seed's status.txt, pnr.log and report.json, as written by
+scripts/pnr.sh. For each run the script prints utilization, every clock's
+achieved frequency against its constraint, the hold violations nextpnr found,
+and the worst routed delay of every pair of clock domains against its bound.
+
+Exit status 1 when a folder is incomplete or a file cannot be parsed, or when no
+run meets every clock, has no hold violation and keeps every crossing inside
+its bound; 0 only when at least one run does all of that.
 """
 import json
 import os
 import re
 import sys
 
+# resources listed in the utilization table, in this order
+RESOURCES = (
+    ("TRELLIS_COMB", "LUT4 and carry halves"),
+    ("TRELLIS_FF", "flip-flops"),
+    ("TRELLIS_RAMW", "distributed RAM write ports"),
+    ("DP16KD", "block RAM"),
+    ("TRELLIS_IO", "I/O pads"),
+    ("IOLOGIC", "I/O registers, PIO"),
+    ("SIOLOGIC", "I/O registers, shared"),
+    ("EHXPLLL", "PLL"),
+    ("DCCA", "global clocks"),
+)
 
-def hold_slack(log_path):
-    if not os.path.isfile(log_path):
-        return None
-    text = open(log_path).read()
-    found = re.findall(r"[Ww]orst hold slack[^-\d]*(-?[\d.]+)", text)
-    return float(found[-1]) if found else None
+ASYNC = "<async>"
+CLOCK_EDGE = re.compile(r"^(posedge|negedge) (.+)$")
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations", re.M)
+HOLD_LINE = re.compile(r"^(ERROR|Warning): Hold/min time violation for (clock|path) '(.+?)'(?: -> '(.+?)')?:", re.M)
+FMAX_LINE = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock +'(.+?)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", re.M)
+
+
+class ReportError(Exception):
+    pass
+
+
+def clock_name(name):
+    """Readable clock name: nextpnr's global-net and pad-buffer decorations removed."""
+    name = name.replace("$glbnet$", "")
+    return re.sub(r"\$TRELLIS_IO_IN$", "", name)
+
+
+def read_run(folder):
+    status_path = os.path.join(folder, "status.txt")
+    log_path = os.path.join(folder, "pnr.log")
+    report_path = os.path.join(folder, "report.json")
+    for path in (status_path, log_path, report_path):
+        if not os.path.isfile(path):
+            raise ReportError(f"missing {path}")
+    status = open(status_path).read().strip()
+    if ": routed" not in status:
+        raise ReportError(f"run did not finish: {status}")
+    log = open(log_path).read()
+    try:
+        report = json.load(open(report_path))
+        fmax = report["fmax"]
+        use = report["utilization"]
+        paths = report["critical_paths"]
+    except (ValueError, KeyError) as error:
+        raise ReportError(f"unreadable {report_path}: {error}")
+
+    # the timing report after routing must be in the log, or the absence of hold lines means nothing
+    routed_at = log.find("Info: Routing complete")
+    if routed_at < 0:
+        raise ReportError(f"{log_path} has no 'Routing complete'")
+    final = log[routed_at:]
+    logged = {clock_name(m.group(1)): float(m.group(2)) for m in FMAX_LINE.finditer(final)}
+    if not logged:
+        raise ReportError(f"{log_path} has no timing report after routing")
+    if "Info: Program finished normally" not in final:
+        raise ReportError(f"{log_path} does not end normally")
+
+    clocks = {}
+    for name, entry in fmax.items():
+        try:
+            clocks[clock_name(name)] = (float(entry["achieved"]), float(entry["constraint"]))
+        except (KeyError, TypeError, ValueError) as error:
+            raise ReportError(f"unreadable clock {name} in {report_path}: {error}")
+    if set(clocks) != set(logged):
+        raise ReportError(f"clocks of {report_path} and {log_path} differ: "
+                          f"{sorted(set(clocks) ^ set(logged))}")
+
+    counts = [int(m.group(1)) for m in HOLD_COUNT.finditer(final)]
+    lines = HOLD_LINE.findall(final)
+    if lines and not counts:
+        raise ReportError(f"{log_path} lists hold violations without their count")
+    hold = counts[-1] if counts else 0
+    hold_clocks = sorted({(clock_name(a), clock_name(b or a)) for _, _, a, b in lines})
+
+    crossings = []
+    for entry in paths:
+        try:
+            start, end = entry["from"], entry["to"]
+            delay = sum(float(step["delay"]) for step in entry["path"])
+            first, last = entry["path"][0]["from"]["cell"], entry["path"][-1]["to"]["cell"]
+        except (KeyError, TypeError, ValueError, IndexError) as error:
+            raise ReportError(f"unreadable critical path in {report_path}: {error}")
+        if start == end:
+            continue
+        crossings.append((start, end, delay, first, last))
+
+    return {
+        "clocks": clocks,
+        "use": use,
+        "hold": hold,
+        "hold_clocks": hold_clocks,
+        "crossings": crossings,
+    }
+
+
+def period_ns(edge, clocks):
+    match = CLOCK_EDGE.match(edge)
+    if not match:
+        raise ReportError(f"unparsed clock edge {edge!r}")
+    name = clock_name(match.group(2))
+    if name not in clocks:
+        raise ReportError(f"clock {name} of a crossing has no constraint")
+    return 1000.0 / clocks[name][1], name
+
+
+def check_crossings(run):
+    """Worst routed delay of each domain pair against the lesser of the two periods.
+
+    Every crossing goes through a synchronizer or a Gray-coded pointer, so the
+    bound keeps the skew between the bits of one word below one period of either
+    clock. Paths from or to <async> are pad paths, bounded by the I/O budgets
+    instead, and are listed without a verdict.
+    """
+    rows = []
+    for start, end, delay, first, last in run["crossings"]:
+        if ASYNC in (start, end):
+            side = start if end == ASYNC else end
+            name = clock_name(CLOCK_EDGE.match(side).group(2)) if CLOCK_EDGE.match(side) else side
+            label = f"{'pad' if start == ASYNC else name} -> {name if start == ASYNC else 'pad'}"
+            rows.append((label, delay, None, first, last))
+            continue
+        period_a, name_a = period_ns(start, run["clocks"])
+        period_b, name_b = period_ns(end, run["clocks"])
+        rows.append((f"{name_a} -> {name_b}", delay, min(period_a, period_b), first, last))
+    return rows
 
 
 def main(folders):
+    if not folders:
+        print(__doc__.strip(), file=sys.stderr)
+        return 2
     status = 0
-    met_somewhere = {}
+    clean_runs = []
+    best = {}
     for folder in folders:
-        path = os.path.join(folder, "report.json")
         try:
-            report = json.load(open(path))
-            fmax = report["fmax"]
-            use = report["utilization"]
-        except (OSError, ValueError, KeyError) as error:
-            print(f"{folder}: no usable report ({error})", file=sys.stderr)
+            run = read_run(folder)
+            rows = check_crossings(run)
+        except ReportError as error:
+            print(f"{folder}: {error}", file=sys.stderr)
             status = 1
             continue
         print(f"== {folder}")
-        for name, clock in sorted(fmax.items()):
-            ok = clock["achieved"] >= clock["constraint"]
-            met_somewhere[name] = met_somewhere.get(name, False) or ok
-            print(f"  {name:40s} {clock['achieved']:8.2f} MHz  target {clock['constraint']:7.2f}  {'met' if ok else 'MISSED'}")
-        hold = hold_slack(os.path.join(folder, "pnr.log"))
-        print(f"  worst hold slack: {'not found in log' if hold is None else f'{hold} ns'}")
-        for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "EHXPLLL", "DCCA", "MULT18X18D"):
-            if kind in use:
-                print(f"  {kind:14s} {use[kind]['used']:6d} of {use[kind]['available']}")
-    missed = [name for name, ok in met_somewhere.items() if not ok]
-    if missed:
-        print("missed on every run: " + ", ".join(missed))
-        status = status or 1
+        for kind, label in RESOURCES:
+            if kind not in run["use"]:
+                print(f"  {kind:13s} missing from the report", file=sys.stderr)
+                status = 1
+                continue
+            entry = run["use"][kind]
+            print(f"  {kind:13s} {entry['used']:6d} of {entry['available']:6d}  {label}")
+        clean = True
+        for name, (achieved, target) in sorted(run["clocks"].items()):
+            met = achieved >= target
+            clean = clean and met
+            best[name] = max(best.get(name, (0.0, target)), (achieved, target))
+            print(f"  {name:14s} {achieved:8.2f} MHz  target {target:7.2f}  {'met' if met else 'MISSED'}")
+        print(f"  hold violations: {run['hold']}"
+              + (f" ({', '.join(a if a == b else f'{a} -> {b}' for a, b in run['hold_clocks'])})"
+                 if run["hold_clocks"] else ""))
+        clean = clean and run["hold"] == 0
+        for label, delay, bound, first, last in rows:
+            if bound is None:
+                verdict = "pad path, I/O budget"
+            elif delay <= bound:
+                verdict = f"within {bound:.2f} ns"
+            else:
+                verdict = f"OVER {bound:.2f} ns"
+                clean = False
+            print(f"  {label:32s} {delay:6.2f} ns  {verdict:22s} {first} -> {last}")
+        if clean:
+            clean_runs.append(folder)
+    if len(folders) > 1:
+        print("== best of the runs")
+        for name, (achieved, target) in sorted(best.items()):
+            print(f"  {name:14s} {achieved:8.2f} MHz  target {target:7.2f}  {'met' if achieved >= target else 'MISSED'}")
+    if not clean_runs:
+        print("no run meets every clock, hold and crossing bound")
+        status = 1
+    else:
+        print("clean runs: " + " ".join(clean_runs))
     return status
 
 

@@ -59,7 +59,11 @@ the README.
      - A victim buffer of 32 records, a directory stall when it is full, a
        refill read issued only with room for all 16 words, and a stated
        longest run of 119 dirty misses.
-     - dirty_run (known miss, see the README)
+     - dirty_run (passed: every delta of the run within 1,434 ns of the
+       1,850 ns miss limit by the service measure, nothing lost),
+       dirty_overrun (known miss: the buffer never fills at line rate, see
+       the README), cache and spill unit testbenches (buffer-full stall,
+       passed)
    * - D5
      - Operations carried no sequence number, arrival time or epoch, so a
        delta could not name its cause. A snapshot parked behind a refill

@@ -71,12 +71,22 @@ Record                                     Written for
                                            a frame cut by a reset included
 ``read <addr> <status> <data> <t_ns>``     every read
 ``write <addr> <status> <t_ns>``           every write
+``forward <p> <seq> <series> <t_ns>``      every message that the arbiter
+                                           of partition ``p`` forwards
+``accept <p> <series> <seq> <op> <t_ns>``  every delta that the transmit
+                                           port of partition ``p`` accepts
+                                           from the cache unit
 ========================================== ===================================
 
 ``t_start_ns`` is when the first preamble byte starts at the pins and
 ``t_ns`` when the command's first byte is handed to the bridge. Status and
 data are hex. A command left without an answer for 10 us is recorded with
 status ``none`` and data ``-``.
+
+The ``forward`` and ``accept`` records are probes inside the design. Their
+time is the rising edge of ``clk_core`` at which the handshake takes place.
+Sequence number and series are hex and the delta operation is decimal. The
+netlist run writes neither, because the nets are gone after synthesis.
 
 What the model predicts
 -----------------------
@@ -228,6 +238,35 @@ of the frame that carried the forwarded copy. With
 ``miss_latency_limit_ns``, the first update of a series since the last core
 reset, which always misses, gets that limit instead.
 
+Service latency
+~~~~~~~~~~~~~~~
+
+The Specification's latencies hold at an idle consumer port. During a run at
+the peak rate the port is busy, and a delta's time at the pins includes the
+frames queued ahead of it. ``service_limit_ns`` therefore splits the latency
+at the delta queue, using the probe records. The service latency of a delta
+is the time from the last bit of the frame that carried the forwarded copy
+(found by the arrival stamp as above) to the delta's ``accept`` record. The
+idle tail is the largest time, over the whole run and both ports, from an
+``accept`` record to the last bit of that delta at the pins, taken only over
+deltas that found their port idle. Every data delta of the listed series,
+from messages released after ``service_after_ns``, must have its service
+latency plus the idle tail within the limit.
+
+A delta found its port idle when the last frame to start at the pins before
+its acceptance had ended, with its 12-byte interframe gap, by the time of
+the acceptance, and the delta leaves in the first slot of the next frame to
+start. Acceptance stands for the moment the delta is built. The pins trail
+the transmit MAC by a few nanoseconds, so a delta accepted in that sliver is
+left out rather than counted. Deltas accepted, or ending at the pins, inside
+a transmit or core reset window are left out as well.
+
+The check also needs exactly one ``forward`` record for each listed delta's
+sequence number, with the same series and no later than the acceptance, and
+an ``accept`` record before the delta's frame starts. If no delta of the run
+found its port idle, or no delta of the listed series was sent, the check
+cannot run and fails.
+
 Host reads
 ~~~~~~~~~~
 
@@ -276,6 +315,11 @@ latency_limit_ns           hit latency limit, as above
 miss_latency_limit_ns      miss latency limit for first updates
 latency_after_ns           latency is checked for messages released after this
 latency_series             list of ``[partition, series]`` to check, default all
+service_limit_ns           service latency plus idle tail limit, as above
+service_after_ns           service latency is checked for messages released after
+                           this
+service_series             list of ``[partition, series]`` for the service
+                           latency, default all
 status_limit_ns            limit after a confirmed gap (default 1,230)
 reset_status_limit_ns      limit after a core reset release (default 10,000)
 arrival_copy_margin_ns     copies released this close to the first may carry the
@@ -326,9 +370,13 @@ evict_touch     a dirty least recently used series evicted by a miss in its set
                 and touched by the very next operation, in four patterns per
                 partition, then its book read back
 dirty_run       119 consecutive dirty misses with SRAM refills at the peak
-                rate from the first message of a frame, with no directory
-                stall allowed, and a run of 260 that must fill the victim
-                buffer and stall without losing anything
+                rate from the first message of a frame, each delta within
+                the miss latency of 1.85 us by the service measure, then six
+                single misses on an idle port within 1.85 us at the pins
+dirty_overrun   260 consecutive dirty misses with SRAM refills at the peak
+                rate, which must fill the victim buffer (``VB_HIGH_WATER``
+                32) and stall the directory without losing a delta or a
+                record
 idle_corrupt    both lines idle for 30 us, then a message with a bad CRC on one
                 line and the good copy up to 2.9 us later on the other
 heartbeat_wrap  heartbeats carrying N before message N, a lost tail found by
@@ -348,16 +396,26 @@ book_reads      host book reads of a series that hits, one evicted to the
                 updates of other series
 =============== ================================================================
 
-cache_thrash and dirty_run run for about 0.7 ms, because more than 1,024
-misses at the Specification's miss rate, and a warm-up that puts 400
-written-back series behind a full set of dirty ways, cannot be shorter. The
-others carry 40 us to 200 us of traffic. Host reads take most of each run.
+cache_thrash runs for about 0.8 ms, because more than 1,024 misses at the
+Specification's miss rate cannot be shorter. The others carry 40 us to
+200 us of traffic. Host reads take most of each run.
 
-The miss latency of dirty_run cannot be measured at the pins, because the
-consumer port is busy at the peak rate. The case checks instead that
-``STALL_CYCLES`` is still 0 after the run of 119, that ``VB_HIGH_WATER``
-reaches 32 and ``STALL_CYCLES`` rises during the run of 260, and that no
-delta is lost.
+Both dirty-miss cases first write every series of the run and then four
+more series per set, so that each series of the run has been written back
+to the SRAM and each of its sets holds four dirty ways. The runs use 33 sets
+and take them in turn, so consecutive misses fall in different sets. In
+dirty_run the miss latency of the run cannot be measured at the pins,
+because the consumer port is busy at the peak rate, so it is checked by the
+service measure above. The single misses that follow give the idle tail on
+partition 0. ``VB_HIGH_WATER`` and ``STALL_CYCLES`` are read after the run
+and recorded without a limit, because the Specification bounds the miss
+latency of the run and not the directory's stall cycles. dirty_overrun
+checks the stall at the read after its run (``VB_HIGH_WATER`` at least 32
+and ``STALL_CYCLES`` at least 1). Both cases check that ``DIRTY_EVICTIONS``
+counts at least the dirty victims of the warm-up and the run and
+``REFILL_SRAM`` at least the misses of the run, that no delta is missing,
+repeated or out of order, and that the books read back at the end match the
+model.
 
 Running
 -------
@@ -392,6 +450,6 @@ with one planted fault each: a wrong price, stale flag, crossed flag, epoch,
 arrival or departure time, a delta left out, swapped, added or repeated, a
 broken FCS, IP checksum or MAC address, a skipped delta sequence number, a
 missing or late status delta, late frames, a wrong counter, status, book
-word or sum, a missing read, a coverage counter at zero, a stall in the
-first dirty run, a fresh book after a core reset and a changed resend. Each
+word or sum, a missing read, a coverage counter at zero, dirty-run deltas
+accepted 0.7 us late, a fresh book after a core reset and a changed resend. Each
 must fail.

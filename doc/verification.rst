@@ -240,10 +240,22 @@ Record                                            Written by
 ``frame <partition> <t_start_ns> <hex>``          ``rgmii_sink``
 ``read <addr> <status> <data> <t_ns>``            ``usb_fifo_bridge``
 ``write <addr> <status> <t_ns>``                  ``usb_fifo_bridge``
+``forward <p> <seq> <series> <t_ns>``             ``tb_top``
+``accept <p> <series> <seq> <op> <t_ns>``         ``tb_top``
 ================================================= ===========================
 
 A command that got no answer is recorded with status ``none`` and data
 ``-``.
+
+The ``forward`` and ``accept`` records come from a probe in ``tb_top`` on
+``clk_core`` of each partition. It records the arbiter's output handshake
+(``fwd_valid`` and ``fwd_ready`` of ``kob_partition``, with bytes 0 to 5 of
+``fwd_data``) and the cache unit's delta handshake into the transmit port
+(``delta_valid`` and ``delta_ready``, with the series, sequence number and
+operation fields of ``delta_data``). Their times have three decimals, like
+those of frames. The synthesized netlist keeps none of these nets, so the probe is compiled only
+when ``GATE_LEVEL`` is not defined, and a netlist run has no service latency
+to check.
 
 Running
 -------

@@ -286,11 +286,28 @@ def fault_coverage(obs):
         obs.lines[index] = ' '.join(parts)
 
 
-def fault_stall(obs):
-    index = obs.host_record('P0.DIRECTORY.STALL_CYCLES', last=False)
-    parts = obs.lines[index].split()
-    parts[3] = '%08x' % 5
-    obs.lines[index] = ' '.join(parts)
+def probe_lines(result):
+    """Probe records of the ideal design, which accepts a delta 70 ns before its frame can start."""
+    lines = []
+    for partition in (0, 1):
+        for delta, info in zip(result.deltas[partition], result.delta_info[partition]):
+            if info['kind'] != 'data':
+                continue
+            forward = info['forward_ns']
+            lines.append('forward %d %08x %04x %.3f' % (partition, delta['seq'], delta['series'], forward))
+            lines.append('accept %d %04x %08x %d %.3f' % (partition, delta['series'], delta['seq'], delta['op'],
+                                                          forward + em.PIPELINE_NS - 70.0))
+    return lines
+
+
+def fault_slow_service(obs):
+    """Accept the deltas of the dirty run 0.7 us later."""
+    listed = {s for p, s in obs.stimulus.checks['service_series'] if p == 0}
+    for index, text in enumerate(obs.lines):
+        parts = text.split()
+        if parts[0] == 'accept' and parts[1] == '0' and int(parts[2], 16) in listed:
+            parts[5] = '%.3f' % (float(parts[5]) + 700.0)
+            obs.lines[index] = ' '.join(parts)
 
 
 def fault_reset_stale(obs):
@@ -353,7 +370,7 @@ FAULTS = [
     ('gap', fault_status_late, 'status delta due 2 us after a gap'),
     ('latency', fault_late, 'consumer frames 700 ns late'),
     ('cache_thrash', fault_coverage, 'no refill from the victim buffer'),
-    ('dirty_run', fault_stall, 'directory stalled in the first run'),
+    ('dirty_run', fault_slow_service, 'dirty run deltas accepted 0.7 us late'),
     ('resets', fault_reset_stale, 'book marked fresh after a core reset before its snapshot'),
     ('resets', fault_resend, 'resent frame differs from the one cut by the reset'),
     ('basic', fault_garbage, 'unreadable line'),
@@ -374,7 +391,7 @@ def main():
         folder = os.path.join(args.cases, name)
         stimulus = en.load_case(folder)
         result = en.simulate(stimulus)
-        lines = em.emulate(stimulus, result)
+        lines = em.emulate(stimulus, result) + probe_lines(result)
         clean[name] = (folder, result, lines)
         path = os.path.join(args.work, name + '.observed')
         with open(path, 'w') as handle:

@@ -572,54 +572,92 @@ def case_evict_touch():
     return case
 
 
-def case_dirty_run():
-    case = Case('dirty_run', 'A run of 119 consecutive dirty misses with refills from the SRAM at the peak '
-                'message rate, starting with the first message of a frame, which the directory must take '
-                'without a stall, and a run of 260 that fills the victim buffer and stalls the directory '
-                'without losing a message.', 7)
-    case.first_reads(13000)
+def dirty_sets(case, run_tags):
+    """Series of a dirty run, written to the SRAM first behind four dirty ways of warm series per set."""
     rng = case.rng
     feed = case.feeds[0]
     sets = rng.sample(range(256), 33)
-    tags = rng.sample(range(256), 16)
-    second = [(t << 8) | s for t in tags[0:8] for s in sets]
-    first = [(t << 8) | s for t in tags[8:12] for s in sets]
-    warm = [(t << 8) | s for t in tags[12:16] for s in sets]
+    tags = rng.sample(range(256), run_tags + 4)
+    run_series = [(t << 8) | s for t in tags[0:run_tags] for s in sets]
+    warm = [(t << 8) | s for t in tags[run_tags:] for s in sets]
     messages = []
-    for group in (second, first, warm):
+    for group in (run_series, warm):
         for index, series in enumerate(group):
             messages.append(feed.message(fm.NEW, series, 0, 0, 20000 + index, 1 + index % 50))
-    time = case.stream(0, START_NS, messages, per_frame=46, skew=250.0) + 40000
-    read_at = {}
+    time = case.stream(0, START_NS, messages, per_frame=46, skew=250.0) + 20000
+    return sets, run_series, warm, time
 
-    def run(group, count, time):
-        messages = [feed.message(fm.NEW, series, 1, 0, 30000 + index, 2 + index % 60)
-                    for index, series in enumerate(group[:count])]
-        return case.stream(0, time, messages, per_frame=46, skew=250.0)
 
-    time = run(first, 119, time) + 45000
-    read_at['first'] = time
-    for name in ('VB_HIGH_WATER', 'WRITEBACKS'):
-        case.read(time, case.reg(0, 'spill', name))
-    case.read(time, case.reg(0, 'directory', 'STALL_CYCLES'))
-    time = run(second, 260, time + 10000) + 45000
-    read_at['second'] = time
+def dirty_run_messages(case, run_series, count):
+    return [case.feeds[0].message(fm.NEW, series, 1, 0, 30000 + index, 2 + index % 60)
+            for index, series in enumerate(run_series[:count])]
+
+
+def quiet_partition(case):
+    feed = case.feeds[1]
+    series = distinct_sets(case.rng, 4)
+    messages = []
+    for s in series:
+        messages += feed.snapshot(s, 2, 2)
+    time = case.stream(1, START_NS + 2000, messages, per_frame=9, skew=-150.0, spacing=800)
+    spread_updates(case, 1, series, 40, time + 3000, -150.0)
+
+
+def case_dirty_run():
+    case = Case('dirty_run', 'A run of 119 consecutive dirty misses with refills from the SRAM at the peak '
+                'message rate, starting with the first message of a frame. Every delta of the run must meet '
+                'the miss latency by the service measure and no record may be lost. Single messages on an '
+                'idle port follow, to measure the transmit tail.', 7)
+    case.first_reads(13000)
+    sets, run_series, warm, time = dirty_sets(case, 4)
+
+    run_start = time
+    time = case.stream(0, time, dirty_run_messages(case, run_series, 119), per_frame=46, skew=250.0) + 30000
     case.read(time, case.reg(0, 'spill', 'VB_HIGH_WATER'))
     case.read(time, case.reg(0, 'directory', 'STALL_CYCLES'))
 
-    feed1 = case.feeds[1]
-    series1 = distinct_sets(rng, 4)
-    messages = []
-    for s in series1:
-        messages += feed1.snapshot(s, 2, 2)
-    t1 = case.stream(1, START_NS + 2000, messages, per_frame=9, skew=-150.0, spacing=800)
-    spread_updates(case, 1, series1, 40, t1 + 3000, -150.0)
-    case.books_to_read[0] = [first[0], second[-1]]
+    # isolated misses of untouched sets on an idle port
+    time = case.after_host(time) + 5000
+    singles_start = time
+    singles = distinct_sets(case.rng, 6, avoid=sets)
+    for index, series in enumerate(singles):
+        case.send(0, time, [case.feeds[0].message(fm.NEW, series, index % 2, 0, 9000 + index, 3)], 250.0)
+        time += 4000
+
+    quiet_partition(case)
+    case.books_to_read[0] = [run_series[0], warm[0]]
     case.checks = {
-        'read_limits': [{'name': 'P0.DIRECTORY.STALL_CYCLES', 'time_ns': int(read_at['first']), 'max': 0},
-                        {'name': 'P0.SPILL.VB_HIGH_WATER', 'time_ns': int(read_at['second']), 'min': 32},
-                        {'name': 'P0.DIRECTORY.STALL_CYCLES', 'time_ns': int(read_at['second']), 'min': 1}],
-        'counters_min': {'P0.DIRECTORY.DIRTY_EVICTIONS': 379, 'P0.SPILL.REFILL_SRAM': 379},
+        'service_limit_ns': 1850,
+        'service_after_ns': int(run_start),
+        'service_series': [[0, s] for s in run_series[:119]],
+        'latency_limit_ns': 1500,
+        'miss_latency_limit_ns': 1850,
+        'latency_after_ns': int(singles_start),
+        'latency_series': [[0, s] for s in singles],
+        'counters_min': {'P0.DIRECTORY.DIRTY_EVICTIONS': 132 + 119, 'P0.SPILL.REFILL_SRAM': 119},
+    }
+    case.final_reads()
+    return case
+
+
+def case_dirty_overrun():
+    case = Case('dirty_overrun', 'A run of 260 consecutive dirty misses with refills from the SRAM at the peak '
+                'message rate, longer than the victim buffer carries, which must fill the buffer and stall '
+                'the directory without losing a message or a record.', 14)
+    case.first_reads(13000)
+    _, run_series, _, time = dirty_sets(case, 8)
+
+    time = case.stream(0, time, dirty_run_messages(case, run_series, 260), per_frame=46, skew=250.0) + 45000
+    read_at = time
+    case.read(time, case.reg(0, 'spill', 'VB_HIGH_WATER'))
+    case.read(time, case.reg(0, 'directory', 'STALL_CYCLES'))
+
+    quiet_partition(case)
+    case.books_to_read[0] = [run_series[0], run_series[259]]
+    case.checks = {
+        'read_limits': [{'name': 'P0.SPILL.VB_HIGH_WATER', 'time_ns': int(read_at), 'min': 32},
+                        {'name': 'P0.DIRECTORY.STALL_CYCLES', 'time_ns': int(read_at), 'min': 1}],
+        'counters_min': {'P0.DIRECTORY.DIRTY_EVICTIONS': 264 + 260, 'P0.SPILL.REFILL_SRAM': 260},
         'arrival_copy_margin_ns': 100000,
     }
     case.final_reads()
@@ -912,8 +950,8 @@ def case_book_reads():
 
 
 CASES = [case_basic, case_cache_thrash, case_errors, case_gap, case_snapshot_gap, case_evict_touch,
-         case_dirty_run, case_idle_corrupt, case_heartbeat_wrap, case_latency, case_resets, case_clock_loss,
-         case_book_reads]
+         case_dirty_run, case_dirty_overrun, case_idle_corrupt, case_heartbeat_wrap, case_latency, case_resets,
+         case_clock_loss, case_book_reads]
 
 
 def long_case(duration_us, seed):

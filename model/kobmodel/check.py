@@ -1,3 +1,4 @@
+import bisect
 import json
 import os
 import statistics
@@ -38,6 +39,7 @@ def signed(value):
 def read_observed(path):
     frames = {0: [], 1: []}
     host = []
+    probes = {0: {'forward': [], 'accept': []}, 1: {'forward': [], 'accept': []}}
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
             text = text.strip()
@@ -59,13 +61,22 @@ def read_observed(path):
                     status = None if parts[2] == 'none' else int(parts[2], 16)
                     host.append({'kind': 'write', 'addr': int(parts[1], 16), 'status': status,
                                  'time': float(parts[3])})
+                elif parts[0] in ('forward', 'accept') and parts[1] not in ('0', '1'):
+                    raise ValueError('partition %s' % parts[1])
+                elif parts[0] == 'forward' and len(parts) == 5:
+                    probes[int(parts[1])]['forward'].append(
+                        {'seq': int(parts[2], 16), 'series': int(parts[3], 16), 'time': float(parts[4])})
+                elif parts[0] == 'accept' and len(parts) == 6:
+                    probes[int(parts[1])]['accept'].append(
+                        {'series': int(parts[2], 16), 'seq': int(parts[3], 16), 'op': int(parts[4]),
+                         'time': float(parts[5])})
                 else:
                     raise ValueError('unknown record')
             except (ValueError, IndexError) as error:
                 raise ParseError('%s line %d: %s: %s' % (path, number, error, text[:80]))
     for partition in frames:
         frames[partition].sort(key=lambda item: item[0])
-    return frames, host
+    return frames, host, probes
 
 
 def delta_times(start, slot, tx_byte_ns):
@@ -80,7 +91,7 @@ def check(case_dir, observed_path, expected=None, result=None):
         stimulus = en.load_case(case_dir)
     except (OSError, ValueError, KeyError) as error:
         raise ParseError('case %s: %s' % (case_dir, error))
-    frames, host = read_observed(observed_path)
+    frames, host, probes = read_observed(observed_path)
     if result is None:
         if expected is not None:
             with open(expected) as handle:
@@ -105,6 +116,8 @@ def check(case_dir, observed_path, expected=None, result=None):
                                       tx_byte_ns, tick_per_ns, core_windows, tx_windows, segment_starts,
                                       observed_release)
     check_host(stimulus, result, host, ports, report, timeline)
+    if checks.get('service_limit_ns') is not None:
+        check_service(checks, ports, probes, report, tx_byte_ns, tx_windows)
 
     report.figures['frames'] = sum(len(frames[p]) for p in (0, 1))
     report.figures['deltas'] = sum(p['deltas'] for p in ports.values())
@@ -128,10 +141,12 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
     # frames and their deltas in send order
     sent = []
     bad = []
+    spans = []
     previous_end = None
     for number, (start, data) in enumerate(frames):
         parsed = fm.parse_frame(data)
         end = start + (fm.PREAMBLE_BYTES + len(data)) * tx_byte_ns
+        spans.append((start, end))
         if previous_end is not None and start < previous_end + fm.INTERFRAME_BYTES * tx_byte_ns - 1:
             error('frame at %.0f ns starts before the previous frame and its gap have ended' % start)
         previous_end = end
@@ -345,6 +360,8 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
             error('series %d seq %d: arrival %d is %s ticks after the earliest allowed stamp of every copy'
                   % (series, got['seq'], got['arrival'], windows_seen))
             continue
+        item['carried_end'] = max(forwarded)
+        item['first_ns'] = first
 
         limit = miss_limit if extra_first_touch(match, expected_list, entry) and miss_limit else latency_limit
         if limit is not None and first >= latency_after and entry is None and (
@@ -361,7 +378,102 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
                 error('series %d seq %d: delta never sent (op %d)' % (series, delta['seq'], delta['op']))
 
     return {'deltas': len(sent), 'status': len(observed_status), 'data': data_count, 'latency': worst,
-            'status_latency': status_worst, 'sent': sent, 'bad': bad}
+            'status_latency': status_worst, 'sent': sent, 'bad': bad, 'spans': spans}
+
+
+# acceptance to last bit at the pins, for each delta that found its port idle
+# Idle is judged from the pins, which trail the MAC by a few nanoseconds, so a delta accepted in that
+# sliver is left out rather than counted.
+def idle_tail(port, accepted, tx_byte_ns, tx_windows):
+    starts = [s for s, _ in port['spans']]
+    gap = fm.INTERFRAME_BYTES * tx_byte_ns
+    samples = []
+    for item in port['sent']:
+        if item['delta']['op'] == fm.OP_STATUS or item['slot'] != 0:
+            continue
+        time = accepted_before(accepted, item)
+        if time is None or en.in_windows(time, tx_windows) or en.in_windows(item['last'], tx_windows):
+            continue
+        before = bisect.bisect_right(starts, time)
+        if before < len(starts) and starts[before] != item['start']:
+            continue
+        if before > 0 and port['spans'][before - 1][1] + gap > time:
+            continue
+        samples.append(item['last'] - time)
+    return samples
+
+
+def accepted_before(accepted, item):
+    times = [t for t in accepted.get((item['delta']['series'], item['delta']['seq']), ()) if t < item['start']]
+    return max(times) if times else None
+
+
+def check_service(checks, ports, probes, report, tx_byte_ns, tx_windows):
+    limit = checks['service_limit_ns']
+    after = checks.get('service_after_ns', 0)
+    listed = checks.get('service_series')
+    listed = None if listed is None else {(p, s) for p, s in listed}
+
+    accepted = {}
+    for partition in (0, 1):
+        table = accepted[partition] = {}
+        for record in probes[partition]['accept']:
+            table.setdefault((record['series'], record['seq']), []).append(record['time'])
+
+    # idle tail over both ports of the run
+    samples = []
+    for partition in (0, 1):
+        samples += idle_tail(ports[partition], accepted[partition], tx_byte_ns, tx_windows)
+    if not samples:
+        report.error('service latency cannot be measured: no delta of the run found its port idle')
+        return
+    tail = max(samples)
+    report.figures['idle tail'] = '%.0f ns over %d deltas' % (tail, len(samples))
+
+    # listed deltas
+    worst = None
+    core_worst = None
+    count = 0
+    for partition in (0, 1):
+        label = 'P%d' % partition
+        forwards = {}
+        for record in probes[partition]['forward']:
+            forwards.setdefault(record['seq'], []).append(record)
+        seen = set()
+        for item in ports[partition]['sent']:
+            got = item['delta']
+            key = (got['series'], got['seq'])
+            if got['op'] == fm.OP_STATUS or key in seen or 'carried_end' not in item:
+                continue
+            if item['first_ns'] < after or (listed is not None and (partition, got['series']) not in listed):
+                continue
+            seen.add(key)
+            count += 1
+            where = '%s series %d seq %d' % (label, got['series'], got['seq'])
+            time = accepted_before(accepted[partition], item)
+            if time is None:
+                report.error('%s: sent at %.0f ns with no acceptance into the delta queue before it'
+                             % (where, item['first']))
+                continue
+            copies = forwards.get(got['seq'], [])
+            if len(copies) != 1 or copies[0]['series'] != got['series'] or copies[0]['time'] > time:
+                report.error('%s: forwarded %d times %s, accepted at %.0f ns'
+                             % (where, len(copies), ['%.0f ns series %d' % (c['time'], c['series'])
+                                                     for c in copies], time))
+            else:
+                core = time - copies[0]['time']
+                core_worst = core if core_worst is None else max(core_worst, core)
+            service = time - item['carried_end']
+            worst = service if worst is None else max(worst, service)
+            if service + tail > limit:
+                report.error('%s: service latency %.0f ns plus the idle tail %.0f ns is %.0f ns, over the '
+                             'limit of %.0f ns' % (where, service, tail, service + tail, limit))
+    if count == 0:
+        report.error('service latency cannot be measured: no delta of the listed series was sent')
+        return
+    report.figures['service latency'] = '%.0f ns worst of %d deltas with the tail' % (worst + tail, count)
+    if core_worst is not None:
+        report.figures['forward to accept'] = '%.0f ns worst' % core_worst
 
 
 def extra_first_touch(match, expected_list, entry):

@@ -351,6 +351,28 @@ module tb_top;
         end
     endgenerate
 
+    // core handshakes for the service latency
+    // The netlist keeps none of these nets, so the probe is left out of the gate-level build.
+`ifndef GATE_LEVEL
+    always @(posedge dut.clk_core)
+        if (observed_fd != 0) begin
+            if (dut.partition0.fwd_valid && dut.partition0.fwd_ready)
+                $fwrite(observed_fd, "forward 0 %08x %04x %0.3f\n", dut.partition0.fwd_data[255:224],
+                        dut.partition0.fwd_data[223:208], $realtime / 1000.0);
+            if (dut.partition1.fwd_valid && dut.partition1.fwd_ready)
+                $fwrite(observed_fd, "forward 1 %08x %04x %0.3f\n", dut.partition1.fwd_data[255:224],
+                        dut.partition1.fwd_data[223:208], $realtime / 1000.0);
+            if (dut.partition0.delta_valid && dut.partition0.delta_ready)
+                $fwrite(observed_fd, "accept 0 %04x %08x %0d %0.3f\n", dut.partition0.delta_data[166:151],
+                        dut.partition0.delta_data[150:119], dut.partition0.delta_data[118:116],
+                        $realtime / 1000.0);
+            if (dut.partition1.delta_valid && dut.partition1.delta_ready)
+                $fwrite(observed_fd, "accept 1 %04x %08x %0d %0.3f\n", dut.partition1.delta_data[166:151],
+                        dut.partition1.delta_data[150:119], dut.partition1.delta_data[118:116],
+                        $realtime / 1000.0);
+        end
+`endif
+
     // progress
     real progress_step = 0.0;
 

@@ -51,61 +51,58 @@ Bank Edge   Position                Signals
 Regions
 -------
 
-Each region is one rectangle, with inclusive corners.
+Each region is one rectangle, with inclusive corners. Each partition has a
+default region below the top strip and four unit boxes: the receive lines
+in the top corner beside the strip, the transmit port against the consumer
+PHY pins (y 26 to 32), the arbiter and decoder between the lines and the
+cache, and the SRAM controller against the SRAM pins. The cache, spill
+engine and register decode of the partition take the default region. The
+right-hand boxes mirror the left-hand ones about the centre of the die.
 
-====== ========================= ============== ====== ====== ===
-Region Rectangle                 Instances      LUTs   FFs    EBR
-====== ========================= ============== ====== ====== ===
-left   x 2 to 63, y 2 to 93      ``partition0`` 42,160 42,160 108
-right  x 64 to 124, y 2 to 93    ``partition1`` 41,480 41,480 100
-top    x 48 to 79, y 2 to 22     ``host``,      4,864  4,864  13
-                                 ``timer``
-====== ========================= ============== ====== ====== ===
+=============== ========================= =================================
+Region          Rectangle                 Instances
+=============== ========================= =================================
+top             x 48 to 79, y 2 to 22     ``host``, ``timer``
+left            x 2 to 63, y 23 to 93     ``partition0``
+right           x 64 to 124, y 23 to 93   ``partition1``
+left_lines      x 2 to 47, y 2 to 33      ``partition0.line_a``,
+                                          ``partition0.line_b``
+right_lines     x 80 to 124, y 2 to 33    ``partition1.line_a``,
+                                          ``partition1.line_b``
+left_tx         x 2 to 35, y 23 to 50     ``partition0.tx``
+right_tx        x 91 to 124, y 23 to 50   ``partition1.tx``
+left_arbiter    x 30 to 55, y 23 to 45    ``partition0.arbiter``,
+                                          ``partition0.decoder``
+right_arbiter   x 71 to 96, y 23 to 45    ``partition1.arbiter``,
+                                          ``partition1.decoder``
+left_sram       x 2 to 13, y 34 to 93     ``partition0.spill.sram``
+right_sram      x 113 to 124, y 34 to 93  ``partition1.spill.sram``
+=============== ========================= =================================
 
-The capacities are the sites that nextpnr finds inside each region, and the
-script prints them with every run. The two halves tile the logic grid, and
-the top strip lies inside them, so its sites are counted in the halves as
-well. Partition logic may use the strip, but the host block and the time
-base may use nothing else.
+The top strip belongs to the host block alone. No other region overlaps it,
+so the host cells always find free sites of their control sets. With the
+partitions allowed into the strip, the heap placer once failed to legalize
+a host flip-flop after 10,000 attempts. Together the regions cover every
+logic tile. The unit boxes overlap their partition's default region and one
+another, which leaves the placer room at their borders.
 
-The split between the halves falls between columns 63 and 64, in the middle
-of the 123 logic columns, so the two halves differ by 680 LUTs (1.6 %). The
-left half has more block RAM because the block RAM columns are not
-symmetric about the centre. The top strip spans 32 columns centred on the
-split, 16 from each half, and reaches down to the first block RAM row (y 22),
-so that it holds 13 block RAMs. Its right end lies under the bridge pins and
-its centre sits between the two partitions, which the register bus and the
-time base both have to reach.
-
-The strip overlaps the halves instead of being cut out of them, because the
-placer stalls on other shapes. With L-shaped partition regions (the halves
-less the strip) the heap placer finished its analytic phase on the full
-image, but its refinement made no progress for about 30 minutes after its
-tenth iteration, and the parallel refinement none for 8 minutes after its
-first, when the runs were stopped. The likely cause is that nextpnr bounds
-the moves of a cell by the bounding box of its region, which for an
-L-shaped region includes the notch. The script therefore accepts only one
-rectangle per region.
+The unit boxes keep each unit nearly as compact as it is when timed out of
+context. With the partitions' two halves alone, the placer spread the
+arbiter over some 25 columns and 20 rows and the transmit MAC over 50
+columns, and the worst paths of ``clk_core`` and ``clk_tx`` were routes of
+3 ns inside one unit (runs/03-unit-floorplan.md).
 
 The cells of a region may take at most 80 % of its sites of any type (the
 fill limit), which leaves the placer room to pack slices around control
 sets and carry chains. The cells of a smaller region count against every
-larger region that it overlaps, so the host block counts against both
-halves. The unit estimates of the requirements give each partition 24,000
-LUTs and 59 block RAMs and the host block 3,000 LUTs and 4 block RAMs.
-
-====== ============ ======== =========== ========
-Region LUTs         LUT fill Block RAM   EBR fill
-====== ============ ======== =========== ========
-left   27,000       64.0 %   63          58.3 %
-right  27,000       65.1 %   63          63.0 %
-top    3,000        61.7 %   4           30.8 %
-====== ============ ======== =========== ========
+larger region that it overlaps. The script prints the fill of every region
+with each run. On the netlist of runs/03-unit-floorplan.md the receive
+lines fill 36 % of their boxes' flip-flops, the transmit ports 25 %, the
+arbiter boxes 31 % of their LUTs, and the SRAM controllers 15 % of their
+flip-flops.
 
 The second release extends the cache and builder units by under a tenth.
-Taking the whole directory, cache and transmit estimate of 14,000 LUTs, that
-adds at most 1,400 LUTs per partition and brings the right region to
-68.5 %, still inside the fill limit.
+Those units sit in the default regions, whose LUT fill is under 30 %.
 
 Placement rules
 ---------------
@@ -121,8 +118,8 @@ partition rules.
 ============== ====== ====================================================
 Instance path  Region Contents
 ============== ====== ====================================================
-``partition0`` left   both receive lines, arbiter, decoder, cache, spill
-                      engine and transmit port of partition 0
+``partition0`` left   cache, spill engine and register decode of partition
+                      0, and each unit without a box of its own
 ``partition1`` right  the same units of partition 1
 ``host``       top    USB bridge interface, command parser, register bus
                       master
@@ -167,10 +164,6 @@ that nextpnr adds for distributed RAM, is left free too. The heap placer
 puts such a cell on a random site without looking at its region, so a
 constraint would gain nothing and only leave the cell outside its region.
 
-The receive MACs and the SRAM controllers get no region of their own. Their
-pins are fixed, so the placer already draws them to their banks, and a
-smaller region would only add constraints.
-
 Running
 -------
 
@@ -203,13 +196,15 @@ A netlist written with ``--write`` is checked with::
     python3 scripts/floorplan.py check build/pnr/routed.json
 
 which reads the bel of every constrained cell. It exits with status 1 if a
-cell lies more than 3 tiles outside its region, is not placed, or if an
-instance path matched no cell. Cells up to 3 tiles outside are listed as
+cell lies more than 8 tiles outside its region, is not placed, or if an
+instance path matched no cell. Cells up to 8 tiles outside are listed as
 displaced. The annealer that refines the placement moves a cell onto a
 chosen site and puts the cell it finds there on the old site without
-checking that cell's region. Its moves start at a radius of 3 tiles and
-shrink, which sets the margin. This leaves a few cells next to a region's
-edge, 7 of them in the full image.
+checking that cell's region, so a constrained cell can land as far outside
+as one move reaches. With the two halves alone this left 7 cells within 3
+tiles of a region's edge. With the unit boxes it left register-bus
+flip-flops of the default regions up to 7 tiles away, inside the receive
+line boxes, which sets the margin at 8 tiles.
 
 Verification
 ------------

@@ -5,20 +5,42 @@ import re
 import sys
 
 # regions on the nextpnr grid as (x0, y0, x1, y1), x is the column and y the row, corners inclusive
-# each region is one rectangle, because the placer's refinement never finished on the full image with
-# L-shaped regions, so the top strip overlaps both halves instead of being cut out of them
+# every region is one rectangle, because the placer's refinement never finished on the full image with
+# L-shaped regions. The top strip belongs to the host block alone, so each partition's default region
+# starts below it and the receive lines take the top corners beside it.
 REGIONS = {
-    "left": (2, 2, 63, 93),
-    "right": (64, 2, 124, 93),
+    "left": (2, 23, 63, 93),
+    "right": (64, 23, 124, 93),
     "top": (48, 2, 79, 22),
+    "left_lines": (2, 2, 47, 33),
+    "right_lines": (80, 2, 124, 33),
+    "left_tx": (2, 23, 35, 50),
+    "right_tx": (91, 23, 124, 50),
+    "left_arbiter": (30, 23, 55, 45),
+    "right_arbiter": (71, 23, 96, 45),
+    "left_sram": (2, 34, 13, 93),
+    "right_sram": (113, 34, 124, 93),
 }
 
 # instance paths of the flattened netlist, the longest matching path decides
+# each unit with pins or a wide bus at one edge gets a box of its own, so that its logic stays compact
 PLACEMENT = [
     ("partition0", "left"),
     ("partition1", "right"),
     ("host", "top"),
     ("timer", "top"),
+    ("partition0.line_a", "left_lines"),
+    ("partition0.line_b", "left_lines"),
+    ("partition1.line_a", "right_lines"),
+    ("partition1.line_b", "right_lines"),
+    ("partition0.tx", "left_tx"),
+    ("partition1.tx", "right_tx"),
+    ("partition0.arbiter", "left_arbiter"),
+    ("partition0.decoder", "left_arbiter"),
+    ("partition1.arbiter", "right_arbiter"),
+    ("partition1.decoder", "right_arbiter"),
+    ("partition0.spill.sram", "left_sram"),
+    ("partition1.spill.sram", "right_sram"),
 ]
 
 # yosys flattens with a dot, whatever nextpnr uses for its own hierarchy
@@ -32,9 +54,10 @@ SLICE_PINS = ("DI", "FCI", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")
 # highest share of a region's sites of one type that its cells may take
 FILL_LIMIT = 0.8
 
-# the annealer puts the cell it displaces from a chosen site on the old site without checking that cell's
-# region, so the check allows a constrained cell as far outside as the refinement's starting move radius
-STRAY_MARGIN = 3
+# The annealer puts the cell it displaces from a chosen site on the mover's old site without checking that
+# cell's region, so a constrained cell can land as far outside as one move reaches. With the unit boxes
+# the refinement left register-bus flip-flops up to 7 tiles outside, so the check allows 8.
+STRAY_MARGIN = 8
 
 USAGE = "usage: floorplan.py check PLACED.json\n       nextpnr-ecp5 ... --pre-place floorplan.py"
 

@@ -16,7 +16,7 @@ spec.loader.exec_module(floorplan)
 
 # the instance names of kob_top around a little logic and one block RAM per unit
 DESIGN = """
-module fp_unit (input wire clk, input wire [35:0] d, output reg [35:0] q);
+module fp_unit #(parameter MEMORY = 1) (input wire clk, input wire [35:0] d, output reg [35:0] q);
     reg [35:0] mix;
     reg [35:0] memory [0:511];
     reg [8:0]  address;
@@ -24,16 +24,28 @@ module fp_unit (input wire clk, input wire [35:0] d, output reg [35:0] q);
     always @(posedge clk) begin
         mix <= d ^ {d[0], d[35:1]} ^ (mix & {mix[34:0], mix[35]});
         address <= address + 9'd1;
-        memory[address] <= mix;
-        word <= memory[address ^ 9'h0A5];
+        if (MEMORY)
+            memory[address] <= mix;
+        word <= MEMORY ? memory[address ^ 9'h0A5] : mix ^ {27'd0, address};
         q <= word ^ mix;
     end
 endmodule
 
-module fp_partition (input wire clk, input wire [35:0] d, output wire [35:0] q);
+module fp_spill (input wire clk, input wire [35:0] d, output wire [35:0] q);
     wire [35:0] middle;
-    fp_unit cache (.clk(clk), .d(d), .q(middle));
-    fp_unit spill (.clk(clk), .d(middle), .q(q));
+    fp_unit engine (.clk(clk), .d(d), .q(middle));
+    fp_unit sram (.clk(clk), .d(middle), .q(q));
+endmodule
+
+module fp_partition (input wire clk, input wire [35:0] d, output wire [35:0] q);
+    wire [35:0] a, b, forward, op, middle, sent;
+    fp_unit line_a (.clk(clk), .d(d), .q(a));
+    fp_unit line_b (.clk(clk), .d(d ^ 36'h1), .q(b));
+    fp_unit #(.MEMORY(0)) arbiter (.clk(clk), .d(a ^ b), .q(forward));
+    fp_unit #(.MEMORY(0)) decoder (.clk(clk), .d(forward), .q(op));
+    fp_unit cache (.clk(clk), .d(op), .q(middle));
+    fp_spill spill (.clk(clk), .d(middle), .q(sent));
+    fp_unit tx (.clk(clk), .d(sent), .q(q));
 endmodule
 
 module fp_top (input wire clk, input wire [35:0] d, output wire [35:0] q);
@@ -65,6 +77,15 @@ def place(tmp_path, netlist):
     return result.returncode, result.stdout + result.stderr, placed
 
 
+# the mechanism is tested on a plan of two halves and a strip that overlaps both
+BASE_REGIONS = {"left": (2, 2, 63, 93), "right": (64, 2, 124, 93), "top": (48, 2, 79, 22)}
+BASE_PLACEMENT = [("partition0", "left"), ("partition1", "right"), ("host", "top"), ("timer", "top")]
+
+
+def assign(cells, links=(), placement=None, regions=None):
+    return floorplan.assign(cells, links, placement or BASE_PLACEMENT, regions or BASE_REGIONS)
+
+
 def cell_names(names, cell_type="TRELLIS_COMB"):
     return [(name, cell_type) for name in names]
 
@@ -74,7 +95,7 @@ def cell_names(names, cell_type="TRELLIS_COMB"):
 def test_every_path_lands_in_its_region():
     cells = cell_names(["partition0.cache.a", "partition0.line_a.b", "partition1.spill.c",
                         "host.d", "timer.e", "stage1_req", "$PACKER_GND"])
-    members, counts = floorplan.assign(cells)
+    members, counts = assign(cells)
     assert [name for name, _ in members["left"]] == ["partition0.cache.a", "partition0.line_a.b"]
     assert [name for name, _ in members["right"]] == ["partition1.spill.c"]
     assert [name for name, _ in members["top"]] == ["host.d", "timer.e"]
@@ -84,24 +105,24 @@ def test_every_path_lands_in_its_region():
 def test_renamed_instance_fails():
     cells = cell_names(["partition0.cache.a", "part1.cache.b", "host.c", "timer.d"])
     with pytest.raises(floorplan.FloorplanError, match="instance path partition1 matched no cell"):
-        floorplan.assign(cells)
+        assign(cells)
 
 
 def test_slash_delimiter_fails():
     cells = cell_names(["partition0/cache/a", "partition1/cache/b", "host/c", "timer/d"])
     with pytest.raises(floorplan.FloorplanError, match="instance path partition0 matched no cell"):
-        floorplan.assign(cells)
+        assign(cells)
 
 
 def test_path_needs_the_delimiter():
     cells = cell_names(["partition0.a", "partition10.b", "partition1.c", "host.d", "timer.e"])
-    members, _ = floorplan.assign(cells)
+    members, _ = assign(cells)
     assert [name for name, _ in members["right"]] == ["partition1.c"]
 
 
 def test_longest_path_wins():
-    placement = floorplan.PLACEMENT + [("partition0.spill", "sram")]
-    regions = dict(floorplan.REGIONS, left=(2, 2, 55, 79), sram=(2, 80, 55, 93))
+    placement = BASE_PLACEMENT + [("partition0.spill", "sram")]
+    regions = dict(BASE_REGIONS, left=(2, 2, 55, 79), sram=(2, 80, 55, 93))
     cells = cell_names(["partition0.cache.a", "partition0.spill.b", "partition1.c", "host.d", "timer.e"])
     members, _ = floorplan.assign(cells, (), placement, regions)
     assert [name for name, _ in members["sram"]] == ["partition0.spill.b"]
@@ -109,27 +130,27 @@ def test_longest_path_wins():
 
 
 def test_empty_region_fails():
-    regions = dict(floorplan.REGIONS, spare=(56, 80, 71, 93))
+    regions = dict(BASE_REGIONS, spare=(56, 80, 71, 93))
     cells = cell_names(["partition0.a", "partition1.b", "host.c", "timer.d"])
     with pytest.raises(floorplan.FloorplanError, match="region spare has no cell"):
-        floorplan.assign(cells, (), floorplan.PLACEMENT, regions)
+        assign(cells, (), BASE_PLACEMENT, regions)
 
 
 def test_region_must_be_one_rectangle():
     cells = cell_names(["partition0.a", "partition1.b", "host.c", "timer.d"])
-    shaped = dict(floorplan.REGIONS, left=[(2, 2, 47, 93), (48, 23, 63, 93)])
+    shaped = dict(BASE_REGIONS, left=[(2, 2, 47, 93), (48, 23, 63, 93)])
     with pytest.raises(floorplan.FloorplanError, match="region left is not one rectangle"):
-        floorplan.assign(cells, (), floorplan.PLACEMENT, shaped)
-    swapped = dict(floorplan.REGIONS, top=(79, 2, 48, 22))
+        assign(cells, (), BASE_PLACEMENT, shaped)
+    swapped = dict(BASE_REGIONS, top=(79, 2, 48, 22))
     with pytest.raises(floorplan.FloorplanError, match="region top has its corners swapped"):
-        floorplan.assign(cells, (), floorplan.PLACEMENT, swapped)
+        assign(cells, (), BASE_PLACEMENT, swapped)
 
 
 
 def test_pin_cells_are_left_alone():
     cells = [("partition0.a", "TRELLIS_COMB"), ("partition0.line_a.ddr", "IOLOGIC"),
              ("partition1.b", "DP16KD"), ("host.c", "TRELLIS_FF"), ("timer.d", "TRELLIS_FF")]
-    members, counts = floorplan.assign(cells)
+    members, counts = assign(cells)
     assert counts["skipped"]["IOLOGIC"] == 1
     assert all(cell_type != "IOLOGIC" for cells in members.values() for _, cell_type in cells)
 
@@ -140,7 +161,7 @@ def test_shared_slice_across_partitions_stays_free():
              ("partition1.valid_TRELLIS_FF_Q", "TRELLIS_FF"), ("partition0.a", "TRELLIS_COMB"),
              ("partition1.b", "TRELLIS_COMB"), ("host.c", "TRELLIS_FF"), ("timer.d", "TRELLIS_FF")]
     links = [("partition0.valid_TRELLIS_FF_Q", "partition1.valid_LUT4_Z")]
-    members, counts = floorplan.assign(cells, links)
+    members, counts = assign(cells, links)
     constrained = {name for group in members.values() for name, _ in group}
     assert "partition1.valid_LUT4_Z" not in constrained and "partition0.valid_TRELLIS_FF_Q" not in constrained
     assert "partition1.valid_TRELLIS_FF_Q" in constrained
@@ -153,26 +174,37 @@ def test_slice_partner_joins_its_region():
              ("partition1.a", "TRELLIS_COMB"), ("timer.b", "TRELLIS_FF"), ("stage1_req", "TRELLIS_FF")]
     links = [("host.state_TRELLIS_FF_Q", "usb_rxf_n_LUT4_Z"),
              ("count_CCU2C_S0$CCU2_COMB1", "partition0.count_CCU2C_S0$CCU2_COMB0")]
-    members, counts = floorplan.assign(cells, links)
+    members, counts = assign(cells, links)
     assert ("usb_rxf_n_LUT4_Z", "TRELLIS_COMB") in members["top"]
     assert ("count_CCU2C_S0$CCU2_COMB1", "TRELLIS_COMB") in members["left"]
     assert all(name != "stage1_req" for group in members.values() for name, _ in group)
     assert counts["adopted"] == 2 and counts["freed"] == 0
 
 
-def test_halves_tile_the_logic_grid():
-    left, right, top = floorplan.REGIONS["left"], floorplan.REGIONS["right"], floorplan.REGIONS["top"]
+def test_production_regions_cover_the_grid():
+    regions = floorplan.REGIONS
+    assert not floorplan.malformed(regions)
     for x in range(2, 125):
         for y in range(2, 94):
-            assert floorplan.inside(x, y, left) != floorplan.inside(x, y, right)
-    assert floorplan.inside(63, 50, left) and floorplan.inside(64, 50, right)
-    assert floorplan.inside(48, 2, top) and floorplan.inside(79, 22, top) and not floorplan.inside(60, 23, top)
-    assert sorted(floorplan.overlapping(floorplan.REGIONS)) == [("left", "top"), ("right", "top")]
-    assert not floorplan.malformed(floorplan.REGIONS)
+            assert any(floorplan.inside(x, y, rectangle) for rectangle in regions.values()), (x, y)
+            assert not (floorplan.inside(x, y, regions["left"]) and floorplan.inside(x, y, regions["right"]))
+    # the host strip is shared with nothing
+    assert [pair for pair in floorplan.overlapping(regions) if "top" in pair] == []
+    # every unit box lies in its partition's half of the die
+    for name, (x0, y0, x1, y1) in regions.items():
+        if name.startswith("left"):
+            assert x1 <= 63, name
+        if name.startswith("right"):
+            assert x0 >= 64, name
+    for path, region in floorplan.PLACEMENT:
+        if path.startswith("partition0"):
+            assert region.startswith("left"), path
+        if path.startswith("partition1"):
+            assert region.startswith("right"), path
 
 
 def test_fill_limit():
-    regions = {"left": floorplan.REGIONS["left"]}
+    regions = {"left": BASE_REGIONS["left"]}
     capacity = {"left": collections.Counter(DP16KD=101)}
     assert floorplan.overfull({"left": collections.Counter(DP16KD=80)}, capacity, regions) == []
     assert floorplan.overfull({"left": collections.Counter(DP16KD=81)}, capacity, regions) == [
@@ -184,7 +216,7 @@ def test_strip_counts_against_both_halves():
                 "top": collections.Counter(TRELLIS_COMB=50)}
     needed = {"left": collections.Counter(TRELLIS_COMB=70), "right": collections.Counter(TRELLIS_COMB=70),
               "top": collections.Counter(TRELLIS_COMB=20)}
-    assert floorplan.overfull(needed, capacity) == [
+    assert floorplan.overfull(needed, capacity, BASE_REGIONS) == [
         "region left needs 90 TRELLIS_COMB of 100 sites, more than 80 %",
         "region right needs 90 TRELLIS_COMB of 100 sites, more than 80 %"]
 
@@ -238,7 +270,7 @@ class RecordingContext:
 
 def test_hook_builds_regions_and_constrains():
     context = RecordingContext(["partition0.a", "partition1.b", "host.c", "timer.d", "stage1_req"])
-    floorplan.apply(context)
+    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
     regions = [call[1:] for call in context.calls if call[0] == "region"]
     assert regions == [("left", 2, 2, 63, 93), ("right", 64, 2, 124, 93), ("top", 48, 2, 79, 22)]
     constrained = sorted(call[1:] for call in context.calls if call[0] == "cell")
@@ -249,7 +281,7 @@ def test_hook_follows_slice_pins():
     context = RecordingContext(["partition0.a", "partition1.b", "host.c", "timer.d", "usb_rxf_n_LUT4_Z"])
     cells = dict(context.cells)
     cells["host.c"].ports += [("DI", Port(cells["usb_rxf_n_LUT4_Z"])), ("M", Port(cells["partition0.a"]))]
-    floorplan.apply(context)
+    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
     assert ("cell", "usb_rxf_n_LUT4_Z", "top") in context.calls
     assert ("cell", "partition0.a", "left") in context.calls
 
@@ -259,7 +291,7 @@ def test_hook_leaves_unconnected_cells_free():
     # searches forever for a site of its region near that one
     context = RecordingContext(["partition0.a", "partition0.mem$RAMW_BLOCK0", "partition1.b", "host.c", "timer.d"])
     dict(context.cells)["partition0.mem$RAMW_BLOCK0"].ports = [("A", Port(None, users=0))]
-    floorplan.apply(context)
+    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
     constrained = [call[1] for call in context.calls if call[0] == "cell"]
     assert "partition0.a" in constrained and "partition0.mem$RAMW_BLOCK0" not in constrained
 
@@ -267,7 +299,7 @@ def test_hook_leaves_unconnected_cells_free():
 def test_hook_leaves_design_untouched_on_fault():
     context = RecordingContext(["partition0.a", "host.c", "timer.d"])
     with pytest.raises(floorplan.FloorplanError):
-        floorplan.apply(context)
+        floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
     assert context.calls == []
 
 
@@ -275,7 +307,7 @@ def test_hook_refuses_overfull_region():
     names = [f"partition0.cell{index}" for index in range(11)] + ["partition1.a", "host.b", "timer.c"]
     context = RecordingContext(names)
     with pytest.raises(floorplan.FloorplanError, match="region left needs 13 TRELLIS_COMB of 16 sites"):
-        floorplan.apply(context)
+        floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
     assert context.calls == []
 
 
@@ -294,12 +326,12 @@ def placed_netlist(cells):
 
 def test_check_finds_a_stray_cell():
     netlist = placed_netlist({"partition0.a": "X10/Y50/SLICEA", "partition1.b": "X30/Y50/SLICEA",
-                              "partition1.c": "X61/Y50/SLICEA", "host.d": "X60/Y5/SLICEA",
-                              "timer.e": "X61/Y26/SLICEB"})
-    placed, displaced, faults = floorplan.check_placement(netlist)
+                              "partition1.c": "X57/Y50/SLICEA", "host.d": "X60/Y5/SLICEA",
+                              "timer.e": "X61/Y31/SLICEB"})
+    placed, displaced, faults = floorplan.check_placement(netlist, BASE_PLACEMENT, BASE_REGIONS)
     assert faults == ["partition1.b at X30/Y50 is 34 tiles outside region right",
-                      "timer.e at X61/Y26 is 4 tiles outside region top"]
-    assert displaced == ["partition1.c at X61/Y50 is 3 tiles outside region right"]
+                      "timer.e at X61/Y31 is 9 tiles outside region top"]
+    assert displaced == ["partition1.c at X57/Y50 is 7 tiles outside region right"]
     assert placed["left"] == 1 and placed["top"] == 1
 
 

@@ -196,7 +196,13 @@ condition held. If the other line is still ahead after the jump, its hole
 is timed afresh from the jump.
 
 The passed flags and distances are registered before confirmation, so
-confirmation waits for a cycle in which nothing changed the state. With the
+confirmation waits for a cycle in which nothing changed the state. The test
+that no head equals ``E`` is registered as well, to keep the 32-bit compare
+off the path into ``E``. It still describes the heads when they and the
+lines' up states are the same as in the cycle before, so confirmation also
+waits for such a cycle. The arbiter testbench checks in every cycle of a
+confirmation that no head equals ``E``, with the missing number reaching a
+head in each of 15 cycles around the timer's expiry. With the
 timer, the gap is confirmed HOLD_CYCLES cycles after the hole opens, and the
 held message is forwarded 354 cycles after it reached the head for the
 default 350. The STATUS hole bit shows the registered view.

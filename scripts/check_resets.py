@@ -5,9 +5,9 @@ usage: check_resets.py NETLIST.json [--expect N]
 
 N, the number of reset_copy flip-flops the netlist must hold, defaults to the
 count the RTL gives: STAGES flip-flops for each instance in rtl/top/kob_top.v,
-and for each instance in rtl/top/kob_partition.v once per partition. Fewer
-flip-flops mean that copies were merged, so some unit's reset again comes
-from far away.
+and for each instance in the modules built once per partition, once per
+partition. Fewer flip-flops mean that copies were merged, so some unit's
+reset again comes from far away.
 """
 import json
 import re
@@ -18,15 +18,20 @@ PARTITIONS = re.compile(r"^\s*kob_partition\b", re.M)
 DEFAULT_STAGES = 2
 
 
-def expected_from_rtl(top="rtl/top/kob_top.v", partition="rtl/top/kob_partition.v"):
+# modules instantiated exactly once in each partition that hold copies
+PER_PARTITION = ("rtl/top/kob_partition.v", "rtl/spill/spill_sram.v")
+
+
+def expected_from_rtl(top="rtl/top/kob_top.v", per_partition=PER_PARTITION):
     top_text = open(top).read()
-    part_text = open(partition).read()
+
     def flops(text):
         return sum(int(stages or DEFAULT_STAGES) for stages in INSTANCE.findall(text))
+
     partitions = len(PARTITIONS.findall(top_text))
     if partitions == 0:
         raise ValueError(f"no kob_partition instance in {top}")
-    return flops(top_text) + partitions * flops(part_text)
+    return flops(top_text) + partitions * sum(flops(open(path).read()) for path in per_partition)
 
 
 def copies_in(netlist):

@@ -116,7 +116,27 @@ module arbiter (
     wire head_equal = have_expected && ((message_a && equal_a) || (message_b && equal_b));
     wire by_lines = (view_passed_a && view_passed_b) || (view_passed_a && !b_up) ||
                     (view_passed_b && !a_up);
-    wire confirm = view_fresh && hole && !head_equal && (by_lines || timer_expired);
+
+    // The confirmation takes the head comparison from the cycle before, to keep
+    // the 32-bit compare off the path into expected. That answer still holds
+    // when view_fresh shows expected unchanged and neither head, nor a line's
+    // state, changed since, so the confirmation waits for a cycle otherwise.
+    reg head_equal_q = 1'b0;
+    reg look_a_q = 1'b0;
+    reg look_b_q = 1'b0;
+    reg a_up_q = 1'b0;
+    reg b_up_q = 1'b0;
+
+    always @(posedge clk_core) begin
+        head_equal_q <= head_equal;
+        look_a_q <= look_a;
+        look_b_q <= look_b;
+        a_up_q <= a_up;
+        b_up_q <= b_up;
+    end
+
+    wire heads_same = look_a == look_a_q && look_b == look_b_q && a_up == a_up_q && b_up == b_up_q;
+    wire confirm = view_fresh && heads_same && hole && !head_equal_q && (by_lines || timer_expired);
     wire [31:0] view_jump = view_pick_a ? view_dist_a : view_dist_b;
 
     wire new_mark_a = mark_a && (!seen_a || seq_a != next_a);

@@ -5,7 +5,7 @@ module spill_sram #(
     input  wire        clk_core,
     input  wire        core_rst,
     input  wire        clk_sram,
-    input  wire        sram_rst,
+    input  wire        sram_rst_in,
     input  wire        clk_sram_rd,
 
     output wire        sram_down,
@@ -39,6 +39,10 @@ module spill_sram #(
     output wire        sram_cke_n,
     output wire        sram_zz
 );
+
+    // local copy of the SRAM reset, inside the controller's own placement box
+    wire sram_rst;
+    reset_copy sram_copy (.clk(clk_sram), .rst_in(sram_rst_in), .rst(sram_rst));
 
     // reset crossings
     // sram_down is two stages longer than the clear inside cdc_fifo, so the core sees

@@ -66,7 +66,7 @@ module spill_unit (
     );
 
     spill_sram sram (
-        .clk_core(clk_core), .core_rst(core_rst), .clk_sram(clk_sram), .sram_rst(sram_rst),
+        .clk_core(clk_core), .core_rst(core_rst), .clk_sram(clk_sram), .sram_rst_in(sram_rst),
         .clk_sram_rd(clk_sram_rd), .sram_down(sram_down),
         .read_cmd_valid(read_cmd_valid), .read_cmd_ready(read_cmd_ready), .read_cmd(read_cmd),
         .write_cmd_valid(write_cmd_valid), .write_cmd_ready(write_cmd_ready), .write_cmd(write_cmd),

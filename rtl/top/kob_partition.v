@@ -49,9 +49,10 @@ module kob_partition #(
 );
 
     // domain resets
-    // every unit takes its own registered copy, two stages from the domain's synchronizer
+    // every unit takes its own registered copy, two stages from the domain's synchronizer; the SRAM
+    // controller makes its own
     wire core_rst, rst_line_a, rst_line_b, rst_arbiter, rst_decoder, rst_cache, rst_spill, rst_tx_core;
-    wire rst_spill_sram, rst_tx;
+    wire rst_tx;
 
     reset_copy core_copy     (.clk(clk_core), .rst_in(core_rst_in), .rst(core_rst));
     reset_copy line_a_copy   (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_line_a));
@@ -61,7 +62,6 @@ module kob_partition #(
     reset_copy cache_copy    (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_cache));
     reset_copy spill_copy    (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_spill));
     reset_copy tx_core_copy  (.clk(clk_core), .rst_in(core_rst_in), .rst(rst_tx_core));
-    reset_copy spill_sram_copy (.clk(clk_sram), .rst_in(sram_rst_in), .rst(rst_spill_sram));
     reset_copy tx_copy       (.clk(clk_tx), .rst_in(tx_rst_in), .rst(rst_tx));
 
     // register decode
@@ -328,7 +328,7 @@ module kob_partition #(
         .clk_core(clk_core),
         .core_rst(rst_spill),
         .clk_sram(clk_sram),
-        .sram_rst(rst_spill_sram),
+        .sram_rst(sram_rst_in),
         .clk_sram_rd(clk_sram_rd),
         .miss_valid(miss_valid),
         .miss_ready(miss_ready),

@@ -19,7 +19,7 @@ for top in arbiter decoder; do
     else
         echo "compile failed" > icarus_$top.log
     fi
-    grep -E "ERROR|PASS|FAIL|cycles|operations" icarus_$top.log | head -40
+    grep -E "ERROR|PASS|FAIL|cycles|operations|trials" icarus_$top.log | head -40
     grep -q "^PASS tb_$top" icarus_$top.log || status=1
 
     echo "verilator tb_$top"
@@ -32,7 +32,7 @@ for top in arbiter decoder; do
         tail -20 verilator_build_$top.log
         echo "build failed" > verilator_$top.log
     fi
-    grep -E "ERROR|PASS|FAIL|cycles|operations" verilator_$top.log | head -40
+    grep -E "ERROR|PASS|FAIL|cycles|operations|trials" verilator_$top.log | head -40
     grep -q "^PASS tb_$top" verilator_$top.log || status=1
 done
 

@@ -89,6 +89,23 @@ module tb_arbiter;
     reg [31:0] got_cycle [0:SLOTS-1];
     integer errors = 0;
 
+    // a gap is never confirmed while a head holds the expected number, although the
+    // confirmation uses the comparison of the cycle before
+    integer confirms = 0;
+
+    always @(posedge clk)
+        if (!core_rst && dut.confirm) begin
+            confirms = confirms + 1;
+            if (dut.head_equal) begin
+                $display("ERROR: gap confirmed at cycle %0d while a head holds the expected number", cycle);
+                errors = errors + 1;
+            end
+        end
+
+    // in free mode forwards are only counted, by whether they carry the late number
+    reg        free_mode = 1'b0;
+    integer    late_forwards = 0;
+
     // in running mode only the order is checked: each forward follows the last
     reg        running_mode = 1'b0;
     reg        have_last = 1'b0;
@@ -97,7 +114,10 @@ module tb_arbiter;
     always @(posedge clk)
         if (fwd_valid && fwd_ready && !core_rst) begin
             got_cycle[got_count] <= cycle;
-            if (running_mode) begin
+            if (free_mode) begin
+                if (fwd_data[255:224] == 32'd5002)
+                    late_forwards = late_forwards + 1;
+            end else if (running_mode) begin
                 if (have_last && fwd_data[255:224] != last_seq + 1) begin
                     $display("ERROR: forward of seq %h follows %h", fwd_data[255:224], last_seq);
                     errors = errors + 1;
@@ -576,6 +596,33 @@ module tb_arbiter;
         check_reg(6'h0A, 0, "GAPS");
         check_reg(6'h01, 3040, "EXPECTED");
         running_mode = 1'b0;
+
+        // the missing number reaches line A's head in each cycle around the
+        // timer's expiry, so the head comparison and the confirmation meet
+        for (i = 0; i < 15; i = i + 1) begin
+            start_case("missing number as the hold timer expires");
+            free_mode = 1'b1;
+            reg_write(6'h00, 100);
+            t0 = cycle;
+            push_b(5000, `MSG_NEW, t0 + 10);
+            push_b(5001, `MSG_NEW, t0 + 14);
+            push_b(5003, `MSG_NEW, t0 + 22);
+            push_a(5002, `MSG_NEW, t0 + 118 + i);
+            repeat (400) @(posedge clk);
+            free_mode = 1'b0;
+        end
+        $display("  late number forwarded in %0d of 15 trials around the expiry", late_forwards);
+        if (late_forwards == 0 || late_forwards == 15) begin
+            $display("ERROR: the trials do not straddle the confirmation");
+            errors = errors + 1;
+        end
+
+        // the confirmation check above must have seen gaps to mean anything
+        if (confirms == 0) begin
+            $display("ERROR: no gap was confirmed");
+            errors = errors + 1;
+        end
+        $display("  %0d gap confirmations checked against the heads in their cycles", confirms);
 
         if (errors == 0)
             $display("PASS tb_arbiter");

@@ -6,7 +6,7 @@ out=build/spill/unit
 rm -rf "$out"
 mkdir -p "$out"
 
-lib="rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/cdc_fifo.v"
+lib="rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/reset_copy.v rtl/lib/cdc_fifo.v"
 sram_rtl="rtl/spill/spill_sram.v rtl/spill/spill_sram_ctrl.v rtl/spill/spill_sram_phy.v"
 unit_rtl="rtl/spill/spill_unit.v rtl/spill/spill_engine.v rtl/spill/spill_valid_map.v rtl/spill/spill_victim_buffer.v $sram_rtl"
 models="tb/unit/spill/sram_board.v tb/unit/spill/sram_model.v tb/unit/spill/delay_line.v tb/models/ecp5_sim.v"

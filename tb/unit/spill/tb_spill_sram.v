@@ -74,7 +74,7 @@ module tb_spill_sram;
     wire [35:0] sram_dq_i;
 
     spill_sram dut (
-        .clk_core(clk_core), .core_rst(core_rst), .clk_sram(clk_sram), .sram_rst(sram_rst),
+        .clk_core(clk_core), .core_rst(core_rst), .clk_sram(clk_sram), .sram_rst_in(sram_rst),
         .clk_sram_rd(clk_sram_rd), .sram_down(sram_down),
         .read_cmd_valid(read_cmd_valid), .read_cmd_ready(read_cmd_ready), .read_cmd(read_cmd),
         .write_cmd_valid(write_cmd_valid), .write_cmd_ready(write_cmd_ready), .write_cmd(write_cmd),
@@ -326,7 +326,7 @@ module tb_spill_sram;
 
     // checks on the SRAM side
     always @(posedge clk_sram)
-        if (dut.read_data_fifo.wr_valid && !dut.read_data_fifo.wr_ready && !sram_rst && !core_rst
+        if (dut.read_data_fifo.wr_valid && !dut.read_data_fifo.wr_ready && !dut.sram_rst && !core_rst
             && !dut.read_data_fifo.wr_clear)
             report("read data FIFO overflow");
 
@@ -334,7 +334,7 @@ module tb_spill_sram;
     integer sram_cycles = 0;
     integer busy_cycles = 0;
     always @(posedge clk_sram)
-        if (!sram_rst && !core_rst && write_issue != write_tail && read_issue != read_tail) begin
+        if (!dut.sram_rst && !core_rst && write_issue != write_tail && read_issue != read_tail) begin
             sram_cycles = sram_cycles + 1;
             if (dut.controller.access_valid)
                 busy_cycles = busy_cycles + 1;

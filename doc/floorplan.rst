@@ -71,9 +71,9 @@ right_lines     x 80 to 124, y 2 to 33    ``partition1.line_a``,
                                           ``partition1.line_b``
 left_tx         x 2 to 35, y 23 to 50     ``partition0.tx``
 right_tx        x 91 to 124, y 23 to 50   ``partition1.tx``
-left_arbiter    x 30 to 55, y 23 to 45    ``partition0.arbiter``,
+left_arbiter    x 30 to 55, y 34 to 50    ``partition0.arbiter``,
                                           ``partition0.decoder``
-right_arbiter   x 71 to 96, y 23 to 45    ``partition1.arbiter``,
+right_arbiter   x 71 to 96, y 34 to 50    ``partition1.arbiter``,
                                           ``partition1.decoder``
 left_sram       x 2 to 13, y 34 to 93     ``partition0.spill.sram``
 right_sram      x 113 to 124, y 34 to 93  ``partition1.spill.sram``
@@ -98,8 +98,12 @@ sets and carry chains. The cells of a smaller region count against every
 larger region that it overlaps. The script prints the fill of every region
 with each run. On the netlist of runs/03-unit-floorplan.md the receive
 lines fill 36 % of their boxes' flip-flops, the transmit ports 25 %, the
-arbiter boxes 31 % of their LUTs, and the SRAM controllers 15 % of their
-flip-flops.
+arbiter boxes 47 % of their LUTs, and the SRAM controllers 15 % of their
+flip-flops. The arbiter boxes lie below the line boxes rather than
+overlapping them. Where they overlapped, the line FIFO outputs and the
+arbiter's registers competed for the same slices, and on the netlist of
+8f7e1d7 the heap placer failed to legalize an arbiter flip-flop of
+partition 1 on all four seeds.
 
 The second release extends the cache and builder units by under a tenth.
 Those units sit in the default regions, whose LUT fill is under 30 %.

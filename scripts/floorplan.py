@@ -16,8 +16,8 @@ REGIONS = {
     "right_lines": (80, 2, 124, 33),
     "left_tx": (2, 23, 35, 50),
     "right_tx": (91, 23, 124, 50),
-    "left_arbiter": (30, 23, 55, 45),
-    "right_arbiter": (71, 23, 96, 45),
+    "left_arbiter": (30, 34, 55, 50),
+    "right_arbiter": (71, 34, 96, 50),
     "left_sram": (2, 34, 13, 93),
     "right_sram": (113, 34, 124, 93),
 }

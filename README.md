@@ -43,9 +43,8 @@ and runs the planted faults. Full-size runs are separate targets:
 
 | Target | Run |
 |---|---|
-| make pnr-seeds | place and route on seeds 1 to 4 side by side, report every clock and hold |
-| make pnr SEED=n | one seed |
-| make bit | bitstream of one routed seed |
+| make pnr-seeds | place and route with the floorplan on the committed seed 5 and seeds 1 to 3 side by side, pack each bitstream, and report every clock, hold and the routed delay of every clock crossing; fails unless one seed is clean |
+| make pnr SEED=n | the same for one seed (5 by default) |
 | make model | Murphi models |
 | make long | full-rate Verilator run |
 | make coverage | line coverage of the top-level testbench |
@@ -54,31 +53,27 @@ Flow stages are redone when the content of their inputs changes.
 
 ## Status
 
-Figures below come from commit 21a3922 unless a row says otherwise; the RTL
-has not changed since commit 131aeac. The full-size run is recorded in
-runs/01-first-full-size.md.
+Figures below name the commit they come from. The full-size runs are
+recorded in runs/ (runs/03-unit-floorplan.md is the latest).
 
 | Item | State |
 |---|---|
 | Specification, interface, pin plan, clock and reset plan, I/O budgets, floorplan, review table | written |
-| Murphi models (make model) | both models pass in five configurations, each under five minutes; 20 broken variants caught |
-| Reference model and its unit tests | 110 tests pass; checker self-test 34 of 34 |
-| Pin check | passes on constraints/kob.lpf; 25 bad inputs each rejected |
-| Unit testbenches | 8 of 8 pass under Icarus and Verilator |
-| Top-level testbench, 13 CI cases against the model | 12 pass, dirty_run is a known miss |
+| Murphi models (make model) | both models pass in five configurations, each under five minutes; 20 broken variants caught (commit 21a3922) |
+| Reference model and its unit tests | 127 tests pass; checker self-test 34 of 34 (commit a7d14ee) |
+| Pin, floorplan and report checks | pass; each seen to fail on bad inputs (commit 17aec91) |
+| Unit testbenches | 8 of 8 pass under Icarus and Verilator (commit 17aec91) |
+| Top-level testbench, 14 CI cases against the model | 13 pass, dirty_overrun is a known miss; the longest dirty run meets the miss latency at 1,434 ns of 1,850 (commit a7d14ee) |
 | Planted faults | 3 of 3 caught (tests/mutants.tsv) |
-| Long full-rate Verilator run (make long) | 5,383 us of full 46-message frames on all four lines, line 0A 100 ppm fast: all 37,538 deltas match, delta queue high water 93 and 94 of 256, victim buffer high water 4 (commit 025b9bd) |
-| Four-state Icarus run, netlist smoke test | resets and basic pass, no unknown control output after reset (commit 0e2ce28) |
-| Line coverage of the top-level testbench (make coverage) | 94.9 % (1,954 of 2,059 RTL lines) against the 90 % target (commit 025b9bd) |
-| make ci | passes in 10 min 27 s on this machine (stages cold) |
-| Synthesis of the whole image | 25,053 LUT4, 2,692 CCU2C, 346 distributed RAM, 29,612 FF, 96 EBR, 2 PLL (31,821 LUT equivalent against the 51,000 estimate) |
+| make ci | passes from a fresh clone with an empty HOME and a bare PATH in 13 min 12 s, with four place-and-route jobs running beside it (commit 330c75d) |
+| Synthesis of the whole image | 25,027 LUT4, 2,692 CCU2C, 346 distributed RAM, 29,676 FF, 96 EBR, 2 PLL (31,795 LUT equivalent against the 51,000 estimate; commit d70fa5e) |
 | Packing for the device | passes with every port on its pin and standard |
-| Out-of-context unit timing | every unit meets its target on the heap placer (table below) |
-| Full-size place and route | routed with the floorplan on seed 1 (runs/02-floorplan-routed.md): clk_core 70.6 MHz (87.5), clk_sram 106.5 (150), clk_tx 114.1 (125) missed; receive clocks 134.5 to 158.6 (125) and usb_clk 96.1 (60) met. Without the floorplan router2 does not converge (runs/01-first-full-size.md) |
-| Hold, cross-domain routed delays, other seeds, bitstream | not checked |
+| Out-of-context unit timing | every unit meets its target on the heap placer (table below, commit 21a3922) |
+| Full-size place and route | seed 5 meets every clock: clk_core 89.3 MHz (87.5), clk_sram 155.9 (150), clk_tx 133.8 (125), receive clocks 143.1 to 164.2 (125), usb_clk 86.8 (60); no hold violation listed; every crossing inside its bound; bitstream packs. Seed 3 misses clk_core (74.9) and clk_sram (147.9); seeds 1 and 2 do not route (commit 17aec91, runs/03-unit-floorplan.md) |
+| Long full-rate run, line coverage, four-state run, netlist smoke test | last run at commits 025b9bd and 0e2ce28, before the reset copies: 5,383 us with all 37,538 deltas matched, 94.9 % of RTL lines, resets and basic passing |
 | Second release (crossed and locked flags, age) | not built |
 
-Out-of-context timing, heap placer, one seed each unless stated:
+Out-of-context timing, heap placer, one seed each unless stated (commit 21a3922):
 
 | Unit | Clock | Target | Achieved |
 |---|---|---|---|
@@ -94,45 +89,49 @@ Out-of-context timing, heap placer, one seed each unless stated:
 Each entry is a missed target, a failing or waived test, a part not yet
 built or a known weakness.
 
-1. Timing is not met at full size. With the floorplan the image routes
-   (one seed), but clk_core reaches 70.6 MHz of 87.5, clk_sram 106.5 of
-   150 and clk_tx 114.1 of 125. The worst path of each starts at a domain
-   reset flip-flop shared by both partitions and crosses the die; each
-   partition needs its own registered copy. Without the floorplan, router2
-   does not converge (2,600 to 14,000 overused wires around each cache
-   unit) and router1, on an earlier netlist, still had 67,051 of 166,618
-   arcs to route after 32 minutes. Hold, the routed cross-domain delays
-   and the other three seeds are open.
-2. The static placer never resolves block RAM overlap on this design (stuck
-   at 33 % for the whole image and 47 % for the cache unit alone), so the
-   flow uses the heap placer.
-3. dirty_run fails its coverage expectations. The SRAM controller reaches 95 %
-   efficiency, so the victim buffer never fills at line rate and the second
-   run shows no clean stall; the first run shows 2,682 stall cycles from the
-   16-cycle victim staging, where the case expects none. The buffer-full
-   stall is covered only by the cache and spill unit testbenches, and the
-   miss bound of the longest dirty run is not measured at the pins.
-4. The gap status delta reached the pins 1,262 ns after confirmation in the
+1. Timing is met on one seed of four. Seed 5 meets every clock (commit
+   17aec91), seed 3 misses clk_core at 74.9 MHz on the arbiter's gap
+   confirmation and clk_sram at 147.9 MHz on the SRAM reset copy's route,
+   and seeds 1 and 2 do not route. The release criterion asks for the
+   committed seed and one of three others.
+2. Routing congestion: on seeds 1 and 2, router2 stays above 2,000
+   overused wires, concentrated around partition 1's level cache near the
+   middle of the die, where the 576-bit record paths of 32 block RAMs, the
+   bank select and the victim, refill and book copies meet.
+3. The heap placer failed to legalize one flip-flop on two runs (a host
+   flip-flop while the host strip was shared, and an arbiter flip-flop in
+   its box on seed 4), after 10,000 attempts each. Raising
+   `--placer-heap-cell-placement-timeout` did not raise that limit.
+4. The placement check allows cells up to 8 tiles outside their regions,
+   because nextpnr's refinement moves displaced cells without checking
+   their region; 35 cells of seed 5 lie outside by up to 8 tiles.
+5. nextpnr models no delay on the ECP5 global clock network, so its hold
+   check, which lists no violation, leaves out clock skew. The static
+   placer never resolves block RAM overlap on this design, so the flow
+   uses the heap placer.
+6. dirty_overrun fails its buffer-full expectations. The SRAM controller
+   reaches 95 % efficiency (142 M words/s against the 125 M that a run of
+   dirty misses needs), so the victim buffer never fills at line rate and
+   the directory never stalls on it. The buffer-full stall is covered only
+   by the cache and spill unit testbenches.
+7. The gap status delta reached the pins 1,262 ns after confirmation in the
    gap case, more than the plan's estimate of about 1.1 us. The checker
    holds it to a 2 us design budget; the requirement allows 10 us. A
    consumer that waits for the frame check sequence of a 64-delta frame can
    see the status up to 17.3 us after confirmation.
-5. I/O timing rests on assumed device and data-sheet figures (marked in
+8. I/O timing rests on assumed device and data-sheet figures (marked in
    doc/io_timing.rst). The RGMII transmit margin is 0.15 ns. The 1.8 V
    drive settings are not applied by nextpnr, which sets DRIVE only on
    3.3 V pins. The USB data output enable stays in a fabric register.
-6. The gap epoch is 16 bits, so a quiet series could look fresh again after
+9. The gap epoch is 16 bits, so a quiet series could look fresh again after
    65,536 confirmed gaps.
-7. A refill run served only from the victim buffer stalls from about the
-   59th miss at line rate, because the buffer's single read port carries
-   both the copy and the write-back.
-8. Counter events within a few cycles of a domain reset can be lost.
-9. The four-state Icarus run (make icarus, resets case) and the netlist
-   smoke test (make gate, basic case) passed at commit 0e2ce28 but run
-   outside make ci, on one case each. The long run reads the queue high
-   water once, at its end.
-10. The second release (crossed-book and locked-book flags, per-series age)
+10. A refill run served only from the victim buffer stalls from about the
+    59th miss at line rate, because the buffer's single read port carries
+    both the copy and the write-back.
+11. Counter events within a few cycles of a domain reset can be lost.
+12. The long run, line coverage, the four-state Icarus run and the netlist
+    smoke test were last run before the reset copies (commits 025b9bd and
+    0e2ce28), outside make ci, on one case each for the last two. The long
+    run reads the queue high water once, at its end.
+13. The second release (crossed-book and locked-book flags, per-series age)
     is not built.
-11. scripts/pnr.sh does not yet apply the floorplan. L-shaped regions
-    stalled the placer's refinement (run try_d), so the regions are three
-    rectangles and the host strip overlaps both halves.

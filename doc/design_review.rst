@@ -5,7 +5,9 @@ The plan was checked case by case before design work started. Each row
 gives a concrete case that broke it, how much that mattered, the change
 that the specification now carries, and the test or run that covers it.
 Rows D1 to D11 came from working the plan's rates, buffers, crossings and
-pins through. Rows S1 to S6 came from a second reading of the plan. A test
+pins through. Rows S1 to S6 came from a second reading of the plan, rows M1
+and M2 from the protocol models and rows P1 to P3 from the full-size
+place-and-route runs. A test
 shows the result of ``make ci`` and ``make model`` at the commit named in
 the README.
 
@@ -187,3 +189,32 @@ the README.
        matched with the oldest outstanding request.
      - ``make model`` (the broken variant is caught), spill unit testbench
        (passed)
+   * - P1
+     - Found by the first full-size route: one flip-flop per domain drove
+       the core, SRAM and transmit resets of both partitions, so each
+       reset crossed the die within a cycle and the worst path of
+       clk_core (14.2 ns), clk_sram and clk_tx began there.
+     - high
+     - Every unit takes a two-stage local copy of its domain reset, set at
+       once with its source and kept from merging.
+     - ``scripts/check_resets.py`` in ``make synth`` (42 copy flip-flops;
+       a copy without keep is caught), runs/03-unit-floorplan.md
+   * - P2
+     - Found by the full-size runs: with only the two halves as regions the
+       placer spread the arbiter and the transmit MAC over 25 to 50
+       columns, and clk_core and clk_tx missed on routes inside one unit.
+     - high
+     - The receive lines, transmit port, arbiter with decoder and SRAM
+       controller of each partition have boxes of their own, and the host
+       strip is reserved for the host.
+     - ``tests/test_floorplan.py`` (passed), runs/03-unit-floorplan.md
+       (seed 5 meets every clock)
+   * - P3
+     - Found on seed 3: the gap confirmation waited on the 32-bit head
+       compare of the same cycle, a nine-level path into the expected
+       number.
+     - medium
+     - The confirmation uses the compare of the cycle before while the
+       heads and line states are unchanged.
+     - arbiter unit testbench (passed; its assertion catches a copy
+       without the unchanged-heads condition)

@@ -10,9 +10,13 @@ shift $(( $# < 2 ? $# : 2 ))
 mkdir -p $out
 rm -f $out/routed.json $out/report.json $out/kob_top.config $out/kob_top.bit $out/status.txt
 
+# The heap placer's limit of attempts per cell, cells squared over 8, overflows an int above 46,341
+# cells and falls back to 10,000, which failed a flip-flop in a unit box; 0 lifts the limit, and the
+# timeout stops a run that never finishes.
 set +e
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" \
-    --placer heap --placer-heap-beta "${PNR_BETA:-0.7}" --router router2 \
+timeout "${PNR_TIMEOUT:-10800}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" \
+    --placer heap --placer-heap-beta "${PNR_BETA:-0.7}" --placer-heap-cell-placement-timeout 0 \
+    --router router2 \
     --pre-place scripts/floorplan.py \
     --json build/synth/kob_top.json --lpf constraints/kob.lpf "$@" \
     --textcfg $out/kob_top.config --write $out/routed.json \
@@ -27,6 +31,7 @@ fail() {
     exit 1
 }
 
+[ $rc -ne 124 ] || fail "stopped after ${PNR_TIMEOUT:-10800} s"
 grep -q "^Info: Routing complete" $out/pnr.log || fail "routing did not finish (exit $rc)"
 grep -q "^Info: Program finished normally" $out/pnr.log || fail "nextpnr stopped early (exit $rc)"
 other=$(grep "^ERROR:" $out/pnr.log | grep -v "^ERROR: Max frequency for clock .*(FAIL at " || true)

@@ -98,11 +98,11 @@ module cache_level (
         if (at_capture)
             record <= bank_data[slot_line[0]];
 
+    // The write register loads in every cycle, because it is written to the
+    // banks only in the cycle after a refill or a change (write_pending), so
+    // the 576-bit load needs no enable from the update's compare.
     always @(posedge clk)
-        if (fill_load)
-            write_data <= fill_record;
-        else if (commit && changed)
-            write_data <= next_record;
+        write_data <= fill_load ? fill_record : next_record;
 
     always @(posedge clk)
         if (rst)

@@ -71,12 +71,12 @@ right_lines     x 80 to 124, y 2 to 33    ``partition1.line_a``,
                                           ``partition1.line_b``
 left_tx         x 2 to 35, y 23 to 50     ``partition0.tx``
 right_tx        x 91 to 124, y 23 to 50   ``partition1.tx``
-left_arbiter    x 30 to 55, y 34 to 50    ``partition0.arbiter``,
+left_arbiter    x 16 to 55, y 34 to 50    ``partition0.arbiter``,
                                           ``partition0.decoder``
-right_arbiter   x 71 to 96, y 34 to 50    ``partition1.arbiter``,
+right_arbiter   x 71 to 110, y 34 to 50   ``partition1.arbiter``,
                                           ``partition1.decoder``
-left_sram       x 2 to 13, y 34 to 93     ``partition0.spill.sram``
-right_sram      x 113 to 124, y 34 to 93  ``partition1.spill.sram``
+left_sram       x 2 to 21, y 34 to 93     ``partition0.spill.sram``
+right_sram      x 105 to 124, y 34 to 93  ``partition1.spill.sram``
 =============== ========================= =================================
 
 The top strip belongs to the host block alone. No other region overlaps it,
@@ -96,17 +96,50 @@ The cells of a region may take at most 80 % of its sites of any type (the
 fill limit), which leaves the placer room to pack slices around control
 sets and carry chains. The cells of a smaller region count against every
 larger region that it overlaps. The script prints the fill of every region
-with each run. On the netlist of runs/03-unit-floorplan.md the receive
-lines fill 36 % of their boxes' flip-flops, the transmit ports 25 %, the
-arbiter boxes 47 % of their LUTs, and the SRAM controllers 15 % of their
-flip-flops. The arbiter boxes lie below the line boxes rather than
-overlapping them. Where they overlapped, the line FIFO outputs and the
-arbiter's registers competed for the same slices, and on the netlist of
-8f7e1d7 the heap placer failed to legalize an arbiter flip-flop of
-partition 1 on all four seeds.
+with each run. The receive lines fill 36 % of their boxes' flip-flops, the
+transmit ports 25 %, the arbiter boxes 30 % of their LUTs, and the SRAM
+controllers 9 % of their flip-flops. The SRAM boxes are 20 columns wide:
+at 12 columns the controller was laid out along 40 rows of its pins, and
+the worst clk_sram path ran 41 rows from its reset copy to the data
+register.
+
+The arbiter boxes lie below the line boxes and reach from under the line
+boxes' outer part to the cache. The heap placer legalizes a cell by trying
+sites in a window around the cell's solved location, and it clamps the
+window to half the width and height of the cell's region without moving
+its centre into the region. A cell that the solver puts further outside its
+region than that is never placed. With arbiter boxes 26 columns wide, the
+line FIFO outputs drew partition 1's ``next_a``, ``next_b`` and ``reg_we``
+registers that far out on every seed of the 8f7e1d7 netlist. With 40
+columns every seed was placed.
 
 The second release extends the cache and builder units by under a tenth.
 Those units sit in the default regions, whose LUT fill is under 30 %.
+
+Level cache block RAMs
+----------------------
+
+The 32 block RAMs of each partition's level cache are placed on fixed
+sites. Bank 0 takes row 70 and bank 1 row 82, and word w of both banks
+takes the same column, so the two blocks that feed one word of the
+record register lie 12 rows apart in one column and neighbouring words lie
+side by side. Left to the placer, the blocks of one partition spread over
+rows 46, 70 and 82 and some 45 columns, and the routing of the 576-bit
+record paths between them was where router2 failed to converge.
+
+========== ===================================================================
+Partition  Columns of words 0 to 15
+========== ===================================================================
+0          46, 44, 42, 40, 37, 35, 33, 31, 28, 26, 24, 22, 19, 17, 15, 13
+1          78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109, 111
+========== ===================================================================
+
+Word 0 lies on the side towards the middle of the die in both partitions.
+The sites leave the outer columns of rows 70 and 82 to the spill engine
+and row 46 to the transmit queue and the directory. The script finds the
+blocks by their Yosys names
+(``partitionN.cache.level.bank[B].ram.memory.0.W``) and stops nextpnr
+unless it finds all 64.
 
 Placement rules
 ---------------

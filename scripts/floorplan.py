@@ -16,10 +16,10 @@ REGIONS = {
     "right_lines": (80, 2, 124, 33),
     "left_tx": (2, 23, 35, 50),
     "right_tx": (91, 23, 124, 50),
-    "left_arbiter": (30, 34, 55, 50),
-    "right_arbiter": (71, 34, 96, 50),
-    "left_sram": (2, 34, 13, 93),
-    "right_sram": (113, 34, 124, 93),
+    "left_arbiter": (16, 34, 55, 50),
+    "right_arbiter": (71, 34, 110, 50),
+    "left_sram": (2, 34, 21, 93),
+    "right_sram": (105, 34, 124, 93),
 }
 
 # instance paths of the flattened netlist, the longest matching path decides
@@ -42,6 +42,15 @@ PLACEMENT = [
     ("partition0.spill.sram", "left_sram"),
     ("partition1.spill.sram", "right_sram"),
 ]
+
+# block RAMs of the level cache: word w of bank b of each partition at site w of its list in row b, so
+# that the two banks' blocks of one word sit above each other and neighbouring words side by side
+CACHE_BLOCK = re.compile(r"^(partition[01])\.cache\.level\.bank\[([01])\]\.ram\.memory\.0\.(\d+)$")
+CACHE_ROWS = (70, 82)
+CACHE_COLUMNS = {
+    "partition0": (46, 44, 42, 40, 37, 35, 33, 31, 28, 26, 24, 22, 19, 17, 15, 13),
+    "partition1": (78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109, 111),
+}
 
 # yosys flattens with a dot, whatever nextpnr uses for its own hierarchy
 DELIMITER = "."
@@ -227,7 +236,7 @@ def report(members, counts, capacity, placement=PLACEMENT, regions=REGIONS):
 
 # nextpnr pre-place hook
 
-def apply(context, placement=PLACEMENT, regions=REGIONS):
+def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
     # the cell map's iterator only works in a plain for statement, not in a comprehension
     cells = []
     links = []
@@ -261,14 +270,45 @@ def apply(context, placement=PLACEMENT, regions=REGIONS):
     if faults:
         raise FloorplanError("; ".join(faults))
 
+    sites = {}
+    for bel in context.getBels():
+        if context.getBelType(bel) == "DP16KD":
+            location = context.getBelLocation(bel)
+            sites[(location.x, location.y)] = bel
+    pinned = cache_sites([name for name, _ in cells], sites) if pin_cache else {}
+
     # regions are made only once every check has passed, so a failed run constrains nothing
     for region, rectangle in regions.items():
         context.createRectangularRegion(region, *rectangle)
     for region, group in members.items():
         for name, _ in group:
             context.constrainCellToRegion(name, region)
+    for name, cell in context.cells:
+        if name in pinned:
+            cell.setAttr("BEL", str(pinned[name]))
 
     report(members, counts, capacity, placement, regions)
+    print(f"floorplan: {len(pinned)} level cache block RAMs on fixed sites")
+    sys.stdout.flush()
+
+
+def cache_sites(names, sites):
+    pinned = {}
+    for name in names:
+        match = CACHE_BLOCK.match(name)
+        if not match:
+            continue
+        partition, bank, word = match.group(1), int(match.group(2)), int(match.group(3))
+        if word >= len(CACHE_COLUMNS[partition]):
+            raise FloorplanError(f"{name} has no site for word {word}")
+        site = (CACHE_COLUMNS[partition][word], CACHE_ROWS[bank])
+        if site not in sites:
+            raise FloorplanError(f"{name}: no block RAM at X{site[0]}/Y{site[1]}")
+        pinned[name] = sites[site]
+    expected = 2 * len(CACHE_ROWS) * len(CACHE_COLUMNS["partition0"])
+    if len(pinned) != expected:
+        raise FloorplanError(f"{len(pinned)} level cache block RAMs found, expected {expected}")
+    return pinned
 
 
 # check of a placed netlist written by nextpnr --write

@@ -11,8 +11,8 @@ mkdir -p $out
 rm -f $out/routed.json $out/report.json $out/kob_top.config $out/kob_top.bit $out/status.txt
 
 # The heap placer's limit of attempts per cell, cells squared over 8, overflows an int above 46,341
-# cells and falls back to 10,000, which failed a flip-flop in a unit box; 0 lifts the limit, and the
-# timeout stops a run that never finishes.
+# cells and falls back to 10,000, so 0 lifts it. A cell solved too far outside its region is never
+# legalized at all (doc/floorplan.rst), and the timeout stops such a run.
 set +e
 timeout "${PNR_TIMEOUT:-10800}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$seed" \
     --placer heap --placer-heap-beta "${PNR_BETA:-0.7}" --placer-heap-cell-placement-timeout 0 \

@@ -37,13 +37,51 @@ module fp_spill (input wire clk, input wire [35:0] d, output wire [35:0] q);
     fp_unit sram (.clk(clk), .d(middle), .q(q));
 endmodule
 
+module fp_bank (input wire clk, input wire [8:0] address, input wire [575:0] d, input wire write,
+                output reg [575:0] q);
+    reg [575:0] memory [0:511];
+    always @(posedge clk) begin
+        if (write)
+            memory[address] <= d;
+        q <= memory[address];
+    end
+endmodule
+
+module fp_level (input wire clk, input wire [35:0] d, output reg [35:0] q);
+    reg [8:0] address;
+    reg [575:0] word;
+    wire [575:0] read [0:1];
+    genvar b;
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : bank
+            fp_bank ram (.clk(clk), .address(address), .d({16{d}} ^ word), .write(address[0] == b), .q(read[b]));
+        end
+    endgenerate
+    integer i;
+    reg [35:0] fold;
+    always @* begin
+        fold = 36'd0;
+        for (i = 0; i < 16; i = i + 1)
+            fold = fold ^ word[36 * i +: 36];
+    end
+    always @(posedge clk) begin
+        address <= address + 9'd1;
+        word <= read[address[1]];
+        q <= fold;
+    end
+endmodule
+
+module fp_cache (input wire clk, input wire [35:0] d, output wire [35:0] q);
+    fp_level level (.clk(clk), .d(d), .q(q));
+endmodule
+
 module fp_partition (input wire clk, input wire [35:0] d, output wire [35:0] q);
     wire [35:0] a, b, forward, op, middle, sent;
     fp_unit line_a (.clk(clk), .d(d), .q(a));
     fp_unit line_b (.clk(clk), .d(d ^ 36'h1), .q(b));
     fp_unit #(.MEMORY(0)) arbiter (.clk(clk), .d(a ^ b), .q(forward));
     fp_unit #(.MEMORY(0)) decoder (.clk(clk), .d(forward), .q(op));
-    fp_unit cache (.clk(clk), .d(op), .q(middle));
+    fp_cache cache (.clk(clk), .d(op), .q(middle));
     fp_spill spill (.clk(clk), .d(middle), .q(sent));
     fp_unit tx (.clk(clk), .d(sent), .q(q));
 endmodule
@@ -270,7 +308,7 @@ class RecordingContext:
 
 def test_hook_builds_regions_and_constrains():
     context = RecordingContext(["partition0.a", "partition1.b", "host.c", "timer.d", "stage1_req"])
-    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
+    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS, pin_cache=False)
     regions = [call[1:] for call in context.calls if call[0] == "region"]
     assert regions == [("left", 2, 2, 63, 93), ("right", 64, 2, 124, 93), ("top", 48, 2, 79, 22)]
     constrained = sorted(call[1:] for call in context.calls if call[0] == "cell")
@@ -281,7 +319,7 @@ def test_hook_follows_slice_pins():
     context = RecordingContext(["partition0.a", "partition1.b", "host.c", "timer.d", "usb_rxf_n_LUT4_Z"])
     cells = dict(context.cells)
     cells["host.c"].ports += [("DI", Port(cells["usb_rxf_n_LUT4_Z"])), ("M", Port(cells["partition0.a"]))]
-    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
+    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS, pin_cache=False)
     assert ("cell", "usb_rxf_n_LUT4_Z", "top") in context.calls
     assert ("cell", "partition0.a", "left") in context.calls
 
@@ -291,7 +329,7 @@ def test_hook_leaves_unconnected_cells_free():
     # searches forever for a site of its region near that one
     context = RecordingContext(["partition0.a", "partition0.mem$RAMW_BLOCK0", "partition1.b", "host.c", "timer.d"])
     dict(context.cells)["partition0.mem$RAMW_BLOCK0"].ports = [("A", Port(None, users=0))]
-    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
+    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS, pin_cache=False)
     constrained = [call[1] for call in context.calls if call[0] == "cell"]
     assert "partition0.a" in constrained and "partition0.mem$RAMW_BLOCK0" not in constrained
 
@@ -299,7 +337,7 @@ def test_hook_leaves_unconnected_cells_free():
 def test_hook_leaves_design_untouched_on_fault():
     context = RecordingContext(["partition0.a", "host.c", "timer.d"])
     with pytest.raises(floorplan.FloorplanError):
-        floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
+        floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS, pin_cache=False)
     assert context.calls == []
 
 
@@ -307,8 +345,43 @@ def test_hook_refuses_overfull_region():
     names = [f"partition0.cell{index}" for index in range(11)] + ["partition1.a", "host.b", "timer.c"]
     context = RecordingContext(names)
     with pytest.raises(floorplan.FloorplanError, match="region left needs 13 TRELLIS_COMB of 16 sites"):
-        floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS)
+        floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS, pin_cache=False)
     assert context.calls == []
+
+
+# level cache block RAMs
+
+def ebr_sites(rows=(22, 46, 70, 82)):
+    columns = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55,
+               58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109,
+               111, 114, 116, 118, 120]
+    return {(x, y): f"X{x}/Y{y}/EBR0" for y in rows for x in columns}
+
+
+def cache_names():
+    return [f"partition{p}.cache.level.bank[{b}].ram.memory.0.{w}" for p in (0, 1) for b in (0, 1) for w in range(16)]
+
+
+def test_cache_blocks_pair_up_by_word():
+    pinned = floorplan.cache_sites(cache_names() + ["partition0.tx.queue.memory.0.0"], ebr_sites())
+    assert len(pinned) == 64
+    for p in (0, 1):
+        for w in range(16):
+            upper = pinned[f"partition{p}.cache.level.bank[0].ram.memory.0.{w}"]
+            lower = pinned[f"partition{p}.cache.level.bank[1].ram.memory.0.{w}"]
+            assert upper.split("/")[0] == lower.split("/")[0]
+            assert upper.split("/")[1] == "Y70" and lower.split("/")[1] == "Y82"
+    assert pinned["partition0.cache.level.bank[0].ram.memory.0.0"] == "X46/Y70/EBR0"
+    assert pinned["partition1.cache.level.bank[1].ram.memory.0.15"] == "X111/Y82/EBR0"
+
+
+def test_cache_blocks_must_all_be_found():
+    with pytest.raises(floorplan.FloorplanError, match="63 level cache block RAMs found, expected 64"):
+        floorplan.cache_sites(cache_names()[1:], ebr_sites())
+    with pytest.raises(floorplan.FloorplanError, match="no block RAM at X46/Y70"):
+        floorplan.cache_sites(cache_names(), ebr_sites(rows=(22, 46, 82)))
+    with pytest.raises(floorplan.FloorplanError, match="has no site for word 16"):
+        floorplan.cache_sites(cache_names() + ["partition1.cache.level.bank[0].ram.memory.0.16"], ebr_sites())
 
 
 # placement check
@@ -341,7 +414,14 @@ def test_nextpnr_places_cells_in_their_regions(tmp_path):
     code, text, placed = place(tmp_path, synthesize(tmp_path))
     assert code == 0, text
     assert "floorplan: partition0 -> left" in text and "floorplan: timer -> top" in text
+    assert "floorplan: 64 level cache block RAMs on fixed sites" in text
     netlist = json.loads(placed.read_text())
+    cells = next(module for module in netlist["modules"].values())["cells"]
+    blocks = {name: cell["attributes"]["NEXTPNR_BEL"].rsplit("/", 1)[0] for name, cell in cells.items()
+              if floorplan.CACHE_BLOCK.match(name)}
+    assert len(blocks) == 64
+    assert blocks["partition0.cache.level.bank[1].ram.memory.0.0"] == "X46/Y82"
+    assert blocks["partition1.cache.level.bank[0].ram.memory.0.15"] == "X111/Y70"
     placed_cells, displaced, faults = floorplan.check_placement(netlist)
     assert not faults, faults[:10]
     assert placed_cells["left"] and placed_cells["right"] and placed_cells["top"]

@@ -11,10 +11,10 @@ module rx_line #(
 
     input  wire         clk_core,
     input  wire         core_rst,
-    output reg          msg_valid,
+    output wire         msg_valid,
     input  wire         msg_ready,
-    output reg  [255:0] msg_data,
-    output reg  [31:0]  msg_time,
+    output wire [255:0] msg_data,
+    output wire [31:0]  msg_time,
     output reg          line_up,
 
     input  wire         reg_req,
@@ -149,32 +149,12 @@ module rx_line #(
         .out_valid(word_valid), .out_ready(word_ready), .out_data(word)
     );
 
-    // message reassembly
-    reg [1:0]   read_word = 2'd0;
-    reg [215:0] gather;
-
-    assign word_ready = read_word != 2'd3 || !msg_valid || msg_ready;
-
-    initial msg_valid = 1'b0;
-
-    always @(posedge clk_core)
-        if (core_clear) begin
-            read_word <= 2'd0;
-            msg_valid <= 1'b0;
-        end else begin
-            if (msg_ready)
-                msg_valid <= 1'b0;
-            if (word_valid && word_ready) begin
-                read_word <= read_word + 2'd1;
-                if (read_word == 2'd3) begin
-                    msg_valid <= 1'b1;
-                    msg_data <= {gather, word[71:32]};
-                    msg_time <= word[31:0];
-                end else begin
-                    gather <= {gather[143:0], word};
-                end
-            end
-        end
+    // message reassembly, placed with the arbiter
+    line_assembly assembly (
+        .clk(clk_core), .rst(core_clear),
+        .word_valid(word_valid), .word_ready(word_ready), .word(word),
+        .msg_valid(msg_valid), .msg_ready(msg_ready), .msg_data(msg_data), .msg_time(msg_time)
+    );
 
     // receive clock alive
     wire beat_core;

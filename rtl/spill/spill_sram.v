@@ -53,7 +53,15 @@ module spill_sram #(
     reset_sync core_reset_to_sram (.clk(clk_sram), .rst_async(core_rst), .rst(core_reset_sram));
 
     // a core reset abandons any burst whose data went with the cleared FIFOs
-    wire controller_rst = sram_rst || core_reset_sram;
+    // Registered, so that the controller's reset fans out from one flip-flop. The
+    // controller then enters and leaves reset a cycle after the FIFOs' read sides,
+    // while they are empty and not ready.
+    reg controller_rst = 1'b1;
+
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk_sram)
+        controller_rst <= sram_rst || core_reset_sram;
+    /* verilator lint_on SYNCASYNCNET */
 
     // core to SRAM
     wire [2:0]  unused_read_cmd_level, unused_write_cmd_level;

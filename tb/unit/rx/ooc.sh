@@ -4,7 +4,7 @@ set -eu
 cd "$(dirname "$0")/../../.."
 
 lib="rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/pulse_sync.v rtl/lib/gray_sync.v rtl/lib/cdc_fifo.v"
-rx="tb/unit/rx/ooc_rgmii_rx_ddr.v rtl/rx/rx_frame.v rtl/rx/line_buffer.v rtl/rx/rx_line.v"
+rx="tb/unit/rx/ooc_rgmii_rx_ddr.v rtl/rx/rx_frame.v rtl/rx/line_buffer.v rtl/rx/line_assembly.v rtl/rx/rx_line.v"
 
 scripts/ooc.sh rx_line build/rx/ooc_rx_line "rx_clk=167 clk_core=117" $lib $rx > build/rx/ooc_rx_line.txt 2>&1 &
 rx_job=$!

@@ -9,7 +9,7 @@ cd "$out"
 status=0
 
 lib="$rtl/lib/sync_bit.v $rtl/lib/reset_sync.v $rtl/lib/pulse_sync.v $rtl/lib/gray_sync.v"
-rx="$rtl/rx/rgmii_rx_ddr.v $rtl/rx/rx_frame.v $rtl/rx/line_buffer.v $rtl/rx/rx_line.v"
+rx="$rtl/rx/rgmii_rx_ddr.v $rtl/rx/rx_frame.v $rtl/rx/line_buffer.v $rtl/rx/line_assembly.v $rtl/rx/rx_line.v"
 tb="$root/tb/unit/rx/tb_rx_line.v $root/tb/models/ecp5_sim.v"
 
 echo "lint rx_line"

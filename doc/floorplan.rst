@@ -72,13 +72,9 @@ right_lines     x 80 to 124, y 2 to 33    ``partition1.line_a``,
 left_tx         x 2 to 35, y 23 to 50     ``partition0.tx``
 right_tx        x 91 to 124, y 23 to 50   ``partition1.tx``
 left_arbiter    x 16 to 55, y 34 to 50    ``partition0.arbiter``,
-                                          ``partition0.decoder``,
-                                          ``partition0.line_a.assembly``,
-                                          ``partition0.line_b.assembly``
+                                          ``partition0.decoder``
 right_arbiter   x 71 to 110, y 34 to 50   ``partition1.arbiter``,
-                                          ``partition1.decoder``,
-                                          ``partition1.line_a.assembly``,
-                                          ``partition1.line_b.assembly``
+                                          ``partition1.decoder``
 left_sram       x 2 to 21, y 34 to 93     ``partition0.spill.sram``
 right_sram      x 105 to 124, y 34 to 93  ``partition1.spill.sram``
 =============== ========================= =================================
@@ -117,13 +113,12 @@ line FIFO outputs drew partition 1's ``next_a``, ``next_b`` and ``reg_we``
 registers that far out on every seed of the 8f7e1d7 netlist. With 40
 columns every seed was placed.
 
-The message reassembly of each receive line (``line_assembly``, the
-registers that hold the message the arbiter compares) takes the arbiter
-box, so the compare starts next to the arbiter. The line buffer before it
-stays in the line box. Its block RAMs solve near the line logic, and the
-arbiter box holds only one block RAM row, so the same window rule left them
-unplaced and the placer spinning on every seed when they were assigned to
-the arbiter box.
+The same rule keeps each receive line's message reassembly
+(``line_assembly``, the registers that hold the message the arbiter
+compares) in the line box, although the arbiter's compare starts there.
+Assigned to the arbiter box, it left the placer spinning on two of four
+seeds, and the line buffers' block RAMs, which solve near the line logic,
+on every seed.
 
 The second release extends the cache and builder units by under a tenth.
 Those units sit in the default regions, whose LUT fill is under 30 %.

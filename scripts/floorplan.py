@@ -41,10 +41,6 @@ PLACEMENT = [
     ("partition1.decoder", "right_arbiter"),
     ("partition0.spill.sram", "left_sram"),
     ("partition1.spill.sram", "right_sram"),
-    ("partition0.line_a.assembly", "left_arbiter"),
-    ("partition0.line_b.assembly", "left_arbiter"),
-    ("partition1.line_a.assembly", "right_arbiter"),
-    ("partition1.line_b.assembly", "right_arbiter"),
 ]
 
 # block RAMs of the level cache: word w of bank b of each partition at site w of its list in row b, so

@@ -1,7 +1,7 @@
 RTL := $(sort $(shell find rtl -name '*.v'))
 LPF := constraints/kob.lpf
-SEED ?= 5
-SEEDS ?= 5 1 2 3
+SEED ?= 3
+SEEDS ?= 3 5 1 4
 VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-SYNCASYNCNET --timing -Irtl/lib
 STAGE := python3 scripts/stage.py
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8

@@ -6,7 +6,7 @@ gives a concrete case that broke it, how much that mattered, the change
 that the specification now carries, and the test or run that covers it.
 Rows D1 to D11 came from working the plan's rates, buffers, crossings and
 pins through. Rows S1 to S6 came from a second reading of the plan, rows M1
-and M2 from the protocol models and rows P1 to P3 from the full-size
+and M2 from the protocol models and rows P1 to P4 from the full-size
 place-and-route runs. A test
 shows the result of ``make ci`` and ``make model`` at the commit named in
 the README.
@@ -218,3 +218,12 @@ the README.
        heads and line states are unchanged.
      - arbiter unit testbench (passed; its assertion catches a copy
        without the unchanged-heads condition)
+   * - P4
+     - Found by the full-size runs: each partition's 32 level cache blocks
+       spread over three block RAM rows and some 45 columns, and router2
+       did not converge on two seeds of four around them.
+     - high
+     - The floorplan fixes the blocks, bank 0 in row 70 and bank 1 in row
+       82, with both banks' blocks of one word in one column.
+     - ``tests/test_floorplan.py`` (passed), runs/04-cache-blocks.md (all
+       four seeds route)

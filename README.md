@@ -43,8 +43,8 @@ and runs the planted faults. Full-size runs are separate targets:
 
 | Target | Run |
 |---|---|
-| make pnr-seeds | place and route with the floorplan on the committed seed 5 and seeds 1 to 3 side by side, pack each bitstream, and report every clock, hold and the routed delay of every clock crossing; fails unless one seed is clean |
-| make pnr SEED=n | the same for one seed (5 by default) |
+| make pnr-seeds | place and route with the floorplan on the committed seed 3 and seeds 5, 1 and 4 side by side, pack each bitstream, and report every clock, hold and the routed delay of every clock crossing; fails unless one seed is clean |
+| make pnr SEED=n | the same for one seed (3 by default) |
 | make model | Murphi models |
 | make long | full-rate Verilator run |
 | make coverage | line coverage of the top-level testbench |
@@ -54,23 +54,25 @@ Flow stages are redone when the content of their inputs changes.
 ## Status
 
 Figures below name the commit they come from. The full-size runs are
-recorded in runs/ (runs/03-unit-floorplan.md is the latest).
+recorded in runs/ (runs/04-cache-blocks.md is the latest).
 
 | Item | State |
 |---|---|
 | Specification, interface, pin plan, clock and reset plan, I/O budgets, floorplan, review table | written |
 | Murphi models (make model) | both models pass in five configurations, each under five minutes; 20 broken variants caught (commit 21a3922) |
-| Reference model and its unit tests | 127 tests pass; checker self-test 34 of 34 (commit a7d14ee) |
-| Pin, floorplan and report checks | pass; each seen to fail on bad inputs (commit 17aec91) |
-| Unit testbenches | 8 of 8 pass under Icarus and Verilator (commit 17aec91) |
-| Top-level testbench, 14 CI cases against the model | 13 pass, dirty_overrun is a known miss; the longest dirty run meets the miss latency at 1,434 ns of 1,850 (commit a7d14ee) |
-| Planted faults | 3 of 3 caught (tests/mutants.tsv) |
-| make ci | passes from a fresh clone with an empty HOME and a bare PATH in 13 min 12 s, with four place-and-route jobs running beside it (commit 330c75d) |
-| Synthesis of the whole image | 25,027 LUT4, 2,692 CCU2C, 346 distributed RAM, 29,676 FF, 96 EBR, 2 PLL (31,795 LUT equivalent against the 51,000 estimate; commit d70fa5e) |
+| Reference model and its unit tests | 127 tests pass; checker self-test 34 of 34 (commit 097fbbb) |
+| Pin, floorplan, reset-copy and report checks | pass; each seen to fail on bad inputs (commit 097fbbb) |
+| Unit testbenches | 8 of 8 pass under Icarus and Verilator (commit 097fbbb) |
+| Top-level testbench, 14 CI cases against the model | 13 pass, dirty_overrun is a known miss; the longest dirty run meets the miss latency at 1,434 ns of 1,850 (commit 097fbbb) |
+| Planted faults | 3 of 3 caught (tests/mutants.tsv, commit 097fbbb) |
+| make ci | passes from a fresh clone with an empty HOME and a bare PATH in 15 min 47 s, with four place-and-route jobs running beside it (commit 097fbbb) |
+| Synthesis of the whole image | 25,080 LUT4, 2,692 CCU2C, 346 distributed RAM, 29,688 FF, 96 EBR, 2 PLL (31,848 LUT equivalent against the 51,000 estimate; commit 097fbbb) |
 | Packing for the device | passes with every port on its pin and standard |
 | Out-of-context unit timing | every unit meets its target on the heap placer (table below, commit 21a3922) |
-| Full-size place and route | seed 5 meets every clock: clk_core 89.3 MHz (87.5), clk_sram 155.9 (150), clk_tx 133.8 (125), receive clocks 143.1 to 164.2 (125), usb_clk 86.8 (60); no hold violation listed; every crossing inside its bound; bitstream packs. Seed 3 misses clk_core (74.9) and clk_sram (147.9); seeds 1 and 2 do not route (commit 17aec91, runs/03-unit-floorplan.md) |
-| Long full-rate run, line coverage, four-state run, netlist smoke test | last run at commits 025b9bd and 0e2ce28, before the reset copies: 5,383 us with all 37,538 deltas matched, 94.9 % of RTL lines, resets and basic passing |
+| Full-size place and route | all four seeds route. Seed 3, the committed seed, meets every clock: clk_core 88.6 MHz (87.5), clk_sram 154.8 (150), clk_tx 141.0 (125), receive clocks 141.2 to 158.6 (125), usb_clk 99.3 (60); no hold violation listed; every crossing inside its bound; bitstream packs. Seeds 5, 1 and 4 miss clk_core (74.4, 83.2, 62.9 MHz), seed 5 also clk_sram (145.4) and seed 1 clk_tx (117.3) (commit 097fbbb, runs/04-cache-blocks.md) |
+| Long full-rate run (make long) | 27,384 us of full frames on all four lines: all 202,034 deltas match, 4,447 consumer frames, none with errors (commit 8f7e1d7) |
+| Line coverage of the top-level testbench (make coverage) | 94.9 % (1,972 of 2,077 RTL lines) against the 90 % target (commit 8f7e1d7) |
+| Four-state Icarus run (make icarus), netlist smoke test (make gate) | resets and basic pass, no unknown control output after reset (commit 8f7e1d7) |
 | Second release (crossed and locked flags, age) | not built |
 
 Out-of-context timing, heap placer, one seed each unless stated (commit 21a3922):
@@ -89,49 +91,52 @@ Out-of-context timing, heap placer, one seed each unless stated (commit 21a3922)
 Each entry is a missed target, a failing or waived test, a part not yet
 built or a known weakness.
 
-1. Timing is met on one seed of four. Seed 5 meets every clock (commit
-   17aec91), seed 3 misses clk_core at 74.9 MHz on the arbiter's gap
-   confirmation and clk_sram at 147.9 MHz on the SRAM reset copy's route,
-   and seeds 1 and 2 do not route. The release criterion asks for the
-   committed seed and one of three others.
-2. Routing congestion: on seeds 1 and 2, router2 stays above 2,000
-   overused wires, concentrated around partition 1's level cache near the
-   middle of the die, where the 576-bit record paths of 32 block RAMs, the
-   bank select and the victim, refill and book copies meet.
-3. The heap placer failed to legalize one flip-flop on two runs (a host
-   flip-flop while the host strip was shared, and an arbiter flip-flop in
-   its box on seed 4), after 10,000 attempts each. Raising
-   `--placer-heap-cell-placement-timeout` did not raise that limit.
-4. The placement check allows cells up to 8 tiles outside their regions,
+1. Timing is met on one seed of four. Seed 3 meets every clock (commit
+   097fbbb), seeds 5, 1 and 4 miss clk_core at 74.4, 83.2 and 62.9 MHz,
+   seed 5 also clk_sram at 145.4 MHz and seed 1 clk_tx at 117.3 MHz. The
+   release criterion asks for the committed seed and one of three others.
+   The clk_core misses run through the arbiter: from a line's message
+   register in the line box through the 32-bit compare and send decision
+   into the expected number, or from the cache's ready through the decoder
+   into the arbiter's output-free test (runs/04-cache-blocks.md).
+2. The heap placer never legalizes a cell that it solves further outside
+   its region than half the region's size, and then spins until the
+   three-hour limit of `scripts/pnr.sh`. It did so for the arbiter's
+   registers in a 26-column box and for the line reassembly and line
+   buffers in the arbiter box, so those stay in the line boxes and the
+   arbiter's compare starts 3 to 4.6 ns of route away. Its per-cell attempt
+   limit also overflows an int on this image, so the flow lifts it.
+3. The placement check allows cells up to 8 tiles outside their regions,
    because nextpnr's refinement moves displaced cells without checking
-   their region; 35 cells of seed 5 lie outside by up to 8 tiles.
-5. nextpnr models no delay on the ECP5 global clock network, so its hold
+   their region; 57 cells of seed 3 lie outside by up to 8 tiles.
+4. nextpnr models no delay on the ECP5 global clock network, so its hold
    check, which lists no violation, leaves out clock skew. The static
    placer never resolves block RAM overlap on this design, so the flow
    uses the heap placer.
-6. dirty_overrun fails its buffer-full expectations. The SRAM controller
+5. dirty_overrun fails its buffer-full expectations. The SRAM controller
    reaches 95 % efficiency (142 M words/s against the 125 M that a run of
    dirty misses needs), so the victim buffer never fills at line rate and
    the directory never stalls on it. The buffer-full stall is covered only
    by the cache and spill unit testbenches.
-7. The gap status delta reached the pins 1,262 ns after confirmation in the
+6. The gap status delta reached the pins 1,262 ns after confirmation in the
    gap case, more than the plan's estimate of about 1.1 us. The checker
    holds it to a 2 us design budget; the requirement allows 10 us. A
    consumer that waits for the frame check sequence of a 64-delta frame can
    see the status up to 17.3 us after confirmation.
-8. I/O timing rests on assumed device and data-sheet figures (marked in
+7. I/O timing rests on assumed device and data-sheet figures (marked in
    doc/io_timing.rst). The RGMII transmit margin is 0.15 ns. The 1.8 V
    drive settings are not applied by nextpnr, which sets DRIVE only on
    3.3 V pins. The USB data output enable stays in a fabric register.
-9. The gap epoch is 16 bits, so a quiet series could look fresh again after
+8. The gap epoch is 16 bits, so a quiet series could look fresh again after
    65,536 confirmed gaps.
-10. A refill run served only from the victim buffer stalls from about the
-    59th miss at line rate, because the buffer's single read port carries
-    both the copy and the write-back.
-11. Counter events within a few cycles of a domain reset can be lost.
-12. The long run, line coverage, the four-state Icarus run and the netlist
-    smoke test were last run before the reset copies (commits 025b9bd and
-    0e2ce28), outside make ci, on one case each for the last two. The long
-    run reads the queue high water once, at its end.
-13. The second release (crossed-book and locked-book flags, per-series age)
+9. A refill run served only from the victim buffer stalls from about the
+   59th miss at line rate, because the buffer's single read port carries
+   both the copy and the write-back.
+10. Counter events within a few cycles of a domain reset can be lost.
+11. The long run, line coverage, the four-state Icarus run and the netlist
+    smoke test ran at commit 8f7e1d7, before the cache write register,
+    line reassembly and SRAM controller reset changes of bd5dd96 and
+    7c6ad43, and outside make ci, on one case each for the last two. The
+    long run reads the queue high water once, at its end.
+12. The second release (crossed-book and locked-book flags, per-series age)
     is not built.

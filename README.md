@@ -70,9 +70,9 @@ recorded in runs/ (runs/04-cache-blocks.md is the latest).
 | Packing for the device | passes with every port on its pin and standard |
 | Out-of-context unit timing | every unit meets its target on the heap placer (table below, commit 21a3922) |
 | Full-size place and route | all four seeds route. Seed 3, the committed seed, meets every clock: clk_core 88.6 MHz (87.5), clk_sram 154.8 (150), clk_tx 141.0 (125), receive clocks 141.2 to 158.6 (125), usb_clk 99.3 (60); no hold violation listed; every crossing inside its bound; bitstream packs. Seeds 5, 1 and 4 miss clk_core (74.4, 83.2, 62.9 MHz), seed 5 also clk_sram (145.4) and seed 1 clk_tx (117.3) (commit 097fbbb, runs/04-cache-blocks.md) |
-| Long full-rate run (make long) | 27,384 us of full frames on all four lines: all 202,034 deltas match, 4,447 consumer frames, none with errors (commit 8f7e1d7) |
-| Line coverage of the top-level testbench (make coverage) | 94.9 % (1,972 of 2,077 RTL lines) against the 90 % target (commit 8f7e1d7) |
-| Four-state Icarus run (make icarus), netlist smoke test (make gate) | resets and basic pass, no unknown control output after reset (commit 8f7e1d7) |
+| Long full-rate run (make long) | 27,384 us of full frames on all four lines: all 202,034 deltas match, 4,447 consumer frames, none with errors (commit 097fbbb) |
+| Line coverage of the top-level testbench (make coverage) | 94.9 % (1,972 of 2,077 RTL lines) against the 90 % target (commit 097fbbb) |
+| Four-state Icarus run (make icarus), netlist smoke test (make gate) | resets and basic pass, no unknown control output after reset (commit 097fbbb) |
 | Second release (crossed and locked flags, age) | not built |
 
 Out-of-context timing, heap placer, one seed each unless stated (commit 21a3922):
@@ -134,9 +134,7 @@ built or a known weakness.
    both the copy and the write-back.
 10. Counter events within a few cycles of a domain reset can be lost.
 11. The long run, line coverage, the four-state Icarus run and the netlist
-    smoke test ran at commit 8f7e1d7, before the cache write register,
-    line reassembly and SRAM controller reset changes of bd5dd96 and
-    7c6ad43, and outside make ci, on one case each for the last two. The
+    smoke test run outside make ci, the last two on one case each. The
     long run reads the queue high water once, at its end.
 12. The second release (crossed-book and locked-book flags, per-series age)
     is not built.

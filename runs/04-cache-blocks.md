@@ -69,6 +69,16 @@ spinning on two seeds, so 097fbbb keeps it in the line box.
 - clk_tx, seed 1 (8.52 ns): from the transmit MAC's byte counter into its
   output enable and commit logic.
 
+## A withdrawn attempt
+
+Splitting off the 56 message bits that the arbiter compares (sequence
+number, series, type) into a register of their own, tagged for the arbiter
+box, did not help. The tagged registers take their inputs through a LUT in
+the line box, so the floorplan left them free. On seeds 3, 5, 1 and 4
+clk_core reached 70.27, 85.04, 79.48 and 83.32 MHz, no seed met every
+clock, and the change was withdrawn. clk_sram was met on all four seeds
+(160.3 to 169.7 MHz).
+
 ## Hold and crossings
 
 nextpnr lists no hold violation on any of the four seeds. It models no

@@ -36,10 +36,11 @@ The test command, run by `.ci/run` on a clean clone:
 
     make ci
 
-It lints the whole design, runs the reference model's unit tests, the pin
-check, every unit testbench and the top-level testbench on the CI cases
-against the model, synthesizes the whole design, packs it for the device
-and runs the planted faults. Full-size runs are separate targets:
+It lints the whole design, runs the reference model's unit tests, the pin,
+floorplan and place-and-route report checks, every unit testbench and the
+top-level testbench on the CI cases against the model, synthesizes the
+whole design (checking that every reset copy survives), packs it for the
+device and runs the planted faults. Full-size runs are separate targets:
 
 | Target | Run |
 |---|---|
@@ -48,6 +49,8 @@ and runs the planted faults. Full-size runs are separate targets:
 | make model | Murphi models |
 | make long | full-rate Verilator run |
 | make coverage | line coverage of the top-level testbench |
+| make icarus | four-state Icarus run of the resets case |
+| make gate | smoke test of the synthesized netlist on the basic case |
 
 Flow stages are redone when the content of their inputs changes.
 

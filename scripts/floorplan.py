@@ -257,11 +257,14 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
     members, counts = assign(cells, links, placement, regions, loose)
 
     capacity = {region: collections.Counter() for region in regions}
+    sites = {}
     for bel in context.getBels():
         bel_type = context.getBelType(bel)
         if bel_type not in FABRIC_TYPES:
             continue
         location = context.getBelLocation(bel)
+        if bel_type == "DP16KD":
+            sites[(location.x, location.y)] = bel
         for region, rectangle in regions.items():
             if inside(location.x, location.y, rectangle):
                 capacity[region][bel_type] += 1
@@ -270,11 +273,6 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
     if faults:
         raise FloorplanError("; ".join(faults))
 
-    sites = {}
-    for bel in context.getBels():
-        if context.getBelType(bel) == "DP16KD":
-            location = context.getBelLocation(bel)
-            sites[(location.x, location.y)] = bel
     pinned = cache_sites([name for name, _ in cells], sites) if pin_cache else {}
 
     # regions are made only once every check has passed, so a failed run constrains nothing

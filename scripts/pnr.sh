@@ -39,6 +39,6 @@ other=$(grep "^ERROR:" $out/pnr.log | grep -v "^ERROR: Max frequency for clock .
 for file in routed.json report.json kob_top.config; do
     [ -s $out/$file ] || fail "no $file written (exit $rc)"
 done
-python3 scripts/floorplan.py check $out/routed.json > $out/floorplan.txt || fail "floorplan check failed, see $out/floorplan.txt"
+python3 scripts/floorplan.py check $out/routed.json > $out/floorplan.txt 2>&1 || fail "floorplan check failed, see $out/floorplan.txt"
 ecppack --compress $out/kob_top.config $out/kob_top.bit || fail "ecppack failed"
 echo "pnr seed $seed: routed, floorplan held, bitstream packed, nextpnr exit $rc" | tee $out/status.txt

@@ -115,11 +115,15 @@ def read_run(folder):
     }
 
 
-def period_ns(edge, clocks):
+def edge_clock(edge):
     match = CLOCK_EDGE.match(edge)
     if not match:
         raise ReportError(f"unparsed clock edge {edge!r}")
-    name = clock_name(match.group(2))
+    return clock_name(match.group(2))
+
+
+def period_ns(edge, clocks):
+    name = edge_clock(edge)
     if name not in clocks:
         raise ReportError(f"clock {name} of a crossing has no constraint")
     return 1000.0 / clocks[name][1], name
@@ -135,11 +139,11 @@ def check_crossings(run):
     """
     rows = []
     for start, end, delay, first, last in run["crossings"]:
-        if ASYNC in (start, end):
-            side = start if end == ASYNC else end
-            name = clock_name(CLOCK_EDGE.match(side).group(2)) if CLOCK_EDGE.match(side) else side
-            label = f"{'pad' if start == ASYNC else name} -> {name if start == ASYNC else 'pad'}"
-            rows.append((label, delay, None, first, last))
+        if start == ASYNC:
+            rows.append((f"pad -> {edge_clock(end)}", delay, None, first, last))
+            continue
+        if end == ASYNC:
+            rows.append((f"{edge_clock(start)} -> pad", delay, None, first, last))
             continue
         period_a, name_a = period_ns(start, run["clocks"])
         period_b, name_b = period_ns(end, run["clocks"])

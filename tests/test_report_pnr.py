@@ -21,7 +21,7 @@ def path_entry(start, end, delays):
 
 
 def write_run(folder, core=90.0, sram=160.0, crossing=5.0, hold_lines="", status="routed", log_end=True,
-              log_clocks=None):
+              log_clocks=None, pad_edge="posedge $glbnet$clk_core"):
     os.makedirs(folder, exist_ok=True)
     fmax = {
         "$glbnet$clk_core": {"achieved": core, "constraint": 87.5},
@@ -30,7 +30,7 @@ def write_run(folder, core=90.0, sram=160.0, crossing=5.0, hold_lines="", status
     paths = [
         path_entry("posedge $glbnet$clk_core", "posedge $glbnet$clk_core", [1.0, 2.0]),
         path_entry("posedge $glbnet$clk_core", "posedge $glbnet$clk_sram", [crossing]),
-        path_entry("<async>", "posedge $glbnet$clk_core", [9.0]),
+        path_entry("<async>", pad_edge, [9.0]),
     ]
     with open(os.path.join(folder, "report.json"), "w") as handle:
         json.dump({"fmax": fmax, "utilization": USE, "critical_paths": paths}, handle)
@@ -116,6 +116,13 @@ def test_incomplete_record_fails(tmp_path, fault):
     code, text = run(folder)
     assert code == 1
     assert "no run meets" in text
+
+
+def test_unparsed_pad_edge_fails(tmp_path):
+    write_run(tmp_path / "a", pad_edge="clk_core rising")
+    code, text = run(tmp_path / "a")
+    assert code == 1
+    assert "unparsed clock edge" in text
 
 
 def test_no_folder_is_usage(tmp_path):

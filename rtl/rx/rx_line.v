@@ -149,7 +149,7 @@ module rx_line #(
         .out_valid(word_valid), .out_ready(word_ready), .out_data(word)
     );
 
-    // message reassembly, placed with the arbiter
+    // message reassembly
     line_assembly assembly (
         .clk(clk_core), .rst(core_clear),
         .word_valid(word_valid), .word_ready(word_ready), .word(word),

@@ -22,7 +22,8 @@ test-model:
 
 test-pins:
 	python3 -m pytest -q tests/test_pins.py tests/test_floorplan.py tests/test_report_pnr.py tests/test_check_resets.py \
-	    tests/test_io_config.py tests/test_unit_utilization.py tests/test_hold_slack.py tests/test_release_summary.py
+	    tests/test_check_bram.py tests/test_io_config.py tests/test_unit_utilization.py tests/test_hold_slack.py \
+	    tests/test_release_summary.py
 
 test-units:
 	scripts/run_units.sh
@@ -32,10 +33,11 @@ test-top:
 
 synth: build/synth/kob_top.json
 
-build/synth/kob_top.json: $(RTL) scripts/synth.sh
+build/synth/kob_top.json: $(RTL) scripts/synth.sh scripts/check_bram.py
 	$(STAGE) synth --in $(RTL) scripts/synth.sh --out $@ -- scripts/synth.sh
 	python3 scripts/report_synth.py build/synth/stat.txt
 	python3 scripts/check_resets.py build/synth/kob_top.json
+	python3 scripts/check_bram.py build/synth/kob_top.json
 
 pack: build/synth/kob_top.json $(LPF)
 	@mkdir -p build/pack

@@ -23,7 +23,8 @@ usage: scripts/run_top.sh MODE [ARGS]
   selftest                model self-tests under Icarus and Verilator
   icarus CASE [STOP_US]   one case under Icarus with the four-state checks
   long [CASE_DIR]         the long full-rate case under Verilator (default build/top/long_case)
-  gate CASE [STOP_US]     one case on the synthesized netlist
+  gate CASE [STOP_US]     one case on the synthesized netlist (GATE_BRAM_READ=exchanged: the other
+                          36-bit read order in the block RAM model)
   coverage PERCENT        CI cases with line coverage, failing below PERCENT of the RTL lines
 EOF
     exit 2
@@ -329,6 +330,14 @@ case $mode in
         [ -d "$case_dir" ] || case_dir=tests/cases/$1
         stop=${2:-}
         dir=$out/gate
+        bram_define=""
+        if [ "${GATE_BRAM_READ:-}" = exchanged ]; then
+            dir=$out/gate_exchanged
+            bram_define=-DBRAM_READ_EXCHANGED
+        elif [ -n "${GATE_BRAM_READ:-}" ]; then
+            echo "GATE_BRAM_READ must be empty or exchanged, not ${GATE_BRAM_READ}" >&2
+            exit 2
+        fi
         mkdir -p "$dir"
         netlist=build/synth/kob_top.json
         cells=/usr/local/share/yosys/ecp5
@@ -340,7 +349,7 @@ case $mode in
             note "$run" "failed yosys could not write the netlist, see $dir/yosys.log"
         # The netlist model takes gcc more than a quarter of an hour at -Os, so it is built at -O0.
         elif ! verilator $verilator_flags -j "$make_jobs" --output-groups 0 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
-                -DGATE_LEVEL -DNO_INCLUDES --top-module tb_top \
+                -DGATE_LEVEL -DNO_INCLUDES $bram_define --top-module tb_top \
                 -Mdir "$dir/verilator" -o tb_top -I$cells $cells/common_sim.vh $cells/ccu2c_sim.vh \
                 /usr/local/share/yosys/simcells.v tb/models/ecp5_bram_sim.v $models tb/top/tb_top.v \
                 "$dir/kob_top.v" > "$dir/build.log" 2>&1; then

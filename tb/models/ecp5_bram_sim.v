@@ -313,8 +313,16 @@ module DP16KD #(
 
     wire [35:0] read_a = REGMODE_A == "OUTREG" ? out_a : latch_a;
     wire [35:0] read_b = REGMODE_B == "OUTREG" ? out_b : latch_b;
-    wire [17:0] doa = DATA_WIDTH_B == 36 ? read_b[17:0] : read_a[17:0];
-    wire [17:0] dob = DATA_WIDTH_B == 36 ? read_b[35:18] : read_b[17:0];
+    // A 36-bit read gives bits 17:0 on DOA as Yosys maps it. BRAM_READ_EXCHANGED gives them on DOB
+    // instead, the order of nextpnr's PDPW16KD conversion, so a netlist run shows what the board
+    // would do if that order is the one in silicon.
+`ifdef BRAM_READ_EXCHANGED
+    wire [35:0] read_wide = {read_b[17:0], read_b[35:18]};
+`else
+    wire [35:0] read_wide = read_b;
+`endif
+    wire [17:0] doa = DATA_WIDTH_B == 36 ? read_wide[17:0] : read_a[17:0];
+    wire [17:0] dob = DATA_WIDTH_B == 36 ? read_wide[35:18] : read_b[17:0];
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
             DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;

@@ -175,7 +175,7 @@ Tables and memories
 =================== ================== ============================== ========
 Table               Size               Storage                        EBR
 =================== ================== ============================== ========
-record banks        2 x 512 x 576      PDPW16KD 512x36, word ``w`` in 32
+record banks        2 x 512 x 576      DP16KD 512x36, word ``w`` in   32
                                        block ``w`` of its bank
 directory           256 x 50           2 DP16KD, output registered    2
                                        in the fabric
@@ -187,6 +187,11 @@ write-back data     576                flip-flops                     0
 miss request        613                flip-flops                     0
 book buffer         577                flip-flops                     0
 =================== ================== ============================== ========
+
+The record banks and the directory read their words in one of two possible
+orders of the 36-bit halves, which the transmit and host design notes
+describe under Block RAM read order. In the other order the directory misses
+on nearly every lookup.
 
 Registers
 ---------

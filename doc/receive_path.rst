@@ -100,11 +100,12 @@ dropped whole and counted in FIFO_OVERFLOW.
 
 The crossing is a ``cdc_fifo`` of 8 words in distributed RAM, and the depth
 sits behind it in a ``line_buffer`` of 512 words (two DP16KD as 512x72) in
-the core clock. A 512-word ``cdc_fifo`` was tried first. Its write-side
-level logic (Gray decode, subtract and compare into the write enable)
-reached 135 MHz on the default seed and 152 to 170 MHz on three others, so
-it was not kept. The small crossing never limits throughput,
-because a four-word burst returns its read pointer within about 15 receive
+the core clock. The 36-bit read order of these blocks is open (Block RAM
+read order in the transmit and host design notes). A 512-word ``cdc_fifo``
+was tried first. Its write-side level logic (Gray decode, subtract and
+compare into the write enable) reached 135 MHz on the default seed and 152
+to 170 MHz on three others, so it was not kept. The small crossing never
+limits throughput, because a four-word burst returns its read pointer within about 15 receive
 cycles and messages arrive at most every 32.
 
 The depth is set by the arbiter. A line that is ahead is held until the

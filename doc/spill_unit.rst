@@ -172,6 +172,10 @@ which ``miss_ready`` is low and ``STATUS`` bit 10 is set. A lookup answers in
 three cycles. A set is a read-modify-write of two cycles, issued when a
 write-back starts, and no lookup is taken in its write cycle.
 
+The victim buffer and the valid map use the 36-bit block RAM mode, whose
+read order is open (Block RAM read order in the transmit and host design
+notes).
+
 Generation and reissue
 ----------------------
 

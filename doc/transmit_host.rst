@@ -20,10 +20,10 @@ fabric. Without the output register the block RAM clock-to-out alone takes
 map the output register, so for synthesis ``tx_queue_ram`` instantiates the
 blocks in the 36-bit mode with ``REGMODE`` ``OUTREG`` on both ports, as
 nextpnr sets it for that mode, and keeps the halves in the order of Yosys's
-own mapping. Simulation uses a behavioural memory with the same three
-registers. The MAC loads a queue entry no sooner than 30 cycles after its
-address or contents last changed, so the third register is not seen at the
-pins. Three 9-bit pointers manage the queue.
+own mapping (see Block RAM read order). Simulation uses a behavioural
+memory with the same three registers. The MAC loads a queue entry no sooner
+than 30 cycles after its address or contents last changed, so the third
+register is not seen at the pins. Three 9-bit pointers manage the queue.
 
 ======== ========== ============================================ =================
 Pointer  Domain     Advances                                     Crosses as
@@ -405,6 +405,109 @@ data phase of a read keeps driving MDIO until it has seen the rest of its
 clocks. The first transaction on each bus after configuration or a host
 reset therefore starts with 32 clocks with MDIO released, which end such a
 read, and takes 48.25 us.
+
+Block RAM read order
+--------------------
+
+Every block RAM of the design is a DP16KD in the 36-bit mode (512 x 36),
+written on port A and read on port B. Yosys maps the inferred memories onto
+it, and ``tx_queue_ram`` instantiates the five blocks of each delta queue in
+the same pin order. nextpnr-ecp5 0.11.1 writes such a block into its text
+configuration as EBR mode ``PDPW16KD`` with ``DATA_WIDTH_R`` 36, which is the
+only 36-bit setting that the Project Trellis database holds for the EBR
+tiles.
+
+==================== =================== ====== ==========================
+Memory               Size per partition  Blocks Mapped by
+==================== =================== ====== ==========================
+line buffers         2 x 512 x 72        8      Yosys
+directory sets       256 x 50            4      Yosys
+record banks         2 x 512 x 576       64     Yosys
+victim buffer        512 x 36            2      Yosys
+valid map            512 x 128           8      Yosys
+delta queue          256 x 167           10     ``tx_queue_ram``
+==================== =================== ====== ==========================
+
+The block counts cover both partitions. The two tools give a 36-bit word the
+same write pins and opposite read pins.
+
+============== ================================ ================================
+Word bits      Yosys (``$__PDPW16KD_`` in        nextpnr (PDPW16KD conversion in
+               lattice/brams_map_16kd.v)         ecp5/pack.cc)
+============== ================================ ================================
+write 17:0     DIA0 to DIA17                    DIA0 to DIA17, from DI0 to DI17
+write 35:18    DIB0 to DIB17                    DIB0 to DIB17, from DI18 to DI35
+byte enables   ADA0 to ADA3                     ADA0 to ADA3, from BE0 to BE3
+read 17:0      DOA0 to DOA17                    DOB0 to DOB17, from DO0 to DO17
+read 35:18     DOB0 to DOB17                    DOA0 to DOA17, from DO18 to DO35
+============== ================================ ================================
+
+Both tools take a read narrower than 36 bits from DOB. nextpnr routes every
+pin by name into the tile, and its bitstream writer (ecp5/bitstream.cc) sets
+nothing that moves the halves, so only one of the two read orders can be the
+silicon's. Because the write side is the same in both, the difference is not
+a swap applied alike to the write and the read port, which would only store
+the halves the other way round and could not be seen. It is an exchange of
+the read halves alone, and it corrupts every word. Neither tool says how its
+order was found. The Yosys library declares DP16KD as a black box
+(lattice/cells_sim_ecp5.v), so its order has never been simulated against a
+model of the block, and ``tb/models/ecp5_bram_sim.v`` was written to that
+order. nextpnr's order gives each port its own pins for bits 17:0, as the
+18-bit mode does, which makes it plausible but proves nothing. No vendor
+simulation model, no document that lists the pins and no board were
+available, so the order is not settled.
+
+If nextpnr's order is the silicon's, every memory in the table returns bits
+35:18 of each written word as bits 17:0 and the reverse. The directory then
+reads its tags exchanged and nearly every lookup misses, the record banks
+return the price and quantity words exchanged, the victim buffer writes
+exchanged records to the SRAM, the valid map answers with the bits of other
+series, and the delta queue sends every delta with its halves exchanged.
+The line buffers are exposed only while they hold a backlog, because Yosys
+adds a bypass register to their read port and a word read in the cycle
+after it was written comes from that register, not from the block. The netlist run shows the effect,
+with the block RAM model in each order (``scripts/run_top.sh gate basic``
+and ``GATE_BRAM_READ=exchanged scripts/run_top.sh gate basic`` at commit
+271a1a4).
+
+=============================== ============== ==============================
+Netlist run of basic            Yosys's order  nextpnr's order
+=============================== ============== ==============================
+checker                         PASS           FAIL, 534 mismatches
+frames seen at the ports        84             101
+partition 0 HITS, MISSES        169, 6         7, 138
+partition 1 HITS, MISSES        170, 6         12, 139
+=============================== ============== ==============================
+
+A board settles the question at bring-up. The frames of the basic case are
+sent on the four feed lines after configuration, and ``HITS`` and ``MISSES``
+of both partitions (directory offsets 0x08 and 0x09) are read. Counts equal
+to the model's, as in the first column, mean that Yosys's order holds and
+the image is right.
+``MISSES`` close to the number of operations means that nextpnr's order
+holds, and then every memory in the table is wrong on silicon. The image
+would then have to be rebuilt with the read halves exchanged, in a techmap
+of ``$__PDPW16KD_`` of the project's own and in ``tx_queue_block``.
+
+``scripts/check_bram.py`` runs in ``make synth`` and keeps the design to the
+case described here, so that the read order stays the only open point and
+is common to every block. It fails on any of these:
+
+- a PDPW16KD cell, which nextpnr converts with its own order, so the design
+  would hold both orders;
+- different widths on the two ports, because a narrow port reads one half
+  through DOB in both tools and would be exposed differently;
+- a 36-bit block that writes on port B;
+- used byte lanes of one write with different enables, or enables of used
+  lanes tied low. The tools agree on the lanes, so this rule keeps every
+  write a whole word rather than guarding against the order;
+- a non-zero ``INITVAL``, which Yosys lays out in its own word order.
+
+On the current netlist the check passes with 96 DP16KD, 86 mapped by Yosys
+and 10 instantiated by ``tx_queue_ram``. Every used lane of each block
+shares the write enable, and the eight unused lanes (the last block of each
+directory, valid map and delta queue) are tied low by Yosys or carry no
+data.
 
 Verification
 ------------

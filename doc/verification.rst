@@ -298,7 +298,12 @@ read in place), ``$_TBUF_`` from ``simcells.v``, ``tb/models/ecp5_sim.v``
 and ``tb/models/ecp5_bram_sim.v``. The Yosys library declares ``DP16KD``
 only as a black box, so ``ecp5_bram_sim.v`` models it: widths 1 to 36,
 byte enables, the three write modes, output registers, chip select decode
-and both reset modes.
+and both reset modes. A 36-bit read comes out in Yosys's order, bits 17:0
+on DOA. With ``GATE_BRAM_READ=exchanged`` the netlist run is built with
+``BRAM_READ_EXCHANGED`` and reads in the order of nextpnr's PDPW16KD
+conversion instead, into ``build/top/gate_exchanged``. The self-test of the
+model compares it with Yosys's mapping only, so it cannot tell which order
+the silicon has.
 
 Model self-tests
 ~~~~~~~~~~~~~~~~

@@ -116,6 +116,15 @@ module tb_arbiter;
         b_held_type <= b_data[207:200];
     end
 
+    // edge at which FORWARDED counts, as cycle numbers are seen at the negedge
+    integer    count_edge = 0;
+    reg [31:0] forwarded_before = 32'd0;
+    always @(negedge clk) begin
+        if (dut.forwarded != forwarded_before && dut.forwarded != 32'd0 && count_edge == 0)
+            count_edge = cycle;
+        forwarded_before = dut.forwarded;
+    end
+
     // in free mode forwards are counted by whether they carry the late number,
     // and each trial's stream is kept for a check of its whole outcome
     reg        free_mode = 1'b0;
@@ -290,6 +299,10 @@ module tb_arbiter;
     integer gap_seen;
     integer lag;
     integer lost_count;
+    integer read_edge;
+    integer aimed = 0;
+    integer changes;
+    reg [6:0] reads_seen = 7'd0;
     reg [31:0] value;
     reg [31:0] s;
 
@@ -651,6 +664,148 @@ module tb_arbiter;
             $display("ERROR: the trials do not straddle the confirmation");
             errors = errors + 1;
         end
+
+        // a heartbeat on one line and a message of the same number on the
+        // other reach their heads in the same cycle
+        for (i = 0; i < 6; i = i + 1) begin
+            start_case("heartbeat and message in one cycle");
+            s = 6000 + 100 * i;
+            t0 = cycle;
+            push_a(s, `MSG_NEW, t0 + 10);
+            push_b(s, `MSG_NEW, t0 + 12);
+            push_a(s + 1, `MSG_NEW, t0 + 14);
+            push_b(s + 1, `MSG_NEW, t0 + 16);
+            expect_fwd(s, 0, 2'd1);
+            expect_fwd(s + 1, 0, 2'd1);
+            // meeting number: equal to E, three ahead of it, or one behind
+            case (i / 2)
+                0: value = s + 2;
+                1: value = s + 5;
+                default: value = s + 1;
+            endcase
+            if (i % 2 == 0) begin
+                push_a(value, `MSG_HEARTBEAT, t0 + 60);
+                push_b(value, `MSG_NEW, t0 + 60);
+            end else begin
+                push_a(value, `MSG_NEW, t0 + 60);
+                push_b(value, `MSG_HEARTBEAT, t0 + 60);
+            end
+            if (i / 2 != 2)
+                expect_fwd(value, i / 2 == 1 ? 1 : 0, i % 2 == 0 ? 2'd2 : 2'd1);
+            push_a(value + 1, `MSG_NEW, t0 + 120);
+            push_b(value + 1, `MSG_NEW, t0 + 122);
+            expect_fwd(value + 1, i / 2 == 1 ? 1 : 0, 2'd1);
+            drain(100);
+            case (i / 2)
+                0: check_counters(4, 3, 0, 0, 1, 0, 0);
+                1: check_counters(4, 3, 1, 3, 1, 0, 0);
+                default: check_counters(3, 4, 0, 0, 1, 0, 0);
+            endcase
+            // both lines pass the hole together, far inside the hold time
+            if (i / 2 == 1 && got_cycle[2] - (t0 + 60) > 12) begin
+                $display("ERROR: gap by a heartbeat and a message took %0d cycles", got_cycle[2] - (t0 + 60));
+                errors = errors + 1;
+            end
+        end
+
+        $display("  heartbeat and message in one cycle: 6 trials, equal, ahead and old on either line");
+
+        // a read placed at each edge around the one that counts a forward;
+        // the same stimulus after a reset counts at the same edge
+        start_case("counter read in the cycle of an event");
+        t0 = cycle;
+        count_edge = 0;
+        push_a(7000, `MSG_NEW, t0 + 10);
+        expect_fwd(7000, 0, 2'd1);
+        drain(50);
+        lag = count_edge - t0;
+        for (i = 0; i < 7; i = i + 1) begin
+            start_case("counter read in the cycle of an event");
+            t0 = cycle;
+            count_edge = 0;
+            push_a(7000, `MSG_NEW, t0 + 10);
+            expect_fwd(7000, 0, 2'd1);
+            while (cycle < t0 + lag + i - 4)
+                @(negedge clk);
+            reg_req = 1'b1;
+            reg_addr = 6'h08;
+            @(negedge clk);
+            reg_req = 1'b0;
+            read_edge = cycle;
+            value = reg_rdata;
+            drain(50);
+            if (count_edge == 0) begin
+                $display("ERROR: no forward counted");
+                errors = errors + 1;
+            end else if (value !== (read_edge > count_edge ? 32'd1 : 32'd0)) begin
+                $display("ERROR: FORWARDED read at edge %0d from the count reads %0d",
+                         read_edge - count_edge, value);
+                errors = errors + 1;
+            end
+            if (read_edge == count_edge)
+                aimed = aimed + 1;
+            reads_seen = {reads_seen[5:0], value[0]};
+            check_reg(6'h08, 1, "FORWARDED");
+        end
+        if (aimed != 1) begin
+            $display("ERROR: %0d reads fell in the cycle of the count", aimed);
+            errors = errors + 1;
+        end
+        $display("  FORWARDED read 3 cycles before to 3 after its count in 7 trials: %b", reads_seen);
+
+        // LOST jumps by most of a lap, so a torn read would show bits of both values
+        start_case("LOST read in every cycle across a jump");
+        t0 = cycle;
+        push_a(8000, `MSG_NEW, t0 + 10);
+        push_b(8000, `MSG_NEW, t0 + 12);
+        push_a(32'h5A5A9F40, `MSG_NEW, t0 + 30);
+        push_b(32'h5A5A9F40, `MSG_NEW, t0 + 32);
+        expect_fwd(8000, 0, 2'd1);
+        expect_fwd(32'h5A5A9F40, 1, 2'd1);
+        reg_addr = 6'h0B;
+        @(negedge clk);
+        reg_req = 1'b1;
+        changes = 0;
+        value = 0;
+        repeat (80) begin
+            @(negedge clk);
+            if (reg_rdata !== value) begin
+                if (reg_rdata !== 32'h5A5A9F40 - 32'd8001) begin
+                    $display("ERROR: LOST reads %h, neither 0 nor %h", reg_rdata, 32'h5A5A9F40 - 32'd8001);
+                    errors = errors + 1;
+                end
+                changes = changes + 1;
+                value = reg_rdata;
+            end
+        end
+        reg_req = 1'b0;
+        drain(50);
+        if (changes != 1) begin
+            $display("ERROR: LOST changed %0d times in the reads", changes);
+            errors = errors + 1;
+        end
+
+        // counters wrap to zero with no flag; 2^32 events cannot be run, so
+        // each counter is loaded near its top
+        start_case("counters wrap");
+        @(negedge clk);
+        dut.forwarded = 32'hFFFFFFFE;
+        dut.duplicates = 32'hFFFFFFFF;
+        dut.lost = 32'hFFFFFFF0;
+        dut.gaps = 32'hFFFFFFFF;
+        t0 = cycle;
+        for (i = 0; i < 3; i = i + 1) begin
+            push_a(9000 + i, `MSG_NEW, t0 + 10 + 4 * i);
+            push_b(9000 + i, `MSG_NEW, t0 + 10 + 4 * i);
+            expect_fwd(9000 + i, 0, 2'd1);
+        end
+        push_a(9020, `MSG_NEW, t0 + 40);
+        push_b(9020, `MSG_NEW, t0 + 40);
+        expect_fwd(9020, 1, 2'd1);
+        drain(100);
+        check_counters(2, 3, 0, 1, 0, 0, 0);
+        check_reg(6'h03, 32'h0000000D, "STATUS");
+        $display("  counters loaded near 2^32 wrap to 2, 3, 0 and 1 in 4 forwarding cycles");
 
         // the confirmation check above must have seen gaps to mean anything
         if (confirms == 0) begin

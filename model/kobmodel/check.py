@@ -138,7 +138,7 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
                tx_windows, segment_starts, observed_release):
     label = 'P%d' % partition
     error = lambda text: report.error('%s %s' % (label, text))
-    header = header_values(partition, timeline)
+    header = header_values(partition, timeline, observed_release)
 
     # frames and their deltas in send order
     sent = []
@@ -159,9 +159,11 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
             continue
         for text in parsed['errors']:
             error('frame at %.0f ns: %s' % (start, text))
-        for key, value in header.items():
-            if parsed[key] != value:
-                error('frame at %.0f ns: %s is 0x%x, expected 0x%x' % (start, key, parsed[key], value))
+        for key, shift, width, values in header(start):
+            field = (parsed[key] >> shift) & ((1 << width) - 1)
+            if field not in values:
+                error('frame at %.0f ns: %s bits %d to %d are 0x%x, expected %s'
+                      % (start, key, shift + width - 1, shift, field, ' or '.join('0x%x' % v for v in values)))
         for slot, delta in enumerate(parsed['deltas']):
             raw = data[fm.HEADER_BYTES + 32 * slot:fm.HEADER_BYTES + 32 * slot + 32]
             first, last = delta_times(start, slot, tx_byte_ns)
@@ -254,6 +256,8 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
             limit = reset_limit
             if extra.get('release_command') in observed_release:
                 trigger = observed_release[extra['release_command']]
+        if extra.get('hold_command') in observed_release:
+            trigger = observed_release[extra['hold_command']]
         if extra.get('cause') != 'host':
             status_worst = max(status_worst, observed_status[index]['last'] - trigger)
         if observed_status[index]['last'] - trigger > limit:
@@ -534,13 +538,50 @@ def check_loose(got, entry, error):
         error('%s: reserved fields set' % where)
 
 
-def header_values(partition, timeline):
-    value = lambda name: timeline.value(rg.address(partition, 'tx', name), en.INFINITY)
-    ports = value('PORTS')
-    return {'dst_mac': (value('DST_MAC_HI') & 0xFFFF) << 32 | value('DST_MAC_LO'),
-            'src_mac': (value('SRC_MAC_HI') & 0xFFFF) << 32 | value('SRC_MAC_LO'),
-            'src_ip': value('SRC_IP'), 'dst_ip': value('DST_IP'),
-            'src_port': ports >> 16, 'dst_port': ports & 0xFFFF}
+HEADER_FIELDS = (('dst_mac', 32, 16, 'DST_MAC_HI'), ('dst_mac', 0, 32, 'DST_MAC_LO'),
+                 ('src_mac', 32, 16, 'SRC_MAC_HI'), ('src_mac', 0, 32, 'SRC_MAC_LO'),
+                 ('src_ip', 0, 32, 'SRC_IP'), ('dst_ip', 0, 32, 'DST_IP'),
+                 ('src_port', 0, 16, 'PORTS'), ('dst_port', 0, 16, 'PORTS'))
+
+
+def header_values(partition, timeline, observed_release):
+    """Header fields that a frame starting at a given time may carry.
+
+    A write has surely taken effect once the next command has started, and not before its own
+    start, so a frame that starts between the two may carry the old value or the new.
+    """
+    histories = {}
+    for key, shift, width, name in HEADER_FIELDS:
+        addr = rg.address(partition, 'tx', name)
+        if addr in histories:
+            continue
+        events = []
+        for interval, value, index in timeline.register_events(addr):
+            if index < 0:
+                events.append((interval.early, interval.late, value))
+            else:
+                early = observed_release.get(index, interval.early)
+                late = observed_release.get(index + 1, interval.late)
+                events.append((early, late, value))
+        histories[addr] = events
+
+    def at(start):
+        fields = []
+        for key, shift, width, name in HEADER_FIELDS:
+            settled = None
+            possible = set()
+            for early, late, value in histories[rg.address(partition, 'tx', name)]:
+                if late <= start:
+                    settled = value
+                    possible = set()
+                elif early <= start:
+                    possible.add(value)
+            values = {v for v in possible | {settled} if v is not None}
+            if key == 'src_port':
+                values = {v >> 16 for v in values}
+            fields.append((key, shift, width, {v & ((1 << width) - 1) for v in values}))
+        return fields
+    return at
 
 
 def check_host(stimulus, result, host, ports, report, timeline):
@@ -600,6 +641,86 @@ def check_host(stimulus, result, host, ports, report, timeline):
 
     check_invariants(result, final, report, timeline)
     check_limits(stimulus.checks, matched, final, report)
+    check_book_races(result, matched, ports, report)
+
+
+def check_book_races(result, matched, ports, report):
+    """Book reads that meet updates of their series or a gap, judged from the observed times.
+
+    The record must be the series' record after one prefix of its updates. The prefix holds
+    every update whose delta left the port before the write of BOOK_SERIES started and none
+    whose message started at the feed pins after the next command started, which bounds the
+    write's status byte. The stale bit follows the epoch of one gap or none in between: a gap
+    whose status delta left the port before the write is in force, and one that cannot have
+    been confirmed before the next command started is not.
+    """
+    records = {id(entry): record for entry, record in matched}
+    order = result.host
+    margin = en.LINE_MARGIN_NS + en.HOLD_MARGIN_NS
+    message_ns = fm.MESSAGE_BYTES * en.BYTE_NS
+    races = free = 0
+    for partition in (0, 1):
+        book = lambda name: rg.address(partition, 'book', name)
+        sent = ports[partition]['sent']
+        for race in result.facts[partition].get('book_races', []):
+            index = race['index']
+            series = race['series']
+            where = 'P%d book read of series %d at %d ns' % (partition, series, order[index]['time_ns'])
+            write = records.get(id(order[index]))
+            after = records.get(id(order[index + 1])) if index + 1 < len(order) else None
+            if write is None or after is None or write['status'] != 0:
+                report.error('%s: the write or the command after it was not answered' % where)
+                continue
+            start, status_by = write['time'], after['time']
+            values = {}
+            for entry in order[index + 1:]:
+                if entry['kind'] == 'write' and entry['addr'] == book('BOOK_SERIES'):
+                    break
+                record = records.get(id(entry))
+                if entry['kind'] == 'read' and record is not None and record['status'] == 0:
+                    values[entry['addr']] = record['data']
+            needed = [book('BOOK_STATUS'), book('BOOK_SPARE_LO'), book('BOOK_SPARE_HI')]
+            if any(addr not in values for addr in needed) or values[needed[0]] & 3 != 2:
+                report.error('%s: no completed copy was read back' % where)
+                continue
+            spare = values[needed[1]] | (values[needed[2]] << 32)
+            stale = (values[needed[0]] >> 2) & 1
+            words = {w: values[book('BOOK_WORD[%d]' % w)] for w in range(16)
+                     if book('BOOK_WORD[%d]' % w) in values}
+
+            left = {item['delta']['seq'] for item in sent
+                    if item['delta']['series'] == series and item['last'] < start}
+            candidates = race['candidates']
+            lower = max([k for k, c in enumerate(candidates) if c['seq'] in left] + [0])
+            upper = max(k for k, c in enumerate(candidates)
+                        if c['seq'] is None or c['first_ns'] - message_ns < status_by)
+            status_epochs = [item['delta']['epoch'] for item in sent
+                             if item['delta']['op'] == fm.OP_STATUS and item['last'] < start
+                             and item['delta']['level'] == fm.REASON_GAP]
+            epochs = [race['epoch_before']] + [g['epoch'] for g in race['gaps']
+                                               if g['time'] - margin < status_by]
+            surely = [k for k, e in enumerate(epochs) if e in status_epochs]
+            epochs = epochs[max(surely + [0]):]
+
+            def fits(candidate):
+                if candidate['spare'] != spare:
+                    return False
+                if any(candidate['words'][w] is not None and candidate['words'][w] != v for w, v in words.items()):
+                    return False
+                fresh, snap_epoch = (spare >> 33) & 1, (spare >> 16) & 0xFFFF
+                return stale in {int(not (fresh and snap_epoch == e)) for e in epochs}
+
+            races += 1
+            free += int(upper > lower or len(epochs) > 1)
+            if upper < lower:
+                report.error('%s: a delta left the port before the read and its message came after it' % where)
+            elif not any(fits(c) for c in candidates[lower:upper + 1]):
+                elsewhere = [k for k, c in enumerate(candidates) if fits(c)]
+                report.error('%s: record (stale %d) is none of updates %d to %d of the %d around it%s'
+                             % (where, stale, lower, upper, len(candidates) - 1,
+                                ', it matches %s' % elsewhere if elsewhere else ''))
+    if races:
+        report.figures['book races'] = '%d, %d with a free outcome' % (races, free)
 
 
 def check_tx_register(entry, record, ports, result, report):

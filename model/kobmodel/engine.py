@@ -40,6 +40,7 @@ STATUS_SPACING_NS = 5000.0
 DIRECTORY_SETTLE_NS = 2000.0
 BOOK_READ_NS = 10000.0
 BOOK_QUIET_NS = 2000.0
+BOOK_RACE_NS = 30000.0
 
 DIRECTORY_COUNTERS = ('HITS', 'MISSES', 'PARKED', 'REPLAYED', 'STALL_CYCLES', 'DIRTY_EVICTIONS',
                       'CLEAN_EVICTIONS', 'REFILL_SRAM', 'REFILL_VICTIM', 'REFILL_EMPTY', 'WRITEBACKS',
@@ -497,6 +498,9 @@ class Counters:
         low = certain[middle_end] - certain[window_end]
         high = (total[window_end] - total[first]) + (total[middle_end] - total[window_end]) \
             + (total[tail_end] - total[middle_end])
+        # the lost counter adds whole distances, so its sum can pass 2^32 and wrap
+        if high == low:
+            return low % MOD, low % MOD
         return low % MOD, (high % MOD if high < MOD else None)
 
     def count(self, addr):
@@ -1020,6 +1024,8 @@ def build(partition, run, copies, timeline, counters, result, windows):
     # book reads, resets and gaps join the forwarded stream in time order
     items = [(time, 2, copy, epoch) for copy, time, epoch in run.forwarded]
     book_series = base('book', 'BOOK_SERIES')
+    hold_writes = [c for c in timeline.commands
+                   if c['command'].kind == 'write' and c['command'].addr == base('arbiter', 'HOLD_CYCLES')]
     for command in timeline.commands:
         c = command['command']
         if c.kind == 'write' and c.addr == book_series:
@@ -1035,6 +1041,8 @@ def build(partition, run, copies, timeline, counters, result, windows):
     deltas = result.deltas[partition]
     info = result.delta_info[partition]
     loose = result.loose[partition]
+    racing = {series for p, series in timeline.stimulus.checks.get('book_race', []) if p == partition}
+    histories = {series: [] for series in racing}
     records = {}
     touched = set()
     uncertain = set()
@@ -1050,6 +1058,8 @@ def build(partition, run, copies, timeline, counters, result, windows):
             op_series.append(-1)
             op_changed.append(False)
             records = {}
+            for history in histories.values():
+                history.append({'seq': None, 'first_ns': time, 'reset': True})
             sets = {}
             uncertain = set()
             epoch_now = 0
@@ -1060,6 +1070,11 @@ def build(partition, run, copies, timeline, counters, result, windows):
             epoch_now = item['epoch']
             deltas.append(status_delta(fm.REASON_GAP, epoch_now))
             info.append({'kind': 'status', 'trigger_ns': time, 'optional': False})
+            # a timer already past a new HOLD_CYCLES confirms when the write lands, which only
+            # the observed start of the write pins down
+            for command in hold_writes:
+                if item['cause'] == 'timer' and command['effect'].nominal == time:
+                    info[-1]['hold_command'] = command['index']
             continue
 
         if kind == 4:
@@ -1074,7 +1089,9 @@ def build(partition, run, copies, timeline, counters, result, windows):
             window = in_windows(time, windows)
             read = {'series': series, 'early': effect.early, 'late': effect.late, 'index': item['index'],
                     'record': None, 'stale': None}
-            if series not in uncertain and not window:
+            if series in racing:
+                read['race'] = True
+            elif series not in uncertain and not window:
                 record = records.get(series) or bk.Record(series)
                 read['record'] = record.copy()
                 read['stale'] = record.stale(epoch_now)
@@ -1122,6 +1139,9 @@ def build(partition, run, copies, timeline, counters, result, windows):
         changed = before != (record.bid, record.ask, record.snap_epoch, record.snap_open, record.fresh)
         record.written = record.written or changed
         op_changed.append(changed)
+        if series in histories:
+            histories[series].append({'seq': copy.seq, 'forward_ns': time, 'record': record.copy(),
+                                      'first_ns': min(c.release for c in good.get(copy.seq, (copy,)))})
         directory.operation(series, time, changed, window)
         copies_here = good.get(copy.seq, (copy,))
         if unsure:
@@ -1160,6 +1180,34 @@ def build(partition, run, copies, timeline, counters, result, windows):
     facts['directory_sparse_until'] = directory.broken
     facts['distinct_series'] = sum(len(s) for s in sets.values())
     facts['empty_way_fills'] = sum(min(4, len(s)) for s in sets.values())
+
+    # a racing read may take any prefix of its series' updates and either side of a gap, which
+    # the checker bounds from the observed times; every other read keeps clear of both
+    races = facts['book_races'] = []
+    for read in book_reads:
+        if not read.get('race'):
+            continue
+        history = histories[read['series']]
+        low = read['early'] - BOOK_RACE_NS
+        high = read['late'] + BOOK_RACE_NS
+        state = {'seq': None, 'first_ns': None, 'record': bk.Record(read['series'])}
+        window = []
+        for entry in history:
+            if entry['first_ns'] > high:
+                break
+            if entry.get('reset'):
+                entry = {'seq': None, 'first_ns': entry['first_ns'], 'record': bk.Record(read['series'])}
+            if entry['first_ns'] < low:
+                state = entry
+            else:
+                window.append(entry)
+        candidates = [{'seq': e['seq'], 'first_ns': e['first_ns'], 'spare': e['record'].spare(),
+                       'words': e['record'].words()} for e in [state] + window]
+        before = [g for g in run.gaps if g['time'] < low]
+        races.append({'index': read['index'], 'series': read['series'], 'candidates': candidates,
+                      'epoch_before': before[-1]['epoch'] if before else 0,
+                      'gaps': [{'epoch': g['epoch'], 'time': g['time']} for g in run.gaps
+                               if low <= g['time'] <= high]})
 
     # a book read must not meet an update of its own series or a gap
     for read in book_reads:

@@ -187,7 +187,9 @@ class Case:
 
     def book_read(self, time, partition, series, words=range(16)):
         self.write(time, self.reg(partition, 'book', 'BOOK_SERIES'), series)
-        time += 12000
+        return self.book_read_back(time + 12000, partition, words)
+
+    def book_read_back(self, time, partition, words=range(16)):
         for name in ('BOOK_STATUS', 'BOOK_SPARE_LO', 'BOOK_SPARE_HI'):
             self.read(time, self.reg(partition, 'book', name))
         for word in words:
@@ -1054,9 +1056,273 @@ def case_book_reads():
     return case
 
 
+def opened_series(case, count, skews, per_frame=6, levels=2, stagger=0):
+    """Series in distinct sets on each partition, each opened by a snapshot, so they start fresh."""
+    series = {}
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        series[partition] = distinct_sets(case.rng, count)
+        snapshots = []
+        for s in series[partition]:
+            snapshots += feed.snapshot(s, levels, levels)
+        case.stream(partition, START_NS + stagger * partition, snapshots, per_frame=per_frame,
+                    skew=skews[partition], spacing=400)
+    return series
+
+
+def case_reset_access():
+    case = Case('reset_access', 'Accesses to units in reset: reads and a write of partition offsets above the '
+                'eight blocks while the core is held in reset, the filter of line 1B rewritten while its '
+                'receive domain is held in reset, and the header registers of partition 0 rewritten while the '
+                'transmit domain is held in reset with deltas queued.', 14)
+    case.first_reads(13000)
+    rng = case.rng
+    reset = rg.RESET_CONTROL
+    series = opened_series(case, 3, (140.0, -140.0))
+    updates = lambda partition, n: [case.feeds[partition].update(rng.choice(series[partition]), quiet=0)
+                                    for _ in range(n)]
+
+    # core held in reset: every partition access answers status 1 with zero data, high offsets too
+    time = case.after_host(case.free() + 5000)
+    case.write(time, reset, 1 << rg.RESET_CORE)
+    # every access keeps clear of both reset edges, so that status 1 is the only answer allowed
+    time = case.after_host(time) + 3000
+    for partition in (0, 1):
+        base = rg.partition_base(partition)
+        for offset in (0x200, 0x3C2, 0xFFF):
+            case.read(time, base + offset)
+    case.write(time, rg.partition_base(1) + 0x200, 0x1234)
+    case.read(time, case.reg(0, 'arbiter', 'HOLD_CYCLES'))
+    time = case.after_host(time) + 1000
+    case.write(time, reset, 0)
+    time = case.after_host(time) + 3000
+    for offset in (0x200, 0xFFF):
+        case.read(time, rg.partition_base(0) + offset)
+    time = case.after_host(time) + 8000
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        snapshots = []
+        for s in series[partition]:
+            snapshots += feed.snapshot(s, 2, 2)
+        case.stream(partition, time, snapshots, per_frame=6, skew=140.0 - 280 * partition, spacing=400)
+    time = case.free() + 3000
+    for partition in (0, 1):
+        case.send(partition, time, updates(partition, 4), 140.0 - 280 * partition)
+
+    # line 1B held in reset while its port and address change; A carries every message meanwhile
+    start = case.after_host(case.free() + 2000)
+    case.write(start, reset, 1 << 3)
+    time = case.after_host(start)
+    case.write(time, case.reg(1, 'b', 'DST_PORT'), 30211)
+    case.write(time, case.reg(1, 'b', 'DST_IP'), fm.ip_value('10.0.1.42'))
+    time = case.after_host(time)
+    for number in range(3):
+        case.send(1, start + 2000 + 3000 * number, updates(1, 3), 0.0, b={'skip': True})
+    time = case.after_host(max(time, case.free(1) + 1500))
+    case.write(time, reset, 0)
+    case.read(time, case.reg(1, 'b', 'DST_PORT'))
+    case.read(time, case.reg(1, 'b', 'DST_IP'))
+    new_filter = {'dst_port': 30211, 'dst_ip': '10.0.1.42'}
+    time = case.after_host(time) + 6000
+    for skew in (-250.0, 250.0, -250.0):
+        time = case.send(1, time, updates(1, 4), skew, b={'frame': new_filter}) + 2500
+    time = case.send(1, time, updates(1, 4), -200.0, b={'frame': {'dst_ip': '10.0.1.42'}}) + 2500
+    time = case.send(1, time, updates(1, 4), -200.0, b={'frame': new_filter}) + 2500
+    case.read(case.after_host(time + 3000), case.reg(1, 'b', 'STATUS'))
+
+    # transmit held in reset with a long frame in flight; the resent frame carries the new header
+    start = case.after_host(case.free() + 2000)
+    for partition in (0, 1):
+        case.send(partition, start, updates(partition, 40), 140.0 - 280 * partition)
+    case.write(start + 6000, reset, 1 << rg.RESET_TX)
+    time = case.after_host(start + 6000)
+    headers = (('SRC_MAC_HI', 0x0000024B), ('SRC_MAC_LO', 0x4F42A5A5), ('DST_MAC_HI', 0x0000024B),
+               ('DST_MAC_LO', 0x4F42C3C3), ('SRC_IP', fm.ip_value('10.1.0.77')),
+               ('DST_IP', fm.ip_value('10.1.0.78')), ('PORTS', (31500 << 16) | 31600))
+    for name, value in headers:
+        case.write(time, case.reg(0, 'tx', name), value)
+    case.write(time, case.reg(1, 'tx', 'PORTS'), (31501 << 16) | 31601)
+    time = case.after_host(max(time, case.free() + 2000))
+    case.write(time, reset, 0)
+    for name, _ in headers:
+        case.read(time, case.reg(0, 'tx', name))
+    time = case.after_host(time) + 3000
+    for partition in (0, 1):
+        time = case.send(partition, time, updates(partition, 6), 140.0 - 280 * partition) + 1000
+    case.books_to_read = {p: series[p][:2] for p in (0, 1)}
+    case.final_reads()
+    return case
+
+
+def case_arbiter_meet():
+    case = Case('arbiter_meet', 'HOLD_CYCLES written while the hold timer runs, to a limit the timer has '
+                'passed, one it has not reached and a longer one; a line holding a message ahead of the '
+                'expected number going down by CONTROL and by a stopped clock; and jumps of the sequence '
+                'number that carry LOST past 2^32.', 15)
+    case.first_reads(13000)
+    rng = case.rng
+    reset = rg.RESET_CONTROL
+    series = opened_series(case, 3, (120.0, -120.0))
+    updates = lambda partition, n: [case.feeds[partition].update(rng.choice(series[partition]), quiet=0)
+                                    for _ in range(n)]
+
+    def hole_opens(partition, line, start, skew, index):
+        """Release of message index of a frame that starts at start on line A (B skew ns later)."""
+        offset = 0.0 if line == 'a' else skew
+        return start + offset + (fm.PREAMBLE_BYTES + fm.HEADER_BYTES + 32 * (index + 1)) * en.BYTE_NS
+
+    hold = case.reg(0, 'arbiter', 'HOLD_CYCLES')
+    time = case.free() + 3000
+
+    # a limit below the time already run confirms the gap when the write lands (B silent)
+    time = case.after_host(time)
+    start = case.send(0, time, updates(0, 6), 150.0, a={'drop': {2}}, b={'skip': True})
+    opened = hole_opens(0, 'a', start, 150.0, 2)
+    case.write(opened + 1200, hold, 60)
+    time = case.send(0, max(case.free(0), opened + 12000), updates(0, 6), 150.0) + 3000
+    time = case.after_host(time)
+    case.write(time, hold, 350)
+
+    # a limit the timer has not reached yet confirms the gap when the timer reaches it
+    time = case.after_host(time) + 2000
+    start = case.send(0, time, updates(0, 6), 150.0, a={'drop': {1}}, b={'skip': True})
+    opened = hole_opens(0, 'a', start, 150.0, 1)
+    case.write(opened + 300, hold, 250)
+    time = case.send(0, max(case.free(0), opened + 12000), updates(0, 6), 150.0) + 3000
+    time = case.after_host(time)
+    case.write(time, hold, 350)
+
+    # a longer limit lets a copy 6 us late on B fill the hole after the old limit has passed
+    time = case.after_host(time) + 2000
+    start = case.send(0, time, updates(0, 6), 6000.0, a={'drop': {1}})
+    opened = hole_opens(0, 'a', start, 6000.0, 1)
+    case.write(opened + 600, hold, 900)
+    time = case.send(0, case.free(0) + 3000, updates(0, 6), 150.0) + 3000
+    time = case.after_host(time)
+    case.write(time, hold, 350)
+    case.read(time, hold)
+
+    # partition 1: the leading line holds a message ahead of E and goes down before the hold
+    # expires; its head is discarded and the late line fills the hole
+    feed1 = case.feeds[1]
+    time = case.after_host(case.free() + 3000)
+    start = case.send(1, time, updates(1, 3), 6000.0, a={'drop': {1}})
+    opened = hole_opens(1, 'a', start, 6000.0, 1)
+    control = case.reg(1, 'a', 'CONTROL')
+    case.write(opened + 1100, control, 0)
+    case.read(opened + 1100, case.reg(1, 'arbiter', 'STATUS'))
+    time = case.after_host(case.free(1) + 1500)
+    case.write(time, control, 1)
+    time = case.after_host(time) + 3000
+    time = case.send(1, time, updates(1, 5), 200.0) + 3000
+    discarded = case.reg(1, 'arbiter', 'DISCARDED')
+    case.read(case.after_host(time), discarded)
+
+    start = case.send(1, time, updates(1, 3), -6000.0, b={'drop': {1}})
+    stop = case.busy[(1, 'b')] + 100
+    case.stops.append((1, 'b', int(stop), int(stop + 14000)))
+    case.busy[(1, 'b')] = stop + 14000 + 1000
+    time = case.send(1, stop + 16000, updates(1, 5), 200.0) + 3000
+    case.read(case.after_host(time), discarded)
+
+
+    # jumps of most of a lap on both lines, each a gap confirmed at once
+    feed = case.feeds[0]
+    time = case.free(0) + 3000
+    for number in range(3):
+        feed.seq = (feed.seq + 0x7FFF0000 + 1000 * number) % WRAP
+        time = case.send(0, time, updates(0, 4), 150.0) + 8000
+    case.books_to_read = {p: series[p][:2] for p in (0, 1)}
+    case.checks = {'arrival_copy_margin_ns': 6500}
+    case.final_reads()
+    return case
+
+
+def case_held_reset():
+    case = Case('held_reset', 'Line 1A holds a message ahead of the expected number when its receive domain '
+                'is reset; the line FIFO is cleared without a count and line 1B fills the hole 6 us later.', 16)
+    case.first_reads(13000)
+    rng = case.rng
+    series = opened_series(case, 2, (110.0, 110.0), per_frame=5)
+    updates = lambda n: [case.feeds[1].update(rng.choice(series[1]), quiet=0) for _ in range(n)]
+    discarded = case.reg(1, 'arbiter', 'DISCARDED')
+
+    time = case.after_host(case.free() + 3000)
+    case.read(time, discarded)
+    time = case.after_host(time) + 2000
+    start = case.send(1, time, updates(3), 6000.0, a={'drop': {1}})
+    opened = start + (fm.PREAMBLE_BYTES + fm.HEADER_BYTES + 64) * en.BYTE_NS
+    case.write(opened + 500, rg.RESET_CONTROL, 1 << 2)
+    time = case.after_host(case.free(1) + 1500)
+    case.write(time, rg.RESET_CONTROL, 0)
+    time = case.send(1, case.after_host(time) + 6000, updates(5), 200.0) + 3000
+    case.read(case.after_host(time), discarded)
+    case.books_to_read = {p: series[p] for p in (0, 1)}
+    case.checks = {'arrival_copy_margin_ns': 6500}
+    case.final_reads()
+    return case
+
+
+def case_book_race():
+    case = Case('book_race', 'Host book reads whose BOOK_SERIES write lands in the middle of a burst of updates '
+                'of its own series, and reads of a fresh series written from 1.5 us before to 2 us after a gap '
+                'that heartbeats confirm, on both partitions.', 17)
+    case.first_reads(13000)
+    rng = case.rng
+    plans = {0: {'updates': (6, 9, 12, 15), 'gaps': (-1500, -300, 200, 1200), 'skew': 90.0},
+             1: {'updates': (7, 10, 13, 16), 'gaps': (-800, 0, 600, 2000), 'skew': -120.0}}
+    series = opened_series(case, 5, (plans[0]['skew'], plans[1]['skew']), per_frame=8, levels=3, stagger=1000)
+    targets = {p: (series[p][0], series[p][1], series[p][2:]) for p in (0, 1)}
+    time = case.free() + 5000
+
+    def read(write_at, partition, series):
+        # the SCRATCH read starts as soon as the write's status byte is taken, which bounds it
+        case.write(write_at, case.reg(partition, 'book', 'BOOK_SERIES'), series)
+        case.read(write_at, rg.SCRATCH)
+
+    # writes that land while updates of the series arrive every 256 ns, partition 1 3 us later
+    for trial in range(4):
+        time = case.after_host(max(time, case.free() + 3000))
+        for partition in (0, 1):
+            feed = case.feeds[partition]
+            skew = plans[partition]['skew']
+            burst = [feed.update(targets[partition][0], quiet=0.05) for _ in range(24)]
+            start = case.send(partition, time + 3000 * partition, burst, skew)
+            index = plans[partition]['updates'][trial]
+            read(start + max(0.0, skew) + (fm.PREAMBLE_BYTES + fm.HEADER_BYTES + 32 * index) * en.BYTE_NS,
+                 partition, targets[partition][0])
+        for partition in (0, 1):
+            case.book_read_back(time + 15000, partition)
+
+    # writes around a gap that heartbeats on both lines confirm at once, so that no operation
+    # comes between the gap and the read, with the series fresh before it
+    for trial in range(4):
+        time = case.after_host(max(time, case.free() + 3000))
+        for partition in (0, 1):
+            feed = case.feeds[partition]
+            _, fresh, others = targets[partition]
+            skew = plans[partition]['skew']
+            messages = [feed.update(rng.choice(others), quiet=0) for _ in range(4)] + [feed.heartbeat()]
+            start = case.send(partition, time + 5000 * partition, messages, skew, a={'drop': {3}},
+                              b={'drop': {3}})
+            confirmed = start + max(0.0, skew) + (fm.PREAMBLE_BYTES + fm.HEADER_BYTES + 32 * 4) * en.BYTE_NS
+            read(confirmed + plans[partition]['gaps'][trial], partition, fresh)
+        for partition in (0, 1):
+            case.book_read_back(time + 17000, partition, words=())
+        time = case.after_host(time + 17000) + 1000
+        for partition in (0, 1):
+            feed = case.feeds[partition]
+            case.stream(partition, time, feed.snapshot(targets[partition][1], 3, 3), skew=plans[partition]['skew'])
+
+    case.books_to_read = {p: targets[p][2][:2] for p in (0, 1)}
+    case.checks = {'book_race': [[p, s] for p in (0, 1) for s in targets[p][:2]]}
+    case.final_reads()
+    return case
+
+
 CASES = [case_basic, case_cache_thrash, case_errors, case_gap, case_snapshot_gap, case_evict_touch, case_victim_full,
          case_dirty_run, case_dirty_overrun, case_idle_corrupt, case_heartbeat_wrap, case_latency, case_resets,
-         case_clock_loss, case_book_reads]
+         case_clock_loss, case_book_reads, case_reset_access, case_arbiter_meet, case_held_reset, case_book_race]
 
 
 class CacheShadow:
@@ -1380,6 +1646,23 @@ def verify(case, result):
     if case.name == 'resets':
         if not any(i.get('optional') for p in (0, 1) for i in result.delta_info[p]):
             problems.append('no message falls inside the core reset window')
+    if case.name == 'reset_access':
+        held = [e for e in result.host if 0x1000 <= e['addr'] < 0x3000 and e['status'] == [1]]
+        if len(held) < 8:
+            problems.append('only %d partition accesses certain to meet the core in reset' % len(held))
+    if case.name == 'arbiter_meet':
+        causes = [g['cause'] for g in result.facts[0]['gaps']]
+        if causes != ['timer', 'timer', 'both', 'both', 'both']:
+            problems.append('P0 gap causes %s' % causes)
+        if result.facts[1]['gaps'] or counters.get('P1.ARBITER.DISCARDED') != 2:
+            problems.append('P1 does not discard exactly its two held messages without a gap')
+    if case.name == 'book_race':
+        for partition in (0, 1):
+            causes = [g['cause'] for g in result.facts[partition]['gaps']]
+            if causes != ['both'] * 4:
+                problems.append('P%d gap causes %s' % (partition, causes))
+            if len(result.facts[partition]['book_races']) != 8:
+                problems.append('P%d has not eight racing reads' % partition)
     if problems:
         raise SystemExit('%s: %s' % (case.name, '; '.join(problems)))
 

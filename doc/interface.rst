@@ -410,7 +410,9 @@ edges after that.
      - ``tb_host_unit`` host reset (write of 0x90)
    * - partition access while the core is in reset, from any source
      - Status 1, zero data and no effect.
-     - ``tb_host_unit`` register handshake (core in reset)
+     - ``tb_host_unit`` register handshake (core in reset); reset_access
+       (offsets 0x200, 0x3C2 and 0xFFF of both partitions, a write to
+       0x200 and ``HOLD_CYCLES``, with the core held in reset)
    * - partition write in flight when a core reset starts
      - Status 1. The write may have reached its register, but the reset
        returns every partition register to its reset value, and a request
@@ -422,7 +424,8 @@ edges after that.
      - Takes effect with status 0, because the registers are in the core
        domain. The MAC judges every frame after the reset with the new
        values.
-     - none
+     - reset_access (``DST_PORT`` and ``DST_IP`` of line 1B, then frames to
+       the new values and to the old port)
    * - access to the spill block during an SRAM reset
      - Reads are served. The block has no writable register, so a write is
        ignored with status 0.
@@ -430,7 +433,8 @@ edges after that.
    * - write to a transmit header register during a transmit reset
      - Takes effect with status 0. The frame resent after the reset, and
        every later frame, carries the new values.
-     - none
+     - reset_access (every header register of partition 0 and ``PORTS``
+       of partition 1, with a frame cut by the reset)
    * - host reset, from bit 7 or the board, with a command in flight
      - The command is dropped without a reply. Bit 7 cannot meet a command,
        because its reset starts only after its own status byte. A core
@@ -513,8 +517,10 @@ Counters
        after they occur.
      - ``tb_rx_line``, ``tb_arbiter``, ``tb_cache_unit``,
        ``tb_spill_unit`` and ``tb_tx_port`` (counters against their own
-       counts); top-level reads as ranges; none for a read in the cycle of
-       an event
+       counts); top-level reads as ranges; ``tb_arbiter`` counter read in
+       the cycle of an event (``FORWARDED`` read at each edge around its
+       count, ``LOST`` read in every cycle across a jump); none for the
+       counters of other units in the cycle of an event
    * - two counters compared
      - Each command samples its counter at its own time, at least 20 host
        cycles after the previous one, so the sums of the specification hold
@@ -523,7 +529,9 @@ Counters
    * - a counter that passes 2^32 - 1
      - It wraps to zero with no flag. ``LOST`` adds modulo 2^32.
        ``VB_HIGH_WATER`` and ``QUEUE_HIGH_WATER`` are maxima and never wrap.
-     - none
+     - arbiter_meet (``LOST`` past 2^32 by three jumps); ``tb_arbiter``
+       counters wrap (four arbiter counters loaded near 2^32 - 1); none for
+       the counters of other units
    * - a count and a domain reset
      - A core reset clears every partition counter at once. Receive, SRAM
        and transmit resets clear none. An event within a few cycles of a
@@ -583,8 +591,9 @@ the arbiter compares the message at the head of its line with ``E``.
        to it, the gap up to it is confirmed by the usual rules (at once when
        both lines have passed), and the message is then forwarded. If it is
        old, the message is a duplicate.
-     - ``tb_arbiter`` heartbeat equal, ahead on one line, ahead on both;
-       heartbeat_wrap; none with both in the same cycle
+     - ``tb_arbiter`` heartbeat equal, ahead on one line, ahead on both,
+       and heartbeat and message in one cycle (equal, ahead and old, on
+       either line); heartbeat_wrap
    * - a line going down (disabled, clock lost or receive reset) with
        messages waiting
      - Every head of a line that is down, heartbeats included, is discarded
@@ -592,13 +601,16 @@ the arbiter compares the message at the head of its line with ``E``.
        without a count. A line that goes down drops its passed state, and if
        the other line has passed a hole, the gap is confirmed at once.
      - ``tb_arbiter`` gap with the other line down, disabled line;
-       clock_loss; errors
+       clock_loss; errors; arbiter_meet (a message held ahead of ``E`` on a
+       line disabled and on a line whose clock stops); held_reset (the same
+       on a line in receive reset, a known miss)
    * - ``HOLD_CYCLES`` written while a hole is timed
      - The running timer is judged against the new limit, and a timer
        already past it confirms the gap at once. A write that lands as the
        timer reaches the old limit may act on this hole or on the next, and
        that order is free.
-     - none
+     - arbiter_meet (a limit already passed, one not yet reached and a
+       longer one, each written while a hole is timed)
 
 Book reads
 ~~~~~~~~~~
@@ -621,7 +633,7 @@ Book reads
        series' updates up to one sequence number.
      - ``tb_cache_unit`` random (operation and request at the same edge,
        and the planted read ahead of the operation on offer is caught);
-       none at the top level
+       book_race (writes into bursts of updates every 256 ns)
    * - a book read while its series waits on a refill
      - The read parks behind the operations already parked for the series
        and is replayed in turn, so it sees them and the refilled record.
@@ -641,8 +653,8 @@ Book reads
        read stale, even if every update ahead of it was forwarded before the
        gap.
      - ``tb_cache_unit`` snapshot (a read after a gap with no operation
-       behind it), random with gaps that pause the stream; none at the top
-       level
+       behind it), random with gaps that pause the stream; book_race
+       (writes from 1.5 us before to 2 us after a gap, without a stall)
    * - a write of ``BOOK_SERIES`` while a read is busy
      - Ignored with status 0. The read in flight keeps its series, which
        ``BOOK_SERIES`` reads back. A write sent after ``done`` has been read

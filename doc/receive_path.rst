@@ -290,7 +290,13 @@ timer (350 and 100 cycles) and by a line down, heartbeats equal and ahead,
 ties, a start near 2^31, gaps and holes across the 2^32 wrap, a corrupt
 message after a long idle with the other copy 300 cycles late, a disabled
 line, a heartbeat as the first number, throughput, random skew with loss on
-one line and output stalls, and a reset in mid-traffic.
+one line and output stalls, and a reset in mid-traffic. Four groups aim at
+requests that meet in one cycle: a heartbeat and a message of one number on
+the two lines in the same cycle (equal to ``E``, ahead and old, each line
+carrying either), a read of ``FORWARDED`` at each edge from three before to
+three after the one that counts a forward, ``LOST`` read in every cycle
+across a jump of 0x5A5A7FFF, and ``FORWARDED``, ``DUPLICATES``, ``GAPS`` and
+``LOST`` loaded near 2^32 - 1 and counted past it.
 
 Icarus does not elaborate ``cdc_fifo`` as written, because ``rd_gray`` is
 used before its declaration. The rx script then compiles a copy with that

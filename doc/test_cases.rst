@@ -202,8 +202,8 @@ Frames
 
 Every consumer frame must have a good frame check sequence, the header of
 the Specification's Transmit frames section with the addresses and ports of
-the transmit registers, a UDP length of 1 to 64 deltas that matches the
-frame, and zero in the reserved delta fields and flag bits. Frames of a port
+the transmit registers as they stand when the frame starts, a UDP length of
+1 to 64 deltas that matches the frame, and zero in the reserved delta fields and flag bits. Frames of a port
 must not overlap or break the 12-byte gap. A frame with a bad frame check
 sequence is accepted only within a transmit or core reset window, and
 outside a core reset window each of its whole deltas must come again in a
@@ -231,6 +231,13 @@ confirmation time. That is the Specification's 1.1 us from confirmation plus
 before confirmation but after the model's time. The one after a core reset
 through ``RESET_CONTROL`` must end within 10 us of the release write. The
 one after a board reset is not timed.
+
+A header register write takes effect somewhere between the observed start
+of the write and the observed start of the next command, so a frame that
+starts in that span may carry the old value or the new, field by field. A
+gap that a write of ``HOLD_CYCLES`` confirms, because the running timer has
+already passed the new limit, is timed from the observed start of that
+write instead of the model's confirmation time.
 
 Time stamps and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,6 +295,35 @@ ahead of it in the line FIFO, so the limit bounds the FIFO's fill. A
 message without a ``forward`` record, or no message to measure, fails the
 check. ``tests/model/test_segment_checks.py`` runs this check and
 ``interval_limits`` on inputs that pass and on inputs that must fail.
+
+Racing book reads
+~~~~~~~~~~~~~~~~~
+
+The ``book_race`` option lists ``[partition, series]`` pairs whose book
+reads may meet updates of the series or a confirmed gap. The model then
+predicts no value for their book registers. It keeps instead the series'
+record before and after every update within 30 us of each read, and the
+gaps of that span. The checker judges each such read from the observed
+times. The write of ``BOOK_SERIES`` starts at its observed time, and its
+status byte has been sent by the observed start of the next command, which
+the cases make a host block read that follows at once.
+
+- The spare field, the stale bit and every word read back must equal one of
+  the kept records. Words of invalid levels are left out.
+- That record must include every update whose delta left the port before the
+  write started, and no update whose message started at a feed pin after the
+  next command started.
+- Its stale bit must follow from the record for an epoch between two bounds.
+  A gap whose status delta left the port before the write started is in
+  force. A gap that the model confirms later than 800 ns (the line and hold
+  margins) after the next command started is not.
+
+A read outside these bounds, a record that matches no update, a copy not
+read back with ``done`` set, or a stale bit that no allowed epoch gives is a
+mismatch. The upper bound on the epoch holds only while the directory does
+not stall, so the cases that use the option also check that
+``STALL_CYCLES`` stays zero. The summary line counts the racing reads and
+those whose bounds left more than one outcome open.
 
 Host reads
 ~~~~~~~~~~
@@ -359,6 +395,8 @@ forward_lag_limit_ns       forward lag limit, as above
 forward_lag_after_ns       forward lag is checked for messages released after this
 segments                   ``[{name, kind, from_ns, to_ns}]``: stretches of the
                            traffic between reads, for ``scripts/segment_summary.py``
+book_race                  ``[[partition, series]]`` whose book reads are judged as
+                           racing reads, as above
 ========================== ======================================================
 
 Names are written as ``P0.DIRECTORY.MISSES`` or ``P1.SPILL.VB_HIGH_WATER``.
@@ -434,6 +472,22 @@ victim_port     44 full frames on all four lines in which every other message
                 misses with a dirty victim and refills the victim of the miss
                 before from the victim buffer, with counters read at five
                 boundaries while the traffic runs
+reset_access    reads of partition offsets 0x200, 0x3C2 and 0xFFF of both
+                partitions and a write to 0x200 with the core held in reset,
+                ``DST_PORT`` and ``DST_IP`` of line 1B written while its
+                receive domain is held in reset, and every header register of
+                partition 0 written while the transmit domain is held in reset
+                with a frame in flight
+arbiter_meet    ``HOLD_CYCLES`` written while the hold timer runs, to a limit
+                already passed, to one not yet reached and to a longer one, a
+                line holding a message ahead of ``E`` going down by
+                ``CONTROL`` and by a stopped clock, and three jumps of the
+                sequence number that carry ``LOST`` past 2^32
+held_reset      line 1A holding a message ahead of ``E`` when its receive
+                domain is reset
+book_race       book reads written into bursts of updates of their own series,
+                and reads of a fresh series written from 1.5 us before to 2 us
+                after a gap
 =============== ================================================================
 
 cache_thrash runs for about 0.8 ms, because more than 1,024 misses at the
@@ -527,6 +581,78 @@ that between the settled reads the burst misses exactly one message in two,
 every miss evicts a dirty victim, at least 90 % of the refills come from
 the buffer and STALL_CYCLES does not grow. Every message must be forwarded
 within 512 ns of its release.
+
+reset_access holds the core in reset through ``RESET_CONTROL`` bit 4 while
+the three high offsets of both partitions are read and partition 1's
+offset 0x200 is written. Each must answer status 1 with zero data, as the
+read of ``HOLD_CYCLES`` in the same stretch does, and offsets 0x200 and
+0xFFF read zero with status 0 once the core is out of reset. Line 1B is then
+held in reset while its ``DST_PORT`` becomes 30211 and its ``DST_IP``
+10.0.1.42, with line 1A carrying every message. After the release, four
+frames to the new address and port count in ``FRAMES_OK`` of the line, and a
+frame to the new address and the old port, and every later frame sent to the
+old port, count in ``FRAMES_FILTERED``. Last, both partitions receive a
+40-message frame and the transmit domain is held in reset 6 us into it,
+which cuts a consumer frame. Every header register of partition 0, and
+``PORTS`` of partition 1, is written during the reset. The resent frame and
+every later frame must carry the new values, and the frames before the
+reset the old ones.
+
+arbiter_meet opens three holes on partition 0 with line B silent for the
+message after the hole or 6 us late. A write of 60 cycles 1.2 us after the
+hole opens confirms the gap when it lands, so its status delta is timed
+from the write. A write of 250 cycles 0.3 us after the hole confirms it by
+the timer 2.86 us after the hole, and a write of 900 cycles 0.6 us after
+the hole lets the late copy fill it, with no gap. Had the running timer kept
+the old limit, the first two status deltas would come about 2.5 us and
+1.1 us later than the model's time and the third hole would be confirmed at
+4 us. Partition 1 then opens a hole on the leading line, which goes down
+before the hold time ends, first through ``CONTROL`` and then because its
+receive clock stops. Each time, ``DISCARDED`` must count the held message,
+no gap may be confirmed, and the late line's copies are forwarded. The
+arrival stamp of such a message is the late line's, 6 us after the first
+copy, so the case accepts copies released up to 6.5 us after the first.
+Three jumps of about 2^31 - 2^16 on both lines of partition 0 are each
+confirmed at once, and ``LOST`` must read their sum and the two single
+losses modulo 2^32.
+
+held_reset is the same hole on line 1A, which is reset through
+``RESET_CONTROL`` bit 2 while it holds the message. The line FIFO is cleared
+without a count, so ``DISCARDED`` must stay zero. The case is a known miss,
+because ``DISCARDED`` reads 1.
+
+book_race writes ``BOOK_SERIES`` of each partition four times into a frame
+of 24 updates of that series, at messages 6 to 16, and four times from
+1.5 us before to 2 us after a gap, with the series fresh before the gap. The
+gap is confirmed by heartbeats on both lines after a message lost on both,
+so no operation comes between the gap and a read that follows it. Every read
+is followed at once by a read of ``SCRATCH``, and is judged by the racing
+read rules above, with the whole record read back for the update races and
+``BOOK_STATUS`` and the spare field for the gap races.
+
+Meetings left to unit testbenches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three meetings cannot be placed from the pins, so ``tb_arbiter`` covers
+them.
+
+- A heartbeat on one line and a message with the same number on the other
+  in one cycle. Each line crosses from its own receive clock, with a phase
+  drawn per run, through its FIFO and reassembly, so the bridge and feed
+  pins cannot put two heads in one core cycle. The unit testbench offers
+  both heads from the same cycle.
+- A counter read in the cycle of an event. A read reaches the core through
+  the host crossing, whose delay in core cycles depends on the clock phases.
+  The unit testbench finds the edge at which ``FORWARDED`` counts a forward
+  and repeats the same stimulus with the read at each edge from three before
+  to three after it, and reads ``LOST`` in every cycle across a jump.
+- A counter that counts by one passing 2^32 - 1, which would take 2^32
+  events. The unit testbench loads ``FORWARDED``, ``DUPLICATES``, ``GAPS``
+  and ``LOST`` near 2^32 - 1 by hierarchical assignment and counts past it.
+
+The counters of the other units are not read in the cycle of an event and
+are not carried past 2^32 - 1, and no test shows that the high-water
+registers never wrap, which their limits of 32 and 256 make moot.
 
 Running
 -------

@@ -184,12 +184,25 @@ built or a known weakness.
     forwarded before its request but still wait in the arbiter's output or
     the decoder's spare register; doc/interface.rst bounds the read by what
     is seen at the ports.
-14. Some meetings of requests in doc/interface.rst have no test: reads of
-    partition offsets above the eight blocks while the core is in reset, a
-    register write to a unit in reset, a counter read in the cycle of an
-    event and counter wrap, a heartbeat and a message with one number in
-    one cycle, a HOLD_CYCLES write while the timer runs, a top-level book
-    read against an update of its series or a gap, and a held message on a
-    line that goes down.
+14. Three meetings of requests are tested only in the arbiter's unit
+    testbench, because the ports cannot place them: a heartbeat and a
+    message with one number in one cycle, a counter read in the cycle of an
+    event, and the wrap of a counter that counts by one, for which the
+    testbench loads the counter near 2^32 - 1. The counters of the other
+    units are not read in the cycle of an event or carried past 2^32 - 1.
+    The other meetings that have tests of their own are covered at the top
+    level by reset_access, arbiter_meet, held_reset and book_race. The
+    bound that book_race puts on the epoch of a read holds only while the
+    directory does not stall, which the case checks.
 15. The second release (crossed-book and locked-book flags, per-series age)
     is not built.
+16. held_reset fails. When line 1A holds a message ahead of the expected
+    number and its receive domain is reset, `DISCARDED` counts that
+    message, although doc/interface.rst says that a receive reset clears
+    the line FIFO without a count. The arbiter judges its registered copy of
+    the head (`discard_a` and `discard_b` in rtl/core/arbiter.v) against
+    `line_up` for one cycle after rx_line has cleared the message and
+    dropped `line_up` at the same edge. The count is one too high for each
+    such reset. No message is lost, and the sum of messages, which the
+    specification leaves open after a receive reset, stays within its
+    bound.

@@ -493,8 +493,10 @@ book_race       book reads written into bursts of updates of their own series,
 cache_thrash runs for about 0.8 ms, because more than 1,024 misses at the
 Specification's miss rate cannot be shorter. victim_full carries about
 270 us of traffic, because its warm-up sends one message per frame, and
-victim_port 0.54 ms of full-rate frames, 1,012 misses per partition. The
-others carry 40 us to 200 us. Host reads take most of each run.
+victim_port 0.54 ms of full-rate frames, 1,012 misses per partition.
+book_race spreads its traffic over about 0.45 ms, because each racing read
+is read back before the next write. The others carry 40 us to 200 us. Host
+reads take most of each run.
 
 Both dirty-miss cases first write every series of the run and then four
 more series per set, so that each series of the run has been written back

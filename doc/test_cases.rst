@@ -620,8 +620,9 @@ losses modulo 2^32.
 
 held_reset is the same hole on line 1A, which is reset through
 ``RESET_CONTROL`` bit 2 while it holds the message. The line FIFO is cleared
-without a count, so ``DISCARDED`` must stay zero. The case is a known miss,
-because ``DISCARDED`` reads 1.
+without a count, so ``DISCARDED`` must stay zero. The arbiter counts a
+discard only while the line FIFO still holds the head, because its
+registered copy of the head outlives the FIFO's clear by one cycle.
 
 book_race writes ``BOOK_SERIES`` of each partition four times into a frame
 of 24 updates of that series, at messages 6 to 16, and four times from

@@ -255,7 +255,8 @@ module arbiter (
         count_forward <= send_a || send_b;
         count_duplicates <= {dup_a && dup_b, dup_a ^ dup_b};
         count_heartbeats <= {beat_take_a && beat_take_b, beat_take_a ^ beat_take_b};
-        count_discarded <= {discard_a && discard_b, discard_a ^ discard_b};
+        // a head that the line FIFO no longer holds was cleared by a receive reset, not discarded
+        count_discarded <= {discard_a && a_valid && discard_b && b_valid, (discard_a && a_valid) ^ (discard_b && b_valid)};
         count_gap <= confirm;
         count_expiry <= confirm && !by_lines;
         count_lost <= confirm ? view_jump : 32'd0;

@@ -196,13 +196,3 @@ built or a known weakness.
     directory does not stall, which the case checks.
 15. The second release (crossed-book and locked-book flags, per-series age)
     is not built.
-16. held_reset fails. When line 1A holds a message ahead of the expected
-    number and its receive domain is reset, `DISCARDED` counts that
-    message, although doc/interface.rst says that a receive reset clears
-    the line FIFO without a count. The arbiter judges its registered copy of
-    the head (`discard_a` and `discard_b` in rtl/core/arbiter.v) against
-    `line_up` for one cycle after rx_line has cleared the message and
-    dropped `line_up` at the same edge. The count is one too high for each
-    such reset. No message is lost, and the sum of messages, which the
-    specification leaves open after a receive reset, stays within its
-    bound.

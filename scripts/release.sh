@@ -7,6 +7,11 @@ committed=${2:-3}
 out=build/release
 
 [ -d build/ ] || { echo "release: build/ must be a link to an empty folder outside the checkout" >&2; exit 1; }
+
+# A missing tool would otherwise show only in the summary, after an hour of place and route.
+scripts/check_tools.sh release synth pnr-seeds gate long coverage icarus model ||
+    { echo "release: stopped before any stage, see the missing tools above" >&2; exit 1; }
+
 before=$(ls -A build/)
 rm -rf $out
 mkdir -p $out

@@ -329,6 +329,50 @@ Self-test                            Passes when
                                      as their RTL over 36,000 cycles
 ==================================== ==============================================================
 
+Release run
+-----------
+
+``make release`` runs ``scripts/release.sh`` on the committed seed list and
+makes every full-size run from a clean checkout into an empty ``build/``.
+Synthesis runs first, then place and route of every seed and the netlist
+smoke test side by side. The long run starts with synthesis, and the
+coverage run, the four-state run and the Murphi models follow one another
+beside it. Each stage leaves its log and a ``.stage`` record in
+``build/release``, and ``scripts/release_summary.py`` then writes
+``build/release/summary.md``.
+
+======================= ====================================================
+Stage                   Make target
+======================= ====================================================
+synthesis               ``make synth``
+place and route         ``make pnr-seeds``
+netlist smoke test      ``make gate``
+long full-rate run      ``make long``
+line coverage           ``make coverage``
+four-state run          ``make icarus``
+protocol models         ``make model``
+======================= ====================================================
+
+Before any stage starts, ``scripts/check_tools.sh`` looks for every program,
+Python module and file that these targets and the release script itself
+use. They are listed once, in ``scripts/tools.txt``, each with the make
+targets that run it and the way ``.ci/run`` provides it. If one is missing,
+the release stops at once with nothing written to ``build/``. Each missing
+entry is named on its own line with its targets, followed by the
+``apt-get`` or ``pip`` command that ``.ci/run`` uses for it, or a note that
+``.ci/run`` does not install it. Yosys with its ECP5 simulation library,
+nextpnr-ecp5, ecppack, Verilator, Icarus Verilog and ``python3`` are in that
+last group, because ``.ci/run`` only checks them. ``.ci/run`` installs the
+Debian packages of the table and pytest, then runs the same check on the
+targets of ``make ci``.
+
+The check fails on a target that the table does not list, so a new stage
+cannot go unchecked, and ``tests/test_check_tools.py`` (part of
+``make test-pins``) fails unless the check covers exactly the targets that
+``scripts/release.sh`` and ``make ci`` run. The check looks only for the
+presence of each tool. It does not check versions, or that nextpnr-ecp5 has
+the Python support that the floorplan script needs.
+
 Limits
 ------
 

@@ -65,7 +65,6 @@ module arbiter (
     wire [31:0] diff_b = b_data[255:224] - expected;
     /* verilator lint_on UNUSEDSIGNAL */
 
-
     reg        head_a = 1'b0;
     reg        head_b = 1'b0;
     reg [31:0] seq_a = 32'd0;

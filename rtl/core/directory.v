@@ -101,12 +101,13 @@ module directory (
         end
     endgenerate
 
+    wire [1:0] oldest_way = {oldest[3] | oldest[2], oldest[3] | oldest[1]};
+
     always @(posedge clk) begin
         word         <= set_r;
         hit          <= |match;
-        victim_way   <= {oldest[3] | oldest[2], oldest[3] | oldest[1]};
-        read_way     <= |match ? {match[3] | match[2], match[3] | match[1]} :
-                                 {oldest[3] | oldest[2], oldest[3] | oldest[1]};
+        victim_way   <= oldest_way;
+        read_way     <= |match ? {match[3] | match[2], match[3] | match[1]} : oldest_way;
         victim_valid <= |(valid & oldest);
         victim_dirty <= |(valid & dirty & oldest);
         victim_tag   <= oldest[3] ? set_r[40:33] : oldest[2] ? set_r[29:22] :

@@ -283,9 +283,11 @@ and 1, 0.327 ns on seed 4). The worst clk_core paths of the prototype are
 those of the families above: `update_op` to the book update on seed 3
 (7.31 ns of route from X73/Y33 to X94/Y80), the spill engine's refill
 assembly on seed 5, the arbiter on seed 1 (13 levels) and `vb_used` on seed
-4. The directory's two RAMs and the victim buffer and valid map RAMs took
-free sites in rows 46, 70 and 82. One run per seed was made, so the spread
-of these figures over seeds is not known.
+4. With a 5 % margin (10.884 ns) only seed 5 falls short, by the 4
+`fill_pairs` resets behind the `fill_record` enable of 570 sinks
+(11.057 ns). The directory's two RAMs and the victim buffer and valid map
+RAMs took free sites in rows 46, 70 and 82. One run per seed was made, and no later
+netlist was tried on the spread sites.
 
 ## Not checked
 

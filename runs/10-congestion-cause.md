@@ -237,10 +237,10 @@ Their general wires are 72 to 79 % used on the clean seeds while their cells
 stay at 0.52 to 0.56 LUT occupancy. The level cache's own loop makes 61 to
 68 % of the wire use in the saturated tiles and 79 % of seed 1's overuse.
 Seed 1 places slightly more demand into partition 0's band, which is 5 to 8
-times more overused at iteration 20 than on the clean seeds, and the timing-
-driven ripup then drives it to diverge. The arbiter boxes, filled above the
-placer's target density, are the second hot spot. The prototype below, which
-changes only the RAM sites, routes all four seeds.
+times more overused at iteration 20 than on the clean seeds, and the
+timing-driven ripup then drives it to diverge. The arbiter boxes, filled
+above the placer's target density, are the second hot spot. The prototype
+below, which changes only the RAM sites, routes all four seeds.
 
 The thin clk_core margin has two causes. The critical paths are bound by
 routing, mostly detours through those two hot spots, and in part by the
@@ -286,14 +286,14 @@ assembly on seed 5, the arbiter on seed 1 (13 levels) and `vb_used` on seed
 4. With a 5 % margin (10.884 ns) only seed 5 falls short, by the 4
 `fill_pairs` resets behind the `fill_record` enable of 570 sinks
 (11.057 ns). The directory's two RAMs and the victim buffer and valid map
-RAMs took free sites in rows 46, 70 and 82. One run per seed was made, and no later
-netlist was tried on the spread sites.
+RAMs took free sites in rows 46, 70 and 82. One run per seed was made, and
+no later netlist was tried on the spread sites.
 
 ## Not checked
 
-Seed 1 has no routed netlist, so its nets are known only from router2's per-
-net overuse and its cells from the placement rerun. router2's tile map has
-no split by wire type. The timing pass checks setup only, with no clock
+Seed 1 has no routed netlist, so its nets are known only from router2's
+per-net overuse and its cells from the placement rerun. router2's tile map
+has no split by wire type. The timing pass checks setup only, with no clock
 skew, as nextpnr does, and it was compared with nextpnr on the worst path of
 each seed only. The ripup threshold and the criticality weight were read in
 nextpnr's router2 source, not in the 0.11.1 build that ran. The wire demand

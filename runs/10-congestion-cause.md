@@ -107,7 +107,7 @@ perimeter of the 1,152 record nets.
 The endpoints below are the ten worst of each clean seed, those of one
 register taken together. Route delay is compared with the median delay of
 all routed arcs over the same distance on seed 3 (1.16 ns for 7 tiles,
-1.63 ns for 14, 2.56 ns for 49).
+1.63 ns for 14, 2.56 ns for 44 and more).
 
 | Seed | Endpoint (count) | Slack (ns) | Levels | Route | Longest route (median for its distance) | Units crossed |
 |---|---|---|---|---|---|---|

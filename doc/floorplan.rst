@@ -146,20 +146,26 @@ The 32 block RAMs of each partition's level cache are placed on fixed
 sites. Bank 0 takes row 70 and bank 1 row 82, and word w of both banks
 takes the same column, so the two blocks that feed one word of the
 record register lie 12 rows apart in one column and neighbouring words lie
-side by side. Left to the placer, the blocks of one partition spread over
-rows 46, 70 and 82 and some 45 columns, and the routing of the 576-bit
-record paths between them was where router2 failed to converge.
+side by side, two or three columns apart. Left to the placer, the blocks of
+one partition spread over rows 46, 70 and 82 and some 45 columns, and the
+routing of the 576-bit record paths between them was where router2 failed to
+converge. Packed at a pitch of two columns, over 34 columns of each row,
+the record loop's own wiring (bank read data, the record as read and its
+copies, the book update and the bank write data) used 72 to 79 % of the
+general wires between the two rows and held most of the overuse of the seed
+that never routed (runs/10-congestion-cause.md). The blocks therefore take
+16 of the 24 sites of each row in each half, over some 50 columns.
 
 ========== ===================================================================
 Partition  Columns of words 0 to 15
 ========== ===================================================================
-0          46, 44, 42, 40, 37, 35, 33, 31, 28, 26, 24, 22, 19, 17, 15, 13
-1          78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109, 111
+0          55, 53, 49, 46, 42, 40, 35, 33, 28, 26, 22, 19, 15, 13, 8, 6
+1          69, 71, 75, 78, 82, 84, 89, 91, 96, 98, 102, 105, 109, 111, 116, 118
 ========== ===================================================================
 
 Word 0 lies on the side towards the middle of the die in both partitions.
-The sites leave the outer columns of rows 70 and 82 to the spill engine
-and row 46 to the transmit queue and the directory. The script finds the
+The sites leave eight sites of rows 70 and 82 in each half to the spill
+engine and row 46 to the transmit queue and the directory. The script finds the
 blocks by their Yosys names
 (``partitionN.cache.level.bank[B].ram.memory.0.W``) and stops nextpnr
 unless it finds all 64.

@@ -59,8 +59,8 @@ PLACEMENT = [
 CACHE_BLOCK = re.compile(r"^(partition[01])\.cache\.level\.bank\[([01])\]\.ram\.memory\.0\.(\d+)$")
 CACHE_ROWS = (70, 82)
 CACHE_COLUMNS = {
-    "partition0": (46, 44, 42, 40, 37, 35, 33, 31, 28, 26, 24, 22, 19, 17, 15, 13),
-    "partition1": (78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109, 111),
+    "partition0": (55, 53, 49, 46, 42, 40, 35, 33, 28, 26, 22, 19, 15, 13, 8, 6),
+    "partition1": (69, 71, 75, 78, 82, 84, 89, 91, 96, 98, 102, 105, 109, 111, 116, 118),
 }
 
 # yosys flattens with a dot, whatever nextpnr uses for its own hierarchy

@@ -382,14 +382,14 @@ def test_cache_blocks_pair_up_by_word():
             lower = pinned[f"partition{p}.cache.level.bank[1].ram.memory.0.{w}"]
             assert upper.split("/")[0] == lower.split("/")[0]
             assert upper.split("/")[1] == "Y70" and lower.split("/")[1] == "Y82"
-    assert pinned["partition0.cache.level.bank[0].ram.memory.0.0"] == "X46/Y70/EBR0"
-    assert pinned["partition1.cache.level.bank[1].ram.memory.0.15"] == "X111/Y82/EBR0"
+    assert pinned["partition0.cache.level.bank[0].ram.memory.0.0"] == "X55/Y70/EBR0"
+    assert pinned["partition1.cache.level.bank[1].ram.memory.0.15"] == "X118/Y82/EBR0"
 
 
 def test_cache_blocks_must_all_be_found():
     with pytest.raises(floorplan.FloorplanError, match="63 level cache block RAMs found, expected 64"):
         floorplan.cache_sites(cache_names()[1:], ebr_sites())
-    with pytest.raises(floorplan.FloorplanError, match="no block RAM at X46/Y70"):
+    with pytest.raises(floorplan.FloorplanError, match="no block RAM at X55/Y70"):
         floorplan.cache_sites(cache_names(), ebr_sites(rows=(22, 46, 82)))
     with pytest.raises(floorplan.FloorplanError, match="has no site for word 16"):
         floorplan.cache_sites(cache_names() + ["partition1.cache.level.bank[0].ram.memory.0.16"], ebr_sites())
@@ -431,8 +431,8 @@ def test_nextpnr_places_cells_in_their_regions(tmp_path):
     blocks = {name: cell["attributes"]["NEXTPNR_BEL"].rsplit("/", 1)[0] for name, cell in cells.items()
               if floorplan.CACHE_BLOCK.match(name)}
     assert len(blocks) == 64
-    assert blocks["partition0.cache.level.bank[1].ram.memory.0.0"] == "X46/Y82"
-    assert blocks["partition1.cache.level.bank[0].ram.memory.0.15"] == "X111/Y70"
+    assert blocks["partition0.cache.level.bank[1].ram.memory.0.0"] == "X55/Y82"
+    assert blocks["partition1.cache.level.bank[0].ram.memory.0.15"] == "X118/Y70"
     placed_cells, displaced, faults = floorplan.check_placement(netlist)
     assert not faults, faults[:10]
     assert placed_cells["left"] and placed_cells["right"] and placed_cells["top"]

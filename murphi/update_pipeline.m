@@ -250,6 +250,25 @@ begin
   undefine entry[e].park[entry[e].count];
 end;
 
+-- a replay of a ready entry, first named entry before the other
+procedure try_replay(first: entry_t; var s: slot_t; var launched: boolean);
+begin
+  for n: 0..1 do
+    for x: entry_t do
+      if !launched & (n = 1 | x = first) & replay_ready(x) then
+        s.valid := true;
+        s.kind := replay;
+        s.entry := x;
+        s.way := entry[x].way;
+        s.op := entry[x].park[0];
+        if FAULT != 4 then way[s.way].dirty := true; endif;
+        pop_park(x);
+        launched := true;
+      endif;
+    endfor;
+  endfor;
+end;
+
 procedure take_head();
 begin
   head_valid := false;
@@ -365,8 +384,9 @@ end;
 
 -- one core clock: the read, modify and write stages, then the slot decision
 
--- first names the entry whose replay goes first when two are ready
-ruleset first: entry_t do
+-- first names the entry whose replay goes first when two are ready, and with head_first a
+-- head operation that can proceed goes ahead of a ready replay
+ruleset first: entry_t; head_first: boolean do
   rule "clock"
     true
   ==>
@@ -440,7 +460,7 @@ ruleset first: entry_t do
     pipe[2] := pipe[1];
     clear_slot(1);
 
-    -- slot decision at the cache port: refill write, then replay, then new operation
+    -- slot decision at the cache port: refill write, then replay and new operation in either order
     launched := false;
     undefine s;
     s.valid := false;
@@ -464,21 +484,8 @@ ruleset first: entry_t do
       launched := true;
     endif;
 
-    if !busy & !launched then
-      for n: 0..1 do
-        for x: entry_t do
-          if !launched & (n = 1 | x = first) & replay_ready(x) then
-            s.valid := true;
-            s.kind := replay;
-            s.entry := x;
-            s.way := entry[x].way;
-            s.op := entry[x].park[0];
-            if FAULT != 4 then way[s.way].dirty := true; endif;
-            pop_park(x);
-            launched := true;
-          endif;
-        endfor;
-      endfor;
+    if !busy & !launched & !head_first then
+      try_replay(first, s, launched);
     endif;
 
     if !busy & !launched & head_valid then
@@ -561,6 +568,11 @@ ruleset first: entry_t do
           endfor;
         endif;
       endif;
+    endif;
+
+    -- a head operation that stalls does not take the slot
+    if !busy & !launched & head_first then
+      try_replay(first, s, launched);
     endif;
 
     if s.valid then pipe[1] := s; endif;

@@ -207,22 +207,41 @@ module cache_unit (
             decide_stall = match_full;
         end else if (!dir_hit) begin
             decide_kind  = DO_MISS;
-            decide_stall = ~free_any | dir_all_pending | miss_valid;
+            decide_stall = ~free_any | dir_all_pending;
         end
     end
 
     // a decision waits until the previous slot has written its record and no
-    // refill is waiting, and a head operation gives way to a replay that
-    // became ready during its lookup
-    reg replay_waiting;
+    // refill is waiting
+    // A miss waits in its decision while the miss request register is full,
+    // because its lookup stays valid and a dirty victim is staged within 16
+    // cycles. Only after 16 cycles does it give way to a replay, so it never
+    // holds the port for long.
+    reg       replay_waiting;
+    reg       deciding;
+    reg [4:0] wait_cycles;
 
     always @(posedge clk)
         replay_waiting <= |replay_ready;
 
-    wire decide_now = stage == DECIDE && level_idle && !fill_valid && (slot_replay || !replay_waiting);
-    wire give_way   = stage == DECIDE && level_idle && !fill_valid && !slot_replay && replay_waiting;
+    wire miss_wait  = !slot_replay && !match_any && !dir_hit && miss_valid;
+    wire decide_now = deciding && level_idle && !fill_valid && !miss_wait;
+    wire give_way   = deciding && level_idle && !fill_valid && miss_wait && replay_waiting && wait_cycles[4];
     wire proceed    = decide_now && !decide_park && !decide_stall;
     assign head_take = decide_now && !slot_replay && !decide_stall;
+
+    always @(posedge clk)
+        if (!deciding || !miss_wait)
+            wait_cycles <= 5'd0;
+        else if (!wait_cycles[4])
+            wait_cycles <= wait_cycles + 5'd1;
+
+    // deciding is stage == DECIDE, kept as a flip-flop of its own for the decision logic
+    always @(posedge clk)
+        if (rst)
+            deciding <= 1'b0;
+        else
+            deciding <= stage == COMPARE || (deciding && !decide_now && !give_way);
 
     always @(posedge clk)
         if (rst) begin
@@ -334,6 +353,12 @@ module cache_unit (
     always @(posedge clk)
         if (!rst && fill_take && (!entry_live[fill_mshr] || entry_filled[fill_mshr])) begin
             $display("%m: refill for entry %0d, which does not wait for one", fill_mshr);
+            $stop;
+        end
+
+    always @(posedge clk)
+        if (!rst && deciding != (stage == DECIDE)) begin
+            $display("%m: decision flag differs from the slot stage");
             $stop;
         end
 
@@ -472,6 +497,8 @@ module cache_unit (
         end else begin
             if (decide_now && !slot_replay)
                 head_stalled <= decide_stall;
+            else if (deciding && miss_wait)
+                head_stalled <= 1'b1;
             if (head_stalled)
                 stall_cycles <= stall_cycles + 32'd1;
             if (proceed && decide_kind == DO_HIT)

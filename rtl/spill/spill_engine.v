@@ -45,10 +45,11 @@ module spill_engine #(
     reg down_seen = 1'b0;
     wire down_start = sram_down && !down_seen;
 
-    // victim buffer ring, taken at the tail, written back from issue, freed at the head
+    // victim buffer ring, taken at the tail, pushed from issue, sent from sent, freed at the head
     reg [15:0] vb_series [0:31];
     reg [31:0] vb_used = 32'd0;
     reg [5:0]  vb_head = 6'd0;
+    reg [5:0]  vb_sent = 6'd0;
     reg [5:0]  vb_issue = 6'd0;
     reg [5:0]  vb_tail = 6'd0;
     wire [5:0] vb_count = vb_tail - vb_head;
@@ -64,7 +65,7 @@ module spill_engine #(
     wire       read_full = read_tail[3] != read_head[3] && read_tail[2:0] == read_head[2:0];
 
     wire valid_map_ready, valid_map_clearing, lookup_done, lookup_written;
-    wire staging_busy;
+    wire staging_busy, staging_last;
     wire [4:0] staging_entry;
     wire [35:0] buffer_word;
 
@@ -75,6 +76,7 @@ module spill_engine #(
     reg [15:0]  decide_series = 16'd0;
     reg [31:0]  decide_match = 32'd0;
     reg [31:0]  decide_match_low = 32'd0;
+    reg [31:0]  decide_pick = 32'd0;
     reg         decide_hit = 1'b0;
     reg [4:0]   decide_entry = 5'd0;
     reg [1:0]   decide_source = 2'd0;
@@ -83,11 +85,22 @@ module spill_engine #(
     localparam SOURCE_VICTIM = 2'd1;
     localparam SOURCE_EMPTY = 2'd2;
 
-    // write-back in progress
+    // local refill, handed over by the decision stage so that the next miss can be decided
+    reg         local_valid = 1'b0;
+    reg         local_empty = 1'b0;
+    reg [2:0]   local_mshr = 3'd0;
+    reg [4:0]   local_entry = 5'd0;
+    reg [7:0]   local_tag = 8'd0;
+
+    // write-back words of the entry at wb_entry, then its command
     reg        wb_active = 1'b0;
+    reg [4:0]  wb_entry = 5'd0;
     reg [4:0]  wb_word = 5'd0;
     reg        wb_set_pending = 1'b0;
     reg [15:0] wb_series = 16'd0;
+    reg        wb_tail_out = 1'b0;
+    reg        cmd_wait = 1'b0;
+    reg [15:0] cmd_series = 16'd0;
 
     // refill assembly, eight pairs of words shifted in from the top
     localparam FILL_IDLE = 2'd0;
@@ -102,10 +115,15 @@ module spill_engine #(
     // miss acceptance
     // the registers that take a miss sample their inputs in every cycle in which they are
     // free, so the handshake itself drives only a few flip-flops
+    // A dirty victim is never written into an entry that a refill is being copied from. The entry
+    // may have been freed meanwhile, because its record is then in the SRAM, but its words stay.
     wire miss_take = miss_valid && miss_ready;
+    wire staging_open = !staging_busy || staging_last;
+    wire copying = local_valid && !local_empty;
+    wire tail_copied = copying && local_entry == vb_tail[4:0];
 
-    assign miss_ready = !rst && !valid_map_clearing && !decide_valid && !staging_busy && valid_map_ready
-                        && !wb_set_pending && !read_full && (!miss_victim_dirty || !vb_full);
+    assign miss_ready = !rst && !valid_map_clearing && !decide_valid && valid_map_ready && !wb_set_pending
+                        && !read_full && (!miss_victim_dirty || (!vb_full && staging_open && !tail_copied));
 
     // the youngest entry of the series is the highest match below the tail when there is
     // one, because the ring has wrapped, and otherwise the highest match
@@ -138,7 +156,9 @@ module spill_engine #(
         end
     endfunction
 
-    wire [4:0] youngest = |decide_match_low ? highest(decide_match_low) : highest(decide_match);
+    // the choice is registered before the encoder, because the entry is needed only at the
+    // hand-over, a cycle after the valid map answers
+    wire [4:0] youngest = highest(decide_pick);
 
     // valid map, shared by lookups and the set at the start of each write-back
     wire map_set = wb_set_pending && valid_map_ready;
@@ -151,17 +171,22 @@ module spill_engine #(
     );
 
     // a refill copy borrows the buffer's read port between write-back words
+    // the last word of a record waits for the command stage and for the valid map set
     wire wb_port_free = !write_data_valid || write_data_ready;
-    wire copy_wants = fill_state == FILL_LOCAL && decide_source == SOURCE_VICTIM && copy_word != 5'd16;
+    wire copy_wants = fill_state == FILL_LOCAL && copy_word != 5'd16;
     wire copy_step = copy_wants && wb_port_free;
-    wire wb_step = wb_active && !wb_set_pending && wb_word != 5'd16 && wb_port_free && !copy_wants && !sram_down;
+    wire wb_step = wb_active && wb_port_free && !copy_wants && !sram_down
+                   && (wb_word != 5'd15 || (!wb_set_pending && !cmd_wait));
+    wire wb_last = wb_step && wb_word == 5'd15;
+    wire wb_start = (!wb_active || wb_last) && vb_issue != vb_tail && !sram_down && !wb_set_pending
+                    && !(staging_busy && !staging_last && staging_entry == vb_issue[4:0]);
 
     spill_victim_buffer buffer (
         .clk(clk), .rst(rst),
         .load(miss_take && miss_victim_dirty), .load_entry(vb_tail[4:0]), .load_record(miss_victim_record),
-        .staging_busy(staging_busy), .staging_entry(staging_entry),
+        .staging_busy(staging_busy), .staging_last(staging_last), .staging_entry(staging_entry),
         .read_enable(copy_step || wb_step),
-        .read_entry(copy_step ? decide_entry : vb_issue[4:0]),
+        .read_entry(copy_step ? local_entry : wb_entry),
         .read_word_index(copy_step ? copy_word[3:0] : wb_word[3:0]),
         .read_word(buffer_word)
     );
@@ -171,13 +196,13 @@ module spill_engine #(
     // completions
     wire data_stale = read_data[77] != generation;
     wire fill_free = fill_state == FILL_IDLE && !fill_valid;
-    wire local_ready = decide_valid && decide_done && decide_source != SOURCE_SRAM;
     wire sram_take = read_data_valid && !data_stale && !sram_down
-                     && (fill_state == FILL_SRAM || (fill_free && !local_ready));
+                     && (fill_state == FILL_SRAM || (fill_free && !local_valid));
     assign read_data_ready = !rst && (sram_take || (read_data_valid && data_stale));
+    wire empty_load = fill_free && local_valid && local_empty;
+    wire local_shift = fill_state == FILL_LOCAL && copy_read && copy_word[0] == 1'b0;
 
-    // frees wait while a decision or a copy may be using an entry
-    assign write_done_ready = !rst && !decide_valid && fill_state != FILL_LOCAL;
+    assign write_done_ready = !rst;
     wire done_take = write_done_valid && write_done_ready && write_done_tag[5] == generation && !sram_down;
 
     // counters
@@ -189,7 +214,7 @@ module spill_engine #(
     reg [31:0] reissue_count = 32'd0;
 
     wire [3:0] reads_sent = read_issue - read_head;
-    wire [5:0] writes_sent = vb_issue - vb_head;
+    wire [5:0] writes_sent = vb_sent - vb_head;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -198,6 +223,7 @@ module spill_engine #(
             down_seen <= 1'b1;
             vb_used <= 32'd0;
             vb_head <= 6'd0;
+            vb_sent <= 6'd0;
             vb_issue <= 6'd0;
             vb_tail <= 6'd0;
             read_head <= 4'd0;
@@ -206,8 +232,11 @@ module spill_engine #(
             credits <= READ_CREDITS;
             decide_valid <= 1'b0;
             decide_done <= 1'b0;
+            local_valid <= 1'b0;
             wb_active <= 1'b0;
             wb_set_pending <= 1'b0;
+            wb_tail_out <= 1'b0;
+            cmd_wait <= 1'b0;
             fill_state <= FILL_IDLE;
             fill_valid <= 1'b0;
             read_cmd_valid <= 1'b0;
@@ -244,9 +273,19 @@ module spill_engine #(
                 high_water <= {26'd0, vb_count};
 
             decide_hit <= |decide_match;
+            decide_pick <= |decide_match_low ? decide_match_low : decide_match;
             decide_entry <= youngest;
 
-            // choose the source once the valid map answers
+            // choose the source once the valid map answers, and hand a local refill over
+            if (decide_valid && decide_done && decide_source != SOURCE_SRAM && !local_valid) begin
+                decide_valid <= 1'b0;
+                local_valid <= 1'b1;
+                local_empty <= decide_source == SOURCE_EMPTY;
+                local_mshr <= decide_mshr;
+                local_entry <= decide_entry;
+                local_tag <= decide_series[15:8];
+            end
+
             if (decide_valid && !decide_done && lookup_done) begin
                 decide_done <= 1'b1;
                 if (decide_hit) begin
@@ -282,30 +321,47 @@ module spill_engine #(
             // write-backs in order, each once its record is in the buffer
             // the valid map bit is set as each one starts, and refill reads still go first
             // in the SRAM controller
-            if (!wb_active && vb_issue != vb_tail && !sram_down && !(staging_busy && staging_entry == vb_issue[4:0])) begin
+            // the next record starts in the cycle of the last word of the one before, and its
+            // command follows once that word has entered the write data FIFO
+            if (wb_start) begin
                 wb_active <= 1'b1;
+                wb_entry <= vb_issue[4:0];
                 wb_word <= 5'd0;
                 wb_set_pending <= 1'b1;
                 wb_series <= vb_series[vb_issue[4:0]];
+                vb_issue <= vb_issue + 6'd1;
+            end else if (wb_last) begin
+                wb_active <= 1'b0;
             end
             if (map_set)
                 wb_set_pending <= 1'b0;
 
-            if (wb_step) begin
+            if (wb_step && !wb_start)
                 wb_word <= wb_word + 5'd1;
+
+            if (wb_step) begin
                 write_data_valid <= 1'b1;
             end else if (write_data_ready || copy_step) begin
                 write_data_valid <= 1'b0;
             end
 
-            if (wb_active && wb_word == 5'd16 && !write_data_valid && !write_cmd_valid && !sram_down) begin
+            if (wb_step)
+                wb_tail_out <= wb_last;
+            else if (write_data_ready)
+                wb_tail_out <= 1'b0;
+
+            if (wb_last) begin
+                cmd_wait <= 1'b1;
+                cmd_series <= wb_series;
+            end
+            if (cmd_wait && !wb_tail_out && !write_cmd_valid && !sram_down) begin
+                cmd_wait <= 1'b0;
                 write_cmd_valid <= 1'b1;
-                write_cmd <= {generation, vb_issue[4:0], wb_series};
+                write_cmd <= {generation, vb_sent[4:0], cmd_series};
             end
             if (write_cmd_valid && write_cmd_ready) begin
                 write_cmd_valid <= 1'b0;
-                wb_active <= 1'b0;
-                vb_issue <= vb_issue + 6'd1;
+                vb_sent <= vb_sent + 6'd1;
             end
 
             // write-back completions free the oldest entry
@@ -315,13 +371,17 @@ module spill_engine #(
                 writeback_count <= writeback_count + 32'd1;
             end
 
-            // refill assembly
+            // refill assembly, an empty record in one cycle
             case (fill_state)
                 FILL_IDLE: begin
                     fill_pairs <= 4'd0;
                     if (fill_free && sram_take) begin
                         fill_state <= FILL_SRAM;
-                    end else if (fill_free && local_ready) begin
+                    end else if (empty_load) begin
+                        fill_valid <= 1'b1;
+                        fill_mshr <= local_mshr;
+                        local_valid <= 1'b0;
+                    end else if (fill_free && local_valid) begin
                         fill_state <= FILL_LOCAL;
                         copy_word <= 5'd0;
                     end
@@ -335,18 +395,16 @@ module spill_engine #(
                     end
                 end
                 default: begin
-                    if (decide_source == SOURCE_EMPTY || (copy_read && copy_word[0] == 1'b0)) begin
-                        if (fill_pairs == 4'd7) begin
-                            fill_state <= FILL_IDLE;
-                            fill_valid <= 1'b1;
-                            fill_mshr <= decide_mshr;
-                            decide_valid <= 1'b0;
-                        end
+                    if (copy_read && copy_word[0] == 1'b0 && fill_pairs == 4'd7) begin
+                        fill_state <= FILL_IDLE;
+                        fill_valid <= 1'b1;
+                        fill_mshr <= local_mshr;
+                        local_valid <= 1'b0;
                     end
                 end
             endcase
 
-            if (sram_take || fill_state == FILL_LOCAL && (decide_source == SOURCE_EMPTY || (copy_read && copy_word[0] == 1'b0)))
+            if (sram_take || local_shift)
                 fill_pairs <= fill_pairs + 4'd1;
 
             if (copy_step)
@@ -370,6 +428,9 @@ module spill_engine #(
                 write_data_valid <= 1'b0;
                 wb_active <= 1'b0;
                 wb_set_pending <= 1'b0;
+                wb_tail_out <= 1'b0;
+                cmd_wait <= 1'b0;
+                vb_sent <= vb_head;
                 if (fill_state == FILL_SRAM)
                     fill_state <= FILL_IDLE;
                 reissue_count <= reissue_count + {28'd0, reads_sent + (read_cmd_valid && read_cmd_ready ? 4'd1 : 4'd0)}
@@ -386,7 +447,7 @@ module spill_engine #(
                 $display("%t %m: read data does not belong to the oldest refill read", $time);
                 $finish;
             end
-            if (done_take && (vb_head == vb_issue || write_done_tag[4:0] != vb_head[4:0])) begin
+            if (done_take && (vb_head == vb_sent || write_done_tag[4:0] != vb_head[4:0])) begin
                 $display("%t %m: completion does not belong to the oldest write-back", $time);
                 $finish;
             end
@@ -394,15 +455,19 @@ module spill_engine #(
 `endif
 
     // refill shift register
-    wire [3:0] empty_low = decide_series[11:8];
-    wire [3:0] empty_high = decide_series[15:12];
-    wire [71:0] empty_pair = fill_pairs == 4'd0 ? {empty_high, 32'd0, empty_low, 32'd0} : 72'd0;
-    wire [71:0] local_pair = decide_source == SOURCE_EMPTY ? empty_pair : {buffer_word, copy_low};
-    wire local_shift = fill_state == FILL_LOCAL && (decide_source == SOURCE_EMPTY || (copy_read && copy_word[0] == 1'b0));
+    // an empty record is a clear, the flip-flops' own synchronous reset, apart from its tag
+    wire [575:0] shifted = {sram_take ? read_data[71:0] : {buffer_word, copy_low}, fill_record[575:72]};
 
-    always @(posedge clk)
-        if (sram_take || local_shift)
-            fill_record <= {sram_take ? read_data[71:0] : local_pair, fill_record[575:72]};
+    always @(posedge clk) begin
+        if (empty_load)
+            fill_record <= 576'd0;
+        else if (sram_take || local_shift)
+            fill_record <= shifted;
+        if (empty_load) begin
+            fill_record[35:32] <= local_tag[3:0];
+            fill_record[71:68] <= local_tag[7:4];
+        end
+    end
 
     // register slave
     always @(posedge clk) begin

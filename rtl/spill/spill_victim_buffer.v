@@ -6,6 +6,7 @@ module spill_victim_buffer (
     input  wire [4:0]   load_entry,
     input  wire [575:0] load_record,
     output reg          staging_busy = 1'b0,
+    output reg          staging_last = 1'b0,
     output reg  [4:0]   staging_entry = 5'd0,
 
     input  wire         read_enable,
@@ -20,18 +21,23 @@ module spill_victim_buffer (
     reg [575:0] staging;
     reg [3:0]   staging_word = 4'd0;
 
+    // A record may be loaded in the cycle that writes the last word of the one before, because
+    // that write still takes the old register contents, so dirty victims can come every 16 cycles.
     always @(posedge clk) begin
         if (rst) begin
             staging_busy <= 1'b0;
+            staging_last <= 1'b0;
         end else if (load) begin
             staging_busy <= 1'b1;
+            staging_last <= 1'b0;
             staging_word <= 4'd0;
         end else if (staging_busy) begin
             staging_word <= staging_word + 4'd1;
+            staging_last <= staging_word == 4'd14;
             if (staging_word == 4'd15)
                 staging_busy <= 1'b0;
         end
-        if (!staging_busy)
+        if (!staging_busy || staging_last)
             staging <= load_record;
         if (load)
             staging_entry <= load_entry;

@@ -84,7 +84,24 @@ step unit_verilator_phase270 clean_close "$out/unit_verilator/tb_verilator" +see
 step unit_verilator_dirty_run clean_close "$out/unit_verilator/tb_verilator" +seed=5 +misses=2000 \
     +gap=22 +steady=1 +dirty=100 +fill_stall=0 +resets=0 +core_resets=0 +coverage=0 +pool=256 +repeat=5
 
+# misses back to back, most refilled from the buffer while write-backs and completions share it
+step unit_verilator_copies clean_close "$out/unit_verilator/tb_verilator" +seed=5 +misses=2000 \
+    +gap=0 +steady=1 +dirty=25 +fill_stall=0 +resets=0 +core_resets=0 +coverage=0 +pool=24 +repeat=100
+
+# cache unit and spill unit together, every operation a miss of a series untouched since the core
+# reset, offered back to back and at the line's message rate, then misses refilled from the buffer
+cache_rtl="rtl/core/cache_unit.v rtl/core/directory.v rtl/core/cache_level.v rtl/core/cache_bank.v rtl/core/book_update.v"
+step build_run_verilator verilator --binary --timing -j 2 -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    -Irtl/lib -Itb/unit/cache --top-module tb_miss_run -Mdir "$out/run_verilator" -o tb_verilator \
+    tb/unit/spill/tb_miss_run.v $models $lib $unit_rtl $cache_rtl
+step miss_run_back_to_back clean_close "$out/run_verilator/tb_verilator" +ops=4096 +span=2048 \
+    +limit_empty=1500 +limit_empty_dirty=1650 +limit_sram=2240
+step miss_run_line_rate clean_close "$out/run_verilator/tb_verilator" +seed=2 +ops=6144 +span=2048 +period=224 +backlog=2
+step miss_run_victim clean_close "$out/run_verilator/tb_verilator" +seed=3 +one_set=1 +ops=1000 +limit_victim=3300
+
 grep -h '^efficiency' "$out/sram_verilator_saturated.txt"
 grep -h '^refill latency\|^counters' "$out/unit_verilator_dirty_run.txt"
+grep -h '^copies\|^next miss' "$out/unit_verilator_copies.txt"
+grep -h '^phase\|^offered' "$out"/miss_run_*.txt
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -208,6 +208,39 @@ module tb_spill_unit;
                 lifetime_max <= $time - entry_taken[dut.engine.vb_head[4:0]];
         end
 
+    // time from each take to the next, by the refill source and victim of the first miss, whose
+    // source is decided before the next miss can be taken
+    time       class_sum [0:8];
+    integer    class_count [0:8];
+    reg [31:0] seen_sram = 32'd0;
+    reg [31:0] seen_victim = 32'd0;
+    time       previous_take = 0;
+    integer    previous_victim = -1;
+    integer    class_index;
+    initial
+        for (class_index = 0; class_index < 9; class_index = class_index + 1) begin
+            class_sum[class_index] = 0;
+            class_count[class_index] = 0;
+        end
+
+    // a copy from the victim buffer, from its hand-over to the refill
+    integer copy_cycles = 0;
+    integer copy_count = 0;
+    integer copy_max = 0;
+    integer copy_now = 0;
+    always @(posedge clk_core)
+        if (core_rst) begin
+            copy_now <= 0;
+        end else if (dut.engine.local_valid && !dut.engine.local_empty) begin
+            copy_now <= copy_now + 1;
+        end else if (copy_now > 0) begin
+            copy_cycles <= copy_cycles + copy_now;
+            copy_count <= copy_count + 1;
+            if (copy_now > copy_max)
+                copy_max <= copy_now;
+            copy_now <= 0;
+        end
+
     // DUT inputs change only through these, after the edge
     reg         m_valid = 1'b0;
     reg [2:0]   m_mshr = 3'd0;
@@ -223,9 +256,20 @@ module tb_spill_unit;
         if (core_rst) begin
             forget_all;
             m_valid = 1'b0;
+            previous_victim = -1;
         end else begin
             // miss taken at this edge
             if (m_valid && miss_ready) begin
+                if (previous_victim >= 0) begin
+                    class_index = 3 * (dut.engine.refill_sram_count != seen_sram ? 0 :
+                                       dut.engine.refill_victim_count != seen_victim ? 1 : 2) + previous_victim;
+                    class_sum[class_index] = class_sum[class_index] + ($time - previous_take);
+                    class_count[class_index] = class_count[class_index] + 1;
+                end
+                seen_sram = dut.engine.refill_sram_count;
+                seen_victim = dut.engine.refill_victim_count;
+                previous_take = $time;
+                previous_victim = m_victim < 0 ? 0 : m_dirty ? 2 : 1;
                 m_valid = 1'b0;
                 state[m_index] = IN_FLIGHT;
                 mshr_busy[m_mshr] = 1'b1;
@@ -484,6 +528,16 @@ module tb_spill_unit;
         $display("counters: refill sram %0d victim %0d empty %0d, write-backs %0d, high water %0d, reissued %0d",
                  count_sram, count_victim, count_empty, count_writebacks, count_high, count_reissued);
         $display("sram reads %0d, writes %0d", board.memory.reads, board.memory.writes);
+        if (copy_count > 0)
+            $display("copies from the victim buffer %0d, %0d.%02d cycles each from hand-over to refill, %0d at most",
+                     copy_count, copy_cycles / copy_count, copy_cycles * 100 / copy_count % 100, copy_max);
+        for (class_index = 0; class_index < 9; class_index = class_index + 1)
+            if (class_count[class_index] > 0)
+                $display("next miss taken after a refill from %0s with %0s victim: %0d misses, mean %0d.%02d cycles",
+                         class_index / 3 == 0 ? "sram  " : class_index / 3 == 1 ? "victim" : "empty ",
+                         class_index % 3 == 0 ? "no   " : class_index % 3 == 1 ? "clean" : "dirty", class_count[class_index],
+                         class_sum[class_index] / 11428 / class_count[class_index],
+                         class_sum[class_index] * 100 / 11428 / class_count[class_index] % 100);
         for (source = 0; source < 3; source = source + 1)
             if (latency_count[source] > 0)
                 $display("refill latency from %0s: %0d refills, mean %0d ns, max %0d ns",

@@ -51,7 +51,7 @@ tb_cache_unit:+case=snapshot
 tb_cache_unit:+seed=2,+ops=3000
 tb_cache_unit:+seed=3,+ops=3000,+pool=8,+sets=8
 tb_cache_unit:+seed=4,+ops=3000,+pool=48,+sets=2,+fill_max=200
-tb_cache_unit:+seed=5,+ops=3000,+miss_ready=10
+tb_cache_unit:+seed=5,+ops=3000,+miss_ready=10,+orders=1
 tb_cache_unit:+seed=6,+ops=3000,+delta_ready=15
 tb_cache_unit:+seed=7,+ops=2000,+book=300
 tb_cache_unit:+seed=8,+ops=3000,+reset_at=6000

@@ -618,6 +618,22 @@ module tb_cache_unit;
         end
     endtask
 
+    // misses waiting for the miss request register, the give-ways after 16 cycles of it, and
+    // head operations decided ahead of a ready replay
+    integer miss_waits = 0;
+    integer give_ways = 0;
+    integer heads_ahead = 0;
+    integer orders_wanted = 0;
+    always @(posedge clk)
+        if (!rst) begin
+            if (dut.deciding && dut.miss_wait)
+                miss_waits = miss_waits + 1;
+            if (dut.give_way)
+                give_ways = give_ways + 1;
+            if (dut.decide_now && !dut.slot_replay && dut.replay_waiting)
+                heads_ahead = heads_ahead + 1;
+        end
+
     // final sweep: read every series back through the book port, then the counters
     task finish_checks;
         integer k;
@@ -651,6 +667,10 @@ module tb_cache_unit;
                 fail("STATUS not idle at the end");
             $display("  hits %0d misses %0d parked %0d dirty %0d clean %0d refills %0d/%0d/%0d (victim/backing/empty)",
                      hits, misses, parked, dirty, clean, refills_victim, refills_backing, refills_empty);
+            $display("  miss wait cycles %0d, give-ways %0d, heads decided ahead of a ready replay %0d",
+                     miss_waits, give_ways, heads_ahead);
+            if (orders_wanted != 0 && (miss_waits == 0 || give_ways == 0 || heads_ahead == 0))
+                fail("no miss wait, give-way or head ahead of a replay");
         end
     endtask
 
@@ -701,6 +721,7 @@ module tb_cache_unit;
         if ($value$plusargs("pause=%d", pause_permille)) ;
         if ($value$plusargs("snap=%d", snap_pct)) ;
         if ($value$plusargs("case=%s", case_name)) ;
+        if ($value$plusargs("orders=%d", orders_wanted)) ;
         stream_seed = seed;
         ready_seed = seed ^ 32'h1234;
         spill_seed = seed ^ 32'h7777;

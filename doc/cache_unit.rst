@@ -69,7 +69,8 @@ D+6   decision of slot n + 1
 A slot is 6 cycles from decision to decision, and the hit latency from the
 operation being taken to its delta being taken is 10 cycles. A decision
 waits while the level cache is busy, while its write-back is pending and
-while a refill waits. The commit waits while the delta output register is
+while a refill waits, and a miss waits while the miss request register is
+full. The commit waits while the delta output register is
 full, so a busy builder holds the slot in its commit cycle. The split of the
 book update into a compare cycle and a decode cycle, the registered directory
 output and the registered replay choice are all there for timing, and each
@@ -92,9 +93,11 @@ At the decision, the head operation is handled as follows, in this order.
 2. When a valid way that is not pending has its tag, it hits. The way becomes
    the most recent of the set and, unless the operation is a book read, it is
    marked dirty.
-3. Otherwise it misses. It stalls when no entry is free, when all 4 ways of
-   the set are pending or when the miss request register is still full.
-   Otherwise it takes the least recent way that is not pending, marks it
+3. Otherwise it misses. It stalls when no entry is free or when all 4 ways
+   of the set are pending. While the miss request register is still full it
+   waits in its decision with its lookup kept, for up to 16 cycles, the time
+   the spill engine takes to stage a dirty victim, and then gives way to a
+   replay that is ready. Otherwise it takes the least recent way that is not pending, marks it
    pending, invalid and clean with the new tag, makes it the most recent,
    allocates the lowest free entry and parks as its first operation. The
    victim record is read in the same slot and leaves in the miss request at
@@ -117,9 +120,11 @@ the decision of the last replay the entry is freed and the way becomes
 valid and not pending. Operations of the series that arrive while the
 entry is live, including during its replays, park behind it.
 
-The slot priority is refill, then replay, then the head operation. A head
-operation that has reached its decision gives way when a replay has become
-ready during its lookup.
+The slot priority is refill, then replay, then the head operation, as the
+front end picks each slot. A head operation that has reached its decision
+and can proceed goes ahead of a replay that became ready during its lookup,
+and the replay takes the next slot. Giving way at that point would throw the
+lookup away, and a run of misses would lose a slot on most refills.
 
 Book update
 -----------
@@ -205,8 +210,9 @@ Offset Name             Counts or holds
 0x09   MISSES           entries allocated
 0x0A   PARKED           operations parked, each missing operation included
 0x0B   REPLAYED         replays decided
-0x0C   STALL_CYCLES     cycles from a stall decision until the head
-                        operation is taken
+0x0C   STALL_CYCLES     cycles from a stall decision, or from a miss
+                        waiting for the miss request register, until the
+                        head operation is taken
 0x0D   DELTAS           deltas built
 0x0E   NO_CHANGE        operations other than book reads that built no delta
 0x0F   LEVEL_MISMATCH   insert, change and delete deltas at a level other
@@ -259,12 +265,20 @@ level cache idle registered, entry updates by   123.1 (121.0, 120.6, 130.9 (136.
 one-hot selects                                 118.1)               124.8)
 read way chosen from registers, the book        130.9 (136.9, 128.4, seeds 1 to 3: 152.8,
 update's own copy of the operation              124.8)               147.8, 155.4
+a miss waits in its decision, a head goes       seeds 1 to 3: 152.8, seeds 1 to 3: 147.5,
+ahead of a ready replay, the decision stage in  147.8, 155.4         152.0, 155.3
+a flip-flop of its own
 =============================================== ==================== ====================
 
-The last row was run with ``SEED=n scripts/ooc.sh`` on seeds 1 to 3 at
-commit 32dc9bf, whose unit RTL is that of the release. Its worst paths run
-from the record register and from a bank's output into the book update
-(6.4 to 6.8 ns).
+The last two rows were run with ``SEED=n scripts/ooc.sh`` on seeds 1 to 3,
+at commit 32dc9bf, whose unit RTL is that of the release, and at commit
+34a2ea5. The waiting miss first took ``miss_valid`` through the stage decode
+into the entry updates (137.7 MHz on seed 2), and decoding the stage into a
+flip-flop of its own brought the figures back. The worst paths at 34a2ea5
+run from the record register into the book update (6.78 ns), from
+``match_any`` into the entry ways (6.58 ns) and from a bank's output into
+the record register (6.44 ns). The unit then has 5,519 ``TRELLIS_COMB``
+cells and 4,104 flip-flops, against 5,536 and 4,098 at the release.
 
 ================ ======= =====================================================
 Resource         Used    Of which (synthesized by module)
@@ -304,6 +318,14 @@ reset or during the clear, any valid port after the first reset edge, and
 an operation not taken in the first cycle after the clear. At the end it
 reads every series back through the book port and compares the counters
 with its own counts.
+
+Every run reports how many cycles a miss waited in its decision for the
+miss request register, how many of those waits ended by giving way to a
+replay, and how many head operations were decided ahead of a ready replay.
+The run with ``miss_ready`` at 10 % fails unless all three occur. At commit
+bfb6c71 it gave 3,914 wait cycles, 29 give-ways and 732 heads decided
+ahead under Verilator, and 4,122, 50 and 708 under Icarus. The check was
+seen to fail with the give-way count held at zero.
 
 The unit's ``epoch`` input stands for the arbiter's and runs ahead of the
 operations still queued in the testbench. It changes at a falling clock
@@ -372,7 +394,7 @@ Two planted changes were not detected, and neither changes what the ports
 see. With the separate write-back register a decision may start the level
 cache in the cycle a refill is taken without harm, so dropping the refill's
 priority at the decision changes only timing. Whether a head operation
-gives way to a replay that became ready during its lookup changes only the
+goes ahead of a replay that became ready during its lookup changes only the
 order of deltas of different series, which is free.
 
 The spill-side counterexamples of the protocol models (M4, M5 and the

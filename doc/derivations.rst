@@ -37,9 +37,11 @@ of the next are 784 ns apart, because the 66 bytes of FCS, gap, preamble and
 headers lie between them.
 
 The core handles one record operation every 6 cycles at most. A hit takes
-one slot. A miss takes three (the miss decision with its victim read, the
-refill write and the replay), 18 cycles, which is still below 22.4. So the
-core keeps up with the line even when every message misses.
+one slot. A miss takes two (the miss decision with its victim read and the
+replay) and a refill write between them, about 14 cycles, which is well
+below 22.4. Whether the core keeps up with the line when every message
+misses depends on the refill source and the victim, as Consecutive misses
+works out.
 
 Hit latency
 -----------
@@ -98,6 +100,123 @@ dirty victim costs a 16-word refill and a 16-word write-back, so the SRAM
 serves 105 / 32 = 3.28 M misses/s. A burst in which one message in two
 misses needs 3.91 / 2 = 1.95 M misses/s before framing and 1.87 M/s at the
 real peak, which leaves a margin of 1.7.
+
+Consecutive misses
+------------------
+
+After a core reset every series is empty, so the first message of each
+series misses and its refill is an empty record. The first four misses of a
+set find invalid ways, so with the series spread over the sets the first
+1,024 misses of a partition have no victim, and every later one evicts a
+series that has been updated since it was refilled, which is a dirty victim.
+A run of first touches at line rate is therefore a run of consecutive misses
+of the first two kinds below. The figures are core cycles per miss, counted from
+the RTL. Cycle ``T`` is the cycle in which the spill engine takes the miss.
+
+The cache unit spends two slots on a miss, the miss decision with its victim
+read and the replay of the parked operation, each 6 cycles from decision to
+decision. The refill write comes between them. A decision waits while
+``fill_valid`` is set, ``fill_ready`` follows one cycle after the refill is
+seen, and the write itself takes the level cache for one cycle more, so a
+refill write costs 2 to 3 cycles. That makes 14 to 15 cycles per miss. A
+miss decided while the miss request register is still full waits in its
+decision, with its lookup kept, until the register is free.
+
+The spill engine works on a miss in stages that overlap with the misses
+around it.
+
+=============================== ============================================ ==============
+Stage                           Work                                         Cycles per miss
+=============================== ============================================ ==============
+decision                        take at ``T``, valid map answer at ``T + 3``, 5 (4 for an
+                                hand-over to the local refill at ``T + 4``   SRAM refill)
+valid map set                   no miss is taken in the two cycles of a set, 2 per
+                                one per write-back                           write-back
+empty record                    one clear of the refill register at          1
+                                ``T + 5``, ``fill_valid`` at ``T + 6``
+refill register                 load, ``fill_valid`` seen, taken a cycle     3 per refill
+                                later
+staging of a dirty victim       16 writes, and the next dirty victim is      16
+                                taken in the cycle of the last one
+write-back words                16 reads, and the next record starts in the  16 per
+                                cycle of the last word of the one before     write-back
+victim buffer copy              16 reads, then the last pair, 18 cycles from 16 port and
+                                hand-over to refill                          18 local
+=============================== ============================================ ==============
+
+The buffer's read port carries the copies first and the write-back words
+between them. The SRAM moves the 16 words of a refill read and the 16 of a
+write-back, 32 words of a miss with an SRAM refill and a dirty victim. At the
+Specification's 105 M words/s that is 3.28 M misses/s, 26.7 core cycles per
+miss.
+
+The sustained rate of each case is set by its slowest stage.
+
+=================================== ============ ========== =====================
+Refill and victim                   Limit        Derived    Measured
+=================================== ============ ========== =====================
+empty record, no victim             cache slots  14 to 15   14.33
+empty record, dirty victim          staging      16         16.00
+victim buffer copy, clean victim    local copy   about 20   18.00 per copy, no
+                                                            sustained run
+victim buffer copy, dirty victim    read port    32         31.85
+SRAM refill, dirty victim           SRAM words   26.7       19.76 at 142 M words/s
+=================================== ============ ========== =====================
+
+An empty record with no victim is limited by the cache unit, and at 14.33
+cycles a miss is taken in 64 % of a message time. With a dirty victim the
+staging sets the pace at 16 cycles, 71 % of a message time, and the
+write-backs need 16 words per miss, 62.5 M words/s at line rate against the
+SRAM's 105 M. A run of first touches at line rate is therefore taken as it
+arrives, and operations do not back up behind it.
+
+A copy from the victim buffer with a clean victim keeps the read port for 16
+cycles and the local refill for 18, and the next copy starts once the refill
+has been taken, about 20 cycles later. No run sustains it, because only a
+dirty eviction enters the buffer and an entry leaves once its write-back has
+completed, about 55 cycles after its miss. With a dirty victim the read port
+carries 32 words per miss, 32 cycles, which is outside the stated load of one
+miss in two messages (Victim buffer read port). At a miss in every message
+the port falls behind by 9.6 cycles per message. It serves the 16 words of
+each copy first and has 6.4 cycles left for write-backs, 0.4 records, so the
+buffer gains 0.6 records per miss and is full after about 53 misses. From
+then on misses are taken every 32 cycles, the line FIFO gains 0.3 messages
+per message, and its 132 places are gone after about 490 misses in all.
+
+An SRAM refill with a dirty victim is outside the stated load in the same
+way. At the Specification's 105 M words/s the SRAM falls behind by 4.3
+cycles per message (16 %). The victim buffer first takes the write-backs
+that fall behind, for the 119 misses that Run of dirty misses derives, and
+then the line FIFO gains 0.16 messages per message, so it overflows after
+about 820 more misses, some 940 in all. The SRAM controller of the design
+gives 142 M words/s (Results in the spill unit document), 4.4 M
+misses/s or 19.7 cycles per miss, so in simulation such a run keeps up with
+the line.
+
+The measured figures come from ``tb/unit/spill/run.sh`` at commit
+bfb6c71. ``tb_miss_run`` drives the cache unit and the spill unit
+together with the pin-level SRAM model. Each operation inserts a level into a
+series untouched since the core reset (``miss_run_back_to_back``: series 0
+to 2,047 and then 0 to 2,047 again, offered back to back), or touches the one
+of five series of one set that the miss before evicted
+(``miss_run_victim``). Each phase is measured over its middle, leaving out 32
+operations at each end. ``miss_run_line_rate`` offers 6,144 operations over
+the same 2,048 series every 22.4 cycles and found at most one operation
+waiting, the one on offer. The copy figure is the hand-over-to-refill time
+of every copy in ``tb_spill_unit`` runs that offer misses every 22 to 44
+cycles (below), and 18.09 cycles on average, 32 at most, over the 1,861
+copies of ``unit_verilator_copies``, whose port also carries write-backs. The same
+stimulus as ``miss_run_victim`` offered every 22.4 cycles (``+one_set=1
++ops=300 +period=224``, run by hand) left 72 operations waiting after 300
+misses, with the buffer full.
+
+Before this change a local refill held the decision stage until its record
+was assembled, the write-back loop took 21 cycles per record and a miss met
+with a full miss request register stalled and was looked up again a slot
+later. The same run gave 24.00 cycles per miss for an empty record with no
+victim, 22.66 with a dirty victim, 22.37 for an SRAM refill with a dirty
+victim and 36.70 for the victim buffer copy, and at line rate 119 operations
+waited at once.
 
 Run of dirty misses
 -------------------
@@ -161,27 +280,28 @@ Step                                          Read port Engine cycles
 ============================================= ========= =============
 copy of the refill, ahead of write-back words 16        16
 write-back words                              16        16
-write-back start, valid map set, last word    0         5
-into the FIFO, command, command taken
+write-back start, valid map set and command,  0         0
+beside the words
 dirty victim staged through the write port    0         16, beside
                                                         the copy
-total                                         32        at most 37
+total                                         32        32
 ============================================= ========= =============
 
-A copy may fall into the five idle cycles of a write-back, so a miss costs
-between 32 and 37 cycles of the sequence that owns the port. Against 44.8
-cycles per miss that leaves at least 7.8 cycles (17 %). The port work that
-one miss adds is done before the next miss adds its own, so the backlog
-does not grow however long the burst lasts.
+A write-back starts in the cycle of the last word of the one before and
+sends its command once that word has entered the FIFO, so the port is busy
+for exactly 32 cycles per miss. Against 44.8 cycles per miss that leaves
+12.8 cycles (29 %). The port work that one miss adds is done before the
+next miss adds its own, so the backlog does not grow however long the burst
+lasts.
 
 An entry is freed when its write-back completion is taken, and completions
-are not taken during a decision or a copy. The completion of a miss comes
-back about 55 core cycles after it (staging, the write-back sequence, the
-command crossing, 16 words at 150 MHz and the completion crossing). At the
-stated load it falls inside the decision and copy of the next miss, so the
-entry is freed about 22 cycles after that miss, some 67 cycles after its
-own. That is less than two miss spacings (89.6 cycles), so at most two
-entries are in use, the one being written back and the one being staged.
+are taken in every cycle. A dirty victim is never loaded into the entry that
+a refill is being copied from, so an entry freed during its copy keeps its
+words until the copy ends. The completion of a miss comes back about 55
+core cycles after it (staging, the write-back words, the command crossing,
+16 words at 150 MHz and the completion crossing). That is less than two miss
+spacings (89.6 cycles), so at most two entries are in use, the one being
+written back and the one being staged.
 The SRAM meanwhile moves 16 words per 512 ns (31 M words/s) for the
 write-backs, or at most 32 (62.5 M words/s) where refills come from the
 SRAM, against 105 M.
@@ -192,29 +312,29 @@ SRAM, against 105 M.
 ``+gap`` core cycles. Every refill after the first twelve comes from the
 buffer, so each run ends with ``FAIL`` on the testbench's own check that
 every refill source was used. The figures below come from its closing lines
-(commit 379667b).
+(commit bfb6c71, run by hand). Every copy took 18 cycles from its
+hand-over to its refill.
 
 =========== =============================== =====================================
 Miss every  Victim buffer                   Misses taken, entry life
 =========== =============================== =====================================
-22 cycles   full from the 59th miss         every 413 ns on average
+22 cycles   full from the 62nd miss         every 359 ns on average
 (251 ns)
-31 cycles   full from the 134th miss        every 397 ns on average
-(354 ns)
-32 cycles   at most 2 entries, no stall     every 366 ns, entries live 662 ns
+31 cycles   at most 3 entries, no stall     every 365 ns, entries live 948 ns
+(354 ns)                                    at most
+32 cycles   at most 2 entries, no stall     every 366 ns, entries live 674 ns
 (366 ns)                                    at most
-44 cycles   at most 2 entries, no stall     every 503 ns, entries live 754 ns
+44 cycles   at most 2 entries, no stall     every 503 ns, entries live 674 ns
 (503 ns)                                    at most
 =========== =============================== =====================================
 
-In the first row the 58 misses before the buffer fills are taken every
-251 ns, which leaves 423 ns (37 cycles) per miss for the other 942, the
-cost counted above when no copy overlaps a write-back. The port keeps up
-with the pattern down to a miss every 32 cycles. The stall from about the
-59th miss that was recorded for a refill run served from the buffer is the
-first row, a miss in every message of a line running at 3.91 M messages/s.
-That is twice the miss rate of the stated load and outside it. At one miss
-in two the port has the margin above.
+In the first row the misses after the buffer fills are taken every 359 ns
+on average, 31.4 cycles, the 32 port cycles counted above. The port keeps
+up with the pattern down to a miss every 32 cycles, and at 31 the misses
+are taken every 32 cycles with the buffer carrying the difference. The stall
+of the first row is a miss in every message of a line running at 3.91 M
+messages/s, twice the miss rate of the stated load and outside it
+(Consecutive misses). At one miss in two the port has the margin above.
 
 The top-level case victim_port runs the pattern on both partitions at full
 rate for 44 frames, 1,012 misses per partition. It measured (commit
@@ -233,9 +353,9 @@ messages per message time whenever the arbiter's output register is free,
 and that register waits only on the decoder and the cache unit. In the
 pattern above the cache unit spends four slots on each pair of messages
 (the miss decision, the hit, the refill write and the replay), 24 of the
-44.8 cycles. The spill engine takes each miss request at once, because the
-decision and copy of the miss before (about 22 cycles) and its staging (16)
-have ended. No other stall condition of the directory is near, with at
+44.8 cycles. The spill engine takes each miss request at once, because its
+decision stage is free 5 cycles after the miss before, the copy of that miss
+(18 cycles) runs beside the next decision, and its staging (16) has ended. No other stall condition of the directory is near, with at
 most 2 of the 8 miss entries live, one way of a set pending, no operation
 parked and at most 2 of the 32 buffer entries in use. Every operation is
 therefore taken within three slots (18 cycles, 206 ns) of its arrival,

@@ -84,10 +84,13 @@ W     Record write. A refill write marks its entry filled. The last replay
       of an entry frees it and clears the way's pending bit.
 ===== ==================================================================
 
-At the slot decision a waiting refill write goes first, then a replay, then
-the operation at the head of the stream. When two entries have replays ready
-either may go first, and the model tries both. A new operation that must
-stall does not take the slot, so a refill write or replay can still use it.
+At the slot decision a waiting refill write goes first. A replay and the
+operation at the head of the stream may go in either order, and the model
+tries both, as it tries both orders when two entries have replays ready. A
+new operation that must stall does not take the slot, so a replay can still
+use it. The cache unit lets a miss wait up to 16 cycles for the miss request
+register before it gives way to a replay. The model lets the replay go at
+once, and the wait only delays it.
 
 The spill engine is reduced to one backing record per series (the newest copy
 outside the cache, which the message model shows the spill engine returns), a
@@ -106,11 +109,11 @@ every kind of operation at once.
 Configuration    Series Ways Entries Park  Victim  Other                 States     Time
                                      depth buffer
 ================ ====== ==== ======= ===== ======= ===================== ========== ======
-miss_resets      3      2    2       2     2       updates, 1 SRAM reset 1,394,024  36 s
+miss_resets      3      2    2       2     2       updates, 1 SRAM reset 1,394,024  174 s
 miss_reads       3      2    2       2     1       updates, book reads   3,102,915  75 s
-miss_victims     3      2    2       1     2       updates, book reads   3,515,819  67 s
-pipeline_updates 3      2    2       2     1       updates               52,739     1 s
-pipeline_epochs  2      1    2       2     1       updates, snapshots,   794,226    9 s 
+miss_victims     3      2    2       1     2       updates, book reads   3,515,819  72 s
+pipeline_updates 3      2    2       2     1       updates               77,165     2 s
+pipeline_epochs  2      1    2       2     1       updates, snapshots,   1,456,818  25 s
                                                    one gap
 ================ ====== ==== ======= ===== ======= ===================== ========== ======
 
@@ -133,8 +136,10 @@ keeps the victim buffer. The snapshot and epoch rules need two series on one
 way to evict with snapshot state in the record, and ``pipeline_epochs`` is cut
 to that size.
 
-The times were measured with ``make -C murphi`` on two threads. The machine
-is shared, so they vary by about a third between runs.
+The times were measured with ``make model`` on two threads at commit
+490a626. The machine is shared and was heavily loaded, so they vary
+between runs, and miss_resets, whose model is unchanged since the release,
+had taken 36 s in the release run.
 
 Properties
 ----------
@@ -235,9 +240,12 @@ Directory
 Cache port
 ~~~~~~~~~~
 
-7. The slot priority is refill write, then replay, then new operation. A new
-   operation that stalls does not hold the port. When it did, a stalled head
-   blocked the refill that would release it (faults M9 and P3).
+7. A refill write goes first, and a replay and a new operation that can
+   proceed may then go in either order. A new operation that stalls does not
+   hold the port. When it did, a stalled head blocked the refill that would
+   release it (faults M9 and P3). A miss that waits for the miss request
+   register holds it for at most 16 cycles, because the spill engine drains
+   that register without the cache unit.
 8. Replays of different entries may go in any order. Replays of one entry go
    in arrival order, one per slot.
 9. The victim record is read in the miss slot and the miss request leaves at
@@ -248,12 +256,9 @@ Cache port
     cycle. With four-cycle slots this needs no forwarding. A read in the
     cycle of the write returned the old record (fault P2).
 11. The entry is freed and the way's pending bit cleared in the write cycle of
-    the last replay. With rule 7 no new operation is decided while a replay is
-    ready, so the pipeline model passes even when pending is cleared at the
-    refill write. The message model, where decisions and replays interleave,
-    fails in that case (fault M6). The pending bit stays until the last replay
-    so that the
-    protection does not depend on the priority of rule 7.
+    the last replay. A new operation can be decided while a replay is ready
+    (rule 7), so the models fail when pending is cleared at the refill write
+    (faults M6 and P8).
 
 Spill engine
 ~~~~~~~~~~~~

@@ -488,9 +488,10 @@ Ways, entries and the victim buffer
 
 A way becomes the most recently used of its set when a hit or a miss is
 decided on it. Refill writes and replays leave the LRU order alone. The park queue
-of 4 operations includes the operation that missed. A landed refill and its
-replays are never held back by the operation at the head, so every stall
-ends once the refills in flight have landed and the write-backs have
+of 4 operations includes the operation that missed. A landed refill is
+never held back by the operation at the head, and its replays at most for
+the 16 cycles in which a miss waits for the miss request register, so every
+stall ends once the refills in flight have landed and the write-backs have
 completed.
 
 The victim buffer holds 32 records. An entry is taken when the spill engine

@@ -23,24 +23,55 @@ spill_sram_phy      command, data and capture pipeline, pad registers
 Normal operation
 ----------------
 
-A miss is taken when the decision stage is free, no victim is being staged,
-the valid map can take a lookup and, for a dirty victim, the victim buffer
-has a free entry. A dirty victim takes the entry at the tail of the buffer
-in the same cycle, so any later miss sees it. The engine then chooses the
-refill source: the youngest buffer entry of the series, an empty record when
-the valid map bit is clear, or an SRAM read. The choice is made three cycles
-after the miss is taken, when the valid map answers.
+A miss is taken when the decision stage is free and the valid map can take
+a lookup. A dirty victim also needs a free buffer entry and a free staging
+register, and its entry must not be the one that a refill is being copied
+from. It takes the entry at the tail of the buffer in the same cycle, so any
+later miss sees it. The decision stage then chooses the refill source: the
+youngest buffer entry of the series, an empty record when the valid map bit
+is clear, or an SRAM read. The choice is made three cycles after the miss is
+taken, when the valid map answers.
 
-An empty record is zero except ``S[7:0]``, which holds ``series[15:8]``. A
-refill from the victim buffer copies the entry through the block RAM's read
-port. A refill from the SRAM joins the read list and its command is sent when
-the read data FIFO has room for its 16 words. Every refill is shifted into
-one 576-bit register as eight pairs of words and delivered as one
-``fill_valid`` transfer with its miss entry number.
+A refill from the SRAM joins the read list, which frees the decision stage
+at once, and its command is sent when the read data FIFO has room for its 16
+words. A local refill (an empty record or a copy from the victim buffer) is
+handed over to the local refill stage in the next cycle, so the decision
+stage takes a miss every 5 cycles while the local stage works on the one
+before. An empty record is loaded into the refill register in one cycle, as
+a synchronous clear of its flip-flops with ``series[15:8]`` in ``S[7:0]``. A
+copy reads the 16 words of the entry through the block RAM's read port and
+shifts them into the refill register in pairs, as an SRAM refill is shifted
+in from the read data FIFO. Every refill is delivered as one ``fill_valid``
+transfer with its miss entry number, and the local stage goes first when
+both kinds are ready.
 
 Write-backs leave the buffer in allocation order. Each sets the valid map bit
-of its series, pushes its 16 words into the write data FIFO and then its
-command. Its completion frees the entry at the head of the buffer.
+of its series as it starts, pushes its 16 words into the write data FIFO and
+then sends its command, once its last word has entered the FIFO and the set
+has been written. The next write-back starts in the cycle of the last word
+of the one before, so the words of consecutive write-backs follow each other
+without a gap. Completions are taken in every cycle, and each frees the
+entry at the head of the buffer. An entry freed while a refill is being
+copied from it keeps its words, because its record is then in the SRAM and
+no dirty victim is loaded into it until the copy ends.
+
+=============================== ===============================================
+Stage                           Cycles per miss
+=============================== ===============================================
+decision stage                  5 for a local refill, 4 for an SRAM refill, and
+                                no miss is taken in the 2 cycles of a valid
+                                map set
+empty record                    1, and the refill register is free again 3
+                                cycles after the load when ``fill_ready``
+                                follows one cycle after ``fill_valid``
+victim buffer copy              16 port reads, 18 cycles from hand-over to
+                                ``fill_valid``
+staging of a dirty victim       16, the next dirty victim taken in the last
+write-back                      16 port reads
+=============================== ===============================================
+
+The Derivations document works out the sustained rate of consecutive misses
+from these figures.
 
 SRAM command timing
 -------------------
@@ -150,18 +181,23 @@ returns 2.
 Victim buffer
 -------------
 
-The buffer is a ring of 32 entries with head, issue and tail pointers. Entry
-``e`` holds word ``w`` of its record at address ``{e, w}`` of one 512x36
-block RAM. A dirty victim is loaded into a 576-bit staging register and
-written in 16 cycles, and no miss is taken meanwhile. Series numbers and
-in-use bits are kept in flip-flops. The youngest entry of a series is the
-highest match below the tail when the ring has wrapped there, and otherwise
-the highest match.
+The buffer is a ring of 32 entries with head, sent, issue and tail pointers
+(completion, command, next write-back and next victim). Entry ``e`` holds
+word ``w`` of its record at address ``{e, w}`` of one 512x36 block RAM. A
+dirty victim is loaded into a 576-bit staging register and written in 16
+cycles. The next dirty victim can be loaded in the cycle of the last write,
+which still takes the old contents of the register, and a miss with a clean
+victim or none is taken at any time. Series numbers and in-use bits are kept
+in flip-flops. The youngest entry of a series is the highest match below the
+tail when the ring has wrapped there, and otherwise the highest match. The
+matches are registered at the take, and the choice between the two sets of
+matches is registered again before the encoder.
 
 The read port serves refill copies first and write-back words between them.
-Completions are not taken while a decision or a copy is in progress, so no
-entry is freed or reused under a copy. The buffer fills when the SRAM falls
-behind the misses, and a dirty miss then waits in ``miss_ready``.
+A write-back may start on an entry in the cycle in which its staging writes
+the last word, because it reads one word per cycle from word 0. The buffer
+fills when the SRAM falls behind the misses, and a dirty miss then waits in
+``miss_ready``.
 
 Valid map
 ---------
@@ -216,63 +252,69 @@ Results
 -------
 
 Out-of-context timing with ``scripts/ooc.sh`` and the pad registers replaced
-by flip-flops (``-DSPILL_FABRIC_IO``) at commit 3182387, on seeds 1 to 5
+by flip-flops (``-DSPILL_FABRIC_IO``) at commit 34a2ea5, on seeds 1 to 3
 (``SEED=n scripts/ooc.sh spill_unit OUT "clk_core=117 clk_sram=200"
--DSPILL_FABRIC_IO`` with the files of ``tb/unit/spill/run.sh``):
+-DSPILL_FABRIC_IO`` with the files of ``tb/unit/spill/run.sh``), against the
+release RTL (commit 3182387, whose unit RTL is that of 4e9d305) with the same
+flow:
 
-===== ============ ============ ==================================================
-Seed  clk_core     clk_sram     Worst ``clk_sram`` path
-===== ============ ============ ==================================================
-1     126.0 MHz    216.5 MHz    ``write_last`` to ``issue_write``, 4.62 ns
-2     129.1 MHz    227.8 MHz    ``issue_write`` to ``issue_write``, 4.39 ns
-3     129.5 MHz    255.9 MHz    ``done_room`` to ``issue_write``, 3.91 ns
-4     123.8 MHz    248.6 MHz    ``done_room`` to ``issue_write``, 4.02 ns
-5     129.9 MHz    207.9 MHz    ``issue_write`` to ``issue_write``, 4.81 ns
-===== ============ ============ ==================================================
+===== ===================== ===================== ==========================================
+Seed  clk_core (before)     clk_sram (before)     Worst ``clk_core`` path
+===== ===================== ===================== ==========================================
+1     133.5 MHz (126.0)     246.3 MHz (216.5)     ``vb_tail`` to ``vb_used``, 7.49 ns
+2     128.6 MHz (129.1)     241.0 MHz (227.8)     ``vb_head`` to ``vb_used``, 7.78 ns
+3     126.5 MHz (129.5)     264.0 MHz (255.9)     ``vb_tail`` to ``staging_last``, 7.90 ns
+===== ===================== ===================== ==========================================
 
-The targets are 117 MHz and 200 MHz. Every worst ``clk_sram`` path is the
-next-state logic of ``issue_write``, five LUT levels into one flip-flop. The
-``clk_core`` limit lies in the spill engine (victim buffer search and valid
-map). The unit uses 3,811 ``TRELLIS_COMB`` cells, 3,523 flip-flops, 53 LUT
-RAM blocks and 5 block RAMs.
+The targets are 117 MHz and 200 MHz. The worst ``clk_core`` paths run from
+the ring pointers through the buffer-full and copy terms of ``miss_ready``
+into the take, eight or nine LUT levels. The encoder that picks the youngest
+entry was the worst path (ten levels from ``decide_match_low`` to
+``decide_entry``, 117.9 MHz on seed 3) until its input choice was
+registered. The worst ``clk_sram`` paths are the controller's issue and data
+registers. The unit uses 3,843 ``TRELLIS_COMB`` cells (3,811 before), 3,602
+flip-flops (3,523), 53 LUT RAM blocks and 5 block RAMs.
 
 With the controller taking FIFO words through combinational ready terms
 (commit f33fc08, whose RTL is that of 2760d1c), the same flow gave 212.8,
 206.4 and 197.6 MHz on seeds 1 to 3, limited by the write data take into the
 data registers.
 
-Simulation figures come from ``tb/unit/spill/run.sh``:
+Simulation figures come from ``tb/unit/spill/run.sh`` at commit
+bfb6c71:
 
 ================================================= ===============================
 Figure                                            Value
 ================================================= ===============================
 SRAM words per cycle, reads and writes both       95.0 % (142 M words/s)
 waiting
-refill latency, miss taken to fill, from the      306 ns mean, 308 ns max
+refill latency, miss taken to fill, from the      307 ns mean, 308 ns max
 SRAM, misses 263 ns apart, all victims dirty
-the same from the victim buffer                   265 ns mean, 274 ns max
-the same for an empty record                      156 ns mean, 171 ns max
-buffer high water over 2,000 such misses          6 entries
+the same from the victim buffer                   269 ns mean, 274 ns max
+the same for an empty record                      71 ns mean, 79 ns max
+buffer high water over 2,000 such misses          4 entries
+copy from the victim buffer, hand-over to refill  18 cycles
 ================================================= ===============================
 
 Every refill read from the SRAM keeps pace with misses 256 ns apart. A run
 in which every refill is served from the victim buffer is limited by the
 buffer's one read port, which then carries a copy and a write-back of 16
-words each per miss, 32 to 37 core cycles in all. Such a run (unit
-testbench with ``+pool=12 +repeat=100 +steady=1 +dirty=100``) stalls on a
-full buffer from its 59th miss when misses are offered every 22 core cycles
-(251 ns), and from its 134th at 31 cycles (354 ns). At 32 cycles and more
-it never uses more than two entries. The stated load, one miss in two
-messages, spaces misses 44.8 cycles apart, and the Derivations document
-works this case through.
+words each per miss, 32 core cycles. Such a run (unit testbench with
+``+pool=12 +repeat=100 +steady=1 +dirty=100``) stalls on a full buffer from
+its 62nd miss when misses are offered every 22 core cycles (251 ns). At 31
+cycles it uses three entries and at 32 cycles and more never more than two.
+The stated load, one miss in two messages, spaces misses 44.8 cycles apart,
+and the Derivations document works this case and the runs of consecutive
+misses through.
 
 Verification
 ------------
 
 ``tb/unit/spill/run.sh`` lints the unit and runs three testbenches under
-Icarus and Verilator. The two that include the SRAM side use unrelated core
-and SRAM clocks and a pin-level SRAM model that drives read data only inside
-its valid window and checks setup, hold and bus contention.
+Icarus and Verilator and a fourth under Verilator. Those that include the
+SRAM side use unrelated core and SRAM clocks and a pin-level SRAM model that
+drives read data only inside its valid window and checks setup, hold and bus
+contention.
 
 =============== =================================================================
 Testbench       Checks
@@ -293,5 +335,23 @@ tb_spill_unit   random misses with clean and dirty victims from a behavioural
                 and stalls a dirty miss, the counters add up, the valid map
                 clears in 512 cycles with ``miss_ready`` low, and SRAM and core
                 resets in mid-traffic, each followed by a miss in the first cycle
-                after it, lose nothing
+                after it, lose nothing. ``unit_verilator_copies`` offers misses
+                back to back, most refilled from the buffer while its port and
+                the completions serve write-backs, and reports the copy time
+tb_miss_run     ``cache_unit`` and ``spill_unit`` together, every operation a
+                miss: every delta equals the book model's, books read back at
+                the end equal the model, the refill counters match the stream,
+                and each phase of the stream (empty record with no victim,
+                empty record with a dirty victim, SRAM refill with a dirty
+                victim, copy from the buffer with a dirty victim) is taken
+                within its limit of cycles per miss, or offered at the line's
+                message rate with at most two operations waiting
 =============== =================================================================
+
+The limits of ``tb_miss_run`` in ``run.sh`` are 15.00 cycles per miss for
+an empty record with no victim, 16.50 with a dirty victim, 22.40 for an SRAM
+refill with a dirty victim and 33.00 for the copy from the buffer with a
+dirty victim. With the RTL of commit 4e9d305, which takes 24.00, 22.66,
+22.37 and 36.70 cycles, the runs fail on the first, second and fourth limit
+and on the line-rate run, which left 119 operations waiting. The SRAM limit,
+which 4e9d305 meets, is the same check.

@@ -342,7 +342,10 @@ rate for 44 frames, 1,012 misses per partition. It measured (commit
 messages exactly, a dirty victim at every miss, 968 refills from the buffer
 and 44 from the SRAM per partition (the first miss and the first of each
 frame, which comes 1,040 ns after the miss before), ``VB_HIGH_WATER`` 2,
-no directory stall cycle and no FIFO overflow.
+no directory stall cycle and no FIFO overflow. With the decision and local
+refill stages and the back-to-back write-backs (commit 34a2ea5,
+``scripts/run_top.sh ci``) it gave the same counts and a forward lag of
+187 ns at worst, as at the release.
 
 Line FIFO in a burst
 ~~~~~~~~~~~~~~~~~~~~

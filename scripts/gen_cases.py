@@ -1212,6 +1212,154 @@ def case_victim_port():
 CASES.append(case_victim_port)
 
 
+def first_touch_message(feed, series, index, before=False):
+    """A new level on an empty book. The copy sent before the reset is better on the same side, so a
+    record that survived the reset would take the run's level at 1 instead of 0."""
+    side = index & 1
+    if before:
+        return feed.message(fm.NEW, series, side, 0, 20000 if side else 40000, 7)
+    return feed.message(fm.NEW, series, side, 0, 30000 + index % 1000, 1 + index % 97)
+
+
+def case_first_touch():
+    case = Case('first_touch', 'A core reset through RESET_CONTROL, then full-rate frames on all four lines in '
+                'which every message is the first update of its series since the reset: every refill is an '
+                'empty record, the cache fills after 1,024 misses per partition and every later miss evicts '
+                'a dirty victim. No FIFO may overflow, nothing may be lost and every miss must meet the miss '
+                'latency.', 16)
+    case.first_reads(13000)
+    rng = case.rng
+    frames = 90
+    singles = 6
+    skews = {0: 250.0, 1: -200.0}
+    count = frames * 46 + singles
+
+    # one new tag per set in each round, so a set comes back every 256 misses
+    runs = {}
+    for partition in (0, 1):
+        order = rng.sample(range(256), 256)
+        tags = {s: rng.sample(range(256), count // 256 + 1) for s in order}
+        runs[partition] = [(tags[order[i % 256]][i // 256] << 8) | order[i % 256] for i in range(count)]
+
+    # Six series in each of eight sets before the reset, so that two of each set are in the SRAM and four
+    # in the cache when the core is reset. The run touches all of them again.
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        earlier = [i for i in range(6 * 256) if i % 256 < 8]
+        messages = [first_touch_message(feed, runs[partition][i], i, before=True) for i in earlier]
+        case.stream(partition, START_NS + 2000 * partition, messages, per_frame=6, skew=skews[partition],
+                    spacing=3000)
+
+    hold = case.after_host(case.free() + 20000)
+    case.write(hold, rg.RESET_CONTROL, 1 << rg.RESET_CORE)
+    release = hold + 6000
+    case.write(release, rg.RESET_CONTROL, 0)
+
+    # every message of the run misses, the first 1,024 into empty ways
+    shadows = {0: CacheShadow(), 1: CacheShadow()}
+    bodies = {0: [], 1: []}
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        for index, series in enumerate(runs[partition][:frames * 46]):
+            miss, victim = shadows[partition].touch(series)
+            if not miss or (victim is None) != (index < 1024):
+                raise ValueError('first_touch: message %d of partition %d is not a first touch %s'
+                                 % (index, partition, 'into an empty way' if index < 1024 else 'with a victim'))
+            bodies[partition].append(first_touch_message(feed, series, index))
+
+    before = segment_reads(case, release + 8000)
+    start = case.after_host(before) + 1000
+    boundaries = [before]
+    for number in range(frames):
+        frame_start = start
+        for partition in (0, 1):
+            chunk = bodies[partition][46 * number:46 * (number + 1)]
+            frame_start = max(frame_start, case.send(partition, start, chunk, skews[partition]))
+        if number in (24, 57):
+            boundaries.append(segment_reads(case, frame_start))
+        if number == 0:
+            run_start = frame_start
+        start = frame_start + 1
+    boundaries.append(segment_reads(case, case.free() + SETTLE_NS))
+
+    # single misses on idle ports give the transmit tail of the service measure
+    time = case.after_host(boundaries[-1]) + 5000
+    singles_start = time
+    single_series = {0: [], 1: []}
+    for number in range(singles):
+        for partition in (0, 1):
+            index = frames * 46 + number
+            series = runs[partition][index]
+            miss, victim = shadows[partition].touch(series)
+            if not miss or victim is None:
+                raise ValueError('first_touch: single %d of partition %d does not evict' % (number, partition))
+            case.send(partition, time + 2000 * partition, [first_touch_message(case.feeds[partition], series,
+                                                                                index)], skews[partition])
+            single_series[partition].append(series)
+        time += 4000
+
+    case.checks['segments'] = [{'name': name, 'kind': 'run', 'from_ns': boundaries[number],
+                                'to_ns': boundaries[number + 1]}
+                               for number, name in enumerate(('fill', 'dirty 1', 'dirty 2'))]
+    for partition in (0, 1):
+        for name in ('DIRECTORY.MISSES', 'DIRECTORY.DIRTY_EVICTIONS', 'SPILL.REFILL_SRAM', 'SPILL.REFILL_VICTIM',
+                     'SPILL.REFILL_EMPTY', 'DECODER.OPERATIONS', 'DIRECTORY.STALL_CYCLES',
+                     'SPILL.VB_HIGH_WATER'):
+            case.checks['read_limits'].append({'name': 'P%d.%s' % (partition, name), 'time_ns': before, 'max': 0})
+        for time in boundaries[1:]:
+            for name in ('SPILL.REFILL_SRAM', 'SPILL.REFILL_VICTIM'):
+                case.checks['read_limits'].append({'name': 'P%d.%s' % (partition, name), 'time_ns': time,
+                                                   'max': 0})
+
+    case.checks.update({'forward_lag_limit_ns': 512, 'forward_lag_after_ns': int(run_start),
+                        'service_limit_ns': 1850, 'service_after_ns': int(run_start),
+                        'latency_limit_ns': 1500, 'miss_latency_limit_ns': 1850,
+                        'latency_after_ns': int(singles_start),
+                        'latency_series': [[p, s] for p in (0, 1) for s in single_series[p]]})
+
+    # Counters once settled, then again after the book reads. Three of the four books were evicted, so
+    # their reads refill from the SRAM and evict dirty victims of other sets.
+    books = {p: [runs[p][0], runs[p][frames * 46 - 1], runs[p][2 * 256 + 3], runs[p][2000]] for p in (0, 1)}
+    case.books_to_read = {p: books[p][:2] for p in (0, 1)}
+    settled = case.after_host(case.free() + SETTLE_NS)
+    time = case.final_reads(settled)
+    for partition in (0, 1):
+        for series in books[partition][2:]:
+            time = case.book_read(case.after_host(time + 20000), partition, series)
+    after = case.after_host(time + 20000)
+    for partition in (0, 1):
+        for block in ('directory', 'spill'):
+            for name in rg.COUNTERS[block]:
+                case.read(after, case.reg(partition, block, name))
+
+    for partition in (0, 1):
+        if len({s & 0xFF for s in books[partition]}) != 4:
+            raise ValueError('first_touch: two books of partition %d share a set' % partition)
+        spilled = sum(1 for s in books[partition] if shadows[partition].touch(s)[0])
+        if spilled != 3:
+            raise ValueError('first_touch: %d of the books of partition %d were evicted' % (spilled, partition))
+        dirty = count - 1024
+        expected = {settled: {'DIRECTORY.MISSES': count, 'DIRECTORY.PARKED': count, 'DIRECTORY.HITS': 0,
+                              'DIRECTORY.DIRTY_EVICTIONS': dirty, 'DIRECTORY.CLEAN_EVICTIONS': 0,
+                              'SPILL.REFILL_EMPTY': count, 'SPILL.REFILL_SRAM': 0, 'SPILL.REFILL_VICTIM': 0,
+                              'SPILL.WRITEBACKS': dirty},
+                    after: {'DIRECTORY.MISSES': count + 3, 'DIRECTORY.PARKED': count + 3, 'DIRECTORY.HITS': 1,
+                            'DIRECTORY.BOOK_READS': 4,
+                            'DIRECTORY.DIRTY_EVICTIONS': dirty + 3, 'DIRECTORY.CLEAN_EVICTIONS': 0,
+                            'SPILL.REFILL_EMPTY': count, 'SPILL.REFILL_SRAM': 3, 'SPILL.REFILL_VICTIM': 0,
+                            'SPILL.WRITEBACKS': dirty + 3}}
+        for time, values in expected.items():
+            for name, value in values.items():
+                case.checks['read_limits'].append({'name': 'P%d.%s' % (partition, name), 'time_ns': int(time),
+                                                   'min': value, 'max': value})
+    return case
+
+
+CASES.append(case_first_touch)
+
+
+
+
 def long_case(duration_us, seed):
     """Full 46-message frames on both lines of both partitions, in warm stretches and quote bursts."""
     case = Case('long', 'Full-rate frames of 46 messages on all four lines for about %d us, every message '

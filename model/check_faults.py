@@ -341,6 +341,43 @@ def fault_resend(obs):
     raise LookupError('no frame cut by a transmit reset')
 
 
+def add_to_read(obs, name, number, amount):
+    """Add amount to the data of read number of a register, counted from the first."""
+    addr = rg.lookup(name)
+    found = [i for i, text in enumerate(obs.lines)
+             if text.split()[0] == 'read' and int(text.split()[1], 16) == addr]
+    parts = obs.lines[found[number]].split()
+    parts[3] = '%08x' % (int(parts[3], 16) + amount)
+    obs.lines[found[number]] = ' '.join(parts)
+
+
+def fault_old_record(obs):
+    """One refill after the core reset read from the SRAM, in the settled reads."""
+    add_to_read(obs, 'P0.SPILL.REFILL_SRAM', -2, 1)
+
+
+def fault_clean_victim(obs):
+    """One victim of the run counted clean, with its write-back, in the settled reads."""
+    add_to_read(obs, 'P1.DIRECTORY.DIRTY_EVICTIONS', -2, -1)
+    add_to_read(obs, 'P1.DIRECTORY.CLEAN_EVICTIONS', -2, 1)
+    add_to_read(obs, 'P1.SPILL.WRITEBACKS', -2, -1)
+
+
+def fault_overflow(obs):
+    """Line 1B drops three messages before the second read during the run."""
+    add_to_read(obs, 'P1.B.FIFO_OVERFLOW', 2, 3)
+
+
+def fault_backlog(obs):
+    """Partition 0 forwards every message of the run 520 ns later, still before its delta is accepted."""
+    after = obs.stimulus.checks['forward_lag_after_ns']
+    for index, text in enumerate(obs.lines):
+        parts = text.split()
+        if parts[0] == 'forward' and parts[1] == '0' and float(parts[4]) > after:
+            parts[4] = '%.3f' % (float(parts[4]) + 520.0)
+            obs.lines[index] = ' '.join(parts)
+
+
 def fault_garbage(obs):
     obs.lines.insert(3, 'frame 0 12x4 0011')
 
@@ -373,6 +410,10 @@ FAULTS = [
     ('dirty_run', fault_slow_service, 'dirty run deltas accepted 0.7 us late'),
     ('resets', fault_reset_stale, 'book marked fresh after a core reset before its snapshot'),
     ('resets', fault_resend, 'resent frame differs from the one cut by the reset'),
+    ('first_touch', fault_old_record, 'refill from the SRAM after a core reset'),
+    ('first_touch', fault_clean_victim, 'victim of the run counted clean'),
+    ('first_touch', fault_overflow, 'line FIFO overflow during the run'),
+    ('first_touch', fault_backlog, 'run forwarded 520 ns late'),
     ('basic', fault_garbage, 'unreadable line'),
 ]
 

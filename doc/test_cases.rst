@@ -434,13 +434,19 @@ victim_port     44 full frames on all four lines in which every other message
                 misses with a dirty victim and refills the victim of the miss
                 before from the victim buffer, with counters read at five
                 boundaries while the traffic runs
+first_touch     a core reset, then 90 full frames on all four lines in which
+                every message is the first update of its series since the
+                reset, so the cache fills and every later miss evicts a dirty
+                victim, with counters read at four boundaries and spilled
+                books read back
 =============== ================================================================
 
 cache_thrash runs for about 0.8 ms, because more than 1,024 misses at the
 Specification's miss rate cannot be shorter. victim_full carries about
 270 us of traffic, because its warm-up sends one message per frame, and
-victim_port 0.54 ms of full-rate frames, 1,012 misses per partition. The
-others carry 40 us to 200 us. Host reads take most of each run.
+victim_port 0.54 ms of full-rate frames, 1,012 misses per partition.
+first_touch carries 1.1 ms of full-rate frames, 4,140 misses per partition,
+and takes 45 s to 55 s under Verilator. The others carry 40 us to 200 us. Host reads take most of each run.
 
 Both dirty-miss cases first write every series of the run and then four
 more series per set, so that each series of the run has been written back
@@ -528,6 +534,91 @@ every miss evicts a dirty victim, at least 90 % of the refills come from
 the buffer and STALL_CYCLES does not grow. Every message must be forwarded
 within 512 ns of its release.
 
+first_touch is the open of a trading day after a core reset, when every
+update is the first of its series. Each partition first writes six series
+in each of eight sets, so that two of each set are written back to the SRAM
+and four are cached. A core reset (``RESET_CONTROL`` bit 4) follows 20 us
+later and is released 6 us after that. About 46 us after the release the run
+sends 90 full frames on all four lines, 4,140 messages per partition, each a
+new level on a series not updated since the reset. Each round of 256
+messages takes a new tag in every set, in one fixed set order, so a set
+comes back only every 256 misses and never has two misses pending. The
+first 1,024 misses take empty ways and every later one evicts a dirty
+victim. Every refill must be an empty record, the 48 series written before
+the reset included, because the reset clears the valid map. Their earlier
+messages carry a better price on the same side, so a record that survived
+the reset would put the run's level at 1 and its delta would not match. Six
+single messages per partition on idle ports follow, 4 us apart, and give
+the idle tail of the service measure. The generator follows a four-way LRU
+directory of its own and refuses the case unless every message misses as
+planned.
+
+The counters of ``SEGMENT_READS`` are read 8 us after the release, at the
+start of the 25th and 58th frames, and once the run has settled. Every
+FIFO_OVERFLOW and LOST read must be zero, ``REFILL_SRAM`` and
+``REFILL_VICTIM`` must read zero at every boundary, and the decoder,
+directory and spill counters zero before the run. Ratios between boundaries
+are not checked, because the reads of one boundary span about 14 us while
+the misses go on. Once the run has settled the counters follow exactly from
+the directory rules and the cleared valid map, with 4,146 first touches per
+partition (the run and the singles). Four books per partition are then
+read: the first series of the run, which was also in the SRAM before the
+reset, the last, one that was cached when the core was reset and one from
+the middle of the run. Three of them have been evicted, so their reads
+refill from the SRAM and evict dirty victims, and the directory and spill
+counters are read again. Every message of the run must be forwarded within
+512 ns of its release, as in victim_port, and every delta of the run must
+meet the miss latency of 1.85 us by the service measure. ``STALL_CYCLES``
+and ``VB_HIGH_WATER`` are recorded without a limit, because the
+Specification does not bound them for this pattern.
+
+=================================== ======= ====================
+Counter, each partition             Settled After the book reads
+=================================== ======= ====================
+``MISSES``, ``PARKED``              4,146   4,149
+``HITS``                            0       1
+``BOOK_READS``                      0       4
+``DIRTY_EVICTIONS``, ``WRITEBACKS`` 3,122   3,125
+``CLEAN_EVICTIONS``                 0       0
+``REFILL_EMPTY``                    4,146   4,146
+``REFILL_SRAM``                     0       3
+``REFILL_VICTIM``                   0       0
+=================================== ======= ====================
+
+The case fails on the release RTL and is listed in
+``tests/known_misses.txt``. The figures below come from ``make test-top``
+at commit c50a3df. Every delta, book and exact counter matched the model,
+and every FIFO_OVERFLOW and LOST read zero. The 1,024 misses that fill
+empty ways are taken every 24.0 core cycles against 23.4 per message of
+full frames, so the forward lag grows by 6.75 ns per message. The misses
+with a dirty victim that follow are taken every 22.7 cycles, and the lag is
+back under 512 ns after message 1,747. At the worst about 26 messages wait
+in each line FIFO, which holds 132, so no line overflows. The model's range
+for ``OPERATIONS`` in the reads at the 25th frame fails as well (1,079 read
+on partition 0, 1,084 to 1,108 expected), because the operations lag the
+messages by more than the 5 us that the model allows.
+
+============================== ================= ================= ========
+Figure                         Partition 0       Partition 1       Limit
+============================== ================= ================= ========
+worst forward lag              6,844 ns at       6,804 ns at       512 ns
+                               message 1,010     message 1,010
+messages over the lag limit    1,621, from 86    1,616, from 88    none
+                               to 1,747          to 1,747
+deltas over the service limit  532, messages 45  500, messages 45  none
+                               to 1,793          to 1,793
+worst service latency          8,699 ns          8,459 ns          1,850 ns
+``STALL_CYCLES`` by segment    18,705, 5,124, 0  18,654, 5,103, 0  none
+``VB_HIGH_WATER``              3                 3                 none
+FIFO_OVERFLOW and LOST         0                 0                 0
+============================== ================= ================= ========
+
+Messages are numbered from 0 at the first message of the run. The service
+latency includes the idle tail of 704 ns, and the stall cycles are those of
+the fill and the two dirty segments. The exact counter limits and the
+forward lag limit were seen to fail on bad input in
+``model/check_faults.py``.
+
 Running
 -------
 
@@ -579,12 +670,14 @@ and everything before it. The script fails when a read is missing or when
 the reads of one boundary may run past the next, and ``scripts/run_top.sh``
 then fails the case.
 
-``model/check_faults.py`` writes, for six of the cases, the observed file of
+``model/check_faults.py`` writes, for seven of the cases, the observed file of
 an ideal design (``kobmodel.emulate``), which must pass, and then copies
 with one planted fault each: a wrong price, stale flag, crossed flag, epoch,
 arrival or departure time, a delta left out, swapped, added or repeated, a
 broken FCS, IP checksum or MAC address, a skipped delta sequence number, a
 missing or late status delta, late frames, a wrong counter, status, book
 word or sum, a missing read, a coverage counter at zero, dirty-run deltas
-accepted 0.7 us late, a fresh book after a core reset and a changed resend. Each
+accepted 0.7 us late, a fresh book after a core reset, a changed resend,
+and in first_touch an SRAM refill or a clean victim in the settled reads, a
+line FIFO overflow during the run and the run forwarded 520 ns late. Each
 must fail.

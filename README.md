@@ -162,10 +162,17 @@ built or a known weakness.
    victim buffer) are taken once every 24 core cycles, because the spill
    engine holds a local refill until all its word pairs are assembled and
    the next miss waits for it. The stated load, one miss in two, leaves
-   margin (victim_port), but a burst of first updates at full rate after a
-   core reset, when every refill is empty, falls behind by about 15 ns per
-   message, so by arithmetic a line FIFO would overflow after some 2,300
-   consecutive first-touch misses. No case runs that pattern.
+   margin (victim_port). first_touch, a known miss, sends 4,140 first
+   updates per partition in full frames after a core reset. Its 1,024
+   misses per partition into empty ways are taken every 24.0 cycles
+   against 23.4 per message, and the misses with a dirty victim that follow
+   every 22.7 cycles, so the backlog peaks at about 26 messages and no line
+   FIFO overflows. Messages are forwarded up to 6.8 us after their release
+   (limit 512 ns), and 1,032 deltas miss the 1.85 us miss latency by the
+   service measure, 8.7 us at worst (make test-top at commit c50a3df). The
+   earlier estimate of an overflow after some 2,300 misses took messages
+   256 ns apart throughout, which framing does not allow, and the 24-cycle
+   refill for every miss.
 10. Counter events within a few cycles of a domain reset can be lost, and
     the sum of MESSAGES over the lines is off by the messages that a
     receive reset clears.

@@ -52,14 +52,16 @@ Regions
 -------
 
 Each region is one rectangle, with inclusive corners. Each partition has a
-default region below the top strip and five unit boxes: the receive lines
+default region below the top strip and four unit boxes: the receive lines
 in the top corner beside the strip, the transmit port against the consumer
 PHY pins (y 26 to 32), the arbiter and decoder between the lines and the
-cache, the SRAM controller against the SRAM pins, and the cache unit around
-its fixed block RAMs. The spill engine and the register decode of the
-partition take the default region, except that each unit's copy of the
-register request (``port[n]``) goes to its unit's region. The right-hand
-boxes mirror the left-hand ones about the centre of the die.
+cache, and the SRAM controller against the SRAM pins. The cache unit, whose
+block RAMs are on fixed sites, the spill engine and the register decode of
+the partition take the default region, except that each boxed unit's copy
+of the register request (``port[n]``) goes to its unit's region. The
+request's own decode, which synthesis names after ``bus_req`` and which
+feeds copies in several boxes, is left free. The right-hand boxes mirror
+the left-hand ones about the centre of the die.
 
 =============== ========================= =================================
 Region          Rectangle                 Instances
@@ -79,21 +81,17 @@ right_arbiter   x 71 to 110, y 34 to 50   ``partition1.arbiter``,
                                           ``partition1.decoder``
 left_sram       x 2 to 21, y 34 to 93     ``partition0.spill.sram``
 right_sram      x 105 to 124, y 34 to 93  ``partition1.spill.sram``
-left_cache      x 10 to 52, y 44 to 93    ``partition0.cache``,
-                                          ``partition0.port[4]``
-right_cache     x 75 to 117, y 44 to 93   ``partition1.cache``,
-                                          ``partition1.port[4]``
 =============== ========================= =================================
 
 The register request copies of the receive lines (``port[0]``, ``port[1]``),
 the arbiter and decoder (``port[2]``, ``port[3]``) and the transmit port
 (``port[6]``) go to those units' boxes. In the partition region the
 refinement displaced some of them up to 10 tiles toward their units, above
-the region's top edge. The cache box reaches up to block RAM row 46,
-because its own rows 70 and 82 have 38 sites for the 34 block RAMs of the
-level cache and directory, more than the fill limit allows. Without a box
-the placer put partition 1's level cache operation register beside the
-decoder, 6.4 ns of route from the book update (runs/06-registered-heads.md).
+the region's top edge. A box for the cache unit around its block RAMs left
+router2 unconverged and was withdrawn (runs/07-timing-driven-ripup.md). In
+the default region the annealer displaced cells of the request decode up to
+11 tiles into the receive line boxes, so that decode is left free
+(runs/11-spread-cache-sites.md).
 
 The top strip belongs to the host block alone. No other region overlaps it,
 so the host cells always find free sites of their control sets. With the
@@ -137,7 +135,9 @@ seeds, and the line buffers' block RAMs, which solve near the line logic,
 on every seed.
 
 The second release extends the cache and builder units by under a tenth.
-Those units sit in the default regions, whose LUT fill is under 30 %.
+Those units sit in the default regions, whose LUT fill is under 30 % over
+the whole region, but the level cache bands between and around block RAM
+rows 70 and 82 reach 52 to 56 % of their LUTs (runs/10-congestion-cause.md).
 
 Level cache block RAMs
 ----------------------

@@ -63,6 +63,11 @@ CACHE_COLUMNS = {
     "partition1": (69, 71, 75, 78, 82, 84, 89, 91, 96, 98, 102, 105, 109, 111, 116, 118),
 }
 
+# The decode of the register request, named after bus_req by synthesis, feeds the request copies of
+# units in several boxes, so it is left free. In the partition's default region the annealer displaced it
+# up to 11 tiles towards the copies in the line boxes.
+SHARED = re.compile(r"^partition[01]\.bus_req_")
+
 # yosys flattens with a dot, whatever nextpnr uses for its own hierarchy
 DELIMITER = "."
 
@@ -158,6 +163,7 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
     skipped = collections.Counter()
     loose = set(loose)
     unconnected = 0
+    shared = 0
     for name, kind in cells:
         path = path_of(name, placement)
         if kind not in FABRIC_TYPES:
@@ -170,6 +176,8 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
         matched[path] += 1
         if name in loose:
             unconnected += 1
+        elif SHARED.match(name):
+            shared += 1
         else:
             region_of[name] = region_by_path[path]
 
@@ -196,7 +204,8 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
     faults += [f"region {region} has no cell" for region, group in members.items() if not group]
     if faults:
         raise FloorplanError("; ".join(faults))
-    counts = {"matched": matched, "skipped": skipped, "adopted": adopted, "freed": freed, "unconnected": unconnected}
+    counts = {"matched": matched, "skipped": skipped, "adopted": adopted, "freed": freed, "unconnected": unconnected,
+              "shared": shared}
     return members, counts
 
 
@@ -233,6 +242,7 @@ def report(members, counts, capacity, placement=PLACEMENT, regions=REGIONS):
     print(f"floorplan: {counts['adopted']} cells joined the region of their slice")
     print(f"floorplan: {counts['freed']} cells left free because their slice spans two regions, "
           f"{counts['unconnected']} because they have no connection")
+    print(f"floorplan: {counts['shared']} register request decode cells left free")
     needed = demand(members)
     print("floorplan: region  type          cells  sites   fill")
     for region in regions:

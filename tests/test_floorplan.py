@@ -151,6 +151,22 @@ def test_every_path_lands_in_its_region():
     assert counts["matched"]["partition0"] == 2 and not counts["skipped"]
 
 
+def test_request_decode_stays_free():
+    cells = cell_names(["partition0.a", "partition1.bus_req_LUT4_D_2", "partition1.bus_request_copy",
+                        "partition1.b", "host.c", "timer.d"])
+    members, counts = assign(cells)
+    assert [name for name, _ in members["right"]] == ["partition1.bus_request_copy", "partition1.b"]
+    assert counts["shared"] == 1 and counts["matched"]["partition1"] == 3
+
+
+def test_check_ignores_request_decode():
+    netlist = placed_netlist({"partition0.a": "X10/Y50/SLICEA", "partition1.bus_req_LUT4_D": "X30/Y50/SLICEA",
+                              "partition1.b": "X70/Y50/SLICEA", "host.d": "X60/Y5/SLICEA",
+                              "timer.e": "X61/Y10/SLICEB"})
+    placed, displaced, faults = floorplan.check_placement(netlist, BASE_PLACEMENT, BASE_REGIONS)
+    assert faults == [] and displaced == [] and placed["right"] == 1
+
+
 def test_renamed_instance_fails():
     cells = cell_names(["partition0.cache.a", "part1.cache.b", "host.c", "timer.d"])
     with pytest.raises(floorplan.FloorplanError, match="instance path partition1 matched no cell"):

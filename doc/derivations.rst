@@ -470,6 +470,105 @@ epoch returns to a value only after at least 65,536 lost messages, 65,536 x
 256 ns = 16.8 ms of the feed at line rate. Outside a transmit reset held
 by the host, the delta queue holds a delta for at most about 70 us.
 
+Update clock and age
+--------------------
+
+A stamp of the time base cannot give the age. The time base wraps every
+2^32 x 8 ns = 34.36 s, and the 30 bits that the record has free would wrap
+every 8.59 s as ticks. A series untouched for a multiple of the wrap would
+then show a small age. The stored time must come from a count that does not
+wrap between core resets, in a unit coarse enough for 30 bits to cover a
+trading day, and the 16-bit age must saturate rather than wrap.
+
+=============== ========== ==================== ====================
+Unit            Unit time  Range of ``U``       Range of the age
+                           (2^30 units)         (65,535 units)
+=============== ========== ==================== ====================
+2^10 ticks      8.192 us   8,796 s, 2.44 h      0.537 s
+2^12 ticks      32.768 us  35,184 s, 9.77 h     2.147 s
+2^14 ticks      131.072 us 140,737 s, 39.1 h    8.590 s
+=============== ========== ==================== ====================
+
+The specification takes 2^12 ticks, the finest of these units whose range
+covers a regular session of 6.5 hours with room to spare. ``U`` starts at 1
+and reaches 2^30 - 1 after 2^30 - 2 increments, 9.77 hours after the core
+leaves reset. That leaves the one limit of the scheme, a core reset at
+least every 9.77 hours. A coarser unit would stretch the limit at the cost
+of the age's resolution.
+
+``U`` advances at every change of time base bit 12, which comes every 4,096
+ticks. The synchronizer into ``clk_core`` delays each change by two or
+three core cycles, far less than the 32.768 us between changes, so none is
+lost. Let ``V`` be the time base value whose changes ``U`` has counted when
+a slot takes it. ``V`` trails the time base by the synchronizer delay
+alone, so it lies after the arrival time of the operation, which is taken
+at the frame's SFD at least 74 bytes (592 ns) before the message is
+released, and before the departure time of its delta. Between two slots ``j`` and ``k``
+of one series, ``U`` has advanced by the multiples of 4,096 that lie above
+``V_j`` and up to ``V_k``:
+
+    ``u_k - u_j = floor(V_k / 4096) - floor(V_j / 4096)``
+
+With ``arrival_k <= V_k <= departure_k`` and the same for ``j``, this gives
+the bounds ``L`` and ``H`` of the Interface document. An interval of ``T``
+ticks between the slots holds ``floor(T / 4096)`` or ``ceil(T / 4096)``
+multiples, so the age is within one unit of the time between the slots.
+Within the stated load and with the default hold time, the time from an
+operation's arrival stamp to its slot is at most its frame up to the end of
+the message (12.1 us for the last of 46 messages), about 0.3 us to the
+slot, a refill behind a write-back burst (0.5 us) and the hold time
+(4.0 us), 16.9 us in all. The age therefore differs from the distance of
+the two arrival times by less than 1.6 units.
+
+The age can never be small for a quiet series for three reasons. ``U``
+never decreases and never wraps between core resets. Every stored value was
+taken from ``U`` since the last core reset, because the reset clears the
+directory, the victim buffer and the valid map, so no older record is read
+again. And the age saturates at 65,535 instead of wrapping, and is forced
+to 65,535 once ``U`` has reached 2^30 - 1, where ``u - t`` would stop
+growing. A series whose slots lie ``T`` ticks apart therefore shows at
+least ``floor(T / 4096)`` units, and 65,535 from 65,535 units (2.147 s) on.
+
+Size of the delta fields
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossed and locked flags, the age and ``U`` add logic to the cache unit
+and carry 18 more bits through the delta queue. The figures below are
+estimates (assumed) for one partition. ``U`` is a synchronizer, a change
+detect and a 30-bit saturating count. The age is a 30-bit subtraction with
+its saturation and a 16-bit result. The flags come from one magnitude and
+one equality compare of the two level-0 prices in the record to be written
+back, registered into the delta a cycle later, which adds 11.4 ns to the hit
+budget's 454 ns of margin.
+
+================================ ====== ==== ===
+Part                             CCU2C  LUT4 FF
+================================ ====== ==== ===
+update clock ``U``               15     12   34
+age                              15     40   16
+``updated`` in the write-back    0      30   0
+crossed and locked               16     14   2
+``UPDATE_CLOCK``, ``BOOK_CLOCK`` 0      45   30
+cache unit total                 46     141  82
+builder, 18 more delta bits      0      20   36
+================================ ====== ==== ===
+
+Each CCU2C takes two ``TRELLIS_COMB`` cells, so the cache unit grows by
+about 233 cells, 4.2 % of the 5,519 that it had at commit 34a2ea5 (Cache
+unit document), and the builder by about 20, 1.2 % of the 1,660 of
+``tx_port`` at commit 3182387 (Transmit port and host block document).
+Comparing in the compare cycle every price that the operation can leave at
+level 0 (the old level 0 or 1 of its side, or its own price) against the
+other side, five compares in all, would instead bring the cache unit to
+about 405 cells, 7.3 %. Both
+stay under a tenth. The 185-bit internal delta needs six 36-bit blocks per
+delta queue instead of five, so the image goes from 96 to 98 of the 208
+DP16KD.
+
+The SRAM traffic does not grow. A hit marks its way dirty at the decision
+whatever it does, and every operation that builds a delta already changed
+its record, apart from a repeated snapshot start on an open, empty record.
+
 Queue depths
 ------------
 

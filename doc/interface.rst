@@ -127,7 +127,7 @@ Host block (0x0000)
 Address Name          Type Meaning
 ======= ============= ==== ===================================================
 0x0000  ID            ro   0x4B4F4231
-0x0001  VERSION       ro   0x00010000
+0x0001  VERSION       ro   0x00020000
 0x0002  RESET_CONTROL rw   bits 3:0 hold receive domains 0A, 0B, 1A, 1B in
                            reset, bit 4 core, bit 5 SRAM, bit 6 transmit;
                            writing bit 7 resets the host domain for 16 cycles
@@ -215,6 +215,7 @@ Offset Name             Type Meaning
 ====== ================ ==== =================================================
 0x00   STATUS           ro   bits 7:0 live miss entries, bit 8 clearing after
                              reset
+0x01   UPDATE_CLOCK     ro   update clock ``U`` in bits 29:0
 0x08   HITS             ro   operations that hit
 0x09   MISSES           ro   misses allocated
 0x0A   PARKED           ro   operations parked, the missing operation included
@@ -283,7 +284,9 @@ Offset Name             Type Meaning
                              series
 0x01   BOOK_STATUS      ro   bit 0 busy, bit 1 done, bit 2 stale
 0x02   BOOK_SPARE_LO    ro   spare field S[31:0]
-0x03   BOOK_SPARE_HI    ro   spare field S[63:32]
+0x03   BOOK_SPARE_HI    ro   spare field S[63:32], so bit 0 ``snap_open``,
+                             bit 1 ``fresh`` and bits 31:2 ``updated``
+0x04   BOOK_CLOCK       ro   ``U`` of the book read's slot in bits 29:0
 0x10+w BOOK_WORD[w]     ro   bits 31:0 of record word w, w from 0 to 15
 ====== ================ ==== =================================================
 
@@ -308,8 +311,42 @@ back the series of the last accepted read, and a core reset clears it with
 they are, and they are not defined before the first copy after
 configuration.
 
+``BOOK_CLOCK`` is loaded at the copy with the spare and word registers and
+keeps its value across a core reset in the same way. The series had its
+last delta ``BOOK_CLOCK - updated`` units of 32.768 us before the read's
+slot, without the 16-bit limit of the delta's age. ``updated`` zero means
+that the series has built no delta since the core reset. When
+``BOOK_CLOCK`` reads 2^30 - 1, ``U`` had reached its limit and the
+difference is only a lower bound. The crossed and locked state of the book follows from the
+valid bits and level 0 of the words.
+
 ``RESET_CONTROL`` bits 6:0 read back as written and bit 7 reads as zero,
 until a host domain reset clears the register.
+
+Delta fields at the consumer port
+---------------------------------
+
+The crossed and locked flags of every delta follow from the book rules of
+the specification, so a reference model predicts them exactly. The age
+depends on when each operation reaches its slot, which the ports do not
+show. Its slot lies after the operation's arrival time and before the
+departure time of its delta, and this gives the rule that holds at the
+ports.
+
+Take a series delta ``k`` whose series had an earlier delta ``j`` since the
+last status delta with reason core reset on the port. Times are in ticks,
+counted without wrapping, and ``departure`` is that of the frame that
+carried the delta with a good frame check sequence. With
+
+    ``L = floor(arrival_k / 4096) - floor(departure_j / 4096)``
+
+    ``H = floor(departure_k / 4096) - floor(arrival_j / 4096)``
+
+the age of ``k`` satisfies ``min(L, 65,535) <= age <= min(H, 65,535)``.
+The first delta of a series after the status delta with reason core reset
+carries age 65,535. These rules hold while ``U`` is below 2^30 - 1, which
+covers the first 9.77 hours after a core reset. When both deltas left the
+port within 32.768 us of their arrival, ``H - L`` is at most 2.
 
 Requests that meet
 ------------------
@@ -463,7 +500,8 @@ The first access after each reset sees the following.
        zero. Line ``STATUS`` bits 0 and 1, and arbiter ``STATUS`` bits 2 and
        3, are set within 8 core cycles for an enabled line whose clock runs.
        A write of ``BOOK_SERIES`` is accepted, and its read waits for the
-       clear to end.
+       clear to end. ``UPDATE_CLOCK`` reads 1, or 2 when bit 12 of the time
+       base has changed since the reset ended.
      - resets (``EPOCH`` of both partitions); ``tb_host_unit`` core reset
        sweep; ``tb_arbiter``, ``tb_rx_line`` and ``tb_tx_port`` (register
        read in the first cycle); ``tb_cache_unit`` (operation taken in the
@@ -754,6 +792,64 @@ Consumer port
      - The frame may carry a mix of old and new values, within one field as
        well, and an IPv4 header checksum that matches neither, so the
        consumer may drop it. Later frames carry the new values.
+     - none
+
+Delta fields
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Requests
+     - Outcome
+     - Covered by
+   * - two operations of one series back to back, one slot (6 core
+       cycles) apart
+     - The second reads the record that the first wrote back, ``updated``
+       included, so its age counts from the first's ``U``. It is 0, or 1
+       when ``U`` advanced between the two slots.
+     - none
+   * - a slot at the edge where ``U`` advances
+     - The slot takes ``U`` before or after the increment, and that choice
+       is free. Its age and the value it stores in ``updated`` come from
+       the same ``U``, so the ages of consecutive deltas of a series add up
+       to the distance of their slots in units.
+     - none
+   * - operations parked on a refill
+     - Each takes ``U`` at its replay. The missing operation's age includes
+       the refill, and each later one counts from the last delta of the
+       series before it, which may be that of a replay ahead of it.
+     - none
+   * - a series refilled from the victim buffer or the SRAM
+     - ``updated`` comes with the record, from the youngest buffer entry of
+       the series when there is one. The age counts from the last delta of
+       the series before its eviction.
+     - none
+   * - a book read and an update of one series
+     - The read copies ``updated`` as the last operation ahead of it that
+       built a delta left it. ``BOOK_CLOCK`` is the ``U`` of the read's own
+       slot and never less than that ``updated``. An update behind the read
+       changes neither.
+     - none
+   * - a core reset with records in the cache, the victim buffer and the
+       SRAM
+     - ``U`` starts again from 1 and every series refills as an empty record
+       with ``updated`` zero, so the first delta of every series carries age
+       65,535 whatever the SRAM holds. The book buffer keeps its last copy
+       and ``BOOK_CLOCK`` with it.
+     - none
+   * - a confirmed gap between two deltas of one series
+     - The age counts across the gap. The crossed and locked flags follow
+       the book whether it is stale or not.
+     - none
+   * - a transmit reset with deltas queued
+     - The resent deltas keep their flags and age, and only their departure
+       changes. The time base and ``U`` run on through the reset.
+     - none
+   * - ``U`` reaching 2^30 - 1
+     - ``UPDATE_CLOCK`` stays at 2^30 - 1, and every series delta carries
+       age 65,535 until the next core reset.
      - none
 
 Register writes

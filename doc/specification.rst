@@ -133,12 +133,34 @@ Time base
 
 The time base is a 32-bit count of ``clk_tx`` cycles (8 ns). It is
 distributed Gray-coded and synchronized into each domain that stamps with
-it. All timestamps in deltas and registers are in these 8 ns ticks.
+it. Timestamps in deltas and registers are in these 8 ns ticks, and the
+age of a delta is in units of 4,096 ticks.
 
 The time base has no reset, because a jump back to zero would be a
 multi-bit step of its Gray code. It counts from configuration, stops while
 ``clk_tx`` stops and wraps every 2^32 ticks (34.4 s), so timestamps are
 compared modulo 2^32 and carry no absolute meaning.
+
+Update clock
+~~~~~~~~~~~~
+
+The age of a delta is measured with the update clock ``U``, a 30-bit count
+of units of 4,096 ticks (32.768 us) held in the core domain. ``U`` is 1 when the
+core leaves reset and advances by one at every later change of bit 12 of the
+time base, as seen in ``clk_core`` through a synchronizer. It stops at
+2^30 - 1 and never wraps. The host reads it as ``UPDATE_CLOCK``.
+
+``U`` reaches 2^30 - 1 about 9.77 hours after the core leaves reset, and
+from then on every series delta carries the largest age. The core must
+therefore be reset at least once in every 9.77 hours of operation, for
+example before each trading session. The Derivations document gives the
+range.
+
+``U`` follows the time base, so it stops when ``clk_tx`` stops and the stop
+does not count as age. ``clk_tx`` stops only with PLL A, and PLL A out of
+lock holds the core in reset, so no delta is built while the time base
+stands and ``U`` starts again from 1 when the core leaves reset. A transmit
+reset does not stop the time base, and ``U`` runs on through it.
 
 Record
 ------
@@ -158,8 +180,8 @@ S[15:12] ask_valid   valid bit of ask levels 0 to 3
 S[31:16] snap_epoch  epoch of the open or last completed snapshot
 S[32]    snap_open   a snapshot start has been seen and no end yet
 S[33]    fresh       the last snapshot completed under ``snap_epoch``
-S[47:34] --          reserved, zero
-S[63:48] updated     reserved for a last-update time, zero in this release
+S[63:34] updated     ``U`` of the last operation of the series that built a
+                     delta, zero when none has since the core reset
 ======== =========== ====================================================
 
 Valid levels of a side are contiguous from level 0. Bids are kept in
@@ -177,9 +199,8 @@ Words    Bits 35:32 hold  Fields
 2        S[11:8]          bid_valid
 3        S[15:12]         ask_valid
 4 to 7   S[31:16]         snap_epoch
-8        S[35:32]         snap_open, fresh and two reserved bits
-9 to 11  S[47:36]         reserved
-12 to 15 S[63:48]         updated
+8        S[35:32]         snap_open, fresh and updated[1:0]
+9 to 15  S[63:36]         updated[29:2]
 ======== ================ ===================================================
 
 The price and quantity words of an invalid level are not defined, apart
@@ -187,13 +208,9 @@ from those of a record that was never written, and a reader masks them with
 the valid bits. Word ``w`` of series ``s`` is held in the SRAM at address
 ``{s, w}`` (20 bits).
 
-The 16-bit ``updated`` field and the 14 reserved bits S[47:34] are the
-room that the record keeps for the later release. That release stores a
-last-update time in ``updated``, in a unit it fixes, and derives the 16-bit
-per-series age of the delta from it. The crossed-book and locked-book flags
-of that release need no room in the record, because they follow from level
-0 of both sides after the operation. This release writes all of these bits
-as zero.
+The spare field has no bit left. The crossed-book and locked-book flags of
+a delta need no room in the record, because they follow from level 0 of
+both sides.
 
 Operation
 ---------
@@ -253,8 +270,8 @@ snapshot end   If ``snap_open`` is set and ``snap_epoch`` equals the
                operation's epoch, ``fresh`` is set and a ``snapshot
                complete`` delta is sent with the stale flag clear. In every
                case ``snap_open`` is cleared.
-read           Nothing changes. The record and its stale state are copied to
-               the host book buffer in the same slot.
+read           Nothing changes. The record, its stale state and the ``U`` of
+               the slot are copied to the host book buffer in the same slot.
 ============== ==============================================================
 
 The level of a delta is the level at which the change took place. When it
@@ -286,6 +303,13 @@ series stays stale until the snapshot completes. A snapshot end that only
 clears ``snap_open`` changes the record but builds no delta. Every
 operation that changes the record marks its way dirty. A read never does.
 
+Each operation takes one value of ``U`` in its slot, when the update
+handles it, which for a parked operation is its replay. An operation
+that builds a delta measures the delta's age from that value and writes it
+into ``updated``, so its record is written back even when nothing else in
+it changes. An operation that builds no delta, a read included, leaves
+``updated`` as it is.
+
 Delta
 -----
 
@@ -299,9 +323,9 @@ Bytes  Field      Meaning
 6      op         1 insert, 2 change, 3 delete, 4 clear, 5 snapshot start,
                   6 snapshot complete, 7 partition status
 7      flags      bit 0 side, bits 2:1 level, bit 3 stale, bit 4 crossed
-                  book (zero in this release), bit 5 locked book (zero in
-                  this release), bits 7:6 zero. For a status delta bits 2:1
-                  give the reason: 0 confirmed gap, 1 core reset.
+                  book, bit 5 locked book, bits 7:6 zero. For a status
+                  delta bits 2:1 give the reason: 0 confirmed gap, 1 core
+                  reset.
 8-11   price      price of the level after the change (removed price for
                   delete, zero for clear, snapshot and status)
 12-15  qty        quantity of the level after the change
@@ -309,7 +333,8 @@ Bytes  Field      Meaning
 20-23  departure  time base value when the delta's first byte leaves
 24-27  dseq       delta sequence number of the port, one more for every
                   delta sent, status deltas included
-28-29  age        reserved for a per-series age, zero in this release
+28-29  age        time since the previous delta of the series, in units
+                  of 4,096 ticks, at most 65,535
 30-31  epoch      epoch under which the delta was built
 ====== ========== ===========================================================
 
@@ -317,16 +342,90 @@ The stale flag is set when the series was stale after the operation, or when
 the delta's epoch differs from the partition's epoch at the moment the
 delta is sent.
 
-Internally the cache unit hands the builder a 167-bit delta of series,
-seq, op (3 bits), side, level, stale, price, qty, arrival and epoch, in
-that order from the most significant bit.
+Internally the cache unit hands the builder a 185-bit delta of series,
+seq, op (3 bits), side, level, stale, crossed, locked, price, qty, arrival,
+age and epoch, in that order from the most significant bit.
 
 A partition status delta carries series 0xFFFF, seq 0, op 7, side 0, its
-reason in bits 2:1, the stale flag set, zero price, quantity, arrival and
-age, and the partition's epoch at the moment it is sent. When a core reset
-and an epoch change are both due, the reason is core reset. Departure is
-the time base value when the delta's first byte is at the transmit pins,
-within 4 ticks.
+reason in bits 2:1, the stale flag set, the crossed and locked flags clear,
+zero price, quantity, arrival and age, and the partition's epoch at the
+moment it is sent. When a core reset and an epoch change are both due, the
+reason is core reset. Departure is the time base value when the delta's
+first byte is at the transmit pins, within 4 ticks.
+
+Crossed and locked flags
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flags describe the book of the series after the operation. The book is
+crossed when bid level 0 and ask level 0 are both valid and the bid price is
+above the ask price, and locked when both are valid and the two prices are
+equal. Prices compare as unsigned 32-bit numbers, as in the book rules. At
+most one of the two flags is set.
+
+====================== =====================================================
+Delta                  Crossed and locked
+====================== =====================================================
+insert, change, delete from the book after the operation
+clear, snapshot start  both clear, because no level is valid after the
+                       operation
+snapshot complete      from the book as the snapshot left it
+partition status       both clear
+====================== =====================================================
+
+The flags do not depend on the stale state. A delta of a stale series
+carries the flags of its book, and so does a delta that leaves stale
+because the epoch changed while it was queued. The stale flag says whether
+that book can be trusted. A host book read has no flags of its own, and the
+host finds them from the valid bits and level 0 of the record words.
+
+Age
+~~~
+
+The age of a series delta is the time from the slot of the previous delta
+of its series to its own slot, in units of ``U``. With ``u`` the ``U`` of
+the operation's slot and ``t`` the ``updated`` field as read, it is given
+by the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Delta
+     - Age
+   * - series delta after an earlier delta of the series since the core
+       reset, ``U`` below 2^30 - 1
+     - ``min(u - t, 65,535)``
+   * - first delta of a series since the core reset
+     - 65,535
+   * - series delta once ``U`` has reached 2^30 - 1
+     - 65,535
+   * - partition status delta
+     - 0
+
+The previous delta is that of the last operation of the series that built
+one, whatever its kind and its epoch. A series whose previous delta was
+built under another epoch still reports the time since that delta, and the
+stale flag says whether the book can be trusted. Note that a message that
+builds no delta, such as a new level below the top four, leaves the age
+running.
+
+``updated`` travels in the record words, so it moves with the record
+between the level cache, the victim buffer and the SRAM. A series that was
+spilled and refilled, from the SRAM or from the victim buffer, measures its
+age from its last delta before the eviction. A refill of a series never
+written back since the core reset is an empty record with ``updated`` zero.
+
+A core reset starts ``U`` again from 1 and abandons every record, so
+``updated`` always holds a value of ``U`` taken since the last core reset
+and never exceeds ``u``. Because ``U`` does not wrap, a quiet series never
+shows a small age. A series that built no delta for 65,535 units (2.15 s)
+or longer gives its next delta the age 65,535, however long it was quiet.
+
+The age counts from slot to slot, not from arrival to arrival, so a wait
+between an operation's arrival and its slot, such as a refill, moves it. A
+delta resent after a transmit reset keeps its age. The Interface document
+gives the bound that holds at the ports, and the Derivations document its
+arithmetic.
 
 Transmit frames
 ---------------
@@ -547,10 +646,10 @@ Domain       Reset of that domain alone
 rx_clk[i]    the MAC restarts at the next start of frame, the line FIFO is
              cleared from both sides and the line is down meanwhile
 clk_core     arbiters, decoders, directories, caches, valid maps, delta queues
-             and core-side FIFOs clear; every book becomes stale; each
-             transmit MAC sends a status delta with reason core reset; a
-             book read in flight is dropped and the book buffer keeps its
-             last copy
+             and core-side FIFOs clear; every book becomes stale; ``U``
+             starts again from 1; each transmit MAC sends a status delta
+             with reason core reset; a book read in flight is dropped and
+             the book buffer keeps its last copy
 clk_sram     no record is lost: the spill engine reissues every outstanding
              request in order with the next generation and drops completions
              of the old one

@@ -55,14 +55,15 @@ Step                                            Time
 =============================================== ==========
 release after the 32nd byte and CRC check, line 80 ns
 FIFO crossing into the core (assumed)
-arbiter to builder, 21 core cycles              240 ns
+arbiter to builder, 22 core cycles, one of them 251 ns
+for the crossed and locked flags
 delta queue crossing into ``clk_tx`` (assumed)  70 ns
 preamble, headers and the delta on the wire     656 ns
 (8 + 42 + 32 bytes)
-total                                           1,046 ns
+total                                           1,057 ns
 =============================================== ==========
 
-That leaves 454 ns against 1.5 us. The frame check sequence of the delta's
+That leaves 443 ns against 1.5 us. The frame check sequence of the delta's
 frame follows 32 ns later.
 
 Miss latency
@@ -88,7 +89,7 @@ total                                           347 ns
 So a miss adds about 0.35 us and the miss limit is 1.5 + 0.35 = 1.85 us.
 Refill reads go ahead of write-backs but do not interrupt a write-back
 burst, so a refill may first wait for one burst of 16 words, 152 ns at
-105 M words/s. A miss then takes 1,046 + 347 + 152 = 1,545 ns, inside the
+105 M words/s. A miss then takes 1,057 + 347 + 152 = 1,556 ns, inside the
 limit. Refills never queue behind each other, because one takes 152 ns of
 SRAM time and misses are at least 256 ns apart.
 
@@ -538,8 +539,10 @@ estimates (assumed) for one partition. ``U`` is a synchronizer, a change
 detect and a 30-bit saturating count. The age is a 30-bit subtraction with
 its saturation and a 16-bit result. The flags come from one magnitude and
 one equality compare of the two level-0 prices in the record to be written
-back, registered into the delta a cycle later, which adds 11.4 ns to the hit
-budget's 454 ns of margin.
+back, registered into the delta a cycle later. That cycle is the 22nd of
+the hit budget and takes 11.4 ns of its margin. The delta must be offered
+to the builder only with its flags, a cycle after the commit, or it leaves
+with the flags of the delta before it.
 
 ================================ ====== ==== ===
 Part                             CCU2C  LUT4 FF
@@ -560,10 +563,13 @@ unit document), and the builder by about 20, 1.2 % of the 1,660 of
 Comparing in the compare cycle every price that the operation can leave at
 level 0 (the old level 0 or 1 of its side, or its own price) against the
 other side, five compares in all, would instead bring the cache unit to
-about 405 cells, 7.3 %. Both
-stay under a tenth. The 185-bit internal delta needs six 36-bit blocks per
-delta queue instead of five, so the image goes from 96 to 98 of the 208
-DP16KD.
+about 405 cells, 7.3 %. Both stay under a tenth in logic.
+
+The builder grows more in block RAM. The 185-bit internal delta is wider
+than the 180 bits of five 36-bit blocks, so each delta queue needs a sixth
+block, a fifth more than it has. The two builders then take the 12 blocks
+that the unit table of the requirements gives them, and the image goes
+from 96 to 98 of the 208 DP16KD.
 
 The SRAM traffic does not grow. A hit marks its way dirty at the decision
 whatever it does, and every operation that builds a delta already changed
@@ -622,7 +628,7 @@ the victim buffer                                   end late in a frame and
                                                     records are freed whole
 spacing of misses in a run      every 267 ns        every 256 ns inside a
                                                     frame, 267.5 ns on average
-hit budget                      about 1.05 us       1.046 us
+hit budget                      about 1.05 us       1.057 us
 status delta after confirmation about 1 us          1.09 us at worst
 core cycles per message         22.4                22.4 before framing, 23.4
                                                     at the real peak

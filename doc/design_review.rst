@@ -8,7 +8,10 @@ Rows D1 to D11 came from working the plan's rates, buffers, crossings and
 pins through. Rows S1 to S6 came from a second reading of the plan, rows M1
 and M2 from the protocol models, rows P1 to P7 from the full-size
 place-and-route runs and their review, and rows I1 and I2 from a reading of
-the interface against the RTL. A test
+the interface against the RTL. Rows R1 to R18 came from a review of the
+crossed-book and locked-book flags and the per-series age before their RTL
+was written. Their tests are written with that RTL, and a row says so where
+its test does not exist yet. A test
 shows the result of ``make ci`` and ``make model`` at the commit named in
 the README.
 
@@ -291,3 +294,210 @@ the README.
        them.
      - model unit tests (passed), resets (passed; it reads the book
        registers after a final core reset)
+   * - R1
+     - The rule at the ports took ``j`` as any earlier delta of the series.
+       Series X has deltas at arrival times 0, 1 s and 1.001 s. The third
+       correctly carries 30 or 31 (1 ms), but with ``j`` the first delta
+       ``L`` is 30,548, so a checker written from the rule fails a correct
+       design.
+     - medium
+     - ``j`` is the previous delta of the series on the port, and times
+       are unwrapped from the last status delta with reason core reset
+       (Interface, Delta fields at the consumer port).
+     - age bound in the top-level checker on every series delta, and a
+       checker unit test with deltas 1 s and 1 ms apart (both to be
+       written)
+   * - R2
+     - ``U`` was to count changes of bit 12 of the time base, which each
+       partition receives both binary (``time_now``) and Gray-coded
+       (``time_gray``). Gray bit 12 is binary bits 12 and 13 combined by
+       exclusive or and changes only every 8,192 ticks. A ``U`` built on it
+       gives two updates 1 ms apart an age of 15 or 16 instead of 30 or 31.
+     - medium
+     - The specification names binary bit 12 (``time_now[12]``) and warns
+       against the Gray bit.
+     - ``tb_cache_unit`` with a driven time base, every age checked
+       against the slot times, and a top-level case with a series updated
+       again 200 us after its last delta under the bound of R1 (to be
+       written)
+   * - R3
+     - The synchronizer of bit 12 is a new crossing from ``clk_tx`` into
+       ``clk_core`` in each partition, fed from the time base in the host
+       strip. Every crossing must be listed, synchronized and bounded in
+       the routed delays, and the change named none.
+     - low
+     - The specification names the bit and a two-stage synchronizer. The
+       crossing table of the clock and reset plan gains the row with the
+       RTL. ``scripts/report_pnr.py`` bounds the path as part of the
+       ``clk_tx`` to ``clk_core`` pair.
+     - release place-and-route run (to be run with the RTL)
+   * - R4
+     - A synchronizer and change detector cleared by the core reset hold
+       bit 12 at zero. When the core leaves reset with bit 12 set, half of
+       the time, the first synchronized sample looks like a change and
+       ``UPDATE_CLOCK`` reads 2 at once.
+     - low
+     - The specification keeps the synchronizer out of the core reset and
+       has the detector follow it during the reset. The first access row
+       of the interface allows 2 only for a change in the last three core
+       cycles of the reset or after it.
+     - resets, reading ``UPDATE_CLOCK`` of both partitions in the first
+       access after core resets released with bit 12 set and clear (to be
+       written)
+   * - R5
+     - Registering the flags a cycle after the commit puts 22 core cycles
+       between the arbiter and the builder. The change added the 11.4 ns
+       to the margin instead of the budget and left the hit budget at
+       1.046 us. A delta offered at the commit, before its flags are
+       registered, leaves with the flags of the delta before it.
+     - low
+     - Hit budget 1,057 ns (443 ns of margin) and a miss 1,556 ns in the
+       Derivations and the Performance table. The delta is offered to the
+       builder only with its flags.
+     - latency (passed at the release, to be run again with the RTL);
+       ``tb_level`` checking the flags of every delta with ``delta_ready``
+       held high (to be written)
+   * - R6
+     - A partition running more than 9.77 hours after its last core reset,
+       for example through a session and the evening after it, sends age
+       65,535 on every delta from then on. Only a core reset restores the
+       age, and it makes every book stale until its next snapshot.
+     - low
+     - None. The specification states the limit and the reset that it
+       needs. A unit of 2^14 ticks would stretch it to 39.1 hours at a
+       resolution of 131 us.
+     - a unit testbench that starts ``U`` near its limit through a
+       simulation parameter (to be written). Not reachable at the top
+       level.
+   * - R7
+     - The specification said that the time base has no reset and counts
+       from configuration, and the change relies on it for ``U`` and for
+       the unwrapped times at the ports. ``kob_top`` holds the time base at
+       zero during the board reset and while PLL A is out of lock, so after
+       a loss of lock the arrival and departure times start again from
+       zero.
+     - low
+     - The specification states the restart and its Gray step in the
+       receive and host domains. Both sources hold the core in reset, so
+       ``U`` restarts with it and the rule at the ports counts from the
+       status delta with reason core reset that follows.
+     - none. The checker takes the time base offset afresh after each
+       board reset, but no case has a second board reset or a loss of PLL
+       A lock.
+   * - R8
+     - Series X builds a delta at ``U`` = 40 and is evicted dirty. Touched
+       at 45 while its copy waits in the victim buffer, it refills from
+       the youngest entry, and touched at 90 after the write-back, from
+       the SRAM. ``updated`` lies in bits 35:32 of words 8 to 15, which the
+       victim buffer, the write data FIFO, the SRAM (``bw_n[3]`` covers
+       ``dq[35:27]``) and the read data pairs carry whole, so the ages are
+       5 and 50.
+     - none
+     - None needed. A series evicted dirty twice refills from the younger
+       copy, which holds the later ``updated``.
+     - ``tb_cache_unit`` evict_touch and twice_evicted with every age
+       checked against the slot's ``U``, and evict_touch and cache_thrash
+       under the bound of R1 (to be written)
+   * - R9
+     - X misses at ``U`` = 100 with the missing update, a book read and a
+       second update parked, and its refill lands as ``U`` becomes 101.
+       The replays run in arrival order, one per slot, each reading what
+       the one before wrote. The first update counts from the last delta
+       of X before the miss to 101, the read copies ``updated`` 101 with
+       ``BOOK_CLOCK`` 101, and the second update shows 0.
+     - none
+     - None needed.
+     - ``tb_cache_unit`` park_full and fill_window with every age checked
+       (to be written)
+   * - R10
+     - Two updates of X one slot apart show 0, or 1 when ``U`` advances
+       between the slots. A design that took ``U`` for the age at the
+       decode and for ``updated`` at the commit would, with the commit
+       held by a full delta output register across an advance, give ages
+       that do not add up to the distance of the slots.
+     - none
+     - None needed. The specification takes one ``U`` per slot for both.
+     - ``tb_level`` with ``U`` advanced at each cycle of a slot and
+       ``delta_ready`` at 15 %, checking that the ages of each series add
+       up (to be written)
+   * - R11
+     - A snapshot start on an open, empty record of its own epoch sends
+       its delta and leaves the record as it was, so ``book_update`` clears
+       ``changed`` and the level cache skips the write. With ``updated``
+       the record does change, and a skipped write would let the next
+       delta count from the earlier snapshot start.
+     - none
+     - None to the rule, which writes back every operation that builds a
+       delta. ``changed`` must include ``updated``. The way is dirty
+       already, because a hit marks it at the decision.
+     - ``tb_level`` snapshot with two snapshot starts of one epoch a unit
+       apart and an insert after them (to be written)
+   * - R12
+     - Binary bit 12 changes at every multiple of 4,096 ticks, the wrap
+       from 2^32 - 1 to 0 included, so the wrap counts once. A registered
+       bit that holds for 32.768 us is neither missed nor counted twice by
+       a two-stage synchronizer at 87.5 MHz.
+     - none
+     - None needed.
+     - ``tb_cache_unit`` with the driven time base started 20 units below
+       the wrap (to be written)
+   * - R13
+     - Each reset in mid-traffic. A core reset restarts ``U`` at 1 while the
+       SRAM holds records with far larger ``updated``. None is read again,
+       because the reset clears the directory, the victim buffer and the
+       valid map, and a write that ends at the pads after the reset lands
+       in a series whose valid map bit is clear. An SRAM reset reissues
+       the same words. A receive reset does not touch ``U``. After a
+       transmit reset the resent deltas keep their age, and ``U`` and the
+       time base run on.
+     - none
+     - None needed.
+     - resets under the bound of R1, with the first delta of every series
+       after the core reset at 65,535 (to be written)
+   * - R14
+     - A delete of bid level 0 moves bid level 1 up. With ask level 0 at
+       100 and bid levels 101 and 100, the book after the delete is
+       locked, where a compare of the old level 0 would call it crossed.
+     - none
+     - None needed. The flags come from the record to be written back,
+       which holds the new level 0 of both sides. Clear and snapshot start
+       leave no level valid, and a snapshot complete takes the book that
+       the snapshot built.
+     - ``tb_level`` flags of every kind against its behavioural model, and
+       the reference model's flags checked in every top-level case (to be
+       written)
+   * - R15
+     - A book read of X behind an update of X copies the record with the
+       update's ``updated``, and ``BOOK_CLOCK`` is the read's own ``U``,
+       so their difference is never negative. A core reset during the read
+       drops it and leaves both registers with the last copy.
+     - none
+     - None needed.
+     - book_reads reading ``BOOK_CLOCK`` and ``BOOK_SPARE_HI`` after each
+       read (to be written)
+   * - R16
+     - The delta grows from 167 to 185 bits, past the 180 of five 36-bit
+       blocks. The change counted the builder's growth in logic cells alone
+       (1.2 %), but each delta queue needs a sixth block RAM, a fifth more
+       than before.
+     - low
+     - Stated in the Derivations. The two builders then take the 12 blocks
+       of the requirements' unit table, and the image 98 of 208.
+     - ``scripts/check_bram.py`` and the block count in ``make synth``
+       (to be run with the RTL)
+   * - R17
+     - X builds a delta under epoch 4, a gap is confirmed, and X takes a new
+       level under epoch 5 while stale. Its delta carries the time since
+       the delta of epoch 4, the stale flag and the flags of its book.
+     - none
+     - None needed.
+     - snapshot_gap under the bound of R1, with the flags predicted by the
+       reference model (to be written)
+   * - R18
+     - ``updated`` changes only when an operation applies and builds a
+       delta, and moves with the record words. The protocol models hold a
+       record as one value that every applied update changes and a book
+       read does not, so they need no new state or rule.
+     - none
+     - None needed (Protocol models, Record fields of the second release).
+     - ``make model`` (passed at commit 98e1c2a, five configurations)

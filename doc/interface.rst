@@ -333,10 +333,11 @@ show. Its slot lies after the operation's arrival time and before the
 departure time of its delta, and this gives the rule that holds at the
 ports.
 
-Take a series delta ``k`` whose series had an earlier delta ``j`` since the
-last status delta with reason core reset on the port. Times are in ticks,
-counted without wrapping, and ``departure`` is that of the frame that
-carried the delta with a good frame check sequence. With
+Take a series delta ``k`` and the previous delta ``j`` of its series on
+the port, the last one before ``k``, both after the last status delta with
+reason core reset. Times are in ticks, counted without wrapping from that
+status delta on, and ``departure`` is that of the frame that carried the
+delta with a good frame check sequence. With
 
     ``L = floor(arrival_k / 4096) - floor(departure_j / 4096)``
 
@@ -501,7 +502,7 @@ The first access after each reset sees the following.
        3, are set within 8 core cycles for an enabled line whose clock runs.
        A write of ``BOOK_SERIES`` is accepted, and its read waits for the
        clear to end. ``UPDATE_CLOCK`` reads 1, or 2 when bit 12 of the time
-       base has changed since the reset ended.
+       base has changed since the last three core cycles of the reset.
      - resets (``EPOCH`` of both partitions); ``tb_host_unit`` core reset
        sweep; ``tb_arbiter``, ``tb_rx_line`` and ``tb_tx_port`` (register
        read in the first cycle); ``tb_cache_unit`` (operation taken in the

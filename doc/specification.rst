@@ -136,19 +136,31 @@ distributed Gray-coded and synchronized into each domain that stamps with
 it. Timestamps in deltas and registers are in these 8 ns ticks, and the
 age of a delta is in units of 4,096 ticks.
 
-The time base has no reset, because a jump back to zero would be a
-multi-bit step of its Gray code. It counts from configuration, stops while
-``clk_tx`` stops and wraps every 2^32 ticks (34.4 s), so timestamps are
-compared modulo 2^32 and carry no absolute meaning.
+The time base is held at zero during the board reset and while PLL A is
+out of lock, and nothing else resets it. Both of these hold the core in
+reset, so no delta is built across the restart. The receive and host domains
+are not reset with it and see the restart as a multi-bit step of its Gray
+code, so a ``TIME`` read at that moment can return a value that the time
+base never held. The time base stops while ``clk_tx`` stops and wraps every
+2^32 ticks (34.4 s), so timestamps are compared modulo 2^32 and carry no
+absolute meaning.
 
 Update clock
 ~~~~~~~~~~~~
 
 The age of a delta is measured with the update clock ``U``, a 30-bit count
-of units of 4,096 ticks (32.768 us) held in the core domain. ``U`` is 1 when the
-core leaves reset and advances by one at every later change of bit 12 of the
-time base, as seen in ``clk_core`` through a synchronizer. It stops at
-2^30 - 1 and never wraps. The host reads it as ``UPDATE_CLOCK``.
+of units of 4,096 ticks (32.768 us) that each partition holds in the core
+domain. ``U`` is 1 when the core leaves reset and advances by one at every
+later change of bit 12 of the binary time base (``time_now[12]``), as seen
+in ``clk_core`` through a two-stage synchronizer. It stops at 2^30 - 1 and
+never wraps. The host reads it as ``UPDATE_CLOCK``. Note that bit 12 of the
+Gray code changes only every 8,192 ticks and must not be used.
+
+The synchronizer is not cleared by the core reset, and the register that
+detects a change follows its output while the core is in reset, so the end
+of a reset never counts as a change. A change of the time base in the last
+three core cycles of the reset can still be counted after it. The two
+partitions may differ by one for a cycle at each change.
 
 ``U`` reaches 2^30 - 1 about 9.77 hours after the core leaves reset, and
 from then on every series delta carries the largest age. The core must
@@ -816,7 +828,7 @@ message rate of a partition before framing       3.91 M/s, 22.4 core cycles
 peak message rate of a partition (full 1,500-    3.74 M/s, 23.4 core cycles
 byte frames)                                     per message
 hit latency, last bit of the frame carrying the  at most 1.5 us (budget
-message at the receive pins to the last bit of   1.046 us from the message's
+message at the receive pins to the last bit of   1.057 us from the message's
 its delta at an idle consumer port               own last bit)
 miss latency, measured the same way              at most 1.85 us (the hit
                                                  limit plus one refill of

@@ -206,6 +206,45 @@ its clean-victim check is reached only by a planted fault. It writes the
 directory in the decision cycle and does not model the directory RAM latency.
 Slot lengths other than four cycles are not checked.
 
+Record fields of the second release
+-----------------------------------
+
+The second release keeps ``updated``, the ``U`` of the last operation of a
+series that built a delta, in bits 35:32 of record words 8 to 15, and takes
+the crossed and locked flags and the age of each delta from the record.
+Neither model is changed for it.
+
+A record in the models is one value that stands for all 16 words.
+``updated`` moves with those words between the level cache, the miss
+request, the victim buffer and the SRAM, so the ownership, newest-copy and
+order properties cover it as they cover the levels. It changes only when
+an operation is applied and builds a delta. Both models already change the
+record value at every applied update and leave it as it is for a book read,
+which never writes ``updated``. The pipeline model writes the record back
+in every slot that applies an operation, which is the rule of the
+specification. The record that the RTL skips writing when nothing in it
+changed must now count ``updated`` as a change, a point for the unit
+testbench rather than the models. The way of a repeated snapshot start,
+the one operation whose record now changes where it did not, is dirty
+already by decision 6.
+
+``U``, ``BOOK_CLOCK`` and the flags are not protocol state. ``U`` and
+``BOOK_CLOCK`` lie outside the record, and the flags are taken from the
+record to be written back and reach only the delta. The flag cycle after
+the commit does not move the record write, so decision 10 stands.
+
+``make model`` at commit 98e1c2a passed every configuration on two threads.
+
+================ ========== ======
+Configuration    States     Time
+================ ========== ======
+miss_resets      1,394,024  36 s
+miss_reads       3,102,915  68 s
+miss_victims     3,515,819  65 s
+pipeline_updates 77,165     2 s
+pipeline_epochs  1,456,818  27 s
+================ ========== ======
+
 Decisions
 ---------
 

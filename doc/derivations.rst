@@ -539,8 +539,8 @@ estimates (assumed) for one partition. ``U`` is a synchronizer, a change
 detect and a 30-bit saturating count. The age is a 30-bit subtraction with
 its saturation and a 16-bit result. The flags come from one magnitude and
 one equality compare of the two level-0 prices in the record to be written
-back, registered into the delta a cycle later. That cycle is the 22nd of
-the hit budget and takes 11.4 ns of its margin. The delta must be offered
+back, registered into the delta a cycle later. That cycle is counted in
+the 22 core cycles of Hit latency and takes 11.4 ns of its margin. The delta must be offered
 to the builder only with its flags, a cycle after the commit, or it leaves
 with the flags of the delta before it.
 

@@ -88,6 +88,20 @@ step unit_verilator_dirty_run clean_close "$out/unit_verilator/tb_verilator" +se
 step unit_verilator_copies clean_close "$out/unit_verilator/tb_verilator" +seed=5 +misses=2000 \
     +gap=0 +steady=1 +dirty=25 +fill_stall=0 +resets=0 +core_resets=0 +coverage=0 +pool=24 +repeat=100
 
+# engine alone against a behavioural SRAM side with random handshakes, a small pool of series so
+# that most misses find their series in the buffer, SRAM resets that keep or drop old transfers and
+# core resets, the refills, the SRAM contents and the counters checked exactly
+step build_stress_icarus iverilog -g2012 -o "$out/stress_icarus" -s tb_spill_stress tb/unit/spill/tb_spill_stress.v $engine_rtl
+step build_stress_verilator verilator --binary --timing -j 2 -Wno-lint -Wno-style --top-module tb_spill_stress \
+    -Mdir "$out/stress_verilator" -o tb_verilator tb/unit/spill/tb_spill_stress.v $engine_rtl
+step stress_icarus_seed3 clean_close vvp -n "$out/stress_icarus" +seed=3 +misses=1500 +coverage=1
+step stress_verilator_seed3 clean_close "$out/stress_verilator/tb_verilator" +seed=3 +misses=4000 +coverage=1
+step stress_verilator_seed7 clean_close "$out/stress_verilator/tb_verilator" +seed=7 +misses=4000 +coverage=1
+step stress_verilator_resets clean_close "$out/stress_verilator/tb_verilator" +seed=11 +misses=4000 +clears=16 \
+    +keep=60 +core_resets=2 +pool=40 +capacity=8 +done_delay=100
+step stress_verilator_fast clean_close "$out/stress_verilator/tb_verilator" +seed=12 +misses=4000 +data_stall=0 \
+    +slow_phase=0 +command_stall=0 +fill_stall=10 +done_delay=0 +pool=12 +capacity=4
+
 # cache unit and spill unit together, every operation a miss of a series untouched since the core
 # reset, offered back to back and at the line's message rate, then misses refilled from the buffer
 cache_rtl="rtl/core/cache_unit.v rtl/core/directory.v rtl/core/cache_level.v rtl/core/cache_bank.v rtl/core/book_update.v"
@@ -102,6 +116,7 @@ step miss_run_victim clean_close "$out/run_verilator/tb_verilator" +seed=3 +one_
 grep -h '^efficiency' "$out/sram_verilator_saturated.txt"
 grep -h '^refill latency\|^counters' "$out/unit_verilator_dirty_run.txt"
 grep -h '^copies\|^next miss' "$out/unit_verilator_copies.txt"
+grep -h '^completions' "$out"/stress_*.txt
 grep -h '^phase\|^offered' "$out"/miss_run_*.txt
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

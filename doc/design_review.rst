@@ -7,8 +7,11 @@ that the specification now carries, and the test or run that covers it.
 Rows D1 to D11 came from working the plan's rates, buffers, crossings and
 pins through. Rows S1 to S6 came from a second reading of the plan, rows M1
 and M2 from the protocol models, rows P1 to P7 from the full-size
-place-and-route runs and their review, and rows I1 and I2 from a reading of
-the interface against the RTL. A test
+place-and-route runs and their review, rows I1 and I2 from a reading of
+the interface against the RTL, and rows R1 to R10 from an independent
+review of the local refill stage, the write-back pipeline and the miss that
+waits in its decision, worked through the RTL of commit 2820db1 cycle by
+cycle. A row of severity none is a likely hazard that held. A test
 shows the result of ``make ci`` and ``make model`` at the commit named in
 the README.
 
@@ -291,3 +294,116 @@ the README.
        them.
      - model unit tests (passed), resets (passed; it reads the book
        registers after a final core reset)
+   * - R1
+     - A write-back completion frees the youngest buffer entry of a series
+       in the cycle in which a miss of that series is taken. The miss is
+       decided from the matches registered at the take, so it is copied
+       from the freed entry. With 31 entries in use the next dirty victim
+       is due to be loaded into that entry while the copy waits behind a
+       refill in the refill register.
+     - none
+     - The dirty miss is held off the entry under copy (``tail_copied``)
+       until the copy ends, so the copy reads the record intact. Which of
+       ``REFILL_VICTIM`` and ``REFILL_SRAM`` counts it is free.
+     - ``tb_spill_stress`` (passed at commit e6f2056, 4 and 13 such
+       completions and 140 and 197 held-off cycles in seeds 3 and 7; an
+       engine without the hold returns a wrong refill in both seeds)
+   * - R2
+     - A series is missed again while the dirty victim that holds it is
+       still being written from the staging register.
+     - none
+     - The next miss is taken at least 4 cycles after the load, and its copy
+       reads word 0 no earlier than 6 cycles after its take, so at least 9
+       cycles after the staging wrote word 0. Both advance at most one word per cycle,
+       so the copy never overtakes the staging. A write-back starts on the
+       entry no earlier than the cycle of its last staging write.
+     - ``tb_spill_unit`` (misses of the series just evicted),
+       ``tb_spill_stress`` (passed)
+   * - R3
+     - Two dirty copies of one series wait in the buffer while the ring has
+       wrapped past entry 31.
+     - none
+     - The youngest is the highest match below the tail, else the highest
+       match. The choice is registered before the encoder, and the entry is
+       used only at the hand-over, a cycle after it has settled.
+     - ``tb_spill_stress`` (passed; an engine that takes the highest match
+       regardless of the tail fails all five runs), ``tb_cache_unit``
+       twice_evicted
+   * - R4
+     - An SRAM reset comes during a copy from the buffer, during a
+       write-back push, while a command waits for its last word to enter
+       the write data FIFO, or in the cycle in which a write command is
+       accepted.
+     - none
+     - The copy goes on. The issue and sent pointers return to the head,
+       the push and the waiting command are dropped, and ``REISSUED``
+       counts every command accepted and not completed, one accepted in
+       that cycle included.
+     - ``tb_spill_stress`` (passed; ``REISSUED`` is checked exactly, and
+       engines that keep the sent pointer or leave write-backs out of
+       ``REISSUED`` fail), ``tb_spill_engine``, ``tb_spill_unit`` resets
+   * - R5
+     - The write data FIFO is full while a copy waits for the buffer's read
+       port, the buffer holds 32 entries and a refill waits in the read data
+       FIFO behind the copy.
+     - none
+     - The copy waits only for the word in the write data register to be
+       taken. A command follows its 16 words, so the controller always holds
+       a whole record to drain, and the refill waits within its credit. No
+       cycle of waits exists.
+     - ``tb_spill_stress`` (passed under a 20,000-cycle watchdog, four of
+       its five runs with a phase of 5 % write data ready and the buffer
+       full for most of the run)
+   * - R6
+     - The last word of a write-back waits for the command of the previous
+       one to be loaded (``cmd_wait`` in ``wb_step``).
+     - none
+     - With a 32-word write data FIFO this wait never binds. The previous
+       record's words stay in the FIFO until its command is taken, so the
+       next record cannot push its last word earlier. The term stays as a
+       guard, and no test can show it.
+     - ``tb_spill_stress`` (an engine without the term passes every run,
+       as expected)
+   * - R7
+     - A miss waits in its decision for the miss request register while a
+       refill lands and its entry becomes ready to replay.
+     - none
+     - Only decisions write the directory and allocate or free entries, so
+       the kept lookup stays valid through the wait. A waiting decision
+       does not hold the level cache, so the refill is taken, and the replay
+       takes the slot after 16 cycles at most.
+     - ``tb_cache_unit`` with ``miss_ready`` at 10 % (passed at commit
+       e6f2056, 3,914 wait cycles and 29 give-ways under Verilator),
+       ``make model`` (either order, the 16-cycle wait not modelled)
+   * - R8
+     - A replay and a head operation of the same series meet in one slot, or
+       a waiting miss gives way to a replay of its own series.
+     - none
+     - A head operation whose series has a live entry parks at the tail of
+       that entry's queue in either order, so it leaves after every replay
+       of the entry. A waiting miss therefore never has a live entry of its
+       series, and the second case cannot occur.
+     - ``tb_cache_unit`` (per-series delta order in every run),
+       ``make model``
+   * - R9
+     - Refill, write-back, high-water and reissue counts through SRAM resets
+       that hold transfers of the old generation over the reset, and
+       through core resets.
+     - none
+     - ``REFILL_SRAM``, ``REFILL_VICTIM`` and ``REFILL_EMPTY`` add up to the
+       misses since the core reset, and ``WRITEBACKS``, ``VB_HIGH_WATER``
+       and ``REISSUED`` count as specified.
+     - ``tb_spill_stress`` (passed; a high water one below the count and
+       write-backs counted at the command each fail)
+   * - R10
+     - A miss that waits in its decision sets the head's stall flag in every
+       cycle of the decision with ``miss_valid`` set, also while the
+       decision waits for the level cache, which the release did not count
+       in ``STALL_CYCLES``.
+     - none
+     - The count matches the cache unit's description of the register (from
+       a miss waiting for the miss request register until the head is
+       taken). No unit testbench checks ``STALL_CYCLES``. It is checked only
+       at the top level, as zero while misses are sparse and as a lower
+       bound in victim_full.
+     - not covered by a unit testbench

@@ -314,8 +314,8 @@ misses through.
 Verification
 ------------
 
-``tb/unit/spill/run.sh`` lints the unit and runs three testbenches under
-Icarus and Verilator and a fourth under Verilator. Those that include the
+``tb/unit/spill/run.sh`` lints the unit and runs four testbenches under
+Icarus and Verilator and a fifth under Verilator. Those that include the
 SRAM side use unrelated core and SRAM clocks and a pin-level SRAM model that
 drives read data only inside its valid window and checks setup, hold and bus
 contention.
@@ -342,6 +342,19 @@ tb_spill_unit   random misses with clean and dirty victims from a behavioural
                 after it, lose nothing. ``unit_verilator_copies`` offers misses
                 back to back, most refilled from the buffer while its port and
                 the completions serve write-backs, and reports the copy time
+tb_spill_stress the engine alone against a behavioural SRAM side with random
+                handshakes and completion delays, and a small pool of series
+                so that most misses find their series in the buffer, through
+                SRAM resets that keep or drop the old generation's transfers
+                and core resets: every refill is the newest record of its
+                series, no SRAM read is sent for a series that waits in the
+                buffer or was never written back, the SRAM ends with the newest
+                record of every series written back, the refill counters add
+                up to the misses, and ``WRITEBACKS``, ``VB_HIGH_WATER`` and
+                ``REISSUED`` equal the testbench's own counts. A run with
+                ``+coverage=1`` also fails unless a completion meets a miss of
+                its series in one cycle, a dirty victim is held off an entry
+                under copy and the buffer fills
 tb_miss_run     ``cache_unit`` and ``spill_unit`` together, every operation a
                 miss: every delta equals the book model's, books read back at
                 the end equal the model, the refill counters match the stream,
@@ -359,3 +372,11 @@ dirty victim. With the RTL of commit 4e9d305, which takes 24.00, 22.66,
 22.37 and 36.70 cycles, the runs fail on the first, second and fourth limit
 and on the line-rate run, which left 119 operations waiting. The SRAM limit,
 which 4e9d305 meets, is the same check.
+
+Copies of the engine with one planted fault each were run through the five
+``tb_spill_stress`` runs of ``run.sh`` at commit e6f2056. A dirty victim
+loaded into an entry under copy gives a wrong refill in the Verilator runs
+of seeds 3 and 7. A youngest choice that ignores the tail, a sent pointer
+kept over an SRAM reset and a high water one below the count fail all five
+runs. Write-backs left out of ``REISSUED`` and write-backs counted at their
+command fail three. A run with every victim clean fails the coverage check.

@@ -504,6 +504,7 @@ the README.
      - none
      - None needed (Protocol models, Record fields of the second release).
      - ``make model`` (passed at commit 98e1c2a, five configurations)
+   * - L1
      - A write-back completion frees the youngest buffer entry of a series
        in the cycle in which a miss of that series is taken. The miss is
        decided from the matches registered at the take, so it is copied

@@ -15,7 +15,7 @@ module spill_engine #(
     output reg          fill_valid = 1'b0,
     input  wire         fill_ready,
     output reg  [2:0]   fill_mshr = 3'd0,
-    output reg  [575:0] fill_record = 576'd0,
+    output wire [575:0] fill_record,
 
     input  wire         sram_down,
     output reg          read_cmd_valid = 1'b0,
@@ -107,6 +107,7 @@ module spill_engine #(
     localparam FILL_SRAM = 2'd1;
     localparam FILL_LOCAL = 2'd2;
     reg [1:0]  fill_state = FILL_IDLE;
+    reg        fill_last = 1'b0;
     reg [3:0]  fill_pairs = 4'd0;
     reg [4:0]  copy_word = 5'd0;
     reg        copy_read = 1'b0;
@@ -195,7 +196,7 @@ module spill_engine #(
 
     // completions
     wire data_stale = read_data[77] != generation;
-    wire fill_free = fill_state == FILL_IDLE && !fill_valid;
+    wire fill_free = fill_state == FILL_IDLE && !fill_last && !fill_valid;
     wire sram_take = read_data_valid && !data_stale && !sram_down
                      && (fill_state == FILL_SRAM || (fill_free && !local_valid));
     assign read_data_ready = !rst && (sram_take || (read_data_valid && data_stale));
@@ -238,6 +239,7 @@ module spill_engine #(
             wb_tail_out <= 1'b0;
             cmd_wait <= 1'b0;
             fill_state <= FILL_IDLE;
+            fill_last <= 1'b0;
             fill_valid <= 1'b0;
             read_cmd_valid <= 1'b0;
             write_cmd_valid <= 1'b0;
@@ -372,13 +374,19 @@ module spill_engine #(
             end
 
             // refill assembly, an empty record in one cycle
+            // fill_valid follows a cycle after the last pair or the clear, once the refill
+            // register has taken it from the pair stage
+            fill_last <= 1'b0;
+            if (fill_last)
+                fill_valid <= 1'b1;
+
             case (fill_state)
                 FILL_IDLE: begin
                     fill_pairs <= 4'd0;
                     if (fill_free && sram_take) begin
                         fill_state <= FILL_SRAM;
                     end else if (empty_load) begin
-                        fill_valid <= 1'b1;
+                        fill_last <= 1'b1;
                         fill_mshr <= local_mshr;
                         local_valid <= 1'b0;
                     end else if (fill_free && local_valid) begin
@@ -389,7 +397,7 @@ module spill_engine #(
                 FILL_SRAM: begin
                     if (sram_take && fill_pairs == 4'd7) begin
                         fill_state <= FILL_IDLE;
-                        fill_valid <= 1'b1;
+                        fill_last <= 1'b1;
                         fill_mshr <= read_mshr[read_head[2:0]];
                         read_head <= read_head + 4'd1;
                     end
@@ -397,7 +405,7 @@ module spill_engine #(
                 default: begin
                     if (copy_read && copy_word[0] == 1'b0 && fill_pairs == 4'd7) begin
                         fill_state <= FILL_IDLE;
-                        fill_valid <= 1'b1;
+                        fill_last <= 1'b1;
                         fill_mshr <= local_mshr;
                         local_valid <= 1'b0;
                     end
@@ -455,19 +463,42 @@ module spill_engine #(
 `endif
 
     // refill shift register
-    // an empty record is a clear, the flip-flops' own synchronous reset, apart from its tag
-    wire [575:0] shifted = {sram_take ? read_data[71:0] : {buffer_word, copy_low}, fill_record[575:72]};
+    // Each pair passes a register stage first, and every 72-bit pair of the register has its
+    // own copy of the shift and clear enables, so the FIFO take drives a few flip-flops and
+    // not 576. Keep on the copies stops synthesis from merging them back into one.
+    reg [71:0] pair_word = 72'd0;
+    reg [7:0]  clear_tag = 8'd0;
 
     always @(posedge clk) begin
-        if (empty_load)
-            fill_record <= 576'd0;
-        else if (sram_take || local_shift)
-            fill_record <= shifted;
-        if (empty_load) begin
-            fill_record[35:32] <= local_tag[3:0];
-            fill_record[71:68] <= local_tag[7:4];
-        end
+        pair_word <= fill_state == FILL_LOCAL ? {buffer_word, copy_low} : read_data[71:0];
+        clear_tag <= local_tag;
     end
+
+    wire [575:0] shifted = {pair_word, fill_record[575:72]};
+
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : pair
+            reg        shift = 1'b0;
+            reg        clear = 1'b0;
+            reg [71:0] value = 72'd0;
+
+            (* keep *)
+            always @(posedge clk) begin
+                shift <= sram_take || local_shift;
+                clear <= empty_load;
+            end
+
+            // an empty record is a clear, the flip-flops' own synchronous reset, apart from its tag
+            always @(posedge clk)
+                if (clear)
+                    value <= k == 0 ? {clear_tag[7:4], 32'd0, clear_tag[3:0], 32'd0} : 72'd0;
+                else if (shift)
+                    value <= shifted[72*k +: 72];
+
+            assign fill_record[72*k +: 72] = value;
+        end
+    endgenerate
 
     // register slave
     always @(posedge clk) begin

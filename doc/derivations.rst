@@ -128,20 +128,22 @@ around it.
 =============================== ============================================ ==============
 Stage                           Work                                         Cycles per miss
 =============================== ============================================ ==============
-decision                        take at ``T``, valid map answer at ``T + 3``, 5 (4 for an
-                                hand-over to the local refill at ``T + 4``   SRAM refill)
+decision                        take at ``T``, valid map answer at           5 (4 for an
+                                ``T + 3``, hand-over to the local refill at  SRAM refill)
+                                ``T + 4``
 valid map set                   no miss is taken in the two cycles of a set, 2 per
                                 one per write-back                           write-back
-empty record                    one clear of the refill register at          1
-                                ``T + 5``, ``fill_valid`` at ``T + 6``
-refill register                 load, ``fill_valid`` seen, taken a cycle     3 per refill
-                                later
+empty record                    clear decided at ``T + 5``, applied from the 1
+                                pair stage at ``T + 6``, ``fill_valid`` at
+                                ``T + 7``
+refill register                 load, a cycle in the pair stage,             4 per refill
+                                ``fill_valid`` seen, taken a cycle later
 staging of a dirty victim       16 writes, and the next dirty victim is      16
                                 taken in the cycle of the last one
 write-back words                16 reads, and the next record starts in the  16 per
                                 cycle of the last word of the one before     write-back
-victim buffer copy              16 reads, then the last pair, 18 cycles from 16 port and
-                                hand-over to refill                          18 local
+victim buffer copy              16 reads, then the last pair, 19 cycles from 16 port and
+                                hand-over to refill                          19 local
 =============================== ============================================ ==============
 
 The buffer's read port carries the copies first and the write-back words
@@ -155,24 +157,24 @@ The sustained rate of each case is set by its slowest stage.
 =================================== ============ ========== =====================
 Refill and victim                   Limit        Derived    Measured
 =================================== ============ ========== =====================
-empty record, no victim             cache slots  14 to 15   14.33
+empty record, no victim             cache slots  14 to 15   14.66
 empty record, dirty victim          staging      16         16.00
-victim buffer copy, clean victim    local copy   about 20   18.00 per copy, no
+victim buffer copy, clean victim    local copy   about 21   18.97 per copy, no
                                                             sustained run
-victim buffer copy, dirty victim    read port    32         31.85
-SRAM refill, dirty victim           SRAM words   26.7       19.76 at 142 M words/s
+victim buffer copy, dirty victim    read port    32         31.82
+SRAM refill, dirty victim           SRAM words   26.7       19.75 at 142 M words/s
 =================================== ============ ========== =====================
 
-An empty record with no victim is limited by the cache unit, and at 14.33
-cycles a miss is taken in 64 % of a message time. With a dirty victim the
+An empty record with no victim is limited by the cache unit, and at 14.66
+cycles a miss is taken in 65 % of a message time. With a dirty victim the
 staging sets the pace at 16 cycles, 71 % of a message time, and the
 write-backs need 16 words per miss, 62.5 M words/s at line rate against the
 SRAM's 105 M. A run of first touches at line rate is therefore taken as it
 arrives, and operations do not back up behind it.
 
 A copy from the victim buffer with a clean victim keeps the read port for 16
-cycles and the local refill for 18, and the next copy starts once the refill
-has been taken, about 20 cycles later. No run sustains it, because only a
+cycles and the local refill for 19, and the next copy starts once the refill
+has been taken, about 21 cycles later. No run sustains it, because only a
 dirty eviction enters the buffer and an entry leaves once its write-back has
 completed, about 55 cycles after its miss. With a dirty victim the read port
 carries 32 words per miss, 32 cycles, which is outside the stated load of one
@@ -194,7 +196,7 @@ misses/s or 19.7 cycles per miss, so in simulation such a run keeps up with
 the line.
 
 The measured figures come from ``tb/unit/spill/run.sh`` at commit
-bfb6c71. ``tb_miss_run`` drives the cache unit and the spill unit
+0b33b76. ``tb_miss_run`` drives the cache unit and the spill unit
 together with the pin-level SRAM model. Each operation inserts a level into a
 series untouched since the core reset (``miss_run_back_to_back``: series 0
 to 2,047 and then 0 to 2,047 again, offered back to back), or touches the one
@@ -204,19 +206,25 @@ operations at each end. ``miss_run_line_rate`` offers 6,144 operations over
 the same 2,048 series every 22.4 cycles and found at most one operation
 waiting, the one on offer. The copy figure is the hand-over-to-refill time
 of every copy in ``tb_spill_unit`` runs that offer misses every 22 to 44
-cycles (below), and 18.09 cycles on average, 32 at most, over the 1,861
+cycles (below), and 18.97 cycles on average, 32 at most, over the 1,820
 copies of ``unit_verilator_copies``, whose port also carries write-backs. The same
 stimulus as ``miss_run_victim`` offered every 22.4 cycles (``+one_set=1
 +ops=300 +period=224``, run by hand) left 72 operations waiting after 300
 misses, with the buffer full.
 
-Before this change a local refill held the decision stage until its record
+Before local refills had a stage of their own, a local refill held the decision stage until its record
 was assembled, the write-back loop took 21 cycles per record and a miss met
 with a full miss request register stalled and was looked up again a slot
 later. The same run gave 24.00 cycles per miss for an empty record with no
 victim, 22.66 with a dirty victim, 22.37 for an SRAM refill with a dirty
 victim and 36.70 for the victim buffer copy, and at line rate 119 operations
 waited at once.
+
+The pair stage in front of the refill register delays every refill by one
+cycle. At commit 2820db1, before it, the same runs gave 14.33, 16.00, 19.76
+and 31.85 cycles per miss, and the copies of ``unit_verilator_copies`` took
+18.09 cycles on average. Only the empty record with no victim, which is paced
+by the cache unit's refill writes, lost a cycle in three misses.
 
 Run of dirty misses
 -------------------
@@ -358,7 +366,7 @@ pattern above the cache unit spends four slots on each pair of messages
 (the miss decision, the hit, the refill write and the replay), 24 of the
 44.8 cycles. The spill engine takes each miss request at once, because its
 decision stage is free 5 cycles after the miss before, the copy of that miss
-(18 cycles) runs beside the next decision, and its staging (16) has ended. No other stall condition of the directory is near, with at
+(19 cycles) runs beside the next decision, and its staging (16) has ended. No other stall condition of the directory is near, with at
 most 2 of the 8 miss entries live, one way of a set pending, no operation
 parked and at most 2 of the 32 buffer entries in use. Every operation is
 therefore taken within three slots (18 cycles, 206 ns) of its arrival,

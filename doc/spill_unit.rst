@@ -45,6 +45,15 @@ in from the read data FIFO. Every refill is delivered as one ``fill_valid``
 transfer with its miss entry number, and the local stage goes first when
 both kinds are ready.
 
+Each pair, and the clear of an empty record, passes a register stage before
+it reaches the refill register. The stage holds the pair (``pair_word``) and,
+for each of the eight 72-bit pairs of ``fill_record``, a copy of the shift
+and clear enables, so the read data FIFO's take drives 16 flip-flops instead
+of the 576 enables of the register. The copies carry ``keep``, because
+synthesis would otherwise merge them into one. ``fill_valid`` rises in the
+cycle after the last pair or the clear has left the stage, and no other
+refill starts while it is there.
+
 Write-backs leave the buffer in allocation order. Each sets the valid map bit
 of its series as it starts, pushes its 16 words into the write data FIFO and
 then sends its command, once its last word has entered the FIFO and the set
@@ -61,10 +70,10 @@ Stage                           Cycles per miss
 decision stage                  5 for a local refill, 4 for an SRAM refill, and
                                 no miss is taken in the 2 cycles of a valid
                                 map set
-empty record                    1, and the refill register is free again 3
+empty record                    1, and the refill register is free again 4
                                 cycles after the load when ``fill_ready``
                                 follows one cycle after ``fill_valid``
-victim buffer copy              16 port reads, 18 cycles from hand-over to
+victim buffer copy              16 port reads, 19 cycles from hand-over to
                                 ``fill_valid``
 staging of a dirty victim       16, the next dirty victim taken in the last
 write-back                      16 port reads
@@ -284,20 +293,20 @@ With the controller taking FIFO words through combinational ready terms
 206.4 and 197.6 MHz on seeds 1 to 3, limited by the write data take into the
 data registers.
 
-Simulation figures come from ``tb/unit/spill/run.sh`` at commit
-bfb6c71:
+Simulation figures come from ``tb/unit/spill/run.sh``, the SRAM figure at
+commit bfb6c71 and the others at commit 0b33b76, which added the pair stage:
 
 ================================================= ===============================
 Figure                                            Value
 ================================================= ===============================
 SRAM words per cycle, reads and writes both       95.0 % (142 M words/s)
 waiting
-refill latency, miss taken to fill, from the      307 ns mean, 308 ns max
+refill latency, miss taken to fill, from the      318 ns mean, 319 ns max
 SRAM, misses 263 ns apart, all victims dirty
-the same from the victim buffer                   269 ns mean, 274 ns max
-the same for an empty record                      71 ns mean, 79 ns max
+the same from the victim buffer                   288 ns mean, 297 ns max
+the same for an empty record                      87 ns mean, 102 ns max
 buffer high water over 2,000 such misses          4 entries
-copy from the victim buffer, hand-over to refill  18 cycles
+copy from the victim buffer, hand-over to refill  19 cycles
 ================================================= ===============================
 
 Every refill read from the SRAM keeps pace with misses 256 ns apart. A run

@@ -64,8 +64,8 @@ module spill_engine #(
     reg [5:0]  credits = READ_CREDITS;
     wire       read_full = read_tail[3] != read_head[3] && read_tail[2:0] == read_head[2:0];
 
-    wire valid_map_ready, valid_map_clearing, lookup_done, lookup_written;
-    wire staging_busy, staging_last;
+    wire valid_map_ready, valid_map_clearing, clear_ending, lookup_done, lookup_written;
+    wire staging_busy, staging_last, staging_ending;
     wire [4:0] staging_entry;
     wire [35:0] buffer_word;
 
@@ -123,8 +123,17 @@ module spill_engine #(
     wire copying = local_valid && !local_empty;
     wire tail_copied = copying && local_entry == vb_tail[4:0];
 
-    assign miss_ready = !rst && !valid_map_clearing && !decide_valid && valid_map_ready && !wb_set_pending
-                        && !read_full && (!miss_victim_dirty || (!vb_full && staging_open && !tail_copied));
+    // ready flags, one for a clean or no victim and one for a dirty victim
+    // Each flag is the condition below taken from the values that its terms will have in the
+    // next cycle, so miss_ready is one LUT after flip-flops. A taken miss holds the decision
+    // stage, and with it both flags, until its source is chosen at least three cycles later,
+    // so the victim terms need only the changes that come without a take. The read list full term is a cycle late when an entry leaves,
+    // which costs nothing because the list fills only when all 8 miss entries wait on SRAM
+    // reads, and no miss can then be offered.
+    reg ready_clean = 1'b0;
+    reg ready_dirty = 1'b0;
+
+    assign miss_ready = !rst && (miss_victim_dirty ? ready_dirty : ready_clean);
 
     // the youngest entry of the series is the highest match below the tail when there is
     // one, because the ring has wrapped, and otherwise the highest match
@@ -165,7 +174,7 @@ module spill_engine #(
     wire map_set = wb_set_pending && valid_map_ready;
 
     spill_valid_map valid_map (
-        .clk(clk), .rst(rst), .clearing(valid_map_clearing),
+        .clk(clk), .rst(rst), .clearing(valid_map_clearing), .clear_ending(clear_ending),
         .request_valid(miss_take || map_set), .request_ready(valid_map_ready),
         .request_set(wb_set_pending), .request_series(wb_set_pending ? wb_series : miss_series),
         .lookup_done(lookup_done), .lookup_written(lookup_written)
@@ -185,7 +194,8 @@ module spill_engine #(
     spill_victim_buffer buffer (
         .clk(clk), .rst(rst),
         .load(miss_take && miss_victim_dirty), .load_entry(vb_tail[4:0]), .load_record(miss_victim_record),
-        .staging_busy(staging_busy), .staging_last(staging_last), .staging_entry(staging_entry),
+        .staging_busy(staging_busy), .staging_last(staging_last), .staging_ending(staging_ending),
+        .staging_entry(staging_entry),
         .read_enable(copy_step || wb_step),
         .read_entry(copy_step ? local_entry : wb_entry),
         .read_word_index(copy_step ? copy_word[3:0] : wb_word[3:0]),
@@ -205,6 +215,33 @@ module spill_engine #(
 
     assign write_done_ready = !rst;
     wire done_take = write_done_valid && write_done_ready && write_done_tag[5] == generation && !sram_down;
+
+    // next values of the ready terms
+    wire handover = decide_valid && decide_done && decide_source != SOURCE_SRAM && !local_valid;
+    wire sram_chosen = decide_valid && !decide_done && lookup_done && !decide_hit && lookup_written;
+    wire local_last = local_shift && fill_pairs == 4'd7;
+    wire [3:0] read_count = read_tail - read_head;
+
+    wire decide_next = miss_take || (decide_valid && !handover && !sram_chosen);
+    wire clearing_next = valid_map_clearing && !clear_ending;
+    wire read_full_next = read_full || (read_count == 4'd7 && sram_chosen);
+    wire vb_full_next = vb_full && !done_take;
+    wire staging_open_next = !staging_busy || staging_ending;
+    wire copying_next = (handover && decide_source == SOURCE_VICTIM) || (copying && !local_last);
+    wire [4:0] local_entry_next = handover ? decide_entry : local_entry;
+    wire tail_copied_next = copying_next && local_entry_next == vb_tail[4:0];
+
+    wire ready_clean_next = !clearing_next && !decide_next && !wb_start && !wb_set_pending && !read_full_next;
+    wire ready_dirty_next = ready_clean_next && !vb_full_next && staging_open_next && !tail_copied_next;
+
+    always @(posedge clk)
+        if (rst) begin
+            ready_clean <= 1'b0;
+            ready_dirty <= 1'b0;
+        end else begin
+            ready_clean <= ready_clean_next;
+            ready_dirty <= ready_dirty_next;
+        end
 
     // counters
     reg [31:0] refill_sram_count = 32'd0;
@@ -279,7 +316,7 @@ module spill_engine #(
             decide_entry <= youngest;
 
             // choose the source once the valid map answers, and hand a local refill over
-            if (decide_valid && decide_done && decide_source != SOURCE_SRAM && !local_valid) begin
+            if (handover) begin
                 decide_valid <= 1'b0;
                 local_valid <= 1'b1;
                 local_empty <= decide_source == SOURCE_EMPTY;
@@ -403,7 +440,7 @@ module spill_engine #(
                     end
                 end
                 default: begin
-                    if (copy_read && copy_word[0] == 1'b0 && fill_pairs == 4'd7) begin
+                    if (local_last) begin
                         fill_state <= FILL_IDLE;
                         fill_last <= 1'b1;
                         fill_mshr <= local_mshr;
@@ -448,6 +485,16 @@ module spill_engine #(
     end
 
 `ifndef SYNTHESIS
+    // the registered ready against the condition it stands for
+    wire ready_now = !valid_map_clearing && !decide_valid && valid_map_ready && !wb_set_pending && !read_full
+                     && (!miss_victim_dirty || (!vb_full && staging_open && !tail_copied));
+
+    always @(posedge clk)
+        if (!rst && miss_take && !ready_now) begin
+            $display("%t %m: miss taken while the engine cannot take it", $time);
+            $finish;
+        end
+
     // a completion that is not the oldest outstanding request of its kind is a protocol error
     always @(posedge clk)
         if (!rst) begin

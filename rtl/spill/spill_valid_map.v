@@ -3,6 +3,7 @@ module spill_valid_map (
     input  wire        rst,
 
     output reg         clearing = 1'b1,
+    output wire        clear_ending,
 
     input  wire        request_valid,
     output wire        request_ready,
@@ -29,6 +30,7 @@ module spill_valid_map (
     // a set writes in the cycle after its read, and nothing is accepted meanwhile
     assign request_ready = !rst && !clearing && !held_set;
     wire accept = request_valid && request_ready;
+    assign clear_ending = clearing && clear_address == 9'd511;
 
     // read in every cycle, so only the cycle after an accepted request is used
     always @(posedge clk)
@@ -53,7 +55,7 @@ module spill_valid_map (
         end else begin
             if (clearing) begin
                 clear_address <= clear_address + 9'd1;
-                if (clear_address == 9'd511)
+                if (clear_ending)
                     clearing <= 1'b0;
             end
             held_lookup <= accept && !request_set;

@@ -7,6 +7,7 @@ module spill_victim_buffer (
     input  wire [575:0] load_record,
     output reg          staging_busy = 1'b0,
     output reg          staging_last = 1'b0,
+    output wire         staging_ending,
     output reg  [4:0]   staging_entry = 5'd0,
 
     input  wire         read_enable,
@@ -20,6 +21,9 @@ module spill_victim_buffer (
 
     reg [575:0] staging;
     reg [3:0]   staging_word = 4'd0;
+
+    // the register is open again from the next cycle
+    assign staging_ending = staging_busy && staging_word[3:1] == 3'b111;
 
     // A record may be loaded in the cycle that writes the last word of the one before, because
     // that write still takes the old register contents, so dirty victims can come every 16 cycles.

@@ -72,13 +72,25 @@ module cache_level (
         end
     endgenerate
 
-    // The update takes its own copy of the operation in the capture cycle, so
-    // the route from the front end ends in a register beside the update logic.
+    // The update takes its own copies of the operation in the capture cycle,
+    // one for the bid words and the decode and one with the ask price and
+    // quantity, so each is placed beside its half of the record words. Keep
+    // stops synthesis from merging the two.
     reg  [`OP_W-1:0] update_op;
+    reg  [31:0]      ask_price;
+    reg  [31:0]      ask_qty;
 
+    (* keep *)
     always @(posedge clk)
         if (at_capture)
             update_op <= op;
+
+    (* keep *)
+    always @(posedge clk)
+        if (at_capture) begin
+            ask_price <= op[`OP_PRICE];
+            ask_qty   <= op[`OP_QTY];
+        end
 
     // update
     wire [575:0]     next_record;
@@ -90,6 +102,8 @@ module cache_level (
         .compare        (at_compare),
         .decide         (at_decide),
         .op             (update_op),
+        .ask_price      (ask_price),
+        .ask_qty        (ask_qty),
         .record         (record),
         .next_record    (next_record),
         .delta          (delta),

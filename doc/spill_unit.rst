@@ -82,6 +82,42 @@ write-back                      16 port reads
 The Derivations document works out the sustained rate of consecutive misses
 from these figures.
 
+Miss handshake
+--------------
+
+``miss_ready`` is one of two flip-flops, chosen by ``miss_victim_dirty``
+and gated by ``rst``. One is set when a miss with a clean victim or none can
+be taken, and the other when a miss with a dirty victim can. Both are loaded
+with the conditions above as they will stand in the next cycle, so a take
+that the engine sees in cycle ``t`` was decided from its state in cycle
+``t - 1`` and the changes of that cycle. A taken miss holds the decision
+stage, and with it both flags, until its source is chosen three or more
+cycles later, so the buffer terms need only the changes that come without a
+take. Those that can close the port are covered as follows.
+
+=================================== =========================================
+Change in cycle ``t - 1``           Flag cleared for cycle ``t``
+=================================== =========================================
+miss taken                          both, through the decision stage
+write-back start                    both, because its valid map set holds the
+                                    lookup port in the next two cycles
+valid map set pending or in its     both
+write cycle
+core reset, valid map clear         both, while the reset and the clear last
+copy handed over from the entry at  dirty
+the tail of the ring
+=================================== =========================================
+
+A completion that frees an entry, the end of a staging and the end of a copy
+open the port in the next cycle, as the unregistered condition does. The
+read list term is one cycle late when a read leaves the list, which never
+delays a miss, because the list is full only while all 8 miss entries wait
+on SRAM reads and the cache unit then has no miss to offer. A simulation
+assertion stops the run when a miss is taken while the unregistered
+condition is false. With the write-back start, or the hand-over of a copy,
+left out of the flags, it stopped ``tb_spill_unit`` runs of
+``tb/unit/spill/run.sh``.
+
 SRAM command timing
 -------------------
 
@@ -265,28 +301,37 @@ Results
 -------
 
 Out-of-context timing with ``scripts/ooc.sh`` and the pad registers replaced
-by flip-flops (``-DSPILL_FABRIC_IO``) at commit 34a2ea5, on seeds 1 to 3
-(``SEED=n scripts/ooc.sh spill_unit OUT "clk_core=117 clk_sram=200"
--DSPILL_FABRIC_IO`` with the files of ``tb/unit/spill/run.sh``), against the
-release RTL (commit 3182387, whose unit RTL is that of 4e9d305) with the same
-flow:
+by flip-flops (``-DSPILL_FABRIC_IO``) on seeds 1 to 3 (``SEED=n
+scripts/ooc.sh spill_unit OUT "clk_core=117 clk_sram=200" -DSPILL_FABRIC_IO``
+with the files of ``tb/unit/spill/run.sh``) gave the figures below at commit
+022908e, which registers ``miss_ready``. The figures in brackets are those
+of commit 2820db1, before the pair stage, whose unit RTL is that of 34a2ea5.
 
 ===== ===================== ===================== ==========================================
-Seed  clk_core (before)     clk_sram (before)     Worst ``clk_core`` path
+Seed  clk_core              clk_sram              Worst ``clk_core`` path
 ===== ===================== ===================== ==========================================
-1     133.5 MHz (126.0)     246.3 MHz (216.5)     ``vb_tail`` to ``vb_used``, 7.49 ns
-2     128.6 MHz (129.1)     241.0 MHz (227.8)     ``vb_head`` to ``vb_used``, 7.78 ns
-3     126.5 MHz (129.5)     264.0 MHz (255.9)     ``vb_tail`` to ``staging_last``, 7.90 ns
+1     127.6 MHz (133.5)     242.9 MHz (246.3)     valid map block RAM to ``lookup_group``,
+                                                  7.84 ns
+2     136.0 MHz (128.6)     243.6 MHz (241.0)     ``decide_pick`` to ``decide_entry``,
+                                                  7.36 ns
+3     135.5 MHz (126.5)     254.5 MHz (264.0)     valid map block RAM to ``lookup_group``,
+                                                  7.38 ns
 ===== ===================== ===================== ==========================================
 
-The targets are 117 MHz and 200 MHz. The worst ``clk_core`` paths run from
-the ring pointers through the buffer-full and copy terms of ``miss_ready``
-into the take, eight or nine LUT levels. The encoder that picks the youngest
-entry was the worst path (ten levels from ``decide_match_low`` to
-``decide_entry``, 117.9 MHz on seed 3) until its input choice was
-registered. The worst ``clk_sram`` paths are the controller's issue and data
-registers. The unit uses 3,843 ``TRELLIS_COMB`` cells (3,811 before), 3,602
-flip-flops (3,523), 53 LUT RAM blocks and 5 block RAMs.
+The targets are 117 MHz and 200 MHz. At 2820db1 the worst ``clk_core`` paths
+ran from the ring pointers through the buffer-full and copy terms of
+``miss_ready`` into the take and the staging load, eight or nine LUT levels
+(``vb_tail`` to ``vb_used``, 7.49 ns on seed 1, and ``vb_tail`` to
+``staging_last``, 7.90 ns on seed 3). The pair stage alone (commit 0b33b76)
+gave 129.4, 130.2 and 114.6 MHz, still on those paths, with ten levels from
+``vb_tail`` to ``vb_used`` on seed 3. With the registered flags the worst
+paths are the valid map's bit select behind its block RAM output (three LUT
+levels after a 4.1 ns clock-to-output) and the encoder that picks the
+youngest entry. That encoder was the worst path before its input choice was
+registered (ten levels from ``decide_match_low`` to ``decide_entry``,
+117.9 MHz on seed 3). The worst ``clk_sram`` paths are the controller's
+issue and data registers. The unit uses 3,837 ``TRELLIS_COMB`` cells (3,843
+at 2820db1), 3,701 flip-flops (3,602), 53 LUT RAM blocks and 5 block RAMs.
 
 With the controller taking FIFO words through combinational ready terms
 (commit f33fc08, whose RTL is that of 2760d1c), the same flow gave 212.8,

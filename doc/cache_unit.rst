@@ -134,7 +134,13 @@ section. The compare cycle registers, for the operation's side, which valid
 levels are better than the price and which hold the price, which quantities
 are equal at the operation's quantity, and whether ``snap_epoch`` equals the
 operation's epoch. Bids compare with ``>`` and asks with ``<`` on their own
-carry chains. The decode cycle registers a one-hot select per level (keep,
+carry chains. The operation reaches the update in two copies, both loaded in
+the capture cycle. ``update_op`` serves the bid words (0 to 7), the spare
+field, the decode and the delta, and ``ask_price`` and ``ask_qty`` serve the
+compares and new values of the ask words (8 to 15). The words of a record
+lie side by side over many columns, and each copy is placed beside its own
+half. Both copies carry ``keep``, because synthesis would otherwise merge
+the ask copy into ``update_op``. The decode cycle registers a one-hot select per level (keep,
 new, from the level above, from the level below, none) and the new valid
 bits, spare bits and delta fields. The commit builds the new record from
 these selects. The spare nibbles (bits 35:32) stay with their word and only
@@ -273,9 +279,11 @@ update's own copy of the operation              124.8)               147.8, 155.
 a miss waits in its decision, a head goes       seeds 1 to 3: 152.8, seeds 1 to 3: 147.5,
 ahead of a ready replay, the decision stage in  147.8, 155.4         152.0, 155.3
 a flip-flop of its own
+the ask words on a copy of the operation's      seeds 1 to 3: 145.2, seeds 1 to 3: 156.0,
+price and quantity of their own                 154.1, 151.4         148.6, 148.9
 =============================================== ==================== ====================
 
-The last two rows were run with ``SEED=n scripts/ooc.sh`` on seeds 1 to 3,
+The two rows before the last were run with ``SEED=n scripts/ooc.sh`` on seeds 1 to 3,
 at commit 32dc9bf, whose unit RTL is that of the release, and at commit
 34a2ea5. The waiting miss first took ``miss_valid`` through the stage decode
 into the entry updates (137.7 MHz on seed 2), and decoding the stage into a
@@ -284,6 +292,19 @@ run from the record register into the book update (6.78 ns), from
 ``match_any`` into the entry ways (6.58 ns) and from a bank's output into
 the record register (6.44 ns). The unit then has 5,519 ``TRELLIS_COMB``
 cells and 4,104 flip-flops, against 5,536 and 4,098 at the release.
+
+The last row compares commit 2820db1, whose directory differs from that of
+34a2ea5, with commit 4c7063a, which adds the ask copy (``SEED=n
+scripts/ooc.sh cache_unit OUT "clk=117"`` with the five files of the unit). At 2820db1 the worst
+paths of seeds 1 and 2 started at ``update_op`` (its side bit to ``qty_eq``,
+6.89 ns, and a price bit to ``at``, 6.49 ns), and that of seed 3 at a bank
+output. At 4c7063a none starts at an operation copy. They run from a bank
+output into the record register (6.41 ns, seed 1) and from the record
+register into ``qty_eq`` and ``at`` (6.73 and 6.72 ns). Out of context the
+words are not spread as in the floorplan, so the figures show where the
+worst path lies more than what the copy gains in the full image. The unit
+has 5,553 ``TRELLIS_COMB`` cells and 4,168 flip-flops at 4c7063a, against
+5,537 and 4,104 at 2820db1.
 
 ================ ======= =====================================================
 Resource         Used    Of which (synthesized by module)

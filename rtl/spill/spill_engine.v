@@ -124,12 +124,12 @@ module spill_engine #(
     wire tail_copied = copying && local_entry == vb_tail[4:0];
 
     // ready flags, one for a clean or no victim and one for a dirty victim
-    // Each flag is the condition below taken from the values that its terms will have in the
-    // next cycle, so miss_ready is one LUT after flip-flops. A taken miss holds the decision
-    // stage, and with it both flags, until its source is chosen at least three cycles later,
-    // so the victim terms need only the changes that come without a take. The read list full term is a cycle late when an entry leaves,
-    // which costs nothing because the list fills only when all 8 miss entries wait on SRAM
-    // reads, and no miss can then be offered.
+    // Each flag is the condition below as its terms will stand in the next cycle, so
+    // miss_ready is one LUT after flip-flops. A taken miss holds the decision stage, and with
+    // it both flags, until its source is chosen at least three cycles later, so the victim
+    // terms need only the changes that come without a take. The read list term is a cycle
+    // late when a read leaves the list, which costs nothing because the list is full only
+    // when all 8 miss entries wait on SRAM reads, and no miss can then be offered.
     reg ready_clean = 1'b0;
     reg ready_dirty = 1'b0;
 

@@ -163,7 +163,7 @@ empty record, dirty victim          staging      16         16.00
 victim buffer copy, clean victim    local copy   about 21   18.97 per copy, no
                                                             sustained run
 victim buffer copy, dirty victim    read port    32         31.82
-SRAM refill, dirty victim           SRAM words   26.7       19.75 at 142 M words/s
+SRAM refill, dirty victim           SRAM words   26.7       19.75 at 139 M words/s
 =================================== ============ ========== =====================
 
 An empty record with no victim is limited by the cache unit, and at 14.66
@@ -192,9 +192,9 @@ cycles per message (16 %). The victim buffer first takes the write-backs
 that fall behind, for the 119 misses that Run of dirty misses derives, and
 then the line FIFO gains 0.16 messages per message, so it overflows after
 about 820 more misses, some 940 in all. The SRAM controller of the design
-gives 142 M words/s (Results in the spill unit document), 4.4 M
-misses/s or 19.7 cycles per miss, so in simulation such a run keeps up with
-the line.
+gives 139 M words/s (Results in the spill unit document), 4.3 M
+misses/s or about 20 cycles per miss, so in simulation such a run keeps up
+with the line.
 
 The measured figures come from ``tb/unit/spill/run.sh`` at commit
 0b33b76. ``tb_miss_run`` drives the cache unit and the spill unit

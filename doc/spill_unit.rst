@@ -344,7 +344,7 @@ commit bfb6c71 and the others at commit 0b33b76, which added the pair stage:
 ================================================= ===============================
 Figure                                            Value
 ================================================= ===============================
-SRAM words per cycle, reads and writes both       95.0 % (142 M words/s)
+SRAM words per cycle, reads and writes both       92.6 % (139 M words/s)
 waiting
 refill latency, miss taken to fill, from the      318 ns mean, 319 ns max
 SRAM, misses 263 ns apart, all victims dirty

@@ -249,6 +249,10 @@ bus_rdata      in  32    valid with ``bus_ack``
 ============== === ===== ====================================================
 
 The reset controller stretches ``req_host`` to the 16-cycle host reset.
+A partition raises ``bus_ack`` three core cycles after ``bus_req`` for its
+unit blocks and four cycles after it for the book block, whose read selects
+one of 20 words in two registered steps. Every block samples the register
+in the cycle after ``bus_req``.
 
 Bridge pads
 ~~~~~~~~~~~

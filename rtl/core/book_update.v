@@ -5,6 +5,8 @@ module book_update (
     input  wire                compare,
     input  wire                decide,
     input  wire [`OP_W-1:0]    op,
+    input  wire [31:0]         bid_price,
+    input  wire [31:0]         bid_qty,
     input  wire [31:0]         ask_price,
     input  wire [31:0]         ask_qty,
     input  wire [575:0]        record,
@@ -38,14 +40,14 @@ module book_update (
         end
 
         // entry j is side j/4, level j%4, held in words 2j and 2j+1
-        // the ask words compare with the ask copy of the price and quantity
+        // each side's words compare with that side's copy of the price and quantity
         for (j = 0; j < 8; j = j + 1) begin : level_compare
             assign level_price[j] = record[72*j +: 32];
             assign level_qty[j]   = record[72*j + 36 +: 32];
             if (j < 4) begin : bid
-                assign better[j]     = level_price[j] > price;
-                assign same_price[j] = level_price[j] == price;
-                assign same_qty[j]   = level_qty[j] == qty;
+                assign better[j]     = level_price[j] > bid_price;
+                assign same_price[j] = level_price[j] == bid_price;
+                assign same_qty[j]   = level_qty[j] == bid_qty;
             end else begin : ask
                 assign better[j]     = level_price[j] < ask_price;
                 assign same_price[j] = level_price[j] == ask_price;
@@ -180,8 +182,8 @@ module book_update (
             wire [31:0] qty_down   = (j % 4 == 0) ? 32'd0 : level_qty[(j % 4 == 0) ? j : j - 1];
             wire [31:0] price_up   = (j % 4 == 3) ? 32'd0 : level_price[(j % 4 == 3) ? j : j + 1];
             wire [31:0] qty_up     = (j % 4 == 3) ? 32'd0 : level_qty[(j % 4 == 3) ? j : j + 1];
-            wire [31:0] new_price  = (j < 4) ? price : ask_price;
-            wire [31:0] new_qty    = (j < 4) ? qty : ask_qty;
+            wire [31:0] new_price  = (j < 4) ? bid_price : ask_price;
+            wire [31:0] new_qty    = (j < 4) ? bid_qty : ask_qty;
 
             assign next_record[72*j +: 32] =
                 ({32{take_keep[j]}} & level_price[j]) | ({32{take_new[j]}} & new_price) |

@@ -73,10 +73,12 @@ module cache_level (
     endgenerate
 
     // The update takes its own copies of the operation in the capture cycle,
-    // one for the bid words and the decode and one with the ask price and
-    // quantity, so each is placed beside its half of the record words. Keep
-    // stops synthesis from merging the two.
+    // one for the decode and the delta and one price and quantity for each
+    // side, so each is placed beside the logic that reads it. Keep stops
+    // synthesis from merging them.
     reg  [`OP_W-1:0] update_op;
+    reg  [31:0]      bid_price;
+    reg  [31:0]      bid_qty;
     reg  [31:0]      ask_price;
     reg  [31:0]      ask_qty;
 
@@ -84,6 +86,13 @@ module cache_level (
     always @(posedge clk)
         if (at_capture)
             update_op <= op;
+
+    (* keep *)
+    always @(posedge clk)
+        if (at_capture) begin
+            bid_price <= op[`OP_PRICE];
+            bid_qty   <= op[`OP_QTY];
+        end
 
     (* keep *)
     always @(posedge clk)
@@ -102,6 +111,8 @@ module cache_level (
         .compare        (at_compare),
         .decide         (at_decide),
         .op             (update_op),
+        .bid_price      (bid_price),
+        .bid_qty        (bid_qty),
         .ask_price      (ask_price),
         .ask_qty        (ask_qty),
         .record         (record),

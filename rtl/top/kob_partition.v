@@ -115,13 +115,20 @@ module kob_partition #(
     wire [31:0] rdata_cache, rdata_spill, rdata_tx;
     reg  [31:0] rdata_book;
 
+    // The book block answers a cycle later than the other blocks, because its
+    // read selects one of 20 words in two registered steps.
+    wire reg_book = reg_valid_pending && reg_block_pending == 3'd7;
+    reg  book_pending;
+
     always @(posedge clk_core) begin
         if (core_rst) begin
             reg_pending <= 1'b0;
+            book_pending <= 1'b0;
             bus_ack <= 1'b0;
         end else begin
             reg_pending <= reg_req_q;
-            bus_ack <= reg_pending;
+            book_pending <= reg_pending && reg_book;
+            bus_ack <= (reg_pending && !reg_book) || book_pending;
         end
         if (reg_req_q) begin
             reg_valid_pending <= reg_valid_q;
@@ -130,7 +137,9 @@ module kob_partition #(
 
         // an offset above the eight blocks raises no unit request and reads as zero,
         // which is loaded through the register's synchronous reset to stay off the mux
-        if (reg_pending)
+        if (book_pending)
+            bus_rdata <= rdata_book;
+        else if (reg_pending && !reg_book)
             if (!reg_valid_pending)
                 bus_rdata <= 32'd0;
             else
@@ -141,8 +150,7 @@ module kob_partition #(
                     3'd3: bus_rdata <= rdata_decoder;
                     3'd4: bus_rdata <= rdata_cache;
                     3'd5: bus_rdata <= rdata_spill;
-                    3'd6: bus_rdata <= rdata_tx;
-                    default: bus_rdata <= rdata_book;
+                    default: bus_rdata <= rdata_tx;
                 endcase
     end
 
@@ -285,16 +293,35 @@ module kob_partition #(
         end
     endgenerate
 
-    always @(posedge clk_core)
-        if (unit_req[7])
-            casez (unit_offset[47:42])
-                6'h00: rdata_book <= {16'd0, book_series};
-                6'h01: rdata_book <= {29'd0, book_stale && book_ready, book_ready, book_busy || book_req};
-                6'h02: rdata_book <= book_spare[31:0];
-                6'h03: rdata_book <= book_spare[63:32];
-                6'b01????: rdata_book <= book_record[36*unit_offset[45:42] +: 32];
-                default: rdata_book <= 32'd0;
+    // book read, four candidate words by the offset's low bits, then the answer
+    reg  [31:0] book_quarter [0:3];
+    reg  [31:0] book_other;
+    reg         book_word;
+    reg         book_listed;
+    reg  [1:0]  book_word_high;
+    reg         book_step;
+    integer     quarter;
+
+    always @(posedge clk_core) begin
+        book_step <= unit_req[7];
+        if (unit_req[7]) begin
+            for (quarter = 0; quarter < 4; quarter = quarter + 1)
+                book_quarter[quarter] <= book_record[36*(4*quarter + {30'd0, unit_offset[43:42]}) +: 32];
+            case (unit_offset[44:42])
+                3'd0: book_other <= {16'd0, book_series};
+                3'd1: book_other <= {29'd0, book_stale && book_ready, book_ready, book_busy || book_req};
+                3'd2: book_other <= book_spare[31:0];
+                3'd3: book_other <= book_spare[63:32];
+                default: book_other <= 32'd0;
             endcase
+            book_word <= unit_offset[47:46] == 2'b01;
+            book_listed <= unit_offset[47:45] == 3'd0;
+            book_word_high <= unit_offset[45:44];
+        end
+
+        if (book_step)
+            rdata_book <= book_word ? book_quarter[book_word_high] : book_listed ? book_other : 32'd0;
+    end
 
     // directory, cache and spill
     wire         miss_valid, miss_ready, miss_victim_dirty;

@@ -142,8 +142,7 @@ module book_update (
             take_epoch <= is_start;
 
             has_delta <= do_insert | do_change | do_delete | do_clear | is_start | do_done;
-            changed   <= do_insert | do_change | do_delete | do_clear | (is_end & snap_open) |
-                         (is_start & ((|valid_all) | ~snap_open | fresh | ~epoch_match));
+            changed   <= do_insert | do_change | do_delete | do_clear | (is_end & snap_open) | is_start;
             stale     <= is_start | (~do_done & ~(fresh & epoch_match));
             level_mismatch <= (do_insert & (insert_level != level)) |
                               ((do_change | do_delete) & (match_level != level));
@@ -189,8 +188,9 @@ module book_update (
         end
     endgenerate
 
-    assign delta = {op[`OP_SERIES], op[`OP_SEQ], delta_op, delta_side, delta_level, stale,
+    // the level cache fills in the crossed and locked flags and the age
+    assign delta = {op[`OP_SERIES], op[`OP_SEQ], delta_op, delta_side, delta_level, stale, 2'b00,
                     delta_price ? price : 32'd0, delta_qty ? qty : 32'd0,
-                    op[`OP_ARRIVAL], epoch};
+                    op[`OP_ARRIVAL], 16'd0, epoch};
 
 endmodule

@@ -7,6 +7,7 @@ module cache_level (
     input  wire               start,
     input  wire [9:0]         start_line,
     input  wire [`OP_W-1:0]   start_op,
+    input  wire [29:0]        update_clock,
     output reg                idle,
     output wire               commit,
     output reg  [`OP_W-1:0]   op,
@@ -14,6 +15,7 @@ module cache_level (
     output wire               stale,
     output wire               level_mismatch,
     output wire               has_delta,
+    output reg  [29:0]        slot_clock,
 
     input  wire               fill_load,
     input  wire [9:0]         fill_line,
@@ -48,9 +50,12 @@ module cache_level (
             op        <= start_op;
         end
 
-    // a delta waits for the output register to be empty, so that commit does
-    // not depend on delta_ready in the same cycle
-    assign commit = at_commit & (~has_delta | ~delta_valid);
+    // A delta waits for the output register to be empty, so that commit does
+    // not depend on delta_ready in the same cycle. The register stays full from
+    // the commit, a cycle before the delta is offered with its flags.
+    reg delta_full;
+
+    assign commit = at_commit & (~has_delta | ~delta_full);
 
     // banks, line[0] picks the bank
     wire [575:0] bank_data [0:1];
@@ -106,11 +111,46 @@ module cache_level (
         if (at_capture)
             record <= bank_data[slot_line[0]];
 
+    // one value of U per slot, for the age and for updated alike
+    always @(posedge clk)
+        if (at_capture)
+            slot_clock <= update_clock;
+
+    // age, in registers of its own beside the compare
+    localparam [29:0] CLOCK_LIMIT = 30'h3FFF_FFFF;
+
+    reg  [29:0] record_updated;
+    reg  [575:0] write_record;
+    reg  [29:0] age_span;
+    reg         age_full;
+    reg  [15:0] age;
+    integer     k;
+
+    // updated is S[63:34], in bits 35:32 of words 8 to 15
+    always @(*) begin
+        write_record = next_record;
+        for (k = 0; k < 30; k = k + 1) begin
+            record_updated[k] = record[36 * ((34 + k) / 4) + 32 + (34 + k) % 4];
+            if (has_delta)
+                write_record[36 * ((34 + k) / 4) + 32 + (34 + k) % 4] = slot_clock[k];
+        end
+    end
+
+    always @(posedge clk)
+        if (at_compare) begin
+            age_span <= slot_clock - record_updated;
+            age_full <= record_updated == 30'd0 || slot_clock == CLOCK_LIMIT;
+        end
+
+    always @(posedge clk)
+        if (at_decide)
+            age <= (age_full || |age_span[29:16]) ? 16'hFFFF : age_span[15:0];
+
     // The write register loads in every cycle, because it is written to the
     // banks only in the cycle after a refill or a change (write_pending), so
     // the 576-bit load needs no enable from the update's compare.
     always @(posedge clk)
-        write_data <= fill_load ? fill_record : next_record;
+        write_data <= fill_load ? fill_record : write_record;
 
     always @(posedge clk)
         if (rst)
@@ -133,16 +173,40 @@ module cache_level (
             write_line <= slot_line;
 
     // delta out
-    always @(posedge clk)
-        if (rst)
-            delta_valid <= 1'b0;
-        else if (commit && has_delta)
-            delta_valid <= 1'b1;
-        else if (delta_ready)
-            delta_valid <= 1'b0;
+    reg flag_cycle;
 
     always @(posedge clk)
-        if (commit && has_delta)
+        if (rst) begin
+            flag_cycle  <= 1'b0;
+            delta_full  <= 1'b0;
+            delta_valid <= 1'b0;
+        end else begin
+            flag_cycle <= commit & has_delta;
+
+            if (commit && has_delta)
+                delta_full <= 1'b1;
+            else if (delta_valid && delta_ready)
+                delta_full <= 1'b0;
+
+            if (flag_cycle)
+                delta_valid <= 1'b1;
+            else if (delta_ready)
+                delta_valid <= 1'b0;
+        end
+
+    // The flags are compared from level 0 of the record as written back, in
+    // the cycle after the commit, so the compare stays off the decode paths.
+    wire [31:0] bid_top  = write_data[31:0];
+    wire [31:0] ask_top  = write_data[36 * 8 +: 32];
+    wire        both_top = write_data[36 * 2 + 32] & write_data[36 * 3 + 32];
+
+    always @(posedge clk)
+        if (commit && has_delta) begin
             delta_data <= delta;
+            delta_data[`DL_AGE] <= age;
+        end else if (flag_cycle) begin
+            delta_data[`DL_CROSSED] <= both_top & (bid_top > ask_top);
+            delta_data[`DL_LOCKED]  <= both_top & (bid_top == ask_top);
+        end
 
 endmodule

@@ -3,6 +3,7 @@
 module cache_unit (
     input  wire               clk,
     input  wire               rst,
+    input  wire               time_bit12,
 
     input  wire               op_valid,
     output wire               op_ready,
@@ -15,6 +16,7 @@ module cache_unit (
     output reg                book_done,
     output reg  [575:0]       book_record,
     output reg                book_stale,
+    output reg  [29:0]        book_clock,
 
     output reg                miss_valid,
     input  wire               miss_ready,
@@ -48,6 +50,26 @@ module cache_unit (
 
     wire clearing;
     wire running = ~clearing;
+
+    // update clock U, one count per change of time base bit 12
+    // The synchronizer and the change detect are kept out of the core reset,
+    // so the end of a reset is never taken for a change of the bit.
+    localparam [29:0] CLOCK_LIMIT = 30'h3FFF_FFFF;
+
+    wire        time_bit_sync;
+    reg         time_bit_seen;
+    reg  [29:0] update_clock;
+
+    sync_bit time_bit_synchronizer (.clk(clk), .rst(1'b0), .d(time_bit12), .q(time_bit_sync));
+
+    always @(posedge clk)
+        time_bit_seen <= time_bit_sync;
+
+    always @(posedge clk)
+        if (rst)
+            update_clock <= 30'd1;
+        else if (time_bit_sync != time_bit_seen && update_clock != CLOCK_LIMIT)
+            update_clock <= update_clock + 30'd1;
 
     // head of the operation stream
     reg              head_valid;
@@ -378,6 +400,7 @@ module cache_unit (
     reg  [15:0] level_victim;
     wire        level_commit, level_stale, level_mismatch, level_has_delta;
     wire [575:0] level_record;
+    wire [29:0]  level_clock;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [`OP_W-1:0] level_op;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -425,6 +448,7 @@ module cache_unit (
         .start          (proceed),
         .start_line     ({slot_set, read_way}),
         .start_op       (start_op),
+        .update_clock   (update_clock),
         .idle           (level_idle),
         .commit         (level_commit),
         .op             (level_op),
@@ -432,6 +456,7 @@ module cache_unit (
         .stale          (level_stale),
         .level_mismatch (level_mismatch),
         .has_delta      (level_has_delta),
+        .slot_clock     (level_clock),
         .fill_load      (fill_take),
         .fill_line      ({fill_series[7:0], entry_way[fill_mshr]}),
         .fill_record    (fill_tagged),
@@ -471,6 +496,7 @@ module cache_unit (
         if (level_commit && level_kind != DO_MISS && level_read) begin
             book_record <= level_record;
             book_stale  <= level_stale;
+            book_clock  <= level_clock;
         end
 
     // counters
@@ -528,6 +554,7 @@ module cache_unit (
         if (reg_req && !reg_we)
             case (reg_addr)
                 6'h00:   reg_rdata <= {23'd0, clearing, entry_live};
+                6'h01:   reg_rdata <= {2'd0, update_clock};
                 6'h08:   reg_rdata <= hits;
                 6'h09:   reg_rdata <= misses;
                 6'h0A:   reg_rdata <= parked;

@@ -38,7 +38,7 @@ module host_unit (
 );
 
     localparam [31:0] ID = 32'h4B4F4231;
-    localparam [31:0] VERSION = 32'h00010000;
+    localparam [31:0] VERSION = 32'h00020000;
     localparam [5:0]  TIMEOUT = 6'd63;
     localparam [7:0]  READ_COMMAND = 8'h52;
     localparam [7:0]  WRITE_COMMAND = 8'h57;

@@ -19,16 +19,19 @@
 `define KIND_READ       3'd6
 
 // internal delta fields, most significant first
-`define DL_W            167
-`define DL_SERIES       166:151
-`define DL_SEQ          150:119
-`define DL_OP           118:116
-`define DL_SIDE         115
-`define DL_LEVEL        114:113
-`define DL_STALE        112
-`define DL_PRICE        111:80
-`define DL_QTY          79:48
-`define DL_ARRIVAL      47:16
+`define DL_W            185
+`define DL_SERIES       184:169
+`define DL_SEQ          168:137
+`define DL_OP           136:134
+`define DL_SIDE         133
+`define DL_LEVEL        132:131
+`define DL_STALE        130
+`define DL_CROSSED      129
+`define DL_LOCKED       128
+`define DL_PRICE        127:96
+`define DL_QTY          95:64
+`define DL_ARRIVAL      63:32
+`define DL_AGE          31:16
 `define DL_EPOCH        15:0
 
 `define DOP_INSERT      3'd1
@@ -55,3 +58,4 @@
 `define SP_SNAP_EPOCH   31:16
 `define SP_SNAP_OPEN    32
 `define SP_FRESH        33
+`define SP_UPDATED      63:34

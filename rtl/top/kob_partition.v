@@ -256,6 +256,7 @@ module kob_partition #(
     // book buffer registers
     wire         book_busy, book_done, book_stale;
     wire [575:0] book_record;
+    wire [29:0]  book_clock;
     reg          book_req;
     reg  [15:0]  book_series;
     reg          book_ready;
@@ -292,6 +293,7 @@ module kob_partition #(
                 6'h01: rdata_book <= {29'd0, book_stale && book_ready, book_ready, book_busy || book_req};
                 6'h02: rdata_book <= book_spare[31:0];
                 6'h03: rdata_book <= book_spare[63:32];
+                6'h04: rdata_book <= {2'd0, book_clock};
                 6'b01????: rdata_book <= book_record[36*unit_offset[45:42] +: 32];
                 default: rdata_book <= 32'd0;
             endcase
@@ -310,6 +312,7 @@ module kob_partition #(
     cache_unit cache (
         .clk(clk_core),
         .rst(rst_cache),
+        .time_bit12(time_now[12]),
         .op_valid(op_valid),
         .op_ready(op_ready),
         .op_data(op_data),
@@ -320,6 +323,7 @@ module kob_partition #(
         .book_done(book_done),
         .book_record(book_record),
         .book_stale(book_stale),
+        .book_clock(book_clock),
         .miss_valid(miss_valid),
         .miss_ready(miss_ready),
         .miss_mshr(miss_mshr),

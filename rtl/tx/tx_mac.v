@@ -129,13 +129,15 @@ module tx_mac (
 
     // slot contents
     wire [7:0] status_flags = {4'b0000, 1'b1, 1'b0, status_reason, 1'b0};
-    wire [7:0] delta_flags = {4'b0000, head_stale, queue_head[`DL_LEVEL], queue_head[`DL_SIDE]};
+    wire [7:0] delta_flags = {2'b00, queue_head[`DL_LOCKED], queue_head[`DL_CROSSED], head_stale,
+                              queue_head[`DL_LEVEL], queue_head[`DL_SIDE]};
 
     wire [255:0] status_slot = {16'hFFFF, 32'd0, 8'd7, status_flags, 96'd0,
                                 32'd0, dseq_next, 16'd0, epoch_now};
     wire [255:0] delta_slot = {queue_head[`DL_SERIES], queue_head[`DL_SEQ], 5'd0, queue_head[`DL_OP],
                                delta_flags, queue_head[`DL_PRICE], queue_head[`DL_QTY],
-                               queue_head[`DL_ARRIVAL], 32'd0, dseq_next, 16'd0, queue_head[`DL_EPOCH]};
+                               queue_head[`DL_ARRIVAL], 32'd0, dseq_next, queue_head[`DL_AGE],
+                               queue_head[`DL_EPOCH]};
 
     // the departure field is written three bytes into the slot, when byte 0
     // is on the pins, since the output register and the ODDRX1F lie between.

@@ -1,5 +1,5 @@
 module tx_queue_ram #(
-    parameter WIDTH = 167,
+    parameter WIDTH = 185,
     parameter ADDR_W = 8
 ) (
     input  wire              write_clk,

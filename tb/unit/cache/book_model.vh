@@ -55,6 +55,7 @@ integer    model_levels [0:1];
 task model_update(
     input  [575:0]     old_record,
     input  [`OP_W-1:0] operation,
+    input  [29:0]      slot_clock,
     output [575:0]     new_record,
     output             emit,
     output [`DL_W-1:0] expected,
@@ -72,6 +73,9 @@ task model_update(
     reg [1:0]  dlevel;
     reg [31:0] dprice, dqty;
     reg        level_op;
+    reg [29:0] last_update;
+    reg [15:0] age;
+    reg        both_top, crossed, locked;
     integer    s, k, m, p, n;
     begin
         kind  = operation[`OP_KIND];
@@ -188,6 +192,20 @@ task model_update(
                     model_price[4*s + k] = 32'd0;
                     model_qty[4*s + k] = 32'd0;
                 end
+        // age from the previous delta, and the slot's U stored with every delta
+        last_update = spare[`SP_UPDATED];
+        if (last_update == 30'd0 || slot_clock == 30'h3FFF_FFFF || slot_clock - last_update > 30'd65535)
+            age = 16'hFFFF;
+        else
+            age = slot_clock - last_update;
+        if (emit)
+            spare[`SP_UPDATED] = slot_clock;
+
+        // flags from level 0 of the book after the operation
+        both_top = model_levels[0] > 0 && model_levels[1] > 0;
+        crossed = both_top && model_price[0] > model_price[4];
+        locked = both_top && model_price[0] == model_price[4];
+
         spare[`SP_BID_VALID] = (4'b0001 << model_levels[0]) - 4'b0001;
         spare[`SP_ASK_VALID] = (4'b0001 << model_levels[1]) - 4'b0001;
 
@@ -200,10 +218,10 @@ task model_update(
         new_record = model_with_spare(new_record, spare);
 
         stale_after = !(spare[`SP_FRESH] && spare[`SP_SNAP_EPOCH] == epoch);
-        modified = new_record != old_record;
+        modified = new_record != old_record || emit;
         mismatch = level_op && dlevel != operation[`OP_LEVEL];
         expected = {operation[`OP_SERIES], operation[`OP_SEQ], dop, level_op ? side : 1'b0,
-                    dlevel, stale_after, dprice, dqty, operation[`OP_ARRIVAL], epoch};
+                    dlevel, stale_after, crossed, locked, dprice, dqty, operation[`OP_ARRIVAL], age, epoch};
     end
 endtask
 

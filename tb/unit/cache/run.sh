@@ -10,7 +10,7 @@ simulators=${*:-icarus verilator}
 mkdir -p "$out"
 
 level_files="tb/unit/cache/tb_level.v $rtl_dir/cache_level.v $rtl_dir/cache_bank.v $rtl_dir/book_update.v"
-unit_files="tb/unit/cache/tb_cache_unit.v $rtl_dir/cache_unit.v $rtl_dir/directory.v
+unit_files="tb/unit/cache/tb_cache_unit.v $rtl_dir/cache_unit.v $rtl_dir/directory.v rtl/lib/sync_bit.v
     $rtl_dir/cache_level.v $rtl_dir/cache_bank.v $rtl_dir/book_update.v"
 
 passed=0
@@ -30,7 +30,7 @@ verdict() {
 # lint
 verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Irtl/lib \
     $rtl_dir/cache_unit.v $rtl_dir/directory.v $rtl_dir/cache_level.v \
-    $rtl_dir/cache_bank.v $rtl_dir/book_update.v --top-module cache_unit > "$out/lint.log" 2>&1
+    $rtl_dir/cache_bank.v $rtl_dir/book_update.v rtl/lib/sync_bit.v --top-module cache_unit > "$out/lint.log" 2>&1
 if [ $? -eq 0 ]; then
     passed=$((passed + 1))
     echo "pass  lint"
@@ -57,7 +57,9 @@ tb_cache_unit:+seed=7,+ops=2000,+book=300
 tb_cache_unit:+seed=8,+ops=3000,+reset_at=6000
 tb_cache_unit:+seed=9,+ops=3000,+pool=40,+sets=1,+writeback_max=2000,+miss_ready=30
 tb_cache_unit:+seed=10,+ops=3000,+book=100,+pause=4,+snap=10
-tb_cache_unit:+seed=12,+ops=3000,+book=100,+pause=3,+snap=15,+reset_at=8000"
+tb_cache_unit:+seed=12,+ops=3000,+book=100,+pause=3,+snap=15,+reset_at=8000
+tb_cache_unit:+seed=13,+ops=3000,+book=100,+tick=40
+tb_cache_unit:+seed=14,+ops=3000,+pool=8,+sets=8,+tick=7,+delta_ready=15,+reset_at=8000"
 
 for simulator in $simulators; do
     case $simulator in

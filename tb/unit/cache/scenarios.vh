@@ -185,7 +185,8 @@ task case_back_to_back;
         send_update(pool[0]);
         settle(20000);
 
-        // latency of one hit on an idle unit, operation taken to delta taken
+        // latency of one hit on an idle unit, operation taken to delta taken,
+        // the flag cycle included
         start_count = deltas_seen;
         send(pool[0], `KIND_NEW, 1, 0, 32'd150, 32'd9);
         while (ops_accepted == 1)
@@ -194,8 +195,8 @@ task case_back_to_back;
         while (deltas_seen == start_count)
             @(negedge clk);
         $display("  hit latency %0d cycles from operation to delta", cycle - first);
-        if (cycle - first > 10)
-            fail("hit latency above 10 cycles");
+        if (cycle - first > 11)
+            fail("hit latency above 11 cycles");
         settle(20000);
 
         start_count = ops_accepted;

@@ -14,6 +14,8 @@ module tb_cache_unit;
     reg  [15:0]        book_series = 16'd0;
     wire               book_busy, book_done, book_stale;
     wire [575:0]       book_record;
+    wire [29:0]        book_clock;
+    reg                time_bit12 = 1'b0;
     wire               miss_valid;
     reg                miss_ready = 1'b0;
     wire [2:0]         miss_mshr;
@@ -37,6 +39,7 @@ module tb_cache_unit;
     cache_unit dut (
         .clk                (clk),
         .rst                (rst),
+        .time_bit12         (time_bit12),
         .op_valid           (op_valid),
         .op_ready           (op_ready),
         .op_data            (op_data),
@@ -47,6 +50,7 @@ module tb_cache_unit;
         .book_done          (book_done),
         .book_record        (book_record),
         .book_stale         (book_stale),
+        .book_clock         (book_clock),
         .miss_valid         (miss_valid),
         .miss_ready         (miss_ready),
         .miss_mshr          (miss_mshr),
@@ -86,6 +90,7 @@ module tb_cache_unit;
     integer reset_at = 0;
     integer pause_permille = 0;
     integer snap_pct = 0;
+    integer tick_cycles = 0;
     reg [8*24-1:0] case_name = "random";
 
     integer stream_seed, ready_seed, spill_seed, gap_seed;
@@ -107,6 +112,10 @@ module tb_cache_unit;
     integer     version_count [0:63];
     integer     version_floor [0:63];
     reg [`DL_W-1:0] expect_delta [0:64*256-1];
+    reg [29:0]  expect_taken [0:64*256-1];
+    reg [29:0]  previous_taken [0:63];
+    reg [29:0]  previous_sent [0:63];
+    reg         previous_valid [0:63];
     integer     expect_version [0:64*256-1];
     integer     expect_head [0:63];
     integer     expect_tail [0:63];
@@ -131,6 +140,7 @@ module tb_cache_unit;
                 version_floor[k] = 0;
                 expect_head[k] = 0;
                 expect_tail[k] = 0;
+                previous_valid[k] = 1'b0;
             end
         end
     endtask
@@ -160,6 +170,39 @@ module tb_cache_unit;
                 misses_in_set[k] = 0;
         end
     endtask
+
+    // With the time base bit toggled (tick), a slot's U is known only to lie
+    // between the operation being taken and its delta leaving. The age is then
+    // checked against those bounds and updated is left out of every record
+    // compare. Otherwise U stays at 1 and both are predicted exactly.
+    localparam [`DL_W-1:0] AGE_FIELD = {{(`DL_W - 32){1'b0}}, 16'hFFFF, 16'h0000};
+    integer ages_checked = 0;
+    integer ages_bounded = 0;
+
+    integer tick_count = 0;
+
+    always @(posedge clk)
+        if (tick_cycles > 0) begin
+            tick_count = tick_count + 1;
+            if (tick_count >= tick_cycles) begin
+                tick_count = 0;
+                time_bit12 <= ~time_bit12;
+            end
+        end
+
+    function [575:0] comparable(input [575:0] record);
+        integer b;
+        begin
+            comparable = record;
+            if (tick_cycles > 0)
+                for (b = 34; b < 64; b = b + 1)
+                    comparable[36 * (b / 4) + 32 + b % 4] = 1'b0;
+        end
+    endfunction
+
+    function [15:0] age_limit(input [29:0] span);
+        age_limit = span > 30'd65535 ? 16'hFFFF : span[15:0];
+    endfunction
 
     // operation stream: a queue filled by the scenario or the random source
     reg [`OP_W-1:0] script [0:8191];
@@ -270,7 +313,7 @@ module tb_cache_unit;
         end else begin
             if (op_valid && op_ready) begin
                 idx = pool_index(op_data[`OP_SERIES]);
-                model_update(model_rec[idx], op_data, new_rec, emit, expected, mismatch, modified,
+                model_update(model_rec[idx], op_data, 30'd1, new_rec, emit, expected, mismatch, modified,
                              stale_after, malformed);
                 if (malformed)
                     fail("model record malformed");
@@ -280,6 +323,7 @@ module tb_cache_unit;
                 end
                 if (emit) begin
                     expect_delta[256*idx + expect_tail[idx] % 256] = expected;
+                    expect_taken[256*idx + expect_tail[idx] % 256] = dut.update_clock;
                     expect_version[256*idx + expect_tail[idx] % 256] = version_count[idx] - 1;
                     expect_tail[idx] = expect_tail[idx] + 1;
                 end else
@@ -354,13 +398,16 @@ module tb_cache_unit;
         if (!rst && book_done) begin
             if (!read_outstanding)
                 fail("book read done with none asked");
-            if (book_record !== read_expect) begin
+            if (comparable(book_record) !== comparable(read_expect)) begin
                 fail("book record differs from the model");
                 $display("  series %h got  %h", read_target, book_record);
                 $display("  series %h want %h", read_target, read_expect);
             end
             if (book_stale !== model_stale(read_expect, read_epoch))
                 fail("book stale differs from the model");
+            if (tick_cycles == 0 ? book_clock !== 30'd1 :
+                book_clock > dut.update_clock || book_clock < model_spare(book_record) >> 34)
+                fail("book clock out of its bounds");
             if (model_stale(read_expect, read_epoch) != model_stale(read_expect, read_last_epoch))
                 reads_epoch_ahead = reads_epoch_ahead + 1;
             read_stale = book_stale;
@@ -370,6 +417,24 @@ module tb_cache_unit;
 
     // delta side, per-series order
     integer didx;
+
+    task check_age(input integer index, input [29:0] taken, input [29:0] sent, input [15:0] age);
+        begin
+            ages_checked = ages_checked + 1;
+            if (!previous_valid[index]) begin
+                if (age !== 16'hFFFF)
+                    fail("first delta of a series without the largest age");
+            end else if (age < age_limit(taken > previous_sent[index] ? taken - previous_sent[index] : 30'd0) ||
+                         age > age_limit(sent - previous_taken[index])) begin
+                fail("age outside its bounds");
+                $display("  age %0d, sent at %0d and %0d", age, previous_sent[index], sent);
+            end else if (age != 0)
+                ages_bounded = ages_bounded + 1;
+            previous_valid[index] = 1'b1;
+            previous_taken[index] = taken;
+            previous_sent[index] = sent;
+        end
+    endtask
 
     always @(posedge clk)
         if (rst)
@@ -384,11 +449,14 @@ module tb_cache_unit;
                 else if (expect_head[didx] == expect_tail[didx])
                     fail("delta that the model does not expect");
                 else begin
-                    if (delta_data !== expect_delta[256*didx + expect_head[didx] % 256]) begin
+                    if (tick_cycles == 0 ? delta_data !== expect_delta[256*didx + expect_head[didx] % 256] :
+                        (delta_data & ~AGE_FIELD) !== (expect_delta[256*didx + expect_head[didx] % 256] & ~AGE_FIELD)) begin
                         fail("delta differs from the model");
                         $display("  got  %h", delta_data);
                         $display("  want %h", expect_delta[256*didx + expect_head[didx] % 256]);
                     end
+                    check_age(didx, expect_taken[256*didx + expect_head[didx] % 256], dut.update_clock,
+                              delta_data[`DL_AGE]);
                     version_floor[didx] = expect_version[256*didx + expect_head[didx] % 256];
                     expect_head[didx] = expect_head[didx] + 1;
                 end
@@ -467,7 +535,7 @@ module tb_cache_unit;
                             fail("victim evicted while its refill is outstanding");
                         found = 1'b0;
                         for (v = version_floor[sidx]; v < version_count[sidx]; v = v + 1)
-                            if (v + 64 >= version_count[sidx] && versions[64*sidx + v % 64] == miss_victim_record)
+                            if (v + 64 >= version_count[sidx] && comparable(versions[64*sidx + v % 64]) == comparable(miss_victim_record))
                                 found = 1'b1;
                         if (!found) begin
                             fail("dirty victim is not a current version of its series");
@@ -671,6 +739,11 @@ module tb_cache_unit;
                      miss_waits, give_ways, heads_ahead);
             if (orders_wanted != 0 && (miss_waits == 0 || give_ways == 0 || heads_ahead == 0))
                 fail("no miss wait, give-way or head ahead of a replay");
+            if (tick_cycles == 0)
+                check_register(6'h01, 1, "UPDATE_CLOCK");
+            $display("  ages checked %0d, of them %0d above zero within their bounds", ages_checked, ages_bounded);
+            if (tick_cycles > 0 && ages_bounded == 0)
+                fail("no age above zero with the time base running");
         end
     endtask
 
@@ -720,6 +793,7 @@ module tb_cache_unit;
         if ($value$plusargs("reset_at=%d", reset_at)) ;
         if ($value$plusargs("pause=%d", pause_permille)) ;
         if ($value$plusargs("snap=%d", snap_pct)) ;
+        if ($value$plusargs("tick=%d", tick_cycles)) ;
         if ($value$plusargs("case=%s", case_name)) ;
         if ($value$plusargs("orders=%d", orders_wanted)) ;
         stream_seed = seed;

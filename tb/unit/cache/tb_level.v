@@ -14,6 +14,8 @@ module tb_level;
     reg  [9:0]         fill_line = 10'd0;
     reg  [575:0]       fill_record = 576'd0;
     reg                delta_ready = 1'b0;
+    reg  [29:0]        update_clock = 30'd1;
+    wire [29:0]        slot_clock;
     wire               idle, commit, stale, level_mismatch, has_delta;
     wire               changed = dut.changed;
     wire [`OP_W-1:0]   op;
@@ -27,6 +29,7 @@ module tb_level;
         .start          (start),
         .start_line     (start_line),
         .start_op       (start_op),
+        .update_clock   (update_clock),
         .idle           (idle),
         .op             (op),
         .commit         (commit),
@@ -34,6 +37,7 @@ module tb_level;
         .stale          (stale),
         .level_mismatch (level_mismatch),
         .has_delta      (has_delta),
+        .slot_clock     (slot_clock),
         .fill_load      (fill_load),
         .fill_line      (fill_line),
         .fill_record    (fill_record),
@@ -51,6 +55,11 @@ module tb_level;
     integer deltas_seen = 0;
     integer quiet_cycles = 0;
     integer ops_wanted = 4000;
+    integer clock_seed = 11;
+    integer clock_jumps = 0;
+    integer saturated = 0;
+    integer flagged = 0;
+    reg     clock_running = 1'b1;
 
     reg [575:0] model_line [0:1023];
     reg [15:0]  line_series [0:1023];
@@ -89,6 +98,17 @@ module tb_level;
             end
         end
 
+    // U advances at any cycle of a slot, by one, and now and then by more than
+    // the age can show
+    always @(negedge clk)
+        if (clock_running && update_clock != 30'h3FFF_FFFF) begin
+            if ({$random(clock_seed)} % 700 == 0) begin
+                update_clock <= update_clock + 30'd40000 + {$random(clock_seed)} % 40000;
+                clock_jumps = clock_jumps + 1;
+            end else if ({$random(clock_seed)} % 6 == 0)
+                update_clock <= update_clock + 30'd1;
+        end
+
     // one slot: start, wait for commit, check against the model
     task run_op(input [9:0] line, input [2:0] kind, input side, input [1:0] level,
                 input [31:0] price, input [31:0] qty, input [15:0] op_epoch);
@@ -96,6 +116,7 @@ module tb_level;
         reg             emit, mismatch, modified, stale_after, malformed;
         reg [`DL_W-1:0] expected;
         reg [`OP_W-1:0] next_op;
+        reg [29:0]      clock_first;
         integer         gap;
         begin
             next_op = {`OP_W{1'b0}};
@@ -116,13 +137,21 @@ module tb_level;
             start = 1'b1;
             start_line = line;
             start_op = next_op;
+            clock_first = update_clock;
             @(negedge clk);
             start = 1'b0;
             while (!commit)
                 @(negedge clk);
 
-            model_update(model_line[line], next_op, new_record, emit, expected, mismatch, modified,
-                         stale_after, malformed);
+            // the slot takes U once, while it runs
+            if (slot_clock < clock_first || slot_clock > update_clock)
+                fail("slot U outside the slot");
+            model_update(model_line[line], next_op, slot_clock, new_record, emit, expected, mismatch,
+                         modified, stale_after, malformed);
+            if (emit && expected[`DL_AGE] == 16'hFFFF)
+                saturated = saturated + 1;
+            if (emit && (expected[`DL_CROSSED] || expected[`DL_LOCKED]))
+                flagged = flagged + 1;
             if (malformed)
                 fail("model record malformed");
             if (op !== next_op)
@@ -183,6 +212,22 @@ module tb_level;
         end
     endtask
 
+    // a random record whose last delta lies up to 70,000 units back, or never
+    task random_fill(input [9:0] line);
+        reg [575:0] data;
+        reg [29:0]  last;
+        integer     b;
+        begin
+            model_random_record(line_series[line], seed, data);
+            last = {$random(seed)} % 3 == 0 ? 30'd0 : update_clock - {$random(seed)} % 70000;
+            if (last > update_clock)
+                last = 30'd0;
+            for (b = 0; b < 30; b = b + 1)
+                data[36 * ((34 + b) / 4) + 32 + (34 + b) % 4] = last[b];
+            fill(line, data);
+        end
+    endtask
+
     integer i, n;
     reg [575:0] data;
     reg [9:0]   line;
@@ -203,10 +248,9 @@ module tb_level;
             lines[i] = line;
             line_series[line] = {i[7:0], line[9:2]};
             if (i % 3 == 0)
-                data = model_empty(line_series[line]);
+                fill(line, model_empty(line_series[line]));
             else
-                model_random_record(line_series[line], seed, data);
-            fill(line, data);
+                random_fill(line);
             @(negedge clk);
         end
 
@@ -239,11 +283,18 @@ module tb_level;
                 line = lines[{$random(seed)} % 24];
             random_op(line);
             if ({$random(seed)} % 200 == 0) begin
-                model_random_record(line_series[line], seed, data);
-                fill(line, data);
+                random_fill(line);
                 @(negedge clk);
             end
         end
+
+        // U held at its limit, where every delta carries the largest age
+        @(negedge clk);
+        clock_running = 1'b0;
+        @(negedge clk);
+        update_clock = 30'h3FFF_FFFF;
+        for (n = 0; n < 200; n = n + 1)
+            random_op(lines[{$random(seed)} % 24]);
 
         // read back every line
         for (i = 0; i < 24; i = i + 1)
@@ -256,7 +307,10 @@ module tb_level;
         if (expect_head != expect_tail)
             fail("deltas missing at the end");
 
-        $display("tb_level: %0d operations, %0d deltas, %0d errors", operations, deltas_seen, errors);
+        $display("tb_level: %0d operations, %0d deltas, %0d with the largest age, %0d crossed or locked, %0d jumps of U, %0d errors",
+                 operations, deltas_seen, saturated, flagged, clock_jumps, errors);
+        if (saturated == 0 || flagged == 0 || clock_jumps == 0)
+            fail("age limit, flags or jumps of U never seen");
         if (errors == 0)
             $display("PASS tb_level");
         else

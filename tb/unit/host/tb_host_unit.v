@@ -523,7 +523,7 @@ module tb_host_unit;
 
         // host block
         do_read(16'h0000, 8'd0, 32'h4B4F4231);
-        do_read(16'h0001, 8'd0, 32'h00010000);
+        do_read(16'h0001, 8'd0, 32'h00020000);
         do_write(16'h0003, 32'hDEADBEEF, 8'd0);
         do_read(16'h0003, 8'd0, 32'hDEADBEEF);
         do_write(16'h0000, 32'h12345678, 8'd0);
@@ -661,7 +661,7 @@ module tb_host_unit;
         issue_cycle = last_read_cycle;
         first_write_cycle = -1;
         receive(5, 400);
-        check(reply_ok && reply_data == 32'h00010000, "host register read");
+        check(reply_ok && reply_data == 32'h00020000, "host register read");
         $display("host register: reply starts %0d host cycles after the last command byte",
                  first_write_cycle - issue_cycle);
         check(first_write_cycle - issue_cycle == 5, "host register reply latency");

@@ -79,10 +79,11 @@ module tb_miss_run;
     wire [31:0]       cache_rdata, spill_rdata;
 
     cache_unit cache (
-        .clk(clk_core), .rst(core_rst),
+        .clk(clk_core), .rst(core_rst), .time_bit12(1'b0),
         .op_valid(op_valid), .op_ready(op_ready), .op_data(op_data),
         .book_req(book_req), .book_series(book_series), .epoch(16'd0), .book_busy(book_busy),
         .book_done(book_done), .book_record(book_record), .book_stale(book_stale),
+        .book_clock(),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
         .miss_victim_record(miss_victim_record),
@@ -181,7 +182,8 @@ module tb_miss_run;
             slot = slot_of(series_of(i));
             if (model_rec[slot] == 576'd0)
                 model_rec[slot] = model_empty(series_of(i));
-            model_update(model_rec[slot], stream[i], after, emit, delta_expected, mismatch, modified,
+            // the time base bit is held, so U stays at 1
+            model_update(model_rec[slot], stream[i], 30'd1, after, emit, delta_expected, mismatch, modified,
                          stale_after, malformed);
             model_rec[slot] = after;
             expected[i] = delta_expected;

@@ -62,12 +62,13 @@ def register_values(header):
 
 
 PUSH_FIELDS = (("series", 16), ("seq", 32), ("op", 3), ("side", 1), ("level", 2), ("stale", 1),
-               ("price", 32), ("qty", 32), ("arrival", 32), ("epoch", 16))
+               ("crossed", 1), ("locked", 1), ("price", 32), ("qty", 32), ("arrival", 32), ("age", 16),
+               ("epoch", 16))
 
 
 def unpack_push(value):
     result = {}
-    shift = 167
+    shift = sum(width for _, width in PUSH_FIELDS)
     for name, width in PUSH_FIELDS:
         shift -= width
         result[name] = (value >> shift) & ((1 << width) - 1)
@@ -83,7 +84,9 @@ def parse_delta(data):
         "side": flags & 1,
         "level": (flags >> 1) & 3,
         "stale": (flags >> 3) & 1,
-        "upper_flags": flags >> 4,
+        "crossed": (flags >> 4) & 1,
+        "locked": (flags >> 5) & 1,
+        "upper_flags": flags >> 6,
         "price": int.from_bytes(data[8:12], "big"),
         "qty": int.from_bytes(data[12:16], "big"),
         "arrival": int.from_bytes(data[16:20], "big"),
@@ -236,8 +239,7 @@ def main(path):
             check.expect(delta["departure"] == (frame["t0"] + HEADER_END + SLOT * delta["slot"]) & 0xFFFFFFFF,
                          f"frame at {frame['start']} slot {delta['slot']}: departure {delta['departure']} "
                          f"against {frame['t0'] + HEADER_END + SLOT * delta['slot']}")
-            check.expect(delta["upper_flags"] == 0 and delta["age"] == 0,
-                         f"frame at {frame['start']} slot {delta['slot']}: reserved bits")
+            check.expect(delta["upper_flags"] == 0, f"frame at {frame['start']} slot {delta['slot']}: reserved bits")
 
     # gaps between frames at the pins
     for before, after in zip(frames, frames[1:]):
@@ -286,13 +288,15 @@ def main(path):
         stream_epoch = None
         for delta, push in zip(queued, seg_pushes):
             same = all(delta[name] == push[name] for name in
-                       ("series", "seq", "op", "side", "level", "price", "qty", "arrival", "epoch"))
+                       ("series", "seq", "op", "side", "level", "crossed", "locked", "price", "qty", "arrival",
+                        "age", "epoch"))
             check.expect(same, f"segment {segment}: delta seq {delta['seq']} does not match push seq {push['seq']}")
         for delta in stream:
             if delta["op"] == 7:
                 check.expect(delta["series"] == 0xFFFF and delta["seq"] == 0 and delta["stale"] == 1 and
                              delta["side"] == 0 and delta["price"] == 0 and delta["qty"] == 0 and
-                             delta["arrival"] == 0, f"segment {segment}: status fields {delta}")
+                             delta["arrival"] == 0 and delta["crossed"] == 0 and delta["locked"] == 0 and
+                             delta["age"] == 0, f"segment {segment}: status fields {delta}")
                 stream_epoch = delta["epoch"]
                 continue
             push = next((p for p in seg_pushes if p["seq"] == delta["seq"]), None)
@@ -316,6 +320,8 @@ def main(path):
                     continue
                 check.expect(copy["dseq"] == delta["dseq"], f"segment {segment}: delta seq {delta['seq']} resent "
                              f"as {copy['dseq']}, first sent as {delta['dseq']}")
+                check.expect(all(copy[name] == delta[name] for name in ("crossed", "locked", "age")),
+                             f"segment {segment}: delta seq {delta['seq']} resent with other flags or age")
                 resent += 1
         check.notes.append(f"segment {segment}: {len(good)} good frames, {len(bad)} cut frames, "
                            f"{len(queued)} deltas, {resent} deltas seen again after a cut")

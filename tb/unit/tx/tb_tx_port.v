@@ -76,7 +76,7 @@ module tb_tx_port;
 
     task queue_deltas(input integer count, input integer old_epoch_every, input integer stale_every);
         integer k;
-        reg [31:0] r1, r2, r3, r4;
+        reg [31:0] r1, r2, r3, r4, r5;
         reg [15:0] series, build_epoch;
         begin
             for (k = 0; k < count; k = k + 1) begin
@@ -84,11 +84,12 @@ module tb_tx_port;
                 draw(r2);
                 draw(r3);
                 draw(r4);
+                draw(r5);
                 series = r1[15:0] == 16'hFFFF ? 16'h0000 : r1[15:0];
                 build_epoch = (old_epoch_every != 0 && k % old_epoch_every == 1) ? epoch - 16'd1 : epoch;
                 pending[pending_tail % 4096] = {series, next_seq[31:0], 3'd1 + {1'b0, r1[17:16]} + {2'b0, r1[18]},
                                                 r1[19], r1[21:20], stale_every != 0 && k % stale_every == 2,
-                                                r2, r3, r4, build_epoch};
+                                                r1[22], r1[23] & ~r1[22], r2, r3, r4, r5[15:0], build_epoch};
                 next_seq = next_seq + 1;
                 pending_tail = pending_tail + 1;
             end

@@ -14,10 +14,12 @@ microarchitecture, with ``clk`` (``clk_core``) and ``rst`` (``core_rst``).
 Module          Contents
 =============== ============================================================
 cache_unit      operation head, slot sequencer, miss entries, park queues,
-                miss request, book buffer, counters, register slave
+                miss request, book buffer, update clock, counters,
+                register slave
 directory       set RAM with tag, valid, pending and dirty per way and the
                 LRU bits, lookup and victim choice, clear after reset
-cache_level     two record banks, record as read, write-back, delta output
+cache_level     two record banks, record as read, write-back, age, crossed
+                and locked flags, delta output
 cache_bank      one bank of 512 records
 book_update     compare, decode and shift of the book rules
 =============== ============================================================
@@ -38,7 +40,9 @@ The record as read is loaded from the bank output into a register of its
 own, which feeds the book update, the miss request and the book buffer. A
 second register holds the data to write. It is loaded by a landing refill or
 by an operation that changed the record and is written in the next cycle. An
-operation that changes nothing is not written back.
+operation that changes nothing is not written back. Every operation that
+builds a delta changes the record, because it stores the slot's ``U`` in
+``updated``.
 
 Slot pipeline
 -------------
@@ -53,25 +57,31 @@ Cycle Front end (slot n + 1)                      Level cache (slot n)
 ===== =========================================== ================================
 D     decision of slot n: park, stall, hit, miss  bank read address sampled
       or replay, entry and park queue updates
-D+1   settle: the registered replay choice        record as read loaded from the
-      catches up with the decision                bank, directory write of slot n
+D+1   settle: the registered replay choice        record as read and the slot's
+      catches up with the decision                ``U`` loaded, directory write
+                                                  of slot n
 D+2   pick: replay ready, else the head operation price, quantity and epoch
-                                                  compares registered
+                                                  compares registered, ``U`` less
+                                                  ``updated`` registered
 D+3   lookup: directory read address, compare     decode: level selects, valid
-      with the refill series of all 8 entries     bits, delta fields, changed
-D+4   read: directory output registered, entry    commit: write-back data, delta,
-      matches reduced                             miss request, book buffer
-D+5   compare: tag compare and LRU victim         write-back
-      registered
+      with the refill series of all 8 entries     bits, delta fields, changed,
+                                                  saturated age
+D+4   read: directory output registered, entry    commit: write-back data with
+      matches reduced                             ``updated``, delta with its
+                                                  age, miss request, book buffer
+D+5   compare: tag compare and LRU victim         write-back, crossed and locked
+      registered                                  flags registered, delta offered
 D+6   decision of slot n + 1
 ===== =========================================== ================================
 
 A slot is 6 cycles from decision to decision, and the hit latency from the
-operation being taken to its delta being taken is 10 cycles. A decision
+operation being taken to its delta being taken is 11 cycles, the flag cycle
+included. A decision
 waits while the level cache is busy, while its write-back is pending and
 while a refill waits, and a miss waits while the miss request register is
 full. The commit waits while the delta output register is
-full, so a busy builder holds the slot in its commit cycle. The split of the
+full, from the commit of the previous delta until the builder takes it, so
+a busy builder holds the slot in its commit cycle. The split of the
 book update into a compare cycle and a decode cycle, the registered directory
 output and the registered replay choice are all there for timing, and each
 fits inside the 6 cycles that the level cache needs anyway.
@@ -144,9 +154,46 @@ Levels that are not valid are written as zero, both after a delete and
 after a clear or a snapshot start, so a record that only ever passed through
 the cache has zero price and quantity words above its valid levels. The
 ``changed`` result is set when the record differs from the one read, and
-``has_delta`` when the specification sends a delta. A snapshot start on a
-record that is already open under the same epoch, empty and not fresh sends
-its delta but does not change the record.
+``has_delta`` when the specification sends a delta. Every operation that
+sets ``has_delta`` also sets ``changed``, so a snapshot start on a record
+that is already open under the same epoch, empty and not fresh is written
+back with its new ``updated``, although its levels and spare bits stay.
+
+Age and flags
+-------------
+
+Each partition keeps the update clock ``U`` in ``cache_unit``. Bit 12 of the
+binary time base (``time_bit12``) passes a two-flop ``sync_bit`` and a
+register that holds its previous value, and ``U`` counts one at every
+difference between the two, up to 2^30 - 1. The core reset sets ``U`` to 1
+and does not reset the synchronizer or the change register, so the end of a
+reset never counts as a change.
+
+A slot takes ``U`` once, in the cycle that loads the record as read
+(``slot_clock``), and uses that value for the age, for ``updated`` and for
+``BOOK_CLOCK``. The age and flags are kept apart from the compare and decode
+of ``book_update``, and each new result is registered before it meets the
+existing logic.
+
+============ ==================================================================
+Cycle        Work
+============ ==================================================================
+D+2          ``slot_clock`` less ``updated`` as read, 30 bits, and whether
+             ``updated`` is zero or ``slot_clock`` at its limit, registered
+D+3          age registered: 65,535 for either case or a difference of 2^16
+             or more, else the low 16 bits of the difference
+D+4          delta loaded with its age, ``updated`` replaced by
+             ``slot_clock`` in the write-back data when the slot builds a delta
+D+5          flags compared from level 0 of the write-back register and
+             loaded into the delta, which is then offered
+============ ==================================================================
+
+The flags are compared from the write-back register, which holds the record
+after the operation in the cycle after the commit. ``book_update`` leaves
+the flag and age fields of its delta at zero, and ``cache_level`` fills them.
+The delta output register counts as full from the commit, so ``commit`` keeps
+the form it had and the next delta cannot overwrite one that waits for its
+flags.
 
 Book reads
 ----------
@@ -161,14 +208,15 @@ enters the head. That cycle can come after the request while the head holds
 an operation. A gap confirmed after the last operation from the decoder
 therefore makes the read stale, although no operation yet carries the new
 epoch. It parks and misses like any other operation. At its commit the
-record as read and its stale state go to ``book_record`` and
-``book_stale``, with a ``book_done`` strobe in the next cycle.
+record as read, its stale state and the slot's ``U`` go to ``book_record``,
+``book_stale`` and ``book_clock``, with a ``book_done`` strobe in the next
+cycle.
 
 Reset
 -----
 
 ``rst`` clears the head, the entries, the miss request, the delta output and
-the counters. The directory is then cleared for 512 cycles (each set is
+the counters, and sets ``U`` to 1. The directory is then cleared for 512 cycles (each set is
 written twice, to match the valid map clear), and ``op_ready`` and
 ``fill_ready`` stay low until the clear has ended. The first operation is
 taken in the cycle after the clear, 513 cycles after ``rst`` falls. The
@@ -190,7 +238,7 @@ miss entries        8 x 25             flip-flops                     0
 record as read      576                flip-flops                     0
 write-back data     576                flip-flops                     0
 miss request        613                flip-flops                     0
-book buffer         577                flip-flops                     0
+book buffer         607                flip-flops                     0
 =================== ================== ============================== ========
 
 The record banks and the directory read their words in one of two possible
@@ -210,6 +258,7 @@ Offset Name             Counts or holds
 ====== ================ ====================================================
 0x00   STATUS           bits 7:0 live miss entries, one bit per entry, bit 8
                         directory clear in progress
+0x01   UPDATE_CLOCK     ``U`` in bits 29:0
 0x08   HITS             head operations, book reads included, that hit a way
                         that is not pending
 0x09   MISSES           entries allocated
@@ -285,6 +334,25 @@ run from the record register into the book update (6.78 ns), from
 the record register (6.44 ns). The unit then has 5,519 ``TRELLIS_COMB``
 cells and 4,104 flip-flops, against 5,536 and 4,098 at the release.
 
+The age, the flags and ``U`` were timed with the same flow on seeds 1 to 3,
+at commit ad248e8 before the change and at commit b833568 after it. The
+unit RTL at ad248e8 differs from that of 34a2ea5 only in the directory,
+which accounts for the small change of the figures before.
+
+==== ============= ============ ===============================================
+Seed Before (MHz)  After (MHz)  Worst path after
+==== ============= ============ ===============================================
+1    145.2         154.3        a bank output to the record register, 6.48 ns
+2    154.1         154.9        a bank output to the record register, 6.45 ns
+3    151.4         148.6        the record register to a quantity compare,
+                                6.73 ns
+==== ============= ============ ===============================================
+
+No worst path of the three runs passes through the new registers. The unit
+grows from 5,537 to 5,759 ``TRELLIS_COMB`` cells (4.0 %), from 4,104 to
+4,264 flip-flops (3.9 %) and keeps 34 DP16KD, as nextpnr packs it out of
+context.
+
 ================ ======= =====================================================
 Resource         Used    Of which (synthesized by module)
 ================ ======= =====================================================
@@ -308,7 +376,26 @@ per run and ends with the counts, and it exits non-zero on any failure.
 lines in both banks, refills between them and a random ``delta_ready``. It
 checks each record as read, every delta and the ``changed``, ``stale`` and
 level mismatch results against a behavioural model of the book rules written
-in the testbench, which edits decoded level arrays one step at a time.
+in the testbench, which edits decoded level arrays one step at a time. The
+model also gives the flags of every delta from level 0 after the operation,
+its age and the ``updated`` written back. ``U`` advances by one at random
+cycles, so also inside slots, and now and then jumps by 40,000 to 80,000.
+Refills carry an ``updated`` of zero or up to 70,000 units back. The run
+ends with 200 operations at ``U`` = 2^30 - 1. The testbench checks that the
+slot's ``U`` lies between its values at the start and at the commit, and
+fails unless some deltas carry the largest age, some are crossed or locked
+and ``U`` has jumped.
+
+In ``tb_cache_unit`` the time base bit is held by default, so ``U`` stays at
+1 and every age, ``updated`` and ``BOOK_CLOCK`` is predicted exactly: 65,535
+for the first delta of a series after a reset and 0 for every later one.
+With ``tick`` set, the bit toggles every ``tick`` cycles. A slot's ``U`` is
+then known only to lie between the operation being taken and its delta
+being taken, so ``updated`` is left out of every record compare and the age
+of each delta is checked against the bounds that these times give with the
+previous delta of its series. The first delta of a series after a reset
+must carry 65,535. ``BOOK_CLOCK`` must lie between the copy's ``updated``
+and ``U`` at the copy.
 
 ``tb_cache_unit`` drives ``cache_unit`` with a behavioural spill engine. The
 spill model takes miss requests with a random ``miss_ready``, keeps dirty
@@ -368,7 +455,9 @@ random           10 runs of 2,000 to 3,000 operations with book reads:
                  ``miss_ready`` at 10 %, ``delta_ready`` at 15 %, many book
                  reads, a reset in mid traffic, one set with slow
                  write-backs, and two with gaps that pause the stream and
-                 whole snapshots, the second with a reset in mid traffic
+                 whole snapshots, the second with a reset in mid traffic;
+                 two more with ``tick`` at 40 and at 7 cycles, the second
+                 with ``delta_ready`` at 15 % and a reset in mid traffic
 ================ ============================================================
 
 Each fault below was planted in a copy of the RTL, and ``run.sh`` failed on
@@ -393,7 +482,16 @@ LRU never updated                               evict_touch
 wrong tag nibble on a refill                    evict_touch (and lint)
 book read epoch of the last operation taken     snapshot (and lint)
 book read epoch sampled at the request          random, mostly hits
+delta offered at the commit, before its flags   tb_level
+crossed compared as bid below ask               tb_level
+age one unit short                              tb_level; random with ``tick``
+age two units long                              random with ``tick``
+snapshot start without a write-back             tb_level
+age not forced at the limit of ``U``            tb_level
 =============================================== ================================
+
+The last six faults were run with the named testbench alone under Icarus
+(``tb_level`` seed 1, and ``tb_cache_unit`` seed 13 with ``tick`` at 40).
 
 Two planted changes were not detected, and neither changes what the ports
 see. With the separate write-back register a decision may start the level

@@ -140,6 +140,9 @@ clk_host    clk_core    request and acknowledge handshake with a         registe
 clk_tx      every       Gray-coded 32-bit time base (``gray_sync``)      timestamps
             stamping
             domain
+clk_tx      clk_core    two-flop synchronizer (``sync_bit``) of the      update clock ``U`` of each
+                        binary bit ``time_now[12]`` in each cache unit,  partition
+                        outside the core reset
 each domain its         reset synchronizer (``reset_sync``)              reset state of the other side of
             partners                                                     every crossing
 reset_ctrl  each domain reset synchronizer, asserted at once and         board reset, PLL locks, host
@@ -150,6 +153,13 @@ each domain clk_host    two-flop synchronizers (``sync_bit``)            PLL loc
 
 ``clk_sram_rd`` crosses no data: it clocks only the ``ODDRX1F`` of each
 forwarded SRAM clock, whose inputs are constant.
+
+Bit 12 of the time base crosses alone. It leaves a ``time_base`` register
+and holds for 4,096 ``clk_tx`` cycles (32.8 us), so a two-flop synchronizer
+neither misses nor repeats a change. Its synchronizer and the register that
+detects a change are not reset with the core, because a cleared synchronizer
+would count the first sample after a core reset as a change whenever the
+bit is set.
 
 Clock skew and hold
 -------------------

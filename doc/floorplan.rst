@@ -248,12 +248,54 @@ and 122. These differences are larger than a quarter:
   partition.
 - Delta builder and transmit MAC, 3,285 LUTs against 5,000. The cache unit
   forms each delta's fields in its commit cycle, so the builder only queues
-  the 167-bit internal deltas and the MAC sends them one byte per cycle,
+  the internal deltas and the MAC sends them one byte per cycle,
   adding the sequence number, departure time and stale flag.
 - Host block, no block RAM against 4 (2,259 LUTs against 3,000). The
   bridge carries one register transaction at a time, the book buffers sit in
   the cache units, and the counters are in each unit's register slave and
   counted with their units.
+
+Growth for the flags and age
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No routed netlist with the crossed and locked flags, the age and the update
+clock exists yet, so their growth is given in synthesis cell counts, not
+placement. Each unit is synthesized alone by ``scripts/unit_cells.sh OUT``
+(Yosys ``synth_ecp5 -nowidelut``, then ``stat``), at commit ad248e8 before
+the change and at commit b833568 after it. Counts are for one instance. LUTs
+are the LUT equivalent of ``scripts/report_synth.py``: LUT4, two per CCU2C
+and four per ``TRELLIS_DPR16X4``.
+
+=============================================== =========== ============ =========== ============== =============
+Unit                                            Module      LUTs         Growth      FFs            Block RAMs
+=============================================== =========== ============ =========== ============== =============
+RGMII receive MAC and UDP filter                rx_line     1,618        0           2,127          2
+A/B line arbiter and gap detector               arbiter     1,392        0           925            0
+Message decoder                                 decoder     290          0           430            0
+Series directory and set allocator              directory   177          0           149            2
+Level cache and book update, with the directory cache_unit  5,300, 5,479 +179, 3.4 % 4,104, 4,264   34, 34
+Spill and refill engine with SRAM controller    spill_unit  3,596, 3,586 -10, 0.3 %  3,471          5
+Delta builder and RGMII transmit MAC            tx_port     1,565, 1,599 +34, 2.2 %  1,789, 1,807   5, 6
+Host bridge, register bus, timestamps, counters host_unit   550, 543     -7, 1.3 %   601            0
+=============================================== =========== ============ =========== ============== =============
+
+Where two figures are given they are before and after, and one figure is
+the same at both commits. The whole design, from ``make synth``, grows from
+32,217 to 32,765 LUTs (1.7 %), from 30,704 to 31,057 flip-flops (1.1 %) and
+from 96 to 98 block RAMs. The cache unit, without the 177 LUTs of its
+directory, grows by 3.5 % in LUTs. It has 46 more CCU2C, the carry chains of
+the age subtraction and the ``U`` count (15 each) and of the compare of the
+two level 0 prices (16).
+The spill engine is unchanged and the host unit changes only its
+``VERSION`` constant, so their figures show the variation of synthesis
+alone.
+
+Only the delta builder's block RAM grows by a tenth or more, from five to
+six per partition (a fifth). The internal delta grows from 167 to 185 bits,
+past the 180 bits of five blocks in the 36-bit mode, and each queue keeps its
+256 entries. The two builders now take the 12 block RAMs that the
+requirement's table estimates. No unit grows by a tenth in LUTs or
+flip-flops.
 
 Placement rules
 ---------------

@@ -66,6 +66,7 @@ and book update.
 ================== === ====== ============================================
 Port               Dir Width  Meaning
 ================== === ====== ============================================
+time_bit12         in  1      bit 12 of the binary time base, clk_tx domain
 op_valid/ready     in  1      operations from the decoder
 op_data            in  166
 book_req           in  1      one-cycle request for a host book read
@@ -74,6 +75,7 @@ book_busy          out 1      a book read is queued or in flight
 book_done          out 1      one-cycle strobe, buffer updated
 book_record        out 576    record as read, word 15 in bits 575:540
 book_stale         out 1
+book_clock         out 30     ``U`` of the book read's slot
 miss_valid/ready   out 1      miss request to the spill engine
 miss_mshr          out 3      miss entry
 miss_series        out 16     series to refill
@@ -84,7 +86,7 @@ fill_valid/ready   in  1      refill landing
 fill_mshr          in  3
 fill_record        in  576
 delta_valid/ready  out 1      deltas to the builder
-delta_data         out 167    internal delta of the specification
+delta_data         out 185    internal delta of the specification
 reg_*              --  --     register slave
 ================== === ====== ============================================
 
@@ -125,7 +127,7 @@ Port               Dir Width  Meaning
 ================== === ====== ============================================
 clk_core, core_rst in  1
 delta_valid/ready  in  1
-delta_data         in  167
+delta_data         in  185
 epoch              in  16     partition epoch, core domain
 clk_tx, tx_rst     in  1
 time_now           in  32     time base, clk_tx domain, binary

@@ -12,7 +12,7 @@ of the header registers. The host block has one ``host_unit`` and the
 Delta queue
 -----------
 
-The queue is 256 entries of the 167-bit internal delta in five DP16KD
+The queue is 256 entries of the 185-bit internal delta in six DP16KD
 blocks, written in ``clk_core`` and read in ``clk_tx``. The read data passes
 three registers: the block RAM's own, its output register and one in the
 fabric. Without the output register the block RAM clock-to-out alone takes
@@ -132,6 +132,11 @@ this frame has none yet, or when a core reset status is pending and not yet
 sent in this frame. Its reason is core reset when both are due. A queued
 delta leaves stale when it was built stale or its epoch differs from the
 current one.
+
+The crossed and locked flags (byte 7, bits 4 and 5) and the age (bytes 28
+and 29) are copied from the queued delta as the cache unit built them, so a
+resent delta carries the same values. A status delta carries zero in all
+three.
 
 The due flag and the stale test are registered from the value that the
 current epoch takes at the same edge, and a status delta always carries
@@ -411,7 +416,7 @@ Block RAM read order
 
 Every block RAM of the design is a DP16KD in the 36-bit mode (512 x 36),
 written on port A and read on port B. Yosys maps the inferred memories onto
-it, and ``tx_queue_ram`` instantiates the five blocks of each delta queue in
+it, and ``tx_queue_ram`` instantiates the six blocks of each delta queue in
 the same pin order. nextpnr-ecp5 0.11.1 writes such a block into its text
 configuration as EBR mode ``PDPW16KD`` with ``DATA_WIDTH_R`` 36, which is the
 only 36-bit setting that the Project Trellis database holds for the EBR
@@ -425,7 +430,7 @@ directory sets       256 x 50            4      Yosys
 record banks         2 x 512 x 576       64     Yosys
 victim buffer        512 x 36            2      Yosys
 valid map            512 x 128           8      Yosys
-delta queue          256 x 167           10     ``tx_queue_ram``
+delta queue          256 x 185           12     ``tx_queue_ram``
 ==================== =================== ====== ==========================
 
 The block counts cover both partitions. The two tools give a 36-bit word the
@@ -503,11 +508,11 @@ is common to every block. It fails on any of these:
   write a whole word rather than guarding against the order;
 - a non-zero ``INITVAL``, which Yosys lays out in its own word order.
 
-On the current netlist the check passes with 96 DP16KD, 86 mapped by Yosys
-and 10 instantiated by ``tx_queue_ram``. Every used lane of each block
-shares the write enable, and the eight unused lanes (the last block of each
-directory, valid map and delta queue) are tied low by Yosys or carry no
-data.
+On the netlist of ``make synth`` at commit b833568 the check passes with 98
+DP16KD, 86 mapped by Yosys and 12 instantiated by ``tx_queue_ram``. Every
+used lane of each block shares the write enable, and the twelve unused lanes
+(the last block of each directory, valid map and delta queue) are tied low
+by Yosys or carry no data.
 
 Verification
 ------------
@@ -677,6 +682,26 @@ Seed  clk_tx     clk_core   Worst ``clk_tx`` path
 4     202.2 MHz  153.6 MHz  freed pointer to ``frame_slots``, 4.95 ns
 5     216.0 MHz  160.5 MHz  output register to CRC register, 4.63 ns
 ===== ========== ========== ===================================================
+
+The 185-bit delta of the crossed and locked flags and the age takes a sixth
+DP16KD. The same flow at commit ad248e8, before the change, and at commit
+b833568, after it, gave these on seeds 1 to 3:
+
+===== ===================== ===================== ==========================
+Seed  clk_tx before, after  clk_core before,      Worst ``clk_tx`` path after
+                            after
+===== ===================== ===================== ==========================
+1     205.0, 200.8 MHz      142.1, 149.9 MHz      freed pointer to
+                                                  ``queued_any``, 4.98 ns
+2     205.0, 212.5 MHz      155.3, 158.9 MHz      freed pointer to
+                                                  ``frame_slots``, 4.70 ns
+3     194.0, 200.9 MHz      158.2, 158.8 MHz      freed pointer to
+                                                  ``queued_any``, 4.98 ns
+===== ===================== ===================== ==========================
+
+The port grows from 1,660 to 1,683 ``TRELLIS_COMB`` cells and from 1,799 to
+1,817 flip-flops, and the new bits only pass through the queue into the slot
+register.
 
 With the block RAM read without its output register and the sequencer
 decisions decoded in the same cycle (commit f33fc08), the same flow gave

@@ -1,4 +1,5 @@
 `timescale 1ps/1ps
+`include "kob_defs.vh"
 
 module tb_top;
 
@@ -363,12 +364,12 @@ module tb_top;
                 $fwrite(observed_fd, "forward 1 %08x %04x %0.3f\n", dut.partition1.fwd_data[255:224],
                         dut.partition1.fwd_data[223:208], $realtime / 1000.0);
             if (dut.partition0.delta_valid && dut.partition0.delta_ready)
-                $fwrite(observed_fd, "accept 0 %04x %08x %0d %0.3f\n", dut.partition0.delta_data[166:151],
-                        dut.partition0.delta_data[150:119], dut.partition0.delta_data[118:116],
+                $fwrite(observed_fd, "accept 0 %04x %08x %0d %0.3f\n", dut.partition0.delta_data[`DL_SERIES],
+                        dut.partition0.delta_data[`DL_SEQ], dut.partition0.delta_data[`DL_OP],
                         $realtime / 1000.0);
             if (dut.partition1.delta_valid && dut.partition1.delta_ready)
-                $fwrite(observed_fd, "accept 1 %04x %08x %0d %0.3f\n", dut.partition1.delta_data[166:151],
-                        dut.partition1.delta_data[150:119], dut.partition1.delta_data[118:116],
+                $fwrite(observed_fd, "accept 1 %04x %08x %0d %0.3f\n", dut.partition1.delta_data[`DL_SERIES],
+                        dut.partition1.delta_data[`DL_SEQ], dut.partition1.delta_data[`DL_OP],
                         $realtime / 1000.0);
         end
 `endif

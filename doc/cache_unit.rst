@@ -394,8 +394,12 @@ then known only to lie between the operation being taken and its delta
 being taken, so ``updated`` is left out of every record compare and the age
 of each delta is checked against the bounds that these times give with the
 previous delta of its series. The first delta of a series after a reset
-must carry 65,535. ``BOOK_CLOCK`` must lie between the copy's ``updated``
-and ``U`` at the copy.
+must carry 65,535, and so must every delta whose operation was taken with
+``U`` at 2^30 - 1. ``BOOK_CLOCK`` must lie between the copy's ``updated``
+and ``U`` at the copy. ``clock_start`` moves ``U`` near its limit after the
+reset, and the run then fails unless ``UPDATE_CLOCK`` ends at 2^30 - 1 and
+some deltas were built there. ``time_bit`` holds the bit high from the start
+and across every reset, where ``U`` must stay at 1.
 
 ``tb_cache_unit`` drives ``cache_unit`` with a behavioural spill engine. The
 spill model takes miss requests with a random ``miss_ready``, keeps dirty
@@ -457,7 +461,9 @@ random           10 runs of 2,000 to 3,000 operations with book reads:
                  write-backs, and two with gaps that pause the stream and
                  whole snapshots, the second with a reset in mid traffic;
                  two more with ``tick`` at 40 and at 7 cycles, the second
-                 with ``delta_ready`` at 15 % and a reset in mid traffic
+                 with ``delta_ready`` at 15 % and a reset in mid traffic, one
+                 with ``U`` started 30 units below its limit, and one with
+                 the bit held high and a reset in mid traffic
 ================ ============================================================
 
 Each fault below was planted in a copy of the RTL, and ``run.sh`` failed on
@@ -488,10 +494,13 @@ age one unit short                              tb_level; random with ``tick``
 age two units long                              random with ``tick``
 snapshot start without a write-back             tb_level
 age not forced at the limit of ``U``            tb_level
+``U`` not stopped at its limit                  random with ``clock_start``
+change register of bit 12 cleared by the reset  random with ``time_bit``
 =============================================== ================================
 
-The last six faults were run with the named testbench alone under Icarus
-(``tb_level`` seed 1, and ``tb_cache_unit`` seed 13 with ``tick`` at 40).
+The last eight faults were run with the named testbench alone under Icarus
+(``tb_level`` seed 1, and ``tb_cache_unit`` seeds 13, 15 and 16 of
+``run.sh``).
 
 Two planted changes were not detected, and neither changes what the ports
 see. With the separate write-back register a decision may start the level

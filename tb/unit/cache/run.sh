@@ -59,7 +59,9 @@ tb_cache_unit:+seed=9,+ops=3000,+pool=40,+sets=1,+writeback_max=2000,+miss_ready
 tb_cache_unit:+seed=10,+ops=3000,+book=100,+pause=4,+snap=10
 tb_cache_unit:+seed=12,+ops=3000,+book=100,+pause=3,+snap=15,+reset_at=8000
 tb_cache_unit:+seed=13,+ops=3000,+book=100,+tick=40
-tb_cache_unit:+seed=14,+ops=3000,+pool=8,+sets=8,+tick=7,+delta_ready=15,+reset_at=8000"
+tb_cache_unit:+seed=14,+ops=3000,+pool=8,+sets=8,+tick=7,+delta_ready=15,+reset_at=8000
+tb_cache_unit:+seed=15,+ops=3000,+book=100,+tick=40,+clock_start=1073741793
+tb_cache_unit:+seed=16,+ops=3000,+book=100,+time_bit=1,+reset_at=8000"
 
 for simulator in $simulators; do
     case $simulator in

@@ -91,6 +91,8 @@ module tb_cache_unit;
     integer pause_permille = 0;
     integer snap_pct = 0;
     integer tick_cycles = 0;
+    integer clock_start = 0;
+    integer time_bit_high = 0;
     reg [8*24-1:0] case_name = "random";
 
     integer stream_seed, ready_seed, spill_seed, gap_seed;
@@ -174,10 +176,12 @@ module tb_cache_unit;
     // With the time base bit toggled (tick), a slot's U is known only to lie
     // between the operation being taken and its delta leaving. The age is then
     // checked against those bounds and updated is left out of every record
-    // compare. Otherwise U stays at 1 and both are predicted exactly.
+    // compare. Otherwise U stays at 1 and both are predicted exactly, also
+    // with the bit held high across every reset (time_bit).
     localparam [`DL_W-1:0] AGE_FIELD = {{(`DL_W - 32){1'b0}}, 16'hFFFF, 16'h0000};
     integer ages_checked = 0;
     integer ages_bounded = 0;
+    integer ages_at_limit = 0;
 
     integer tick_count = 0;
 
@@ -421,11 +425,13 @@ module tb_cache_unit;
     task check_age(input integer index, input [29:0] taken, input [29:0] sent, input [15:0] age);
         begin
             ages_checked = ages_checked + 1;
-            if (!previous_valid[index]) begin
+            if (taken == 30'h3FFF_FFFF)
+                ages_at_limit = ages_at_limit + 1;
+            if (!previous_valid[index] || taken == 30'h3FFF_FFFF) begin
                 if (age !== 16'hFFFF)
-                    fail("first delta of a series without the largest age");
+                    fail("first delta of a series, or one at the limit of U, without the largest age");
             end else if (age < age_limit(taken > previous_sent[index] ? taken - previous_sent[index] : 30'd0) ||
-                         age > age_limit(sent - previous_taken[index])) begin
+                         age > (sent == 30'h3FFF_FFFF ? 16'hFFFF : age_limit(sent - previous_taken[index]))) begin
                 fail("age outside its bounds");
                 $display("  age %0d, sent at %0d and %0d", age, previous_sent[index], sent);
             end else if (age != 0)
@@ -741,7 +747,12 @@ module tb_cache_unit;
                 fail("no miss wait, give-way or head ahead of a replay");
             if (tick_cycles == 0)
                 check_register(6'h01, 1, "UPDATE_CLOCK");
-            $display("  ages checked %0d, of them %0d above zero within their bounds", ages_checked, ages_bounded);
+            else if (clock_start > 0)
+                check_register(6'h01, 32'h3FFF_FFFF, "UPDATE_CLOCK");
+            $display("  ages checked %0d, of them %0d above zero within their bounds, %0d at the limit of U",
+                     ages_checked, ages_bounded, ages_at_limit);
+            if (clock_start > 0 && ages_at_limit == 0)
+                fail("no delta built at the limit of U");
             if (tick_cycles > 0 && ages_bounded == 0)
                 fail("no age above zero with the time base running");
         end
@@ -773,6 +784,10 @@ module tb_cache_unit;
             rst = 1'b1;
             cycles(5);
             rst = 1'b0;
+
+            // U moved near its limit, as if the core had run for hours
+            if (clock_start > 0)
+                dut.update_clock = clock_start;
             cycles(520);
         end
     endtask
@@ -794,6 +809,9 @@ module tb_cache_unit;
         if ($value$plusargs("pause=%d", pause_permille)) ;
         if ($value$plusargs("snap=%d", snap_pct)) ;
         if ($value$plusargs("tick=%d", tick_cycles)) ;
+        if ($value$plusargs("clock_start=%d", clock_start)) ;
+        if ($value$plusargs("time_bit=%d", time_bit_high)) ;
+        time_bit12 = time_bit_high != 0;
         if ($value$plusargs("case=%s", case_name)) ;
         if ($value$plusargs("orders=%d", orders_wanted)) ;
         stream_seed = seed;

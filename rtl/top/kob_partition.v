@@ -264,6 +264,7 @@ module kob_partition #(
     // book buffer registers
     wire         book_busy, book_done, book_stale;
     wire [575:0] book_record;
+    wire [29:0]  book_clock;
     reg          book_req;
     reg  [15:0]  book_series;
     reg          book_ready;
@@ -312,6 +313,7 @@ module kob_partition #(
                 3'd1: book_other <= {29'd0, book_stale && book_ready, book_ready, book_busy || book_req};
                 3'd2: book_other <= book_spare[31:0];
                 3'd3: book_other <= book_spare[63:32];
+                3'd4: book_other <= {2'd0, book_clock};
                 default: book_other <= 32'd0;
             endcase
             book_word <= unit_offset[47:46] == 2'b01;
@@ -337,6 +339,7 @@ module kob_partition #(
     cache_unit cache (
         .clk(clk_core),
         .rst(rst_cache),
+        .time_bit12(time_now[12]),
         .op_valid(op_valid),
         .op_ready(op_ready),
         .op_data(op_data),
@@ -347,6 +350,7 @@ module kob_partition #(
         .book_done(book_done),
         .book_record(book_record),
         .book_stale(book_stale),
+        .book_clock(book_clock),
         .miss_valid(miss_valid),
         .miss_ready(miss_ready),
         .miss_mshr(miss_mshr),

@@ -84,7 +84,43 @@ def fault_crossed(obs):
     index, slot, _ = obs.data_delta(skip=7)
 
     def change(raws):
-        raws[slot][7] |= 0x10
+        raws[slot][7] ^= 0x10
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_locked(obs):
+    """Clear the locked flag of the first locked delta."""
+    index, slot, _ = obs.data_delta(skip=0, want=lambda delta: delta['locked'])
+
+    def change(raws):
+        raws[slot][7] &= ~0x20
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_age_first(obs):
+    """Age 0 instead of 65,535 on the first delta after the first core reset through RESET_CONTROL."""
+    end = obs.windows[1][1]
+    for index, _, time, data in obs.frames(0):
+        if time < end:
+            continue
+        for slot, delta in enumerate(fm.parse_frame(data)['deltas']):
+            if delta['op'] != fm.OP_STATUS:
+                def change(raws, slot=slot):
+                    set_field(raws[slot], 28, 2, 0)
+                    return raws
+                obs.rebuild(index, change)
+                return
+    raise LookupError('no delta after a core reset')
+
+
+def fault_age_bound(obs):
+    """Two units more than the slots allow, on a delta that follows another of its series."""
+    index, slot, _ = obs.data_delta(skip=30, want=lambda delta: delta['age'] < 1000)
+
+    def change(raws):
+        set_field(raws[slot], 28, 2, int.from_bytes(raws[slot][28:30], 'big') + 3)
         return raws
     obs.rebuild(index, change)
 
@@ -385,7 +421,10 @@ def fault_garbage(obs):
 FAULTS = [
     ('basic', fault_price, 'price of one delta changed'),
     ('basic', fault_stale, 'stale flag of one delta flipped'),
-    ('basic', fault_crossed, 'crossed-book flag set'),
+    ('basic', fault_crossed, 'crossed-book flag flipped'),
+    ('resets', fault_locked, 'locked-book flag cleared'),
+    ('resets', fault_age_first, 'age 0 on the first delta after a core reset'),
+    ('basic', fault_age_bound, 'age three units above the ideal'),
     ('basic', fault_epoch, 'build epoch of one delta changed'),
     ('basic', fault_drop_delta, 'one delta left out of a frame'),
     ('basic', fault_swap, 'two deltas of one series swapped'),

@@ -15,6 +15,11 @@ KIND_OF_TYPE = {fm.NEW: KIND_NEW, fm.CHANGE: KIND_CHANGE, fm.DELETE: KIND_DELETE
 
 LEVELS = 4
 
+# update clock and age
+AGE_UNIT_TICKS = 4096
+AGE_LIMIT = 65535
+UPDATE_CLOCK_LIMIT = (1 << 30) - 1
+
 
 class Record:
     __slots__ = ('series', 'bid', 'ask', 'snap_epoch', 'snap_open', 'fresh', 'written')
@@ -61,6 +66,21 @@ class Record:
                 words[8 * side + 2 * level] = price
                 words[8 * side + 2 * level + 1] = qty
         return words
+
+
+def flags(record):
+    """Crossed and locked flags of the book as it stands, from level 0 of both sides."""
+    if not record.bid or not record.ask:
+        return 0, 0
+    bid, ask = record.bid[0][0], record.ask[0][0]
+    return int(bid > ask), int(bid == ask)
+
+
+def age(now, updated):
+    """Age of a series delta from U of its slot and the stored updated field (0 when none)."""
+    if updated == 0 or now >= UPDATE_CLOCK_LIMIT:
+        return AGE_LIMIT
+    return min(now - updated, AGE_LIMIT)
 
 
 def better(side, a, b):

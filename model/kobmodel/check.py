@@ -3,12 +3,19 @@ import json
 import os
 import statistics
 
+from . import book as bk
 from . import engine as en
 from . import formats as fm
 from . import registers as rg
 
 MOD = 1 << 32
-FIELDS = ('series', 'seq', 'op', 'side', 'level', 'price', 'qty', 'epoch', 'crossed', 'locked', 'age')
+FIELDS = ('series', 'seq', 'op', 'side', 'level', 'price', 'qty', 'epoch', 'crossed', 'locked')
+RESENT_FIELDS = FIELDS + ('age',)
+UNIT = bk.AGE_UNIT_TICKS
+# time base ticks allowed around a slot for the departure error and the synchronizer lag of U
+SLOT_MARGIN_TICKS = 8
+# spare field bits that the model predicts, all but updated
+SPARE_PREDICTED = (1 << 34) - 1
 
 
 class ParseError(Exception):
@@ -79,6 +86,64 @@ def read_observed(path):
     return frames, host, probes
 
 
+class Clock:
+    """The time base as a function of pin time, from the departures of both ports.
+
+    Each stretch between board resets and time base skips has its own offset, known to within
+    the departure tolerance. Values are kept unwrapped, so that differences of whole units come
+    out right across the wrap of the 32-bit time base.
+    """
+
+    def __init__(self, tick_per_ns, starts, skips):
+        self.tick_per_ns = tick_per_ns
+        self.starts = sorted(starts)
+        self.skips = skips
+        self.offsets = {}
+
+    def segment(self, time):
+        return sum(1 for s in self.starts if s <= time)
+
+    def fit(self, departures, spread):
+        values = {}
+        for time, departure in departures:
+            value = signed(departure - round(time * self.tick_per_ns))
+            values.setdefault(self.segment(time), []).append(value)
+        # a skip adds its ticks to the offset, which may carry it past 2^31
+        previous = None
+        for segment in sorted(values):
+            items = values[segment]
+            skip = self.skips.get(self.starts[segment - 1]) if segment > 0 else None
+            if skip is not None and previous is not None and previous[0] == segment - 1:
+                reference = previous[1] + skip
+                items = [reference + signed(v - reference) for v in items]
+            low, high = min(items), max(items)
+            if high - low <= 2 * spread + 1:
+                self.offsets[segment] = (high - spread - 1, low + spread + 1)
+                previous = (segment, (low + high) // 2)
+            else:
+                previous = None
+
+    def ticks(self, time):
+        """Earliest and latest time base value at a pin time, or None where no departure fixes it."""
+        offset = self.offsets.get(self.segment(time))
+        if offset is None:
+            return None
+        base = round(time * self.tick_per_ns)
+        return base + offset[0], base + offset[1]
+
+    def unwrap(self, value, time):
+        """A stamp seen at a pin time, as an unwrapped time base value."""
+        near = self.ticks(time)
+        if near is None:
+            return None
+        middle = (near[0] + near[1]) // 2
+        return middle + signed(value - middle)
+
+
+def units(ticks):
+    return ticks // UNIT
+
+
 def delta_times(start, slot, tx_byte_ns):
     first = start + (fm.PREAMBLE_BYTES + fm.HEADER_BYTES + fm.DELTA_BYTES * slot) * tx_byte_ns
     return first, first + fm.DELTA_BYTES * tx_byte_ns
@@ -107,15 +172,18 @@ def check(case_dir, observed_path, expected=None, result=None):
     tick_per_ns = 1.0 / tx_byte_ns
     core_windows = [tuple(w) for w in result.windows]
     tx_windows = core_windows + timeline.windows('tx')
-    segment_starts = sorted(s for s, _ in timeline.board)
+    skips = {int(at): int(count) * UNIT for at, count in stimulus.time_base.get('skips', [])}
+    segment_starts = sorted([s for s, _ in timeline.board] + list(skips))
     observed_release = {index: record['time'] for index, record in enumerate(host)}
+    clock = Clock(tick_per_ns, segment_starts, skips)
+    clock.fit(departures(frames, tx_byte_ns), checks.get('departure_tolerance_ticks', 4))
 
     ports = {}
     for partition in (0, 1):
         ports[partition] = check_port(partition, frames[partition], result, timeline, checks, report,
                                       tx_byte_ns, tick_per_ns, core_windows, tx_windows, segment_starts,
-                                      observed_release)
-    check_host(stimulus, result, host, ports, report, timeline)
+                                      observed_release, clock)
+    check_host(stimulus, result, host, ports, report, timeline, clock)
     if checks.get('service_limit_ns') is not None:
         check_service(checks, ports, probes, report, tx_byte_ns, tx_windows)
     if checks.get('forward_lag_limit_ns') is not None:
@@ -134,8 +202,42 @@ def check(case_dir, observed_path, expected=None, result=None):
     return report
 
 
+def departures(frames, tx_byte_ns):
+    """Pin time of the first byte and departure stamp of every delta in a good frame of either port."""
+    found = []
+    for partition in (0, 1):
+        for start, data in frames[partition]:
+            parsed = fm.parse_frame(data)
+            if parsed['fcs_ok']:
+                for slot, delta in enumerate(parsed['deltas']):
+                    found.append((delta_times(start, slot, tx_byte_ns)[0], delta['departure']))
+    return found
+
+
+def check_age(got, item, previous, clock, error):
+    """The bound of the age at the ports, from the previous delta of the series since the core reset."""
+    where = 'series %d seq %d' % (got['series'], got['seq'])
+    arrival = clock.unwrap(got['arrival'], item['first'])
+    departure = clock.unwrap(got['departure'], item['first'])
+    if arrival is None:
+        error('%s: age cannot be checked, no time base offset at %.0f ns' % (where, item['first']))
+        return
+    before = previous.get(got['series'])
+    previous[got['series']] = (arrival, departure)
+    if before is None:
+        if got['age'] != bk.AGE_LIMIT:
+            error('%s: age is %d, expected %d for the first delta of the series since the core reset'
+                  % (where, got['age'], bk.AGE_LIMIT))
+        return
+    low = min(units(arrival) - units(before[1]), bk.AGE_LIMIT)
+    high = min(units(departure) - units(before[0]), bk.AGE_LIMIT)
+    if not low <= got['age'] <= high:
+        error('%s: age is %d, expected %d to %d from the previous delta of the series'
+              % (where, got['age'], low, high))
+
+
 def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, tick_per_ns, core_windows,
-               tx_windows, segment_starts, observed_release):
+               tx_windows, segment_starts, observed_release, clock):
     label = 'P%d' % partition
     error = lambda text: report.error('%s %s' % (label, text))
     header = header_values(partition, timeline, observed_release)
@@ -197,7 +299,7 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
                            and i['delta']['epoch'] == delta['epoch'] for i in sent):
                     error('status delta of the failed frame at %.0f ns is never sent again' % start)
                 continue
-            if not any(all(i['delta'][k] == delta[k] for k in FIELDS) for i in later):
+            if not any(all(i['delta'][k] == delta[k] for k in RESENT_FIELDS) for i in later):
                 error('delta %d (series %d seq %d) of the failed frame at %.0f ns is never sent again '
                       'with the same number' % (delta['dseq'], delta['series'], delta['seq'], start))
 
@@ -283,17 +385,22 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
     worst = None
     data_count = 0
     reset_times = [r['start'][1] for r in result.resets if r['domain'] == 'core']
+    previous_delta = {}
     for item in sent:
         got = item['delta']
         if item['flags'] & 0xC0:
             error('delta %d has flag bits 7:6 set' % got['dseq'])
+        if got['crossed'] and got['locked']:
+            error('delta %d has both the crossed and the locked flag set' % got['dseq'])
         if got['op'] == fm.OP_STATUS:
             epoch_now = got['epoch']
             if got['level'] == fm.REASON_CORE_RESET:
                 fresh_since_reset = set()
+                previous_delta = {}
             continue
         data_count += 1
         series = got['series']
+        check_age(got, item, previous_delta, clock, error)
         expected_list = expected_by_series.get(series, [])
         index = position.get(series, 0)
         match = None
@@ -316,6 +423,9 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
                     if got[key] != delta[key]:
                         error('series %d seq %d: %s is %d, expected %d'
                               % (series, got['seq'], key, got[key], delta[key]))
+                if delta['age'] is not None and got['age'] != delta['age']:
+                    error('series %d seq %d: age is %d, expected %d' % (series, got['seq'], got['age'],
+                                                                        delta['age']))
                 want_stale = int(bool(delta['stale']) or got['epoch'] != epoch_now)
                 if got['stale'] != want_stale:
                     error('series %d seq %d: stale is %d, expected %d (built %d, epoch %d, port epoch %d)'
@@ -534,8 +644,8 @@ def check_loose(got, entry, error):
                   % (where, (got['side'], got['price'], got['qty']), want))
     elif (got['side'], got['level'], got['price'], got['qty']) != (0, 0, 0, 0):
         error('%s: a book-wide delta carries side, level, price or quantity' % where)
-    if got['crossed'] or got['locked'] or got['age']:
-        error('%s: reserved fields set' % where)
+    if got['op'] in (fm.OP_CLEAR, fm.OP_SNAPSHOT_START) and (got['crossed'] or got['locked']):
+        error('%s: a clear or snapshot start delta carries the crossed or locked flag' % where)
 
 
 HEADER_FIELDS = (('dst_mac', 32, 16, 'DST_MAC_HI'), ('dst_mac', 0, 32, 'DST_MAC_LO'),
@@ -584,7 +694,7 @@ def header_values(partition, timeline, observed_release):
     return at
 
 
-def check_host(stimulus, result, host, ports, report, timeline):
+def check_host(stimulus, result, host, ports, report, timeline, clock):
     error = report.error
     expected = result.host
     observed = list(host)
@@ -642,6 +752,7 @@ def check_host(stimulus, result, host, ports, report, timeline):
     check_invariants(result, final, report, timeline)
     check_limits(stimulus.checks, matched, final, report)
     check_book_races(result, matched, ports, report)
+    check_clock_reads(result, matched, ports, report, clock)
 
 
 def check_book_races(result, matched, ports, report):
@@ -703,7 +814,7 @@ def check_book_races(result, matched, ports, report):
             epochs = epochs[max(surely + [0]):]
 
             def fits(candidate):
-                if candidate['spare'] != spare:
+                if candidate['spare'] != spare & SPARE_PREDICTED:
                     return False
                 if any(candidate['words'][w] is not None and candidate['words'][w] != v for w, v in words.items()):
                     return False
@@ -890,3 +1001,130 @@ def check_limits(checks, matched, final, report):
         if 'max' in limit and data > limit['max']:
             report.error('%s at %d ns is %d, expected at most %d' % (limit['name'], limit['time_ns'], data,
                                                                    limit['max']))
+
+
+def core_periods(result, records, ports, clock):
+    """Each core reset's release as a pin time and the departure of its status delta.
+
+    U is 1 when the core leaves reset, which lies between the release and the first status delta
+    with reason core reset that either port sends after it.
+    """
+    periods = []
+    for reset in result.resets:
+        if reset['domain'] != 'core' or reset['end'][1] == en.INFINITY:
+            continue
+        release = reset['end'][1]
+        if reset['cause'] == 'host' and reset.get('release') is not None:
+            record = records.get(reset['release'])
+            if record is not None:
+                release = record['time']
+        status = []
+        for partition in (0, 1):
+            for item in ports[partition]['sent']:
+                delta = item['delta']
+                if delta['op'] == fm.OP_STATUS and delta['level'] == fm.REASON_CORE_RESET \
+                        and item['first'] >= release:
+                    status.append(clock.unwrap(delta['departure'], item['first']))
+                    break
+        start = clock.ticks(release)
+        known = start is not None and status and None not in status
+        periods.append({'release': release, 'low': start[0] - SLOT_MARGIN_TICKS if known else None,
+                        'high': min(status) if known else None})
+    periods.sort(key=lambda period: period['release'])
+    return periods
+
+
+def clock_bounds(periods, time, early, late):
+    """Bounds of U at a slot near pin time time, whose time base lies between early and late."""
+    period = None
+    for candidate in periods:
+        if candidate['release'] <= time:
+            period = candidate
+    if period is None or period['low'] is None:
+        return None
+    low = max(1, 1 + units(early) - units(min(period['high'], late)))
+    high = 1 + units(late) - units(period['low'])
+    return low, min(high, bk.UPDATE_CLOCK_LIMIT)
+
+
+def check_clock_reads(result, matched, ports, report, clock):
+    """UPDATE_CLOCK, BOOK_CLOCK and the updated field of BOOK_SPARE_HI against the observed times."""
+    records = {}
+    by_entry = {id(entry): record for entry, record in matched}
+    for index, entry in enumerate(result.host):
+        if id(entry) in by_entry:
+            records[index] = by_entry[id(entry)]
+    periods = core_periods(result, records, ports, clock)
+    position = {id(entry): number for number, (entry, _) in enumerate(matched)}
+
+    def slot(early_ns, late_ns):
+        early = clock.ticks(early_ns)
+        late = clock.ticks(late_ns)
+        if early is None or late is None:
+            return None
+        return early[0] - SLOT_MARGIN_TICKS, late[1] + SLOT_MARGIN_TICKS
+
+    clocks = {}
+    spares = []
+    checked = 0
+    for entry, record in matched:
+        rule = entry.get('clock')
+        if rule is None or entry['kind'] != 'read' or record['status'] != 0 or record['data'] is None:
+            continue
+        where = '%s at %d ns' % (entry['name'], entry['time_ns'])
+        partition = (entry['addr'] >> 12) - 1
+        data = record['data']
+        if rule['kind'] == 'update_clock':
+            number = position[id(entry)]
+            after = matched[number + 1][1]['time'] if number + 1 < len(matched) else None
+            span = slot(record['time'], after if after is not None else record['time'] + en.HOST_COMMAND_NS)
+            time = record['time']
+        elif rule['kind'] == 'book_clock':
+            write = records.get(rule['copy'])
+            span = slot(write['time'], record['time']) if write is not None else None
+            time = write['time'] if write is not None else record['time']
+            clocks[(partition, rule['copy'])] = (data, span)
+        else:
+            spares.append((entry, record, rule, partition, where))
+            continue
+        bounds = clock_bounds(periods, time, *span) if span is not None else None
+        if bounds is None:
+            report.error('%s: cannot be checked, the time base or the core reset is not known' % where)
+            continue
+        checked += 1
+        if not bounds[0] <= data <= bounds[1]:
+            report.error('%s: read %d, the update clock lies in %d to %d' % (where, data, bounds[0], bounds[1]))
+
+    for entry, record, rule, partition, where in spares:
+        data = record['data']
+        if data & 3 != rule['low_bits']:
+            report.error('%s: read 0x%08x, bits 1:0 expected %d' % (where, data, rule['low_bits']))
+        found = [item for item in ports[partition]['sent'] if item['delta']['series'] == rule['series']
+                 and item['delta']['seq'] == rule['seq'] and item['delta']['op'] != fm.OP_STATUS]
+        if not found:
+            report.error('%s: updated cannot be checked, the delta of seq %d was not seen'
+                         % (where, rule['seq']))
+            continue
+        delta, first = found[-1]['delta'], found[-1]['first']
+        arrival = clock.unwrap(delta['arrival'], first)
+        departure = clock.unwrap(delta['departure'], first)
+        bounds = clock_bounds(periods, first, arrival, departure) if arrival is not None else None
+        if bounds is None:
+            report.error('%s: updated cannot be checked, the time base or the core reset is not known' % where)
+            continue
+        checked += 1
+        updated = data >> 2
+        if not bounds[0] <= updated <= bounds[1]:
+            report.error('%s: updated is %d, U at the slot of seq %d lies in %d to %d'
+                         % (where, updated, rule['seq'], bounds[0], bounds[1]))
+        book_clock = clocks.get((partition, rule['copy']))
+        if book_clock is None or book_clock[1] is None:
+            continue
+        value, (early, late) = book_clock
+        low = max(0, units(early) - units(departure))
+        high = units(late) - units(arrival)
+        if not low <= value - updated <= high:
+            report.error('%s: BOOK_CLOCK %d less updated %d is %d, the slots give %d to %d'
+                         % (where, value, updated, value - updated, low, high))
+    if checked:
+        report.figures['update clock reads'] = checked

@@ -2,26 +2,77 @@ import argparse
 import sys
 from collections import deque
 
+from . import book as bk
 from . import engine as en
 from . import formats as fm
 from . import registers as rg
 
 PIPELINE_NS = 600.0
+SLOT_NS = 300.0
 STATUS_NS = 200.0
 COMMAND_NS = 700.0
 TIME_BASE = 1000
+RELEASE_NS = 500.0
 MOD = 1 << 32
 
 
-def transmit(partition, result, tick_per_ns, byte_ns, resets=(), status_ns=STATUS_NS):
-    time_base = lambda t: (int(t * tick_per_ns) + TIME_BASE) % MOD
+class TimeBase:
+    """Unwrapped time base of the ideal design and its update clock U.
+
+    The time base counts from the first board reset's end, or from the case's start value, and a
+    skip adds its units at once. U counts from each core reset's nominal release.
+    """
+
+    def __init__(self, stimulus, result, tick_per_ns):
+        options = stimulus.time_base
+        self.tick_per_ns = tick_per_ns
+        self.base = TIME_BASE
+        if 'start' in options:
+            self.base = int(options['start']) - int(en.POWER_ON[1] * tick_per_ns)
+        self.skips = sorted((int(at), int(count) * bk.AGE_UNIT_TICKS) for at, count in options.get('skips', []))
+        self.releases = sorted(r['end'][0] + RELEASE_NS for r in result.resets
+                               if r['domain'] == 'core' and r['end'][0] != en.INFINITY)
+
+    def ticks(self, time):
+        return self.base + int(time * self.tick_per_ns) + sum(t for at, t in self.skips if at <= time)
+
+    def __call__(self, time):
+        return self.ticks(time) % MOD
+
+    def clock(self, time):
+        release = max([r for r in self.releases if r <= time] + [0.0])
+        units = self.ticks(time) // bk.AGE_UNIT_TICKS - self.ticks(release) // bk.AGE_UNIT_TICKS
+        return min(1 + units, bk.UPDATE_CLOCK_LIMIT)
+
+
+def ages(partition, result, time_base):
+    """Age of every delta and U of every data delta's slot, by (series, seq)."""
+    out = []
+    slots = {}
+    last = {}
+    for delta, info in zip(result.deltas[partition], result.delta_info[partition]):
+        if info['kind'] == 'status':
+            if delta['reason'] == fm.REASON_CORE_RESET:
+                last = {}
+            out.append(0)
+            continue
+        now = time_base.clock(info['forward_ns'] + SLOT_NS)
+        out.append(bk.age(now, last.get(delta['series'], 0)))
+        last[delta['series']] = now
+        slots[(delta['series'], delta['seq'])] = now
+    return out, slots
+
+
+def transmit(partition, result, time_base, byte_ns, resets=(), status_ns=STATUS_NS):
+    tick_per_ns = time_base.tick_per_ns
     data = []
     status = []
-    for delta, info in zip(result.deltas[partition], result.delta_info[partition]):
+    delta_ages, _ = ages(partition, result, time_base)
+    for delta, info, age in zip(result.deltas[partition], result.delta_info[partition], delta_ages):
         if info['kind'] == 'status':
             status.append((info['trigger_ns'] + status_ns, delta, info))
         else:
-            data.append((info['forward_ns'] + PIPELINE_NS, delta, info))
+            data.append((info['forward_ns'] + PIPELINE_NS, dict(delta, age=age), info))
 
     frames = []
     queue = deque()
@@ -56,7 +107,8 @@ def transmit(partition, result, tick_per_ns, byte_ns, resets=(), status_ns=STATU
                 arrival = time_base(info['copies'][0][1]) + 3
                 payload.append(fm.delta(delta['series'], delta['seq'], delta['op'], delta['side'],
                                         delta['level'], stale, delta['price'], delta['qty'], arrival,
-                                        time_base(when), dseq, 0, delta['epoch']))
+                                        time_base(when), dseq, delta['age'], delta['epoch'],
+                                        delta['crossed'], delta['locked']))
             else:
                 break
             dseq = (dseq + 1) % MOD
@@ -184,8 +236,11 @@ def emulate(stimulus, result, status_ns=STATUS_NS):
     out = []
     frames = {}
     resets = [(r['start'][0], r['end'][0]) for r in result.resets if r['domain'] == 'tx' and r['cause'] == 'host']
+    time_base = TimeBase(stimulus, result, tick_per_ns)
+    slots = {}
     for partition in (0, 1):
-        frames[partition] = transmit(partition, result, tick_per_ns, byte_ns, resets, status_ns)
+        frames[partition] = transmit(partition, result, time_base, byte_ns, resets, status_ns)
+        slots[partition] = ages(partition, result, time_base)[1]
         for start, frame in frames[partition]:
             out.append((start, 'frame %d %.0f %s' % (partition, start, frame.hex())))
 
@@ -206,6 +261,14 @@ def emulate(stimulus, result, status_ns=STATUS_NS):
         if status != 0:
             out.append((start, 'read %04x %02x 00000000 %.0f' % (entry['addr'], status, start)))
             continue
+        rule = entry.get('clock')
+        partition = (entry['addr'] >> 12) - 1
+        if rule is not None and rule['kind'] == 'update_clock':
+            value = time_base.clock(start + SLOT_NS)
+        elif rule is not None and rule['kind'] == 'book_clock':
+            value = time_base.clock(result.host[rule['copy']]['effect'][0] + SLOT_NS)
+        elif rule is not None:
+            value = rule['low_bits'] | (slots[partition][(rule['series'], rule['seq'])] << 2)
         if value is None:
             value = estimate(entry, start, frames, directories, core_ends, byte_ns)
         out.append((start, 'read %04x %02x %08x %.0f' % (entry['addr'], status, value & 0xFFFFFFFF, start)))

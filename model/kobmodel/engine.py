@@ -84,6 +84,7 @@ class Stimulus:
     checks: dict = field(default_factory=dict)
     description: str = ''
     generated_by: str = ''
+    time_base: dict = field(default_factory=dict)
 
 
 def ahead(number, expected):
@@ -156,7 +157,7 @@ def load_case(path):
                     ppm=ppm, clk_osc_ppm=float(case.get('ppm', {}).get('clk_osc', 0.0)),
                     board_resets=resets or [POWER_ON], checks=case.get('checks', {}),
                     description=case.get('description', ''),
-                    generated_by=case.get('generated_by', ''))
+                    generated_by=case.get('generated_by', ''), time_base=case.get('time_base', {}))
 
 
 def save_case(stimulus, path):
@@ -168,6 +169,8 @@ def save_case(stimulus, path):
             'clock_stops': [[line_name(p, l), int(s), int(e)] for p, l, s, e in stimulus.clock_stops],
             'board_resets': [[int(s), int(n)] for s, n in stimulus.board_resets],
             'checks': stimulus.checks}
+    if stimulus.time_base:
+        case['time_base'] = stimulus.time_base
     if stimulus.generated_by:
         case = dict(generated_by=stimulus.generated_by, **case)
     with open(os.path.join(path, 'case.json'), 'w') as handle:
@@ -1050,6 +1053,8 @@ def build(partition, run, copies, timeline, counters, result, windows):
     broken = None
     book_reads = []
     epoch_now = 0
+    # the last delta of each series since the core reset, which the age counts from
+    last_delta = {}
     op_times, op_series, op_changed = result.ops[partition]
 
     for time, kind, item, epoch in items:
@@ -1063,6 +1068,7 @@ def build(partition, run, copies, timeline, counters, result, windows):
             sets = {}
             uncertain = set()
             epoch_now = 0
+            last_delta = {}
             directory.clear()
             continue
 
@@ -1088,13 +1094,14 @@ def build(partition, run, copies, timeline, counters, result, windows):
             effect = item['effect']
             window = in_windows(time, windows)
             read = {'series': series, 'early': effect.early, 'late': effect.late, 'index': item['index'],
-                    'record': None, 'stale': None}
+                    'record': None, 'stale': None, 'updated_seq': None}
             if series in racing:
                 read['race'] = True
             elif series not in uncertain and not window:
                 record = records.get(series) or bk.Record(series)
                 read['record'] = record.copy()
                 read['stale'] = record.stale(epoch_now)
+                read['updated_seq'] = last_delta.get(series)
             book_reads.append(read)
             op_times.append(time)
             op_series.append(series)
@@ -1128,6 +1135,8 @@ def build(partition, run, copies, timeline, counters, result, windows):
         elif kind_of == bk.KIND_SNAPSHOT_START:
             uncertain.discard(series)
         unsure = series in uncertain
+        if unsure:
+            last_delta.setdefault(series, None)
 
         record = records.get(series)
         if record is None:
@@ -1158,9 +1167,15 @@ def build(partition, run, copies, timeline, counters, result, windows):
         levelled = op in (fm.OP_INSERT, fm.OP_CHANGE, fm.OP_DELETE)
         if levelled and where != level:
             add(a_mismatch, time, 1, unsure)
+        # The age is exact only for the first delta of a series since the core reset. Otherwise it
+        # depends on the slots of the two operations, which the checker bounds from the port times.
+        crossed, locked = bk.flags(record)
+        first_delta = series not in last_delta
+        last_delta[series] = copy.seq
         deltas.append({'series': series, 'seq': copy.seq, 'op': op, 'side': side if levelled else 0,
-                       'level': where, 'stale': int(record.stale(epoch)), 'crossed': 0, 'locked': 0,
-                       'price': price, 'qty': qty, 'age': 0, 'epoch': epoch})
+                       'level': where, 'stale': int(record.stale(epoch)), 'crossed': crossed,
+                       'locked': locked, 'price': price, 'qty': qty,
+                       'age': bk.AGE_LIMIT if first_delta else None, 'epoch': epoch})
         info.append({'kind': 'data', 'optional': unsure, 'forward_ns': time, 'first_touch': first_touch,
                      'first_ns': min(c.release for c in copies_here),
                      'copies': sorted({(c.release, c.sfd, c.frame_end) for c in copies_here})})
@@ -1172,7 +1187,7 @@ def build(partition, run, copies, timeline, counters, result, windows):
 
     facts = result.facts[partition]
     facts['book_reads'] = [{'series': r['series'], 'early': r['early'], 'late': r['late'],
-                            'index': r['index'], 'stale': r['stale'],
+                            'index': r['index'], 'stale': r['stale'], 'updated_seq': r['updated_seq'],
                             'spare': r['record'].spare() if r['record'] else None,
                             'words': r['record'].words() if r['record'] else None}
                            for r in book_reads]
@@ -1334,6 +1349,8 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
             up.append(status & 1)
         return int(expected is not None) | (int(hole) << 1) | (up[0] << 2) | (up[1] << 3)
 
+    clock_rules = {}
+
     def book_register(partition, name, offset, early, late, number):
         done = None
         for read in result.facts[partition]['book_reads']:
@@ -1360,8 +1377,16 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
             return None
         if name == 'BOOK_SPARE_LO':
             return done['spare'] & 0xFFFFFFFF
+        # updated and BOOK_CLOCK are values of U, which the checker bounds from the observed times
         if name == 'BOOK_SPARE_HI':
-            return done['spare'] >> 32
+            if done['updated_seq'] is None:
+                return done['spare'] >> 32
+            clock_rules[number] = {'kind': 'updated', 'low_bits': (done['spare'] >> 32) & 3,
+                                   'series': done['series'], 'seq': done['updated_seq'], 'copy': done['index']}
+            return None
+        if name == 'BOOK_CLOCK':
+            clock_rules[number] = {'kind': 'book_clock', 'copy': done['index']}
+            return None
         return done['words'][offset - rg.BOOK_WORD]
 
     def expected_read(command):
@@ -1417,6 +1442,9 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
             return line_status(partition, block, early, late, nominal, number), None, [0]
         if block == 'arbiter' and name in ('EXPECTED', 'EPOCH', 'STATUS'):
             return arbiter_register(partition, name, early, late), None, [0]
+        if block == 'directory' and name == 'UPDATE_CLOCK':
+            clock_rules[number] = {'kind': 'update_clock'}
+            return None, None, [0]
         if block in ('directory', 'spill') and name == 'STATUS':
             quiet = early > last_traffic + SETTLE_NS[block]
             if block == 'spill' and sram_resets:
@@ -1434,9 +1462,10 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
         entry = {'time_ns': c.time_ns, 'kind': c.kind, 'addr': c.addr, 'data': c.data,
                  'name': rg.name_of(c.addr), 'start': command['start'].as_list(),
                  'effect': command['effect'].as_list(), 'expected': None, 'bounds': None,
-                 'status': [0], 'optional': False}
+                 'status': [0], 'optional': False, 'clock': None}
         if c.kind == 'read':
             value, bound, statuses = expected_read(command)
+            entry['clock'] = clock_rules.get(command['index'])
             entry['expected'] = value
             entry['bounds'] = list(bound) if bound is not None else None
             entry['status'] = statuses

@@ -34,7 +34,7 @@ def test_insert_into_empty_book():
     assert (delta['side'], delta['level'], delta['price'], delta['qty']) == (BID, 0, 100, 25)
     assert delta['stale'] == 1
     assert delta['epoch'] == 0
-    assert (delta['crossed'], delta['locked'], delta['age']) == (0, 0, 0)
+    assert (delta['crossed'], delta['locked'], delta['age']) == (0, 0, 65535)
     assert book(result)['bid'] == [(100, 25)]
     assert book(result)['ask'] == []
 
@@ -151,10 +151,50 @@ def test_unknown_type_consumes_its_number():
     assert counter(result, arbiter_reg(0, 'FORWARDED')) == 3
 
 
-def test_crossed_book_flags_stay_zero():
+def flag_pairs(deltas):
+    return [(d['crossed'], d['locked']) for d in deltas]
+
+
+def test_insert_reaches_crossed_and_locked_on_either_side():
     result, deltas = play((NEW, ASK, 100, 1), (NEW, BID, 110, 1), (NEW, BID, 100, 1))
-    assert all(d['crossed'] == 0 and d['locked'] == 0 and d['age'] == 0 for d in deltas)
-    assert prices(book(result)['bid']) == [110, 100]
+    assert flag_pairs(deltas) == [(0, 0), (1, 0), (1, 0)]
+    result, deltas = play((NEW, BID, 100, 1), (NEW, ASK, 100, 1), (NEW, ASK, 90, 1), (NEW, ASK, 120, 1))
+    assert flag_pairs(deltas) == [(0, 0), (0, 1), (1, 0), (1, 0)]
+
+
+def test_change_keeps_the_state():
+    result, deltas = play((NEW, BID, 100, 1), (NEW, ASK, 100, 1), (CHANGE, BID, 100, 7), (NEW, ASK, 100, 9))
+    assert [d['op'] for d in deltas] == [INSERT, INSERT, D_CHANGE, D_CHANGE]
+    assert flag_pairs(deltas) == [(0, 0), (0, 1), (0, 1), (0, 1)]
+
+
+def test_delete_of_level_0_moves_level_1_up():
+    # the book after the delete is locked, where the old level 0 was crossed
+    result, deltas = play((NEW, ASK, 100, 1), (NEW, BID, 101, 1), (NEW, BID, 100, 1, 1), (DELETE, BID, 101, 0),
+                          (DELETE, BID, 100, 0))
+    assert flag_pairs(deltas) == [(0, 0), (1, 0), (1, 0), (0, 1), (0, 0)]
+    result, deltas = play((NEW, BID, 100, 1), (NEW, ASK, 105, 1), (NEW, ASK, 99, 1), (DELETE, ASK, 99, 0))
+    assert flag_pairs(deltas) == [(0, 0), (0, 0), (1, 0), (0, 0)]
+
+
+def test_clear_leaves_both_flags_clear():
+    result, deltas = play((NEW, BID, 100, 1), (NEW, ASK, 100, 1), (CLEAR, BID, 0, 0))
+    assert [d['op'] for d in deltas] == [INSERT, INSERT, D_CLEAR]
+    assert flag_pairs(deltas) == [(0, 0), (0, 1), (0, 0)]
+
+
+def test_prices_compare_unsigned():
+    result, deltas = play((NEW, ASK, 0x7FFFFFFF, 1), (NEW, BID, 0x80000001, 1), (DELETE, BID, 0x80000001, 0),
+                          (NEW, BID, 0x7FFFFFFF, 1))
+    assert flag_pairs(deltas) == [(0, 0), (1, 0), (0, 0), (0, 1)]
+
+
+def test_first_delta_of_a_series_saturates_and_later_ones_are_bounded():
+    result, deltas = play((NEW, BID, 100, 1), (NEW, BID, 90, 1), (NEW, ASK, 120, 1))
+    assert [d['age'] for d in deltas] == [65535, None, None]
+    other = [msg(1, series=7, price=100), msg(2, series=8, price=50), msg(3, series=7, price=90)]
+    result = simulate({(0, 'a'): singles(0, 'a', other)})
+    assert [d['age'] for d in book_deltas(result)] == [65535, 65535, None]
 
 
 def test_series_are_independent():

@@ -21,11 +21,23 @@ def answers(result):
     return found
 
 
-def expect(result, status, spare_lo, spare_hi, words):
+def rule(result, addr):
+    return next(entry['clock'] for entry in result.host if entry['addr'] == addr)
+
+
+def expect(result, status, spare_lo, spare_hi, words, updated_seq=None):
+    """updated_seq names the delta whose U the read's updated field must hold, None for zero."""
     got = answers(result)
     assert got[book_reg(0, 'BOOK_STATUS')] == status
     assert got[book_reg(0, 'BOOK_SPARE_LO')] == spare_lo
-    assert got[book_reg(0, 'BOOK_SPARE_HI')] == spare_hi
+    spare = rule(result, book_reg(0, 'BOOK_SPARE_HI'))
+    if updated_seq is None:
+        assert got[book_reg(0, 'BOOK_SPARE_HI')] == spare_hi
+        assert spare is None
+    else:
+        assert got[book_reg(0, 'BOOK_SPARE_HI')] is None
+        assert (spare['kind'], spare['low_bits'], spare['series'], spare['seq']) == ('updated', spare_hi, OWN,
+                                                                                     updated_seq)
     for word, value in words.items():
         assert got[book_reg(0, 'BOOK_WORD', word)] == value, 'word %d' % word
 
@@ -36,7 +48,7 @@ def test_read_of_fresh_book():
                 msg(5, series=OWN, type=SNAP_END)]
     result = simulate({(0, 'a'): singles(0, 'a', messages)}, host=host_reads(OWN))
     words = {0: 100, 1: 10, 2: 90, 3: 20, 8: 110, 9: 5}
-    expect(result, 0b010, 0x01 | 0b0011 << 8 | 0b0001 << 12, 0b10, words)
+    expect(result, 0b010, 0x01 | 0b0011 << 8 | 0b0001 << 12, 0b10, words, updated_seq=5)
     assert counter(result, directory_reg(0, 'BOOK_READS')) == 1
 
 
@@ -50,13 +62,13 @@ def test_read_after_levels_without_snapshot():
                 msg(2, series=OWN, type=NEW, side=ASK, price=115, qty=4)]
     result = simulate({(0, 'a'): singles(0, 'a', messages)}, host=host_reads(OWN))
     words = {8: 115, 9: 4, 10: 120, 11: 3}
-    expect(result, 0b110, 0x01 | 0b0011 << 12, 0, words)
+    expect(result, 0b110, 0x01 | 0b0011 << 12, 0, words, updated_seq=2)
 
 
 def test_host_block_identity():
     host = [engine.HostCommand(1000, 'read', 0x0000), engine.HostCommand(4000, 'read', 0x0001)]
     got = answers(simulate({}, host=host, duration_ns=20000))
-    assert got == {0x0000: 0x4B4F4231, 0x0001: 0x00010000}
+    assert got == {0x0000: 0x4B4F4231, 0x0001: 0x00020000}
 
 
 def test_offsets_outside_the_blocks():
@@ -101,3 +113,14 @@ def test_buffer_undefined_before_the_first_copy():
                                           book_reg(0, 'BOOK_WORD', 3)])]
     result = simulate({}, host=host, duration_ns=30000)
     assert [entry['expected'] for entry in result.host] == [0, None, None]
+
+
+def test_clock_registers_are_left_to_the_checker():
+    messages = [msg(1, series=OWN, side=BID, price=100, qty=10)]
+    host = host_reads(OWN) + [engine.HostCommand(90000, 'read', book_reg(0, 'BOOK_CLOCK')),
+                              engine.HostCommand(93000, 'read', directory_reg(0, 'UPDATE_CLOCK'))]
+    result = simulate({(0, 'a'): singles(0, 'a', messages)}, host=host)
+    write = next(index for index, entry in enumerate(result.host) if entry['kind'] == 'write')
+    book_clock, update_clock = result.host[-2:]
+    assert book_clock['expected'] is None and book_clock['clock'] == {'kind': 'book_clock', 'copy': write}
+    assert update_clock['expected'] is None and update_clock['clock'] == {'kind': 'update_clock'}

@@ -134,6 +134,48 @@ def fault_epoch(obs):
     obs.rebuild(index, change)
 
 
+def fault_reset_counted(obs):
+    """Each release of the core reset counted as a change of bit 12 in partition 0's UPDATE_CLOCK."""
+    addr = rg.lookup('P0.DIRECTORY.UPDATE_CLOCK')
+    for index, text in enumerate(obs.lines):
+        parts = text.split()
+        if parts[0] == 'read' and int(parts[1], 16) == addr:
+            parts[3] = '%08x' % (int(parts[3], 16) + 1)
+            obs.lines[index] = ' '.join(parts)
+
+
+def fault_book_clock(obs):
+    add_to_read(obs, 'P1.BOOK_CLOCK', 0, 3)
+
+
+def fault_updated_lost(obs):
+    """The refill from the victim buffer loses updated, so the delta after it shows 65,535."""
+    seen = set()
+    for index, _, _, data in obs.frames(0):
+        for slot, delta in enumerate(fm.parse_frame(data)['deltas']):
+            if delta['op'] == fm.OP_STATUS:
+                continue
+            if delta['series'] in seen and delta['op'] == fm.OP_CHANGE:
+                def change(raws, slot=slot):
+                    set_field(raws[slot], 28, 2, 65535)
+                    return raws
+                obs.rebuild(index, change)
+                return
+            seen.add(delta['series'])
+    raise LookupError('no change delta after an earlier delta of its series')
+
+
+def fault_age_wrapped(obs):
+    """The saturated age of partition 1 wrapped to 16 bits instead."""
+    index, slot, _ = obs.data_delta(partition=1, skip=0, want=lambda delta: delta['age'] == 65535
+                                    and delta['departure'] > 1 << 27)
+
+    def change(raws):
+        set_field(raws[slot], 28, 2, 65605 & 0xFFFF)
+        return raws
+    obs.rebuild(index, change)
+
+
 def fault_drop_delta(obs):
     for index, _, _, data in obs.frames(0):
         deltas = fm.parse_frame(data)['deltas']
@@ -453,6 +495,10 @@ FAULTS = [
     ('first_touch', fault_clean_victim, 'victim of the run counted clean'),
     ('first_touch', fault_overflow, 'line FIFO overflow during the run'),
     ('first_touch', fault_backlog, 'run forwarded 520 ns late'),
+    ('age_spill', fault_reset_counted, 'core reset release counted in UPDATE_CLOCK'),
+    ('age_spill', fault_book_clock, 'BOOK_CLOCK three units high'),
+    ('age_spill', fault_updated_lost, 'updated lost in a refill from the victim buffer'),
+    ('age_saturate', fault_age_wrapped, 'age wrapped instead of saturated'),
     ('basic', fault_garbage, 'unreadable line'),
 ]
 

@@ -185,12 +185,13 @@ class Case:
     def reg(self, partition, block, name):
         return rg.address(partition, block, name)
 
-    def book_read(self, time, partition, series, words=range(16)):
+    def book_read(self, time, partition, series, words=range(16), clock=False):
         self.write(time, self.reg(partition, 'book', 'BOOK_SERIES'), series)
-        return self.book_read_back(time + 12000, partition, words)
+        return self.book_read_back(time + 12000, partition, words, clock)
 
-    def book_read_back(self, time, partition, words=range(16)):
-        for name in ('BOOK_STATUS', 'BOOK_SPARE_LO', 'BOOK_SPARE_HI'):
+    def book_read_back(self, time, partition, words=range(16), clock=False):
+        names = ('BOOK_STATUS', 'BOOK_SPARE_LO', 'BOOK_SPARE_HI') + (('BOOK_CLOCK',) if clock else ())
+        for name in names:
             self.read(time, self.reg(partition, 'book', name))
         for word in words:
             self.read(time, rg.address(partition, 'book', 'BOOK_WORD[%d]' % word))
@@ -233,7 +234,8 @@ class Case:
         return en.Stimulus(lines={k: v for k, v in self.frames.items()}, host=list(self.host),
                            clock_stops=list(self.stops), duration_ns=duration, ppm=dict(self.ppm),
                            clk_osc_ppm=self.osc, board_resets=[en.POWER_ON], checks=self.checks,
-                           description=self.description, generated_by=GENERATOR)
+                           description=self.description, generated_by=GENERATOR,
+                           time_base=getattr(self, 'time_base', {}))
 
 
 def distinct_sets(rng, count, avoid=()):
@@ -1056,6 +1058,234 @@ def case_book_reads():
     return case
 
 
+# orders of the flag script: (type, side, price, qty), each reaching, keeping or leaving a state
+FLAG_SCRIPT = (
+    (fm.NEW, 0, 100, 5), (fm.NEW, 1, 105, 5),
+    (fm.NEW, 0, 106, 5), (fm.CHANGE, 0, 106, 9), (fm.DELETE, 0, 106, 0),
+    (fm.NEW, 0, 105, 5), (fm.CHANGE, 1, 105, 7), (fm.NEW, 1, 104, 5), (fm.DELETE, 1, 104, 0),
+    (fm.DELETE, 1, 105, 0), (fm.NEW, 1, 103, 5), (fm.CLEAR, 0, 0, 0),
+    (fm.NEW, 0, 200, 5), (fm.NEW, 1, 200, 5), (fm.NEW, 0, 199, 5), (fm.DELETE, 0, 200, 0),
+    (fm.NEW, 1, 198, 5), (fm.NEW, 0, 198, 4), (fm.DELETE, 1, 198, 0), (fm.NEW, 1, 199, 5), (fm.CLEAR, 0, 0, 0),
+    (fm.NEW, 1, 100, 5), (fm.NEW, 0, 101, 5), (fm.NEW, 0, 100, 5), (fm.DELETE, 0, 101, 0),
+    (fm.NEW, 1, 99, 5), (fm.DELETE, 1, 99, 0), (fm.CHANGE, 0, 100, 8), (fm.CLEAR, 0, 0, 0),
+)
+
+# transitions of the book state (0 neither, 1 crossed, 2 locked) that book_flags must show
+FLAG_TRANSITIONS = (
+    (fm.OP_INSERT, 0, 0, 1), (fm.OP_INSERT, 0, 0, 2), (fm.OP_INSERT, 1, 0, 1), (fm.OP_INSERT, 1, 0, 2),
+    (fm.OP_INSERT, 1, 2, 1), (fm.OP_INSERT, 0, 1, 1), (fm.OP_INSERT, 0, 2, 2),
+    (fm.OP_CHANGE, 0, 1, 1), (fm.OP_CHANGE, 1, 2, 2), (fm.OP_CHANGE, 0, 2, 2),
+    (fm.OP_DELETE, 0, 1, 0), (fm.OP_DELETE, 0, 2, 0), (fm.OP_DELETE, 0, 1, 2),
+    (fm.OP_DELETE, 1, 1, 0), (fm.OP_DELETE, 1, 2, 0), (fm.OP_DELETE, 1, 1, 2),
+    (fm.OP_CLEAR, 0, 1, 0), (fm.OP_CLEAR, 0, 2, 0),
+)
+
+
+def flag_transitions(deltas):
+    """(op, side, state before, state after) of every book delta, per series in build order."""
+    state = {}
+    found = set()
+    for delta in deltas:
+        if delta['op'] == fm.OP_STATUS:
+            continue
+        after = 1 if delta['crossed'] else 2 if delta['locked'] else 0
+        found.add((delta['op'], delta['side'], state.get(delta['series'], 0), after))
+        state[delta['series']] = after
+    return found
+
+
+def case_book_flags():
+    case = Case('book_flags', 'Crossed and locked books reached, kept and left at level 0 by inserts, changes, '
+                'deletes and clears on either side, on a fresh series and on a stale one, a snapshot that '
+                'completes crossed, and prices that compare differently as signed numbers.', 21)
+    case.first_reads(13000)
+    rng = case.rng
+    for partition, skew in ((0, 180.0), (1, -140.0)):
+        feed = case.feeds[partition]
+        fresh, stale, snapped, wide = distinct_sets(rng, 4)
+        offset = 1000 * (partition + 1)
+        time = START_NS
+        opening = [feed.message(fm.SNAPSHOT_START, fresh), feed.message(fm.NEW, fresh, 0, 0, 50 + offset, 1),
+                   feed.message(fm.SNAPSHOT_END, fresh)]
+        time = case.send(partition, time, opening, skew) + 2000
+        orders = [(series, order) for order in FLAG_SCRIPT for series in (fresh, stale)]
+        for index in range(0, len(orders), 3):
+            group = orders[index:index + 3]
+            messages = [feed.message(type_, series, side, 0, price + offset, qty)
+                        for series, (type_, side, price, qty) in group]
+            time = case.send(partition, time, messages, skew + rng.uniform(-30, 30)) + rng.uniform(800, 1600)
+
+        # a snapshot that leaves the book crossed, then one that leaves it locked
+        for bid, ask in ((310, 300), (300, 300)):
+            messages = [feed.message(fm.SNAPSHOT_START, snapped), feed.message(fm.NEW, snapped, 0, 0, bid + offset, 3),
+                        feed.message(fm.NEW, snapped, 1, 0, ask + offset, 4), feed.message(fm.SNAPSHOT_END, snapped)]
+            time = case.send(partition, time, messages, skew) + 2000
+
+        # crossed only as unsigned numbers, then locked at the top of the range
+        top = 0xFFFFFFFF
+        messages = [feed.message(fm.NEW, wide, 1, 0, 0x7FFFFFFF, 1), feed.message(fm.NEW, wide, 0, 0, 0x80000001, 1),
+                    feed.message(fm.DELETE, wide, 0, 0, 0x80000001, 0), feed.message(fm.NEW, wide, 0, 0, 0x7FFFFFFE, 1),
+                    feed.message(fm.NEW, wide, 1, 0, 0x7FFFFFFE, 2), feed.message(fm.CLEAR, wide),
+                    feed.message(fm.NEW, wide, 1, 0, top, 1), feed.message(fm.NEW, wide, 0, 0, top, 1)]
+        time = case.send(partition, time, messages, skew) + 2000
+        case.books_to_read[partition] = [fresh, snapped]
+    case.final_reads()
+    return case
+
+
+def spill_series(case, partition, time, skew):
+    """Series X, three others and a never-written one in a set, X spilled twice 200 us and 250 us apart.
+
+    Returns the series and the time after the last message.
+    """
+    feed = case.feeds[partition]
+    rng = case.rng
+    group = rng.randrange(256)
+    tags = rng.sample(range(1, 256), 10)
+    x, a, b, c, y, d, e, f, g, never = [(tag << 8) | group for tag in tags]
+    for index, series in enumerate((x, a, b, c)):
+        case.send(partition, time + 2000 * index, [feed.message(fm.NEW, series, 0, 0, 400 + index, 10)], skew)
+
+    # Y evicts X, which is touched at once and refilled from the victim buffer
+    start = time + 200000
+    case.send(partition, start, [feed.message(fm.NEW, y, 0, 0, 300, 3), feed.message(fm.CHANGE, x, 0, 0, 400, 11)],
+              skew)
+
+    # four new series of the set push X out and write it back, then X refills from the SRAM
+    for index, series in enumerate((d, e, f, g)):
+        case.send(partition, start + 20000 + 2000 * index, [feed.message(fm.NEW, series, 1, 0, 900 + index, 2)],
+                  skew)
+    case.send(partition, start + 250000, [feed.message(fm.NEW, x, 1, 0, 410, 12)], skew)
+    return {'x': x, 'a': a, 'never': never, 'set': group}, start + 250000 + 5000
+
+
+def case_age_spill():
+    case = Case('age_spill', 'The age of a series refilled from the victim buffer 200 us after its last delta and '
+                'from the SRAM 250 us after that, book reads of a refilled, a spilled and a never-written series '
+                'with BOOK_CLOCK, then four core resets released a quarter of a bit 12 period apart, each '
+                'followed at once by reads of UPDATE_CLOCK, and the first changes after them.', 22)
+    case.first_reads(13000)
+    plans = {}
+    end = 0
+    for partition, skew in ((0, 160.0), (1, -120.0)):
+        plans[partition], time = spill_series(case, partition, START_NS, skew)
+        end = max(end, time)
+    time = case.after_host(end + 30000)
+    for partition in (0, 1):
+        plan = plans[partition]
+        for series in (plan['x'], plan['a'], plan['never']):
+            time = case.book_read(case.after_host(time), partition, series, words=range(4), clock=True)
+
+    # the refills before the core resets clear the counters
+    time = case.after_host(time)
+    limits = []
+    for partition in (0, 1):
+        for name, least in (('SPILL.REFILL_VICTIM', 1), ('SPILL.REFILL_SRAM', 2), ('DIRECTORY.DIRTY_EVICTIONS', 5)):
+            block, register = name.split('.')
+            case.read(time, case.reg(partition, block.lower(), register))
+            limits.append({'name': 'P%d.%s' % (partition, name), 'time_ns': int(time), 'min': least})
+    case.checks = {'read_limits': limits}
+
+    # U restarts at 1 with each release, and is 2 at the first access only after a change of bit 12
+    reset = rg.RESET_CONTROL
+    release = case.after_host(time) + 10000
+    for number in range(4):
+        case.write(release - 4000, reset, 1 << rg.RESET_CORE)
+        case.write(release, reset, 0)
+        for partition in (0, 1):
+            case.read(release, case.reg(partition, 'directory', 'UPDATE_CLOCK'))
+        release += 16384
+
+    # the first change of each series after the last reset, then a second one
+    time = release + 10000
+    for partition, skew in ((0, 160.0), (1, -120.0)):
+        feed = case.feeds[partition]
+        plan = plans[partition]
+        case.send(partition, time, [feed.message(fm.NEW, plan['x'], 0, 0, 700, 1),
+                                    feed.message(fm.NEW, plan['a'], 1, 0, 710, 1)], skew)
+        case.send(partition, time + 5000, [feed.message(fm.CHANGE, plan['x'], 0, 0, 700, 2)], skew)
+        case.books_to_read[partition] = [plan['x'], plan['a']]
+    case.final_reads(case.free() + SETTLE_NS)
+    for partition in (0, 1):
+        case.book_read(case.after_host(case.host_late), partition, plans[partition]['x'], words=range(2), clock=True)
+    return case
+
+
+def clock_reads(case, time):
+    for partition in (0, 1):
+        case.read(time, case.reg(partition, 'directory', 'UPDATE_CLOCK'))
+
+
+def case_age_wrap():
+    case = Case('age_wrap', 'The time base started 16,384 ticks below its wrap, so that it wraps 131 us into the '
+                'run, with series updated on either side of the wrap and across it, and UPDATE_CLOCK read '
+                'around it.', 23)
+    case.time_base = {'start': WRAP - 16384}
+    case.first_reads(13000)
+    rng = case.rng
+    for partition, skew in ((0, 130.0), (1, -170.0)):
+        feed = case.feeds[partition]
+        steady, long_gap, burst = distinct_sets(rng, 3)
+        for index, at in enumerate((30000, 70000, 110000, 125000, 140000, 170000, 215000)):
+            case.send(partition, START_NS + at, [feed.message(fm.NEW, steady, index & 1, 0, 500 + index, 3)], skew)
+        case.send(partition, START_NS + 40000, [feed.message(fm.NEW, long_gap, 0, 0, 800, 1)], skew)
+        case.send(partition, START_NS + 200000, [feed.message(fm.NEW, long_gap, 1, 0, 810, 1)], skew)
+        time = START_NS + 111500
+        for index in range(12):
+            time = case.send(partition, time, [feed.message(fm.NEW, burst, 0, 0, 600, 1 + index)], skew) + 400
+        case.books_to_read[partition] = [long_gap, steady]
+    for at in (80000, 100000, 112000, 119000, 126000, 150000, 190000):
+        clock_reads(case, START_NS + at)
+    time = case.after_host(START_NS + 240000)
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, case.books_to_read[partition][0], words=range(2),
+                              clock=True)
+    case.final_reads()
+    return case
+
+
+SKIP_UNITS = 65536
+SKIP_STEP_NS = 32
+
+
+def case_age_saturate():
+    case = Case('age_saturate', 'Series updated before and after a skip of the time base by 65,536 units (2.15 s '
+                'of update clock), so that their first deltas after it carry the saturated age 65,535, with '
+                'UPDATE_CLOCK and a book read with BOOK_CLOCK on either side.', 24)
+    case.first_reads(13000)
+    rng = case.rng
+    plans = {}
+    for partition, skew in ((0, 110.0), (1, -150.0)):
+        feed = case.feeds[partition]
+        again, late, quiet = plans[partition] = distinct_sets(rng, 3)
+        case.send(partition, START_NS + 3000, [feed.message(fm.NEW, again, 0, 0, 300, 1),
+                                               feed.message(fm.NEW, quiet, 1, 0, 330, 4)], skew)
+        case.send(partition, START_NS + 13000, [feed.message(fm.NEW, again, 1, 0, 320, 2)], skew)
+        case.send(partition, START_NS + 23000, [feed.message(fm.NEW, late, 0, 0, 310, 1)], skew)
+    time = case.after_host(START_NS + 30000)
+    clock_reads(case, time)
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, plans[partition][2], words=range(2), clock=True)
+
+    # no frame, delta or host command may meet the skip, whose steps the checker cannot place
+    skip_at = int(case.after_host(max(time, case.free())) + 10000)
+    resume = skip_at + SKIP_UNITS * SKIP_STEP_NS + 20000
+    case.time_base = {'skips': [[skip_at, SKIP_UNITS]]}
+    for partition, skew in ((0, 110.0), (1, -150.0)):
+        feed = case.feeds[partition]
+        again, late, quiet = plans[partition]
+        case.send(partition, resume, [feed.message(fm.NEW, again, 0, 1, 290, 1)], skew)
+        case.send(partition, resume + 3000, [feed.message(fm.CHANGE, again, 0, 1, 290, 2),
+                                             feed.message(fm.NEW, late, 1, 0, 340, 1)], skew)
+        case.books_to_read[partition] = [late, quiet]
+    clock_reads(case, resume + 10000)
+    time = resume + 12000
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, plans[partition][2], words=range(2), clock=True)
+    case.final_reads()
+    return case
+
+
 def opened_series(case, count, skews, per_frame=6, levels=2, stagger=0):
     """Series in distinct sets on each partition, each opened by a snapshot, so they start fresh."""
     series = {}
@@ -1322,7 +1552,8 @@ def case_book_race():
 
 CASES = [case_basic, case_cache_thrash, case_errors, case_gap, case_snapshot_gap, case_evict_touch, case_victim_full,
          case_dirty_run, case_dirty_overrun, case_idle_corrupt, case_heartbeat_wrap, case_latency, case_resets,
-         case_clock_loss, case_book_reads, case_reset_access, case_arbiter_meet, case_held_reset, case_book_race]
+         case_clock_loss, case_book_reads, case_reset_access, case_arbiter_meet, case_held_reset, case_book_race,
+         case_book_flags, case_age_spill, case_age_wrap, case_age_saturate]
 
 
 class CacheShadow:
@@ -1811,6 +2042,24 @@ def verify(case, result):
                 problems.append('P%d gap causes %s' % (partition, causes))
             if len(result.facts[partition]['book_races']) != 8:
                 problems.append('P%d has not eight racing reads' % partition)
+    if case.name == 'book_flags':
+        for partition in (0, 1):
+            missing = set(FLAG_TRANSITIONS) - flag_transitions(result.deltas[partition])
+            if missing:
+                problems.append('P%d lacks the flag transitions %s' % (partition, sorted(missing)))
+            completes = [(d['crossed'], d['locked']) for d in result.deltas[partition]
+                         if d['op'] == fm.OP_SNAPSHOT_COMPLETE]
+            if (1, 0) not in completes or (0, 1) not in completes:
+                problems.append('P%d has no snapshot completing crossed and locked' % partition)
+            if not any(d['crossed'] and d['stale'] for d in result.deltas[partition]):
+                problems.append('P%d has no crossed delta of a stale series' % partition)
+    if case.name in ('age_spill', 'age_wrap', 'age_saturate'):
+        rules = [e for e in result.host if e.get('clock')]
+        kinds = {e['clock']['kind'] for e in rules}
+        if kinds != {'update_clock', 'book_clock', 'updated'}:
+            problems.append('clock reads %s' % sorted(kinds))
+        if any(i.get('optional') for p in (0, 1) for i in result.delta_info[p]):
+            problems.append('a delta is left open by a reset window')
     if problems:
         raise SystemExit('%s: %s' % (case.name, '; '.join(problems)))
 

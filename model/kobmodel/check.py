@@ -400,6 +400,7 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
             continue
         data_count += 1
         series = got['series']
+        first_on_port = series not in previous_delta
         check_age(got, item, previous_delta, clock, error)
         expected_list = expected_by_series.get(series, [])
         index = position.get(series, 0)
@@ -423,9 +424,9 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
                     if got[key] != delta[key]:
                         error('series %d seq %d: %s is %d, expected %d'
                               % (series, got['seq'], key, got[key], delta[key]))
-                if delta['age'] is not None and got['age'] != delta['age']:
-                    error('series %d seq %d: age is %d, expected %d' % (series, got['seq'], got['age'],
-                                                                        delta['age']))
+                if delta['age'] is not None and not first_on_port:
+                    error('series %d seq %d: the model takes it as the first delta of the series since the '
+                          'core reset, but the port sent one before it' % (series, got['seq']))
                 want_stale = int(bool(delta['stale']) or got['epoch'] != epoch_now)
                 if got['stale'] != want_stale:
                     error('series %d seq %d: stale is %d, expected %d (built %d, epoch %d, port epoch %d)'

@@ -1443,7 +1443,6 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
         if block == 'arbiter' and name in ('EXPECTED', 'EPOCH', 'STATUS'):
             return arbiter_register(partition, name, early, late), None, [0]
         if block == 'directory' and name == 'UPDATE_CLOCK':
-            clock_rules[number] = {'kind': 'update_clock'}
             return None, None, [0]
         if block in ('directory', 'spill') and name == 'STATUS':
             quiet = early > last_traffic + SETTLE_NS[block]
@@ -1457,6 +1456,7 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
             return None, None, [0]
         return (bound[0] if bound[0] == bound[1] else None), bound, [0]
 
+    update_clocks = {rg.address(p, 'directory', 'UPDATE_CLOCK') for p in (0, 1)}
     for command in timeline.commands:
         c = command['command']
         entry = {'time_ns': c.time_ns, 'kind': c.kind, 'addr': c.addr, 'data': c.data,
@@ -1466,6 +1466,9 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
         if c.kind == 'read':
             value, bound, statuses = expected_read(command)
             entry['clock'] = clock_rules.get(command['index'])
+            # a read that the core answers is bounded by the observed times, even close to a reset
+            if c.addr in update_clocks:
+                entry['clock'] = {'kind': 'update_clock'}
             entry['expected'] = value
             entry['bounds'] = list(bound) if bound is not None else None
             entry['status'] = statuses

@@ -33,6 +33,19 @@ def settings(case_dir, seed=None):
         if line not in LINES or int(end) <= int(start):
             raise ValueError('bad clock stop %s' % [line, start, end])
         out.append('stop %s %d %d' % (line, int(start), int(end)))
+    time_base = case.get('time_base', {})
+    if 'start' in time_base:
+        start = int(time_base['start'])
+        if not 0 <= start < 1 << 32:
+            raise ValueError('time base start %d is not a 32-bit value' % start)
+        out.append('time_start %d' % start)
+    skips = time_base.get('skips', [])
+    if len(skips) > 4:
+        raise ValueError('at most four time base skips')
+    for at, count in skips:
+        if int(count) <= 0 or int(at) < 0:
+            raise ValueError('bad time base skip %s' % [at, count])
+        out.append('time_skip %d %d' % (int(at), int(count)))
     for start, length in sorted(case.get('board_resets', [])):
         if int(length) <= 0:
             raise ValueError('bad board reset %s' % [start, length])

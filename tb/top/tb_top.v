@@ -1,4 +1,5 @@
 `timescale 1ps/1ps
+`include "kob_defs.vh"
 
 module tb_top;
 
@@ -13,6 +14,7 @@ module tb_top;
     localparam real IDLE_TIME = 20000000.0;
     localparam real DRAIN_LIMIT = 2000000000.0;
     localparam integer MAX_RESETS = 16;
+    localparam integer MAX_SKIPS = 4;
 
     `include "text_scan.vh"
 
@@ -44,6 +46,13 @@ module tb_top;
     real    reset_length [0:MAX_RESETS-1];
     reg     settings_read = 1'b0;
     integer observed_fd = 0;
+    reg signed [63:0] number;
+    reg signed [63:0] number_more;
+    reg     time_start_given = 1'b0;
+    reg [31:0] time_start = 32'd0;
+    integer skip_count = 0;
+    real    skip_at [0:MAX_SKIPS-1];
+    integer skip_units [0:MAX_SKIPS-1];
 
     initial begin
         if (!$value$plusargs("settings=%s", settings_path))
@@ -73,6 +82,24 @@ module tb_top;
                     scan_real(usb_phase, ok);
                     if (ok == 0)
                         fail("bad usb entry in the settings file");
+                end else if (key == "time_start") begin
+                    scan_decimal(number, ok);
+                    if (ok == 0 || number < 0 || number > 64'hFFFFFFFF) begin
+                        fail("bad time_start entry in the settings file");
+                    end else begin
+                        time_start = number[31:0];
+                        time_start_given = 1'b1;
+                    end
+                end else if (key == "time_skip") begin
+                    scan_decimal(number, ok);
+                    scan_decimal(number_more, ok_more);
+                    if (ok == 0 || ok_more == 0 || number_more <= 0 || skip_count >= MAX_SKIPS) begin
+                        fail("bad time_skip entry in the settings file");
+                    end else begin
+                        skip_at[skip_count] = number * 1000.0;
+                        skip_units[skip_count] = number_more[31:0];
+                        skip_count = skip_count + 1;
+                    end
                 end else if (key == "reset") begin
                     scan_real(value, ok);
                     scan_real(value_more, ok_more);
@@ -351,6 +378,43 @@ module tb_top;
         end
     endgenerate
 
+    // time base start and skips
+    // The time base is loaded by hierarchical assignment between clk_tx edges and counts on from
+    // the new value. A skip adds 4,096 ticks every 4 clk_tx cycles, which holds each level of bit
+    // 12 for 2.8 core cycles, so that U counts every step. Neither exists in the netlist run.
+`ifndef GATE_LEVEL
+    integer skip;
+    integer step;
+
+    task automatic load_time(input [31:0] value);
+        begin
+            dut.timer.time_now = value;
+            dut.timer.time_gray = value ^ (value >> 1);
+        end
+    endtask
+
+    initial begin
+        wait (settings_read);
+        if (time_start_given) begin
+            wait (btn_rst_n === 1'b1);
+            wait (dut.time_rst === 1'b0);
+            @(negedge dut.clk_tx);
+            load_time(time_start);
+            $display("%0t tb_top: time base loaded with %0d", $time, time_start);
+        end
+        for (skip = 0; skip < skip_count; skip = skip + 1) begin
+            if (skip_at[skip] > $realtime)
+                #(skip_at[skip] - $realtime);
+            for (step = 0; step < skip_units[skip]; step = step + 1) begin
+                @(negedge dut.clk_tx);
+                load_time(dut.timer.time_now + 32'd4096);
+                repeat (3) @(negedge dut.clk_tx);
+            end
+            $display("%0t tb_top: time base skipped by %0d units", $time, skip_units[skip]);
+        end
+    end
+`endif
+
     // core handshakes for the service latency
     // The netlist keeps none of these nets, so the probe is left out of the gate-level build.
 `ifndef GATE_LEVEL
@@ -363,12 +427,12 @@ module tb_top;
                 $fwrite(observed_fd, "forward 1 %08x %04x %0.3f\n", dut.partition1.fwd_data[255:224],
                         dut.partition1.fwd_data[223:208], $realtime / 1000.0);
             if (dut.partition0.delta_valid && dut.partition0.delta_ready)
-                $fwrite(observed_fd, "accept 0 %04x %08x %0d %0.3f\n", dut.partition0.delta_data[166:151],
-                        dut.partition0.delta_data[150:119], dut.partition0.delta_data[118:116],
+                $fwrite(observed_fd, "accept 0 %04x %08x %0d %0.3f\n", dut.partition0.delta_data[`DL_SERIES],
+                        dut.partition0.delta_data[`DL_SEQ], dut.partition0.delta_data[`DL_OP],
                         $realtime / 1000.0);
             if (dut.partition1.delta_valid && dut.partition1.delta_ready)
-                $fwrite(observed_fd, "accept 1 %04x %08x %0d %0.3f\n", dut.partition1.delta_data[166:151],
-                        dut.partition1.delta_data[150:119], dut.partition1.delta_data[118:116],
+                $fwrite(observed_fd, "accept 1 %04x %08x %0d %0.3f\n", dut.partition1.delta_data[`DL_SERIES],
+                        dut.partition1.delta_data[`DL_SEQ], dut.partition1.delta_data[`DL_OP],
                         $realtime / 1000.0);
         end
 `endif

@@ -1058,7 +1058,7 @@ def case_book_reads():
     return case
 
 
-# orders of the flag script: (type, side, price, qty), each reaching, keeping or leaving a state
+# flag script orders (type, side, price, qty)
 FLAG_SCRIPT = (
     (fm.NEW, 0, 100, 5), (fm.NEW, 1, 105, 5),
     (fm.NEW, 0, 106, 5), (fm.CHANGE, 0, 106, 9), (fm.DELETE, 0, 106, 0),
@@ -1070,7 +1070,7 @@ FLAG_SCRIPT = (
     (fm.NEW, 1, 99, 5), (fm.DELETE, 1, 99, 0), (fm.CHANGE, 0, 100, 8), (fm.CLEAR, 0, 0, 0),
 )
 
-# transitions of the book state (0 neither, 1 crossed, 2 locked) that book_flags must show
+# book state transitions that book_flags must show (0 neither, 1 crossed, 2 locked)
 FLAG_TRANSITIONS = (
     (fm.OP_INSERT, 0, 0, 1), (fm.OP_INSERT, 0, 0, 2), (fm.OP_INSERT, 1, 0, 1), (fm.OP_INSERT, 1, 0, 2),
     (fm.OP_INSERT, 1, 2, 1), (fm.OP_INSERT, 0, 1, 1), (fm.OP_INSERT, 0, 2, 2),
@@ -1115,13 +1115,13 @@ def case_book_flags():
                         for series, (type_, side, price, qty) in group]
             time = case.send(partition, time, messages, skew + rng.uniform(-30, 30)) + rng.uniform(800, 1600)
 
-        # a snapshot that leaves the book crossed, then one that leaves it locked
+        # snapshots completing crossed, then locked
         for bid, ask in ((310, 300), (300, 300)):
             messages = [feed.message(fm.SNAPSHOT_START, snapped), feed.message(fm.NEW, snapped, 0, 0, bid + offset, 3),
                         feed.message(fm.NEW, snapped, 1, 0, ask + offset, 4), feed.message(fm.SNAPSHOT_END, snapped)]
             time = case.send(partition, time, messages, skew) + 2000
 
-        # crossed only as unsigned numbers, then locked at the top of the range
+        # crossed only as unsigned prices
         top = 0xFFFFFFFF
         messages = [feed.message(fm.NEW, wide, 1, 0, 0x7FFFFFFF, 1), feed.message(fm.NEW, wide, 0, 0, 0x80000001, 1),
                     feed.message(fm.DELETE, wide, 0, 0, 0x80000001, 0), feed.message(fm.NEW, wide, 0, 0, 0x7FFFFFFE, 1),
@@ -1146,12 +1146,12 @@ def spill_series(case, partition, time, skew):
     for index, series in enumerate((x, a, b, c)):
         case.send(partition, time + 2000 * index, [feed.message(fm.NEW, series, 0, 0, 400 + index, 10)], skew)
 
-    # Y evicts X, which is touched at once and refilled from the victim buffer
+    # Y evicts X, then X refills from the victim buffer
     start = time + 200000
     case.send(partition, start, [feed.message(fm.NEW, y, 0, 0, 300, 3), feed.message(fm.CHANGE, x, 0, 0, 400, 11)],
               skew)
 
-    # four new series of the set push X out and write it back, then X refills from the SRAM
+    # X pushed out and written back, then refilled from the SRAM
     for index, series in enumerate((d, e, f, g)):
         case.send(partition, start + 20000 + 2000 * index, [feed.message(fm.NEW, series, 1, 0, 900 + index, 2)],
                   skew)
@@ -1176,7 +1176,7 @@ def case_age_spill():
         for series in (plan['x'], plan['a'], plan['never']):
             time = case.book_read(case.after_host(time), partition, series, words=range(4), clock=True)
 
-    # the refills before the core resets clear the counters
+    # refill counters before the resets clear them
     time = case.after_host(time)
     limits = []
     for partition in (0, 1):
@@ -1186,7 +1186,7 @@ def case_age_spill():
             limits.append({'name': 'P%d.%s' % (partition, name), 'time_ns': int(time), 'min': least})
     case.checks = {'read_limits': limits}
 
-    # U restarts at 1 with each release, and is 2 at the first access only after a change of bit 12
+    # releases a quarter of a bit 12 period apart
     reset = rg.RESET_CONTROL
     release = case.after_host(time) + 10000
     for number in range(4):
@@ -1196,7 +1196,7 @@ def case_age_spill():
             case.read(release, case.reg(partition, 'directory', 'UPDATE_CLOCK'))
         release += 16384
 
-    # the first change of each series after the last reset, then a second one
+    # first changes after the last reset
     time = release + 10000
     for partition, skew in ((0, 160.0), (1, -120.0)):
         feed = case.feeds[partition]
@@ -1218,21 +1218,24 @@ def clock_reads(case, time):
 
 def case_age_wrap():
     case = Case('age_wrap', 'The time base started 16,384 ticks below its wrap, so that it wraps 131 us into the '
-                'run, with series updated on either side of the wrap and across it, and UPDATE_CLOCK read '
-                'around it.', 23)
+                'run, with series updated on either side of the wrap and across it, UPDATE_CLOCK read around '
+                'it, and two snapshot starts of an empty series 200 us apart before an insert.', 23)
     case.time_base = {'start': WRAP - 16384}
     case.first_reads(13000)
     rng = case.rng
     for partition, skew in ((0, 130.0), (1, -170.0)):
         feed = case.feeds[partition]
-        steady, long_gap, burst = distinct_sets(rng, 3)
-        for index, at in enumerate((30000, 70000, 110000, 125000, 140000, 170000, 215000)):
-            case.send(partition, START_NS + at, [feed.message(fm.NEW, steady, index & 1, 0, 500 + index, 3)], skew)
-        case.send(partition, START_NS + 40000, [feed.message(fm.NEW, long_gap, 0, 0, 800, 1)], skew)
-        case.send(partition, START_NS + 200000, [feed.message(fm.NEW, long_gap, 1, 0, 810, 1)], skew)
-        time = START_NS + 111500
-        for index in range(12):
-            time = case.send(partition, time, [feed.message(fm.NEW, burst, 0, 0, 600, 1 + index)], skew) + 400
+        steady, long_gap, burst, reopened = distinct_sets(rng, 4)
+        plan = [(at, fm.NEW, steady, index & 1, 500 + index, 3)
+                for index, at in enumerate((30000, 70000, 110000, 125000, 140000, 170000, 215000))]
+        plan += [(40000, fm.NEW, long_gap, 0, 800, 1), (200000, fm.NEW, long_gap, 1, 810, 1)]
+        plan += [(111500 + 1200 * index, fm.NEW, burst, 0, 600, 1 + index) for index in range(12)]
+
+        # a repeated snapshot start changes only updated, which must still be written back
+        plan += [(5000, fm.SNAPSHOT_START, reopened, 0, 0, 0), (205000, fm.SNAPSHOT_START, reopened, 0, 0, 0),
+                 (215500, fm.NEW, reopened, 0, 700, 1)]
+        for at, type_, series, side, price, qty in sorted(plan):
+            case.send(partition, START_NS + at, [feed.message(type_, series, side, 0, price, qty)], skew)
         case.books_to_read[partition] = [long_gap, steady]
     for at in (80000, 100000, 112000, 119000, 126000, 150000, 190000):
         clock_reads(case, START_NS + at)
@@ -2054,6 +2057,12 @@ def verify(case, result):
             if not any(d['crossed'] and d['stale'] for d in result.deltas[partition]):
                 problems.append('P%d has no crossed delta of a stale series' % partition)
     if case.name in ('age_spill', 'age_wrap', 'age_saturate'):
+        planned = [(f.time_ns, e.time_ns) for f, e in zip(case.frames[(0, 'a')], case.frames[(0, 'a')][1:])]
+        if any(later < earlier for earlier, later in planned):
+            problems.append('frames of line 0A out of time order')
+        firsts = [i['forward_ns'] for i in result.delta_info[0] if i['kind'] == 'data']
+        if case.name == 'age_wrap' and not (firsts[0] < 30000 and any(130000 < t < 150000 for t in firsts)):
+            problems.append('no update before the wrap or at it')
         rules = [e for e in result.host if e.get('clock')]
         kinds = {e['clock']['kind'] for e in rules}
         if kinds != {'update_clock', 'book_clock', 'updated'}:

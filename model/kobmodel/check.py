@@ -1077,8 +1077,10 @@ def check_clock_reads(result, matched, ports, report, clock):
         data = record['data']
         if rule['kind'] == 'update_clock':
             number = position[id(entry)]
-            after = matched[number + 1][1]['time'] if number + 1 < len(matched) else None
-            span = slot(record['time'], after if after is not None else record['time'] + en.HOST_COMMAND_NS)
+            late = record['time'] + en.HOST_COMMAND_NS
+            if number + 1 < len(matched):
+                late = min(late, matched[number + 1][1]['time'])
+            span = slot(record['time'], late)
             time = record['time']
         elif rule['kind'] == 'book_clock':
             write = records.get(rule['copy'])

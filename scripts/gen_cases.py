@@ -1186,9 +1186,11 @@ def case_age_spill():
             limits.append({'name': 'P%d.%s' % (partition, name), 'time_ns': int(time), 'min': least})
     case.checks = {'read_limits': limits}
 
-    # releases a quarter of a bit 12 period apart
+    # Releases a quarter of a bit 12 period apart, each about 1,000 ticks past a multiple of 4,096 as
+    # the time base counts from the end of the power-on reset, so that no first access meets a change.
     reset = rg.RESET_CONTROL
     release = case.after_host(time) + 10000
+    release += (POWER_ON_TIME_NS + 8000 - release) % 32768
     for number in range(4):
         case.write(release - 4000, reset, 1 << rg.RESET_CORE)
         case.write(release, reset, 0)
@@ -1246,6 +1248,9 @@ def case_age_wrap():
     case.final_reads()
     return case
 
+
+# the testbench's time base leaves its reset about 20 ns after the power-on reset
+POWER_ON_TIME_NS = en.POWER_ON[1] + 20
 
 SKIP_UNITS = 65536
 SKIP_STEP_NS = 32

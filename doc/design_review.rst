@@ -304,9 +304,10 @@ the README.
      - ``j`` is the previous delta of the series on the port, and times
        are unwrapped from the last status delta with reason core reset
        (Interface, Delta fields at the consumer port).
-     - age bound in the top-level checker on every series delta, and a
-       checker unit test with deltas 1 s and 1 ms apart (both to be
-       written)
+     - the age rule of the top-level checker on every series delta of
+       every case, caught planted ages in ``model/check_faults.py``, and
+       ``tests/model/test_age_rule.py`` with deltas 1 s and 1 ms apart
+       (passed). The cases are known misses until the RTL is merged.
    * - R2
      - ``U`` was to count changes of bit 12 of the time base, which each
        partition receives both binary (``time_now``) and Gray-coded
@@ -317,9 +318,9 @@ the README.
      - The specification names binary bit 12 (``time_now[12]``) and warns
        against the Gray bit.
      - ``tb_cache_unit`` with a driven time base, every age checked
-       against the slot times, and a top-level case with a series updated
-       again 200 us after its last delta under the bound of R1 (to be
-       written)
+       against the slot times (to be written), and age_spill, whose series
+       X is touched 200 us and 250 us after its last deltas, under the
+       bound of R1 (written, a known miss until the RTL is merged)
    * - R3
      - The synchronizer of bit 12 is a new crossing from ``clk_tx`` into
        ``clk_core`` in each partition, fed from the time base in the host
@@ -341,9 +342,11 @@ the README.
        has the detector follow it during the reset. The first access row
        of the interface allows 2 only for a change in the last three core
        cycles of the reset or after it.
-     - resets, reading ``UPDATE_CLOCK`` of both partitions in the first
-       access after core resets released with bit 12 set and clear (to be
-       written)
+     - age_spill, reading ``UPDATE_CLOCK`` of both partitions in the first
+       access after four core resets released a quarter of the bit 12
+       period apart, so that bit 12 is set at one release and clear at
+       another (written, a known miss until the RTL is merged). resets
+       does not read it.
    * - R5
      - Registering the flags a cycle after the commit puts 22 core cycles
        between the arbiter and the builder. The change added the 11.4 ns
@@ -368,7 +371,8 @@ the README.
        resolution of 131 us.
      - a unit testbench that starts ``U`` near its limit through a
        simulation parameter (to be written). Not reachable at the top
-       level.
+       level, where age_saturate shows the age of 65,535 after a skip of
+       the time base by 65,536 units.
    * - R7
      - The specification said that the time base has no reset and counts
        from configuration, and the change relies on it for ``U`` and for
@@ -396,8 +400,9 @@ the README.
      - None needed. A series evicted dirty twice refills from the younger
        copy, which holds the later ``updated``.
      - ``tb_cache_unit`` evict_touch and twice_evicted with every age
-       checked against the slot's ``U``, and evict_touch and cache_thrash
-       under the bound of R1 (to be written)
+       checked against the slot's ``U`` (to be written), and evict_touch,
+       cache_thrash and age_spill under the bound of R1 (written, known
+       misses until the RTL is merged)
    * - R9
      - X misses at ``U`` = 100 with the missing update, a book read and a
        second update parked, and its refill lands as ``U`` becomes 101.
@@ -431,7 +436,9 @@ the README.
        delta. ``changed`` must include ``updated``. The way is dirty
        already, because a hit marks it at the decision.
      - ``tb_level`` snapshot with two snapshot starts of one epoch a unit
-       apart and an insert after them (to be written)
+       apart and an insert after them (to be written), and age_wrap, with
+       two snapshot starts of an empty series 200 us apart and an insert
+       10 us after the second, under the bound of R1 (written)
    * - R12
      - Binary bit 12 changes at every multiple of 4,096 ticks, the wrap
        from 2^32 - 1 to 0 included, so the wrap counts once. A registered
@@ -440,7 +447,9 @@ the README.
      - none
      - None needed.
      - ``tb_cache_unit`` with the driven time base started 20 units below
-       the wrap (to be written)
+       the wrap (to be written), and age_wrap, with the time base loaded
+       16,384 ticks below the wrap and ``UPDATE_CLOCK`` read around it
+       (written)
    * - R13
      - Each reset in mid-traffic. A core reset restarts ``U`` at 1 while the
        SRAM holds records with far larger ``updated``. None is read again,
@@ -452,8 +461,9 @@ the README.
        time base run on.
      - none
      - None needed.
-     - resets under the bound of R1, with the first delta of every series
-       after the core reset at 65,535 (to be written)
+     - resets and age_spill under the bound of R1, with the first delta of
+       every series after each core reset at 65,535 (written, known misses
+       until the RTL is merged)
    * - R14
      - A delete of bid level 0 moves bid level 1 up. With ask level 0 at
        100 and bid levels 101 and 100, the book after the delete is
@@ -463,9 +473,10 @@ the README.
        which holds the new level 0 of both sides. Clear and snapshot start
        leave no level valid, and a snapshot complete takes the book that
        the snapshot built.
-     - ``tb_level`` flags of every kind against its behavioural model, and
-       the reference model's flags checked in every top-level case (to be
-       written)
+     - ``tb_level`` flags of every kind against its behavioural model (to
+       be written), the reference model's flags checked on every delta of
+       every top-level case, book_flags with this delete on either side,
+       and ``tests/model/test_book.py`` (passed)
    * - R15
      - A book read of X behind an update of X copies the record with the
        update's ``updated``, and ``BOOK_CLOCK`` is the read's own ``U``,
@@ -473,8 +484,10 @@ the README.
        drops it and leaves both registers with the last copy.
      - none
      - None needed.
-     - book_reads reading ``BOOK_CLOCK`` and ``BOOK_SPARE_HI`` after each
-       read (to be written)
+     - age_spill, age_wrap and age_saturate reading ``BOOK_CLOCK`` and
+       ``BOOK_SPARE_HI`` after each book read (written). book_reads does
+       not read ``BOOK_CLOCK``, and no case places a core reset during a
+       read.
    * - R16
      - The delta grows from 167 to 185 bits, past the 180 of five 36-bit
        blocks. The change counted the builder's growth in logic cells alone
@@ -492,7 +505,7 @@ the README.
      - none
      - None needed.
      - snapshot_gap under the bound of R1, with the flags predicted by the
-       reference model (to be written)
+       reference model (written, a known miss until the RTL is merged)
    * - R18
      - ``updated`` changes only when an operation applies and builds a
        delta, and moves with the record words. The protocol models hold a

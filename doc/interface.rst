@@ -810,48 +810,64 @@ Delta fields
      - The second reads the record that the first wrote back, ``updated``
        included, so its age counts from the first's ``U``. It is 0, or 1
        when ``U`` advanced between the two slots.
-     - none
+     - every top-level case under the age rule at the ports, with messages
+       of one series back to back in evict_touch and age_wrap. The ports do
+       not show whether two operations took adjacent slots.
    * - a slot at the edge where ``U`` advances
      - The slot takes ``U`` before or after the increment, and that choice
        is free. Its age and the value it stores in ``updated`` come from
        the same ``U``, so the ages of consecutive deltas of a series add up
        to the distance of their slots in units.
-     - none
+     - none. The ports cannot place a slot at the edge, and every case
+       checks the age rule, which holds for either choice.
    * - operations parked on a refill
      - Each takes ``U`` at its replay. The missing operation's age includes
        the refill, and each later one counts from the last delta of the
        series before it, which may be that of a replay ahead of it.
-     - none
+     - cache_thrash and evict_touch (operations parked on refills) and
+       age_spill (a touch parked on a refill from the victim buffer), each
+       under the age rule
    * - a series refilled from the victim buffer or the SRAM
      - ``updated`` comes with the record, from the youngest buffer entry of
        the series when there is one. The age counts from the last delta of
        the series before its eviction.
-     - none
+     - age_spill (refills from the victim buffer and the SRAM 200 us and
+       250 us after the last delta, ``updated`` read back after them),
+       evict_touch and cache_thrash under the age rule
    * - a book read and an update of one series
      - The read copies ``updated`` as the last operation ahead of it that
        built a delta left it. ``BOOK_CLOCK`` is the ``U`` of the read's own
        slot and never less than that ``updated``. An update behind the read
        changes neither.
-     - none
+     - age_spill, age_wrap and age_saturate (``BOOK_CLOCK`` and
+       ``updated`` of each copy against the slots). book_race places reads
+       among updates of their series but compares their spare field
+       without ``updated``.
    * - a core reset with records in the cache, the victim buffer and the
        SRAM
      - ``U`` starts again from 1 and every series refills as an empty record
        with ``updated`` zero, so the first delta of every series carries age
        65,535 whatever the SRAM holds. The book buffer keeps its last copy
        and ``BOOK_CLOCK`` with it.
-     - none
+     - age_spill (first changes of series written to the SRAM before four
+       core resets carry 65,535), first_touch and resets. ``BOOK_CLOCK`` is
+       not read after a core reset.
    * - a confirmed gap between two deltas of one series
      - The age counts across the gap. The crossed and locked flags follow
        the book whether it is stale or not.
-     - none
+     - gap and snapshot_gap, with the age rule and the model's flags on
+       every delta
    * - a transmit reset with deltas queued
      - The resent deltas keep their flags and age, and only their departure
        changes. The time base and ``U`` run on through the reset.
-     - none
+     - resets and reset_access (every resent delta compared with its
+       flags and age)
    * - ``U`` reaching 2^30 - 1
      - ``UPDATE_CLOCK`` stays at 2^30 - 1, and every series delta carries
        age 65,535 until the next core reset.
-     - none
+     - none at the top level, which would need 2^30 steps of ``U``.
+       age_saturate covers the age of 65,535 after a quiet time of
+       65,536 units.
 
 Register writes
 ~~~~~~~~~~~~~~~

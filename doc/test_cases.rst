@@ -43,6 +43,11 @@ ppm               frequency offset of each receive clock (``p0a`` to ``p1b``)
 clock_stops       ``[line, start_ns, end_ns]``: the line's receive clock stops
                   for that interval. No frame is sent meanwhile.
 board_resets      ``[start_ns, length_ns]``: ``btn_rst_n`` low, the first at 0
+time_base         ``start``: the value that the time base is loaded with as it
+                  leaves the first board reset, and ``skips``: ``[at_ns,
+                  units]``, the time base advanced by that many units of
+                  4,096 ticks from ``at_ns`` on. Both are testbench options of
+                  the Verification document.
 checks            options of the checker (table below)
 ================= ==============================================================
 
@@ -100,6 +105,15 @@ decoder and the book update of the Specification. Its result holds the
 deltas of each partition in build order with the stale flag as built, the
 status deltas where they fall due, the final book of every series touched,
 the expected counters and the expected value of every host read.
+
+The crossed and locked flags of every delta follow from level 0 of both
+sides of the book after the operation, so the model gives them exactly. The
+age depends on the slots of the operations, which the model does not time.
+It gives 65,535 for the first delta of a series since the core reset and
+leaves every other age to the rule at the ports below. It also leaves open
+the values of ``U`` that the host reads (``UPDATE_CLOCK``, ``BOOK_CLOCK``
+and ``updated`` in bits 31:2 of ``BOOK_SPARE_HI``) and names instead the
+delta whose slot ``updated`` must come from.
 
 The design's own delays are covered by margins instead. The model runs the
 arbitration seven times, with each line 300 ns late, the hold time 500 ns
@@ -203,7 +217,8 @@ Frames
 Every consumer frame must have a good frame check sequence, the header of
 the Specification's Transmit frames section with the addresses and ports of
 the transmit registers as they stand when the frame starts, a UDP length of
-1 to 64 deltas that matches the frame, and zero in the reserved delta fields and flag bits. Frames of a port
+1 to 64 deltas that matches the frame, zero in flag bits 7:6 and never both the crossed and the
+locked flag. Frames of a port
 must not overlap or break the 12-byte gap. A frame with a bad frame check
 sequence is accepted only within a transmit or core reset window, and
 outside a core reset window each of its whole deltas must come again in a
@@ -218,7 +233,8 @@ Deltas
 Deltas are matched to the model per series. Within a series they must come
 in the model's order, and across series the order is free. A delta that is
 missing, repeated, out of order or not in the model is a mismatch, and every
-field of a matched delta is compared. The stale flag must be set when the
+field of a matched delta but the age is compared, the crossed and locked
+flags included. The stale flag must be set when the
 delta was built stale or when its epoch differs from the epoch of the last
 status delta sent before it on that port (0 before the first), and clear
 otherwise.
@@ -238,6 +254,59 @@ starts in that span may carry the old value or the new, field by field. A
 gap that a write of ``HOLD_CYCLES`` confirms, because the running timer has
 already passed the new limit, is timed from the observed start of that
 write instead of the model's confirmation time.
+
+Age
+~~~
+
+Every series delta of a port, those of reset windows included, is held to
+the rule of the Interface document's Delta fields at the consumer port. The
+reference ``j`` is the previous delta of the same series in a good frame of
+that port since the last status delta with reason core reset. A delta
+without one must carry 65,535. Otherwise, with arrival and departure
+unwrapped as below and divided by 4,096 and rounded down,
+
+    ``min(arrival_k - departure_j, 65,535) <= age <= min(departure_k - arrival_j, 65,535)``
+
+A delta resent after a transmit reset must keep its age as well as its
+other fields.
+
+Each stretch between board resets and time base skips has its own offset
+from pin time to the time base, taken from the departures of both ports as
+below. A stamp is unwrapped to the value nearest to what that offset gives
+at the pins, and the offset of a stretch after a skip is taken nearest to
+the one before plus the skip. Values then count on without wrapping, so
+the rule holds across the wrap of the time base and across a skip. A delta
+in a stretch without an offset cannot be checked and is a mismatch.
+
+Update clock reads
+~~~~~~~~~~~~~~~~~~
+
+``U`` is 1 when the core leaves reset, which lies between the release of
+the reset (the observed start of the ``RESET_CONTROL`` write, or the end of
+the board reset) and the departure of the next status delta with reason
+core reset on either port. With that release at time base values ``R_lo``
+to ``R_hi`` and a slot at ``V_lo`` to ``V_hi``, both in units and widened by
+8 ticks, ``U`` must lie in ``1 + V_lo - R_hi`` (at least 1) to
+``1 + V_hi - R_lo``.
+
+================================= ============================================
+Read                              Slot
+================================= ============================================
+``UPDATE_CLOCK``                  from the observed start of the read to that
+                                  of the next command, at most 1.5 us
+``BOOK_CLOCK``                    from the observed start of the
+                                  ``BOOK_SERIES`` write to that of the read
+``updated`` of ``BOOK_SPARE_HI``  the arrival and departure of the delta that
+                                  the model names, found on the port
+================================= ============================================
+
+``updated`` must be zero when the series built no delta since the core
+reset, and bits 1:0 of ``BOOK_SPARE_HI`` are compared exactly. Where the
+same copy has both reads, ``BOOK_CLOCK`` less ``updated`` must lie between
+the read's earliest slot less the delta's departure and its latest slot
+less the delta's arrival, in whole units. A rule whose time base offset or
+status delta is missing fails. The spare field of a racing book read is
+compared without ``updated``.
 
 Time stamps and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,6 +562,22 @@ first_touch     a core reset, then 90 full frames on all four lines in which
                 reset, so the cache fills and every later miss evicts a dirty
                 victim, with counters read at four boundaries and spilled
                 books read back
+book_flags      crossed and locked books reached, kept and left at level 0 by
+                inserts, changes, deletes and clears on either side, on a
+                fresh and a stale series, snapshots completing crossed and
+                locked, and prices that differ as signed numbers
+age_spill       the age of a series refilled from the victim buffer 200 us
+                after its last delta and from the SRAM 250 us after that,
+                ``BOOK_CLOCK`` and ``updated`` of refilled, spilled and
+                never-written series, four core resets with ``UPDATE_CLOCK``
+                read in the first access after each, and the first changes
+                after them
+age_wrap        the time base started 16,384 ticks below its wrap, with
+                deltas, ages and ``UPDATE_CLOCK`` reads on either side of the
+                wrap and across it
+age_saturate    the time base skipped by 65,536 units between two deltas of a
+                series, which must carry the saturated age, with
+                ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` read on either side
 =============== ================================================================
 
 cache_thrash runs for about 0.8 ms, because more than 1,024 misses at the
@@ -639,6 +724,98 @@ so no operation comes between the gap and a read that follows it. Every read
 is followed at once by a read of ``SCRATCH``, and is judged by the racing
 read rules above, with the whole record read back for the update races and
 ``BOOK_STATUS`` and the spare field for the gap races.
+
+Flags and age
+~~~~~~~~~~~~~
+
+The reference model checks the crossed and locked flags and the age rule on
+every delta of every case. The cases below aim at the states and times that
+random traffic rarely reaches.
+
+book_flags runs one script of orders on two series of each partition, one
+opened by a snapshot and one never opened, so stale. The generator refuses
+the case unless the model's deltas show each transition of the table. A
+change only replaces a quantity and never moves level 0, so it keeps the
+state. A delete of level 0 brings up a worse price, so it can leave either
+state, or turn a crossed book locked, but never reach the crossed state. Two
+snapshots then complete with a crossed and a locked book, and a third series
+takes a bid of 0x80000001 against an ask of 0x7FFFFFFF, crossed as unsigned
+numbers and not as signed ones, and locks at 0xFFFFFFFF.
+
+===================== ============================= =============================
+Order                 Bid side                      Ask side
+===================== ============================= =============================
+insert at level 0     reaches crossed and locked    reaches crossed and locked,
+                                                    turns locked to crossed
+insert below level 0  keeps crossed and locked
+change                keeps crossed and locked      keeps locked
+delete of level 0     leaves crossed and locked,    leaves crossed and locked,
+                      turns crossed to locked       turns crossed to locked
+clear                 leaves crossed and locked
+===================== ============================= =============================
+
+age_spill fills one set of each partition with series X and three others.
+After 200 us a new series of the set evicts X dirty and the next message
+touches X, so its refill is copied from the victim buffer and its delta
+must count the 200 us (6 units). Four more new series of the set then push
+X out and write it back, and 250 us later X refills from the SRAM. Book
+reads of X, of a series evicted at the first touch and of a never-written
+series follow, each with ``BOOK_CLOCK``. ``REFILL_VICTIM`` must then read at
+least 1, ``REFILL_SRAM`` at least 2 and ``DIRTY_EVICTIONS`` at least 5 on
+each partition. Four core resets are released 16,384 ns apart, a quarter of
+the 65.5 us period of time base bit 12, so that two releases find the bit
+set and two find it clear. Each release is placed about 1,000 ticks past a
+multiple of 4,096 as the testbench's time base counts, and the bridge reads
+``UPDATE_CLOCK`` of both partitions at once after it. No change of bit 12
+then falls between the release and the reads, so each must return exactly
+1. After the last reset the
+first change of X and of another series, both written to the SRAM before,
+must carry 65,535.
+
+age_wrap loads the time base with 2^32 - 16,384 as it leaves the board
+reset. Bit 12 of that value is clear, so the load itself is no change of
+bit 12. The time base wraps about 131 us into the run, while one series of
+each partition takes an update every few tens of microseconds, another
+takes one before and one after the wrap, and a third takes twelve changes
+0.4 us apart across it. ``UPDATE_CLOCK`` is read seven times around the
+wrap, which must count once.
+
+age_saturate cannot wait 65,535 units (2.15 s) for a saturated age, which
+would take the simulator about 15 hours. The testbench instead skips the
+time base by 65,536 units while lines, ports and bridge are idle. It adds
+4,096 ticks every 4 ``clk_tx`` cycles, which holds each level of bit 12 for
+2.8 core cycles, enough for the two-stage synchronizer of the
+Specification to pass every change, so ``U`` advances by 65,536 in 2.1 ms.
+Before the skip each partition updates three series and reads
+``UPDATE_CLOCK`` and one book. After it the first delta of two series must
+carry 65,535 and a second change of one of them a small age.
+``UPDATE_CLOCK`` must read about 65,600 and ``BOOK_CLOCK`` less ``updated``
+of the quiet series must exceed 65,535, since the register has no 16-bit
+limit. ``U`` reaching 2^30 - 1 would need 2^30 steps and is not tested at
+the top level.
+
+Every top-level case fails on the release RTL, which sends the flags and
+the age as zero and answers ``VERSION`` with 0x00010000, and is listed in
+``tests/known_misses.txt`` until the RTL of the flags and age is merged. In
+``make test-top`` at commit 155cdc6 every simulation passed and the checker
+failed all 25 cases. Rerun with every mismatch printed, the checker found
+none but those of the flags, the ages, ``VERSION``, ``UPDATE_CLOCK``,
+``BOOK_CLOCK`` and ``updated``, and the buffer-full limits of
+dirty_overrun, so the rest of every case still matched the model.
+
+============= ======== ======== ======= ====== ==== ============== ===========
+Case          Run (us) Wall (s) Crossed Locked Age  ``U`` reads    ``updated``
+============= ======== ======== ======= ====== ==== ============== ===========
+book_flags    398      12       42      44     8    0              4
+age_spill     1,169    29       0       0      26   16             16
+age_wrap      611      14       10      0      24   16             8
+age_saturate  2,604    73       0       0      10   8              12
+============= ======== ======== ======= ====== ==== ============== ===========
+
+The columns count the mismatches of each kind, the ``VERSION`` read adds one
+to each case, and ``U`` reads are those of ``UPDATE_CLOCK`` and
+``BOOK_CLOCK``. Wall times are those of the same run with six cases side by
+side.
 
 Meetings left to unit testbenches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -799,10 +976,13 @@ and everything before it. The script fails when a read is missing or when
 the reads of one boundary may run past the next, and ``scripts/run_top.sh``
 then fails the case.
 
-``model/check_faults.py`` writes, for seven of the cases, the observed file of
+``model/check_faults.py`` writes, for nine of the cases, the observed file of
 an ideal design (``kobmodel.emulate``), which must pass, and then copies
-with one planted fault each: a wrong price, stale flag, crossed flag, epoch,
-arrival or departure time, a delta left out, swapped, added or repeated, a
+with one planted fault each: a wrong price, stale flag, crossed or locked
+flag, epoch, arrival or departure time, an age of 0 on the first delta after
+a core reset, an age three units high, an age of 65,535 after a refill from
+the victim buffer, a saturated age wrapped to 16 bits, ``UPDATE_CLOCK``
+counting the release of a core reset, ``BOOK_CLOCK`` three units high, a delta left out, swapped, added or repeated, a
 broken FCS, IP checksum or MAC address, a skipped delta sequence number, a
 missing or late status delta, late frames, a wrong counter, status, book
 word or sum, a missing read, a coverage counter at zero, dirty-run deltas

@@ -75,7 +75,33 @@ Line                                 Meaning
 ``line <name> <ppm> <ps>``           offset and phase of a receive clock
 ``stop <name> <start> <end>``        a clock stop, in ns
 ``reset <start> <length>``           a board reset, in ns
+``time_start <ticks>``               ``time_base.start``
+``time_skip <ns> <units>``           an entry of ``time_base.skips``, at
+                                     most four
 ==================================== ========================================
+
+Time base options
+~~~~~~~~~~~~~~~~~
+
+The time base of ``kob_top`` starts from zero at each board reset, and a
+run of a few milliseconds reaches neither its wrap nor a saturated age. Two
+options of the case move it by hierarchical assignment to ``time_now`` and
+``time_gray`` of ``dut.timer``, made between ``clk_tx`` edges so that the
+counter carries on from the new value.
+
+- ``time_start`` loads the value at the first falling ``clk_tx`` edge after
+  the time base leaves its reset at the first board reset, before the core
+  leaves reset. A value with bit 12 clear keeps the load from counting as a
+  change of ``U``.
+- ``time_skip`` adds 4,096 ticks every 4 ``clk_tx`` cycles, ``units``
+  times, from the given time on. Each step changes bit 12 once and holds it
+  for 2.8 core cycles, so ``U`` advances by one per step and the time base
+  by whole units, as if that much time had passed. A skip of 65,536 units
+  takes 2.1 ms of simulated time. The stamps of a frame in flight and a
+  ``TIME`` read during a skip are not meaningful, so a case keeps lines,
+  ports and bridge idle meanwhile.
+
+Neither option exists in the netlist run, where the nets are gone.
 
 Models
 ------
@@ -217,8 +243,8 @@ the board is not driving them, and a drive that overlaps returning read
 data shows as a value other than the one the board sent.
 
 Everything that needs the reference model is left to
-``scripts/check_case.py``: frame contents and order, deltas, latencies,
-status deltas and host read data.
+``scripts/check_case.py``: frame contents and order, deltas with their
+flags and ages, latencies, status deltas and host read data.
 
 End of a run
 ------------
@@ -252,7 +278,8 @@ The ``forward`` and ``accept`` records come from a probe in ``tb_top`` on
 (``fwd_valid`` and ``fwd_ready`` of ``kob_partition``, with bytes 0 to 5 of
 ``fwd_data``) and the cache unit's delta handshake into the transmit port
 (``delta_valid`` and ``delta_ready``, with the series, sequence number and
-operation fields of ``delta_data``). Their times have three decimals, like
+operation fields of ``delta_data``, taken by the ``DL_`` macros of
+``rtl/lib/kob_defs.vh``). Their times have three decimals, like
 those of frames. The synthesized netlist keeps none of these nets, so the probe is compiled only
 when ``GATE_LEVEL`` is not defined, and a netlist run has no service latency
 to check.

@@ -202,4 +202,9 @@ built or a known weakness.
     bound that book_race puts on the epoch of a read holds only while the
     directory does not stall, which the case checks.
 15. The second release (crossed-book and locked-book flags, per-series age)
-    is not built.
+    is not built. The reference model and checker already hold every delta
+    to the flags and the age rule and expect `VERSION` 0x00020000, so
+    every top-level case fails on the release RTL and is listed in
+    `tests/known_misses.txt` until the new RTL is merged. The saturated age
+    is reached only through a testbench skip of the time base
+    (age_saturate), and `U` reaching 2^30 - 1 is left to a unit testbench.

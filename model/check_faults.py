@@ -84,7 +84,43 @@ def fault_crossed(obs):
     index, slot, _ = obs.data_delta(skip=7)
 
     def change(raws):
-        raws[slot][7] |= 0x10
+        raws[slot][7] ^= 0x10
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_locked(obs):
+    """Clear the locked flag of the first locked delta."""
+    index, slot, _ = obs.data_delta(skip=0, want=lambda delta: delta['locked'])
+
+    def change(raws):
+        raws[slot][7] &= ~0x20
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_age_first(obs):
+    """Age 0 instead of 65,535 on the first delta after the first core reset through RESET_CONTROL."""
+    end = obs.windows[1][1]
+    for index, _, time, data in obs.frames(0):
+        if time < end:
+            continue
+        for slot, delta in enumerate(fm.parse_frame(data)['deltas']):
+            if delta['op'] != fm.OP_STATUS:
+                def change(raws, slot=slot):
+                    set_field(raws[slot], 28, 2, 0)
+                    return raws
+                obs.rebuild(index, change)
+                return
+    raise LookupError('no delta after a core reset')
+
+
+def fault_age_bound(obs):
+    """Two units more than the slots allow, on a delta that follows another of its series."""
+    index, slot, _ = obs.data_delta(skip=30, want=lambda delta: delta['age'] < 1000)
+
+    def change(raws):
+        set_field(raws[slot], 28, 2, int.from_bytes(raws[slot][28:30], 'big') + 3)
         return raws
     obs.rebuild(index, change)
 
@@ -94,6 +130,48 @@ def fault_epoch(obs):
 
     def change(raws):
         set_field(raws[slot], 30, 2, int.from_bytes(raws[slot][30:32], 'big') + 1)
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_reset_counted(obs):
+    """Each release of the core reset counted as a change of bit 12 in partition 0's UPDATE_CLOCK."""
+    addr = rg.lookup('P0.DIRECTORY.UPDATE_CLOCK')
+    for index, text in enumerate(obs.lines):
+        parts = text.split()
+        if parts[0] == 'read' and int(parts[1], 16) == addr:
+            parts[3] = '%08x' % (int(parts[3], 16) + 1)
+            obs.lines[index] = ' '.join(parts)
+
+
+def fault_book_clock(obs):
+    add_to_read(obs, 'P1.BOOK_CLOCK', 0, 3)
+
+
+def fault_updated_lost(obs):
+    """The refill from the victim buffer loses updated, so the delta after it shows 65,535."""
+    seen = set()
+    for index, _, _, data in obs.frames(0):
+        for slot, delta in enumerate(fm.parse_frame(data)['deltas']):
+            if delta['op'] == fm.OP_STATUS:
+                continue
+            if delta['series'] in seen and delta['op'] == fm.OP_CHANGE:
+                def change(raws, slot=slot):
+                    set_field(raws[slot], 28, 2, 65535)
+                    return raws
+                obs.rebuild(index, change)
+                return
+            seen.add(delta['series'])
+    raise LookupError('no change delta after an earlier delta of its series')
+
+
+def fault_age_wrapped(obs):
+    """The saturated age of partition 1 wrapped to 16 bits instead."""
+    index, slot, _ = obs.data_delta(partition=1, skip=0, want=lambda delta: delta['age'] == 65535
+                                    and delta['departure'] > 1 << 27)
+
+    def change(raws):
+        set_field(raws[slot], 28, 2, 65605 & 0xFFFF)
         return raws
     obs.rebuild(index, change)
 
@@ -385,7 +463,10 @@ def fault_garbage(obs):
 FAULTS = [
     ('basic', fault_price, 'price of one delta changed'),
     ('basic', fault_stale, 'stale flag of one delta flipped'),
-    ('basic', fault_crossed, 'crossed-book flag set'),
+    ('basic', fault_crossed, 'crossed-book flag flipped'),
+    ('resets', fault_locked, 'locked-book flag cleared'),
+    ('resets', fault_age_first, 'age 0 on the first delta after a core reset'),
+    ('basic', fault_age_bound, 'age three units above the ideal'),
     ('basic', fault_epoch, 'build epoch of one delta changed'),
     ('basic', fault_drop_delta, 'one delta left out of a frame'),
     ('basic', fault_swap, 'two deltas of one series swapped'),
@@ -414,6 +495,10 @@ FAULTS = [
     ('first_touch', fault_clean_victim, 'victim of the run counted clean'),
     ('first_touch', fault_overflow, 'line FIFO overflow during the run'),
     ('first_touch', fault_backlog, 'run forwarded 520 ns late'),
+    ('age_spill', fault_reset_counted, 'core reset release counted in UPDATE_CLOCK'),
+    ('age_spill', fault_book_clock, 'BOOK_CLOCK three units high'),
+    ('age_spill', fault_updated_lost, 'updated lost in a refill from the victim buffer'),
+    ('age_saturate', fault_age_wrapped, 'age wrapped instead of saturated'),
     ('basic', fault_garbage, 'unreadable line'),
 ]
 

@@ -294,19 +294,31 @@ module kob_partition #(
     endgenerate
 
     // book read, four candidate words by the offset's low bits, then the answer
-    reg  [31:0] book_quarter [0:3];
     reg  [31:0] book_other;
     reg         book_word;
     reg         book_listed;
     reg  [1:0]  book_word_high;
     reg         book_step;
-    integer     quarter;
+
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_book_quarter
+            reg [31:0] candidate;
+
+            always @(posedge clk_core)
+                if (unit_req[7])
+                    case (unit_offset[43:42])
+                        2'd0: candidate <= book_record[36*(4*quarter) +: 32];
+                        2'd1: candidate <= book_record[36*(4*quarter + 1) +: 32];
+                        2'd2: candidate <= book_record[36*(4*quarter + 2) +: 32];
+                        default: candidate <= book_record[36*(4*quarter + 3) +: 32];
+                    endcase
+        end
+    endgenerate
 
     always @(posedge clk_core) begin
         book_step <= unit_req[7];
         if (unit_req[7]) begin
-            for (quarter = 0; quarter < 4; quarter = quarter + 1)
-                book_quarter[quarter] <= book_record[36*(4*quarter + {30'd0, unit_offset[43:42]}) +: 32];
             case (unit_offset[44:42])
                 3'd0: book_other <= {16'd0, book_series};
                 3'd1: book_other <= {29'd0, book_stale && book_ready, book_ready, book_busy || book_req};
@@ -320,7 +332,15 @@ module kob_partition #(
         end
 
         if (book_step)
-            rdata_book <= book_word ? book_quarter[book_word_high] : book_listed ? book_other : 32'd0;
+            if (book_word)
+                case (book_word_high)
+                    2'd0: rdata_book <= g_book_quarter[0].candidate;
+                    2'd1: rdata_book <= g_book_quarter[1].candidate;
+                    2'd2: rdata_book <= g_book_quarter[2].candidate;
+                    default: rdata_book <= g_book_quarter[3].candidate;
+                endcase
+            else
+                rdata_book <= book_listed ? book_other : 32'd0;
     end
 
     // directory, cache and spill

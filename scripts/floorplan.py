@@ -20,6 +20,8 @@ REGIONS = {
     "right_arbiter": (71, 34, 110, 50),
     "left_sram": (2, 34, 21, 93),
     "right_sram": (105, 34, 124, 93),
+    "left_level": (3, 60, 58, 92),
+    "right_level": (66, 60, 121, 92),
 }
 
 # instance paths of the flattened netlist, the longest matching path decides
@@ -42,6 +44,8 @@ PLACEMENT = [
     ("partition1.decoder", "right_arbiter"),
     ("partition0.spill.sram", "left_sram"),
     ("partition1.spill.sram", "right_sram"),
+    ("partition0.cache.level", "left_level"),
+    ("partition1.cache.level", "right_level"),
     ("partition0.port[0]", "left_lines"),
     ("partition0.port[1]", "left_lines"),
     ("partition0.port[2]", "left_arbiter"),

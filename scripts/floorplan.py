@@ -72,6 +72,11 @@ CACHE_COLUMNS = {
 # up to 11 tiles towards the copies in the line boxes.
 SHARED = re.compile(r"^partition[01]\.bus_req_")
 
+# A logic cell whose every load lies in another region (a pop of a line FIFO decided in the arbiter, a
+# counter enable decided in the level cache) is also left free. Held in its own box, it was swapped out
+# by the annealer towards its loads, up to 14 tiles, which no margin of the check allows.
+BOUNDARY_TYPES = ("TRELLIS_COMB",)
+
 # yosys flattens with a dot, whatever nextpnr uses for its own hierarchy
 DELIMITER = "."
 
@@ -153,7 +158,7 @@ def slice_groups(names, links):
     return [group for group in groups.values() if len(group) > 1]
 
 
-def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
+def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=(), loads=None):
     region_by_path = dict(placement)
     faults = malformed(regions)
     faults += [f"placement names undefined region {region}"
@@ -168,6 +173,7 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
     loose = set(loose)
     unconnected = 0
     shared = 0
+    loads = loads or {}
     for name, kind in cells:
         path = path_of(name, placement)
         if kind not in FABRIC_TYPES:
@@ -184,6 +190,18 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
             shared += 1
         else:
             region_of[name] = region_by_path[path]
+
+    # boundary cells, judged on the regions of their paths before any slice adopts them
+    boundary = 0
+    for name, region in list(region_of.items()):
+        if cell_type[name] not in BOUNDARY_TYPES or not loads.get(name):
+            continue
+        load_paths = [path_of(load, placement) for load in loads[name]]
+        if None in load_paths:
+            continue
+        if region not in {region_by_path[path] for path in load_paths}:
+            del region_of[name]
+            boundary += 1
 
     # a slice group goes whole to the one region named by its members, or stays free
     adopted = freed = 0
@@ -209,7 +227,7 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=()):
     if faults:
         raise FloorplanError("; ".join(faults))
     counts = {"matched": matched, "skipped": skipped, "adopted": adopted, "freed": freed, "unconnected": unconnected,
-              "shared": shared}
+              "shared": shared, "boundary": boundary}
     return members, counts
 
 
@@ -247,6 +265,7 @@ def report(members, counts, capacity, placement=PLACEMENT, regions=REGIONS):
     print(f"floorplan: {counts['freed']} cells left free because their slice spans two regions, "
           f"{counts['unconnected']} because they have no connection")
     print(f"floorplan: {counts['shared']} register request decode cells left free")
+    print(f"floorplan: {counts['boundary']} logic cells left free because all their loads lie in other regions")
     needed = demand(members)
     print("floorplan: region  type          cells  sites   fill")
     for region in regions:
@@ -266,6 +285,7 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
     cells = []
     links = []
     loose = []
+    loads = collections.defaultdict(list)
     for name, cell in context.cells:
         cells.append((name, cell.type))
         connected = False
@@ -274,12 +294,13 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
                 continue
             if pin in SLICE_PINS:
                 links.append((name, port.net.driver.cell.name))
-            for _ in port.net.users:
+            for user in port.net.users:
                 connected = True
-                break
+                if user is not None and port.net.driver.cell.name == name and user.cell is not None:
+                    loads[name].append(user.cell.name)
         if not connected:
             loose.append(name)
-    members, counts = assign(cells, links, placement, regions, loose)
+    members, counts = assign(cells, links, placement, regions, loose, loads)
 
     capacity = {region: collections.Counter() for region in regions}
     sites = {}
@@ -345,6 +366,7 @@ def netlist_cells(netlist):
     cells = modules[top]["cells"]
     driver = {}
     users = collections.Counter()
+    sinks = collections.defaultdict(list)
     for name, cell in cells.items():
         for pin, direction in cell.get("port_directions", {}).items():
             for bit in cell.get("connections", {}).get(pin, []):
@@ -352,6 +374,7 @@ def netlist_cells(netlist):
                     driver[bit] = name
                 else:
                     users[bit] += 1
+                    sinks[bit].append(name)
     links = []
     loose = []
     for name, cell in cells.items():
@@ -360,13 +383,17 @@ def netlist_cells(netlist):
             links += [(name, driver[bit]) for bit in connections.get(pin, []) if bit in driver]
         if not any(bit in driver and users[bit] for bits in connections.values() for bit in bits):
             loose.append(name)
-    return cells, links, loose
+    loads = collections.defaultdict(list)
+    for bit, name in driver.items():
+        if isinstance(bit, int):
+            loads[name] += sinks[bit]
+    return cells, links, loose, loads
 
 
 def check_placement(netlist, placement=PLACEMENT, regions=REGIONS):
-    cells, links, loose = netlist_cells(netlist)
+    cells, links, loose, loads = netlist_cells(netlist)
     cell_list = [(name, cell["type"]) for name, cell in cells.items()]
-    members, counts = assign(cell_list, links, placement, regions, loose)
+    members, counts = assign(cell_list, links, placement, regions, loose, loads)
     placed = collections.Counter()
     displaced = []
     faults = []

@@ -220,6 +220,40 @@ def test_pin_cells_are_left_alone():
     assert all(cell_type != "IOLOGIC" for cells in members.values() for _, cell_type in cells)
 
 
+def test_boundary_cell_stays_free():
+    # a pop of line A decided in the arbiter, and a counter enable of the cache decided in the level cache
+    cells = cell_names(["partition0.line_a.x", "partition0.arbiter.take_a_LUT4_Z", "partition0.arbiter.y",
+                        "partition0.cache.level.event_LUT4_Z", "partition0.cache.count_TRELLIS_FF_Q",
+                        "partition0.cache.level.z", "partition1.a", "host.b", "timer.c"])
+    placement = BASE_PLACEMENT + [("partition0.line_a", "top"), ("partition0.arbiter", "left"),
+                                  ("partition0.cache.level", "right")]
+    loads = {"partition0.arbiter.take_a_LUT4_Z": ["partition0.line_a.x"],
+             "partition0.cache.level.event_LUT4_Z": ["partition0.cache.count_TRELLIS_FF_Q"],
+             "partition0.arbiter.y": ["partition0.line_a.x", "partition0.arbiter.y"],
+             "partition1.a": ["stage1_req"]}
+    members, counts = floorplan.assign(cells, (), placement, BASE_REGIONS, (), loads)
+    constrained = {name for group in members.values() for name, _ in group}
+    assert "partition0.arbiter.take_a_LUT4_Z" not in constrained
+    assert "partition0.cache.level.event_LUT4_Z" not in constrained
+    assert {"partition0.arbiter.y", "partition1.a", "partition0.cache.count_TRELLIS_FF_Q"} <= constrained
+    assert counts["boundary"] == 2
+
+
+def test_check_ignores_boundary_cell():
+    netlist = placed_netlist({"partition0.a": "X10/Y50/SLICEA", "partition1.b": "X30/Y50/SLICEA",
+                              "partition1.c": "X70/Y50/SLICEA", "host.d": "X60/Y5/SLICEA",
+                              "timer.e": "X61/Y10/SLICEB"})
+    cells = netlist["modules"]["fp_top"]["cells"]
+    cells["partition1.b"]["connections"]["Z"] = [20]
+    cells["partition0.a"]["connections"]["A"] += [20]
+    cells["host.d"]["connections"]["A"] += [20]
+    placed, displaced, faults = floorplan.check_placement(netlist, BASE_PLACEMENT, BASE_REGIONS)
+    assert faults == [] and displaced == [] and placed["right"] == 1
+    cells["partition1.c"]["connections"]["A"] += [20]
+    placed, displaced, faults = floorplan.check_placement(netlist, BASE_PLACEMENT, BASE_REGIONS)
+    assert faults == ["partition1.b at X30/Y50 is 34 tiles outside region right"]
+
+
 def test_shared_slice_across_partitions_stays_free():
     # yosys merged one decode lut of both partitions, and it feeds the flip-flop of partition 0 through DI
     cells = [("partition1.valid_LUT4_Z", "TRELLIS_COMB"), ("partition0.valid_TRELLIS_FF_Q", "TRELLIS_FF"),
@@ -361,6 +395,20 @@ def test_hook_leaves_unconnected_cells_free():
     assert "partition0.a" in constrained and "partition0.mem$RAMW_BLOCK0" not in constrained
 
 
+def test_hook_leaves_boundary_cells_free():
+    context = RecordingContext(["partition0.a", "partition0.pop_LUT4_Z", "partition1.b", "host.c", "timer.d"])
+    cells = dict(context.cells)
+    user = type("PortRef", (), {"cell": cells["host.c"]})()
+    cells["partition0.pop_LUT4_Z"].ports[0][1].net.users = [user]
+    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS, pin_cache=False)
+    constrained = [call[1] for call in context.calls if call[0] == "cell"]
+    assert "partition0.a" in constrained and "partition0.pop_LUT4_Z" not in constrained
+    cells["partition0.pop_LUT4_Z"].ports[0][1].net.users.append(type("PortRef", (), {"cell": cells["partition0.a"]})())
+    context.calls = []
+    floorplan.apply(context, BASE_PLACEMENT, BASE_REGIONS, pin_cache=False)
+    assert ("cell", "partition0.pop_LUT4_Z", "left") in context.calls
+
+
 def test_hook_leaves_design_untouched_on_fault():
     context = RecordingContext(["partition0.a", "host.c", "timer.d"])
     with pytest.raises(floorplan.FloorplanError):
@@ -419,7 +467,7 @@ def placed_netlist(cells):
     for index, name in enumerate(names):
         netlist_cells[name] = {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": cells[name]},
                                "port_directions": {"A": "input", "Z": "output"},
-                               "connections": {"A": [(index + 1) % len(names) + 2], "Z": [index + 2]}}
+                               "connections": {"A": [index + 2], "Z": [index + 2]}}
     return {"modules": {"fp_top": {"attributes": {"top": "00000000000000000000000000000001"},
                                    "cells": netlist_cells}}}
 

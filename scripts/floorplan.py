@@ -294,10 +294,16 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
                 continue
             if pin in SLICE_PINS:
                 links.append((name, port.net.driver.cell.name))
-            for user in port.net.users:
-                connected = True
-                if user is not None and port.net.driver.cell.name == name and user.cell is not None:
-                    loads[name].append(user.cell.name)
+            # loads are read from the driver's side only, because a clock or reset net has thousands
+            if port.net.driver.cell.name == name:
+                for user in port.net.users:
+                    connected = True
+                    if user is not None and user.cell is not None:
+                        loads[name].append(user.cell.name)
+            else:
+                for _ in port.net.users:
+                    connected = True
+                    break
         if not connected:
             loose.append(name)
     members, counts = assign(cells, links, placement, regions, loose, loads)

@@ -41,6 +41,8 @@ fi
 
 runs="tb_level:+seed=1,+ops=4000
 tb_level:+seed=2,+ops=4000
+tb_level:+seed=3,+ops=3000,+ready=100
+tb_level:+seed=4,+ops=3000,+ready=15
 tb_cache_unit:+case=evict_touch
 tb_cache_unit:+case=twice_evicted
 tb_cache_unit:+case=set_full
@@ -48,6 +50,8 @@ tb_cache_unit:+case=park_full
 tb_cache_unit:+case=fill_window
 tb_cache_unit:+case=back_to_back
 tb_cache_unit:+case=snapshot
+tb_cache_unit:+case=refill_age,+tick=40,+clock_start=794454908
+tb_cache_unit:+case=fill_window,+tick=7
 tb_cache_unit:+seed=2,+ops=3000
 tb_cache_unit:+seed=3,+ops=3000,+pool=8,+sets=8
 tb_cache_unit:+seed=4,+ops=3000,+pool=48,+sets=2,+fill_max=200
@@ -61,7 +65,8 @@ tb_cache_unit:+seed=12,+ops=3000,+book=100,+pause=3,+snap=15,+reset_at=8000
 tb_cache_unit:+seed=13,+ops=3000,+book=100,+tick=40
 tb_cache_unit:+seed=14,+ops=3000,+pool=8,+sets=8,+tick=7,+delta_ready=15,+reset_at=8000
 tb_cache_unit:+seed=15,+ops=3000,+book=100,+tick=40,+clock_start=1073741793
-tb_cache_unit:+seed=16,+ops=3000,+book=100,+time_bit=1,+reset_at=8000"
+tb_cache_unit:+seed=16,+ops=3000,+book=100,+time_bit=1,+reset_at=8000
+tb_cache_unit:+seed=17,+ops=3000,+book=100,+time_start=4294885376,+time_step=103"
 
 for simulator in $simulators; do
     case $simulator in

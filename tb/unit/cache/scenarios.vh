@@ -264,6 +264,100 @@ task case_snapshot;
     end
 endtask
 
+// Parked operations take U at their replay, which is after the refill is
+// released, so their deltas get that floor in place of the time they were taken.
+task raise_taken(input [15:0] series, input [29:0] floor);
+    integer k, index;
+    begin
+        index = pool_index(series);
+        for (k = expect_head[index]; k < expect_tail[index]; k = k + 1)
+            if (expect_taken[256*index + k % 256] < floor)
+                expect_taken[256*index + k % 256] = floor;
+        if (last_delta_valid[index] && last_delta_low[index] < floor)
+            last_delta_low[index] = floor;
+        if (read_outstanding && read_target == series) begin
+            read_clock_low = floor;
+            if (!read_updated_none && read_updated_low < floor)
+                read_updated_low = floor;
+        end
+    end
+endtask
+
+// R8, R9: X builds deltas units apart while it is evicted to the victim buffer
+// twice, written back and refilled from the backing store, then misses with an
+// update, a read and a second update parked while U advances
+task case_refill_age;
+    reg [29:0] released;
+    begin
+        setup_pool(5, 1);
+        fill_min = 1;
+        fill_max = 5;
+        start_after_reset;
+        send(pool[0], `KIND_NEW, 0, 0, 32'd100, 32'd1);
+        settle(20000);
+        read(pool[1]);
+        read(pool[2]);
+        read(pool[3]);
+        settle(20000);
+
+        // first eviction, held in the victim buffer
+        hold_writebacks = 1'b1;
+        cycles(400);
+        read(pool[4]);
+        settle(20000);
+        cycles(400);
+        send(pool[0], `KIND_NEW, 0, 0, 32'd101, 32'd1);
+        settle(20000);
+        expect_at_least(refills_victim, 1, "refills from the victim buffer");
+
+        // second eviction, two copies of X waiting
+        cycles(400);
+        read(pool[2]);
+        read(pool[3]);
+        read(pool[4]);
+        read(pool[1]);
+        settle(20000);
+        expect_at_least(victim_tail - victim_head, 2, "copies of X waiting in the victim buffer");
+        cycles(400);
+        send(pool[0], `KIND_NEW, 0, 0, 32'd102, 32'd1);
+        settle(20000);
+        expect_at_least(refills_victim, 2, "refills from the victim buffer");
+        hold_writebacks = 1'b0;
+
+        // written back, then refilled from the backing store
+        read(pool[2]);
+        read(pool[3]);
+        read(pool[4]);
+        read(pool[1]);
+        settle(20000);
+        cycles(600);
+        send(pool[0], `KIND_NEW, 0, 0, 32'd103, 32'd1);
+        settle(20000);
+        expect_at_least(refills_backing, 1, "refills from the backing store");
+
+        // update, read and update parked on one refill
+        read(pool[2]);
+        read(pool[3]);
+        read(pool[4]);
+        read(pool[1]);
+        settle(20000);
+        cycles(600);
+        hold_fills = 1'b1;
+        send(pool[0], `KIND_NEW, 0, 0, 32'd104, 32'd1);
+        wait_miss(pool[0]);
+        read(pool[0]);
+        send(pool[0], `KIND_NEW, 0, 0, 32'd105, 32'd1);
+        cycles(400);
+        released = u_low;
+        hold_fills = 1'b0;
+        raise_taken(pool[0], released);
+        settle(20000);
+        if (read_clock_low != released)
+            fail("directed case missed its point: read not parked on the refill");
+        finish_checks;
+    end
+endtask
+
 // random stream, with a reset in mid traffic when reset_at is set
 task case_random;
     integer saved_rate;
@@ -314,6 +408,8 @@ task run_scenario;
             case_back_to_back;
         else if (case_name == "snapshot")
             case_snapshot;
+        else if (case_name == "refill_age")
+            case_refill_age;
         else if (case_name == "random")
             case_random;
         else

@@ -93,6 +93,8 @@ module tb_cache_unit;
     integer tick_cycles = 0;
     integer clock_start = 0;
     integer time_bit_high = 0;
+    reg [31:0] time_start = 32'd0;
+    integer time_step = 0;
     reg [8*24-1:0] case_name = "random";
 
     integer stream_seed, ready_seed, spill_seed, gap_seed;
@@ -118,6 +120,8 @@ module tb_cache_unit;
     reg [29:0]  previous_taken [0:63];
     reg [29:0]  previous_sent [0:63];
     reg         previous_valid [0:63];
+    reg [29:0]  last_delta_low [0:63];
+    reg         last_delta_valid [0:63];
     integer     expect_version [0:64*256-1];
     integer     expect_head [0:63];
     integer     expect_tail [0:63];
@@ -143,6 +147,7 @@ module tb_cache_unit;
                 expect_head[k] = 0;
                 expect_tail[k] = 0;
                 previous_valid[k] = 1'b0;
+                last_delta_valid[k] = 1'b0;
             end
         end
     endtask
@@ -173,10 +178,10 @@ module tb_cache_unit;
         end
     endtask
 
-    // With the time base bit toggled (tick), a slot's U is known only to lie
-    // between the operation being taken and its delta leaving. The age is then
-    // checked against those bounds and updated is left out of every record
-    // compare. Otherwise U stays at 1 and both are predicted exactly, also
+    // With the time base bit moving (tick or time_step), a slot's U is known
+    // only to lie between the operation being taken and its delta leaving. The
+    // age is then checked against those bounds and updated is left out of
+    // every record compare. Otherwise U stays at 1 and both are predicted exactly, also
     // with the bit held high across every reset (time_bit).
     localparam [`DL_W-1:0] AGE_FIELD = {{(`DL_W - 32){1'b0}}, 16'hFFFF, 16'h0000};
     integer ages_checked = 0;
@@ -194,11 +199,76 @@ module tb_cache_unit;
             end
         end
 
+    // time base mode: bit 12 of a 32-bit count that advances time_step ticks a cycle
+    reg        clock_moves = 1'b0;
+    reg [31:0] time_base = 32'd0;
+    reg [31:0] time_at_release = 32'd0;
+    reg        time_wrapped = 1'b0;
+
+    always @(posedge clk)
+        if (time_step > 0) begin
+            if (time_base + time_step < time_base)
+                time_wrapped = 1'b1;
+            time_base <= time_base + time_step;
+            time_bit12 <= time_base[12];
+        end
+
+    // U as the testbench expects it from the changes of the bit: 1 at the
+    // release, then one per change, seen 3 edges after it at the latest. A
+    // change in the last cycles of the reset may count or not. The bounds
+    // take the place of the unit's own count in every age and clock check.
+    localparam [29:0] CLOCK_LIMIT = 30'h3FFF_FFFF;
+    reg        bit_before = 1'b0;
+    reg        rst_before = 1'b1;
+    reg        clock_set = 1'b0;
+    integer    bit_changes = 0;
+    integer    changes_back [0:5];
+    integer    low_from = 0;
+    integer    high_from = 0;
+    integer    clock_base = 1;
+    reg [29:0] u_low = 30'd1;
+    reg [29:0] u_high = 30'd1;
+    integer    clock_checks = 0;
+
+    function [29:0] clock_limited(input integer value);
+        clock_limited = value > CLOCK_LIMIT ? CLOCK_LIMIT : value;
+    endfunction
+
+    integer h;
+    always @(posedge clk) begin
+        if (time_bit12 !== bit_before)
+            bit_changes = bit_changes + 1;
+        bit_before = time_bit12;
+        for (h = 5; h > 0; h = h - 1)
+            changes_back[h] = changes_back[h - 1];
+        changes_back[0] = bit_changes;
+
+        if (!rst && (rst_before || clock_set)) begin
+            clock_base = clock_set ? clock_start : 1;
+            low_from = changes_back[1];
+            high_from = changes_back[5];
+            if (rst_before)
+                time_at_release = time_base;
+            clock_set = 1'b0;
+        end
+        rst_before = rst;
+        u_low = clock_limited(clock_base + (changes_back[4] > low_from ? changes_back[4] - low_from : 0));
+        u_high = clock_limited(clock_base + changes_back[0] - high_from);
+
+        if (!rst) begin
+            clock_checks = clock_checks + 1;
+            if (dut.update_clock < u_low || dut.update_clock > u_high) begin
+                fail("U differs from the changes of the time base bit");
+                $display("  U %0d, expected %0d to %0d", dut.update_clock, u_low, u_high);
+            end
+        end
+    end
+
     function [575:0] comparable(input [575:0] record);
         integer b;
         begin
             comparable = record;
-            if (tick_cycles > 0)
+            if (clock_moves)
                 for (b = 34; b < 64; b = b + 1)
                     comparable[36 * (b / 4) + 32 + b % 4] = 1'b0;
         end
@@ -269,6 +339,9 @@ module tb_cache_unit;
     reg [575:0] read_expect;
     reg [15:0]  read_last_epoch;
     reg [15:0]  read_target;
+    reg [29:0]  read_clock_low;
+    reg [29:0]  read_updated_low;
+    reg         read_updated_none;
     reg         read_deferred = 1'b0;
     reg         read_stale = 1'b0;
     integer     reads_epoch_ahead = 0;
@@ -277,6 +350,9 @@ module tb_cache_unit;
         begin
             read_expect = model_rec[pool_index(read_target)];
             read_last_epoch = last_epoch;
+            read_clock_low = u_low;
+            read_updated_none = !last_delta_valid[pool_index(read_target)];
+            read_updated_low = last_delta_low[pool_index(read_target)];
         end
     endtask
 
@@ -327,7 +403,9 @@ module tb_cache_unit;
                 end
                 if (emit) begin
                     expect_delta[256*idx + expect_tail[idx] % 256] = expected;
-                    expect_taken[256*idx + expect_tail[idx] % 256] = dut.update_clock;
+                    expect_taken[256*idx + expect_tail[idx] % 256] = u_low;
+                    last_delta_low[idx] = u_low;
+                    last_delta_valid[idx] = 1'b1;
                     expect_version[256*idx + expect_tail[idx] % 256] = version_count[idx] - 1;
                     expect_tail[idx] = expect_tail[idx] + 1;
                 end else
@@ -409,9 +487,14 @@ module tb_cache_unit;
             end
             if (book_stale !== model_stale(read_expect, read_epoch))
                 fail("book stale differs from the model");
-            if (tick_cycles == 0 ? book_clock !== 30'd1 :
-                book_clock > dut.update_clock || book_clock < model_spare(book_record) >> 34)
+            if (book_clock > u_high || book_clock < read_clock_low || book_clock < model_spare(book_record) >> 34)
                 fail("book clock out of its bounds");
+            if (read_updated_none ? model_spare(book_record) >> 34 !== 64'd0 :
+                model_spare(book_record) >> 34 < read_updated_low) begin
+                fail("book read updated before the last delta ahead of it");
+                $display("  updated %0d, want %0s %0d", model_spare(book_record) >> 34,
+                         read_updated_none ? "exactly" : "at least", read_updated_low);
+            end
             if (model_stale(read_expect, read_epoch) != model_stale(read_expect, read_last_epoch))
                 reads_epoch_ahead = reads_epoch_ahead + 1;
             read_stale = book_stale;
@@ -455,13 +538,13 @@ module tb_cache_unit;
                 else if (expect_head[didx] == expect_tail[didx])
                     fail("delta that the model does not expect");
                 else begin
-                    if (tick_cycles == 0 ? delta_data !== expect_delta[256*didx + expect_head[didx] % 256] :
+                    if (!clock_moves ? delta_data !== expect_delta[256*didx + expect_head[didx] % 256] :
                         (delta_data & ~AGE_FIELD) !== (expect_delta[256*didx + expect_head[didx] % 256] & ~AGE_FIELD)) begin
                         fail("delta differs from the model");
                         $display("  got  %h", delta_data);
                         $display("  want %h", expect_delta[256*didx + expect_head[didx] % 256]);
                     end
-                    check_age(didx, expect_taken[256*didx + expect_head[didx] % 256], dut.update_clock,
+                    check_age(didx, expect_taken[256*didx + expect_head[didx] % 256], u_high,
                               delta_data[`DL_AGE]);
                     version_floor[didx] = expect_version[256*didx + expect_head[didx] % 256];
                     expect_head[didx] = expect_head[didx] + 1;
@@ -711,7 +794,8 @@ module tb_cache_unit;
     // final sweep: read every series back through the book port, then the counters
     task finish_checks;
         integer k;
-        reg [31:0] hits, parked, replayed, dirty, clean, misses, status;
+        reg [31:0] hits, parked, replayed, dirty, clean, misses, status, units_before, units_after;
+        reg [29:0] clock_low;
         begin
             settle(200000);
             for (k = 0; k < pool_count; k = k + 1)
@@ -745,15 +829,29 @@ module tb_cache_unit;
                      miss_waits, give_ways, heads_ahead);
             if (orders_wanted != 0 && (miss_waits == 0 || give_ways == 0 || heads_ahead == 0))
                 fail("no miss wait, give-way or head ahead of a replay");
-            if (tick_cycles == 0)
-                check_register(6'h01, 1, "UPDATE_CLOCK");
-            else if (clock_start > 0)
-                check_register(6'h01, 32'h3FFF_FFFF, "UPDATE_CLOCK");
+            clock_low = u_low;
+            units_before = (time_base >> 12) - (time_at_release >> 12);
+            reg_read(6'h01, status);
+            units_after = (time_base >> 12) - (time_at_release >> 12);
+            $display("  UPDATE_CLOCK %0d, expected %0d to %0d; %0d checks of U against the bit", status,
+                     clock_low, u_high, clock_checks);
+            if (status < clock_low || status > u_high)
+                fail("UPDATE_CLOCK differs from the changes of the time base bit");
+
+            // the count of the time base across its wrap, 20 bits of units
+            if (time_step > 0) begin
+                $display("  time base %h at the release, %h at the end, %0d to %0d units", time_at_release,
+                         time_base, units_before[19:0], units_after[19:0]);
+                if (!time_wrapped)
+                    fail("directed case missed its point: the time base never wrapped");
+                if (status < units_before[19:0] || status > 1 + units_after[19:0])
+                    fail("UPDATE_CLOCK differs from the units of the time base");
+            end
             $display("  ages checked %0d, of them %0d above zero within their bounds, %0d at the limit of U",
                      ages_checked, ages_bounded, ages_at_limit);
-            if (clock_start > 0 && ages_at_limit == 0)
+            if (clock_start > 0 && CLOCK_LIMIT - clock_start < 1000 && ages_at_limit == 0)
                 fail("no delta built at the limit of U");
-            if (tick_cycles > 0 && ages_bounded == 0)
+            if (clock_moves && ages_bounded == 0)
                 fail("no age above zero with the time base running");
         end
     endtask
@@ -786,8 +884,10 @@ module tb_cache_unit;
             rst = 1'b0;
 
             // U moved near its limit, as if the core had run for hours
-            if (clock_start > 0)
+            if (clock_start > 0) begin
                 dut.update_clock = clock_start;
+                clock_set = 1'b1;
+            end
             cycles(520);
         end
     endtask
@@ -811,7 +911,14 @@ module tb_cache_unit;
         if ($value$plusargs("tick=%d", tick_cycles)) ;
         if ($value$plusargs("clock_start=%d", clock_start)) ;
         if ($value$plusargs("time_bit=%d", time_bit_high)) ;
-        time_bit12 = time_bit_high != 0;
+        if ($value$plusargs("time_start=%d", time_start)) ;
+        if ($value$plusargs("time_step=%d", time_step)) ;
+        clock_moves = tick_cycles > 0 || time_step > 0;
+        time_base = time_start;
+        time_bit12 = time_step > 0 ? time_start[12] : time_bit_high != 0;
+        bit_before = time_bit12;
+        for (h = 0; h < 6; h = h + 1)
+            changes_back[h] = 0;
         if ($value$plusargs("case=%s", case_name)) ;
         if ($value$plusargs("orders=%d", orders_wanted)) ;
         stream_seed = seed;

@@ -59,6 +59,7 @@ module tb_level;
     integer clock_jumps = 0;
     integer saturated = 0;
     integer flagged = 0;
+    integer ready_pct = 75;
     reg     clock_running = 1'b1;
 
     reg [575:0] model_line [0:1023];
@@ -68,8 +69,19 @@ module tb_level;
     reg [15:0]  epoch = 16'd0;
 
     reg [`DL_W-1:0] expect_queue [0:1023];
+    reg [9:0]   expect_line [0:1023];
+    reg [29:0]  expect_low [0:1023];
+    reg [29:0]  expect_high [0:1023];
+    reg         expect_restart [0:1023];
     integer expect_head = 0;
     integer expect_tail = 0;
+
+    // the last delta that the model expects, for the directed cases
+    reg [`DL_W-1:0] last_expected;
+    reg             last_emit;
+
+    // flagged deltas by delta op, crossed in 0 to 7, locked in 8 to 15
+    integer flags_by_op [0:15];
 
     task fail(input [8*64-1:0] what);
         begin
@@ -79,10 +91,47 @@ module tb_level;
         end
     endtask
 
+    // The ages of a line's deltas since its last age of 65,535 must add up to
+    // the distance of their slots, which is bounded by U at the start and at
+    // the commit of each slot. This holds without the slot_clock port.
+    reg [29:0] chain_low [0:1023];
+    reg [29:0] chain_high [0:1023];
+    integer    chain_sum [0:1023];
+    reg        chain_valid [0:1023];
+    reg        chain_broken [0:1023];
+    integer    chains_checked = 0;
+    integer    chain_longest = 0;
+    integer    chain_length [0:1023];
+
+    task check_chain(input [9:0] line, input [15:0] age, input [29:0] low, input [29:0] high,
+                     input restart);
+        begin
+            if (restart || !chain_valid[line] || age == 16'hFFFF) begin
+                chain_valid[line] = 1'b1;
+                chain_low[line] = low;
+                chain_high[line] = high;
+                chain_sum[line] = 0;
+                chain_length[line] = 0;
+            end else begin
+                chain_sum[line] = chain_sum[line] + age;
+                chain_length[line] = chain_length[line] + 1;
+                chains_checked = chains_checked + 1;
+                if (chain_length[line] > chain_longest)
+                    chain_longest = chain_length[line];
+                if (chain_sum[line] < $signed({2'b00, low}) - $signed({2'b00, chain_high[line]}) ||
+                    chain_sum[line] > $signed({2'b00, high}) - $signed({2'b00, chain_low[line]})) begin
+                    fail("ages of a line do not add up to the distance of their slots");
+                    $display("  line %0d sum %0d over U %0d..%0d to %0d..%0d", line, chain_sum[line],
+                             chain_low[line], chain_high[line], low, high);
+                end
+            end
+        end
+    endtask
+
     // delta side
     always @(posedge clk)
         if (!rst) begin
-            delta_ready <= ($random(ready_seed) & 3) != 0;
+            delta_ready <= {$random(ready_seed)} % 100 < ready_pct;
             if (delta_valid && delta_ready) begin
                 deltas_seen = deltas_seen + 1;
                 if (expect_head == expect_tail)
@@ -93,10 +142,37 @@ module tb_level;
                         $display("  got  %h", delta_data);
                         $display("  want %h", expect_queue[expect_head % 1024]);
                     end
+                    check_chain(expect_line[expect_head % 1024], delta_data[`DL_AGE],
+                                expect_low[expect_head % 1024], expect_high[expect_head % 1024],
+                                expect_restart[expect_head % 1024]);
                     expect_head = expect_head + 1;
                 end
             end
         end
+
+    // advances of U by edge of the slot, the start edge being 0
+    reg [29:0] clock_before = 30'd1;
+    integer    slot_edge = -1;
+    integer    commit_edge_min = 99;
+    integer    advances_at [0:15];
+    integer    held_advances = 0;
+
+    always @(posedge clk) begin
+        if (start)
+            slot_edge = 0;
+        else if (slot_edge >= 0)
+            slot_edge = slot_edge + 1;
+        if (slot_edge >= 0 && slot_edge < 16 && update_clock != clock_before)
+            advances_at[slot_edge] = advances_at[slot_edge] + 1;
+        if (slot_edge > commit_edge_min && update_clock != clock_before)
+            held_advances = held_advances + 1;
+        if (slot_edge >= 0 && commit) begin
+            if (slot_edge < commit_edge_min)
+                commit_edge_min = slot_edge;
+            slot_edge = -1;
+        end
+        clock_before = update_clock;
+    end
 
     // U advances at any cycle of a slot, by one, and now and then by more than
     // the age can show
@@ -152,6 +228,12 @@ module tb_level;
                 saturated = saturated + 1;
             if (emit && (expected[`DL_CROSSED] || expected[`DL_LOCKED]))
                 flagged = flagged + 1;
+            if (emit && expected[`DL_CROSSED])
+                flags_by_op[expected[`DL_OP]] = flags_by_op[expected[`DL_OP]] + 1;
+            if (emit && expected[`DL_LOCKED])
+                flags_by_op[8 + expected[`DL_OP]] = flags_by_op[8 + expected[`DL_OP]] + 1;
+            last_expected = expected;
+            last_emit = emit;
             if (malformed)
                 fail("model record malformed");
             if (op !== next_op)
@@ -171,6 +253,11 @@ module tb_level;
                 fail("level mismatch differs");
             if (emit) begin
                 expect_queue[expect_tail % 1024] = expected;
+                expect_line[expect_tail % 1024] = line;
+                expect_low[expect_tail % 1024] = clock_first;
+                expect_high[expect_tail % 1024] = update_clock;
+                expect_restart[expect_tail % 1024] = chain_broken[line];
+                chain_broken[line] = 1'b0;
                 expect_tail = expect_tail + 1;
             end
             model_line[line] = new_record;
@@ -179,6 +266,18 @@ module tb_level;
             gap = {$random(seed)} % 3;
             repeat (gap)
                 @(negedge clk);
+        end
+    endtask
+
+    // a whole snapshot that leaves level 0 at these prices
+    task snapshot_top(input [9:0] line, input [31:0] bid, input [31:0] ask);
+        begin
+            run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
+            run_op(line, `KIND_NEW, 0, 0, bid, 32'd1, epoch);
+            run_op(line, `KIND_NEW, 1, 0, ask, 32'd1, epoch);
+            run_op(line, `KIND_SNAP_END, 0, 0, 0, 0, epoch);
+            if (last_expected[`DL_OP] !== `DOP_SNAP_DONE || last_expected[`DL_CROSSED] == last_expected[`DL_LOCKED])
+                fail("directed case missed its point: snapshot complete flags");
         end
     endtask
 
@@ -194,6 +293,7 @@ module tb_level;
             fill_load = 1'b0;
             fill_record = {18{32'hdeadbeef}};
             model_line[line] = data;
+            chain_broken[line] = 1'b1;
         end
     endtask
 
@@ -237,7 +337,16 @@ module tb_level;
             seed = 1;
         if (!$value$plusargs("ops=%d", ops_wanted))
             ops_wanted = 4000;
+        if ($value$plusargs("ready=%d", ready_pct)) ;
         ready_seed = seed ^ 32'h5a5a;
+        for (i = 0; i < 1024; i = i + 1) begin
+            chain_valid[i] = 1'b0;
+            chain_broken[i] = 1'b1;
+        end
+        for (i = 0; i < 16; i = i + 1) begin
+            advances_at[i] = 0;
+            flags_by_op[i] = 0;
+        end
 
         repeat (4) @(negedge clk);
         rst = 1'b0;
@@ -275,6 +384,51 @@ module tb_level;
         run_op(line, `KIND_SNAP_END, 0, 0, 0, 0, epoch);
         run_op(line, `KIND_READ, 0, 0, 0, 0, epoch);
 
+        // U held by hand for the directed cases below
+        @(negedge clk);
+        clock_running = 1'b0;
+        @(negedge clk);
+        update_clock = update_clock + 30'd100;
+
+        // a second snapshot start of one epoch a unit later changes only
+        // updated, and the insert after it counts from the second
+        line = lines[1];
+        run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
+        update_clock = update_clock + 30'd1;
+        run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
+        if (!last_emit || last_expected[`DL_AGE] !== 16'd1)
+            fail("directed case missed its point: second snapshot start age");
+        update_clock = update_clock + 30'd1;
+        run_op(line, `KIND_NEW, 1, 0, 32'd120, 32'd3, epoch);
+        if (!last_emit || last_expected[`DL_AGE] !== 16'd1)
+            fail("directed case missed its point: insert age");
+
+        // a delete of level 0 that leaves the book locked, where the old level 0
+        // would call it crossed, on either side
+        line = lines[2];
+        run_op(line, `KIND_CLEAR, 0, 0, 0, 0, epoch);
+        run_op(line, `KIND_NEW, 1, 0, 32'd100, 32'd2, epoch);
+        run_op(line, `KIND_NEW, 0, 0, 32'd101, 32'd2, epoch);
+        run_op(line, `KIND_NEW, 0, 1, 32'd100, 32'd2, epoch);
+        if (!last_expected[`DL_CROSSED])
+            fail("directed case missed its point: crossed before the bid delete");
+        run_op(line, `KIND_DELETE, 0, 0, 32'd101, 32'd0, epoch);
+        if (!last_expected[`DL_LOCKED] || last_expected[`DL_CROSSED])
+            fail("directed case missed its point: locked after the bid delete");
+        run_op(line, `KIND_CLEAR, 0, 0, 0, 0, epoch);
+        run_op(line, `KIND_NEW, 0, 0, 32'd101, 32'd2, epoch);
+        run_op(line, `KIND_NEW, 1, 0, 32'd100, 32'd2, epoch);
+        run_op(line, `KIND_NEW, 1, 1, 32'd101, 32'd2, epoch);
+        run_op(line, `KIND_DELETE, 1, 0, 32'd100, 32'd0, epoch);
+        if (!last_expected[`DL_LOCKED] || last_expected[`DL_CROSSED])
+            fail("directed case missed its point: locked after the ask delete");
+
+        // a snapshot that completes crossed, then one that completes locked
+        snapshot_top(line, 32'd102, 32'd101);
+        snapshot_top(line, 32'd101, 32'd101);
+        @(negedge clk);
+        clock_running = 1'b1;
+
         // random stream, back-to-back on a few lines
         for (n = 0; n < ops_wanted; n = n + 1) begin
             if ({$random(seed)} % 3 == 0)
@@ -311,6 +465,28 @@ module tb_level;
                  operations, deltas_seen, saturated, flagged, clock_jumps, errors);
         if (saturated == 0 || flagged == 0 || clock_jumps == 0)
             fail("age limit, flags or jumps of U never seen");
+
+        // every delta op that can carry a flag, with each flag
+        $display("  crossed/locked: insert %0d/%0d, change %0d/%0d, delete %0d/%0d, snapshot complete %0d/%0d",
+                 flags_by_op[`DOP_INSERT], flags_by_op[8 + `DOP_INSERT], flags_by_op[`DOP_CHANGE],
+                 flags_by_op[8 + `DOP_CHANGE], flags_by_op[`DOP_DELETE], flags_by_op[8 + `DOP_DELETE],
+                 flags_by_op[`DOP_SNAP_DONE], flags_by_op[8 + `DOP_SNAP_DONE]);
+        for (i = `DOP_INSERT; i <= `DOP_SNAP_DONE; i = i + 1)
+            if ((i == `DOP_INSERT || i == `DOP_CHANGE || i == `DOP_DELETE || i == `DOP_SNAP_DONE) &&
+                (flags_by_op[i] == 0 || flags_by_op[8 + i] == 0))
+                fail("a delta op never carried one of the flags");
+
+        // U advanced at every edge of a slot up to the earliest commit
+        $display("  ages added up over %0d deltas, longest run %0d; U advanced at slot edges 0 to %0d: %0d %0d %0d %0d %0d, %0d times in a held commit",
+                 chains_checked, chain_longest, commit_edge_min, advances_at[0], advances_at[1],
+                 advances_at[2], advances_at[3], advances_at[4], held_advances);
+        if (chains_checked == 0)
+            fail("no ages added up");
+        if (ready_pct < 50 && held_advances == 0)
+            fail("U never advanced while a commit was held");
+        for (i = 0; i <= commit_edge_min && i < 16; i = i + 1)
+            if (advances_at[i] == 0)
+                fail("U never advanced at one edge of a slot");
         if (errors == 0)
             $display("PASS tb_level");
         else

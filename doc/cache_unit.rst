@@ -407,20 +407,48 @@ slot's ``U`` lies between its values at the start and at the commit, and
 fails unless some deltas carry the largest age, some are crossed or locked
 and ``U`` has jumped.
 
-In ``tb_cache_unit`` the time base bit is held by default, so ``U`` stays at
-1 and every age, ``updated`` and ``BOOK_CLOCK`` is predicted exactly: 65,535
-for the first delta of a series after a reset and 0 for every later one.
-With ``tick`` set, the bit toggles every ``tick`` cycles. A slot's ``U`` is
-then known only to lie between the operation being taken and its delta
-being taken, so ``updated`` is left out of every record compare and the age
-of each delta is checked against the bounds that these times give with the
-previous delta of its series. The first delta of a series after a reset
-must carry 65,535, and so must every delta whose operation was taken with
-``U`` at 2^30 - 1. ``BOOK_CLOCK`` must lie between the copy's ``updated``
-and ``U`` at the copy. ``clock_start`` moves ``U`` near its limit after the
-reset, and the run then fails unless ``UPDATE_CLOCK`` ends at 2^30 - 1 and
-some deltas were built there. ``time_bit`` holds the bit high from the start
-and across every reset, where ``U`` must stay at 1.
+Apart from the exact compare, the ages of each line since its last age of
+65,535 or refill must add up to the distance of their slots, which is
+bounded by ``U`` at the start and at the commit of the first and the last
+slot. This check does not use ``slot_clock``, so it holds a design to one
+value of ``U`` per slot for both the age and ``updated`` however it reports
+the slot. The testbench counts the advances of ``U`` at each edge of a slot
+and while a commit is held by a full delta output register, and fails
+unless ``U`` advanced at every edge up to the earliest commit, and, with
+``delta_ready`` below 50 %, in a held commit. Directed operations with
+``U`` set by hand give two snapshot starts of one epoch a unit apart with
+an insert after them, a delete of level 0 that leaves the book locked on
+each side, and snapshots that complete crossed and locked. Every insert,
+change, delete and snapshot complete must be seen both crossed and locked.
+``ready`` sets ``delta_ready`` in percent (default 75).
+
+``tb_cache_unit`` keeps its own count of ``U`` from the changes of the
+time base bit that it drives: 1 at the end of a core reset and one more per
+change, seen at most three edges after it, where a change in the last
+cycles of the reset may count or not. The unit's ``U`` must lie within that
+count at every edge out of reset, and the same bounds, not the unit's own
+``U``, serve every age, ``BOOK_CLOCK`` and ``UPDATE_CLOCK`` check below.
+
+By default the bit is held, so ``U`` stays at 1 and every age, ``updated``
+and ``BOOK_CLOCK`` is predicted exactly: 65,535 for the first delta of a
+series after a reset and 0 for every later one. With ``tick`` set, the bit
+toggles every ``tick`` cycles, and with ``time_step`` it is bit 12 of a
+32-bit time base that starts at ``time_start`` and advances ``time_step``
+ticks a cycle. A slot's ``U`` is then known only to lie between the
+operation being taken and its delta being taken, so ``updated`` is left out
+of every record compare and the age of each delta is checked against the
+bounds that these times give with the previous delta of its series. The
+first delta of a series after a reset must carry 65,535, and so must every
+delta whose operation was taken with ``U`` at 2^30 - 1. ``BOOK_CLOCK`` must
+lie between the copy's ``updated`` and ``U`` at the copy, and the copy's
+``updated`` must be zero when its series has built no delta since the reset
+and otherwise at least ``U`` when the last delta-building operation ahead
+of the read was taken. ``clock_start`` sets ``U`` after the reset, and a run
+that starts within 1,000 units of 2^30 - 1 fails unless some deltas were
+built at the limit. ``time_bit`` holds the bit high from the start and
+across every reset, where ``U`` must stay at 1. A ``time_step`` run fails
+unless the time base wrapped, and ``UPDATE_CLOCK`` at the end must match
+the units that the 32-bit count crossed since the release, within one.
 
 ``tb_cache_unit`` drives ``cache_unit`` with a behavioural spill engine. The
 spill model takes miss requests with a random ``miss_ready``, keeps dirty
@@ -475,6 +503,14 @@ snapshot         snapshot start parked over a gap, snapshots completed and
                  broken by an epoch change, stale book reads (P6), a read of
                  a fresh series after a gap with no operation behind it,
                  which must be stale
+refill_age       with ``tick`` 40 and ``U`` started at 794,454,908, so that
+                 ``updated`` has bits set in every spare nibble: a series
+                 builds deltas 10 or more units apart while it is evicted
+                 dirty to the victim buffer twice, written back and refilled
+                 from the backing store, then misses with an update, a book
+                 read and a second update parked on a refill held for 400
+                 cycles. The parked deltas and the read must show a ``U``
+                 no earlier than the release of the refill (review R8, R9)
 random           10 runs of 2,000 to 3,000 operations with book reads:
                  default, mostly hits, heavy eviction with slow refills,
                  ``miss_ready`` at 10 %, ``delta_ready`` at 15 %, many book
@@ -483,9 +519,14 @@ random           10 runs of 2,000 to 3,000 operations with book reads:
                  whole snapshots, the second with a reset in mid traffic;
                  two more with ``tick`` at 40 and at 7 cycles, the second
                  with ``delta_ready`` at 15 % and a reset in mid traffic, one
-                 with ``U`` started 30 units below its limit, and one with
-                 the bit held high and a reset in mid traffic
+                 with ``U`` started 30 units below its limit, one with
+                 the bit held high and a reset in mid traffic, and one with
+                 the bit taken from a time base started 20 units below its
+                 wrap
 ================ ============================================================
+
+fill_window also runs with ``tick`` at 7, and ``tb_level`` runs with
+``delta_ready`` at 100 % and at 15 % besides its two default runs.
 
 Each fault below was planted in a copy of the RTL, and ``run.sh`` failed on
 it. The run named is the first that failed.
@@ -517,11 +558,22 @@ snapshot start without a write-back             tb_level
 age not forced at the limit of ``U``            tb_level
 ``U`` not stopped at its limit                  random with ``clock_start``
 change register of bit 12 cleared by the reset  random with ``time_bit``
+``updated`` written from ``U`` at the commit    tb_level
+write skipped when only ``updated`` changes     tb_level (and lint)
+flags compared from the record as read          tb_level
+``U`` counting rising changes of bit 12 only    refill_age
+refill with ``updated[17:14]`` cleared          refill_age
+book copy with ``updated[17:14]`` cleared       refill_age
+replays taking ``U`` of the last head decision  refill_age
 =============================================== ================================
 
-The last eight faults were run with the named testbench alone under Icarus
-(``tb_level`` seed 1, and ``tb_cache_unit`` seeds 13, 15 and 16 of
-``run.sh``).
+Eight faults from ``delta offered at the commit`` on were run with the
+named testbench alone under Icarus (``tb_level`` seed 1, and
+``tb_cache_unit`` seeds 13, 15 and 16 of ``run.sh``). The last seven were
+run at commit d47c3b0 with ``RTL_DIR`` pointing at the copy and ``STOP=1``
+under Icarus. The testbench before that commit passed the rising-change
+count, the book copy and the replay fault, and caught the refill fault only
+in the run near the limit of ``U``.
 
 Two planted changes were not detected, and neither changes what the ports
 see. With the separate write-back register a decision may start the level

@@ -13,10 +13,9 @@ review of the local refill stage, the write-back pipeline and the miss that
 waits in its decision, worked through the RTL of commit 2820db1 cycle by
 cycle, where a row of severity none is a likely hazard that held. Rows R1
 to R18 came from a review of the crossed-book and locked-book flags and the
-per-series age before their RTL was written. Their tests are written with
-that RTL, and a row says so where its test does not exist yet. A test
-shows the result of ``make ci`` and ``make model`` at the commit named in
-the README.
+per-series age before their RTL was written, and each names the commit at
+which its tests were run. Elsewhere a test shows the result of ``make ci``
+and ``make model`` at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +307,11 @@ the README.
        are unwrapped from the last status delta with reason core reset
        (Interface, Delta fields at the consumer port).
      - the age rule of the top-level checker on every series delta of
-       every case, caught planted ages in ``model/check_faults.py``, and
-       ``tests/model/test_age_rule.py`` with deltas 1 s and 1 ms apart
-       (passed). The cases are known misses until the RTL is merged.
+       every CI case (held in all 25 at d47c3b0, where 24 passed and the
+       known miss dirty_overrun failed only its buffer-full limits),
+       ``tests/model/test_age_rule.py`` with deltas 1 s and 1 ms apart, and
+       planted ages caught by ``model/check_faults.py`` (passed at
+       d47c3b0)
    * - R2
      - ``U`` was to count changes of bit 12 of the time base, which each
        partition receives both binary (``time_now``) and Gray-coded
@@ -320,10 +321,15 @@ the README.
      - medium
      - The specification names binary bit 12 (``time_now[12]``) and warns
        against the Gray bit.
-     - ``tb_cache_unit`` with a driven time base, every age checked
-       against the slot times (to be written), and age_spill, whose series
-       X is touched 200 us and 250 us after its last deltas, under the
-       bound of R1 (written, a known miss until the RTL is merged)
+     - age_spill, whose series X is touched 200 us and 250 us after its
+       last deltas, under the bound of R1 (passed at d47c3b0; with
+       ``time_gray[12]`` wired in place of ``time_now[12]`` it fails with
+       ages of 3 for 6, and so does age_wrap), and ``tb_cache_unit``, which
+       holds ``U`` at every edge, and every age, ``BOOK_CLOCK`` and
+       ``UPDATE_CLOCK``, to its own count of the changes of the bit it
+       drives (passed at d47c3b0; a ``U`` that counts rising changes only
+       fails). The unit testbench drives the bit itself, so only the top
+       level shows which bit is wired.
    * - R3
      - The synchronizer of bit 12 is a new crossing from ``clk_tx`` into
        ``clk_core`` in each partition, fed from the time base in the host
@@ -334,7 +340,11 @@ the README.
        crossing table of the clock and reset plan gains the row with the
        RTL. ``scripts/report_pnr.py`` bounds the path as part of the
        ``clk_tx`` to ``clk_core`` pair.
-     - release place-and-route run (to be run with the RTL)
+     - none: the crossing is listed in the clock and reset plan and bounded
+       as part of the ``clk_tx`` to ``clk_core`` pair by
+       ``scripts/report_pnr.py``, but no place-and-route run has been
+       recorded since the RTL was merged. The last four-seed record is of
+       commit 219eee2, before it.
    * - R4
      - A synchronizer and change detector cleared by the core reset hold
        bit 12 at zero. When the core leaves reset with bit 12 set, half of
@@ -348,8 +358,10 @@ the README.
      - age_spill, reading ``UPDATE_CLOCK`` of both partitions in the first
        access after four core resets released a quarter of the bit 12
        period apart, so that bit 12 is set at one release and clear at
-       another (written, a known miss until the RTL is merged). resets
-       does not read it.
+       another, where every read must be exactly 1 (passed at d47c3b0), and
+       ``tb_cache_unit`` with the bit held high across a core reset in mid
+       traffic (passed at d47c3b0; a change register cleared by the reset
+       fails it). resets does not read ``UPDATE_CLOCK``.
    * - R5
      - Registering the flags a cycle after the commit puts 22 core cycles
        between the arbiter and the builder. The change added the 11.4 ns
@@ -360,9 +372,11 @@ the README.
      - Hit budget 1,057 ns (443 ns of margin) and a miss 1,556 ns in the
        Derivations and the Performance table. The delta is offered to the
        builder only with its flags.
-     - latency (passed at the release, to be run again with the RTL);
-       ``tb_level`` checking the flags of every delta with ``delta_ready``
-       held high (to be written)
+     - latency (passed at d47c3b0, worst hit 1,207 ns against 1,500 ns),
+       ``tb_cache_unit`` back_to_back (hit latency of 11 cycles, passed at
+       d47c3b0), and ``tb_level`` checking the flags of every delta with
+       ``delta_ready`` at 100 % and at 75 % (passed at d47c3b0; a delta
+       offered at the commit fails every run)
    * - R6
      - A partition running more than 9.77 hours after its last core reset,
        for example through a session and the evening after it, sends age
@@ -372,10 +386,13 @@ the README.
      - None. The specification states the limit and the reset that it
        needs. A unit of 2^14 ticks would stretch it to 39.1 hours at a
        resolution of 131 us.
-     - a unit testbench that starts ``U`` near its limit through a
-       simulation parameter (to be written). Not reachable at the top
-       level, where age_saturate shows the age of 65,535 after a skip of
-       the time base by 65,536 units.
+     - ``tb_cache_unit`` with ``U`` set 30 units below its limit
+       (``clock_start``), where ``UPDATE_CLOCK`` must end at 2^30 - 1 and
+       every delta taken there must carry 65,535, and ``tb_level``, whose
+       last 200 operations run at the limit (passed at d47c3b0; a ``U``
+       that does not stop fails). Not reachable at the top level, where
+       age_saturate shows the age of 65,535 after a skip of the time base
+       by 65,536 units (passed at d47c3b0).
    * - R7
      - The specification said that the time base has no reset and counts
        from configuration, and the change relies on it for ``U`` and for
@@ -389,8 +406,8 @@ the README.
        ``U`` restarts with it and the rule at the ports counts from the
        status delta with reason core reset that follows.
      - none. The checker takes the time base offset afresh after each
-       board reset, but no case has a second board reset or a loss of PLL
-       A lock.
+       board reset, but every case has a single board reset at its start
+       and none loses PLL A lock.
    * - R8
      - Series X builds a delta at ``U`` = 40 and is evicted dirty. Touched
        at 45 while its copy waits in the victim buffer, it refills from
@@ -402,10 +419,15 @@ the README.
      - none
      - None needed. A series evicted dirty twice refills from the younger
        copy, which holds the later ``updated``.
-     - ``tb_cache_unit`` evict_touch and twice_evicted with every age
-       checked against the slot's ``U`` (to be written), and evict_touch,
-       cache_thrash and age_spill under the bound of R1 (written, known
-       misses until the RTL is merged)
+     - ``tb_cache_unit`` refill_age, with ``U`` near 794,454,908 so that
+       ``updated`` has bits in every spare nibble, refills from the victim
+       buffer after one and after two dirty evictions and from the backing
+       store, every age held to the testbench's own ``U`` (passed at
+       d47c3b0; a refill that clears ``updated[17:14]`` fails it, and
+       passed every earlier run but the one near the limit of ``U``), and
+       age_spill, evict_touch and cache_thrash under the bound of R1
+       (passed at d47c3b0). The unit testbench's spill side is behavioural,
+       so the SRAM path is shown by age_spill alone.
    * - R9
      - X misses at ``U`` = 100 with the missing update, a book read and a
        second update parked, and its refill lands as ``U`` becomes 101.
@@ -415,8 +437,13 @@ the README.
        ``BOOK_CLOCK`` 101, and the second update shows 0.
      - none
      - None needed.
-     - ``tb_cache_unit`` park_full and fill_window with every age checked
-       (to be written)
+     - ``tb_cache_unit`` refill_age, with an update, a book read and a
+       second update parked on a refill held for about 10 units, where
+       both deltas and the read's ``BOOK_CLOCK`` and ``updated`` must show
+       a ``U`` no earlier than the refill's release, and fill_window with
+       ``tick`` at 7 (passed at d47c3b0; replays that take ``U`` of the last
+       head decision fail refill_age and passed every earlier run).
+       park_full checks the parked deltas with ``U`` held.
    * - R10
      - Two updates of X one slot apart show 0, or 1 when ``U`` advances
        between the slots. A design that took ``U`` for the age at the
@@ -425,9 +452,13 @@ the README.
        that do not add up to the distance of the slots.
      - none
      - None needed. The specification takes one ``U`` per slot for both.
-     - ``tb_level`` with ``U`` advanced at each cycle of a slot and
-       ``delta_ready`` at 15 %, checking that the ages of each series add
-       up (to be written)
+     - ``tb_level`` with ``U`` advanced at random edges, at every edge of a
+       slot in each run and 420 times (Icarus) and 481 times (Verilator)
+       in a commit held by a full delta output register with
+       ``delta_ready`` at 15 %, checking every age and ``updated`` against
+       ``slot_clock`` and that the ages of each line add up to the
+       distance of their slots as bounded by ``U`` alone (passed at
+       d47c3b0; ``updated`` written from ``U`` at the commit fails both)
    * - R11
      - A snapshot start on an open, empty record of its own epoch sends
        its delta and leaves the record as it was, so ``book_update`` clears
@@ -438,10 +469,12 @@ the README.
      - None to the rule, which writes back every operation that builds a
        delta. ``changed`` must include ``updated``. The way is dirty
        already, because a hit marks it at the decision.
-     - ``tb_level`` snapshot with two snapshot starts of one epoch a unit
-       apart and an insert after them (to be written), and age_wrap, with
-       two snapshot starts of an empty series 200 us apart and an insert
-       10 us after the second, under the bound of R1 (written)
+     - ``tb_level`` with two snapshot starts of one epoch a unit apart and
+       an insert a unit later, which must carry age 1 (passed at d47c3b0;
+       a write skipped when only ``updated`` changes fails it), and
+       age_wrap, with two snapshot starts of an empty series 200 us apart
+       and an insert 10 us after the second, under the bound of R1 (passed
+       at d47c3b0)
    * - R12
      - Binary bit 12 changes at every multiple of 4,096 ticks, the wrap
        from 2^32 - 1 to 0 included, so the wrap counts once. A registered
@@ -449,10 +482,12 @@ the README.
        a two-stage synchronizer at 87.5 MHz.
      - none
      - None needed.
-     - ``tb_cache_unit`` with the driven time base started 20 units below
-       the wrap (to be written), and age_wrap, with the time base loaded
-       16,384 ticks below the wrap and ``UPDATE_CLOCK`` read around it
-       (written)
+     - age_wrap, with the time base loaded 16,384 ticks below the wrap and
+       ``UPDATE_CLOCK`` read seven times around it (passed at d47c3b0), and
+       ``tb_cache_unit`` with bit 12 of a 32-bit time base started 20 units
+       below the wrap, where ``UPDATE_CLOCK`` must match the units that it
+       crossed (passed at d47c3b0). The unit sees only the bit, so there
+       the wrap is an ordinary change.
    * - R13
      - Each reset in mid-traffic. A core reset restarts ``U`` at 1 while the
        SRAM holds records with far larger ``updated``. None is read again,
@@ -465,8 +500,10 @@ the README.
      - none
      - None needed.
      - resets and age_spill under the bound of R1, with the first delta of
-       every series after each core reset at 65,535 (written, known misses
-       until the RTL is merged)
+       every series after each core reset at 65,535 (passed at d47c3b0),
+       and ``tb_cache_unit`` core resets in mid traffic with ``tick`` at 7
+       and with the bit held high (passed at d47c3b0). No test places a
+       write at the pads across a core reset on purpose.
    * - R14
      - A delete of bid level 0 moves bid level 1 up. With ask level 0 at
        100 and bid levels 101 and 100, the book after the delete is
@@ -476,10 +513,13 @@ the README.
        which holds the new level 0 of both sides. Clear and snapshot start
        leave no level valid, and a snapshot complete takes the book that
        the snapshot built.
-     - ``tb_level`` flags of every kind against its behavioural model (to
-       be written), the reference model's flags checked on every delta of
-       every top-level case, book_flags with this delete on either side,
-       and ``tests/model/test_book.py`` (passed)
+     - ``tb_level``, the flags of every delta against its behavioural
+       model, every insert, change, delete and snapshot complete seen both
+       crossed and locked, and this delete on either side (passed at
+       d47c3b0; flags from the record as read fail it), the reference
+       model's flags checked on every delta of every top-level case and
+       book_flags with this delete on either side (passed at d47c3b0), and
+       ``tests/model/test_book.py`` (passed at d47c3b0)
    * - R15
      - A book read of X behind an update of X copies the record with the
        update's ``updated``, and ``BOOK_CLOCK`` is the read's own ``U``,
@@ -488,9 +528,13 @@ the README.
      - none
      - None needed.
      - age_spill, age_wrap and age_saturate reading ``BOOK_CLOCK`` and
-       ``BOOK_SPARE_HI`` after each book read (written). book_reads does
-       not read ``BOOK_CLOCK``, and no case places a core reset during a
-       read.
+       ``BOOK_SPARE_HI`` after each book read (passed at d47c3b0), and
+       ``tb_cache_unit``, where every book read's ``BOOK_CLOCK`` is at
+       least its ``updated`` and both are bounded by the testbench's ``U``
+       (passed at d47c3b0; a copy with ``updated[17:14]`` cleared fails
+       refill_age). book_reads does not read ``BOOK_CLOCK``, and no case
+       places a core reset during a read, so the registers kept across
+       that reset are not tested.
    * - R16
      - The delta grows from 167 to 185 bits, past the 180 of five 36-bit
        blocks. The change counted the builder's growth in logic cells alone
@@ -500,7 +544,7 @@ the README.
      - Stated in the Derivations. The two builders then take the 12 blocks
        of the requirements' unit table, and the image 98 of 208.
      - ``scripts/check_bram.py`` and the block count in ``make synth``
-       (to be run with the RTL)
+       (passed at be7f925: 98 DP16KD, 12 of them in the two delta queues)
    * - R17
      - X builds a delta under epoch 4, a gap is confirmed, and X takes a new
        level under epoch 5 while stale. Its delta carries the time since
@@ -508,7 +552,7 @@ the README.
      - none
      - None needed.
      - snapshot_gap under the bound of R1, with the flags predicted by the
-       reference model (written, a known miss until the RTL is merged)
+       reference model (passed at d47c3b0)
    * - R18
      - ``updated`` changes only when an operation applies and builds a
        delta, and moves with the record words. The protocol models hold a

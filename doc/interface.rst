@@ -642,7 +642,7 @@ the arbiter compares the message at the head of its line with ``E``.
      - ``tb_arbiter`` gap with the other line down, disabled line;
        clock_loss; errors; arbiter_meet (a message held ahead of ``E`` on a
        line disabled and on a line whose clock stops); held_reset (the same
-       on a line in receive reset, a known miss)
+       on a line in receive reset, passed at d47c3b0)
    * - ``HOLD_CYCLES`` written while a hole is timed
      - The running timer is judged against the new limit, and a timer
        already past it confirms the gap at once. A write that lands as the
@@ -811,36 +811,49 @@ Delta fields
        included, so its age counts from the first's ``U``. It is 0, or 1
        when ``U`` advanced between the two slots.
      - every top-level case under the age rule at the ports, with messages
-       of one series back to back in evict_touch and age_wrap. The ports do
+       of one series back to back in evict_touch and age_wrap, and
+       ``tb_cache_unit`` back_to_back, 200 updates of one series a slot
+       apart with every age exact (all passed at d47c3b0). The ports do
        not show whether two operations took adjacent slots.
    * - a slot at the edge where ``U`` advances
      - The slot takes ``U`` before or after the increment, and that choice
        is free. Its age and the value it stores in ``updated`` come from
        the same ``U``, so the ages of consecutive deltas of a series add up
        to the distance of their slots in units.
-     - none. The ports cannot place a slot at the edge, and every case
-       checks the age rule, which holds for either choice.
+     - ``tb_level``, with ``U`` advanced at every edge of a slot and in
+       commits held by the delta output, every age and ``updated`` checked
+       against the slot's ``U`` and the ages of each line added up against
+       the slot bounds (passed at d47c3b0). None at the top level, where
+       the ports cannot place a slot at the edge and the age rule holds
+       for either choice.
    * - operations parked on a refill
      - Each takes ``U`` at its replay. The missing operation's age includes
        the refill, and each later one counts from the last delta of the
        series before it, which may be that of a replay ahead of it.
      - cache_thrash and evict_touch (operations parked on refills) and
        age_spill (a touch parked on a refill from the victim buffer), each
-       under the age rule
+       under the age rule, and ``tb_cache_unit`` refill_age, where two
+       parked updates and a parked read must show a ``U`` no earlier than
+       the release of their refill (all passed at d47c3b0)
    * - a series refilled from the victim buffer or the SRAM
      - ``updated`` comes with the record, from the youngest buffer entry of
        the series when there is one. The age counts from the last delta of
        the series before its eviction.
      - age_spill (refills from the victim buffer and the SRAM 200 us and
        250 us after the last delta, ``updated`` read back after them),
-       evict_touch and cache_thrash under the age rule
+       evict_touch and cache_thrash under the age rule, and
+       ``tb_cache_unit`` refill_age, with ``updated`` in every spare nibble
+       and refills from one and two dirty copies in the victim buffer and
+       from the backing store (all passed at d47c3b0)
    * - a book read and an update of one series
      - The read copies ``updated`` as the last operation ahead of it that
        built a delta left it. ``BOOK_CLOCK`` is the ``U`` of the read's own
        slot and never less than that ``updated``. An update behind the read
        changes neither.
      - age_spill, age_wrap and age_saturate (``BOOK_CLOCK`` and
-       ``updated`` of each copy against the slots). book_race places reads
+       ``updated`` of each copy against the slots), and ``tb_cache_unit``
+       (``BOOK_CLOCK`` and ``updated`` of every read against the
+       testbench's ``U``), all passed at d47c3b0. book_race places reads
        among updates of their series but compares their spare field
        without ``updated``.
    * - a core reset with records in the cache, the victim buffer and the
@@ -850,24 +863,26 @@ Delta fields
        65,535 whatever the SRAM holds. The book buffer keeps its last copy
        and ``BOOK_CLOCK`` with it.
      - age_spill (first changes of series written to the SRAM before four
-       core resets carry 65,535), first_touch and resets. ``BOOK_CLOCK`` is
-       not read after a core reset.
+       core resets carry 65,535), first_touch and resets (passed at
+       d47c3b0). ``BOOK_CLOCK`` is not read after a core reset.
    * - a confirmed gap between two deltas of one series
      - The age counts across the gap. The crossed and locked flags follow
        the book whether it is stale or not.
      - gap and snapshot_gap, with the age rule and the model's flags on
-       every delta
+       every delta (passed at d47c3b0)
    * - a transmit reset with deltas queued
      - The resent deltas keep their flags and age, and only their departure
        changes. The time base and ``U`` run on through the reset.
      - resets and reset_access (every resent delta compared with its
-       flags and age)
+       flags and age, passed at d47c3b0)
    * - ``U`` reaching 2^30 - 1
      - ``UPDATE_CLOCK`` stays at 2^30 - 1, and every series delta carries
        age 65,535 until the next core reset.
-     - none at the top level, which would need 2^30 steps of ``U``.
-       age_saturate covers the age of 65,535 after a quiet time of
-       65,536 units.
+     - ``tb_cache_unit`` with ``U`` set 30 units below its limit and
+       ``tb_level`` with its last 200 operations at the limit (passed at
+       d47c3b0). None at the top level, which would need 2^30 steps of
+       ``U``. age_saturate covers the age of 65,535 after a quiet time of
+       65,536 units (passed at d47c3b0).
 
 Register writes
 ~~~~~~~~~~~~~~~

@@ -794,14 +794,14 @@ of the quiet series must exceed 65,535, since the register has no 16-bit
 limit. ``U`` reaching 2^30 - 1 would need 2^30 steps and is not tested at
 the top level.
 
-Every top-level case fails on the release RTL, which sends the flags and
-the age as zero and answers ``VERSION`` with 0x00010000, and is listed in
-``tests/known_misses.txt`` until the RTL of the flags and age is merged. In
-``make test-top`` at commit 155cdc6 every simulation passed and the checker
-failed all 25 cases. Rerun with every mismatch printed, the checker found
-none but those of the flags, the ages, ``VERSION``, ``UPDATE_CLOCK``,
-``BOOK_CLOCK`` and ``updated``, and the buffer-full limits of
-dirty_overrun, so the rest of every case still matched the model.
+Every top-level case fails on the first release's RTL, which sends the flags
+and the age as zero and answers ``VERSION`` with 0x00010000. In
+``make test-top`` at commit 155cdc6, before the RTL of the flags and age was
+merged, every simulation passed and the checker failed all 25 cases. Rerun
+with every mismatch printed, the checker found none but those of the flags,
+the ages, ``VERSION``, ``UPDATE_CLOCK``, ``BOOK_CLOCK`` and ``updated``, and
+the buffer-full limits of dirty_overrun, so the rest of every case still
+matched the model.
 
 ============= ======== ======== ======= ====== ==== ============== ===========
 Case          Run (us) Wall (s) Crossed Locked Age  ``U`` reads    ``updated``
@@ -816,6 +816,23 @@ The columns count the mismatches of each kind, the ``VERSION`` read adds one
 to each case, and ``U`` reads are those of ``UPDATE_CLOCK`` and
 ``BOOK_CLOCK``. Wall times are those of the same run with six cases side by
 side.
+
+With that RTL merged, ``scripts/run_top.sh ci`` at commit d47c3b0 passed 24
+of the 25 cases. dirty_overrun failed only its buffer-full limits
+(``VB_HIGH_WATER`` and ``STALL_CYCLES``), as ``tests/known_misses.txt``
+lists, and had no mismatch of a flag or an age. The four cases of this
+section gave the figures below, again with six cases side by side. Reads
+checked are those of ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` and each
+``updated`` of ``BOOK_SPARE_HI``, as the checker counts them.
+
+============= ======== ======== ====== ============= ======
+Case          Run (us) Wall (s) Deltas Reads checked Result
+============= ======== ======== ====== ============= ======
+book_flags    398      12       156    4             passed
+age_spill     1,169    32       38     26            passed
+age_wrap      611      18       50     22            passed
+age_saturate  2,604    72       16     16            passed
+============= ======== ======== ====== ============= ======
 
 Meetings left to unit testbenches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -891,18 +908,20 @@ Counter, each partition             Settled After the book reads
 ``REFILL_VICTIM``                   0       0
 =================================== ======= ====================
 
-The case fails on the release RTL and is listed in
-``tests/known_misses.txt``. The figures below come from ``make test-top``
-at commit c50a3df. Every delta, book and exact counter matched the model,
-and every FIFO_OVERFLOW and LOST read zero. The 1,024 misses that fill
-empty ways are taken every 24.0 core cycles against 23.4 per message of
-full frames, so the forward lag grows by 6.75 ns per message. The misses
-with a dirty victim that follow are taken every 22.7 cycles, and the lag is
-back under 512 ns after message 1,747. At the worst about 26 messages wait
-in each line FIFO, which holds 132, so no line overflows. The model's range
-for ``OPERATIONS`` in the reads at the 25th frame fails as well (1,079 read
-on partition 0, 1,084 to 1,108 expected), because the operations lag the
-messages by more than the 5 us that the model allows.
+The case failed on the release RTL, where it was listed in
+``tests/known_misses.txt``, and it passes since local refills took a stage
+of their own (commit 2820db1, and again at d47c3b0). The figures below come
+from ``make test-top`` at commit c50a3df, on the release RTL. Every delta,
+book and exact counter matched the model, and every FIFO_OVERFLOW and LOST
+read zero. The 1,024 misses that fill empty ways are taken every 24.0 core
+cycles against 23.4 per message of full frames, so the forward lag grows by
+6.75 ns per message. The misses with a dirty victim that follow are taken
+every 22.7 cycles, and the lag is back under 512 ns after message 1,747. At
+the worst about 26 messages wait in each line FIFO, which holds 132, so no
+line overflows. The model's range for ``OPERATIONS`` in the reads at the
+25th frame fails as well (1,079 read on partition 0, 1,084 to 1,108
+expected), because the operations lag the messages by more than the 5 us
+that the model allows.
 
 ============================== ================= ================= ========
 Figure                         Partition 0       Partition 1       Limit

@@ -560,7 +560,8 @@ and ``make model`` at the commit named in the README.
        read does not, so they need no new state or rule.
      - none
      - None needed (Protocol models, Record fields of the second release).
-     - ``make model`` (passed at commit 98e1c2a, five configurations)
+     - ``make model`` (passed at commit 98e1c2a and again at d47c3b0, all
+       five configurations, the largest 3,515,819 states in 87 s)
    * - L1
      - A write-back completion frees the youngest buffer entry of a series
        in the cycle in which a miss of that series is taken. The miss is

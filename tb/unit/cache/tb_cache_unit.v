@@ -181,8 +181,8 @@ module tb_cache_unit;
     // With the time base bit moving (tick or time_step), a slot's U is known
     // only to lie between the operation being taken and its delta leaving. The
     // age is then checked against those bounds and updated is left out of
-    // every record compare. Otherwise U stays at 1 and both are predicted exactly, also
-    // with the bit held high across every reset (time_bit).
+    // every record compare. Otherwise U stays at 1 and both are predicted
+    // exactly, also with the bit held high across every reset (time_bit).
     localparam [`DL_W-1:0] AGE_FIELD = {{(`DL_W - 32){1'b0}}, 16'hFFFF, 16'h0000};
     integer ages_checked = 0;
     integer ages_bounded = 0;
@@ -199,7 +199,7 @@ module tb_cache_unit;
             end
         end
 
-    // time base mode: bit 12 of a 32-bit count that advances time_step ticks a cycle
+    // time base counted time_step ticks a cycle
     reg        clock_moves = 1'b0;
     reg [31:0] time_base = 32'd0;
     reg [31:0] time_at_release = 32'd0;

@@ -55,13 +55,14 @@ Each region is one rectangle, with inclusive corners. Each partition has a
 default region below the top strip and four unit boxes: the receive lines
 in the top corner beside the strip, the transmit port against the consumer
 PHY pins (y 26 to 32), the arbiter and decoder between the lines and the
-cache, and the SRAM controller against the SRAM pins. The cache unit, whose
-block RAMs are on fixed sites, the spill engine and the register decode of
-the partition take the default region, except that each boxed unit's copy
-of the register request (``port[n]``) goes to its unit's region. The
-request's own decode, which synthesis names after ``bus_req`` and which
-feeds copies in several boxes, is left free. The right-hand boxes mirror
-the left-hand ones about the centre of the die.
+cache, and the SRAM controller against the SRAM pins. A fifth box holds the
+level cache along its two rows of block RAMs, which are on fixed sites. The
+directory, the rest of the cache unit, the spill engine and the register
+decode of the partition take the default region, except that each boxed
+unit's copy of the register request (``port[n]``) goes to its unit's
+region. The request's own decode, which synthesis names after ``bus_req``
+and which feeds copies in several boxes, is left free. The right-hand boxes
+mirror the left-hand ones about the centre of the die.
 
 =============== ========================= =================================
 Region          Rectangle                 Instances
@@ -81,6 +82,8 @@ right_arbiter   x 71 to 110, y 34 to 50   ``partition1.arbiter``,
                                           ``partition1.decoder``
 left_sram       x 2 to 21, y 34 to 93     ``partition0.spill.sram``
 right_sram      x 105 to 124, y 34 to 93  ``partition1.spill.sram``
+left_level      x 3 to 58, y 60 to 92     ``partition0.cache.level``
+right_level     x 66 to 121, y 60 to 92   ``partition1.cache.level``
 =============== ========================= =================================
 
 The register request copies of the receive lines (``port[0]``, ``port[1]``),
@@ -88,7 +91,12 @@ the arbiter and decoder (``port[2]``, ``port[3]``) and the transmit port
 (``port[6]``) go to those units' boxes. In the partition region the
 refinement displaced some of them up to 10 tiles toward their units, above
 the region's top edge. A box for the cache unit around its block RAMs left
-router2 unconverged and was withdrawn (runs/07-timing-driven-ripup.md). In
+router2 unconverged and was withdrawn (runs/07-timing-driven-ripup.md).
+With the block RAMs spread over 16 of the 24 sites of each row, the placer
+still packed partition 1's record register and book update into a block of
+about 18 by 18 tiles above the rows on one seed (runs/13-release-1.1.md),
+so the level cache alone is now boxed over the rows
+(runs/14-flags-age-closure.md). In
 the default region the annealer displaced cells of the request decode up to
 11 tiles into the receive line boxes, so that decode is left free
 (runs/11-spread-cache-sites.md).
@@ -334,7 +342,15 @@ their connections pull them:
 - the status LED logic and the PLLs,
 - cells that Yosys named after a net of another level, such as a few host
   LUTs named after the ``usb_rxf_n`` and ``usb_txe_n`` ports, unless they
-  share a slice with a constrained cell (see below).
+  share a slice with a constrained cell (see below),
+- logic cells whose every load lies in another region, such as the pop of
+  a line buffer decided in the arbiter and the counter enables decided in
+  the level cache, unless they share a slice with a constrained cell.
+  Constrained to their own box, such cells were pulled towards their loads
+  and left by the annealer up to 14 tiles outside it
+  (runs/14-flags-age-closure.md). The hook reads the loads from the nets
+  that each cell drives, and the check from the nets of the placed
+  netlist.
 
 Some cells must share a slice with another cell: a LUT that feeds a
 flip-flop through ``DI``, the two halves of a carry chain joined by
@@ -373,6 +389,8 @@ cells and sites per region and cell type::
     floorplan: partition0 -> left, 30434 cells
     floorplan: 1133 cells joined the region of their slice
     floorplan: 12 cells left free because their slice spans two regions, 692 because they have no connection
+    floorplan: 13 register request decode cells left free
+    floorplan: 106 logic cells left free because all their loads lie in other regions
     floorplan: region  type          cells  sites   fill
     floorplan: left    TRELLIS_COMB   16112  42160   38.2%
 

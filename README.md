@@ -58,39 +58,42 @@ Flow stages are redone when the content of their inputs changes.
 
 ## Status
 
-Release 1.0. The figures below come from the release run, `make release`
-from a fresh clone at commit ff0d2ee (runs/09-release-1.0.md), unless
-another commit or run is named. Later commits change documents and share
-one function between the two report scripts, whose summary of the release
-run comes out identical.
+Release 1.1. The place-and-route figures below come from `make pnr-seeds`
+at commit f432450 (runs/13-release-1.1.md), and the simulation figures from
+runs at that commit, unless another commit or run is named. Commits after
+it change documents only. `make release` from a clean clone was last run
+for release 1.0 (runs/09-release-1.0.md); it comes again with the second
+release.
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
-| 1 Gb/s per partition, nothing dropped, bursts with one miss in two | long run of 27,520 us of full frames on all four lines with bursts at 0.500 misses per message and warm stretches at 0.31 to 0.35: all 202,770 deltas match the model, every FIFO overflow counter and LOST read zero at all 12 segment boundaries, no stall cycles after the warm-up, victim buffer high water 3 and 4 | release run, make long |
-| worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty, 968 of them refilled from the victim buffer on each partition; high water 2, no stall cycles, no overflow, forward lag 187 ns worst | make ci at ff0d2ee (CI case) |
-| a hit at an idle port within 1.5 us, a miss within one refill more | 1,263 ns worst in the latency case; 1,434 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure | make ci at ff0d2ee (CI cases) |
-| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt and heartbeat_wrap pass; gap status at the pins 1,270 ns after confirmation | make ci at ff0d2ee (CI cases) |
-| every clock met, hold too, on the committed seed and one of three others, all four reported | met: seeds 3, 5 and 4 meet every clock with no hold violation listed and every crossing inside its bound; seed 1 is reported as not routed, stopped at the hour with 4,659 wires overused. Seed 3: clk_core 87.83 MHz (87.5), clk_sram 175.72 (150), clk_tx 168.95 (125), receive clocks 140.59 to 153.14 (125), usb_clk 103.86 (60). Seeds 5 and 4: clk_core 88.07 and 88.23 | release run, make pnr-seeds |
-| every port on its pin and I/O standard; the bitstream packs | pin check passes; every routed seed's bitstream packs, and the drive and slew of all 196 outputs read back from seed 3's bitstream as configured | release run; make ci |
-| every clock crossing listed, synchronized and bounded in the routed delays | every crossing of seeds 3, 5 and 4 inside its bound; nearest its bound clk_core to clk_sram, 4.81 ns of 6.67 on seed 3 and 5.93 of 6.67 on seed 5 | release run |
+| 1 Gb/s per partition, nothing dropped, bursts with one miss in two | long run of 27,520 us of full frames on all four lines with bursts at 0.500 misses per message and warm stretches at 0.31 to 0.35: all 202,770 deltas match the model, every FIFO overflow counter and LOST read zero and no stall cycles at all 12 segment boundaries, the warm-up included, victim buffer high water 3 and 4, forward lag 187 ns worst | make long at 219eee2, whose RTL differs from f432450 only in the book update's bid copy and the book block's read select |
+| first touches after a core reset at full rate | first_touch: a core reset, then 4,140 first updates per partition in 90 full frames on all four lines, the cache filling and every later miss evicting a dirty victim: every delta and book read matches, every overflow counter and LOST zero, every message forwarded within 512 ns, every delta within 1,850 ns by the service measure. Consecutive first-touch misses are taken at 14.66 cycles with no victim and 16.00 with a dirty victim, against 22.4 per message | make ci at f432450 (CI case); tb/unit/spill/run.sh at b822f53 |
+| worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty, 968 of them refilled from the victim buffer on each partition; high water 2, no stall cycles, no overflow, forward lag 187 ns worst | make ci at f432450 (CI case) |
+| a hit at an idle port within 1.5 us, a miss within one refill more | 1,191 ns worst in the latency case; 1,482 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure | make ci at f432450 (CI cases) |
+| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet and held_reset pass; gap status at the pins 1,270 ns after confirmation | make ci at f432450 (CI cases) |
+| every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test; reset_access, arbiter_meet, held_reset and book_race at the top level, three in the arbiter's unit testbench (known issue 14) | make ci at f432450 |
+| every clock met, hold too, on the committed seed and one of three others, all four reported | met: seeds 3, 4 and 1 meet every clock with no hold violation listed and every crossing inside its bound. Seed 3: clk_core 98.47 MHz (87.5), clk_sram 195.08 (150), clk_tx 163.40 (125), receive clocks 148.28 to 154.06 (125), usb_clk 110.35 (60). Seeds 4 and 1: clk_core 96.85 and 100.05. Seed 5 did not route (6,460 wires overused at iteration 98, diverging). | make pnr-seeds at f432450 |
+| every port on its pin and I/O standard; the bitstream packs | pin check passes; every routed seed's bitstream packs | make ci and make pnr-seeds at f432450 |
+| every clock crossing listed, synchronized and bounded in the routed delays | every crossing of seeds 3, 4 and 1 inside its bound; nearest its bound clk_core to clk_sram, 4.62 ns of 6.67 on seed 3, 5.40 on seed 4 and 5.16 on seed 1 | make pnr-seeds at f432450 |
 | each external interface has a timing budget, assumed figures marked | doc/io_timing.rst; RGMII transmit margin 0.15 ns on assumed figures | |
-| the testbench covers 90 % of the RTL's lines | 94.9 % (2,039 of 2,148 lines) | release run, make coverage |
-| the smoke test passes on the synthesized netlist | basic passes on the netlist | release run, make gate |
-| a short four-state run shows no unknown control output after reset | resets passes under Icarus | release run, make icarus |
-| protocol models | both models pass in five configurations, the longest in 76 s; 20 broken variants caught (commit 21a3922) | release run, make model |
-| CI lints, tests against the model, synthesizes and packs, near twenty minutes | make ci passes from a fresh clone with an empty HOME and a bare PATH in 14 min 42 s, with the release run's place and route beside it: lint, 143 model tests, checker self-test 34 of 34, 130 pin, floorplan, report and flow-script tests, 8 of 8 unit testbenches, 12 testbench self-tests and 15 of 16 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at commit ff0d2ee |
-| the 51,000-LUT image | 25,398 LUT4, 2,692 CCU2C, 346 distributed RAM, 30,550 FF, 96 EBR, 2 PLL in synthesis (32,166 LUT equivalent); 34,078 TRELLIS_COMB and 30,529 FF placed, by unit in doc/floorplan.rst | release run, synthesis and seed 3 |
-| second release: crossed and locked flags, per-series age | not built | |
+| the testbench covers 90 % of the RTL's lines | 96.0 % (2,174 of 2,264 lines) | make coverage at f432450 |
+| the smoke test passes on the synthesized netlist | basic passes on the netlist | make gate at f432450 |
+| a short four-state run shows no unknown control output after reset | resets passes under Icarus | make icarus at f432450 |
+| protocol models | both models pass in five configurations, the longest in 68 s | make model at 98e1c2a, whose models equal those of f432450 |
+| CI lints, tests against the model, synthesizes and packs, near twenty minutes | make ci passes from a fresh clone with an empty HOME and a bare PATH in 15 min 49 s: the tool check, lint, 151 model tests, checker self-test 39 of 39, 162 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 12 testbench self-tests and 20 of 21 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at commit f432450 |
+| the 51,000-LUT image | 25,608 LUT4, 2,704 CCU2C, 346 distributed RAM, 31,474 FF, 96 EBR, 2 PLL in synthesis (32,400 LUT equivalent) | make synth at f432450 |
+| second release: crossed and locked flags, per-series age | specified and reviewed (doc/specification.rst, design review rows R1 to R18); not part of this release | |
 
 Out-of-context timing, heap placer (`scripts/ooc.sh`):
 
 | Unit | Clock | Target | Achieved | Commit |
 |---|---|---|---|---|
-| cache_unit | clk_core | 117 MHz | seeds 1 to 3: 152.8, 147.8, 155.4 MHz | 32dc9bf |
+| cache_unit | clk_core | 117 MHz | seeds 1 to 3: 156.0, 148.6, 148.9 MHz | 4c7063a |
 | rx_line | rx_clk, clk_core | 167, 117 MHz | 185.9, 168.0 MHz | 21a3922 |
 | arbiter | clk_core | 117 MHz | 161.1 MHz (seeds 1 to 3: 171.2, 165.8, 157.7) | 75df82a |
-| spill_unit | clk_sram | 200 MHz | seeds 1 to 5: 216.5, 227.8, 255.9, 248.6, 207.9 MHz | 3182387 |
-| spill_unit | clk_core | 117 MHz | seeds 1 to 5: 126.0, 129.1, 129.5, 123.8, 129.9 MHz | 3182387 |
+| spill_unit | clk_sram | 200 MHz | seeds 1 to 3: 242.9, 243.6, 254.5 MHz | 022908e |
+| spill_unit | clk_core | 117 MHz | seeds 1 to 3: 127.6, 136.0, 135.5 MHz | 022908e |
 | tx_port | clk_tx | 167 MHz | seeds 1 to 5: 205.0, 205.0, 194.0, 202.2, 216.0 MHz | 3182387 |
 | tx_port | clk_core | 117 MHz | seeds 1 to 5: 142.1, 155.3, 158.2, 153.6, 160.5 MHz | 3182387 |
 | host_unit | clk_host, clk_core | 80, 117 MHz | 148.7, 288.9 MHz | 21a3922 |
@@ -100,17 +103,21 @@ Out-of-context timing, heap placer (`scripts/ooc.sh`):
 Each entry is a missed target, a failing or waived test, a part not yet
 built or a known weakness.
 
-1. Three seeds of four meet every clock, which meets the release criterion
-   but not the aim of every seed. Seed 1 does not route within the hour
-   that `scripts/pnr.sh` allows (4,659 wires overused after 96 router2
-   iterations in the release run, and 5,216 after 108 when run on without
-   the limit). On the clean seeds clk_core has 0.4 to
-   0.8 % of margin, on routes through the congested area around the level
-   cache and spill engine, which the second release, growing the cache and
-   builder by up to a tenth, will reopen. A victim buffer staging shift
-   that removes one such path made two of four seeds clean and was not
-   adopted (runs/08-victim-staging-shift.md). router2 meets clk_core only
-   with timing-driven ripup (runs/07-timing-driven-ripup.md).
+1. Seed 5 does not route at release 1.1: at iteration 98 of router2 it
+   had 6,460 wires overused and 4,683 arcs failing timing, and the overuse
+   was growing (runs/13-release-1.1.md). The aim of all four seeds routed
+   is missed after three attempts (runs/11, runs/12, runs/13); the best
+   figure is run 12, where all four seeds routed and three met every
+   clock. The level cache's record loop, packed at a two-column pitch
+   around its fixed block RAMs, held most of the routing overuse at
+   release 1.0 (runs/10-congestion-cause.md). With the blocks spread over
+   16 of 24 sites of each row, every seed routed (runs/11), and with the
+   refill register, the miss handshake, the operation copies and the book
+   read select registered (runs/12, runs/13) clk_core has 10.7 to 14.3 %
+   of margin on the clean seeds. router2 meets clk_core only with
+   timing-driven ripup (runs/07-timing-driven-ripup.md), and on a
+   placement whose arcs keep failing timing the ripup holds the congested
+   wires and the overuse grows.
 2. The heap placer never legalizes a cell that it solves further outside
    its region than half the region's size, and then spins until the
    one-hour limit of `scripts/pnr.sh`. It did so for the arbiter's
@@ -118,21 +125,24 @@ built or a known weakness.
    buffers in the arbiter box, so those stay in the line boxes. Its
    per-cell attempt limit also overflows an int on this image, so the flow
    lifts it. A box for the cache unit around its block RAMs left router2
-   unconverged and was withdrawn.
+   unconverged and was withdrawn, and the cache unit stays in the
+   partition's default region, with only its block RAMs on fixed sites.
 3. The placement check allows cells up to 8 tiles outside their regions,
    because nextpnr's refinement moves displaced cells without checking
-   their region. The register request copies now lie in their units'
-   regions, after the refinement displaced some by 10 tiles.
+   their region. The register request copies lie in their units' regions,
+   after the refinement displaced some by 10 tiles, and the request's own
+   decode, which feeds copies in several boxes, is left free, after the
+   annealer displaced it by 11 tiles (runs/11-spread-cache-sites.md).
 4. nextpnr models no delay on the ECP5 global clock network, so its hold
    check, which lists no violation, leaves out clock skew, and it reports
    no hold slack. From its detailed net timing, `scripts/hold_slack.py`
-   finds at least 0.463 ns of hold slack between tiles on seed 3 of the
-   release run, which covers an assumed 0.45 ns clock skew by 13 ps. Seeds
-   5 and 4 have 0.408 ns on clk_core and do not cover it. No data sheet
-   skew figure was available, and neither the clock tree's delay nor a fast
-   corner can be checked with the installed tools (doc/clock_reset.rst).
-   The static placer never resolves block RAM overlap on this design, so
-   the flow uses the heap placer.
+   finds at least 0.45 ns of hold slack between tiles on seeds 3 and 4 of
+   runs/13, which covers an assumed 0.45 ns clock skew. Seed 1 has
+   0.408 ns on clk_core and does not cover it. No data sheet skew figure
+   was available, and neither the clock tree's delay nor a fast corner can
+   be checked with the installed tools (doc/clock_reset.rst). The static
+   placer never resolves block RAM overlap on this design, so the flow
+   uses the heap placer.
 5. dirty_overrun fails its buffer-full expectations. The SRAM controller
    drains a run of dirty misses at line rate, so the victim buffer never
    fills and the directory never stalls on it. The buffer-full stall is
@@ -158,31 +168,39 @@ built or a known weakness.
    a fabric register.
 8. The gap epoch is 16 bits, so a quiet series could look fresh again after
    65,536 confirmed gaps.
-9. Runs of misses refilled locally (an empty record or a copy from the
-   victim buffer) are taken once every 24 core cycles, because the spill
-   engine holds a local refill until all its word pairs are assembled and
-   the next miss waits for it. The stated load, one miss in two, leaves
-   margin (victim_port). first_touch, a known miss, sends 4,140 first
-   updates per partition in full frames after a core reset. Its 1,024
-   misses per partition into empty ways are taken every 24.0 cycles
-   against 23.4 per message, and the misses with a dirty victim that follow
-   every 22.7 cycles, so the backlog peaks at about 26 messages and no line
-   FIFO overflows. Messages are forwarded up to 6.8 us after their release
-   (limit 512 ns), and 1,032 deltas miss the 1.85 us miss latency by the
-   service measure, 8.7 us at worst (make test-top at commit c50a3df). The
-   earlier estimate of an overflow after some 2,300 misses took messages
-   256 ns apart throughout, which framing does not allow, and the 24-cycle
-   refill for every miss.
+9. Runs of first-touch misses are taken at 14.66 core cycles per miss with
+   no victim and 16.00 with a dirty victim, against 22.4 cycles per
+   message at full rate (`tb/unit/spill/run.sh` at commit b822f53), and
+   first_touch passes in CI: 4,140 first updates per partition in full
+   frames after a core reset, every delta matched, every overflow counter
+   and LOST zero, every message forwarded within 512 ns and every delta
+   within the 1.85 us miss latency. What is left lies outside the stated
+   load of one miss in two. A run of refills from the victim buffer whose
+   victims are dirty takes 31.8 cycles per miss, because the buffer's one
+   read port carries both the copy and the write-back, so at one miss per
+   message a line FIFO would overflow after about 490 such misses. A run
+   of SRAM refills with dirty victims takes 26.7 cycles per miss at the
+   specification's 105 M words/s, about 940 misses to an overflow, and
+   19.8 cycles at the 139 M words/s that the controller reaches in
+   simulation (doc/derivations.rst, Consecutive misses).
 10. Counter events within a few cycles of a domain reset can be lost, and
     the sum of MESSAGES over the lines is off by the messages that a
     receive reset clears.
 11. The long run, line coverage, the four-state Icarus run, the netlist
     smoke test and the protocol models run outside make ci, in
     `make release`. The four-state and netlist runs use one case each.
-12. nextpnr's conversion of a 36-bit block RAM puts the data halves the
-    opposite way round from Yosys's mapping, which every inferred 36-bit
-    memory of the design uses, so one of the two orders is wrong on
-    silicon. Simulation cannot tell, and no vendor document or board was
+12. The order of the two 18-bit halves of a 36-bit block RAM read is not
+    settled. Yosys maps bits 17:0 of the read to DOA and nextpnr's PDPW16KD
+    conversion to DOB, while both place the write halves on DIA and DIB
+    alike, so the difference is not invisible. All 96 block RAMs of the
+    design (line buffers, directory, record banks, victim buffer, valid map
+    and delta queue) follow Yosys's order. If nextpnr's order is the
+    silicon's, the image fails on a board: the netlist run of basic in that
+    order (`GATE_BRAM_READ=exchanged`) fails with 534 mismatches, and
+    partition 0 counts 7 HITS and 138 MISSES against 169 and 6.
+    doc/transmit_host.rst (Block RAM read order) gives the board test that
+    decides it at bring-up and the rules that `scripts/check_bram.py`
+    enforces in every synthesis. No vendor model, document or board was
     available to decide it.
 13. A message that first reaches a line's output in the cycle of a gap
     confirmation is judged against the new expected number, as if it had
@@ -201,5 +219,18 @@ built or a known weakness.
     level by reset_access, arbiter_meet, held_reset and book_race. The
     bound that book_race puts on the epoch of a read holds only while the
     directory does not stall, which the case checks.
-15. The second release (crossed-book and locked-book flags, per-series age)
-    is not built.
+15. The second release (crossed-book and locked-book flags, per-series
+    age) is specified and reviewed (doc/specification.rst, doc/interface.rst,
+    design review rows R1 to R18) and is not part of this release.
+16. Review of the first-touch refill path left two weaknesses (design
+    review rows L6 and L10). The `cmd_wait` term that holds a write-back's
+    last word cannot take effect with a 32-word write data FIFO, so no test
+    can show that it works. A miss that waits for the miss request
+    register now counts in `STALL_CYCLES` even while the decision also
+    waits for the level cache, and no unit testbench checks that counter;
+    the top-level cases check it as zero under sparse traffic and as a
+    lower bound in victim_full. The registered miss handshake keeps the
+    read list's full term a cycle after a read leaves the list, which
+    delays no miss because the list is full only when all eight miss
+    entries wait on SRAM reads, and the reset still reaches `miss_ready`
+    through one LUT.

@@ -340,11 +340,10 @@ and ``make model`` at the commit named in the README.
        crossing table of the clock and reset plan gains the row with the
        RTL. ``scripts/report_pnr.py`` bounds the path as part of the
        ``clk_tx`` to ``clk_core`` pair.
-     - none: the crossing is listed in the clock and reset plan and bounded
-       as part of the ``clk_tx`` to ``clk_core`` pair by
-       ``scripts/report_pnr.py``, but no place-and-route run has been
-       recorded since the RTL was merged. The last four-seed record is of
-       commit 219eee2, before it.
+     - the release run at 558a4f5 (runs/15-release-2.0.md), whose
+       ``clk_tx`` to ``clk_core`` paths are at most 3.43 ns against their
+       8.00 ns bound on the clean seeds, the synchronizer's included
+       (passed)
    * - R4
      - A synchronizer and change detector cleared by the core reset hold
        bit 12 at zero. When the core leaves reset with bit 12 set, half of

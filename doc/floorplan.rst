@@ -263,12 +263,45 @@ and 122. These differences are larger than a quarter:
   the cache units, and the counters are in each unit's register slave and
   counted with their units.
 
+Release 2.0
+~~~~~~~~~~~
+
+The same script on seed 3 of the release 2.0 run (``make release`` at
+commit 558a4f5, runs/15-release-2.0.md) gives the table below, with each
+unit's growth against the table above. The growth includes the changes of
+release 1.1 (the first-touch refill path, the registered refill and miss
+handshake, the kept operation copies and the book block's two-step read)
+as well as the flags and age.
+
+=============================================== ====== ================ ====== ================ ========== ================
+Unit                                            LUTs   Growth           FFs    Growth           Block RAMs Growth
+=============================================== ====== ================ ====== ================ ========== ================
+RGMII receive MAC and UDP filter                6,671  +18 (0.3 %)      7,932  0                8          0
+A/B line arbiter and gap detector               2,583  +2 (0.1 %)       1,586  0                0          0
+Message decoder                                 605    0                862    0                0          0
+Series directory and set allocator              392    -14 (3.4 %)      298    0                4          0
+Level cache and book update                     11,024 +451 (4.3 %)     8,485  +585 (7.4 %)     64         0
+Spill and refill engine with SRAM controller    7,693  +61 (0.8 %)      7,093  +324 (4.8 %)     10         0
+Delta builder and RGMII transmit MAC            3,277  -8 (0.2 %)       3,615  +36 (1.0 %)      12         +2 (20 %)
+Host bridge, register bus, timestamps, counters 2,484  +225 (10.0 %)    1,846  +332 (21.9 %)    0          0
+Clocks, resets and constant drivers             83     -1               89     0                0          0
+Total                                           34,812 +734 (2.2 %)     31,806 +1,277 (4.2 %)   98         +2
+=============================================== ====== ================ ====== ================ ========== ================
+
+The host row grows by a tenth in LUTs and by a fifth in flip-flops because
+it counts the register decode of ``kob_partition``, where the book block's
+read now selects its answer in two registered steps (release 1.1). Each
+partition keeps four 32-bit candidate words and the word of the other book
+registers, 160 flip-flops, and the two partitions account for 320 of the
+332. The delta builder's block RAMs grow by a fifth, because the 185-bit
+delta needs a sixth block per queue (below). No other unit grows by a
+tenth.
+
 Growth for the flags and age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No routed netlist with the crossed and locked flags, the age and the update
-clock exists yet, so their growth is given in synthesis cell counts, not
-placement. Each unit is synthesized alone by ``scripts/unit_cells.sh OUT``
+The change of the second release alone is given in synthesis cell counts,
+without the changes of release 1.1. Each unit is synthesized alone by ``scripts/unit_cells.sh OUT``
 (Yosys ``synth_ecp5 -nowidelut``, then ``stat``), at commit ad248e8 before
 the change and at commit b833568 after it. Counts are for one instance. LUTs
 are the LUT equivalent of ``scripts/report_synth.py``: LUT4, two per CCU2C

@@ -95,4 +95,6 @@ release:
 clean:
 	rm -rf build/*
 
-ci: lint test synth pack mutants
+# the CI stages side by side, the longest first
+ci:
+	$(MAKE) -j5 test-top test-units mutants synth test-pins test-model lint pack

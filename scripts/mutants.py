@@ -172,8 +172,9 @@ def run(ids):
             failures += 1
             continue
         try:
+            # a planted fault is caught by its first failing step, so the checks stop there
             check = subprocess.run(row["check"], shell=True, cwd=root, capture_output=True, text=True,
-                                   timeout=TIME_LIMIT)
+                                   timeout=TIME_LIMIT, env=dict(os.environ, STOP="1"))
             caught = check.returncode != 0
             detail = (check.stdout + check.stderr).strip().split("\n")[-1][:120]
         except subprocess.TimeoutExpired:

@@ -1,5 +1,5 @@
 #!/bin/sh
-# every unit testbench, two at a time
+# every unit testbench, four at a time
 set -u
 out=build/units
 mkdir -p $out
@@ -13,7 +13,7 @@ for script in $scripts; do
     else
         echo "echo missing $script > $out/$name.log; echo 127 > $out/$name.rc"
     fi
-done | xargs -P 2 -I{} sh -c '{}'
+done | xargs -P 4 -I{} sh -c '{}'
 
 passed=0
 failed=0

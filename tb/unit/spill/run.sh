@@ -1,4 +1,5 @@
 #!/bin/sh
+# STOP=1 ends at the first failure.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -24,6 +25,10 @@ step() {
         failed=$((failed + 1))
         echo "FAIL $name"
         tail -n 25 "$out/$name.txt"
+        if [ "${STOP:-0}" = 1 ]; then
+            echo "$passed passed, $failed failed, stopped at the first failure"
+            exit 1
+        fi
     fi
 }
 

@@ -95,6 +95,5 @@ release:
 clean:
 	rm -rf build/*
 
-# the CI stages side by side, the longest first
-ci:
-	$(MAKE) -j5 test-top test-units mutants synth test-pins test-model lint pack
+# longest first, for make -j
+ci: test-top test-units mutants synth test-pins test-model lint pack

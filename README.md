@@ -34,9 +34,9 @@ link to a folder outside the checkout (for example under /var/cache).
 
 The test command, run by `.ci/run` on a clean clone:
 
-    make ci
+    make -j5 ci
 
-It lints the whole design, runs the reference model's unit tests, the pin,
+With `-j5` its stages run side by side. It lints the whole design, runs the reference model's unit tests, the pin,
 floorplan and place-and-route report checks, every unit testbench and the
 top-level testbench on the CI cases against the model, synthesizes the
 whole design (checking that every reset copy survives), packs it for the
@@ -58,66 +58,75 @@ Flow stages are redone when the content of their inputs changes.
 
 ## Status
 
-Release 1.1. The place-and-route figures below come from `make pnr-seeds`
-at commit f432450 (runs/13-release-1.1.md), and the simulation figures from
-runs at that commit, unless another commit or run is named. Commits after
-it change documents only. `make release` from a clean clone was last run
-for release 1.0 (runs/09-release-1.0.md); it comes again with the second
-release.
+Release 2.0 adds crossed-book and locked-book flags and a per-series age to
+every delta. The figures below come from its release run, `make release`
+from a fresh clone at commit 558a4f5 into an empty build folder
+(runs/15-release-2.0.md), unless another commit or run is named. Later
+commits change documents only.
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
-| 1 Gb/s per partition, nothing dropped, bursts with one miss in two | long run of 27,520 us of full frames on all four lines with bursts at 0.500 misses per message and warm stretches at 0.31 to 0.35: all 202,770 deltas match the model, every FIFO overflow counter and LOST read zero and no stall cycles at all 12 segment boundaries, the warm-up included, victim buffer high water 3 and 4, forward lag 187 ns worst | make long at 219eee2, whose RTL differs from f432450 only in the book update's bid copy and the book block's read select |
-| first touches after a core reset at full rate | first_touch: a core reset, then 4,140 first updates per partition in 90 full frames on all four lines, the cache filling and every later miss evicting a dirty victim: every delta and book read matches, every overflow counter and LOST zero, every message forwarded within 512 ns, every delta within 1,850 ns by the service measure. Consecutive first-touch misses are taken at 14.66 cycles with no victim and 16.00 with a dirty victim, against 22.4 per message | make ci at f432450 (CI case); tb/unit/spill/run.sh at b822f53 |
-| worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty, 968 of them refilled from the victim buffer on each partition; high water 2, no stall cycles, no overflow, forward lag 187 ns worst | make ci at f432450 (CI case) |
-| a hit at an idle port within 1.5 us, a miss within one refill more | 1,191 ns worst in the latency case; 1,482 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure | make ci at f432450 (CI cases) |
-| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet and held_reset pass; gap status at the pins 1,270 ns after confirmation | make ci at f432450 (CI cases) |
-| every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test; reset_access, arbiter_meet, held_reset and book_race at the top level, three in the arbiter's unit testbench (known issue 14) | make ci at f432450 |
-| every clock met, hold too, on the committed seed and one of three others, all four reported | met: seeds 3, 4 and 1 meet every clock with no hold violation listed and every crossing inside its bound. Seed 3: clk_core 98.47 MHz (87.5), clk_sram 195.08 (150), clk_tx 163.40 (125), receive clocks 148.28 to 154.06 (125), usb_clk 110.35 (60). Seeds 4 and 1: clk_core 96.85 and 100.05. Seed 5 did not route (6,460 wires overused at iteration 98, diverging). | make pnr-seeds at f432450 |
-| every port on its pin and I/O standard; the bitstream packs | pin check passes; every routed seed's bitstream packs | make ci and make pnr-seeds at f432450 |
-| every clock crossing listed, synchronized and bounded in the routed delays | every crossing of seeds 3, 4 and 1 inside its bound; nearest its bound clk_core to clk_sram, 4.62 ns of 6.67 on seed 3, 5.40 on seed 4 and 5.16 on seed 1 | make pnr-seeds at f432450 |
+| 1 Gb/s per partition, nothing dropped, bursts with one miss in two | long run of 27,520 us of full frames on all four lines with bursts at 0.500 misses per message and warm stretches at 0.31 to 0.35: all 202,770 deltas match the model, flags and ages included, every FIFO overflow counter and LOST read zero and no stall cycles at all 12 segment boundaries, the warm-up included, victim buffer high water 3 and 4, forward lag 187 ns worst | release run, make long |
+| first touches after a core reset at full rate | first_touch: a core reset, then 4,140 first updates per partition in 90 full frames on all four lines, the cache filling and every later miss evicting a dirty victim: every delta and book read matches, every overflow counter and LOST zero, forward lag 206 ns worst, every delta within 1,277 ns by the service measure. Consecutive first-touch misses are taken at 14.66 cycles with no victim and 16.00 with a dirty victim, against 22.4 per message | make ci at 558a4f5 (CI case, and tb/unit/spill/run.sh) |
+| worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty, 968 of them refilled from the victim buffer on each partition; no overflow, forward lag 187 ns worst | make ci at 558a4f5 (CI case) |
+| a hit at an idle port within 1.5 us, a miss within one refill more | 1,207 ns worst in the latency and first_touch cases; 1,493 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure | make ci at 558a4f5 (CI cases) |
+| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet, held_reset and snapshot_gap pass; gap status at the pins at most 1,064 ns after confirmation (arbiter_meet) | make ci at 558a4f5 (CI cases) |
+| crossed-book and locked-book flags and a per-series age in every delta | the checker compares every field of every delta with the reference model, the flags exactly and the age against its bound at the ports, in every case; book_flags, age_spill, age_wrap and age_saturate pass, and the cache unit testbenches check every flag and age (57 of 57 runs) | make ci at 558a4f5 |
+| every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test; reset_access, arbiter_meet, held_reset and book_race at the top level, three in the arbiter's unit testbench (known issue 14) | make ci at 558a4f5 |
+| every clock met, hold too, on the committed seed and one of three others, all four reported | met: seeds 3, 5 and 1 meet every clock with no hold violation listed and every crossing inside its bound. Seed 3: clk_core 93.74 MHz (87.5), clk_sram 180.21 (150), clk_tx 143.55 (125), receive clocks 154.82 to 163.45 (125), usb_clk 107.86 (60). Seeds 5 and 1: clk_core 91.36 and 92.93. Seed 4 did not route within the hour (580 wires overused after 215 iterations, diverging) | release run, make pnr-seeds |
+| every port on its pin and I/O standard; the bitstream packs | pin check passes, with every pin, I/O standard and clock of release 1.1; every routed seed's bitstream packs, and the drive and slew of all 196 outputs read back from seed 3's bitstream as configured | make ci at 558a4f5; release run and make pnr-figures on its seed 3 |
+| every clock crossing listed, synchronized and bounded in the routed delays | every crossing of seeds 3, 5 and 1 inside its bound; nearest its bound clk_core to feed_rxc[3], 5.94 ns of 8.00 on seed 5 and 5.95 on seed 1, and clk_core to usb_clk, 7.47 ns of 11.43 on seed 3 | release run |
 | each external interface has a timing budget, assumed figures marked | doc/io_timing.rst; RGMII transmit margin 0.15 ns on assumed figures | |
-| the testbench covers 90 % of the RTL's lines | 96.0 % (2,174 of 2,264 lines) | make coverage at f432450 |
-| the smoke test passes on the synthesized netlist | basic passes on the netlist | make gate at f432450 |
-| a short four-state run shows no unknown control output after reset | resets passes under Icarus | make icarus at f432450 |
-| protocol models | both models pass in five configurations, the longest in 68 s | make model at 98e1c2a, whose models equal those of f432450 |
-| CI lints, tests against the model, synthesizes and packs, near twenty minutes | make ci passes from a fresh clone with an empty HOME and a bare PATH in 15 min 49 s: the tool check, lint, 151 model tests, checker self-test 39 of 39, 162 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 12 testbench self-tests and 20 of 21 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at commit f432450 |
-| the 51,000-LUT image | 25,608 LUT4, 2,704 CCU2C, 346 distributed RAM, 31,474 FF, 96 EBR, 2 PLL in synthesis (32,400 LUT equivalent) | make synth at f432450 |
-| second release: crossed and locked flags, per-series age | specified and reviewed (doc/specification.rst, design review rows R1 to R18); not part of this release | |
+| the testbench covers 90 % of the RTL's lines | 96.1 % (2,212 of 2,302 lines) | release run, make coverage |
+| the smoke test passes on the synthesized netlist | basic passes on the netlist | release run, make gate |
+| a short four-state run shows no unknown control output after reset | resets passes under Icarus | release run, make icarus |
+| protocol models | both models pass in five configurations, the longest in 93 s | release run, make model |
+| CI lints, tests against the model, synthesizes and packs, near twenty minutes | {{CI}} | .ci/run at commit 558a4f5 |
+| the 51,000-LUT image | 25,884 LUT4, 2,796 CCU2C, 346 distributed RAM, 31,827 FF, 98 EBR, 2 PLL in synthesis (32,860 LUT equivalent); growth per unit against release 1.0 in doc/floorplan.rst | release run, make synth |
 
 Out-of-context timing, heap placer (`scripts/ooc.sh`):
 
 | Unit | Clock | Target | Achieved | Commit |
 |---|---|---|---|---|
-| cache_unit | clk_core | 117 MHz | seeds 1 to 3: 156.0, 148.6, 148.9 MHz | 4c7063a |
+| cache_unit | clk_core | 117 MHz | seeds 1 to 3: 151.5, 148.5, 149.6 MHz | 558a4f5 |
 | rx_line | rx_clk, clk_core | 167, 117 MHz | 185.9, 168.0 MHz | 21a3922 |
 | arbiter | clk_core | 117 MHz | 161.1 MHz (seeds 1 to 3: 171.2, 165.8, 157.7) | 75df82a |
 | spill_unit | clk_sram | 200 MHz | seeds 1 to 3: 242.9, 243.6, 254.5 MHz | 022908e |
 | spill_unit | clk_core | 117 MHz | seeds 1 to 3: 127.6, 136.0, 135.5 MHz | 022908e |
-| tx_port | clk_tx | 167 MHz | seeds 1 to 5: 205.0, 205.0, 194.0, 202.2, 216.0 MHz | 3182387 |
-| tx_port | clk_core | 117 MHz | seeds 1 to 5: 142.1, 155.3, 158.2, 153.6, 160.5 MHz | 3182387 |
+| tx_port | clk_tx | 167 MHz | seeds 1 to 3: 200.8, 212.5, 200.9 MHz | b833568 |
+| tx_port | clk_core | 117 MHz | seeds 1 to 3: 149.9, 158.9, 158.8 MHz | b833568 |
 | host_unit | clk_host, clk_core | 80, 117 MHz | 148.7, 288.9 MHz | 21a3922 |
+
+The cache unit and the transmit port are those of the second release (the
+transmit port at b833568 equals that of 558a4f5). The other rows are of
+earlier commits and were not timed again: the second release does not
+change those units, but the spill unit, the receive line, the arbiter and
+the host unit have changed in small ways since their rows were run.
 
 ## Known issues
 
 Each entry is a missed target, a failing or waived test, a part not yet
 built or a known weakness.
 
-1. Seed 5 does not route at release 1.1: at iteration 98 of router2 it
-   had 6,460 wires overused and 4,683 arcs failing timing, and the overuse
-   was growing (runs/13-release-1.1.md). The aim of all four seeds routed
-   is missed after three attempts (runs/11, runs/12, runs/13); the best
-   figure is run 12, where all four seeds routed and three met every
-   clock. The level cache's record loop, packed at a two-column pitch
-   around its fixed block RAMs, held most of the routing overuse at
-   release 1.0 (runs/10-congestion-cause.md). With the blocks spread over
-   16 of 24 sites of each row, every seed routed (runs/11), and with the
-   refill register, the miss handshake, the operation copies and the book
-   read select registered (runs/12, runs/13) clk_core has 10.7 to 14.3 %
-   of margin on the clean seeds. router2 meets clk_core only with
-   timing-driven ripup (runs/07-timing-driven-ripup.md), and on a
-   placement whose arcs keep failing timing the ripup holds the congested
-   wires and the overuse grows.
+1. Seed 4 does not route in the release 2.0 run: it was stopped at the hour
+   after 215 router2 iterations with 580 wires overused, having reached 116
+   at iteration 65 (runs/15-release-2.0.md). The aim of every seed clean is
+   missed after three attempts with the flags and age (run 14a, run 14b and
+   the release run); the best figure is run 14b, where every seed routed
+   and met every clock but three failed the placement check on cells whose
+   loads lie in other regions, which the release run leaves free. On the
+   clean seeds of the release clk_core has 4.4 to 7.1 % of margin, against
+   10.7 to 14.3 % at release 1.1, and seed 5 falls short of the 5 % that
+   release 1.1 aimed at. Their worst paths run into a counter
+   enable of the cache unit, through the victim buffer's staging word
+   select and from a line's `line_up` into the arbiter. At release 1.1
+   seed 5 did not route (runs/13-release-1.1.md). The level cache's record
+   loop, packed at a two-column pitch around its fixed block RAMs, held
+   most of the routing overuse at release 1.0 (runs/10-congestion-cause.md).
+   router2 meets clk_core only with timing-driven ripup
+   (runs/07-timing-driven-ripup.md), and on a placement whose arcs keep
+   failing timing the ripup holds the congested wires and the overuse
+   grows. Where seed 4's overuse lies was not mapped.
 2. The heap placer never legalizes a cell that it solves further outside
    its region than half the region's size, and then spins until the
    one-hour limit of `scripts/pnr.sh`. It did so for the arbiter's
@@ -125,20 +134,24 @@ built or a known weakness.
    buffers in the arbiter box, so those stay in the line boxes. Its
    per-cell attempt limit also overflows an int on this image, so the flow
    lifts it. A box for the cache unit around its block RAMs left router2
-   unconverged and was withdrawn, and the cache unit stays in the
-   partition's default region, with only its block RAMs on fixed sites.
+   unconverged and was withdrawn. Since release 2.0 the level cache alone
+   is boxed over its block RAM rows, and the rest of the cache unit stays
+   in the partition's default region.
 3. The placement check allows cells up to 8 tiles outside their regions,
    because nextpnr's refinement moves displaced cells without checking
    their region. The register request copies lie in their units' regions,
    after the refinement displaced some by 10 tiles, and the request's own
    decode, which feeds copies in several boxes, is left free, after the
-   annealer displaced it by 11 tiles (runs/11-spread-cache-sites.md).
+   annealer displaced it by 11 tiles (runs/11-spread-cache-sites.md). So
+   are the 106 logic cells whose loads all lie in other regions, which the
+   annealer left up to 14 tiles outside their boxes
+   (runs/14-flags-age-closure.md).
 4. nextpnr models no delay on the ECP5 global clock network, so its hold
    check, which lists no violation, leaves out clock skew, and it reports
    no hold slack. From its detailed net timing, `scripts/hold_slack.py`
-   finds at least 0.45 ns of hold slack between tiles on seeds 3 and 4 of
-   runs/13, which covers an assumed 0.45 ns clock skew. Seed 1 has
-   0.408 ns on clk_core and does not cover it. No data sheet skew figure
+   finds at least 0.466 ns of hold slack between tiles on seeds 3 and 1 of
+   the release run, which covers an assumed 0.45 ns clock skew. Seed 5 has
+   0.327 ns on one clk_tx path and does not cover it. No data sheet skew figure
    was available, and neither the clock tree's delay nor a fast corner can
    be checked with the installed tools (doc/clock_reset.rst). The static
    placer never resolves block RAM overlap on this design, so the flow
@@ -149,19 +162,19 @@ built or a known weakness.
    shown at the top level by victim_full, with the SRAM domain held in
    reset during a run of dirty misses (VB_HIGH_WATER reads 32 and
    STALL_CYCLES at least 744, nothing lost).
-6. The gap status delta reached the pins 1,270 ns after confirmation in the
-   gap case (commit ff0d2ee), more than the plan's estimate of about
-   1.1 us. The checker
-   holds it to a 2 us design budget; the requirement allows 10 us. A
-   consumer that waits for the frame check sequence of a 64-delta frame can
-   see the status up to 17.3 us after confirmation.
+6. The gap status delta reaches the pins at most 1,064 ns after
+   confirmation in the CI cases (arbiter_meet at 558a4f5), 895 ns in the
+   gap case. The checker holds it to a 2 us design budget, and the
+   requirement allows 10 us. A consumer that waits for the frame check
+   sequence of a 64-delta frame can see the status up to 17.3 us after
+   confirmation.
 7. I/O timing rests on assumed device and data-sheet figures (marked in
    doc/io_timing.rst). The RGMII transmit margin is 0.15 ns. Every 1.8 V
    output carries the default LVCMOS18 drive (no drive bits, taken as
    8 mA), not the 8 mA or 4 mA of the pin file, because nextpnr sets DRIVE
    only on 3.3 V pins and the Trellis database has no LVCMOS18 drive
    pattern. Slew rates are carried as asked (`scripts/io_config.py`, read
-   back from the bitstream of seed 3). Only the SRAM read budget depends on
+   back from the bitstream of seed 3 of the release run). Only the SRAM read budget depends on
    the default drive; it holds for a clock-to-output change of -0.90 to
    +0.97 ns. The idle feed transmit pins, MDC, MDIO and the PHY resets
    drive harder than the 4 mA planned. The USB data output enable stays in
@@ -170,7 +183,7 @@ built or a known weakness.
    65,536 confirmed gaps.
 9. Runs of first-touch misses are taken at 14.66 core cycles per miss with
    no victim and 16.00 with a dirty victim, against 22.4 cycles per
-   message at full rate (`tb/unit/spill/run.sh` at commit b822f53), and
+   message at full rate (`tb/unit/spill/run.sh` in make ci at 558a4f5), and
    first_touch passes in CI: 4,140 first updates per partition in full
    frames after a core reset, every delta matched, every overflow counter
    and LOST zero, every message forwarded within 512 ns and every delta
@@ -192,11 +205,11 @@ built or a known weakness.
 12. The order of the two 18-bit halves of a 36-bit block RAM read is not
     settled. Yosys maps bits 17:0 of the read to DOA and nextpnr's PDPW16KD
     conversion to DOB, while both place the write halves on DIA and DIB
-    alike, so the difference is not invisible. All 96 block RAMs of the
+    alike, so the difference is not invisible. All 98 block RAMs of the
     design (line buffers, directory, record banks, victim buffer, valid map
     and delta queue) follow Yosys's order. If nextpnr's order is the
     silicon's, the image fails on a board: the netlist run of basic in that
-    order (`GATE_BRAM_READ=exchanged`) fails with 534 mismatches, and
+    order (`GATE_BRAM_READ=exchanged`, commit 271a1a4) fails with 534 mismatches, and
     partition 0 counts 7 HITS and 138 MISSES against 169 and 6.
     doc/transmit_host.rst (Block RAM read order) gives the board test that
     decides it at bring-up and the rules that `scripts/check_bram.py`
@@ -219,9 +232,13 @@ built or a known weakness.
     level by reset_access, arbiter_meet, held_reset and book_race. The
     bound that book_race puts on the epoch of a read holds only while the
     directory does not stall, which the case checks.
-15. The second release (crossed-book and locked-book flags, per-series
-    age) is specified and reviewed (doc/specification.rst, doc/interface.rst,
-    design review rows R1 to R18) and is not part of this release.
+15. The age saturates at 65,535 units of 2^12 ticks (32.768 us). `U`
+    itself stops at its 30-bit limit 9.77 hours after a core reset, and a
+    partition running longer sends age 65,535 on every delta until its
+    next core reset, which makes every book stale until its snapshot
+    (design review R6). `U` at its limit is checked only in the cache unit
+    testbench, which starts it there through a simulation parameter,
+    because no top-level run can reach it.
 16. Review of the first-touch refill path left two weaknesses (design
     review rows L6 and L10). The `cmd_wait` term that holds a write-back's
     last word cannot take effect with a 32-word write data FIFO, so no test
@@ -234,3 +251,12 @@ built or a known weakness.
     delays no miss because the list is full only when all eight miss
     entries wait on SRAM reads, and the reset still reaches `miss_ready`
     through one LUT.
+17. Parts of the second release have no test that reaches them (design
+    review): a second board reset or a loss of PLL A lock, after which the
+    time base restarts from zero (R7); a write at the pads across a core
+    reset (R13); a core reset during a book read, and a `BOOK_CLOCK` read
+    after a core reset (R15). The flags are compared from the write-back
+    register in the cycle after the commit. That register is also loaded
+    by a refill, so the flags are right only because no refill is loaded
+    in a commit cycle, the rule that the write-back itself depends on, and
+    no assertion checks it.

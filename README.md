@@ -62,7 +62,9 @@ Release 2.0 adds crossed-book and locked-book flags and a per-series age to
 every delta. The figures below come from its release run, `make release`
 from a fresh clone at commit 558a4f5 into an empty build folder
 (runs/15-release-2.0.md), unless another commit or run is named. Later
-commits change documents only.
+commits change documents and the CI flow only: `make -j5 ci` runs its
+stages side by side, the unit testbenches run four at a time, and a planted
+fault's check stops at its first failing step.
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
@@ -81,7 +83,7 @@ commits change documents only.
 | the smoke test passes on the synthesized netlist | basic passes on the netlist | release run, make gate |
 | a short four-state run shows no unknown control output after reset | resets passes under Icarus | release run, make icarus |
 | protocol models | both models pass in five configurations, the longest in 93 s | release run, make model |
-| CI lints, tests against the model, synthesizes and packs, near twenty minutes | {{CI}} | .ci/run at commit 558a4f5 |
+| CI lints, tests against the model, synthesizes and packs, near twenty minutes | make -j5 ci passes from a fresh clone with an empty HOME and a bare PATH in 5 min 16 s with its stages side by side: the tool check, lint, 163 model tests, checker self-test 48 of 48, 165 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 12 testbench self-tests and 24 of 25 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught. Run one stage after another at 558a4f5 it took 29 min 04 s | .ci/run at commits 00b5e4a and 558a4f5 |
 | the 51,000-LUT image | 25,884 LUT4, 2,796 CCU2C, 346 distributed RAM, 31,827 FF, 98 EBR, 2 PLL in synthesis (32,860 LUT equivalent); growth per unit against release 1.0 in doc/floorplan.rst | release run, make synth |
 
 Out-of-context timing, heap placer (`scripts/ooc.sh`):

@@ -22,6 +22,7 @@ The pins, I/O standards and clocks of constraints/ are those of release 1.1.
 | Murphi models (`make model`) | 4 min 59 s | passed, five configurations |
 | whole run | 1 h 02 min 42 s | passed, nothing failed |
 | `make ci` from a fresh clone at the same commit, beside the run | 28 min 04 s | passed, 3 of 3 planted faults caught |
+| `make ci` from a fresh clone at the same commit, alone | 29 min 04 s | passed |
 
 ## Place and route
 
@@ -106,7 +107,12 @@ in 93 s.
 
 The release run does not run the CI cases. `make ci` from a fresh clone at
 558a4f5 passed beside it, in 28 min 04 s with the release run's place and
-route, long run and simulations on the same machine. The flags and ages of
+route, long run and simulations on the same machine, and again in
+29 min 04 s on its own, nine minutes of which went to the spill suite run
+to its end on the first planted fault. With the stages run side by side,
+the unit testbenches four at a time and each planted fault's check stopped
+at its first failing step (00b5e4a, CI flow only), `make -j5 ci` passed in
+5 min 16 s. The flags and ages of
 the CI cases, the first-touch and meeting cases, and the unit testbenches
 come from that run. The clock tree's skew and a fast corner cannot be
 checked with the installed tools (README, known issue 4).

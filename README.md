@@ -101,9 +101,10 @@ Out-of-context timing, heap placer (`scripts/ooc.sh`):
 
 The cache unit and the transmit port are those of the second release (the
 transmit port at b833568 equals that of 558a4f5). The other rows are of
-earlier commits and were not timed again: the second release does not
-change those units, but the spill unit, the receive line, the arbiter and
-the host unit have changed in small ways since their rows were run.
+earlier commits and were not timed again. The second release changes none
+of those units except the host unit's VERSION constant, but the spill unit,
+the receive line, the arbiter and the host unit have changed in small ways
+since their rows were run.
 
 ## Known issues
 

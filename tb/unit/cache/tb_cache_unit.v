@@ -791,6 +791,21 @@ module tb_cache_unit;
                 heads_ahead = heads_ahead + 1;
         end
 
+    // refill against write-back
+    // The level's write-back register takes a refill in place of the commit's record, and the
+    // flags are compared from it in the next cycle, so a refill must never load with a commit
+    // that writes back or builds a delta. A refill in the flag cycle is harmless and is counted.
+    integer fills_loaded = 0;
+    integer fills_in_flag_cycle = 0;
+    always @(posedge clk)
+        if (!rst && dut.level.fill_load) begin
+            fills_loaded = fills_loaded + 1;
+            if (dut.level.flag_cycle)
+                fills_in_flag_cycle = fills_in_flag_cycle + 1;
+            if (dut.level.commit && (dut.level.changed || dut.level.has_delta))
+                fail("refill loaded in a commit cycle");
+        end
+
     // final sweep: read every series back through the book port, then the counters
     task finish_checks;
         integer k;
@@ -930,6 +945,7 @@ module tb_cache_unit;
 
         $display("tb_cache_unit %0s seed %0d: %0d operations, %0d reads (%0d stale only under the live epoch), %0d deltas, %0d misses, %0d errors",
                  case_name, seed, ops_accepted, reads_done, reads_epoch_ahead, deltas_seen, misses_seen, errors);
+        $display("  %0d refills loaded, %0d in a flag cycle", fills_loaded, fills_in_flag_cycle);
         if (errors == 0)
             $display("PASS tb_cache_unit %0s", case_name);
         else

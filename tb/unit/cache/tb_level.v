@@ -150,6 +150,25 @@ module tb_level;
             end
         end
 
+    // refill against write-back
+    // A refill loads the write-back register in place of the commit's record, and the cache unit
+    // lets one in only while the level shows idle, so idle must be low in every commit that writes
+    // back or builds a delta. The testbench makes its own fills between slots.
+    integer fills_loaded = 0;
+    integer fills_in_flag_cycle = 0;
+    always @(posedge clk)
+        if (!rst && fill_load) begin
+            fills_loaded = fills_loaded + 1;
+            if (dut.flag_cycle)
+                fills_in_flag_cycle = fills_in_flag_cycle + 1;
+            if (commit && (changed || has_delta))
+                fail("refill loaded in a commit cycle");
+        end
+
+    always @(posedge clk)
+        if (!rst && idle && commit && (changed || has_delta))
+            fail("level idle in a commit cycle");
+
     // advances of U by edge of the slot, the start edge being 0
     reg [29:0] clock_before = 30'd1;
     integer    slot_edge = -1;
@@ -463,6 +482,7 @@ module tb_level;
 
         $display("tb_level: %0d operations, %0d deltas, %0d with the largest age, %0d crossed or locked, %0d jumps of U, %0d errors",
                  operations, deltas_seen, saturated, flagged, clock_jumps, errors);
+        $display("  %0d refills loaded, %0d in a flag cycle", fills_loaded, fills_in_flag_cycle);
         if (saturated == 0 || flagged == 0 || clock_jumps == 0)
             fail("age limit, flags or jumps of U never seen");
 

@@ -141,8 +141,11 @@ module EHXPLLL #(
         LOCK = 1'b0;
     end
 
+    // set by a testbench to take the lock away, after which the PLL relocks on 16 input edges
+    reg lock_lost = 1'b0;
+
     always @(posedge CLKI or posedge RST) begin
-        if (RST) begin
+        if (RST || lock_lost) begin
             edges = 0;
         end else begin
             if (last_edge > 0) begin
@@ -153,7 +156,7 @@ module EHXPLLL #(
             if (edges < 16)
                 edges = edges + 1;
         end
-        LOCK <= !RST && edges >= 16;
+        LOCK <= !RST && !lock_lost && edges >= 16;
     end
 
     function automatic real phase_delay(input integer div, input integer cphase, input integer fphase);

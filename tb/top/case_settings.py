@@ -50,6 +50,18 @@ def settings(case_dir, seed=None):
         if int(length) <= 0:
             raise ValueError('bad board reset %s' % [start, length])
         out.append('reset %d %d' % (int(start), int(length)))
+    losses = case.get('lock_losses', [])
+    if len(losses) > 4:
+        raise ValueError('at most four losses of PLL A lock')
+    for start, length in sorted(losses):
+        if int(length) <= 0 or int(start) <= 0:
+            raise ValueError('bad lock loss %s' % [start, length])
+        out.append('lock_loss %d %d' % (int(start), int(length)))
+    writes = case.get('checks', {}).get('sram_writes_in_core_reset')
+    if writes is not None:
+        if int(writes) <= 0:
+            raise ValueError('sram_writes_in_core_reset must be positive')
+        out.append('reset_writes %d' % int(writes))
     return '\n'.join(out) + '\n'
 
 

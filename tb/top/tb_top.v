@@ -15,6 +15,7 @@ module tb_top;
     localparam real DRAIN_LIMIT = 2000000000.0;
     localparam integer MAX_RESETS = 16;
     localparam integer MAX_SKIPS = 4;
+    localparam integer MAX_LOSSES = 4;
 
     `include "text_scan.vh"
 
@@ -53,6 +54,10 @@ module tb_top;
     integer skip_count = 0;
     real    skip_at [0:MAX_SKIPS-1];
     integer skip_units [0:MAX_SKIPS-1];
+    integer loss_count = 0;
+    real    loss_start [0:MAX_LOSSES-1];
+    real    loss_length [0:MAX_LOSSES-1];
+    integer core_reset_writes_wanted = 0;
 
     initial begin
         if (!$value$plusargs("settings=%s", settings_path))
@@ -100,6 +105,22 @@ module tb_top;
                         skip_units[skip_count] = number_more[31:0];
                         skip_count = skip_count + 1;
                     end
+                end else if (key == "lock_loss") begin
+                    scan_real(value, ok);
+                    scan_real(value_more, ok_more);
+                    if (ok == 0 || ok_more == 0 || value_more <= 0.0 || loss_count >= MAX_LOSSES) begin
+                        fail("bad lock_loss entry in the settings file");
+                    end else begin
+                        loss_start[loss_count] = value * 1000.0;
+                        loss_length[loss_count] = value_more * 1000.0;
+                        loss_count = loss_count + 1;
+                    end
+                end else if (key == "reset_writes") begin
+                    scan_decimal(number, ok);
+                    if (ok == 0 || number <= 0)
+                        fail("bad reset_writes entry in the settings file");
+                    else
+                        core_reset_writes_wanted = number[31:0];
                 end else if (key == "reset") begin
                     scan_real(value, ok);
                     scan_real(value_more, ok_more);
@@ -260,14 +281,50 @@ module tb_top;
     always @(negedge btn_rst_n)
         armed = 1'b0;
 
+    // losses of PLL A lock
+    // The behavioural PLL drops LOCK and relocks on 16 reference edges after the loss ends. Its
+    // outputs keep running meanwhile, so only the lock and the resets that follow from it are tested.
+    reg  lock_held = 1'b0;
+    real lock_release = -1.0e12;
+    integer loss;
+
+`ifndef GATE_LEVEL
+    initial begin
+        wait (settings_read);
+        for (loss = 0; loss < loss_count; loss = loss + 1) begin
+            if (loss_start[loss] > $realtime)
+                #(loss_start[loss] - $realtime);
+            dut.clocks.pll_a.lock_lost = 1'b1;
+            lock_held = 1'b1;
+            $display("%0t tb_top: PLL A lock lost", $time);
+            #(loss_length[loss]);
+            dut.clocks.pll_a.lock_lost = 1'b0;
+            wait (dut.pll_b_lock === 1'b1);
+            lock_held = 1'b0;
+            lock_release = $realtime;
+            $display("%0t tb_top: both PLLs locked again", $time);
+        end
+    end
+`else
+    initial begin
+        wait (settings_read);
+        if (loss_count > 0)
+            fail("lock_loss needs the RTL, the netlist has no behavioural PLL to reach");
+    end
+`endif
+
     // reset windows, inside which a consumer frame may be cut short
     reg cut_window = 1'b1;
 
     always begin
         #(8000.0);
         cut_window = btn_rst_n !== 1'b1 || $realtime < board_release + CUT_MARGIN
+                     || lock_held || $realtime < lock_release + CUT_MARGIN
                      || bridge.cut_held || $realtime < bridge.cut_release_time + CUT_MARGIN;
     end
+
+    always @(posedge lock_held)
+        cut_window = 1'b1;
 
     always @(posedge bridge.cut_held)
         cut_window = 1'b1;
@@ -437,6 +494,35 @@ module tb_top;
         end
 `endif
 
+    // refill against write-back in each level cache
+    // The write-back register takes a refill in place of the commit's record and the flags are
+    // compared from it a cycle later, so a refill must never load with a commit that writes back
+    // or builds a delta.
+`ifndef GATE_LEVEL
+    always @(posedge dut.clk_core) begin
+        if (dut.partition0.cache.level.fill_load === 1'b1 && dut.partition0.cache.level.commit === 1'b1
+                && (dut.partition0.cache.level.changed === 1'b1 || dut.partition0.cache.level.has_delta === 1'b1))
+            fail("partition 0 refill loaded in a commit cycle");
+        if (dut.partition1.cache.level.fill_load === 1'b1 && dut.partition1.cache.level.commit === 1'b1
+                && (dut.partition1.cache.level.changed === 1'b1 || dut.partition1.cache.level.has_delta === 1'b1))
+            fail("partition 1 refill loaded in a commit cycle");
+    end
+`endif
+
+    // SRAM writes at the pins while the core is in reset
+    integer core_reset_writes0 = 0;
+    integer core_reset_writes1 = 0;
+
+`ifndef GATE_LEVEL
+    always @(posedge sram0_far_clk)
+        if (dut.core_rst === 1'b1 && !sram0_far_cke_n && !sram0_far_ce_n && !sram0_far_adv_ld_n && !sram0_far_we_n)
+            core_reset_writes0 = core_reset_writes0 + 1;
+
+    always @(posedge sram1_far_clk)
+        if (dut.core_rst === 1'b1 && !sram1_far_cke_n && !sram1_far_ce_n && !sram1_far_adv_ld_n && !sram1_far_we_n)
+            core_reset_writes1 = core_reset_writes1 + 1;
+`endif
+
     // progress
     real progress_step = 0.0;
 
@@ -488,6 +574,11 @@ module tb_top;
                  sram0.reads, sram0.writes, sram1.reads, sram1.writes, sram0.unwritten_reads + sram1.unwritten_reads);
         $display("tb_top: bridge %0d of %0d commands answered, %0d abandoned, %0d stall cycles",
                  bridge.answered, bridge.command_count, bridge.unanswered, bridge.stall_cycles);
+        $display("tb_top: SRAM 0 %0d and SRAM 1 %0d writes at the pins with the core in reset",
+                 core_reset_writes0, core_reset_writes1);
+        if (core_reset_writes0 < core_reset_writes_wanted || core_reset_writes1 < core_reset_writes_wanted)
+            fail($sformatf("fewer SRAM writes at the pins with the core in reset than the %0d of the case",
+                           core_reset_writes_wanted));
         total = errors + line0.errors + line1.errors + line2.errors + line3.errors + port0.errors + port1.errors
                 + sram0.errors + sram1.errors + sram0_board.errors + sram1_board.errors + bridge.errors;
         $display("tb_top: simulated %0.1f us", $realtime / 1.0e6);

@@ -456,6 +456,28 @@ def fault_backlog(obs):
             obs.lines[index] = ' '.join(parts)
 
 
+def fault_book_clock_reset(obs):
+    add_to_read(obs, 'P0.BOOK_CLOCK', 2, -50)
+
+
+def set_read(obs, name, number, value):
+    """Replace the data of read number of a register, counted from the first."""
+    addr = rg.lookup(name)
+    found = [i for i, text in enumerate(obs.lines)
+             if text.split()[0] == 'read' and int(text.split()[1], 16) == addr]
+    parts = obs.lines[found[number]].split()
+    parts[3] = '%08x' % value
+    obs.lines[found[number]] = ' '.join(parts)
+
+
+def fault_spare_reset(obs):
+    set_read(obs, 'P1.BOOK_SPARE_LO', 2, 0)
+
+
+def fault_held_done(obs):
+    set_read(obs, 'P0.BOOK_STATUS', 1, 2)
+
+
 def fault_garbage(obs):
     obs.lines.insert(3, 'frame 0 12x4 0011')
 
@@ -499,6 +521,9 @@ FAULTS = [
     ('age_spill', fault_book_clock, 'BOOK_CLOCK three units high'),
     ('age_spill', fault_updated_lost, 'updated lost in a refill from the victim buffer'),
     ('age_saturate', fault_age_wrapped, 'age wrapped instead of saturated'),
+    ('book_reset', fault_book_clock_reset, 'BOOK_CLOCK changed by a core reset'),
+    ('book_reset', fault_spare_reset, 'spare register cleared by a core reset'),
+    ('book_reset', fault_held_done, 'book read held on its refill shown done'),
     ('basic', fault_garbage, 'unreadable line'),
 ]
 

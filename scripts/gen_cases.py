@@ -109,6 +109,8 @@ class Case:
         first_seq = first_seq or (rng.randrange(1, 1 << 24), rng.randrange(1, 1 << 24))
         self.feeds = [Feed(rng, p, first_seq[p]) for p in (0, 1)]
         self.books_to_read = {0: [], 1: []}
+        self.board_resets = [en.POWER_ON]
+        self.lock_losses = []
 
     def byte_ns(self, partition, line):
         return en.BYTE_NS / (1 + self.ppm[(partition, line)] * 1e-6)
@@ -233,9 +235,9 @@ class Case:
         duration = int(max(self.host_nominal, self.free()) + 20000)
         return en.Stimulus(lines={k: v for k, v in self.frames.items()}, host=list(self.host),
                            clock_stops=list(self.stops), duration_ns=duration, ppm=dict(self.ppm),
-                           clk_osc_ppm=self.osc, board_resets=[en.POWER_ON], checks=self.checks,
+                           clk_osc_ppm=self.osc, board_resets=list(self.board_resets), checks=self.checks,
                            description=self.description, generated_by=GENERATOR,
-                           time_base=getattr(self, 'time_base', {}))
+                           time_base=getattr(self, 'time_base', {}), lock_losses=list(self.lock_losses))
 
 
 def distinct_sets(rng, count, avoid=()):
@@ -1558,10 +1560,233 @@ def case_book_race():
     return case
 
 
+def book_registers(case, time, partition, words=range(16)):
+    for name in ('BOOK_STATUS', 'BOOK_SERIES', 'BOOK_SPARE_LO', 'BOOK_SPARE_HI', 'BOOK_CLOCK'):
+        case.read(time, case.reg(partition, 'book', name))
+    for word in words:
+        case.read(time, rg.address(partition, 'book', 'BOOK_WORD[%d]' % word))
+
+
+def case_book_reset():
+    case = Case('book_reset', 'A book read held on the SRAM refill of its series, with the SRAM domain in reset, '
+                'until a core reset drops it: BOOK_STATUS busy and the buffer with the last copy during the '
+                'read, then after the reset BOOK_STATUS and BOOK_SERIES clear while the spare, word and '
+                'BOOK_CLOCK registers keep the last copy, and a new read after the reset.', 31)
+    case.first_reads(13000)
+    rng = case.rng
+    plans = {}
+    for partition, skew in ((0, 140.0), (1, -160.0)):
+        feed = case.feeds[partition]
+        group, other = rng.sample(range(256), 2)
+        tags = rng.sample(range(1, 256), 6)
+        held, *pushers = [(tag << 8) | group for tag in tags[:5]]
+        copied = (tags[5] << 8) | other
+        case.stream(partition, START_NS, feed.snapshot(copied, 3, 2), per_frame=7, skew=skew)
+
+        # four more series of the set evict the held series dirty, so that it is written to the SRAM
+        case.send(partition, START_NS + 4000, [feed.message(fm.NEW, held, 0, 0, 5000, 7),
+                                               feed.message(fm.NEW, held, 1, 0, 5010, 8)], skew)
+        for index, series in enumerate(pushers):
+            case.send(partition, START_NS + 8000 + 2000 * index, [feed.message(fm.NEW, series, 0, 0, 700 + index, 1)],
+                      skew)
+        plans[partition] = (held, copied)
+
+    # U taken 100 units ahead by a skip of the time base while all is idle, so that the copy's
+    # BOOK_CLOCK cannot be mistaken for a value of U after the core reset
+    skip_at = int(case.after_host(case.free()) + 10000)
+    case.time_base = {'skips': [[skip_at, 100]]}
+
+    # the copy that must survive
+    time = case.after_host(skip_at + 100 * SKIP_STEP_NS + 10000)
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, plans[partition][1], clock=True)
+
+    # reads held on the SRAM refill, and the buffer read while they wait
+    reset = rg.RESET_CONTROL
+    hold = case.after_host(time) + 5000
+    case.write(hold, reset, 1 << rg.RESET_SRAM)
+    start = case.after_host(hold)
+    for partition in (0, 1):
+        case.write(start, case.reg(partition, 'book', 'BOOK_SERIES'), plans[partition][0])
+    waiting = case.after_host(hold) + 3000
+    for partition in (0, 1):
+        book_registers(case, waiting, partition, words=range(4))
+
+    # the core reset drops both reads, and the first accesses after it
+    drop = case.after_host(waiting) + 2000
+    case.write(drop, reset, (1 << rg.RESET_CORE) | (1 << rg.RESET_SRAM))
+    case.write(drop + 4000, reset, 0)
+    after = case.after_host(drop + 4000) + 1500
+    for partition in (0, 1):
+        case.read(after, case.reg(partition, 'directory', 'UPDATE_CLOCK'))
+        book_registers(case, after, partition)
+
+    # a new read of each series after the reset, both empty and stale
+    time = case.after_host(after) + 8000
+    for partition in (0, 1):
+        for series in plans[partition]:
+            time = case.book_read(case.after_host(time), partition, series, words=range(4), clock=True)
+
+    # the first changes after the reset
+    time = case.after_host(time) + 5000
+    for partition, skew in ((0, 140.0), (1, -160.0)):
+        feed = case.feeds[partition]
+        held, copied = plans[partition]
+        case.send(partition, time, [feed.message(fm.NEW, held, 0, 0, 4000, 3),
+                                    feed.message(fm.NEW, copied, 1, 0, 9000, 4)], skew)
+        case.books_to_read[partition] = [held, copied]
+    case.checks = {'held_book_reads': [[p, plans[p][0]] for p in (0, 1)]}
+    case.final_reads()
+    return case
+
+
+def case_writeback_reset():
+    case = Case('writeback_reset', 'Write-backs held in the victim buffer by an SRAM reset, released and met at '
+                'once by a core reset, so that writes are at the SRAM pins while the core is in reset; every '
+                'series written before then refills as an empty record.', 32)
+    case.first_reads(13000)
+    rng = case.rng
+    count = 24
+    plans = {}
+    for partition, skew in ((0, 120.0), (1, -180.0)):
+        feed = case.feeds[partition]
+        sets = rng.sample(range(256), count)
+        tags = rng.sample(range(256), 5)
+        victims = [(tags[0] << 8) | s for s in sets]
+        warm = [(t << 8) | s for t in tags[1:4] for s in sets]
+        fresh = [(tags[4] << 8) | s for s in sets]
+
+        # four dirty ways per set, the victims least recent and priced above any later level
+        messages = [feed.message(fm.NEW, s, 0, 0, 30000 + i, 1 + i) for i, s in enumerate(victims)]
+        messages += [feed.message(fm.NEW, s, 1, 0, 31000 + i, 2 + i % 40) for i, s in enumerate(warm)]
+        case.stream(partition, START_NS, messages, per_frame=4, skew=skew, spacing=1500)
+        plans[partition] = (victims, warm, fresh)
+
+    # the SRAM held while one miss in each set evicts a dirty victim
+    reset = rg.RESET_CONTROL
+    hold = case.after_host(case.free() + 10000)
+    case.write(hold, reset, 1 << rg.RESET_SRAM)
+    run_at = hold + en.HOST_COMMAND_NS + 2500
+    for partition, skew in ((0, 120.0), (1, -180.0)):
+        feed = case.feeds[partition]
+        fresh = plans[partition][2]
+        case.send(partition, run_at, [feed.message(fm.NEW, s, 0, 0, 32000 + i, 3) for i, s in enumerate(fresh)],
+                  skew)
+    read_at = case.after_host(case.free() + 6000)
+    limits = []
+    for partition in (0, 1):
+        case.read(read_at, case.reg(partition, 'spill', 'VB_HIGH_WATER'))
+        limits.append({'name': 'P%d.SPILL.VB_HIGH_WATER' % partition, 'time_ns': int(read_at), 'min': count,
+                       'max': count})
+
+    # The release starts the write-backs, about 16 SRAM cycles each, and the core reset follows
+    # 1 us later, inside the drain of 24 of them.
+    release = case.after_host(read_at) + 1000
+    case.write(release, reset, 0)
+    case.write(release + 1000, reset, 1 << rg.RESET_CORE)
+    case.write(release + 5000, reset, 0)
+    case.read(release + 5000, case.reg(0, 'directory', 'UPDATE_CLOCK'))
+    case.read(release + 5000, case.reg(1, 'directory', 'UPDATE_CLOCK'))
+
+    # every series back at a lower price, which a record that survived would put below level 0
+    time = case.after_host(release + 5000) + 12000
+    for partition, skew in ((0, 120.0), (1, -180.0)):
+        feed = case.feeds[partition]
+        victims, warm, fresh = plans[partition]
+        messages = [feed.message(fm.NEW, s, 0, 0, 100 + i, 5) for i, s in enumerate(victims)]
+        messages += [feed.message(fm.NEW, s, 0, 0, 200 + i, 6) for i, s in enumerate(fresh)]
+        messages += [feed.message(fm.NEW, s, 1, 0, 40000 + i, 7) for i, s in enumerate(warm[:count])]
+        case.stream(partition, time, messages, per_frame=8, skew=skew, spacing=1000)
+        case.books_to_read[partition] = [victims[0], fresh[0]]
+    case.checks = {'read_limits': limits, 'sram_writes_in_core_reset': 1}
+    case.final_reads()
+    return case
+
+
+def restart_traffic(case, series, start, end):
+    """Updates of all but the first series of each partition, which the book reads take."""
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        time = max(start, case.free(partition))
+        while time < end:
+            messages = [feed.update(case.rng.choice(series[partition][1:]), quiet=0)
+                        for _ in range(case.rng.randint(2, 5))]
+            time = case.send(partition, time, messages, 150.0 - 300 * partition) + case.rng.uniform(1500, 3000)
+
+
+def restart_case(case, stop, length, lost):
+    """Traffic up to a second board reset or a loss of PLL A lock, and the first accesses after it."""
+    case.first_reads(13000)
+    case.write(13000, rg.SCRATCH, 0x0DDBA11)
+    series = {}
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        series[partition] = distinct_sets(case.rng, 4)
+        snapshots = []
+        for s in series[partition]:
+            snapshots += feed.snapshot(s, 2, 2)
+        case.stream(partition, START_NS, snapshots, per_frame=8, skew=150.0 - 300 * partition, spacing=400)
+    restart_traffic(case, series, START_NS + 10000, stop - 500)
+    clock_reads(case, START_NS + 30000)
+    time = case.after_host(START_NS + 32000)
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, series[partition][0], words=range(2), clock=True)
+    if case.host_late + 2000 > stop:
+        raise SystemExit('%s: host commands run into the reset' % case.name)
+
+    # during the reset or the loss
+    if lost:
+        during = stop + 1500
+        for addr in (rg.HOST_STATUS, rg.SCRATCH, case.reg(0, 'directory', 'UPDATE_CLOCK')):
+            case.read(during, addr)
+        for partition in (0, 1):
+            feed = case.feeds[partition]
+            case.send(partition, stop + 1000, [feed.update(series[partition][1], quiet=0)], 150.0 - 300 * partition)
+
+    # The engine is up 10 us after the release, then U counts from 1 and every series starts again.
+    ready = stop + length + 12000
+    clock_reads(case, ready)
+    for addr in (rg.HOST_STATUS, rg.SCRATCH, rg.RESET_CONTROL):
+        case.read(ready, addr)
+    for partition in (0, 1):
+        feed = case.feeds[partition]
+        messages = []
+        for s in series[partition]:
+            messages += feed.snapshot(s, 2, 2)
+        case.stream(partition, ready + 2000, messages, per_frame=8, skew=150.0 - 300 * partition, spacing=400)
+    restart_traffic(case, series, ready + 8000, ready + 40000)
+    clock_reads(case, ready + 30000)
+    time = case.after_host(ready + 45000)
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, series[partition][0], words=range(2), clock=True)
+    case.books_to_read = {p: series[p][:2] for p in (0, 1)}
+    case.final_reads()
+    return case
+
+
+def case_board_reset():
+    case = Case('board_reset', 'A second board reset in mid-traffic, after which the time base starts again from '
+                'zero, U from 1 and the first delta of every series carries 65,535, with UPDATE_CLOCK and '
+                'BOOK_CLOCK read on either side.', 33)
+    stop = 110000
+    case.board_resets = [en.POWER_ON, (stop, 2000)]
+    return restart_case(case, stop, 2000, lost=False)
+
+
+def case_lock_loss():
+    case = Case('lock_loss', 'A loss of PLL A lock for 6 us in mid-traffic, which holds the transmit, SRAM and '
+                'core domains in reset but not the receive and host domains, after which the time base starts '
+                'again from zero, U from 1 and the first delta of every series carries 65,535.', 34)
+    stop = 110000
+    case.lock_losses = [(stop, 6000)]
+    return restart_case(case, stop, 6000, lost=True)
+
+
 CASES = [case_basic, case_cache_thrash, case_errors, case_gap, case_snapshot_gap, case_evict_touch, case_victim_full,
          case_dirty_run, case_dirty_overrun, case_idle_corrupt, case_heartbeat_wrap, case_latency, case_resets,
          case_clock_loss, case_book_reads, case_reset_access, case_arbiter_meet, case_held_reset, case_book_race,
-         case_book_flags, case_age_spill, case_age_wrap, case_age_saturate]
+         case_book_flags, case_age_spill, case_age_wrap, case_age_saturate, case_book_reset, case_writeback_reset,
+         case_board_reset, case_lock_loss]
 
 
 class CacheShadow:
@@ -2074,6 +2299,19 @@ def verify(case, result):
             problems.append('clock reads %s' % sorted(kinds))
         if any(i.get('optional') for p in (0, 1) for i in result.delta_info[p]):
             problems.append('a delta is left open by a reset window')
+    if case.name == 'book_reset':
+        for partition in (0, 1):
+            held = [r for r in result.facts[partition]['book_reads'] if r.get('held') is not None]
+            busy = [e for e in result.host if e['name'] == 'P%d.BOOK.BOOK_STATUS' % partition and e['expected'] == 1]
+            if len(held) != 1 or not busy:
+                problems.append('P%d has %d held reads and %d busy reads' % (partition, len(held), len(busy)))
+    if case.name in ('board_reset', 'lock_loss'):
+        restart = max(case.board_resets[-1][0], max([s for s, _ in case.lock_losses] + [0]))
+        for partition in (0, 1):
+            firsts = [i for d, i in zip(result.deltas[partition], result.delta_info[partition])
+                      if i['kind'] == 'data' and d['age'] == bk.AGE_LIMIT and i['forward_ns'] > restart]
+            if not firsts:
+                problems.append('P%d has no first delta after the restart' % partition)
     if problems:
         raise SystemExit('%s: %s' % (case.name, '; '.join(problems)))
 

@@ -14,6 +14,8 @@ RESENT_FIELDS = FIELDS + ('age',)
 UNIT = bk.AGE_UNIT_TICKS
 # time base ticks allowed around a slot for the departure error and the synchronizer lag of U
 SLOT_MARGIN_TICKS = 8
+# the fitted offset of a stretch is known to within the departure tolerance and its spread
+RESTART_SLACK_TICKS = 10
 # spare field bits that the model predicts, all but updated
 SPARE_PREDICTED = (1 << 34) - 1
 
@@ -140,6 +142,26 @@ class Clock:
         return middle + signed(value - middle)
 
 
+def check_restarts(timeline, clock, report):
+    """The time base starts again from zero after every board reset but the first and every lock loss.
+
+    It is held at zero until the reset synchronizer releases it, a few clk_tx cycles after the
+    button or, after a lock loss, after PLL A has relocked, so the stretch's offset must put zero
+    at the release or up to RELOCK_NS after it.
+    """
+    restarts = [('board reset', finish) for _, finish in timeline.board[1:]]
+    restarts += [('lock loss', finish) for _, finish in timeline.losses]
+    for kind, release in restarts:
+        near = clock.ticks(release)
+        if near is None:
+            report.error('time base after the %s ending at %d ns: no departure fixes it' % (kind, release))
+            continue
+        low = -int(en.RELOCK_NS * clock.tick_per_ns) - RESTART_SLACK_TICKS
+        if near[0] < low or near[1] > RESTART_SLACK_TICKS:
+            report.error('time base after the %s ending at %d ns reads %d to %d there, not zero up to %d ticks '
+                         'before' % (kind, release, near[0], near[1], -low))
+
+
 def units(ticks):
     return ticks // UNIT
 
@@ -173,10 +195,11 @@ def check(case_dir, observed_path, expected=None, result=None):
     core_windows = [tuple(w) for w in result.windows]
     tx_windows = core_windows + timeline.windows('tx')
     skips = {int(at): int(count) * UNIT for at, count in stimulus.time_base.get('skips', [])}
-    segment_starts = sorted([s for s, _ in timeline.board] + list(skips))
+    segment_starts = sorted([s for s, _ in timeline.board] + [s for s, _ in timeline.losses] + list(skips))
     observed_release = {index: record['time'] for index, record in enumerate(host)}
     clock = Clock(tick_per_ns, segment_starts, skips)
     clock.fit(departures(frames, tx_byte_ns), checks.get('departure_tolerance_ticks', 4))
+    check_restarts(timeline, clock, report)
 
     ports = {}
     for partition in (0, 1):
@@ -352,7 +375,7 @@ def check_port(partition, frames, result, timeline, checks, report, tx_byte_ns, 
                 error('status delta %d: %s is %d, expected %d' % (index, key, got[key], want))
         trigger = extra['trigger_ns']
         limit = status_limit
-        if extra.get('cause') == 'board':
+        if extra.get('cause') in ('board', 'lock'):
             continue
         if extra.get('cause') == 'host':
             limit = reset_limit
@@ -1086,7 +1109,11 @@ def check_clock_reads(result, matched, ports, report, clock):
             write = records.get(rule['copy'])
             span = slot(write['time'], record['time']) if write is not None else None
             time = write['time'] if write is not None else record['time']
-            clocks[(partition, rule['copy'])] = (data, span)
+            # the register changes only at a copy, so every read of one copy returns one value
+            if (partition, rule['copy']) in clocks and clocks[(partition, rule['copy'])][0] != data:
+                report.error('%s: read %d, an earlier read of the same copy gave %d'
+                             % (where, data, clocks[(partition, rule['copy'])][0]))
+            clocks.setdefault((partition, rule['copy']), (data, span))
         else:
             spares.append((entry, record, rule, partition, where))
             continue

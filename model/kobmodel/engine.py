@@ -55,6 +55,9 @@ HALF = 1 << 31
 
 LINES = ('a', 'b')
 DOMAINS = ('rx0a', 'rx0b', 'rx1a', 'rx1b', 'core', 'sram', 'tx')
+LOCK_DOMAINS = ('core', 'sram', 'tx')
+# both PLLs relock on 16 reference edges (640 ns and 128 ns), then the reset synchronizers release
+RELOCK_NS = 1000.0
 
 
 @dataclass
@@ -85,6 +88,7 @@ class Stimulus:
     description: str = ''
     generated_by: str = ''
     time_base: dict = field(default_factory=dict)
+    lock_losses: list = field(default_factory=list)
 
 
 def ahead(number, expected):
@@ -157,7 +161,8 @@ def load_case(path):
                     ppm=ppm, clk_osc_ppm=float(case.get('ppm', {}).get('clk_osc', 0.0)),
                     board_resets=resets or [POWER_ON], checks=case.get('checks', {}),
                     description=case.get('description', ''),
-                    generated_by=case.get('generated_by', ''), time_base=case.get('time_base', {}))
+                    generated_by=case.get('generated_by', ''), time_base=case.get('time_base', {}),
+                    lock_losses=[tuple(int(value) for value in item) for item in case.get('lock_losses', [])])
 
 
 def save_case(stimulus, path):
@@ -171,6 +176,8 @@ def save_case(stimulus, path):
             'checks': stimulus.checks}
     if stimulus.time_base:
         case['time_base'] = stimulus.time_base
+    if stimulus.lock_losses:
+        case['lock_losses'] = [[int(s), int(n)] for s, n in stimulus.lock_losses]
     if stimulus.generated_by:
         case = dict(generated_by=stimulus.generated_by, **case)
     with open(os.path.join(path, 'case.json'), 'w') as handle:
@@ -298,6 +305,16 @@ class Timeline:
                 self.resets.append({'domain': domain, 'cause': 'board',
                                     'start': Interval(start, start, start),
                                     'end': Interval(start + length, start + length, late)})
+
+        # PLL A out of lock holds the domains that it clocks, and PLL B with it, until both relock
+        self.losses = []
+        for start, length in sorted(stimulus.lock_losses):
+            end = start + length
+            self.losses.append((start, end))
+            for domain in LOCK_DOMAINS:
+                late = end + RELOCK_NS + (STARTUP_NS if domain == 'core' else 0.0)
+                self.resets.append({'domain': domain, 'cause': 'lock', 'start': Interval(start, start, start),
+                                    'end': Interval(end + RELOCK_NS / 2, end, late)})
 
         self.schedule()
 
@@ -1045,6 +1062,7 @@ def build(partition, run, copies, timeline, counters, result, windows):
     info = result.delta_info[partition]
     loose = result.loose[partition]
     racing = {series for p, series in timeline.stimulus.checks.get('book_race', []) if p == partition}
+    held = {series for p, series in timeline.stimulus.checks.get('held_book_reads', []) if p == partition}
     histories = {series: [] for series in racing}
     records = {}
     touched = set()
@@ -1097,6 +1115,8 @@ def build(partition, run, copies, timeline, counters, result, windows):
                     'record': None, 'stale': None, 'updated_seq': None}
             if series in racing:
                 read['race'] = True
+            elif series in held and timeline.in_reset(('sram',), time):
+                read['held'] = held_read(timeline, effect, warnings, partition, series)
             elif series not in uncertain and not window:
                 record = records.get(series) or bk.Record(series)
                 read['record'] = record.copy()
@@ -1188,6 +1208,7 @@ def build(partition, run, copies, timeline, counters, result, windows):
     facts = result.facts[partition]
     facts['book_reads'] = [{'series': r['series'], 'early': r['early'], 'late': r['late'],
                             'index': r['index'], 'stale': r['stale'], 'updated_seq': r['updated_seq'],
+                            'held': r.get('held'),
                             'spare': r['record'].spare() if r['record'] else None,
                             'words': r['record'].words() if r['record'] else None}
                            for r in book_reads]
@@ -1238,6 +1259,23 @@ def build(partition, run, copies, timeline, counters, result, windows):
         for gap in run.gaps:
             if low <= gap['time'] <= high:
                 warnings.append('P%d book read of series %d meets a gap' % (partition, read['series']))
+
+
+def held_read(timeline, effect, warnings, partition, series):
+    """The core reset that drops a book read whose refill waits on the SRAM domain held in reset.
+
+    The SRAM reset must be in force from before the read to after the core reset starts, so the
+    refill cannot complete, and no other core reset may come between. Returns the core reset's start.
+    """
+    core = [r for r in timeline.core_resets() if r['start'].late > effect.late]
+    sram = [r for r in timeline.domain_resets('sram') if r['start'].late < effect.early]
+    for reset in sorted(core, key=lambda r: r['start'].nominal)[:1]:
+        for hold in sram:
+            if hold['end'].early > reset['start'].late:
+                return reset['start'].late
+    warnings.append('P%d book read of series %d is not held on the SRAM reset up to a core reset'
+                    % (partition, series))
+    return None
 
 
 def touch(series, sets, add, key, time, uncertain):
@@ -1353,8 +1391,13 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
 
     def book_register(partition, name, offset, early, late, number):
         done = None
+        held = None
         for read in result.facts[partition]['book_reads']:
             if read['index'] > number:
+                continue
+            # a read held on its refill until a core reset drops it never makes a copy
+            if read.get('held') is not None:
+                held = read
                 continue
             if read['early'] <= late and read['late'] + BOOK_READ_NS > early:
                 return None
@@ -1364,6 +1407,11 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
                    and (done is None or r['end'].late >= done['early'])]
         if any(r['start'].early <= late and early <= r['end'].late + 1000.0 for r in cleared):
             return None
+        if held is not None and (done is None or held['index'] > done['index']):
+            if early < held['late'] or held['held'] - 1000.0 < late < held['held'] + 1000.0:
+                return None
+            if late < held['held'] and name == 'BOOK_STATUS':
+                return 1
         if name == 'BOOK_STATUS':
             if done is None or any(r['start'].early > done['late'] for r in cleared):
                 return 0
@@ -1406,7 +1454,7 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
                 domains = ('rx0a', 'rx0b', 'rx1a', 'rx1b', 'core', 'sram', 'tx', 'board')
                 if timeline.reset_near(domains, early, late):
                     return None, None, [0]
-                value = 3
+                value = 0 if any(start <= nominal < end for start, end in timeline.losses) else 3
                 for bit, domain in enumerate(domains):
                     if timeline.in_reset((domain,), nominal):
                         value |= 1 << (bit + 2)

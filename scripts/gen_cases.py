@@ -1737,7 +1737,7 @@ def restart_case(case, stop, length, lost):
     # during the reset or the loss
     if lost:
         during = stop + 1500
-        for addr in (rg.HOST_STATUS, rg.SCRATCH, case.reg(0, 'directory', 'UPDATE_CLOCK')):
+        for addr in (case.reg(0, 'directory', 'UPDATE_CLOCK'), rg.HOST_STATUS, rg.SCRATCH):
             case.read(during, addr)
         for partition in (0, 1):
             feed = case.feeds[partition]

@@ -404,9 +404,17 @@ and ``make model`` at the commit named in the README.
        receive and host domains. Both sources hold the core in reset, so
        ``U`` restarts with it and the rule at the ports counts from the
        status delta with reason core reset that follows.
-     - none. The checker takes the time base offset afresh after each
-       board reset, but every case has a single board reset at its start
-       and none loses PLL A lock.
+     - board_reset, with a second board reset in mid-traffic, and
+       lock_loss, with PLL A out of lock for 6 us in mid-traffic, each
+       with ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` read on either side and the
+       first delta of every series after it at 65,535. The checker takes a
+       new time base offset there and requires the time base, as the
+       departures give it, to start from zero at the release or within
+       1 us after it (passed at e69287c, at -8 to 2 and -84 to -74 ticks
+       at the release; stamps that run on through the restart fail
+       both). The testbench holds the behavioural
+       PLL out of lock, so the restart is tested with the PLL outputs
+       running.
    * - R8
      - Series X builds a delta at ``U`` = 40 and is evicted dirty. Touched
        at 45 while its copy waits in the victim buffer, it refills from
@@ -501,8 +509,12 @@ and ``make model`` at the commit named in the README.
      - resets and age_spill under the bound of R1, with the first delta of
        every series after each core reset at 65,535 (passed at d47c3b0),
        and ``tb_cache_unit`` core resets in mid traffic with ``tick`` at 7
-       and with the bit held high (passed at d47c3b0). No test places a
-       write at the pads across a core reset on purpose.
+       and with the bit held high (passed at d47c3b0). writeback_reset
+       releases 24 write-backs per partition held by an SRAM reset and
+       resets the core 1 us later, so that 4 writes reach each SRAM's pins
+       with the core in reset, and then changes every series at a worse
+       price, which must refill empty and carry 65,535 (passed at e69287c;
+       the testbench fails the case with fewer writes than it asks for).
    * - R14
      - A delete of bid level 0 moves bid level 1 up. With ask level 0 at
        100 and bid levels 101 and 100, the book after the delete is
@@ -531,9 +543,15 @@ and ``make model`` at the commit named in the README.
        ``tb_cache_unit``, where every book read's ``BOOK_CLOCK`` is at
        least its ``updated`` and both are bounded by the testbench's ``U``
        (passed at d47c3b0; a copy with ``updated[17:14]`` cleared fails
-       refill_age). book_reads does not read ``BOOK_CLOCK``, and no case
-       places a core reset during a read, so the registers kept across
-       that reset are not tested.
+       refill_age). book_reset holds a read on the SRAM refill of its
+       series, with the SRAM domain in reset, until a core reset drops it.
+       ``BOOK_STATUS`` reads 1 while it waits, and after the reset
+       ``BOOK_STATUS`` and ``BOOK_SERIES`` read zero while the spare, word
+       and ``BOOK_CLOCK`` registers read the last copy, whose
+       ``BOOK_CLOCK`` of 103 and 104 lies well above ``U`` after the
+       reset, and a new read of each series is empty with ``updated`` zero
+       (passed at e69287c; a ``BOOK_CLOCK`` or spare register changed by
+       the reset and a held read shown done fail it).
    * - R16
      - The delta grows from 167 to 185 bits, past the 180 of five 36-bit
        blocks. The change counted the builder's growth in logic cells alone

@@ -704,14 +704,19 @@ Book reads
        until the copy, when ``done`` rises in the same cycle as ``busy``
        falls. The spare and word registers hold the previous copy until
        then.
-     - book_reads and the book reads of every case (after the copy); none
-       during a copy
+     - book_reads and the book reads of every case (after the copy);
+       book_reset (``BOOK_STATUS`` 1 and the previous copy read while a read
+       waits on its refill, passed at e69287c); none in the cycle of the
+       copy
    * - a core reset during a book read
      - The read is dropped. ``BOOK_SERIES``, ``busy`` and ``done`` clear,
        and the spare and word registers keep the last copy.
      - ``tb_cache_unit`` random (reset in mid traffic, at the unit's
        ports); resets (the buffer read after a core reset that follows a
-       completed read); none for a reset during a read at the top level
+       completed read); book_reset (a read held on the SRAM refill of its
+       series until a core reset, then ``BOOK_STATUS``, ``BOOK_SERIES``,
+       the spare and word registers and ``BOOK_CLOCK`` read back, passed at
+       e69287c)
 
 Records, refills and write-backs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -756,7 +761,9 @@ Records, refills and write-backs
    * - a core reset with write-backs in flight
      - The backing table is abandoned. Every series refills as an empty,
        stale record, and a burst at the SRAM pins may stop after any word.
-     - resets; ``tb_spill_unit`` (core resets in mid-traffic)
+     - resets; ``tb_spill_unit`` (core resets in mid-traffic);
+       writeback_reset (writes at the SRAM pins with the core in reset,
+       every series refilled empty after it, passed at e69287c)
 
 Consumer port
 ~~~~~~~~~~~~~
@@ -864,7 +871,9 @@ Delta fields
        and ``BOOK_CLOCK`` with it.
      - age_spill (first changes of series written to the SRAM before four
        core resets carry 65,535), first_touch and resets (passed at
-       d47c3b0). ``BOOK_CLOCK`` is not read after a core reset.
+       d47c3b0), and book_reset (``BOOK_CLOCK`` of the last copy read back
+       after the reset, and the first deltas after it) and writeback_reset
+       (passed at e69287c)
    * - a confirmed gap between two deltas of one series
      - The age counts across the gap. The crossed and locked flags follow
        the book whether it is stale or not.
@@ -875,6 +884,16 @@ Delta fields
        changes. The time base and ``U`` run on through the reset.
      - resets and reset_access (every resent delta compared with its
        flags and age, passed at d47c3b0)
+   * - a board reset or a loss of PLL A lock in mid-traffic
+     - The time base is held at zero and counts again from the release,
+       once PLL A has relocked after a lock loss. ``U`` starts at 1 when the
+       core leaves reset and every series starts empty, so the first delta
+       of each carries 65,535. After a lock loss ``SCRATCH`` and
+       ``RESET_CONTROL`` keep their values, and ``STATUS`` shows both PLLs
+       unlocked with the core, SRAM and transmit domains in reset.
+     - board_reset and lock_loss (second board reset and a 6 us loss, time
+       base at zero at the release, ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` on
+       either side, passed at e69287c)
    * - ``U`` reaching 2^30 - 1
      - ``UPDATE_CLOCK`` stays at 2^30 - 1, and every series delta carries
        age 65,535 until the next core reset.

@@ -43,6 +43,8 @@ ppm               frequency offset of each receive clock (``p0a`` to ``p1b``)
 clock_stops       ``[line, start_ns, end_ns]``: the line's receive clock stops
                   for that interval. No frame is sent meanwhile.
 board_resets      ``[start_ns, length_ns]``: ``btn_rst_n`` low, the first at 0
+lock_losses       ``[start_ns, length_ns]``: PLL A out of lock, a testbench option
+                  of the Verification document
 time_base         ``start``: the value that the time base is loaded with as it
                   leaves the first board reset, and ``skips``: ``[at_ns,
                   units]``, the time base advanced by that many units of
@@ -145,6 +147,14 @@ the access. A core reset clears ``BOOK_STATUS`` and ``BOOK_SERIES`` and
 leaves the spare and word registers with the last copy. Those are not
 predicted before the first copy, or when a core reset may have cut the read
 that made the last one.
+
+A read of a series named by the ``held_book_reads`` option, written while
+the SRAM domain is held in reset, waits on the SRAM refill of its series.
+The model requires that hold to last until a core reset starts, which drops
+the read, so it makes no copy. Until that reset ``BOOK_STATUS`` must read 1
+and the spare, word and ``BOOK_CLOCK`` registers the previous copy, and
+after it every register but ``BOOK_STATUS`` and ``BOOK_SERIES`` keeps that
+copy.
 
 Counters
 ~~~~~~~~
@@ -270,11 +280,11 @@ unwrapped as below and divided by 4,096 and rounded down,
 A delta resent after a transmit reset must keep its age as well as its
 other fields.
 
-Each stretch between board resets and time base skips has its own offset
-from pin time to the time base, taken from the departures of both ports as
-below. A stamp is unwrapped to the value nearest to what that offset gives
-at the pins, and the offset of a stretch after a skip is taken nearest to
-the one before plus the skip. Values then count on without wrapping, so
+Each stretch between board resets, losses of PLL A lock and time base
+skips has its own offset from pin time to the time base, taken from the
+departures of both ports as below. A stamp is unwrapped to the value
+nearest to what that offset gives at the pins, and the offset of a stretch
+after a skip is taken nearest to the one before plus the skip. Values then count on without wrapping, so
 the rule holds across the wrap of the time base and across a skip. A delta
 in a stretch without an offset cannot be checked and is a mismatch.
 
@@ -304,19 +314,27 @@ Read                              Slot
 reset, and bits 1:0 of ``BOOK_SPARE_HI`` are compared exactly. Where the
 same copy has both reads, ``BOOK_CLOCK`` less ``updated`` must lie between
 the read's earliest slot less the delta's departure and its latest slot
-less the delta's arrival, in whole units. A rule whose time base offset or
-status delta is missing fails. The spare field of a racing book read is
-compared without ``updated``.
+less the delta's arrival, in whole units. Every ``BOOK_CLOCK`` read of one
+copy must return one value. A rule whose time base offset or status delta
+is missing fails. The spare field of a racing book read is compared
+without ``updated``.
 
 Time stamps and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The time base offset is unknown, so the checker takes it from the
-departures. Between board resets the departures minus the pin time of each
-delta's first byte must lie within a spread of 8 ticks (the Specification's
-4 ticks either way). The arrival stamp must then lie within 8 ticks after
-the last bit of the SFD of a copy of the message that was released within
-300 ns of the first copy. That copy is taken as the one forwarded.
+departures. Between board resets and losses of PLL A lock the departures
+minus the pin time of each delta's first byte must lie within a spread of 8
+ticks (the Specification's 4 ticks either way). The arrival stamp must
+then lie within 8 ticks after the last bit of the SFD of a copy of the
+message that was released within 300 ns of the first copy. That copy is
+taken as the one forwarded.
+
+After every board reset but the first and after every lock loss the time
+base starts again from zero, so the offset of the stretch that follows must
+give it a value of -135 to 10 ticks at the release (the end of the reset or
+of the loss). That allows 1 us for PLL A to lock again and the reset
+synchronizer to let go, and 10 ticks for the fit.
 
 Where ``latency_limit_ns`` is given, every delta of a message released after
 ``latency_after_ns`` must end at the pins within that limit of the last bit
@@ -466,6 +484,10 @@ segments                   ``[{name, kind, from_ns, to_ns}]``: stretches of the
                            traffic between reads, for ``scripts/segment_summary.py``
 book_race                  ``[[partition, series]]`` whose book reads are judged as
                            racing reads, as above
+held_book_reads            ``[[partition, series]]`` whose book read under an SRAM
+                           reset waits until a core reset drops it, as above
+sram_writes_in_core_reset  writes that each SRAM must see at its pins while the
+                           core is in reset, counted by the testbench
 ========================== ======================================================
 
 Names are written as ``P0.DIRECTORY.MISSES`` or ``P1.SPILL.VB_HIGH_WATER``.
@@ -578,6 +600,16 @@ age_wrap        the time base started 16,384 ticks below its wrap, with
 age_saturate    the time base skipped by 65,536 units between two deltas of a
                 series, which must carry the saturated age, with
                 ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` read on either side
+book_reset      a book read held on the SRAM refill of its series until a core
+                reset drops it, the buffer read while it waits and after the
+                reset, with ``BOOK_CLOCK``, and a new read after the reset
+writeback_reset write-backs held by an SRAM reset, released and met by a core
+                reset 1 us later, then every series changed at a worse price
+board_reset     a second board reset in mid-traffic, with ``UPDATE_CLOCK``,
+                ``BOOK_CLOCK`` and the first deltas after it
+lock_loss       PLL A out of lock for 6 us in mid-traffic, with host and
+                partition reads during the loss and the reads and first
+                deltas of board_reset after it
 =============== ================================================================
 
 cache_thrash runs for about 0.8 ms, because more than 1,024 misses at the
@@ -834,6 +866,74 @@ age_wrap      611      18       50     22            passed
 age_saturate  2,604    72       16     16            passed
 ============= ======== ======== ====== ============= ======
 
+Resets across reads, write-backs and the time base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset drops a book read in flight, but a read of a cached series
+copies within a few hundred nanoseconds, less than one host command takes.
+book_reset therefore makes the read wait. Each partition writes a series X
+and four more of its set, so that X is evicted dirty and written to the
+SRAM, and reads a snapshot series into the buffer with ``BOOK_CLOCK``. The
+time base is first skipped by 100 units while everything is idle, so that
+this copy's ``BOOK_CLOCK`` (103 and 104) cannot match ``U`` after the
+reset. The SRAM domain is then held in reset and X is read. Its refill
+needs the SRAM, so ``BOOK_STATUS`` must read 1 three microseconds later,
+with the buffer still holding the first copy. A core reset follows with
+the SRAM still held, and both are released together. After the release
+``BOOK_STATUS`` and ``BOOK_SERIES`` must read zero, and the spare, word and
+``BOOK_CLOCK`` registers the first copy, ``BOOK_CLOCK`` with the value read
+before. New reads of both series must then be empty and stale with
+``updated`` zero and a ``BOOK_CLOCK`` of the new period.
+
+writeback_reset first writes four series in each of 24 sets per partition,
+so that every way is dirty and the first series of each set is the least
+recent. With the SRAM domain held in reset, a fifth series in each set
+evicts it, and ``VB_HIGH_WATER`` must read exactly 24. The SRAM release then
+starts the write-backs, about 16 SRAM cycles each, and a core reset
+written 1 us later cuts them. The testbench counts the writes at each
+SRAM's pins while ``dut.core_rst`` is asserted, and the case asks for at
+least one. Every series is then changed on the side that it had at a worse
+price, so a record that survived the reset would put the new level at 1,
+and each delta must be an insert at level 0 with age 65,535.
+
+board_reset and lock_loss update three series of each partition until
+0.5 us before a second board reset of 2 us or a 6 us loss of PLL A lock,
+after ``UPDATE_CLOCK`` reads and a book read with ``BOOK_CLOCK`` of the
+fourth. In lock_loss one more update per partition arrives during the loss,
+and the host reads ``UPDATE_CLOCK``, ``STATUS`` and ``SCRATCH``, which must
+give status 1, both PLLs unlocked with the core, SRAM and transmit domains
+in reset, and the value written before. Once the engine is up, the host
+reads ``UPDATE_CLOCK``, ``STATUS``, ``SCRATCH`` and ``RESET_CONTROL``,
+every series takes a snapshot and updates, and ``UPDATE_CLOCK`` and the
+book read with ``BOOK_CLOCK`` are repeated. The time base check above found
+the time base at -8 to 2 ticks at the end of the board reset and at -84 to
+-74 ticks at the end of the loss, where PLL A locks again 640 ns later.
+
+The figures below come from ``scripts/run_top.sh ci`` at commit e69287c,
+which passed 40 entries with dirty_overrun its known miss in 4 min 49 s.
+Wall times are those of that run, with six cases side by side and
+``make test-units`` beside it. Reads checked are those of the update clock
+rules.
+
+=============== ======== ======== ====== ============= ======
+Case            Run (us) Wall (s) Deltas Reads checked Result
+=============== ======== ======== ====== ============= ======
+book_reset      749      29       34     22            passed
+writeback_reset 477      19       388    6             passed
+board_reset     523      21       448    12            passed
+lock_loss       527      22       448    12            passed
+=============== ======== ======== ====== ============= ======
+
+The four run at 24 to 26 us of simulated time per second, the rate of the
+other cases, so each adds about 4 s of wall time per 100 us.
+
+Each was seen failing on bad input. ``model/check_faults.py`` plants in
+book_reset a ``BOOK_CLOCK`` and a spare register changed by the core reset
+and a held read shown done. Stamps moved on after the restart as if the
+time base had run through it fail board_reset and lock_loss at the time
+base check, and writeback_reset fails when it asks for 5 writes, one more
+than each SRAM saw.
+
 Meetings left to unit testbenches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1001,7 +1101,9 @@ with one planted fault each: a wrong price, stale flag, crossed or locked
 flag, epoch, arrival or departure time, an age of 0 on the first delta after
 a core reset, an age three units high, an age of 65,535 after a refill from
 the victim buffer, a saturated age wrapped to 16 bits, ``UPDATE_CLOCK``
-counting the release of a core reset, ``BOOK_CLOCK`` three units high, a delta left out, swapped, added or repeated, a
+counting the release of a core reset, ``BOOK_CLOCK`` three units high, a
+``BOOK_CLOCK`` or spare register changed by a core reset, a held book read
+shown done, a delta left out, swapped, added or repeated, a
 broken FCS, IP checksum or MAC address, a skipped delta sequence number, a
 missing or late status delta, late frames, a wrong counter, status, book
 word or sum, a missing read, a coverage counter at zero, dirty-run deltas

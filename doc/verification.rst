@@ -58,6 +58,15 @@ from the behavioural ``EHXPLLL`` of ``tb/models/ecp5_sim.v``.
 release of ``btn_rst_n``, when ``led[0]`` must show both PLLs locked, and
 disarmed while the button is pressed.
 
+An entry of ``lock_losses`` sets ``lock_lost`` of the behavioural PLL A
+(``dut.clocks.pll_a``) for its length. The PLL drops ``LOCK`` at once and
+locks again 16 reference edges after the entry ends, and PLL B follows 16
+``clk_tx`` edges later. The PLL outputs keep running throughout, so a loss
+tests the lock and the resets that follow from it, not a clock that stops
+or drifts. The checks stay armed, and a consumer frame may be cut from the
+start of the loss until 2 us after both PLLs have locked again. The netlist
+run cannot reach the PLL's state, so a case with a lock loss fails there.
+
 Case settings file
 ~~~~~~~~~~~~~~~~~~
 
@@ -75,6 +84,9 @@ Line                                 Meaning
 ``line <name> <ppm> <ps>``           offset and phase of a receive clock
 ``stop <name> <start> <end>``        a clock stop, in ns
 ``reset <start> <length>``           a board reset, in ns
+``lock_loss <start> <length>``       a loss of PLL A lock, in ns, at most
+                                     four
+``reset_writes <n>``                 ``checks.sram_writes_in_core_reset``
 ``time_start <ticks>``               ``time_base.start``
 ``time_skip <ns> <units>``           an entry of ``time_base.skips``, at
                                      most four
@@ -234,6 +246,11 @@ waits for, or an unknown byte
 unreadable case files                      every model                    at the start
 consumer ports or bridge still busy 2 ms   ``tb_top``                     end of run
 after the case duration
+a refill loaded in a commit cycle that     ``tb_top``, each ``clk_core``  always
+writes back or builds a delta              edge, both partitions
+fewer writes at either SRAM's pins with    ``tb_top``                     end of run
+``dut.core_rst`` asserted than
+``reset_writes``
 ========================================== ============================== ===================
 
 Contention is judged from the FPGA's pad enables (``sramP_dq_oe`` and
@@ -241,6 +258,11 @@ Contention is judged from the FPGA's pad enables (``sramP_dq_oe`` and
 nets, so there the FPGA's drive on ``sramP_dq`` is read from the pins while
 the board is not driving them, and a drive that overlaps returning read
 data shows as a value other than the one the board sent.
+
+The refill check reads ``fill_load``, ``commit``, ``changed`` and
+``has_delta`` of each partition's ``cache_level`` by hierarchical
+reference, and the write count takes ``dut.core_rst`` against the SRAM
+controls at the SRAM pins. Both exist in the RTL runs only.
 
 Everything that needs the reference model is left to
 ``scripts/check_case.py``: frame contents and order, deltas with their

@@ -464,6 +464,17 @@ an operation not taken in the first cycle after the clear. At the end it
 reads every series back through the book port and compares the counters
 with its own counts.
 
+The flags are compared from the write-back register in the cycle after the
+commit, and a refill loads the same register, so ``tb_cache_unit`` fails a
+refill loaded in a commit that writes back or builds a delta. ``tb_level``
+makes its own refills between slots and fails instead when the level shows
+idle in such a commit, because the cache unit admits a refill on idle. Both
+report the refills loaded and those that land in the flag cycle, which the
+flags do not read. At commit e69287c the 56 runs of ``run.sh`` loaded 39,530
+refills, none in a commit and none in a flag cycle. A copy whose level shows
+idle in the commit cycle passes ``tb_cache_unit`` seed 2 with 195 refills in
+the flag cycle and fails ``tb_level``.
+
 Every run reports how many cycles a miss waited in its decision for the
 miss request register, how many of those waits ended by giving way to a
 replay, and how many head operations were decided ahead of a ready replay.
@@ -565,6 +576,8 @@ flags compared from the record as read          tb_level
 refill with ``updated[17:14]`` cleared          refill_age
 book copy with ``updated[17:14]`` cleared       refill_age
 replays taking ``U`` of the last head decision  refill_age
+refill admitted without waiting for level idle  random, default (refill check)
+level idle in the cycle after its decision      tb_level (idle check)
 =============================================== ================================
 
 Eight faults from ``delta offered at the commit`` on were run with the
@@ -573,7 +586,9 @@ named testbench alone under Icarus (``tb_level`` seed 1, and
 run at commit d47c3b0 with ``RTL_DIR`` pointing at the copy and ``STOP=1``
 under Icarus. The testbench before that commit passed the rising-change
 count, the book copy and the replay fault, and caught the refill fault only
-in the run near the limit of ``U``.
+in the run near the limit of ``U``. The last two were run the same way at
+commit e69287c, where the first fails at its first refill in a commit, before
+any other check.
 
 Two planted changes were not detected, and neither changes what the ports
 see. With the separate write-back register a decision may start the level

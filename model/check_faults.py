@@ -478,6 +478,26 @@ def fault_held_done(obs):
     set_read(obs, 'P0.BOOK_STATUS', 1, 2)
 
 
+def fault_no_restart(obs):
+    """Every stamp after a later board reset or a lock loss carried on from before it."""
+    stimulus = obs.stimulus
+    ends = sorted(start + length for start, length in stimulus.board_resets)[1:]
+    ends += [start + length for start, length in stimulus.lock_losses]
+    shift = int(ends[0] / en.BYTE_NS)
+    for index, partition, time, _ in list(obs.frames()):
+        if time < ends[0]:
+            continue
+
+        def change(raws):
+            for raw in raws:
+                for offset in (16, 20):
+                    stamp = int.from_bytes(raw[offset:offset + 4], 'big')
+                    if stamp or offset == 20:
+                        set_field(raw, offset, 4, (stamp + shift) & 0xFFFFFFFF)
+            return raws
+        obs.rebuild(index, change)
+
+
 def fault_garbage(obs):
     obs.lines.insert(3, 'frame 0 12x4 0011')
 
@@ -524,6 +544,8 @@ FAULTS = [
     ('book_reset', fault_book_clock_reset, 'BOOK_CLOCK changed by a core reset'),
     ('book_reset', fault_spare_reset, 'spare register cleared by a core reset'),
     ('book_reset', fault_held_done, 'book read held on its refill shown done'),
+    ('board_reset', fault_no_restart, 'time base run on through a second board reset'),
+    ('lock_loss', fault_no_restart, 'time base run on through a loss of PLL A lock'),
     ('basic', fault_garbage, 'unreadable line'),
 ]
 

@@ -1744,6 +1744,7 @@ def restart_case(case, stop, length, lost):
             case.send(partition, stop + 1000, [feed.update(series[partition][1], quiet=0)], 150.0 - 300 * partition)
 
     # The engine is up 10 us after the release, then U counts from 1 and every series starts again.
+    # The traffic waits for the end of the reset window, so that every delta after it is exact.
     ready = stop + length + 12000
     clock_reads(case, ready)
     for addr in (rg.HOST_STATUS, rg.SCRATCH, rg.RESET_CONTROL):
@@ -1753,8 +1754,8 @@ def restart_case(case, stop, length, lost):
         messages = []
         for s in series[partition]:
             messages += feed.snapshot(s, 2, 2)
-        case.stream(partition, ready + 2000, messages, per_frame=8, skew=150.0 - 300 * partition, spacing=400)
-    restart_traffic(case, series, ready + 8000, ready + 40000)
+        case.stream(partition, ready + 6000, messages, per_frame=8, skew=150.0 - 300 * partition, spacing=400)
+    restart_traffic(case, series, ready + 12000, ready + 40000)
     clock_reads(case, ready + 30000)
     time = case.after_host(ready + 45000)
     for partition in (0, 1):

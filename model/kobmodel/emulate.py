@@ -20,7 +20,8 @@ class TimeBase:
     """Unwrapped time base of the ideal design and its update clock U.
 
     The time base counts from the first board reset's end, or from the case's start value, and a
-    skip adds its units at once. U counts from each core reset's nominal release.
+    skip adds its units at once. It starts again from zero at the end of every later board reset
+    and, once PLL A has relocked, of every lock loss. U counts from each core reset's nominal release.
     """
 
     def __init__(self, stimulus, result, tick_per_ns):
@@ -30,10 +31,16 @@ class TimeBase:
         if 'start' in options:
             self.base = int(options['start']) - int(en.POWER_ON[1] * tick_per_ns)
         self.skips = sorted((int(at), int(count) * bk.AGE_UNIT_TICKS) for at, count in options.get('skips', []))
+        ends = sorted(start + length for start, length in stimulus.board_resets)
+        self.restarts = sorted(ends[1:] + [start + length + en.RELOCK_NS / 2
+                                           for start, length in stimulus.lock_losses])
         self.releases = sorted(r['end'][0] + RELEASE_NS for r in result.resets
                                if r['domain'] == 'core' and r['end'][0] != en.INFINITY)
 
     def ticks(self, time):
+        restart = max([r for r in self.restarts if r <= time], default=None)
+        if restart is not None:
+            return int((time - restart) * self.tick_per_ns) + sum(t for at, t in self.skips if restart <= at <= time)
         return self.base + int(time * self.tick_per_ns) + sum(t for at, t in self.skips if at <= time)
 
     def __call__(self, time):
@@ -63,7 +70,7 @@ def ages(partition, result, time_base):
     return out, slots
 
 
-def transmit(partition, result, time_base, byte_ns, resets=(), status_ns=STATUS_NS):
+def transmit(partition, result, time_base, byte_ns, resets=(), status_ns=STATUS_NS, dead=()):
     tick_per_ns = time_base.tick_per_ns
     data = []
     status = []
@@ -71,7 +78,7 @@ def transmit(partition, result, time_base, byte_ns, resets=(), status_ns=STATUS_
     for delta, info, age in zip(result.deltas[partition], result.delta_info[partition], delta_ages):
         if info['kind'] == 'status':
             status.append((info['trigger_ns'] + status_ns, delta, info))
-        else:
+        elif not (info['optional'] and any(a <= info['forward_ns'] + PIPELINE_NS <= b for a, b in dead)):
             data.append((info['forward_ns'] + PIPELINE_NS, dict(delta, age=age), info))
 
     frames = []
@@ -96,7 +103,7 @@ def transmit(partition, result, time_base, byte_ns, resets=(), status_ns=STATUS_
             if next_status < len(status) and status[next_status][0] <= when:
                 _, delta, info = status[next_status]
                 next_status += 1
-                if delta['reason'] == fm.REASON_CORE_RESET and info.get('cause') == 'host':
+                if delta['reason'] == fm.REASON_CORE_RESET and info.get('cause') in ('host', 'board', 'lock'):
                     dseq = 0
                 epoch = delta['epoch']
                 payload.append(fm.delta(fm.STATUS_SERIES, 0, fm.OP_STATUS, level=delta['reason'], stale=1,
@@ -237,9 +244,12 @@ def emulate(stimulus, result, status_ns=STATUS_NS):
     frames = {}
     resets = [(r['start'][0], r['end'][0]) for r in result.resets if r['domain'] == 'tx' and r['cause'] == 'host']
     time_base = TimeBase(stimulus, result, tick_per_ns)
+    # a delta left open by a later board reset or a lock loss is lost with the port
+    dead = [(start - en.RESET_BEFORE_NS, start + length + en.RELOCK_NS)
+            for start, length in sorted(stimulus.board_resets)[1:] + list(stimulus.lock_losses)]
     slots = {}
     for partition in (0, 1):
-        frames[partition] = transmit(partition, result, time_base, byte_ns, resets, status_ns)
+        frames[partition] = transmit(partition, result, time_base, byte_ns, resets, status_ns, dead)
         slots[partition] = ages(partition, result, time_base)[1]
         for start, frame in frames[partition]:
             out.append((start, 'frame %d %.0f %s' % (partition, start, frame.hex())))

@@ -410,7 +410,7 @@ and ``make model`` at the commit named in the README.
        first delta of every series after it at 65,535. The checker takes a
        new time base offset there and requires the time base, as the
        departures give it, to start from zero at the release or within
-       1 us after it (passed at e69287c, at -8 to 2 and -84 to -74 ticks
+       1 us after it (passed at 6706e71, at -8 to 2 and -84 to -74 ticks
        at the release; stamps that run on through the restart fail
        both). The testbench holds the behavioural
        PLL out of lock, so the restart is tested with the PLL outputs
@@ -513,7 +513,7 @@ and ``make model`` at the commit named in the README.
        releases 24 write-backs per partition held by an SRAM reset and
        resets the core 1 us later, so that 4 writes reach each SRAM's pins
        with the core in reset, and then changes every series at a worse
-       price, which must refill empty and carry 65,535 (passed at e69287c;
+       price, which must refill empty and carry 65,535 (passed at 6706e71;
        the testbench fails the case with fewer writes than it asks for).
    * - R14
      - A delete of bid level 0 moves bid level 1 up. With ask level 0 at
@@ -550,7 +550,7 @@ and ``make model`` at the commit named in the README.
        and ``BOOK_CLOCK`` registers read the last copy, whose
        ``BOOK_CLOCK`` of 103 and 104 lies well above ``U`` after the
        reset, and a new read of each series is empty with ``updated`` zero
-       (passed at e69287c; a ``BOOK_CLOCK`` or spare register changed by
+       (passed at 6706e71; a ``BOOK_CLOCK`` or spare register changed by
        the reset and a held read shown done fail it).
    * - R16
      - The delta grows from 167 to 185 bits, past the 180 of five 36-bit

@@ -706,7 +706,7 @@ Book reads
        then.
      - book_reads and the book reads of every case (after the copy);
        book_reset (``BOOK_STATUS`` 1 and the previous copy read while a read
-       waits on its refill, passed at e69287c); none in the cycle of the
+       waits on its refill, passed at 6706e71); none in the cycle of the
        copy
    * - a core reset during a book read
      - The read is dropped. ``BOOK_SERIES``, ``busy`` and ``done`` clear,
@@ -716,7 +716,7 @@ Book reads
        completed read); book_reset (a read held on the SRAM refill of its
        series until a core reset, then ``BOOK_STATUS``, ``BOOK_SERIES``,
        the spare and word registers and ``BOOK_CLOCK`` read back, passed at
-       e69287c)
+       6706e71)
 
 Records, refills and write-backs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,7 +763,7 @@ Records, refills and write-backs
        stale record, and a burst at the SRAM pins may stop after any word.
      - resets; ``tb_spill_unit`` (core resets in mid-traffic);
        writeback_reset (writes at the SRAM pins with the core in reset,
-       every series refilled empty after it, passed at e69287c)
+       every series refilled empty after it, passed at 6706e71)
 
 Consumer port
 ~~~~~~~~~~~~~
@@ -873,7 +873,7 @@ Delta fields
        core resets carry 65,535), first_touch and resets (passed at
        d47c3b0), and book_reset (``BOOK_CLOCK`` of the last copy read back
        after the reset, and the first deltas after it) and writeback_reset
-       (passed at e69287c)
+       (passed at 6706e71)
    * - a confirmed gap between two deltas of one series
      - The age counts across the gap. The crossed and locked flags follow
        the book whether it is stale or not.
@@ -893,7 +893,7 @@ Delta fields
        unlocked with the core, SRAM and transmit domains in reset.
      - board_reset and lock_loss (second board reset and a 6 us loss, time
        base at zero at the release, ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` on
-       either side, passed at e69287c)
+       either side, passed at 6706e71)
    * - ``U`` reaching 2^30 - 1
      - ``UPDATE_CLOCK`` stays at 2^30 - 1, and every series delta carries
        age 65,535 until the next core reset.

@@ -903,14 +903,16 @@ fourth. In lock_loss one more update per partition arrives during the loss,
 and the host reads ``UPDATE_CLOCK``, ``STATUS`` and ``SCRATCH``, which must
 give status 1, both PLLs unlocked with the core, SRAM and transmit domains
 in reset, and the value written before. Once the engine is up, the host
-reads ``UPDATE_CLOCK``, ``STATUS``, ``SCRATCH`` and ``RESET_CONTROL``,
-every series takes a snapshot and updates, and ``UPDATE_CLOCK`` and the
-book read with ``BOOK_CLOCK`` are repeated. The time base check above found
+reads ``UPDATE_CLOCK``, ``STATUS``, ``SCRATCH`` and ``RESET_CONTROL``.
+Every series then takes a snapshot and updates, from 18 us after the
+release, when the reset window has ended and every delta is compared
+exactly, and ``UPDATE_CLOCK`` and the book read with ``BOOK_CLOCK`` are
+repeated. The time base check above found
 the time base at -8 to 2 ticks at the end of the board reset and at -84 to
 -74 ticks at the end of the loss, where PLL A locks again 640 ns later.
 
-The figures below come from ``scripts/run_top.sh ci`` at commit e69287c,
-which passed 40 entries with dirty_overrun its known miss in 4 min 49 s.
+The figures below come from ``scripts/run_top.sh ci`` at commit 6706e71,
+which passed 40 entries with dirty_overrun its known miss in 4 min 17 s.
 Wall times are those of that run, with six cases side by side and
 ``make test-units`` beside it. Reads checked are those of the update clock
 rules.
@@ -918,21 +920,21 @@ rules.
 =============== ======== ======== ====== ============= ======
 Case            Run (us) Wall (s) Deltas Reads checked Result
 =============== ======== ======== ====== ============= ======
-book_reset      749      29       34     22            passed
-writeback_reset 477      19       388    6             passed
-board_reset     523      21       448    12            passed
-lock_loss       527      22       448    12            passed
+book_reset      749      24       34     22            passed
+writeback_reset 477      16       388    6             passed
+board_reset     523      18       436    18            passed
+lock_loss       527      18       438    18            passed
 =============== ======== ======== ====== ============= ======
 
-The four run at 24 to 26 us of simulated time per second, the rate of the
-other cases, so each adds about 4 s of wall time per 100 us.
+The four run at 28 to 31 us of simulated time per second, the rate of the
+other cases, so each takes about 3.5 s of wall time per 100 us.
 
 Each was seen failing on bad input. ``model/check_faults.py`` plants in
 book_reset a ``BOOK_CLOCK`` and a spare register changed by the core reset
-and a held read shown done. Stamps moved on after the restart as if the
-time base had run through it fail board_reset and lock_loss at the time
-base check, and writeback_reset fails when it asks for 5 writes, one more
-than each SRAM saw.
+and a held read shown done, and in board_reset and lock_loss stamps that
+run on through the restart, which fail the time base check.
+writeback_reset fails when it asks for 5 writes, one more than each SRAM
+saw.
 
 Meetings left to unit testbenches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1095,7 +1097,7 @@ and everything before it. The script fails when a read is missing or when
 the reads of one boundary may run past the next, and ``scripts/run_top.sh``
 then fails the case.
 
-``model/check_faults.py`` writes, for nine of the cases, the observed file of
+``model/check_faults.py`` writes, for twelve of the cases, the observed file of
 an ideal design (``kobmodel.emulate``), which must pass, and then copies
 with one planted fault each: a wrong price, stale flag, crossed or locked
 flag, epoch, arrival or departure time, an age of 0 on the first delta after
@@ -1103,7 +1105,8 @@ a core reset, an age three units high, an age of 65,535 after a refill from
 the victim buffer, a saturated age wrapped to 16 bits, ``UPDATE_CLOCK``
 counting the release of a core reset, ``BOOK_CLOCK`` three units high, a
 ``BOOK_CLOCK`` or spare register changed by a core reset, a held book read
-shown done, a delta left out, swapped, added or repeated, a
+shown done, a time base that runs on through a second board reset or a lock
+loss, a delta left out, swapped, added or repeated, a
 broken FCS, IP checksum or MAC address, a skipped delta sequence number, a
 missing or late status delta, late frames, a wrong counter, status, book
 word or sum, a missing read, a coverage counter at zero, dirty-run deltas

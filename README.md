@@ -62,9 +62,11 @@ Release 2.0 adds crossed-book and locked-book flags and a per-series age to
 every delta. The figures below come from its release run, `make release`
 from a fresh clone at commit 558a4f5 into an empty build folder
 (runs/15-release-2.0.md), unless another commit or run is named. Later
-commits change documents and the CI flow only: `make -j5 ci` runs its
-stages side by side, the unit testbenches run four at a time, and a planted
-fault's check stops at its first failing step.
+commits change no RTL, constraint or place-and-route script. They add
+documents, tests (book_reset, writeback_reset, board_reset and lock_loss,
+with the model and testbench options they need) and CI flow changes:
+`make -j5 ci` runs its stages side by side, the unit testbenches run four
+at a time, and a planted fault's check stops at its first failing step.
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
@@ -72,9 +74,9 @@ fault's check stops at its first failing step.
 | first touches after a core reset at full rate | first_touch: a core reset, then 4,140 first updates per partition in 90 full frames on all four lines, the cache filling and every later miss evicting a dirty victim: every delta and book read matches, every overflow counter and LOST zero, forward lag 206 ns worst, every delta within 1,277 ns by the service measure. Consecutive first-touch misses are taken at 14.66 cycles with no victim and 16.00 with a dirty victim, against 22.4 per message | make ci at 558a4f5 (CI case, and tb/unit/spill/run.sh) |
 | worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty, 968 of them refilled from the victim buffer on each partition; no overflow, forward lag 187 ns worst | make ci at 558a4f5 (CI case) |
 | a hit at an idle port within 1.5 us, a miss within one refill more | 1,207 ns worst in the latency and first_touch cases; 1,493 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure | make ci at 558a4f5 (CI cases) |
-| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet, held_reset and snapshot_gap pass; gap status at the pins at most 1,064 ns after confirmation (arbiter_meet) | make ci at 558a4f5 (CI cases) |
+| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet, held_reset, snapshot_gap, board_reset and lock_loss pass; gap status at the pins at most 1,064 ns after confirmation (arbiter_meet) | make ci at 558a4f5 (CI cases), board_reset and lock_loss at b1f006f |
 | crossed-book and locked-book flags and a per-series age in every delta | the checker compares every field of every delta with the reference model, the flags exactly and the age against its bound at the ports, in every case; book_flags, age_spill, age_wrap and age_saturate pass, and the cache unit testbenches check every flag and age (57 of 57 runs) | make ci at 558a4f5 |
-| every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test; reset_access, arbiter_meet, held_reset and book_race at the top level, three in the arbiter's unit testbench (known issue 14) | make ci at 558a4f5 |
+| every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test; reset_access, arbiter_meet, held_reset and book_race at the top level, and book_reset and writeback_reset for a book read and write-backs across a core reset, three in the arbiter's unit testbench (known issue 14) | make ci at 558a4f5, book_reset and writeback_reset at b1f006f |
 | every clock met, hold too, on the committed seed and one of three others, all four reported | met: seeds 3, 5 and 1 meet every clock with no hold violation listed and every crossing inside its bound. Seed 3: clk_core 93.74 MHz (87.5), clk_sram 180.21 (150), clk_tx 143.55 (125), receive clocks 154.82 to 163.45 (125), usb_clk 107.86 (60). Seeds 5 and 1: clk_core 91.36 and 92.93. Seed 4 did not route within the hour (580 wires overused after 215 iterations, diverging) | release run, make pnr-seeds |
 | every port on its pin and I/O standard; the bitstream packs | pin check passes, with every pin, I/O standard and clock of release 1.1; every routed seed's bitstream packs, and the drive and slew of all 196 outputs read back from seed 3's bitstream as configured | make ci at 558a4f5; release run and make pnr-figures on its seed 3 |
 | every clock crossing listed, synchronized and bounded in the routed delays | every crossing of seeds 3, 5 and 1 inside its bound; nearest its bound clk_core to feed_rxc[3], 5.94 ns of 8.00 on seed 5 and 5.95 on seed 1, and clk_core to usb_clk, 7.47 ns of 11.43 on seed 3 | release run |
@@ -83,7 +85,7 @@ fault's check stops at its first failing step.
 | the smoke test passes on the synthesized netlist | basic passes on the netlist | release run, make gate |
 | a short four-state run shows no unknown control output after reset | resets passes under Icarus | release run, make icarus |
 | protocol models | both models pass in five configurations, the longest in 93 s | release run, make model |
-| CI lints, tests against the model, synthesizes and packs, near twenty minutes | make -j5 ci passes from a fresh clone with an empty HOME and a bare PATH in 5 min 16 s with its stages side by side: the tool check, lint, 163 model tests, checker self-test 48 of 48, 165 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 12 testbench self-tests and 24 of 25 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught. Run one stage after another at 558a4f5 it took 29 min 04 s | .ci/run at commits 00b5e4a and 558a4f5 |
+| CI lints, tests against the model, synthesizes and packs, near twenty minutes | make -j5 ci passes from a fresh clone with an empty HOME and a bare PATH in 6 min 28 s with its stages side by side: the tool check, lint, 163 model tests, checker self-test 56 of 56, 165 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 12 testbench self-tests and 28 of 29 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught. Run one stage after another at 558a4f5, with 25 CI cases, it took 29 min 04 s | .ci/run at commits b1f006f and 558a4f5 |
 | the 51,000-LUT image | 25,884 LUT4, 2,796 CCU2C, 346 distributed RAM, 31,827 FF, 98 EBR, 2 PLL in synthesis (32,860 LUT equivalent); growth per unit against release 1.0 in doc/floorplan.rst | release run, make synth |
 
 Out-of-context timing, heap placer (`scripts/ooc.sh`):
@@ -254,12 +256,17 @@ built or a known weakness.
     delays no miss because the list is full only when all eight miss
     entries wait on SRAM reads, and the reset still reaches `miss_ready`
     through one LUT.
-17. Parts of the second release have no test that reaches them (design
-    review): a second board reset or a loss of PLL A lock, after which the
-    time base restarts from zero (R7); a write at the pads across a core
-    reset (R13); a core reset during a book read, and a `BOOK_CLOCK` read
-    after a core reset (R15). The flags are compared from the write-back
-    register in the cycle after the commit. That register is also loaded
-    by a refill, so the flags are right only because no refill is loaded
-    in a commit cycle, the rule that the write-back itself depends on, and
-    no assertion checks it.
+17. The restarts and resets of the second release are tested at the top
+    level by book_reset (a core reset drops a waiting book read, and
+    `BOOK_CLOCK` keeps the last copy), writeback_reset (write-backs at the
+    SRAM pins across a core reset), board_reset and lock_loss (the time
+    base starts again from zero). The PLL model keeps its outputs running
+    while it is out of lock, so a clock that stops or drifts during a loss
+    of lock is not tested, and lock_loss cannot run on the netlist.
+    writeback_reset places 4 writes per SRAM at the pins inside the core
+    reset, which depends on how fast the bridge delivers its two commands.
+    The check that no refill loads the write-back register in a commit
+    fails on planted faults in the cache unit testbenches. At the top level
+    it was seen failing only on a copy that drives the refill load during
+    commits, because the cases never place a refill next to a commit. A
+    `BOOK_STATUS` read in the exact cycle of a copy is not tested.

@@ -191,8 +191,9 @@ class Case:
         self.write(time, self.reg(partition, 'book', 'BOOK_SERIES'), series)
         return self.book_read_back(time + 12000, partition, words, clock)
 
-    def book_read_back(self, time, partition, words=range(16), clock=False):
-        names = ('BOOK_STATUS', 'BOOK_SPARE_LO', 'BOOK_SPARE_HI') + (('BOOK_CLOCK',) if clock else ())
+    def book_read_back(self, time, partition, words=range(16), clock=False, series=False):
+        names = (('BOOK_STATUS',) + (('BOOK_SERIES',) if series else ()) + ('BOOK_SPARE_LO', 'BOOK_SPARE_HI') +
+                 (('BOOK_CLOCK',) if clock else ()))
         for name in names:
             self.read(time, self.reg(partition, 'book', name))
         for word in words:
@@ -1560,13 +1561,6 @@ def case_book_race():
     return case
 
 
-def book_registers(case, time, partition, words=range(16)):
-    for name in ('BOOK_STATUS', 'BOOK_SERIES', 'BOOK_SPARE_LO', 'BOOK_SPARE_HI', 'BOOK_CLOCK'):
-        case.read(time, case.reg(partition, 'book', name))
-    for word in words:
-        case.read(time, rg.address(partition, 'book', 'BOOK_WORD[%d]' % word))
-
-
 def case_book_reset():
     case = Case('book_reset', 'A book read held on the SRAM refill of its series, with the SRAM domain in reset, '
                 'until a core reset drops it: BOOK_STATUS busy and the buffer with the last copy during the '
@@ -1610,7 +1604,7 @@ def case_book_reset():
         case.write(start, case.reg(partition, 'book', 'BOOK_SERIES'), plans[partition][0])
     waiting = case.after_host(hold) + 3000
     for partition in (0, 1):
-        book_registers(case, waiting, partition, words=range(4))
+        case.book_read_back(waiting, partition, words=range(4), clock=True, series=True)
 
     # the core reset drops both reads, and the first accesses after it
     drop = case.after_host(waiting) + 2000
@@ -1619,7 +1613,7 @@ def case_book_reset():
     after = case.after_host(drop + 4000) + 1500
     for partition in (0, 1):
         case.read(after, case.reg(partition, 'directory', 'UPDATE_CLOCK'))
-        book_registers(case, after, partition)
+        case.book_read_back(after, partition, clock=True, series=True)
 
     # a new read of each series after the reset, both empty and stale
     time = case.after_host(after) + 8000

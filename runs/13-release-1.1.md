@@ -16,7 +16,10 @@ Seeds 3, 4 and 1 meet every clock with 10.7 to 14.3 % of clk_core margin.
 Seed 5 did not route: its overuse fell to about 400 wires by iteration 30,
 stayed there to iteration 50 and then grew with the arcs failing timing,
 and at iteration 98 it had 6,460 wires overused and 4,683 arcs failing
-timing. The run was cut off there by a machine stop, before its hour.
+timing. The run was cut off there by a machine stop, before its hour. Run
+again at the same commit on another machine, seed 5 was stopped at
+iteration 91 with 5,423 wires overused and 3,232 arcs failing timing, and
+growing.
 
 | | Target | Seed 3 (committed) | Seed 5 | Seed 1 | Seed 4 |
 |---|---|---|---|---|---|

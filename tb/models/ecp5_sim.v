@@ -57,7 +57,7 @@ module ODDRX1F (
 
 endmodule
 
-// behavioural PLL: measures CLKI and derives each output from the dividers
+// behavioural PLL: measures CLKI and derives every output from one VCO phase
 module EHXPLLL #(
     parameter CLKI_DIV = 1,
     parameter CLKFB_DIV = 1,
@@ -123,15 +123,12 @@ module EHXPLLL #(
     localparam FB_DIV = (FEEDBK_PATH == "CLKOS") ? CLKOS_DIV :
                         (FEEDBK_PATH == "CLKOS2") ? CLKOS2_DIV :
                         (FEEDBK_PATH == "CLKOS3") ? CLKOS3_DIV : CLKOP_DIV;
+    localparam integer LOCK_EDGES = 16;
+    localparam real REFERENCE_TOLERANCE = 0.01;
 
     assign INTLOCK = LOCK;
     assign REFCLK = CLKI;
     assign CLKINTFB = 1'b0;
-
-    realtime last_edge = 0;
-    realtime in_period = 0;
-    integer  edges = 0;
-    real     vco_period = 0.0;
 
     initial begin
         CLKOP = 1'b0;
@@ -141,42 +138,148 @@ module EHXPLLL #(
         LOCK = 1'b0;
     end
 
-    // set by a testbench to take the lock away, after which the PLL relocks on 16 input edges
-    reg lock_lost = 1'b0;
+    // Set by a testbench. lock_lost takes the lock away, and the PLL relocks on 16 reference edges
+    // after it clears. While the PLL is out of lock, output_mode 1 holds every output at its level
+    // and 2 runs the VCO drift_percent off its frequency, after a jump of jump_degrees of CLKOP.
+    // Mode 0, and any mode once the PLL has locked, gives the outputs of the measured reference.
+    reg     lock_lost = 1'b0;
+    integer output_mode = 0;
+    real    drift_percent = 0.0;
+    real    jump_degrees = 0.0;
 
-    always @(posedge CLKI or posedge RST) begin
-        if (RST || lock_lost) begin
+    // reference
+    realtime first_edge = 0;
+    realtime last_edge = 0;
+    integer  edges = 0;
+    integer  lock_edges = 0;
+    integer  reference_edges = 0;
+    real     reference_period = 0.0;
+    real     measured = 0.0;
+    reg      in_lock = 1'b0;
+    reg      ever_locked = 1'b0;
+    reg      reference_quiet = 1'b0;
+    real     vco_period = 0.0;
+
+    // An edge off the period measured since the count began starts the count again, so a PLL whose
+    // reference stops or drifts loses its lock as a real one would.
+    always @(posedge CLKI or posedge RST or posedge lock_lost or posedge reference_quiet) begin
+        if (RST || lock_lost || reference_quiet) begin
             edges = 0;
+            in_lock = 1'b0;
         end else begin
-            if (last_edge > 0) begin
-                in_period = $realtime - last_edge;
-                vco_period = in_period * CLKI_DIV / (CLKFB_DIV * FB_DIV);
+            if (edges >= 2) begin
+                measured = $realtime - last_edge;
+                if (measured > reference_period * (1.0 + REFERENCE_TOLERANCE)
+                        || measured < reference_period * (1.0 - REFERENCE_TOLERANCE)) begin
+                    edges = 0;
+                    in_lock = 1'b0;
+                end
             end
+            if (edges == 0)
+                first_edge = $realtime;
             last_edge = $realtime;
-            if (edges < 16)
-                edges = edges + 1;
+            edges = edges + 1;
+
+            // the period is averaged from the first edge of the count, and taken at powers of two
+            if (edges >= 2 && (edges & (edges - 1)) == 0) begin
+                reference_period = ($realtime - first_edge) / (edges - 1);
+                if (!ever_locked || in_lock || edges == LOCK_EDGES)
+                    vco_period = reference_period * CLKI_DIV / (CLKFB_DIV * FB_DIV);
+            end
+            if (edges == LOCK_EDGES) begin
+                in_lock = 1'b1;
+                ever_locked = 1'b1;
+                lock_edges = 0;
+            end else if (in_lock) begin
+                lock_edges = lock_edges + 1;
+            end
         end
-        LOCK <= !RST && !lock_lost && edges >= 16;
+        LOCK <= in_lock;
+        reference_edges = reference_edges + 1;
     end
 
-    function automatic real phase_delay(input integer div, input integer cphase, input integer fphase);
-        phase_delay = vco_period * ((cphase - (div - 1)) + fphase / 8.0);
+    // a stopped reference gives no edge to count, so look for it
+    always begin
+        #(reference_period > 0.0 ? 4.0 * reference_period : 100000.0);
+        if (edges > 0 && reference_period > 0.0 && $realtime - last_edge > 2.5 * reference_period) begin
+            reference_quiet = 1'b1;
+            #1;
+            reference_quiet = 1'b0;
+        end
+    end
+
+    // VCO phase in VCO cycles, phase_at(t) = anchor_phase + (t - anchor_time) * rate
+    localparam real CYCLES_PER_REFERENCE = 1.0 * CLKFB_DIV * FB_DIV / CLKI_DIV;
+
+    real     anchor_phase = 0.0;
+    realtime anchor_time = 0;
+    real     rate = 0.0;
+    integer  retimes = 0;
+    integer  applied_mode = 0;
+    integer  tracked_edges = 0;
+    integer  mode;
+    real     start_phase;
+    real     lock_phase = 0.0;
+
+    function automatic real phase_now(input integer unused);
+        phase_now = anchor_phase + ($realtime - anchor_time) * rate;
     endfunction
 
+    // In lock the rate is set at every reference edge so that the phase reaches its ideal value for
+    // the next edge, which keeps the outputs on the reference's frequency over any run length.
+    always @(output_mode or reference_edges) begin
+        mode = (in_lock || !ever_locked) ? 0 : output_mode;
+        if (vco_period > 0.0 && !(in_lock && reference_edges == tracked_edges)) begin
+            start_phase = phase_now(0);
+            if (mode == 2 && applied_mode != 2)
+                start_phase = start_phase + jump_degrees / 360.0 * CLKOP_DIV;
+            anchor_phase = start_phase;
+            anchor_time = $realtime;
+            if (in_lock) begin
+                if (lock_edges == 0)
+                    lock_phase = start_phase;
+                rate = (lock_phase + (lock_edges + 1) * CYCLES_PER_REFERENCE - start_phase) / reference_period;
+            end else begin
+                rate = mode == 1 ? 0.0 : mode == 2 ? (1.0 + drift_percent / 100.0) / vco_period : 1.0 / vco_period;
+            end
+            retimes = retimes + 1;
+            applied_mode = mode;
+        end
+        tracked_edges = reference_edges;
+    end
+
+    // Each output toggles where the phase crosses a multiple of half its divider, counted from its
+    // phase offset. The level is set once per time step, so a phase jump gives no zero-width pulse.
     task automatic run_clock(input integer div, input integer cphase, input integer fphase, input integer which);
-        real half;
+        real    offset;
+        real    target;
+        real    phase;
+        integer crossed;
+        integer seen;
         begin
-            wait (vco_period > 0.0);
-            #(phase_delay(div, cphase, fphase));
+            offset = (cphase - (div - 1)) + fphase / 8.0;
+            crossed = 0;
+            wait (rate > 0.0);
             forever begin
-                half = vco_period * div / 2.0;
-                case (which)
-                    0: CLKOP = ~CLKOP;
-                    1: CLKOS = ~CLKOS;
-                    2: CLKOS2 = ~CLKOS2;
-                    default: CLKOS3 = ~CLKOS3;
-                endcase
-                #(half);
+                phase = phase_now(0);
+                target = offset + crossed * div / 2.0;
+                if (rate > 0.0 && target - phase < rate) begin
+                    while (target - phase < rate) begin
+                        crossed = crossed + 1;
+                        target = offset + crossed * div / 2.0;
+                    end
+                    case (which)
+                        0: CLKOP = crossed[0];
+                        1: CLKOS = crossed[0];
+                        2: CLKOS2 = crossed[0];
+                        default: CLKOS3 = crossed[0];
+                    endcase
+                end else if (rate > 0.0) begin
+                    #((target - phase) / rate);
+                end else begin
+                    seen = retimes;
+                    wait (retimes != seen);
+                end
             end
         end
     endtask

@@ -71,6 +71,38 @@ module tb_kob_clocks;
         period_ns = (last - first) / (edges - 1) / 1000.0;
     endfunction
 
+    task measure(input realtime length);
+        begin
+            tx_edges = 0; sram_edges = 0; rd_edges = 0; core_edges = 0;
+            measuring = 1'b1;
+            #(length);
+            measuring = 1'b0;
+        end
+    endtask
+
+    task settle_and_measure;
+        begin
+            #100000;
+            measure(1000000);
+        end
+    endtask
+
+    task lose_a(input integer mode, input real percent, input real degrees);
+        begin
+            dut.pll_a.drift_percent = percent;
+            dut.pll_a.jump_degrees = degrees;
+            dut.pll_a.output_mode = mode;
+            dut.pll_a.lock_lost = 1'b1;
+        end
+    endtask
+
+    task relock_a;
+        begin
+            dut.pll_a.output_mode = 0;
+            dut.pll_a.lock_lost = 1'b0;
+        end
+    endtask
+
     function close(input real value, input real target, input real tolerance);
         close = (value > target - tolerance) && (value < target + tolerance);
     endfunction
@@ -89,10 +121,7 @@ module tb_kob_clocks;
 
         // frequencies over 2 us
         #100000;
-        tx_edges = 0; sram_edges = 0; rd_edges = 0; core_edges = 0;
-        measuring = 1'b1;
-        #2000000;
-        measuring = 1'b0;
+        measure(2000000);
 
         period = period_ns(tx_first, tx_last, tx_edges);
         $display("clk_tx period %0.4f ns", period);
@@ -141,6 +170,70 @@ module tb_kob_clocks;
 
         check(b_without_a == 0, "pll b lock never seen without pll a lock");
 
+        // outputs while out of lock
+        #1000000;
+        lose_a(1, 0.0, 0.0);
+        settle_and_measure;
+        check(tx_edges == 0 && sram_edges == 0 && rd_edges == 0, "pll a outputs held while stopped");
+        check(!pll_a_lock && !pll_b_lock, "both locks down while pll a is stopped");
+        dut.pll_a.output_mode = 0;
+        settle_and_measure;
+        check(close(period_ns(tx_first, tx_last, tx_edges), 8.0, 0.001), "clk_tx back at 125 MHz before relock");
+        relock_a;
+        wait (pll_b_lock);
+        #100000;
+        @(posedge clk_sram);
+        sram_edge = $realtime;
+        @(posedge clk_sram_rd);
+        phase = ($realtime - sram_edge) / 1000.0;
+        check(close(phase, 4.167, 0.01), "clk_sram_rd at 225 degrees after the stop");
+
+        lose_a(2, 4.0, 100.0);
+        settle_and_measure;
+        period = period_ns(tx_first, tx_last, tx_edges);
+        $display("clk_tx period %0.4f ns drifting by 4 %%", period);
+        check(close(period, 8.0 / 1.04, 0.002), "clk_tx 4 % fast while drifting");
+        check(close(period_ns(sram_first, sram_last, sram_edges), 6.6667 / 1.04, 0.002),
+              "clk_sram 4 % fast while drifting");
+        relock_a;
+        wait (pll_b_lock);
+        settle_and_measure;
+        check(close(period_ns(tx_first, tx_last, tx_edges), 8.0, 0.001)
+              && close(period_ns(core_first, core_last, core_edges), 11.4286, 0.001),
+              "clk_tx and clk_core nominal after the drift");
+
+        // pll b alone
+        dut.pll_b.drift_percent = -3.0;
+        dut.pll_b.output_mode = 2;
+        dut.pll_b.lock_lost = 1'b1;
+        settle_and_measure;
+        period = period_ns(core_first, core_last, core_edges);
+        $display("clk_core period %0.4f ns drifting by -3 %%", period);
+        check(close(period, 11.4286 / 0.97, 0.002) && close(period_ns(tx_first, tx_last, tx_edges), 8.0, 0.001)
+              && pll_a_lock && !pll_b_lock, "clk_core 3 % slow with pll a locked");
+        dut.pll_b.output_mode = 1;
+        settle_and_measure;
+        check(core_edges == 0 && tx_edges > 0, "clk_core held while pll b is stopped");
+        dut.pll_b.output_mode = 0;
+        dut.pll_b.lock_lost = 1'b0;
+        wait (pll_b_lock);
+        settle_and_measure;
+        check(close(period_ns(core_first, core_last, core_edges), 11.4286, 0.001), "clk_core nominal after relock");
+
+        // pll b follows its reference without the reset that pll a's lock gives it
+        force dut.pll_b.RST = 1'b0;
+        lose_a(1, 0.0, 0.0);
+        #200000;
+        check(!dut.lock_b, "pll b loses lock when its reference stops");
+        relock_a;
+        wait (dut.lock_b);
+        lose_a(2, 3.0, 0.0);
+        #100000;
+        check(!dut.lock_b, "pll b loses lock when its reference drifts");
+        relock_a;
+        release dut.pll_b.RST;
+        wait (pll_b_lock);
+
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "kob_clocks testbench failed");
@@ -148,7 +241,7 @@ module tb_kob_clocks;
     end
 
     initial begin
-        #50000000;
+        #100000000;
         $display("FAIL   timeout");
         $fatal(1, "kob_clocks testbench timed out");
     end

@@ -208,17 +208,22 @@ def fault_swap(obs):
     raise LookupError('no frame with two deltas of one series')
 
 
-def fault_drop_status(obs):
-    for index, _, _, data in obs.frames(0):
+def drop_first(obs, partition, want):
+    """Leave out the first delta of a port for which want(time, delta) holds."""
+    for index, _, time, data in obs.frames(partition):
         deltas = fm.parse_frame(data)['deltas']
         for slot, delta in enumerate(deltas):
-            if delta['op'] == fm.OP_STATUS and delta['epoch'] > 0:
+            if want(time, delta):
                 if len(deltas) == 1:
                     del obs.lines[index]
                 else:
                     obs.rebuild(index, lambda raws, slot=slot: raws[:slot] + raws[slot + 1:])
                 return
-    raise LookupError('no status delta after a gap')
+    raise LookupError('no such delta')
+
+
+def fault_drop_status(obs):
+    drop_first(obs, 0, lambda time, delta: delta['op'] == fm.OP_STATUS and delta['epoch'] > 0)
 
 
 def fault_status_epoch(obs):
@@ -478,14 +483,10 @@ def fault_held_done(obs):
     set_read(obs, 'P0.BOOK_STATUS', 1, 2)
 
 
-def fault_no_restart(obs):
-    """Every stamp after a later board reset or a lock loss carried on from before it."""
-    stimulus = obs.stimulus
-    ends = sorted(start + length for start, length in stimulus.board_resets)[1:]
-    ends += [start + length for start, length in stimulus.lock_losses]
-    shift = int(ends[0] / en.BYTE_NS)
+def shift_stamps(obs, after, shift):
+    """Add shift to the arrival and departure of every delta in a frame that starts after a time."""
     for index, partition, time, _ in list(obs.frames()):
-        if time < ends[0]:
+        if time < after:
             continue
 
         def change(raws):
@@ -496,6 +497,56 @@ def fault_no_restart(obs):
                         set_field(raw, offset, 4, (stamp + shift) & 0xFFFFFFFF)
             return raws
         obs.rebuild(index, change)
+
+
+def fault_no_restart(obs):
+    """Every stamp after a later board reset or a loss of PLL A lock carried on from before it."""
+    stimulus = obs.stimulus
+    ends = sorted(start + length for start, length in stimulus.board_resets)[1:]
+    ends += [loss.end for loss in stimulus.lock_losses if loss.pll == 'a']
+    shift_stamps(obs, ends[0], int(ends[0] / en.BYTE_NS))
+
+
+def loss_end(obs, pll):
+    return next(loss.end for loss in obs.stimulus.lock_losses if loss.pll == pll)
+
+
+def fault_restart_on_b(obs):
+    """Every stamp after a loss of PLL B lock counted again from zero, as after a loss of PLL A lock."""
+    end = loss_end(obs, 'b')
+    shift_stamps(obs, end, -int(end / en.BYTE_NS))
+
+
+def fault_update_clock_on_b(obs):
+    """U of partition 1 run on through a loss of PLL B lock instead of starting again from 1."""
+    end = loss_end(obs, 'b')
+    carried = int(end / en.BYTE_NS) // 4096
+    addr = rg.lookup('P1.DIRECTORY.UPDATE_CLOCK')
+    for index, text in enumerate(obs.lines):
+        parts = text.split()
+        if parts[0] == 'read' and int(parts[1], 16) == addr and float(parts[4]) > end and parts[2] == '00':
+            parts[3] = '%08x' % (int(parts[3], 16) + carried)
+            obs.lines[index] = ' '.join(parts)
+
+
+def fault_no_reset_status(obs):
+    """No status delta with reason core reset on port 1 after a loss of PLL B lock."""
+    end = loss_end(obs, 'b')
+    drop_first(obs, 1, lambda time, delta: time > end and delta['op'] == fm.OP_STATUS
+               and delta['level'] == fm.REASON_CORE_RESET)
+
+
+def fault_lock_status(obs):
+    """STATUS read during a loss of PLL B lock with PLL B's lock bit set."""
+    end = loss_end(obs, 'b')
+    for index, text in enumerate(obs.lines):
+        parts = text.split()
+        if parts[0] == 'read' and int(parts[1], 16) == rg.HOST_STATUS and float(parts[4]) < end - 3000 \
+                and float(parts[4]) > end - 6000:
+            parts[3] = '%08x' % (int(parts[3], 16) | 2)
+            obs.lines[index] = ' '.join(parts)
+            return
+    raise LookupError('no STATUS read during the loss')
 
 
 def fault_garbage(obs):
@@ -546,6 +597,11 @@ FAULTS = [
     ('book_reset', fault_held_done, 'book read held on its refill shown done'),
     ('board_reset', fault_no_restart, 'time base run on through a second board reset'),
     ('lock_loss', fault_no_restart, 'time base run on through a loss of PLL A lock'),
+    ('lock_loss_a_drift', fault_no_restart, 'time base run on through a loss of PLL A lock'),
+    ('lock_loss_b_stop', fault_restart_on_b, 'time base restarted by a loss of PLL B lock'),
+    ('lock_loss_b_stop', fault_no_reset_status, 'no core reset status delta after a PLL B loss'),
+    ('lock_loss_b_drift', fault_update_clock_on_b, 'U run on through a loss of PLL B lock'),
+    ('lock_loss_b_drift', fault_lock_status, 'PLL B lock shown during its loss'),
     ('basic', fault_garbage, 'unreadable line'),
 ]
 
@@ -572,7 +628,7 @@ def main():
         code = subprocess.run([sys.executable, script, folder, path], capture_output=True, text=True)
         status = 'ok' if code.returncode == 0 else 'FAILED'
         failures += code.returncode != 0
-        print('%-13s ideal run          exit %d  %s' % (name, code.returncode, status))
+        print('%-17s ideal run          exit %d  %s' % (name, code.returncode, status))
         if code.returncode:
             print(code.stdout)
 
@@ -591,7 +647,7 @@ def main():
         caught = code.returncode in (1, 2)
         failures += not caught
         first = (code.stdout.splitlines() or [''])[0] if code.returncode == 1 else code.stderr.strip()
-        print('%-13s %-55s exit %d  %s' % (name, text, code.returncode, first[:110] if caught else 'NOT CAUGHT'))
+        print('%-17s %-55s exit %d  %s' % (name, text, code.returncode, first[:110] if caught else 'NOT CAUGHT'))
     print('%d passed, %d failed' % (len(clean) + len(FAULTS) - failures, failures))
     return 1 if failures else 0
 

@@ -1708,38 +1708,33 @@ def restart_traffic(case, series, start, end):
             time = case.send(partition, time, messages, 150.0 - 300 * partition) + case.rng.uniform(1500, 3000)
 
 
-def restart_case(case, stop, length, lost):
-    """Traffic up to a second board reset or a loss of PLL A lock, and the first accesses after it."""
+def restart_before(case, stop, traffic_end, avoid=None, reads_at=START_NS + 30000):
+    """Snapshots of four series per partition, updates until traffic_end and the reads before a restart."""
     case.first_reads(13000)
     case.write(13000, rg.SCRATCH, 0x0DDBA11)
     series = {}
     for partition in (0, 1):
         feed = case.feeds[partition]
-        series[partition] = distinct_sets(case.rng, 4)
+        series[partition] = distinct_sets(case.rng, 4, avoid[partition] if avoid else ())
         snapshots = []
         for s in series[partition]:
             snapshots += feed.snapshot(s, 2, 2)
         case.stream(partition, START_NS, snapshots, per_frame=8, skew=150.0 - 300 * partition, spacing=400)
-    restart_traffic(case, series, START_NS + 10000, stop - 500)
-    clock_reads(case, START_NS + 30000)
-    time = case.after_host(START_NS + 32000)
+    restart_traffic(case, series, START_NS + 10000, traffic_end)
+    clock_reads(case, reads_at)
+    time = case.after_host(reads_at + 2000)
     for partition in (0, 1):
         time = case.book_read(case.after_host(time), partition, series[partition][0], words=range(2), clock=True)
     if case.host_late + 2000 > stop:
         raise SystemExit('%s: host commands run into the reset' % case.name)
+    return series
 
-    # during the reset or the loss
-    if lost:
-        during = stop + 1500
-        for addr in (case.reg(0, 'directory', 'UPDATE_CLOCK'), rg.HOST_STATUS, rg.SCRATCH):
-            case.read(during, addr)
-        for partition in (0, 1):
-            feed = case.feeds[partition]
-            case.send(partition, stop + 1000, [feed.update(series[partition][1], quiet=0)], 150.0 - 300 * partition)
 
-    # The engine is up 10 us after the release, then U counts from 1 and every series starts again.
-    # The traffic waits for the end of the reset window, so that every delta after it is exact.
-    ready = stop + length + 12000
+def restart_after(case, series, ready):
+    """The engine is up 10 us after the release, then U counts from 1 and every series starts again.
+
+    The traffic waits for the end of the reset window at ready, so that every delta after it is exact.
+    """
     clock_reads(case, ready)
     for addr in (rg.HOST_STATUS, rg.SCRATCH, rg.RESET_CONTROL):
         case.read(ready, addr)
@@ -1754,6 +1749,22 @@ def restart_case(case, stop, length, lost):
     time = case.after_host(ready + 45000)
     for partition in (0, 1):
         time = case.book_read(case.after_host(time), partition, series[partition][0], words=range(2), clock=True)
+
+
+def restart_case(case, stop, length, lost):
+    """Traffic up to a second board reset or a loss of PLL A lock, and the first accesses after it."""
+    series = restart_before(case, stop, stop - 500)
+
+    # during the reset or the loss
+    if lost:
+        during = stop + 1500
+        for addr in (case.reg(0, 'directory', 'UPDATE_CLOCK'), rg.HOST_STATUS, rg.SCRATCH):
+            case.read(during, addr)
+        for partition in (0, 1):
+            feed = case.feeds[partition]
+            case.send(partition, stop + 1000, [feed.update(series[partition][1], quiet=0)], 150.0 - 300 * partition)
+
+    restart_after(case, series, stop + length + 12000)
     case.books_to_read = {p: series[p][:2] for p in (0, 1)}
     case.final_reads()
     return case
@@ -1773,15 +1784,125 @@ def case_lock_loss():
                 'core domains in reset but not the receive and host domains, after which the time base starts '
                 'again from zero, U from 1 and the first delta of every series carries 65,535.', 34)
     stop = 110000
-    case.lock_losses = [(stop, 6000)]
+    case.lock_losses = [en.LockLoss('a', stop, 6000)]
     return restart_case(case, stop, 6000, lost=True)
+
+
+def written_back(case, partition, time, skew, avoid):
+    """Series X and four more of its set, so that X is evicted dirty, then X refilled from the SRAM."""
+    feed = case.feeds[partition]
+    group = case.rng.choice([s for s in range(256) if s not in avoid])
+    x, *others = [(tag << 8) | group for tag in case.rng.sample(range(1, 256), 5)]
+    case.send(partition, time, [feed.message(fm.NEW, x, 0, 0, 600, 4)], skew)
+    for index, series in enumerate(others):
+        case.send(partition, time + 2500 * (index + 1), [feed.message(fm.NEW, series, 1, 0, 900 + index, 2)], skew)
+    case.send(partition, time + 45000, [feed.message(fm.CHANGE, x, 0, 0, 600, 9)], skew)
+    return x
+
+
+def sram_prefill(case):
+    """Five series in each of 24 sets per partition, the first of each set written back to the SRAM.
+
+    Returns the sets and, per partition, the first series, whose next updates refill from the SRAM
+    and evict a dirty way each, so that both SRAMs read and write for several microseconds.
+    """
+    sets = {}
+    burst = {}
+    for partition, skew in ((0, 150.0), (1, -150.0)):
+        feed = case.feeds[partition]
+        sets[partition] = case.rng.sample(range(256), 24)
+        tags = case.rng.sample(range(1, 256), 5)
+        ways = [[(tag << 8) | s for s in sets[partition]] for tag in tags]
+        messages = [feed.message(fm.NEW, series, 0, 0, 20000 + index, 1 + index % 50)
+                    for way in ways for index, series in enumerate(way)]
+        case.stream(partition, START_NS, messages, per_frame=24, skew=skew, spacing=1500)
+        burst[partition] = ways[0]
+    return sets, burst
+
+
+def pll_loss_case(case, pll, outputs, in_flight=False):
+    """Traffic on all four lines through a 6 us loss of lock, then the first accesses, deltas and SRAM refills."""
+    stop, length = (150000 if in_flight else 110000), 6000
+    case.lock_losses = [en.LockLoss(pll, stop, length, outputs)]
+
+    # Updates run across the start of the loss and stop 2 us before its end, the earliest release.
+    # With in_flight the updates stop earlier, and the SRAM burst's frame runs across the start.
+    if in_flight:
+        busy, burst = sram_prefill(case)
+        series = restart_before(case, stop, stop - 4000, busy, reads_at=START_NS + 50000)
+        for partition, skew in ((0, 150.0), (1, -150.0)):
+            feed = case.feeds[partition]
+            case.send(partition, stop - 3000, [feed.message(fm.NEW, series, 1, 0, 30000 + index, 3)
+                                               for index, series in enumerate(burst[partition])], skew)
+    else:
+        busy = None
+        series = restart_before(case, stop, stop + length - 2000)
+    for addr in (case.reg(0, 'directory', 'UPDATE_CLOCK'), rg.HOST_STATUS, rg.SCRATCH,
+                 case.reg(1, 'arbiter', 'HOLD_CYCLES')):
+        case.read(stop + 1500, addr)
+    restart_after(case, series, stop + length + 12000)
+
+    # a write-back and an SRAM refill on each partition, after the SRAM domain's clock came back
+    spilled = {}
+    start = case.free() + 3000
+    for partition in (0, 1):
+        spilled[partition] = written_back(case, partition, start, 150.0 - 300 * partition,
+                                          [s & 0xFF for s in series[partition]] + (busy[partition] if busy else []))
+    case.books_to_read = {p: [spilled[p], series[p][0]] for p in (0, 1)}
+    case.checks = {'counters_min': {'P%d.SPILL.%s' % (p, name): 1 for p in (0, 1)
+                                    for name in ('WRITEBACKS', 'REFILL_SRAM')}}
+    case.final_reads()
+    return case
+
+
+def case_lock_loss_a_stop():
+    case = Case('lock_loss_a_stop', 'A 6 us loss of PLL A lock in mid-traffic on all four lines, during which the '
+                'outputs of PLL A stop for 4 us and those of PLL B, which loses its reference, for 4.4 us; the '
+                'transmit, SRAM and core domains are held in reset and the time base restarts from zero.', 35)
+    return pll_loss_case(case, 'a', [{'pll': 'a', 'mode': 'stop', 'from_ns': 1000, 'to_ns': 5000},
+                                     {'pll': 'b', 'mode': 'stop', 'from_ns': 800, 'to_ns': 5200}])
+
+
+def case_lock_loss_a_drift():
+    case = Case('lock_loss_a_drift', 'A 6 us loss of PLL A lock in mid-traffic on all four lines, during which the '
+                'outputs of PLL A run 4 % fast after a phase jump and those of PLL B 3 % slow, up to the end of the '
+                'loss; the transmit, SRAM and core domains are held in reset and the time base restarts from '
+                'zero.', 36)
+    return pll_loss_case(case, 'a', [
+        {'pll': 'a', 'mode': 'drift', 'from_ns': 700, 'to_ns': 6000, 'percent': 4.0, 'jump_degrees': 120.0},
+        {'pll': 'b', 'mode': 'drift', 'from_ns': 500, 'to_ns': 5500, 'percent': -3.0, 'jump_degrees': 200.0}])
+
+
+def case_lock_loss_a_halt():
+    case = Case('lock_loss_a_halt', 'A 6 us loss of PLL A lock whose outputs, and those of PLL B, stop at once as '
+                'the lock falls and run again at its end, with consumer frames, SRAM refills and write-backs in '
+                'flight; TX_CTL must fall at once and no SRAM access may follow while the domains are in '
+                'reset.', 39)
+    return pll_loss_case(case, 'a', [{'pll': 'a', 'mode': 'stop', 'from_ns': 0, 'to_ns': 6000},
+                                     {'pll': 'b', 'mode': 'stop', 'from_ns': 0, 'to_ns': 6000}], in_flight=True)
+
+
+def case_lock_loss_b_stop():
+    case = Case('lock_loss_b_stop', 'A 6 us loss of PLL B lock in mid-traffic on all four lines, during which '
+                'clk_core stops up to the end of the loss; only the core is held in reset, the time base runs on '
+                'and U starts again from 1.', 37)
+    return pll_loss_case(case, 'b', [{'pll': 'b', 'mode': 'stop', 'from_ns': 1000, 'to_ns': 6000}])
+
+
+def case_lock_loss_b_drift():
+    case = Case('lock_loss_b_drift', 'A 6 us loss of PLL B lock in mid-traffic on all four lines, during which '
+                'clk_core runs 5 % fast after a phase jump for 4 us; only the core is held in reset, the time '
+                'base runs on and U starts again from 1.', 38)
+    return pll_loss_case(case, 'b', [
+        {'pll': 'b', 'mode': 'drift', 'from_ns': 1000, 'to_ns': 5000, 'percent': 5.0, 'jump_degrees': 90.0}])
 
 
 CASES = [case_basic, case_cache_thrash, case_errors, case_gap, case_snapshot_gap, case_evict_touch, case_victim_full,
          case_dirty_run, case_dirty_overrun, case_idle_corrupt, case_heartbeat_wrap, case_latency, case_resets,
          case_clock_loss, case_book_reads, case_reset_access, case_arbiter_meet, case_held_reset, case_book_race,
          case_book_flags, case_age_spill, case_age_wrap, case_age_saturate, case_book_reset, case_writeback_reset,
-         case_board_reset, case_lock_loss]
+         case_board_reset, case_lock_loss, case_lock_loss_a_stop, case_lock_loss_a_drift, case_lock_loss_a_halt,
+         case_lock_loss_b_stop, case_lock_loss_b_drift]
 
 
 class CacheShadow:
@@ -2300,13 +2421,23 @@ def verify(case, result):
             busy = [e for e in result.host if e['name'] == 'P%d.BOOK.BOOK_STATUS' % partition and e['expected'] == 1]
             if len(held) != 1 or not busy:
                 problems.append('P%d has %d held reads and %d busy reads' % (partition, len(held), len(busy)))
-    if case.name in ('board_reset', 'lock_loss'):
-        restart = max(case.board_resets[-1][0], max([s for s, _ in case.lock_losses] + [0]))
+    if case.name.startswith(('board_reset', 'lock_loss')):
+        restart = max(case.board_resets[-1][0], max([loss.start for loss in case.lock_losses] + [0]))
         for partition in (0, 1):
             firsts = [i for d, i in zip(result.deltas[partition], result.delta_info[partition])
                       if i['kind'] == 'data' and d['age'] == bk.AGE_LIMIT and i['forward_ns'] > restart]
             if not firsts:
                 problems.append('P%d has no first delta after the restart' % partition)
+    if case.name.startswith('lock_loss_'):
+        bounds = {rg.name_of(a): v for a, v in result.counter_bounds.items()}
+        for name in case.checks['counters_min']:
+            low, high = bounds.get(name, (None, None))
+            if low is None or (high is not None and high < 1):
+                problems.append('%s bounded by the model to %s to %s' % (name, low, high))
+        for loss in case.lock_losses:
+            first = [h for h in result.host if loss.start < h['time_ns'] < loss.end]
+            if not any(h['status'] == [1] for h in first):
+                problems.append('no partition read answered with status 1 during the loss')
     if problems:
         raise SystemExit('%s: %s' % (case.name, '; '.join(problems)))
 
@@ -2342,7 +2473,7 @@ def main():
         stimulus, result = write_case(case, os.path.join(args.out, name))
         deltas = sum(len(d) for d in result.deltas.values())
         frames = sum(len(f) for f in stimulus.lines.values())
-        print('%-15s %6d frames %6d deltas %4d host commands %8.0f us' % (
+        print('%-17s %6d frames %6d deltas %4d host commands %8.0f us' % (
             name, frames, deltas, len(stimulus.host), stimulus.duration_ns / 1000.0))
     return 0
 

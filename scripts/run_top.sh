@@ -8,7 +8,8 @@ export PYTHONPATH=$PWD/model
 ci_cases=${TOP_CASES:-"basic cache_thrash errors gap snapshot_gap evict_touch dirty_run dirty_overrun victim_full idle_corrupt
                        heartbeat_wrap latency resets clock_loss book_reads victim_port reset_access arbiter_meet held_reset
                        book_race first_touch book_flags age_spill age_wrap age_saturate book_reset writeback_reset
-                       board_reset lock_loss"}
+                       board_reset lock_loss lock_loss_a_stop lock_loss_a_drift lock_loss_a_halt
+                       lock_loss_b_stop lock_loss_b_drift"}
 jobs=${TOP_JOBS:-6}
 make_jobs=${TOP_MAKE_JOBS:-2}
 case_timeout=${TOP_CASE_TIMEOUT:-3600}

@@ -143,14 +143,15 @@ class Clock:
 
 
 def check_restarts(timeline, clock, report):
-    """The time base starts again from zero after every board reset but the first and every lock loss.
+    """The time base starts again from zero after every board reset but the first and every loss of PLL A lock.
 
     It is held at zero until the reset synchronizer releases it, a few clk_tx cycles after the
-    button or, after a lock loss, after PLL A has relocked, so the stretch's offset must put zero
-    at the release or up to RELOCK_NS after it.
+    button or, after a loss, after PLL A has relocked, so the stretch's offset must put zero
+    at the release or up to RELOCK_NS after it. A loss of PLL B lock leaves it running, which the
+    fit of one offset across the loss checks.
     """
     restarts = [('board reset', finish) for _, finish in timeline.board[1:]]
-    restarts += [('lock loss', finish) for _, finish in timeline.losses]
+    restarts += [('loss of PLL A lock', finish) for _, finish in timeline.time_restarts]
     for kind, release in restarts:
         near = clock.ticks(release)
         if near is None:
@@ -195,7 +196,7 @@ def check(case_dir, observed_path, expected=None, result=None):
     core_windows = [tuple(w) for w in result.windows]
     tx_windows = core_windows + timeline.windows('tx')
     skips = {int(at): int(count) * UNIT for at, count in stimulus.time_base.get('skips', [])}
-    segment_starts = sorted([s for s, _ in timeline.board] + [s for s, _ in timeline.losses] + list(skips))
+    segment_starts = sorted([s for s, _ in timeline.board] + [s for s, _ in timeline.time_restarts] + list(skips))
     observed_release = {index: record['time'] for index, record in enumerate(host)}
     clock = Clock(tick_per_ns, segment_starts, skips)
     clock.fit(departures(frames, tx_byte_ns), checks.get('departure_tolerance_ticks', 4))

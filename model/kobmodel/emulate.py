@@ -21,7 +21,8 @@ class TimeBase:
 
     The time base counts from the first board reset's end, or from the case's start value, and a
     skip adds its units at once. It starts again from zero at the end of every later board reset
-    and, once PLL A has relocked, of every lock loss. U counts from each core reset's nominal release.
+    and, once PLL A has relocked, of every loss of PLL A lock. U counts from each core reset's nominal
+    release.
     """
 
     def __init__(self, stimulus, result, tick_per_ns):
@@ -32,8 +33,8 @@ class TimeBase:
             self.base = int(options['start']) - int(en.POWER_ON[1] * tick_per_ns)
         self.skips = sorted((int(at), int(count) * bk.AGE_UNIT_TICKS) for at, count in options.get('skips', []))
         ends = sorted(start + length for start, length in stimulus.board_resets)
-        self.restarts = sorted(ends[1:] + [start + length + en.RELOCK_NS / 2
-                                           for start, length in stimulus.lock_losses])
+        self.restarts = sorted(ends[1:] + [loss.end + en.RELOCK_NOMINAL_NS['a']
+                                           for loss in stimulus.lock_losses if loss.pll == 'a'])
         self.releases = sorted(r['end'][0] + RELEASE_NS for r in result.resets
                                if r['domain'] == 'core' and r['end'][0] != en.INFINITY)
 
@@ -244,9 +245,10 @@ def emulate(stimulus, result, status_ns=STATUS_NS):
     frames = {}
     resets = [(r['start'][0], r['end'][0]) for r in result.resets if r['domain'] == 'tx' and r['cause'] == 'host']
     time_base = TimeBase(stimulus, result, tick_per_ns)
-    # a delta left open by a later board reset or a lock loss is lost with the port
+    # a delta left open by a later board reset or a loss of lock is lost with the port
     dead = [(start - en.RESET_BEFORE_NS, start + length + en.RELOCK_NS)
-            for start, length in sorted(stimulus.board_resets)[1:] + list(stimulus.lock_losses)]
+            for start, length in sorted(stimulus.board_resets)[1:]
+            + [(loss.start, loss.length) for loss in stimulus.lock_losses]]
     slots = {}
     for partition in (0, 1):
         frames[partition] = transmit(partition, result, time_base, byte_ns, resets, status_ns, dead)

@@ -55,9 +55,11 @@ HALF = 1 << 31
 
 LINES = ('a', 'b')
 DOMAINS = ('rx0a', 'rx0b', 'rx1a', 'rx1b', 'core', 'sram', 'tx')
-LOCK_DOMAINS = ('core', 'sram', 'tx')
+# domains that a loss of lock holds in reset, by PLL
+LOCK_DOMAINS = {'a': ('core', 'sram', 'tx'), 'b': ('core',)}
 # both PLLs relock on 16 reference edges (640 ns and 128 ns), then the reset synchronizers release
 RELOCK_NS = 1000.0
+RELOCK_NOMINAL_NS = {'a': 500.0, 'b': 200.0}
 
 
 @dataclass
@@ -73,6 +75,28 @@ class HostCommand:
     kind: str
     addr: int
     data: int = 0
+
+
+@dataclass
+class LockLoss:
+    pll: str
+    start: int
+    length: int
+    outputs: list = field(default_factory=list)
+
+    @property
+    def end(self):
+        return self.start + self.length
+
+    def to_json(self):
+        return {'pll': self.pll, 'start_ns': int(self.start), 'length_ns': int(self.length),
+                'outputs': self.outputs}
+
+
+def lock_loss(item):
+    if item['pll'] not in LOCK_DOMAINS or int(item['length_ns']) <= 0:
+        raise ValueError('bad lock loss %s' % item)
+    return LockLoss(item['pll'], int(item['start_ns']), int(item['length_ns']), list(item.get('outputs', [])))
 
 
 @dataclass
@@ -162,7 +186,7 @@ def load_case(path):
                     board_resets=resets or [POWER_ON], checks=case.get('checks', {}),
                     description=case.get('description', ''),
                     generated_by=case.get('generated_by', ''), time_base=case.get('time_base', {}),
-                    lock_losses=[tuple(int(value) for value in item) for item in case.get('lock_losses', [])])
+                    lock_losses=[lock_loss(item) for item in case.get('lock_losses', [])])
 
 
 def save_case(stimulus, path):
@@ -177,7 +201,7 @@ def save_case(stimulus, path):
     if stimulus.time_base:
         case['time_base'] = stimulus.time_base
     if stimulus.lock_losses:
-        case['lock_losses'] = [[int(s), int(n)] for s, n in stimulus.lock_losses]
+        case['lock_losses'] = [loss.to_json() for loss in stimulus.lock_losses]
     if stimulus.generated_by:
         case = dict(generated_by=stimulus.generated_by, **case)
     with open(os.path.join(path, 'case.json'), 'w') as handle:
@@ -306,15 +330,19 @@ class Timeline:
                                     'start': Interval(start, start, start),
                                     'end': Interval(start + length, start + length, late)})
 
-        # PLL A out of lock holds the domains that it clocks, and PLL B with it, until both relock
+        # PLL A out of lock holds the domains that it clocks, and PLL B with it, until both relock.
+        # PLL B out of lock holds the core alone, and the time base runs on.
         self.losses = []
-        for start, length in sorted(stimulus.lock_losses):
-            end = start + length
-            self.losses.append((start, end))
-            for domain in LOCK_DOMAINS:
+        self.time_restarts = []
+        for loss in sorted(stimulus.lock_losses, key=lambda item: item.start):
+            start, end = loss.start, loss.end
+            self.losses.append((start, end, loss.pll))
+            if loss.pll == 'a':
+                self.time_restarts.append((start, end))
+            for domain in LOCK_DOMAINS[loss.pll]:
                 late = end + RELOCK_NS + (STARTUP_NS if domain == 'core' else 0.0)
                 self.resets.append({'domain': domain, 'cause': 'lock', 'start': Interval(start, start, start),
-                                    'end': Interval(end + RELOCK_NS / 2, end, late)})
+                                    'end': Interval(end + RELOCK_NOMINAL_NS[loss.pll], end, late)})
 
         self.schedule()
 
@@ -1454,7 +1482,11 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
                 domains = ('rx0a', 'rx0b', 'rx1a', 'rx1b', 'core', 'sram', 'tx', 'board')
                 if timeline.reset_near(domains, early, late):
                     return None, None, [0]
-                value = 0 if any(start <= nominal < end for start, end in timeline.losses) else 3
+                value = 0
+                if not any(start <= nominal < end for start, end, pll in timeline.losses if pll == 'a'):
+                    value |= 1
+                if not any(start <= nominal < end for start, end, _ in timeline.losses):
+                    value |= 2
                 for bit, domain in enumerate(domains):
                     if timeline.in_reset((domain,), nominal):
                         value |= 1 << (bit + 2)

@@ -11,6 +11,27 @@ import zlib
 LINES = ('p0a', 'p0b', 'p1a', 'p1b')
 RX_PERIOD_PS = 8000.0
 USB_PERIOD_PS = 1.0e6 / 60.0
+PLLS = ('a', 'b')
+MODES = ('stop', 'drift')
+# a loss starts once the PLLs have relocked from the one before and the checks have settled
+RELOCK_GAP_NS = 5000
+
+
+def pll_outputs(loss):
+    """The output windows of one loss, checked against the PLLs that the loss takes out of lock."""
+    windows = loss.get('outputs', [])
+    held = ('a', 'b') if loss['pll'] == 'a' else ('b',)
+    seen = set()
+    for window in windows:
+        pll, mode = window['pll'], window['mode']
+        begin, end = int(window['from_ns']), int(window['to_ns'])
+        percent = float(window.get('percent', 0.0))
+        if pll not in held or pll in seen or mode not in MODES or not 0 <= begin < end <= int(loss['length_ns']):
+            raise ValueError('bad PLL output window %s' % window)
+        if (mode == 'drift') != (0.0 < abs(percent) <= 10.0) or (mode == 'stop' and window.get('jump_degrees')):
+            raise ValueError('bad PLL output window %s' % window)
+        seen.add(pll)
+    return windows
 
 
 def settings(case_dir, seed=None):
@@ -50,13 +71,20 @@ def settings(case_dir, seed=None):
         if int(length) <= 0:
             raise ValueError('bad board reset %s' % [start, length])
         out.append('reset %d %d' % (int(start), int(length)))
-    losses = case.get('lock_losses', [])
+    losses = sorted(case.get('lock_losses', []), key=lambda loss: int(loss['start_ns']))
     if len(losses) > 4:
-        raise ValueError('at most four losses of PLL A lock')
-    for start, length in sorted(losses):
-        if int(length) <= 0 or int(start) <= 0:
-            raise ValueError('bad lock loss %s' % [start, length])
-        out.append('lock_loss %d %d' % (int(start), int(length)))
+        raise ValueError('at most four losses of lock')
+    previous_end = 0
+    for loss in losses:
+        pll, start, length = loss['pll'], int(loss['start_ns']), int(loss['length_ns'])
+        if pll not in PLLS or length <= 0 or start < previous_end + RELOCK_GAP_NS:
+            raise ValueError('bad lock loss %s' % loss)
+        previous_end = start + length
+        out.append('lock_loss %s %d %d' % (pll, start, length))
+        for window in pll_outputs(loss):
+            out.append('pll_output %s %d %d %s %.3f %.1f' % (
+                window['pll'], start + int(window['from_ns']), start + int(window['to_ns']), window['mode'],
+                float(window.get('percent', 0.0)), float(window.get('jump_degrees', 0.0))))
     writes = case.get('checks', {}).get('sram_writes_in_core_reset')
     if writes is not None:
         if int(writes) <= 0:

@@ -16,6 +16,9 @@ module tb_top;
     localparam integer MAX_RESETS = 16;
     localparam integer MAX_SKIPS = 4;
     localparam integer MAX_LOSSES = 4;
+    localparam integer MAX_WINDOWS = 8;
+    localparam real LOSS_SETTLE = 100000.0;
+    localparam real RELEASE_LIMIT = 1000000.0;
 
     `include "text_scan.vh"
 
@@ -54,9 +57,18 @@ module tb_top;
     integer skip_count = 0;
     real    skip_at [0:MAX_SKIPS-1];
     integer skip_units [0:MAX_SKIPS-1];
+    reg [8*16-1:0] word;
     integer loss_count = 0;
+    integer loss_pll [0:MAX_LOSSES-1];
     real    loss_start [0:MAX_LOSSES-1];
     real    loss_length [0:MAX_LOSSES-1];
+    integer window_count = 0;
+    integer window_pll [0:MAX_WINDOWS-1];
+    integer window_mode [0:MAX_WINDOWS-1];
+    real    window_from [0:MAX_WINDOWS-1];
+    real    window_to [0:MAX_WINDOWS-1];
+    real    window_percent [0:MAX_WINDOWS-1];
+    real    window_degrees [0:MAX_WINDOWS-1];
     integer core_reset_writes_wanted = 0;
 
     initial begin
@@ -106,14 +118,40 @@ module tb_top;
                         skip_count = skip_count + 1;
                     end
                 end else if (key == "lock_loss") begin
+                    scan_word(word);
                     scan_real(value, ok);
                     scan_real(value_more, ok_more);
-                    if (ok == 0 || ok_more == 0 || value_more <= 0.0 || loss_count >= MAX_LOSSES) begin
+                    if ((word != "a" && word != "b") || ok == 0 || ok_more == 0 || value_more <= 0.0
+                            || loss_count >= MAX_LOSSES
+                            || (loss_count > 0 && value * 1000.0 < loss_start[loss_count - 1]
+                                                                    + loss_length[loss_count - 1])) begin
                         fail("bad lock_loss entry in the settings file");
                     end else begin
+                        loss_pll[loss_count] = word == "a" ? 0 : 1;
                         loss_start[loss_count] = value * 1000.0;
                         loss_length[loss_count] = value_more * 1000.0;
                         loss_count = loss_count + 1;
+                    end
+                end else if (key == "pll_output") begin
+                    scan_word(word);
+                    scan_real(value, ok);
+                    scan_real(value_more, ok_more);
+                    scan_word(key);
+                    if ((word != "a" && word != "b") || ok == 0 || ok_more == 0 || value_more <= value
+                            || (key != "stop" && key != "drift") || window_count >= MAX_WINDOWS) begin
+                        fail("bad pll_output entry in the settings file");
+                    end else begin
+                        window_pll[window_count] = word == "a" ? 0 : 1;
+                        window_from[window_count] = value * 1000.0;
+                        window_to[window_count] = value_more * 1000.0;
+                        window_mode[window_count] = key == "stop" ? 1 : 2;
+                        scan_real(value, ok);
+                        scan_real(value_more, ok_more);
+                        if (ok == 0 || ok_more == 0)
+                            fail("bad pll_output entry in the settings file");
+                        window_percent[window_count] = value;
+                        window_degrees[window_count] = value_more;
+                        window_count = window_count + 1;
                     end
                 end else if (key == "reset_writes") begin
                     scan_decimal(number, ok);
@@ -281,10 +319,11 @@ module tb_top;
     always @(negedge btn_rst_n)
         armed = 1'b0;
 
-    // losses of PLL A lock
-    // The behavioural PLL drops LOCK and relocks on 16 reference edges after the loss ends. Its
-    // outputs keep running meanwhile, so only the lock and the resets that follow from it are tested.
+    // losses of lock
+    // Each loss clears the lock of its PLL for its length. The PLL relocks on 16 reference edges
+    // after that, and PLL B 16 clk_tx edges after PLL A.
     reg  lock_held = 1'b0;
+    reg  held_a = 1'b0;
     real lock_release = -1.0e12;
     integer loss;
 
@@ -294,17 +333,58 @@ module tb_top;
         for (loss = 0; loss < loss_count; loss = loss + 1) begin
             if (loss_start[loss] > $realtime)
                 #(loss_start[loss] - $realtime);
-            dut.clocks.pll_a.lock_lost = 1'b1;
+            if (loss_pll[loss] == 0)
+                dut.clocks.pll_a.lock_lost = 1'b1;
+            else
+                dut.clocks.pll_b.lock_lost = 1'b1;
+            held_a = loss_pll[loss] == 0;
             lock_held = 1'b1;
-            $display("%0t tb_top: PLL A lock lost", $time);
+            $display("%0t tb_top: PLL %0s lock lost", $time, held_a ? "A" : "B");
             #(loss_length[loss]);
             dut.clocks.pll_a.lock_lost = 1'b0;
-            wait (dut.pll_b_lock === 1'b1);
+            dut.clocks.pll_b.lock_lost = 1'b0;
+            wait (dut.pll_a_lock === 1'b1 && dut.pll_b_lock === 1'b1);
             lock_held = 1'b0;
             lock_release = $realtime;
             $display("%0t tb_top: both PLLs locked again", $time);
         end
     end
+
+    // PLL outputs during a loss
+    // A window sets the output mode of its PLL and returns it to normal at its end. The PLL
+    // itself gives normal outputs again once it has relocked.
+    task automatic set_outputs(input integer pll, input integer mode, input real percent, input real degrees);
+        if (pll == 0) begin
+            dut.clocks.pll_a.drift_percent = percent;
+            dut.clocks.pll_a.jump_degrees = degrees;
+            dut.clocks.pll_a.output_mode = mode;
+        end else begin
+            dut.clocks.pll_b.drift_percent = percent;
+            dut.clocks.pll_b.jump_degrees = degrees;
+            dut.clocks.pll_b.output_mode = mode;
+        end
+    endtask
+
+    genvar pll_index;
+    generate
+        for (pll_index = 0; pll_index < 2; pll_index = pll_index + 1) begin : g_pll_outputs
+            integer window;
+
+            initial begin
+                wait (settings_read);
+                for (window = 0; window < window_count; window = window + 1)
+                    if (window_pll[window] == pll_index) begin
+                        if (window_from[window] > $realtime)
+                            #(window_from[window] - $realtime);
+                        set_outputs(pll_index, window_mode[window], window_percent[window], window_degrees[window]);
+                        $display("%0t tb_top: PLL %0s outputs %0s", $time, pll_index == 0 ? "A" : "B",
+                                 window_mode[window] == 1 ? "stopped" : "drifting");
+                        #(window_to[window] - $realtime);
+                        set_outputs(pll_index, 0, 0.0, 0.0);
+                    end
+            end
+        end
+    endgenerate
 `else
     initial begin
         wait (settings_read);
@@ -410,6 +490,161 @@ module tb_top;
         .oe_n(usb_oe_n), .siwu_n(usb_siwu_n), .armed(armed), .board_reset(!btn_rst_n),
         .fpga_drive(usb_drive), .observed_fd(observed_fd)
     );
+
+`ifndef GATE_LEVEL
+    // domain resets during a loss and after it
+    // A loss of PLL A holds the transmit, SRAM and core domains and the time base in reset, and a
+    // loss of PLL B the core alone. Each must leave reset within RELEASE_LIMIT of both locks.
+    wire tx_other_hold = dut.resets.hold_tx === 1'b1 || btn_rst_n !== 1'b1;
+    wire sram_other_hold = dut.resets.hold_sram === 1'b1 || btn_rst_n !== 1'b1;
+    wire core_other_hold = dut.resets.hold_core === 1'b1 || btn_rst_n !== 1'b1;
+    reg  loss_settled = 1'b0;
+    reg  [6:0] loss_reported = 7'd0;
+
+    always @(posedge lock_held) begin
+        loss_settled = 1'b0;
+        loss_reported = 7'd0;
+        #(LOSS_SETTLE);
+        loss_settled = lock_held;
+    end
+
+    always @(negedge lock_held) begin
+        loss_settled = 1'b0;
+        #(RELEASE_LIMIT);
+        if (!lock_held) begin
+            if (dut.core_rst !== 1'b0 && !core_other_hold)
+                fail("core still in reset after both PLLs locked again");
+            if (held_a && dut.sram_rst !== 1'b0 && !sram_other_hold)
+                fail("SRAM domain still in reset after both PLLs locked again");
+            if (held_a && dut.tx_rst !== 1'b0 && !tx_other_hold)
+                fail("transmit domain still in reset after both PLLs locked again");
+            if (held_a && dut.time_rst !== 1'b0 && btn_rst_n === 1'b1)
+                fail("time base still in reset after both PLLs locked again");
+        end
+    end
+
+    // each kind of fault is reported once in a loss
+    task report_once(input integer kind, input string text);
+        if (!loss_reported[kind]) begin
+            fail(text);
+            loss_reported[kind] = 1'b1;
+        end
+    endtask
+
+    always begin
+        #(50000.0);
+        if (loss_settled && lock_held) begin
+            if (dut.core_rst !== 1'b1 && dut.pll_b_lock !== 1'b1)
+                report_once(0, "core not in reset during a loss of lock");
+            if (held_a && dut.pll_a_lock !== 1'b1
+                    && (dut.sram_rst !== 1'b1 || dut.tx_rst !== 1'b1 || dut.time_rst !== 1'b1))
+                report_once(1, "SRAM, transmit or time base reset not held during a loss of PLL A lock");
+            if (held_a && dut.pll_a_lock !== 1'b1 && dut.timer.time_now !== 32'd0)
+                report_once(2, "time base not at zero during a loss of PLL A lock");
+            if (!held_a && ((dut.sram_rst !== 1'b0 && !sram_other_hold) || (dut.tx_rst !== 1'b0 && !tx_other_hold)
+                            || dut.time_rst !== 1'b0))
+                report_once(3, "SRAM, transmit or time base reset during a loss of PLL B lock");
+        end
+    end
+
+    // ports during a loss of PLL A lock, with the transmit and SRAM domains in reset
+    wire ports_held = loss_settled && lock_held && held_a && dut.pll_a_lock !== 1'b1;
+
+    always @(cons_tx_ctl or ports_held)
+        if (ports_held && cons_tx_ctl !== 2'b00)
+            report_once(4, "TX_CTL high during a loss of PLL A lock");
+
+    always @(posedge sram0_far_clk)
+        if (ports_held && (sram0_far_ce_n !== 1'b1 || sram0_fpga_drive !== 36'd0))
+            report_once(5, "SRAM 0 selected or dq driven during a loss of PLL A lock");
+
+    always @(posedge sram1_far_clk)
+        if (ports_held && (sram1_far_ce_n !== 1'b1 || sram1_fpga_drive !== 36'd0))
+            report_once(6, "SRAM 1 selected or dq driven during a loss of PLL A lock");
+
+    // PLL outputs against their nominal periods
+    // Every output must toggle at its nominal period, the oscillator's offset included, whenever
+    // its PLL is locked and has not been disturbed since the checks were armed. Edges fall on
+    // whole picoseconds, so one period may be off by 3 ps and 1,024 periods by 5 ps.
+    wire [3:0] pll_clock = {dut.clk_core, dut.clk_sram_rd, dut.clk_sram, dut.clk_tx};
+    wire       steady_a = armed && !(lock_held && held_a);
+    wire       steady_b = armed && !lock_held;
+    wire [3:0] pll_steady = {steady_b, steady_a, steady_a, steady_a};
+    real       base_period [0:3];
+
+    initial begin
+        base_period[0] = 8000.0;
+        base_period[1] = 20000.0 / 3.0;
+        base_period[2] = 20000.0 / 3.0;
+        base_period[3] = 80000.0 / 7.0;
+    end
+
+    function automatic string pll_clock_name(input integer index);
+        pll_clock_name = index == 0 ? "clk_tx" : index == 1 ? "clk_sram" : index == 2 ? "clk_sram_rd" : "clk_core";
+    endfunction
+
+    genvar output_index;
+    generate
+        for (output_index = 0; output_index < 4; output_index = output_index + 1) begin : g_pll_clock
+            real     nominal;
+            realtime last_edge = 0;
+            realtime run_start = 0;
+            integer  run_edges = 0;
+            reg      was_steady = 1'b0;
+            reg      stop_reported = 1'b0;
+            reg      period_reported = 1'b0;
+            reg      run_reported = 1'b0;
+
+            // each kind of fault is reported once in a steady stretch
+            always @(posedge pll_clock[output_index]) begin
+                nominal = base_period[output_index] / (1.0 + osc_ppm * 1.0e-6);
+                if (pll_steady[output_index] && was_steady) begin
+                    if (!period_reported
+                            && ($realtime - last_edge > nominal + 3.0 || $realtime - last_edge < nominal - 3.0)) begin
+                        fail($sformatf("%0s period %0.1f ps, nominal %0.1f ps", pll_clock_name(output_index),
+                                       $realtime - last_edge, nominal));
+                        period_reported = 1'b1;
+                    end
+                    run_edges = run_edges + 1;
+                    if (run_edges == 1024) begin
+                        if (!run_reported && ($realtime - run_start > 1024.0 * nominal + 5.0
+                                              || $realtime - run_start < 1024.0 * nominal - 5.0)) begin
+                            fail($sformatf("%0s 1,024 periods in %0.1f ps, nominal %0.1f ps",
+                                           pll_clock_name(output_index), $realtime - run_start, 1024.0 * nominal));
+                            run_reported = 1'b1;
+                        end
+                        run_edges = 0;
+                        run_start = $realtime;
+                    end
+                end else begin
+                    run_edges = 0;
+                    run_start = $realtime;
+                    period_reported = 1'b0;
+                    run_reported = 1'b0;
+                end
+                was_steady = pll_steady[output_index];
+                stop_reported = 1'b0;
+                last_edge = $realtime;
+            end
+
+            // a clock that never comes back after a loss has no edge to start from
+            realtime steady_since = 0;
+
+            always @(posedge pll_steady[output_index])
+                steady_since = $realtime;
+
+            always begin
+                #(20000.0);
+                if (pll_steady[output_index] && !stop_reported
+                        && $realtime - (last_edge > steady_since ? last_edge : steady_since)
+                           > 3.0 * base_period[output_index]) begin
+                    fail($sformatf("%0s stopped while its PLL is locked", pll_clock_name(output_index)));
+                    stop_reported = 1'b1;
+                end
+            end
+        end
+    endgenerate
+`endif
 
     // remaining outputs
     always @(posedge osc_25m)

@@ -1832,7 +1832,7 @@ def pll_loss_case(case, pll, outputs, in_flight=False):
         series = restart_before(case, stop, stop - 4000, busy, reads_at=START_NS + 50000)
         for partition, skew in ((0, 150.0), (1, -150.0)):
             feed = case.feeds[partition]
-            case.send(partition, stop - 3000, [feed.message(fm.NEW, series, 1, 0, 30000 + index, 3)
+            case.send(partition, stop - 2500, [feed.message(fm.NEW, series, 1, 0, 30000 + index, 3)
                                                for index, series in enumerate(burst[partition])], skew)
     else:
         busy = None
@@ -2438,6 +2438,14 @@ def verify(case, result):
             first = [h for h in result.host if loss.start < h['time_ns'] < loss.end]
             if not any(h['status'] == [1] for h in first):
                 problems.append('no partition read answered with status 1 during the loss')
+            # a miss of the SRAM burst released just ahead of the window may still wait for the port when
+            # the loss cuts its frame
+            for partition in (0, 1) if case.name == 'lock_loss_a_halt' else ():
+                late = [i['forward_ns'] for i in result.delta_info[partition]
+                        if i['kind'] == 'data' and not i['optional'] and 0 < loss.start - i['forward_ns'] < 3000]
+                if late:
+                    problems.append('P%d delta of a message forwarded at %.0f ns must be sent before the loss'
+                                    % (partition, late[0]))
     if problems:
         raise SystemExit('%s: %s' % (case.name, '; '.join(problems)))
 

@@ -339,8 +339,12 @@ Command                            Checks
                                    behavioural PLL: periods 8.000, 6.666, 6.666 and
                                    11.428 ns, ``clk_sram_rd`` 4.167 ns after ``clk_sram``,
                                    PLL B locking after PLL A, its lock gated by PLL A's,
-                                   PLL B held in reset and relocking after PLL A does
-                                   (13 checks)
+                                   PLL B held in reset and relocking after PLL A does,
+                                   then the outputs out of lock: held while stopped,
+                                   4 % and -3 % off while drifting, nominal again after
+                                   relock with ``clk_sram_rd`` still at 225 degrees, and
+                                   PLL B losing its lock when its reference stops or
+                                   drifts with its reset forced off (25 checks)
 ``tb/unit/reset/run_sim.sh``       Verilator lint of ``reset_ctrl``, then Icarus: reset with
                                    stopped clocks, release on the domain's own edge, a
                                    stopped receive clock holding its domain, each request

@@ -412,9 +412,11 @@ and ``make model`` at the commit named in the README.
        departures give it, to start from zero at the release or within
        1 us after it (passed at 6706e71, at -8 to 2 and -84 to -74 ticks
        at the release; stamps that run on through the restart fail
-       both). The testbench holds the behavioural
-       PLL out of lock, so the restart is tested with the PLL outputs
-       running.
+       both). lock_loss_a_stop and lock_loss_a_drift repeat the loss with
+       PLL A's outputs stopped or drifting during it (passed at 77dc596).
+       With the outputs stopping as the lock falls the time base keeps its
+       last value until ``clk_tx`` returns (lock_loss_a_halt, a known
+       miss).
    * - R8
      - Series X builds a delta at ``U`` = 40 and is evicted dirty. Touched
        at 45 while its copy waits in the victim buffer, it refills from

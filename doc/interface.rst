@@ -893,7 +893,18 @@ Delta fields
        unlocked with the core, SRAM and transmit domains in reset.
      - board_reset and lock_loss (second board reset and a 6 us loss, time
        base at zero at the release, ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` on
-       either side, passed at 6706e71)
+       either side, passed at 6706e71); lock_loss_a_stop and
+       lock_loss_a_drift with PLL A's outputs stopped or drifting during the
+       loss (passed at 77dc596), lock_loss_a_halt with them stopped from the
+       moment the lock falls (fails, a known miss)
+   * - a loss of PLL B lock in mid-traffic
+     - The core alone is reset. The time base runs on, ``U`` starts at 1,
+       each port sends a status delta with reason core reset and numbers
+       its deltas from 0 again, and every series is stale until its
+       snapshot. ``STATUS`` shows PLL A locked and PLL B unlocked with the
+       core in reset.
+     - lock_loss_b_stop and lock_loss_b_drift (``clk_core`` stopped or
+       drifting during a 6 us loss, passed at 77dc596)
    * - ``U`` reaching 2^30 - 1
      - ``UPDATE_CLOCK`` stays at 2^30 - 1, and every series delta carries
        age 65,535 until the next core reset.

@@ -43,8 +43,14 @@ ppm               frequency offset of each receive clock (``p0a`` to ``p1b``)
 clock_stops       ``[line, start_ns, end_ns]``: the line's receive clock stops
                   for that interval. No frame is sent meanwhile.
 board_resets      ``[start_ns, length_ns]``: ``btn_rst_n`` low, the first at 0
-lock_losses       ``[start_ns, length_ns]``: PLL A out of lock, a testbench option
-                  of the Verification document
+lock_losses       ``{pll, start_ns, length_ns, outputs}``: PLL ``a`` or ``b`` out
+                  of lock, a testbench option of the Verification document.
+                  Each entry of ``outputs`` is ``{pll, mode, from_ns, to_ns}``
+                  with ``percent`` and ``jump_degrees`` for a drift, a window
+                  of the loss, counted from its start, in which that PLL's
+                  outputs stop or drift. A loss of PLL A may give a window
+                  for each PLL, a loss of PLL B for PLL B only, and a window
+                  ends at the latest with the loss.
 time_base         ``start``: the value that the time base is loaded with as it
                   leaves the first board reset, and ``skips``: ``[at_ns,
                   units]``, the time base advanced by that many units of
@@ -330,11 +336,13 @@ then lie within 8 ticks after the last bit of the SFD of a copy of the
 message that was released within 300 ns of the first copy. That copy is
 taken as the one forwarded.
 
-After every board reset but the first and after every lock loss the time
-base starts again from zero, so the offset of the stretch that follows must
-give it a value of -135 to 10 ticks at the release (the end of the reset or
-of the loss). That allows 1 us for PLL A to lock again and the reset
-synchronizer to let go, and 10 ticks for the fit.
+After every board reset but the first and after every loss of PLL A lock
+the time base starts again from zero, so the offset of the stretch that
+follows must give it a value of -135 to 10 ticks at the release (the end of
+the reset or of the loss). That allows 1 us for PLL A to lock again and the
+reset synchronizer to let go, and 10 ticks for the fit. A loss of PLL B lock
+leaves the time base running, so one offset must fit the departures on
+both sides of it.
 
 Where ``latency_limit_ns`` is given, every delta of a message released after
 ``latency_after_ns`` must end at the pins within that limit of the last bit
@@ -428,12 +436,12 @@ Specification's Counters section.
 Reset windows
 ~~~~~~~~~~~~~
 
-A core reset, through ``RESET_CONTROL`` or the board reset, has a window from
-2 us before its earliest start to 5 us after its latest end. Which messages
-inside it are lost cannot be known. A message released inside it, and every
-later message of a series that such a message touched until that series'
-next snapshot start outside the window, may build a delta or not. Such a
-delta is checked by these rules.
+A core reset, through ``RESET_CONTROL``, the board reset or a loss of lock,
+has a window from 2 us before its earliest start to 5 us after its latest
+end. Which messages inside it are lost cannot be known. A message released
+inside it, and every later message of a series that such a message touched
+until that series' next snapshot start outside the window, may build a
+delta or not. Such a delta is checked by these rules.
 
 - Its series and sequence number belong to such a message, and it comes at
   most once and in sequence order within its series.
@@ -500,117 +508,131 @@ between -100 and +100 ppm, reads the host and line registers at the start,
 and ends with reads of every counter of both partitions and of one or two
 books per partition.
 
-=============== ================================================================
-Case            Covers
-=============== ================================================================
-basic           snapshots, then updates of every kind (insert at each level,
-                fall off level 3, change, delete, clear, no change, wrong
-                level field) on a few series, A and B skewed both ways
-cache_thrash    1,040 series in five sets of partition 0, about one miss per
-                625 ns, re-touched victims, back-to-back operations on one
-                missing series, and a second pass that refills from the SRAM;
-                a three-set thrash on partition 1
-errors          on one line at a time, with the good copy on the other: bad
-                FCS, bad message CRC, each filter failure, 47 and zero
-                messages, a truncated frame, RX_ER inside a message and inside
-                the FCS, unknown types, and line 1B disabled while its port is
-                changed
-gap             both lines losing a message, the same while the output queue is
-                deep, a late copy filling a hole under a longer
-                ``HOLD_CYCLES``, a gap confirmed by the hold timer, one
-                confirmed at once because the other line's clock has stopped,
-                three messages lost at once, and recovery by snapshot
-snapshot_gap    a snapshot losing a level message to a gap and staying stale,
-                and a snapshot of an evicted series parked behind its refill
-                while a gap is confirmed, so that it completes under its own
-                epoch and the series is stale afterwards
-evict_touch     a dirty least recently used series evicted by a miss in its set
-                and touched by the very next operation, in four patterns per
-                partition, then its book read back
-dirty_run       119 consecutive dirty misses with SRAM refills at the peak
-                rate from the first message of a frame, each delta within
-                the miss latency of 1.85 us by the service measure, then six
-                single misses on an idle port within 1.85 us at the pins
-dirty_overrun   260 consecutive dirty misses with SRAM refills at the peak
-                rate, which must fill the victim buffer (``VB_HIGH_WATER``
-                32) and stall the directory without losing a delta or a
-                record
-victim_full     the SRAM domain held in reset through 44 dirty misses on
-                never-written series, which fill the victim buffer and stall
-                the directory in mid-traffic, then the release and a refill
-                of every evicted record from the SRAM
-idle_corrupt    both lines idle for 30 us, then a message with a bad CRC on one
-                line and the good copy up to 2.9 us later on the other
-heartbeat_wrap  heartbeats carrying N before message N, a lost tail found by
-                heartbeats, a tail lost on one line only, feeds starting at
-                2^31 - 25 and 2^32 - 90, and two messages lost across the wrap
-latency         single-message frames on idle ports with either line first,
-                hits within 1.5 us and first updates within 1.85 us
-resets          core, each receive line, SRAM, transmit and host reset alone in
-                mid-traffic, each followed at once by an access to its domain,
-                with a frame in flight at the transmit reset and write-backs
-                and refills in flight at the SRAM reset, then a core reset
-                after the last book reads, which must leave the book buffer
-                with its last copy
-clock_loss      the receive clock of the lagging line of partition 0 and of the
-                leading line of partition 1 stopping for 20 us and 15 us, with
-                reads of the line and arbiter status meanwhile
-book_reads      host book reads of a series that hits, one evicted to the
-                SRAM, one never written and one on partition 1, during
-                updates of other series, then reads and writes of partition
-                offsets above the eight blocks
-victim_port     44 full frames on all four lines in which every other message
-                misses with a dirty victim and refills the victim of the miss
-                before from the victim buffer, with counters read at five
-                boundaries while the traffic runs
-reset_access    reads of partition offsets 0x200, 0x3C2 and 0xFFF of both
-                partitions and a write to 0x200 with the core held in reset,
-                ``DST_PORT`` and ``DST_IP`` of line 1B written while its
-                receive domain is held in reset, and every header register of
-                partition 0 written while the transmit domain is held in reset
-                with a frame in flight
-arbiter_meet    ``HOLD_CYCLES`` written while the hold timer runs, to a limit
-                already passed, to one not yet reached and to a longer one, a
-                line holding a message ahead of ``E`` going down by
-                ``CONTROL`` and by a stopped clock, and three jumps of the
-                sequence number that carry ``LOST`` past 2^32
-held_reset      line 1A holding a message ahead of ``E`` when its receive
-                domain is reset
-book_race       book reads written into bursts of updates of their own series,
-                and reads of a fresh series written from 1.5 us before to 2 us
-                after a gap
-first_touch     a core reset, then 90 full frames on all four lines in which
-                every message is the first update of its series since the
-                reset, so the cache fills and every later miss evicts a dirty
-                victim, with counters read at four boundaries and spilled
-                books read back
-book_flags      crossed and locked books reached, kept and left at level 0 by
-                inserts, changes, deletes and clears on either side, on a
-                fresh and a stale series, snapshots completing crossed and
-                locked, and prices that differ as signed numbers
-age_spill       the age of a series refilled from the victim buffer 200 us
-                after its last delta and from the SRAM 250 us after that,
-                ``BOOK_CLOCK`` and ``updated`` of refilled, spilled and
-                never-written series, four core resets with ``UPDATE_CLOCK``
-                read in the first access after each, and the first changes
-                after them
-age_wrap        the time base started 16,384 ticks below its wrap, with
-                deltas, ages and ``UPDATE_CLOCK`` reads on either side of the
-                wrap and across it
-age_saturate    the time base skipped by 65,536 units between two deltas of a
-                series, which must carry the saturated age, with
-                ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` read on either side
-book_reset      a book read held on the SRAM refill of its series until a core
-                reset drops it, the buffer read while it waits and after the
-                reset, with ``BOOK_CLOCK``, and a new read after the reset
-writeback_reset write-backs held by an SRAM reset, released and met by a core
-                reset 1 us later, then every series changed at a worse price
-board_reset     a second board reset in mid-traffic, with ``UPDATE_CLOCK``,
-                ``BOOK_CLOCK`` and the first deltas after it
-lock_loss       PLL A out of lock for 6 us in mid-traffic, with host and
-                partition reads during the loss and the reads and first
-                deltas of board_reset after it
-=============== ================================================================
+================= ================================================================
+Case              Covers
+================= ================================================================
+basic             snapshots, then updates of every kind (insert at each level,
+                  fall off level 3, change, delete, clear, no change, wrong
+                  level field) on a few series, A and B skewed both ways
+cache_thrash      1,040 series in five sets of partition 0, about one miss per
+                  625 ns, re-touched victims, back-to-back operations on one
+                  missing series, and a second pass that refills from the SRAM;
+                  a three-set thrash on partition 1
+errors            on one line at a time, with the good copy on the other: bad
+                  FCS, bad message CRC, each filter failure, 47 and zero
+                  messages, a truncated frame, RX_ER inside a message and inside
+                  the FCS, unknown types, and line 1B disabled while its port is
+                  changed
+gap               both lines losing a message, the same while the output queue is
+                  deep, a late copy filling a hole under a longer
+                  ``HOLD_CYCLES``, a gap confirmed by the hold timer, one
+                  confirmed at once because the other line's clock has stopped,
+                  three messages lost at once, and recovery by snapshot
+snapshot_gap      a snapshot losing a level message to a gap and staying stale,
+                  and a snapshot of an evicted series parked behind its refill
+                  while a gap is confirmed, so that it completes under its own
+                  epoch and the series is stale afterwards
+evict_touch       a dirty least recently used series evicted by a miss in its set
+                  and touched by the very next operation, in four patterns per
+                  partition, then its book read back
+dirty_run         119 consecutive dirty misses with SRAM refills at the peak
+                  rate from the first message of a frame, each delta within
+                  the miss latency of 1.85 us by the service measure, then six
+                  single misses on an idle port within 1.85 us at the pins
+dirty_overrun     260 consecutive dirty misses with SRAM refills at the peak
+                  rate, which must fill the victim buffer (``VB_HIGH_WATER``
+                  32) and stall the directory without losing a delta or a
+                  record
+victim_full       the SRAM domain held in reset through 44 dirty misses on
+                  never-written series, which fill the victim buffer and stall
+                  the directory in mid-traffic, then the release and a refill
+                  of every evicted record from the SRAM
+idle_corrupt      both lines idle for 30 us, then a message with a bad CRC on one
+                  line and the good copy up to 2.9 us later on the other
+heartbeat_wrap    heartbeats carrying N before message N, a lost tail found by
+                  heartbeats, a tail lost on one line only, feeds starting at
+                  2^31 - 25 and 2^32 - 90, and two messages lost across the wrap
+latency           single-message frames on idle ports with either line first,
+                  hits within 1.5 us and first updates within 1.85 us
+resets            core, each receive line, SRAM, transmit and host reset alone in
+                  mid-traffic, each followed at once by an access to its domain,
+                  with a frame in flight at the transmit reset and write-backs
+                  and refills in flight at the SRAM reset, then a core reset
+                  after the last book reads, which must leave the book buffer
+                  with its last copy
+clock_loss        the receive clock of the lagging line of partition 0 and of the
+                  leading line of partition 1 stopping for 20 us and 15 us, with
+                  reads of the line and arbiter status meanwhile
+book_reads        host book reads of a series that hits, one evicted to the
+                  SRAM, one never written and one on partition 1, during
+                  updates of other series, then reads and writes of partition
+                  offsets above the eight blocks
+victim_port       44 full frames on all four lines in which every other message
+                  misses with a dirty victim and refills the victim of the miss
+                  before from the victim buffer, with counters read at five
+                  boundaries while the traffic runs
+reset_access      reads of partition offsets 0x200, 0x3C2 and 0xFFF of both
+                  partitions and a write to 0x200 with the core held in reset,
+                  ``DST_PORT`` and ``DST_IP`` of line 1B written while its
+                  receive domain is held in reset, and every header register of
+                  partition 0 written while the transmit domain is held in reset
+                  with a frame in flight
+arbiter_meet      ``HOLD_CYCLES`` written while the hold timer runs, to a limit
+                  already passed, to one not yet reached and to a longer one, a
+                  line holding a message ahead of ``E`` going down by
+                  ``CONTROL`` and by a stopped clock, and three jumps of the
+                  sequence number that carry ``LOST`` past 2^32
+held_reset        line 1A holding a message ahead of ``E`` when its receive
+                  domain is reset
+book_race         book reads written into bursts of updates of their own series,
+                  and reads of a fresh series written from 1.5 us before to 2 us
+                  after a gap
+first_touch       a core reset, then 90 full frames on all four lines in which
+                  every message is the first update of its series since the
+                  reset, so the cache fills and every later miss evicts a dirty
+                  victim, with counters read at four boundaries and spilled
+                  books read back
+book_flags        crossed and locked books reached, kept and left at level 0 by
+                  inserts, changes, deletes and clears on either side, on a
+                  fresh and a stale series, snapshots completing crossed and
+                  locked, and prices that differ as signed numbers
+age_spill         the age of a series refilled from the victim buffer 200 us
+                  after its last delta and from the SRAM 250 us after that,
+                  ``BOOK_CLOCK`` and ``updated`` of refilled, spilled and
+                  never-written series, four core resets with ``UPDATE_CLOCK``
+                  read in the first access after each, and the first changes
+                  after them
+age_wrap          the time base started 16,384 ticks below its wrap, with
+                  deltas, ages and ``UPDATE_CLOCK`` reads on either side of the
+                  wrap and across it
+age_saturate      the time base skipped by 65,536 units between two deltas of a
+                  series, which must carry the saturated age, with
+                  ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` read on either side
+book_reset        a book read held on the SRAM refill of its series until a core
+                  reset drops it, the buffer read while it waits and after the
+                  reset, with ``BOOK_CLOCK``, and a new read after the reset
+writeback_reset   write-backs held by an SRAM reset, released and met by a core
+                  reset 1 us later, then every series changed at a worse price
+board_reset       a second board reset in mid-traffic, with ``UPDATE_CLOCK``,
+                  ``BOOK_CLOCK`` and the first deltas after it
+lock_loss         PLL A out of lock for 6 us in mid-traffic, with host and
+                  partition reads during the loss and the reads and first
+                  deltas of board_reset after it
+lock_loss_a_stop  PLL A out of lock for 6 us in mid-traffic on all four lines,
+                  its outputs stopped for 4 us and PLL B's for 4.4 us, with
+                  the reads and deltas of lock_loss and an SRAM write-back
+                  and refill on each partition after the loss
+lock_loss_a_drift the same with PLL A's outputs 4 % fast and PLL B's 3 % slow,
+                  each after a phase jump, PLL A's up to the end of the loss
+lock_loss_a_halt  the same with the outputs of both PLLs stopped from the
+                  moment PLL A's lock falls to the end of the loss, while
+                  consumer frames, SRAM refills and write-backs are in flight
+lock_loss_b_stop  PLL B out of lock for 6 us in mid-traffic on all four lines,
+                  ``clk_core`` stopped from 1 us into the loss to its end,
+                  with the reads, deltas and SRAM traffic of lock_loss_a_stop
+lock_loss_b_drift the same with ``clk_core`` 5 % fast after a phase jump for
+                  4 us
+================= ================================================================
 
 cache_thrash runs for about 0.8 ms, because more than 1,024 misses at the
 Specification's miss rate cannot be shorter. victim_full carries about
@@ -936,6 +958,132 @@ run on through the restart, which fail the time base check.
 writeback_reset fails when it asks for 5 writes, one more than each SRAM
 saw.
 
+Losses of lock
+~~~~~~~~~~~~~~
+
+The five cases below share the plan of lock_loss. Each partition snapshots
+four series and updates them on both lines across the start of a 6 us
+loss, until 2 us before its end, the earliest release. During the loss the
+host reads ``UPDATE_CLOCK`` of partition 0 and ``HOLD_CYCLES`` of
+partition 1, which must give status 1, and ``STATUS`` and ``SCRATCH``. Once
+the reset window has ended the reads, snapshots, updates and book read of
+board_reset follow. Each partition then writes a series X and four more
+series of its set 2.5 us apart, so that X is evicted dirty and written
+back, and changes X 45 us after its first write, which refills it from the
+SRAM. The last reads must show at least one write-back and one SRAM refill
+on each partition, and the book of X must read back as the model gives it,
+so each SRAM domain is shown working after its clock has come back.
+
+================= ==== ============================= =============================
+Case              PLL  PLL A outputs                 PLL B outputs
+================= ==== ============================= =============================
+lock_loss         A    running                       running
+lock_loss_a_stop  A    stopped from 1.0 to 5.0 us    stopped from 0.8 to 5.2 us
+lock_loss_a_drift A    4 % fast after 120 degrees,   3 % slow after 200 degrees,
+                       0.7 to 6.0 us                 0.5 to 5.5 us
+lock_loss_a_halt  A    stopped from 0 to 6.0 us      stopped from 0 to 6.0 us
+lock_loss_b_stop  B    locked                        stopped from 1.0 to 6.0 us
+lock_loss_b_drift B    locked                        5 % fast after 90 degrees,
+                                                     1.0 to 5.0 us
+================= ==== ============================= =============================
+
+Times are counted from the start of the loss, and a phase jump is in
+degrees of the PLL's ``CLKOP``. The ``STATUS`` read during a loss of PLL A
+must show both locks clear with the core, SRAM and transmit domains in
+reset (0x1C0), and during a loss of PLL B PLL A locked, PLL B clear and the
+core alone in reset (0x041). After a loss of PLL A the time base must start
+again from zero at the release, and after a loss of PLL B one offset must
+fit the departures on both sides. After either, ``U`` must start again
+from 1, each port must send a status delta with reason core reset and
+number its deltas from 0 again, and every series must stay stale until its
+snapshot. The testbench's checks of a loss run throughout.
+
+lock_loss_a_halt stops the outputs of both PLLs in the same instant as PLL
+A's lock falls, at 150 us. Each partition first writes five series in each
+of 24 sets, so that the first series of each set is written back, and the
+reads before the loss come at 67 us, after these writes. The updates end
+4 us before the loss, and from 2.5 us before it one frame per partition
+changes the 24 first series, each of which refills from the SRAM and evicts
+a dirty way. Refills, write-backs and consumer frames are then in flight
+as the clocks stop, and every message of that frame is released inside the
+reset window. The generator refuses the case if a
+delta of a message forwarded in the last 3 us before the loss must be
+sent, because a miss that waits for a busy port can have its frame cut by
+the loss.
+
+The figures below come from ``scripts/run_top.sh ci`` at commit 77dc596,
+with four cases side by side, which passed 32 of 34 CI cases and every
+self-test in 5 min 49 s, dirty_overrun and lock_loss_a_halt being known
+misses. The lock_loss_a_halt row is of the same command at commit
+01f2ed2.
+
+================= ======== ======== ====== ====== =====================
+Case              Run (us) Wall (s) Frames Deltas Result
+================= ======== ======== ====== ====== =====================
+lock_loss         527      18       220    438    passed
+lock_loss_a_stop  563      22       227    455    passed
+lock_loss_a_drift 563      20       226    439    passed
+lock_loss_a_halt  602      22       251    705    failed, known miss
+lock_loss_b_stop  562      19       225    462    passed
+lock_loss_b_drift 562      21       231    444    passed
+================= ======== ======== ====== ====== =====================
+
+lock_loss_a_halt fails in the testbench. ``scripts/check_case.py``, run by
+hand on its observed file, passes it. The testbench reports::
+
+    150100000 tb_top: time base not at zero during a loss of PLL A lock
+    150100000 tb_top: TX_CTL high during a loss of PLL A lock
+    156006072 tb_top: SRAM 0 selected or dq driven during a loss of PLL A lock
+    156006072 tb_top: SRAM 1 selected or dq driven during a loss of PLL A lock
+
+The time base (``rtl/tx/time_base.v``) and the transmit MAC's output
+register ``out_en`` (``rtl/tx/tx_mac.v``) are reset synchronously on
+``clk_tx``, and the ``ODDRX1F`` that drives TX_CTL (``rtl/tx/rgmii_tx_ddr.v``)
+has its reset tied low. The reset synchronizers assert at once, but with
+``clk_tx`` stopped nothing takes the reset into these registers, so TX_CTL
+stays high in the middle of a frame and the time base keeps its last value
+until the clock returns at the end of the loss. The SRAM controller
+(``rtl/spill/spill_sram_ctrl.v``) takes its reset through a register and
+resets synchronously, and the pad registers of ``rtl/spill/spill_sram_phy.v``
+are not reset, so that an access that has left the pads finishes. With
+``clk_sram`` stopped, the accesses issued in the last cycles before the
+reset wait in these registers and reach the SRAM pins when the clock
+returns, with the SRAM domain still in reset: four writes with their data
+on SRAM 0 and four reads on SRAM 1, as a run of the case at 01f2ed2 with
+the SRAM pins printed from ``tb_top`` showed. With the clocks running into
+the reset they would leave within four ``clk_sram`` cycles (27 ns), inside
+the 100 ns that the check allows, but no case has SRAM accesses at the
+start of a loss with the clocks running. The case is listed in
+``tests/known_misses.txt``.
+
+Each check of a loss in the testbench was seen failing on a bad input, run
+with ``scripts/run_top.sh ci`` and ``TOP_CASES`` set to one case in a copy
+of the checkout at 77dc596 with one change.
+
+=============================================== ================= ==================================================
+Change                                          Case              First reports
+=============================================== ================= ==================================================
+the behavioural PLL of commit 5a8df7b, whose    lock_loss_b_stop  clk_tx 1,024 periods 274 ps over nominal,
+outputs do not carry the oscillator's offset                      clk_core stopped while its PLL is locked, core
+and pause after a loss                                            still in reset after both PLLs locked again
+a PLL that counts 1.0005 times the VCO cycles   lock_loss_a_drift clk_tx period 7996.0 ps against 7999.8 ps, and
+per reference period                                              1,024 periods 4,094 ps short
+``sram_rst`` and the time base reset not taken  lock_loss_a_drift SRAM, transmit or time base reset not held during
+from PLL A's lock                                                 a loss of PLL A lock, time base not at zero
+``tx_rst`` taken from PLL B's lock, and a core  lock_loss_b_stop  SRAM, transmit or time base reset during a loss
+reset that a loss of PLL B holds until the                        of PLL B lock, core still in reset after both
+next board reset                                                  PLLs locked again
+=============================================== ================= ==================================================
+
+The TX_CTL and SRAM checks fail on the RTL itself in lock_loss_a_halt. The
+old PLL model gave ``clk_tx`` one period of 608 ns and ``clk_core`` one of
+4.7 us after a 6 us loss of PLL A (``kob_clocks`` with the model of
+5a8df7b under Icarus), because it measured the first reference period
+after the loss across the loss itself. The Icarus run of
+``tb/unit/clocks/run_sim.sh`` at 7102201 fails on a copy of the model that
+ignores ``drift_percent`` (4 checks), one that keeps running when stopped
+(3) and one that never notices a stopped reference (1).
+
 Meetings left to unit testbenches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1097,16 +1245,18 @@ and everything before it. The script fails when a read is missing or when
 the reads of one boundary may run past the next, and ``scripts/run_top.sh``
 then fails the case.
 
-``model/check_faults.py`` writes, for twelve of the cases, the observed file of
-an ideal design (``kobmodel.emulate``), which must pass, and then copies
+``model/check_faults.py`` writes, for fifteen of the cases, the observed file
+of an ideal design (``kobmodel.emulate``), which must pass, and then copies
 with one planted fault each: a wrong price, stale flag, crossed or locked
 flag, epoch, arrival or departure time, an age of 0 on the first delta after
 a core reset, an age three units high, an age of 65,535 after a refill from
 the victim buffer, a saturated age wrapped to 16 bits, ``UPDATE_CLOCK``
 counting the release of a core reset, ``BOOK_CLOCK`` three units high, a
 ``BOOK_CLOCK`` or spare register changed by a core reset, a held book read
-shown done, a time base that runs on through a second board reset or a lock
-loss, a delta left out, swapped, added or repeated, a
+shown done, a time base that runs on through a second board reset or a loss
+of PLL A lock, and after a loss of PLL B lock a time base that starts again,
+``U`` that runs on, a missing status delta and PLL B shown locked in
+``STATUS``, a delta left out, swapped, added or repeated, a
 broken FCS, IP checksum or MAC address, a skipped delta sequence number, a
 missing or late status delta, late frames, a wrong counter, status, book
 word or sum, a missing read, a coverage counter at zero, dirty-run deltas

@@ -51,19 +51,61 @@ usb_clk      60 MHz      none                       random phase in one period
 The phases are drawn from a seed derived from the case folder's name, so a
 case always runs with the same phases. A clock stop of the case holds the
 line's receive clock low from its start to its end. The PLL outputs come
-from the behavioural ``EHXPLLL`` of ``tb/models/ecp5_sim.v``.
+from the behavioural ``EHXPLLL`` of ``tb/models/ecp5_sim.v``, described
+below.
 
 ``btn_rst_n`` is low for the first microsecond and for every entry of
 ``board_resets``. The checks of output pins are armed 2 us after the last
 release of ``btn_rst_n``, when ``led[0]`` must show both PLLs locked, and
 disarmed while the button is pressed.
 
-An entry of ``lock_losses`` sets ``lock_lost`` of the behavioural PLL A
-(``dut.clocks.pll_a``) for its length. The PLL drops ``LOCK`` at once and
-locks again 16 reference edges after the entry ends, and PLL B follows 16
-``clk_tx`` edges later. The PLL outputs keep running throughout, so a loss
-tests the lock and the resets that follow from it, not a clock that stops
-or drifts. The checks stay armed, and a consumer frame may be cut from the
+Behavioural PLL
+~~~~~~~~~~~~~~~
+
+The model counts reference edges and locks on the 16th. It averages the
+reference period from the first edge of the count, taking the average again
+at every power of two, and an edge more than 1 % off that period starts the
+count again. A reference with no edge for 2.5 periods does the same, so a
+PLL whose reference stops or drifts loses its lock. ``RST`` and the
+testbench's ``lock_lost`` clear the count as well.
+
+Every output is derived from one VCO phase, counted in VCO cycles. An
+output toggles each time the phase passes a multiple of half its divider,
+counted from its offset of ``CPHASE - (DIV - 1)`` VCO cycles plus
+``FPHASE`` eighths. While the PLL is locked, the rate of the phase is set
+at every reference edge so that the phase reaches its ideal value one
+reference period later. The outputs therefore keep the reference's
+frequency, the ``clk_osc`` offset included, over any run length, and the
+outputs of one PLL keep their phase relation through a stop or a drift.
+Edges fall on whole picoseconds.
+
+Out of lock the outputs follow ``output_mode``, which the testbench sets.
+
+============ ================================================================
+Mode         Outputs
+============ ================================================================
+0 (run)      the last locked frequency
+1 (stop)     every output held at its level
+2 (drift)    ``drift_percent`` off the last locked frequency, after a jump
+             of the phase by ``jump_degrees`` of ``CLKOP``
+============ ================================================================
+
+The PLL gives normal outputs again at the end of its window, or at its
+relock if that comes first. PLL B takes its reference from ``clk_tx``, so a
+loss of PLL A stops or drifts PLL B's reference, and PLL B is also held in
+``RST`` by PLL A's lock. Its own outputs then follow its own window.
+``tb/unit/clocks/run_sim.sh`` checks the modes and the loss of lock on a
+stopped or drifting reference.
+
+Losses of lock
+~~~~~~~~~~~~~~
+
+An entry of ``lock_losses`` sets ``lock_lost`` of PLL A or PLL B
+(``dut.clocks.pll_a`` or ``pll_b``) for its length. The PLL drops ``LOCK`` at
+once and locks again 16 reference edges after the entry ends. After a loss
+of PLL A, PLL B follows 16 ``clk_tx`` edges later. Each entry may give a
+window for each PLL that it takes out of lock, in which the outputs stop or
+drift. The checks stay armed, and a consumer frame may be cut from the
 start of the loss until 2 us after both PLLs have locked again. The netlist
 run cannot reach the PLL's state, so a case with a lock loss fails there.
 
@@ -84,8 +126,13 @@ Line                                 Meaning
 ``line <name> <ppm> <ps>``           offset and phase of a receive clock
 ``stop <name> <start> <end>``        a clock stop, in ns
 ``reset <start> <length>``           a board reset, in ns
-``lock_loss <start> <length>``       a loss of PLL A lock, in ns, at most
-                                     four
+``lock_loss <pll> <start> <length>`` a loss of lock of PLL ``a`` or ``b``,
+                                     in ns, at most four
+``pll_output <pll> <from> <to> ...`` a window of stopped or drifting
+                                     outputs, in ns, followed by the mode
+                                     (``stop`` or ``drift``), the drift in
+                                     percent of frequency and the phase
+                                     jump in degrees of ``CLKOP``
 ``reset_writes <n>``                 ``checks.sram_writes_in_core_reset``
 ``time_start <ticks>``               ``time_base.start``
 ``time_skip <ns> <units>``           an entry of ``time_base.skips``, at
@@ -251,6 +298,19 @@ writes back or builds a delta              edge, both partitions
 fewer writes at either SRAM's pins with    ``tb_top``                     end of run
 ``dut.core_rst`` asserted than
 ``reset_writes``
+every PLL output at its nominal period     ``tb_top``, each rising edge   armed, its PLL
+within 3 ps, and over 1,024 periods                                       locked and no loss
+within 5 ps                                                               under way
+no PLL output without an edge for three    ``tb_top``, every 20 ns        as above
+nominal periods
+the domains of a loss in reset, and the    ``tb_top``, every 50 ns        from 100 ns into a
+others not                                                                loss until its PLL
+                                                                          locks
+time base at zero during a loss of PLL A   ``tb_top``, every 50 ns        as above
+TX_CTL low, and no SRAM access or drive    ``tb_top``, each change and    as above, PLL A
+on ``dq``, during a loss of PLL A          each SRAM clock edge           only
+core, SRAM, transmit and time base resets  ``tb_top``                     1 us after both
+released                                                                  PLLs lock again
 ========================================== ============================== ===================
 
 Contention is judged from the FPGA's pad enables (``sramP_dq_oe`` and
@@ -263,6 +323,19 @@ The refill check reads ``fill_load``, ``commit``, ``changed`` and
 ``has_delta`` of each partition's ``cache_level`` by hierarchical
 reference, and the write count takes ``dut.core_rst`` against the SRAM
 controls at the SRAM pins. Both exist in the RTL runs only.
+
+The checks of a loss of lock follow the Specification's Reset sources and
+lock loss. PLL A unlocked holds ``tx_rst``, ``sram_rst``, ``core_rst`` and
+the time base's ``time_rst``, and PLL B unlocked holds ``core_rst`` alone,
+so during a loss of PLL B the transmit, SRAM and time base resets must stay
+low unless the host or the button holds them. A reset held by a loss that
+is still asserted 1 us after both PLLs have locked again is a domain that
+hangs. The clock checks find a PLL that does not come back to its nominal
+frequency, and a clock that stays stopped after the loss. They read the
+four PLL outputs and the reset nets of ``kob_top`` by hierarchical
+reference, so they too exist in the RTL runs only. Each kind of fault is
+reported once per loss, and each clock fault once per stretch in which the
+clock's PLL is locked.
 
 Everything that needs the reference model is left to
 ``scripts/check_case.py``: frame contents and order, deltas with their
@@ -434,10 +507,11 @@ Verilator has no X or Z, so the unknown-value checks and the X read data of
 the SRAM act only under Icarus. Under Verilator an early or late read
 capture still shows as random data, which the checker sees.
 
-The behavioural PLL rounds each output half period to a picosecond, so the
-``clk_osc`` offset of a case reaches ``osc_25m`` but not the PLL outputs
-while it is below about 125 ppm. The transmit byte time and the time base
-then run at their nominal rate.
+The behavioural PLL's outputs carry the ``clk_osc`` offset of the case, so
+the transmit byte time and the time base run at 125 MHz times
+(1 + ``clk_osc`` / 10^6), as the checker assumes. The model does not
+reproduce how a real PLL slews its frequency while it relocks. Its outputs
+leave a stop or a drift in one step.
 
 The netlist run takes the FPGA's drive on ``sramP_dq`` from the pins, so a
 drive that starts while the returning read data carries the same value is

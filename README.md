@@ -64,6 +64,7 @@ from a fresh clone at commit 558a4f5 into an empty build folder
 (runs/15-release-2.0.md), unless another commit or run is named. Later
 commits change no RTL, constraint or place-and-route script. They add
 documents, tests (book_reset, writeback_reset, board_reset and lock_loss,
+and the lock loss cases of either PLL with stopped and drifting clocks,
 with the model and testbench options they need) and CI flow changes:
 `make -j5 ci` runs its stages side by side, the unit testbenches run four
 at a time, and a planted fault's check stops at its first failing step.
@@ -74,7 +75,7 @@ at a time, and a planted fault's check stops at its first failing step.
 | first touches after a core reset at full rate | first_touch: a core reset, then 4,140 first updates per partition in 90 full frames on all four lines, the cache filling and every later miss evicting a dirty victim: every delta and book read matches, every overflow counter and LOST zero, forward lag 206 ns worst, every delta within 1,277 ns by the service measure. Consecutive first-touch misses are taken at 14.66 cycles with no victim and 16.00 with a dirty victim, against 22.4 per message | make ci at 558a4f5 (CI case, and tb/unit/spill/run.sh) |
 | worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty, 968 of them refilled from the victim buffer on each partition; no overflow, forward lag 187 ns worst | make ci at 558a4f5 (CI case) |
 | a hit at an idle port within 1.5 us, a miss within one refill more | 1,207 ns worst in the latency and first_touch cases; 1,493 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure | make ci at 558a4f5 (CI cases) |
-| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet, held_reset, snapshot_gap, board_reset and lock_loss pass; gap status at the pins at most 1,064 ns after confirmation (arbiter_meet) | make ci at 558a4f5 (CI cases), board_reset and lock_loss at b1f006f |
+| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet, held_reset, snapshot_gap, board_reset and lock_loss pass, and so do lock_loss_a_stop, lock_loss_a_drift, lock_loss_b_stop and lock_loss_b_drift, with the PLL outputs stopped or drifting during a 6 us loss of lock; lock_loss_a_halt, with the clocks stopping as the lock falls, fails (known issue 18); gap status at the pins at most 1,064 ns after confirmation (arbiter_meet) | make ci at 558a4f5 (CI cases), board_reset and lock_loss at b1f006f, the lock loss cases with scripts/run_top.sh ci at 77dc596 |
 | crossed-book and locked-book flags and a per-series age in every delta | the checker compares every field of every delta with the reference model, the flags exactly and the age against its bound at the ports, in every case; book_flags, age_spill, age_wrap and age_saturate pass, and the cache unit testbenches check every flag and age (57 of 57 runs) | make ci at 558a4f5 |
 | every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test; reset_access, arbiter_meet, held_reset and book_race at the top level, and book_reset and writeback_reset for a book read and write-backs across a core reset, three in the arbiter's unit testbench (known issue 14) | make ci at 558a4f5, book_reset and writeback_reset at b1f006f |
 | every clock met, hold too, on the committed seed and one of three others, all four reported | met: seeds 3, 5 and 1 meet every clock with no hold violation listed and every crossing inside its bound. Seed 3: clk_core 93.74 MHz (87.5), clk_sram 180.21 (150), clk_tx 143.55 (125), receive clocks 154.82 to 163.45 (125), usb_clk 107.86 (60). Seeds 5 and 1: clk_core 91.36 and 92.93. Seed 4 did not route within the hour (580 wires overused after 215 iterations, diverging) | release run, make pnr-seeds |
@@ -85,7 +86,7 @@ at a time, and a planted fault's check stops at its first failing step.
 | the smoke test passes on the synthesized netlist | basic passes on the netlist | release run, make gate |
 | a short four-state run shows no unknown control output after reset | resets passes under Icarus | release run, make icarus |
 | protocol models | both models pass in five configurations, the longest in 93 s | release run, make model |
-| CI lints, tests against the model, synthesizes and packs, near twenty minutes | make -j5 ci passes from a fresh clone with an empty HOME and a bare PATH in 6 min 28 s with its stages side by side: the tool check, lint, 163 model tests, checker self-test 56 of 56, 165 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 12 testbench self-tests and 28 of 29 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught. Run one stage after another at 558a4f5, with 25 CI cases, it took 29 min 04 s | .ci/run at commits b1f006f and 558a4f5 |
+| CI lints, tests against the model, synthesizes and packs, near twenty minutes | make -j5 ci passes from a fresh clone with an empty HOME and a bare PATH in 6 min 28 s with its stages side by side: the tool check, lint, 163 model tests, checker self-test 56 of 56, 165 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 12 testbench self-tests and 28 of 29 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught. Run one stage after another at 558a4f5, with 25 CI cases, it took 29 min 04 s. With the five lock loss cases added, the top-level stage alone (scripts/run_top.sh ci, four cases side by side) passed 32 of 34 CI cases and 12 self-tests in 5 min 49 s, with dirty_overrun and lock_loss_a_halt as known misses, and the checker self-test 64 of 64 | .ci/run at commits b1f006f and 558a4f5; scripts/run_top.sh ci and make test-model at 77dc596 |
 | the 51,000-LUT image | 25,884 LUT4, 2,796 CCU2C, 346 distributed RAM, 31,827 FF, 98 EBR, 2 PLL in synthesis (32,860 LUT equivalent); growth per unit against release 1.0 in doc/floorplan.rst | release run, make synth |
 
 Out-of-context timing, heap placer (`scripts/ooc.sh`):
@@ -260,13 +261,39 @@ built or a known weakness.
     level by book_reset (a core reset drops a waiting book read, and
     `BOOK_CLOCK` keeps the last copy), writeback_reset (write-backs at the
     SRAM pins across a core reset), board_reset and lock_loss (the time
-    base starts again from zero). The PLL model keeps its outputs running
-    while it is out of lock, so a clock that stops or drifts during a loss
-    of lock is not tested, and lock_loss cannot run on the netlist.
-    writeback_reset places 4 writes per SRAM at the pins inside the core
-    reset, which depends on how fast the bridge delivers its two commands.
+    base starts again from zero). Losses of lock with stopped and drifting
+    clocks are tested by lock_loss_a_stop, lock_loss_a_drift,
+    lock_loss_b_stop and lock_loss_b_drift, each with one 6 us loss whose
+    stop or drift window starts 0.5 us or more after the lock falls.
+    lock_loss_a_halt, with the clocks stopping as the lock falls, fails
+    (known issue 18). Not tested are a clock that misbehaves before its
+    PLL's lock falls, a PLL that slews its frequency while relocking, a
+    loss during a board reset or a host domain reset, and two losses in one
+    run. The lock loss cases cannot run on the netlist, and none runs in
+    the four-state Icarus run. writeback_reset places 4 writes per SRAM at
+    the pins inside the core reset, which depends on how fast the bridge
+    delivers its two commands.
     The check that no refill loads the write-back register in a commit
     fails on planted faults in the cache unit testbenches. At the top level
     it was seen failing only on a copy that drives the refill load during
     commits, because the cases never place a refill next to a commit. A
     `BOOK_STATUS` read in the exact cycle of a copy is not tested.
+18. lock_loss_a_halt fails. When the outputs of both PLLs stop in the
+    instant that PLL A's lock falls, with a frame on each consumer port
+    and SRAM refills and write-backs in flight, TX_CTL stays high and the
+    time base keeps its last value until `clk_tx` returns, against the
+    interface's TX_CTL falling at once and the specification's time base
+    held at zero. The time base and the transmit MAC's output register are
+    reset synchronously and the TX_CTL output register not at all, so
+    nothing takes the reset while the clock is stopped. The SRAM
+    controller takes its reset through a register and its pad registers
+    are not reset, so when `clk_sram` returns at the end of the loss the
+    last four accesses issued before the reset reach each SRAM (writes
+    with their data on SRAM 0, reads on SRAM 1) while the SRAM domain is
+    still in reset, against `ce_n` high and `dq` not driven in reset. With
+    the clocks running into the reset these accesses would leave within
+    four `clk_sram` cycles (27 ns), inside the 100 ns that the check
+    allows, and the other registers take the reset within a cycle. No case
+    has SRAM accesses at the start of a loss with the clocks running.
+    The case is listed in `tests/known_misses.txt` (doc/test_cases.rst,
+    Losses of lock).

@@ -269,13 +269,15 @@ built or a known weakness.
     (known issue 18). Not tested are a clock that misbehaves before its
     PLL's lock falls, a PLL that slews its frequency while relocking, a
     loss during a board reset or a host domain reset, and two losses in one
-    run. The lock loss cases cannot run on the netlist, and none runs in
-    the four-state Icarus run. writeback_reset places 4 writes per SRAM at
-    the pins inside the core reset, which depends on how fast the bridge
-    delivers its two commands.
-    The check that no refill loads the write-back register in a commit
-    fails on planted faults in the cache unit testbenches. At the top level
-    it was seen failing only on a copy that drives the refill load during
+    run. The lock loss cases cannot run on the netlist, and `make icarus`
+    runs none of them. Cut at 125 us, 9 us after the loss,
+    lock_loss_a_drift and lock_loss_b_drift pass under Icarus
+    (`scripts/run_top.sh icarus CASE 125` at f409c39). writeback_reset
+    places 4 writes per SRAM at the pins inside the core reset, which
+    depends on how fast the bridge delivers its two commands. The check
+    that no refill loads the write-back register in a commit fails on
+    planted faults in the cache unit testbenches. At the top level it was
+    seen failing only on a copy that drives the refill load during
     commits, because the cases never place a refill next to a commit. A
     `BOOK_STATUS` read in the exact cycle of a copy is not tested.
 18. lock_loss_a_halt fails. When the outputs of both PLLs stop in the

@@ -114,7 +114,10 @@ Case settings file
 
 Verilog cannot read JSON, so ``tb/top/case_settings.py`` turns ``case.json``
 into a settings file of one entry per line. The testbench and each model read
-the entries they need. A missing or malformed ``case.json`` fails the case.
+the entries they need. A missing or malformed ``case.json`` fails the case,
+and so does a lock loss entry that breaks the rules of the Test cases
+document, which ``tests/test_case_settings.py`` (part of ``make
+test-pins``) checks on good and bad entries.
 
 ==================================== ========================================
 Line                                 Meaning

@@ -50,7 +50,9 @@ lock_losses       ``{pll, start_ns, length_ns, outputs}``: PLL ``a`` or ``b`` ou
                   of the loss, counted from its start, in which that PLL's
                   outputs stop or drift. A loss of PLL A may give a window
                   for each PLL, a loss of PLL B for PLL B only, and a window
-                  ends at the latest with the loss.
+                  ends at the latest with the loss. A drift lies within
+                  10 % either way. There are at most four losses, each
+                  starting at least 5 us after the one before ends.
 time_base         ``start``: the value that the time base is loaded with as it
                   leaves the first board reset, and ``skips``: ``[at_ns,
                   units]``, the time base advanced by that many units of

@@ -284,9 +284,9 @@ clk_core     arbiters, decoders, directories, caches, valid maps, delta
 clk_sram     no record is lost: the spill engine reissues every outstanding
              request in order with the next generation and drops completions
              of the old one
-clk_tx       TX_CTL falls at once, so the frame in flight fails its frame
-             check, and the port resends from the first delta not in a
-             completed frame with the same delta sequence numbers
+clk_tx       TX_CTL falls within three clock edges, so the frame in flight
+             fails its frame check, and the port resends from the first delta
+             not in a completed frame with the same delta sequence numbers
 clk_host     the register transaction in flight is aborted
 ============ ================================================================
 

@@ -414,9 +414,9 @@ and ``make model`` at the commit named in the README.
        at the release; stamps that run on through the restart fail
        both). lock_loss_a_stop and lock_loss_a_drift repeat the loss with
        PLL A's outputs stopped or drifting during it (passed at 77dc596).
-       With the outputs stopping as the lock falls the time base keeps its
-       last value until ``clk_tx`` returns (lock_loss_a_halt, a known
-       miss).
+       With the outputs stopping as the lock falls, lock_loss_a_halt
+       failed until the time base took its reset asynchronously, and now
+       passes.
    * - R8
      - Series X builds a delta at ``U`` = 40 and is evicted dirty. Touched
        at 45 while its copy waits in the victim buffer, it refills from

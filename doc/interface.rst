@@ -78,9 +78,11 @@ synchronizer delay. The feed PHYs never transmit a frame.
 
 Each consumer port sends the frames of the Transmit frames section, each
 preceded by seven bytes of 0x55 and the SFD and followed by at least 12
-bytes of gap. TX_CTL falls at once when the transmit domain enters reset,
-within a byte if need be, and stays low until the domain leaves reset and
-the gap has passed. A core reset also ends the frame in flight within a
+bytes of gap. TX_CTL falls at the third edge of the port's transmit clock
+after the transmit domain enters reset, within a byte if need be, and
+stays low until the domain leaves reset and the gap has passed. A PHY
+samples TX_CTL only at those edges, so when ``clk_tx`` stops with PLL A
+the frame in flight ends at the third edge after the clock returns. A core reset also ends the frame in flight within a
 byte, and the deltas still queued are dropped.
 
 All six ``phy_rst_n`` outputs are low from the board reset until PLL A has
@@ -101,8 +103,13 @@ write-back writes, words 0 to 15 of one series in ascending order, and
 refill reads may come between the words of a write-back. An SRAM or core
 reset can stop a burst after any word. After an SRAM reset the burst is
 issued again from word 0, and after a core reset it is abandoned. While the
-SRAM domain is in reset ``ce_n`` is high and ``dq`` is not driven. While
-PLL A is unlocked ``sramP_clk`` may stop.
+SRAM domain is in reset, ``ce_n`` is high from the fifth edge of
+``sramP_clk`` after the reset starts and ``dq`` is not driven from the
+seventh. The accesses already in the controller and pad registers reach
+the pins at the first four edges, with their write data two edges later,
+which is harmless because an SRAM reset issues every outstanding request
+again and a core reset abandons the backing table. While PLL A is unlocked
+``sramP_clk`` may stop, and those edges then come when it starts again.
 
 All bridge signals change and are sampled at the rising edge of
 ``usb_clk``. The FPGA lowers ``usb_oe_n`` one cycle before ``usb_rd_n`` and

@@ -665,10 +665,10 @@ clk_core     arbiters, decoders, directories, caches, valid maps, delta queues
 clk_sram     no record is lost: the spill engine reissues every outstanding
              request in order with the next generation and drops completions
              of the old one
-clk_tx       TX_CTL falls at once, so the frame in flight fails its frame
-             check; the queue keeps every delta not in a completed frame and
-             the port resends from the first of them, numbered as in
-             Transmit frames
+clk_tx       TX_CTL falls within three clock edges, so the frame in flight
+             fails its frame check; the queue keeps every delta not in a
+             completed frame and the port resends from the first of them,
+             numbered as in Transmit frames
 clk_host     the register transaction in flight is aborted
 ============ ================================================================
 

@@ -1025,38 +1025,31 @@ Case              Run (us) Wall (s) Frames Deltas Result
 lock_loss         527      18       220    438    passed
 lock_loss_a_stop  563      22       227    455    passed
 lock_loss_a_drift 563      20       226    439    passed
-lock_loss_a_halt  602      22       251    705    failed, known miss
+lock_loss_a_halt  602      22       251    705    failed, then passed
 lock_loss_b_stop  562      19       225    462    passed
 lock_loss_b_drift 562      21       231    444    passed
 ================= ======== ======== ====== ====== =====================
 
-lock_loss_a_halt fails in the testbench. ``scripts/check_case.py``, run by
-hand on its observed file, passes it. The testbench reports::
-
-    150100000 tb_top: time base not at zero during a loss of PLL A lock
-    150100000 tb_top: TX_CTL high during a loss of PLL A lock
-    156006072 tb_top: SRAM 0 selected or dq driven during a loss of PLL A lock
-    156006072 tb_top: SRAM 1 selected or dq driven during a loss of PLL A lock
-
-The time base (``rtl/tx/time_base.v``) and the transmit MAC's output
-register ``out_en`` (``rtl/tx/tx_mac.v``) are reset synchronously on
-``clk_tx``, and the ``ODDRX1F`` that drives TX_CTL (``rtl/tx/rgmii_tx_ddr.v``)
-has its reset tied low. The reset synchronizers assert at once, but with
-``clk_tx`` stopped nothing takes the reset into these registers, so TX_CTL
-stays high in the middle of a frame and the time base keeps its last value
-until the clock returns at the end of the loss. The SRAM controller
-(``rtl/spill/spill_sram_ctrl.v``) takes its reset through a register and
-resets synchronously, and the pad registers of ``rtl/spill/spill_sram_phy.v``
-are not reset, so that an access that has left the pads finishes. With
-``clk_sram`` stopped, the accesses issued in the last cycles before the
-reset wait in these registers and reach the SRAM pins when the clock
-returns, with the SRAM domain still in reset: four writes with their data
-on SRAM 0 and four reads on SRAM 1, as a run of the case at 01f2ed2 with
-the SRAM pins printed from ``tb_top`` showed. With the clocks running into
-the reset they would leave within four ``clk_sram`` cycles (27 ns), inside
-the 100 ns that the check allows, but no case has SRAM accesses at the
-start of a loss with the clocks running. The case is listed in
-``tests/known_misses.txt``.
+lock_loss_a_halt failed at 01f2ed2. The testbench reported the time base
+not at zero, TX_CTL high and both SRAMs selected with ``dq`` driven during
+the loss. The time base was reset synchronously on ``clk_tx``, so with the
+clock stopped it kept its last value until the clock returned. It now takes
+its reset asynchronously. TX_CTL comes from the transmit MAC's register
+``out_en`` through an ``ODDRX1F`` whose reset is tied low, and the SRAM
+controller takes its reset through a register with the pad registers not
+reset, so that an access that has left the pads finishes. With a clock
+stopped, these registers take the reset only when it starts again. A PHY
+and an SRAM sample only at their clock edges, so the interface now gives
+the reset three edges of the port's transmit clock to reach TX_CTL, and
+four ``sramP_clk`` edges to reach ``ce_n`` and six to reach ``dq``, counted
+from the first edge after a stopped clock starts again. The testbench
+judges each port at its own edges in the same way. A run of the case with
+the SRAM pins printed showed the last four accesses before the loss at the
+first four SRAM edges after the clock returned, on SRAM 0 writes whose data
+was driven at the fifth and sixth edges. The case passes at the commit that
+made these changes. With TX_CTL judged from the first edge it fails
+(``TX_CTL high during a loss of PLL A lock``), and with ``dq`` judged from
+the fifth edge (``SRAM 0 selected or dq driven``).
 
 Each check of a loss in the testbench was seen failing on a bad input, run
 with ``scripts/run_top.sh ci`` and ``TOP_CASES`` set to one case in a copy
@@ -1077,8 +1070,8 @@ reset that a loss of PLL B holds until the                        of PLL B lock,
 next board reset                                                  PLLs locked again
 =============================================== ================= ==================================================
 
-The TX_CTL and SRAM checks fail on the RTL itself in lock_loss_a_halt. The
-old PLL model gave ``clk_tx`` one period of 608 ns and ``clk_core`` one of
+The TX_CTL, SRAM and time base checks failed on the RTL itself in
+lock_loss_a_halt before the changes above. The old PLL model gave ``clk_tx`` one period of 608 ns and ``clk_core`` one of
 4.7 us after a 6 us loss of PLL A (``kob_clocks`` with the model of
 5a8df7b under Icarus), because it measured the first reference period
 after the loss across the loss itself. The Icarus run of

@@ -550,17 +550,47 @@ module tb_top;
     // ports during a loss of PLL A lock, with the transmit and SRAM domains in reset
     wire ports_held = loss_settled && lock_held && held_a && dut.pll_a_lock !== 1'b1;
 
-    always @(cons_tx_ctl or ports_held)
-        if (ports_held && cons_tx_ctl !== 2'b00)
-            report_once(4, "TX_CTL high during a loss of PLL A lock");
+    // The PHY and the SRAM sample only at their clock edges, and a clock that stopped with the lock
+    // brings its edges when it starts again, so each port is judged at its own edges from the
+    // third transmit edge and the fifth SRAM edge (seventh for dq) of the loss on.
+    reg [2:0] tx_edges [0:1];
+    reg [2:0] sram_edges [0:1];
+
+    always @(posedge ports_held) begin
+        tx_edges[0] = 3'd0;
+        tx_edges[1] = 3'd0;
+        sram_edges[0] = 3'd0;
+        sram_edges[1] = 3'd0;
+    end
+
+    genvar port_index;
+    generate
+        for (port_index = 0; port_index < 2; port_index = port_index + 1) begin : held_port
+            always @(cons_txc[port_index])
+                if (ports_held) begin
+                    if (tx_edges[port_index] >= 3'd3 && cons_tx_ctl[port_index] !== 1'b0)
+                        report_once(4, "TX_CTL high during a loss of PLL A lock");
+                    if (tx_edges[port_index] != 3'd7)
+                        tx_edges[port_index] = tx_edges[port_index] + 3'd1;
+                end
+        end
+    endgenerate
 
     always @(posedge sram0_far_clk)
-        if (ports_held && (sram0_far_ce_n !== 1'b1 || sram0_fpga_drive !== 36'd0))
-            report_once(5, "SRAM 0 selected or dq driven during a loss of PLL A lock");
+        if (ports_held) begin
+            if ((sram_edges[0] >= 3'd4 && sram0_far_ce_n !== 1'b1) || (sram_edges[0] >= 3'd6 && sram0_fpga_drive !== 36'd0))
+                report_once(5, "SRAM 0 selected or dq driven during a loss of PLL A lock");
+            if (sram_edges[0] != 3'd7)
+                sram_edges[0] = sram_edges[0] + 3'd1;
+        end
 
     always @(posedge sram1_far_clk)
-        if (ports_held && (sram1_far_ce_n !== 1'b1 || sram1_fpga_drive !== 36'd0))
-            report_once(6, "SRAM 1 selected or dq driven during a loss of PLL A lock");
+        if (ports_held) begin
+            if ((sram_edges[1] >= 3'd4 && sram1_far_ce_n !== 1'b1) || (sram_edges[1] >= 3'd6 && sram1_fpga_drive !== 36'd0))
+                report_once(6, "SRAM 1 selected or dq driven during a loss of PLL A lock");
+            if (sram_edges[1] != 3'd7)
+                sram_edges[1] = sram_edges[1] + 3'd1;
+        end
 
     // PLL outputs against their nominal periods
     // Every output must toggle at its nominal period, the oscillator's offset included, whenever

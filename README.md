@@ -264,9 +264,13 @@ built or a known weakness.
     base starts again from zero). Losses of lock with stopped and drifting
     clocks are tested by lock_loss_a_stop, lock_loss_a_drift,
     lock_loss_b_stop and lock_loss_b_drift, each with one 6 us loss whose
-    stop or drift window starts 0.5 us or more after the lock falls.
-    lock_loss_a_halt, with the clocks stopping as the lock falls, fails
-    (known issue 18). Not tested are a clock that misbehaves before its
+    stop or drift window starts 0.5 us or more after the lock falls, and
+    lock_loss_a_halt, with both PLLs' outputs stopping as the lock falls.
+    The time base takes its reset asynchronously, so it reads zero at once
+    with `clk_tx` stopped. TX_CTL and the SRAM pins are judged at their own
+    clock edges, where the interface now gives the reset three transmit
+    clock edges and four SRAM clock edges (six for `dq`) to reach the pins
+    after a clock that stopped has started again. Not tested are a clock that misbehaves before its
     PLL's lock falls, a PLL that slews its frequency while relocking, a
     loss during a board reset or a host domain reset, and two losses in one
     run. The lock loss cases cannot run on the netlist, and `make icarus`
@@ -280,22 +284,3 @@ built or a known weakness.
     seen failing only on a copy that drives the refill load during
     commits, because the cases never place a refill next to a commit. A
     `BOOK_STATUS` read in the exact cycle of a copy is not tested.
-18. lock_loss_a_halt fails. When the outputs of both PLLs stop in the
-    instant that PLL A's lock falls, with a frame on each consumer port
-    and SRAM refills and write-backs in flight, TX_CTL stays high and the
-    time base keeps its last value until `clk_tx` returns, against the
-    interface's TX_CTL falling at once and the specification's time base
-    held at zero. The time base and the transmit MAC's output register are
-    reset synchronously and the TX_CTL output register not at all, so
-    nothing takes the reset while the clock is stopped. The SRAM
-    controller takes its reset through a register and its pad registers
-    are not reset, so when `clk_sram` returns at the end of the loss the
-    last four accesses issued before the reset reach each SRAM (writes
-    with their data on SRAM 0, reads on SRAM 1) while the SRAM domain is
-    still in reset, against `ce_n` high and `dq` not driven in reset. With
-    the clocks running into the reset these accesses would leave within
-    four `clk_sram` cycles (27 ns), inside the 100 ns that the check
-    allows, and the other registers take the reset within a cycle. No case
-    has SRAM accesses at the start of a loss with the clocks running.
-    The case is listed in `tests/known_misses.txt` (doc/test_cases.rst,
-    Losses of lock).

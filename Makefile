@@ -2,12 +2,18 @@ RTL := $(sort $(shell find rtl -name '*.v'))
 LPF := constraints/kob.lpf
 SEED ?= 3
 SEEDS ?= 3 5 1 4
+BRAM_READ ?= yosys
+GATE_BRAM_READ ?= $(BRAM_READ)
 VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-SYNCASYNCNET --timing -Irtl/lib
 STAGE := python3 scripts/stage.py
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all ci lint test test-model test-pins test-units test-top synth pack pnr pnr-seeds pnr-figures bit model mutants long coverage gate icarus release clean
+ifneq ($(words $(BRAM_READ)) $(filter-out yosys exchanged,$(BRAM_READ)),1 )
+$(error BRAM_READ must be yosys or exchanged, not '$(BRAM_READ)')
+endif
+
+.PHONY: FORCE all ci lint test test-model test-pins test-units test-top synth pack pnr pnr-seeds pnr-figures bit model mutants long coverage gate icarus release clean
 
 all: lint test synth pack
 
@@ -33,11 +39,17 @@ test-top:
 
 synth: build/synth/kob_top.json
 
-build/synth/kob_top.json: $(RTL) scripts/synth.sh scripts/check_bram.py
-	$(STAGE) synth --in $(RTL) scripts/synth.sh --out $@ -- scripts/synth.sh
+# rewritten only when BRAM_READ changes, so that the netlist is remade for the other order
+build/stamps/bram_read: FORCE
+	@mkdir -p $(@D)
+	@echo $(BRAM_READ) | cmp -s - $@ || echo $(BRAM_READ) > $@
+
+build/synth/kob_top.json: $(RTL) scripts/synth.sh scripts/bram_map.v scripts/check_bram.py build/stamps/bram_read
+	$(STAGE) synth --in $(RTL) scripts/synth.sh scripts/bram_map.v --out $@ build/synth/bram_read.txt -- \
+	    scripts/synth.sh $(BRAM_READ)
 	python3 scripts/report_synth.py build/synth/stat.txt
 	python3 scripts/check_resets.py build/synth/kob_top.json
-	python3 scripts/check_bram.py build/synth/kob_top.json
+	python3 scripts/check_bram.py --read-order $(BRAM_READ) build/synth/kob_top.json
 
 pack: build/synth/kob_top.json $(LPF)
 	@mkdir -p build/pack
@@ -84,13 +96,13 @@ coverage:
 	scripts/run_top.sh coverage 90
 
 gate: synth
-	scripts/run_top.sh gate basic
+	GATE_BRAM_READ=$(GATE_BRAM_READ) scripts/run_top.sh gate basic
 
 icarus:
 	scripts/run_top.sh icarus resets
 
 release:
-	scripts/release.sh "$(SEEDS)" $(SEED)
+	scripts/release.sh "$(SEEDS)" $(SEED) $(BRAM_READ)
 
 clean:
 	rm -rf build/*

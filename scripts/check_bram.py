@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Check that every block RAM of a synthesized netlist is written and read in one way.
 
-usage: check_bram.py NETLIST.json
+usage: check_bram.py --read-order yosys|exchanged NETLIST.json
 
 Yosys and nextpnr put the two halves of a 36-bit read in opposite order on
 DOA and DOB, and no document or board settles which order the silicon has.
@@ -9,7 +9,12 @@ The design is kept to the case where that question reduces to one uniform
 exchange of the read halves: every block RAM is a DP16KD (never PDPW16KD,
 which nextpnr converts with its own order), both ports have one width, a
 36-bit block only reads on port B, every write fills all the used byte
-lanes of its word together, and no block has initial contents.
+lanes of its word together, and no block has initial contents. Every 36-bit
+block must read in the order given (yosys: word bits 17:0 on DOA,
+exchanged: on DOB). A block placed by Yosys's own map reads in the yosys
+order, because that map wires it so. Any other block is judged by its pins
+against the words read_data and write_data that scripts/bram_map.v or
+tx_queue_block names beside it, and must also write bits 17:0 on DIA.
 """
 import collections
 import json
@@ -18,6 +23,9 @@ import sys
 
 INITVALS = [f"INITVAL_{index:02X}" for index in range(64)]
 WIDTHS = (1, 2, 4, 9, 18, 36)
+ORDERS = {"yosys": 0, "exchanged": 18}
+READ_PINS = [f"DOA{bit}" for bit in range(18)] + [f"DOB{bit}" for bit in range(18)]
+WRITE_PINS = [f"DIA{bit}" for bit in range(18)] + [f"DIB{bit}" for bit in range(18)]
 
 
 class NetlistError(Exception):
@@ -103,6 +111,56 @@ def lane_faults(cell_name, connections, width, port):
     return [], unused
 
 
+def named_word(netnames, cell_name, word):
+    """Bits of the 36-bit word named in the cell's own scope or in the instance around it."""
+    for scope in (cell_name, cell_name.rsplit(".", 1)[0]):
+        entry = netnames.get(f"{scope}.{word}")
+        if entry is not None and len(entry.get("bits", [])) == 36:
+            return entry["bits"]
+    return None
+
+
+def orders_of(cell_name, connections, pins, word):
+    """The orders whose pin-to-word-bit pairing every connected pin follows."""
+    bits = [pin(cell_name, connections, name) for name in pins]
+    found = []
+    for order, shift in ORDERS.items():
+        agree = disagree = 0
+        for index, bit in enumerate(bits):
+            expected = word[(index + shift) % 36]
+            if constant(bit) or constant(expected):
+                continue
+            if bit == expected:
+                agree += 1
+            else:
+                disagree += 1
+        if agree and not disagree:
+            found.append(order)
+    return found
+
+
+def order_faults(cell_name, cell, connections, netnames, read_order):
+    if origin_of(cell) == "Yosys":
+        if read_order != "yosys":
+            return [f"reads in the yosys order (Yosys's own map), not the {read_order} order asked for"], "yosys"
+        return [], "yosys"
+    read_word = named_word(netnames, cell_name, "read_data")
+    write_word = named_word(netnames, cell_name, "write_data")
+    if read_word is None or write_word is None:
+        return ["no read_data or write_data word is named beside it, as scripts/bram_map.v and "
+                "tx_queue_block name them, so its order cannot be checked"], None
+    faults = []
+    if orders_of(cell_name, connections, WRITE_PINS, write_word) != ["yosys"]:
+        faults.append("write bits 17:0 are not on DIA")
+    reads = orders_of(cell_name, connections, READ_PINS, read_word)
+    if len(reads) != 1:
+        faults.append("read pins follow neither order")
+        return faults, None
+    if reads[0] != read_order:
+        faults.append(f"reads in the {reads[0]} order, not the {read_order} order asked for")
+    return faults, reads[0]
+
+
 def group_of(cell_name):
     name = re.sub(r"\.\d+\.\d+$", "", cell_name)
     name = re.sub(r"\[\d+\]", "[*]", name)
@@ -116,8 +174,9 @@ def origin_of(cell):
     return source.split(":")[0] or "unknown"
 
 
-def check(netlist):
+def check(netlist, read_order):
     module = top_module(netlist)
+    netnames = module.get("netnames", {})
     faults = []
     groups = collections.OrderedDict()
     blocks = 0
@@ -158,10 +217,15 @@ def check(netlist):
         init = nonzero_init(cell_name, parameters)
         if init:
             cell_faults.append(f"initial contents in {init}")
+
+        order = "-"
+        if width_b == 36:
+            found, order = order_faults(cell_name, cell, connections, netnames, read_order)
+            cell_faults += found
         faults += [f"{cell_name}: {fault}" for fault in cell_faults]
 
         key = (group_of(cell_name), origin_of(cell), width_a, width_b,
-               parameters.get("REGMODE_B", "NOREG"))
+               parameters.get("REGMODE_B", "NOREG"), order or "unknown")
         entry = groups.setdefault(key, [0, 0])
         entry[0] += 1
         entry[1] += unused
@@ -171,25 +235,27 @@ def check(netlist):
 
 
 def main(argv):
-    if len(argv) != 1 or argv[0].startswith("-"):
+    if len(argv) != 3 or argv[0] != "--read-order" or argv[1] not in ORDERS or argv[2].startswith("-"):
         print(__doc__.strip(), file=sys.stderr)
         return 2
+    read_order = argv[1]
     try:
-        with open(argv[0]) as handle:
+        with open(argv[2]) as handle:
             netlist = json.load(handle)
-        blocks, groups, faults = check(netlist)
+        blocks, groups, faults = check(netlist, read_order)
     except (OSError, ValueError, KeyError, TypeError, AttributeError, NetlistError) as error:
         print(f"check_bram: {error}", file=sys.stderr)
         return 1
-    for (group, origin, width_a, width_b, regmode), (count, unused) in groups.items():
+    for (group, origin, width_a, width_b, regmode, order), (count, unused) in groups.items():
         print(f"check_bram: {count:3d} x {group} ({origin}), widths {width_a}/{width_b}, read {regmode}, "
-              f"{unused} unused lanes")
+              f"{unused} unused lanes, read order {order}")
     for fault in faults:
         print(f"check_bram: {fault}", file=sys.stderr)
     if faults:
         print(f"check_bram: {len(faults)} faults in {blocks} block RAMs", file=sys.stderr)
         return 1
-    print(f"check_bram: {blocks} DP16KD, one width per block, whole-word writes, no initial contents")
+    print(f"check_bram: {blocks} DP16KD, one width per block, whole-word writes, no initial contents, "
+          f"36-bit reads in the {read_order} order")
     return 0
 
 

@@ -79,7 +79,16 @@ module tx_queue_block (
 
     // In the 36-bit mode ADA3 to ADA0 are the byte enables, port B reads all 36 bits, and the
     // output register must be set on both ports, as nextpnr does for PDPW16KD. The halves
-    // follow Yosys's own mapping of 36-bit memories.
+    // follow Yosys's own mapping of 36-bit memories, or scripts/bram_map.v when the flow
+    // sets BRAM_READ_EXCHANGED.
+`ifdef BRAM_READ_EXCHANGED
+    localparam DOA_BIT = 18;
+    localparam DOB_BIT = 0;
+`else
+    localparam DOA_BIT = 0;
+    localparam DOB_BIT = 18;
+`endif
+
     DP16KD #(
         .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
         .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
@@ -111,16 +120,18 @@ module tx_queue_block (
         .ADB5(read_word[0]), .ADB6(read_word[1]), .ADB7(read_word[2]), .ADB8(read_word[3]),
         .ADB9(read_word[4]), .ADB10(read_word[5]), .ADB11(read_word[6]), .ADB12(read_word[7]),
         .ADB13(read_word[8]),
-        .DOA0(read_data[0]), .DOA1(read_data[1]), .DOA2(read_data[2]), .DOA3(read_data[3]),
-        .DOA4(read_data[4]), .DOA5(read_data[5]), .DOA6(read_data[6]), .DOA7(read_data[7]),
-        .DOA8(read_data[8]), .DOA9(read_data[9]), .DOA10(read_data[10]), .DOA11(read_data[11]),
-        .DOA12(read_data[12]), .DOA13(read_data[13]), .DOA14(read_data[14]), .DOA15(read_data[15]),
-        .DOA16(read_data[16]), .DOA17(read_data[17]),
-        .DOB0(read_data[18]), .DOB1(read_data[19]), .DOB2(read_data[20]), .DOB3(read_data[21]),
-        .DOB4(read_data[22]), .DOB5(read_data[23]), .DOB6(read_data[24]), .DOB7(read_data[25]),
-        .DOB8(read_data[26]), .DOB9(read_data[27]), .DOB10(read_data[28]), .DOB11(read_data[29]),
-        .DOB12(read_data[30]), .DOB13(read_data[31]), .DOB14(read_data[32]), .DOB15(read_data[33]),
-        .DOB16(read_data[34]), .DOB17(read_data[35])
+        .DOA0(read_data[DOA_BIT + 0]), .DOA1(read_data[DOA_BIT + 1]), .DOA2(read_data[DOA_BIT + 2]),
+        .DOA3(read_data[DOA_BIT + 3]), .DOA4(read_data[DOA_BIT + 4]), .DOA5(read_data[DOA_BIT + 5]),
+        .DOA6(read_data[DOA_BIT + 6]), .DOA7(read_data[DOA_BIT + 7]), .DOA8(read_data[DOA_BIT + 8]),
+        .DOA9(read_data[DOA_BIT + 9]), .DOA10(read_data[DOA_BIT + 10]), .DOA11(read_data[DOA_BIT + 11]),
+        .DOA12(read_data[DOA_BIT + 12]), .DOA13(read_data[DOA_BIT + 13]), .DOA14(read_data[DOA_BIT + 14]),
+        .DOA15(read_data[DOA_BIT + 15]), .DOA16(read_data[DOA_BIT + 16]), .DOA17(read_data[DOA_BIT + 17]),
+        .DOB0(read_data[DOB_BIT + 0]), .DOB1(read_data[DOB_BIT + 1]), .DOB2(read_data[DOB_BIT + 2]),
+        .DOB3(read_data[DOB_BIT + 3]), .DOB4(read_data[DOB_BIT + 4]), .DOB5(read_data[DOB_BIT + 5]),
+        .DOB6(read_data[DOB_BIT + 6]), .DOB7(read_data[DOB_BIT + 7]), .DOB8(read_data[DOB_BIT + 8]),
+        .DOB9(read_data[DOB_BIT + 9]), .DOB10(read_data[DOB_BIT + 10]), .DOB11(read_data[DOB_BIT + 11]),
+        .DOB12(read_data[DOB_BIT + 12]), .DOB13(read_data[DOB_BIT + 13]), .DOB14(read_data[DOB_BIT + 14]),
+        .DOB15(read_data[DOB_BIT + 15]), .DOB16(read_data[DOB_BIT + 16]), .DOB17(read_data[DOB_BIT + 17])
     );
 
 endmodule

@@ -9,6 +9,7 @@ out=${2:-build/pnr/seed$seed}
 shift $(( $# < 2 ? $# : 2 ))
 mkdir -p $out
 rm -f $out/routed.json $out/report.json $out/kob_top.config $out/kob_top.bit $out/status.txt
+cp build/synth/bram_read.txt $out/bram_read.txt
 
 # The heap placer's limit of attempts per cell, cells squared over 8, overflows an int above 46,341
 # cells and falls back to 10,000, so 0 lifts it. A cell solved too far outside its region is never

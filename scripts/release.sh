@@ -1,10 +1,16 @@
 #!/bin/sh
 # every full-size run of a release from this checkout, then build/release/summary.md
-# usage: scripts/release.sh "SEEDS" COMMITTED_SEED
+# usage: scripts/release.sh "SEEDS" COMMITTED_SEED [yosys|exchanged]
 set -u
 seeds=${1:-3 5 1 4}
 committed=${2:-3}
+order=${3:-yosys}
 out=build/release
+
+case $order in
+    yosys|exchanged) ;;
+    *) echo "release: the block RAM read order must be yosys or exchanged, not '$order'" >&2; exit 2 ;;
+esac
 
 [ -d build/ ] || { echo "release: build/ must be a link to an empty folder outside the checkout" >&2; exit 1; }
 
@@ -34,9 +40,9 @@ stage() {
 # Place and route and the netlist smoke test start only after synthesis, because both would
 # otherwise rebuild the same netlist at once. The simulations and models share no files with them.
 (
-    if stage synth make synth; then
-        stage pnr-seeds make pnr-seeds &
-        stage gate make gate &
+    if stage synth make synth BRAM_READ=$order; then
+        stage pnr-seeds make pnr-seeds BRAM_READ=$order &
+        stage gate make gate BRAM_READ=$order GATE_BRAM_READ=$order &
         wait
     else
         echo "skipped=synthesis failed, so there is no netlist" > $out/pnr-seeds.stage
@@ -54,4 +60,4 @@ stage long make long &
 wait
 
 git rev-parse HEAD > $out/commit_end.txt
-python3 scripts/release_summary.py $out --seeds $seeds --committed $committed
+python3 scripts/release_summary.py $out --seeds $seeds --committed $committed --bram-read $order

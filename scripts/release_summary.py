@@ -2,13 +2,14 @@
 """Write the summary of a release run from the records that scripts/release.sh leaves.
 
 usage: release_summary.py RELEASE_DIR [--build DIR] [--seeds N ...] [--committed N]
-                          [--coverage-target PERCENT]
+                          [--coverage-target PERCENT] [--bram-read yosys|exchanged]
 
 The stage outputs are read from the build folder, by default the parent of
 RELEASE_DIR, and the summary is written to RELEASE_DIR/summary.md in every case.
 Exit status 1 when a stage failed or did not run, a figure cannot be read, the
-release criterion is not met, or the run was not made at one commit of a clean
-checkout into an empty build folder.
+release criterion is not met, the netlist, a seed or the netlist run records
+another block RAM read order than the one asked for, or the run was not made
+at one commit of a clean checkout into an empty build folder.
 """
 import argparse
 import datetime
@@ -35,6 +36,7 @@ STAGES = (
 )
 GATE_CASE = "basic"
 ICARUS_CASE = "resets"
+READ_ORDERS = {"yosys": "DOA", "exchanged": "DOB"}
 
 STAGE_LINE = re.compile(r"^rc=(\d+) start=(\d+) end=(\d+) log=(\S+) command=(.+)$")
 SKIP_LINE = re.compile(r"^skipped=(.+)$")
@@ -314,6 +316,33 @@ def place_and_route(summary, build, stage, seeds, committed):
                     f"All {len(seeds)} seeds are reported.", "")
 
 
+def read_order(summary, build, order, seeds):
+    """The block RAM read order recorded beside the netlist, each seed and the netlist run."""
+    summary.add("## Block RAM read order", "")
+    summary.add(f"Built with `BRAM_READ={order}`, which puts read bits 17:0 of every 36-bit block RAM on "
+                f"{READ_ORDERS[order]}.", "")
+    records = [("netlist", os.path.join(build, "synth", "bram_read.txt"), order)]
+    for seed in seeds:
+        folder = os.path.join(build, "pnr", f"seed{seed}")
+        if os.path.isdir(folder):
+            records.append((f"seed {seed}", os.path.join(folder, "bram_read.txt"), order))
+    gate = os.path.join(build, "top", "gate", GATE_CASE)
+    if os.path.isdir(gate):
+        records.append(("netlist run", os.path.join(gate, "bram_read"), f"netlist {order}, model {order}"))
+    rows = []
+    for item, path, expected in records:
+        try:
+            found = read_text(path).strip()
+        except Unreadable as error:
+            summary.fail(f"block RAM read order of the {item}", str(error))
+            rows.append((item, "not recorded"))
+            continue
+        if found != expected:
+            summary.fail(f"block RAM read order of the {item}", f"recorded as {found!r}, expected {expected!r}")
+        rows.append((item, found))
+    summary.table(("Product", "Recorded order"), rows)
+
+
 def split_cells(text):
     return [cell.strip() for cell in CELL_SPLIT.split(text.strip().strip("|")) if cell.strip()]
 
@@ -528,6 +557,7 @@ def main(argv):
     parser.add_argument("--seeds", type=int, nargs="+", default=[3, 5, 1, 4])
     parser.add_argument("--committed", type=int, default=3)
     parser.add_argument("--coverage-target", type=float, default=90.0)
+    parser.add_argument("--bram-read", choices=sorted(READ_ORDERS), default="yosys")
     args = parser.parse_args(argv)
     if not os.path.isdir(args.release):
         print(f"release_summary: no folder {args.release}", file=sys.stderr)
@@ -538,6 +568,7 @@ def main(argv):
     commit, clean, started = check_tree(summary, args.release)
     stages = stage_table(summary, args.release, build)
     synthesis(summary, build, stages["synth"])
+    read_order(summary, build, args.bram_read, args.seeds)
     place_and_route(summary, build, stages["pnr-seeds"], args.seeds, args.committed)
     long_run(summary, build, stages["long"])
     coverage(summary, build, stages["coverage"], args.coverage_target)
@@ -559,8 +590,8 @@ def main(argv):
     head = [
         "# Release run",
         "",
-        f"`make release` at commit {commit or 'unknown'}, tree {clean}, started {started or 'at an unknown time'}, "
-        f"summary written {written}. Result: {verdict}.",
+        f"`make release BRAM_READ={args.bram_read}` at commit {commit or 'unknown'}, tree {clean}, "
+        f"started {started or 'at an unknown time'}, summary written {written}. Result: {verdict}.",
         "",
     ]
     tail = ["## Failed", ""]

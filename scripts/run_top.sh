@@ -25,8 +25,9 @@ usage: scripts/run_top.sh MODE [ARGS]
   selftest                model self-tests under Icarus and Verilator
   icarus CASE [STOP_US]   one case under Icarus with the four-state checks
   long [CASE_DIR]         the long full-rate case under Verilator (default build/top/long_case)
-  gate CASE [STOP_US]     one case on the synthesized netlist (GATE_BRAM_READ=exchanged: the other
-                          36-bit read order in the block RAM model)
+  gate CASE [STOP_US]     one case on the synthesized netlist, with the block RAM model reading 36-bit
+                          words in the order the netlist was built for, or in GATE_BRAM_READ
+                          (yosys or exchanged)
   coverage PERCENT        CI cases with line coverage, failing below PERCENT of the RTL lines
 EOF
     exit 2
@@ -331,22 +332,26 @@ case $mode in
         case_dir=$1
         [ -d "$case_dir" ] || case_dir=tests/cases/$1
         stop=${2:-}
-        dir=$out/gate
-        bram_define=""
-        if [ "${GATE_BRAM_READ:-}" = exchanged ]; then
-            dir=$out/gate_exchanged
-            bram_define=-DBRAM_READ_EXCHANGED
-        elif [ -n "${GATE_BRAM_READ:-}" ]; then
-            echo "GATE_BRAM_READ must be empty or exchanged, not ${GATE_BRAM_READ}" >&2
-            exit 2
-        fi
-        mkdir -p "$dir"
         netlist=build/synth/kob_top.json
+        netlist_order=$(cat build/synth/bram_read.txt 2>/dev/null || echo unknown)
+        case ${GATE_BRAM_READ:-yosys} in
+            yosys|exchanged) ;;
+            *) echo "GATE_BRAM_READ must be yosys or exchanged, not '${GATE_BRAM_READ}'" >&2; exit 2 ;;
+        esac
+        model_order=${GATE_BRAM_READ:-$netlist_order}
+        bram_define=""
+        [ "$model_order" = exchanged ] && bram_define=-DBRAM_READ_EXCHANGED
+        # a run whose model reads in another order than the netlist was built for is kept apart
+        dir=$out/gate
+        [ "$model_order" = "$netlist_order" ] || dir=$out/gate_model_$model_order
+        mkdir -p "$dir"
         cells=/usr/local/share/yosys/ecp5
         run=$dir/$(basename "$case_dir")
         mkdir -p "$run"
         if [ ! -r $netlist ]; then
             note "$run" "failed no netlist at $netlist (make synth)"
+        elif [ "$netlist_order" != yosys ] && [ "$netlist_order" != exchanged ]; then
+            note "$run" "failed no block RAM read order recorded in build/synth/bram_read.txt (make synth)"
         elif ! yosys -q -p "read_json $netlist; write_verilog -noattr $dir/kob_top.v" > "$dir/yosys.log" 2>&1; then
             note "$run" "failed yosys could not write the netlist, see $dir/yosys.log"
         # The netlist model takes gcc more than a quarter of an hour at -Os, so it is built at -O0.
@@ -361,6 +366,8 @@ case $mode in
         else
             run_case "$run" "$case_dir" yes "$dir/verilator/tb_top"
         fi
+        echo "netlist $netlist_order, model $model_order" > "$run/bram_read"
+        echo "block RAM read order: netlist $netlist_order, model $model_order"
         summary "$run"
         ;;
 

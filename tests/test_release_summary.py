@@ -66,7 +66,36 @@ def test_clean_set_passes(tmp_path):
     assert "94.9 % of the RTL lines (1,972 of 2,077)" in summary
     assert "| netlist smoke test | basic | passed" in summary
     assert "| pipeline_epochs | pass | 794,226 | 2,786,679 | 9 |" in summary
+    assert "`make release BRAM_READ=yosys` at commit" in summary
+    assert "Built with `BRAM_READ=yosys`, which puts read bits 17:0 of every 36-bit block RAM on DOA." in summary
+    assert "| seed 4 | yosys |" in summary and "| netlist run | netlist yosys, model yosys |" in summary
     assert failed_items(summary).strip() == "None."
+
+
+def test_other_read_order_than_built_fails(tmp_path):
+    code, summary, _ = summarize(build_tree(tmp_path), "--bram-read", "exchanged")
+    assert code == 1
+    assert "`make release BRAM_READ=exchanged` at commit" in summary
+    failed = failed_items(summary)
+    assert "block RAM read order of the netlist: recorded as 'yosys', expected 'exchanged'" in failed
+    assert "block RAM read order of the seed 1: recorded as 'yosys', expected 'exchanged'" in failed
+    assert "expected 'netlist exchanged, model exchanged'" in failed
+
+
+def test_mixed_read_orders_fail(tmp_path):
+    code, summary, _ = summarize(build_tree(tmp_path, "read_order_mixed"))
+    assert code == 1
+    failed = failed_items(summary)
+    assert "block RAM read order of the seed 5: recorded as 'exchanged', expected 'yosys'" in failed
+    assert "block RAM read order of the netlist run: recorded as 'netlist yosys, model exchanged'" in failed
+    assert "seed 3: recorded" not in failed
+
+
+def test_unrecorded_read_order_fails(tmp_path):
+    code, summary, _ = summarize(build_tree(tmp_path, "read_order_missing"))
+    assert code == 1
+    assert "block RAM read order of the netlist: cannot read" in failed_items(summary)
+    assert "| netlist | not recorded |" in summary
 
 
 def test_missing_report_fails(tmp_path):

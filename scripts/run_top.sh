@@ -191,6 +191,35 @@ selftest() {
         entries="$entries $dir/$name"
     }
 
+    # block RAM model against Yosys's mapping of small memories, the 36-bit ones through the
+    # project's flow in each read order with the model in the same order. Each simulation takes
+    # half a minute, so both run in the background beside the other self-tests.
+    local cells=/usr/local/share/yosys/ecp5 memory order define
+    local bram_runs=""
+    : > "$dir/bram_gate.v"
+    for memory in bram_w18 bram_bytes bram_w9 bram_w4 bram_w1 bram_old bram_new; do
+        yosys -q -p "read_verilog tb/top/selftest/bram_cases.v; synth_ecp5 -nowidelut -top $memory;
+                     rename $memory ${memory}_gate; write_verilog -noattr $dir/$memory.v" > "$dir/bram_yosys.log" 2>&1 &&
+            cat "$dir/$memory.v" >> "$dir/bram_gate.v"
+    done
+    for order in yosys exchanged; do
+        cp "$dir/bram_gate.v" "$dir/bram_gate_$order.v"
+        for memory in bram_w36 bram_deep; do
+            scripts/synth.sh $order $memory "$dir/bram_$order" tb/top/selftest/bram_cases.v > "$dir/bram_yosys.log" 2>&1 &&
+                yosys -q -p "read_json $dir/bram_$order/$memory.json; rename $memory ${memory}_gate;
+                             write_verilog -noattr $dir/bram_$order/$memory.v" >> "$dir/bram_yosys.log" 2>&1 &&
+                cat "$dir/bram_$order/$memory.v" >> "$dir/bram_gate_$order.v"
+        done
+        define=""
+        [ $order = exchanged ] && define=-DBRAM_READ_EXCHANGED
+        if iverilog -g2012 -DNO_INCLUDES $define -I$cells -s tb_bram -o "$dir/bram_$order.vvp" $cells/common_sim.vh \
+                $cells/ccu2c_sim.vh tb/models/ecp5_bram_sim.v tb/top/selftest/bram_cases.v "$dir/bram_gate_$order.v" \
+                tb/top/selftest/tb_bram.v > "$dir/bram_${order}_build.log" 2>&1; then
+            (vvp -n "$dir/bram_$order.vvp"; echo "vvp exit $?") > "$dir/bram_${order}_sim.log" 2>&1 &
+            bram_runs="$bram_runs $!"
+        fi
+    done
+
     iverilog -g2012 -Itb/models -o "$dir/loop.vvp" $loop &&
         entry selftest_loop_icarus 'loop: PASS' \
             sh -c "vvp -n $dir/loop.vvp $loop_args +observed=$dir/loop/icarus.txt | grep 'tb_rgmii_loop: PASS' &&
@@ -226,38 +255,17 @@ selftest() {
     entry selftest_usb_early_read_caught 'without usb_oe_n low' \
         sh -c "vvp -n $dir/usb.vvp $usb_args +observed=$dir/usb/early.txt +fault=early_read; true"
 
-    # block RAM model against Yosys's mapping of small memories, the 36-bit ones through the
-    # project's flow in each read order with the model in the same order
-    local cells=/usr/local/share/yosys/ecp5 memory order
-    : > "$dir/bram_gate.v"
-    for memory in bram_w18 bram_bytes bram_w9 bram_w4 bram_w1 bram_old bram_new; do
-        yosys -q -p "read_verilog tb/top/selftest/bram_cases.v; synth_ecp5 -nowidelut -top $memory;
-                     rename $memory ${memory}_gate; write_verilog -noattr $dir/$memory.v" > "$dir/bram_yosys.log" 2>&1 &&
-            cat "$dir/$memory.v" >> "$dir/bram_gate.v"
-    done
+    [ -z "$bram_runs" ] || wait $bram_runs
     for order in yosys exchanged; do
-        cp "$dir/bram_gate.v" "$dir/bram_gate_$order.v"
-        for memory in bram_w36 bram_deep; do
-            scripts/synth.sh $order $memory "$dir/bram_$order" tb/top/selftest/bram_cases.v > "$dir/bram_yosys.log" 2>&1 &&
-                yosys -q -p "read_json $dir/bram_$order/$memory.json; rename $memory ${memory}_gate;
-                             write_verilog -noattr $dir/bram_$order/$memory.v" >> "$dir/bram_yosys.log" 2>&1 &&
-                cat "$dir/bram_$order/$memory.v" >> "$dir/bram_gate_$order.v"
-        done
-    done
-    iverilog -g2012 -DNO_INCLUDES -I$cells -s tb_bram -o "$dir/bram.vvp" $cells/common_sim.vh $cells/ccu2c_sim.vh \
-        tb/models/ecp5_bram_sim.v tb/top/selftest/bram_cases.v "$dir/bram_gate_yosys.v" tb/top/selftest/tb_bram.v \
-        > "$dir/bram_build.log" 2>&1 &&
-        entry selftest_bram_netlist 'tb_bram: PASS' vvp -n "$dir/bram.vvp"
-    iverilog -g2012 -DNO_INCLUDES -DBRAM_READ_EXCHANGED -I$cells -s tb_bram -o "$dir/bram_exchanged.vvp" \
-        $cells/common_sim.vh $cells/ccu2c_sim.vh tb/models/ecp5_bram_sim.v tb/top/selftest/bram_cases.v \
-        "$dir/bram_gate_exchanged.v" tb/top/selftest/tb_bram.v > "$dir/bram_exchanged_build.log" 2>&1 &&
-        entry selftest_bram_exchanged 'tb_bram: PASS' vvp -n "$dir/bram_exchanged.vvp"
-    for name in netlist exchanged; do
-        [ -e "$dir/selftest_bram_$name/result" ] || {
-            mkdir -p "$dir/selftest_bram_$name"
-            note "$dir/selftest_bram_$name" "failed netlist build, see $dir/bram_build.log or $dir/bram_exchanged_build.log"
-            entries="$entries $dir/selftest_bram_$name"
-        }
+        name=selftest_bram_exchanged
+        [ $order = yosys ] && name=selftest_bram_netlist
+        if [ -r "$dir/bram_${order}_sim.log" ]; then
+            entry $name 'tb_bram: PASS' sh -c "cat $dir/bram_${order}_sim.log; grep -q '^vvp exit 0$' $dir/bram_${order}_sim.log"
+        else
+            mkdir -p "$dir/$name"
+            note "$dir/$name" "failed netlist build, see $dir/bram_${order}_build.log"
+            entries="$entries $dir/$name"
+        fi
     done
 
     for name in loop_verilator sram_verilator traces_verilator usb_verilator; do

@@ -19,8 +19,8 @@ fabric. Without the output register the block RAM clock-to-out alone takes
 4.26 ns of the 6 ns period at 167 MHz, and with it 0.72 ns. Yosys does not
 map the output register, so for synthesis ``tx_queue_ram`` instantiates the
 blocks in the 36-bit mode with ``REGMODE`` ``OUTREG`` on both ports, as
-nextpnr sets it for that mode, and keeps the halves in the order of Yosys's
-own mapping (see Block RAM read order). Simulation uses a behavioural
+nextpnr sets it for that mode, and reads the halves in the order that the
+build selects (see Block RAM read order). Simulation uses a behavioural
 memory with the same three registers. The MAC loads a queue entry no sooner
 than 30 cycles after its address or contents last changed, so the third
 register is not seen at the pins. Three 9-bit pointers manage the queue.
@@ -420,87 +420,146 @@ Block RAM read order
 
 Every block RAM of the design is a DP16KD in the 36-bit mode (512 x 36),
 written on port A and read on port B. Yosys maps the inferred memories onto
-it, and ``tx_queue_ram`` instantiates the six blocks of each delta queue in
-the same pin order. nextpnr-ecp5 0.11.1 writes such a block into its text
-configuration as EBR mode ``PDPW16KD`` with ``DATA_WIDTH_R`` 36, which is the
-only 36-bit setting that the Project Trellis database holds for the EBR
-tiles.
+it, and ``tx_queue_ram`` instantiates the six blocks of each delta queue.
+nextpnr-ecp5 0.11.1 writes such a block into its text configuration as EBR
+mode ``PDPW16KD`` with ``DATA_WIDTH_R`` 36, which is the only 36-bit setting
+that the Project Trellis database holds for the EBR tiles.
 
-==================== =================== ====== ==========================
+==================== =================== ====== ====================================
 Memory               Size per partition  Blocks Mapped by
-==================== =================== ====== ==========================
-line buffers         2 x 512 x 72        8      Yosys
-directory sets       256 x 50            4      Yosys
-record banks         2 x 512 x 576       64     Yosys
-victim buffer        512 x 36            2      Yosys
-valid map            512 x 128           8      Yosys
+==================== =================== ====== ====================================
+line buffers         2 x 512 x 72        8      Yosys, or ``scripts/bram_map.v``
+directory sets       256 x 50            4      Yosys, or ``scripts/bram_map.v``
+record banks         2 x 512 x 576       64     Yosys, or ``scripts/bram_map.v``
+victim buffer        512 x 36            2      Yosys, or ``scripts/bram_map.v``
+valid map            512 x 128           8      Yosys, or ``scripts/bram_map.v``
 delta queue          256 x 185           12     ``tx_queue_ram``
-==================== =================== ====== ==========================
+==================== =================== ====== ====================================
 
-The block counts cover both partitions. The two tools give a 36-bit word the
-same write pins and opposite read pins.
+The block counts cover both partitions. Yosys's map and nextpnr's
+conversion of a PDPW16KD cell into a DP16KD give a 36-bit word the same
+write pins and opposite read pins.
 
-============== ================================ ================================
-Word bits      Yosys (``$__PDPW16KD_`` in        nextpnr (PDPW16KD conversion in
-               lattice/brams_map_16kd.v)         ecp5/pack.cc)
-============== ================================ ================================
-write 17:0     DIA0 to DIA17                    DIA0 to DIA17, from DI0 to DI17
-write 35:18    DIB0 to DIB17                    DIB0 to DIB17, from DI18 to DI35
-byte enables   ADA0 to ADA3                     ADA0 to ADA3, from BE0 to BE3
-read 17:0      DOA0 to DOA17                    DOB0 to DOB17, from DO0 to DO17
-read 35:18     DOB0 to DOB17                    DOA0 to DOA17, from DO18 to DO35
-============== ================================ ================================
+============== ==================================== ====================================
+Word bits      Yosys, Lattice library, block RAM    nextpnr, ECP5 packer, PDPW16KD
+               map (``$__PDPW16KD_``)               conversion
+============== ==================================== ====================================
+write 17:0     DIA0 to DIA17                        DIA0 to DIA17, from DI0 to DI17
+write 35:18    DIB0 to DIB17                        DIB0 to DIB17, from DI18 to DI35
+byte enables   ADA0 to ADA3                         ADA0 to ADA3, from BE0 to BE3
+read 17:0      DOA0 to DOA17                        DOB0 to DOB17, from DO0 to DO17
+read 35:18     DOB0 to DOB17                        DOA0 to DOA17, from DO18 to DO35
+============== ==================================== ====================================
 
 Both tools take a read narrower than 36 bits from DOB. nextpnr routes every
-pin by name into the tile, and its bitstream writer (ecp5/bitstream.cc) sets
-nothing that moves the halves, so only one of the two read orders can be the
-silicon's. Because the write side is the same in both, the difference is not
-a swap applied alike to the write and the read port, which would only store
-the halves the other way round and could not be seen. It is an exchange of
-the read halves alone, and it corrupts every word. Neither tool says how its
-order was found. The Yosys library declares DP16KD as a black box
-(lattice/cells_sim_ecp5.v), so its order has never been simulated against a
-model of the block, and ``tb/models/ecp5_bram_sim.v`` was written to that
-order. nextpnr's order gives each port its own pins for bits 17:0, as the
-18-bit mode does, which makes it plausible but proves nothing. No vendor
-simulation model, no document that lists the pins and no board were
-available, so the order is not settled.
+pin by name into the tile, and its ECP5 bitstream writer sets nothing that
+moves the halves, so only one of the two read orders can be the silicon's.
+Because the write side is the same in both, the difference is not a swap
+applied alike to the write and the read port, which would only store the
+halves the other way round and could not be seen. It is an exchange of the
+read halves alone, and it corrupts every word.
 
-If nextpnr's order is the silicon's, every memory in the table returns bits
-35:18 of each written word as bits 17:0 and the reverse. The directory then
-reads its tags exchanged and nearly every lookup misses, the record banks
-return the price and quantity words exchanged, the victim buffer writes
-exchanged records to the SRAM, the valid map answers with the bits of other
-series, and the delta queue sends every delta with its halves exchanged.
-The line buffers are exposed only while they hold a backlog, because Yosys
-adds a bypass register to their read port and a word read in the cycle
-after it was written comes from that register, not from the block. The netlist run shows the effect,
-with the block RAM model in each order (``scripts/run_top.sh gate basic``
-and ``GATE_BRAM_READ=exchanged scripts/run_top.sh gate basic`` at commit
-271a1a4).
+If the silicon's order is not the image's, every memory in the table
+returns bits 35:18 of each written word as bits 17:0 and the reverse. The
+directory then reads its tags exchanged and nearly every lookup misses, the
+record banks return the price and quantity words exchanged, the victim
+buffer writes exchanged records to the SRAM, the valid map answers with the
+bits of other series, and the delta queue sends every delta with its halves
+exchanged. The line buffers are exposed only while they hold a backlog,
+because Yosys adds a bypass register to their read port and a word read in
+the cycle after it was written comes from that register, not from the
+block.
 
-=============================== ============== ==============================
-Netlist run of basic            Yosys's order  nextpnr's order
-=============================== ============== ==============================
-checker                         PASS           FAIL, 534 mismatches
-frames seen at the ports        84             101
-partition 0 HITS, MISSES        169, 6         7, 138
-partition 1 HITS, MISSES        170, 6         12, 139
-=============================== ============== ==============================
+Evidence
+~~~~~~~~
 
-A board settles the question at bring-up. The frames of the basic case are
-sent on the four feed lines after configuration, and ``HITS`` and ``MISSES``
-of both partitions (directory offsets 0x08 and 0x09) are read. Counts equal
-to the model's, as in the first column, mean that Yosys's order holds and
-the image is right.
-``MISSES`` close to the number of operations means that nextpnr's order
-holds, and then every memory in the table is wrong on silicon. The image
-would then have to be rebuilt with the read halves exchanged, in a techmap
-of ``$__PDPW16KD_`` of the project's own and in ``tx_queue_block``.
+The conversion's column is the order of a PDPW16KD whose DO0 is taken as
+bit 0 of the read word. Before Yosys's memory mapping was rewritten, its
+ECP5 library mapped 512 x 36 memories onto PDPW16KD itself and left the
+conversion to nextpnr. The block RAM map of Yosys's ECP5 technology library
+of that time (``$__ECP5_PDPW16KD``) took its pins from the 36-bit list of
+the library's block RAM connection generator, and that list connects the
+read word the other way round. Through both tools the halves were placed as
+follows.
 
-``scripts/check_bram.py`` runs in ``make synth`` and keeps the design to the
-case described here, so that the read order stays the only open point and
-is common to every block. It fails on any of these:
+============== ======================== ====================== =================
+Word bits      Old Yosys list, PDPW16KD nextpnr conversion     DP16KD pins
+============== ======================== ====================== =================
+write 17:0     DI0 to DI17              DI0 to DI17 to DIA     DIA0 to DIA17
+write 35:18    DI18 to DI35             DI18 to DI35 to DIB    DIB0 to DIB17
+read 17:0      DO18 to DO35             DO18 to DO35 to DOA    DOA0 to DOA17
+read 35:18     DO0 to DO17              DO0 to DO17 to DOB     DOB0 to DOB17
+============== ======================== ====================== =================
+
+Read bits 17:0 reached DOA, as Yosys's DP16KD map gives today. The list and
+the conversion were added together, in the Yosys pull request "ecp5: Add
+support for mapping 36-bit wide PDP BRAMs" and the nextpnr pull request
+"ecp5: Adding support for 36-bit wide PDP RAMs", both opened on 1 October
+2019, and the Yosys request names the nextpnr one as pending. The exchange
+in the list undoes the one in the conversion, which points to one intended
+order rather than a slip in either. The two tools therefore agreed when the
+conversion was written, and read bits 17:0 on DOA is the order that both
+were built against. A hand-instantiated PDPW16KD that takes DO0 as bit 0
+gets the other order, which is why ``scripts/check_bram.py`` rejects a
+PDPW16KD cell.
+
+This favours the image's default order, but it does not settle the
+silicon. Neither tool says how the order was found or whether it was tried
+on a device, neither has a simulation model of the block, and no vendor
+model, pin list or board was available. The silicon's order is shown only
+by a board, at step 4 of doc/bring_up.rst.
+
+The connection generator was read in the Yosys revision that holds the
+36-bit list, with the ECP5 block RAM map of the same period, and the
+conversion in the ECP5 packer of current nextpnr. The 36-bit pin list that
+the generator writes could not be reached, so its content is taken from the
+generator.
+
+Build option
+~~~~~~~~~~~~
+
+``BRAM_READ`` sets the order for which the image is built. ``make synth``,
+``make pnr``, ``make pnr-seeds``, ``make gate`` and ``make release`` take
+it, and every block RAM of the design follows it.
+
+========== =================================================== ===============
+Value      Synthesis                                           Read 17:0 on
+========== =================================================== ===============
+yosys      one ``synth_ecp5`` run with Yosys's own map, as     DOA
+(default)  released
+exchanged  ``synth_ecp5`` stopped before its memory map,       DOB
+           ``memory_libmap``, ``scripts/bram_map.v`` for every
+           512 x 36 block, then ``synth_ecp5`` from its memory
+           map on; ``tx_queue_block`` built with
+           ``BRAM_READ_EXCHANGED``
+========== =================================================== ===============
+
+The yosys netlist is the released one. At commit 2e7a5ef it equals the
+netlist of 5a8df7b cell for cell and net for net, and differs only in the
+source locations of ``tx_queue_ram``. The exchanged netlist of
+``make synth BRAM_READ=exchanged`` at 2e7a5ef has 25,964 LUT4 against
+25,884, and its timing has not been closed. The split alone changes the
+netlist, because it changes Yosys's internal names and with them the
+results of ABC. The same split run without ``scripts/bram_map.v``, on the
+RTL of 2e7a5ef in the yosys order, gave 25,933 LUT4. The default therefore
+keeps the single run, so that its image stays the one whose timing the
+releases closed.
+
+The order is an argument of ``scripts/synth.sh``, so it is part of the
+synthesis stage's key, and ``build/stamps/bram_read`` is rewritten only when
+the variable changes, so that make remakes the netlist for the other order.
+``build/synth/bram_read.txt`` records the order of the netlist,
+``scripts/pnr.sh`` copies it beside each seed's bitstream, the netlist run
+writes it into its run folder, and ``make release`` fails when any of them
+differs from the order asked for.
+
+Check
+~~~~~
+
+``scripts/check_bram.py`` runs in ``make synth`` with the order asked for
+(``--read-order``) and keeps the design to the case described here, so
+that the read order stays the only open point and is common to every block.
+It fails on any of these:
 
 - a PDPW16KD cell, which nextpnr converts with its own order, so the design
   would hold both orders;
@@ -510,13 +569,63 @@ is common to every block. It fails on any of these:
 - used byte lanes of one write with different enables, or enables of used
   lanes tied low. The tools agree on the lanes, so this rule keeps every
   write a whole word rather than guarding against the order;
-- a non-zero ``INITVAL``, which Yosys lays out in its own word order.
+- a non-zero ``INITVAL``, which Yosys lays out in its own word order;
+- a 36-bit block that reads in the other order. A block of Yosys's own map
+  is taken to read in the yosys order, because that map wires it so. Every
+  other block is judged by its pins against the words ``read_data`` and
+  ``write_data`` that ``scripts/bram_map.v`` and ``tx_queue_block`` name
+  beside it, and fails when the words are missing, when the read pins
+  follow neither order or when write bits 17:0 are not on DIA.
 
-On the netlist of ``make synth`` at commit b833568 the check passes with 98
-DP16KD, 86 mapped by Yosys and 12 instantiated by ``tx_queue_ram``. Every
-used lane of each block shares the write enable, and the twelve unused lanes
-(the last block of each directory, valid map and delta queue) are tied low
-by Yosys or carry no data.
+On the netlist of ``make synth`` at commit 2e7a5ef the check passes with 98
+DP16KD, 86 mapped by Yosys and 12 instantiated by ``tx_queue_ram``, all
+reading in the yosys order, and the same netlist checked with
+``--read-order exchanged`` fails with 98 faults. Every used lane of each
+block shares the write enable, and the twelve unused lanes (the last block
+of each directory, valid map and delta queue) are tied low by Yosys or
+carry no data. The netlist of ``make synth BRAM_READ=exchanged`` at the same
+commit passes with 98 DP16KD in the exchanged order, 86 through
+``scripts/bram_map.v`` and 12 of ``tx_queue_ram``, and fails with 98 faults
+when it is checked with ``--read-order yosys``.
+
+Netlist runs
+~~~~~~~~~~~~
+
+The block RAM model of the netlist run (``tb/models/ecp5_bram_sim.v``)
+reads a 36-bit word in the yosys order, or in the exchanged order when it is
+built with ``BRAM_READ_EXCHANGED``. The run takes the netlist's order unless
+``GATE_BRAM_READ`` names the other, and a run in the other order goes to
+``build/top/gate_model_ORDER``. A model in the netlist's order stands for
+silicon that matches the image, and the other stands for silicon that does
+not.
+
+The runs below were made at commit 2e7a5ef, two at a time, each in 10 to 12
+minutes. Each run of ``basic`` reads ``HITS`` and ``MISSES`` of both
+partitions at its end.
+
+============================================================ ========= ========= ===================== ====== ========== ==========
+Command                                                      Netlist   Model     Checker               Frames P0 HITS,   P1 HITS,
+                                                                                                                 MISSES     MISSES
+============================================================ ========= ========= ===================== ====== ========== ==========
+``make gate``                                                yosys     yosys     PASS                  84     169, 6     170, 6
+``make gate GATE_BRAM_READ=exchanged``                       yosys     exchanged FAIL, 709 mismatches  103    2, 156     9, 150
+``make gate BRAM_READ=exchanged``                            exchanged exchanged PASS                  84     169, 6     170, 6
+``make gate BRAM_READ=exchanged GATE_BRAM_READ=yosys``       exchanged yosys     FAIL, 709 mismatches  103    2, 156     9, 150
+============================================================ ========= ========= ===================== ====== ========== ==========
+
+An image in either order passes when the silicon matches it and fails in
+the same way when it does not. The first mismatch of both failing runs is
+the first delta of series 460, with age 1 where the model expects 65,535,
+and ``MISSES`` shows that nearly every lookup misses. At commit 271a1a4,
+before the flags and age, the run of the default netlist with the other
+model failed with 534 mismatches and counted 7 and 138 on partition 0.
+
+The self-test of the model (``selftest_bram_netlist`` and
+``selftest_bram_exchanged`` in ``scripts/run_top.sh selftest``) synthesizes
+the 36-bit memories of ``tb/top/selftest/bram_cases.v`` through
+``scripts/synth.sh`` in each order and compares them with their RTL, with the
+model in the same order. Both pass in CI, and with the model in the other
+order each fails with 19,923 mismatches in 211,735 comparisons.
 
 Verification
 ------------

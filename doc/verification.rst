@@ -323,7 +323,9 @@ Command                                    Does
                                            ``build/top/long_case``, written by
                                            ``scripts/gen_cases.py --long`` if missing),
                                            then its checker line and segment table
-``scripts/run_top.sh gate CASE [US]``      one case on the netlist of ``scripts/synth.sh``
+``scripts/run_top.sh gate CASE [US]``      one case on the netlist of ``scripts/synth.sh``, with
+                                           the block RAM model in the netlist's read order or
+                                           in ``GATE_BRAM_READ``
 ``scripts/run_top.sh coverage PERCENT``    the CI cases with ``--coverage-line``, failing below
                                            ``PERCENT`` of the RTL lines
 ========================================== =====================================================
@@ -348,11 +350,12 @@ and ``tb/models/ecp5_bram_sim.v``. The Yosys library declares ``DP16KD``
 only as a black box, so ``ecp5_bram_sim.v`` models it: widths 1 to 36,
 byte enables, the three write modes, output registers, chip select decode
 and both reset modes. A 36-bit read comes out in Yosys's order, bits 17:0
-on DOA. With ``GATE_BRAM_READ=exchanged`` the netlist run is built with
-``BRAM_READ_EXCHANGED`` and reads in the order of nextpnr's PDPW16KD
-conversion instead, into ``build/top/gate_exchanged``. The self-test of the
-model compares it with Yosys's mapping only, so it cannot tell which order
-the silicon has.
+on DOA, or with ``BRAM_READ_EXCHANGED`` on DOB. The run builds the model in
+the order recorded in ``build/synth/bram_read.txt`` unless
+``GATE_BRAM_READ`` names the other, whose run goes to
+``build/top/gate_model_ORDER`` (doc/transmit_host.rst, Block RAM read
+order). The self-test of the model compares it with the project's mapping
+in both orders, so it cannot tell which order the silicon has.
 
 Model self-tests
 ~~~~~~~~~~~~~~~~
@@ -379,8 +382,12 @@ Self-test                            Passes when
                                      reset release starts at once, no error
 ``selftest_usb_contention_caught``   a partner driving ``usb_d`` under ``usb_oe_n`` is flagged
 ``selftest_usb_early_read_caught``   a partner lowering ``usb_rd_n`` with ``usb_oe_n`` is flagged
-``selftest_bram_netlist``            nine memories mapped by Yosys to DP16KD give the same read data
-                                     as their RTL over 36,000 cycles
+``selftest_bram_netlist``            nine memories mapped to DP16KD give the same read data as
+                                     their RTL over 36,000 cycles, the two 36-bit ones through
+                                     ``scripts/synth.sh yosys``
+``selftest_bram_exchanged``          the same with the 36-bit memories through
+                                     ``scripts/synth.sh exchanged`` and the model built with
+                                     ``BRAM_READ_EXCHANGED``
 ==================================== ==============================================================
 
 Release run

@@ -314,8 +314,8 @@ module DP16KD #(
     wire [35:0] read_a = REGMODE_A == "OUTREG" ? out_a : latch_a;
     wire [35:0] read_b = REGMODE_B == "OUTREG" ? out_b : latch_b;
     // A 36-bit read gives bits 17:0 on DOA as Yosys maps it. BRAM_READ_EXCHANGED gives them on DOB
-    // instead, the order of nextpnr's PDPW16KD conversion, so a netlist run shows what the board
-    // would do if that order is the one in silicon.
+    // instead, so a netlist run can stand for silicon in either order, whichever order the netlist
+    // was built for.
 `ifdef BRAM_READ_EXCHANGED
     wire [35:0] read_wide = {read_b[17:0], read_b[35:18]};
 `else

@@ -44,17 +44,22 @@ device and runs the planted faults. Full-size runs are separate targets:
 
 | Target | Run |
 |---|---|
-| make release | every full-size run below from a clean checkout into an empty build folder, with synthesis first and independent runs side by side, then a summary of each stage's wall time, result and figures in build/release/summary.md. It fails if a stage fails or does not run, a figure cannot be read, the checkout is not clean, or the release criterion (the committed seed and one other clean, all four reported) is not met |
+| make release | every full-size run below from a clean checkout into an empty build folder, with synthesis first and independent runs side by side, then a summary of each stage's wall time, result and figures in build/release/summary.md, with the block RAM read order of the netlist, every seed and the netlist run. It fails if a stage fails or does not run, a figure cannot be read, a product records another read order than `BRAM_READ`, the checkout is not clean, or the release criterion (the committed seed and one other clean, all four reported) is not met |
 | make pnr-seeds | place and route with the floorplan and router2's timing-driven ripup on the committed seed 3 and seeds 5, 1 and 4 side by side, each stopped after an hour, pack each bitstream, and report every clock, hold and the routed delay of every clock crossing; fails unless one seed is clean |
 | make pnr SEED=n | the same for one seed (3 by default) |
 | make model | Murphi models |
 | make long | full-rate Verilator run |
 | make coverage | line coverage of the top-level testbench |
 | make icarus | four-state Icarus run of the resets case |
-| make gate | smoke test of the synthesized netlist on the basic case |
+| make gate | smoke test of the synthesized netlist on the basic case, with the block RAM model in the netlist's read order or in `GATE_BRAM_READ` |
 | make pnr-figures PNR_RUN=dir | drive and slew as packed and read back from the bitstream, utilization by unit against the estimate, and hold slack per clock against an assumed skew (`SKEW_NS`, 0.45 ns) for one routed seed, into build/figures |
 
 Flow stages are redone when the content of their inputs changes.
+`BRAM_READ` (`yosys` by default, or `exchanged`) sets the order in which
+every 36-bit block RAM read returns its two halves, for `make synth`,
+`make pnr`, `make pnr-seeds`, `make gate` and `make release`
+(doc/transmit_host.rst, Block RAM read order). The order of a netlist and of
+each bitstream is recorded beside it in `bram_read.txt`.
 
 ## Status
 
@@ -62,9 +67,12 @@ Release 2.0 adds crossed-book and locked-book flags and a per-series age to
 every delta. The figures below come from its release run, `make release`
 from a fresh clone at commit 558a4f5 into an empty build folder
 (runs/15-release-2.0.md), unless another commit or run is named. Later
-commits change no RTL, constraint or place-and-route script. They add
-documents, tests (book_reset, writeback_reset, board_reset and lock_loss,
-with the model and testbench options they need) and CI flow changes:
+commits change no constraint or nextpnr setting, and the RTL only where
+`tx_queue_ram` takes the block RAM read order. They add documents, tests
+(book_reset, writeback_reset, board_reset and lock_loss, with the model and
+testbench options they need), the `BRAM_READ` build option, whose default
+gives the released netlist cell for cell (the source locations of
+`tx_queue_ram` aside), and CI flow changes:
 `make -j5 ci` runs its stages side by side, the unit testbenches run four
 at a time, and a planted fault's check stops at its first failing step.
 
@@ -208,18 +216,22 @@ built or a known weakness.
     smoke test and the protocol models run outside make ci, in
     `make release`. The four-state and netlist runs use one case each.
 12. The order of the two 18-bit halves of a 36-bit block RAM read is not
-    settled. Yosys maps bits 17:0 of the read to DOA and nextpnr's PDPW16KD
-    conversion to DOB, while both place the write halves on DIA and DIB
-    alike, so the difference is not invisible. All 98 block RAMs of the
-    design (line buffers, directory, record banks, victim buffer, valid map
-    and delta queue) follow Yosys's order. If nextpnr's order is the
-    silicon's, the image fails on a board: the netlist run of basic in that
-    order (`GATE_BRAM_READ=exchanged`, commit 271a1a4) fails with 534 mismatches, and
-    partition 0 counts 7 HITS and 138 MISSES against 169 and 6.
-    doc/transmit_host.rst (Block RAM read order) gives the board test that
-    decides it at bring-up and the rules that `scripts/check_bram.py`
-    enforces in every synthesis. No vendor model, document or board was
-    available to decide it.
+    settled on silicon. Yosys maps bits 17:0 of the read to DOA, and
+    nextpnr's PDPW16KD conversion puts DO0 to DO17 on DOB, while both place
+    the write halves on DIA and DIB alike. The Yosys ECP5 library of 2019
+    mapped 36-bit memories onto PDPW16KD with the read halves exchanged, so
+    that through nextpnr's conversion bits 17:0 reached DOA as they do
+    today. Both tools were therefore built against the image's default
+    order, but neither records how it was found and no vendor model,
+    document or board was available. All 98 block RAMs of the design follow
+    one order, set by `BRAM_READ`. If the silicon has the other, the default
+    image fails on a board: the netlist run of basic with the model in the
+    other order fails with 709 mismatches, and partition 0 counts 2 HITS
+    and 156 MISSES against 169 and 6 (`make gate GATE_BRAM_READ=exchanged`
+    at commit 2e7a5ef). Step 4 of doc/bring_up.rst gives the board test
+    that decides it and says when to rebuild with `BRAM_READ=exchanged`.
+    The exchanged image has been synthesized and run on the netlist, but
+    not placed and routed, so its timing is not known.
 13. A message that first reaches a line's output in the cycle of a gap
     confirmation is judged against the new expected number, as if it had
     come a cycle later, because the arbiter judges a registered copy of

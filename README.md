@@ -24,6 +24,7 @@ register bus behind a USB FIFO bridge.
 | doc/design_review.rst | review findings with their fixes and covering tests |
 | doc/receive_path.rst, doc/cache_unit.rst, doc/spill_unit.rst, doc/transmit_host.rst | unit design notes |
 | doc/test_cases.rst, doc/verification.rst | reference model, cases, checker and testbench |
+| doc/bring_up.rst | the order in which a first board is checked, with the registers of each step |
 | runs/ | records of the full-size runs |
 
 ## Build and test

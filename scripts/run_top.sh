@@ -26,8 +26,9 @@ usage: scripts/run_top.sh MODE [ARGS]
   selftest                model self-tests under Icarus and Verilator
   icarus CASE [STOP_US]   one case under Icarus with the four-state checks
   long [CASE_DIR]         the long full-rate case under Verilator (default build/top/long_case)
-  gate CASE [STOP_US]     one case on the synthesized netlist (GATE_BRAM_READ=exchanged: the other
-                          36-bit read order in the block RAM model)
+  gate CASE [STOP_US]     one case on the synthesized netlist, with the block RAM model reading 36-bit
+                          words in the order the netlist was built for, or in GATE_BRAM_READ
+                          (yosys or exchanged)
   coverage PERCENT        CI cases with line coverage, failing below PERCENT of the RTL lines
 EOF
     exit 2
@@ -191,6 +192,35 @@ selftest() {
         entries="$entries $dir/$name"
     }
 
+    # block RAM model against Yosys's mapping of small memories, the 36-bit ones through the
+    # project's flow in each read order with the model in the same order. Each simulation takes
+    # half a minute, so both run in the background beside the other self-tests.
+    local cells=/usr/local/share/yosys/ecp5 memory order define
+    local bram_runs=""
+    : > "$dir/bram_gate.v"
+    for memory in bram_w18 bram_bytes bram_w9 bram_w4 bram_w1 bram_old bram_new; do
+        yosys -q -p "read_verilog tb/top/selftest/bram_cases.v; synth_ecp5 -nowidelut -top $memory;
+                     rename $memory ${memory}_gate; write_verilog -noattr $dir/$memory.v" > "$dir/bram_yosys.log" 2>&1 &&
+            cat "$dir/$memory.v" >> "$dir/bram_gate.v"
+    done
+    for order in yosys exchanged; do
+        cp "$dir/bram_gate.v" "$dir/bram_gate_$order.v"
+        for memory in bram_w36 bram_deep; do
+            scripts/synth.sh $order $memory "$dir/bram_$order" tb/top/selftest/bram_cases.v > "$dir/bram_yosys.log" 2>&1 &&
+                yosys -q -p "read_json $dir/bram_$order/$memory.json; rename $memory ${memory}_gate;
+                             write_verilog -noattr $dir/bram_$order/$memory.v" >> "$dir/bram_yosys.log" 2>&1 &&
+                cat "$dir/bram_$order/$memory.v" >> "$dir/bram_gate_$order.v"
+        done
+        define=""
+        [ $order = exchanged ] && define=-DBRAM_READ_EXCHANGED
+        if iverilog -g2012 -DNO_INCLUDES $define -I$cells -s tb_bram -o "$dir/bram_$order.vvp" $cells/common_sim.vh \
+                $cells/ccu2c_sim.vh tb/models/ecp5_bram_sim.v tb/top/selftest/bram_cases.v "$dir/bram_gate_$order.v" \
+                tb/top/selftest/tb_bram.v > "$dir/bram_${order}_build.log" 2>&1; then
+            (vvp -n "$dir/bram_$order.vvp"; echo "vvp exit $?") > "$dir/bram_${order}_sim.log" 2>&1 &
+            bram_runs="$bram_runs $!"
+        fi
+    done
+
     iverilog -g2012 -Itb/models -o "$dir/loop.vvp" $loop &&
         entry selftest_loop_icarus 'loop: PASS' \
             sh -c "vvp -n $dir/loop.vvp $loop_args +observed=$dir/loop/icarus.txt | grep 'tb_rgmii_loop: PASS' &&
@@ -226,23 +256,18 @@ selftest() {
     entry selftest_usb_early_read_caught 'without usb_oe_n low' \
         sh -c "vvp -n $dir/usb.vvp $usb_args +observed=$dir/usb/early.txt +fault=early_read; true"
 
-    # block RAM model against Yosys's mapping of small memories
-    local cells=/usr/local/share/yosys/ecp5 memory
-    : > "$dir/bram_gate.v"
-    for memory in bram_w36 bram_w18 bram_bytes bram_w9 bram_w4 bram_w1 bram_deep bram_old bram_new; do
-        yosys -q -p "read_verilog tb/top/selftest/bram_cases.v; synth_ecp5 -nowidelut -top $memory;
-                     rename $memory ${memory}_gate; write_verilog -noattr $dir/$memory.v" > "$dir/bram_yosys.log" 2>&1 &&
-            cat "$dir/$memory.v" >> "$dir/bram_gate.v"
+    [ -z "$bram_runs" ] || wait $bram_runs
+    for order in yosys exchanged; do
+        name=selftest_bram_exchanged
+        [ $order = yosys ] && name=selftest_bram_netlist
+        if [ -r "$dir/bram_${order}_sim.log" ]; then
+            entry $name 'tb_bram: PASS' sh -c "cat $dir/bram_${order}_sim.log; grep -q '^vvp exit 0$' $dir/bram_${order}_sim.log"
+        else
+            mkdir -p "$dir/$name"
+            note "$dir/$name" "failed netlist build, see $dir/bram_${order}_build.log"
+            entries="$entries $dir/$name"
+        fi
     done
-    iverilog -g2012 -DNO_INCLUDES -I$cells -s tb_bram -o "$dir/bram.vvp" $cells/common_sim.vh $cells/ccu2c_sim.vh \
-        tb/models/ecp5_bram_sim.v tb/top/selftest/bram_cases.v "$dir/bram_gate.v" tb/top/selftest/tb_bram.v \
-        > "$dir/bram_build.log" 2>&1 &&
-        entry selftest_bram_netlist 'tb_bram: PASS' vvp -n "$dir/bram.vvp"
-    [ -e "$dir/selftest_bram_netlist/result" ] || {
-        mkdir -p "$dir/selftest_bram_netlist"
-        note "$dir/selftest_bram_netlist" "failed netlist build, see $dir/bram_build.log"
-        entries="$entries $dir/selftest_bram_netlist"
-    }
 
     for name in loop_verilator sram_verilator traces_verilator usb_verilator; do
         [ -e "$dir/selftest_$name/result" ] || {
@@ -332,22 +357,26 @@ case $mode in
         case_dir=$1
         [ -d "$case_dir" ] || case_dir=tests/cases/$1
         stop=${2:-}
-        dir=$out/gate
-        bram_define=""
-        if [ "${GATE_BRAM_READ:-}" = exchanged ]; then
-            dir=$out/gate_exchanged
-            bram_define=-DBRAM_READ_EXCHANGED
-        elif [ -n "${GATE_BRAM_READ:-}" ]; then
-            echo "GATE_BRAM_READ must be empty or exchanged, not ${GATE_BRAM_READ}" >&2
-            exit 2
-        fi
-        mkdir -p "$dir"
         netlist=build/synth/kob_top.json
+        netlist_order=$(cat build/synth/bram_read.txt 2>/dev/null || echo unknown)
+        case ${GATE_BRAM_READ:-yosys} in
+            yosys|exchanged) ;;
+            *) echo "GATE_BRAM_READ must be yosys or exchanged, not '${GATE_BRAM_READ}'" >&2; exit 2 ;;
+        esac
+        model_order=${GATE_BRAM_READ:-$netlist_order}
+        bram_define=""
+        [ "$model_order" = exchanged ] && bram_define=-DBRAM_READ_EXCHANGED
+        # a run whose model reads in another order than the netlist was built for is kept apart
+        dir=$out/gate
+        [ "$model_order" = "$netlist_order" ] || dir=$out/gate_model_$model_order
+        mkdir -p "$dir"
         cells=/usr/local/share/yosys/ecp5
         run=$dir/$(basename "$case_dir")
         mkdir -p "$run"
         if [ ! -r $netlist ]; then
             note "$run" "failed no netlist at $netlist (make synth)"
+        elif [ "$netlist_order" != yosys ] && [ "$netlist_order" != exchanged ]; then
+            note "$run" "failed no block RAM read order recorded in build/synth/bram_read.txt (make synth)"
         elif ! yosys -q -p "read_json $netlist; write_verilog -noattr $dir/kob_top.v" > "$dir/yosys.log" 2>&1; then
             note "$run" "failed yosys could not write the netlist, see $dir/yosys.log"
         # The netlist model takes gcc more than a quarter of an hour at -Os, so it is built at -O0.
@@ -362,6 +391,8 @@ case $mode in
         else
             run_case "$run" "$case_dir" yes "$dir/verilator/tb_top"
         fi
+        echo "netlist $netlist_order, model $model_order" > "$run/bram_read"
+        echo "block RAM read order: netlist $netlist_order, model $model_order"
         summary "$run"
         ;;
 

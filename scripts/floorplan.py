@@ -67,6 +67,15 @@ CACHE_COLUMNS = {
     "partition1": (69, 71, 75, 78, 82, 84, 89, 91, 96, 98, 102, 105, 109, 111, 116, 118),
 }
 
+# block RAMs of the delta queue, block k at site k of its list in row 46, inside the transmit box. Left to
+# the placer they lost their sites to the valid map's eleven blocks and landed up to 11 tiles outside.
+QUEUE_BLOCK = re.compile(r"^(partition[01])\.tx\.queue\.blocks\[(\d+)\]\.ram\.ram$")
+QUEUE_ROW = 46
+QUEUE_COLUMNS = {
+    "partition0": (22, 24, 26, 28, 31, 33),
+    "partition1": (91, 93, 96, 98, 100, 102),
+}
+
 # The decode of the register request, named after bus_req by synthesis, feeds the request copies of
 # units in several boxes, so it is left free. In the partition's default region the annealer displaced it
 # up to 11 tiles towards the copies in the line boxes.
@@ -74,7 +83,9 @@ SHARED = re.compile(r"^partition[01]\.bus_req_")
 
 # A logic cell whose every load lies in another region (a pop of a line FIFO decided in the arbiter, a
 # counter enable decided in the level cache) is also left free. Held in its own box, it was swapped out
-# by the annealer towards its loads, up to 14 tiles, which no margin of the check allows.
+# by the annealer towards its loads, up to 14 tiles, which no margin of the check allows. So is a logic
+# cell whose every input comes from another region, which the annealer moved up to 16 tiles towards its
+# drivers (the line A pop of the arbiter, fed only by line A's buffer and reassembly).
 BOUNDARY_TYPES = ("TRELLIS_COMB",)
 
 # yosys flattens with a dot, whatever nextpnr uses for its own hierarchy
@@ -158,7 +169,7 @@ def slice_groups(names, links):
     return [group for group in groups.values() if len(group) > 1]
 
 
-def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=(), loads=None):
+def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=(), loads=None, drivers=None):
     region_by_path = dict(placement)
     faults = malformed(regions)
     faults += [f"placement names undefined region {region}"
@@ -174,6 +185,7 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=(), load
     unconnected = 0
     shared = 0
     loads = loads or {}
+    drivers = drivers or {}
     for name, kind in cells:
         path = path_of(name, placement)
         if kind not in FABRIC_TYPES:
@@ -194,14 +206,16 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=(), load
     # boundary cells, judged on the regions of their paths before any slice adopts them
     boundary = 0
     for name, region in list(region_of.items()):
-        if cell_type[name] not in BOUNDARY_TYPES or not loads.get(name):
+        if cell_type[name] not in BOUNDARY_TYPES:
             continue
-        load_paths = [path_of(load, placement) for load in loads[name]]
-        if None in load_paths:
-            continue
-        if region not in {region_by_path[path] for path in load_paths}:
-            del region_of[name]
-            boundary += 1
+        for others in (loads.get(name), drivers.get(name)):
+            if not others:
+                continue
+            paths = [path_of(other, placement) for other in others]
+            if None not in paths and region not in {region_by_path[path] for path in paths}:
+                del region_of[name]
+                boundary += 1
+                break
 
     # a slice group goes whole to the one region named by its members, or stays free
     adopted = freed = 0
@@ -286,6 +300,7 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
     links = []
     loose = []
     loads = collections.defaultdict(list)
+    drivers = collections.defaultdict(list)
     for name, cell in context.cells:
         cells.append((name, cell.type))
         connected = False
@@ -294,6 +309,8 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
                 continue
             if pin in SLICE_PINS:
                 links.append((name, port.net.driver.cell.name))
+            if port.net.driver.cell.name != name:
+                drivers[name].append(port.net.driver.cell.name)
             # loads are read from the driver's side only, because a clock or reset net has thousands
             if port.net.driver.cell.name == name:
                 for user in port.net.users:
@@ -306,7 +323,7 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
                     break
         if not connected:
             loose.append(name)
-    members, counts = assign(cells, links, placement, regions, loose, loads)
+    members, counts = assign(cells, links, placement, regions, loose, loads, drivers)
 
     capacity = {region: collections.Counter() for region in regions}
     sites = {}
@@ -325,7 +342,10 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
     if faults:
         raise FloorplanError("; ".join(faults))
 
-    pinned = cache_sites([name for name, _ in cells], sites) if pin_cache else {}
+    pinned = {}
+    if pin_cache:
+        pinned.update(cache_sites([name for name, _ in cells], sites))
+        pinned.update(queue_sites([name for name, _ in cells], sites))
 
     # regions are made only once every check has passed, so a failed run constrains nothing
     for region, rectangle in regions.items():
@@ -338,7 +358,7 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
             cell.setAttr("BEL", str(pinned[name]))
 
     report(members, counts, capacity, placement, regions)
-    print(f"floorplan: {len(pinned)} level cache block RAMs on fixed sites")
+    print(f"floorplan: {len(pinned)} level cache and delta queue block RAMs on fixed sites")
     sys.stdout.flush()
 
 
@@ -358,6 +378,25 @@ def cache_sites(names, sites):
     expected = 2 * len(CACHE_ROWS) * len(CACHE_COLUMNS["partition0"])
     if len(pinned) != expected:
         raise FloorplanError(f"{len(pinned)} level cache block RAMs found, expected {expected}")
+    return pinned
+
+
+def queue_sites(names, sites):
+    pinned = {}
+    for name in names:
+        match = QUEUE_BLOCK.match(name)
+        if not match:
+            continue
+        partition, block = match.group(1), int(match.group(2))
+        if block >= len(QUEUE_COLUMNS[partition]):
+            raise FloorplanError(f"{name} has no site for block {block}")
+        site = (QUEUE_COLUMNS[partition][block], QUEUE_ROW)
+        if site not in sites:
+            raise FloorplanError(f"{name}: no block RAM at X{site[0]}/Y{site[1]}")
+        pinned[name] = sites[site]
+    expected = 2 * len(QUEUE_COLUMNS["partition0"])
+    if len(pinned) != expected:
+        raise FloorplanError(f"{len(pinned)} delta queue block RAMs found, expected {expected}")
     return pinned
 
 
@@ -393,13 +432,19 @@ def netlist_cells(netlist):
     for bit, name in driver.items():
         if isinstance(bit, int):
             loads[name] += sinks[bit]
-    return cells, links, loose, loads
+    drivers = collections.defaultdict(list)
+    for name, cell in cells.items():
+        for pin, direction in cell.get("port_directions", {}).items():
+            if direction != "output":
+                drivers[name] += [driver[bit] for bit in cell.get("connections", {}).get(pin, [])
+                                  if bit in driver and driver[bit] != name]
+    return cells, links, loose, loads, drivers
 
 
 def check_placement(netlist, placement=PLACEMENT, regions=REGIONS):
-    cells, links, loose, loads = netlist_cells(netlist)
+    cells, links, loose, loads, drivers = netlist_cells(netlist)
     cell_list = [(name, cell["type"]) for name, cell in cells.items()]
-    members, counts = assign(cell_list, links, placement, regions, loose, loads)
+    members, counts = assign(cell_list, links, placement, regions, loose, loads, drivers)
     placed = collections.Counter()
     displaced = []
     faults = []

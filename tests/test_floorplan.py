@@ -75,6 +75,30 @@ module fp_cache (input wire clk, input wire [35:0] d, output wire [35:0] q);
     fp_level level (.clk(clk), .d(d), .q(q));
 endmodule
 
+module fp_queue_block (input wire clk, input wire [8:0] address, input wire d, output wire q);
+    DP16KD ram (.CLKA(clk), .CLKB(clk), .CEA(1'b1), .CEB(1'b1), .WEA(1'b1), .WEB(1'b0), .OCEA(1'b1),
+                .OCEB(1'b1), .ADA5(address[0]), .ADA6(address[1]), .ADB5(address[2]), .ADB6(address[3]),
+                .DIA0(d), .DOB0(q));
+endmodule
+
+module fp_queue (input wire clk, input wire [5:0] d, output wire [5:0] q);
+    reg [8:0] address;
+    genvar k;
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : blocks
+            fp_queue_block ram (.clk(clk), .address(address), .d(d[k]), .q(q[k]));
+        end
+    endgenerate
+    always @(posedge clk)
+        address <= address + 9'd1;
+endmodule
+
+module fp_tx (input wire clk, input wire [35:0] d, output wire [35:0] q);
+    wire [5:0] read;
+    fp_queue queue (.clk(clk), .d(d[5:0]), .q(read));
+    fp_unit #(.MEMORY(0)) mac (.clk(clk), .d(d ^ {30'd0, read}), .q(q));
+endmodule
+
 module fp_partition (input wire clk, input wire [35:0] d, output wire [35:0] q);
     wire [35:0] a, b, forward, op, middle, sent;
     wire [35:0] copies [0:7];
@@ -93,7 +117,7 @@ module fp_partition (input wire clk, input wire [35:0] d, output wire [35:0] q);
     fp_unit #(.MEMORY(0)) decoder (.clk(clk), .d(forward), .q(op));
     fp_cache cache (.clk(clk), .d(op), .q(middle));
     fp_spill spill (.clk(clk), .d(middle), .q(sent));
-    fp_unit tx (.clk(clk), .d(sent ^ (copies[0] | copies[1]) ^ (copies[2] | copies[3]) ^ (copies[4] | copies[5]) ^
+    fp_tx tx (.clk(clk), .d(sent ^ (copies[0] | copies[1]) ^ (copies[2] | copies[3]) ^ (copies[4] | copies[5]) ^
                                (copies[6] | copies[7])), .q(q));
 endmodule
 
@@ -239,16 +263,35 @@ def test_boundary_cell_stays_free():
     assert counts["boundary"] == 2
 
 
+def test_cell_fed_only_from_another_region_stays_free():
+    # the pop of line A decided in the arbiter from line A's buffer and reassembly alone
+    cells = cell_names(["partition0.line_a.buffer_q", "partition0.line_a.word_q", "partition0.arbiter.take_a_LUT4_Z",
+                        "partition0.arbiter.take_LUT4_Z", "partition0.arbiter.expected_q", "partition0.d",
+                        "partition1.a", "host.b", "timer.c"])
+    placement = BASE_PLACEMENT + [("partition0.line_a", "top"), ("partition0.arbiter", "left")]
+    loads = {"partition0.arbiter.take_a_LUT4_Z": ["partition0.arbiter.take_LUT4_Z", "partition0.line_a.buffer_q"]}
+    drivers = {"partition0.arbiter.take_a_LUT4_Z": ["partition0.line_a.buffer_q", "partition0.line_a.word_q"],
+               "partition0.arbiter.take_LUT4_Z": ["partition0.line_a.buffer_q", "partition0.arbiter.expected_q"],
+               "partition1.a": ["stage1_req"]}
+    members, counts = floorplan.assign(cells, (), placement, BASE_REGIONS, (), loads, drivers)
+    constrained = {name for group in members.values() for name, _ in group}
+    assert "partition0.arbiter.take_a_LUT4_Z" not in constrained
+    assert {"partition0.arbiter.take_LUT4_Z", "partition0.arbiter.expected_q", "partition1.a"} <= constrained
+    assert counts["boundary"] == 1
+
+
 def test_check_ignores_boundary_cell():
     netlist = placed_netlist({"partition0.a": "X10/Y50/SLICEA", "partition1.b": "X30/Y50/SLICEA",
                               "partition1.c": "X70/Y50/SLICEA", "host.d": "X60/Y5/SLICEA",
                               "timer.e": "X61/Y10/SLICEB"})
     cells = netlist["modules"]["fp_top"]["cells"]
     cells["partition1.b"]["connections"]["Z"] = [20]
-    cells["partition0.a"]["connections"]["A"] += [20]
+    cells["partition0.a"]["connections"]["A"] += [20, 30]
+    cells["partition0.f"] = dict(cells["partition0.a"], connections={"A": [31], "Z": [30]},
+                                 attributes={"NEXTPNR_BEL": "X12/Y50/SLICEA"})
     cells["host.d"]["connections"]["A"] += [20]
     placed, displaced, faults = floorplan.check_placement(netlist, BASE_PLACEMENT, BASE_REGIONS)
-    assert faults == [] and displaced == [] and placed["right"] == 1
+    assert faults == [] and displaced == [] and placed["right"] == 1 and placed["left"] == 2
     cells["partition1.c"]["connections"]["A"] += [20]
     placed, displaced, faults = floorplan.check_placement(netlist, BASE_PLACEMENT, BASE_REGIONS)
     assert faults == ["partition1.b at X30/Y50 is 34 tiles outside region right"]
@@ -489,7 +532,7 @@ def test_nextpnr_places_cells_in_their_regions(tmp_path):
     code, text, placed = place(tmp_path, synthesize(tmp_path))
     assert code == 0, text
     assert "floorplan: partition0 -> left" in text and "floorplan: timer -> top" in text
-    assert "floorplan: 64 level cache block RAMs on fixed sites" in text
+    assert "floorplan: 76 level cache and delta queue block RAMs on fixed sites" in text
     netlist = json.loads(placed.read_text())
     cells = next(module for module in netlist["modules"].values())["cells"]
     blocks = {name: cell["attributes"]["NEXTPNR_BEL"].rsplit("/", 1)[0] for name, cell in cells.items()
@@ -497,6 +540,11 @@ def test_nextpnr_places_cells_in_their_regions(tmp_path):
     assert len(blocks) == 64
     assert blocks["partition0.cache.level.bank[1].ram.memory.0.0"] == "X55/Y82"
     assert blocks["partition1.cache.level.bank[0].ram.memory.0.15"] == "X118/Y70"
+    queue = {name: cell["attributes"]["NEXTPNR_BEL"].rsplit("/", 1)[0] for name, cell in cells.items()
+             if floorplan.QUEUE_BLOCK.match(name)}
+    assert len(queue) == 12
+    assert queue["partition0.tx.queue.blocks[0].ram.ram"] == "X22/Y46"
+    assert queue["partition1.tx.queue.blocks[5].ram.ram"] == "X102/Y46"
     placed_cells, displaced, faults = floorplan.check_placement(netlist)
     assert not faults, faults[:10]
     assert placed_cells["left"] and placed_cells["right"] and placed_cells["top"]
@@ -510,3 +558,14 @@ def test_nextpnr_stops_on_renamed_instance(tmp_path):
     assert code != 0
     assert "instance path partition1 matched no cell" in text
     assert not placed.exists()
+
+
+def test_queue_blocks_must_all_be_found():
+    names = [f"partition{p}.tx.queue.blocks[{k}].ram.ram" for p in (0, 1) for k in range(6)]
+    pinned = floorplan.queue_sites(names + ["partition0.tx.other.ram"], ebr_sites())
+    assert pinned["partition0.tx.queue.blocks[0].ram.ram"] == "X22/Y46/EBR0"
+    assert pinned["partition1.tx.queue.blocks[5].ram.ram"] == "X102/Y46/EBR0"
+    with pytest.raises(floorplan.FloorplanError, match="11 delta queue block RAMs found, expected 12"):
+        floorplan.queue_sites(names[1:], ebr_sites())
+    with pytest.raises(floorplan.FloorplanError, match="has no site for block 6"):
+        floorplan.queue_sites(names + ["partition1.tx.queue.blocks[6].ram.ram"], ebr_sites())

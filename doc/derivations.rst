@@ -499,11 +499,13 @@ Unit            Unit time  Range of ``U``       Range of the age
 =============== ========== ==================== ====================
 
 The specification takes 2^12 ticks, the finest of these units whose range
-covers a regular session of 6.5 hours with room to spare. ``U`` starts at 1
-and reaches 2^30 - 1 after 2^30 - 2 increments, 9.77 hours after the core
-leaves reset. That leaves the one limit of the scheme, a core reset at
-least every 9.77 hours. A coarser unit would stretch the limit at the cost
-of the age's resolution.
+covers a regular session of 6.5 hours with room to spare. ``U`` never takes
+the value zero, which ``updated`` keeps for a series with no delta, and
+wraps from 2^30 - 1 to 1, so it repeats every ``M = 2^30 - 1`` units
+(1,073,741,823 units, 9.77 hours). A board that runs a week passes about
+17.2 wraps (604,800 s of 32.768 us units is 18,457,031,250 units), so the
+stored values are kept young enough for ``D`` to be exact, instead of
+asking for a core reset between sessions.
 
 ``U`` advances at every change of time base bit 12, which comes every 4,096
 ticks. The synchronizer into ``clk_core`` delays each change by two or
@@ -516,27 +518,79 @@ released, and before the departure time of its delta. Between two slots ``j`` an
 of one series, ``U`` has advanced by the multiples of 4,096 that lie above
 ``V_j`` and up to ``V_k``:
 
-    ``u_k - u_j = floor(V_k / 4096) - floor(V_j / 4096)``
+    ``D(u_k, u_j) = floor(V_k / 4096) - floor(V_j / 4096)``
 
-With ``arrival_k <= V_k <= departure_k`` and the same for ``j``, this gives
-the bounds ``L`` and ``H`` of the Interface document. An interval of ``T``
-ticks between the slots holds ``floor(T / 4096)`` or ``ceil(T / 4096)``
-multiples, so the age is within one unit of the time between the slots.
-Within the stated load and with the default hold time, the time from an
-operation's arrival stamp to its slot is at most its frame up to the end of
-the message (12.1 us for the last of 46 messages), about 0.3 us to the
-slot, a refill behind a write-back burst (0.5 us) and the hold time
-(4.0 us), 16.9 us in all. The age therefore differs from the distance of
-the two arrival times by less than 1.6 units.
+as long as the right-hand side is below ``M``. With ``arrival_k <= V_k <=
+departure_k`` and the same for ``j``, this gives the bounds ``L`` and ``H``
+of the Interface document. An interval of ``T`` ticks between the slots
+holds ``floor(T / 4096)`` or ``ceil(T / 4096)`` multiples, so the age is
+within one unit of the time between the slots. Within the stated load and
+with the default hold time, the time from an operation's arrival stamp to
+its slot is at most its frame up to the end of the message (12.1 us for
+the last of 46 messages), about 0.3 us to the slot, a refill behind a
+write-back burst (0.5 us) and the hold time (4.0 us), 16.9 us in all. The
+age therefore differs from the distance of the two arrival times by less
+than 1.6 units.
 
-The age can never be small for a quiet series for three reasons. ``U``
-never decreases and never wraps between core resets. Every stored value was
-taken from ``U`` since the last core reset, because the reset clears the
-directory, the victim buffer and the valid map, so no older record is read
-again. And the age saturates at 65,535 instead of wrapping, and is forced
-to 65,535 once ``U`` has reached 2^30 - 1, where ``u - t`` would stop
-growing. A series whose slots lie ``T`` ticks apart therefore shows at
-least ``floor(T / 4096)`` units, and 65,535 from 65,535 units (2.147 s) on.
+Old values of updated
+~~~~~~~~~~~~~~~~~~~~~
+
+The age is right whenever every value ``t`` that a slot or the refill check
+reads is less than ``M`` units old, because ``D`` is then its true age, and
+whenever a cleared value stood for an age of 65,535 or more. Let ``A =
+65,535`` and ``W = 2^27 = 134,217,728`` units (73.3 minutes), the length of
+an era and of a sweep pass. Every era is ``W`` or ``W - 1`` units long.
+
+============================ ==================================================
+Where the value is           Bound on its age while it is not zero
+============================ ==================================================
+level cache                  ``A + W + e``: it enters at most ``A`` old, from a
+                             delta (0) or through the refill check, and the
+                             sweep reaches its way at most ``W + e`` later,
+                             where it is cleared once ``A`` old
+victim buffer, write-back    the bound of the cache plus the time to the
+                             write-back's completion
+SRAM, note current           ``A + 3W + e``: the write-back was issued in the
+                             era of the lookup or the one before, at most
+                             ``2W`` before the lookup
+SRAM, note not current       at least ``W - 1 > A`` old: the write-back was
+                             issued before the era before that of the lookup
+============================ ==================================================
+
+``e`` collects the waits measured in microseconds: a sweep operation at the
+head behind one operation of the stream, a way pending for its refill and
+replays (a sweep of a pending way is dropped, and the record that then
+lands passes the refill check), the victim buffer's write-back and the
+refill itself, tens of microseconds in all, below one unit of ``U`` at the
+stated load. The largest bound, ``A + 3W + e = 402,718,720`` units, leaves
+``M`` a margin of 671,023,103 units (6.1 hours). A value read with its note
+not current is at least ``W - 1`` units old, so clearing it gives the age
+65,535 that is due. Nothing in the table depends on how long the partition
+has run, so the scheme has no running-time limit.
+
+The bounds hold as long as each era pass ends before the next advance of
+``E``, and every sweep operation leaves the head soon after it is due.
+The pass writes 512 words of the map in two cycles each, 1,024 cycles, and
+takes the port only when no lookup or set is waiting. At the stated load
+the map serves at most one lookup per miss and one set per write-back, 2 M
+of each per second and partition, which hold the port for at most 6 M of
+the 87.5 M core cycles of a second, so the pass ends within about 1,100
+cycles (12.6 us) against an era of 73.3 minutes. A sweep operation waits
+at the head for at most one operation of the stream, and one is due every
+2^17 units (4.29 s), so the sweep takes a directory slot of about seven
+cycles in every 375 million core cycles. It never allocates, never misses
+and marks no way dirty, so it takes no SRAM bandwidth from the miss
+budget. The refill check compares the record in the cycle between
+``fill_valid`` and the load, which adds no cycle to a refill.
+
+Two limits are left. While the host holds the SRAM domain in reset,
+write-backs stop and victim buffer records age. A record that waits there
+longer than ``M - A - 3W``, 6.1 hours, can be read with a note that is
+current for a value more than ``M`` old, so the SRAM domain must not be
+held in reset that long while the core runs. And the gap epoch is 16 bits
+(Epoch wrap): over a week of running, a quiet series that missed its
+snapshot could look fresh again only after 65,536 confirmed gaps, a
+confirmed gap every 9.23 s for the whole week.
 
 Size of the delta fields
 ~~~~~~~~~~~~~~~~~~~~~~~~

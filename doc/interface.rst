@@ -215,7 +215,9 @@ Offset Name             Type Meaning
 ====== ================ ==== =================================================
 0x00   STATUS           ro   bits 7:0 live miss entries, bit 8 clearing after
                              reset
-0x01   UPDATE_CLOCK     ro   update clock ``U`` in bits 29:0
+0x01   UPDATE_CLOCK     ro   update clock ``U`` in bits 29:0, 1 to 2^30 - 1
+0x02   AGE_SWEEP        ro   sweep cursor ``C`` in bits 9:0 (set in 9:2, way
+                             in 1:0), era ``E`` in bits 17:16
 0x08   HITS             ro   operations that hit
 0x09   MISSES           ro   misses allocated
 0x0A   PARKED           ro   operations parked, the missing operation included
@@ -227,6 +229,10 @@ Offset Name             Type Meaning
 0x10   DIRTY_EVICTIONS  ro   dirty victims sent to the victim buffer
 0x11   CLEAN_EVICTIONS  ro   clean victims dropped
 0x12   BOOK_READS       ro   host book reads served
+0x13   SWEEPS           ro   sweep operations handed to the directory
+0x14   SWEEP_CLEARED    ro   values of ``updated`` cleared by a sweep
+0x15   REFILL_CLEARED   ro   values of ``updated`` cleared by the refill
+                             check
 ====== ================ ==== =================================================
 
 Spill engine (partition base + 0x140)
@@ -237,13 +243,14 @@ Offset Name             Type Meaning
 ====== ================ ==== =================================================
 0x00   STATUS           ro   bits 5:0 victim buffer entries in use, bit 8
                              generation, bit 9 SRAM domain in reset, bit 10
-                             valid map clearing
+                             valid map clearing, bit 11 era pass in progress
 0x08   REFILL_SRAM      ro   refills read from the SRAM
 0x09   REFILL_VICTIM    ro   refills served from the victim buffer
 0x0A   REFILL_EMPTY     ro   refills of never-written series
 0x0B   WRITEBACKS       ro   write-backs completed
 0x0C   VB_HIGH_WATER    ro   most victim buffer entries in use
 0x0D   REISSUED         ro   requests issued again after an SRAM reset
+0x0E   REFILL_EXPIRED   ro   SRAM refills whose era note was not current
 ====== ================ ==== =================================================
 
 Transmit port (partition base + 0x180)
@@ -312,13 +319,18 @@ they are, and they are not defined before the first copy after
 configuration.
 
 ``BOOK_CLOCK`` is loaded at the copy with the spare and word registers and
-keeps its value across a core reset in the same way. The series had its
-last delta ``BOOK_CLOCK - updated`` units of 32.768 us before the read's
-slot, without the 16-bit limit of the delta's age. ``updated`` zero means
-that the series has built no delta since the core reset. When
-``BOOK_CLOCK`` reads 2^30 - 1, ``U`` had reached its limit and the
-difference is only a lower bound. The crossed and locked state of the book follows from the
-valid bits and level 0 of the words.
+keeps its value across a core reset in the same way. When ``updated`` is
+not zero, the series had its last delta ``D(BOOK_CLOCK, updated)`` units of
+32.768 us before the read's slot, ``BOOK_CLOCK - updated`` or, when
+``updated`` is the larger, ``BOOK_CLOCK - updated + 2^30 - 1``. The
+distance is exact, without the 16-bit limit of the delta's age, up to
+65,534 units. From 65,535 units on ``updated`` either still holds the
+value of the last delta or has been cleared by the age sweep or the refill
+check, and which of the two a read finds is not defined. ``updated`` zero
+means that the series has built no delta since the core reset or built
+its last one 65,535 or more units before the read's slot. The crossed and
+locked state of the book follows from the valid bits and level 0 of the
+words.
 
 ``RESET_CONTROL`` bits 6:0 read back as written and bit 7 reads as zero,
 until a host domain reset clears the register.
@@ -345,9 +357,9 @@ delta with a good frame check sequence. With
 
 the age of ``k`` satisfies ``min(L, 65,535) <= age <= min(H, 65,535)``.
 The first delta of a series after the status delta with reason core reset
-carries age 65,535. These rules hold while ``U`` is below 2^30 - 1, which
-covers the first 9.77 hours after a core reset. When both deltas left the
-port within 32.768 us of their arrival, ``H - L`` is at most 2.
+carries age 65,535. These rules hold for any time since the core reset,
+across every wrap of ``U``. When both deltas left the port within
+32.768 us of their arrival, ``H - L`` is at most 2.
 
 Requests that meet
 ------------------
@@ -894,14 +906,29 @@ Delta fields
      - board_reset and lock_loss (second board reset and a 6 us loss, time
        base at zero at the release, ``UPDATE_CLOCK`` and ``BOOK_CLOCK`` on
        either side, passed at 6706e71)
-   * - ``U`` reaching 2^30 - 1
-     - ``UPDATE_CLOCK`` stays at 2^30 - 1, and every series delta carries
-       age 65,535 until the next core reset.
-     - ``tb_cache_unit`` with ``U`` set 30 units below its limit and
-       ``tb_level`` with its last 200 operations at the limit (passed at
-       d47c3b0). None at the top level, which would need 2^30 steps of
-       ``U``. age_saturate covers the age of 65,535 after a quiet time of
-       65,536 units (passed at d47c3b0).
+   * - ``U`` wrapping from 2^30 - 1 to 1
+     - ``UPDATE_CLOCK`` goes on at 1. A series delta whose previous delta
+       lies before the wrap carries the distance across it, and 65,535 once
+       that is 65,535 units or more, after any number of wraps, whether its
+       record was in the level cache, the victim buffer or the SRAM.
+     - pending
+   * - a sweep operation and an update or read of the series in its way
+     - They are handled in stream order. The update or read sees the
+       record after the sweep, and the sweep sees it after the update.
+       Neither changes what the other does to the age, because the sweep
+       clears only values 65,535 or more units old.
+     - pending
+   * - a sweep operation of a way that is pending for a refill
+     - The sweep is dropped. The record that lands passes the refill check.
+     - pending
+   * - an advance of ``E`` while the era pass of the one before runs, a
+       lookup or write-back of a series in a word that the pass has not
+       reached
+     - Not possible: a pass ends within about 1,100 core cycles and an era
+       lasts 2^27 - 1 units or more. A lookup finds the note of the era
+       before last not current whether or not the pass has reached it. A
+       write-back sets the note to ``E``, which the pass leaves as it is.
+     - pending
 
 Register writes
 ~~~~~~~~~~~~~~~

@@ -152,9 +152,10 @@ The age of a delta is measured with the update clock ``U``, a 30-bit count
 of units of 4,096 ticks (32.768 us) that each partition holds in the core
 domain. ``U`` is 1 when the core leaves reset and advances by one at every
 later change of bit 12 of the binary time base (``time_now[12]``), as seen
-in ``clk_core`` through a two-stage synchronizer. It stops at 2^30 - 1 and
-never wraps. The host reads it as ``UPDATE_CLOCK``. Note that bit 12 of the
-Gray code changes only every 8,192 ticks and must not be used.
+in ``clk_core`` through a two-stage synchronizer. It never takes the value
+zero. After 2^30 - 1 it goes on at 1, so it wraps every 2^30 - 1 units
+(9.77 hours). The host reads it as ``UPDATE_CLOCK``. Note that bit 12 of
+the Gray code changes only every 8,192 ticks and must not be used.
 
 The synchronizer is not cleared by the core reset, and the register that
 detects a change follows its output while the core is in reset, so the end
@@ -162,17 +163,30 @@ of a reset never counts as a change. A change of the time base in the last
 three core cycles of the reset can still be counted after it. The two
 partitions may differ by one for a cycle at each change.
 
-``U`` reaches 2^30 - 1 about 9.77 hours after the core leaves reset, and
-from then on every series delta carries the largest age. The core must
-therefore be reset at least once in every 9.77 hours of operation, for
-example before each trading session. The Derivations document gives the
-range.
+The distance from a stored value ``t`` of ``U`` to a later value ``u`` is
+
+    ``D(u, t) = u - t`` when ``u >= t``, and ``u - t + 2^30 - 1`` otherwise,
+
+which is the number of advances between them as long as fewer than
+2^30 - 1 lie between them. The age sweep and the era notes below keep
+every stored value that the engine can still read within that range, so a
+partition runs without a core reset for as long as it is powered.
 
 ``U`` follows the time base, so it stops when ``clk_tx`` stops and the stop
 does not count as age. ``clk_tx`` stops only with PLL A, and PLL A out of
 lock holds the core in reset, so no delta is built while the time base
 stands and ``U`` starts again from 1 when the core leaves reset. A transmit
 reset does not stop the time base, and ``U`` runs on through it.
+
+Eras
+~~~~
+
+Each partition divides ``U`` into eras of 2^27 units (73.3 minutes). The
+era number ``E`` counts from 0 to 2 and back to 0. It is 0 when the core
+leaves reset and advances by one whenever ``U[29:27]`` changes, so the
+first era after a core reset and the era that starts at the wrap of ``U``
+are one unit shorter. ``E`` serves the era notes of the spill engine
+(Directory, miss and refill).
 
 Record
 ------
@@ -228,7 +242,8 @@ Operation
 ---------
 
 The decoder turns every non-heartbeat message into an operation. Host book
-reads enter the same stream as operations of kind ``read``.
+reads enter the same stream as operations of kind ``read``, and the age
+sweep as operations of kind ``sweep``.
 
 ========== ===== ==================================================
 Field      Bits  Meaning
@@ -236,7 +251,7 @@ Field      Bits  Meaning
 seq        32    sequence number of the message
 series     16    series index
 kind       3     0 new, 1 change, 2 delete, 3 clear, 4 snapshot start,
-                 5 snapshot end, 6 read
+                 5 snapshot end, 6 read, 7 sweep
 side       1     0 bid, 1 ask
 level      2     message level field
 price      32    price
@@ -247,7 +262,9 @@ epoch      16    gap epoch in force when the arbiter forwarded the message
 
 Message types 1 to 6 become kinds 0 to 5. Messages of unknown type make no
 operation. A read carries the series written to ``BOOK_SERIES``, the epoch
-in force when it enters the stream and zero in every other field.
+in force when it enters the stream and zero in every other field. A sweep
+carries its way's set in series bits 7:0 and the way in the level field,
+and zero in every other field.
 
 Book update
 -----------
@@ -284,6 +301,9 @@ snapshot end   If ``snap_open`` is set and ``snap_epoch`` equals the
                case ``snap_open`` is cleared.
 read           Nothing changes. The record, its stale state and the ``U`` of
                the slot are copied to the host book buffer in the same slot.
+sweep          ``updated`` is cleared when it is not zero and ``D(u, t)`` is
+               65,535 or more (Old values of updated). Nothing else changes
+               and no delta is sent.
 ============== ==============================================================
 
 The level of a delta is the level at which the change took place. When it
@@ -292,7 +312,7 @@ and the update still follows the price. A snapshot that loses a message to a
 confirmed gap leaves the series stale, because the gap changes the epoch
 between its start and its end.
 
-Every operation other than a read builds at most one delta. The delta takes
+Every operation other than a read or a sweep builds at most one delta. The delta takes
 ``seq``, ``arrival`` and ``epoch`` from its operation and the other fields
 from this table.
 
@@ -313,14 +333,15 @@ level 3 makes no delta of its own. Levels updated while a snapshot is open
 change the book as usual and their deltas carry the stale flag, because the
 series stays stale until the snapshot completes. A snapshot end that only
 clears ``snap_open`` changes the record but builds no delta. Every
-operation that changes the record marks its way dirty. A read never does.
+operation that changes the record marks its way dirty. A read or a sweep
+never does.
 
 Each operation takes one value of ``U`` in its slot, when the update
 handles it, which for a parked operation is its replay. An operation
 that builds a delta measures the delta's age from that value and writes it
 into ``updated``, so its record is written back even when nothing else in
 it changes. An operation that builds no delta, a read included, leaves
-``updated`` as it is.
+``updated`` as it is, apart from a sweep that clears an old value.
 
 Delta
 -----
@@ -404,15 +425,21 @@ by the table below.
 
    * - Delta
      - Age
-   * - series delta after an earlier delta of the series since the core
-       reset, ``U`` below 2^30 - 1
-     - ``min(u - t, 65,535)``
-   * - first delta of a series since the core reset
-     - 65,535
-   * - series delta once ``U`` has reached 2^30 - 1
+   * - series delta with ``t`` not zero
+     - ``min(D(u, t), 65,535)``
+   * - series delta with ``t`` zero
      - 65,535
    * - partition status delta
      - 0
+
+``t`` is zero for the first delta of a series since the core reset, and
+may be zero once the previous delta lies 65,535 units or more before the
+slot, because the age sweep and the refill check clear old values. In both
+cases the age is 65,535, which is also what ``min(D(u, t), 65,535)`` would
+give. The age therefore equals the time between the two slots in units of
+``U``, up to 65,535, however long the partition has run and however long
+the series was quiet. A series that built no delta for 65,535 units
+(2.15 s) or longer gives its next delta the age 65,535.
 
 The previous delta is that of the last operation of the series that built
 one, whatever its kind and its epoch. A series whose previous delta was
@@ -426,18 +453,41 @@ between the level cache, the victim buffer and the SRAM. A series that was
 spilled and refilled, from the SRAM or from the victim buffer, measures its
 age from its last delta before the eviction. A refill of a series never
 written back since the core reset is an empty record with ``updated`` zero.
-
-A core reset starts ``U`` again from 1 and abandons every record, so
-``updated`` always holds a value of ``U`` taken since the last core reset
-and never exceeds ``u``. Because ``U`` does not wrap, a quiet series never
-shows a small age. A series that built no delta for 65,535 units (2.15 s)
-or longer gives its next delta the age 65,535, however long it was quiet.
+A core reset starts ``U`` again from 1 and abandons every record, so every
+value of ``updated`` was taken since the last core reset.
 
 The age counts from slot to slot, not from arrival to arrival, so a wait
 between an operation's arrival and its slot, such as a refill, moves it. A
 delta resent after a transmit reset keeps its age. The Interface document
 gives the bound that holds at the ports, and the Derivations document its
 arithmetic.
+
+Old values of updated
+~~~~~~~~~~~~~~~~~~~~~
+
+A value of ``updated`` that is 65,535 or more units old no longer changes
+any age, and is cleared to zero at three places so that no value can grow
+2^30 - 1 units old, where ``D`` would alias.
+
+- The age sweep visits every way of the level cache at least once in every
+  2^27 units. A sweep operation of a way that is valid and not pending
+  reads its record in a slot of its own, and when ``updated`` is not zero
+  and ``D(u, t)`` is 65,535 or more, with ``u`` the slot's ``U``, it writes
+  the record back with ``updated`` zero. It builds no delta, changes no
+  other field, and leaves the way's dirty bit and its place in the LRU
+  order as they are. A sweep operation of a way that is invalid or pending
+  does nothing.
+- The refill check looks at every record as the level cache takes it from
+  a refill, whatever its source. It clears ``updated`` when the record was
+  read from the SRAM and its era note is not current, and otherwise when
+  ``updated`` is not zero and ``D(u, t)`` is 65,535 or more, with ``u`` the
+  value of ``U`` one core cycle before the load.
+- The era notes of the spill engine record, for every series written back
+  since the core reset, the era ``E`` in which its last write-back was
+  issued. A note is current when it equals ``E`` or ``E - 1`` (modulo 3).
+
+A clean way whose record the sweep changed may be dropped at its eviction,
+because the SRAM then holds the same record with its own era note.
 
 Transmit frames
 ---------------
@@ -594,6 +644,48 @@ has room for all 16 of its words. A victim buffer entry is freed when its
 write-back completes, and the valid map bit of its series is set when the
 write-back is issued.
 
+Age sweep
+~~~~~~~~~
+
+The sweep keeps a cursor ``C`` of 10 bits that names a way of the level
+cache, the set in bits 9:2 and the way in bits 1:0. ``C`` is 0 when the core
+leaves reset. While ``C`` differs from ``U[26:17]`` a sweep operation of way
+``C`` is due. When it is handed to the directory, ``C`` advances by one
+(modulo 1,024). ``U[26:17]`` advances every 2^17 units (4.29 s), so in
+steady running one sweep operation is due every 4.29 s and every way is
+visited once in 2^27 units.
+
+A sweep operation enters the head of the operation stream like a book read,
+but only when no book read is waiting there, and never twice in a row while
+an operation of the stream is offered. It has no series, matches no miss
+entry, is never parked or stalled and never allocates. It proceeds to the
+level cache when its way is valid and not pending, and is dropped at its
+decision otherwise. Sweep operations are counted in ``SWEEPS`` and the
+values that they clear in ``SWEEP_CLEARED``. They count in no other counter
+of the directory.
+
+Era notes
+~~~~~~~~~
+
+The valid map holds, beside the valid bit of each series, a 2-bit era note.
+The note is written with the valid bit, when a write-back of the series is
+issued, and takes the current ``E``. A refill from the SRAM carries whether
+the note of its series was current (``E`` or ``E - 1``, modulo 3) when the
+valid map was read for the miss. Refills from the victim buffer and empty
+refills count as current.
+
+When ``E`` advances, the notes of the era before last, those equal to
+``E + 1`` (modulo 3) for the new ``E``, must be set to 3 (expired) before
+``E`` advances again. A pass over the valid map does this, one 128-series
+word at a time, each word read and written back in two cycles. The pass
+takes the map's port only in cycles in which no lookup or set is waiting,
+and a lookup or set that meets a word of the pass waits for that word to be
+written. A note of 3 is never current. A lookup of a word that the pass has
+not reached yet finds a note of the era before last, which is not current
+either. The pass is shown in spill ``STATUS`` bit 11, and SRAM refills
+whose note was not current are counted in ``REFILL_EXPIRED``.
+
+
 Ways, entries and the victim buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -657,11 +749,13 @@ Domain       Reset of that domain alone
 ============ ================================================================
 rx_clk[i]    the MAC restarts at the next start of frame, the line FIFO is
              cleared from both sides and the line is down meanwhile
-clk_core     arbiters, decoders, directories, caches, valid maps, delta queues
-             and core-side FIFOs clear; every book becomes stale; ``U``
-             starts again from 1; each transmit MAC sends a status delta
-             with reason core reset; a book read in flight is dropped and
-             the book buffer keeps its last copy
+clk_core     arbiters, decoders, directories, caches, valid maps with their
+             era notes, delta queues and core-side FIFOs clear; every book
+             becomes stale; ``U`` starts again from 1, ``E`` and the sweep
+             cursor from 0, and an era pass in progress is abandoned;
+             each transmit MAC sends a status delta with reason core
+             reset; a book read in flight is dropped and the book buffer
+             keeps its last copy
 clk_sram     no record is lost: the spill engine reissues every outstanding
              request in order with the next generation and drops completions
              of the old one

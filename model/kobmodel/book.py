@@ -18,7 +18,9 @@ LEVELS = 4
 # update clock and age
 AGE_UNIT_TICKS = 4096
 AGE_LIMIT = 65535
-UPDATE_CLOCK_LIMIT = (1 << 30) - 1
+CLOCK_WRAP = (1 << 30) - 1
+SWEEP_SHIFT = 17
+ERA_SHIFT = 27
 
 
 class Record:
@@ -76,11 +78,36 @@ def flags(record):
     return int(bid > ask), int(bid == ask)
 
 
+def wrap(count):
+    """U for an unwrapped count of 1 and up: 1 to 2^30 - 1, then 1 again."""
+    return (count - 1) % CLOCK_WRAP + 1
+
+
+def distance(now, stored):
+    """D(u, t), the advances of U from a stored value to a later one across at most one wrap."""
+    return now - stored if now >= stored else now - stored + CLOCK_WRAP
+
+
 def age(now, updated):
     """Age of a series delta from U of its slot and the stored updated field (0 when none)."""
-    if updated == 0 or now >= UPDATE_CLOCK_LIMIT:
+    if updated == 0:
         return AGE_LIMIT
-    return min(now - updated, AGE_LIMIT)
+    return min(distance(now, updated), AGE_LIMIT)
+
+
+def sweep_steps(count):
+    """Steps of the sweep cursor that U[26:17] has made up to an unwrapped count, from count 1.
+
+    U[26:17] steps at every multiple of 2^17 and once more at the wrap, from 1023 to 0.
+    """
+    wraps, value = divmod(count - 1, CLOCK_WRAP)
+    return (wraps << (30 - SWEEP_SHIFT)) + ((value + 1) >> SWEEP_SHIFT)
+
+
+def era_advances(count):
+    """Changes of U[29:27] up to an unwrapped count, from count 1, the wrap from 7 to 0 included."""
+    wraps, value = divmod(count - 1, CLOCK_WRAP)
+    return (wraps << (30 - ERA_SHIFT)) + ((value + 1) >> ERA_SHIFT)
 
 
 def better(side, a, b):

@@ -18,6 +18,12 @@ SLOT_MARGIN_TICKS = 8
 RESTART_SLACK_TICKS = 10
 # spare field bits that the model predicts, all but updated
 SPARE_PREDICTED = (1 << 34) - 1
+# a jump lands at the first clk_core falling edge after its time, and a stamp is placed in pin time to
+# within the fitted offset
+JUMP_LAG_NS = 20.0
+JUMP_MARGIN_NS = 100.0
+# an era pass ends within about 1,100 core cycles of the advance of E
+ERA_PASS_NS = 20000.0
 
 
 class ParseError(Exception):
@@ -94,12 +100,17 @@ class Clock:
     Each stretch between board resets and time base skips has its own offset, known to within
     the departure tolerance. Values are kept unwrapped, so that differences of whole units come
     out right across the wrap of the 32-bit time base.
+
+    Jumps of the update clock add their units to U at a pin time without moving the time base.
+    Units are therefore counted as time base units plus the jumps made by then, with the jumps
+    that may or may not have landed left out of a lower bound and kept in an upper one.
     """
 
-    def __init__(self, tick_per_ns, starts, skips):
+    def __init__(self, tick_per_ns, starts, skips, jumps=()):
         self.tick_per_ns = tick_per_ns
         self.starts = sorted(starts)
         self.skips = skips
+        self.jumps = sorted(jumps)
         self.offsets = {}
 
     def segment(self, time):
@@ -140,6 +151,29 @@ class Clock:
             return None
         middle = (near[0] + near[1]) // 2
         return middle + signed(value - middle)
+
+    def time_of(self, value, near):
+        """Pin time of an unwrapped time base value, by the offset of the stretch of pin time near."""
+        offset = self.offsets.get(self.segment(near))
+        if offset is None:
+            return None
+        return (value - (offset[0] + offset[1]) / 2.0) / self.tick_per_ns
+
+    def jumped(self, time, certain):
+        """Units that the jumps have added by a pin time: those surely landed, or those that may have."""
+        if certain:
+            return sum(units for at, units in self.jumps if at + JUMP_LAG_NS + JUMP_MARGIN_NS <= time)
+        return sum(units for at, units in self.jumps if at - JUMP_MARGIN_NS <= time)
+
+    def units(self, value, near, high):
+        """Units of an unwrapped time base value seen near a pin time, jumps included, as a lower or upper
+        bound."""
+        if not self.jumps:
+            return value // UNIT
+        time = self.time_of(value, near)
+        if time is None:
+            return None
+        return value // UNIT + self.jumped(time, not high)
 
 
 def check_restarts(timeline, clock, report):
@@ -197,7 +231,8 @@ def check(case_dir, observed_path, expected=None, result=None):
     skips = {int(at): int(count) * UNIT for at, count in stimulus.time_base.get('skips', [])}
     segment_starts = sorted([s for s, _ in timeline.board] + [s for s, _ in timeline.losses] + list(skips))
     observed_release = {index: record['time'] for index, record in enumerate(host)}
-    clock = Clock(tick_per_ns, segment_starts, skips)
+    jumps = [(int(at), int(count)) for at, count in stimulus.update_clock.get('jumps', [])]
+    clock = Clock(tick_per_ns, segment_starts, skips, jumps)
     clock.fit(departures(frames, tx_byte_ns), checks.get('departure_tolerance_ticks', 4))
     check_restarts(timeline, clock, report)
 
@@ -242,6 +277,9 @@ def check_age(got, item, previous, clock, error):
     where = 'series %d seq %d' % (got['series'], got['seq'])
     arrival = clock.unwrap(got['arrival'], item['first'])
     departure = clock.unwrap(got['departure'], item['first'])
+    if arrival is not None:
+        arrival = clock.units(arrival, item['first'], False)
+        departure = clock.units(departure, item['first'], True)
     if arrival is None:
         error('%s: age cannot be checked, no time base offset at %.0f ns' % (where, item['first']))
         return
@@ -252,8 +290,8 @@ def check_age(got, item, previous, clock, error):
             error('%s: age is %d, expected %d for the first delta of the series since the core reset'
                   % (where, got['age'], bk.AGE_LIMIT))
         return
-    low = min(units(arrival) - units(before[1]), bk.AGE_LIMIT)
-    high = min(units(departure) - units(before[0]), bk.AGE_LIMIT)
+    low = min(arrival - before[1], bk.AGE_LIMIT)
+    high = min(departure - before[0], bk.AGE_LIMIT)
     if not low <= got['age'] <= high:
         error('%s: age is %d, expected %d to %d from the previous delta of the series'
               % (where, got['age'], low, high))
@@ -776,7 +814,7 @@ def check_host(stimulus, result, host, ports, report, timeline, clock):
     check_invariants(result, final, report, timeline)
     check_limits(stimulus.checks, matched, final, report)
     check_book_races(result, matched, ports, report)
-    check_clock_reads(result, matched, ports, report, clock)
+    check_clock_reads(result, matched, ports, report, clock, stimulus.update_clock)
 
 
 def check_book_races(result, matched, ports, report):
@@ -1027,11 +1065,12 @@ def check_limits(checks, matched, final, report):
                                                                    limit['max']))
 
 
-def core_periods(result, records, ports, clock):
+def core_periods(result, records, ports, clock, first_start=1):
     """Each core reset's release as a pin time and the departure of its status delta.
 
-    U is 1 when the core leaves reset, which lies between the release and the first status delta
-    with reason core reset that either port sends after it.
+    U takes its start value when the core leaves reset, which lies between the release and the
+    first status delta with reason core reset that either port sends after it. The start is 1,
+    or the case's start value for the core's first release.
     """
     periods = []
     for reset in result.resets:
@@ -1048,48 +1087,94 @@ def core_periods(result, records, ports, clock):
                 delta = item['delta']
                 if delta['op'] == fm.OP_STATUS and delta['level'] == fm.REASON_CORE_RESET \
                         and item['first'] >= release:
-                    status.append(clock.unwrap(delta['departure'], item['first']))
+                    status.append((clock.unwrap(delta['departure'], item['first']), item['first']))
                     break
         start = clock.ticks(release)
-        known = start is not None and status and None not in status
+        known = start is not None and status and None not in [value for value, _ in status]
         periods.append({'release': release, 'low': start[0] - SLOT_MARGIN_TICKS if known else None,
-                        'high': min(status) if known else None})
+                        'high': min(status)[0] if known else None,
+                        'high_ns': min(status)[1] if known else None, 'start': 1})
     periods.sort(key=lambda period: period['release'])
+    if periods:
+        periods[0]['start'] = first_start
     return periods
 
 
-def clock_bounds(periods, time, early, late):
-    """Bounds of U at a slot near pin time time, whose time base lies between early and late."""
+def clock_bounds(periods, clock, early_ns, late_ns, early, late):
+    """Unwrapped bounds of U at a slot between pin times early_ns and late_ns, whose time base lies
+    between early and late. U is the period's start plus the units and jumps since its release."""
     period = None
     for candidate in periods:
-        if candidate['release'] <= time:
+        if candidate['release'] <= early_ns:
             period = candidate
     if period is None or period['low'] is None:
         return None
-    low = max(1, 1 + units(early) - units(min(period['high'], late)))
-    high = 1 + units(late) - units(period['low'])
-    return low, min(high, bk.UPDATE_CLOCK_LIMIT)
+    high_release = min(period['high'], late)
+    low = max(0, units(early) - units(high_release)) + clock.jumped(early_ns, True) \
+        - clock.jumped(min(period['high_ns'], late_ns), False)
+    high = units(late) - units(period['low']) + clock.jumped(late_ns, False) - clock.jumped(period['release'], True)
+    return period['start'] + max(0, low), period['start'] + high
 
 
-def check_clock_reads(result, matched, ports, report, clock):
-    """UPDATE_CLOCK, BOOK_CLOCK and the updated field of BOOK_SPARE_HI against the observed times."""
+def wrapped_in(value, low, high):
+    """Whether U can read value for an unwrapped count between low and high."""
+    if not 1 <= value <= bk.CLOCK_WRAP:
+        return False
+    if high - low + 1 >= bk.CLOCK_WRAP:
+        return True
+    return (value - bk.wrap(low)) % bk.CLOCK_WRAP <= high - low
+
+
+def wrapped_text(low, high):
+    if high - low + 1 >= bk.CLOCK_WRAP:
+        return 'any value'
+    return '%d to %d' % (bk.wrap(low), bk.wrap(high))
+
+
+def age_sweep_values(low, high, start, limit=4096):
+    """AGE_SWEEP for every unwrapped count of U from low to high, cursor caught up with U[26:17] and E
+    counted in advances of U[29:27] since the start. None when the span has more than limit values."""
+    values = set()
+    count = low
+    base = bk.era_advances(start)
+    while count <= high:
+        value = bk.wrap(count)
+        values.add(((value >> bk.SWEEP_SHIFT) & 0x3FF) | (((bk.era_advances(count) - base) % 3) << 16))
+        if len(values) > limit:
+            return None
+        boundary = ((value >> bk.SWEEP_SHIFT) + 1) << bk.SWEEP_SHIFT
+        count += (boundary - value) if boundary <= bk.CLOCK_WRAP else (bk.CLOCK_WRAP - value + 1)
+    return values
+
+
+def check_clock_reads(result, matched, ports, report, clock, update_clock=None):
+    """UPDATE_CLOCK, AGE_SWEEP, SWEEPS, spill STATUS bit 11, BOOK_CLOCK and the updated field of
+    BOOK_SPARE_HI against the observed times."""
+    update_clock = update_clock or {}
     records = {}
     by_entry = {id(entry): record for entry, record in matched}
     for index, entry in enumerate(result.host):
         if id(entry) in by_entry:
             records[index] = by_entry[id(entry)]
-    periods = core_periods(result, records, ports, clock)
+    periods = core_periods(result, records, ports, clock, int(update_clock.get('start', 1)))
     position = {id(entry): number for number, (entry, _) in enumerate(matched)}
+    moved = bool(update_clock) or any(clock.skips.values())
 
     def slot(early_ns, late_ns):
         early = clock.ticks(early_ns)
         late = clock.ticks(late_ns)
         if early is None or late is None:
             return None
-        return early[0] - SLOT_MARGIN_TICKS, late[1] + SLOT_MARGIN_TICKS
+        return clock_bounds(periods, clock, early_ns, late_ns, early[0] - SLOT_MARGIN_TICKS,
+                            late[1] + SLOT_MARGIN_TICKS)
+
+    def start_of(time):
+        chosen = [p for p in periods if p['release'] <= time]
+        return chosen[-1]['start'] if chosen else 1
 
     clocks = {}
     spares = []
+    sweep_reads = {0: [], 1: []}
     checked = 0
     for entry, record in matched:
         rule = entry.get('clock')
@@ -1098,32 +1183,76 @@ def check_clock_reads(result, matched, ports, report, clock):
         where = '%s at %d ns' % (entry['name'], entry['time_ns'])
         partition = (entry['addr'] >> 12) - 1
         data = record['data']
-        if rule['kind'] == 'update_clock':
+        if rule['kind'] in ('update_clock', 'age_sweep', 'sweeps', 'era_pass'):
             number = position[id(entry)]
             late = record['time'] + en.HOST_COMMAND_NS
             if number + 1 < len(matched):
                 late = min(late, matched[number + 1][1]['time'])
-            span = slot(record['time'], late)
-            time = record['time']
-        elif rule['kind'] == 'book_clock':
+            early = record['time']
+            if rule['kind'] == 'era_pass':
+                early -= ERA_PASS_NS
+            bounds = slot(early, late)
+            if rule['kind'] == 'era_pass':
+                # without jumps or skips U cannot reach the first advance of E within a run
+                if bounds is None and not moved:
+                    bounds = (1, 1)
+                if bounds is None:
+                    report.error('%s: bit 11 cannot be checked, the time base or the core reset is not known'
+                                 % where)
+                    continue
+                checked += 1
+                if data & (1 << 11) and bk.era_advances(bounds[0]) == bk.era_advances(bounds[1]):
+                    report.error('%s: read 0x%08x, an era pass in progress with no advance of E in the %.0f us '
+                                 'before' % (where, data, ERA_PASS_NS / 1000.0))
+                continue
+            if bounds is None:
+                report.error('%s: cannot be checked, the time base or the core reset is not known' % where)
+                continue
+            checked += 1
+            start = start_of(record['time'])
+            if rule['kind'] == 'update_clock':
+                if not wrapped_in(data, *bounds):
+                    report.error('%s: read %d, the update clock lies in %s' % (where, data, wrapped_text(*bounds)))
+            elif rule['kind'] == 'sweeps':
+                sweep_reads[partition].append(record['time'])
+                low = bk.sweep_steps(bounds[0]) - bk.sweep_steps(start)
+                high = bk.sweep_steps(bounds[1]) - bk.sweep_steps(start)
+                if not low <= data <= high:
+                    report.error('%s: read %d, the cursor steps of U since the core reset are %d to %d'
+                                 % (where, data, low, high))
+            else:
+                values = age_sweep_values(bounds[0], bounds[1], start)
+                if values is None:
+                    report.error('%s: cannot be checked, U spans too many cursor steps' % where)
+                elif data not in values:
+                    shown = ', '.join('0x%05x' % v for v in sorted(values)[:4])
+                    report.error('%s: read 0x%08x, the cursor and era of U give %s' % (where, data, shown))
+            continue
+        if rule['kind'] == 'book_clock':
             write = records.get(rule['copy'])
             span = slot(write['time'], record['time']) if write is not None else None
-            time = write['time'] if write is not None else record['time']
             # the register changes only at a copy, so every read of one copy returns one value
             if (partition, rule['copy']) in clocks and clocks[(partition, rule['copy'])][0] != data:
                 report.error('%s: read %d, an earlier read of the same copy gave %d'
                              % (where, data, clocks[(partition, rule['copy'])][0]))
             clocks.setdefault((partition, rule['copy']), (data, span))
-        else:
-            spares.append((entry, record, rule, partition, where))
+            if span is None:
+                report.error('%s: cannot be checked, the time base or the core reset is not known' % where)
+                continue
+            checked += 1
+            if not wrapped_in(data, *span):
+                report.error('%s: read %d, the update clock lies in %s' % (where, data, wrapped_text(*span)))
             continue
-        bounds = clock_bounds(periods, time, *span) if span is not None else None
-        if bounds is None:
-            report.error('%s: cannot be checked, the time base or the core reset is not known' % where)
-            continue
-        checked += 1
-        if not bounds[0] <= data <= bounds[1]:
-            report.error('%s: read %d, the update clock lies in %d to %d' % (where, data, bounds[0], bounds[1]))
+        spares.append((entry, record, rule, partition, where))
+
+    # every jump must find the sweep caught up before the next one, which the SWEEPS reads show
+    jumps = sorted(clock.jumps)
+    for partition in (0, 1):
+        for number, (at, _) in enumerate(jumps):
+            until = jumps[number + 1][0] if number + 1 < len(jumps) else en.INFINITY
+            if not any(at < time < until for time in sweep_reads[partition]):
+                report.error('P%d SWEEPS: no read between the jump at %d ns and the next, so the sweep is not shown '
+                             'to keep up' % (partition, at))
 
     for entry, record, rule, partition, where in spares:
         data = record['data']
@@ -1138,23 +1267,34 @@ def check_clock_reads(result, matched, ports, report, clock):
         delta, first = found[-1]['delta'], found[-1]['first']
         arrival = clock.unwrap(delta['arrival'], first)
         departure = clock.unwrap(delta['departure'], first)
-        bounds = clock_bounds(periods, first, arrival, departure) if arrival is not None else None
-        if bounds is None:
+        arrival_ns = clock.time_of(arrival, first) if arrival is not None else None
+        bounds = clock_bounds(periods, clock, arrival_ns - JUMP_MARGIN_NS, first + JUMP_MARGIN_NS, arrival,
+                              departure) if arrival_ns is not None else None
+        write = records.get(rule['copy'])
+        read = slot(write['time'], record['time']) if write is not None else None
+        if bounds is None or read is None:
             report.error('%s: updated cannot be checked, the time base or the core reset is not known' % where)
             continue
         checked += 1
         updated = data >> 2
-        if not bounds[0] <= updated <= bounds[1]:
-            report.error('%s: updated is %d, U at the slot of seq %d lies in %d to %d'
-                         % (where, updated, rule['seq'], bounds[0], bounds[1]))
-        book_clock = clocks.get((partition, rule['copy']))
-        if book_clock is None or book_clock[1] is None:
+        early, late = read
+        # from 65,535 units before the read's slot on, updated may have been cleared
+        if updated == 0:
+            if late - bounds[0] < bk.AGE_LIMIT:
+                report.error('%s: updated is 0, but seq %d lies at most %d units before the read'
+                             % (where, rule['seq'], late - bounds[0]))
             continue
-        value, (early, late) = book_clock
-        low = max(0, units(early) - units(departure))
-        high = units(late) - units(arrival)
-        if not low <= value - updated <= high:
-            report.error('%s: BOOK_CLOCK %d less updated %d is %d, the slots give %d to %d'
-                         % (where, value, updated, value - updated, low, high))
+        if not wrapped_in(updated, *bounds):
+            report.error('%s: updated is %d, U at the slot of seq %d lies in %s'
+                         % (where, updated, rule['seq'], wrapped_text(*bounds)))
+        book_clock = clocks.get((partition, rule['copy']))
+        if book_clock is None:
+            continue
+        value = book_clock[0]
+        low = max(0, early - bounds[1])
+        high = late - bounds[0]
+        if high < bk.CLOCK_WRAP and not low <= bk.distance(value, updated) <= high:
+            report.error('%s: BOOK_CLOCK %d is %d units after updated %d, the slots give %d to %d'
+                         % (where, value, bk.distance(value, updated), updated, low, high))
     if checked:
         report.figures['update clock reads'] = checked

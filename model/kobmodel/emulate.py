@@ -21,7 +21,8 @@ class TimeBase:
 
     The time base counts from the first board reset's end, or from the case's start value, and a
     skip adds its units at once. It starts again from zero at the end of every later board reset
-    and, once PLL A has relocked, of every lock loss. U counts from each core reset's nominal release.
+    and, once PLL A has relocked, of every lock loss. U counts from each core reset's nominal release,
+    from the case's start value at the first, and a jump adds its units at its time.
     """
 
     def __init__(self, stimulus, result, tick_per_ns):
@@ -31,6 +32,8 @@ class TimeBase:
         if 'start' in options:
             self.base = int(options['start']) - int(en.POWER_ON[1] * tick_per_ns)
         self.skips = sorted((int(at), int(count) * bk.AGE_UNIT_TICKS) for at, count in options.get('skips', []))
+        self.start = int(stimulus.update_clock.get('start', 1))
+        self.jumps = sorted((int(at), int(units)) for at, units in stimulus.update_clock.get('jumps', []))
         ends = sorted(start + length for start, length in stimulus.board_resets)
         self.restarts = sorted(ends[1:] + [start + length + en.RELOCK_NS / 2
                                            for start, length in stimulus.lock_losses])
@@ -46,14 +49,34 @@ class TimeBase:
     def __call__(self, time):
         return self.ticks(time) % MOD
 
-    def clock(self, time):
-        release = max([r for r in self.releases if r <= time] + [0.0])
+    def period(self, time):
+        releases = [r for r in self.releases if r <= time]
+        return (releases[-1] if releases else 0.0), (self.start if len(releases) <= 1 else 1)
+
+    def count(self, time):
+        """U as an unwrapped count."""
+        release, start = self.period(time)
         units = self.ticks(time) // bk.AGE_UNIT_TICKS - self.ticks(release) // bk.AGE_UNIT_TICKS
-        return min(1 + units, bk.UPDATE_CLOCK_LIMIT)
+        return start + units + sum(count for at, count in self.jumps if release <= at <= time)
+
+    def clock(self, time):
+        return bk.wrap(self.count(time))
+
+    def age_sweep(self, time):
+        count = self.count(time)
+        era = (bk.era_advances(count) - bk.era_advances(self.period(time)[1])) % 3
+        return ((bk.wrap(count) >> bk.SWEEP_SHIFT) & 0x3FF) | (era << 16)
+
+    def sweeps(self, time):
+        return bk.sweep_steps(self.count(time)) - bk.sweep_steps(self.period(time)[1])
 
 
 def ages(partition, result, time_base):
-    """Age of every delta and U of every data delta's slot, by (series, seq)."""
+    """Age of every delta, and the unwrapped U of every data delta's slot by (series, seq).
+
+    The ideal design clears every value of updated once it is 65,535 units old, so an age never
+    aliases across a wrap of U.
+    """
     out = []
     slots = {}
     last = {}
@@ -63,8 +86,9 @@ def ages(partition, result, time_base):
                 last = {}
             out.append(0)
             continue
-        now = time_base.clock(info['forward_ns'] + SLOT_NS)
-        out.append(bk.age(now, last.get(delta['series'], 0)))
+        now = time_base.count(info['forward_ns'] + SLOT_NS)
+        before = last.get(delta['series'])
+        out.append(bk.AGE_LIMIT if before is None else min(now - before, bk.AGE_LIMIT))
         last[delta['series']] = now
         slots[(delta['series'], delta['seq'])] = now
     return out, slots
@@ -273,14 +297,25 @@ def emulate(stimulus, result, status_ns=STATUS_NS):
             continue
         rule = entry.get('clock')
         partition = (entry['addr'] >> 12) - 1
-        if rule is not None and rule['kind'] == 'update_clock':
+        kind = rule['kind'] if rule is not None else None
+        if kind == 'update_clock':
             value = time_base.clock(start + SLOT_NS)
-        elif rule is not None and rule['kind'] == 'book_clock':
+        elif kind == 'age_sweep':
+            value = time_base.age_sweep(start + SLOT_NS)
+        elif kind == 'sweeps':
+            value = time_base.sweeps(start + SLOT_NS)
+        elif kind == 'book_clock':
             value = time_base.clock(result.host[rule['copy']]['effect'][0] + SLOT_NS)
-        elif rule is not None:
-            value = rule['low_bits'] | (slots[partition][(rule['series'], rule['seq'])] << 2)
+        elif kind == 'updated':
+            # the ideal design has cleared a value 65,535 or more units old
+            slot = slots[partition][(rule['series'], rule['seq'])]
+            read = time_base.count(result.host[rule['copy']]['effect'][0] + SLOT_NS)
+            value = rule['low_bits'] | ((bk.wrap(slot) if read - slot < bk.AGE_LIMIT else 0) << 2)
         if value is None:
             value = estimate(entry, start, frames, directories, core_ends, byte_ns)
+            floor = stimulus.checks.get('counters_min', {}).get(entry['name'])
+            if floor is not None:
+                value = max(value, floor)
         out.append((start, 'read %04x %02x %08x %.0f' % (entry['addr'], status, value & 0xFFFFFFFF, start)))
     out.sort(key=lambda item: item[0])
     return [text for _, text in out]

@@ -42,6 +42,9 @@ BOOK_READ_NS = 10000.0
 BOOK_QUIET_NS = 2000.0
 BOOK_RACE_NS = 30000.0
 
+# counters of values of updated cleared for their age, which the case sets a floor for
+AGED_COUNTERS = ('SWEEP_CLEARED', 'REFILL_CLEARED', 'REFILL_EXPIRED')
+
 DIRECTORY_COUNTERS = ('HITS', 'MISSES', 'PARKED', 'REPLAYED', 'STALL_CYCLES', 'DIRTY_EVICTIONS',
                       'CLEAN_EVICTIONS', 'REFILL_SRAM', 'REFILL_VICTIM', 'REFILL_EMPTY', 'WRITEBACKS',
                       'VB_HIGH_WATER')
@@ -89,6 +92,7 @@ class Stimulus:
     generated_by: str = ''
     time_base: dict = field(default_factory=dict)
     lock_losses: list = field(default_factory=list)
+    update_clock: dict = field(default_factory=dict)
 
 
 def ahead(number, expected):
@@ -162,7 +166,8 @@ def load_case(path):
                     board_resets=resets or [POWER_ON], checks=case.get('checks', {}),
                     description=case.get('description', ''),
                     generated_by=case.get('generated_by', ''), time_base=case.get('time_base', {}),
-                    lock_losses=[tuple(int(value) for value in item) for item in case.get('lock_losses', [])])
+                    lock_losses=[tuple(int(value) for value in item) for item in case.get('lock_losses', [])],
+                    update_clock=case.get('update_clock', {}))
 
 
 def save_case(stimulus, path):
@@ -178,6 +183,8 @@ def save_case(stimulus, path):
         case['time_base'] = stimulus.time_base
     if stimulus.lock_losses:
         case['lock_losses'] = [[int(s), int(n)] for s, n in stimulus.lock_losses]
+    if stimulus.update_clock:
+        case['update_clock'] = stimulus.update_clock
     if stimulus.generated_by:
         case = dict(generated_by=stimulus.generated_by, **case)
     with open(os.path.join(path, 'case.json'), 'w') as handle:
@@ -1388,6 +1395,8 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
         return int(expected is not None) | (int(hole) << 1) | (up[0] << 2) | (up[1] << 3)
 
     clock_rules = {}
+    # values of updated grow old enough to be cleared only when the case moves U on by units
+    aged = bool(stimulus.update_clock) or bool(stimulus.time_base.get('skips'))
 
     def book_register(partition, name, offset, early, late, number):
         done = None
@@ -1490,8 +1499,10 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
             return line_status(partition, block, early, late, nominal, number), None, [0]
         if block == 'arbiter' and name in ('EXPECTED', 'EPOCH', 'STATUS'):
             return arbiter_register(partition, name, early, late), None, [0]
-        if block == 'directory' and name == 'UPDATE_CLOCK':
+        if block == 'directory' and name in ('UPDATE_CLOCK', 'AGE_SWEEP', 'SWEEPS'):
             return None, None, [0]
+        if name in AGED_COUNTERS and aged:
+            return None, (0, None), [0]
         if block in ('directory', 'spill') and name == 'STATUS':
             quiet = early > last_traffic + SETTLE_NS[block]
             if block == 'spill' and sram_resets:
@@ -1504,7 +1515,12 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
             return None, None, [0]
         return (bound[0] if bound[0] == bound[1] else None), bound, [0]
 
-    update_clocks = {rg.address(p, 'directory', 'UPDATE_CLOCK') for p in (0, 1)}
+    clock_kinds = {}
+    for p in (0, 1):
+        clock_kinds[rg.address(p, 'directory', 'UPDATE_CLOCK')] = 'update_clock'
+        clock_kinds[rg.address(p, 'directory', 'AGE_SWEEP')] = 'age_sweep'
+        clock_kinds[rg.address(p, 'directory', 'SWEEPS')] = 'sweeps'
+        clock_kinds[rg.address(p, 'spill', 'STATUS')] = 'era_pass'
     for command in timeline.commands:
         c = command['command']
         entry = {'time_ns': c.time_ns, 'kind': c.kind, 'addr': c.addr, 'data': c.data,
@@ -1515,8 +1531,8 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
             value, bound, statuses = expected_read(command)
             entry['clock'] = clock_rules.get(command['index'])
             # a read that the core answers is bounded by the observed times, even close to a reset
-            if c.addr in update_clocks:
-                entry['clock'] = {'kind': 'update_clock'}
+            if c.addr in clock_kinds:
+                entry['clock'] = {'kind': clock_kinds[c.addr]}
             entry['expected'] = value
             entry['bounds'] = list(bound) if bound is not None else None
             entry['status'] = statuses
@@ -1534,7 +1550,9 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
         name = next((n for n, o in rg.BLOCK_REGISTERS[block].items() if o == offset), None)
         if name is None or block == 'tx' or name not in rg.COUNTERS.get(block, ()):
             continue
-        bound = counter(partition, name, addr, INFINITY, INFINITY)
+        if name == 'SWEEPS':
+            continue
+        bound = (0, None) if name in AGED_COUNTERS and aged else counter(partition, name, addr, INFINITY, INFINITY)
         if bound is None:
             continue
         result.counter_bounds[addr] = bound

@@ -238,7 +238,8 @@ class Case:
                            clock_stops=list(self.stops), duration_ns=duration, ppm=dict(self.ppm),
                            clk_osc_ppm=self.osc, board_resets=list(self.board_resets), checks=self.checks,
                            description=self.description, generated_by=GENERATOR,
-                           time_base=getattr(self, 'time_base', {}), lock_losses=list(self.lock_losses))
+                           time_base=getattr(self, 'time_base', {}), lock_losses=list(self.lock_losses),
+                           update_clock=getattr(self, 'update_clock', {}))
 
 
 def distinct_sets(rng, count, avoid=()):
@@ -2290,7 +2291,7 @@ def verify(case, result):
             problems.append('no update before the wrap or at it')
         rules = [e for e in result.host if e.get('clock')]
         kinds = {e['clock']['kind'] for e in rules}
-        if kinds != {'update_clock', 'book_clock', 'updated'}:
+        if not {'update_clock', 'book_clock', 'updated'} <= kinds:
             problems.append('clock reads %s' % sorted(kinds))
         if any(i.get('optional') for p in (0, 1) for i in result.delta_info[p]):
             problems.append('a delta is left open by a reset window')

@@ -11,6 +11,11 @@ import zlib
 LINES = ('p0a', 'p0b', 'p1a', 'p1b')
 RX_PERIOD_PS = 8000.0
 USB_PERIOD_PS = 1.0e6 / 60.0
+CLOCK_WRAP = (1 << 30) - 1
+MAX_CLOCK_JUMPS = 32
+# A jump stands for elapsed time only while it moves U[26:17] by fewer than 1,023 steps and U[29:27]
+# by at most one, so that the sweep cursor and the era see every step.
+JUMP_LIMIT = (1 << 27) - (1 << 17)
 
 
 def settings(case_dir, seed=None):
@@ -57,6 +62,23 @@ def settings(case_dir, seed=None):
         if int(length) <= 0 or int(start) <= 0:
             raise ValueError('bad lock loss %s' % [start, length])
         out.append('lock_loss %d %d' % (int(start), int(length)))
+    update_clock = case.get('update_clock', {})
+    if 'start' in update_clock:
+        start = int(update_clock['start'])
+        if not 1 <= start <= CLOCK_WRAP:
+            raise ValueError('update clock start %d is not a value of U, 1 to 2^30 - 1' % start)
+        out.append('clock_start %d' % start)
+    jumps = update_clock.get('jumps', [])
+    if len(jumps) > MAX_CLOCK_JUMPS:
+        raise ValueError('at most %d jumps of the update clock' % MAX_CLOCK_JUMPS)
+    previous = 0
+    for at, units in jumps:
+        if int(at) <= previous:
+            raise ValueError('update clock jump at %d ns is not after the one before' % int(at))
+        if not 0 < int(units) < JUMP_LIMIT:
+            raise ValueError('update clock jump of %d units, which must be 1 to 2^27 - 2^17 - 1' % int(units))
+        previous = int(at)
+        out.append('clock_jump %d %d' % (int(at), int(units)))
     writes = case.get('checks', {}).get('sram_writes_in_core_reset')
     if writes is not None:
         if int(writes) <= 0:

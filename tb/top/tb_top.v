@@ -16,6 +16,9 @@ module tb_top;
     localparam integer MAX_RESETS = 16;
     localparam integer MAX_SKIPS = 4;
     localparam integer MAX_LOSSES = 4;
+    localparam integer MAX_JUMPS = 32;
+    localparam [30:0] CLOCK_WRAP = 31'h3FFF_FFFF;
+    localparam integer JUMP_LIMIT = 134086656;
 
     `include "text_scan.vh"
 
@@ -58,6 +61,11 @@ module tb_top;
     real    loss_start [0:MAX_LOSSES-1];
     real    loss_length [0:MAX_LOSSES-1];
     integer core_reset_writes_wanted = 0;
+    reg     clock_start_given = 1'b0;
+    reg [29:0] clock_start = 30'd1;
+    integer jump_count = 0;
+    real    jump_at [0:MAX_JUMPS-1];
+    reg [29:0] jump_units [0:MAX_JUMPS-1];
 
     initial begin
         if (!$value$plusargs("settings=%s", settings_path))
@@ -114,6 +122,25 @@ module tb_top;
                         loss_start[loss_count] = value * 1000.0;
                         loss_length[loss_count] = value_more * 1000.0;
                         loss_count = loss_count + 1;
+                    end
+                end else if (key == "clock_start") begin
+                    scan_decimal(number, ok);
+                    if (ok == 0 || number < 1 || number > CLOCK_WRAP) begin
+                        fail("bad clock_start entry in the settings file");
+                    end else begin
+                        clock_start = number[29:0];
+                        clock_start_given = 1'b1;
+                    end
+                end else if (key == "clock_jump") begin
+                    scan_decimal(number, ok);
+                    scan_decimal(number_more, ok_more);
+                    if (ok == 0 || ok_more == 0 || number_more <= 0 || number_more >= JUMP_LIMIT
+                            || jump_count >= MAX_JUMPS) begin
+                        fail("bad clock_jump entry in the settings file");
+                    end else begin
+                        jump_at[jump_count] = number * 1000.0;
+                        jump_units[jump_count] = number_more[29:0];
+                        jump_count = jump_count + 1;
                     end
                 end else if (key == "reset_writes") begin
                     scan_decimal(number, ok);
@@ -469,6 +496,53 @@ module tb_top;
             end
             $display("%0t tb_top: time base skipped by %0d units", $time, skip_units[skip]);
         end
+    end
+`endif
+
+    // update clock start and jumps
+    // U, the sweep cursor and the era bits last seen are loaded by hierarchical assignment at a
+    // clk_core falling edge, so that the cache unit carries on as if the core had left reset with
+    // that U, or as if that many units had passed. Neither exists in the netlist run.
+`ifndef GATE_LEVEL
+    integer jump;
+
+    function automatic [29:0] clock_after(input [29:0] value, input [29:0] units);
+        reg [30:0] sum;
+        begin
+            sum = {1'b0, value} + {1'b0, units};
+            clock_after = sum > CLOCK_WRAP ? sum - CLOCK_WRAP : sum;
+        end
+    endfunction
+
+    initial begin
+        wait (settings_read);
+        if (clock_start_given) begin
+            wait (btn_rst_n === 1'b1);
+            wait (dut.partition0.cache.rst === 1'b0 && dut.partition1.cache.rst === 1'b0);
+            @(negedge dut.clk_core);
+            dut.partition0.cache.update_clock = clock_start;
+            dut.partition0.cache.sweep_cursor = clock_start[26:17];
+            dut.partition0.cache.era_bits_seen = clock_start[29:27];
+            dut.partition1.cache.update_clock = clock_start;
+            dut.partition1.cache.sweep_cursor = clock_start[26:17];
+            dut.partition1.cache.era_bits_seen = clock_start[29:27];
+            $display("%0t tb_top: update clock started at %0d", $time, clock_start);
+        end
+        for (jump = 0; jump < jump_count; jump = jump + 1) begin
+            if (jump_at[jump] > $realtime)
+                #(jump_at[jump] - $realtime);
+            @(negedge dut.clk_core);
+            dut.partition0.cache.update_clock = clock_after(dut.partition0.cache.update_clock, jump_units[jump]);
+            dut.partition1.cache.update_clock = clock_after(dut.partition1.cache.update_clock, jump_units[jump]);
+            $display("%0t tb_top: update clock jumped by %0d units to %0d and %0d", $time, jump_units[jump],
+                     dut.partition0.cache.update_clock, dut.partition1.cache.update_clock);
+        end
+    end
+`else
+    initial begin
+        wait (settings_read);
+        if (clock_start_given || jump_count > 0)
+            fail("update_clock needs the RTL, the netlist has no update clock to reach");
     end
 `endif
 

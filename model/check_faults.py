@@ -498,6 +498,57 @@ def fault_no_restart(obs):
         obs.rebuild(index, change)
 
 
+def wrapped_touch(obs):
+    """Frame, slot and delta of the first delta after the tenth jump, which ends the first whole turn of U."""
+    last = obs.stimulus.update_clock['jumps'][9][0]
+    for index, _, time, data in obs.frames(0):
+        if time < last:
+            continue
+        for slot, delta in enumerate(fm.parse_frame(data)['deltas']):
+            if delta['op'] != fm.OP_STATUS:
+                return index, slot, delta
+    raise LookupError('no delta after a whole turn of U')
+
+
+def fault_age_aliased(obs):
+    """The first series touched a whole wrap after its last delta shows the distance modulo the wrap."""
+    index, slot, delta = wrapped_touch(obs)
+
+    def change(raws):
+        set_field(raws[slot], 28, 2, 298)
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_clock_stopped(obs):
+    """UPDATE_CLOCK held at 2^30 - 1 after the first wrap, as U did before it wrapped."""
+    set_read(obs, 'P0.DIRECTORY.UPDATE_CLOCK', 2, (1 << 30) - 1)
+
+
+def fault_sweep_behind(obs):
+    """One sweep operation short at the reads before the fifth jump."""
+    add_to_read(obs, 'P1.DIRECTORY.SWEEPS', 5, -1)
+
+
+def fault_era_wrong(obs):
+    """E one era ahead in AGE_SWEEP after the second wrap."""
+    add_to_read(obs, 'P0.DIRECTORY.AGE_SWEEP', -2, 1 << 16)
+
+
+def fault_none_expired(obs):
+    set_read(obs, 'P1.SPILL.REFILL_EXPIRED', -1, 0)
+
+
+def fault_small_age_lost(obs):
+    """The touch of a series changed just before the first wrap carries 65,535 instead of its small age."""
+    index, slot, _ = obs.data_delta(skip=0, want=lambda delta: 900 < delta['age'] < 1100)
+
+    def change(raws):
+        set_field(raws[slot], 28, 2, 65535)
+        return raws
+    obs.rebuild(index, change)
+
+
 def fault_garbage(obs):
     obs.lines.insert(3, 'frame 0 12x4 0011')
 
@@ -546,6 +597,12 @@ FAULTS = [
     ('book_reset', fault_held_done, 'book read held on its refill shown done'),
     ('board_reset', fault_no_restart, 'time base run on through a second board reset'),
     ('lock_loss', fault_no_restart, 'time base run on through a loss of PLL A lock'),
+    ('update_wrap', fault_age_aliased, 'age taken modulo the wrap of U'),
+    ('update_wrap', fault_clock_stopped, 'UPDATE_CLOCK stopped at 2^30 - 1'),
+    ('update_wrap', fault_sweep_behind, 'sweep one operation behind before a jump'),
+    ('update_wrap', fault_era_wrong, 'era of AGE_SWEEP one ahead'),
+    ('update_wrap', fault_none_expired, 'no SRAM refill found its era note expired'),
+    ('update_wrap', fault_small_age_lost, 'small age across the wrap saturated'),
     ('basic', fault_garbage, 'unreadable line'),
 ]
 

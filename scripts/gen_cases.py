@@ -1778,11 +1778,307 @@ def case_lock_loss():
     return restart_case(case, stop, 6000, lost=True)
 
 
+# update clock jumps
+CLOCK_JUMP_LIMIT = (1 << 27) - (1 << 17)
+WRAP_JUMP = 1000
+# A sweep operation takes a directory slot of about seven cycles and alternates with the stream, so a
+# jump's catch-up is given ten cycles a step, and the next jump waits for the largest catch-up.
+SWEEP_STEP_NS = 10 * en.CORE_NS
+JUMP_SPACING_NS = 1023 * SWEEP_STEP_NS + 30000
+CURSOR_MARGIN = 64
+
+
+class ClockPlan:
+    """Nominal U of a case, from its start at the core's first release, the time base's units and the jumps."""
+
+    def __init__(self, start, osc_ppm):
+        self.start = start
+        self.jumps = []
+        self.tick_per_ns = (1 + osc_ppm * 1e-6) / en.BYTE_NS
+
+    def count(self, time):
+        natural = int((time - POWER_ON_TIME_NS) * self.tick_per_ns) // bk.AGE_UNIT_TICKS
+        return self.start + natural + sum(units for at, units in self.jumps if at <= time)
+
+    def steady(self, start, end):
+        """Whether U[26:17] and U[29:27] stay put from start to end, with room for the slack of U."""
+        low = self.count(start) - 2
+        high = self.count(end) + CURSOR_MARGIN
+        return bk.sweep_steps(low) == bk.sweep_steps(high)
+
+    def jump(self, time, units):
+        if not 0 < units < CLOCK_JUMP_LIMIT:
+            raise SystemExit('update_wrap: a jump of %d units' % units)
+        self.jumps.append((int(time), int(units)))
+
+    def visits(self, number):
+        """Cursor positions that the catch-up of a jump visits, and U while it does."""
+        at, units = self.jumps[number]
+        before = self.count(at - 1)
+        steps = bk.sweep_steps(before + units) - bk.sweep_steps(before)
+        first = bk.wrap(before) >> bk.SWEEP_SHIFT
+        return {(first + step) % 1024 for step in range(steps)}, before + units
+
+
+def sweep_reads(case, time):
+    """The update clock registers of both partitions, which show that the sweep has caught up."""
+    time = case.after_host(time)
+    for partition in (0, 1):
+        for name in ('UPDATE_CLOCK', 'AGE_SWEEP', 'SWEEPS'):
+            case.read(time, case.reg(partition, 'directory', name))
+    case.read(time, case.reg(0, 'spill', 'STATUS'))
+    return case.after_host(time)
+
+
+def travel(case, plan, time, target, hook=None, count=9):
+    """count jumps, spaced for the largest catch-up, that bring U to the unwrapped count target by the time
+    returned, each leaving the cursor clear of a step until the next. The reads before each jump show that
+    the catch-up of the one before has ended. hook(number, at) adds traffic after jump number."""
+    times = [time + JUMP_SPACING_NS * number for number in range(count)]
+    arrive = times[-1] + JUMP_SPACING_NS
+    for number, at in enumerate(times):
+        end = times[number + 1] if number + 1 < count else arrive
+        left = count - number
+        units = (target - plan.count(arrive)) // left
+        if left == 1:
+            units = target - plan.count(arrive)
+        plan.jump(at, units)
+        # move a jump on by a few units at a time until the cursor stays clear of a step up to the next
+        while left > 1 and not plan.steady(at + 1, end):
+            plan.jumps.pop()
+            units += 1009
+            plan.jump(at, units)
+        if not plan.steady(at + 1, end):
+            raise SystemExit('update_wrap: the cursor steps between the jumps at %d and %d ns' % (at, end))
+        if hook is not None:
+            hook(number, at)
+        if sweep_reads(case, end - 14000) > end:
+            raise SystemExit('update_wrap: the reads after the jump at %d ns run into the next' % at)
+    if plan.count(arrive) != target:
+        raise SystemExit('update_wrap: U reaches %d, not %d' % (plan.count(arrive), target))
+    return arrive
+
+
+def case_update_wrap():
+    case = Case('update_wrap', 'U started 700 units below its wrap and moved on by jumps that stand for elapsed '
+                'time, three wraps in all: series changed before a wrap and touched after one, two and three, '
+                'with their records in the level cache, the victim buffer and the SRAM, where an age or an era '
+                'note kept across a wrap would alias; series changed just before and after each wrap show their '
+                'small true age; book reads across each wrap; the sweep counters, cursor and era read before '
+                'every jump and at the end.', 35)
+    case.first_reads(13000)
+    rng = case.rng
+    plan = ClockPlan(bk.CLOCK_WRAP - 700, case.osc)
+    skews = {0: 150.0, 1: -130.0}
+    offset = {0: 0.0, 1: 700.0}
+    roles = {}
+    for partition in (0, 1):
+        groups = rng.sample(range(1, 255), 12)
+        tags = rng.sample(range(1, 256), 5)
+        role = roles[partition] = {}
+        role['K'] = [(tag << 8) | groups[0] for tag in tags[:3]]
+        role['PQ'] = [(tag << 8) | groups[1] for tag in tags[:4]]
+        role['PQ3'] = [(tag << 8) | groups[2] for tag in tags[:2]]
+        # R1 to R4 and T, each with four series that push it out to the SRAM
+        role['R'] = [[(tag << 8) | groups[3 + n] for tag in tags] for n in range(5)]
+        # V1 to V3, each with three series of its set and a fifth, never written, that evicts it
+        role['V'] = [[(tag << 8) | groups[8 + n] for tag in tags] for n in range(3)]
+
+    def send(partition, time, series, side, price, qty=1):
+        feed = case.feeds[partition]
+        case.send(partition, time + offset[partition], [feed.message(fm.NEW, series, side, 0, price, qty)],
+                  skews[partition])
+
+    # records written to the SRAM, then the level cache and the victim buffer series
+    time = START_NS
+    for partition in (0, 1):
+        role = roles[partition]
+        now = time
+        for number, group in enumerate(role['R']):
+            for index, series in enumerate(group):
+                send(partition, now, series, index & 1, 1000 + 10 * number + index)
+                now += 2500
+        for index, series in enumerate(role['K']):
+            send(partition, now, series, 0, 500 + index)
+            now += 2500
+        for number, group in enumerate(role['V']):
+            for index, series in enumerate(group[:4]):
+                send(partition, now, series, 1, 3000 + 10 * number + index)
+                now += 2500
+    changed = plan.count(time)
+    time = now + 15000
+
+    # the SRAM held in reset, and the fifth series of each V set evicts V into the victim buffer
+    reset = rg.RESET_CONTROL
+    hold = case.after_host(time)
+    case.write(hold, reset, 1 << rg.RESET_SRAM)
+    time = hold + en.HOST_COMMAND_NS + 2000
+    for partition in (0, 1):
+        for number, group in enumerate(roles[partition]['V']):
+            send(partition, time + 2500 * number, group[4], 0, 4000 + number)
+    time += 10000
+    for partition in (0, 1):
+        send(partition, time, roles[partition]['PQ'][0], 0, 700)
+    time = sweep_reads(case, time + 3000)
+
+    def wrap_jump(time):
+        before = plan.count(time)
+        plan.jump(time, WRAP_JUMP)
+        if before % bk.CLOCK_WRAP < bk.CLOCK_WRAP - WRAP_JUMP + 100 or before % bk.CLOCK_WRAP > bk.CLOCK_WRAP - 100:
+            raise SystemExit('update_wrap: the jump at %d ns from U %d is not a wrap' % (time, bk.wrap(before)))
+        return time + 20000
+
+    marks = {}
+
+    def touch(time, name, index=None, side=1, price=None):
+        marks['%s%s' % (name, '' if index is None else index)] = time
+        for partition in (0, 1):
+            series = roles[partition][name] if index is None else roles[partition][name][index]
+            if isinstance(series, list):
+                series = series[0]
+            send(partition, time, series, side, price if price is not None else 5000 + int(time) % 997)
+        return time + 2500
+
+    # first wrap: the book read of P1 across it, P1 and V1 with their small ages, T held on its refill
+    time = wrap_jump(time + 2000)
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, roles[partition]['PQ'][0], words=range(2),
+                              clock=True)
+    time = touch(time + 3000, 'R', 4)
+    time = touch(time, 'V', 0)
+    time = touch(time, 'PQ', 0, price=710)
+    time = touch(time, 'PQ', 1, side=0, price=720)
+    time = touch(time + 20000, 'PQ', 1, side=0, price=721)
+    time = sweep_reads(case, time + 3000)
+
+    # the first full turn of U, with V2 refilled from the victim buffer and the SRAM released once the
+    # first jump has been caught up, and R2 refilled right after the first jump that leaves the notes
+    # written before the wrap in the era before last
+    advances = []
+
+    def first_turn(number, at):
+        if number == 0:
+            after = at + JUMP_SPACING_NS - 50000
+            touch(after, 'V', 1)
+            release = case.after_host(after + 2000)
+            case.write(release, reset, 0)
+            touch(release + en.HOST_COMMAND_NS + 8000, 'R', 0)
+        if bk.era_advances(plan.count(at)) != bk.era_advances(plan.count(at - 1)):
+            advances.append(at)
+            if len(advances) == 1:
+                touch(at + 800, 'R', 1)
+
+    time = travel(case, plan, time + 2000, changed + 300 + bk.CLOCK_WRAP, first_turn)
+
+    # before the second wrap: K1 and V3 a whole turn after their last values, P2 changed, K2 read
+    time = touch(time, 'K', 0)
+    time = touch(time, 'V', 2)
+    time = touch(time, 'PQ', 2, price=730)
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, roles[partition]['K'][1], words=range(2),
+                              clock=True)
+    time = sweep_reads(case, time)
+    time = wrap_jump(time + 2000)
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, roles[partition]['PQ'][2], words=range(2),
+                              clock=True)
+    time = touch(time + 3000, 'PQ', 2, price=731)
+    time = touch(time, 'PQ', 3, side=0, price=740)
+    time = touch(time, 'R', 2)
+    time = touch(time + 20000, 'PQ', 3, side=0, price=741)
+    time = sweep_reads(case, time + 3000)
+
+    # the second full turn, then K2 and R4 two turns after their last values and P3 changed
+    time = travel(case, plan, time + 2000, changed + 450 + 2 * bk.CLOCK_WRAP)
+    time = touch(time, 'K', 1)
+    time = touch(time, 'R', 3)
+    time = touch(time, 'PQ3', 0, price=750)
+    time = sweep_reads(case, time + 3000)
+
+    # third wrap: K3 three wraps after its last value
+    time = wrap_jump(time + 2000)
+    for partition in (0, 1):
+        time = case.book_read(case.after_host(time), partition, roles[partition]['PQ3'][0], words=range(2),
+                              clock=True)
+    time = touch(time + 3000, 'PQ3', 0, price=751)
+    time = touch(time, 'PQ3', 1, side=0, price=760)
+    time = touch(time, 'K', 2)
+    time = touch(time + 20000, 'PQ3', 1, side=0, price=761)
+    time = sweep_reads(case, time + 3000)
+
+    case.update_clock = {'start': plan.start, 'jumps': [[at, units] for at, units in plan.jumps]}
+
+    # A value kept past a wrap would give these touches a small age, and an era note kept past the pass
+    # would be current for R3, R4 (written in era 0) and V3 (written back in era 1).
+    for mark, note in (('K0', None), ('K1', None), ('K2', None), ('V2', 1), ('R2', 0), ('R3', 0)):
+        value = plan.count(marks[mark])
+        if bk.distance(bk.wrap(value), bk.wrap(changed)) >= bk.AGE_LIMIT - 100:
+            raise SystemExit('update_wrap: %s at U %d would not alias' % (mark, bk.wrap(value)))
+        era = (bk.era_advances(value) - bk.era_advances(plan.start)) % 3
+        if note is not None and era not in (note, (note + 1) % 3):
+            raise SystemExit('update_wrap: %s in era %d finds note %d not current even unexpired' % (mark, era, note))
+    if (plan.count(case.free()) - 1) // bk.CLOCK_WRAP < 3:
+        raise SystemExit('update_wrap: fewer than three wraps')
+    case.plan = plan
+    case.roles = roles
+    cleared = swept_values(case, plan)
+    case.checks = {'counters_min': {}}
+    for partition in (0, 1):
+        floor = case.checks['counters_min']
+        floor['P%d.DIRECTORY.SWEEP_CLEARED' % partition] = cleared[partition]
+        floor['P%d.DIRECTORY.REFILL_CLEARED' % partition] = 7
+        floor['P%d.SPILL.REFILL_EXPIRED' % partition] = 4
+        case.books_to_read[partition] = [roles[partition]['K'][2], roles[partition]['R'][1][0]]
+    case.final_reads()
+    return case
+
+
+def swept_values(case, plan):
+    """Values of updated that the sweep must clear in each partition: a series of a set that never holds more
+    than four series, once every way of its set has been visited 65,535 or more units after its last delta."""
+    stimulus = case.stimulus()
+    cleared = {}
+    for partition in (0, 1):
+        touches = {}
+        sets = {}
+        for frame in stimulus.lines[(partition, 'a')]:
+            for body in feed_messages(frame.data):
+                series = (body[4] << 8) | body[5]
+                touches.setdefault(series, []).append((frame.time_ns, plan.count(frame.time_ns)))
+                sets.setdefault(series & 0xFF, set()).add(series)
+        for command in stimulus.host:
+            if command.kind == 'write' and command.addr == rg.address(partition, 'book', 'BOOK_SERIES'):
+                sets.setdefault(command.data & 0xFF, set()).add(command.data & 0xFFFF)
+        visits = [plan.visits(number) + (at,) for number, (at, _) in enumerate(plan.jumps)]
+        count = 0
+        for series, events in touches.items():
+            if len(sets[series & 0xFF]) > 4:
+                continue
+            ways = {4 * (series & 0xFF) + way for way in range(4)}
+            for number, (time, value) in enumerate(events):
+                until = events[number + 1][0] if number + 1 < len(events) else en.INFINITY
+                seen = set()
+                for positions, during, at in visits:
+                    if time < at < until and during - value >= bk.AGE_LIMIT + CURSOR_MARGIN:
+                        seen |= positions
+                if ways <= seen:
+                    count += 1
+        cleared[partition] = count
+    return cleared
+
+
+def feed_messages(data):
+    """Message bodies of a feed frame as the generator built it."""
+    count = (len(data) - fm.HEADER_BYTES - 4) // fm.MESSAGE_BYTES
+    return [data[fm.HEADER_BYTES + fm.MESSAGE_BYTES * n:fm.HEADER_BYTES + fm.MESSAGE_BYTES * (n + 1)]
+            for n in range(count)]
+
+
 CASES = [case_basic, case_cache_thrash, case_errors, case_gap, case_snapshot_gap, case_evict_touch, case_victim_full,
          case_dirty_run, case_dirty_overrun, case_idle_corrupt, case_heartbeat_wrap, case_latency, case_resets,
          case_clock_loss, case_book_reads, case_reset_access, case_arbiter_meet, case_held_reset, case_book_race,
          case_book_flags, case_age_spill, case_age_wrap, case_age_saturate, case_book_reset, case_writeback_reset,
-         case_board_reset, case_lock_loss]
+         case_board_reset, case_lock_loss, case_update_wrap]
 
 
 class CacheShadow:

@@ -485,9 +485,10 @@ Update clock and age
 A stamp of the time base cannot give the age. The time base wraps every
 2^32 x 8 ns = 34.36 s, and the 30 bits that the record has free would wrap
 every 8.59 s as ticks. A series untouched for a multiple of the wrap would
-then show a small age. The stored time must come from a count that does not
-wrap between core resets, in a unit coarse enough for 30 bits to cover a
-trading day, and the 16-bit age must saturate rather than wrap.
+then show a small age. The stored time must come from a count in a unit
+coarse enough for 30 bits to cover a trading day, values that could alias
+must be cleared before they do (Old values of updated), and the 16-bit age
+must saturate rather than wrap.
 
 =============== ========== ==================== ====================
 Unit            Unit time  Range of ``U``       Range of the age
@@ -540,6 +541,7 @@ reads is less than ``M`` units old, because ``D`` is then its true age, and
 whenever a cleared value stood for an age of 65,535 or more. Let ``A =
 65,535`` and ``W = 2^27 = 134,217,728`` units (73.3 minutes), the length of
 an era and of a sweep pass. Every era is ``W`` or ``W - 1`` units long.
+The era number is ``R`` (specification, Eras).
 
 ============================ ==================================================
 Where the value is           Bound on its age while it is not zero
@@ -548,49 +550,71 @@ level cache                  ``A + W + e``: it enters at most ``A`` old, from a
                              delta (0) or through the refill check, and the
                              sweep reaches its way at most ``W + e`` later,
                              where it is cleared once ``A`` old
-victim buffer, write-back    the bound of the cache plus the time to the
-                             write-back's completion
-SRAM, note current           ``A + 3W + e``: the write-back was issued in the
-                             era of the lookup or the one before, at most
-                             ``2W`` before the lookup
-SRAM, note not current       at least ``W - 1 > A`` old: the write-back was
-                             issued before the era before that of the lookup
+outside the cache, note      ``A + 3W + e``: it left the cache at most ``A + W
+current                      + e`` old, and its note, the era of the eviction,
+                             is that of the refill's era or the one before, so
+                             the eviction lies at most ``2W`` back
+outside the cache, note not  at least ``W - 1 > A`` old: the eviction lies
+current                      before the era before that of the refill
 ============================ ==================================================
 
-``e`` collects the waits measured in microseconds: a sweep operation at the
-head behind one operation of the stream, a way pending for its refill and
-replays (a sweep of a pending way is dropped, and the record that then
-lands passes the refill check), the victim buffer's write-back and the
-refill itself, tens of microseconds in all, below one unit of ``U`` at the
-stated load. The largest bound, ``A + 3W + e = 402,718,720`` units, leaves
-``M`` a margin of 671,023,103 units (6.1 hours). A value read with its note
-not current is at least ``W - 1`` units old, so clearing it gives the age
-65,535 that is due. Nothing in the table depends on how long the partition
-has run, so the scheme has no running-time limit.
+``e`` collects the waits measured in microseconds: a sweep operation behind
+one operation of the stream, a way pending for its refill and replays (a
+sweep of a pending way is dropped, and the record that then lands passes
+the refill check) and the refill itself, below one unit of ``U`` at the
+stated load. The note is dated at the eviction, not at the write-back, so a
+record that waits in the victim buffer, for instance while the host holds
+the SRAM domain in reset, or an SRAM read that is issued again after such a
+reset, keeps its bound however long it waits. The largest bound, ``A + 3W
++ e = 402,718,720`` units, leaves ``M`` a margin of 671,023,103 units (6.1
+hours). A value read with its note not current is at least ``W - 1`` units
+old, so clearing it gives the age 65,535 that is due. Nothing in the table
+depends on how long the partition has run, so the scheme has no
+running-time limit.
 
-The bounds hold as long as each era pass ends before the next advance of
-``E``, and every sweep operation leaves the head soon after it is due.
+The cache bound needs every sweep operation to be taken soon after it is
+due. The slot sequencer takes a due sweep ahead of the head whenever the
+head is empty or stalled, and otherwise after one operation of the head, so
+a stalled directory (all miss entries busy, a full victim buffer while the
+SRAM domain is held in reset, a set of four pending ways) never holds it
+back. The only wait that can last is a slot held in its commit by a full
+delta output, which needs the transmit domain held in reset with its queue
+full. Such a stall stops every slot and every refill load, so no new value
+enters the cache while it lasts. When the commit completes after 2^17 units
+(4.29 s) or more, every value in the cache is at least that old, and the
+void pass clears them all before any other slot reads one, so the bound
+holds after a stall of any length. The pass takes 1,024 slots of about
+seven cycles, 82 us, and follows a stall of seconds at least, in which the
+line FIFOs have long overflowed.
+
+Each era pass of the valid map must end before the next advance of ``R``.
 The pass writes 512 words of the map in two cycles each, 1,024 cycles, and
 takes the port only when no lookup or set is waiting. At the stated load
 the map serves at most one lookup per miss and one set per write-back, 2 M
 of each per second and partition, which hold the port for at most 6 M of
 the 87.5 M core cycles of a second, so the pass ends within about 1,100
-cycles (12.6 us) against an era of 73.3 minutes. A sweep operation waits
-at the head for at most one operation of the stream, and one is due every
-2^17 units (4.29 s), so the sweep takes a directory slot of about seven
-cycles in every 375 million core cycles. It never allocates, never misses
-and marks no way dirty, so it takes no SRAM bandwidth from the miss
-budget. The refill check compares the record in the cycle between
-``fill_valid`` and the load, which adds no cycle to a refill.
+cycles (12.6 us) against an era of 73.3 minutes. The notes of the victim
+buffer and the read list are expired in the cycle of the advance.
 
-Two limits are left. While the host holds the SRAM domain in reset,
-write-backs stop and victim buffer records age. A record that waits there
-longer than ``M - A - 3W``, 6.1 hours, can be read with a note that is
-current for a value more than ``M`` old, so the SRAM domain must not be
-held in reset that long while the core runs. And the gap epoch is 16 bits
-(Epoch wrap): over a week of running, a quiet series that missed its
-snapshot could look fresh again only after 65,536 confirmed gaps, a
-confirmed gap every 9.23 s for the whole week.
+One sweep operation is due every 2^17 units (4.29 s), so the sweep takes a
+directory slot of about seven cycles in every 375 million core cycles. It
+never allocates, never misses and marks no way dirty, so it takes no SRAM
+bandwidth from the miss budget. The refill check compares the record in the
+cycle between ``fill_valid`` and the load, which adds no cycle to a refill.
+
+Storage
+~~~~~~~
+
+The valid map grows from one bit to three per series, 196,608 bits per
+partition, which take 11 block RAMs in their 512 x 36 shape against 4
+before, so the spill unit of a partition takes 12 block RAMs with its
+victim buffer and the image 112. The era notes of the victim buffer and the
+read list (32 and 8 entries of 2 bits), the sweep cursor, ``R``, the void
+pass and the four new 32-bit counters are flip-flops.
+
+The gap epoch is 16 bits (Epoch wrap). Over a week of running, a quiet
+series that missed its snapshot could look fresh again only after 65,536
+confirmed gaps, a confirmed gap every 9.23 s for the whole week.
 
 Size of the delta fields
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,8 +622,8 @@ Size of the delta fields
 The crossed and locked flags, the age and ``U`` add logic to the cache unit
 and carry 18 more bits through the delta queue. The figures below are
 estimates (assumed) for one partition. ``U`` is a synchronizer, a change
-detect and a 30-bit saturating count. The age is a 30-bit subtraction with
-its saturation and a 16-bit result. The flags come from one magnitude and
+detect and a 30-bit count that wraps to 1. The age is a 30-bit subtraction
+modulo 2^30 - 1, its saturation and a 16-bit result. The flags come from one magnitude and
 one equality compare of the two level-0 prices in the record to be written
 back, registered into the delta a cycle later. That cycle is counted in
 the 22 core cycles of Hit latency and takes 11.4 ns of its margin. The delta must be offered

@@ -217,7 +217,8 @@ Offset Name             Type Meaning
                              reset
 0x01   UPDATE_CLOCK     ro   update clock ``U`` in bits 29:0, 1 to 2^30 - 1
 0x02   AGE_SWEEP        ro   sweep cursor ``C`` in bits 9:0 (set in 9:2, way
-                             in 1:0), era ``E`` in bits 17:16
+                             in 1:0), era ``R`` in bits 17:16, bit 20 void
+                             pass in progress
 0x08   HITS             ro   operations that hit
 0x09   MISSES           ro   misses allocated
 0x0A   PARKED           ro   operations parked, the missing operation included
@@ -229,10 +230,12 @@ Offset Name             Type Meaning
 0x10   DIRTY_EVICTIONS  ro   dirty victims sent to the victim buffer
 0x11   CLEAN_EVICTIONS  ro   clean victims dropped
 0x12   BOOK_READS       ro   host book reads served
-0x13   SWEEPS           ro   sweep operations handed to the directory
-0x14   SWEEP_CLEARED    ro   values of ``updated`` cleared by a sweep
-0x15   REFILL_CLEARED   ro   values of ``updated`` cleared by the refill
-                             check
+0x13   SWEEPS           ro   sweep operations taken into a slot, those of
+                             a void pass included
+0x14   SWEEP_CLEARED    ro   non-zero values of ``updated`` cleared by a
+                             sweep
+0x15   REFILL_CLEARED   ro   non-zero values of ``updated`` cleared by the
+                             refill check
 ====== ================ ==== =================================================
 
 Spill engine (partition base + 0x140)
@@ -856,8 +859,8 @@ Delta fields
        the release of their refill (all passed at d47c3b0)
    * - a series refilled from the victim buffer or the SRAM
      - ``updated`` comes with the record, from the youngest buffer entry of
-       the series when there is one. The age counts from the last delta of
-       the series before its eviction.
+       the series when there is one, unless the refill check clears it. The
+       age counts from the last delta of the series before its eviction.
      - age_spill (refills from the victim buffer and the SRAM 200 us and
        250 us after the last delta, ``updated`` read back after them),
        evict_touch and cache_thrash under the age rule, and
@@ -866,9 +869,11 @@ Delta fields
        from the backing store (all passed at d47c3b0)
    * - a book read and an update of one series
      - The read copies ``updated`` as the last operation ahead of it that
-       built a delta left it. ``BOOK_CLOCK`` is the ``U`` of the read's own
-       slot and never less than that ``updated``. An update behind the read
-       changes neither.
+       built a delta left it, or zero once that delta lies 65,535 units or
+       more before the read's slot and a sweep or the refill check has
+       cleared it. ``BOOK_CLOCK`` is the ``U`` of the read's own slot, and
+       ``D(BOOK_CLOCK, updated)`` is the distance to that delta when
+       ``updated`` is not zero. An update behind the read changes neither.
      - age_spill, age_wrap and age_saturate (``BOOK_CLOCK`` and
        ``updated`` of each copy against the slots), and ``tb_cache_unit``
        (``BOOK_CLOCK`` and ``updated`` of every read against the
@@ -921,13 +926,25 @@ Delta fields
    * - a sweep operation of a way that is pending for a refill
      - The sweep is dropped. The record that lands passes the refill check.
      - pending
-   * - an advance of ``E`` while the era pass of the one before runs, a
-       lookup or write-back of a series in a word that the pass has not
-       reached
+   * - an advance of ``R`` and the era pass of the one before
      - Not possible: a pass ends within about 1,100 core cycles and an era
-       lasts 2^27 - 1 units or more. A lookup finds the note of the era
-       before last not current whether or not the pass has reached it. A
-       write-back sets the note to ``E``, which the pass leaves as it is.
+       lasts 2^27 - 1 units or more.
+     - none
+   * - a lookup or write-back of a series in a word that the era pass has
+       not reached
+     - A lookup finds the note of the era before last not current whether
+       or not the pass has reached it. A write-back writes its entry's
+       note, ``R`` or ``R - 1``, which the pass leaves as it is, or 3.
+     - pending
+   * - a record waiting in the victim buffer or an SRAM read in flight
+       across advances of ``R``
+     - Its note expires in the cycle of the second advance, and the refill
+       check then clears ``updated``.
+     - pending
+   * - a commit held by a full delta output for 2^17 units or more
+     - The void pass clears every non-zero ``updated`` in the level cache
+       before any other slot, replay or refill, and the next delta of every
+       series carries 65,535.
      - pending
 
 Register writes

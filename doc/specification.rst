@@ -182,10 +182,10 @@ Eras
 ~~~~
 
 Each partition divides ``U`` into eras of 2^27 units (73.3 minutes). The
-era number ``E`` counts from 0 to 2 and back to 0. It is 0 when the core
+era number ``R`` counts from 0 to 2 and back to 0. It is 0 when the core
 leaves reset and advances by one whenever ``U[29:27]`` changes, so the
 first era after a core reset and the era that starts at the wrap of ``U``
-are one unit shorter. ``E`` serves the era notes of the spill engine
+are one unit shorter. ``R`` serves the era notes of the spill engine
 (Directory, miss and refill).
 
 Record
@@ -478,16 +478,24 @@ any age, and is cleared to zero at three places so that no value can grow
   order as they are. A sweep operation of a way that is invalid or pending
   does nothing.
 - The refill check looks at every record as the level cache takes it from
-  a refill, whatever its source. It clears ``updated`` when the record was
-  read from the SRAM and its era note is not current, and otherwise when
-  ``updated`` is not zero and ``D(u, t)`` is 65,535 or more, with ``u`` the
-  value of ``U`` one core cycle before the load.
-- The era notes of the spill engine record, for every series written back
-  since the core reset, the era ``E`` in which its last write-back was
-  issued. A note is current when it equals ``E`` or ``E - 1`` (modulo 3).
+  a refill, whatever its source. It clears ``updated`` when the refill's
+  era note is not current, and otherwise when ``updated`` is not zero and
+  ``D(u, t)`` is 65,535 or more, with ``u`` the value of ``U`` one core
+  cycle before the load.
+- Every record outside the level cache carries an era note, the era ``R``
+  in which it was evicted: a victim buffer entry in a note of its own, the
+  SRAM record in the valid map, and an SRAM read in flight in the read
+  list. A note is current when it equals ``R`` or ``R - 1`` (modulo 3).
 
 A clean way whose record the sweep changed may be dropped at its eviction,
-because the SRAM then holds the same record with its own era note.
+because the record that it was refilled from, in the SRAM or the victim
+buffer, keeps its own era note.
+
+After a stall of the level cache in one commit for 2^17 units or more,
+which only a transmit domain held in reset with the delta queue full can
+cause, no value in the level cache is younger than the stall. The cache
+then clears every value of ``updated`` in a void pass before it takes
+anything else (Age sweep).
 
 Transmit frames
 ---------------
@@ -650,40 +658,57 @@ Age sweep
 The sweep keeps a cursor ``C`` of 10 bits that names a way of the level
 cache, the set in bits 9:2 and the way in bits 1:0. ``C`` is 0 when the core
 leaves reset. While ``C`` differs from ``U[26:17]`` a sweep operation of way
-``C`` is due. When it is handed to the directory, ``C`` advances by one
-(modulo 1,024). ``U[26:17]`` advances every 2^17 units (4.29 s), so in
-steady running one sweep operation is due every 4.29 s and every way is
-visited once in 2^27 units.
+``C`` is due. When it is taken into a slot, ``C`` advances by one (modulo
+1,024). ``U[26:17]`` advances every 2^17 units (4.29 s), so in steady
+running one sweep operation is due every 4.29 s and every way is visited
+once in 2^27 units.
 
-A sweep operation enters the head of the operation stream like a book read,
-but only when no book read is waiting there, and never twice in a row while
-an operation of the stream is offered. It has no series, matches no miss
-entry, is never parked or stalled and never allocates. It proceeds to the
-level cache when its way is valid and not pending, and is dropped at its
-decision otherwise. Sweep operations are counted in ``SWEEPS`` and the
-values that they clear in ``SWEEP_CLEARED``. They count in no other counter
-of the directory.
+A sweep operation does not pass through the head of the operation stream.
+The slot sequencer takes it after any replay that is ready and before the
+head, but not twice in a row while the head holds an operation that is not
+stalled. A stalled head therefore never holds the sweep back, and the
+stream never waits for more than one sweep. A sweep has no series, matches
+no miss entry, is never parked or stalled and never allocates. It proceeds
+to the level cache when its way is valid and not pending, and is dropped at
+its decision otherwise. Sweep operations are counted in ``SWEEPS`` and the
+non-zero values that they clear in ``SWEEP_CLEARED``. They count in no other
+counter of the directory.
+
+Only a slot held in its commit stops the sweep, when the delta output is
+full because the transmit domain is held in reset and its queue has
+filled. When a commit completes after its slot waited 2^17 units or more
+for it, the cache runs a void pass. The pass takes 1,024 sweep operations
+of ways 0 to 1,023 in turn, each clearing ``updated`` whenever it is not
+zero, whatever its age. No replay, refill or operation of the head is taken
+until the pass ends, and ``C`` then takes the value of ``U[26:17]``. The
+stall left every value at least 2^17 units old, because no slot and no
+refill could write the level cache meanwhile.
 
 Era notes
 ~~~~~~~~~
 
-The valid map holds, beside the valid bit of each series, a 2-bit era note.
-The note is written with the valid bit, when a write-back of the series is
-issued, and takes the current ``E``. A refill from the SRAM carries whether
-the note of its series was current (``E`` or ``E - 1``, modulo 3) when the
-valid map was read for the miss. Refills from the victim buffer and empty
-refills count as current.
+Each victim buffer entry takes a 2-bit era note when it is taken, the
+current ``R``. The valid map holds, beside the valid bit of each series, a
+2-bit era note, which is written with the valid bit when a write-back of
+the series is issued, and takes the note of the write-back's entry. A miss
+that is served from the SRAM carries the note read from the valid map in
+its read list entry. A refill from the victim buffer carries its entry's
+note, and an empty refill counts as current. The refill check judges the
+note as it stands when the refill is handed to the cache.
 
-When ``E`` advances, the notes of the era before last, those equal to
-``E + 1`` (modulo 3) for the new ``E``, must be set to 3 (expired) before
-``E`` advances again. A pass over the valid map does this, one 128-series
-word at a time, each word read and written back in two cycles. The pass
-takes the map's port only in cycles in which no lookup or set is waiting,
-and a lookup or set that meets a word of the pass waits for that word to be
-written. A note of 3 is never current. A lookup of a word that the pass has
-not reached yet finds a note of the era before last, which is not current
-either. The pass is shown in spill ``STATUS`` bit 11, and SRAM refills
-whose note was not current are counted in ``REFILL_EXPIRED``.
+A note of 3 is expired and never current. When ``R`` advances, every note
+equal to ``R + 1`` (modulo 3) for the new ``R``, the era before last, must
+be set to 3 before ``R`` advances again. The notes of the victim buffer and
+the read list are set in the cycle of the advance. A pass over the valid
+map sets those of the map, one 128-series word at a time, each word read
+and written back in two cycles. The pass takes the map's port only in
+cycles in which no lookup or set is waiting, and accepts nothing in the
+cycle in which it writes, so that no set writes back a word read before the
+pass wrote it. A lookup of a word that the pass has not reached yet finds a
+note of the era before last, which is not current either. A note therefore
+always holds ``R``, ``R - 1`` or 3 outside the map, and the same inside it
+once the pass has passed. The pass is shown in spill ``STATUS`` bit 11, and
+SRAM refills whose note was not current are counted in ``REFILL_EXPIRED``.
 
 
 Ways, entries and the victim buffer
@@ -751,8 +776,9 @@ rx_clk[i]    the MAC restarts at the next start of frame, the line FIFO is
              cleared from both sides and the line is down meanwhile
 clk_core     arbiters, decoders, directories, caches, valid maps with their
              era notes, delta queues and core-side FIFOs clear; every book
-             becomes stale; ``U`` starts again from 1, ``E`` and the sweep
-             cursor from 0, and an era pass in progress is abandoned;
+             becomes stale; ``U`` starts again from 1, the era ``R`` and the
+             sweep cursor from 0, and an era or void pass in progress is
+             abandoned;
              each transmit MAC sends a status delta with reason core
              reset; a book read in flight is dropped and the book buffer
              keeps its last copy
@@ -895,7 +921,7 @@ DELTAS + STATUS_SENT                        DELTAS_SENT
 
 HITS counts operations, reads included, that find their series in a way
 that is not pending. A replay is not a hit. NO_CHANGE counts operations
-other than reads that build no delta. A miss that takes an invalid way
+other than reads and sweeps that build no delta. Sweeps count in no sum. A miss that takes an invalid way
 counts as neither a dirty nor a clean eviction.
 
 The sum of messages holds only while neither line of the partition has had

@@ -558,32 +558,40 @@ outside the cache, note not  at least ``W - 1 > A`` old: the eviction lies
 current                      before the era before that of the refill
 ============================ ==================================================
 
-``e`` collects the waits measured in microseconds: a sweep operation behind
-one operation of the stream, a way pending for its refill and replays (a
-sweep of a pending way is dropped, and the record that then lands passes
-the refill check) and the refill itself, below one unit of ``U`` at the
-stated load. The note is dated at the eviction, not at the write-back, so a
+``e`` collects the waits of a due sweep: behind one operation of the
+stream, a way pending for its refill and replays (a sweep of a pending way
+is dropped, and the record that then lands passes the refill check), the
+refill itself, and commits held by a full delta output for less than the
+2^17 units that call for a void pass. At the stated load the first three
+stay below one unit of ``U``. A held commit can last up to 2^17 - 1 units,
+and with the transmit domain released briefly after each hold, the slot in
+progress and the 32 parked operations that go ahead of the sweep can each
+be held that long, so ``e`` is at most 33 x 131,071 = 4,325,343 units. The note is dated at the eviction, not at the write-back, so a
 record that waits in the victim buffer, for instance while the host holds
 the SRAM domain in reset, or an SRAM read that is issued again after such a
 reset, keeps its bound however long it waits. The largest bound, ``A + 3W
-+ e = 402,718,720`` units, leaves ``M`` a margin of 671,023,103 units (6.1
-hours). A value read with its note not current is at least ``W - 1`` units
++ e``, is at most 407,044,063 units, which leaves ``M`` a margin of
+666,697,760 units (6.07 hours). A value read with its note not current is at least ``W - 1`` units
 old, so clearing it gives the age 65,535 that is due. Nothing in the table
 depends on how long the partition has run, so the scheme has no
 running-time limit.
 
 The cache bound needs every sweep operation to be taken soon after it is
 due. The slot sequencer takes a due sweep ahead of the head whenever the
-head is empty or stalled, and otherwise after one operation of the head, so
-a stalled directory (all miss entries busy, a full victim buffer while the
-SRAM domain is held in reset, a set of four pending ways) never holds it
-back. The only wait that can last is a slot held in its commit by a full
+head is empty or stalled, and otherwise after one operation of the head,
+and a miss that waits for the miss request register gives way to it after
+16 cycles, so a stalled directory (all miss entries busy, a full victim
+buffer while the SRAM domain is held in reset, a set of four pending ways)
+never holds it back. The only wait that can last is a slot held in its commit by a full
 delta output, which needs the transmit domain held in reset with its queue
 full. Such a stall stops every slot and every refill load, so no new value
 enters the cache while it lasts. When the commit completes after 2^17 units
-(4.29 s) or more, every value in the cache is at least that old, and the
-void pass clears them all before any other slot reads one, so the bound
-holds after a stall of any length. The pass takes 1,024 slots of about
+(4.29 s) or more, counted in advances of ``U`` so that a hold longer than
+``M`` cannot look short, every value in the cache and in every refill in
+flight is at least that old. The void pass clears every way, valid, pending
+or not, and loads every refill that arrives meanwhile with ``updated``
+zero, before any other slot reads a value, so the bound holds after a stall
+of any length. The pass takes 1,024 slots of about
 seven cycles, 82 us, and follows a stall of seconds at least, in which the
 line FIFOs have long overflowed.
 

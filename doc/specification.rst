@@ -666,8 +666,10 @@ once in 2^27 units.
 A sweep operation does not pass through the head of the operation stream.
 The slot sequencer takes it after any replay that is ready and before the
 head, but not twice in a row while the head holds an operation that is not
-stalled. A stalled head therefore never holds the sweep back, and the
-stream never waits for more than one sweep. A sweep has no series, matches
+stalled. A miss that waits in its decision for the miss request register
+gives way to a due sweep after 16 cycles, as it does to a ready replay. A
+stalled head therefore never holds the sweep back, and the stream never
+waits for more than one sweep. A sweep has no series, matches
 no miss entry, is never parked or stalled and never allocates. It proceeds
 to the level cache when its way is valid and not pending, and is dropped at
 its decision otherwise. Sweep operations are counted in ``SWEEPS`` and the
@@ -676,13 +678,17 @@ counter of the directory.
 
 Only a slot held in its commit stops the sweep, when the delta output is
 full because the transmit domain is held in reset and its queue has
-filled. When a commit completes after its slot waited 2^17 units or more
-for it, the cache runs a void pass. The pass takes 1,024 sweep operations
-of ways 0 to 1,023 in turn, each clearing ``updated`` whenever it is not
-zero, whatever its age. No replay, refill or operation of the head is taken
-until the pass ends, and ``C`` then takes the value of ``U[26:17]``. The
-stall left every value at least 2^17 units old, because no slot and no
-refill could write the level cache meanwhile.
+filled. The hold is measured in advances of ``U`` while the slot waits in
+its commit, counted up to 2^17 and no further. When a commit completes with
+that count at 2^17, the cache runs a void pass. The pass takes 1,024 sweep
+operations of ways 0 to 1,023 in turn, each clearing ``updated`` whenever
+it is not zero, whatever its age and whether or not the way is valid or
+pending. A refill that waits for the cache during the pass is loaded with
+``updated`` zero in the next free slot of the level cache. No replay and no
+operation of the head is taken until the pass ends, and ``C`` then takes
+the value of ``U[26:17]``. The stall left every value at least 2^17 units
+old, in the level cache and in every refill in flight, because no slot and
+no refill could write the level cache meanwhile and no record left it.
 
 Era notes
 ~~~~~~~~~
@@ -698,8 +704,11 @@ note as it stands when the refill is handed to the cache.
 
 A note of 3 is expired and never current. When ``R`` advances, every note
 equal to ``R + 1`` (modulo 3) for the new ``R``, the era before last, must
-be set to 3 before ``R`` advances again. The notes of the victim buffer and
-the read list are set in the cycle of the advance. A pass over the valid
+be set to 3 before ``R`` advances again. The notes held in registers, those
+of the victim buffer entries, the read list, the refill being copied or
+assembled and the refill offered to the cache, are set in the cycle of the
+advance, and a note copied from one place to another in or after that cycle
+is set as it is copied. A pass over the valid
 map sets those of the map, one 128-series word at a time, each word read
 and written back in two cycles. The pass takes the map's port only in
 cycles in which no lookup or set is waiting, and accepts nothing in the
@@ -717,10 +726,11 @@ Ways, entries and the victim buffer
 A way becomes the most recently used of its set when a hit or a miss is
 decided on it. Refill writes and replays leave the LRU order alone. The park queue
 of 4 operations includes the operation that missed. A landed refill is
-never held back by the operation at the head, and its replays at most for
-the 16 cycles in which a miss waits for the miss request register, so every
-stall ends once the refills in flight have landed and the write-backs have
-completed.
+never held back by the operation at the head or by a sweep, and its replays
+at most for the 16 cycles in which a miss waits for the miss request
+register and for one sweep, so every stall ends once the refills in flight
+have landed and the write-backs have completed. A void pass holds replays
+and the head for its 1,024 slots but takes refills as they come.
 
 The victim buffer holds 32 records. An entry is taken when the spill engine
 accepts a miss with a dirty victim and is freed when that write-back

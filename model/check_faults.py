@@ -498,9 +498,10 @@ def fault_no_restart(obs):
         obs.rebuild(index, change)
 
 
-def wrapped_touch(obs):
-    """Frame, slot and delta of the first delta after the tenth jump, which ends the first whole turn of U."""
-    last = obs.stimulus.update_clock['jumps'][9][0]
+def wrapped_touch(obs, jump=9):
+    """Frame, slot and delta of the first delta after a jump, by default the tenth, which ends the first
+    whole turn of U."""
+    last = obs.stimulus.update_clock['jumps'][jump][0]
     for index, _, time, data in obs.frames(0):
         if time < last:
             continue
@@ -516,6 +517,16 @@ def fault_age_aliased(obs):
 
     def change(raws):
         set_field(raws[slot], 28, 2, 298)
+        return raws
+    obs.rebuild(index, change)
+
+
+def fault_victim_aliased(obs):
+    """The record held in the victim buffer across a whole turn keeps its era note and its old value."""
+    index, slot, delta = wrapped_touch(obs, 10)
+
+    def change(raws):
+        set_field(raws[slot], 28, 2, 1302)
         return raws
     obs.rebuild(index, change)
 
@@ -598,6 +609,7 @@ FAULTS = [
     ('board_reset', fault_no_restart, 'time base run on through a second board reset'),
     ('lock_loss', fault_no_restart, 'time base run on through a loss of PLL A lock'),
     ('update_wrap', fault_age_aliased, 'age taken modulo the wrap of U'),
+    ('update_wrap', fault_victim_aliased, 'victim buffer note kept across a whole turn'),
     ('update_wrap', fault_clock_stopped, 'UPDATE_CLOCK stopped at 2^30 - 1'),
     ('update_wrap', fault_sweep_behind, 'sweep one operation behind before a jump'),
     ('update_wrap', fault_era_wrong, 'era of AGE_SWEEP one ahead'),

@@ -1861,11 +1861,11 @@ def travel(case, plan, time, target, hook=None, count=9):
 
 def case_update_wrap():
     case = Case('update_wrap', 'U started 700 units below its wrap and moved on by jumps that stand for elapsed '
-                'time, three wraps in all: series changed before a wrap and touched after one, two and three, '
-                'with their records in the level cache, the victim buffer and the SRAM, where an age or an era '
-                'note kept across a wrap would alias; series changed just before and after each wrap show their '
-                'small true age; book reads across each wrap; the sweep counters, cursor and era read before '
-                'every jump and at the end.', 35)
+                'time, three wraps in all. Series changed before a wrap are touched after one, two and three, '
+                'from the level cache, from the victim buffer and an SRAM read held by an SRAM reset across a '
+                'whole turn, and from the SRAM, where a value or era note kept too long would alias. Series '
+                'changed just before and after each wrap show their small true age, books are read across each '
+                'wrap, and the sweep registers are read before every jump and at the end.', 35)
     case.first_reads(13000)
     rng = case.rng
     plan = ClockPlan(bk.CLOCK_WRAP - 700, case.osc)
@@ -1873,14 +1873,15 @@ def case_update_wrap():
     offset = {0: 0.0, 1: 700.0}
     roles = {}
     for partition in (0, 1):
-        groups = rng.sample(range(1, 255), 12)
+        groups = rng.sample(range(1, 255), 11)
         tags = rng.sample(range(1, 256), 5)
         role = roles[partition] = {}
         role['K'] = [(tag << 8) | groups[0] for tag in tags[:3]]
         role['PQ'] = [(tag << 8) | groups[1] for tag in tags[:4]]
         role['PQ3'] = [(tag << 8) | groups[2] for tag in tags[:2]]
-        # R1 to R4 and T, each with four series that push it out to the SRAM
-        role['R'] = [[(tag << 8) | groups[3 + n] for tag in tags] for n in range(5)]
+        # R3, R4 and T, then N1 and N2, each with four series that push it out to the SRAM
+        role['R'] = [[(tag << 8) | groups[3 + n] for tag in tags] for n in range(3)]
+        role['N'] = [[(tag << 8) | groups[6 + n] for tag in tags] for n in range(2)]
         # V1 to V3, each with three series of its set and a fifth, never written, that evicts it
         role['V'] = [[(tag << 8) | groups[8 + n] for tag in tags] for n in range(3)]
 
@@ -1889,26 +1890,43 @@ def case_update_wrap():
         case.send(partition, time + offset[partition], [feed.message(fm.NEW, series, side, 0, price, qty)],
                   skews[partition])
 
-    # records written to the SRAM, then the level cache and the victim buffer series
-    time = START_NS
+    def push_out(time, name):
+        """Each series of the named groups, then the four others of its set, so that it is written back."""
+        for partition in (0, 1):
+            now = time
+            for number, group in enumerate(roles[partition][name]):
+                for index, series in enumerate(group):
+                    send(partition, now, series, index & 1, 1000 + 10 * number + index)
+                    now += 2500
+        return now
+
+    marks = {}
+
+    def touch(time, name, index, side=1, price=None):
+        marks['%s%d' % (name, index)] = time
+        for partition in (0, 1):
+            series = roles[partition][name][index]
+            if isinstance(series, list):
+                series = series[0]
+            send(partition, time, series, side, price if price is not None else 5000 + int(time) % 997)
+        return time + 2500
+
+    # R3, R4 and T written to the SRAM, K cached, and the V sets filled
+    after = push_out(START_NS, 'R')
     for partition in (0, 1):
-        role = roles[partition]
-        now = time
-        for number, group in enumerate(role['R']):
-            for index, series in enumerate(group):
-                send(partition, now, series, index & 1, 1000 + 10 * number + index)
-                now += 2500
-        for index, series in enumerate(role['K']):
+        now = after
+        for index, series in enumerate(roles[partition]['K']):
             send(partition, now, series, 0, 500 + index)
             now += 2500
-        for number, group in enumerate(role['V']):
+        for number, group in enumerate(roles[partition]['V']):
             for index, series in enumerate(group[:4]):
                 send(partition, now, series, 1, 3000 + 10 * number + index)
                 now += 2500
-    changed = plan.count(time)
+    changed = plan.count(START_NS)
     time = now + 15000
 
-    # the SRAM held in reset, and the fifth series of each V set evicts V into the victim buffer
+    # the SRAM held in reset across the first two wraps, and the fifth series of each V set evicts V into
+    # the victim buffer
     reset = rg.RESET_CONTROL
     hold = case.after_host(time)
     case.write(hold, reset, 1 << rg.RESET_SRAM)
@@ -1917,110 +1935,110 @@ def case_update_wrap():
         for number, group in enumerate(roles[partition]['V']):
             send(partition, time + 2500 * number, group[4], 0, 4000 + number)
     time += 10000
-    for partition in (0, 1):
-        send(partition, time, roles[partition]['PQ'][0], 0, 700)
+    time = touch(time, 'PQ', 0, side=0, price=700)
     time = sweep_reads(case, time + 3000)
 
     def wrap_jump(time):
         before = plan.count(time)
         plan.jump(time, WRAP_JUMP)
-        if before % bk.CLOCK_WRAP < bk.CLOCK_WRAP - WRAP_JUMP + 100 or before % bk.CLOCK_WRAP > bk.CLOCK_WRAP - 100:
+        if not bk.CLOCK_WRAP - WRAP_JUMP + 100 < bk.wrap(before) < bk.CLOCK_WRAP - 100:
             raise SystemExit('update_wrap: the jump at %d ns from U %d is not a wrap' % (time, bk.wrap(before)))
         return time + 20000
 
-    marks = {}
-
-    def touch(time, name, index=None, side=1, price=None):
-        marks['%s%s' % (name, '' if index is None else index)] = time
+    def read_across(time, name, index):
         for partition in (0, 1):
-            series = roles[partition][name] if index is None else roles[partition][name][index]
-            if isinstance(series, list):
-                series = series[0]
-            send(partition, time, series, side, price if price is not None else 5000 + int(time) % 997)
-        return time + 2500
+            time = case.book_read(case.after_host(time), partition, roles[partition][name][index], words=range(2),
+                                  clock=True)
+        return time + 3000
 
-    # first wrap: the book read of P1 across it, P1 and V1 with their small ages, T held on its refill
+    # first wrap: P1 read and touched across it, V1 refilled from the victim buffer with its small age, and
+    # T held on its SRAM read
     time = wrap_jump(time + 2000)
-    for partition in (0, 1):
-        time = case.book_read(case.after_host(time), partition, roles[partition]['PQ'][0], words=range(2),
-                              clock=True)
-    time = touch(time + 3000, 'R', 4)
+    time = read_across(time, 'PQ', 0)
     time = touch(time, 'V', 0)
     time = touch(time, 'PQ', 0, price=710)
     time = touch(time, 'PQ', 1, side=0, price=720)
+    time = touch(time, 'R', 2)
     time = touch(time + 20000, 'PQ', 1, side=0, price=721)
     time = sweep_reads(case, time + 3000)
 
-    # the first full turn of U, with V2 refilled from the victim buffer and the SRAM released once the
-    # first jump has been caught up, and R2 refilled right after the first jump that leaves the notes
-    # written before the wrap in the era before last
-    advances = []
-
+    # the first whole turn, with V2 refilled from the victim buffer once the first jump has been caught up
     def first_turn(number, at):
         if number == 0:
-            after = at + JUMP_SPACING_NS - 50000
-            touch(after, 'V', 1)
-            release = case.after_host(after + 2000)
-            case.write(release, reset, 0)
-            touch(release + en.HOST_COMMAND_NS + 8000, 'R', 0)
-        if bk.era_advances(plan.count(at)) != bk.era_advances(plan.count(at - 1)):
-            advances.append(at)
-            if len(advances) == 1:
-                touch(at + 800, 'R', 1)
+            touch(at + JUMP_SPACING_NS - 40000, 'V', 1)
 
     time = travel(case, plan, time + 2000, changed + 300 + bk.CLOCK_WRAP, first_turn)
 
-    # before the second wrap: K1 and V3 a whole turn after their last values, P2 changed, K2 read
+    # before the second wrap: K1 a whole turn after its last value, P2 changed, K2 read
     time = touch(time, 'K', 0)
-    time = touch(time, 'V', 2)
     time = touch(time, 'PQ', 2, price=730)
-    for partition in (0, 1):
-        time = case.book_read(case.after_host(time), partition, roles[partition]['K'][1], words=range(2),
-                              clock=True)
+    time = read_across(time, 'K', 1)
     time = sweep_reads(case, time)
+
+    # second wrap: V3 from the victim buffer and T's SRAM read, both a whole turn old with notes of the
+    # era that is current again, then the SRAM released, R3 refilled, and N1 and N2 written back
     time = wrap_jump(time + 2000)
-    for partition in (0, 1):
-        time = case.book_read(case.after_host(time), partition, roles[partition]['PQ'][2], words=range(2),
-                              clock=True)
-    time = touch(time + 3000, 'PQ', 2, price=731)
+    time = read_across(time, 'PQ', 2)
+    time = touch(time, 'V', 2)
+    release = case.after_host(time + 3000)
+    case.write(release, reset, 0)
+    marks['release'] = release
+    time = touch(release + en.HOST_COMMAND_NS + 8000, 'R', 0)
+    time = touch(time, 'PQ', 2, price=731)
     time = touch(time, 'PQ', 3, side=0, price=740)
-    time = touch(time, 'R', 2)
-    time = touch(time + 20000, 'PQ', 3, side=0, price=741)
+    time = push_out(time + 5000, 'N')
+    time = touch(time + 5000, 'PQ', 3, side=0, price=741)
     time = sweep_reads(case, time + 3000)
 
-    # the second full turn, then K2 and R4 two turns after their last values and P3 changed
-    time = travel(case, plan, time + 2000, changed + 450 + 2 * bk.CLOCK_WRAP)
+    # the second whole turn: N1 refilled with a current note once the first jump has been caught up, and
+    # N2 right after the jump that leaves its note in the era before last
+    advances = []
+
+    def second_turn(number, at):
+        if number == 0:
+            touch(at + JUMP_SPACING_NS - 40000, 'N', 0)
+        if bk.era_advances(plan.count(at)) != bk.era_advances(plan.count(at - 1)):
+            advances.append(at)
+            if len(advances) == 2:
+                touch(at + 800, 'N', 1)
+
+    time = travel(case, plan, time + 2000, changed + 450 + 2 * bk.CLOCK_WRAP, second_turn)
+
+    # before the third wrap: K2 and R4 two turns after their last values, P3 changed
     time = touch(time, 'K', 1)
-    time = touch(time, 'R', 3)
-    time = touch(time, 'PQ3', 0, price=750)
+    time = touch(time, 'R', 1)
+    time = touch(time, 'PQ3', 0, side=0, price=750)
     time = sweep_reads(case, time + 3000)
 
     # third wrap: K3 three wraps after its last value
     time = wrap_jump(time + 2000)
-    for partition in (0, 1):
-        time = case.book_read(case.after_host(time), partition, roles[partition]['PQ3'][0], words=range(2),
-                              clock=True)
-    time = touch(time + 3000, 'PQ3', 0, price=751)
+    time = read_across(time, 'PQ3', 0)
+    time = touch(time, 'PQ3', 0, price=751)
     time = touch(time, 'PQ3', 1, side=0, price=760)
     time = touch(time, 'K', 2)
     time = touch(time + 20000, 'PQ3', 1, side=0, price=761)
-    time = sweep_reads(case, time + 3000)
+    sweep_reads(case, time + 3000)
 
     case.update_clock = {'start': plan.start, 'jumps': [[at, units] for at, units in plan.jumps]}
+    case.plan = plan
+    case.roles = roles
 
-    # A value kept past a wrap would give these touches a small age, and an era note kept past the pass
-    # would be current for R3, R4 (written in era 0) and V3 (written back in era 1).
-    for mark, note in (('K0', None), ('K1', None), ('K2', None), ('V2', 1), ('R2', 0), ('R3', 0)):
+    # A value kept past a wrap would give these touches, or T's replay at the release, a small age, and an
+    # era note kept past its expiry would be current for them. Every note was written in era 0.
+    for mark in ('K0', 'K1', 'K2', 'V2', 'release', 'R0', 'R1'):
         value = plan.count(marks[mark])
         if bk.distance(bk.wrap(value), bk.wrap(changed)) >= bk.AGE_LIMIT - 100:
             raise SystemExit('update_wrap: %s at U %d would not alias' % (mark, bk.wrap(value)))
         era = (bk.era_advances(value) - bk.era_advances(plan.start)) % 3
-        if note is not None and era not in (note, (note + 1) % 3):
-            raise SystemExit('update_wrap: %s in era %d finds note %d not current even unexpired' % (mark, era, note))
+        if mark[0] != 'K' and era not in (0, 1):
+            raise SystemExit('update_wrap: %s in era %d finds note 0 not current even unexpired' % (mark, era))
     if (plan.count(case.free()) - 1) // bk.CLOCK_WRAP < 3:
         raise SystemExit('update_wrap: fewer than three wraps')
-    case.plan = plan
-    case.roles = roles
+    for at, _ in plan.jumps:
+        for frames in case.frames.values():
+            if any(at - 6000 < frame.time_ns <= at for frame in frames):
+                raise SystemExit('update_wrap: a frame meets the jump at %d ns' % at)
+
     cleared = swept_values(case, plan)
     case.checks = {'counters_min': {}}
     for partition in (0, 1):

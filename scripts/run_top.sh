@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 out=build/top
 export PYTHONPATH=$PWD/model
 
-ci_cases=${TOP_CASES:-"basic cache_thrash errors gap snapshot_gap evict_touch dirty_run dirty_overrun victim_full idle_corrupt
+ci_cases=${TOP_CASES:-"update_wrap basic cache_thrash errors gap snapshot_gap evict_touch dirty_run dirty_overrun victim_full idle_corrupt
                        heartbeat_wrap latency resets clock_loss book_reads victim_port reset_access arbiter_meet held_reset
                        book_race first_touch book_flags age_spill age_wrap age_saturate book_reset writeback_reset
                        board_reset lock_loss"}

@@ -48,6 +48,19 @@ function [575:0] model_empty(input [15:0] series);
     end
 endfunction
 
+// D(u, t): advances of U from t to u across at most one wrap, U going from 2^30 - 1 to 1
+function [29:0] model_distance(input [29:0] now, input [29:0] stored);
+    model_distance = now >= stored ? now - stored : now + (30'h3FFF_FFFF - stored);
+endfunction
+
+function [29:0] model_clock_plus(input [29:0] value, input [29:0] units);
+    reg [30:0] sum;
+    begin
+        sum = {1'b0, value} + {1'b0, units};
+        model_clock_plus = sum > 31'h3FFF_FFFF ? sum - 31'h3FFF_FFFF : sum[29:0];
+    end
+endfunction
+
 reg [31:0] model_price [0:7];
 reg [31:0] model_qty   [0:7];
 integer    model_levels [0:1];
@@ -56,6 +69,7 @@ task model_update(
     input  [575:0]     old_record,
     input  [`OP_W-1:0] operation,
     input  [29:0]      slot_clock,
+    input              void_sweep,
     output [575:0]     new_record,
     output             emit,
     output [`DL_W-1:0] expected,
@@ -74,6 +88,7 @@ task model_update(
     reg [31:0] dprice, dqty;
     reg        level_op;
     reg [29:0] last_update;
+    reg [29:0] span;
     reg [15:0] age;
     reg        both_top, crossed, locked;
     integer    s, k, m, p, n;
@@ -194,12 +209,17 @@ task model_update(
                 end
         // age from the previous delta, and the slot's U stored with every delta
         last_update = spare[`SP_UPDATED];
-        if (last_update == 30'd0 || slot_clock == 30'h3FFF_FFFF || slot_clock - last_update > 30'd65535)
+        span = model_distance(slot_clock, last_update);
+        if (last_update == 30'd0 || span > 30'd65535)
             age = 16'hFFFF;
         else
-            age = slot_clock - last_update;
+            age = span[15:0];
         if (emit)
             spare[`SP_UPDATED] = slot_clock;
+
+        // a sweep clears a value 65,535 or more units old, and in a void pass any value
+        if (kind == `KIND_SWEEP && last_update != 30'd0 && (void_sweep || span >= 30'd65535))
+            spare[`SP_UPDATED] = 30'd0;
 
         // flags from level 0 of the book after the operation
         both_top = model_levels[0] > 0 && model_levels[1] > 0;
@@ -218,7 +238,7 @@ task model_update(
         new_record = model_with_spare(new_record, spare);
 
         stale_after = !(spare[`SP_FRESH] && spare[`SP_SNAP_EPOCH] == epoch);
-        modified = new_record != old_record || emit;
+        modified = kind != `KIND_SWEEP && (new_record != old_record || emit);
         mismatch = level_op && dlevel != operation[`OP_LEVEL];
         expected = {operation[`OP_SERIES], operation[`OP_SEQ], dop, level_op ? side : 1'b0,
                     dlevel, stale_after, crossed, locked, dprice, dqty, operation[`OP_ARRIVAL], age, epoch};

@@ -66,7 +66,12 @@ tb_cache_unit:+seed=13,+ops=3000,+book=100,+tick=40
 tb_cache_unit:+seed=14,+ops=3000,+pool=8,+sets=8,+tick=7,+delta_ready=15,+reset_at=8000
 tb_cache_unit:+seed=15,+ops=3000,+book=100,+tick=40,+clock_start=1073741793
 tb_cache_unit:+seed=16,+ops=3000,+book=100,+time_bit=1,+reset_at=8000
-tb_cache_unit:+seed=17,+ops=3000,+book=100,+time_start=4294885376,+time_step=103"
+tb_cache_unit:+seed=17,+ops=3000,+book=100,+time_start=4294885376,+time_step=103
+tb_cache_unit:+case=sweep_ways
+tb_cache_unit:+case=sweep_edge
+tb_cache_unit:+case=refill_check
+tb_cache_unit:+case=sweep_meet,+seed=18,+ops=1500,+book=60
+tb_cache_unit:+case=void_pass"
 
 for simulator in $simulators; do
     case $simulator in

@@ -392,6 +392,344 @@ task case_random;
     end
 endtask
 
+// U moved on by units at a falling edge, as if that time had passed. A quiet jump moves the cursor
+// and the era bits with U, so that no sweep falls due and R stays.
+task jump_clock(input [29:0] units, input quiet);
+    reg [63:0] count_from, count_to;
+    begin
+        @(negedge clk);
+        count_from = u_high;
+        count_to = count_from + units;
+        dut.update_clock = model_clock_plus(dut.update_clock, units);
+        clock_base = clock_base + units;
+        if (quiet) begin
+            dut.sweep_cursor = cursor_of(count_to);
+            dut.era_bits_seen = wrapped(count_to) >> 27;
+            sweep_extra = sweep_extra - ($signed(sweep_steps(count_to)) - $signed(sweep_steps(count_from)));
+            era_extra = era_extra - ($signed(era_advances(count_to)) - $signed(era_advances(count_from)));
+        end
+        @(negedge clk);
+    end
+endtask
+
+// the cursor set back, so that sweeps of the ways from way on fall due
+task sweep_from(input [9:0] way);
+    begin
+        @(negedge clk);
+        sweep_extra = sweep_extra + ((dut.sweep_cursor - way) & 10'h3FF);
+        dut.sweep_cursor = way;
+    end
+endtask
+
+// wait for the sweep to catch up with U[26:17]
+task sweeps_done;
+    integer waited;
+    begin
+        waited = 0;
+        while (dut.sweep_cursor != dut.update_clock[26:17] && waited < 40000) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        if (waited >= 40000)
+            fail("sweep did not catch up with U");
+        cycles(20);
+    end
+endtask
+
+function [575:0] with_updated(input [575:0] record, input [29:0] value);
+    reg [63:0] spare;
+    begin
+        spare = model_spare(record);
+        spare[63:34] = value;
+        with_updated = model_with_spare(record, spare);
+    end
+endfunction
+
+// a book read whose updated must be exactly want
+task expect_updated(input [15:0] series, input [29:0] want);
+    begin
+        settle(20000);
+        expect_copy = 1'b1;
+        expect_copy_updated = want;
+        read(series);
+        settle(20000);
+        if (expect_copy)
+            fail("directed case missed its point: no book read for the updated check");
+    end
+endtask
+
+task expect_counter(input [5:0] address, input [31:0] want, input [8*24-1:0] name);
+    reg [31:0] value;
+    begin
+        reg_read(address, value);
+        if (value !== want) begin
+            fail("directed case missed its point");
+            $display("  %0s %0d, want %0d", name, value, want);
+        end
+    end
+endtask
+
+// A record in the backing store with a value of updated, handed over with fill_current. A value that
+// is kept, or that is 65,535 units old, is where the age of the series' first delta counts from.
+task preset(input integer index, input [63:0] last, input current, input counts);
+    begin
+        backing[index] = with_updated(model_empty(pool[index]), last == 64'd0 ? 30'd0 : wrapped(last));
+        backing_written[index] = 1'b1;
+        backing_current[index] = current;
+        if (counts) begin
+            previous_valid[index] = 1'b1;
+            previous_taken[index] = last;
+            previous_sent[index] = last;
+        end
+    end
+endtask
+
+// a sweep of a valid, an invalid and a pending way: in set 60 A dirty and old, B dirty and young, C
+// pending on its refill and one way invalid, in set 97 D clean and old and E clean and empty. The
+// sweep clears A and D, keeps B, drops C, whose old record then passes the refill check, and leaves
+// the dirty bits, so A leaves dirty with updated zero and D is dropped clean.
+task case_sweep_ways;
+    reg [63:0] stamp;
+    reg [31:0] sweeps_before, clean_before;
+    integer v, found;
+    begin
+        updated_free = 1'b1;
+        setup_pool(10, 2);
+        start_after_reset;
+        preset(1, u_high, 1'b1, 1'b0);
+        send(pool[0], `KIND_SNAP_START, 0, 0, 0, 0);
+        settle(20000);
+        read(pool[1]);
+        settle(20000);
+        read(pool[3]);
+        settle(20000);
+
+        // U on to cursor 392, past set 97, then B young and C held on its refill
+        jump_clock((392 << 17) + 5000 - u_high, 1'b1);
+        send(pool[2], `KIND_SNAP_START, 0, 0, 0, 0);
+        settle(20000);
+        stamp = u_high;
+        preset(4, 64'd1, 1'b1, 1'b1);
+        hold_fills = 1'b1;
+        send(pool[4], `KIND_SNAP_START, 0, 0, 0, 0);
+        wait_miss(pool[4]);
+        cycles(20);
+        reg_read(6'h13, sweeps_before);
+        sweep_from(10'd240);
+        sweeps_done;
+        expect_counter(6'h13, sweeps_before + 152, "SWEEPS");
+        expect_counter(6'h14, 2, "SWEEP_CLEARED");
+        expect_counter(6'h15, 0, "REFILL_CLEARED");
+        hold_fills = 1'b0;
+        settle(20000);
+        expect_counter(6'h15, 1, "REFILL_CLEARED");
+
+        // F and G push A out of set 60, and H, I and J push D out of set 97
+        reg_read(6'h11, clean_before);
+        send(pool[6], `KIND_SNAP_START, 0, 0, 0, 0);
+        send(pool[8], `KIND_SNAP_START, 0, 0, 0, 0);
+        send(pool[5], `KIND_SNAP_START, 0, 0, 0, 0);
+        send(pool[7], `KIND_SNAP_START, 0, 0, 0, 0);
+        send(pool[9], `KIND_SNAP_START, 0, 0, 0, 0);
+        settle(20000);
+        found = 0;
+        for (v = 0; v < victim_tail; v = v + 1)
+            if (victim_series[v % 1024] == pool[0]) begin
+                found = found + 1;
+                if (model_spare(victim_record[v % 1024]) >> 34 != 64'd0)
+                    fail("swept record left dirty with its old updated");
+            end
+        if (found != 1)
+            fail("directed case missed its point: A not evicted dirty once");
+        expect_counter(6'h11, clean_before + 1, "CLEAN_EVICTIONS");
+
+        expect_updated(pool[0], 30'd0);
+        expect_updated(pool[2], wrapped(stamp));
+        expect_updated(pool[4], wrapped(stamp));
+        expect_updated(pool[1], 30'd0);
+        expect_updated(pool[3], 30'd0);
+        sweep_cleared_want = 2;
+        refill_cleared_want = 2;
+        finish_checks;
+    end
+endtask
+
+// sweeps 65,536, 65,535 and 65,534 units after a delta, of three sets in one run of the cursor, then
+// the same with the deltas just below the wrap of U and the sweeps after it
+task case_sweep_edge;
+    reg [63:0] target;
+    integer round, k;
+    begin
+        updated_free = 1'b1;
+        pool_count = 6;
+        for (k = 0; k < 6; k = k + 1)
+            pool[k] = {8'd17 + k[7:0] * 8'd31, k < 3 ? 8'd22 + k[7:0] : 8'd250 + k[7:0]};
+        start_after_reset;
+        for (round = 0; round < 2; round = round + 1) begin
+            target = round == 0 ? (100 << 17) + 5000 : WRAP + 3000;
+            jump_clock(target - 65536 - u_high, 1'b1);
+            for (k = 0; k < 3; k = k + 1) begin
+                send(pool[3 * round + k], `KIND_SNAP_START, 0, 0, 0, 0);
+                settle(20000);
+                if (k < 2)
+                    jump_clock(30'd1, 1'b1);
+            end
+            jump_clock(30'd65534, 1'b1);
+            if (u_high != target)
+                fail("directed case missed its point: U not at the target");
+            sweep_from(round == 0 ? 10'd88 : 10'd1012);
+            sweeps_done;
+            expect_updated(pool[3 * round], 30'd0);
+            expect_updated(pool[3 * round + 1], 30'd0);
+            expect_updated(pool[3 * round + 2], wrapped(target - 65534));
+            for (k = 0; k < 3; k = k + 1)
+                send(pool[3 * round + k], `KIND_SNAP_START, 0, 0, 0, 0);
+            settle(20000);
+        end
+        sweep_cleared_want = 4;
+        refill_cleared_want = 0;
+        finish_checks;
+    end
+endtask
+
+// the refill check on values 65,534 and 65,535 units old with fill_current 1, a young value and zero
+// with fill_current 0, and the first two again across the wrap of U
+task case_refill_check;
+    reg [63:0] now;
+    integer k;
+    begin
+        updated_free = 1'b1;
+        setup_pool(6, 6);
+        start_after_reset;
+        jump_clock((3 << 17) + 200000 - u_high, 1'b1);
+        now = u_high;
+        preset(0, now - 65534, 1'b1, 1'b1);
+        preset(1, now - 65535, 1'b1, 1'b1);
+        preset(2, now - 10, 1'b0, 1'b0);
+        preset(3, 64'd0, 1'b0, 1'b0);
+        expect_updated(pool[0], wrapped(now - 65534));
+        expect_updated(pool[1], 30'd0);
+        expect_updated(pool[2], 30'd0);
+        expect_updated(pool[3], 30'd0);
+        for (k = 0; k < 4; k = k + 1)
+            send(pool[k], `KIND_SNAP_START, 0, 0, 0, 0);
+        settle(20000);
+
+        jump_clock(WRAP + 100 - u_high, 1'b1);
+        now = u_high;
+        preset(4, now - 65534, 1'b1, 1'b1);
+        preset(5, now - 65535, 1'b1, 1'b1);
+        expect_updated(pool[4], wrapped(now - 65534));
+        expect_updated(pool[5], 30'd0);
+        send(pool[4], `KIND_SNAP_START, 0, 0, 0, 0);
+        send(pool[5], `KIND_SNAP_START, 0, 0, 0, 0);
+        settle(20000);
+        refill_cleared_want = 3;
+        sweep_cleared_want = 0;
+        finish_checks;
+    end
+endtask
+
+// sweeps that meet updates of their own series: after a jump that leaves every value old, the ways
+// of set 60 and on to set 97 are swept while the series of set 60 take back-to-back updates, four
+// times, then a random stream with jumps of U that make sweeps due among its updates
+task case_sweep_meet;
+    integer k, round;
+    begin
+        jumps_on = 1'b1;
+        setup_pool(8, 2);
+        op_pct = 100;
+        start_after_reset;
+        for (k = 0; k < 8; k = k + 1)
+            send(pool[k], `KIND_SNAP_START, 0, 0, 0, 0);
+        settle(20000);
+        for (round = 0; round < 4; round = round + 1) begin
+            jump_clock((392 << 17) + 5000 + (round << 20) - wrapped(u_high), 1'b1);
+            for (k = 0; k < 12; k = k + 1)
+                send(pool[2 * (k % 4)], `KIND_NEW, k % 2, 0, 32'd100 + k, 32'd1 + round);
+            sweep_from(10'd240);
+            settle(20000);
+            sweeps_done;
+        end
+        jump_period = 400;
+        random_stream = 1'b1;
+        sweep_cleared_want = -1;
+        refill_cleared_want = -2;
+        finish_checks;
+        $display("  %0d jumps of U among the random stream", jumps_made);
+        if (jumps_made == 0)
+            fail("directed case missed its point: no jump among the stream");
+    end
+endtask
+
+// a commit held by a full delta output while U advances 2^17 times: the void pass then clears every
+// value in the cache, the cursor takes U[26:17], and W, whose refill arrives once the pass has swept
+// its set, is loaded with updated zero although its value is young
+task case_void_pass;
+    reg [31:0] sweeps_before, value;
+    reg [63:0] count_before;
+    integer k, busy_seen, waited;
+    begin
+        updated_free = 1'b1;
+        setup_pool(6, 6);
+        pool[5][7:0] = 8'd0;
+        start_after_reset;
+        for (k = 0; k < 5; k = k + 1)
+            send(pool[k], `KIND_SNAP_START, 0, 0, 0, 0);
+        settle(20000);
+        hold_fills = 1'b1;
+        send(pool[5], `KIND_SNAP_START, 0, 0, 0, 0);
+        wait_miss(pool[5]);
+        reg_read(6'h13, sweeps_before);
+        count_before = u_high;
+
+        // the delta output full, the second update held in its commit while U advances
+        delta_ready_pct = 0;
+        cycles(20);
+        send(pool[0], `KIND_SNAP_START, 0, 0, 0, 0);
+        send(pool[1], `KIND_SNAP_START, 0, 0, 0, 0);
+        cycles(200);
+        tick_cycles = 2;
+        while (u_low < count_before + 131072 + 16)
+            cycles(1000);
+        tick_cycles = 0;
+        cycles(20);
+        preset(5, u_high, 1'b1, 1'b0);
+        delta_ready_pct = 100;
+
+        // W's refill let go once the pass is a hundred ways in
+        busy_seen = 0;
+        waited = 0;
+        value = sweeps_before;
+        while (value < sweeps_before + 100 && waited < 2000) begin
+            reg_read(6'h02, value);
+            if (value[20])
+                busy_seen = busy_seen + 1;
+            reg_read(6'h13, value);
+            waited = waited + 1;
+        end
+        hold_fills = 1'b0;
+        reg_read(6'h02, value);
+        if (busy_seen == 0 || !value[20])
+            fail("directed case missed its point: W's refill not let go during the void pass");
+        settle(50000);
+        reg_read(6'h02, value);
+        if (value[20] || value[9:0] !== cursor_of(u_high))
+            fail("void pass still shown in AGE_SWEEP, or the cursor not at U[26:17] after it");
+        expect_counter(6'h13, sweeps_before + 1024, "SWEEPS");
+        sweep_extra = sweep_extra + 1024 - ($signed(sweep_steps(u_high)) - $signed(sweep_steps(count_before)));
+        for (k = 2; k < 5; k = k + 1)
+            expect_updated(pool[k], 30'd0);
+        expect_updated(pool[5], wrapped(u_high));
+        for (k = 0; k < 6; k = k + 1)
+            send(pool[k], `KIND_NEW, 0, 0, 32'd200 + k, 32'd1);
+        settle(20000);
+        sweep_cleared_want = -1;
+        refill_cleared_want = -2;
+        finish_checks;
+    end
+endtask
+
 task run_scenario;
     begin
         if (case_name == "evict_touch")
@@ -410,6 +748,16 @@ task run_scenario;
             case_snapshot;
         else if (case_name == "refill_age")
             case_refill_age;
+        else if (case_name == "sweep_ways")
+            case_sweep_ways;
+        else if (case_name == "sweep_edge")
+            case_sweep_edge;
+        else if (case_name == "refill_check")
+            case_refill_check;
+        else if (case_name == "sweep_meet")
+            case_sweep_meet;
+        else if (case_name == "void_pass")
+            case_void_pass;
         else if (case_name == "random")
             case_random;
         else

@@ -15,6 +15,7 @@ module tb_cache_unit;
     wire               book_busy, book_done, book_stale;
     wire [575:0]       book_record;
     wire [29:0]        book_clock;
+    wire [1:0]         era;
     reg                time_bit12 = 1'b0;
     wire               miss_valid;
     reg                miss_ready = 1'b0;
@@ -23,6 +24,7 @@ module tb_cache_unit;
     wire               miss_victim_dirty;
     wire [575:0]       miss_victim_record;
     reg                fill_valid = 1'b0;
+    reg                fill_current = 1'b1;
     wire               fill_ready;
     reg  [2:0]         fill_mshr = 3'd0;
     reg  [575:0]       fill_record = 576'd0;
@@ -39,6 +41,7 @@ module tb_cache_unit;
     cache_unit dut (
         .clk                (clk),
         .rst                (rst),
+        .era                (era),
         .time_bit12         (time_bit12),
         .op_valid           (op_valid),
         .op_ready           (op_ready),
@@ -62,6 +65,7 @@ module tb_cache_unit;
         .fill_ready         (fill_ready),
         .fill_mshr          (fill_mshr),
         .fill_record        (fill_record),
+        .fill_current       (fill_current),
         .delta_valid        (delta_valid),
         .delta_ready        (delta_ready),
         .delta_data         (delta_data),
@@ -116,11 +120,11 @@ module tb_cache_unit;
     integer     version_count [0:63];
     integer     version_floor [0:63];
     reg [`DL_W-1:0] expect_delta [0:64*256-1];
-    reg [29:0]  expect_taken [0:64*256-1];
-    reg [29:0]  previous_taken [0:63];
-    reg [29:0]  previous_sent [0:63];
+    reg [63:0]  expect_taken [0:64*256-1];
+    reg [63:0]  previous_taken [0:63];
+    reg [63:0]  previous_sent [0:63];
     reg         previous_valid [0:63];
-    reg [29:0]  last_delta_low [0:63];
+    reg [63:0]  last_delta_low [0:63];
     reg         last_delta_valid [0:63];
     integer     expect_version [0:64*256-1];
     integer     expect_head [0:63];
@@ -183,10 +187,42 @@ module tb_cache_unit;
     // age is then checked against those bounds and updated is left out of
     // every record compare. Otherwise U stays at 1 and both are predicted
     // exactly, also with the bit held high across every reset (time_bit).
+    // Values of U are counted here without the wrap, and compared with the
+    // unit's modulo 2^30 - 1.
     localparam [`DL_W-1:0] AGE_FIELD = {{(`DL_W - 32){1'b0}}, 16'hFFFF, 16'h0000};
+    localparam [63:0] WRAP = 64'h3FFF_FFFF;
     integer ages_checked = 0;
     integer ages_bounded = 0;
-    integer ages_at_limit = 0;
+    integer ages_wrapped = 0;
+
+    // the directed sweep and refill cases check updated themselves, and with jumps of U updated
+    // is left out of the record compares but its read back is still checked
+    reg updated_free = 1'b0;
+    reg jumps_on = 1'b0;
+
+    function [29:0] wrapped(input [63:0] count);
+        wrapped = (count - 64'd1) % WRAP + 64'd1;
+    endfunction
+
+    function in_span(input [29:0] value, input [63:0] low, input [63:0] high);
+        in_span = value != 30'd0 && (high - low >= WRAP || model_distance(value, wrapped(low)) <= high - low);
+    endfunction
+
+    // steps of U[26:17] and changes of U[29:27] from a count of 1, the wrap included
+    function [63:0] sweep_steps(input [63:0] count);
+        sweep_steps = (count - 64'd1) / WRAP * 64'd8192 + ({34'd0, wrapped(count)} >> 17);
+    endfunction
+
+    function [63:0] era_advances(input [63:0] count);
+        era_advances = (count - 64'd1) / WRAP * 64'd8 + ({34'd0, wrapped(count)} >> 27);
+    endfunction
+
+    // sweeps and era advances that the testbench adds or takes away by setting the cursor and
+    // the era bits by hand, and the counts of cleared values that a directed case expects
+    reg signed [63:0] sweep_extra = 64'sd0;
+    reg signed [63:0] era_extra = 64'sd0;
+    integer sweep_cleared_want = 0;
+    integer refill_cleared_want = 0;
 
     integer tick_count = 0;
 
@@ -214,10 +250,10 @@ module tb_cache_unit;
         end
 
     // U as the testbench expects it from the changes of the bit: 1 at the
-    // release, then one per change, seen 3 edges after it at the latest. A
-    // change in the last cycles of the reset may count or not. The bounds
-    // take the place of the unit's own count in every age and clock check.
-    localparam [29:0] CLOCK_LIMIT = 30'h3FFF_FFFF;
+    // release, then one per change, seen 3 edges after it at the latest, plus
+    // the jumps that the testbench makes. A change in the last cycles of the
+    // reset may count or not. The bounds take the place of the unit's own
+    // count in every age and clock check.
     reg        bit_before = 1'b0;
     reg        rst_before = 1'b1;
     reg        clock_set = 1'b0;
@@ -225,14 +261,11 @@ module tb_cache_unit;
     integer    changes_back [0:5];
     integer    low_from = 0;
     integer    high_from = 0;
-    integer    clock_base = 1;
-    reg [29:0] u_low = 30'd1;
-    reg [29:0] u_high = 30'd1;
+    reg [63:0] clock_base = 64'd1;
+    reg [63:0] clock_start_count = 64'd1;
+    reg [63:0] u_low = 64'd1;
+    reg [63:0] u_high = 64'd1;
     integer    clock_checks = 0;
-
-    function [29:0] clock_limited(input integer value);
-        clock_limited = value > CLOCK_LIMIT ? CLOCK_LIMIT : value;
-    endfunction
 
     integer h;
     always @(posedge clk) begin
@@ -245,6 +278,7 @@ module tb_cache_unit;
 
         if (!rst && (rst_before || clock_set)) begin
             clock_base = clock_set ? clock_start : 1;
+            clock_start_count = clock_base;
             low_from = changes_back[1];
             high_from = changes_back[5];
             if (rst_before)
@@ -252,14 +286,14 @@ module tb_cache_unit;
             clock_set = 1'b0;
         end
         rst_before = rst;
-        u_low = clock_limited(clock_base + (changes_back[4] > low_from ? changes_back[4] - low_from : 0));
-        u_high = clock_limited(clock_base + changes_back[0] - high_from);
+        u_low = clock_base + (changes_back[4] > low_from ? changes_back[4] - low_from : 0);
+        u_high = clock_base + changes_back[0] - high_from;
 
         if (!rst) begin
             clock_checks = clock_checks + 1;
-            if (dut.update_clock < u_low || dut.update_clock > u_high) begin
+            if (!in_span(dut.update_clock, u_low, u_high)) begin
                 fail("U differs from the changes of the time base bit");
-                $display("  U %0d, expected %0d to %0d", dut.update_clock, u_low, u_high);
+                $display("  U %0d, expected %0d to %0d", dut.update_clock, wrapped(u_low), wrapped(u_high));
             end
         end
     end
@@ -268,14 +302,14 @@ module tb_cache_unit;
         integer b;
         begin
             comparable = record;
-            if (clock_moves)
+            if (clock_moves || updated_free || jumps_on)
                 for (b = 34; b < 64; b = b + 1)
                     comparable[36 * (b / 4) + 32 + b % 4] = 1'b0;
         end
     endfunction
 
-    function [15:0] age_limit(input [29:0] span);
-        age_limit = span > 30'd65535 ? 16'hFFFF : span[15:0];
+    function [15:0] age_limit(input [63:0] span);
+        age_limit = span > 64'd65535 ? 16'hFFFF : span[15:0];
     endfunction
 
     // operation stream: a queue filled by the scenario or the random source
@@ -339,8 +373,8 @@ module tb_cache_unit;
     reg [575:0] read_expect;
     reg [15:0]  read_last_epoch;
     reg [15:0]  read_target;
-    reg [29:0]  read_clock_low;
-    reg [29:0]  read_updated_low;
+    reg [63:0]  read_clock_low;
+    reg [63:0]  read_updated_low;
     reg         read_updated_none;
     reg         read_deferred = 1'b0;
     reg         read_stale = 1'b0;
@@ -393,7 +427,7 @@ module tb_cache_unit;
         end else begin
             if (op_valid && op_ready) begin
                 idx = pool_index(op_data[`OP_SERIES]);
-                model_update(model_rec[idx], op_data, 30'd1, new_rec, emit, expected, mismatch, modified,
+                model_update(model_rec[idx], op_data, 30'd1, 1'b0, new_rec, emit, expected, mismatch, modified,
                              stale_after, malformed);
                 if (malformed)
                     fail("model record malformed");
@@ -476,6 +510,14 @@ module tb_cache_unit;
             end
         end
 
+    // A copy's updated is zero when no delta ahead of it was built since the
+    // reset, and otherwise the U of the last one, which may have been cleared
+    // once the copy's slot lies 65,535 units or more after it.
+    reg [29:0] copy_updated;
+    reg        copy_updated_ok;
+    reg        expect_copy = 1'b0;
+    reg [29:0] expect_copy_updated = 30'd0;
+
     always @(posedge clk)
         if (!rst && book_done) begin
             if (!read_outstanding)
@@ -487,13 +529,27 @@ module tb_cache_unit;
             end
             if (book_stale !== model_stale(read_expect, read_epoch))
                 fail("book stale differs from the model");
-            if (book_clock > u_high || book_clock < read_clock_low || book_clock < model_spare(book_record) >> 34)
+            copy_updated = model_spare(book_record) >> 34;
+            if (!in_span(book_clock, read_clock_low, u_high))
                 fail("book clock out of its bounds");
-            if (read_updated_none ? model_spare(book_record) >> 34 !== 64'd0 :
-                model_spare(book_record) >> 34 < read_updated_low) begin
-                fail("book read updated before the last delta ahead of it");
-                $display("  updated %0d, want %0s %0d", model_spare(book_record) >> 34,
-                         read_updated_none ? "exactly" : "at least", read_updated_low);
+            if (expect_copy) begin
+                if (copy_updated !== expect_copy_updated) begin
+                    fail("book read updated differs from the directed case");
+                    $display("  series %h updated %0d, want %0d", read_target, copy_updated, expect_copy_updated);
+                end
+                expect_copy = 1'b0;
+            end
+            if (read_updated_none)
+                copy_updated_ok = copy_updated == 30'd0;
+            else if (copy_updated == 30'd0)
+                copy_updated_ok = u_high - read_updated_low >= 64'd65535;
+            else
+                copy_updated_ok = in_span(copy_updated, read_updated_low, u_high) &&
+                                  model_distance(book_clock, copy_updated) <= u_high - read_updated_low;
+            if (!updated_free && !copy_updated_ok) begin
+                fail("book read updated is not that of the last delta ahead of it");
+                $display("  updated %0d, want %0s %0d", copy_updated,
+                         read_updated_none ? "exactly" : "from", wrapped(read_updated_low));
             end
             if (model_stale(read_expect, read_epoch) != model_stale(read_expect, read_last_epoch))
                 reads_epoch_ahead = reads_epoch_ahead + 1;
@@ -505,20 +561,20 @@ module tb_cache_unit;
     // delta side, per-series order
     integer didx;
 
-    task check_age(input integer index, input [29:0] taken, input [29:0] sent, input [15:0] age);
+    task check_age(input integer index, input [63:0] taken, input [63:0] sent, input [15:0] age);
         begin
             ages_checked = ages_checked + 1;
-            if (taken == 30'h3FFF_FFFF)
-                ages_at_limit = ages_at_limit + 1;
-            if (!previous_valid[index] || taken == 30'h3FFF_FFFF) begin
+            if (!previous_valid[index]) begin
                 if (age !== 16'hFFFF)
-                    fail("first delta of a series, or one at the limit of U, without the largest age");
-            end else if (age < age_limit(taken > previous_sent[index] ? taken - previous_sent[index] : 30'd0) ||
-                         age > (sent == 30'h3FFF_FFFF ? 16'hFFFF : age_limit(sent - previous_taken[index]))) begin
+                    fail("first delta of a series without the largest age");
+            end else if (age < age_limit(taken > previous_sent[index] ? taken - previous_sent[index] : 64'd0) ||
+                         age > age_limit(sent - previous_taken[index])) begin
                 fail("age outside its bounds");
-                $display("  age %0d, sent at %0d and %0d", age, previous_sent[index], sent);
+                $display("  age %0d, sent at %0d and %0d", age, wrapped(previous_sent[index]), wrapped(sent));
             end else if (age != 0)
                 ages_bounded = ages_bounded + 1;
+            if (previous_valid[index] && wrapped(previous_taken[index]) > wrapped(sent))
+                ages_wrapped = ages_wrapped + 1;
             previous_valid[index] = 1'b1;
             previous_taken[index] = taken;
             previous_sent[index] = sent;
@@ -538,7 +594,7 @@ module tb_cache_unit;
                 else if (expect_head[didx] == expect_tail[didx])
                     fail("delta that the model does not expect");
                 else begin
-                    if (!clock_moves ? delta_data !== expect_delta[256*didx + expect_head[didx] % 256] :
+                    if (!(clock_moves || updated_free || jumps_on) ? delta_data !== expect_delta[256*didx + expect_head[didx] % 256] :
                         (delta_data & ~AGE_FIELD) !== (expect_delta[256*didx + expect_head[didx] % 256] & ~AGE_FIELD)) begin
                         fail("delta differs from the model");
                         $display("  got  %h", delta_data);
@@ -558,6 +614,7 @@ module tb_cache_unit;
     reg         miss_ready_low = 1'b0;
     reg [575:0] backing [0:63];
     reg         backing_written [0:63];
+    reg         backing_current [0:63];
     reg [15:0]  victim_series [0:1023];
     reg [575:0] victim_record [0:1023];
     integer     victim_time [0:1023];
@@ -583,6 +640,7 @@ module tb_cache_unit;
             for (k = 0; k < 64; k = k + 1) begin
                 backing[k] = model_empty(pool[k]);
                 backing_written[k] = 1'b0;
+                backing_current[k] = 1'b1;
             end
             for (k = 0; k < 8; k = k + 1)
                 entry_busy[k] = 1'b0;
@@ -667,10 +725,12 @@ module tb_cache_unit;
                             found = 1'b1;
                             newest = victim_record[v % 1024];
                         end
+                    fill_current <= 1'b1;
                     if (found)
                         refills_victim = refills_victim + 1;
                     else if (backing_written[sidx]) begin
                         newest = backing[sidx];
+                        fill_current <= backing_current[sidx];
                         refills_backing = refills_backing + 1;
                     end else begin
                         newest = 576'd0;
@@ -806,11 +866,30 @@ module tb_cache_unit;
                 fail("refill loaded in a commit cycle");
         end
 
+    // jumps of U among a random stream, by 2^17 to 2^19 units, so that sweeps fall due between its
+    // operations
+    integer jump_period = 0;
+    integer jump_timer = 0;
+    integer jumps_made = 0;
+    reg [29:0] jump_units;
+
+    always @(negedge clk)
+        if (!rst && jump_period > 0 && random_stream && generated < ops_wanted) begin
+            jump_timer = jump_timer + 1;
+            if (jump_timer >= jump_period) begin
+                jump_timer = 0;
+                jump_units = ((1 + {$random(gap_seed)} % 3) << 17) + {$random(gap_seed)} % 131072;
+                dut.update_clock = model_clock_plus(dut.update_clock, jump_units);
+                clock_base = clock_base + jump_units;
+                jumps_made = jumps_made + 1;
+            end
+        end
+
     // final sweep: read every series back through the book port, then the counters
     task finish_checks;
         integer k;
         reg [31:0] hits, parked, replayed, dirty, clean, misses, status, units_before, units_after;
-        reg [29:0] clock_low;
+        reg [63:0] clock_low;
         begin
             settle(200000);
             for (k = 0; k < pool_count; k = k + 1)
@@ -849,9 +928,10 @@ module tb_cache_unit;
             reg_read(6'h01, status);
             units_after = (time_base >> 12) - (time_at_release >> 12);
             $display("  UPDATE_CLOCK %0d, expected %0d to %0d; %0d checks of U against the bit", status,
-                     clock_low, u_high, clock_checks);
-            if (status < clock_low || status > u_high)
+                     wrapped(clock_low), wrapped(u_high), clock_checks);
+            if (!in_span(status, clock_low, u_high))
                 fail("UPDATE_CLOCK differs from the changes of the time base bit");
+            check_sweep_registers;
 
             // the count of the time base across its wrap, 20 bits of units
             if (time_step > 0) begin
@@ -862,10 +942,10 @@ module tb_cache_unit;
                 if (status < units_before[19:0] || status > 1 + units_after[19:0])
                     fail("UPDATE_CLOCK differs from the units of the time base");
             end
-            $display("  ages checked %0d, of them %0d above zero within their bounds, %0d at the limit of U",
-                     ages_checked, ages_bounded, ages_at_limit);
-            if (clock_start > 0 && CLOCK_LIMIT - clock_start < 1000 && ages_at_limit == 0)
-                fail("no delta built at the limit of U");
+            $display("  ages checked %0d, of them %0d above zero within their bounds, %0d across the wrap of U",
+                     ages_checked, ages_bounded, ages_wrapped);
+            if (clock_start > 0 && WRAP - clock_start < 1000 && ages_wrapped == 0)
+                fail("no age across the wrap of U");
             if (clock_moves && ages_bounded == 0)
                 fail("no age above zero with the time base running");
         end
@@ -898,12 +978,60 @@ module tb_cache_unit;
             cycles(5);
             rst = 1'b0;
 
-            // U moved near its limit, as if the core had run for hours
+            // U moved near its wrap, as if the core had left reset with that value
             if (clock_start > 0) begin
                 dut.update_clock = clock_start;
+                dut.sweep_cursor = clock_start >> 17;
+                dut.era_bits_seen = clock_start >> 27;
                 clock_set = 1'b1;
             end
             cycles(520);
+        end
+    endtask
+
+    // SWEEPS and AGE_SWEEP from the U that the testbench counts, with the cursor caught up, the
+    // era port and AGE_SWEEP's era from the advances of U[29:27], and the counts of cleared values
+    function [9:0] cursor_of(input [63:0] count);
+        cursor_of = wrapped(count) >> 17;
+    endfunction
+
+    function [1:0] era_of(input [63:0] count);
+        reg signed [63:0] advances;
+        begin
+            advances = $signed(era_advances(count)) - $signed(era_advances(clock_start_count)) + era_extra;
+            era_of = ((advances % 3) + 3) % 3;
+        end
+    endfunction
+
+    task check_sweep_registers;
+        reg [31:0] value;
+        reg signed [63:0] low, high;
+        begin
+            low = $signed(sweep_steps(u_low)) - $signed(sweep_steps(clock_start_count)) + sweep_extra;
+            high = $signed(sweep_steps(u_high)) - $signed(sweep_steps(clock_start_count)) + sweep_extra;
+            reg_read(6'h13, value);
+            $display("  SWEEPS %0d, expected %0d to %0d", value, low, high);
+            if ($signed({32'd0, value}) < low || $signed({32'd0, value}) > high)
+                fail("SWEEPS differs from the steps of U[26:17]");
+            reg_read(6'h02, value);
+            if (value[31:18] !== 14'd0 || value[15:10] !== 6'd0 ||
+                    (value[9:0] !== cursor_of(u_low) && value[9:0] !== cursor_of(u_high)) ||
+                    (value[17:16] !== era_of(u_low) && value[17:16] !== era_of(u_high)) ||
+                    (era !== era_of(u_low) && era !== era_of(u_high))) begin
+                fail("AGE_SWEEP or the era differs from U");
+                $display("  AGE_SWEEP %h, era port %0d, U %0d to %0d, era %0d to %0d", value, era, wrapped(u_low),
+                         wrapped(u_high), era_of(u_low), era_of(u_high));
+            end
+            reg_read(6'h14, value);
+            if (sweep_cleared_want >= 0 ? value !== sweep_cleared_want : sweep_cleared_want == -1 && value == 32'd0) begin
+                fail("SWEEP_CLEARED differs");
+                $display("  SWEEP_CLEARED %0d, want %0d (-1 for some)", value, sweep_cleared_want);
+            end
+            reg_read(6'h15, value);
+            if (refill_cleared_want >= 0 ? value !== refill_cleared_want : refill_cleared_want == -1 && value == 32'd0) begin
+                fail("REFILL_CLEARED differs");
+                $display("  REFILL_CLEARED %0d, want %0d (-1 for some)", value, refill_cleared_want);
+            end
         end
     endtask
 

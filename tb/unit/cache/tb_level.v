@@ -14,6 +14,7 @@ module tb_level;
     reg  [9:0]         fill_line = 10'd0;
     reg  [575:0]       fill_record = 576'd0;
     reg                delta_ready = 1'b0;
+    reg                start_void = 1'b0;
     reg  [29:0]        update_clock = 30'd1;
     wire [29:0]        slot_clock;
     wire               idle, commit, stale, level_mismatch, has_delta;
@@ -29,6 +30,7 @@ module tb_level;
         .start          (start),
         .start_line     (start_line),
         .start_op       (start_op),
+        .start_void     (start_void),
         .update_clock   (update_clock),
         .idle           (idle),
         .op             (op),
@@ -59,6 +61,9 @@ module tb_level;
     integer clock_jumps = 0;
     integer saturated = 0;
     integer flagged = 0;
+    integer wrapped_ages = 0;
+    integer sweeps_run = 0;
+    integer sweeps_cleared = 0;
     integer ready_pct = 75;
     reg     clock_running = 1'b1;
 
@@ -70,8 +75,8 @@ module tb_level;
 
     reg [`DL_W-1:0] expect_queue [0:1023];
     reg [9:0]   expect_line [0:1023];
-    reg [29:0]  expect_low [0:1023];
-    reg [29:0]  expect_high [0:1023];
+    reg [63:0]  expect_low [0:1023];
+    reg [63:0]  expect_high [0:1023];
     reg         expect_restart [0:1023];
     integer expect_head = 0;
     integer expect_tail = 0;
@@ -93,9 +98,10 @@ module tb_level;
 
     // The ages of a line's deltas since its last age of 65,535 must add up to
     // the distance of their slots, which is bounded by U at the start and at
-    // the commit of each slot. This holds without the slot_clock port.
-    reg [29:0] chain_low [0:1023];
-    reg [29:0] chain_high [0:1023];
+    // the commit of each slot, counted without the wrap. This holds without
+    // the slot_clock port.
+    reg [63:0] chain_low [0:1023];
+    reg [63:0] chain_high [0:1023];
     integer    chain_sum [0:1023];
     reg        chain_valid [0:1023];
     reg        chain_broken [0:1023];
@@ -103,7 +109,7 @@ module tb_level;
     integer    chain_longest = 0;
     integer    chain_length [0:1023];
 
-    task check_chain(input [9:0] line, input [15:0] age, input [29:0] low, input [29:0] high,
+    task check_chain(input [9:0] line, input [15:0] age, input [63:0] low, input [63:0] high,
                      input restart);
         begin
             if (restart || !chain_valid[line] || age == 16'hFFFF) begin
@@ -118,8 +124,8 @@ module tb_level;
                 chains_checked = chains_checked + 1;
                 if (chain_length[line] > chain_longest)
                     chain_longest = chain_length[line];
-                if (chain_sum[line] < $signed({2'b00, low}) - $signed({2'b00, chain_high[line]}) ||
-                    chain_sum[line] > $signed({2'b00, high}) - $signed({2'b00, chain_low[line]})) begin
+                if (chain_sum[line] < $signed(low - chain_high[line]) ||
+                    chain_sum[line] > $signed(high - chain_low[line])) begin
                     fail("ages of a line do not add up to the distance of their slots");
                     $display("  line %0d sum %0d over U %0d..%0d to %0d..%0d", line, chain_sum[line],
                              chain_low[line], chain_high[line], low, high);
@@ -194,15 +200,36 @@ module tb_level;
     end
 
     // U advances at any cycle of a slot, by one, and now and then by more than
-    // the age can show
+    // the age can show, going on at 1 after 2^30 - 1. clock_count follows it
+    // without the wrap.
+    reg [63:0] clock_count = 64'd1;
+    reg [29:0] clock_step;
+
     always @(negedge clk)
-        if (clock_running && update_clock != 30'h3FFF_FFFF) begin
+        if (clock_running) begin
+            clock_step = 30'd0;
             if ({$random(clock_seed)} % 700 == 0) begin
-                update_clock <= update_clock + 30'd40000 + {$random(clock_seed)} % 40000;
+                clock_step = 30'd40000 + {$random(clock_seed)} % 40000;
                 clock_jumps = clock_jumps + 1;
             end else if ({$random(clock_seed)} % 6 == 0)
-                update_clock <= update_clock + 30'd1;
+                clock_step = 30'd1;
+            update_clock <= model_clock_plus(update_clock, clock_step);
+            clock_count <= clock_count + clock_step;
         end
+
+    // A move of more than the age can show leaves values of updated that a
+    // sweep would have cleared, whose age may alias, so the chains restart.
+    integer moved_line;
+
+    task move_clock(input [29:0] units);
+        begin
+            update_clock = model_clock_plus(update_clock, units);
+            clock_count = clock_count + units;
+            if (units > 30'd65535)
+                for (moved_line = 0; moved_line < 1024; moved_line = moved_line + 1)
+                    chain_broken[moved_line] = 1'b1;
+        end
+    endtask
 
     // one slot: start, wait for commit, check against the model
     task run_op(input [9:0] line, input [2:0] kind, input side, input [1:0] level,
@@ -212,6 +239,8 @@ module tb_level;
         reg [`DL_W-1:0] expected;
         reg [`OP_W-1:0] next_op;
         reg [29:0]      clock_first;
+        reg [63:0]      count_first;
+        reg             slot_void;
         integer         gap;
         begin
             next_op = {`OP_W{1'b0}};
@@ -232,17 +261,26 @@ module tb_level;
             start = 1'b1;
             start_line = line;
             start_op = next_op;
+            slot_void = start_void;
             clock_first = update_clock;
+            count_first = clock_count;
             @(negedge clk);
             start = 1'b0;
             while (!commit)
                 @(negedge clk);
 
             // the slot takes U once, while it runs
-            if (slot_clock < clock_first || slot_clock > update_clock)
+            if (model_distance(slot_clock, clock_first) > model_distance(update_clock, clock_first))
                 fail("slot U outside the slot");
-            model_update(model_line[line], next_op, slot_clock, new_record, emit, expected, mismatch,
+            model_update(model_line[line], next_op, slot_clock, slot_void, new_record, emit, expected, mismatch,
                          modified, stale_after, malformed);
+            if (emit && model_spare(model_line[line]) >> 34 > slot_clock)
+                wrapped_ages = wrapped_ages + 1;
+            if (kind == `KIND_SWEEP) begin
+                sweeps_run = sweeps_run + 1;
+                if (model_spare(new_record) >> 34 != model_spare(model_line[line]) >> 34)
+                    sweeps_cleared = sweeps_cleared + 1;
+            end
             if (emit && expected[`DL_AGE] == 16'hFFFF)
                 saturated = saturated + 1;
             if (emit && (expected[`DL_CROSSED] || expected[`DL_LOCKED]))
@@ -264,7 +302,7 @@ module tb_level;
             end
             if (has_delta !== emit)
                 fail("delta decision differs");
-            if (changed !== modified)
+            if (kind != `KIND_SWEEP && changed !== modified)
                 fail("changed flag differs");
             if (stale !== stale_after)
                 fail("stale flag differs");
@@ -273,8 +311,8 @@ module tb_level;
             if (emit) begin
                 expect_queue[expect_tail % 1024] = expected;
                 expect_line[expect_tail % 1024] = line;
-                expect_low[expect_tail % 1024] = clock_first;
-                expect_high[expect_tail % 1024] = update_clock;
+                expect_low[expect_tail % 1024] = count_first;
+                expect_high[expect_tail % 1024] = clock_count;
                 expect_restart[expect_tail % 1024] = chain_broken[line];
                 chain_broken[line] = 1'b0;
                 expect_tail = expect_tail + 1;
@@ -323,11 +361,13 @@ module tb_level;
             roll = {$random(seed)} % 100;
             kind = roll < 35 ? `KIND_NEW : roll < 50 ? `KIND_CHANGE : roll < 70 ? `KIND_DELETE :
                    roll < 74 ? `KIND_CLEAR : roll < 80 ? `KIND_SNAP_START :
-                   roll < 88 ? `KIND_SNAP_END : `KIND_READ;
+                   roll < 88 ? `KIND_SNAP_END : roll < 94 ? `KIND_READ : `KIND_SWEEP;
             if ({$random(seed)} % 50 == 0)
                 epoch = epoch + 1;
+            start_void = kind == `KIND_SWEEP && {$random(seed)} % 8 == 0;
             run_op(line, kind, $random(seed), $random(seed), 32'd96 + {$random(seed)} % 12,
                    32'd1 + {$random(seed)} % 3, epoch);
+            start_void = 1'b0;
         end
     endtask
 
@@ -335,11 +375,13 @@ module tb_level;
     task random_fill(input [9:0] line);
         reg [575:0] data;
         reg [29:0]  last;
+        reg [29:0]  back;
         integer     b;
         begin
             model_random_record(line_series[line], seed, data);
-            last = {$random(seed)} % 3 == 0 ? 30'd0 : update_clock - {$random(seed)} % 70000;
-            if (last > update_clock)
+            back = {$random(seed)} % 70000;
+            last = back < update_clock ? update_clock - back : update_clock + (30'h3FFF_FFFF - back);
+            if ({$random(seed)} % 3 == 0)
                 last = 30'd0;
             for (b = 0; b < 30; b = b + 1)
                 data[36 * ((34 + b) / 4) + 32 + (34 + b) % 4] = last[b];
@@ -407,17 +449,17 @@ module tb_level;
         @(negedge clk);
         clock_running = 1'b0;
         @(negedge clk);
-        update_clock = update_clock + 30'd100;
+        move_clock(30'd100);
 
         // a second snapshot start of one epoch a unit later changes only
         // updated, and the insert after it counts from the second
         line = lines[1];
         run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
-        update_clock = update_clock + 30'd1;
+        move_clock(30'd1);
         run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
         if (!last_emit || last_expected[`DL_AGE] !== 16'd1)
             fail("directed case missed its point: second snapshot start age");
-        update_clock = update_clock + 30'd1;
+        move_clock(30'd1);
         run_op(line, `KIND_NEW, 1, 0, 32'd120, 32'd3, epoch);
         if (!last_emit || last_expected[`DL_AGE] !== 16'd1)
             fail("directed case missed its point: insert age");
@@ -445,6 +487,31 @@ module tb_level;
         // a snapshot that completes crossed, then one that completes locked
         snapshot_top(line, 32'd102, 32'd101);
         snapshot_top(line, 32'd101, 32'd101);
+
+        // sweeps 65,534, 65,535 and 65,536 units after a delta, then the same
+        // with the delta just below the wrap of U and the sweep after it
+        line = lines[3];
+        for (n = 0; n < 6; n = n + 1) begin
+            if (n >= 3)
+                move_clock(model_distance(30'h3FFF_FFFF - 30'd4, update_clock));
+            run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
+            move_clock(30'd65534 + n % 3);
+            run_op(line, `KIND_SWEEP, 0, 0, 0, 0, epoch);
+            if ((model_spare(model_line[line]) >> 34 == 64'd0) != (n % 3 != 0) || (n >= 3 && !(update_clock < 30'd70000)))
+                fail("directed case missed its point: sweep at the edge of 65,535");
+            run_op(line, `KIND_READ, 0, 0, 0, 0, epoch);
+        end
+
+        // a void sweep clears a value one unit old, and a sweep leaves zero as it is
+        run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
+        move_clock(30'd1);
+        start_void = 1'b1;
+        run_op(line, `KIND_SWEEP, 0, 0, 0, 0, epoch);
+        start_void = 1'b0;
+        if (model_spare(model_line[line]) >> 34 != 64'd0)
+            fail("directed case missed its point: void sweep");
+        run_op(line, `KIND_SWEEP, 0, 0, 0, 0, epoch);
+        run_op(line, `KIND_READ, 0, 0, 0, 0, epoch);
         @(negedge clk);
         clock_running = 1'b1;
 
@@ -461,13 +528,19 @@ module tb_level;
             end
         end
 
-        // U held at its limit, where every delta carries the largest age
+        // U carried on across its wrap, every line stamped just below it first
         @(negedge clk);
         clock_running = 1'b0;
         @(negedge clk);
-        update_clock = 30'h3FFF_FFFF;
-        for (n = 0; n < 200; n = n + 1)
+        move_clock(model_distance(30'h3FFF_FFFF - 30'd60, update_clock));
+        for (i = 0; i < 24; i = i + 1)
+            run_op(lines[i], `KIND_SNAP_START, 0, 0, 0, 0, epoch);
+        @(negedge clk);
+        clock_running = 1'b1;
+        for (n = 0; n < 300; n = n + 1)
             random_op(lines[{$random(seed)} % 24]);
+        if (update_clock > 30'd1000000)
+            fail("directed case missed its point: U did not wrap");
 
         // read back every line
         for (i = 0; i < 24; i = i + 1)
@@ -483,8 +556,12 @@ module tb_level;
         $display("tb_level: %0d operations, %0d deltas, %0d with the largest age, %0d crossed or locked, %0d jumps of U, %0d errors",
                  operations, deltas_seen, saturated, flagged, clock_jumps, errors);
         $display("  %0d refills loaded, %0d in a flag cycle", fills_loaded, fills_in_flag_cycle);
+        $display("  %0d ages across the wrap of U, %0d sweeps, %0d of them clearing updated", wrapped_ages,
+                 sweeps_run, sweeps_cleared);
         if (saturated == 0 || flagged == 0 || clock_jumps == 0)
             fail("age limit, flags or jumps of U never seen");
+        if (wrapped_ages == 0 || sweeps_cleared == 0 || sweeps_cleared == sweeps_run)
+            fail("no age across the wrap, or no sweep that cleared or kept a value");
 
         // every delta op that can carry a flag, with each flag
         $display("  crossed/locked: insert %0d/%0d, change %0d/%0d, delete %0d/%0d, snapshot complete %0d/%0d",

@@ -69,6 +69,13 @@ step build_engine_verilator verilator --binary --timing -j 2 -Wno-lint -Wno-styl
 step engine_icarus clean_close vvp -n "$out/engine_icarus"
 step engine_verilator clean_close "$out/engine_verilator/tb_verilator"
 
+# era notes of the victim buffer, the read list and the valid map, the era pass and its meetings
+step build_era_icarus iverilog -g2012 -o "$out/era_icarus" -s tb_spill_era tb/unit/spill/tb_spill_era.v $engine_rtl
+step build_era_verilator verilator --binary --timing -j 2 -Wno-lint -Wno-style --top-module tb_spill_era \
+    -Mdir "$out/era_verilator" -o tb_verilator tb/unit/spill/tb_spill_era.v $engine_rtl
+step era_icarus clean_close vvp -n "$out/era_icarus"
+step era_verilator clean_close "$out/era_verilator/tb_verilator"
+
 # spill unit against a behavioural cache, random misses with dirty and clean victims, SRAM and core
 # resets in mid-traffic with a miss in the first cycle after each, then a steady run of dirty misses
 step build_unit_icarus iverilog -g2012 -Irtl/lib -o "$out/unit_icarus" -s tb_spill_unit \

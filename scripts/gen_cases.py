@@ -2039,13 +2039,16 @@ def case_update_wrap():
             if any(at - 6000 < frame.time_ns <= at for frame in frames):
                 raise SystemExit('update_wrap: a frame meets the jump at %d ns' % at)
 
+    # The refill check clears V2, V3, T, R3, R4, N1 and N2. R3, R4 and N2 find their notes expired at
+    # the lookup. T's note expires while its read waits, and whether REFILL_EXPIRED counts a note that
+    # was current at the lookup is left open, so T is not counted there.
     cleared = swept_values(case, plan)
     case.checks = {'counters_min': {}}
     for partition in (0, 1):
         floor = case.checks['counters_min']
         floor['P%d.DIRECTORY.SWEEP_CLEARED' % partition] = cleared[partition]
         floor['P%d.DIRECTORY.REFILL_CLEARED' % partition] = 7
-        floor['P%d.SPILL.REFILL_EXPIRED' % partition] = 4
+        floor['P%d.SPILL.REFILL_EXPIRED' % partition] = 3
         case.books_to_read[partition] = [roles[partition]['K'][2], roles[partition]['R'][1][0]]
     case.final_reads()
     return case

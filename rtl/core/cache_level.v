@@ -7,15 +7,18 @@ module cache_level (
     input  wire               start,
     input  wire [9:0]         start_line,
     input  wire [`OP_W-1:0]   start_op,
+    input  wire               start_void,
     input  wire [29:0]        update_clock,
     output reg                idle,
     output wire               commit,
+    output wire               held,
     output reg  [`OP_W-1:0]   op,
     output reg  [575:0]       record,
     output wire               stale,
     output wire               level_mismatch,
     output wire               has_delta,
     output reg  [29:0]        slot_clock,
+    output reg                sweep_clear,
 
     input  wire               fill_load,
     input  wire [9:0]         fill_line,
@@ -30,6 +33,7 @@ module cache_level (
     reg       at_capture, at_compare, at_decide, at_commit;
     reg       write_pending;
     reg [9:0] slot_line;
+    reg       slot_void;
 
     always @(posedge clk)
         if (rst) begin
@@ -48,6 +52,7 @@ module cache_level (
         if (idle) begin
             slot_line <= start_line;
             op        <= start_op;
+            slot_void <= start_void;
         end
 
     // A delta waits for the output register to be empty, so that commit does
@@ -56,6 +61,7 @@ module cache_level (
     reg delta_full;
 
     assign commit = at_commit & (~has_delta | ~delta_full);
+    assign held   = at_commit & ~commit;
 
     // banks, line[0] picks the bank
     wire [575:0] bank_data [0:1];
@@ -142,11 +148,10 @@ module cache_level (
             slot_clock <= update_clock;
 
     // age, in registers of its own beside the compare
-    localparam [29:0] CLOCK_LIMIT = 30'h3FFF_FFFF;
-
     reg  [29:0] record_updated;
     reg  [575:0] write_record;
     reg  [29:0] age_span;
+    reg         age_borrow;
     reg         age_full;
     reg  [15:0] age;
     integer     k;
@@ -158,18 +163,29 @@ module cache_level (
             record_updated[k] = record[36 * ((34 + k) / 4) + 32 + (34 + k) % 4];
             if (has_delta)
                 write_record[36 * ((34 + k) / 4) + 32 + (34 + k) % 4] = slot_clock[k];
+            else if (sweep_clear)
+                write_record[36 * ((34 + k) / 4) + 32 + (34 + k) % 4] = 1'b0;
         end
     end
 
+    // U skips zero, so the distance is one less when u - t borrows. The
+    // borrow is taken off the low 16 bits only, because a difference of
+    // 2^16 or more saturates either way.
     always @(posedge clk)
         if (at_compare) begin
-            age_span <= slot_clock - record_updated;
-            age_full <= record_updated == 30'd0 || slot_clock == CLOCK_LIMIT;
+            {age_borrow, age_span} <= {1'b0, slot_clock} - {1'b0, record_updated};
+            age_full <= record_updated == 30'd0;
         end
 
+    wire        span_high = |age_span[29:16];
+    wire [15:0] span_low  = age_span[15:0] - {15'd0, age_borrow};
+    wire        span_old  = span_high | (~age_borrow & &age_span[15:0]);
+
     always @(posedge clk)
-        if (at_decide)
-            age <= (age_full || |age_span[29:16]) ? 16'hFFFF : age_span[15:0];
+        if (at_decide) begin
+            age         <= (age_full || span_high) ? 16'hFFFF : span_low;
+            sweep_clear <= update_op[`OP_KIND] == `KIND_SWEEP && !age_full && (slot_void || span_old);
+        end
 
     // The write register loads in every cycle, because it is written to the
     // banks only in the cycle after a refill or a change (write_pending), so
@@ -181,15 +197,15 @@ module cache_level (
         if (rst)
             write_pending <= 1'b0;
         else
-            write_pending <= fill_load | (commit & changed);
+            write_pending <= fill_load | (commit & (changed | sweep_clear));
 
     // idle is registered from the next values of the stage flags
     always @(posedge clk)
         if (rst)
             idle <= 1'b1;
         else
-            idle <= ~(start | at_capture | at_compare | at_decide | (at_commit & ~commit) |
-                      fill_load | (commit & changed));
+            idle <= ~(start | at_capture | at_compare | at_decide | held |
+                      fill_load | (commit & (changed | sweep_clear)));
 
     always @(posedge clk)
         if (fill_load)

@@ -4,6 +4,7 @@ module cache_unit (
     input  wire               clk,
     input  wire               rst,
     input  wire               time_bit12,
+    output reg  [1:0]         era,
 
     input  wire               op_valid,
     output wire               op_ready,
@@ -30,6 +31,7 @@ module cache_unit (
     output reg                fill_ready,
     input  wire [2:0]         fill_mshr,
     input  wire [575:0]       fill_record,
+    input  wire               fill_current,
 
     output wire               delta_valid,
     input  wire               delta_ready,
@@ -46,7 +48,7 @@ module cache_unit (
 );
 
     localparam SETTLE = 3'd0, PICK = 3'd1, LOOKUP = 3'd2, READ = 3'd3, COMPARE = 3'd4, DECIDE = 3'd5;
-    localparam DO_HIT = 2'd0, DO_MISS = 2'd1, DO_REPLAY = 2'd2;
+    localparam DO_HIT = 2'd0, DO_MISS = 2'd1, DO_REPLAY = 2'd2, DO_SWEEP = 2'd3;
 
     wire clearing;
     wire running = ~clearing;
@@ -54,7 +56,7 @@ module cache_unit (
     // update clock U, one count per change of time base bit 12
     // The synchronizer and the change detect are kept out of the core reset,
     // so the end of a reset is never taken for a change of the bit.
-    localparam [29:0] CLOCK_LIMIT = 30'h3FFF_FFFF;
+    localparam [29:0] CLOCK_LAST = 30'h3FFF_FFFF;
 
     wire        time_bit_sync;
     reg         time_bit_seen;
@@ -65,11 +67,26 @@ module cache_unit (
     always @(posedge clk)
         time_bit_seen <= time_bit_sync;
 
+    wire clock_step = time_bit_sync != time_bit_seen;
+
+    // U skips zero, which updated keeps for a series without a delta
     always @(posedge clk)
         if (rst)
             update_clock <= 30'd1;
-        else if (time_bit_sync != time_bit_seen && update_clock != CLOCK_LIMIT)
-            update_clock <= update_clock + 30'd1;
+        else if (clock_step)
+            update_clock <= update_clock == CLOCK_LAST ? 30'd1 : update_clock + 30'd1;
+
+    // era R
+    reg [2:0] era_bits_seen;
+
+    always @(posedge clk)
+        if (rst) begin
+            era_bits_seen <= 3'd0;
+            era           <= 2'd0;
+        end else if (update_clock[29:27] != era_bits_seen) begin
+            era_bits_seen <= update_clock[29:27];
+            era           <= era == 2'd2 ? 2'd0 : era + 2'd1;
+        end
 
     // head of the operation stream
     reg              head_valid;
@@ -152,9 +169,39 @@ module cache_unit (
     reg  [2:0]       stage;
     reg  [`OP_W-1:0] slot_op;
     reg              slot_replay;
+    reg              slot_sweep;
+    reg              slot_head;
     reg  [2:0]       slot_entry;
     wire [15:0]      slot_series = slot_op[`OP_SERIES];
     wire [7:0]       slot_set = slot_series[7:0];
+
+    // age sweep and void pass
+    reg        head_stalled;
+    reg  [9:0] sweep_cursor;
+    reg        sweep_due;
+    reg        swept_last;
+    reg        void_pass;
+    reg        void_restart;
+    reg [10:0] void_way;
+
+    always @(posedge clk)
+        sweep_due <= sweep_cursor != update_clock[26:17];
+
+    wire [9:0] sweep_way   = void_pass ? void_way[9:0] : sweep_cursor;
+    wire       sweep_turn  = sweep_due && !(swept_last && head_valid && !head_stalled);
+    wire       take_replay = !void_pass && pick_any;
+    wire       take_sweep  = void_pass ? !void_way[10] : !pick_any && sweep_turn;
+    wire       take_head   = !void_pass && !pick_any && !sweep_turn && head_valid;
+    wire       pick_take   = stage == PICK && running && !void_restart && (take_replay || take_sweep || take_head);
+
+    reg [`OP_W-1:0] sweep_op;
+
+    always @(*) begin
+        sweep_op = {`OP_W{1'b0}};
+        sweep_op[`OP_KIND] = `KIND_SWEEP;
+        sweep_op[`OP_SERIES] = {8'd0, sweep_way[9:2]};
+        sweep_op[`OP_LEVEL] = sweep_way[1:0];
+    end
 
     // park queues, 4 operations per entry
     reg  [`OP_W-1:0] park [0:31];
@@ -201,12 +248,14 @@ module cache_unit (
     end
 
     // pending-refill lookup over two cycles
+    // A sweep is kept from matching an entry and from seeing a free one, so
+    // that the head's terms drop it at the decision when its way is not ready.
     always @(posedge clk) begin
-        refill_match <= series_equal;
+        refill_match <= series_equal & {8{~slot_sweep}};
         match_any    <= |refill_match;
         match_full   <= match_at_full;
         park_tail    <= match_tail;
-        free_any     <= ~&entry_live;
+        free_any     <= ~&entry_live & ~slot_sweep;
         free_entry   <= free_index;
         free_select  <= free_first;
         free_slot    <= {free_index, entry_first[free_index]};
@@ -224,6 +273,8 @@ module cache_unit (
         decide_kind  = DO_HIT;
         if (slot_replay)
             decide_kind = DO_REPLAY;
+        else if (slot_sweep)
+            decide_kind = DO_SWEEP;
         else if (match_any) begin
             decide_park  = ~match_full;
             decide_stall = match_full;
@@ -246,11 +297,17 @@ module cache_unit (
     always @(posedge clk)
         replay_waiting <= |replay_ready;
 
-    wire miss_wait  = !slot_replay && !match_any && !dir_hit && miss_valid;
-    wire decide_now = deciding && level_idle && !fill_valid && !miss_wait;
-    wire give_way   = deciding && level_idle && !fill_valid && miss_wait && replay_waiting && wait_cycles[4];
-    wire proceed    = decide_now && !decide_park && !decide_stall;
-    assign head_take = decide_now && !slot_replay && !decide_stall;
+    // A waiting refill holds the decision, except during a void pass, which
+    // takes no refill.
+    wire decide_clear = deciding && level_idle && (!fill_valid || void_pass);
+    wire miss_wait    = slot_head && !match_any && !dir_hit && miss_valid;
+    wire decide_now   = decide_clear && !miss_wait;
+    wire give_way     = decide_clear && miss_wait && replay_waiting && wait_cycles[4];
+    assign head_take  = decide_now && slot_head && !decide_stall;
+
+    // proceed written out on the head's terms, which a sweep passes only when
+    // the directory finds its way valid and not pending
+    wire proceed = decide_clear && (slot_replay || (!match_any && (dir_hit || (!miss_valid && free_any && !dir_all_pending))));
 
     always @(posedge clk)
         if (!deciding || !miss_wait)
@@ -260,24 +317,31 @@ module cache_unit (
 
     // deciding is stage == DECIDE, kept as a flip-flop of its own for the decision logic
     always @(posedge clk)
-        if (rst)
+        if (rst || void_restart)
             deciding <= 1'b0;
         else
             deciding <= stage == COMPARE || (deciding && !decide_now && !give_way);
 
+    // a void pass sends the slot in flight back, to be picked again after it
     always @(posedge clk)
         if (rst) begin
-            stage <= SETTLE;
+            stage       <= SETTLE;
             slot_replay <= 1'b0;
-        end else
+            slot_sweep  <= 1'b0;
+            slot_head   <= 1'b0;
+        end else if (void_restart)
+            stage <= SETTLE;
+        else
             case (stage)
                 SETTLE:  stage <= PICK;
                 PICK:
-                    if (running && (pick_any || head_valid)) begin
-                        stage <= LOOKUP;
-                        slot_replay <= pick_any;
+                    if (pick_take) begin
+                        stage       <= LOOKUP;
+                        slot_replay <= take_replay;
+                        slot_sweep  <= take_sweep;
+                        slot_head   <= take_head;
                         slot_entry  <= pick_entry;
-                        slot_op     <= pick_any ? park[pick_slot] : head_op;
+                        slot_op     <= take_replay ? park[pick_slot] : take_sweep ? sweep_op : head_op;
                     end
                 LOOKUP:  stage <= READ;
                 READ:    stage <= COMPARE;
@@ -305,6 +369,8 @@ module cache_unit (
         .clearing     (clearing),
         .read_set     (slot_set),
         .tag          (slot_series[15:8]),
+        .forced       (slot_sweep),
+        .forced_way   (slot_op[`OP_LEVEL]),
         .hit          (dir_hit),
         .victim_way   (dir_victim_way),
         .read_way     (dir_way),
@@ -312,7 +378,7 @@ module cache_unit (
         .victim_dirty (dir_victim_dirty),
         .victim_tag   (dir_victim_tag),
         .all_pending  (dir_all_pending),
-        .write        (proceed),
+        .write        (proceed && !slot_sweep),
         .write_set    (slot_set),
         .write_way    (read_way),
         .touch        (decide_kind != DO_REPLAY),
@@ -390,6 +456,18 @@ module cache_unit (
                      entry_way[slot_entry]);
             $stop;
         end
+
+    always @(posedge clk)
+        if (!rst && proceed != (decide_now && !decide_park && !decide_stall && (!slot_sweep || dir_hit))) begin
+            $display("%m: proceed differs from the decision");
+            $stop;
+        end
+
+    always @(posedge clk)
+        if (!rst && void_restart && deciding && decide_now) begin
+            $display("%m: decision in the cycle that starts a void pass");
+            $stop;
+        end
 `endif
 
     // level cache
@@ -398,7 +476,7 @@ module cache_unit (
     reg         level_victim_valid;
     reg         level_victim_dirty;
     reg  [15:0] level_victim;
-    wire        level_commit, level_stale, level_mismatch, level_has_delta;
+    wire        level_commit, level_held, level_swept, level_stale, level_mismatch, level_has_delta;
     wire [575:0] level_record;
     wire [29:0]  level_clock;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -422,6 +500,21 @@ module cache_unit (
             level_victim       <= {dir_victim_tag, slot_set};
         end
 
+    // refill check, registered in every cycle from the refill on offer,
+    // which holds its record from the first cycle of fill_valid
+    reg  [29:0] fill_updated;
+    reg         fill_clear;
+    wire [30:0] fill_span = {1'b0, update_clock} - {1'b0, fill_updated};
+    integer     f;
+
+    always @(*)
+        for (f = 0; f < 30; f = f + 1)
+            fill_updated[f] = fill_record[36 * ((34 + f) / 4) + 32 + (34 + f) % 4];
+
+    always @(posedge clk)
+        fill_clear <= fill_updated != 30'd0 &&
+                      (!fill_current || |fill_span[29:16] || (!fill_span[30] && &fill_span[15:0]));
+
     // refills land with their series' tag in S[7:0]
     reg  [575:0] fill_tagged;
     reg  [15:0]  fill_series;
@@ -431,6 +524,9 @@ module cache_unit (
         fill_tagged = fill_record;
         fill_tagged[32 +: 4] = fill_series[11:8];
         fill_tagged[68 +: 4] = fill_series[15:12];
+        if (fill_clear)
+            for (f = 0; f < 30; f = f + 1)
+                fill_tagged[36 * ((34 + f) / 4) + 32 + (34 + f) % 4] = 1'b0;
     end
 
     // refills are taken one cycle after they are seen, while the level cache
@@ -440,7 +536,7 @@ module cache_unit (
         if (rst)
             fill_ready <= 1'b0;
         else
-            fill_ready <= running & level_idle & fill_valid & ~fill_ready;
+            fill_ready <= running & level_idle & fill_valid & ~fill_ready & ~void_pass;
 
     cache_level level (
         .clk            (clk),
@@ -448,15 +544,18 @@ module cache_unit (
         .start          (proceed),
         .start_line     ({slot_set, read_way}),
         .start_op       (start_op),
+        .start_void     (void_pass),
         .update_clock   (update_clock),
         .idle           (level_idle),
         .commit         (level_commit),
+        .held           (level_held),
         .op             (level_op),
         .record         (level_record),
         .stale          (level_stale),
         .level_mismatch (level_mismatch),
         .has_delta      (level_has_delta),
         .slot_clock     (level_clock),
+        .sweep_clear    (level_swept),
         .fill_load      (fill_take),
         .fill_line      ({fill_series[7:0], entry_way[fill_mshr]}),
         .fill_record    (fill_tagged),
@@ -466,6 +565,42 @@ module cache_unit (
     );
 
     wire level_read = level_op[`OP_KIND] == `KIND_READ;
+
+    // void pass, after a commit held for 2^17 advances of U
+    reg [17:0] held_units;
+    wire       void_begin = level_commit && held_units[17];
+    wire       void_end   = decide_now && slot_sweep && void_pass && void_way[10];
+
+    always @(posedge clk)
+        if (rst || level_commit)
+            held_units <= 18'd0;
+        else if (level_held && clock_step && !held_units[17])
+            held_units <= held_units + 18'd1;
+
+    always @(posedge clk)
+        if (rst) begin
+            void_restart <= 1'b0;
+            void_pass    <= 1'b0;
+            void_way     <= 11'd0;
+            sweep_cursor <= 10'd0;
+            swept_last   <= 1'b0;
+        end else begin
+            void_restart <= void_begin;
+            if (void_restart) begin
+                void_pass <= 1'b1;
+                void_way  <= 11'd0;
+            end else if (void_end)
+                void_pass <= 1'b0;
+
+            if (pick_take)
+                swept_last <= take_sweep;
+            if (pick_take && take_sweep && void_pass)
+                void_way <= void_way + 11'd1;
+            if (void_end)
+                sweep_cursor <= update_clock[26:17];
+            else if (pick_take && take_sweep && !void_pass)
+                sweep_cursor <= sweep_cursor + 10'd1;
+        end
 
     // miss request with its victim
     always @(posedge clk)
@@ -500,11 +635,11 @@ module cache_unit (
         end
 
     // counters
-    reg        head_stalled;
     reg [31:0] hits, misses, parked, replayed, stall_cycles, deltas, no_change,
-               mismatches, dirty_evictions, clean_evictions, book_reads;
+               mismatches, dirty_evictions, clean_evictions, book_reads,
+               sweeps, sweep_cleared, refill_cleared;
 
-    wire done_op = level_commit && level_kind != DO_MISS;
+    wire done_op = level_commit && (level_kind == DO_HIT || level_kind == DO_REPLAY);
 
     always @(posedge clk)
         if (rst) begin
@@ -520,8 +655,11 @@ module cache_unit (
             dirty_evictions <= 32'd0;
             clean_evictions <= 32'd0;
             book_reads      <= 32'd0;
+            sweeps          <= 32'd0;
+            sweep_cleared   <= 32'd0;
+            refill_cleared  <= 32'd0;
         end else begin
-            if (decide_now && !slot_replay)
+            if (decide_now && slot_head)
                 head_stalled <= decide_stall;
             else if (deciding && miss_wait)
                 head_stalled <= 1'b1;
@@ -547,6 +685,12 @@ module cache_unit (
                 clean_evictions <= clean_evictions + 32'd1;
             if (done_op && level_read)
                 book_reads <= book_reads + 32'd1;
+            if (pick_take && take_sweep)
+                sweeps <= sweeps + 32'd1;
+            if (level_commit && level_kind == DO_SWEEP && level_swept)
+                sweep_cleared <= sweep_cleared + 32'd1;
+            if (fill_take && fill_clear)
+                refill_cleared <= refill_cleared + 32'd1;
         end
 
     // register slave
@@ -555,6 +699,7 @@ module cache_unit (
             case (reg_addr)
                 6'h00:   reg_rdata <= {23'd0, clearing, entry_live};
                 6'h01:   reg_rdata <= {2'd0, update_clock};
+                6'h02:   reg_rdata <= {11'd0, void_pass, 2'd0, era, 6'd0, sweep_cursor};
                 6'h08:   reg_rdata <= hits;
                 6'h09:   reg_rdata <= misses;
                 6'h0A:   reg_rdata <= parked;
@@ -566,6 +711,9 @@ module cache_unit (
                 6'h10:   reg_rdata <= dirty_evictions;
                 6'h11:   reg_rdata <= clean_evictions;
                 6'h12:   reg_rdata <= book_reads;
+                6'h13:   reg_rdata <= sweeps;
+                6'h14:   reg_rdata <= sweep_cleared;
+                6'h15:   reg_rdata <= refill_cleared;
                 default: reg_rdata <= 32'd0;
             endcase
         else if (reg_req)

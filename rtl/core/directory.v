@@ -5,6 +5,8 @@ module directory (
 
     input  wire [7:0]  read_set,
     input  wire [7:0]  tag,
+    input  wire        forced,
+    input  wire [1:0]  forced_way,
     output reg         hit,
     output reg  [1:0]  victim_way,
     output reg  [1:0]  read_way,
@@ -103,11 +105,15 @@ module directory (
 
     wire [1:0] oldest_way = {oldest[3] | oldest[2], oldest[3] | oldest[1]};
 
+    // a forced lookup names its way, and hits when that way is valid and not pending
+    wire forced_ready = valid[forced_way] & ~pending[forced_way];
+
     always @(posedge clk) begin
         word         <= set_r;
-        hit          <= |match;
+        hit          <= forced ? forced_ready : |match;
         victim_way   <= oldest_way;
-        read_way     <= |match ? {match[3] | match[2], match[3] | match[1]} : oldest_way;
+        read_way     <= forced ? forced_way :
+                        |match ? {match[3] | match[2], match[3] | match[1]} : oldest_way;
         victim_valid <= |(valid & oldest);
         victim_dirty <= |(valid & dirty & oldest);
         victim_tag   <= oldest[3] ? set_r[40:33] : oldest[2] ? set_r[29:22] :

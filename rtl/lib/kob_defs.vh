@@ -17,6 +17,7 @@
 `define KIND_SNAP_START 3'd4
 `define KIND_SNAP_END   3'd5
 `define KIND_READ       3'd6
+`define KIND_SWEEP      3'd7
 
 // internal delta fields, most significant first
 `define DL_W            185

@@ -3,6 +3,7 @@ module spill_engine #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire [1:0]   era,
 
     input  wire         miss_valid,
     output wire         miss_ready,
@@ -16,6 +17,7 @@ module spill_engine #(
     input  wire         fill_ready,
     output reg  [2:0]   fill_mshr = 3'd0,
     output wire [575:0] fill_record,
+    output wire         fill_current,
 
     input  wire         sram_down,
     output reg          read_cmd_valid = 1'b0,
@@ -45,8 +47,28 @@ module spill_engine #(
     reg down_seen = 1'b0;
     wire down_start = sram_down && !down_seen;
 
+    // era notes, current when R or R - 1 and expired at 3
+    reg  [1:0] era_seen = 2'd0;
+    reg  [1:0] fill_note = 2'd0;
+    wire       era_step = era != era_seen;
+    wire [1:0] era_last = era == 2'd2 ? 2'd0 : era + 2'd1;
+    wire [1:0] era_before = era == 2'd0 ? 2'd2 : era - 2'd1;
+
+    function current;
+        input [1:0] note;
+        current = note == era || note == era_before;
+    endfunction
+
+    function [1:0] expired;
+        input [1:0] note;
+        expired = era_step && note == era_last ? 2'd3 : note;
+    endfunction
+
+    assign fill_current = current(fill_note);
+
     // victim buffer ring, taken at the tail, pushed from issue, sent from sent, freed at the head
     reg [15:0] vb_series [0:31];
+    reg [1:0]  vb_note [0:31];
     reg [31:0] vb_used = 32'd0;
     reg [5:0]  vb_head = 6'd0;
     reg [5:0]  vb_sent = 6'd0;
@@ -58,6 +80,7 @@ module spill_engine #(
     // refills waiting for or reading the SRAM, oldest at head
     reg [2:0]  read_mshr [0:7];
     reg [15:0] read_series [0:7];
+    reg [1:0]  read_note [0:7];
     reg [3:0]  read_head = 4'd0;
     reg [3:0]  read_issue = 4'd0;
     reg [3:0]  read_tail = 4'd0;
@@ -65,6 +88,8 @@ module spill_engine #(
     wire       read_full = read_tail[3] != read_head[3] && read_tail[2:0] == read_head[2:0];
 
     wire valid_map_ready, valid_map_clearing, clear_ending, lookup_done, lookup_written;
+    wire pass_busy, pass_wants;
+    wire [1:0] lookup_note;
     wire staging_busy, staging_last, staging_ending;
     wire [4:0] staging_entry;
     wire [35:0] buffer_word;
@@ -170,14 +195,17 @@ module spill_engine #(
     // hand-over, a cycle after the valid map answers
     wire [4:0] youngest = highest(decide_pick);
 
-    // valid map, shared by lookups and the set at the start of each write-back
+    // valid map, shared by lookups, the set at the start of each write-back and the era pass
     wire map_set = wb_set_pending && valid_map_ready;
 
     spill_valid_map valid_map (
-        .clk(clk), .rst(rst), .clearing(valid_map_clearing), .clear_ending(clear_ending),
+        .clk(clk), .rst(rst), .era(era), .clearing(valid_map_clearing), .clear_ending(clear_ending),
+        .pass_busy(pass_busy), .pass_wants(pass_wants),
+        .request_waiting(wb_set_pending || (miss_valid && ready_clean)),
         .request_valid(miss_take || map_set), .request_ready(valid_map_ready),
         .request_set(wb_set_pending), .request_series(wb_set_pending ? wb_series : miss_series),
-        .lookup_done(lookup_done), .lookup_written(lookup_written)
+        .request_note(expired(vb_note[wb_entry])),
+        .lookup_done(lookup_done), .lookup_written(lookup_written), .lookup_note(lookup_note)
     );
 
     // a refill copy borrows the buffer's read port between write-back words
@@ -231,7 +259,8 @@ module spill_engine #(
     wire [4:0] local_entry_next = handover ? decide_entry : local_entry;
     wire tail_copied_next = copying_next && local_entry_next == vb_tail[4:0];
 
-    wire ready_clean_next = !clearing_next && !decide_next && !wb_start && !wb_set_pending && !read_full_next;
+    wire ready_clean_next = !clearing_next && !decide_next && !wb_start && !wb_set_pending && !read_full_next
+                            && !pass_wants;
     wire ready_dirty_next = ready_clean_next && !vb_full_next && staging_open_next && !tail_copied_next;
 
     always @(posedge clk)
@@ -250,6 +279,9 @@ module spill_engine #(
     reg [31:0] writeback_count = 32'd0;
     reg [31:0] high_water = 32'd0;
     reg [31:0] reissue_count = 32'd0;
+    reg [31:0] expired_count = 32'd0;
+
+    integer n;
 
     wire [3:0] reads_sent = read_issue - read_head;
     wire [5:0] writes_sent = vb_sent - vb_head;
@@ -287,8 +319,18 @@ module spill_engine #(
             writeback_count <= 32'd0;
             high_water <= 32'd0;
             reissue_count <= 32'd0;
+            expired_count <= 32'd0;
+            era_seen <= 2'd0;
         end else begin
             down_seen <= sram_down;
+
+            // every note of the era before last expires in the cycle of the advance
+            era_seen <= era;
+            for (n = 0; n < 32; n = n + 1)
+                vb_note[n] <= expired(vb_note[n]);
+            for (n = 0; n < 8; n = n + 1)
+                read_note[n] <= expired(read_note[n]);
+            fill_note <= expired(fill_note);
 
             // take a miss and its dirty victim
             if (!decide_valid) begin
@@ -304,6 +346,7 @@ module spill_engine #(
                 decide_done <= 1'b0;
                 if (miss_victim_dirty) begin
                     vb_used[vb_tail[4:0]] <= 1'b1;
+                    vb_note[vb_tail[4:0]] <= era;
                     vb_tail <= vb_tail + 6'd1;
                 end
             end
@@ -336,8 +379,11 @@ module spill_engine #(
                 end else begin
                     decide_source <= SOURCE_SRAM;
                     refill_sram_count <= refill_sram_count + 32'd1;
+                    if (!current(lookup_note))
+                        expired_count <= expired_count + 32'd1;
                     read_mshr[read_tail[2:0]] <= decide_mshr;
                     read_series[read_tail[2:0]] <= decide_series;
+                    read_note[read_tail[2:0]] <= current(lookup_note) ? lookup_note : 2'd3;
                     read_tail <= read_tail + 4'd1;
                     decide_valid <= 1'b0;
                 end
@@ -425,6 +471,7 @@ module spill_engine #(
                     end else if (empty_load) begin
                         fill_last <= 1'b1;
                         fill_mshr <= local_mshr;
+                        fill_note <= era;
                         local_valid <= 1'b0;
                     end else if (fill_free && local_valid) begin
                         fill_state <= FILL_LOCAL;
@@ -436,6 +483,7 @@ module spill_engine #(
                         fill_state <= FILL_IDLE;
                         fill_last <= 1'b1;
                         fill_mshr <= read_mshr[read_head[2:0]];
+                        fill_note <= expired(read_note[read_head[2:0]]);
                         read_head <= read_head + 4'd1;
                     end
                 end
@@ -444,6 +492,7 @@ module spill_engine #(
                         fill_state <= FILL_IDLE;
                         fill_last <= 1'b1;
                         fill_mshr <= local_mshr;
+                        fill_note <= expired(vb_note[local_entry]);
                         local_valid <= 1'b0;
                     end
                 end
@@ -552,13 +601,14 @@ module spill_engine #(
         reg_rdata <= 32'd0;
         if (reg_req && !reg_we)
             case (reg_addr)
-                6'h00: reg_rdata <= {21'd0, valid_map_clearing, sram_down, generation, 2'd0, vb_count};
+                6'h00: reg_rdata <= {20'd0, pass_busy, valid_map_clearing, sram_down, generation, 2'd0, vb_count};
                 6'h08: reg_rdata <= refill_sram_count;
                 6'h09: reg_rdata <= refill_victim_count;
                 6'h0A: reg_rdata <= refill_empty_count;
                 6'h0B: reg_rdata <= writeback_count;
                 6'h0C: reg_rdata <= high_water;
                 6'h0D: reg_rdata <= reissue_count;
+                6'h0E: reg_rdata <= expired_count;
                 default: reg_rdata <= 32'd0;
             endcase
     end

@@ -4,6 +4,7 @@ module spill_unit (
     input  wire         clk_sram,
     input  wire         sram_rst,
     input  wire         clk_sram_rd,
+    input  wire [1:0]   era,
 
     input  wire         miss_valid,
     output wire         miss_ready,
@@ -17,6 +18,7 @@ module spill_unit (
     input  wire         fill_ready,
     output wire [2:0]   fill_mshr,
     output wire [575:0] fill_record,
+    output wire         fill_current,
 
     output wire         sram_clk,
     output wire [19:0]  sram_a,
@@ -51,11 +53,12 @@ module spill_unit (
     wire [5:0]  write_done_tag;
 
     spill_engine engine (
-        .clk(clk_core), .rst(core_rst),
+        .clk(clk_core), .rst(core_rst), .era(era),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
         .miss_victim_record(miss_victim_record),
         .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_mshr(fill_mshr), .fill_record(fill_record),
+        .fill_current(fill_current),
         .sram_down(sram_down),
         .read_cmd_valid(read_cmd_valid), .read_cmd_ready(read_cmd_ready), .read_cmd(read_cmd),
         .write_cmd_valid(write_cmd_valid), .write_cmd_ready(write_cmd_ready), .write_cmd(write_cmd),

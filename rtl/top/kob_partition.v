@@ -350,9 +350,10 @@ module kob_partition #(
     wire [2:0]   miss_mshr;
     wire [15:0]  miss_series, miss_victim_series;
     wire [575:0] miss_victim_record;
-    wire         fill_valid, fill_ready;
+    wire         fill_valid, fill_ready, fill_current;
     wire [2:0]   fill_mshr;
     wire [575:0] fill_record;
+    wire [1:0]   era;
     wire             delta_valid, delta_ready;
     wire [`DL_W-1:0] delta_data;
 
@@ -360,6 +361,7 @@ module kob_partition #(
         .clk(clk_core),
         .rst(rst_cache),
         .time_bit12(time_now[12]),
+        .era(era),
         .op_valid(op_valid),
         .op_ready(op_ready),
         .op_data(op_data),
@@ -382,6 +384,7 @@ module kob_partition #(
         .fill_ready(fill_ready),
         .fill_mshr(fill_mshr),
         .fill_record(fill_record),
+        .fill_current(fill_current),
         .delta_valid(delta_valid),
         .delta_ready(delta_ready),
         .delta_data(delta_data),
@@ -398,6 +401,7 @@ module kob_partition #(
         .clk_sram(clk_sram),
         .sram_rst(sram_rst_in),
         .clk_sram_rd(clk_sram_rd),
+        .era(era),
         .miss_valid(miss_valid),
         .miss_ready(miss_ready),
         .miss_mshr(miss_mshr),
@@ -409,6 +413,7 @@ module kob_partition #(
         .fill_ready(fill_ready),
         .fill_mshr(fill_mshr),
         .fill_record(fill_record),
+        .fill_current(fill_current),
         .sram_clk(sram_clk),
         .sram_a(sram_a),
         .sram_dq_o(sram_dq_o),

@@ -62,6 +62,7 @@ module tb_cache_unit;
         .fill_ready         (fill_ready),
         .fill_mshr          (fill_mshr),
         .fill_record        (fill_record),
+        .fill_current       (1'b1),
         .delta_valid        (delta_valid),
         .delta_ready        (delta_ready),
         .delta_data         (delta_data),

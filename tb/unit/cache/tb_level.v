@@ -29,6 +29,7 @@ module tb_level;
         .start          (start),
         .start_line     (start_line),
         .start_op       (start_op),
+        .start_void     (1'b0),
         .update_clock   (update_clock),
         .idle           (idle),
         .op             (op),

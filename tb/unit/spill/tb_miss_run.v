@@ -78,8 +78,11 @@ module tb_miss_run;
     reg  [5:0]        reg_addr = 6'd0;
     wire [31:0]       cache_rdata, spill_rdata;
 
+    wire [1:0] era;
+    wire       fill_current;
+
     cache_unit cache (
-        .clk(clk_core), .rst(core_rst), .time_bit12(1'b0),
+        .clk(clk_core), .rst(core_rst), .time_bit12(1'b0), .era(era),
         .op_valid(op_valid), .op_ready(op_ready), .op_data(op_data),
         .book_req(book_req), .book_series(book_series), .epoch(16'd0), .book_busy(book_busy),
         .book_done(book_done), .book_record(book_record), .book_stale(book_stale),
@@ -88,6 +91,7 @@ module tb_miss_run;
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
         .miss_victim_record(miss_victim_record),
         .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_mshr(fill_mshr), .fill_record(fill_record),
+        .fill_current(fill_current),
         .delta_valid(delta_valid), .delta_ready(1'b1), .delta_data(delta_data),
         .reg_req(cache_req), .reg_we(1'b0), .reg_addr(reg_addr), .reg_wdata(32'd0), .reg_rdata(cache_rdata)
     );
@@ -99,11 +103,12 @@ module tb_miss_run;
 
     spill_unit spill (
         .clk_core(clk_core), .core_rst(core_rst), .clk_sram(clk_sram), .sram_rst(sram_rst),
-        .clk_sram_rd(clk_sram_rd),
+        .clk_sram_rd(clk_sram_rd), .era(era),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
         .miss_victim_record(miss_victim_record),
         .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_mshr(fill_mshr), .fill_record(fill_record),
+        .fill_current(fill_current),
         .sram_clk(sram_clk), .sram_a(sram_a), .sram_dq_o(sram_dq_o), .sram_dq_oe(sram_dq_oe),
         .sram_dq_i(sram_dq_i), .sram_bw_n(sram_bw_n), .sram_we_n(sram_we_n), .sram_ce_n(sram_ce_n),
         .sram_oe_n(sram_oe_n), .sram_adv_ld_n(sram_adv_ld_n), .sram_cke_n(sram_cke_n), .sram_zz(sram_zz),

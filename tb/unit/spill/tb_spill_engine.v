@@ -38,7 +38,7 @@ module tb_spill_engine;
     wire [31:0]  reg_rdata;
 
     spill_engine dut (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst), .era(2'd0),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
         .miss_victim_record(miss_victim_record),

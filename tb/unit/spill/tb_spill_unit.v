@@ -85,7 +85,7 @@ module tb_spill_unit;
 
     spill_unit dut (
         .clk_core(clk_core), .core_rst(core_rst), .clk_sram(clk_sram), .sram_rst(sram_rst),
-        .clk_sram_rd(clk_sram_rd),
+        .clk_sram_rd(clk_sram_rd), .era(2'd0),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
         .miss_victim_record(miss_victim_record),

@@ -18,7 +18,7 @@ module cache_level (
     output wire               level_mismatch,
     output wire               has_delta,
     output reg  [29:0]        slot_clock,
-    output reg                sweep_clear,
+    output reg                swept,
 
     input  wire               fill_load,
     input  wire [9:0]         fill_line,
@@ -34,6 +34,7 @@ module cache_level (
     reg       write_pending;
     reg [9:0] slot_line;
     reg       slot_void;
+    reg       sweep_clear;
 
     always @(posedge clk)
         if (rst) begin
@@ -171,6 +172,8 @@ module cache_level (
     // U skips zero, so the distance is one less when u - t borrows. The
     // borrow is taken off the low 16 bits only, because a difference of
     // 2^16 or more saturates either way.
+    // A void sweep writes its record back whatever it holds, so that the
+    // write does not wait on a record that may never have been written.
     always @(posedge clk)
         if (at_compare) begin
             {age_borrow, age_span} <= {1'b0, slot_clock} - {1'b0, record_updated};
@@ -184,7 +187,8 @@ module cache_level (
     always @(posedge clk)
         if (at_decide) begin
             age         <= (age_full || span_high) ? 16'hFFFF : span_low;
-            sweep_clear <= update_op[`OP_KIND] == `KIND_SWEEP && !age_full && (slot_void || span_old);
+            sweep_clear <= update_op[`OP_KIND] == `KIND_SWEEP && (slot_void || (!age_full && span_old));
+            swept       <= update_op[`OP_KIND] == `KIND_SWEEP && !age_full && (slot_void || span_old);
         end
 
     // The write register loads in every cycle, because it is written to the

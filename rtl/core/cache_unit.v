@@ -297,16 +297,14 @@ module cache_unit (
     always @(posedge clk)
         replay_waiting <= |replay_ready;
 
-    // A waiting refill holds the decision, except during a void pass, which
-    // takes no refill.
-    wire decide_clear = deciding && level_idle && (!fill_valid || void_pass);
+    wire decide_clear = deciding && level_idle && !fill_valid;
     wire miss_wait    = slot_head && !match_any && !dir_hit && miss_valid;
     wire decide_now   = decide_clear && !miss_wait;
-    wire give_way     = decide_clear && miss_wait && replay_waiting && wait_cycles[4];
+    wire give_way     = decide_clear && miss_wait && (replay_waiting || sweep_due) && wait_cycles[4];
     assign head_take  = decide_now && slot_head && !decide_stall;
 
     // proceed written out on the head's terms, which a sweep passes only when
-    // the directory finds its way valid and not pending
+    // the directory finds its way valid and not pending, or in a void pass
     wire proceed = decide_clear && (slot_replay || (!match_any && (dir_hit || (!miss_valid && free_any && !dir_all_pending))));
 
     always @(posedge clk)
@@ -371,6 +369,7 @@ module cache_unit (
         .tag          (slot_series[15:8]),
         .forced       (slot_sweep),
         .forced_way   (slot_op[`OP_LEVEL]),
+        .forced_any   (void_pass),
         .hit          (dir_hit),
         .victim_way   (dir_victim_way),
         .read_way     (dir_way),
@@ -501,7 +500,8 @@ module cache_unit (
         end
 
     // refill check, registered in every cycle from the refill on offer,
-    // which holds its record from the first cycle of fill_valid
+    // which holds its record from the first cycle of fill_valid, and a void
+    // pass clears every refill that it takes
     reg  [29:0] fill_updated;
     reg         fill_clear;
     wire [30:0] fill_span = {1'b0, update_clock} - {1'b0, fill_updated};
@@ -513,7 +513,7 @@ module cache_unit (
 
     always @(posedge clk)
         fill_clear <= fill_updated != 30'd0 &&
-                      (!fill_current || |fill_span[29:16] || (!fill_span[30] && &fill_span[15:0]));
+                      (void_pass || !fill_current || |fill_span[29:16] || (!fill_span[30] && &fill_span[15:0]));
 
     // refills land with their series' tag in S[7:0]
     reg  [575:0] fill_tagged;
@@ -536,7 +536,7 @@ module cache_unit (
         if (rst)
             fill_ready <= 1'b0;
         else
-            fill_ready <= running & level_idle & fill_valid & ~fill_ready & ~void_pass;
+            fill_ready <= running & level_idle & fill_valid & ~fill_ready;
 
     cache_level level (
         .clk            (clk),
@@ -555,7 +555,7 @@ module cache_unit (
         .level_mismatch (level_mismatch),
         .has_delta      (level_has_delta),
         .slot_clock     (level_clock),
-        .sweep_clear    (level_swept),
+        .swept          (level_swept),
         .fill_load      (fill_take),
         .fill_line      ({fill_series[7:0], entry_way[fill_mshr]}),
         .fill_record    (fill_tagged),
@@ -685,7 +685,7 @@ module cache_unit (
                 clean_evictions <= clean_evictions + 32'd1;
             if (done_op && level_read)
                 book_reads <= book_reads + 32'd1;
-            if (pick_take && take_sweep)
+            if (decide_now && slot_sweep)
                 sweeps <= sweeps + 32'd1;
             if (level_commit && level_kind == DO_SWEEP && level_swept)
                 sweep_cleared <= sweep_cleared + 32'd1;

@@ -7,6 +7,7 @@ module directory (
     input  wire [7:0]  tag,
     input  wire        forced,
     input  wire [1:0]  forced_way,
+    input  wire        forced_any,
     output reg         hit,
     output reg  [1:0]  victim_way,
     output reg  [1:0]  read_way,
@@ -105,8 +106,9 @@ module directory (
 
     wire [1:0] oldest_way = {oldest[3] | oldest[2], oldest[3] | oldest[1]};
 
-    // a forced lookup names its way, and hits when that way is valid and not pending
-    wire forced_ready = valid[forced_way] & ~pending[forced_way];
+    // a forced lookup names its way, and hits when that way is valid and not
+    // pending, or in any state with forced_any
+    wire forced_ready = forced_any | (valid[forced_way] & ~pending[forced_way]);
 
     always @(posedge clk) begin
         word         <= set_r;

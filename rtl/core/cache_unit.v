@@ -518,15 +518,16 @@ module cache_unit (
     // refills land with their series' tag in S[7:0]
     reg  [575:0] fill_tagged;
     reg  [15:0]  fill_series;
+    integer      t;
 
     always @(*) begin
         fill_series = entry_series[fill_mshr];
         fill_tagged = fill_record;
         fill_tagged[32 +: 4] = fill_series[11:8];
         fill_tagged[68 +: 4] = fill_series[15:12];
-        if (fill_clear)
-            for (f = 0; f < 30; f = f + 1)
-                fill_tagged[36 * ((34 + f) / 4) + 32 + (34 + f) % 4] = 1'b0;
+        for (t = 0; t < 30; t = t + 1)
+            if (fill_clear)
+                fill_tagged[36 * ((34 + t) / 4) + 32 + (34 + t) % 4] = 1'b0;
     end
 
     // refills are taken one cycle after they are seen, while the level cache

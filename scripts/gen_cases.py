@@ -1866,6 +1866,9 @@ def case_update_wrap():
                 'whole turn, and from the SRAM, where a value or era note kept too long would alias. Series '
                 'changed just before and after each wrap show their small true age, books are read across each '
                 'wrap, and the sweep registers are read before every jump and at the end.', 35)
+    # The behavioural PLL drops an oscillator offset this small, and over the 3.5 ms of the case the
+    # checker would place the stamps as much as 9 ticks off, more than the departure tolerance.
+    case.osc = 0.0
     case.first_reads(13000)
     rng = case.rng
     plan = ClockPlan(bk.CLOCK_WRAP - 700, case.osc)

@@ -1329,6 +1329,11 @@ def expectations(stimulus, timeline, counters, runs, result, windows, last_traff
             return (0, 0) if not sram_resets else (0, None)
         if name not in DIRECTORY_COUNTERS:
             return bounds(addr, early, late)
+        # write-backs held by an SRAM reset leave evicted records in the victim buffer, which then
+        # serves refills that the model takes from the SRAM
+        if name in ('REFILL_SRAM', 'REFILL_VICTIM', 'VB_HIGH_WATER') \
+                and any(r['start'].early <= late for r in sram_resets):
+            return (0, 32) if name == 'VB_HIGH_WATER' else (0, None)
         sparse = facts['directory_sparse_until']
         if sparse is None or sparse > late:
             if name == 'STALL_CYCLES':

@@ -188,7 +188,7 @@ module tb_miss_run;
             if (model_rec[slot] == 576'd0)
                 model_rec[slot] = model_empty(series_of(i));
             // the time base bit is held, so U stays at 1
-            model_update(model_rec[slot], stream[i], 30'd1, after, emit, delta_expected, mismatch, modified,
+            model_update(model_rec[slot], stream[i], 30'd1, 1'b0, after, emit, delta_expected, mismatch, modified,
                          stale_after, malformed);
             model_rec[slot] = after;
             expected[i] = delta_expected;

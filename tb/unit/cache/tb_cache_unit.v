@@ -218,7 +218,8 @@ module tb_cache_unit;
     endfunction
 
     // sweeps and era advances that the testbench adds or takes away by setting the cursor and
-    // the era bits by hand, and the counts of cleared values that a directed case expects
+    // the era bits by hand, and the counts of cleared values that a directed case expects, -1
+    // for any count above zero and -2 for any count
     reg signed [63:0] sweep_extra = 64'sd0;
     reg signed [63:0] era_extra = 64'sd0;
     integer sweep_cleared_want = 0;
@@ -560,6 +561,7 @@ module tb_cache_unit;
 
     // delta side, per-series order
     integer didx;
+    reg     age_free;
 
     task check_age(input integer index, input [63:0] taken, input [63:0] sent, input [15:0] age);
         begin
@@ -594,7 +596,8 @@ module tb_cache_unit;
                 else if (expect_head[didx] == expect_tail[didx])
                     fail("delta that the model does not expect");
                 else begin
-                    if (!(clock_moves || updated_free || jumps_on) ? delta_data !== expect_delta[256*didx + expect_head[didx] % 256] :
+                    age_free = clock_moves || updated_free || jumps_on;
+                    if (!age_free ? delta_data !== expect_delta[256*didx + expect_head[didx] % 256] :
                         (delta_data & ~AGE_FIELD) !== (expect_delta[256*didx + expect_head[didx] % 256] & ~AGE_FIELD)) begin
                         fail("delta differs from the model");
                         $display("  got  %h", delta_data);
@@ -1023,12 +1026,14 @@ module tb_cache_unit;
                          wrapped(u_high), era_of(u_low), era_of(u_high));
             end
             reg_read(6'h14, value);
-            if (sweep_cleared_want >= 0 ? value !== sweep_cleared_want : sweep_cleared_want == -1 && value == 32'd0) begin
+            if (sweep_cleared_want >= 0 ? value !== sweep_cleared_want
+                                        : sweep_cleared_want == -1 && value == 32'd0) begin
                 fail("SWEEP_CLEARED differs");
                 $display("  SWEEP_CLEARED %0d, want %0d (-1 for some)", value, sweep_cleared_want);
             end
             reg_read(6'h15, value);
-            if (refill_cleared_want >= 0 ? value !== refill_cleared_want : refill_cleared_want == -1 && value == 32'd0) begin
+            if (refill_cleared_want >= 0 ? value !== refill_cleared_want
+                                         : refill_cleared_want == -1 && value == 32'd0) begin
                 fail("REFILL_CLEARED differs");
                 $display("  REFILL_CLEARED %0d, want %0d (-1 for some)", value, refill_cleared_want);
             end

@@ -497,7 +497,8 @@ module tb_level;
             run_op(line, `KIND_SNAP_START, 0, 0, 0, 0, epoch);
             move_clock(30'd65534 + n % 3);
             run_op(line, `KIND_SWEEP, 0, 0, 0, 0, epoch);
-            if ((model_spare(model_line[line]) >> 34 == 64'd0) != (n % 3 != 0) || (n >= 3 && !(update_clock < 30'd70000)))
+            if ((model_spare(model_line[line]) >> 34 == 64'd0) != (n % 3 != 0) ||
+                    (n >= 3 && update_clock >= 30'd70000))
                 fail("directed case missed its point: sweep at the edge of 65,535");
             run_op(line, `KIND_READ, 0, 0, 0, 0, epoch);
         end

@@ -399,13 +399,19 @@ checks each record as read, every delta and the ``changed``, ``stale`` and
 level mismatch results against a behavioural model of the book rules written
 in the testbench, which edits decoded level arrays one step at a time. The
 model also gives the flags of every delta from level 0 after the operation,
-its age and the ``updated`` written back. ``U`` advances by one at random
-cycles, so also inside slots, and now and then jumps by 40,000 to 80,000.
-Refills carry an ``updated`` of zero or up to 70,000 units back. The run
-ends with 200 operations at ``U`` = 2^30 - 1. The testbench checks that the
+its age and the ``updated`` written back, with the distance ``D`` taken
+across the wrap of ``U``, and the effect of a sweep operation, which clears
+``updated`` once it is 65,535 units old, or whatever its age with
+``start_void`` set, and builds no delta. ``U`` advances by one at random
+cycles, so also inside slots, and now and then jumps by 40,000 to 80,000,
+going on at 1 after 2^30 - 1. Refills carry an ``updated`` of zero or up to
+70,000 units back, across the wrap too. One operation in 17 is a sweep, and
+one sweep in eight a void one. The run ends with every line stamped 60 units
+below the wrap and 300 operations across it. The testbench checks that the
 slot's ``U`` lies between its values at the start and at the commit, and
-fails unless some deltas carry the largest age, some are crossed or locked
-and ``U`` has jumped.
+fails unless some deltas carry the largest age, some are crossed or locked,
+``U`` has jumped, some ages span the wrap and some sweeps clear a value and
+some keep one.
 
 Apart from the exact compare, the ages of each line since its last age of
 65,535 or refill must add up to the distance of their slots, which is
@@ -418,16 +424,26 @@ unless ``U`` advanced at every edge up to the earliest commit, and, with
 ``delta_ready`` below 50 %, in a held commit. Directed operations with
 ``U`` set by hand give two snapshot starts of one epoch a unit apart with
 an insert after them, a delete of level 0 that leaves the book locked on
-each side, and snapshots that complete crossed and locked. Every insert,
+each side, snapshots that complete crossed and locked, sweeps 65,534,
+65,535 and 65,536 units after a delta, below the wrap and across it, a void
+sweep of a value one unit old and a sweep of a zero value. Every insert,
 change, delete and snapshot complete must be seen both crossed and locked.
-``ready`` sets ``delta_ready`` in percent (default 75).
+``ready`` sets ``delta_ready`` in percent (default 75). The ``changed``
+result of a sweep is not compared, because the dirty bit that it would set
+is checked in ``tb_cache_unit``.
 
 ``tb_cache_unit`` keeps its own count of ``U`` from the changes of the
 time base bit that it drives: 1 at the end of a core reset and one more per
 change, seen at most three edges after it, where a change in the last
-cycles of the reset may count or not. The unit's ``U`` must lie within that
-count at every edge out of reset, and the same bounds, not the unit's own
-``U``, serve every age, ``BOOK_CLOCK`` and ``UPDATE_CLOCK`` check below.
+cycles of the reset may count or not, plus the jumps that it makes by
+hand. The count runs on without the wrap, and the unit's ``U`` must equal
+it modulo 2^30 - 1 at every edge out of reset. The same bounds, not the
+unit's own ``U``, serve every age, ``BOOK_CLOCK`` and ``UPDATE_CLOCK``
+check below. At the end ``SWEEPS`` must equal the steps of ``U[26:17]``
+along the count, and ``AGE_SWEEP`` and the ``era`` port the cursor and the
+advances of ``U[29:27]`` modulo 3, with what the directed cases add by
+setting the cursor, and ``SWEEP_CLEARED`` and ``REFILL_CLEARED`` must be
+zero unless a directed case expects more.
 
 By default the bit is held, so ``U`` stays at 1 and every age, ``updated``
 and ``BOOK_CLOCK`` is predicted exactly: 65,535 for the first delta of a
@@ -438,14 +454,14 @@ ticks a cycle. A slot's ``U`` is then known only to lie between the
 operation being taken and its delta being taken, so ``updated`` is left out
 of every record compare and the age of each delta is checked against the
 bounds that these times give with the previous delta of its series. The
-first delta of a series after a reset must carry 65,535, and so must every
-delta whose operation was taken with ``U`` at 2^30 - 1. ``BOOK_CLOCK`` must
-lie between the copy's ``updated`` and ``U`` at the copy, and the copy's
-``updated`` must be zero when its series has built no delta since the reset
-and otherwise at least ``U`` when the last delta-building operation ahead
-of the read was taken. ``clock_start`` sets ``U`` after the reset, and a run
-that starts within 1,000 units of 2^30 - 1 fails unless some deltas were
-built at the limit. ``time_bit`` holds the bit high from the start and
+first delta of a series after a reset must carry 65,535. ``BOOK_CLOCK``
+must lie within ``U`` at the copy, and the copy's ``updated`` must be zero
+when its series has built no delta since the reset, and otherwise lie
+between ``U`` when the last delta-building operation ahead of the read was
+taken and ``U`` at the copy, or be zero once that span reaches 65,535.
+``clock_start`` sets ``U``, the sweep cursor and the era bits after the
+reset, and a run that starts within 1,000 units of 2^30 - 1 fails unless
+some ages span the wrap. ``time_bit`` holds the bit high from the start and
 across every reset, where ``U`` must stay at 1. A ``time_step`` run fails
 unless the time base wrapped, and ``UPDATE_CLOCK`` at the end must match
 the units that the 32-bit count crossed since the release, within one.
@@ -530,11 +546,49 @@ random           10 runs of 2,000 to 3,000 operations with book reads:
                  whole snapshots, the second with a reset in mid traffic;
                  two more with ``tick`` at 40 and at 7 cycles, the second
                  with ``delta_ready`` at 15 % and a reset in mid traffic, one
-                 with ``U`` started 30 units below its limit, one with
+                 with ``U`` started 30 units below its wrap, one with
                  the bit held high and a reset in mid traffic, and one with
                  the bit taken from a time base started 20 units below its
                  wrap
+sweep_ways       in one set a dirty way with an old value, a dirty way with a
+                 young one, a way pending on a refill that holds an old value
+                 and an invalid way, in another a clean way with an old value
+                 and a clean empty one, all swept by 152 sweep operations:
+                 ``SWEEPS`` grows by 152 and ``SWEEP_CLEARED`` by the two old
+                 values, the young value stays, the pending way's refill is
+                 cleared by the refill check, the old dirty way is evicted
+                 dirty with ``updated`` zero and the old clean one is dropped
+                 clean, and book reads show every value
+sweep_edge       three series swept 65,536, 65,535 and 65,534 units after
+                 their deltas in one run of the cursor over their three sets,
+                 then the same below and across the wrap of ``U``: the first
+                 two cleared, the third kept, and their next deltas carry
+                 65,535, 65,535 and 65,534
+refill_check     refills from the backing store with values 65,534 and
+                 65,535 units old and ``fill_current`` 1, a value 10 units
+                 old and zero with ``fill_current`` 0, and the first two
+                 again across the wrap: the 65,534 values kept, the others
+                 cleared, ``REFILL_CLEARED`` exactly 3, and the next deltas
+                 carrying the ages that the loaded values give
+sweep_meet       four times, a jump leaves every value old and the ways of two
+                 sets are swept while the series of one take twelve updates
+                 back to back, then 1,500 random operations with book reads
+                 and a jump of 2^17 to 2^19 units every 400 cycles: every age
+                 within the bounds of the jumps, every ``updated`` read back
+                 that of its last delta or zero once 65,535 units old, and
+                 ``SWEEPS`` the steps of the jumps
+void_pass        a commit held by a full delta output while ``U`` advances
+                 2^17 times, then released: ``AGE_SWEEP`` bit 20 during the
+                 pass, ``SWEEPS`` up by exactly 1,024, the cursor at
+                 ``U[26:17]`` after it, every cached value cleared, and a
+                 refill let go 100 sweeps into the pass, after its set was
+                 swept, loaded with zero although its value is young
 ================ ============================================================
+
+The directed cases of the sweep set the cursor, ``U`` and the era bits by
+hierarchical assignment at a falling edge. A quiet jump moves all three
+together, so that no sweep falls due, and setting the cursor back makes the
+sweep of the ways from there on due.
 
 fill_window also runs with ``tick`` at 7, and ``tb_level`` runs with
 ``delta_ready`` at 100 % and at 15 % besides its two default runs.
@@ -589,6 +643,29 @@ count, the book copy and the replay fault, and caught the refill fault only
 in the run near the limit of ``U``. The last two were run the same way at
 commit e69287c, where the first fails at its first refill in a commit, before
 any other check.
+
+The faults of the age mechanism below were planted in copies of the RTL of
+commit 04b7d6f, and each named run, under Icarus, failed on it.
+
+=============================================== ================================
+Fault                                           Failing run and first message
+=============================================== ================================
+distance across the wrap without its borrow     ``tb_level`` seed 1, delta
+                                                differs from the model
+a sweep that clears only from 65,536 units      ``tb_level`` seed 1, record as
+                                                read differs
+a sweep that clears values of any age           ``tb_level`` seed 1, record as
+                                                read differs
+a sweep that never clears a valid way           sweep_edge, ``updated`` of a
+                                                book read
+``U`` held at 2^30 - 1 instead of wrapping      random with ``clock_start``,
+                                                ``U`` differs from the bit
+refill check that ignores ``fill_current``      refill_check, ``updated`` of a
+                                                book read
+sweeps written to the directory (LRU and dirty) sweep_ways, A not evicted dirty
+a refill in a void pass loaded with its value   void_pass, first delta without
+                                                the largest age
+=============================================== ================================
 
 Two planted changes were not detected, and neither changes what the ports
 see. With the separate write-back register a decision may start the level

@@ -916,16 +916,27 @@ Delta fields
        lies before the wrap carries the distance across it, and 65,535 once
        that is 65,535 units or more, after any number of wraps, whether its
        record was in the level cache, the victim buffer or the SRAM.
-     - pending
+     - update_wrap (three wraps by jumps of ``U``, series touched one, two
+       and three wraps after their last delta from the level cache, the
+       victim buffer, an SRAM read in flight and the SRAM, small ages
+       across each wrap, ``UPDATE_CLOCK``, ``BOOK_CLOCK`` and ``updated``
+       across it); ``tb_level`` and ``tb_cache_unit`` (ages and
+       ``updated`` across the wrap, ``U`` started 30 units below it), all
+       passed at 04b7d6f
    * - a sweep operation and an update or read of the series in its way
      - They are handled in stream order. The update or read sees the
        record after the sweep, and the sweep sees it after the update.
        Neither changes what the other does to the age, because the sweep
        clears only values 65,535 or more units old.
-     - pending
+     - ``tb_cache_unit`` sweep_meet (sweeps of two sets among back-to-back
+       updates of their series after a jump, then jumps of ``U`` among a
+       random stream with book reads), passed at 04b7d6f. The ports do not
+       show a sweep, so none at the top level.
    * - a sweep operation of a way that is pending for a refill
      - The sweep is dropped. The record that lands passes the refill check.
-     - pending
+     - ``tb_cache_unit`` sweep_ways (the pending way's old value cleared by
+       the refill check, ``SWEEP_CLEARED`` without it); update_wrap (T's way
+       pending across a whole turn of sweeps), both passed at 04b7d6f
    * - an advance of ``R`` and the era pass of the one before
      - Not possible: a pass ends within about 1,100 core cycles and an era
        lasts 2^27 - 1 units or more.
@@ -935,17 +946,26 @@ Delta fields
      - A lookup finds the note of the era before last not current whether
        or not the pass has reached it. A write-back writes its entry's
        note, ``R`` or ``R - 1``, which the pass leaves as it is, or 3.
-     - pending
+     - ``tb_spill_era`` (lookups of words 500 and 1 right after an advance,
+       a write-back into word 508 as the pass starts, lookups meeting the
+       pass at words 0 to 15); update_wrap (N2 right after its advance, not
+       aimed at a word), passed at 04b7d6f
    * - a record waiting in the victim buffer or an SRAM read in flight
        across advances of ``R``
      - Its note expires in the cycle of the second advance, and the refill
        check then clears ``updated``.
-     - pending
+     - ``tb_spill_era`` (a buffer entry over three advances, an SRAM read
+       held over three); update_wrap (V3 in the victim buffer and T's read
+       held by an SRAM reset across a whole turn, where a kept note would
+       be current again), passed at 04b7d6f
    * - a commit held by a full delta output for 2^17 units or more
      - The void pass clears every non-zero ``updated`` in the level cache
        before any other slot, replay or refill, and the next delta of every
        series carries 65,535.
-     - pending
+     - ``tb_cache_unit`` void_pass (``U`` advanced 2^17 times under a held
+       commit, a young refill let go in mid-pass loaded with zero), passed
+       at 04b7d6f. None at the top level, which would hold the transmit
+       domain in reset for 4.29 s.
 
 Register writes
 ~~~~~~~~~~~~~~~

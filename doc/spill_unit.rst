@@ -368,8 +368,8 @@ misses through.
 Verification
 ------------
 
-``tb/unit/spill/run.sh`` lints the unit and runs four testbenches under
-Icarus and Verilator and a fifth under Verilator. Those that include the
+``tb/unit/spill/run.sh`` lints the unit and runs five testbenches under
+Icarus and Verilator and a sixth under Verilator. Those that include the
 SRAM side use unrelated core and SRAM clocks and a pin-level SRAM model that
 drives read data only inside its valid window and checks setup, hold and bus
 contention.
@@ -385,6 +385,20 @@ tb_spill_engine the engine alone: completions and read data held across two SRAM
                 resets are dropped, the requests outstanding at each reset are
                 sent again under the next generation, a miss taken in the first
                 cycle after a reset is served, and the counters
+tb_spill_era    the engine alone with ``era`` driven by the testbench: a record
+                evicted in one era and written back in the next keeps its
+                entry's note, so its SRAM refill is current after one advance
+                and not after two or three, and counts in ``REFILL_EXPIRED``;
+                a record in the victim buffer is current for two advances and
+                not after, and its copies never count; an SRAM read held over
+                three advances arrives not current; right after an advance a
+                lookup of a word that the pass has not reached and of one it
+                has passed both find the note of the era before last, while a
+                write-back set in the new era into a word not yet reached
+                keeps its note; lookups meet the pass at words 0 to 15; every
+                pass shows in ``STATUS`` bit 11 and ends within 1,200 cycles;
+                and a core reset in mid-pass clears the map, the pass and the
+                counter, after which a pass runs again
 tb_spill_unit   random misses with clean and dirty victims from a behavioural
                 cache: every refill is the newest record of its series, a
                 never-written series is never read from the SRAM, write-backs
@@ -426,6 +440,15 @@ dirty victim. With the RTL of commit 4e9d305, which takes 24.00, 22.66,
 22.37 and 36.70 cycles, the runs fail on the first, second and fourth limit
 and on the line-rate run, which left 119 operations waiting. The SRAM limit,
 which 4e9d305 meets, is the same check.
+
+Faults of the era notes planted in copies of the engine and valid map of
+commit 04b7d6f were run through ``tb_spill_era``. A map note taken from
+``R`` at the write-back's issue instead of its entry, a read list note that
+never expires and a map pass that expires nothing each fail under Icarus.
+A victim buffer note that never expires fails under Verilator at the copy
+made three advances after the eviction, and passes under Icarus, because
+``fill_current`` is a continuous assignment of a function that reads
+``era``, and Icarus evaluates it again only when its argument changes.
 
 Copies of the engine with one planted fault each were run through the five
 ``tb_spill_stress`` runs of ``run.sh`` at commit e6f2056. A dirty victim

@@ -50,6 +50,10 @@ time_base         ``start``: the value that the time base is loaded with as it
                   units]``, the time base advanced by that many units of
                   4,096 ticks from ``at_ns`` on. Both are testbench options of
                   the Verification document.
+update_clock      ``start``: ``U`` as the core first leaves reset, and
+                  ``jumps``: ``[at_ns, units]``, ``U`` moved on by that many
+                  units at ``at_ns``, testbench options of the Verification
+                  document
 checks            options of the checker (table below)
 ================= ==============================================================
 
@@ -114,8 +118,10 @@ age depends on the slots of the operations, which the model does not time.
 It gives 65,535 for the first delta of a series since the core reset and
 leaves every other age to the rule at the ports below. It also leaves open
 the values of ``U`` that the host reads (``UPDATE_CLOCK``, ``BOOK_CLOCK``
-and ``updated`` in bits 31:2 of ``BOOK_SPARE_HI``) and names instead the
-delta whose slot ``updated`` must come from.
+and ``updated`` in bits 31:2 of ``BOOK_SPARE_HI``) and the registers of the
+sweep (``AGE_SWEEP`` and ``SWEEPS``), and names instead the delta whose slot
+``updated`` must come from. The checker bounds them from the observed
+times.
 
 The design's own delays are covered by margins instead. The model runs the
 arbitration seven times, with each line 300 ns late, the hold time 500 ns
@@ -193,6 +199,11 @@ victim buffer after that     ``VB_HIGH_WATER`` zero in the same condition,
 parking after that           ``HITS``, ``PARKED``, ``REPLAYED`` and
                              ``STALL_CYCLES`` by sums only
 SRAM reset                   ``REISSUED`` zero without an SRAM reset
+cleared values               ``SWEEP_CLEARED``, ``REFILL_CLEARED`` and
+                             ``REFILL_EXPIRED`` zero unless a time base skip
+                             or the ``update_clock`` option moves ``U`` on,
+                             and then at least the ``counters_min`` of the
+                             case. ``SWEEPS`` by the update clock rules.
 unit status                  directory and spill ``STATUS`` zero once settled,
                              the spill one only without an SRAM reset, whose
                              generation bit is open
@@ -288,16 +299,28 @@ after a skip is taken nearest to the one before plus the skip. Values then count
 the rule holds across the wrap of the time base and across a skip. A delta
 in a stretch without an offset cannot be checked and is a mismatch.
 
+With jumps of the update clock, each stamp also carries the units that the
+jumps have added by its time, placed in pin time by the stretch's offset.
+``arrival_k`` and ``arrival_j`` count only the jumps surely landed by then,
+and ``departure_k`` and ``departure_j`` every jump that may have, so a jump
+that lands while an operation waits for its slot widens the bound instead
+of breaking it. A jump is taken to land within 20 ns after its time, and
+the offset places a stamp within 100 ns.
+
 Update clock reads
 ~~~~~~~~~~~~~~~~~~
 
-``U`` is 1 when the core leaves reset, which lies between the release of
-the reset (the observed start of the ``RESET_CONTROL`` write, or the end of
-the board reset) and the departure of the next status delta with reason
-core reset on either port. With that release at time base values ``R_lo``
-to ``R_hi`` and a slot at ``V_lo`` to ``V_hi``, both in units and widened by
-8 ticks, ``U`` must lie in ``1 + V_lo - R_hi`` (at least 1) to
-``1 + V_hi - R_lo``.
+``U`` takes its start value ``S`` when the core leaves reset, which lies
+between the release of the reset (the observed start of the
+``RESET_CONTROL`` write, or the end of the board reset) and the departure
+of the next status delta with reason core reset on either port. ``S`` is
+``update_clock.start`` for the first release and 1 for every other. With
+that release at time base values ``R_lo`` to ``R_hi`` and a slot at
+``V_lo`` to ``V_hi``, both in units and widened by 8 ticks, and the jumps
+made since the release counted as in Age, ``U`` counted without the wrap
+must lie in ``S + V_lo - R_hi`` (at least ``S``) to ``S + V_hi - R_lo``.
+A read is compared with these counts taken modulo the wrap, 2^30 - 1
+followed by 1.
 
 ================================= ============================================
 Read                              Slot
@@ -311,13 +334,48 @@ Read                              Slot
 ================================= ============================================
 
 ``updated`` must be zero when the series built no delta since the core
-reset, and bits 1:0 of ``BOOK_SPARE_HI`` are compared exactly. Where the
-same copy has both reads, ``BOOK_CLOCK`` less ``updated`` must lie between
-the read's earliest slot less the delta's departure and its latest slot
-less the delta's arrival, in whole units. Every ``BOOK_CLOCK`` read of one
-copy must return one value. A rule whose time base offset or status delta
-is missing fails. The spare field of a racing book read is compared
-without ``updated``.
+reset, and bits 1:0 of ``BOOK_SPARE_HI`` are compared exactly. Otherwise it
+holds the named delta's ``U``, or zero once that delta may lie 65,535 units
+or more before the read's latest slot, and no other value. Where the same
+copy has both reads and ``updated`` is not zero, ``D(BOOK_CLOCK, updated)``
+must lie between the read's earliest slot less the delta's latest and its
+latest slot less the delta's earliest, in whole units. Every ``BOOK_CLOCK``
+read of one copy must return one value. A rule whose time base offset or
+status delta is missing fails. The spare field of a racing book read is
+compared without ``updated``.
+
+The sweep registers are read as ``UPDATE_CLOCK`` is, and compared with the
+``U`` of their slot on the assumption that the sweep has caught up with it.
+
+================================= ============================================
+Read                              Expected
+================================= ============================================
+``SWEEPS``                        the steps of ``U[26:17]`` from ``S`` to the
+                                  slot's ``U``, one at every multiple of
+                                  2^17 and one at each wrap
+``AGE_SWEEP``                     ``U[26:17]`` in bits 9:0, and in bits 17:16
+                                  the changes of ``U[29:27]`` from ``S`` on,
+                                  the wrap included, modulo 3. Every other
+                                  bit zero, so no void pass.
+spill ``STATUS`` bit 11           zero unless ``U[29:27]`` may have changed
+                                  in the 20 us before the read
+================================= ============================================
+
+Between every jump and the next, and after the last, each partition must
+have a ``SWEEPS`` read, so that a sweep that falls behind its jumps cannot
+go unseen.
+
+``tests/model/test_update_clock.py`` runs these rules, and the age rule
+with jumps, on a small case through the ideal design of ``kobmodel.emulate``
+that crosses the wrap twice, and then on copies with one fault each: a
+``UPDATE_CLOCK`` stopped at 2^30 - 1, a ``SWEEPS`` read one short, a wrong
+era or cursor in ``AGE_SWEEP``, a jump without a ``SWEEPS`` read after it,
+bit 11 of spill ``STATUS`` long after an advance, ``updated`` zero for a
+recent delta or aliased for an old one, ``BOOK_CLOCK`` past the wrap and an
+aliased age. Each must fail, and zero or the exact value of an old
+``updated`` must pass. ``tests/model/test_case_settings.py`` shows the
+settings reader refusing a start outside 1 to 2^30 - 1, a jump of 2^27 -
+2^17 units or of none, jumps out of order and a 33rd jump.
 
 Time stamps and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,6 +668,11 @@ board_reset     a second board reset in mid-traffic, with ``UPDATE_CLOCK``,
 lock_loss       PLL A out of lock for 6 us in mid-traffic, with host and
                 partition reads during the loss and the reads and first
                 deltas of board_reset after it
+update_wrap     ``U`` started 700 units below its wrap and moved through
+                three wraps by jumps, series touched after one, two and three
+                wraps from the level cache, the victim buffer, an SRAM read
+                in flight and the SRAM, small ages across each wrap, book
+                reads across it and the sweep registers before every jump
 =============== ================================================================
 
 cache_thrash runs for about 0.8 ms, because more than 1,024 misses at the
@@ -823,8 +886,8 @@ Before the skip each partition updates three series and reads
 carry 65,535 and a second change of one of them a small age.
 ``UPDATE_CLOCK`` must read about 65,600 and ``BOOK_CLOCK`` less ``updated``
 of the quiet series must exceed 65,535, since the register has no 16-bit
-limit. ``U`` reaching 2^30 - 1 would need 2^30 steps and is not tested at
-the top level.
+limit. The wrap of ``U`` would need 2^30 such steps, so update_wrap reaches
+it by jumps instead (Wraps of the update clock).
 
 Every top-level case fails on the first release's RTL, which sends the flags
 and the age as zero and answers ``VERSION`` with 0x00010000. In
@@ -865,6 +928,87 @@ age_spill     1,169    32       38     26            passed
 age_wrap      611      18       50     22            passed
 age_saturate  2,604    72       16     16            passed
 ============= ======== ======== ====== ============= ======
+
+Wraps of the update clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+update_wrap starts ``U`` 700 units below its wrap, with the sweep cursor at
+1,023 and ``U[29:27]`` at 7, and moves it on by 21 jumps of the
+``update_clock`` option: 1,000 units across each of three wraps, and nine
+of about 119.3 million units for each of the two whole turns between them.
+The generator plans the jumps against the time base's own advance, so that
+every touch below lands where it is meant to, moves a jump by a few units
+where the cursor would otherwise step between two jumps, and refuses the
+case unless it crosses three wraps and no frame starts in the 6 us before
+a jump. The jumps are 147 us apart, room for 1,023 sweep operations of ten
+core cycles and the reads. Before every jump both partitions read
+``UPDATE_CLOCK``, ``AGE_SWEEP`` and ``SWEEPS``, and partition 0 reads spill
+``STATUS``, which show that the sweep of the jump before has caught up and
+the era pass has ended.
+
+Each partition runs the same plan on its own series. The SRAM domain is
+held in reset from before the first wrap to just after the second, so that
+records stay in the victim buffer and one SRAM read waits for a whole turn.
+Every series below built its last delta before the first wrap unless the
+table says otherwise, so its value would give a small age, its distance
+modulo 2^30 - 1, if nothing had cleared it.
+
+============ ============================== ===================================
+Series       Record when touched            Touched
+============ ============================== ===================================
+K1, K2, K3   level cache                    one, two and three wraps later,
+                                            after the sweep has cleared them
+V1           victim buffer                  after the first wrap, at an age of
+                                            about 1,000
+V2           victim buffer                  after the first long jump, cleared
+                                            for its age
+V3           victim buffer, a whole turn    after the second wrap, where its
+                                            note 0 would be current again
+T            SRAM, its read waiting from    its refill lands after the second
+             the first wrap to the release  wrap, where the read list's note 0
+                                            would be current again
+R3, R4       SRAM                           after the second wrap and at the end
+                                            of the second turn, where the map's
+                                            note 0 would be current again
+N1, N2       SRAM, written after the        after the first jump of the second
+             second wrap                    turn, note current and value old,
+                                            and right after its second advance
+                                            of ``R``, note expired, while the
+                                            pass runs
+P1 to P3,    changed just before and just   soon after, with their small ages,
+Q1 to Q3     after each wrap                and each P read across its wrap
+============ ============================== ===================================
+
+The generator checks that each of K1 to K3, V3, T, R3 and R4 is touched
+within 65,435 units of its old value modulo the wrap, and that the records
+outside the cache meet an ``R`` in which their note would be current had it
+not expired. The case asks, in each partition, for ``REFILL_CLEARED`` of at
+least 7 (V2, V3, T, R3, R4, N1 and N2), ``REFILL_EXPIRED`` of at least 3
+(R3, R4 and N2) and ``SWEEP_CLEARED`` of at least 8, the values of the sets
+that never hold more than four series, counted by the generator from the
+ways that each jump's sweep visits. T is left out of ``REFILL_EXPIRED``,
+because its note was current when the valid map was read and expired while
+the read waited, and the specification does not say whether that refill
+counts. The final ``SWEEPS`` must be 16,385 and ``AGE_SWEEP`` show cursor
+0 and ``R`` 2, 17 advances of ``U[29:27]`` from the start.
+
+The figures below come from ``scripts/run_top.sh ci`` with ``TOP_CASES``
+set to update_wrap at commit 04b7d6f, the case alone. Reads checked are
+those of the update clock rules as the checker counts them.
+
+============= ======== ======== ====== ============= ======
+Case          Run (us) Wall (s) Deltas Reads checked Result
+============= ======== ======== ====== ============= ======
+update_wrap   3,555    117      134    192           passed
+============= ======== ======== ====== ============= ======
+
+The final reads gave ``SWEEPS`` 16,385, ``AGE_SWEEP`` 0x20000,
+``REFILL_CLEARED`` 7 and ``REFILL_EXPIRED`` 3 on both partitions, and
+``SWEEP_CLEARED`` 44 and 45. The case failed on two copies of the RTL of
+that commit. With a sweep that never clears a value, K1 to K3 of both
+partitions carried ages 299, 449 and 1,451. With an era pass that expires
+no note of the valid map, R3 and R4 carried 1,305 and 450, and
+``REFILL_CLEARED`` read 5 and ``REFILL_EXPIRED`` 1.
 
 Resets across reads, write-backs and the time base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1097,7 +1241,7 @@ and everything before it. The script fails when a read is missing or when
 the reads of one boundary may run past the next, and ``scripts/run_top.sh``
 then fails the case.
 
-``model/check_faults.py`` writes, for twelve of the cases, the observed file of
+``model/check_faults.py`` writes, for thirteen of the cases, the observed file of
 an ideal design (``kobmodel.emulate``), which must pass, and then copies
 with one planted fault each: a wrong price, stale flag, crossed or locked
 flag, epoch, arrival or departure time, an age of 0 on the first delta after
@@ -1112,5 +1256,9 @@ missing or late status delta, late frames, a wrong counter, status, book
 word or sum, a missing read, a coverage counter at zero, dirty-run deltas
 accepted 0.7 us late, a fresh book after a core reset, a changed resend,
 and in first_touch an SRAM refill or a clean victim in the settled reads, a
-line FIFO overflow during the run and the run forwarded 520 ns late. Each
-must fail.
+line FIFO overflow during the run and the run forwarded 520 ns late, and in
+update_wrap an age taken modulo the wrap for a cached series and for a
+record held in the victim buffer, ``UPDATE_CLOCK`` stopped at 2^30 - 1, a
+``SWEEPS`` read one short before a jump, ``R`` one ahead in ``AGE_SWEEP``,
+no expired SRAM refill and a small age across the wrap given as 65,535.
+Each must fail.

@@ -90,6 +90,9 @@ Line                                 Meaning
 ``time_start <ticks>``               ``time_base.start``
 ``time_skip <ns> <units>``           an entry of ``time_base.skips``, at
                                      most four
+``clock_start <U>``                  ``update_clock.start``
+``clock_jump <ns> <units>``          an entry of ``update_clock.jumps``, at
+                                     most 32
 ==================================== ========================================
 
 Time base options
@@ -114,6 +117,36 @@ counter carries on from the new value.
   ports and bridge idle meanwhile.
 
 Neither option exists in the netlist run, where the nets are gone.
+
+Update clock options
+~~~~~~~~~~~~~~~~~~~~
+
+``U`` wraps only after 2^30 - 1 units (9.77 hours), and the age sweep steps
+once in 2^17 units (4.29 s), so a run reaches neither through the time
+base. Two options of the case load the cache unit of both partitions
+(``dut.partition0.cache`` and ``dut.partition1.cache``) by hierarchical
+assignment at a falling ``clk_core`` edge, so that the unit carries on from
+the new values. The time base is left alone.
+
+- ``clock_start`` acts when the cache units first leave reset after the
+  first board reset. It loads ``update_clock`` with the value,
+  ``sweep_cursor`` with its bits 26:17 and ``era_bits_seen`` with its bits
+  29:27, as if the core had left reset with that ``U``. The era ``R`` stays
+  0. Later core resets start ``U`` from 1 as usual.
+- ``clock_jump`` adds ``units`` to ``update_clock`` at the first falling
+  edge at or after its time, going on at 1 after 2^30 - 1. Nothing else is
+  loaded, so the sweep cursor and the era see the jump as elapsed time and
+  catch up with it. For that the settings reader refuses a jump of 2^27 -
+  2^17 units or more, which could move ``U[26:17]`` by a whole turn or
+  ``U[29:27]`` by two, and jumps that are not in time order.
+
+A jump of up to 1,023 cursor steps is followed by as many sweep operations,
+each a directory slot that alternates with the stream, and by an era pass
+when ``U[29:27]`` changes. A case leaves time for them before the next jump
+and shows with reads of ``SWEEPS`` that they ended (Test cases, Update clock
+reads). A commit held across a jump would wait through time that the count
+of its hold never sees, so a case keeps frames away from each jump. A case
+with either option fails in the netlist run.
 
 Models
 ------

@@ -238,12 +238,20 @@ built or a known weakness.
     bound that book_race puts on the epoch of a read holds only while the
     directory does not stall, which the case checks.
 15. The age saturates at 65,535 units of 2^12 ticks (32.768 us). `U`
-    itself stops at its 30-bit limit 9.77 hours after a core reset, and a
-    partition running longer sends age 65,535 on every delta until its
-    next core reset, which makes every book stale until its snapshot
-    (design review R6). `U` at its limit is checked only in the cache unit
-    testbench, which starts it there through a simulation parameter,
-    because no top-level run can reach it.
+    wraps from 2^30 - 1 to 1 every 9.77 hours, and the age sweep, the era
+    notes and the refill check keep every age exact across the wraps. No
+    run reaches a wrap or a sweep step through the time base, so
+    update_wrap loads `U` at the top level and moves it on by jumps that
+    stand for elapsed time (doc/verification.rst). The jumps leave the time
+    base alone, and a commit held across a jump does not count it towards
+    a void pass, which only the cache unit testbench shows. Whether
+    `REFILL_EXPIRED` counts an SRAM refill whose note expired while its
+    read waited is not specified; the RTL counts the note as the valid map
+    gave it, and the tests accept either. The spill engine's
+    `fill_current` is a continuous assignment of a function that reads
+    `era`, which Icarus evaluates again only when the function's argument
+    changes, so under Icarus `tb_spill_era` misses a victim buffer note
+    that never expires; Verilator catches it.
 16. Review of the first-touch refill path left two weaknesses (design
     review rows L6 and L10). The `cmd_wait` term that holds a write-back's
     last word cannot take effect with a 32-word write data FIFO, so no test

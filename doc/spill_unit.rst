@@ -393,9 +393,11 @@ tb_spill_era    the engine alone with ``era`` driven by the testbench: a record
                 not after, and its copies never count; an SRAM read held over
                 three advances arrives not current; right after an advance a
                 lookup of a word that the pass has not reached and of one it
-                has passed both find the note of the era before last, while a
-                write-back set in the new era into a word not yet reached
-                keeps its note; lookups meet the pass at words 0 to 15; every
+                has passed both find the note of the era before last, while
+                write-backs of entries taken in the era before, set as the
+                pass starts into a word that it has not reached and then
+                into one that it has passed, keep their notes; lookups meet
+                the pass at words 0 to 15; every
                 pass shows in ``STATUS`` bit 11 and ends within 1,200 cycles;
                 and a core reset in mid-pass clears the map, the pass and the
                 counter, after which a pass runs again

@@ -270,8 +270,9 @@ module tb_spill_era;
     localparam [15:0] F = 16'h0093;
     localparam [15:0] G = 16'hFE02;
     localparam [15:0] H = 16'h7777;
+    localparam [15:0] J = 16'h0111;
 
-    reg [575:0] record_a, record_c, record_d, record_e, record_f, record_g;
+    reg [575:0] record_a, record_c, record_d, record_e, record_f, record_g, record_j;
     reg [5:0]   held_tag;
     reg [31:0]  expired;
     integer     k;
@@ -283,6 +284,7 @@ module tb_spill_era;
         record_e = record_of(E, 32'h00550065);
         record_f = record_of(F, 32'h00660076);
         record_g = record_of(G, 32'h00770087);
+        record_j = record_of(J, 32'h00880098);
         repeat (3) step;
         rst = 1'b0;
         repeat (520) step;
@@ -356,8 +358,9 @@ module tb_spill_era;
 
         // E (word 500) and F (word 1) written back in era 1, then two advances. Right after the
         // second, a lookup of E, whose word the pass has not reached, and of F, whose word it has
-        // passed, both find the note not current. A write-back of G (word 508) issued at once, with
-        // its entry taken in the new era, keeps its note through the pass.
+        // passed, both find the note not current. Write-backs of G (word 508) and then J (word 2),
+        // both evicted in the era before, are set as the pass starts, into a word that it has not
+        // reached and then into one that it has passed, and both keep their notes.
         for (k = 0; k < 3 && era != 2'd1; k = k + 1)
             advance;
         write_back(3'd1, E, H, record_e);
@@ -367,16 +370,21 @@ module tb_spill_era;
         pass_ends;
         miss(3'd3, 16'h1111, 1'b1, G, record_g);
         expect_fill(3'd3, empty_of(16'h1111), 1'b1);
+        miss(3'd4, 16'h2222, 1'b1, J, record_j);
+        expect_fill(3'd4, empty_of(16'h2222), 1'b1);
         advance;
         sram_down = 1'b0;
         take_write_back(G, record_g);
         give_done(command[21:16]);
+        take_write_back(J, record_j);
+        give_done(command[21:16]);
         read_register(6'h00);
         check(value[11], "directed case missed its point: the pass had ended before the lookups");
-        sram_refill(3'd4, E, record_e, 1'b0);
-        sram_refill(3'd5, F, record_f, 1'b0);
+        sram_refill(3'd5, E, record_e, 1'b0);
+        sram_refill(3'd6, F, record_f, 1'b0);
         pass_ends;
-        sram_refill(3'd6, G, record_g, 1'b1);
+        sram_refill(3'd1, G, record_g, 1'b1);
+        sram_refill(3'd2, J, record_j, 1'b1);
 
         // lookups that meet the pass at words 0 to 15, each a cycle later after its advance
         for (k = 0; k < 16; k = k + 1) begin

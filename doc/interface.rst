@@ -948,8 +948,9 @@ Delta fields
        note, ``R`` or ``R - 1``, which the pass leaves as it is, or 3.
      - ``tb_spill_era`` (lookups of words 500 and 1 right after an advance,
        write-backs into word 508 as the pass starts and into word 2 once it
-       has passed, lookups meeting the pass at words 0 to 15); update_wrap
-       (N2 right after its advance, not aimed at a word)
+       has passed, lookups meeting the pass at words 0 to 15, passed at
+       01a72a5); update_wrap (N2 right after its advance, not aimed at a
+       word, passed at 04b7d6f)
    * - a record waiting in the victim buffer or an SRAM read in flight
        across advances of ``R``
      - Its note expires in the cycle of the second advance, and the refill

@@ -682,8 +682,9 @@ victim_port 0.54 ms of full-rate frames, 1,012 misses per partition.
 book_race spreads its traffic over about 0.45 ms, because each racing read
 is read back before the next write. first_touch carries 1.1 ms of
 full-rate frames, 4,140 misses per partition, and takes 45 s to 55 s under
-Verilator. The others carry 40 us to 200 us. Host reads take most of each
-run.
+Verilator. update_wrap runs for 3.55 ms, most of it the sweeps that follow
+its jumps, and takes about two minutes. The others carry 40 us to 200 us.
+Host reads take most of each run.
 
 Both dirty-miss cases first write every series of the run and then four
 more series per set, so that each series of the run has been written back

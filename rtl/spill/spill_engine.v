@@ -88,7 +88,7 @@ module spill_engine #(
     wire       read_full = read_tail[3] != read_head[3] && read_tail[2:0] == read_head[2:0];
 
     wire valid_map_ready, valid_map_clearing, clear_ending, lookup_done, lookup_written;
-    wire pass_busy, pass_wants;
+    wire pass_busy, pass_next;
     wire [1:0] lookup_note;
     wire staging_busy, staging_last, staging_ending;
     wire [4:0] staging_entry;
@@ -123,6 +123,7 @@ module spill_engine #(
     reg [4:0]  wb_word = 5'd0;
     reg        wb_set_pending = 1'b0;
     reg [15:0] wb_series = 16'd0;
+    reg [1:0]  wb_note = 2'd0;
     reg        wb_tail_out = 1'b0;
     reg        cmd_wait = 1'b0;
     reg [15:0] cmd_series = 16'd0;
@@ -159,6 +160,12 @@ module spill_engine #(
     reg ready_dirty = 1'b0;
 
     assign miss_ready = !rst && (miss_victim_dirty ? ready_dirty : ready_clean);
+
+    // The same flags without the era pass of the valid map. A miss that they
+    // would take holds the pass back, so the pass uses only the cycles that
+    // misses and sets leave free and delays a miss by two cycles at most.
+    reg open_clean = 1'b0;
+    reg open_dirty = 1'b0;
 
     // the youngest entry of the series is the highest match below the tail when there is
     // one, because the ring has wrapped, and otherwise the highest match
@@ -200,11 +207,11 @@ module spill_engine #(
 
     spill_valid_map valid_map (
         .clk(clk), .rst(rst), .era(era), .clearing(valid_map_clearing), .clear_ending(clear_ending),
-        .pass_busy(pass_busy), .pass_wants(pass_wants),
-        .request_waiting(wb_set_pending || (miss_valid && ready_clean)),
+        .pass_busy(pass_busy), .pass_next(pass_next),
+        .request_waiting(wb_set_pending || (miss_valid && (miss_victim_dirty ? open_dirty : open_clean))),
         .request_valid(miss_take || map_set), .request_ready(valid_map_ready),
         .request_set(wb_set_pending), .request_series(wb_set_pending ? wb_series : miss_series),
-        .request_note(expired(vb_note[wb_entry])),
+        .request_note(wb_note),
         .lookup_done(lookup_done), .lookup_written(lookup_written), .lookup_note(lookup_note)
     );
 
@@ -259,17 +266,27 @@ module spill_engine #(
     wire [4:0] local_entry_next = handover ? decide_entry : local_entry;
     wire tail_copied_next = copying_next && local_entry_next == vb_tail[4:0];
 
-    wire ready_clean_next = !clearing_next && !decide_next && !wb_start && !wb_set_pending && !read_full_next
-                            && !pass_wants;
+    wire ready_clean_next = !clearing_next && !decide_next && !wb_start && !wb_set_pending && !read_full_next;
     wire ready_dirty_next = ready_clean_next && !vb_full_next && staging_open_next && !tail_copied_next;
 
+    // the pass closes the flags through their synchronous reset, which keeps
+    // it off the data input at the end of the long wb_start path
     always @(posedge clk)
-        if (rst) begin
+        if (rst || pass_next) begin
             ready_clean <= 1'b0;
             ready_dirty <= 1'b0;
         end else begin
             ready_clean <= ready_clean_next;
             ready_dirty <= ready_dirty_next;
+        end
+
+    always @(posedge clk)
+        if (rst) begin
+            open_clean <= 1'b0;
+            open_dirty <= 1'b0;
+        end else begin
+            open_clean <= ready_clean_next;
+            open_dirty <= ready_dirty_next;
         end
 
     // counters
@@ -331,6 +348,7 @@ module spill_engine #(
             for (n = 0; n < 8; n = n + 1)
                 read_note[n] <= expired(read_note[n]);
             fill_note <= expired(fill_note);
+            wb_note <= expired(wb_note);
 
             // take a miss and its dirty victim
             if (!decide_valid) begin
@@ -414,6 +432,7 @@ module spill_engine #(
                 wb_word <= 5'd0;
                 wb_set_pending <= 1'b1;
                 wb_series <= vb_series[vb_issue[4:0]];
+                wb_note <= expired(vb_note[vb_issue[4:0]]);
                 vb_issue <= vb_issue + 6'd1;
             end else if (wb_last) begin
                 wb_active <= 1'b0;

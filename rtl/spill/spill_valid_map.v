@@ -6,7 +6,7 @@ module spill_valid_map (
     output reg         clearing = 1'b1,
     output wire        clear_ending,
     output reg         pass_busy = 1'b0,
-    output wire        pass_wants,
+    output wire        pass_next,
 
     input  wire        request_waiting,
     input  wire        request_valid,
@@ -22,13 +22,16 @@ module spill_valid_map (
 
     // 128 series a word, valid bits in 127:0 and era notes in 383:128, so a
     // reset clears the map in 512 cycles
+    // A read in the cycle of a write is never used, because nothing is
+    // accepted in a write cycle, so the collision bypass that yosys would
+    // otherwise add behind the block RAM output is left out.
+    (* no_rw_check *)
     reg [383:0] map [0:511];
 
     reg [8:0]   clear_address = 9'd0;
     reg [383:0] read_word;
     reg [8:0]   held_address = 9'd0;
     reg [6:0]   held_bit = 7'd0;
-    reg [1:0]   held_note = 2'd0;
     reg         held_lookup = 1'b0;
     reg         held_set = 1'b0;
     reg [31:0]  lookup_group = 32'd0;
@@ -38,49 +41,64 @@ module spill_valid_map (
 
     // era pass
     reg [1:0] era_seen = 2'd0;
-    reg [1:0] expire_note = 2'd0;
-    reg [8:0] pass_address = 9'd0;
+    reg [2:0] expire_now = 3'd0;
+    reg [9:0] pass_address = 10'd0;
+    reg [8:0] pass_write_address = 9'd0;
+    reg       pass_hold = 1'b0;
     reg       pass_write = 1'b0;
 
-    // A set writes in the cycle after its read, and so does the pass, and
-    // nothing is accepted meanwhile. The pass reads only in cycles in which
-    // no request is waiting.
-    assign pass_wants = pass_busy && !pass_write && !held_set && !clearing;
-    wire pass_read = pass_wants && !request_waiting;
-    assign request_ready = !rst && !clearing && !held_set && !pass_write;
+    // The pass reads a word, holds it for a cycle in the write registers and
+    // writes it back in the next, in which it may read the next word. It
+    // reads only while no request waits, and nothing is accepted while it
+    // holds or writes a word.
+    wire pass_read = pass_busy && !pass_address[9] && !pass_hold && !held_set && !clearing && !request_waiting;
+    assign pass_next = pass_read || pass_hold;
+    assign request_ready = !rst && !clearing && !held_set && !pass_hold && !pass_write;
     wire accept = request_valid && request_ready;
     assign clear_ending = clearing && clear_address == 9'd511;
 
     // read in every cycle, so only the cycle after an accepted request or a
     // pass read is used
     always @(posedge clk)
-        read_word <= map[pass_read ? pass_address : request_series[15:7]];
+        read_word <= map[pass_read ? pass_address[8:0] : request_series[15:7]];
 
-    // a set writes its series' valid bit and note, a pass write every expired note
-    function [383:0] merged;
-        input [383:0] word;
-        input         set;
-        input [6:0]   set_bit;
-        input [1:0]   set_note;
-        input [1:0]   expire;
-        integer       s;
-        reg [1:0]     note;
-        begin
-            merged = word;
-            for (s = 0; s < 128; s = s + 1) begin
-                note = word[128 + 2 * s +: 2];
-                if (set && set_bit == s[6:0]) begin
-                    merged[s] = 1'b1;
-                    merged[128 + 2 * s +: 2] = set_note;
-                end else if (!set && note == expire)
-                    merged[128 + 2 * s +: 2] = 2'd3;
-            end
+    // Every written bit is its bit as read or its bit of the write registers,
+    // one LUT behind the block RAM, so the merge of a set or a pass runs in
+    // the cycle before its write. A set keeps every series but its own. The
+    // pass loads the word it holds with every note equal to the one-hot
+    // expire_now set to 3, and the clear loads zero.
+    reg  [127:0] keep = 128'd0;
+    reg  [383:0] load = 384'd0;
+    wire [383:0] write_word;
+
+    genvar g;
+    generate
+        for (g = 0; g < 128; g = g + 1) begin : series
+            wire [1:0] note = read_word[128 + 2 * g +: 2];
+
+            always @(posedge clk)
+                if (rst || clearing) begin
+                    keep[g] <= 1'b0;
+                    load[g] <= 1'b0;
+                    load[128 + 2 * g +: 2] <= 2'd0;
+                end else if (pass_hold) begin
+                    keep[g] <= 1'b0;
+                    load[g] <= read_word[g];
+                    load[128 + 2 * g + 1] <= note[1] | (note[0] ? expire_now[1] : expire_now[0]);
+                    load[128 + 2 * g]     <= note[0] | (note[1] ? expire_now[2] : expire_now[0]);
+                end else begin
+                    keep[g] <= request_series[6:0] != g;
+                    load[g] <= 1'b1;
+                    load[128 + 2 * g +: 2] <= request_note;
+                end
+
+            assign write_word[g] = keep[g] ? read_word[g] : load[g];
+            assign write_word[128 + 2 * g +: 2] = keep[g] ? note : load[128 + 2 * g +: 2];
         end
-    endfunction
+    endgenerate
 
-    wire         map_write = clearing || held_set || pass_write;
-    wire [8:0]   write_address = clearing ? clear_address : held_set ? held_address : pass_address;
-    wire [383:0] write_word = clearing ? 384'd0 : merged(read_word, held_set, held_bit, held_note, expire_note);
+    wire       map_write = clearing || held_set || pass_write;
+    wire [8:0] write_address = clearing ? clear_address : held_set ? held_address : pass_write_address;
 
     always @(posedge clk)
         if (map_write)
@@ -95,6 +113,7 @@ module spill_valid_map (
             lookup_done <= 1'b0;
             era_seen <= 2'd0;
             pass_busy <= 1'b0;
+            pass_hold <= 1'b0;
             pass_write <= 1'b0;
         end else begin
             if (clearing) begin
@@ -107,24 +126,25 @@ module spill_valid_map (
             lookup_pending <= held_lookup;
             lookup_done <= lookup_pending;
 
-            // every note of the era before last expires, one word in two
-            // cycles, and an advance during a pass waits for its end
-            pass_write <= pass_read;
+            // every note of the era before last expires, and an advance
+            // during a pass waits for its end
+            pass_hold <= pass_read;
+            pass_write <= pass_hold;
+            if (pass_read) begin
+                pass_write_address <= pass_address[8:0];
+                pass_address <= pass_address + 10'd1;
+            end
             if (!pass_busy && era != era_seen) begin
                 era_seen <= era;
                 pass_busy <= 1'b1;
-                pass_address <= 9'd0;
-                expire_note <= era == 2'd2 ? 2'd0 : era + 2'd1;
-            end else if (pass_write) begin
-                pass_address <= pass_address + 9'd1;
-                if (pass_address == 9'd511)
-                    pass_busy <= 1'b0;
-            end
+                pass_address <= 10'd0;
+                expire_now <= era == 2'd2 ? 3'b001 : era == 2'd0 ? 3'b010 : 3'b100;
+            end else if (pass_write && pass_address[9])
+                pass_busy <= 1'b0;
         end
         if (accept) begin
             held_address <= request_series[15:7];
             held_bit <= request_series[6:0];
-            held_note <= request_note;
         end
 
         // the block RAM output is slow, so the bit is picked in two steps

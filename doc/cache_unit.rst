@@ -14,12 +14,13 @@ microarchitecture, with ``clk`` (``clk_core``) and ``rst`` (``core_rst``).
 Module          Contents
 =============== ============================================================
 cache_unit      operation head, slot sequencer, miss entries, park queues,
-                miss request, book buffer, update clock, counters,
-                register slave
+                miss request, book buffer, update clock and era, age sweep,
+                void pass, refill check, counters, register slave
 directory       set RAM with tag, valid, pending and dirty per way and the
-                LRU bits, lookup and victim choice, clear after reset
-cache_level     two record banks, record as read, write-back, age, crossed
-                and locked flags, delta output
+                LRU bits, lookup and victim choice, lookup of a named way,
+                clear after reset
+cache_level     two record banks, record as read, write-back, age, clear of
+                an old ``updated``, crossed and locked flags, delta output
 cache_bank      one bank of 512 records
 book_update     compare, decode and shift of the book rules
 =============== ============================================================
@@ -107,7 +108,8 @@ At the decision, the head operation is handled as follows, in this order.
    of the set are pending. While the miss request register is still full it
    waits in its decision with its lookup kept, for up to 16 cycles, the time
    the spill engine takes to stage a dirty victim, and then gives way to a
-   replay that is ready. Otherwise it takes the least recent way that is not pending, marks it
+   replay that is ready or a sweep that is due. Otherwise it takes the
+   least recent way that is not pending, marks it
    pending, invalid and clean with the new tag, makes it the most recent,
    allocates the lowest free entry and parks as its first operation. The
    victim record is read in the same slot and leaves in the miss request at
@@ -130,8 +132,9 @@ the decision of the last replay the entry is freed and the way becomes
 valid and not pending. Operations of the series that arrive while the
 entry is live, including during its replays, park behind it.
 
-The slot priority is refill, then replay, then the head operation, as the
-front end picks each slot. A head operation that has reached its decision
+The slot priority is refill, then replay, then a due sweep, then the head
+operation, as the front end picks each slot (Age sweep below). A head
+operation that has reached its decision
 and can proceed goes ahead of a replay that became ready during its lookup,
 and the replay takes the next slot. Giving way at that point would throw the
 lookup away, and a run of misses would lose a slot on most refills.
@@ -171,9 +174,12 @@ Age and flags
 Each partition keeps the update clock ``U`` in ``cache_unit``. Bit 12 of the
 binary time base (``time_bit12``) passes a two-flop ``sync_bit`` and a
 register that holds its previous value, and ``U`` counts one at every
-difference between the two, up to 2^30 - 1. The core reset sets ``U`` to 1
-and does not reset the synchronizer or the change register, so the end of a
-reset never counts as a change.
+difference between the two. After 2^30 - 1 it goes on at 1. The core reset
+sets ``U`` to 1 and does not reset the synchronizer or the change register,
+so the end of a reset never counts as a change. ``era_bits_seen`` follows
+``U[29:27]``, and in the cycle after the two differ the era ``R``
+(``era``) advances from 0 to 1, 2 and back to 0. ``era`` leaves the unit for
+the era notes of the spill engine.
 
 A slot takes ``U`` once, in the cycle that loads the record as read
 (``slot_clock``), and uses that value for the age, for ``updated`` and for
@@ -184,15 +190,26 @@ existing logic.
 ============ ==================================================================
 Cycle        Work
 ============ ==================================================================
-D+2          ``slot_clock`` less ``updated`` as read, 30 bits, and whether
-             ``updated`` is zero or ``slot_clock`` at its limit, registered
-D+3          age registered: 65,535 for either case or a difference of 2^16
-             or more, else the low 16 bits of the difference
-D+4          delta loaded with its age, ``updated`` replaced by
-             ``slot_clock`` in the write-back data when the slot builds a delta
+D+2          ``slot_clock`` less ``updated`` as read, 30 bits with its
+             borrow, and whether ``updated`` is zero, registered
+D+3          age registered: 65,535 when ``updated`` is zero or the
+             difference is 2^16 or more, else the low 16 bits of the
+             difference less the borrow, and for a sweep whether it clears
+             ``updated`` (``sweep_clear``)
+D+4          delta loaded with its age, ``updated`` replaced in the
+             write-back data by ``slot_clock`` when the slot builds a delta
+             and by zero when a sweep clears it
 D+5          flags compared from level 0 of the write-back register and
              loaded into the delta, which is then offered
 ============ ==================================================================
+
+``D(u, t)`` takes one subtraction. A borrow of ``u - t`` means that ``U``
+wrapped between the two values, and the distance is then one less, because
+``U`` skips zero. The borrow is taken off the low 16 bits only, since a
+difference of 2^16 or more saturates with or without it. The same registers
+give ``D(u, t) >= 65,535`` for the sweep: a difference of 2^16 or more, or
+65,535 without a borrow. D+2 holds one 30-bit carry chain as before, and
+D+3 adds a 16-bit decrement beside the saturation terms.
 
 The flags are compared from the write-back register, which holds the record
 after the operation in the cycle after the commit. ``book_update`` leaves
@@ -200,6 +217,91 @@ the flag and age fields of its delta at zero, and ``cache_level`` fills them.
 The delta output register counts as full from the commit, so ``commit`` keeps
 the form it had and the next delta cannot overwrite one that waits for its
 flags.
+
+Age sweep
+---------
+
+The sweep cursor ``sweep_cursor`` (``C``) names a way of the level cache as
+``{set, way}``. ``sweep_due`` registers ``C != U[26:17]`` in every cycle.
+It lags ``C`` by a cycle, which the slot sequencer never sees, because the
+next pick comes at least six cycles after the one that advanced ``C``.
+
+At the pick the front end takes a ready replay first, then a due sweep, then
+the head operation. A due sweep is passed over for the head when the
+previous slot was a sweep (``swept_last``) and the head holds an operation
+that did not stall at its last decision (``head_stalled`` clear). A sweep
+does not pass through the head register. Its operation is built at the
+pick, of kind ``sweep`` (7) with ``C[9:2]`` in series bits 7:0 and
+``C[1:0]`` in the level field, and ``C`` advances as it is taken. The pick
+sets one of ``slot_replay``, ``slot_sweep`` and ``slot_head``.
+
+The directory reads the set as for any slot. With ``forced`` set
+(``slot_sweep``) it loads the way of the level field into ``read_way`` and
+loads ``hit`` with whether that way is valid and not pending. Both are the
+registers that every lookup loads, so the read address of the 32 record
+block RAMs gains no logic after them. The sweep's ``refill_match`` and
+``free_any`` are masked, and with these masks the head's terms of the
+decision serve the sweep as they stand. A sweep never parks, never misses
+and proceeds exactly when ``hit`` is set. ``proceed`` is written out on
+those terms and keeps the nine inputs of the head's decision, and a
+simulation assertion compares it with the decision table in every cycle. A
+sweep is not a head operation, so it never waits for the miss request
+register and takes nothing from the head. Its decision kind ``DO_SWEEP``
+makes no directory write, so the way keeps its dirty bit and its place in
+the LRU order. A sweep whose way is invalid or pending ends its decision
+without starting the level cache.
+
+A miss that waits in its decision for the miss request register gives way
+to a due sweep after 16 cycles, as it does to a ready replay. It sets
+``head_stalled``, so the sweep then goes ahead of the head even after
+another sweep.
+
+``book_update`` has no rule for kind 7 and keeps the record. The decode
+cycle of the level cache sets ``sweep_clear`` when ``updated`` is not zero
+and ``D(u, t)`` is 65,535 or more, and the commit then writes the record
+back with ``updated`` zero, in the write cycle that a changed record uses.
+A sweep builds no delta. ``SWEEPS`` counts sweeps at their decision and
+``SWEEP_CLEARED`` the non-zero values that they clear. The counters of
+hits, deltas, operations without a change, level mismatches and book reads
+take hits and replays only.
+
+Void pass
+---------
+
+``held_units`` counts the advances of ``U`` while the level cache holds a
+slot in its commit (``held``, which is ``at_commit`` without ``commit``),
+up to 2^17, and is cleared by every commit. A commit with the count at 2^17
+sets ``void_restart`` for one cycle, which returns the slot sequencer to
+its settle stage and drops the slot in flight. That slot is picked again
+after the pass. The held record is written back in the cycle of
+``void_restart``, so no decision can fall in it, and a simulation assertion
+checks this. ``void_pass`` is set at the end of that cycle and
+``void_way`` starts at 0.
+
+While ``void_pass`` is set, the front end takes only sweeps of
+``void_way``, ways 0 to 1,023 in turn, and no replay or head operation. The
+directory input ``forced_any`` makes every forced lookup hit, so each way
+is swept whatever its state. The level cache samples ``start_void`` with the
+operation and then writes the record back with ``updated`` zero, whether or
+not it was zero, so that the write never depends on a line that was never
+written. Refills are taken as usual and each is loaded with ``updated``
+zero (Refill check). The decision of the last sweep clears ``void_pass``
+and loads ``C`` with ``U[26:17]``. ``AGE_SWEEP`` bit 20 shows the pass.
+
+Refill check
+------------
+
+``fill_clear`` is registered in every cycle from the refill on offer. It is
+set when the record's ``updated`` is not zero and the refill's era note is
+not current (``fill_current`` low), or ``D(U, updated)`` is 65,535 or more,
+or a void pass runs. The spill engine holds ``fill_record`` and
+``fill_current`` from the first cycle of ``fill_valid``, and ``fill_ready``
+rises at least a cycle later, so the register always judges the refill that
+is taken, with ``U`` and the note of the cycle before the load. The check
+uses one 30-bit subtraction with its borrow, as the age does. At the load
+the 30 bits of ``updated`` are cleared in ``fill_tagged`` on the way to the
+write-back register. ``REFILL_CLEARED`` counts the non-zero values that
+were cleared, those loaded during a void pass included.
 
 Book reads
 ----------
@@ -222,7 +324,9 @@ Reset
 -----
 
 ``rst`` clears the head, the entries, the miss request, the delta output and
-the counters, and sets ``U`` to 1. The directory is then cleared for 512 cycles (each set is
+the counters, sets ``U`` to 1, the era, ``era_bits_seen`` and the sweep
+cursor to 0, and abandons a void pass. The directory is then cleared for
+512 cycles (each set is
 written twice, to match the valid map clear), and ``op_ready`` and
 ``fill_ready`` stay low until the clear has ended. The first operation is
 taken in the cycle after the clear, 513 cycles after ``rst`` falls. The
@@ -265,6 +369,8 @@ Offset Name             Counts or holds
 0x00   STATUS           bits 7:0 live miss entries, one bit per entry, bit 8
                         directory clear in progress
 0x01   UPDATE_CLOCK     ``U`` in bits 29:0
+0x02   AGE_SWEEP        sweep cursor in bits 9:0, era in bits 17:16, bit 20
+                        void pass in progress
 0x08   HITS             head operations, book reads included, that hit a way
                         that is not pending
 0x09   MISSES           entries allocated
@@ -274,12 +380,17 @@ Offset Name             Counts or holds
                         waiting for the miss request register, until the
                         head operation is taken
 0x0D   DELTAS           deltas built
-0x0E   NO_CHANGE        operations other than book reads that built no delta
+0x0E   NO_CHANGE        operations other than book reads and sweeps that
+                        built no delta
 0x0F   LEVEL_MISMATCH   insert, change and delete deltas at a level other
                         than the operation's level field
 0x10   DIRTY_EVICTIONS  miss requests with a dirty victim
 0x11   CLEAN_EVICTIONS  misses whose victim way was valid and clean
 0x12   BOOK_READS       book reads copied to the book buffer
+0x13   SWEEPS           sweeps decided, those of a void pass included
+0x14   SWEEP_CLEARED    non-zero values of ``updated`` cleared by a sweep
+0x15   REFILL_CLEARED   non-zero values of ``updated`` cleared by the
+                        refill check, refills of a void pass included
 ====== ================ ====================================================
 
 Timing and size
@@ -385,6 +496,24 @@ TRELLIS_FF       3,946
 DP16KD           34      record banks 32, directory 2
 TRELLIS_COMB     5,513   as counted by nextpnr
 ================ ======= =====================================================
+
+The age sweep, the void pass, the refill check and the wrap of ``U`` were
+timed with the same flow on seeds 1 to 3 at commit b6fa2de, against the
+release figures of commit 558a4f5.
+
+==== ============= ============ ===============================================
+Seed Before (MHz)  After (MHz)  Worst path after
+==== ============= ============ ===============================================
+1    151.5         146.7        the record register to a quantity compare,
+                                6.82 ns
+2    148.5         151.5        a bank output to the record register, 6.60 ns
+3    149.6         147.8        ``entry_filled`` through the replay choice to
+                                a register of the pick, 6.77 ns
+==== ============= ============ ===============================================
+
+The worst path of each run is one that the unit had before the change. The
+unit grows to 6,172 ``TRELLIS_COMB`` cells (7.2 % over the release) and 4,544
+flip-flops (6.6 %) and keeps 34 DP16KD.
 
 Verification
 ------------
@@ -601,3 +730,12 @@ The spill-side counterexamples of the protocol models (M4, M5 and the
 victim buffer limit M13) need the spill engine and are not covered here.
 The same seed gives different random streams under Icarus and Verilator, so
 the two simulators run different stimulus from one list.
+
+The testbenches above were written for a ``U`` that stops at 2^30 - 1. At
+commit 4508b51 ``run.sh`` passes 47 of its 57 runs. The four ``tb_level``
+runs fail under both simulators in their last 200 operations, where ``U``
+is held at 2^30 - 1 and the model expects the age 65,535 that the stop
+gave, and the ``tb_cache_unit`` run that starts ``U`` 30 units below
+2^30 - 1 (seed 15) fails under both when ``U`` wraps to 1. No unit
+testbench yet covers the wrap, the era, the age sweep, the void pass or
+the refill check.

@@ -67,6 +67,7 @@ and book update.
 Port               Dir Width  Meaning
 ================== === ====== ============================================
 time_bit12         in  1      bit 12 of the binary time base, clk_tx domain
+era                out 2      era ``R``, for the era notes of the spill engine
 op_valid/ready     in  1      operations from the decoder
 op_data            in  166
 book_req           in  1      one-cycle request for a host book read
@@ -85,6 +86,7 @@ miss_victim_record out 576
 fill_valid/ready   in  1      refill landing
 fill_mshr          in  3
 fill_record        in  576
+fill_current       in  1      the refill's era note is current
 delta_valid/ready  out 1      deltas to the builder
 delta_data         out 185    internal delta of the specification
 reg_*              --  --     register slave
@@ -102,6 +104,7 @@ clk_core, core_rst in  1
 clk_sram, sram_rst in  1
 clk_sram_rd        in  1      clock forwarded to the SRAM, 225 degrees after
                               clk_sram; every pad register runs on clk_sram
+era                in  2      as at cache_unit
 miss_*, fill_*     --  --     as at cache_unit
 sram_clk           out 1      forwarded clock pad output (ODDRX1F inside)
 sram_a             out 20

@@ -12,9 +12,10 @@ Module              Contents
 =================== ===================================================
 spill_unit          spill_engine and spill_sram
 spill_engine        miss decision, request lists, generation, refill
-                    assembly, write-back push, registers
+                    assembly, write-back push, era notes, registers
 spill_victim_buffer staging register and the 512x36 block RAM
-spill_valid_map     65,536-bit valid map in four block RAMs
+spill_valid_map     valid bit and era note of 65,536 series in 11 block
+                    RAMs, era pass
 spill_sram          crossing FIFOs and reset crossings
 spill_sram_ctrl     scheduler of 16-word read and write bursts
 spill_sram_phy      command, data and capture pipeline, pad registers
@@ -104,6 +105,8 @@ write-back start                    both, because its valid map set holds the
 valid map set pending or in its     both
 write cycle
 core reset, valid map clear         both, while the reset and the clear last
+era pass reading or holding a word  both, because the pass holds or writes
+                                    the word in the next cycle
 copy handed over from the entry at  dirty
 the tail of the ring
 =================================== =========================================
@@ -247,15 +250,91 @@ fills when the SRAM falls behind the misses, and a dirty miss then waits in
 Valid map
 ---------
 
-The map is 512 words of 128 bits in four block RAMs, indexed by
-``series[15:7]``. After a core reset it is cleared in 512 cycles, during
-which ``miss_ready`` is low and ``STATUS`` bit 10 is set. A lookup answers in
-three cycles. A set is a read-modify-write of two cycles, issued when a
-write-back starts, and no lookup is taken in its write cycle.
+The map is 512 words of 384 bits in 11 block RAMs, indexed by
+``series[15:7]``. Bits 127:0 of a word hold the valid bits of its 128
+series and bits 383:128 their 2-bit era notes, series ``s`` in bits
+``128 + 2s + 1`` to ``128 + 2s``. After a core reset the map is cleared in
+512 cycles, during which ``miss_ready`` is low and ``STATUS`` bit 10 is
+set. A lookup answers in three cycles with ``lookup_written`` and the raw
+note ``lookup_note``, each picked from the block RAM output in two steps.
+A set is a read-modify-write of two cycles, issued when a write-back
+starts. It writes the valid bit and the note of the write-back's buffer
+entry, and no request is taken in its write cycle.
+
+Every bit written is either the bit as read or the bit of a write register,
+a single LUT behind the block RAM output, because the block RAM's
+clock-to-output and the routing to and from its column leave no room for
+more (Results). The registers (``keep``, one per series, and ``load``, one
+per bit) are loaded in the cycle before the write. For a set, ``keep``
+marks every series but the set's own and ``load`` carries a valid bit of 1
+and the entry's note. During the clear both are zero. A read in the cycle
+of a write is never used, so the map carries ``no_rw_check`` and yosys adds
+no collision bypass behind its output.
+
+The map keeps a copy of the era (``era_seen``). When the era differs from
+it and no pass runs, the copy is updated and the era pass starts at word 0
+with ``expire_now`` naming the era before last, ``R + 1`` (modulo 3). The
+pass reads a word, holds it for a cycle while ``load`` takes its valid bits
+and its notes with every note equal to ``expire_now`` set to 3, and writes
+it back in the next cycle, in which it may read the next word. A word
+therefore takes two cycles, and the map 1,024 cycles with nothing else
+waiting. The pass reads only in a cycle in which no set is pending and no
+miss is offered that the engine would take, and no request is accepted
+while it holds or writes a word, so a set never writes back a word that
+the pass has read. An advance that comes while a pass runs is taken up
+when it ends, which cannot happen within an era. ``pass_busy`` is spill
+``STATUS`` bit 11.
+
+The engine keeps its ready flags twice. ``open_clean`` and ``open_dirty``
+are the flags of the Miss handshake section without the pass, and tell the
+map whether a miss on offer would be taken. ``ready_clean`` and
+``ready_dirty`` are the same flags cleared for a cycle in which the pass
+holds or writes a word (``pass_next``), through the flip-flops' synchronous
+reset, which keeps the term off the long path from ``wb_start``. A miss
+offered while the pass holds a word is therefore taken two cycles later at
+most, and the pass uses only the cycles that misses and sets leave free.
 
 The victim buffer and the valid map use the 36-bit block RAM mode, whose
 read order is open (Block RAM read order in the transmit and host design
 notes).
+
+Era notes
+---------
+
+Every record outside the level cache carries the era in which it was
+evicted, as a 2-bit note that is current when it equals ``R`` or ``R - 1``
+(modulo 3) and expired at 3. The engine keeps ``era_seen``, and in the
+cycle in which ``era`` differs from it every note held in a register that
+equals the era before last is set to 3. These are the notes of the 32
+victim buffer entries (``vb_note``), the 8 read list entries
+(``read_note``), the write-back whose set is pending (``wb_note``) and the
+refill offered to the cache (``fill_note``). A note copied from one of them
+is expired as it is copied, so a copy made in the cycle of an advance is
+expired too.
+
+=============================== ==============================================
+Note                            Taken from
+=============================== ==============================================
+victim buffer entry             ``era`` at ``miss_take`` of a dirty victim
+read list entry                 the valid map lookup of its miss, or 3 when
+                                that note is not current
+valid map set                   ``wb_note``, copied from the entry at the
+                                start of the write-back
+refill from the SRAM            the read list head, expired as it is read
+refill from the victim buffer   the entry copied, expired as it is read
+empty refill                    ``era``
+=============================== ==============================================
+
+A lookup of a word that the pass has not reached yet may return a note of
+the era before last. Such a note is not current, and the read list stores 3
+in its place, so a later advance cannot make it current again. The notes
+of the refill under copy or assembly are read from their sources, which
+are expired in place, at the cycle that hands the refill to ``fill_valid``.
+
+``fill_current`` is ``fill_note`` compared with ``era`` and the era before
+it, one LUT after the two registers. The cache unit registers it with the
+rest of its refill check. SRAM refill decisions whose lookup note is not
+current are counted in ``REFILL_EXPIRED``.
 
 Generation and reissue
 ----------------------
@@ -276,10 +355,11 @@ reissued write-backs. Data and completions of the old generation are dropped.
 A completion of the current generation that does not belong to the oldest
 request of its kind stops the simulation with a message.
 
-A core reset clears the engine, the valid map and every FIFO, and also
-resets the SRAM controller, so a write burst whose data was cleared with the
-FIFO is abandoned. Accesses that have left the command registers still
-finish at the pads, so no write leaves a partial word.
+A core reset clears the engine, the valid map with its notes and every
+FIFO, abandons an era pass, and also resets the SRAM controller, so a write
+burst whose data was cleared with the FIFO is abandoned. Accesses that have
+left the command registers still finish at the pads, so no write leaves a
+partial word.
 
 Registers
 ---------
@@ -288,13 +368,16 @@ Registers
 Offset Name             Meaning
 ====== ================ ==============================================================
 0x00   STATUS           bits 5:0 buffer entries in use, bit 8 generation, bit 9
-                        ``sram_down``, bit 10 valid map clearing
+                        ``sram_down``, bit 10 valid map clearing, bit 11 era
+                        pass
 0x08   REFILL_SRAM      refills whose source was the SRAM, counted at the decision
 0x09   REFILL_VICTIM    refills served from the victim buffer
 0x0A   REFILL_EMPTY     refills of never-written series
 0x0B   WRITEBACKS       write-back completions of the current generation
 0x0C   VB_HIGH_WATER    most buffer entries in use
 0x0D   REISSUED         requests sent and not completed when an SRAM reset came
+0x0E   REFILL_EXPIRED   SRAM refill decisions whose valid map note was not
+                        current
 ====== ================ ==============================================================
 
 Results
@@ -337,6 +420,38 @@ With the controller taking FIFO words through combinational ready terms
 (commit f33fc08, whose RTL is that of 2760d1c), the same flow gave 212.8,
 206.4 and 197.6 MHz on seeds 1 to 3, limited by the write data take into the
 data registers.
+
+The era notes and the era pass were timed with the same flow and files at
+commits b6fa2de and 4508b51. At b6fa2de the map merged a set or a pass
+into the word as read in two LUT levels of wide fan-in, behind the block
+RAM output and a collision bypass. Every seed missed the target, seed 1
+on the path from a block RAM of the map through that merge to its own data
+input (8.87 ns, of which 3.71 ns routing). Commit 4508b51 leaves out the bypass, merges from the
+write registers in one LUT, registers the set's note at the start of the
+write-back instead of reading it from the entry through its expiry, and
+closes the ready flags for the pass through their synchronous reset.
+
+===== ============ ============ ============ ===================================
+Seed  clk_core     clk_core     clk_sram     Worst ``clk_core`` path at 4508b51
+      b6fa2de      4508b51      4508b51
+===== ============ ============ ============ ===================================
+1     112.7 MHz    125.6 MHz    221.1 MHz    ``vb_issue`` through ``wb_start``
+                                             to the reset of ``wb_word``,
+                                             7.96 ns
+2     116.8 MHz    129.8 MHz    216.9 MHz    block RAM of the valid map to its
+                                             own data input, one LUT, 7.70 ns
+3     114.3 MHz    125.5 MHz    238.0 MHz    ``vb_issue`` through ``wb_start``
+                                             to the reset of ``wb_word``,
+                                             7.97 ns
+===== ============ ============ ============ ===================================
+
+Against commit 022908e the unit grows from 3,837 to 5,321
+``TRELLIS_COMB`` cells and from 3,701 to 4,159 flip-flops, and from 5 to
+12 block RAMs. Most of the growth is the valid map's merge and write
+registers (512 flip-flops and one LUT per bit). The ``clk_core`` figures are
+2 to 7 % below those of 022908e and the ``clk_sram`` figures 7 to 11 %,
+although the SRAM side is unchanged, because the larger map moves the
+placement.
 
 Simulation figures come from ``tb/unit/spill/run.sh``, the SRAM figure at
 commit bfb6c71 and the others at commit 0b33b76, which added the pair stage:
@@ -434,3 +549,12 @@ of seeds 3 and 7. A youngest choice that ignores the tail, a sent pointer
 kept over an SRAM reset and a high water one below the count fail all five
 runs. Write-backs left out of ``REISSUED`` and write-backs counted at their
 command fail three. A run with every victim clean fails the coverage check.
+
+The testbenches hold ``era`` at 0, so no era pass runs and every note is
+current. At commit 4508b51 ``run.sh`` passes all 36 of its steps. The
+simulation figures of Results come out unchanged, and ``tb_miss_run`` takes
+14.66 and 16.00 cycles per miss for empty records and 31.82 for copies from
+the buffer, as at the release, so the notes and the port terms of the pass
+cost no miss throughput while the era stands still. The era pass, the
+expiry of the notes, ``fill_current`` and ``REFILL_EXPIRED`` are not yet
+covered by a unit testbench.

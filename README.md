@@ -62,11 +62,15 @@ Release 2.0 adds crossed-book and locked-book flags and a per-series age to
 every delta. The figures below come from its release run, `make release`
 from a fresh clone at commit 558a4f5 into an empty build folder
 (runs/15-release-2.0.md), unless another commit or run is named. Later
-commits change no RTL, constraint or place-and-route script. They add
-documents, tests (book_reset, writeback_reset, board_reset and lock_loss,
-with the model and testbench options they need) and CI flow changes:
-`make -j5 ci` runs its stages side by side, the unit testbenches run four
-at a time, and a planted fault's check stops at its first failing step.
+commits add documents, tests (book_reset, writeback_reset, board_reset and
+lock_loss, with the model and testbench options they need) and CI flow
+changes: `make -j5 ci` runs its stages side by side, the unit testbenches
+run four at a time, and a planted fault's check stops at its first failing
+step. The only RTL change since the release is the age mechanism of the
+cache and spill units (the wrap of `U`, the age sweep and void pass, the
+refill check and the era notes). Synthesis at 4508b51 (`make synth`) gives
+29,160 LUT4, 3,024 CCU2C, 346 distributed RAM, 33,047 FF and 112 EBR
+(36,592 LUT equivalent), and place and route was not run on it.
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
@@ -92,21 +96,25 @@ Out-of-context timing, heap placer (`scripts/ooc.sh`):
 
 | Unit | Clock | Target | Achieved | Commit |
 |---|---|---|---|---|
-| cache_unit | clk_core | 117 MHz | seeds 1 to 3: 151.5, 148.5, 149.6 MHz | 558a4f5 |
+| cache_unit | clk_core | 117 MHz | seeds 1 to 3: 146.7, 151.5, 147.8 MHz | b6fa2de |
 | rx_line | rx_clk, clk_core | 167, 117 MHz | 185.9, 168.0 MHz | 21a3922 |
 | arbiter | clk_core | 117 MHz | 161.1 MHz (seeds 1 to 3: 171.2, 165.8, 157.7) | 75df82a |
-| spill_unit | clk_sram | 200 MHz | seeds 1 to 3: 242.9, 243.6, 254.5 MHz | 022908e |
-| spill_unit | clk_core | 117 MHz | seeds 1 to 3: 127.6, 136.0, 135.5 MHz | 022908e |
+| spill_unit | clk_sram | 200 MHz | seeds 1 to 3: 221.1, 216.9, 238.0 MHz | 4508b51 |
+| spill_unit | clk_core | 117 MHz | seeds 1 to 3: 125.6, 129.8, 125.5 MHz | 4508b51 |
 | tx_port | clk_tx | 167 MHz | seeds 1 to 3: 200.8, 212.5, 200.9 MHz | b833568 |
 | tx_port | clk_core | 117 MHz | seeds 1 to 3: 149.9, 158.9, 158.8 MHz | b833568 |
 | host_unit | clk_host, clk_core | 80, 117 MHz | 148.7, 288.9 MHz | 21a3922 |
 
-The cache unit and the transmit port are those of the second release (the
-transmit port at b833568 equals that of 558a4f5). The other rows are of
-earlier commits and were not timed again. The second release changes none
-of those units except the host unit's VERSION constant, but the spill unit,
-the receive line, the arbiter and the host unit have changed in small ways
-since their rows were run.
+The cache unit and the spill unit rows are those of the age mechanism,
+whose cache unit RTL is the same at b6fa2de and 4508b51. The release
+figures were 151.5, 148.5 and 149.6 MHz for the cache unit at 558a4f5 and
+127.6, 136.0 and 135.5 MHz (`clk_core`) and 242.9, 243.6 and 254.5 MHz
+(`clk_sram`) for the spill unit at 022908e (doc/cache_unit.rst and
+doc/spill_unit.rst, Timing and size and Results). The transmit port at
+b833568 equals that of 558a4f5. The other rows are of earlier commits and
+were not timed again. The second release changes none of those units
+except the host unit's VERSION constant, but the receive line, the arbiter
+and the host unit have changed in small ways since their rows were run.
 
 ## Known issues
 
@@ -211,8 +219,9 @@ built or a known weakness.
     settled. Yosys maps bits 17:0 of the read to DOA and nextpnr's PDPW16KD
     conversion to DOB, while both place the write halves on DIA and DIB
     alike, so the difference is not invisible. All 98 block RAMs of the
-    design (line buffers, directory, record banks, victim buffer, valid map
-    and delta queue) follow Yosys's order. If nextpnr's order is the
+    release (line buffers, directory, record banks, victim buffer, valid map
+    and delta queue) follow Yosys's order, and so do the 112 of the age
+    mechanism at 4508b51. If nextpnr's order is the
     silicon's, the image fails on a board: the netlist run of basic in that
     order (`GATE_BRAM_READ=exchanged`, commit 271a1a4) fails with 534 mismatches, and
     partition 0 counts 7 HITS and 138 MISSES against 169 and 6.
@@ -238,12 +247,16 @@ built or a known weakness.
     bound that book_race puts on the epoch of a read holds only while the
     directory does not stall, which the case checks.
 15. The age saturates at 65,535 units of 2^12 ticks (32.768 us). `U`
-    itself stops at its 30-bit limit 9.77 hours after a core reset, and a
-    partition running longer sends age 65,535 on every delta until its
-    next core reset, which makes every book stale until its snapshot
-    (design review R6). `U` at its limit is checked only in the cache unit
-    testbench, which starts it there through a simulation parameter,
-    because no top-level run can reach it.
+    wraps from 2^30 - 1 to 1, and the age sweep, the void pass, the refill
+    check and the era notes keep every stored value young enough for its
+    distance to be exact. None of these has a unit or top-level test yet.
+    The cache unit testbenches still expect `U` to stop at 2^30 - 1, so
+    `tb/unit/cache/run.sh` fails 10 of its 57 runs at b6fa2de and 4508b51:
+    the four `tb_level` runs, whose last 200 operations expect age 65,535
+    at the limit, and the `tb_cache_unit` run started 30 units below the
+    limit (seed 15), which sees `U` wrap, each under Icarus and Verilator.
+    The floorplan leaves eight block RAM sites of rows 70 and 82 in each
+    half to the spill engine, which now takes 12.
 16. Review of the first-touch refill path left two weaknesses (design
     review rows L6 and L10). The `cmd_wait` term that holds a write-back's
     last word cannot take effect with a 32-word write data FIFO, so no test

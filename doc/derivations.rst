@@ -485,9 +485,10 @@ Update clock and age
 A stamp of the time base cannot give the age. The time base wraps every
 2^32 x 8 ns = 34.36 s, and the 30 bits that the record has free would wrap
 every 8.59 s as ticks. A series untouched for a multiple of the wrap would
-then show a small age. The stored time must come from a count that does not
-wrap between core resets, in a unit coarse enough for 30 bits to cover a
-trading day, and the 16-bit age must saturate rather than wrap.
+then show a small age. The stored time must come from a count in a unit
+coarse enough for 30 bits to cover a trading day, values that could alias
+must be cleared before they do (Old values of updated), and the 16-bit age
+must saturate rather than wrap.
 
 =============== ========== ==================== ====================
 Unit            Unit time  Range of ``U``       Range of the age
@@ -499,11 +500,13 @@ Unit            Unit time  Range of ``U``       Range of the age
 =============== ========== ==================== ====================
 
 The specification takes 2^12 ticks, the finest of these units whose range
-covers a regular session of 6.5 hours with room to spare. ``U`` starts at 1
-and reaches 2^30 - 1 after 2^30 - 2 increments, 9.77 hours after the core
-leaves reset. That leaves the one limit of the scheme, a core reset at
-least every 9.77 hours. A coarser unit would stretch the limit at the cost
-of the age's resolution.
+covers a regular session of 6.5 hours with room to spare. ``U`` never takes
+the value zero, which ``updated`` keeps for a series with no delta, and
+wraps from 2^30 - 1 to 1, so it repeats every ``M = 2^30 - 1`` units
+(1,073,741,823 units, 9.77 hours). A board that runs a week passes about
+17.2 wraps (604,800 s of 32.768 us units is 18,457,031,250 units), so the
+stored values are kept young enough for ``D`` to be exact, instead of
+asking for a core reset between sessions.
 
 ``U`` advances at every change of time base bit 12, which comes every 4,096
 ticks. The synchronizer into ``clk_core`` delays each change by two or
@@ -516,27 +519,110 @@ released, and before the departure time of its delta. Between two slots ``j`` an
 of one series, ``U`` has advanced by the multiples of 4,096 that lie above
 ``V_j`` and up to ``V_k``:
 
-    ``u_k - u_j = floor(V_k / 4096) - floor(V_j / 4096)``
+    ``D(u_k, u_j) = floor(V_k / 4096) - floor(V_j / 4096)``
 
-With ``arrival_k <= V_k <= departure_k`` and the same for ``j``, this gives
-the bounds ``L`` and ``H`` of the Interface document. An interval of ``T``
-ticks between the slots holds ``floor(T / 4096)`` or ``ceil(T / 4096)``
-multiples, so the age is within one unit of the time between the slots.
-Within the stated load and with the default hold time, the time from an
-operation's arrival stamp to its slot is at most its frame up to the end of
-the message (12.1 us for the last of 46 messages), about 0.3 us to the
-slot, a refill behind a write-back burst (0.5 us) and the hold time
-(4.0 us), 16.9 us in all. The age therefore differs from the distance of
-the two arrival times by less than 1.6 units.
+as long as the right-hand side is below ``M``. With ``arrival_k <= V_k <=
+departure_k`` and the same for ``j``, this gives the bounds ``L`` and ``H``
+of the Interface document. An interval of ``T`` ticks between the slots
+holds ``floor(T / 4096)`` or ``ceil(T / 4096)`` multiples, so the age is
+within one unit of the time between the slots. Within the stated load and
+with the default hold time, the time from an operation's arrival stamp to
+its slot is at most its frame up to the end of the message (12.1 us for
+the last of 46 messages), about 0.3 us to the slot, a refill behind a
+write-back burst (0.5 us) and the hold time (4.0 us), 16.9 us in all. The
+age therefore differs from the distance of the two arrival times by less
+than 1.6 units.
 
-The age can never be small for a quiet series for three reasons. ``U``
-never decreases and never wraps between core resets. Every stored value was
-taken from ``U`` since the last core reset, because the reset clears the
-directory, the victim buffer and the valid map, so no older record is read
-again. And the age saturates at 65,535 instead of wrapping, and is forced
-to 65,535 once ``U`` has reached 2^30 - 1, where ``u - t`` would stop
-growing. A series whose slots lie ``T`` ticks apart therefore shows at
-least ``floor(T / 4096)`` units, and 65,535 from 65,535 units (2.147 s) on.
+Old values of updated
+~~~~~~~~~~~~~~~~~~~~~
+
+The age is right whenever every value ``t`` that a slot or the refill check
+reads is less than ``M`` units old, because ``D`` is then its true age, and
+whenever a cleared value stood for an age of 65,535 or more. Let ``A =
+65,535`` and ``W = 2^27 = 134,217,728`` units (73.3 minutes), the length of
+an era and of a sweep pass. Every era is ``W`` or ``W - 1`` units long.
+The era number is ``R`` (specification, Eras).
+
+============================ ==================================================
+Where the value is           Bound on its age while it is not zero
+============================ ==================================================
+level cache                  ``A + W + e``: it enters at most ``A`` old, from a
+                             delta (0) or through the refill check, and the
+                             sweep reaches its way at most ``W + e`` later,
+                             where it is cleared once ``A`` old
+outside the cache, note      ``A + 3W + e``: it left the cache at most ``A + W
+current                      + e`` old, and its note, the era of the eviction,
+                             is that of the refill's era or the one before, so
+                             the eviction lies at most ``2W`` back
+outside the cache, note not  at least ``W - 1 > A`` old: the eviction lies
+current                      before the era before that of the refill
+============================ ==================================================
+
+``e`` collects the waits of a due sweep: behind one operation of the
+stream, a way pending for its refill and replays (a sweep of a pending way
+is dropped, and the record that then lands passes the refill check), the
+refill itself, and commits held by a full delta output for less than the
+2^17 units that call for a void pass. At the stated load the first three
+stay below one unit of ``U``. A held commit can last up to 2^17 - 1 units,
+and with the transmit domain released briefly after each hold, the slot in
+progress and the 32 parked operations that go ahead of the sweep can each
+be held that long, so ``e`` is at most 33 x 131,071 = 4,325,343 units. The note is dated at the eviction, not at the write-back, so a
+record that waits in the victim buffer, for instance while the host holds
+the SRAM domain in reset, or an SRAM read that is issued again after such a
+reset, keeps its bound however long it waits. The largest bound, ``A + 3W
++ e``, is at most 407,044,063 units, which leaves ``M`` a margin of
+666,697,760 units (6.07 hours). A value read with its note not current is at least ``W - 1`` units
+old, so clearing it gives the age 65,535 that is due. Nothing in the table
+depends on how long the partition has run, so the scheme has no
+running-time limit.
+
+The cache bound needs every sweep operation to be taken soon after it is
+due. The slot sequencer takes a due sweep ahead of the head whenever the
+head is empty or stalled, and otherwise after one operation of the head,
+and a miss that waits for the miss request register gives way to it after
+16 cycles, so a stalled directory (all miss entries busy, a full victim
+buffer while the SRAM domain is held in reset, a set of four pending ways)
+never holds it back. The only wait that can last is a slot held in its commit by a full
+delta output, which needs the transmit domain held in reset with its queue
+full. Such a stall stops every slot and every refill load, so no new value
+enters the cache while it lasts. When the commit completes after 2^17 units
+(4.29 s) or more, counted in advances of ``U`` so that a hold longer than
+``M`` cannot look short, every value in the cache and in every refill in
+flight is at least that old. The void pass clears every way, valid, pending
+or not, and loads every refill that arrives meanwhile with ``updated``
+zero, before any other slot reads a value, so the bound holds after a stall
+of any length. The pass takes 1,024 slots of about
+seven cycles, 82 us, and follows a stall of seconds at least, in which the
+line FIFOs have long overflowed.
+
+Each era pass of the valid map must end before the next advance of ``R``.
+The pass writes 512 words of the map in two cycles each, 1,024 cycles, and
+takes the port only when no lookup or set is waiting. At the stated load
+the map serves at most one lookup per miss and one set per write-back, 2 M
+of each per second and partition, which hold the port for at most 6 M of
+the 87.5 M core cycles of a second, so the pass ends within about 1,100
+cycles (12.6 us) against an era of 73.3 minutes. The notes of the victim
+buffer and the read list are expired in the cycle of the advance.
+
+One sweep operation is due every 2^17 units (4.29 s), so the sweep takes a
+directory slot of about seven cycles in every 375 million core cycles. It
+never allocates, never misses and marks no way dirty, so it takes no SRAM
+bandwidth from the miss budget. The refill check compares the record in the
+cycle between ``fill_valid`` and the load, which adds no cycle to a refill.
+
+Storage
+~~~~~~~
+
+The valid map grows from one bit to three per series, 196,608 bits per
+partition, which take 11 block RAMs in their 512 x 36 shape against 4
+before, so the spill unit of a partition takes 12 block RAMs with its
+victim buffer and the image 112. The era notes of the victim buffer and the
+read list (32 and 8 entries of 2 bits), the sweep cursor, ``R``, the void
+pass and the four new 32-bit counters are flip-flops.
+
+The gap epoch is 16 bits (Epoch wrap). Over a week of running, a quiet
+series that missed its snapshot could look fresh again only after 65,536
+confirmed gaps, a confirmed gap every 9.23 s for the whole week.
 
 Size of the delta fields
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,8 +630,8 @@ Size of the delta fields
 The crossed and locked flags, the age and ``U`` add logic to the cache unit
 and carry 18 more bits through the delta queue. The figures below are
 estimates (assumed) for one partition. ``U`` is a synchronizer, a change
-detect and a 30-bit saturating count. The age is a 30-bit subtraction with
-its saturation and a 16-bit result. The flags come from one magnitude and
+detect and a 30-bit count that wraps to 1. The age is a 30-bit subtraction
+modulo 2^30 - 1, its saturation and a 16-bit result. The flags come from one magnitude and
 one equality compare of the two level-0 prices in the record to be written
 back, registered into the delta a cycle later. That cycle is counted in
 the 22 core cycles of Hit latency and takes 11.4 ns of its margin. The delta must be offered

@@ -222,7 +222,10 @@ Offset Name             Type Meaning
 ====== ================ ==== =================================================
 0x00   STATUS           ro   bits 7:0 live miss entries, bit 8 clearing after
                              reset
-0x01   UPDATE_CLOCK     ro   update clock ``U`` in bits 29:0
+0x01   UPDATE_CLOCK     ro   update clock ``U`` in bits 29:0, 1 to 2^30 - 1
+0x02   AGE_SWEEP        ro   sweep cursor ``C`` in bits 9:0 (set in 9:2, way
+                             in 1:0), era ``R`` in bits 17:16, bit 20 void
+                             pass in progress
 0x08   HITS             ro   operations that hit
 0x09   MISSES           ro   misses allocated
 0x0A   PARKED           ro   operations parked, the missing operation included
@@ -234,6 +237,12 @@ Offset Name             Type Meaning
 0x10   DIRTY_EVICTIONS  ro   dirty victims sent to the victim buffer
 0x11   CLEAN_EVICTIONS  ro   clean victims dropped
 0x12   BOOK_READS       ro   host book reads served
+0x13   SWEEPS           ro   sweep operations taken into a slot, those of
+                             a void pass included
+0x14   SWEEP_CLEARED    ro   non-zero values of ``updated`` cleared by a
+                             sweep
+0x15   REFILL_CLEARED   ro   non-zero values of ``updated`` cleared by the
+                             refill check
 ====== ================ ==== =================================================
 
 Spill engine (partition base + 0x140)
@@ -244,13 +253,14 @@ Offset Name             Type Meaning
 ====== ================ ==== =================================================
 0x00   STATUS           ro   bits 5:0 victim buffer entries in use, bit 8
                              generation, bit 9 SRAM domain in reset, bit 10
-                             valid map clearing
+                             valid map clearing, bit 11 era pass in progress
 0x08   REFILL_SRAM      ro   refills read from the SRAM
 0x09   REFILL_VICTIM    ro   refills served from the victim buffer
 0x0A   REFILL_EMPTY     ro   refills of never-written series
 0x0B   WRITEBACKS       ro   write-backs completed
 0x0C   VB_HIGH_WATER    ro   most victim buffer entries in use
 0x0D   REISSUED         ro   requests issued again after an SRAM reset
+0x0E   REFILL_EXPIRED   ro   SRAM refills whose era note was not current
 ====== ================ ==== =================================================
 
 Transmit port (partition base + 0x180)
@@ -319,13 +329,18 @@ they are, and they are not defined before the first copy after
 configuration.
 
 ``BOOK_CLOCK`` is loaded at the copy with the spare and word registers and
-keeps its value across a core reset in the same way. The series had its
-last delta ``BOOK_CLOCK - updated`` units of 32.768 us before the read's
-slot, without the 16-bit limit of the delta's age. ``updated`` zero means
-that the series has built no delta since the core reset. When
-``BOOK_CLOCK`` reads 2^30 - 1, ``U`` had reached its limit and the
-difference is only a lower bound. The crossed and locked state of the book follows from the
-valid bits and level 0 of the words.
+keeps its value across a core reset in the same way. When ``updated`` is
+not zero, the series had its last delta ``D(BOOK_CLOCK, updated)`` units of
+32.768 us before the read's slot, ``BOOK_CLOCK - updated`` or, when
+``updated`` is the larger, ``BOOK_CLOCK - updated + 2^30 - 1``. The
+distance is exact, without the 16-bit limit of the delta's age, up to
+65,534 units. From 65,535 units on ``updated`` either still holds the
+value of the last delta or has been cleared by the age sweep or the refill
+check, and which of the two a read finds is not defined. ``updated`` zero
+means that the series has built no delta since the core reset or built
+its last one 65,535 or more units before the read's slot. The crossed and
+locked state of the book follows from the valid bits and level 0 of the
+words.
 
 ``RESET_CONTROL`` bits 6:0 read back as written and bit 7 reads as zero,
 until a host domain reset clears the register.
@@ -352,9 +367,9 @@ delta with a good frame check sequence. With
 
 the age of ``k`` satisfies ``min(L, 65,535) <= age <= min(H, 65,535)``.
 The first delta of a series after the status delta with reason core reset
-carries age 65,535. These rules hold while ``U`` is below 2^30 - 1, which
-covers the first 9.77 hours after a core reset. When both deltas left the
-port within 32.768 us of their arrival, ``H - L`` is at most 2.
+carries age 65,535. These rules hold for any time since the core reset,
+across every wrap of ``U``. When both deltas left the port within
+32.768 us of their arrival, ``H - L`` is at most 2.
 
 Requests that meet
 ------------------
@@ -851,8 +866,8 @@ Delta fields
        the release of their refill (all passed at d47c3b0)
    * - a series refilled from the victim buffer or the SRAM
      - ``updated`` comes with the record, from the youngest buffer entry of
-       the series when there is one. The age counts from the last delta of
-       the series before its eviction.
+       the series when there is one, unless the refill check clears it. The
+       age counts from the last delta of the series before its eviction.
      - age_spill (refills from the victim buffer and the SRAM 200 us and
        250 us after the last delta, ``updated`` read back after them),
        evict_touch and cache_thrash under the age rule, and
@@ -861,9 +876,11 @@ Delta fields
        from the backing store (all passed at d47c3b0)
    * - a book read and an update of one series
      - The read copies ``updated`` as the last operation ahead of it that
-       built a delta left it. ``BOOK_CLOCK`` is the ``U`` of the read's own
-       slot and never less than that ``updated``. An update behind the read
-       changes neither.
+       built a delta left it, or zero once that delta lies 65,535 units or
+       more before the read's slot and a sweep or the refill check has
+       cleared it. ``BOOK_CLOCK`` is the ``U`` of the read's own slot, and
+       ``D(BOOK_CLOCK, updated)`` is the distance to that delta when
+       ``updated`` is not zero. An update behind the read changes neither.
      - age_spill, age_wrap and age_saturate (``BOOK_CLOCK`` and
        ``updated`` of each copy against the slots), and ``tb_cache_unit``
        (``BOOK_CLOCK`` and ``updated`` of every read against the
@@ -903,7 +920,7 @@ Delta fields
        either side, passed at 6706e71); lock_loss_a_stop and
        lock_loss_a_drift with PLL A's outputs stopped or drifting during the
        loss (passed at 77dc596), lock_loss_a_halt with them stopped from the
-       moment the lock falls (fails, a known miss)
+       moment the lock falls (passed at f5a02dc)
    * - a loss of PLL B lock in mid-traffic
      - The core alone is reset. The time base runs on, ``U`` starts at 1,
        each port sends a status delta with reason core reset and numbers
@@ -912,14 +929,62 @@ Delta fields
        core in reset.
      - lock_loss_b_stop and lock_loss_b_drift (``clk_core`` stopped or
        drifting during a 6 us loss, passed at 77dc596)
-   * - ``U`` reaching 2^30 - 1
-     - ``UPDATE_CLOCK`` stays at 2^30 - 1, and every series delta carries
-       age 65,535 until the next core reset.
-     - ``tb_cache_unit`` with ``U`` set 30 units below its limit and
-       ``tb_level`` with its last 200 operations at the limit (passed at
-       d47c3b0). None at the top level, which would need 2^30 steps of
-       ``U``. age_saturate covers the age of 65,535 after a quiet time of
-       65,536 units (passed at d47c3b0).
+   * - ``U`` wrapping from 2^30 - 1 to 1
+     - ``UPDATE_CLOCK`` goes on at 1. A series delta whose previous delta
+       lies before the wrap carries the distance across it, and 65,535 once
+       that is 65,535 units or more, after any number of wraps, whether its
+       record was in the level cache, the victim buffer or the SRAM.
+     - update_wrap (three wraps by jumps of ``U``, series touched one, two
+       and three wraps after their last delta from the level cache, the
+       victim buffer, an SRAM read in flight and the SRAM, small ages
+       across each wrap, ``UPDATE_CLOCK``, ``BOOK_CLOCK`` and ``updated``
+       across it); ``tb_level`` and ``tb_cache_unit`` (ages and
+       ``updated`` across the wrap, ``U`` started 30 units below it), all
+       passed at 04b7d6f
+   * - a sweep operation and an update or read of the series in its way
+     - They are handled in stream order. The update or read sees the
+       record after the sweep, and the sweep sees it after the update.
+       Neither changes what the other does to the age, because the sweep
+       clears only values 65,535 or more units old.
+     - ``tb_cache_unit`` sweep_meet (sweeps of two sets among back-to-back
+       updates of their series after a jump, then jumps of ``U`` among a
+       random stream with book reads), passed at 04b7d6f. The ports do not
+       show a sweep, so none at the top level.
+   * - a sweep operation of a way that is pending for a refill
+     - The sweep is dropped. The record that lands passes the refill check.
+     - ``tb_cache_unit`` sweep_ways (the pending way's old value cleared by
+       the refill check, ``SWEEP_CLEARED`` without it); update_wrap (T's way
+       pending across a whole turn of sweeps), both passed at 04b7d6f
+   * - an advance of ``R`` and the era pass of the one before
+     - Not possible: a pass ends within about 1,100 core cycles and an era
+       lasts 2^27 - 1 units or more.
+     - none
+   * - a lookup or write-back of a series in a word that the era pass has
+       not reached
+     - A lookup finds the note of the era before last not current whether
+       or not the pass has reached it. A write-back writes its entry's
+       note, ``R`` or ``R - 1``, which the pass leaves as it is, or 3.
+     - ``tb_spill_era`` (lookups of words 500 and 1 right after an advance,
+       write-backs into word 508 as the pass starts and into word 2 once it
+       has passed, lookups meeting the pass at words 0 to 15, passed at
+       01a72a5); update_wrap (N2 right after its advance, not aimed at a
+       word, passed at 04b7d6f)
+   * - a record waiting in the victim buffer or an SRAM read in flight
+       across advances of ``R``
+     - Its note expires in the cycle of the second advance, and the refill
+       check then clears ``updated``.
+     - ``tb_spill_era`` (a buffer entry over three advances, an SRAM read
+       held over three); update_wrap (V3 in the victim buffer and T's read
+       held by an SRAM reset across a whole turn, where a kept note would
+       be current again), passed at 04b7d6f
+   * - a commit held by a full delta output for 2^17 units or more
+     - The void pass clears every non-zero ``updated`` in the level cache
+       before any other slot, replay or refill, and the next delta of every
+       series carries 65,535.
+     - ``tb_cache_unit`` void_pass (``U`` advanced 2^17 times under a held
+       commit, a young refill let go in mid-pass loaded with zero), passed
+       at 04b7d6f. None at the top level, which would hold the transmit
+       domain in reset for 4.29 s.
 
 Register writes
 ~~~~~~~~~~~~~~~

@@ -15,6 +15,11 @@ PLLS = ('a', 'b')
 MODES = ('stop', 'drift')
 # a loss starts once the PLLs have relocked from the one before and the checks have settled
 RELOCK_GAP_NS = 5000
+CLOCK_WRAP = (1 << 30) - 1
+MAX_CLOCK_JUMPS = 32
+# A jump stands for elapsed time only while it moves U[26:17] by fewer than 1,023 steps and U[29:27]
+# by at most one, so that the sweep cursor and the era see every step.
+JUMP_LIMIT = (1 << 27) - (1 << 17)
 
 
 def pll_outputs(loss):
@@ -32,6 +37,7 @@ def pll_outputs(loss):
             raise ValueError('bad PLL output window %s' % window)
         seen.add(pll)
     return windows
+
 
 
 def settings(case_dir, seed=None):
@@ -85,6 +91,29 @@ def settings(case_dir, seed=None):
             out.append('pll_output %s %d %d %s %.3f %.1f' % (
                 window['pll'], start + int(window['from_ns']), start + int(window['to_ns']), window['mode'],
                 float(window.get('percent', 0.0)), float(window.get('jump_degrees', 0.0))))
+
+        raise ValueError('at most four losses of PLL A lock')
+    for start, length in sorted(losses):
+        if int(length) <= 0 or int(start) <= 0:
+            raise ValueError('bad lock loss %s' % [start, length])
+        out.append('lock_loss %d %d' % (int(start), int(length)))
+    update_clock = case.get('update_clock', {})
+    if 'start' in update_clock:
+        start = int(update_clock['start'])
+        if not 1 <= start <= CLOCK_WRAP:
+            raise ValueError('update clock start %d is not a value of U, 1 to 2^30 - 1' % start)
+        out.append('clock_start %d' % start)
+    jumps = update_clock.get('jumps', [])
+    if len(jumps) > MAX_CLOCK_JUMPS:
+        raise ValueError('at most %d jumps of the update clock' % MAX_CLOCK_JUMPS)
+    previous = 0
+    for at, units in jumps:
+        if int(at) <= previous:
+            raise ValueError('update clock jump at %d ns is not after the one before' % int(at))
+        if not 0 < int(units) < JUMP_LIMIT:
+            raise ValueError('update clock jump of %d units, which must be 1 to 2^27 - 2^17 - 1' % int(units))
+        previous = int(at)
+        out.append('clock_jump %d %d' % (int(at), int(units)))
     writes = case.get('checks', {}).get('sram_writes_in_core_reset')
     if writes is not None:
         if int(writes) <= 0:

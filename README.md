@@ -103,21 +103,25 @@ Out-of-context timing, heap placer (`scripts/ooc.sh`):
 
 | Unit | Clock | Target | Achieved | Commit |
 |---|---|---|---|---|
-| cache_unit | clk_core | 117 MHz | seeds 1 to 3: 151.5, 148.5, 149.6 MHz | 558a4f5 |
+| cache_unit | clk_core | 117 MHz | seeds 1 to 3: 146.7, 151.5, 147.8 MHz | b6fa2de |
 | rx_line | rx_clk, clk_core | 167, 117 MHz | 185.9, 168.0 MHz | 21a3922 |
 | arbiter | clk_core | 117 MHz | 161.1 MHz (seeds 1 to 3: 171.2, 165.8, 157.7) | 75df82a |
-| spill_unit | clk_sram | 200 MHz | seeds 1 to 3: 242.9, 243.6, 254.5 MHz | 022908e |
-| spill_unit | clk_core | 117 MHz | seeds 1 to 3: 127.6, 136.0, 135.5 MHz | 022908e |
+| spill_unit | clk_sram | 200 MHz | seeds 1 to 3: 221.1, 216.9, 238.0 MHz | 4508b51 |
+| spill_unit | clk_core | 117 MHz | seeds 1 to 3: 125.6, 129.8, 125.5 MHz | 4508b51 |
 | tx_port | clk_tx | 167 MHz | seeds 1 to 3: 200.8, 212.5, 200.9 MHz | b833568 |
 | tx_port | clk_core | 117 MHz | seeds 1 to 3: 149.9, 158.9, 158.8 MHz | b833568 |
 | host_unit | clk_host, clk_core | 80, 117 MHz | 148.7, 288.9 MHz | 21a3922 |
 
-The cache unit and the transmit port are those of the second release (the
-transmit port at b833568 equals that of 558a4f5). The other rows are of
-earlier commits and were not timed again. The second release changes none
-of those units except the host unit's VERSION constant, but the spill unit,
-the receive line, the arbiter and the host unit have changed in small ways
-since their rows were run.
+The cache unit and the spill unit rows are those of the age mechanism,
+whose cache unit RTL is the same at b6fa2de and 4508b51. The release
+figures were 151.5, 148.5 and 149.6 MHz for the cache unit at 558a4f5 and
+127.6, 136.0 and 135.5 MHz (`clk_core`) and 242.9, 243.6 and 254.5 MHz
+(`clk_sram`) for the spill unit at 022908e (doc/cache_unit.rst and
+doc/spill_unit.rst, Timing and size and Results). The transmit port at
+b833568 equals that of 558a4f5. The other rows are of earlier commits and
+were not timed again. The second release changes none of those units
+except the host unit's VERSION constant, but the receive line, the arbiter
+and the host unit have changed in small ways since their rows were run.
 
 ## Known issues
 
@@ -253,12 +257,22 @@ built or a known weakness.
     bound that book_race puts on the epoch of a read holds only while the
     directory does not stall, which the case checks.
 15. The age saturates at 65,535 units of 2^12 ticks (32.768 us). `U`
-    itself stops at its 30-bit limit 9.77 hours after a core reset, and a
-    partition running longer sends age 65,535 on every delta until its
-    next core reset, which makes every book stale until its snapshot
-    (design review R6). `U` at its limit is checked only in the cache unit
-    testbench, which starts it there through a simulation parameter,
-    because no top-level run can reach it.
+    wraps from 2^30 - 1 to 1 every 9.77 hours, and the age sweep, the era
+    notes and the refill check keep every age exact across the wraps. No
+    run reaches a wrap or a sweep step through the time base, so
+    update_wrap loads `U` at the top level and moves it on by jumps that
+    stand for elapsed time (doc/verification.rst). The jumps leave the time
+    base alone, and a commit held across a jump does not count it towards
+    a void pass, which only the cache unit testbench shows. Whether
+    `REFILL_EXPIRED` counts an SRAM refill whose note expired while its
+    read waited is not specified; the RTL counts the note as the valid map
+    gave it, and the tests accept either. The spill engine's
+    `fill_current` is a continuous assignment of a function that reads
+    `era`, which Icarus evaluates again only when the function's argument
+    changes, so under Icarus `tb_spill_era` misses a victim buffer note
+    that never expires; Verilator catches it.
+    The floorplan leaves eight block RAM sites of rows 70 and 82 in each
+    half to the spill engine, which now takes 12.
 16. Review of the first-touch refill path left two weaknesses (design
     review rows L6 and L10). The `cmd_wait` term that holds a write-back's
     last word cannot take effect with a 32-word write data FIFO, so no test

@@ -241,8 +241,9 @@ Offset Name             Type Meaning
                              a void pass included
 0x14   SWEEP_CLEARED    ro   non-zero values of ``updated`` cleared by a
                              sweep
-0x15   REFILL_CLEARED   ro   non-zero values of ``updated`` cleared by the
-                             refill check
+0x15   REFILL_CLEARED   ro   non-zero values of ``updated`` cleared at a
+                             refill's load, by the refill check or in a
+                             void pass
 ====== ================ ==== =================================================
 
 Spill engine (partition base + 0x140)
@@ -260,7 +261,8 @@ Offset Name             Type Meaning
 0x0B   WRITEBACKS       ro   write-backs completed
 0x0C   VB_HIGH_WATER    ro   most victim buffer entries in use
 0x0D   REISSUED         ro   requests issued again after an SRAM reset
-0x0E   REFILL_EXPIRED   ro   SRAM refills whose era note was not current
+0x0E   REFILL_EXPIRED   ro   SRAM refills whose era note was not current at
+                             the lookup
 ====== ================ ==== =================================================
 
 Transmit port (partition base + 0x180)

@@ -717,7 +717,10 @@ pass wrote it. A lookup of a word that the pass has not reached yet finds a
 note of the era before last, which is not current either. A note therefore
 always holds ``R``, ``R - 1`` or 3 outside the map, and the same inside it
 once the pass has passed. The pass is shown in spill ``STATUS`` bit 11, and
-SRAM refills whose note was not current are counted in ``REFILL_EXPIRED``.
+SRAM refills whose note was not current when the valid map was read for
+the miss are counted in ``REFILL_EXPIRED``. A note that expires later,
+while its read waits, clears ``updated`` at the load all the same, but is
+not counted there.
 
 
 Ways, entries and the victim buffer

@@ -547,6 +547,8 @@ def fault_lock_status(obs):
             obs.lines[index] = ' '.join(parts)
             return
     raise LookupError('no STATUS read during the loss')
+
+
 def wrapped_touch(obs, jump=9):
     """Frame, slot and delta of the first delta after a jump, by default the tenth, which ends the first
     whole turn of U."""

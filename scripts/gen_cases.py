@@ -1852,6 +1852,50 @@ def pll_loss_case(case, pll, outputs, in_flight=False):
     case.books_to_read = {p: [spilled[p], series[p][0]] for p in (0, 1)}
     case.checks = {'counters_min': {'P%d.SPILL.%s' % (p, name): 1 for p in (0, 1)
                                     for name in ('WRITEBACKS', 'REFILL_SRAM')}}
+    case.final_reads()
+    return case
+
+
+def case_lock_loss_a_stop():
+    case = Case('lock_loss_a_stop', 'A 6 us loss of PLL A lock in mid-traffic on all four lines, during which the '
+                'outputs of PLL A stop for 4 us and those of PLL B, which loses its reference, for 4.4 us; the '
+                'transmit, SRAM and core domains are held in reset and the time base restarts from zero.', 35)
+    return pll_loss_case(case, 'a', [{'pll': 'a', 'mode': 'stop', 'from_ns': 1000, 'to_ns': 5000},
+                                     {'pll': 'b', 'mode': 'stop', 'from_ns': 800, 'to_ns': 5200}])
+
+
+def case_lock_loss_a_drift():
+    case = Case('lock_loss_a_drift', 'A 6 us loss of PLL A lock in mid-traffic on all four lines, during which the '
+                'outputs of PLL A run 4 % fast after a phase jump and those of PLL B 3 % slow, up to the end of the '
+                'loss; the transmit, SRAM and core domains are held in reset and the time base restarts from '
+                'zero.', 36)
+    return pll_loss_case(case, 'a', [
+        {'pll': 'a', 'mode': 'drift', 'from_ns': 700, 'to_ns': 6000, 'percent': 4.0, 'jump_degrees': 120.0},
+        {'pll': 'b', 'mode': 'drift', 'from_ns': 500, 'to_ns': 5500, 'percent': -3.0, 'jump_degrees': 200.0}])
+
+
+def case_lock_loss_a_halt():
+    case = Case('lock_loss_a_halt', 'A 6 us loss of PLL A lock whose outputs, and those of PLL B, stop at once as '
+                'the lock falls and run again at its end, with consumer frames, SRAM refills and write-backs in '
+                'flight; TX_CTL must fall at once and no SRAM access may follow while the domains are in '
+                'reset.', 39)
+    return pll_loss_case(case, 'a', [{'pll': 'a', 'mode': 'stop', 'from_ns': 0, 'to_ns': 6000},
+                                     {'pll': 'b', 'mode': 'stop', 'from_ns': 0, 'to_ns': 6000}], in_flight=True)
+
+
+def case_lock_loss_b_stop():
+    case = Case('lock_loss_b_stop', 'A 6 us loss of PLL B lock in mid-traffic on all four lines, during which '
+                'clk_core stops up to the end of the loss; only the core is held in reset, the time base runs on '
+                'and U starts again from 1.', 37)
+    return pll_loss_case(case, 'b', [{'pll': 'b', 'mode': 'stop', 'from_ns': 1000, 'to_ns': 6000}])
+
+
+def case_lock_loss_b_drift():
+    case = Case('lock_loss_b_drift', 'A 6 us loss of PLL B lock in mid-traffic on all four lines, during which '
+                'clk_core runs 5 % fast after a phase jump for 4 us; only the core is held in reset, the time '
+                'base runs on and U starts again from 1.', 38)
+    return pll_loss_case(case, 'b', [
+        {'pll': 'b', 'mode': 'drift', 'from_ns': 1000, 'to_ns': 5000, 'percent': 5.0, 'jump_degrees': 90.0}])
 
 
 # update clock jumps
@@ -2131,48 +2175,6 @@ def case_update_wrap():
         case.books_to_read[partition] = [roles[partition]['K'][2], roles[partition]['R'][1][0]]
     case.final_reads()
     return case
-
-
-def case_lock_loss_a_stop():
-    case = Case('lock_loss_a_stop', 'A 6 us loss of PLL A lock in mid-traffic on all four lines, during which the '
-                'outputs of PLL A stop for 4 us and those of PLL B, which loses its reference, for 4.4 us; the '
-                'transmit, SRAM and core domains are held in reset and the time base restarts from zero.', 35)
-    return pll_loss_case(case, 'a', [{'pll': 'a', 'mode': 'stop', 'from_ns': 1000, 'to_ns': 5000},
-                                     {'pll': 'b', 'mode': 'stop', 'from_ns': 800, 'to_ns': 5200}])
-
-
-def case_lock_loss_a_drift():
-    case = Case('lock_loss_a_drift', 'A 6 us loss of PLL A lock in mid-traffic on all four lines, during which the '
-                'outputs of PLL A run 4 % fast after a phase jump and those of PLL B 3 % slow, up to the end of the '
-                'loss; the transmit, SRAM and core domains are held in reset and the time base restarts from '
-                'zero.', 36)
-    return pll_loss_case(case, 'a', [
-        {'pll': 'a', 'mode': 'drift', 'from_ns': 700, 'to_ns': 6000, 'percent': 4.0, 'jump_degrees': 120.0},
-        {'pll': 'b', 'mode': 'drift', 'from_ns': 500, 'to_ns': 5500, 'percent': -3.0, 'jump_degrees': 200.0}])
-
-
-def case_lock_loss_a_halt():
-    case = Case('lock_loss_a_halt', 'A 6 us loss of PLL A lock whose outputs, and those of PLL B, stop at once as '
-                'the lock falls and run again at its end, with consumer frames, SRAM refills and write-backs in '
-                'flight; TX_CTL must fall at once and no SRAM access may follow while the domains are in '
-                'reset.', 39)
-    return pll_loss_case(case, 'a', [{'pll': 'a', 'mode': 'stop', 'from_ns': 0, 'to_ns': 6000},
-                                     {'pll': 'b', 'mode': 'stop', 'from_ns': 0, 'to_ns': 6000}], in_flight=True)
-
-
-def case_lock_loss_b_stop():
-    case = Case('lock_loss_b_stop', 'A 6 us loss of PLL B lock in mid-traffic on all four lines, during which '
-                'clk_core stops up to the end of the loss; only the core is held in reset, the time base runs on '
-                'and U starts again from 1.', 37)
-    return pll_loss_case(case, 'b', [{'pll': 'b', 'mode': 'stop', 'from_ns': 1000, 'to_ns': 6000}])
-
-
-def case_lock_loss_b_drift():
-    case = Case('lock_loss_b_drift', 'A 6 us loss of PLL B lock in mid-traffic on all four lines, during which '
-                'clk_core runs 5 % fast after a phase jump for 4 us; only the core is held in reset, the time '
-                'base runs on and U starts again from 1.', 38)
-    return pll_loss_case(case, 'b', [
-        {'pll': 'b', 'mode': 'drift', 'from_ns': 1000, 'to_ns': 5000, 'percent': 5.0, 'jump_degrees': 90.0}])
 
 
 def swept_values(case, plan):

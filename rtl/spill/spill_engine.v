@@ -54,17 +54,23 @@ module spill_engine #(
     wire [1:0] era_last = era == 2'd2 ? 2'd0 : era + 2'd1;
     wire [1:0] era_before = era == 2'd0 ? 2'd2 : era - 2'd1;
 
+    // Both functions take the era terms as arguments, because a simulator evaluates a continuous
+    // assignment again only when one of its arguments changes.
     function current;
         input [1:0] note;
-        current = note == era || note == era_before;
+        input [1:0] now;
+        input [1:0] before;
+        current = note == now || note == before;
     endfunction
 
     function [1:0] expired;
         input [1:0] note;
-        expired = era_step && note == era_last ? 2'd3 : note;
+        input       step;
+        input [1:0] last;
+        expired = step && note == last ? 2'd3 : note;
     endfunction
 
-    assign fill_current = current(fill_note);
+    assign fill_current = current(fill_note, era, era_before);
 
     // victim buffer ring, taken at the tail, pushed from issue, sent from sent, freed at the head
     reg [15:0] vb_series [0:31];
@@ -344,11 +350,11 @@ module spill_engine #(
             // every note of the era before last expires in the cycle of the advance
             era_seen <= era;
             for (n = 0; n < 32; n = n + 1)
-                vb_note[n] <= expired(vb_note[n]);
+                vb_note[n] <= expired(vb_note[n], era_step, era_last);
             for (n = 0; n < 8; n = n + 1)
-                read_note[n] <= expired(read_note[n]);
-            fill_note <= expired(fill_note);
-            wb_note <= expired(wb_note);
+                read_note[n] <= expired(read_note[n], era_step, era_last);
+            fill_note <= expired(fill_note, era_step, era_last);
+            wb_note <= expired(wb_note, era_step, era_last);
 
             // take a miss and its dirty victim
             if (!decide_valid) begin
@@ -397,11 +403,11 @@ module spill_engine #(
                 end else begin
                     decide_source <= SOURCE_SRAM;
                     refill_sram_count <= refill_sram_count + 32'd1;
-                    if (!current(lookup_note))
+                    if (!current(lookup_note, era, era_before))
                         expired_count <= expired_count + 32'd1;
                     read_mshr[read_tail[2:0]] <= decide_mshr;
                     read_series[read_tail[2:0]] <= decide_series;
-                    read_note[read_tail[2:0]] <= current(lookup_note) ? lookup_note : 2'd3;
+                    read_note[read_tail[2:0]] <= current(lookup_note, era, era_before) ? lookup_note : 2'd3;
                     read_tail <= read_tail + 4'd1;
                     decide_valid <= 1'b0;
                 end
@@ -432,7 +438,7 @@ module spill_engine #(
                 wb_word <= 5'd0;
                 wb_set_pending <= 1'b1;
                 wb_series <= vb_series[vb_issue[4:0]];
-                wb_note <= expired(vb_note[vb_issue[4:0]]);
+                wb_note <= expired(vb_note[vb_issue[4:0]], era_step, era_last);
                 vb_issue <= vb_issue + 6'd1;
             end else if (wb_last) begin
                 wb_active <= 1'b0;
@@ -502,7 +508,7 @@ module spill_engine #(
                         fill_state <= FILL_IDLE;
                         fill_last <= 1'b1;
                         fill_mshr <= read_mshr[read_head[2:0]];
-                        fill_note <= expired(read_note[read_head[2:0]]);
+                        fill_note <= expired(read_note[read_head[2:0]], era_step, era_last);
                         read_head <= read_head + 4'd1;
                     end
                 end
@@ -511,7 +517,7 @@ module spill_engine #(
                         fill_state <= FILL_IDLE;
                         fill_last <= 1'b1;
                         fill_mshr <= local_mshr;
-                        fill_note <= expired(vb_note[local_entry]);
+                        fill_note <= expired(vb_note[local_entry], era_step, era_last);
                         local_valid <= 1'b0;
                     end
                 end

@@ -160,6 +160,7 @@ module tb_top;
                         window_percent[window_count] = value;
                         window_degrees[window_count] = value_more;
                         window_count = window_count + 1;
+                    end
                 end else if (key == "clock_start") begin
                     scan_decimal(number, ok);
                     if (ok == 0 || number < 1 || number > CLOCK_WRAP) begin

@@ -14,7 +14,10 @@ waits in its decision, worked through the RTL of commit 2820db1 cycle by
 cycle, where a row of severity none is a likely hazard that held. Rows R1
 to R18 came from a review of the crossed-book and locked-book flags and the
 per-series age before their RTL was written, and each names the commit at
-which its tests were run. Elsewhere a test shows the result of ``make ci``
+which its tests were run. Rows W1 to W14 came from two reviews of the age
+mechanism for any running time, the wrap of ``U`` with the age sweep, the
+void pass, the refill check and the era notes, before its RTL was written,
+the second of the plan as the first had amended it. Elsewhere a test shows the result of ``make ci``
 and ``make model`` at the commit named in the README.
 
 .. list-table::
@@ -382,16 +385,15 @@ and ``make model`` at the commit named in the README.
        65,535 on every delta from then on. Only a core reset restores the
        age, and it makes every book stale until its next snapshot.
      - low
-     - None. The specification states the limit and the reset that it
-       needs. A unit of 2^14 ticks would stretch it to 39.1 hours at a
-       resolution of 131 us.
-     - ``tb_cache_unit`` with ``U`` set 30 units below its limit
-       (``clock_start``), where ``UPDATE_CLOCK`` must end at 2^30 - 1 and
-       every delta taken there must carry 65,535, and ``tb_level``, whose
-       last 200 operations run at the limit (passed at d47c3b0; a ``U``
-       that does not stop fails). Not reachable at the top level, where
-       age_saturate shows the age of 65,535 after a skip of the time base
-       by 65,536 units (passed at d47c3b0).
+     - At the second release none, the specification stating the limit.
+       Since then ``U`` wraps from 2^30 - 1 to 1, and the age sweep, the
+       void pass, the refill check and the era notes clear every value of
+       ``updated`` before it can alias, so no running time is limited (rows
+       W1 to W14).
+     - update_wrap (three wraps of ``U`` by jumps, series touched one, two
+       and three wraps after their last delta) and ``tb_level`` and
+       ``tb_cache_unit`` with ``U`` started 30 units below its wrap,
+       passed at 04b7d6f
    * - R7
      - The specification said that the time base has no reset and counts
        from configuration, and the change relies on it for ``U`` and for
@@ -694,3 +696,136 @@ and ``make model`` at the commit named in the README.
        at the top level, as zero while misses are sparse and as a lower
        bound in victim_full.
      - not covered by a unit testbench
+   * - W1
+     - The host holds the transmit domain in reset with the feed running.
+       The delta queue fills in about 29 us, the level cache holds its slot
+       in the commit and no sweep can run. After a hold of ``M`` units the
+       next update of a series last changed at ``U`` = 200,000,000 shows
+       age 150 where 65,535 is due.
+     - high
+     - A commit held by a full delta output for 2^17 advances of ``U`` is
+       followed by a void pass, which clears every ``updated`` in the level
+       cache before any other slot (W8 to W10 refine it).
+     - ``tb_cache_unit`` void_pass (a commit held while ``U`` advances
+       2^17 times, every value cleared, the cursor at ``U[26:17]`` after
+       the pass, ``SWEEPS`` up by 1,024), passed at 04b7d6f
+   * - W2
+     - The era note dated the write-back's issue, not the value. A record
+       evicted at ``U`` = 100,000,050 waits 7.74 h in the victim buffer with
+       the SRAM domain held in reset, is written back with a current note,
+       and after the wrap its refill passes the check with an age of 10.
+     - high
+     - Notes are dated at the eviction: each victim buffer entry takes the
+       era when it is taken, a write-back writes the entry's note, an SRAM
+       read carries the note read at its lookup, and every note held in a
+       register expires at each advance of the era.
+     - update_wrap (the SRAM domain held in reset across a whole turn of
+       ``U``, so that a victim buffer record and an SRAM read in flight
+       reach the second wrap with notes that would be current again) and
+       ``tb_spill_era``, passed at 04b7d6f
+   * - W3
+     - The era notes take seven more block RAMs per partition, which no
+       figure said, and the floorplan left eight block RAM sites per half
+       to the spill engine.
+     - medium
+     - Derivations (Storage) gives 11 blocks for the map, 12 per
+       partition and 112 in the image. The delta queue's blocks are pinned
+       to their row in the transmit boxes, which the map's blocks took on
+       seed 1 of the first run.
+     - runs/16-age-closure.md
+   * - W4
+     - A read after the wrap shows ``BOOK_CLOCK`` 5 and ``updated``
+       1,073,741,813, a distance of 16, against an interface row that said
+       ``BOOK_CLOCK`` is never less than ``updated``, and a cleared value
+       shows zero although a delta was built.
+     - medium
+     - The interface gives the distance as ``D(BOOK_CLOCK, updated)`` and
+       allows zero from 65,535 units on. ``tb_cache_unit`` follows it.
+     - ``tb_cache_unit`` (``BOOK_CLOCK`` and ``updated`` of every read
+       modulo the wrap) and update_wrap (book reads across each wrap),
+       passed at 04b7d6f
+   * - W5
+     - NO_CHANGE would count sweeps and break OPERATIONS = DELTAS +
+       NO_CHANGE, and whether the cleared counters count zero values was
+       not said.
+     - low
+     - Sweeps count in no sum, and the cleared counters count non-zero
+       values only.
+     - every case reads the new counters at its end and checks the sums,
+       and update_wrap checks ``SWEEPS`` and ``AGE_SWEEP`` exactly, passed
+       at 04b7d6f
+   * - W6
+     - The era number was called ``E``, the arbiter's expected number.
+     - low
+     - The era number is ``R``.
+     - None needed.
+   * - W7
+     - The Derivations, the cache unit note, the README, row R6 and the
+       test case list still described a clock that stops.
+     - low
+     - All restated for the wrap.
+     - None needed.
+   * - W8
+     - The void pass waited for a waiting refill and the refill for the
+       pass, so a refill in flight when a long stall began would hang the
+       partition.
+     - high
+     - A refill that waits during the void pass is loaded at once with
+       ``updated`` zero. Its record waited through the stall, so its value
+       is at least 2^17 units old.
+     - ``tb_cache_unit`` void_pass (W's refill held until the pass is a
+       hundred ways in, then loaded with its value cleared), passed at
+       04b7d6f
+   * - W9
+     - A refill waiting at the cache kept a note that nothing expired.
+       Held through nine advances of the era, note 0 was current again and
+       a delta carried age 30,000 where 65,535 was due.
+     - medium
+     - The notes of the refill being copied or assembled and of the refill
+       offered to the cache expire at each advance, and a note copied in or
+       after an advance is expired as it is copied.
+     - update_wrap (an SRAM read whose note expires while it waits) and
+       ``tb_spill_era``, passed at 04b7d6f
+   * - W10
+     - The void pass dropped the sweep of a pending way, so the held slot's
+       own stamp in a way still pending for replays survived the pass and
+       the next replay showed age 44.
+     - medium
+     - The void pass clears every way, valid, pending or not.
+     - ``tb_cache_unit`` void_pass (a pending way swept in the pass),
+       passed at 04b7d6f
+   * - W11
+     - With the victim buffer full while the SRAM domain is held in reset,
+       a miss waits in its decision and no sweep is picked. No commit is
+       held, so no void pass follows, and after ``M`` units a hit shows age
+       60.
+     - high
+     - A miss that waits for the miss request register gives way to a due
+       sweep after 16 cycles, as it does to a ready replay.
+     - Not covered by a directed test. update_wrap holds the SRAM domain
+       in reset across a whole turn and checks ``SWEEPS`` after every
+       jump, but does not show that a miss waited in its decision
+       meanwhile.
+   * - W12
+     - A lookup answer that arrives just after an advance put a note of the
+       era before last into the read list, against the rule that a note
+       outside the map holds ``R``, ``R - 1`` or 3.
+     - low
+     - A note not current when it enters the read list is stored as 3.
+     - ``tb_spill_era`` (lookups right after an advance), passed at
+       04b7d6f
+   * - W13
+     - The bound's small wait left out commits held for less than 2^17
+       units, up to 33 x 131,071 units behind the slot in progress and the
+       parked operations.
+     - low
+     - The Derivations carry the term, 407,044,063 units at most, a margin
+       of 6.07 hours.
+     - None needed.
+   * - W14
+     - The length of the held commit had no rule. Measured as ``D(U,
+       slot_clock)`` it wraps, and a hold of ``M`` + 100 units would start
+       no void pass.
+     - low
+     - The hold is counted in advances of ``U``, saturating at 2^17.
+     - ``tb_cache_unit`` void_pass, passed at 04b7d6f

@@ -58,16 +58,16 @@ module spill_engine #(
     // assignment again only when one of its arguments changes.
     function current;
         input [1:0] note;
-        input [1:0] now;
-        input [1:0] before;
-        current = note == now || note == before;
+        input [1:0] present;
+        input [1:0] prior;
+        current = note == present || note == prior;
     endfunction
 
     function [1:0] expired;
         input [1:0] note;
-        input       step;
-        input [1:0] last;
-        expired = step && note == last ? 2'd3 : note;
+        input       advance;
+        input [1:0] oldest;
+        expired = advance && note == oldest ? 2'd3 : note;
     endfunction
 
     assign fill_current = current(fill_note, era, era_before);

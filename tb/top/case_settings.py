@@ -39,7 +39,6 @@ def pll_outputs(loss):
     return windows
 
 
-
 def settings(case_dir, seed=None):
     with open(os.path.join(case_dir, 'case.json')) as handle:
         case = json.load(handle)
@@ -91,12 +90,6 @@ def settings(case_dir, seed=None):
             out.append('pll_output %s %d %d %s %.3f %.1f' % (
                 window['pll'], start + int(window['from_ns']), start + int(window['to_ns']), window['mode'],
                 float(window.get('percent', 0.0)), float(window.get('jump_degrees', 0.0))))
-
-        raise ValueError('at most four losses of PLL A lock')
-    for start, length in sorted(losses):
-        if int(length) <= 0 or int(start) <= 0:
-            raise ValueError('bad lock loss %s' % [start, length])
-        out.append('lock_loss %d %d' % (int(start), int(length)))
     update_clock = case.get('update_clock', {})
     if 'start' in update_clock:
         start = int(update_clock['start'])

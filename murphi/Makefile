@@ -5,7 +5,7 @@ CC := gcc
 CFLAGS := -O2 -mcx16
 THREADS := 2
 
-CONFIGS := miss_resets miss_reads miss_victims pipeline_updates pipeline_epochs
+CONFIGS := miss_resets miss_reads miss_victims miss_eras miss_ages miss_clean pipeline_updates pipeline_epochs pipeline_sweeps pipeline_ages
 
 miss_resets_MODEL := miss_protocol
 miss_resets_SET :=
@@ -13,10 +13,21 @@ miss_reads_MODEL := miss_protocol
 miss_reads_SET := READS=true VB_DEPTH=1 SRAM_RESETS=0
 miss_victims_MODEL := miss_protocol
 miss_victims_SET := READS=true PARK_DEPTH=1 SRAM_RESETS=0
+miss_eras_MODEL := miss_protocol
+miss_eras_SET := SERIES=2 WAYS=1 ENTRIES=1 PARK_DEPTH=1 VB_DEPTH=1 ERAS=true
+miss_ages_MODEL := miss_protocol
+miss_ages_SET := SERIES=2 WAYS=1 ENTRIES=1 PARK_DEPTH=1 VB_DEPTH=1 VALUES=1 QUIET=true ERAS=true CORE_RESETS=1
+miss_clean_MODEL := miss_protocol
+miss_clean_SET := SERIES=2 WAYS=1 ENTRIES=1 PARK_DEPTH=1 VB_DEPTH=1 VALUES=1 READS=true QUIET=true ERAS=true \
+	SRAM_RESETS=0
 pipeline_updates_MODEL := update_pipeline
 pipeline_updates_SET :=
 pipeline_epochs_MODEL := update_pipeline
 pipeline_epochs_SET := SERIES=2 WAYS=1 EPOCHS=2 SNAPSHOTS=true
+pipeline_sweeps_MODEL := update_pipeline
+pipeline_sweeps_SET := PARK_DEPTH=1 SWEEPS=true
+pipeline_ages_MODEL := update_pipeline
+pipeline_ages_SET := SERIES=2 WAYS=1 ENTRIES=1 PARK_DEPTH=1 READS=true SWEEPS=true AGES=true
 
 # a configuration is its model with some constants replaced
 setting = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'

@@ -12,6 +12,17 @@ const
   VALUES: 2;
   SRAM_RESETS: 1;
   READS: false;
+  QUIET: false;
+  ERAS: false;
+  CORE_RESETS: 0;
+
+  -- updated is 0 when zero, else one more than the era boundaries its value has seen, up to
+  -- AGE_TOP, which also marks a record left in the SRAM by an earlier run or an expired note
+  AGE_TOP: 8;
+  ALIAS_AGE: 7;
+  CACHE_AGE: 3;
+  NOTE_AGE: 5;
+  EXPIRED: 3;
 
   -- every backing record starts with this value, which no operation expects
   JUNK: VALUES;
@@ -25,10 +36,22 @@ type
   value_t: 0..VALUES - 1;
   word_t: 0..VALUES;
   generation_t: 0..1;
+  age_t: 0..AGE_TOP;
 
-  kind_t: enum { update, read };
+  -- a note is held as E minus the era it names, modulo 3, which is all that the lookup and
+  -- the pass compare, so the era number itself is left out
+  note_t: 0..EXPIRED;
+
+  -- quiet changes the record but builds no delta, so it leaves updated as it is
+  kind_t: enum { update, quiet, read };
+  pass_t: enum { pass_idle, pass_waiting, pass_holding };
   source_t: enum { from_victim, from_empty, from_sram };
   request_t: enum { refill_read, write_back };
+
+  map_bits_t: record
+    valid: boolean;
+    note: note_t;
+  end;
 
   operation_t: record
     series: series_t;
@@ -42,6 +65,7 @@ type
     dirty: boolean;
     tag: series_t;
     data: word_t;
+    updated: age_t;
   end;
 
   entry_state_t: record
@@ -51,6 +75,7 @@ type
     way: way_t;
     count: 0..PARK_DEPTH;
     park: array [0..PARK_DEPTH - 1] of operation_t;
+    spanned: boolean;
   end;
 
   miss_request_t: record
@@ -59,25 +84,34 @@ type
     dirty: boolean;
     victim: series_t;
     data: word_t;
+    updated: age_t;
   end;
 
   victim_t: record
     series: series_t;
     data: word_t;
+    updated: age_t;
+    spanned: boolean;
   end;
 
+  -- current is the era note's answer for a refill read, noted that of the valid map set of a
+  -- write-back, which must be written before the write-back is sent
   outstanding_t: record
     kind: request_t;
     entry: entry_t;
     slot: slot_t;
     series: series_t;
     sent: boolean;
+    current: boolean;
+    noted: boolean;
   end;
 
   command_t: record
     kind: request_t;
     series: series_t;
     data: word_t;
+    updated: age_t;
+    current: boolean;
     entry: entry_t;
     slot: slot_t;
     generation: generation_t;
@@ -86,6 +120,9 @@ type
   fill_t: record
     entry: entry_t;
     data: word_t;
+    updated: age_t;
+    from_sram: boolean;
+    current: boolean;
   end;
 
 var
@@ -113,7 +150,24 @@ var
   outstanding: array [0..REQUESTS - 1] of outstanding_t;
   generation: generation_t;
   valid_map: array [series_t] of boolean;
+  note: array [series_t] of note_t;
   resets_left: 0..1;
+
+  -- valid map read-modify-writes of a write-back's set and of the era pass
+  set_busy: boolean;
+  set_slot: slot_t;
+  set_copy: array [series_t] of map_bits_t;
+  pass: pass_t;
+  pass_copy: array [series_t] of map_bits_t;
+
+  -- updated and the era note are followed for one series, which by symmetry stands for each,
+  -- because neither changes what the protocol does with a record
+  watched: series_t;
+
+  -- time and the age sweep
+  recent: boolean;
+  visited: array [way_t] of boolean;
+  core_resets_left: 0..1;
 
   -- fill channel, spill engine to cache
   fill_valid: boolean;
@@ -125,6 +179,7 @@ var
   done_count: 0..DONE_DEPTH;
   done: array [0..DONE_DEPTH - 1] of command_t;
   sram: array [series_t] of word_t;
+  sram_updated: array [series_t] of age_t;
 
   -- only used by FAULT 1
   late_valid: boolean;
@@ -214,6 +269,97 @@ begin
   return forall i: 0..REQUESTS - 1 do i >= out_count | outstanding[i].sent end;
 end;
 
+function oldest_unsent(): 0..REQUESTS - 1;
+begin
+  for i: 0..REQUESTS - 1 do
+    if i < out_count then
+      if !outstanding[i].sent then return i; endif;
+    endif;
+  endfor;
+  error "every request sent";
+end;
+
+-- a write-back is sent once the valid map set of its series has been written
+function may_send(): boolean;
+begin
+  if all_sent() | cmd_count >= CMD_DEPTH then return false; endif;
+  alias r: outstanding[oldest_unsent()] do
+    return !ERAS | r.kind = refill_read | r.noted;
+  end;
+end;
+
+function needs_set(): boolean;
+begin
+  if all_sent() then return false; endif;
+  alias r: outstanding[oldest_unsent()] do
+    return r.kind = write_back & !r.noted;
+  end;
+end;
+
+-- era notes and ages of updated
+
+function note_current(n: note_t): boolean;
+begin
+  if FAULT = 15 then return n != EXPIRED; endif;
+  if FAULT = 21 then return n = 0; endif;
+  return n = 0 | n = 1;
+end;
+
+-- a value that has seen two boundaries, or one once the first 65,535 units of the era are over,
+-- is old, and before that the rule that reads it chooses
+function must_be_old(a: age_t): boolean;
+begin
+  return a >= 3 | (a = 2 & !recent);
+end;
+
+function cleared(a: age_t; old: boolean): age_t;
+begin
+  if a != 0 & (old | must_be_old(a)) then return 0; endif;
+  return a;
+end;
+
+procedure grow(var a: age_t);
+begin
+  if !isundefined(a) then
+    if a != 0 & a < AGE_TOP then a := a + 1; endif;
+  endif;
+end;
+
+-- the distance from U to a value is exact below 2^30 - 1 units, which a value that has seen
+-- at most six era boundaries always is
+procedure check_alias(a: age_t);
+begin
+  assert a <= ALIAS_AGE "a value of updated read beyond the aliasing bound";
+end;
+
+function time_may_pass(): boolean;
+begin
+  return !(exists e: entry_t do entry[e].live & entry[e].spanned end)
+    & forall i: 0..VB_DEPTH - 1 do i >= vb_count | !victim_buffer[slot_at(i)].spanned end;
+end;
+
+procedure mark_spanned();
+begin
+  for e: entry_t do
+    if entry[e].live then entry[e].spanned := true; endif;
+  endfor;
+  for i: 0..VB_DEPTH - 1 do
+    if i < vb_count then victim_buffer[slot_at(i)].spanned := true; endif;
+  endfor;
+end;
+
+-- the age of an SRAM record whose note has expired, which every refill clears, is set to the
+-- top to keep the states few, unless a read that found the note current is still out
+procedure forget_expired();
+begin
+  if note[watched] = EXPIRED
+     & !exists i: 0..REQUESTS - 1 do
+          i < out_count & outstanding[i].kind = refill_read & outstanding[i].series = watched
+        end then
+    sram_updated[watched] := AGE_TOP;
+  endif;
+end;
+
 -- where the protocol reads a series next, and what it finds there
 
 function spill_value(s: series_t): word_t;
@@ -259,11 +405,11 @@ function waiting_updates(s: series_t): 0..PARK_DEPTH * ENTRIES + 1;
 var n: 0..PARK_DEPTH * ENTRIES + 1;
 begin
   n := 0;
-  if head_valid & head.series = s & head.kind = update then n := n + 1; endif;
+  if head_valid & head.series = s & head.kind != read then n := n + 1; endif;
   for e: entry_t do
     for i: 0..PARK_DEPTH - 1 do
       if entry[e].live & i < entry[e].count then
-        if entry[e].park[i].series = s & entry[e].park[i].kind = update then n := n + 1; endif;
+        if entry[e].park[i].series = s & entry[e].park[i].kind != read then n := n + 1; endif;
       endif;
     endfor;
   endfor;
@@ -272,13 +418,17 @@ end;
 
 -- record update
 
-procedure apply(var data: word_t; var dirty: boolean; op: operation_t);
+procedure apply(var data: word_t; var updated: age_t; var dirty: boolean; op: operation_t);
 begin
   assert data = op.expect "operation applied to a value that is not the newest of its series";
-  if op.kind = update then
+  if op.kind != read then
     data := (data + 1) % VALUES;
     applied[op.series] := (applied[op.series] + 1) % VALUES;
     dirty := true;
+  endif;
+  if ERAS & op.kind = update & op.series = watched then
+    check_alias(updated);
+    updated := 1;
   endif;
 end;
 
@@ -297,6 +447,7 @@ begin
   way[w].dirty := false;
   undefine way[w].tag;
   undefine way[w].data;
+  undefine way[w].updated;
 end;
 
 procedure push_done(c: command_t);
@@ -306,21 +457,31 @@ begin
   done_count := done_count + 1;
 end;
 
-procedure push_fill(e: entry_t; data: word_t);
+procedure push_fill(e: entry_t; data: word_t; updated: age_t; from_sram: boolean; current: boolean);
 begin
   assert !fill_valid "fill channel overflow";
   fill_valid := true;
   fill.entry := e;
   fill.data := data;
+  fill.updated := updated;
+  if ERAS then
+    fill.from_sram := from_sram & entry[e].series = watched;
+    fill.current := current | entry[e].series != watched;
+  endif;
 end;
 
-procedure push_read(e: entry_t; s: series_t);
+procedure push_read(e: entry_t; s: series_t; current: boolean);
 begin
   assert out_count < REQUESTS "too many outstanding requests";
   outstanding[out_count].kind := refill_read;
   outstanding[out_count].entry := e;
   outstanding[out_count].series := s;
   outstanding[out_count].sent := false;
+  if ERAS then
+    outstanding[out_count].current := current | s != watched;
+  else
+    outstanding[out_count].current := current;
+  endif;
   out_count := out_count + 1;
 end;
 
@@ -331,6 +492,7 @@ begin
   outstanding[out_count].slot := slot;
   outstanding[out_count].series := s;
   outstanding[out_count].sent := false;
+  outstanding[out_count].noted := false;
   out_count := out_count + 1;
 end;
 
@@ -363,9 +525,11 @@ begin
   cmd[cmd_count].generation := generation;
   if outstanding[i].kind = refill_read then
     cmd[cmd_count].entry := outstanding[i].entry;
+    cmd[cmd_count].current := outstanding[i].current;
   else
     cmd[cmd_count].slot := outstanding[i].slot;
     cmd[cmd_count].data := victim_buffer[outstanding[i].slot].data;
+    cmd[cmd_count].updated := victim_buffer[outstanding[i].slot].updated;
     if FAULT = 4 & vb_count > 0 & outstanding[i].slot = vb_head then
       pop_victim();
       vb_issued := vb_issued - 1;
@@ -374,7 +538,8 @@ begin
   cmd_count := cmd_count + 1;
 end;
 
-startstate
+-- all that a core reset clears, which is everything but the SRAM
+procedure clear_core();
 begin
   head_valid := false;
   undefine head;
@@ -382,16 +547,18 @@ begin
     truth[s] := 0;
     applied[s] := 0;
     valid_map[s] := false;
-    sram[s] := JUNK;
+    note[s] := 0;
   endfor;
   for w: way_t do
     free_way(w);
     lru := w;
+    visited[w] := false;
   endfor;
   for e: entry_t do
     entry[e].live := false;
     entry[e].filled := false;
     entry[e].count := 0;
+    entry[e].spanned := false;
     undefine entry[e].series;
     undefine entry[e].way;
     undefine entry[e].park;
@@ -405,7 +572,6 @@ begin
   out_count := 0;
   undefine outstanding;
   generation := 0;
-  resets_left := SRAM_RESETS;
   fill_valid := false;
   undefine fill;
   cmd_count := 0;
@@ -414,20 +580,40 @@ begin
   undefine done;
   late_valid := false;
   undefine late;
+  set_busy := false;
+  undefine set_slot;
+  undefine set_copy;
+  pass := pass_idle;
+  undefine pass_copy;
+  recent := true;
+end;
+
+ruleset chosen: series_t do
+startstate
+begin
+  clear_core();
+  for s: series_t do
+    sram[s] := JUNK;
+    sram_updated[s] := AGE_TOP;
+  endfor;
+  resets_left := SRAM_RESETS;
+  core_resets_left := CORE_RESETS;
+  if ERAS then watched := chosen; else undefine watched; endif;
+end;
 end;
 
 -- operations arrive in order, one at the head at a time
 
 ruleset s: series_t; k: kind_t do
   rule "arrive"
-    !head_valid & (k = read -> READS)
+    !head_valid & (k = read -> READS) & (k = quiet -> QUIET)
   ==>
   begin
     head_valid := true;
     head.series := s;
     head.kind := k;
     head.expect := truth[s];
-    if k = update then truth[s] := (truth[s] + 1) % VALUES; endif;
+    if k != read then truth[s] := (truth[s] + 1) % VALUES; endif;
   end;
 end;
 
@@ -455,7 +641,7 @@ ruleset w: way_t do
     & (!way[w].pending | FAULT = 7)
   ==>
   begin
-    apply(way[w].data, way[w].dirty, head);
+    apply(way[w].data, way[w].updated, way[w].dirty, head);
     touch(w);
     head_valid := false;
     undefine head;
@@ -479,15 +665,19 @@ ruleset e: entry_t do
     miss.dirty := false;
     undefine miss.victim;
     undefine miss.data;
+    undefine miss.updated;
     if way[w].valid & way[w].dirty then
       if FAULT = 1 then
         late_valid := true;
         late.series := way[w].tag;
         late.data := way[w].data;
+        late.updated := way[w].updated;
+        late.spanned := false;
       else
         miss.dirty := true;
         miss.victim := way[w].tag;
         miss.data := way[w].data;
+        miss.updated := way[w].updated;
       endif;
     endif;
 
@@ -520,26 +710,31 @@ end;
 
 -- spill engine
 
+-- the lookup of the valid map waits while the era pass holds the word
 rule "accept miss request"
-  miss_valid & all_sent()
+  miss_valid & all_sent() & (ERAS -> pass != pass_holding)
   & (refill_source(miss.series) = from_sram -> cmd_count < CMD_DEPTH)
   & (refill_source(miss.series) != from_sram -> !fill_valid)
 ==>
+var slot: -1..VB_DEPTH - 1;
 begin
   if miss.dirty then
     assert vb_count < VB_DEPTH "victim buffer overflow";
     victim_buffer[slot_at(vb_count)].series := miss.victim;
     victim_buffer[slot_at(vb_count)].data := miss.data;
+    victim_buffer[slot_at(vb_count)].updated := miss.updated;
+    victim_buffer[slot_at(vb_count)].spanned := false;
     vb_count := vb_count + 1;
   endif;
 
   switch refill_source(miss.series)
   case from_victim:
-    push_fill(miss.entry, victim_buffer[refill_victim(miss.series)].data);
+    slot := refill_victim(miss.series);
+    push_fill(miss.entry, victim_buffer[slot].data, victim_buffer[slot].updated, false, true);
   case from_empty:
-    push_fill(miss.entry, 0);
+    push_fill(miss.entry, 0, 0, false, true);
   case from_sram:
-    push_read(miss.entry, miss.series);
+    push_read(miss.entry, miss.series, note_current(note[miss.series]));
     send_oldest();
   endswitch;
   miss_valid := false;
@@ -554,17 +749,84 @@ var slot: slot_t;
 begin
   slot := slot_at(vb_issued);
   push_write(slot, victim_buffer[slot].series);
-  valid_map[victim_buffer[slot].series] := true;
   vb_issued := vb_issued + 1;
-  send_oldest();
+  if !ERAS then
+    valid_map[victim_buffer[slot].series] := true;
+    send_oldest();
+  endif;
 end;
 
--- after an SRAM reset every outstanding request goes again, oldest first
-rule "reissue request"
-  !all_sent() & cmd_count < CMD_DEPTH
+-- the set of a write-back reads the whole map word and writes it back with the series'
+-- valid bit and the current era as its note
+rule "valid map set reads"
+  ERAS & !set_busy & needs_set() & (pass != pass_holding | FAULT = 17)
+==>
+begin
+  set_busy := true;
+  set_slot := outstanding[oldest_unsent()].slot;
+  for s: series_t do
+    set_copy[s].valid := valid_map[s];
+    set_copy[s].note := note[s];
+  endfor;
+end;
+
+rule "valid map set writes"
+  set_busy
+==>
+var series: series_t;
+begin
+  series := victim_buffer[set_slot].series;
+  for s: series_t do
+    valid_map[s] := set_copy[s].valid;
+    note[s] := set_copy[s].note;
+  endfor;
+  valid_map[series] := true;
+  if series = watched then note[series] := 0; endif;
+  for i: 0..REQUESTS - 1 do
+    if i < out_count then
+      if outstanding[i].kind = write_back then
+        if outstanding[i].slot = set_slot then outstanding[i].noted := true; endif;
+      endif;
+    endif;
+  endfor;
+  set_busy := false;
+  undefine set_slot;
+  undefine set_copy;
+end;
+
+-- new write-backs, and every outstanding request after an SRAM reset, oldest first
+rule "send request"
+  may_send()
 ==>
 begin
   send_oldest();
+end;
+
+-- the era pass expires the notes of the era before last in one read-modify-write of the word,
+-- and must not read it between the read and the write of a set, or its write undoes the set
+rule "era pass reads"
+  pass = pass_waiting & (!set_busy | FAULT = 18)
+==>
+begin
+  for s: series_t do
+    pass_copy[s].valid := valid_map[s];
+    pass_copy[s].note := note[s];
+  endfor;
+  pass := pass_holding;
+end;
+
+rule "era pass writes"
+  pass = pass_holding
+==>
+begin
+  for s: series_t do
+    valid_map[s] := pass_copy[s].valid;
+    note[s] := pass_copy[s].note;
+    if note[s] = 2 then note[s] := EXPIRED; endif;
+  endfor;
+  pass := pass_idle;
+  undefine pass_copy;
+  forget_expired();
 end;
 
 rule "take completion"
@@ -587,7 +849,7 @@ begin
     endif;
     if d.kind = refill_read then
       if outstanding[0].entry != d.entry then error "refill completion for another entry"; endif;
-      push_fill(d.entry, d.data);
+      push_fill(d.entry, d.data, d.updated, true, d.current);
     else
       if outstanding[0].slot != d.slot then error "write-back completion for another slot"; endif;
       if FAULT != 4 then
@@ -596,6 +858,7 @@ begin
       endif;
     endif;
     pop_outstanding();
+    if ERAS then forget_expired(); endif;
   endif;
 end;
 
@@ -615,9 +878,12 @@ begin
 
   if c.kind = refill_read then
     c.data := sram[c.series];
+    c.updated := sram_updated[c.series];
   else
     sram[c.series] := c.data;
+    sram_updated[c.series] := c.updated;
     undefine c.data;
+    undefine c.updated;
   endif;
   push_done(c);
 end;
@@ -633,12 +899,17 @@ begin
   cmd_count := 0;
   undefine cmd;
   for i: 0..REQUESTS - 1 do
-    if i < out_count then outstanding[i].sent := false; endif;
+    if i < out_count then
+      outstanding[i].sent := false;
+      if ERAS & outstanding[i].kind = write_back then outstanding[i].noted := false; endif;
+    endif;
   endfor;
 end;
 
 -- refill landing and replay
 
+-- old is the answer of the compare with 65,535 while the value's age does not yet fix it
+ruleset old: boolean do
 rule "refill lands"
   fill_valid & (FAULT = 9 -> !head_valid)
 ==>
@@ -650,10 +921,24 @@ begin
   if !way[w].pending | way[w].tag != entry[e].series then error "refill into a way of another series"; endif;
   way[w].valid := true;
   way[w].data := fill.data;
+  way[w].updated := fill.updated;
+
+  -- refill check
+  if ERAS then
+    if fill.from_sram & FAULT = 14 then
+    elsif fill.from_sram & !fill.current & FAULT != 22 then
+      assert fill.updated = 0 | fill.updated >= 3 "a value cleared for its note had not seen two era boundaries";
+      way[w].updated := 0;
+    elsif fill.updated != 0 then
+      check_alias(fill.updated);
+      way[w].updated := cleared(fill.updated, old);
+    endif;
+  endif;
   if FAULT = 6 then way[w].pending := false; endif;
   entry[e].filled := true;
   fill_valid := false;
   undefine fill;
+end;
 end;
 
 ruleset e: entry_t do
@@ -666,7 +951,7 @@ ruleset e: entry_t do
     if !way[w].valid | way[w].tag != entry[e].series then
       error "replay into a way of another series";
     endif;
-    apply(way[w].data, way[w].dirty, entry[e].park[0]);
+    apply(way[w].data, way[w].updated, way[w].dirty, entry[e].park[0]);
     for i: 0..PARK_DEPTH - 1 do
       if i + 1 < entry[e].count then entry[e].park[i] := entry[e].park[i + 1]; endif;
     endfor;
@@ -677,10 +962,89 @@ ruleset e: entry_t do
       if FAULT != 11 then way[w].pending := false; endif;
       entry[e].live := false;
       entry[e].filled := false;
+      entry[e].spanned := false;
       undefine entry[e].series;
       undefine entry[e].way;
     endif;
   end;
+end;
+
+-- time: the sweep passes a way, the first 65,535 units of an era pass, the era ends
+
+ruleset w: way_t; old: boolean do
+  rule "sweep"
+    ERAS & !visited[w]
+  ==>
+  begin
+    visited[w] := true;
+    if way[w].valid & !way[w].pending & FAULT != 20 then
+      if way[w].updated != 0 then
+        check_alias(way[w].updated);
+        way[w].updated := cleared(way[w].updated, old);
+      endif;
+    endif;
+  end;
+end;
+
+rule "first 65,535 units of the era pass"
+  ERAS & recent & pass = pass_idle & time_may_pass()
+==>
+begin
+  recent := false;
+  mark_spanned();
+end;
+
+rule "era boundary"
+  ERAS & !recent & pass = pass_idle & time_may_pass() & (forall w: way_t do visited[w] end)
+==>
+begin
+  recent := true;
+  if note[watched] != EXPIRED then note[watched] := (note[watched] + 1) % 3; endif;
+  if set_busy then
+    if set_copy[watched].note != EXPIRED then
+      set_copy[watched].note := (set_copy[watched].note + 1) % 3;
+    endif;
+  endif;
+  mark_spanned();
+  for w: way_t do
+    visited[w] := false;
+    if way[w].valid then grow(way[w].updated); endif;
+  endfor;
+  if miss_valid & miss.dirty then grow(miss.updated); endif;
+  for i: 0..VB_DEPTH - 1 do
+    if i < vb_count then grow(victim_buffer[slot_at(i)].updated); endif;
+  endfor;
+  if late_valid then grow(late.updated); endif;
+  for i: 0..CMD_DEPTH - 1 do
+    if i < cmd_count then grow(cmd[i].updated); endif;
+  endfor;
+  for i: 0..DONE_DEPTH - 1 do
+    if i < done_count then grow(done[i].updated); endif;
+  endfor;
+  if fill_valid then grow(fill.updated); endif;
+  for s: series_t do grow(sram_updated[s]); endfor;
+  if FAULT != 16 then pass := pass_waiting; endif;
+end;
+
+-- the SRAM keeps its records, which the cleared valid map no longer reaches
+rule "core reset"
+  core_resets_left > 0
+==>
+var kept_valid: array [series_t] of boolean; kept_note: array [series_t] of note_t;
+begin
+  core_resets_left := core_resets_left - 1;
+  kept_valid := valid_map;
+  kept_note := note;
+  clear_core();
+  if FAULT = 19 then
+    valid_map := kept_valid;
+    note := kept_note;
+  endif;
+  -- the records left from before are unreachable and read as junk when a fault reaches them
+  for s: series_t do
+    if !valid_map[s] then sram[s] := JUNK; endif;
+    sram_updated[s] := AGE_TOP;
+  endfor;
 end;
 
 -- ownership
@@ -711,3 +1075,17 @@ invariant "newest data where it is read next"
 invariant "no lost update"
   forall s: series_t do (applied[s] + waiting_updates(s)) % VALUES = truth[s] end;
 
+
+invariant "level cache value within two era boundaries"
+  ERAS -> forall w: way_t do way[w].valid -> way[w].updated <= CACHE_AGE end;
+
+-- the SRAM copy counts once no newer copy waits to be written
+invariant "a current note vouches for a value within four era boundaries"
+  ERAS -> forall s: series_t do
+    (s = watched & valid_map[s] & note_current(note[s]) & youngest_victim(s) = -1
+     & !(miss_valid & miss.dirty & miss.victim = s) & !(late_valid & late.series = s))
+    -> sram_updated[s] <= NOTE_AGE
+  end;
+
+invariant "a series in the SRAM keeps its valid bit"
+  forall s: series_t do sram[s] != JUNK -> valid_map[s] end;

@@ -11,6 +11,16 @@ const
   EPOCHS: 1;
   UPDATES: true;
   SNAPSHOTS: false;
+  READS: false;
+  SWEEPS: false;
+  AGES: false;
+
+  -- updated is 0 when zero, else one more than the era boundaries its value has seen
+  AGE_TOP: 4;
+  CACHE_AGE: 3;
+
+  -- the clock's free choices of age, one when ages are off
+  CHOICES: AGES ? 6 : 1;
 
 type
   series_t: scalarset(SERIES);
@@ -18,15 +28,17 @@ type
   entry_t: scalarset(ENTRIES);
   value_t: 0..VALUES - 1;
   epoch_t: 0..EPOCHS - 1;
+  age_t: 0..AGE_TOP;
 
-  kind_t: enum { update, snapshot_start, snapshot_end };
-  slot_kind_t: enum { access, replay, refill_write, victim_read };
+  kind_t: enum { update, snapshot_start, snapshot_end, read, sweep };
+  slot_kind_t: enum { access, replay, refill_write, victim_read, sweep_access };
 
   record_t: record
     value: value_t;
     snap_epoch: epoch_t;
     snap_open: boolean;
     fresh: boolean;
+    updated: age_t;
   end;
 
   operation_t: record
@@ -35,6 +47,7 @@ type
     epoch: epoch_t;
     expect: value_t;
     expect_stale: boolean;
+    way: way_t;
   end;
 
   way_state_t: record
@@ -51,6 +64,7 @@ type
     way: way_t;
     count: 0..PARK_DEPTH;
     park: array [0..PARK_DEPTH - 1] of operation_t;
+    spanned: boolean;
   end;
 
   -- one record slot as it moves through read, modify and write
@@ -62,6 +76,7 @@ type
     op: operation_t;
     victim: series_t;
     victim_dirty: boolean;
+    tag: series_t;
     data: record_t;
   end;
 
@@ -92,6 +107,26 @@ var
   truth: array [series_t] of value_t;
   applied: array [series_t] of value_t;
   ghost: array [series_t] of ghost_snapshot_t;
+  offered: boolean;
+  last_sweep: boolean;
+
+  -- host book read
+  read_waiting: boolean;
+  read_behind: boolean;
+  read_busy: boolean;
+  read_series: series_t;
+
+  -- age sweep and time
+  due: boolean;
+  due_way: way_t;
+  visited: array [way_t] of boolean;
+  recent: boolean;
+
+  -- for the checks only
+  changed: array [way_t] of boolean;
+  most_recent: way_t;
+  stream_wait: 0..3;
+  sweep_wait: 0..4;
 
   -- directory, miss entries and record RAM
   way: array [way_t] of way_state_t;
@@ -161,11 +196,89 @@ begin
   return !(r.fresh & r.snap_epoch = e);
 end;
 
+-- ages of updated
+
+-- a value that has seen two boundaries, or one once the first 65,535 units of the era are over,
+-- is old, and before that the rule that reads it chooses
+function must_be_old(a: age_t): boolean;
+begin
+  return a >= 3 | (a = 2 & !recent);
+end;
+
+function cleared(a: age_t; old: boolean): age_t;
+begin
+  if a != 0 & (old | must_be_old(a)) then return 0; endif;
+  return a;
+end;
+
+procedure grow(var r: record_t);
+begin
+  if !isundefined(r.updated) then
+    if r.updated != 0 & r.updated < AGE_TOP then r.updated := r.updated + 1; endif;
+  endif;
+end;
+
+function same_but_updated(a: record_t; b: record_t): boolean;
+begin
+  return a.value = b.value & a.snap_epoch = b.snap_epoch & a.snap_open = b.snap_open & a.fresh = b.fresh;
+end;
+
+function sweep_in_flight(): boolean;
+begin
+  return exists i: 1..3 do pipe[i].valid & pipe[i].kind = sweep_access end;
+end;
+
+-- a miss entry may live across one event of time, and a sweep across none, because they
+-- take microseconds and the events of an era lie seconds apart
+function time_may_pass(): boolean;
+begin
+  return !due & !(head_valid & head.kind = sweep) & !sweep_in_flight()
+    & !exists e: entry_t do entry[e].live & entry[e].spanned end;
+end;
+
+procedure mark_spanned();
+begin
+  for e: entry_t do
+    if entry[e].live then entry[e].spanned := true; endif;
+  endfor;
+end;
+
+-- head of the stream: book read, then sweep, then the operation on offer
+
+function sweep_may_enter(): boolean;
+begin
+  return SWEEPS & due & !read_waiting
+    & (!(last_sweep & offered) | FAULT = 11) & (FAULT = 12 -> !offered);
+end;
+
+function stream_may_enter(): boolean;
+begin
+  if read_waiting & !read_behind then return false; endif;
+  return !sweep_may_enter();
+end;
+
+-- waits at the head, counted for the checks
+procedure wait_offered();
+begin
+  if offered then
+    stream_wait := stream_wait + 1;
+    assert stream_wait <= 2 "a stream operation waits behind more than one read and one sweep";
+  endif;
+end;
+
+procedure wait_due();
+begin
+  if due then
+    sweep_wait := sweep_wait + 1;
+    assert sweep_wait <= 3 "a due sweep waits behind more than three operations";
+  endif;
+end;
+
 function waiting_updates(s: series_t): 0..PARK_DEPTH * ENTRIES + 4;
 var n: 0..PARK_DEPTH * ENTRIES + 4;
 begin
   n := 0;
-  if head_valid & head.series = s & head.kind = update then n := n + 1; endif;
+  if head_valid & head.kind = update & head.series = s then n := n + 1; endif;
   for e: entry_t do
     for i: 0..PARK_DEPTH - 1 do
       if entry[e].live & i < entry[e].count then
@@ -193,14 +306,21 @@ begin
   switch op.kind
   case update:
     next.value := (r.value + 1) % VALUES;
+    next.updated := 1;
   case snapshot_start:
     next.snap_open := true;
     next.fresh := false;
     next.snap_epoch := e;
+    next.updated := 1;
   case snapshot_end:
-    if r.snap_open & r.snap_epoch = e then next.fresh := true; endif;
+    if r.snap_open & r.snap_epoch = e then
+      next.fresh := true;
+      next.updated := 1;
+    endif;
     next.snap_open := false;
+  case read:
   endswitch;
+  if !AGES then next.updated := 0; endif;
   return next;
 end;
 
@@ -228,6 +348,7 @@ begin
   undefine pipe[i].op;
   undefine pipe[i].victim;
   undefine pipe[i].victim_dirty;
+  undefine pipe[i].tag;
   undefine pipe[i].data;
 end;
 
@@ -236,6 +357,7 @@ begin
   entry[e].live := false;
   entry[e].filled := false;
   entry[e].count := 0;
+  entry[e].spanned := false;
   undefine entry[e].series;
   undefine entry[e].way;
   undefine entry[e].park;
@@ -261,7 +383,10 @@ begin
         s.entry := x;
         s.way := entry[x].way;
         s.op := entry[x].park[0];
-        if FAULT != 4 then way[s.way].dirty := true; endif;
+        if s.op.kind != read then
+          if FAULT != 4 then way[s.way].dirty := true; endif;
+          changed[s.way] := true;
+        endif;
         pop_park(x);
         launched := true;
       endif;
@@ -290,7 +415,20 @@ begin
     backing[s].snap_epoch := 0;
     backing[s].snap_open := false;
     backing[s].fresh := false;
+    backing[s].updated := 0;
   endfor;
+  offered := false;
+  last_sweep := false;
+  read_waiting := false;
+  read_behind := false;
+  read_busy := false;
+  undefine read_series;
+  due := false;
+  undefine due_way;
+  recent := true;
+  undefine most_recent;
+  stream_wait := 0;
+  sweep_wait := 0;
   for w: way_t do
     way[w].valid := false;
     way[w].pending := false;
@@ -298,6 +436,8 @@ begin
     undefine way[w].tag;
     undefine ram[w];
     lru := w;
+    visited[w] := false;
+    changed[w] := false;
   endfor;
   for e: entry_t do
     free_entry(e);
@@ -315,11 +455,29 @@ end;
 
 -- arbiter and decoder
 
+-- the head's choice between a sweep and the stream depends on whether an operation is offered
+rule "offer"
+  SWEEPS & !offered
+==>
+begin
+  offered := true;
+  stream_wait := 0;
+end;
+
 ruleset s: series_t; k: kind_t do
   rule "arrive"
-    !head_valid & (k = update -> UPDATES) & (k != update -> SNAPSHOTS)
+    !head_valid & (k = update -> UPDATES) & ((k = snapshot_start | k = snapshot_end) -> SNAPSHOTS)
+    & k != read & k != sweep & (SWEEPS -> offered) & stream_may_enter()
   ==>
   begin
+    if SWEEPS then
+      offered := false;
+      last_sweep := false;
+      stream_wait := 0;
+      wait_due();
+    endif;
+    read_behind := false;
+
     head_valid := true;
     head.series := s;
     head.kind := k;
@@ -347,6 +505,58 @@ begin
   epoch := epoch + 1;
 end;
 
+-- a read asked for while an operation is offered goes behind that operation
+ruleset s: series_t do
+  rule "book read request"
+    READS & !read_busy
+  ==>
+  begin
+    read_waiting := true;
+    read_behind := offered;
+    read_busy := true;
+    read_series := s;
+  end;
+end;
+
+-- time: sweeps fall due, the first 65,535 units of an era pass, the era ends
+
+ruleset w: way_t do
+  rule "sweep falls due"
+    SWEEPS & !due & !visited[w]
+  ==>
+  begin
+    due := true;
+    due_way := w;
+    visited[w] := true;
+    sweep_wait := 0;
+  end;
+end;
+
+rule "first 65,535 units of the era pass"
+  AGES & recent & time_may_pass()
+==>
+begin
+  recent := false;
+  mark_spanned();
+end;
+
+rule "era boundary"
+  SWEEPS & (AGES -> !recent) & time_may_pass()
+  & (forall w: way_t do visited[w] end)
+==>
+begin
+  recent := true;
+  if AGES then mark_spanned(); endif;
+  for w: way_t do
+    visited[w] := false;
+    grow(ram[w]);
+  endfor;
+  for i: 1..3 do
+    if pipe[i].valid then grow(pipe[i].data); endif;
+  endfor;
+  if victim_wait then grow(victim_slot.data); endif;
+end;
+
 -- spill engine, reduced to what the cache sees
 
 rule "spill takes miss request"
@@ -356,7 +566,10 @@ begin
   if miss.dirty then
     assert vb_used < VB_DEPTH "victim buffer overflow";
     vb_used := vb_used + 1;
+    -- copies outside the level cache carry no age here, because the message model checks the
+    -- refill check and a landing record takes any value that the check lets pass
     backing[miss.victim] := miss.data;
+    backing[miss.victim].updated := 0;
   endif;
   requested[miss.entry] := true;
   miss_valid := false;
@@ -379,19 +592,27 @@ ruleset e: entry_t do
     fill_valid := true;
     fill.entry := e;
     fill.data := backing[entry[e].series];
+    fill.data.updated := 0;
   end;
 end;
 
 -- one core clock: the read, modify and write stages, then the slot decision
 
 -- first names the entry whose replay goes first when two are ready, and with head_first a
--- head operation that can proceed goes ahead of a ready replay
-ruleset first: entry_t; head_first: boolean do
+-- head operation that can proceed goes ahead of a ready replay. choice gives the sweep's answer
+-- to the compare with 65,535 where the value's age does not decide it, and the updated of a
+-- landing refill, which is any value that the refill check lets pass: zero, one taken in this
+-- era, or early in an era one taken in the era before.
+ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
   rule "clock"
     true
   ==>
   var s: slot_t; w: way_t; e: entry_t; op: operation_t; launched: boolean; busy: boolean;
+      next: record_t; old: boolean; landing: age_t;
   begin
+    old := choice % 2 = 1;
+    landing := choice / 2;
+
     -- read stage samples the RAM before this cycle's write lands
     if pipe[1].valid & pipe[1].kind != refill_write then
       pipe[1].data := ram[pipe[1].way];
@@ -408,6 +629,17 @@ ruleset first: entry_t; head_first: boolean do
           check_and_count(slot.data, slot.op);
           slot.data := update_record(slot.data, slot.op);
           assert stale_for(slot.data, slot.op.epoch) = slot.op.expect_stale "stale state differs from the epoch rule";
+          if slot.op.kind = read then read_busy := false; endif;
+        case sweep_access:
+          if !way[slot.way].valid | way[slot.way].pending | way[slot.way].tag != slot.tag then
+            error "sweep on a way of another series";
+          endif;
+          next := slot.data;
+          if FAULT != 13 then next.updated := cleared(next.updated, old); endif;
+          if FAULT = 15 then next.updated := 1; endif;
+          assert same_but_updated(next, slot.data) & (next.updated = slot.data.updated | next.updated = 0)
+            "a sweep changes more than an old value of updated";
+          slot.data := next;
         case victim_read:
           if FAULT = 5 then
             backing[slot.victim] := slot.data;
@@ -424,7 +656,7 @@ ruleset first: entry_t; head_first: boolean do
               undefine miss.victim;
               undefine miss.data;
               if !isundefined(slot.victim) then
-                assert slot.data = backing[slot.victim] "clean victim differs from its backing copy";
+                assert same_but_updated(slot.data, backing[slot.victim]) "clean victim differs from its backing copy";
               endif;
             endif;
           endif;
@@ -438,6 +670,11 @@ ruleset first: entry_t; head_first: boolean do
       alias slot: pipe[3] do
         switch slot.kind
         case access:
+          ram[slot.way] := slot.data;
+        case sweep_access:
+          if !way[slot.way].valid | way[slot.way].pending | way[slot.way].tag != slot.tag then
+            error "sweep on a way of another series";
+          endif;
           ram[slot.way] := slot.data;
         case replay:
           ram[slot.way] := slot.data;
@@ -472,6 +709,7 @@ ruleset first: entry_t; head_first: boolean do
       s.entry := e;
       s.way := entry[e].way;
       s.data := fill.data;
+      if AGES & (landing < 2 | recent) then s.data.updated := landing; endif;
       fill_valid := false;
       undefine fill;
       launched := true;
@@ -488,7 +726,26 @@ ruleset first: entry_t; head_first: boolean do
       try_replay(first, s, launched);
     endif;
 
-    if !busy & !launched & head_valid then
+    -- a sweep proceeds on a valid way that is not pending and is dropped otherwise
+    if !busy & !launched & head_valid & head.kind = sweep then
+      w := head.way;
+      if way[w].valid & (!way[w].pending | FAULT = 18) then
+        s.valid := true;
+        s.kind := sweep_access;
+        s.way := w;
+        s.tag := way[w].tag;
+        launched := true;
+        if FAULT = 9 then way[w].dirty := true; endif;
+        if FAULT = 10 then touch(w); endif;
+        if FAULT = 16 then way[w].dirty := false; endif;
+        take_head();
+      elsif !(FAULT = 17 & way[w].pending) then
+        take_head();
+      endif;
+      assert !head_valid "a sweep stalls at the head";
+    endif;
+
+    if !busy & !launched & head_valid & head.kind != sweep then
       op := head;
 
       -- park behind a live miss entry
@@ -511,8 +768,12 @@ ruleset first: entry_t; head_first: boolean do
             s.kind := access;
             s.way := v;
             s.op := op;
-            way[v].dirty := true;
+            if op.kind != read then
+              way[v].dirty := true;
+              changed[v] := true;
+            endif;
             touch(v);
+            most_recent := v;
             take_head();
             launched := true;
           endif;
@@ -546,6 +807,8 @@ ruleset first: entry_t; head_first: boolean do
               way[w].dirty := false;
               way[w].tag := op.series;
               touch(w);
+              most_recent := w;
+              changed[w] := false;
               take_head();
               launched := true;
 
@@ -576,6 +839,30 @@ ruleset first: entry_t; head_first: boolean do
     endif;
 
     if s.valid then pipe[1] := s; endif;
+
+    -- a waiting book read or a due sweep takes a free head at once
+    if !head_valid & read_waiting & !read_behind then
+      wait_offered();
+      wait_due();
+      head_valid := true;
+      head.series := read_series;
+      head.kind := read;
+      head.epoch := epoch;
+      head.expect := truth[read_series];
+      head.expect_stale := !(ghost[read_series].fresh & ghost[read_series].epoch = epoch);
+      read_waiting := false;
+      undefine read_series;
+      last_sweep := false;
+    elsif !head_valid & sweep_may_enter() then
+      wait_offered();
+      head_valid := true;
+      head.kind := sweep;
+      head.way := due_way;
+      due := false;
+      undefine due_way;
+      sweep_wait := 0;
+      last_sweep := true;
+    endif;
   end;
 end;
 
@@ -605,4 +892,13 @@ invariant "no read waits on a write in flight"
 
 invariant "no lost update"
   forall s: series_t do (applied[s] + waiting_updates(s)) % VALUES = truth[s] end;
+
+invariant "a way is dirty only after a change"
+  forall w: way_t do way[w].dirty -> changed[w] end;
+
+invariant "the LRU way is not the most recent"
+  WAYS = 1 | isundefined(most_recent) | lru != most_recent;
+
+invariant "level cache value within two era boundaries"
+  forall w: way_t do way[w].valid -> ram[w].updated <= CACHE_AGE end;
 

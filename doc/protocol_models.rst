@@ -11,6 +11,11 @@ with its directory, LRU, miss entries and park queues, and reduces the spill
 engine to what the cache port sees. Both are run with rumur, and each
 configuration completes in well under five minutes on two threads.
 
+The age sweep, the era notes and the refill check of the second release are
+part of both models behind constants that a configuration sets (``ERAS`` in
+the message model, ``SWEEPS`` and ``AGES`` in the pipeline model). With
+them clear, a model explores exactly the states of the first release.
+
 Message model
 -------------
 
@@ -64,6 +69,33 @@ read leaves it unchanged. Every operation carries the counter value that its
 series must have when it is applied, fixed at arrival, so the check at
 application covers both data and per-series order.
 
+Era notes and the refill check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``ERAS`` set, the valid map holds an era note beside each valid bit,
+and the whole map is one word, so every set, lookup and step of the era pass
+meets the others on it. A write-back joins the list of outstanding requests
+at its issue. Its set then reads the word and writes it back with the series
+valid and its note current, and the write-back is sent only after that
+write. An SRAM reset makes every outstanding write-back set its note again
+before it is sent again. The era pass starts at each era boundary, reads the
+word and writes it back with the notes of the era before last expired. It
+may take the word at any time, which includes every cycle that the
+specification leaves it. A lookup, and the read of a set, wait while the
+pass holds the word, and the pass does not read while a set is between its
+read and its write (decision 19).
+
+A refill from the SRAM carries the answer of its lookup, whether the note was
+current. At the landing the refill check clears ``updated`` when that answer
+was no, and otherwise when the value is old. Refills from the victim buffer
+and empty refills count as current. Three kinds of operation arrive: an
+update builds a delta and writes a new ``updated``, a quiet operation changes
+the record without a delta and keeps the old one, and a book read changes
+nothing. The sweep of a way is one rule that clears an old value in a valid
+way that is not pending. A core reset, once in a run and at any point,
+clears everything but the SRAM, whose records the cleared valid map no longer
+reaches.
+
 Pipeline model
 --------------
 
@@ -98,6 +130,87 @@ victim buffer credit that is returned at any time, and refills that arrive
 after any delay. Operations carry the epoch in force at arrival, and a gap can
 be confirmed between any two cycles.
 
+Sweep operations
+~~~~~~~~~~~~~~~~
+
+With ``SWEEPS`` set, one sweep operation at a time falls due, for every way
+once between two era boundaries. The decoder offers an operation before the
+head takes it, and the head is filled in the cycle in which it frees. A book
+read that waits goes first, then a due sweep, unless the entry before was a
+sweep and an operation is offered, and otherwise the operation on offer. A
+book read asked for while an operation is offered goes behind that
+operation, and one book read at a time is in flight.
+
+At its slot decision a sweep proceeds on a valid way that is not pending and
+is dropped otherwise. Neither changes the directory, a park queue or an
+entry, and a dropped sweep takes no slot. The slot of a sweep reads the
+record, clears an old ``updated`` in the modify cycle and writes the record
+back. With ``AGES`` set, ``updated`` carries the age described below, and
+updates and snapshot operations that build a delta write a new value.
+
+Ages of updated
+---------------
+
+Time enters the models only through the age of each stored value of
+``updated``. A value is zero, or it carries the number of era boundaries
+that it has seen since the slot that wrote it, up to a top that stands for
+that number or more. Two events advance time: the end of the first 65,535
+units of an era, and the era boundary, at which every stored age grows by
+one. The sweep passes every way once between two boundaries, in any order
+and at any point of the era.
+
+A value that has seen two boundaries, or one once the first 65,535 units of
+the current era are over, is at least 65,535 units old, and the sweep and
+the refill check must clear it. Before that the events do not fix its age,
+so the model lets the compare with 65,535 come out either way. The compare
+itself is therefore not checked. What is checked is that every value that it
+reads has seen at most six boundaries, less than 7 x 2^27 units and so
+below 2^30 - 1, where ``D`` is exact.
+
+The events lie seconds apart. The first part of an era lasts 2.15 s, the
+sweep reaches a new way every 4.29 s and an era lasts 73.3 minutes, while a
+miss, a write-back or a sweep operation takes microseconds and the era pass
+about 12.6 us. The models hold to this with four rules:
+
+- a miss entry or a victim buffer entry lives across at most one event;
+- a sweep operation, from falling due to its write, lives across none;
+- the era pass ends before the next event;
+- a boundary waits until the sweep has passed every way in its era.
+
+An SRAM reset held for hours breaks the first rule. That is the limit of the
+Derivations document (Old values of updated), and it is not modelled.
+
+Three reductions keep the states few. Ages and notes are followed for one
+series, chosen at the start, which by symmetry stands for each, because
+neither changes what the protocol does with a record. A note is held as
+``E`` less the era that it names, modulo 3, or 3 when expired, which is all
+that the lookup and the pass compare, so ``E`` and its wrap are left out.
+The age of an SRAM record whose note has expired is set to the top once no
+refill that found the note current is still out, because every later refill
+clears it.
+
+The pipeline model keeps no age outside the level cache. A landing refill
+takes any ``updated`` that the refill check lets pass: zero, a value taken in
+the current era, or in the first 65,535 units of an era one taken in the era
+before. The message model checks the refill check itself.
+
+The checks are the bounds of the Derivations document (Old values of
+updated), counted in boundaries. A time shorter than ``n`` eras holds at
+most ``n`` boundaries.
+
+======================== ======================= ==========================
+Value                    Bound                   Checked as
+======================== ======================= ==========================
+in the level cache       ``A + W + e``           at most 2 boundaries
+in the SRAM with a       ``A + 3W + e``          at most 4 boundaries
+current note
+read through ``D``       below ``M``             at most 6 boundaries
+cleared for its note     at least ``W - 1``      at least 2 boundaries
+======================== ======================= ==========================
+
+A refill that found its note current can land one event later, with a value
+that has seen five boundaries, which is still within the bound of ``D``.
+
 Sizes
 -----
 
@@ -105,17 +218,29 @@ Each model runs in more than one configuration, because the smallest size
 at which every collision occurs is too large to check in five minutes with
 every kind of operation at once.
 
-================ ====== ==== ======= ===== ======= ===================== ========== ======
-Configuration    Series Ways Entries Park  Victim  Other                 States     Time
+================ ====== ==== ======= ===== ======= ======================== ========== ======
+Configuration    Series Ways Entries Park  Victim  Other                    States     Time
                                      depth buffer
-================ ====== ==== ======= ===== ======= ===================== ========== ======
-miss_resets      3      2    2       2     2       updates, 1 SRAM reset 1,394,024  174 s
-miss_reads       3      2    2       2     1       updates, book reads   3,102,915  75 s
-miss_victims     3      2    2       1     2       updates, book reads   3,515,819  72 s
-pipeline_updates 3      2    2       2     1       updates               77,165     2 s
-pipeline_epochs  2      1    2       2     1       updates, snapshots,   1,456,818  25 s
+================ ====== ==== ======= ===== ======= ======================== ========== ======
+miss_resets      3      2    2       2     2       updates, 1 SRAM reset    1,394,024  52 s
+miss_reads       3      2    2       2     1       updates, book reads      3,102,915  112 s
+miss_victims     3      2    2       1     2       updates, book reads      3,515,819  109 s
+miss_eras        2      1    1       1     1       updates, eras, 1 SRAM    2,365,608  46 s
+                                                   reset
+miss_ages        2      1    1       1     1       updates, quiet           2,519,200  55 s
+                                                   operations, eras, 1 SRAM
+                                                   reset, 1 core reset, no
+                                                   data
+miss_clean       2      1    1       1     1       updates, quiet           2,897,468  57 s
+                                                   operations, book reads,
+                                                   eras, no data
+pipeline_updates 3      2    2       2     1       updates                  75,467     3 s
+pipeline_epochs  2      1    2       2     1       updates, snapshots,      1,456,818  33 s
                                                    one gap
-================ ====== ==== ======= ===== ======= ===================== ========== ======
+pipeline_sweeps  3      2    2       1     1       updates, sweeps          521,063    17 s
+pipeline_ages    2      1    1       1     1       updates, book reads,     641,791    24 s
+                                                   sweeps, ages
+================ ====== ==== ======= ===== ======= ======================== ========== ======
 
 All series fall into one set. Three series on two ways is the least at which
 a miss must evict a live series while the other way can be pending. Two miss
@@ -136,10 +261,25 @@ keeps the victim buffer. The snapshot and epoch rules need two series on one
 way to evict with snapshot state in the record, and ``pipeline_epochs`` is cut
 to that size.
 
+The ages multiply the states by the era events and by the age of every copy
+of the followed series, so the age configurations are cut to one set of one
+way, two series, one miss entry, one parked operation and one victim buffer
+entry. That is the least at which a miss evicts a live series, a sweep meets
+a valid, a pending and an invalid way, and a record moves through the victim
+buffer and the SRAM and back while the era advances. Data values multiply
+the states by about six (16.9 million states in 317 s for ``miss_clean``
+with them), so only ``miss_eras`` carries them, with updates alone, and
+checks data and order through the new write-back path. ``miss_ages`` adds the
+quiet operations that evict a record dirty without a new value, and the core
+reset. ``miss_clean`` adds book reads, whose clean ways are dropped after a
+sweep has changed them. With both resets as well, book reads and quiet
+operations had passed 14 million states after three minutes.
+``pipeline_sweeps`` keeps two ways, which the LRU check needs, and leaves
+out book reads and ages. ``pipeline_ages`` has them on one way.
+
 The times were measured with ``make model`` on two threads at commit
-490a626. The machine is shared and was heavily loaded, so they vary
-between runs, and miss_resets, whose model is unchanged since the release,
-had taken 36 s in the release run.
+85bf585, which took 11 min 49 s in all, on a shared machine on which they
+vary by a factor of two between runs.
 
 Properties
 ----------
@@ -156,10 +296,11 @@ one way per series                both     invariant                            
 one miss entry per series         both     invariant                                    M10
 live entry keeps its way pending  both     invariant                                    M6, P8
 pending way has its entry         message  invariant                                    M11
-newest data where it is read next message  invariant that the value found where the     M1 to M4
-                                           protocol would read the series next equals
+newest data where it is read next message  invariant that the value found where the     M1 to M4,
+                                           protocol would read the series next equals   M19
                                            the updates applied so far
-clean victim matches backing copy pipeline assertion when a clean way is evicted        P4
+clean victim matches backing copy pipeline assertion when a clean way is evicted,       P4, P16
+                                           apart from ``updated``
 data and per-series order         both     assertion at every application               M7, P5
 no lost update                    both     invariant that applied plus waiting updates  M8
                                            equals arrived updates
@@ -176,17 +317,52 @@ no read waits on a write          pipeline invariant that a read is never issued
 epoch rule                        pipeline assertion that the stale state after each    P6
                                            operation matches the snapshot history of
                                            its series
+valid bit of a written series     message  invariant that a series whose record is in   M17, M18
+                                           the SRAM has its valid bit
+level cache bound                 both     invariant that a value in a valid way has    M14, M20,
+                                           seen at most 2 era boundaries                P13
+note bound                        message  invariant that the SRAM record of a series   M15, M16
+                                           whose note a lookup finds current has seen
+                                           at most 4 boundaries, once no newer copy
+                                           waits to be written
+aliasing bound                    message  assertion that a value read by an update,    M22
+                                           a sweep or the refill check through ``D``
+                                           has seen at most 6 boundaries
+clear for a note                  message  assertion that a value cleared for a note    M21
+                                           that is not current has seen 2 boundaries
+sweep changes only ``updated``    pipeline assertion in the modify cycle that the       P15
+                                           sweep leaves the record or clears
+                                           ``updated``
+sweep on its own way              pipeline error when a sweep slot meets a way that is  P18
+                                           invalid, pending or of another series
+no dirty mark without a change    pipeline invariant that a dirty way was changed by    P9
+                                           an operation other than a read since it
+                                           was allocated
+LRU untouched by a sweep          pipeline invariant that the LRU way is not the way    P10
+                                           of the last hit or miss
+sweep never stalls                pipeline assertion that a sweep at the slot decision  P17
+                                           leaves the head
+stream not held by sweeps         pipeline assertion that an offered operation waits    P11
+                                           behind at most one book read and one sweep
+sweep not starved                 pipeline assertion that a due sweep waits behind at   P12
+                                           most three entries of the head
 ================================= ======== ============================================ ========
 
 A deadlock check alone does not show that every miss entry finishes, because
 new operations can always arrive. The models are still complete on this
 point, since a stuck entry lets operations of its series fill its park queue,
-after which the head stalls and the state is a deadlock.
+after which the head stalls and the state is a deadlock. The era events do
+not hide such a state, because an event waits for every live entry that has
+seen one, and a boundary for the sweep of every way, which needs the head.
 
 The assertions on a refill for an entry that does not wait for one, on a full
 fill channel, on a busy miss request register and on a completion for another
 entry or slot were never seen to fire, because no planted fault reaches them
 before another check.
+
+The bound of a wait at the head is the design's own. A due sweep can wait
+behind three entries, which finding 2 describes, and an offered operation
+behind a book read that was waiting before it and one sweep.
 
 What the models leave out
 -------------------------
@@ -197,14 +373,35 @@ words, and the rule that a refill read is issued only when the read data FIFO
 has room for 16 words is not modelled, since the completion FIFO simply holds
 the SRAM back. Each run allows one SRAM reset. The one-bit generation cannot
 tell apart completions from two resets back, and the model relies on the
-crossing FIFOs being cleared from both sides so that none survive. The core
-reset and the valid map clear after it are not modelled. The delta builder
-and its back-pressure, the host book buffer and the level contents of the
-record (prices, quantities, level valid bits) are absent. The pipeline model
-has no book reads, so its ways become dirty on every admitted operation and
-its clean-victim check is reached only by a planted fault. It writes the
-directory in the decision cycle and does not model the directory RAM latency.
-Slot lengths other than four cycles are not checked.
+crossing FIFOs being cleared from both sides so that none survive. A core
+reset is modelled only in ``miss_ages``, as one step, and the 512 cycles of
+the valid map clear after it are not. The delta builder and its
+back-pressure, the host book buffer and the level contents of the record
+(prices, quantities, level valid bits) are absent. Only ``pipeline_ages`` has
+book reads, so in the other pipeline configurations a way becomes dirty on
+every admitted operation and the clean-victim check is reached only by a
+planted fault. The pipeline model writes the directory in the decision cycle
+and does not model the directory RAM latency. Slot lengths other than four
+cycles are not checked.
+
+The age configurations leave out more. The valid map is one word, so a lookup
+of a word that the pass is not touching is never modelled, and the pass
+covers the map in one step. With one victim buffer entry, two copies of one
+series with different notes are never waiting together. Ages and notes are
+followed for one series, ``miss_ages`` and ``miss_clean`` carry no data, and
+only ``miss_eras`` checks data and order through the set of a write-back.
+The sweep cursor, its order over the ways and the spacing of its operations
+are not modelled, nor are ``U``, its wrap and the shorter first era, because
+every age is counted from its own slot. The compare with 65,535 is a free
+choice where the age does not decide it. An SRAM reset held past the limit
+of the Derivations document is outside the time rules above. So is the
+stall of the head that it can cause once every entry waits on the SRAM, which
+also holds back every sweep. The pipeline model keeps no age outside the
+level cache, takes the landing value of a refill as described above and
+checks only the level cache bound. It lets a lookup proceed during the
+write cycle of a set, which the RTL does not, and which a lookup can meet
+without harm because a series whose set is in progress is in the victim
+buffer.
 
 Record fields of the second release
 -----------------------------------
@@ -212,13 +409,16 @@ Record fields of the second release
 The second release keeps ``updated``, the ``U`` of the last operation of a
 series that built a delta, in bits 35:32 of record words 8 to 15, and takes
 the crossed and locked flags and the age of each delta from the record.
-Neither model is changed for it.
+The flags change neither model. ``updated`` and the rules that clear it are
+modelled as in Ages of updated.
 
-A record in the models is one value that stands for all 16 words.
+A record in the models is one value that stands for all 16 words, and with
+``ERAS`` or ``AGES`` set it also carries the age of ``updated``.
 ``updated`` moves with those words between the level cache, the miss
 request, the victim buffer and the SRAM, so the ownership, newest-copy and
-order properties cover it as they cover the levels. It changes only when
-an operation is applied and builds a delta. Both models already change the
+order properties cover it as they cover the levels. It is written only
+when an operation is applied and builds a delta, and cleared only by the
+sweep and the refill check. Both models already change the
 record value at every applied update and leave it as it is for a book read,
 which never writes ``updated``. The pipeline model writes the record back
 in every slot that applies an operation, which is the rule of the
@@ -229,8 +429,9 @@ the one operation whose record now changes where it did not, is dirty
 already by decision 6.
 
 ``U``, ``BOOK_CLOCK`` and the flags are not protocol state. ``U`` and
-``BOOK_CLOCK`` lie outside the record, and the flags are taken from the
-record to be written back and reach only the delta. The flag cycle after
+``BOOK_CLOCK`` lie outside the record, and the models count ``U`` only
+through the era events. The flags are taken from the record to be written
+back and reach only the delta. The flag cycle after
 the commit does not move the record write, so decision 10 stands.
 
 ``make model`` at commit 98e1c2a passed every configuration on two threads.
@@ -335,6 +536,53 @@ Epoch
     operation at replay as at a hit. The partition's current epoch is never
     used in the cache unit (fault P6).
 
+Age sweep and era notes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+19. The era pass reads a map word only when no set of that word is between
+    its read and its write, and a set or a lookup does not read a word that
+    the pass holds. Without the first rule the pass wrote back a copy taken
+    before the set, and the series lost its valid bit (finding 1, fault
+    M18). Without the second, a set lost the expiry or the pass lost the set
+    (fault M17).
+20. A write-back sent again after an SRAM reset sets its valid bit and note
+    again, with the era of that moment. Its record is then at most one event
+    older than at its first issue, which the note bound still covers.
+21. A book read that waits behind the operation on offer holds back a due
+    sweep, as the sweep's rule reads. A due sweep then waits behind at most
+    three entries of the head (finding 2).
+22. A sweep that is dropped takes no slot, so a refill write or a replay can
+    use the port in the same decision. A sweep that proceeds changes
+    neither the LRU nor the dirty bit of its way (faults P9, P10, P16).
+
+Findings
+--------
+
+The age models found two gaps in the plan of the second release. Each is
+closed by a decision above, which the specification must take up.
+
+1. Era pass against a set in progress (``miss_eras`` under the rule of the
+   specification, which fault M18 restores, 18 steps). Series X is updated, and Y then misses and evicts X dirty. X's write-back is issued
+   and its set reads the map word. ``E`` has advanced, and the era pass,
+   which takes the port in any cycle in which no lookup or set is waiting,
+   reads the same word in the set's write cycle. The set writes X valid with
+   its note, the write-back is sent and the pass writes back its own copy,
+   in which X is not valid. The SRAM then holds X's record while the valid
+   map says that X was never written, so X's next refill is empty and its
+   update is lost. The invariant that a series in the SRAM keeps its valid
+   bit fails. Decision 19 fixes it, by counting a set as waiting until
+   its write has landed.
+2. Wait of a due sweep (``pipeline_ages`` with the bound of the check set to
+   two, 26 steps). The Derivations document states that a sweep operation
+   waits at the head for at most one operation of the stream. A sweep enters
+   and the next sweep falls due while an operation is offered, which goes
+   first because two sweeps may not enter in a row. A second operation is
+   offered and a book read is asked for behind it. The read waits, so the
+   sweep may not enter, and the second operation and then the read go
+   ahead of it. The wait is three entries of the head, a few microseconds,
+   so the bounds of the age stand, but the derivation must count two
+   operations and a book read. Decision 21 keeps the rule as it reads.
+
 Directed tests from the counterexamples
 ---------------------------------------
 
@@ -342,6 +590,9 @@ Each planted fault gave a counterexample, written here as a sequence that a
 unit test of ``cache_unit`` with ``spill_unit`` can drive. X, Y, Z and W are
 series of one set, and the other ways of that set are filled first so that
 the victim named is the LRU way. The expected outcome is that of the design.
+M18 is also the sequence of finding 1, and F2 that of finding 2. The faults
+of the age sweep need ``E`` and ``U`` preset near an era boundary, and a
+sweep of a chosen way needs the cursor preset to it.
 
 ====== ==================================================== ========================================
 Fault  Sequence                                             Expected
@@ -390,6 +641,44 @@ P6     Send snapshot start for cold X under epoch e,        X stays stale, no cl
 P7     As M10, in the pipeline.                             One entry and one way for X.
 P8     As M6, in the pipeline.                              X's way stays pending until its last
                                                             replay.
+M14    Write back X with a value of updated older than      REFILL_CLEARED +1, X's next delta
+       65,535 units and refill it from the SRAM while its   carries age 65,535.
+       note is current.
+M15    Write back X in era e, advance E to e + 2 and miss   REFILL_EXPIRED +1, updated cleared.
+       on X before the era pass has written X's word.
+M16    Write back X in era e and miss on X only after E has REFILL_EXPIRED +1, the note is 3 and not
+       advanced three times.                                current again.
+M17    Issue a write-back of X while the era pass holds X's X valid with note E, and the notes of
+       word.                                                the era before last in the word are 3.
+M18    Advance E in the read cycle of X's set, so that the  X stays valid with note E, and X's next
+       era pass can start in its write cycle (finding 1).   refill reads the SRAM (REFILL_SRAM +1).
+M19    Write back X, reset the core and miss on X.          REFILL_EMPTY +1, no SRAM read.
+M20    Keep X cached and quiet for an era with U preset     SWEEP_CLEARED +1, updated zero.
+       near an era boundary.
+M21    Write back X in era e, advance E once and miss on X. REFILL_EXPIRED unchanged, a young
+                                                            updated kept.
+M22    Write back X, advance E twice, let the pass expire   REFILL_EXPIRED +1, updated cleared
+       X's note and miss on X.                              without a compare.
+P9     Cache X by a book read, let the sweep pass X's way   CLEAN_EVICTIONS +1, no write-back.
+       and evict X.
+P10    Cache X and Y with Y the most recent, sweep X's way  Z takes X's way.
+       and miss on Z.
+P11    With a book read waiting and operations offered back The operation enters after the read and
+       to back, let two sweeps fall due.                    one sweep.
+P12    Offer operations back to back while a sweep is due.  The sweep enters within three entries of
+                                                            the head (SWEEPS +1).
+P13    As M20, at the cache unit.                           SWEEP_CLEARED +1.
+P15    Sweep a way whose updated is younger than 65,535     No record write, SWEEP_CLEARED
+       units.                                               unchanged.
+P16    Update X, sweep X's way and evict X.                 DIRTY_EVICTIONS +1, X's later refill
+                                                            shows the update.
+P17    Sweep a way that is pending for a refill while       The sweep is dropped at once (SWEEPS
+       operations are offered.                              +1), the stream goes on.
+P18    Sweep a way whose refill has landed and whose        The sweep is dropped, the replays apply
+       replays wait.                                        in order.
+F2     Let a sweep fall due just after another while        The sweep enters after two operations
+       operations are offered and a book read is asked for  and the read (SWEEPS +1).
+       behind the next one (finding 2).
 ====== ==================================================== ========================================
 
 Running
@@ -401,4 +690,5 @@ compiles it with ``gcc -O2 -mcx16`` and runs it on two threads under a
 state count. When every configuration passes, ``build/murphi/READY`` lists
 their states and times. ``make -C murphi mutants`` builds every planted fault
 listed in ``murphi/mutants.txt`` and fails unless each is found, and found by
-the check named in that list.
+the check named in that list. At commit 85bf585 it found all 38 in
+13 min 23 s.

@@ -910,35 +910,34 @@ end;
 
 -- old is the answer of the compare with 65,535 while the value's age does not yet fix it
 ruleset old: boolean do
-rule "refill lands"
-  fill_valid & (FAULT = 9 -> !head_valid)
-==>
-var e: entry_t; w: way_t;
-begin
-  e := fill.entry;
-  if !entry[e].live | entry[e].filled then error "refill for an entry that does not wait for one"; endif;
-  w := entry[e].way;
-  if !way[w].pending | way[w].tag != entry[e].series then error "refill into a way of another series"; endif;
-  way[w].valid := true;
-  way[w].data := fill.data;
-  way[w].updated := fill.updated;
+  rule "refill lands"
+    fill_valid & (FAULT = 9 -> !head_valid)
+  ==>
+  var e: entry_t; w: way_t;
+  begin
+    e := fill.entry;
+    if !entry[e].live | entry[e].filled then error "refill for an entry that does not wait for one"; endif;
+    w := entry[e].way;
+    if !way[w].pending | way[w].tag != entry[e].series then error "refill into a way of another series"; endif;
+    way[w].valid := true;
+    way[w].data := fill.data;
+    way[w].updated := fill.updated;
 
-  -- refill check
-  if ERAS then
-    if fill.from_sram & FAULT = 14 then
-    elsif fill.from_sram & !fill.current & FAULT != 22 then
-      assert fill.updated = 0 | fill.updated >= 3 "a value cleared for its note had not seen two era boundaries";
-      way[w].updated := 0;
-    elsif fill.updated != 0 then
-      check_alias(fill.updated);
-      way[w].updated := cleared(fill.updated, old);
+    -- refill check
+    if ERAS & !(fill.from_sram & FAULT = 14) then
+      if fill.from_sram & !fill.current & FAULT != 22 then
+        assert fill.updated = 0 | fill.updated >= 3 "a value cleared for its note had not seen two era boundaries";
+        way[w].updated := 0;
+      elsif fill.updated != 0 then
+        check_alias(fill.updated);
+        way[w].updated := cleared(fill.updated, old);
+      endif;
     endif;
-  endif;
-  if FAULT = 6 then way[w].pending := false; endif;
-  entry[e].filled := true;
-  fill_valid := false;
-  undefine fill;
-end;
+    if FAULT = 6 then way[w].pending := false; endif;
+    entry[e].filled := true;
+    fill_valid := false;
+    undefine fill;
+  end;
 end;
 
 ruleset e: entry_t do

@@ -222,23 +222,23 @@ every kind of operation at once.
 Configuration    Series Ways Entries Park  Victim  Other                    States     Time
                                      depth buffer
 ================ ====== ==== ======= ===== ======= ======================== ========== ======
-miss_resets      3      2    2       2     2       updates, 1 SRAM reset    1,394,024  52 s
-miss_reads       3      2    2       2     1       updates, book reads      3,102,915  112 s
-miss_victims     3      2    2       1     2       updates, book reads      3,515,819  109 s
+miss_resets      3      2    2       2     2       updates, 1 SRAM reset    1,394,024  51 s
+miss_reads       3      2    2       2     1       updates, book reads      3,102,915  103 s
+miss_victims     3      2    2       1     2       updates, book reads      3,515,819  102 s
 miss_eras        2      1    1       1     1       updates, eras, 1 SRAM    2,365,608  46 s
                                                    reset
-miss_ages        2      1    1       1     1       updates, quiet           2,519,200  55 s
+miss_ages        2      1    1       1     1       updates, quiet           2,519,200  54 s
                                                    operations, eras, 1 SRAM
                                                    reset, 1 core reset, no
                                                    data
-miss_clean       2      1    1       1     1       updates, quiet           2,897,468  57 s
+miss_clean       2      1    1       1     1       updates, quiet           2,897,468  54 s
                                                    operations, book reads,
                                                    eras, no data
 pipeline_updates 3      2    2       2     1       updates                  75,467     3 s
 pipeline_epochs  2      1    2       2     1       updates, snapshots,      1,456,818  33 s
                                                    one gap
 pipeline_sweeps  3      2    2       1     1       updates, sweeps          521,063    17 s
-pipeline_ages    2      1    1       1     1       updates, book reads,     641,791    24 s
+pipeline_ages    2      1    1       1     1       updates, book reads,     641,791    22 s
                                                    sweeps, ages
 ================ ====== ==== ======= ===== ======= ======================== ========== ======
 
@@ -267,19 +267,24 @@ way, two series, one miss entry, one parked operation and one victim buffer
 entry. That is the least at which a miss evicts a live series, a sweep meets
 a valid, a pending and an invalid way, and a record moves through the victim
 buffer and the SRAM and back while the era advances. Data values multiply
-the states by about six (16.9 million states in 317 s for ``miss_clean``
-with them), so only ``miss_eras`` carries them, with updates alone, and
-checks data and order through the new write-back path. ``miss_ages`` adds the
-quiet operations that evict a record dirty without a new value, and the core
-reset. ``miss_clean`` adds book reads, whose clean ways are dropped after a
-sweep has changed them. With both resets as well, book reads and quiet
-operations had passed 14 million states after three minutes.
+the states by about six, so only ``miss_eras`` carries them, with updates
+alone, and checks data and order through the new write-back path.
+``miss_ages`` adds the quiet operations that evict a record dirty without a
+new value, and the core reset. ``miss_clean`` adds book reads, whose clean
+ways are dropped after a sweep has changed them. Two runs of the model at
+commit 4e98d3f outside ``make model`` show the limits. ``miss_clean`` with
+``VALUES=2`` passed with 16,933,084 states in 328 s, and ``miss_ages`` with
+``READS=true`` had explored 26 million states without an error when the
+300 s limit stopped it.
 ``pipeline_sweeps`` keeps two ways, which the LRU check needs, and leaves
 out book reads and ages. ``pipeline_ages`` has them on one way.
 
 The times were measured with ``make model`` on two threads at commit
-85bf585, which took 11 min 49 s in all, on a shared machine on which they
-vary by a factor of two between runs.
+4e98d3f, which took 11 min 3 s in all, on a shared machine on which they
+vary by a factor of two between runs. The states are those of commit
+85bf585 as well, and the five configurations of the first release explore
+exactly the states that they explored at commit 65c8b70, before the age
+models.
 
 Properties
 ----------
@@ -690,5 +695,5 @@ compiles it with ``gcc -O2 -mcx16`` and runs it on two threads under a
 state count. When every configuration passes, ``build/murphi/READY`` lists
 their states and times. ``make -C murphi mutants`` builds every planted fault
 listed in ``murphi/mutants.txt`` and fails unless each is found, and found by
-the check named in that list. At commit 85bf585 it found all 38 in
-13 min 23 s.
+the check named in that list. At commit 4e98d3f it found all 38 in
+11 min 52 s.

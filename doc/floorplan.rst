@@ -178,6 +178,27 @@ blocks by their Yosys names
 (``partitionN.cache.level.bank[B].ram.memory.0.W``) and stops nextpnr
 unless it finds all 64.
 
+Delta queue block RAMs
+----------------------
+
+Since release 2.1 the valid map of each partition takes 11 block RAMs
+instead of 4, and the spill engine 12 with its victim buffer. On seed 1 of
+the first runs the placer put the valid map's blocks on the row 46 sites
+inside the transmit boxes and pushed the delta queue's blocks up to 11
+tiles out of their boxes (runs/16-age-closure.md). The six blocks of each
+queue are therefore pinned to row 46 like the level cache's blocks.
+
+========== ===================================================================
+Partition  Columns of blocks 0 to 5
+========== ===================================================================
+0          22, 24, 26, 28, 31, 33
+1          91, 93, 96, 98, 100, 102
+========== ===================================================================
+
+The script finds them as ``partitionN.tx.queue.blocks[K].ram.ram`` and
+stops nextpnr unless it finds all 12. The valid map, the victim buffer and
+the directory stay free within the partition region.
+
 Utilization by unit
 -------------------
 
@@ -424,6 +445,7 @@ cells and sites per region and cell type::
     floorplan: 12 cells left free because their slice spans two regions, 692 because they have no connection
     floorplan: 13 register request decode cells left free
     floorplan: 106 logic cells left free because all their loads lie in other regions
+    floorplan: 76 level cache and delta queue block RAMs on fixed sites
     floorplan: region  type          cells  sites   fill
     floorplan: left    TRELLIS_COMB   16112  42160   38.2%
 

@@ -83,9 +83,7 @@ SHARED = re.compile(r"^partition[01]\.bus_req_")
 
 # A logic cell whose every load lies in another region (a pop of a line FIFO decided in the arbiter, a
 # counter enable decided in the level cache) is also left free. Held in its own box, it was swapped out
-# by the annealer towards its loads, up to 14 tiles, which no margin of the check allows. So is a logic
-# cell whose every input comes from another region, which the annealer moved up to 16 tiles towards its
-# drivers (the line A pop of the arbiter, fed only by line A's buffer and reassembly).
+# by the annealer towards its loads, up to 14 tiles, which no margin of the check allows.
 BOUNDARY_TYPES = ("TRELLIS_COMB",)
 
 # yosys flattens with a dot, whatever nextpnr uses for its own hierarchy
@@ -169,7 +167,7 @@ def slice_groups(names, links):
     return [group for group in groups.values() if len(group) > 1]
 
 
-def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=(), loads=None, drivers=None):
+def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=(), loads=None):
     region_by_path = dict(placement)
     faults = malformed(regions)
     faults += [f"placement names undefined region {region}"
@@ -185,7 +183,6 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=(), load
     unconnected = 0
     shared = 0
     loads = loads or {}
-    drivers = drivers or {}
     for name, kind in cells:
         path = path_of(name, placement)
         if kind not in FABRIC_TYPES:
@@ -206,16 +203,14 @@ def assign(cells, links=(), placement=PLACEMENT, regions=REGIONS, loose=(), load
     # boundary cells, judged on the regions of their paths before any slice adopts them
     boundary = 0
     for name, region in list(region_of.items()):
-        if cell_type[name] not in BOUNDARY_TYPES:
+        if cell_type[name] not in BOUNDARY_TYPES or not loads.get(name):
             continue
-        for others in (loads.get(name), drivers.get(name)):
-            if not others:
-                continue
-            paths = [path_of(other, placement) for other in others]
-            if None not in paths and region not in {region_by_path[path] for path in paths}:
-                del region_of[name]
-                boundary += 1
-                break
+        load_paths = [path_of(load, placement) for load in loads[name]]
+        if None in load_paths:
+            continue
+        if region not in {region_by_path[path] for path in load_paths}:
+            del region_of[name]
+            boundary += 1
 
     # a slice group goes whole to the one region named by its members, or stays free
     adopted = freed = 0
@@ -300,7 +295,6 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
     links = []
     loose = []
     loads = collections.defaultdict(list)
-    drivers = collections.defaultdict(list)
     for name, cell in context.cells:
         cells.append((name, cell.type))
         connected = False
@@ -309,8 +303,6 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
                 continue
             if pin in SLICE_PINS:
                 links.append((name, port.net.driver.cell.name))
-            if port.net.driver.cell.name != name:
-                drivers[name].append(port.net.driver.cell.name)
             # loads are read from the driver's side only, because a clock or reset net has thousands
             if port.net.driver.cell.name == name:
                 for user in port.net.users:
@@ -323,7 +315,7 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
                     break
         if not connected:
             loose.append(name)
-    members, counts = assign(cells, links, placement, regions, loose, loads, drivers)
+    members, counts = assign(cells, links, placement, regions, loose, loads)
 
     capacity = {region: collections.Counter() for region in regions}
     sites = {}
@@ -432,19 +424,13 @@ def netlist_cells(netlist):
     for bit, name in driver.items():
         if isinstance(bit, int):
             loads[name] += sinks[bit]
-    drivers = collections.defaultdict(list)
-    for name, cell in cells.items():
-        for pin, direction in cell.get("port_directions", {}).items():
-            if direction != "output":
-                drivers[name] += [driver[bit] for bit in cell.get("connections", {}).get(pin, [])
-                                  if bit in driver and driver[bit] != name]
-    return cells, links, loose, loads, drivers
+    return cells, links, loose, loads
 
 
 def check_placement(netlist, placement=PLACEMENT, regions=REGIONS):
-    cells, links, loose, loads, drivers = netlist_cells(netlist)
+    cells, links, loose, loads = netlist_cells(netlist)
     cell_list = [(name, cell["type"]) for name, cell in cells.items()]
-    members, counts = assign(cell_list, links, placement, regions, loose, loads, drivers)
+    members, counts = assign(cell_list, links, placement, regions, loose, loads)
     placed = collections.Counter()
     displaced = []
     faults = []

@@ -263,23 +263,6 @@ def test_boundary_cell_stays_free():
     assert counts["boundary"] == 2
 
 
-def test_cell_fed_only_from_another_region_stays_free():
-    # the pop of line A decided in the arbiter from line A's buffer and reassembly alone
-    cells = cell_names(["partition0.line_a.buffer_q", "partition0.line_a.word_q", "partition0.arbiter.take_a_LUT4_Z",
-                        "partition0.arbiter.take_LUT4_Z", "partition0.arbiter.expected_q", "partition0.d",
-                        "partition1.a", "host.b", "timer.c"])
-    placement = BASE_PLACEMENT + [("partition0.line_a", "top"), ("partition0.arbiter", "left")]
-    loads = {"partition0.arbiter.take_a_LUT4_Z": ["partition0.arbiter.take_LUT4_Z", "partition0.line_a.buffer_q"]}
-    drivers = {"partition0.arbiter.take_a_LUT4_Z": ["partition0.line_a.buffer_q", "partition0.line_a.word_q"],
-               "partition0.arbiter.take_LUT4_Z": ["partition0.line_a.buffer_q", "partition0.arbiter.expected_q"],
-               "partition1.a": ["stage1_req"]}
-    members, counts = floorplan.assign(cells, (), placement, BASE_REGIONS, (), loads, drivers)
-    constrained = {name for group in members.values() for name, _ in group}
-    assert "partition0.arbiter.take_a_LUT4_Z" not in constrained
-    assert {"partition0.arbiter.take_LUT4_Z", "partition0.arbiter.expected_q", "partition1.a"} <= constrained
-    assert counts["boundary"] == 1
-
-
 def test_check_ignores_boundary_cell():
     netlist = placed_netlist({"partition0.a": "X10/Y50/SLICEA", "partition1.b": "X30/Y50/SLICEA",
                               "partition1.c": "X70/Y50/SLICEA", "host.d": "X60/Y5/SLICEA",

@@ -829,3 +829,17 @@ and ``make model`` at the commit named in the README.
      - low
      - The hold is counted in advances of ``U``, saturating at 2^17.
      - ``tb_cache_unit`` void_pass, passed at 04b7d6f
+   * - W15
+     - Found by the message model of the amended plan: a dirty victim that
+       waits in the miss request register, while the victim buffer is full
+       because the host holds the SRAM domain in reset, took its era note
+       when the spill engine accepted it, so after a hold of hours its note
+       was current for a value more than ``M`` units old.
+     - high
+     - The miss request carries the victim's note, the era of the slot that
+       evicted it, which expires there at each advance of ``R``, and the
+       victim buffer entry takes that note.
+     - ``tb_cache_unit`` victim_note (a dirty victim held in the miss
+       request across two advances of ``R``, its note current after the
+       first and 3 after the second; a copy whose note does not expire
+       fails) and ``make model``

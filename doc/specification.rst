@@ -694,7 +694,10 @@ Era notes
 ~~~~~~~~~
 
 Each victim buffer entry takes a 2-bit era note when it is taken, the
-current ``R``. The valid map holds, beside the valid bit of each series, a
+era ``R`` of the slot that evicted its record. The miss request carries
+that note with its dirty victim, and it expires there like the others
+while the request waits, for instance while the host holds the SRAM domain
+in reset and the victim buffer is full. The valid map holds, beside the valid bit of each series, a
 2-bit era note, which is written with the valid bit when a write-back of
 the series is issued, and takes the note of the write-back's entry. A miss
 that is served from the SRAM carries the note read from the valid map in
@@ -705,9 +708,9 @@ note as it stands when the refill is handed to the cache.
 A note of 3 is expired and never current. When ``R`` advances, every note
 equal to ``R + 1`` (modulo 3) for the new ``R``, the era before last, must
 be set to 3 before ``R`` advances again. The notes held in registers, those
-of the victim buffer entries, the read list, the refill being copied or
-assembled and the refill offered to the cache, are set in the cycle of the
-advance, and a note copied from one place to another in or after that cycle
+of the miss request's victim, the victim buffer entries, the read list,
+the refill being copied or assembled and the refill offered to the cache,
+are set in the cycle of the advance, and a note copied from one place to another in or after that cycle
 is set as it is copied. A pass over the valid
 map sets those of the map, one 128-series word at a time, each word read
 and written back in two cycles. The pass takes the map's port only in

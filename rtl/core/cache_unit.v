@@ -26,6 +26,7 @@ module cache_unit (
     output reg                miss_victim_dirty,
     output reg  [15:0]        miss_victim_series,
     output reg  [575:0]       miss_victim_record,
+    output reg  [1:0]         miss_victim_note,
 
     input  wire               fill_valid,
     output reg                fill_ready,
@@ -620,6 +621,16 @@ module cache_unit (
             miss_victim_series <= level_victim;
             miss_victim_record <= level_record;
         end
+
+    // The victim's era note is that of its eviction, and it expires while the request waits, so a
+    // victim held here through a long SRAM reset is not judged by the era of its take.
+    wire [1:0] era_prior = era == 2'd0 ? 2'd2 : era - 2'd1;
+
+    always @(posedge clk)
+        if (level_commit && level_kind == DO_MISS)
+            miss_victim_note <= era;
+        else if (!rst && update_clock[29:27] != era_bits_seen && miss_victim_note == era_prior)
+            miss_victim_note <= 2'd3;
 
     // host book buffer
     always @(posedge clk)

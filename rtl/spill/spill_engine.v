@@ -12,6 +12,7 @@ module spill_engine #(
     input  wire         miss_victim_dirty,
     input  wire [15:0]  miss_victim_series,
     input  wire [575:0] miss_victim_record,
+    input  wire [1:0]   miss_victim_note,
 
     output reg          fill_valid = 1'b0,
     input  wire         fill_ready,
@@ -370,7 +371,7 @@ module spill_engine #(
                 decide_done <= 1'b0;
                 if (miss_victim_dirty) begin
                     vb_used[vb_tail[4:0]] <= 1'b1;
-                    vb_note[vb_tail[4:0]] <= era;
+                    vb_note[vb_tail[4:0]] <= expired(miss_victim_note, era_step, era_last);
                     vb_tail <= vb_tail + 6'd1;
                 end
             end

@@ -13,6 +13,7 @@ module spill_unit (
     input  wire         miss_victim_dirty,
     input  wire [15:0]  miss_victim_series,
     input  wire [575:0] miss_victim_record,
+    input  wire [1:0]   miss_victim_note,
 
     output wire         fill_valid,
     input  wire         fill_ready,
@@ -56,7 +57,7 @@ module spill_unit (
         .clk(clk_core), .rst(core_rst), .era(era),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
-        .miss_victim_record(miss_victim_record),
+        .miss_victim_record(miss_victim_record), .miss_victim_note(miss_victim_note),
         .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_mshr(fill_mshr), .fill_record(fill_record),
         .fill_current(fill_current),
         .sram_down(sram_down),

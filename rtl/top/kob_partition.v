@@ -350,6 +350,7 @@ module kob_partition #(
     wire [2:0]   miss_mshr;
     wire [15:0]  miss_series, miss_victim_series;
     wire [575:0] miss_victim_record;
+    wire [1:0]   miss_victim_note;
     wire         fill_valid, fill_ready, fill_current;
     wire [2:0]   fill_mshr;
     wire [575:0] fill_record;
@@ -380,6 +381,7 @@ module kob_partition #(
         .miss_victim_dirty(miss_victim_dirty),
         .miss_victim_series(miss_victim_series),
         .miss_victim_record(miss_victim_record),
+        .miss_victim_note(miss_victim_note),
         .fill_valid(fill_valid),
         .fill_ready(fill_ready),
         .fill_mshr(fill_mshr),
@@ -409,6 +411,7 @@ module kob_partition #(
         .miss_victim_dirty(miss_victim_dirty),
         .miss_victim_series(miss_victim_series),
         .miss_victim_record(miss_victim_record),
+        .miss_victim_note(miss_victim_note),
         .fill_valid(fill_valid),
         .fill_ready(fill_ready),
         .fill_mshr(fill_mshr),

@@ -71,7 +71,8 @@ tb_cache_unit:+case=sweep_ways
 tb_cache_unit:+case=sweep_edge
 tb_cache_unit:+case=refill_check
 tb_cache_unit:+case=sweep_meet,+seed=18,+ops=1500,+book=60
-tb_cache_unit:+case=void_pass"
+tb_cache_unit:+case=void_pass
+tb_cache_unit:+case=victim_note"
 
 for simulator in $simulators; do
     case $simulator in

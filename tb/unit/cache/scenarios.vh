@@ -730,6 +730,50 @@ task case_void_pass;
     end
 endtask
 
+// a dirty victim held in the miss request register takes the era of its eviction and expires there:
+// current after one advance of R while it waits, 3 after the second. The jumps move the cursor with U,
+// so that no sweep falls due, and leave the era bits behind, so that R advances once for each.
+task case_victim_note;
+    reg [1:0] evicted_in;
+    reg [2:0] bits_before;
+    integer k, waited;
+    begin
+        updated_free = 1'b1;
+        setup_pool(5, 1);
+        start_after_reset;
+        for (k = 0; k < 4; k = k + 1)
+            send_update(pool[k]);
+        settle(20000);
+        miss_ready_low = 1'b1;
+        send_update(pool[4]);
+        waited = 0;
+        while (!miss_valid && waited < 2000) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        if (!miss_valid || !miss_victim_dirty)
+            fail("directed case missed its point: no dirty victim waiting in the miss request");
+        evicted_in = dut.era;
+        if (miss_victim_note !== evicted_in)
+            fail("victim note is not the era of its eviction");
+        for (k = 0; k < 2; k = k + 1) begin
+            bits_before = dut.era_bits_seen;
+            jump_clock(30'd134217728 - {3'd0, dut.update_clock[26:0]} + 30'd16, 1'b1);
+            dut.era_bits_seen = bits_before;
+            era_extra = era_extra + 1;
+            cycles(40);
+            if (k == 0 && miss_victim_note !== evicted_in)
+                fail("victim note changed at the first advance of R");
+        end
+        if (dut.era == evicted_in || miss_victim_note !== 2'd3)
+            fail("victim note not expired after two advances of R");
+        miss_ready_low = 1'b0;
+        settle(50000);
+        refill_cleared_want = -1;
+        finish_checks;
+    end
+endtask
+
 task run_scenario;
     begin
         if (case_name == "evict_touch")
@@ -758,6 +802,8 @@ task run_scenario;
             case_sweep_meet;
         else if (case_name == "void_pass")
             case_void_pass;
+        else if (case_name == "victim_note")
+            case_victim_note;
         else if (case_name == "random")
             case_random;
         else

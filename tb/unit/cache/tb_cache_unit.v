@@ -23,6 +23,7 @@ module tb_cache_unit;
     wire [15:0]        miss_series, miss_victim_series;
     wire               miss_victim_dirty;
     wire [575:0]       miss_victim_record;
+    wire [1:0]         miss_victim_note;
     reg                fill_valid = 1'b0;
     reg                fill_current = 1'b1;
     wire               fill_ready;
@@ -61,6 +62,7 @@ module tb_cache_unit;
         .miss_victim_dirty  (miss_victim_dirty),
         .miss_victim_series (miss_victim_series),
         .miss_victim_record (miss_victim_record),
+        .miss_victim_note   (miss_victim_note),
         .fill_valid         (fill_valid),
         .fill_ready         (fill_ready),
         .fill_mshr          (fill_mshr),

@@ -68,6 +68,7 @@ module tb_miss_run;
     wire [2:0]        miss_mshr;
     wire [15:0]       miss_series, miss_victim_series;
     wire [575:0]      miss_victim_record;
+    wire [1:0]   miss_victim_note;
     wire              fill_valid, fill_ready;
     wire [2:0]        fill_mshr;
     wire [575:0]      fill_record;
@@ -89,7 +90,7 @@ module tb_miss_run;
         .book_clock(),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
-        .miss_victim_record(miss_victim_record),
+        .miss_victim_record(miss_victim_record), .miss_victim_note(miss_victim_note),
         .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_mshr(fill_mshr), .fill_record(fill_record),
         .fill_current(fill_current),
         .delta_valid(delta_valid), .delta_ready(1'b1), .delta_data(delta_data),
@@ -106,7 +107,7 @@ module tb_miss_run;
         .clk_sram_rd(clk_sram_rd), .era(era),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
-        .miss_victim_record(miss_victim_record),
+        .miss_victim_record(miss_victim_record), .miss_victim_note(miss_victim_note),
         .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_mshr(fill_mshr), .fill_record(fill_record),
         .fill_current(fill_current),
         .sram_clk(sram_clk), .sram_a(sram_a), .sram_dq_o(sram_dq_o), .sram_dq_oe(sram_dq_oe),

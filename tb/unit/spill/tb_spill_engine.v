@@ -41,7 +41,7 @@ module tb_spill_engine;
         .clk(clk), .rst(rst), .era(2'd0),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
-        .miss_victim_record(miss_victim_record),
+        .miss_victim_record(miss_victim_record), .miss_victim_note(2'd0),
         .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_mshr(fill_mshr), .fill_record(fill_record),
         .sram_down(sram_down),
         .read_cmd_valid(read_cmd_valid), .read_cmd_ready(read_cmd_ready), .read_cmd(read_cmd),

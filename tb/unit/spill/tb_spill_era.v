@@ -43,7 +43,7 @@ module tb_spill_era;
         .clk(clk), .rst(rst), .era(era),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
-        .miss_victim_record(miss_victim_record),
+        .miss_victim_record(miss_victim_record), .miss_victim_note(era),
         .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_mshr(fill_mshr), .fill_record(fill_record),
         .fill_current(fill_current),
         .sram_down(sram_down),

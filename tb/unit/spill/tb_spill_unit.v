@@ -88,7 +88,7 @@ module tb_spill_unit;
         .clk_sram_rd(clk_sram_rd), .era(2'd0),
         .miss_valid(miss_valid), .miss_ready(miss_ready), .miss_mshr(miss_mshr), .miss_series(miss_series),
         .miss_victim_dirty(miss_victim_dirty), .miss_victim_series(miss_victim_series),
-        .miss_victim_record(miss_victim_record),
+        .miss_victim_record(miss_victim_record), .miss_victim_note(2'd0),
         .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_mshr(fill_mshr), .fill_record(fill_record),
         .sram_clk(sram_clk), .sram_a(sram_a), .sram_dq_o(sram_dq_o), .sram_dq_oe(sram_dq_oe),
         .sram_dq_i(sram_dq_i), .sram_bw_n(sram_bw_n), .sram_we_n(sram_we_n), .sram_ce_n(sram_ce_n),

@@ -199,8 +199,10 @@ built or a known weakness.
    +0.97 ns. The idle feed transmit pins, MDC, MDIO and the PHY resets
    drive harder than the 4 mA planned. The USB data output enable stays in
    a fabric register.
-8. The gap epoch is 16 bits, so a quiet series could look fresh again after
-   65,536 confirmed gaps.
+8. The gap epoch is 16 bits, so a quiet series that missed its snapshot
+   could look fresh again after 65,536 confirmed gaps. Over a week of
+   running that takes a confirmed gap every 9.23 s for the whole week
+   (doc/derivations.rst, Old values of updated).
 9. Runs of first-touch misses are taken at 14.66 core cycles per miss with
    no victim and 16.00 with a dirty victim, against 22.4 cycles per
    message at full rate (`tb/unit/spill/run.sh` in make ci at 558a4f5), and
@@ -230,7 +232,7 @@ built or a known weakness.
     that through nextpnr's conversion bits 17:0 reached DOA as they do
     today. Both tools were therefore built against the image's default
     order, but neither records how it was found and no vendor model,
-    document or board was available. All 98 block RAMs of the design follow
+    document or board was available. All 112 block RAMs of the design follow
     one order, set by `BRAM_READ`. If the silicon has the other, the default
     image fails on a board: the netlist run of basic with the model in the
     other order fails with 709 mismatches, and partition 0 counts 2 HITS
@@ -256,23 +258,20 @@ built or a known weakness.
     level by reset_access, arbiter_meet, held_reset and book_race. The
     bound that book_race puts on the epoch of a read holds only while the
     directory does not stall, which the case checks.
-15. The age saturates at 65,535 units of 2^12 ticks (32.768 us). `U`
-    wraps from 2^30 - 1 to 1 every 9.77 hours, and the age sweep, the era
-    notes and the refill check keep every age exact across the wraps. No
-    run reaches a wrap or a sweep step through the time base, so
-    update_wrap loads `U` at the top level and moves it on by jumps that
-    stand for elapsed time (doc/verification.rst). The jumps leave the time
-    base alone, and a commit held across a jump does not count it towards
-    a void pass, which only the cache unit testbench shows. Whether
-    `REFILL_EXPIRED` counts an SRAM refill whose note expired while its
-    read waited is not specified; the RTL counts the note as the valid map
-    gave it, and the tests accept either. The spill engine's
-    `fill_current` is a continuous assignment of a function that reads
-    `era`, which Icarus evaluates again only when the function's argument
-    changes, so under Icarus `tb_spill_era` misses a victim buffer note
-    that never expires; Verilator catches it.
-    The floorplan leaves eight block RAM sites of rows 70 and 82 in each
-    half to the spill engine, which now takes 12.
+15. The age mechanism (`U` wrapping from 2^30 - 1 to 1 every 9.77 hours,
+    the age sweep and void pass, the refill check and the era notes) has no
+    running-time limit by its derivation (doc/derivations.rst, Old values
+    of updated), but no run reaches a wrap or a sweep step through the time
+    base. update_wrap loads `U` at the top level and moves it on by jumps
+    that stand for elapsed time, three wraps in 21 jumps, and leaves the
+    time base alone (doc/verification.rst). A commit held across a jump
+    does not count the jump towards a void pass, so the void pass is shown
+    only in the cache unit testbench (`tb_cache_unit` void_pass). That a
+    miss waiting in its decision gives way to a due sweep (design review
+    W11) has no directed test. The protocol models check the mechanism at
+    the sizes given in doc/protocol_models.rst, with two series and one
+    way, so two copies of one series with different era notes are never
+    waiting together there.
 16. Review of the first-touch refill path left two weaknesses (design
     review rows L6 and L10). The `cmd_wait` term that holds a write-back's
     last word cannot take effect with a 32-word write data FIFO, so no test

@@ -40,7 +40,7 @@ spill and arbiter nets, so no change was made for the corner.
 | A | b6fa2de | release 2.0 | 92.74 | 90.04 | 93.79, placement check failed | 96.47 |
 | B | bfbe898 | delta queue pinned, cells fed only from another region left free | diverging, stopped at iteration 236 (162 overused) | 89.29 | diverging, stopped at iteration 77 (1,750 overused) | 92.29 |
 | C | bfbe898 | release 2.0 | 95.00 | | 89.53, placement check failed | |
-| D | bfbe898 | delta queue pinned | 88.27 | 93.11 | 91.55 | routing at iteration 325 when stopped |
+| D | bfbe898 | delta queue pinned | 88.27 | 93.11 | 91.55 | routing at iteration 354 when stopped |
 
 Figures are clk_core in MHz against 87.50. Runs B, C and D place one
 netlist (`make synth` at bfbe898, whose cells and connections equal those
@@ -96,7 +96,7 @@ partition 1's decoder (`spare_valid`) through the arbiter's confirm logic
 to the enable of `expected`, 11.33 ns, of which 10.21 ns is routing and
 3.34 ns one net of three tiles. Seeds 5 and 1 have their worst path in the
 victim buffer's `staging_word`, as seed 5 had at release 2.0. Seed 4 was
-still routing at iteration 325 with 26 wires overused when it was stopped
+still routing at iteration 354 with 60 wires overused when it was stopped
 to start the release run. Placed on seed 3: 38,665 `TRELLIS_COMB` and
 33,026 flip-flops of 83,640, 112 of 208 block RAMs. Placement of seed 3 in
 runs/16-age-closure.png.

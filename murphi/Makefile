@@ -4,6 +4,7 @@ RUMUR := rumur
 CC := gcc
 CFLAGS := -O2 -mcx16
 THREADS := 2
+MUTANTS := mutants.txt
 
 CONFIGS := miss_resets miss_reads miss_victims miss_eras miss_ages miss_clean pipeline_updates pipeline_epochs pipeline_sweeps pipeline_ages
 
@@ -27,7 +28,7 @@ pipeline_epochs_SET := SERIES=2 WAYS=1 EPOCHS=2 SNAPSHOTS=true
 pipeline_sweeps_MODEL := update_pipeline
 pipeline_sweeps_SET := PARK_DEPTH=1 SWEEPS=true
 pipeline_ages_MODEL := update_pipeline
-pipeline_ages_SET := SERIES=2 WAYS=1 ENTRIES=1 PARK_DEPTH=1 READS=true SWEEPS=true AGES=true
+pipeline_ages_SET := SERIES=2 WAYS=1 ENTRIES=1 PARK_DEPTH=1 READS=true SWEEPS=true AGES=true VOIDS=true
 
 # a configuration is its model with some constants replaced
 setting = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
@@ -74,7 +75,7 @@ mutants:
 	    $(RUMUR) --quiet --threads $(THREADS) --output $(BUILD)/mutants/$$name.c $(BUILD)/mutants/$$name.m || exit 1; \
 	    $(CC) $(CFLAGS) -o $(BUILD)/mutants/$$name $(BUILD)/mutants/$$name.c -lpthread || exit 1; \
 	    ./run_model.sh $(BUILD)/mutants/$$name $(BUILD)/mutants/$$name.log "$$expected" || status=1; \
-	done < mutants.txt; \
+	done < $(MUTANTS); \
 	exit $$status
 
 clean:

@@ -85,6 +85,7 @@ type
     victim: series_t;
     data: word_t;
     updated: age_t;
+    note: note_t;
   end;
 
   victim_t: record
@@ -92,17 +93,18 @@ type
     data: word_t;
     updated: age_t;
     spanned: boolean;
+    note: note_t;
   end;
 
-  -- current is the era note's answer for a refill read, noted that of the valid map set of a
-  -- write-back, which must be written before the write-back is sent
+  -- note is the era note of a refill read, noted that of the valid map set of a write-back,
+  -- which must be written before the write-back is sent
   outstanding_t: record
     kind: request_t;
     entry: entry_t;
     slot: slot_t;
     series: series_t;
     sent: boolean;
-    current: boolean;
+    note: note_t;
     noted: boolean;
   end;
 
@@ -111,7 +113,6 @@ type
     series: series_t;
     data: word_t;
     updated: age_t;
-    current: boolean;
     entry: entry_t;
     slot: slot_t;
     generation: generation_t;
@@ -122,7 +123,7 @@ type
     data: word_t;
     updated: age_t;
     from_sram: boolean;
-    current: boolean;
+    note: note_t;
   end;
 
 var
@@ -152,6 +153,7 @@ var
   valid_map: array [series_t] of boolean;
   note: array [series_t] of note_t;
   resets_left: 0..1;
+  sram_held: boolean;
 
   -- valid map read-modify-writes of a write-back's set and of the era pass
   set_busy: boolean;
@@ -332,10 +334,15 @@ begin
   assert a <= ALIAS_AGE "a value of updated read beyond the aliasing bound";
 end;
 
+-- the SRAM domain can be held in reset for hours, so while it is held a victim buffer entry
+-- and a miss whose refill has not been handed over may wait across any number of events
 function time_may_pass(): boolean;
 begin
-  return !(exists e: entry_t do entry[e].live & entry[e].spanned end)
-    & forall i: 0..VB_DEPTH - 1 do i >= vb_count | !victim_buffer[slot_at(i)].spanned end;
+  return !(exists e: entry_t do
+             entry[e].live & entry[e].spanned
+             & !(sram_held & !entry[e].filled & !(fill_valid & fill.entry = e))
+           end)
+    & (sram_held | forall i: 0..VB_DEPTH - 1 do i >= vb_count | !victim_buffer[slot_at(i)].spanned end);
 end;
 
 procedure mark_spanned();
@@ -355,6 +362,7 @@ begin
   if note[watched] = EXPIRED
      & !exists i: 0..REQUESTS - 1 do
           i < out_count & outstanding[i].kind = refill_read & outstanding[i].series = watched
+          & outstanding[i].note != EXPIRED
         end then
     sram_updated[watched] := AGE_TOP;
   endif;
@@ -457,7 +465,7 @@ begin
   done_count := done_count + 1;
 end;
 
-procedure push_fill(e: entry_t; data: word_t; updated: age_t; from_sram: boolean; current: boolean);
+procedure push_fill(e: entry_t; data: word_t; updated: age_t; from_sram: boolean; n: note_t);
 begin
   assert !fill_valid "fill channel overflow";
   fill_valid := true;
@@ -466,23 +474,40 @@ begin
   fill.updated := updated;
   if ERAS then
     fill.from_sram := from_sram & entry[e].series = watched;
-    fill.current := current | entry[e].series != watched;
+    if entry[e].series = watched then fill.note := n; else fill.note := 0; endif;
   endif;
 end;
 
-procedure push_read(e: entry_t; s: series_t; current: boolean);
+-- a note that is not current when it enters the read list is stored as expired
+procedure push_read(e: entry_t; s: series_t; n: note_t);
 begin
   assert out_count < REQUESTS "too many outstanding requests";
   outstanding[out_count].kind := refill_read;
   outstanding[out_count].entry := e;
   outstanding[out_count].series := s;
   outstanding[out_count].sent := false;
-  if ERAS then
-    outstanding[out_count].current := current | s != watched;
+  if ERAS & s = watched & note_current(n) then
+    outstanding[out_count].note := n;
+  elsif ERAS & s = watched then
+    outstanding[out_count].note := EXPIRED;
   else
-    outstanding[out_count].current := current;
+    outstanding[out_count].note := 0;
   endif;
   out_count := out_count + 1;
+end;
+
+-- a note held in a register expires at the next advance of the era
+procedure advance_register_note(var n: note_t);
+begin
+  if !isundefined(n) then
+    if FAULT = 24 then
+      if n != EXPIRED then n := (n + 1) % 3; endif;
+    elsif n = 0 then
+      n := 1;
+    else
+      n := EXPIRED;
+    endif;
+  endif;
 end;
 
 procedure push_write(slot: slot_t; s: series_t);
@@ -525,7 +550,6 @@ begin
   cmd[cmd_count].generation := generation;
   if outstanding[i].kind = refill_read then
     cmd[cmd_count].entry := outstanding[i].entry;
-    cmd[cmd_count].current := outstanding[i].current;
   else
     cmd[cmd_count].slot := outstanding[i].slot;
     cmd[cmd_count].data := victim_buffer[outstanding[i].slot].data;
@@ -583,6 +607,7 @@ begin
   set_busy := false;
   undefine set_slot;
   undefine set_copy;
+  sram_held := false;
   pass := pass_idle;
   undefine pass_copy;
   recent := true;
@@ -666,6 +691,7 @@ ruleset e: entry_t do
     undefine miss.victim;
     undefine miss.data;
     undefine miss.updated;
+    undefine miss.note;
     if way[w].valid & way[w].dirty then
       if FAULT = 1 then
         late_valid := true;
@@ -678,6 +704,7 @@ ruleset e: entry_t do
         miss.victim := way[w].tag;
         miss.data := way[w].data;
         miss.updated := way[w].updated;
+        miss.note := 0;
       endif;
     endif;
 
@@ -713,7 +740,7 @@ end;
 -- the lookup of the valid map waits while the era pass holds the word
 rule "accept miss request"
   miss_valid & all_sent() & (ERAS -> pass != pass_holding)
-  & (refill_source(miss.series) = from_sram -> cmd_count < CMD_DEPTH)
+  & (refill_source(miss.series) = from_sram -> cmd_count < CMD_DEPTH & !sram_held)
   & (refill_source(miss.series) != from_sram -> !fill_valid)
 ==>
 var slot: -1..VB_DEPTH - 1;
@@ -724,17 +751,24 @@ begin
     victim_buffer[slot_at(vb_count)].data := miss.data;
     victim_buffer[slot_at(vb_count)].updated := miss.updated;
     victim_buffer[slot_at(vb_count)].spanned := false;
+    -- a dirty victim can wait hours in the miss request register while the SRAM domain is held
+    -- in reset with the victim buffer full, so its note is dated at the eviction, not here
+    if FAULT = 25 then
+      victim_buffer[slot_at(vb_count)].note := 0;
+    else
+      victim_buffer[slot_at(vb_count)].note := miss.note;
+    endif;
     vb_count := vb_count + 1;
   endif;
 
   switch refill_source(miss.series)
   case from_victim:
     slot := refill_victim(miss.series);
-    push_fill(miss.entry, victim_buffer[slot].data, victim_buffer[slot].updated, false, true);
+    push_fill(miss.entry, victim_buffer[slot].data, victim_buffer[slot].updated, false, victim_buffer[slot].note);
   case from_empty:
-    push_fill(miss.entry, 0, 0, false, true);
+    push_fill(miss.entry, 0, 0, false, 0);
   case from_sram:
-    push_read(miss.entry, miss.series, note_current(note[miss.series]));
+    push_read(miss.entry, miss.series, note[miss.series]);
     send_oldest();
   endswitch;
   miss_valid := false;
@@ -757,7 +791,7 @@ begin
 end;
 
 -- the set of a write-back reads the whole map word and writes it back with the series'
--- valid bit and the current era as its note
+-- valid bit and the note of its victim buffer entry
 rule "valid map set reads"
   ERAS & !set_busy & needs_set() & (pass != pass_holding | FAULT = 17)
 ==>
@@ -781,7 +815,11 @@ begin
     note[s] := set_copy[s].note;
   endfor;
   valid_map[series] := true;
-  if series = watched then note[series] := 0; endif;
+  if series = watched & FAULT = 23 then
+    note[series] := 0;
+  elsif series = watched then
+    note[series] := victim_buffer[set_slot].note;
+  endif;
   for i: 0..REQUESTS - 1 do
     if i < out_count then
       if outstanding[i].kind = write_back then
@@ -796,7 +834,7 @@ end;
 
 -- new write-backs, and every outstanding request after an SRAM reset, oldest first
 rule "send request"
-  may_send()
+  may_send() & !sram_held
 ==>
 begin
   send_oldest();
@@ -849,7 +887,7 @@ begin
     endif;
     if d.kind = refill_read then
       if outstanding[0].entry != d.entry then error "refill completion for another entry"; endif;
-      push_fill(d.entry, d.data, d.updated, true, d.current);
+      push_fill(d.entry, d.data, d.updated, true, outstanding[0].note);
     else
       if outstanding[0].slot != d.slot then error "write-back completion for another slot"; endif;
       if FAULT != 4 then
@@ -865,7 +903,7 @@ end;
 -- SRAM side
 
 rule "sram"
-  cmd_count > 0 & done_count < DONE_DEPTH
+  cmd_count > 0 & done_count < DONE_DEPTH & !sram_held
 ==>
 var c: command_t;
 begin
@@ -895,6 +933,7 @@ rule "sram domain reset"
 ==>
 begin
   resets_left := resets_left - 1;
+  sram_held := ERAS;
   generation := 1 - generation;
   cmd_count := 0;
   undefine cmd;
@@ -904,6 +943,13 @@ begin
       if ERAS & outstanding[i].kind = write_back then outstanding[i].noted := false; endif;
     endif;
   endfor;
+end;
+
+rule "sram domain leaves reset"
+  sram_held
+==>
+begin
+  sram_held := false;
 end;
 
 -- refill landing and replay
@@ -925,7 +971,7 @@ ruleset old: boolean do
 
     -- refill check
     if ERAS & !(fill.from_sram & FAULT = 14) then
-      if fill.from_sram & !fill.current & FAULT != 22 then
+      if !note_current(fill.note) & FAULT != 22 then
         assert fill.updated = 0 | fill.updated >= 3 "a value cleared for its note had not seen two era boundaries";
         way[w].updated := 0;
       elsif fill.updated != 0 then
@@ -1004,6 +1050,16 @@ begin
       set_copy[watched].note := (set_copy[watched].note + 1) % 3;
     endif;
   endif;
+  for i: 0..VB_DEPTH - 1 do
+    if i < vb_count then advance_register_note(victim_buffer[slot_at(i)].note); endif;
+  endfor;
+  for i: 0..REQUESTS - 1 do
+    if i < out_count then
+      if outstanding[i].kind = refill_read then advance_register_note(outstanding[i].note); endif;
+    endif;
+  endfor;
+  if fill_valid then advance_register_note(fill.note); endif;
+  if miss_valid & miss.dirty then advance_register_note(miss.note); endif;
   mark_spanned();
   for w: way_t do
     visited[w] := false;
@@ -1085,6 +1141,22 @@ invariant "a current note vouches for a value within four era boundaries"
      & !(miss_valid & miss.dirty & miss.victim = s) & !(late_valid & late.series = s))
     -> sram_updated[s] <= NOTE_AGE
   end;
+
+invariant "a note outside the map is current or expired"
+  ERAS -> (forall i: 0..VB_DEPTH - 1 do i >= vb_count | victim_buffer[slot_at(i)].note != 2 end)
+    & (forall i: 0..REQUESTS - 1 do
+         i >= out_count | outstanding[i].kind != refill_read | outstanding[i].note != 2
+       end)
+    & (fill_valid -> fill.note != 2);
+
+-- a copy in a register counts as the SRAM copy does
+invariant "a current note outside the map vouches for a value within four era boundaries"
+  ERAS -> (forall i: 0..VB_DEPTH - 1 do
+             i >= vb_count
+             | !(victim_buffer[slot_at(i)].series = watched & note_current(victim_buffer[slot_at(i)].note))
+             | victim_buffer[slot_at(i)].updated <= NOTE_AGE
+           end)
+    & (fill_valid & note_current(fill.note) -> fill.updated <= NOTE_AGE);
 
 invariant "a series in the SRAM keeps its valid bit"
   forall s: series_t do sram[s] != JUNK -> valid_map[s] end;

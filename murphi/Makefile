@@ -26,9 +26,9 @@ pipeline_updates_SET :=
 pipeline_epochs_MODEL := update_pipeline
 pipeline_epochs_SET := SERIES=2 WAYS=1 EPOCHS=2 SNAPSHOTS=true
 pipeline_sweeps_MODEL := update_pipeline
-pipeline_sweeps_SET := PARK_DEPTH=1 SWEEPS=true
+pipeline_sweeps_SET := PARK_DEPTH=1 SWEEPS=true VOIDS=true
 pipeline_ages_MODEL := update_pipeline
-pipeline_ages_SET := SERIES=2 WAYS=1 ENTRIES=1 PARK_DEPTH=1 READS=true SWEEPS=true AGES=true VOIDS=true
+pipeline_ages_SET := SERIES=2 WAYS=1 ENTRIES=1 PARK_DEPTH=2 READS=true SWEEPS=true AGES=true VOIDS=true
 
 # a configuration is its model with some constants replaced
 setting = -e 's/^  $(word 1,$(subst =, ,$(1))): .*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'

@@ -14,6 +14,7 @@ const
   READS: false;
   SWEEPS: false;
   AGES: false;
+  VOIDS: false;
 
   -- updated is 0 when zero, else one more than the era boundaries its value has seen
   AGE_TOP: 4;
@@ -30,7 +31,7 @@ type
   epoch_t: 0..EPOCHS - 1;
   age_t: 0..AGE_TOP;
 
-  kind_t: enum { update, snapshot_start, snapshot_end, read, sweep };
+  kind_t: enum { update, snapshot_start, snapshot_end, read };
   slot_kind_t: enum { access, replay, refill_write, victim_read, sweep_access };
 
   record_t: record
@@ -78,6 +79,7 @@ type
     victim_dirty: boolean;
     tag: series_t;
     data: record_t;
+    forced: boolean;
   end;
 
   miss_request_t: record
@@ -107,26 +109,30 @@ var
   truth: array [series_t] of value_t;
   applied: array [series_t] of value_t;
   ghost: array [series_t] of ghost_snapshot_t;
-  offered: boolean;
-  last_sweep: boolean;
 
   -- host book read
-  read_waiting: boolean;
-  read_behind: boolean;
   read_busy: boolean;
-  read_series: series_t;
 
-  -- age sweep and time
+  -- age sweep, void pass and time
   due: boolean;
   due_way: way_t;
+  queued: boolean;
+  queued_way: way_t;
+  swept_last: boolean;
+  head_stalled: boolean;
   visited: array [way_t] of boolean;
   recent: boolean;
+  holding: boolean;
+  held_long: boolean;
+  voiding: boolean;
+  voided: array [way_t] of boolean;
+  sram_held: boolean;
 
   -- for the checks only
   changed: array [way_t] of boolean;
   most_recent: way_t;
-  stream_wait: 0..3;
-  sweep_wait: 0..4;
+  stream_wait: 0..2;
+  sweep_wait: 0..2;
 
   -- directory, miss entries and record RAM
   way: array [way_t] of way_state_t;
@@ -186,6 +192,11 @@ begin
   return pipe_empty();
 end;
 
+function entry_filled_for(w: way_t): boolean;
+begin
+  return exists x: entry_t do entry[x].live & entry[x].way = w & entry[x].filled end;
+end;
+
 function replay_ready(e: entry_t): boolean;
 begin
   return entry[e].live & entry[e].filled & entry[e].count > 0;
@@ -229,11 +240,14 @@ begin
 end;
 
 -- a miss entry may live across one event of time, and a sweep across none, because they
--- take microseconds and the events of an era lie seconds apart
+-- take microseconds and the events of an era lie seconds apart. A commit held by a full delta
+-- output stops the cache for as long as the host likes, so any number of events may pass then,
+-- and so may a refill while the SRAM domain is held in reset.
 function time_may_pass(): boolean;
 begin
-  return !due & !(head_valid & head.kind = sweep) & !sweep_in_flight()
-    & !exists e: entry_t do entry[e].live & entry[e].spanned end;
+  if holding then return true; endif;
+  return !due & !sweep_in_flight() & !voiding
+    & !exists e: entry_t do entry[e].live & entry[e].spanned & !(sram_held & (requested[e] | miss_valid & miss.entry = e)) end;
 end;
 
 procedure mark_spanned();
@@ -243,34 +257,36 @@ begin
   endfor;
 end;
 
--- head of the stream: book read, then sweep, then the operation on offer
-
-function sweep_may_enter(): boolean;
+-- the head as the directory would decide it now, for the checks only
+function head_proceeds(): boolean;
 begin
-  return SWEEPS & due & !read_waiting
-    & (!(last_sweep & offered) | FAULT = 11) & (FAULT = 12 -> !offered);
+  if !head_valid then return false; endif;
+  if exists x: entry_t do entry[x].live & entry[x].series = head.series end then
+    return exists x: entry_t do
+      entry[x].live & entry[x].series = head.series & entry[x].count < PARK_DEPTH
+    end;
+  endif;
+  if exists v: way_t do way[v].valid & !way[v].pending & way[v].tag = head.series end then
+    return true;
+  endif;
+  return has_victim_way() & !miss_valid & !victim_wait & exists x: entry_t do !entry[x].live end;
 end;
 
-function stream_may_enter(): boolean;
+-- sweeps taken while the head could go, and head operations taken while a sweep is due
+procedure count_sweep();
 begin
-  if read_waiting & !read_behind then return false; endif;
-  return !sweep_may_enter();
-end;
-
--- waits at the head, counted for the checks
-procedure wait_offered();
-begin
-  if offered then
+  if head_proceeds() then
     stream_wait := stream_wait + 1;
-    assert stream_wait <= 2 "a stream operation waits behind more than one read and one sweep";
+    assert stream_wait <= 1 "a stream operation waits behind more than one sweep";
   endif;
 end;
 
-procedure wait_due();
+procedure count_head();
 begin
+  stream_wait := 0;
   if due then
     sweep_wait := sweep_wait + 1;
-    assert sweep_wait <= 3 "a due sweep waits behind more than three operations";
+    assert sweep_wait <= 1 "a due sweep waits behind more than one operation of the head";
   endif;
 end;
 
@@ -350,6 +366,7 @@ begin
   undefine pipe[i].victim_dirty;
   undefine pipe[i].tag;
   undefine pipe[i].data;
+  pipe[i].forced := false;
 end;
 
 procedure free_entry(e: entry_t);
@@ -389,6 +406,8 @@ begin
         endif;
         pop_park(x);
         launched := true;
+        swept_last := false;
+        stream_wait := 0;
       endif;
     endfor;
   endfor;
@@ -396,6 +415,7 @@ end;
 
 procedure take_head();
 begin
+  if SWEEPS then count_head(); endif;
   head_valid := false;
   undefine head;
 end;
@@ -417,15 +437,18 @@ begin
     backing[s].fresh := false;
     backing[s].updated := 0;
   endfor;
-  offered := false;
-  last_sweep := false;
-  read_waiting := false;
-  read_behind := false;
   read_busy := false;
-  undefine read_series;
   due := false;
   undefine due_way;
+  queued := false;
+  undefine queued_way;
+  swept_last := false;
+  head_stalled := false;
   recent := true;
+  holding := false;
+  held_long := false;
+  voiding := false;
+  sram_held := false;
   undefine most_recent;
   stream_wait := 0;
   sweep_wait := 0;
@@ -437,6 +460,7 @@ begin
     undefine ram[w];
     lru := w;
     visited[w] := false;
+    voided[w] := false;
     changed[w] := false;
   endfor;
   for e: entry_t do
@@ -455,29 +479,15 @@ end;
 
 -- arbiter and decoder
 
--- the head's choice between a sweep and the stream depends on whether an operation is offered
-rule "offer"
-  SWEEPS & !offered
-==>
-begin
-  offered := true;
-  stream_wait := 0;
-end;
-
+-- one book read at a time is in flight, and it enters the stream as an operation does
 ruleset s: series_t; k: kind_t do
   rule "arrive"
     !head_valid & (k = update -> UPDATES) & ((k = snapshot_start | k = snapshot_end) -> SNAPSHOTS)
-    & k != read & k != sweep & (SWEEPS -> offered) & stream_may_enter()
+    & (k = read -> READS & !read_busy)
   ==>
   begin
-    if SWEEPS then
-      offered := false;
-      last_sweep := false;
-      stream_wait := 0;
-      wait_due();
-    endif;
-    read_behind := false;
-
+    if k = read then read_busy := true; endif;
+    stream_wait := 0;
     head_valid := true;
     head.series := s;
     head.kind := k;
@@ -505,30 +515,25 @@ begin
   epoch := epoch + 1;
 end;
 
--- a read asked for while an operation is offered goes behind that operation
-ruleset s: series_t do
-  rule "book read request"
-    READS & !read_busy
-  ==>
-  begin
-    read_waiting := true;
-    read_behind := offered;
-    read_busy := true;
-    read_series := s;
-  end;
-end;
-
 -- time: sweeps fall due, the first 65,535 units of an era pass, the era ends
 
+-- Sweeps fall due seconds apart, so the head has been decided since the last one. During a
+-- held commit the cursor can fall one more way behind, and both sweeps are due when it ends.
 ruleset w: way_t do
   rule "sweep falls due"
-    SWEEPS & !due & !visited[w]
+    SWEEPS & !visited[w] & !queued
+    & (!due & !(swept_last & head_valid) | due & holding)
   ==>
   begin
-    due := true;
-    due_way := w;
+    if due then
+      queued := true;
+      queued_way := w;
+    else
+      due := true;
+      due_way := w;
+      sweep_wait := 0;
+    endif;
     visited[w] := true;
-    sweep_wait := 0;
   end;
 end;
 
@@ -538,15 +543,18 @@ rule "first 65,535 units of the era pass"
 begin
   recent := false;
   mark_spanned();
+  if holding then held_long := true; endif;
 end;
 
+-- the sweep stops during a hold, so a boundary then need not wait for it
 rule "era boundary"
   SWEEPS & (AGES -> !recent) & time_may_pass()
-  & (forall w: way_t do visited[w] end)
+  & (holding | forall w: way_t do visited[w] end)
 ==>
 begin
   recent := true;
   if AGES then mark_spanned(); endif;
+  if holding then held_long := true; endif;
   for w: way_t do
     visited[w] := false;
     grow(ram[w]);
@@ -559,12 +567,12 @@ end;
 
 -- spill engine, reduced to what the cache sees
 
+-- the spill engine takes a dirty victim only into a free victim buffer entry
 rule "spill takes miss request"
-  miss_valid
+  miss_valid & (miss.dirty -> vb_used < VB_DEPTH)
 ==>
 begin
   if miss.dirty then
-    assert vb_used < VB_DEPTH "victim buffer overflow";
     vb_used := vb_used + 1;
     -- copies outside the level cache carry no age here, because the message model checks the
     -- refill check and a landing record takes any value that the check lets pass
@@ -577,7 +585,7 @@ begin
 end;
 
 rule "write-back completes"
-  vb_used > 0
+  vb_used > 0 & !sram_held
 ==>
 begin
   vb_used := vb_used - 1;
@@ -596,6 +604,37 @@ ruleset e: entry_t do
   end;
 end;
 
+-- with the SRAM domain held in reset for good, a dirty miss waits for the miss request register
+-- as long as the model runs, and only the sweep keeps time going
+rule "sram domain held in reset"
+  VOIDS & !sram_held
+==>
+begin
+  sram_held := true;
+end;
+
+-- delta output full while the transmit domain is held in reset
+rule "delta output fills"
+  VOIDS & !holding & pipe[3].valid & (pipe[3].kind = access | pipe[3].kind = replay)
+  & pipe[3].op.kind != read
+==>
+begin
+  holding := true;
+end;
+
+-- a hold across an event of time lasted 2^17 advances of U or more, so a void pass follows
+rule "delta output drains"
+  holding
+==>
+begin
+  holding := false;
+  if held_long & FAULT != 21 then
+    voiding := true;
+    for w: way_t do voided[w] := false; endfor;
+  endif;
+  held_long := false;
+end;
+
 -- one core clock: the read, modify and write stages, then the slot decision
 
 -- first names the entry whose replay goes first when two are ready, and with head_first a
@@ -605,10 +644,10 @@ end;
 -- era, or early in an era one taken in the era before.
 ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
   rule "clock"
-    true
+    !holding
   ==>
   var s: slot_t; w: way_t; e: entry_t; op: operation_t; launched: boolean; busy: boolean;
-      next: record_t; old: boolean; landing: age_t;
+      next: record_t; old: boolean; landing: age_t; waiting: boolean; turn: boolean;
   begin
     old := choice % 2 = 1;
     landing := choice / 2;
@@ -627,19 +666,28 @@ ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
             error "record slot on a way of another series";
           endif;
           check_and_count(slot.data, slot.op);
+          assert slot.data.updated <= CACHE_AGE | !AGES "level cache value within two era boundaries";
           slot.data := update_record(slot.data, slot.op);
           assert stale_for(slot.data, slot.op.epoch) = slot.op.expect_stale "stale state differs from the epoch rule";
           if slot.op.kind = read then read_busy := false; endif;
         case sweep_access:
-          if !way[slot.way].valid | way[slot.way].pending | way[slot.way].tag != slot.tag then
+          if !slot.forced
+             & (!way[slot.way].valid | way[slot.way].pending | way[slot.way].tag != slot.tag) then
             error "sweep on a way of another series";
           endif;
-          next := slot.data;
-          if FAULT != 13 then next.updated := cleared(next.updated, old); endif;
-          if FAULT = 15 then next.updated := 1; endif;
-          assert same_but_updated(next, slot.data) & (next.updated = slot.data.updated | next.updated = 0)
-            "a sweep changes more than an old value of updated";
-          slot.data := next;
+          -- a way that was never written has no record to clear
+          if !isundefined(slot.data.value) then
+            next := slot.data;
+            if slot.forced then
+              next.updated := 0;
+            elsif FAULT != 13 then
+              next.updated := cleared(next.updated, old);
+            endif;
+            if FAULT = 15 then next.updated := 1; endif;
+            assert same_but_updated(next, slot.data) & (next.updated = slot.data.updated | next.updated = 0)
+              "a sweep changes more than an old value of updated";
+            slot.data := next;
+          endif;
         case victim_read:
           if FAULT = 5 then
             backing[slot.victim] := slot.data;
@@ -672,10 +720,11 @@ ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
         case access:
           ram[slot.way] := slot.data;
         case sweep_access:
-          if !way[slot.way].valid | way[slot.way].pending | way[slot.way].tag != slot.tag then
+          if !slot.forced
+             & (!way[slot.way].valid | way[slot.way].pending | way[slot.way].tag != slot.tag) then
             error "sweep on a way of another series";
           endif;
-          ram[slot.way] := slot.data;
+          if !isundefined(slot.data.value) then ram[slot.way] := slot.data; endif;
         case replay:
           ram[slot.way] := slot.data;
           if entry[slot.entry].count = 0 then
@@ -697,11 +746,12 @@ ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
     pipe[2] := pipe[1];
     clear_slot(1);
 
-    -- slot decision at the cache port: refill write, then replay and new operation in either order
+    -- slot decision at the cache port: refill write, then replay, sweep and head
     launched := false;
     undefine s;
     s.valid := false;
-    if !busy & fill_valid & (FAULT = 3 -> !head_valid) then
+    s.forced := false;
+    if !busy & fill_valid & (FAULT = 3 -> !head_valid) & (FAULT = 20 -> !voiding) then
       e := fill.entry;
       if !entry[e].live | entry[e].filled then error "refill for an entry that does not wait for one"; endif;
       s.valid := true;
@@ -710,6 +760,7 @@ ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
       s.way := entry[e].way;
       s.data := fill.data;
       if AGES & (landing < 2 | recent) then s.data.updated := landing; endif;
+      if voiding then s.data.updated := 0; endif;
       fill_valid := false;
       undefine fill;
       launched := true;
@@ -722,13 +773,63 @@ ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
       launched := true;
     endif;
 
+    -- void pass, every way whatever its state, and nothing else until it ends
+    if !busy & !launched & voiding then
+      for v: way_t do
+        if !launched & !voided[v] then
+          if FAULT = 20 & way[v].pending & !entry_filled_for(v) then
+            launched := true;
+          elsif FAULT = 19 & way[v].pending then
+            voided[v] := true;
+          else
+            s.valid := true;
+            s.kind := sweep_access;
+            s.forced := true;
+            s.way := v;
+            voided[v] := true;
+            launched := true;
+          endif;
+        endif;
+      endfor;
+      if forall v: way_t do voided[v] end then
+        voiding := false;
+        due := false;
+        undefine due_way;
+        queued := false;
+        undefine queued_way;
+        for v: way_t do visited[v] := true; endfor;
+      endif;
+      launched := true;
+    endif;
+
     if !busy & !launched & !head_first then
       try_replay(first, s, launched);
     endif;
 
-    -- a sweep proceeds on a valid way that is not pending and is dropped otherwise
-    if !busy & !launched & head_valid & head.kind = sweep then
-      w := head.way;
+    -- a due sweep goes before the head, but not twice in a row while the head could go
+    turn := due & (!(swept_last & head_valid & !head_stalled) | FAULT = 11)
+            & (FAULT = 12 -> !head_valid | head_stalled);
+    waiting := head_valid & !exists x: entry_t do entry[x].live & entry[x].series = head.series end
+               & !exists v: way_t do way[v].valid & !way[v].pending & way[v].tag = head.series end
+               & miss_valid;
+    if FAULT = 17 & waiting & !exists x: entry_t do replay_ready(x) end then
+      turn := false;
+    endif;
+    if !busy & !launched & turn then
+      w := due_way;
+      count_sweep();
+      due := queued;
+      undefine due_way;
+      if queued then due_way := queued_way; endif;
+      queued := false;
+      undefine queued_way;
+      sweep_wait := 0;
+      swept_last := true;
+
+      -- a head that stalled before this sweep may be free now, so it must be decided again
+      -- before a second sweep can pass it
+      if FAULT != 22 then head_stalled := false; endif;
+
       if way[w].valid & (!way[w].pending | FAULT = 18) then
         s.valid := true;
         s.kind := sweep_access;
@@ -738,15 +839,17 @@ ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
         if FAULT = 9 then way[w].dirty := true; endif;
         if FAULT = 10 then touch(w); endif;
         if FAULT = 16 then way[w].dirty := false; endif;
-        take_head();
-      elsif !(FAULT = 17 & way[w].pending) then
-        take_head();
       endif;
-      assert !head_valid "a sweep stalls at the head";
     endif;
 
-    if !busy & !launched & head_valid & head.kind != sweep then
+    -- a miss that waits for the miss request register holds the decision only under FAULT 17
+    if !busy & !launched & FAULT = 17 & waiting & !turn & due then
+      launched := true;
+    endif;
+
+    if !busy & !launched & head_valid then
       op := head;
+      head_stalled := true;
 
       -- park behind a live miss entry
       for x: entry_t do
@@ -785,52 +888,54 @@ ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
          & (FAULT = 7 | !cached(op.series))
          & (exists x: entry_t do !entry[x].live end) then
         w := victim_way();
-        if !(way[w].valid & way[w].dirty) | vb_used < VB_DEPTH then
-          for x: entry_t do
-            if !launched & !entry[x].live then
-              s.valid := true;
-              s.kind := victim_read;
-              s.way := w;
-              s.entry := x;
-              s.victim_dirty := way[w].valid & way[w].dirty;
-              if way[w].valid then s.victim := way[w].tag; endif;
+        for x: entry_t do
+          if !launched & !entry[x].live then
+            s.valid := true;
+            s.kind := victim_read;
+            s.way := w;
+            s.entry := x;
+            s.victim_dirty := way[w].valid & way[w].dirty;
+            if way[w].valid then s.victim := way[w].tag; endif;
 
-              entry[x].live := true;
-              entry[x].filled := false;
-              entry[x].series := op.series;
-              entry[x].way := w;
-              entry[x].count := 1;
-              entry[x].park[0] := op;
+            entry[x].live := true;
+            entry[x].filled := false;
+            entry[x].series := op.series;
+            entry[x].way := w;
+            entry[x].count := 1;
+            entry[x].park[0] := op;
 
-              way[w].valid := false;
-              way[w].pending := true;
-              way[w].dirty := false;
-              way[w].tag := op.series;
-              touch(w);
-              most_recent := w;
-              changed[w] := false;
-              take_head();
-              launched := true;
+            way[w].valid := false;
+            way[w].pending := true;
+            way[w].dirty := false;
+            way[w].tag := op.series;
+            touch(w);
+            most_recent := w;
+            changed[w] := false;
+            take_head();
+            launched := true;
 
-              -- the victim waits for a later slot behind refill writes
-              if FAULT = 5 then
-                miss_valid := true;
-                miss.entry := x;
-                miss.series := op.series;
-                miss.dirty := false;
-                undefine miss.victim;
-                undefine miss.data;
-                if s.victim_dirty then
-                  victim_slot := s;
-                  victim_wait := true;
-                endif;
-                undefine s;
-                s.valid := false;
+            -- the victim waits for a later slot behind refill writes
+            if FAULT = 5 then
+              miss_valid := true;
+              miss.entry := x;
+              miss.series := op.series;
+              miss.dirty := false;
+              undefine miss.victim;
+              undefine miss.data;
+              if s.victim_dirty then
+                victim_slot := s;
+                victim_wait := true;
               endif;
+              undefine s;
+              s.valid := false;
+              s.forced := false;
             endif;
-          endfor;
-        endif;
+          endif;
+        endfor;
       endif;
+
+      swept_last := false;
+      if !head_valid then head_stalled := false; endif;
     endif;
 
     -- a head operation that stalls does not take the slot
@@ -839,30 +944,6 @@ ruleset first: entry_t; head_first: boolean; choice: 0..CHOICES - 1 do
     endif;
 
     if s.valid then pipe[1] := s; endif;
-
-    -- a waiting book read or a due sweep takes a free head at once
-    if !head_valid & read_waiting & !read_behind then
-      wait_offered();
-      wait_due();
-      head_valid := true;
-      head.series := read_series;
-      head.kind := read;
-      head.epoch := epoch;
-      head.expect := truth[read_series];
-      head.expect_stale := !(ghost[read_series].fresh & ghost[read_series].epoch = epoch);
-      read_waiting := false;
-      undefine read_series;
-      last_sweep := false;
-    elsif !head_valid & sweep_may_enter() then
-      wait_offered();
-      head_valid := true;
-      head.kind := sweep;
-      head.way := due_way;
-      due := false;
-      undefine due_way;
-      sweep_wait := 0;
-      last_sweep := true;
-    endif;
   end;
 end;
 
@@ -899,6 +980,7 @@ invariant "a way is dirty only after a change"
 invariant "the LRU way is not the most recent"
   WAYS = 1 | isundefined(most_recent) | lru != most_recent;
 
+-- a hold and the void pass after it leave old values that no slot reads
 invariant "level cache value within two era boundaries"
-  forall w: way_t do way[w].valid -> ram[w].updated <= CACHE_AGE end;
+  !holding & !voiding & !(exists i: 1..3 do pipe[i].valid & pipe[i].forced end) -> forall w: way_t do way[w].valid -> ram[w].updated <= CACHE_AGE end;
 

@@ -11,10 +11,11 @@ with its directory, LRU, miss entries and park queues, and reduces the spill
 engine to what the cache port sees. Both are run with rumur, and each
 configuration completes in well under five minutes on two threads.
 
-The age sweep, the era notes and the refill check of the second release are
-part of both models behind constants that a configuration sets (``ERAS`` in
-the message model, ``SWEEPS`` and ``AGES`` in the pipeline model). With
-them clear, a model explores exactly the states of the first release.
+The age sweep, the void pass, the era notes and the refill check of the
+second release are part of both models behind constants that a
+configuration sets (``ERAS`` in the message model, ``SWEEPS``, ``AGES`` and
+``VOIDS`` in the pipeline model). With them clear, the message model
+explores exactly the states of the first release.
 
 Message model
 -------------
@@ -72,23 +73,35 @@ application covers both data and per-series order.
 Era notes and the refill check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``ERAS`` set, the valid map holds an era note beside each valid bit,
-and the whole map is one word, so every set, lookup and step of the era pass
-meets the others on it. A write-back joins the list of outstanding requests
-at its issue. Its set then reads the word and writes it back with the series
-valid and its note current, and the write-back is sent only after that
-write. An SRAM reset makes every outstanding write-back set its note again
-before it is sent again. The era pass starts at each era boundary, reads the
-word and writes it back with the notes of the era before last expired. It
-may take the word at any time, which includes every cycle that the
-specification leaves it. A lookup, and the read of a set, wait while the
-pass holds the word, and the pass does not read while a set is between its
-read and its write (decision 19).
+With ``ERAS`` set, every copy of a record outside the level cache carries
+an era note, dated at the eviction. A dirty victim takes the current era
+in the miss request register (decision 23), and its victim buffer entry
+takes that note when it is taken. The valid map holds a note beside each
+valid bit, and the whole map is one word, so every set, lookup and step of
+the era pass meets the others on it. A write-back joins the list of
+outstanding requests at its issue. Its set then reads the word and writes it
+back with the series valid and the note of the write-back's entry, and the
+write-back is sent only after that write. An SRAM reset makes every
+outstanding write-back set its note again before it is sent again. The era
+pass starts at each era boundary, reads the word and writes it back with
+the notes of the era before last expired. It may take the word at any time,
+which includes every cycle that the specification leaves it. A lookup, and
+the read of a set, wait while the pass holds the word, and the pass does
+not read while a set is between its read and its write (decision 19).
 
-A refill from the SRAM carries the answer of its lookup, whether the note was
-current. At the landing the refill check clears ``updated`` when that answer
-was no, and otherwise when the value is old. Refills from the victim buffer
-and empty refills count as current. Three kinds of operation arrive: an
+An SRAM read keeps the note found at its lookup in the read list, or 3 when
+that note was not current. A refill from the victim buffer copies its
+entry's note and an empty refill is current. Every note held in a register
+(the miss request, the victim buffer entries, the read list and the refill
+on offer) expires at each era boundary once it names the era before last,
+so a note copied after a boundary is copied expired. At the landing the
+refill check clears ``updated`` when the refill's note, as it stands then,
+is not current, and otherwise when the value is old.
+
+The SRAM domain reset of ``miss_eras`` and ``miss_ages`` holds the domain
+in reset until a later step, and while it is held, era boundaries pass
+without limit. Victim buffer entries, misses whose refill has not been
+handed to the cache and reads in the read list wait across them. Three kinds of operation arrive: an
 update builds a delta and writes a new ``updated``, a quiet operation changes
 the record without a delta and keeps the old one, and a book read changes
 nothing. The sweep of a way is one rule that clears an old value in a valid
@@ -130,23 +143,39 @@ victim buffer credit that is returned at any time, and refills that arrive
 after any delay. Operations carry the epoch in force at arrival, and a gap can
 be confirmed between any two cycles.
 
-Sweep operations
-~~~~~~~~~~~~~~~~
+Sweep operations and the void pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``SWEEPS`` set, one sweep operation at a time falls due, for every way
-once between two era boundaries. The decoder offers an operation before the
-head takes it, and the head is filled in the cycle in which it frees. A book
-read that waits goes first, then a due sweep, unless the entry before was a
-sweep and an operation is offered, and otherwise the operation on offer. A
-book read asked for while an operation is offered goes behind that
-operation, and one book read at a time is in flight.
+With ``SWEEPS`` set, a sweep operation falls due for every way once between
+two era boundaries, and it never enters the head. At the slot decision a
+waiting refill write goes first, then a ready replay, then a due sweep and
+then the head, as the slot sequencer picks them. The sweep is passed over
+when the previous pick was a sweep and the head holds an operation whose
+last decision did not stall. A head that stalls does not take the slot, so
+a miss that waits for the miss request register gives way to the sweep as
+it does to a replay. Book reads enter the head as other operations do, one
+at a time.
 
-At its slot decision a sweep proceeds on a valid way that is not pending and
-is dropped otherwise. Neither changes the directory, a park queue or an
-entry, and a dropped sweep takes no slot. The slot of a sweep reads the
-record, clears an old ``updated`` in the modify cycle and writes the record
-back. With ``AGES`` set, ``updated`` carries the age described below, and
-updates and snapshot operations that build a delta write a new value.
+A sweep proceeds on a valid way that is not pending and is dropped
+otherwise. Neither changes the directory, a park queue or an entry, and a
+dropped sweep takes no slot. The slot of a sweep reads the record, clears
+an old ``updated`` in the modify cycle and writes the record back. With
+``AGES`` set, ``updated`` carries the age described below, and updates and
+snapshot operations that build a delta write a new value.
+
+With ``VOIDS`` set, the delta output can fill while a slot that builds a
+delta is in its write cycle. The cache then stops, with no slot and no
+refill load, until the output drains. A hold across at least one event of
+time stands for a hold of 2^17 advances of ``U``, and after it the cache
+runs a void pass. The pass takes one sweep slot for every way, in any
+order, valid, pending or invalid, and each clears ``updated``. A refill
+that waits during the pass goes first, as always, and is loaded with
+``updated`` zero. No replay or head operation is taken until the pass has
+decided its last way, and the due sweep is then dropped, because the cursor
+jumps to ``U[26:17]``. With ``VOIDS`` set the SRAM domain can also be held
+in reset for good, so a dirty victim in the miss request register waits as
+long as the run lasts, the misses behind it wait for the register, and only
+the sweep keeps time going.
 
 Ages of updated
 ---------------
@@ -161,7 +190,8 @@ and at any point of the era.
 
 A value that has seen two boundaries, or one once the first 65,535 units of
 the current era are over, is at least 65,535 units old, and the sweep and
-the refill check must clear it. Before that the events do not fix its age,
+the refill check must clear it. The void pass clears every value whatever
+its age. Before that the events do not fix its age,
 so the model lets the compare with 65,535 come out either way. The compare
 itself is therefore not checked. What is checked is that every value that it
 reads has seen at most six boundaries, less than 7 x 2^27 units and so
@@ -170,21 +200,27 @@ below 2^30 - 1, where ``D`` is exact.
 The events lie seconds apart. The first part of an era lasts 2.15 s, the
 sweep reaches a new way every 4.29 s and an era lasts 73.3 minutes, while a
 miss, a write-back or a sweep operation takes microseconds and the era pass
-about 12.6 us. The models hold to this with four rules:
+about 12.6 us. The models hold to this with five rules:
 
 - a miss entry or a victim buffer entry lives across at most one event;
 - a sweep operation, from falling due to its write, lives across none;
 - the era pass ends before the next event;
-- a boundary waits until the sweep has passed every way in its era.
+- a boundary waits until the sweep has passed every way in its era;
+- a sweep falls due only once the head has been decided after the last one.
 
-An SRAM reset held for hours breaks the first rule. That is the limit of the
-Derivations document (Old values of updated), and it is not modelled.
+Two stalls that the host can hold for hours lift these rules while they
+last. While the SRAM domain is held in reset, a victim buffer entry and a
+miss that waits for its refill may live across any number of events. While
+a commit is held by the delta output, every event may pass, a boundary need
+not wait for the sweep, and one more sweep may fall due behind the one that
+waits, the backlog of two that the cursor can build during a hold that is
+too short for a void pass.
 
 Three reductions keep the states few. Ages and notes are followed for one
 series, chosen at the start, which by symmetry stands for each, because
 neither changes what the protocol does with a record. A note is held as
-``E`` less the era that it names, modulo 3, or 3 when expired, which is all
-that the lookup and the pass compare, so ``E`` and its wrap are left out.
+``R`` less the era that it names, modulo 3, or 3 when expired, which is all
+that the lookup and the pass compare, so ``R`` and its wrap are left out.
 The age of an SRAM record whose note has expired is set to the top once no
 refill that found the note current is still out, because every later refill
 clears it.
@@ -192,7 +228,8 @@ clears it.
 The pipeline model keeps no age outside the level cache. A landing refill
 takes any ``updated`` that the refill check lets pass: zero, a value taken in
 the current era, or in the first 65,535 units of an era one taken in the era
-before. The message model checks the refill check itself.
+before. During a void pass it takes zero. The message model checks the
+refill check itself.
 
 The checks are the bounds of the Derivations document (Old values of
 updated), counted in boundaries. A time shorter than ``n`` eras holds at
@@ -201,9 +238,11 @@ most ``n`` boundaries.
 ======================== ======================= ==========================
 Value                    Bound                   Checked as
 ======================== ======================= ==========================
-in the level cache       ``A + W + e``           at most 2 boundaries
-in the SRAM with a       ``A + 3W + e``          at most 4 boundaries
-current note
+in the level cache       ``A + W + e``           at most 2 boundaries, outside
+                                                 a hold and a void pass
+in the SRAM, the victim  ``A + 3W + e``          at most 4 boundaries
+buffer or a refill with
+a current note
 read through ``D``       below ``M``             at most 6 boundaries
 cleared for its note     at least ``W - 1``      at least 2 boundaries
 ======================== ======================= ==========================
@@ -222,24 +261,28 @@ every kind of operation at once.
 Configuration    Series Ways Entries Park  Victim  Other                    States     Time
                                      depth buffer
 ================ ====== ==== ======= ===== ======= ======================== ========== ======
-miss_resets      3      2    2       2     2       updates, 1 SRAM reset    1,394,024  51 s
-miss_reads       3      2    2       2     1       updates, book reads      3,102,915  103 s
-miss_victims     3      2    2       1     2       updates, book reads      3,515,819  102 s
-miss_eras        2      1    1       1     1       updates, eras, 1 SRAM    2,365,608  46 s
-                                                   reset
-miss_ages        2      1    1       1     1       updates, quiet           2,519,200  54 s
+miss_resets      3      2    2       2     2       updates, 1 SRAM reset    1,394,024  52 s
+miss_reads       3      2    2       2     1       updates, book reads      3,102,915  107 s
+miss_victims     3      2    2       1     2       updates, book reads      3,515,819  98 s
+miss_eras        2      1    1       1     1       updates, eras, 1 SRAM    3,750,918  76 s
+                                                   reset held across
+                                                   boundaries
+miss_ages        2      1    1       1     1       updates, quiet           3,637,390  85 s
                                                    operations, eras, 1 SRAM
-                                                   reset, 1 core reset, no
-                                                   data
-miss_clean       2      1    1       1     1       updates, quiet           2,897,468  54 s
+                                                   reset held across
+                                                   boundaries, 1 core
+                                                   reset, no data
+miss_clean       2      1    1       1     1       updates, quiet           2,772,028  58 s
                                                    operations, book reads,
                                                    eras, no data
-pipeline_updates 3      2    2       2     1       updates                  75,467     3 s
-pipeline_epochs  2      1    2       2     1       updates, snapshots,      1,456,818  33 s
+pipeline_updates 3      2    2       2     1       updates                  125,352    5 s
+pipeline_epochs  2      1    2       2     1       updates, snapshots,      2,681,406  62 s
                                                    one gap
-pipeline_sweeps  3      2    2       1     1       updates, sweeps          521,063    17 s
-pipeline_ages    2      1    1       1     1       updates, book reads,     641,791    22 s
-                                                   sweeps, ages
+pipeline_sweeps  3      2    2       1     1       updates, sweeps, void    3,487,619  110 s
+                                                   pass, SRAM domain held
+pipeline_ages    2      1    1       2     1       updates, book reads,     2,368,959  92 s
+                                                   sweeps, ages, void pass,
+                                                   SRAM domain held
 ================ ====== ==== ======= ===== ======= ======================== ========== ======
 
 All series fall into one set. Three series on two ways is the least at which
@@ -271,20 +314,27 @@ the states by about six, so only ``miss_eras`` carries them, with updates
 alone, and checks data and order through the new write-back path.
 ``miss_ages`` adds the quiet operations that evict a record dirty without a
 new value, and the core reset. ``miss_clean`` adds book reads, whose clean
-ways are dropped after a sweep has changed them. Two runs of the model at
-commit 4e98d3f outside ``make model`` show the limits. ``miss_clean`` with
-``VALUES=2`` passed with 16,933,084 states in 328 s, and ``miss_ages`` with
-``READS=true`` had explored 26 million states without an error when the
-300 s limit stopped it.
-``pipeline_sweeps`` keeps two ways, which the LRU check needs, and leaves
-out book reads and ages. ``pipeline_ages`` has them on one way.
+ways are dropped after a sweep has changed them. Two runs of the first age
+models at commit 4e98d3f outside ``make model`` show the limits.
+``miss_clean`` with ``VALUES=2`` passed with 16,933,084 states in 328 s,
+and ``miss_ages`` with ``READS=true`` had explored 26 million states
+without an error when the 300 s limit stopped it.
 
-The times were measured with ``make model`` on two threads at commit
-4e98d3f, which took 11 min 3 s in all, on a shared machine on which they
-vary by a factor of two between runs. The states are those of commit
-85bf585 as well, and the five configurations of the first release explore
+``pipeline_sweeps`` keeps two ways, which the LRU check, a backlog of two
+sweeps and a refill in flight during a held commit need, and leaves out
+book reads and ages. ``pipeline_ages`` has them on one way, with a park
+depth of two, the least at which a held replay leaves its way pending for
+the next one. Both have the void pass and the SRAM domain held in
+reset.
+
+The states and times are those of ``make model`` on two threads at commit
+be94957, which took 14 min 39 s in all while the planted faults ran beside
+it, on a shared machine on which the times vary by a factor of two between
+runs. The three message configurations of the first release explore
 exactly the states that they explored at commit 65c8b70, before the age
-models.
+models. The two pipeline configurations of the first release explore more,
+because the dirty victim now waits in the miss request register for the
+victim buffer, as in the RTL (decision 4).
 
 Properties
 ----------
@@ -309,13 +359,16 @@ clean victim matches backing copy pipeline assertion when a clean way is evicted
 data and per-series order         both     assertion at every application               M7, P5
 no lost update                    both     invariant that applied plus waiting updates  M8
                                            equals arrived updates
-no deadlock                       both     rumur deadlock detection (a state whose      M9, P3
-                                           enabled rules change nothing)
+no deadlock                       both     rumur deadlock detection (a state whose      M9, P3,
+                                           enabled rules change nothing), which with    P17, P20
+                                           the SRAM domain held in reset for good
+                                           also shows that the sweep is never held
+                                           back by a waiting miss
 unexpected message                message  errors on a completion that is not the       M5
                                            oldest outstanding request, a refill for an
                                            entry not waiting for one, a replay into a
                                            way of another series
-victim buffer never overflows     both     assertion at victim entry                    M13
+victim buffer never overflows     message  assertion at victim entry                    M13
 no read waits on a write          pipeline invariant that a read is never issued while  P2
                                            an earlier slot's write of that way is
                                            pending
@@ -325,11 +378,19 @@ epoch rule                        pipeline assertion that the stale state after 
 valid bit of a written series     message  invariant that a series whose record is in   M17, M18
                                            the SRAM has its valid bit
 level cache bound                 both     invariant that a value in a valid way has    M14, M20,
-                                           seen at most 2 era boundaries                P13
-note bound                        message  invariant that the SRAM record of a series   M15, M16
-                                           whose note a lookup finds current has seen
+                                           seen at most 2 era boundaries, outside a     P13, P19,
+                                           held commit and a void pass, and the         P21
+                                           same assertion on every value that a slot
+                                           reads
+note bound                        message  invariant that the SRAM record of a series   M15, M16,
+                                           whose note a lookup finds current has seen   M23
                                            at most 4 boundaries, once no newer copy
                                            waits to be written
+register note bound               message  invariant that a victim buffer entry or a    M25
+                                           refill on offer whose note is current has
+                                           seen at most 4 boundaries
+register notes expire             message  invariant that no note outside the map       M24
+                                           names the era before last
 aliasing bound                    message  assertion that a value read by an update,    M22
                                            a sweep or the refill check through ``D``
                                            has seen at most 6 boundaries
@@ -345,12 +406,11 @@ no dirty mark without a change    pipeline invariant that a dirty way was change
                                            was allocated
 LRU untouched by a sweep          pipeline invariant that the LRU way is not the way    P10
                                            of the last hit or miss
-sweep never stalls                pipeline assertion that a sweep at the slot decision  P17
-                                           leaves the head
-stream not held by sweeps         pipeline assertion that an offered operation waits    P11
-                                           behind at most one book read and one sweep
+stream not held by sweeps         pipeline assertion that no more than one sweep is     P11, P22
+                                           taken while the head could proceed, between
+                                           two picks of a replay or the head
 sweep not starved                 pipeline assertion that a due sweep waits behind at   P12
-                                           most three entries of the head
+                                           most one operation of the head
 ================================= ======== ============================================ ========
 
 A deadlock check alone does not show that every miss entry finishes, because
@@ -358,16 +418,19 @@ new operations can always arrive. The models are still complete on this
 point, since a stuck entry lets operations of its series fill its park queue,
 after which the head stalls and the state is a deadlock. The era events do
 not hide such a state, because an event waits for every live entry that has
-seen one, and a boundary for the sweep of every way, which needs the head.
+seen one, and a boundary for the sweep of every way. The exceptions of the
+two long stalls do not hide it either. A held commit ends only through its
+own rule, and the SRAM domain held in reset lifts the limit only for
+misses that wait on the spill engine, which the directory cannot help.
 
 The assertions on a refill for an entry that does not wait for one, on a full
 fill channel, on a busy miss request register and on a completion for another
 entry or slot were never seen to fire, because no planted fault reaches them
 before another check.
 
-The bound of a wait at the head is the design's own. A due sweep can wait
-behind three entries, which finding 2 describes, and an offered operation
-behind a book read that was waiting before it and one sweep.
+A due sweep waits behind at most one operation of the head, and behind the
+replays that are ready, which the park queues bound. The head waits behind
+at most one sweep.
 
 What the models leave out
 -------------------------
@@ -398,12 +461,24 @@ only ``miss_eras`` checks data and order through the set of a write-back.
 The sweep cursor, its order over the ways and the spacing of its operations
 are not modelled, nor are ``U``, its wrap and the shorter first era, because
 every age is counted from its own slot. The compare with 65,535 is a free
-choice where the age does not decide it. An SRAM reset held past the limit
-of the Derivations document is outside the time rules above. So is the
-stall of the head that it can cause once every entry waits on the SRAM, which
-also holds back every sweep. The pipeline model keeps no age outside the
-level cache, takes the landing value of a refill as described above and
-checks only the level cache bound. It lets a lookup proceed during the
+choice where the age does not decide it. The pipeline model keeps no age
+outside the level cache, takes the landing value of a refill as described
+above and checks only the level cache bound.
+
+The void pass is modelled in ``pipeline_sweeps`` and ``pipeline_ages``
+only. Its 1,024 ways are the one or two of the configuration, in any order,
+and the count of 2^17 advances of ``U`` is a hold across an event of time.
+A hold of 2^17 units or more inside one part of an era, which also starts a
+pass, is not modelled. The slot that the pass sends back to the sequencer
+is not modelled, because the model decides a slot only when the port is
+free. A refill that waited through a hold carries no age in the pipeline
+model, so its load with ``updated`` zero during the pass is checked only
+for progress (fault P20) and not for its value. The cursor's backlog is at
+most two due sweeps. The 16 cycles for which a miss waits for the miss
+request register before it gives way are not modelled, and the miss gives
+way at once. The SRAM domain reset of the message model is held across era
+boundaries but happens once in a run, and the pipeline model's hold of the
+SRAM domain never ends. It lets a lookup proceed during the
 write cycle of a set, which the RTL does not, and which a lookup can meet
 without harm because a series whose set is in progress is in the victim
 buffer.
@@ -474,6 +549,10 @@ Directory
    entry, a way that is not pending, an empty miss request register, and,
    when the victim is dirty, a victim buffer credit. The credit counts buffer
    entries in use plus a dirty victim still in the miss request register.
+   The pipeline model follows the RTL instead, in which the spill engine
+   takes a dirty victim only when the victim buffer has room, so the dirty
+   victim waits in the miss request register and the next miss waits for
+   the register.
 5. A park queue full stall holds the head of the partition's operation
    stream, so operations of other series wait too. It ends when the entry's
    refill lands and a replay frees a place.
@@ -553,40 +632,69 @@ Age sweep and era notes
 20. A write-back sent again after an SRAM reset sets its valid bit and note
     again, with the era of that moment. Its record is then at most one event
     older than at its first issue, which the note bound still covers.
-21. A book read that waits behind the operation on offer holds back a due
-    sweep, as the sweep's rule reads. A due sweep then waits behind at most
-    three entries of the head (finding 2).
+21. A due sweep is picked after a ready replay and before the head. It is
+    passed over only when the previous pick was a sweep and the head's last
+    decision did not stall, so it waits behind at most one operation of the
+    head (faults P11, P12). A miss that waits for the miss request register
+    gives way to it (fault P17).
 22. A sweep that is dropped takes no slot, so a refill write or a replay can
     use the port in the same decision. A sweep that proceeds changes
     neither the LRU nor the dirty bit of its way (faults P9, P10, P16).
+23. A dirty victim takes the current era as its note when its miss is
+    decided, the note expires in the miss request register as in any other
+    register, and the victim buffer entry takes it over. An entry that took
+    the era of its own acceptance dated a record that had waited in the
+    register (finding 2, fault M25).
+24. A pick of a sweep clears the mark that the head stalled at its last
+    decision, so a second sweep cannot pass a head that is no longer
+    stalled before the head has been decided again (finding 3, fault P22).
+25. A void pass takes every way, pending or not, and never waits for a
+    refill. A refill that waits during the pass is loaded first with
+    ``updated`` zero (faults P19, P20).
 
 Findings
 --------
 
-The age models found two gaps in the plan of the second release. Each is
-closed by a decision above, which the specification must take up.
+The age models found gaps in the plan of the second release. Each is
+closed by a decision above, which the specification must take up. The
+earlier finding on the wait of a due sweep at the head no longer applies,
+because sweeps no longer enter the head.
 
 1. Era pass against a set in progress (``miss_eras`` under the rule of the
-   specification, which fault M18 restores, 18 steps). Series X is updated, and Y then misses and evicts X dirty. X's write-back is issued
-   and its set reads the map word. ``E`` has advanced, and the era pass,
-   which takes the port in any cycle in which no lookup or set is waiting,
-   reads the same word in the set's write cycle. The set writes X valid with
-   its note, the write-back is sent and the pass writes back its own copy,
-   in which X is not valid. The SRAM then holds X's record while the valid
-   map says that X was never written, so X's next refill is empty and its
-   update is lost. The invariant that a series in the SRAM keeps its valid
-   bit fails. Decision 19 fixes it, by counting a set as waiting until
-   its write has landed.
-2. Wait of a due sweep (``pipeline_ages`` with the bound of the check set to
-   two, 26 steps). The Derivations document states that a sweep operation
-   waits at the head for at most one operation of the stream. A sweep enters
-   and the next sweep falls due while an operation is offered, which goes
-   first because two sweeps may not enter in a row. A second operation is
-   offered and a book read is asked for behind it. The read waits, so the
-   sweep may not enter, and the second operation and then the read go
-   ahead of it. The wait is three entries of the head, a few microseconds,
-   so the bounds of the age stand, but the derivation must count two
-   operations and a book read. Decision 21 keeps the rule as it reads.
+   specification, which fault M18 restores, 20 steps). Series X is updated,
+   and Y then misses and evicts X dirty. X's write-back is issued and its
+   set reads the map word. ``R`` has advanced, and the era pass, which takes
+   the port in any cycle in which no lookup or set is waiting, reads the
+   same word in the set's write cycle. The set writes X valid with its note,
+   the write-back is sent and the pass writes back its own copy, in which X
+   is not valid. The SRAM then holds X's record while the valid map says
+   that X was never written, so X's next refill is empty and its update is
+   lost. The invariant that a series in the SRAM keeps its valid bit fails.
+   Decision 19 fixes it, by counting a set as waiting until its write has
+   landed.
+2. Victim dated at its acceptance (``miss_eras`` under the rule of the
+   specification, which fault M25 restores, 32 steps). The SRAM domain is
+   held in reset. Series X is updated and then evicted dirty by a miss of Y,
+   and the spill engine does not take the miss, so X's record waits in the
+   miss request register while ``R`` advances four times and the value
+   grows to five boundaries. The model lets the spill engine leave a miss
+   untaken while the SRAM domain is held. In the RTL the miss waits the
+   same way when the victim buffer is full, which a held SRAM domain causes
+   after 32 dirty evictions. When the SRAM domain
+   leaves reset and an entry frees, the victim buffer entry takes the era
+   of that moment, a current note, for a value far older than the note
+   vouches for. The invariant that a current note outside the map vouches
+   for a value within four era boundaries fails. Held for a turn of ``U``,
+   the same record passes the refill check with an aliased age. Decision 23
+   fixes it.
+3. Stale stall mark of the head (``pipeline_sweeps`` under the rule of the
+   RTL, which fault P22 restores, 27 steps). The head Z waits for the miss request
+   register and is marked stalled. The register drains, a replay runs and
+   a commit is held long enough for a second sweep to fall due behind the
+   first. Z could now go, but its mark still says stalled, so both sweeps
+   go ahead of it. The stream waits behind two sweeps, a few cycles, so no
+   bound of the age is at risk, but the rule that the stream waits for at
+   most one sweep fails. Decision 24 fixes it.
 
 Directed tests from the counterexamples
 ---------------------------------------
@@ -595,8 +703,8 @@ Each planted fault gave a counterexample, written here as a sequence that a
 unit test of ``cache_unit`` with ``spill_unit`` can drive. X, Y, Z and W are
 series of one set, and the other ways of that set are filled first so that
 the victim named is the LRU way. The expected outcome is that of the design.
-M18 is also the sequence of finding 1, and F2 that of finding 2. The faults
-of the age sweep need ``E`` and ``U`` preset near an era boundary, and a
+M18 is also the sequence of finding 1, M25 that of finding 2 and P22 that of finding 3. The faults
+of the age sweep need ``R`` and ``U`` preset near an era boundary, and a
 sweep of a chosen way needs the cursor preset to it.
 
 ====== ==================================================== ========================================
@@ -649,41 +757,58 @@ P8     As M6, in the pipeline.                              X's way stays pendin
 M14    Write back X with a value of updated older than      REFILL_CLEARED +1, X's next delta
        65,535 units and refill it from the SRAM while its   carries age 65,535.
        note is current.
-M15    Write back X in era e, advance E to e + 2 and miss   REFILL_EXPIRED +1, updated cleared.
+M15    Write back X in era e, advance R to e + 2 and miss   REFILL_EXPIRED +1, updated cleared.
        on X before the era pass has written X's word.
-M16    Write back X in era e and miss on X only after E has REFILL_EXPIRED +1, the note is 3 and not
+M16    Write back X in era e and miss on X only after R has REFILL_EXPIRED +1, the note is 3 and not
        advanced three times.                                current again.
-M17    Issue a write-back of X while the era pass holds X's X valid with note E, and the notes of
+M17    Issue a write-back of X while the era pass holds X's X valid with note R, and the notes of
        word.                                                the era before last in the word are 3.
-M18    Advance E in the read cycle of X's set, so that the  X stays valid with note E, and X's next
+M18    Advance R in the read cycle of X's set, so that the  X stays valid with note R, and X's next
        era pass can start in its write cycle (finding 1).   refill reads the SRAM (REFILL_SRAM +1).
 M19    Write back X, reset the core and miss on X.          REFILL_EMPTY +1, no SRAM read.
 M20    Keep X cached and quiet for an era with U preset     SWEEP_CLEARED +1, updated zero.
        near an era boundary.
-M21    Write back X in era e, advance E once and miss on X. REFILL_EXPIRED unchanged, a young
+M21    Write back X in era e, advance R once and miss on X. REFILL_EXPIRED unchanged, a young
                                                             updated kept.
-M22    Write back X, advance E twice, let the pass expire   REFILL_EXPIRED +1, updated cleared
+M22    Write back X, advance R twice, let the pass expire   REFILL_EXPIRED +1, updated cleared
        X's note and miss on X.                              without a compare.
 P9     Cache X by a book read, let the sweep pass X's way   CLEAN_EVICTIONS +1, no write-back.
        and evict X.
 P10    Cache X and Y with Y the most recent, sweep X's way  Z takes X's way.
        and miss on Z.
-P11    With a book read waiting and operations offered back The operation enters after the read and
-       to back, let two sweeps fall due.                    one sweep.
-P12    Offer operations back to back while a sweep is due.  The sweep enters within three entries of
-                                                            the head (SWEEPS +1).
+P11    Hold a commit until two sweeps are due, with the     One sweep, then the head operation, then
+       head holding an operation that can proceed.          the second sweep.
+P12    Offer operations back to back while a sweep is due.  The sweep is taken after at most one
+                                                            operation of the head (SWEEPS +1).
 P13    As M20, at the cache unit.                           SWEEP_CLEARED +1.
 P15    Sweep a way whose updated is younger than 65,535     No record write, SWEEP_CLEARED
        units.                                               unchanged.
 P16    Update X, sweep X's way and evict X.                 DIRTY_EVICTIONS +1, X's later refill
                                                             shows the update.
-P17    Sweep a way that is pending for a refill while       The sweep is dropped at once (SWEEPS
-       operations are offered.                              +1), the stream goes on.
+P17    Hold the SRAM domain in reset, fill the victim       SWEEPS keeps rising while the miss waits,
+       buffer with dirty evictions and miss with a dirty    and SWEEP_CLEARED counts the old values
+       victim and then with one more miss, while sweeps     (W11).
+       fall due.
 P18    Sweep a way whose refill has landed and whose        The sweep is dropped, the replays apply
        replays wait.                                        in order.
-F2     Let a sweep fall due just after another while        The sweep enters after two operations
-       operations are offered and a book read is asked for  and the read (SWEEPS +1).
-       behind the next one (finding 2).
+M23    Evict X dirty, hold the SRAM domain in reset across  REFILL_EXPIRED +1 on X's next SRAM
+       two advances of R, release it and let X's write-back refill, ``updated`` cleared.
+       complete.
+M24    Keep X in the victim buffer with the SRAM domain     Every note of X is 3 after the second
+       held in reset across three advances of R, then miss  advance, and the refill clears
+       on X.                                                ``updated`` (REFILL_CLEARED +1).
+M25    Fill the victim buffer with the SRAM domain held in  X's entry carries the note of its
+       reset, evict X dirty, advance R twice and release    eviction, expired, and X's refill clears
+       the domain (finding 2).                              ``updated``.
+P19    Hold the commit of the first of two replays of X     Every way is cleared in the pass,
+       until U has advanced 2^17 times.                     X's pending way included, and the second
+                                                            replay's delta carries age 65,535.
+P20    Hold a commit while X's refill is in flight, for     The refill is loaded with ``updated``
+       2^17 advances of U, and deliver the refill during    zero during the pass, and the pass ends
+       the pass.                                            (SWEEPS +1,024).
+P21    As P19 with a hit in place of the replay.            The void pass runs (SWEEPS +1,024).
+P22    Stall the head on the miss request register, then    One sweep, then the head, then the
+       hold a commit until two sweeps are due (finding 3).  second sweep.
 ====== ==================================================== ========================================
 
 Running
@@ -695,5 +820,8 @@ compiles it with ``gcc -O2 -mcx16`` and runs it on two threads under a
 state count. When every configuration passes, ``build/murphi/READY`` lists
 their states and times. ``make -C murphi mutants`` builds every planted fault
 listed in ``murphi/mutants.txt`` and fails unless each is found, and found by
-the check named in that list. At commit 4e98d3f it found all 38 in
-11 min 52 s.
+the check named in that list. At commit be94957 it found 44 of the 45 in
+15 min 9 s, and M15 was found by the register note check, which is first
+reached now that the read list keeps notes. With that row changed at
+commit bcc47d2, the run of M15 alone found it for the stated reason in
+28 steps.

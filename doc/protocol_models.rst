@@ -648,6 +648,9 @@ Age sweep and era notes
 24. A pick of a sweep clears the mark that the head stalled at its last
     decision, so a second sweep cannot pass a head that is no longer
     stalled before the head has been decided again (finding 3, fault P22).
+    The RTL of release 2.1 does not take this decision. It keeps the mark
+    until the head is decided again, which fault P22 restores, and the
+    specification states the bound that follows, two sweeps.
 25. A void pass takes every way, pending or not, and never waits for a
     refill. A refill that waits during the pass is loaded first with
     ``updated`` zero (faults P19, P20).
@@ -655,8 +658,11 @@ Age sweep and era notes
 Findings
 --------
 
-The age models found gaps in the plan of the second release. Each is
-closed by a decision above, which the specification must take up. The
+The age models found gaps in the plan of the second release. Findings 1
+and 2 are closed by decisions 19 and 23, which the specification and the
+RTL take up (the era pass waits for a set until its write has landed, and
+the miss request carries its victim's note since commit 5e648d5). Finding
+3 is left in the RTL, and the specification states its bound. The
 earlier finding on the wait of a due sweep at the head no longer applies,
 because sweeps no longer enter the head.
 

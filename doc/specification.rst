@@ -668,8 +668,11 @@ The slot sequencer takes it after any replay that is ready and before the
 head, but not twice in a row while the head holds an operation that is not
 stalled. A miss that waits in its decision for the miss request register
 gives way to a due sweep after 16 cycles, as it does to a ready replay. A
-stalled head therefore never holds the sweep back, and the stream never
-waits for more than one sweep. A sweep has no series, matches
+stalled head therefore never holds the sweep back. The head keeps the mark
+that its last decision stalled until it is decided again, so when two
+sweeps fall due close together, after a commit held for a while, both can
+go ahead of a head whose stall has ended, and the stream waits for two
+sweeps at most. A sweep has no series, matches
 no miss entry, is never parked or stalled and never allocates. It proceeds
 to the level cache when its way is valid and not pending, and is dropped at
 its decision otherwise. Sweep operations are counted in ``SWEEPS`` and the

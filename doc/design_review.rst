@@ -843,3 +843,27 @@ and ``make model`` at the commit named in the README.
        request across two advances of ``R``, its note current after the
        first and 3 after the second; a copy whose note does not expire
        fails) and ``make model``
+   * - W16
+     - Found by the message model: the era pass reads a map word in the
+       write cycle of a write-back's set, writes back its own copy after
+       the set, and the SRAM holds a record whose valid bit is clear, so the
+       next refill of the series is empty and its update is lost.
+     - high
+     - A set counts as waiting until its write has landed, and the pass
+       reads nothing meanwhile. The RTL followed this from its first
+       commit.
+     - ``make model`` (fault M18 restores the old rule and is caught) and
+       ``tb_spill_era`` (write-backs into the word that the pass starts
+       on), passed at 04b7d6f
+   * - W17
+     - Found by the pipeline model: the head keeps the mark that its last
+       decision stalled until it is decided again, so two sweeps that fall
+       due close together after a held commit both go ahead of a head whose
+       stall has ended.
+     - low
+     - None in release 2.1. The stream waits a few cycles more and no
+       bound of the age is at risk. The specification states a wait of two
+       sweeps at most, and the models check the rule that would clear the
+       mark at a sweep (decision 24 of the protocol models document).
+     - ``make model`` (fault P22 restores the RTL's rule and fails the
+       check of one sweep)

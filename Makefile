@@ -13,7 +13,7 @@ ifneq ($(words $(BRAM_READ)) $(filter-out yosys exchanged,$(BRAM_READ)),1 )
 $(error BRAM_READ must be yosys or exchanged, not '$(BRAM_READ)')
 endif
 
-.PHONY: FORCE all ci lint test test-model test-pins test-units test-top synth pack pnr pnr-seeds pnr-figures bit model mutants long coverage gate icarus release clean
+.PHONY: FORCE all ci lint test test-model test-pins test-units test-top synth pack pnr pnr-seeds pnr-figures bit model mutants long coverage gate icarus release clean ooc
 
 all: lint test synth pack
 
@@ -22,7 +22,10 @@ lint:
 
 test: test-model test-pins test-units test-top
 
-test-model:
+test-ooc:
+	scripts/ooc_units.sh
+
+model:
 	python3 -m pytest -q tests/model
 	python3 model/check_faults.py
 

@@ -48,6 +48,7 @@ device and runs the planted faults. Full-size runs are separate targets:
 | make release | every full-size run below from a clean checkout into an empty build folder, with synthesis first and independent runs side by side, then a summary of each stage's wall time, result and figures in build/release/summary.md, with the block RAM read order of the netlist, every seed and the netlist run. It fails if a stage fails or does not run, a figure cannot be read, a product records another read order than `BRAM_READ`, the checkout is not clean, or the release criterion (the committed seed and one other clean, all four reported) is not met |
 | make pnr-seeds | place and route with the floorplan and router2's timing-driven ripup on the committed seed 3 and seeds 5, 1 and 4 side by side, each stopped after an hour, pack each bitstream, and report every clock, hold and the routed delay of every clock crossing; fails unless one seed is clean |
 | make pnr SEED=n | the same for one seed (3 by default) |
+| make ooc | every unit out of context on seeds 1 to 3 side by side, each clock against a target about a third above its own, into build/ooc/summary.md; fails on a missing figure or a missed target |
 | make model | Murphi models |
 | make long | full-rate Verilator run |
 | make coverage | line coverage of the top-level testbench |

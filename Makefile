@@ -22,10 +22,7 @@ lint:
 
 test: test-model test-pins test-units test-top
 
-test-ooc:
-	scripts/ooc_units.sh
-
-model:
+test-model:
 	python3 -m pytest -q tests/model
 	python3 model/check_faults.py
 
@@ -84,6 +81,9 @@ pnr-figures:
 	tail -n 3 build/figures/io_config.txt build/figures/hold_slack.txt
 
 bit: pnr
+
+ooc:
+	scripts/ooc_units.sh
 
 model:
 	$(MAKE) -C murphi

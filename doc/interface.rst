@@ -73,8 +73,8 @@ usb_siwu_n         out held high
 ================== === ==========================================================
 
 Feed lines carry the frames of the specification's Receive frames section.
-A line whose receive clock stops is down within 64 core cycles and the
-synchronizer delay. The feed PHYs never transmit a frame.
+A line whose receive clock stops is down within 64 core cycles, the
+synchronizer delay and two registers. The feed PHYs never transmit a frame.
 
 Each consumer port sends the frames of the Transmit frames section, each
 preceded by seven bytes of 0x55 and the SFD and followed by at least 12

@@ -8,13 +8,13 @@ module arbiter (
     output wire         a_ready,
     input  wire [255:0] a_data,
     input  wire [31:0]  a_time,
-    input  wire         a_up,
+    input  wire         a_up_line,
 
     input  wire         b_valid,
     output wire         b_ready,
     input  wire [255:0] b_data,
     input  wire [31:0]  b_time,
-    input  wire         b_up,
+    input  wire         b_up_line,
 
     output reg          fwd_valid,
     input  wire         fwd_ready,
@@ -30,6 +30,15 @@ module arbiter (
     input  wire [31:0]  reg_wdata,
     output reg  [31:0]  reg_rdata
 );
+
+    // line status, registered beside the arbiter
+    reg a_up = 1'b0;
+    reg b_up = 1'b0;
+
+    always @(posedge clk_core) begin
+        a_up <= a_up_line;
+        b_up <= b_up_line;
+    end
 
     localparam [31:0] DEFAULT_HOLD_CYCLES = 32'd350;
 

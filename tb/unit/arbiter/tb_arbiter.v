@@ -65,8 +65,8 @@ module tb_arbiter;
 
     arbiter dut (
         .clk_core(clk), .core_rst(core_rst),
-        .a_valid(a_valid), .a_ready(a_ready), .a_data(a_data), .a_time(a_time), .a_up(a_up),
-        .b_valid(b_valid), .b_ready(b_ready), .b_data(b_data), .b_time(b_time), .b_up(b_up),
+        .a_valid(a_valid), .a_ready(a_ready), .a_data(a_data), .a_time(a_time), .a_up_line(a_up),
+        .b_valid(b_valid), .b_ready(b_ready), .b_data(b_data), .b_time(b_time), .b_up_line(b_up),
         .fwd_valid(fwd_valid), .fwd_ready(fwd_ready), .fwd_data(fwd_data),
         .fwd_time(fwd_time), .fwd_epoch(fwd_epoch), .epoch(epoch),
         .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr),

@@ -318,6 +318,38 @@ registers, 160 flip-flops, and the two partitions account for 320 of the
 delta needs a sixth block per queue (below). No other unit grows by a
 tenth.
 
+Release 2.1
+~~~~~~~~~~~
+
+The same script on seed 3 of the release 2.1 run (``make release`` at
+commit 892de70, runs/18-release-2.1.md) gives the table below, with each
+unit's growth against release 2.0.
+
+=============================================== ====== ================ ====== ================ ========== ================
+Unit                                            LUTs   Growth           FFs    Growth           Block RAMs Growth
+=============================================== ====== ================ ====== ================ ========== ================
+RGMII receive MAC and UDP filter                6,669  -2 (0.0 %)       7,932  0                8          0
+A/B line arbiter and gap detector               2,596  +13 (0.5 %)      1,590  +4 (0.3 %)       0          0
+Message decoder                                 604    -1 (0.2 %)       862    0                0          0
+Series directory and set allocator              467    +75 (19.1 %)     298    0                4          0
+Level cache and book update                     11,843 +819 (7.4 %)     8,793  +308 (3.6 %)     64         0
+Spill and refill engine with SRAM controller    10,706 +3,013 (39.2 %)  8,009  +916 (12.9 %)    24         +14
+Delta builder and RGMII transmit MAC            3,311  +34 (1.0 %)      3,615  0                12         0
+Host bridge, register bus, timestamps, counters 2,479  -5 (0.2 %)       1,846  0                0          0
+Clocks, resets and constant drivers             88     +5               89     0                0          0
+Total                                           38,763 +3,951 (11.3 %)  33,034 +1,228 (3.9 %)   112        +14
+=============================================== ====== ================ ====== ================ ========== ================
+
+The spill engine grows by two fifths in LUTs and from 10 to 24 block RAMs,
+because each partition's valid map holds a 2-bit era note beside each valid
+bit, 384 bits a word in 11 blocks, and its era pass and the registered
+merge of its writes (doc/spill_unit.rst) add some 1,500 LUTs per
+partition. The spill engine's block RAMs now exceed the estimate's 16 by 8.
+The level cache grows by 7.4 % for the sweep, the void pass, the refill
+check, the modular age and four counters, and the directory by a fifth,
+for the forced way of a sweep. No other unit grows by a tenth. The
+estimate's counts are neither padded nor cut to match.
+
 Growth for the flags and age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

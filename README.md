@@ -65,89 +65,92 @@ each bitstream is recorded beside it in `bram_read.txt`.
 
 ## Status
 
-Release 2.0 adds crossed-book and locked-book flags and a per-series age to
-every delta. The figures below come from its release run, `make release`
-from a fresh clone at commit 558a4f5 into an empty build folder
-(runs/15-release-2.0.md), unless another commit or run is named. Later
-commits change no constraint or nextpnr setting, and the RTL only where
-`tx_queue_ram` takes the block RAM read order and the time base takes its
-reset asynchronously. They add documents, tests (book_reset,
-writeback_reset, board_reset and lock_loss, and the lock loss cases of
-either PLL with stopped and drifting clocks, with the model and testbench
-options they need), the `BRAM_READ` build option, whose default gives the
-released netlist cell for cell (the source locations of `tx_queue_ram`
-aside), and CI flow changes:
-`make -j5 ci` runs its stages side by side, the unit testbenches run four
-at a time, and a planted fault's check stops at its first failing step.
+Release 2.1 keeps every age exact however long a partition runs. The
+update clock `U` wraps from 2^30 - 1 to 1, and an age sweep of the level
+cache, a void pass after a long held commit, a refill check and era notes
+on every record outside the cache clear each stored value before it can
+alias (doc/specification.rst, Old values of updated). The release also
+makes the block RAM read order a build option (`BRAM_READ`), adds a
+bring-up sequence (doc/bring_up.rst), takes the time base's reset
+asynchronously, and tests losses of lock with stopped and drifting PLL
+outputs. The figures below come from its release run, `make release` from
+a fresh clone at commit 892de70 into an empty build folder
+(runs/18-release-2.1.md), unless another commit or run is named. A first
+release run at 5e648d5 passed every stage but missed clk_core by 1.1 MHz on
+the committed seed (runs/17-release-attempt.md), and 892de70 registers the
+arbiter's line status to fix that path. Pins, I/O standards and clocks are
+those of release 1.1.
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
-| 1 Gb/s per partition, nothing dropped, bursts with one miss in two | long run of 27,520 us of full frames on all four lines with bursts at 0.500 misses per message and warm stretches at 0.31 to 0.35: all 202,770 deltas match the model, flags and ages included, every FIFO overflow counter and LOST read zero and no stall cycles at all 12 segment boundaries, the warm-up included, victim buffer high water 3 and 4, forward lag 187 ns worst | release run, make long |
-| first touches after a core reset at full rate | first_touch: a core reset, then 4,140 first updates per partition in 90 full frames on all four lines, the cache filling and every later miss evicting a dirty victim: every delta and book read matches, every overflow counter and LOST zero, forward lag 206 ns worst, every delta within 1,277 ns by the service measure. Consecutive first-touch misses are taken at 14.66 cycles with no victim and 16.00 with a dirty victim, against 22.4 per message | make ci at 558a4f5 (CI case, and tb/unit/spill/run.sh) |
-| worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty, 968 of them refilled from the victim buffer on each partition; no overflow, forward lag 187 ns worst | make ci at 558a4f5 (CI case) |
-| a hit at an idle port within 1.5 us, a miss within one refill more | 1,207 ns worst in the latency and first_touch cases; 1,493 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure | make ci at 558a4f5 (CI cases) |
-| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet, held_reset, snapshot_gap, board_reset and lock_loss pass, and so do lock_loss_a_stop, lock_loss_a_drift, lock_loss_b_stop and lock_loss_b_drift, with the PLL outputs stopped or drifting during a 6 us loss of lock; lock_loss_a_halt, with the clocks stopping as the lock falls, fails (known issue 18); gap status at the pins at most 1,064 ns after confirmation (arbiter_meet) | make ci at 558a4f5 (CI cases), board_reset and lock_loss at b1f006f, the lock loss cases with scripts/run_top.sh ci at 77dc596 |
-| crossed-book and locked-book flags and a per-series age in every delta | the checker compares every field of every delta with the reference model, the flags exactly and the age against its bound at the ports, in every case; book_flags, age_spill, age_wrap and age_saturate pass, and the cache unit testbenches check every flag and age (57 of 57 runs) | make ci at 558a4f5 |
-| every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test; reset_access, arbiter_meet, held_reset and book_race at the top level, and book_reset and writeback_reset for a book read and write-backs across a core reset, three in the arbiter's unit testbench (known issue 14) | make ci at 558a4f5, book_reset and writeback_reset at b1f006f |
-| every clock met, hold too, on the committed seed and one of three others, all four reported | met: seeds 3, 5 and 1 meet every clock with no hold violation listed and every crossing inside its bound. Seed 3: clk_core 93.74 MHz (87.5), clk_sram 180.21 (150), clk_tx 143.55 (125), receive clocks 154.82 to 163.45 (125), usb_clk 107.86 (60). Seeds 5 and 1: clk_core 91.36 and 92.93. Seed 4 did not route within the hour (580 wires overused after 215 iterations, diverging) | release run, make pnr-seeds |
-| every port on its pin and I/O standard; the bitstream packs | pin check passes, with every pin, I/O standard and clock of release 1.1; every routed seed's bitstream packs, and the drive and slew of all 196 outputs read back from seed 3's bitstream as configured | make ci at 558a4f5; release run and make pnr-figures on its seed 3 |
-| every clock crossing listed, synchronized and bounded in the routed delays | every crossing of seeds 3, 5 and 1 inside its bound; nearest its bound clk_core to feed_rxc[3], 5.94 ns of 8.00 on seed 5 and 5.95 on seed 1, and clk_core to usb_clk, 7.47 ns of 11.43 on seed 3 | release run |
+| 1 Gb/s per partition, nothing dropped, bursts with one miss in two | long run of 27,532 us of full frames on all four lines with bursts at 0.500 misses per message and warm stretches at 0.31 to 0.35: all 202,770 deltas match the model, flags and ages included, every FIFO overflow counter and LOST read zero and no stall cycles at all segment boundaries, the warm-up included, victim buffer high water 3 and 4, forward lag 187 ns worst | release run, make long |
+| first touches after a core reset at full rate | first_touch: a core reset, then 4,140 first updates per partition in full frames on all four lines, the cache filling and every later miss evicting a dirty victim: every delta and book read matches, every overflow counter and LOST zero, forward lag 205 ns worst, every delta within 1,276 ns by the service measure. Consecutive first-touch misses are taken at 14.66 cycles with no victim and 16.00 with a dirty victim, against 22.4 per message | make ci at 892de70 (CI case), tb/unit/spill/run.sh at 4508b51 |
+| worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty; no overflow, forward lag 188 ns worst | make ci at 892de70 (CI case) |
+| a hit at an idle port within 1.5 us, a miss within one refill more | 1,211 ns worst in the latency and first_touch cases; 1,504 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure | make ci at 892de70 (CI cases) |
+| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet, held_reset, snapshot_gap, board_reset and lock_loss pass, and so do lock_loss_a_stop, lock_loss_a_drift, lock_loss_a_halt, lock_loss_b_stop and lock_loss_b_drift, with the PLL outputs stopped or drifting during a loss of lock, those of lock_loss_a_halt from the instant the lock falls; gap status at the pins at most 1,053 ns after confirmation (arbiter_meet) | make ci at 892de70 (CI cases) |
+| crossed-book and locked-book flags and a per-series age in every delta, exact for a board that runs a week | the checker compares every field of every delta with the reference model, the flags exactly and the age against its bound at the ports, in every case. update_wrap moves `U` through three wraps by jumps and touches series one, two and three wraps after their last delta from the level cache, the victim buffer, an SRAM read in flight and the SRAM, with small ages across each wrap; book_flags, age_spill, age_wrap and age_saturate pass; the cache unit testbenches (69 of 69 runs) check every flag and age, the sweep, the void pass, the refill check and the victim's era note, and `tb_spill_era` the era notes and the era pass | make ci at 892de70 |
+| every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test, or none where no test reaches it; reset_access, arbiter_meet, held_reset and book_race at the top level, book_reset and writeback_reset across a core reset, three in the arbiter's unit testbench (known issue 14), the age meetings in the cache and spill unit testbenches | make ci at 892de70 |
+| every clock met, hold too, on the committed seed and one of three others, all four reported | not met: the committed seed 3 meets every clock with no hold violation listed and every crossing inside its bound, clk_core 94.90 MHz (87.5), clk_sram 190.37 (150), clk_tx 161.55 (125), receive clocks 127.29 to 155.81 (125), usb_clk 99.21 (60), but seeds 5, 1 and 4 did not route within the hour. In the first release run at 5e648d5 seeds 5 and 1 were clean (clk_core 92.53 and 90.50) and seed 3 missed clk_core at 86.38 MHz (known issue 1) | release run, make pnr-seeds |
+| every port on its pin and I/O standard; the bitstream packs | pin check passes, with every pin, I/O standard and clock of release 1.1; every routed seed's bitstream packs, and the drive and slew of all 196 outputs read back from seed 3's bitstream as configured | make ci at 892de70; release run and `scripts/io_config.py` on its seed 3 |
+| every clock crossing listed, synchronized and bounded in the routed delays | every crossing of seed 3 inside its bound; nearest its bound clk_core to clk_sram, 4.83 ns of 6.67 | release run |
 | each external interface has a timing budget, assumed figures marked | doc/io_timing.rst; RGMII transmit margin 0.15 ns on assumed figures | |
-| the testbench covers 90 % of the RTL's lines | 96.1 % (2,212 of 2,302 lines) | release run, make coverage |
-| the smoke test passes on the synthesized netlist | basic passes on the netlist | release run, make gate |
+| the testbench covers 90 % of the RTL's lines | 96.0 % (2,381 of 2,481 lines) | release run, make coverage |
+| the smoke test passes on the synthesized netlist | basic passes on the netlist, with the block RAM model in the netlist's order | release run, make gate |
 | a short four-state run shows no unknown control output after reset | resets passes under Icarus | release run, make icarus |
-| protocol models | both models pass in five configurations, the longest in 93 s | release run, make model |
-| CI lints, tests against the model, synthesizes and packs, near twenty minutes | make -j5 ci passes from a fresh clone with an empty HOME and a bare PATH in 6 min 28 s with its stages side by side: the tool check, lint, 163 model tests, checker self-test 56 of 56, 165 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 12 testbench self-tests and 28 of 29 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught. Run one stage after another at 558a4f5, with 25 CI cases, it took 29 min 04 s. With the five lock loss cases added, the top-level stage alone (scripts/run_top.sh ci, four cases side by side) passed 32 of 34 CI cases and 12 self-tests in 5 min 49 s, with dirty_overrun and lock_loss_a_halt as known misses, and the checker self-test 64 of 64 | .ci/run at commits b1f006f and 558a4f5; scripts/run_top.sh ci and make test-model at 77dc596 |
-| the 51,000-LUT image | 25,884 LUT4, 2,796 CCU2C, 346 distributed RAM, 31,827 FF, 98 EBR, 2 PLL in synthesis (32,860 LUT equivalent); growth per unit against release 1.0 in doc/floorplan.rst | release run, make synth |
+| protocol models | both models pass in ten configurations, the five new ones checking the age sweep, the void pass, the refill check and the era notes; the largest (miss_eras) 3,750,918 states, the longest (miss_victims) 159 s beside other runs | make model at 56b1803; the release run repeats them at 892de70 with the same result |
+| CI lints, tests against the model, synthesizes and packs, near twenty minutes | `.ci/run` passes from a fresh clone with an empty HOME and a bare PATH in 10 min 39 s with its stages side by side: the tool check, lint, 185 model tests, checker self-test 72 of 72, 199 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 13 testbench self-tests and 34 of 35 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at 892de70 |
+| the 51,000-LUT image | 29,299 LUT4, 3,024 CCU2C, 346 distributed RAM, 33,055 FF, 112 EBR, 2 PLL in synthesis (36,731 LUT equivalent); growth per unit against release 2.0 in doc/floorplan.rst | release run, make synth |
 
-Out-of-context timing, heap placer (`scripts/ooc.sh`):
+Out-of-context timing, heap placer (`make ooc`, `scripts/ooc_units.sh`), each clock against a target about a third above its own:
 
-| Unit | Clock | Target | Achieved | Commit |
+| Unit | Clock | Target | Seeds 1 to 3 | RTL of |
 |---|---|---|---|---|
-| cache_unit | clk_core | 117 MHz | seeds 1 to 3: 146.7, 151.5, 147.8 MHz | b6fa2de |
-| rx_line | rx_clk, clk_core | 167, 117 MHz | 185.9, 168.0 MHz | 21a3922 |
-| arbiter | clk_core | 117 MHz | 161.1 MHz (seeds 1 to 3: 171.2, 165.8, 157.7) | 75df82a |
-| spill_unit | clk_sram | 200 MHz | seeds 1 to 3: 221.1, 216.9, 238.0 MHz | 4508b51 |
-| spill_unit | clk_core | 117 MHz | seeds 1 to 3: 125.6, 129.8, 125.5 MHz | 4508b51 |
-| tx_port | clk_tx | 167 MHz | seeds 1 to 3: 200.8, 212.5, 200.9 MHz | b833568 |
-| tx_port | clk_core | 117 MHz | seeds 1 to 3: 149.9, 158.9, 158.8 MHz | b833568 |
-| host_unit | clk_host, clk_core | 80, 117 MHz | 148.7, 288.9 MHz | 21a3922 |
+| cache_unit | clk_core | 117 MHz | 147.6, 144.3, 143.7 MHz | 5e648d5 |
+| spill_unit | clk_core | 117 MHz | 130.5, 132.1, 134.6 MHz | 5e648d5 |
+| spill_unit | clk_sram | 200 MHz | 254.5, 236.6, 257.6 MHz | 5e648d5 |
+| rx_line | rx_clk | 167 MHz | 206.7, 221.3, 226.4 MHz | 5e648d5 |
+| rx_line | clk_core | 117 MHz | 166.4, 155.4, 154.5 MHz | 5e648d5 |
+| arbiter | clk_core | 117 MHz | 166.1, 157.9, 166.6 MHz | 892de70 |
+| decoder | clk_core | 117 MHz | 266.3, 293.3, 293.4 MHz | 5e648d5 |
+| tx_port | clk_tx | 167 MHz | 208.3, 196.3, 215.7 MHz | 5e648d5 |
+| tx_port | clk_core | 117 MHz | 172.7, 153.2, 167.0 MHz | 5e648d5 |
+| host_unit | clk_host | 80 MHz | 150.3, 152.7, 147.0 MHz | 5e648d5 |
+| host_unit | clk_core | 117 MHz | 296.6, 253.0, 326.7 MHz | 5e648d5 |
+| time_base | clk | 167 MHz | 281.9, 279.4, 274.5 MHz | 5e648d5 |
 
-The cache unit and the spill unit rows are those of the age mechanism,
-whose cache unit RTL is the same at b6fa2de and 4508b51. The release
-figures were 151.5, 148.5 and 149.6 MHz for the cache unit at 558a4f5 and
-127.6, 136.0 and 135.5 MHz (`clk_core`) and 242.9, 243.6 and 254.5 MHz
-(`clk_sram`) for the spill unit at 022908e (doc/cache_unit.rst and
-doc/spill_unit.rst, Timing and size and Results). The transmit port at
-b833568 equals that of 558a4f5. The other rows are of earlier commits and
-were not timed again. The second release changes none of those units
-except the host unit's VERSION constant, but the receive line, the arbiter
-and the host unit have changed in small ways since their rows were run.
+The table was made by `make ooc` at 54d41b9, whose RTL is that of 5e648d5,
+and the arbiter row again at 892de70, which changes only the arbiter. No
+other unit changed between 5e648d5 and 892de70.
 
 ## Known issues
 
 Each entry is a missed target, a failing or waived test, a part not yet
 built or a known weakness.
 
-1. Seed 4 does not route in the release 2.0 run: it was stopped at the hour
-   after 215 router2 iterations with 580 wires overused, having reached 116
-   at iteration 65 (runs/15-release-2.0.md). The aim of every seed clean is
-   missed after three attempts with the flags and age (run 14a, run 14b and
-   the release run); the best figure is run 14b, where every seed routed
-   and met every clock but three failed the placement check on cells whose
-   loads lie in other regions, which the release run leaves free. On the
-   clean seeds of the release clk_core has 4.4 to 7.1 % of margin, against
-   10.7 to 14.3 % at release 1.1, and seed 5 falls short of the 5 % that
-   release 1.1 aimed at. Their worst paths run into a counter
-   enable of the cache unit, through the victim buffer's staging word
-   select and from a line's `line_up` into the arbiter. At release 1.1
-   seed 5 did not route (runs/13-release-1.1.md). The level cache's record
-   loop, packed at a two-column pitch around its fixed block RAMs, held
-   most of the routing overuse at release 1.0 (runs/10-congestion-cause.md).
+1. The release criterion is not met at release 2.1. In its release run
+   at 892de70 the committed seed 3 meets every clock (clk_core 94.90 MHz,
+   8.5 % of margin), but seeds 5, 1 and 4 were stopped at the hour with
+   their overuse growing and their arcs failing timing
+   (runs/18-release-2.1.md). In the first release run at 5e648d5 seeds 5
+   and 1 were clean (clk_core 92.53 and 90.50 MHz) and seed 3 missed
+   clk_core at 86.38 MHz on a path from a line's `line_up` through the
+   arbiter's confirm logic, 10.10 ns of its 11.58 ns routing
+   (runs/17-release-attempt.md). Registering the line status in the arbiter
+   fixed that path, and the placement it moved left the other seeds
+   unrouted. Neither run mapped where the overuse of the failing seeds
+   lies. Two release attempts and four closure runs of the age mechanism
+   (runs/16-age-closure.md) have been made; the best figure is run D of
+   runs/16, seeds 3, 5 and 1 clean at 88.27, 93.11 and 91.55 MHz on the
+   netlist before the victim note. The image takes 38,763 logic cells
+   against 34,812 at release 2.0, the spill engine's valid map 11 block
+   RAMs per partition, and the worst paths of every clean seed are
+   routing-dominated (8 to 10 ns of 11.4). At release 2.0 seed 4's overuse
+   lay in partition 0's receive line box (runs/16-age-closure.md), and at
+   release 1.0 in the level cache bands (runs/10-congestion-cause.md).
    router2 meets clk_core only with timing-driven ripup
    (runs/07-timing-driven-ripup.md), and on a placement whose arcs keep
    failing timing the ripup holds the congested wires and the overuse
-   grows. Where seed 4's overuse lies was not mapped.
+   grows.
 2. The heap placer never legalizes a cell that it solves further outside
    its region than half the region's size, and then spins until the
    one-hour limit of `scripts/pnr.sh`. It did so for the arbiter's
@@ -164,15 +167,18 @@ built or a known weakness.
    after the refinement displaced some by 10 tiles, and the request's own
    decode, which feeds copies in several boxes, is left free, after the
    annealer displaced it by 11 tiles (runs/11-spread-cache-sites.md). So
-   are the 106 logic cells whose loads all lie in other regions, which the
-   annealer left up to 14 tiles outside their boxes
-   (runs/14-flags-age-closure.md).
+   are the logic cells whose loads all lie in other regions (119 at
+   892de70), which the annealer left up to 14 tiles outside their boxes
+   (runs/14-flags-age-closure.md). The arbiter's line A pop, fed only from
+   line A, was once moved 16 tiles out of its box. Leaving such cells free
+   as well freed 227 cells and was dropped after two seeds of run B in
+   runs/16-age-closure.md did not converge.
 4. nextpnr models no delay on the ECP5 global clock network, so its hold
    check, which lists no violation, leaves out clock skew, and it reports
    no hold slack. From its detailed net timing, `scripts/hold_slack.py`
-   finds at least 0.466 ns of hold slack between tiles on seeds 3 and 1 of
-   the release run, which covers an assumed 0.45 ns clock skew. Seed 5 has
-   0.327 ns on one clk_tx path and does not cover it. No data sheet skew figure
+   finds at least 0.466 ns of hold slack between tiles on seed 3 of the
+   release 2.1 run, which covers an assumed 0.45 ns clock skew on every
+   clock (0.407 ns within one tile, where the clock skew is taken as zero). No data sheet skew figure
    was available, and neither the clock tree's delay nor a fast corner can
    be checked with the installed tools (doc/clock_reset.rst). The static
    placer never resolves block RAM overlap on this design, so the flow
@@ -272,7 +278,13 @@ built or a known weakness.
     W11) has no directed test. The protocol models check the mechanism at
     the sizes given in doc/protocol_models.rst, with two series and one
     way, so two copies of one series with different era notes are never
-    waiting together there.
+    waiting together there. The head keeps the mark that its last decision
+    stalled until it is decided again, so two sweeps that fall due close
+    together can both go ahead of a head whose stall has ended (design
+    review W17). The specification states that bound, and the models check
+    the rule that would clear the mark at a sweep. The valid map's 11
+    block RAMs per partition put the spill engine at 24 block RAMs against
+    the estimate's 16.
 16. Review of the first-touch refill path left two weaknesses (design
     review rows L6 and L10). The `cmd_wait` term that holds a write-back's
     last word cannot take effect with a 32-word write data FIFO, so no test

@@ -19,20 +19,20 @@ criterion (the committed seed and one other clean) is not met.
 | Stage | Wall time | Result |
 |---|---|---|
 | synthesis, block RAM and reset-copy checks (`make synth`) | 4 min 31 s | passed, 112 DP16KD with whole-word writes and no initial contents, 42 reset copies |
-| place and route, seeds 3, 5, 1, 4 (`make pnr-seeds`) | @@PNRTIME@@ | seed 3 clean, seeds 5, 1 and 4 stopped at the hour |
+| place and route, seeds 3, 5, 1, 4 (`make pnr-seeds`) | 1 h 00 min 03 s | seed 3 clean, seeds 5, 1 and 4 stopped at the hour |
 | long full-rate run (`make long`) | 22 min 21 s | passed |
 | line coverage (`make coverage`) | 5 min 53 s | passed, 96.0 % |
 | netlist smoke test (`make gate`) | 12 min 12 s | passed |
 | four-state run (`make icarus`) | 6 min 17 s | passed |
 | Murphi models (`make model`) | 16 min 19 s | passed, ten configurations |
-| whole run | @@WHOLE@@ | FAILED, no seed but the committed one clean |
+| whole run | 1 h 04 min 35 s | FAILED, no seed but the committed one clean |
 | `.ci/run` from a fresh clone at the same commit, beside the run | 10 min 39 s | passed, 34 of 35 CI cases and the known miss dirty_overrun, 3 of 3 planted faults caught |
 
 ## Place and route
 
 | | Target | Seed 3 (committed) | Seed 5 | Seed 1 | Seed 4 |
 |---|---|---|---|---|---|
-| router2 iterations | | 67 | @@IT5@@, stopped | @@IT1@@, stopped | @@IT4@@, stopped |
+| router2 iterations | | 67 | 62, stopped | 87, stopped | 55, stopped |
 | clk_core (MHz) | 87.50 | 94.90 | not routed | not routed | not routed |
 | clk_sram (MHz) | 150.01 | 190.37 | | | |
 | clk_tx (MHz) | 125.00 | 161.55 | | | |
@@ -60,7 +60,9 @@ with the arcs failing timing, the pattern of runs/10-congestion-cause.md:
 
 | Seed | Lowest overuse | Last iteration | Overused wires there | Arcs failing timing there |
 |---|---|---|---|---|
-@@DIVERGE@@
+| 5 | 1,349 at iteration 24 | 62 | 8,865 | 4,385 |
+| 1 | 763 at iteration 33 | 87 | 3,870 | 3,213 |
+| 4 | 1,995 at iteration 22 | 55 | 7,432 | 3,999 |
 
 Where their overuse lies was not mapped, because the release runs carry no
 heatmaps. The release criterion was met at release 2.0 with seeds 3, 5

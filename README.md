@@ -98,7 +98,7 @@ those of release 1.1.
 | the smoke test passes on the synthesized netlist | basic passes on the netlist, with the block RAM model in the netlist's order | release run, make gate |
 | a short four-state run shows no unknown control output after reset | resets passes under Icarus | release run, make icarus |
 | protocol models | both models pass in ten configurations, the five new ones checking the age sweep, the void pass, the refill check and the era notes; the largest (miss_eras) 3,750,918 states, the longest (miss_victims) 159 s beside other runs | make model at 56b1803; the release run repeats them at 892de70 with the same result |
-| CI lints, tests against the model, synthesizes and packs, near twenty minutes | `.ci/run` passes from a fresh clone with an empty HOME and a bare PATH in 10 min 39 s with its stages side by side: the tool check, lint, 185 model tests, checker self-test 72 of 72, 199 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 13 testbench self-tests and 34 of 35 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at 892de70 |
+| CI lints, tests against the model, synthesizes and packs, near twenty minutes | `.ci/run` passes from a fresh clone with an empty HOME and a bare PATH in 7 min 48 s with its stages side by side (10 min 39 s at 892de70 beside the release run): the tool check, lint, 185 model tests, checker self-test 72 of 72, 199 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 13 testbench self-tests and 34 of 35 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at f7eb015 and 892de70 |
 | the 51,000-LUT image | 29,299 LUT4, 3,024 CCU2C, 346 distributed RAM, 33,055 FF, 112 EBR, 2 PLL in synthesis (36,731 LUT equivalent); growth per unit against release 2.0 in doc/floorplan.rst | release run, make synth |
 
 Out-of-context timing, heap placer (`make ooc`, `scripts/ooc_units.sh`), each clock against a target about a third above its own:

@@ -354,42 +354,41 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
     sys.stdout.flush()
 
 
-def cache_sites(names, sites):
+def fixed_sites(names, sites, pattern, place, what, expected):
+    """Sites of the block RAMs that pattern matches, place giving (site, index name, index) of a match."""
     pinned = {}
     for name in names:
-        match = CACHE_BLOCK.match(name)
+        match = pattern.match(name)
         if not match:
             continue
-        partition, bank, word = match.group(1), int(match.group(2)), int(match.group(3))
-        if word >= len(CACHE_COLUMNS[partition]):
-            raise FloorplanError(f"{name} has no site for word {word}")
-        site = (CACHE_COLUMNS[partition][word], CACHE_ROWS[bank])
+        site, kind, index = place(match)
+        if site is None:
+            raise FloorplanError(f"{name} has no site for {kind} {index}")
         if site not in sites:
             raise FloorplanError(f"{name}: no block RAM at X{site[0]}/Y{site[1]}")
         pinned[name] = sites[site]
-    expected = 2 * len(CACHE_ROWS) * len(CACHE_COLUMNS["partition0"])
     if len(pinned) != expected:
-        raise FloorplanError(f"{len(pinned)} level cache block RAMs found, expected {expected}")
+        raise FloorplanError(f"{len(pinned)} {what} block RAMs found, expected {expected}")
     return pinned
+
+
+def column_site(columns, index, row):
+    return (columns[index], row) if index < len(columns) else None
+
+
+def cache_sites(names, sites):
+    def place(match):
+        partition, bank, word = match.group(1), int(match.group(2)), int(match.group(3))
+        return column_site(CACHE_COLUMNS[partition], word, CACHE_ROWS[bank]), "word", word
+    expected = 2 * len(CACHE_ROWS) * len(CACHE_COLUMNS["partition0"])
+    return fixed_sites(names, sites, CACHE_BLOCK, place, "level cache", expected)
 
 
 def queue_sites(names, sites):
-    pinned = {}
-    for name in names:
-        match = QUEUE_BLOCK.match(name)
-        if not match:
-            continue
+    def place(match):
         partition, block = match.group(1), int(match.group(2))
-        if block >= len(QUEUE_COLUMNS[partition]):
-            raise FloorplanError(f"{name} has no site for block {block}")
-        site = (QUEUE_COLUMNS[partition][block], QUEUE_ROW)
-        if site not in sites:
-            raise FloorplanError(f"{name}: no block RAM at X{site[0]}/Y{site[1]}")
-        pinned[name] = sites[site]
-    expected = 2 * len(QUEUE_COLUMNS["partition0"])
-    if len(pinned) != expected:
-        raise FloorplanError(f"{len(pinned)} delta queue block RAMs found, expected {expected}")
-    return pinned
+        return column_site(QUEUE_COLUMNS[partition], block, QUEUE_ROW), "block", block
+    return fixed_sites(names, sites, QUEUE_BLOCK, place, "delta queue", 2 * len(QUEUE_COLUMNS["partition0"]))
 
 
 # check of a placed netlist written by nextpnr --write

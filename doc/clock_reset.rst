@@ -129,8 +129,8 @@ rx_clk[i]   clk_core    dual-clock FIFO per line with Gray pointers,     message
 rx_clk[i]   clk_core    toggle synchronizer (``pulse_sync``)             receive clock alive, counter
                                                                          events
 clk_core    clk_tx      dual-clock delta queue of 256 entries, Gray      deltas
-                        write and commit pointers (``gray_sync``), one
-                        per partition
+                        write and freed pointers (``gray_sync``), one
+                        per partition, each stepping by one entry
 clk_core    clk_tx      level synchronizer with a change toggle and      partition epoch and stale state
                         handshake (``sync_bit``, ``pulse_sync``)
 clk_core    clk_sram    dual-clock FIFOs (``cdc_fifo``)                  SRAM commands and write data

@@ -698,12 +698,13 @@ be issued while the previous record still drains, which matters only when
 refills come back to back, after a stall or after an SRAM reset. So it needs
 at least 32 words.
 
-Delta queue. An entry is freed only when its frame has left. The queue
-holds the frame in flight (up to 64), the deltas that arrive while it is
-sent (16.9 us at 3.74 M/s, 64), and the backlog of a hold released at once
-(18) with a status delta (1). That is 147 of the 256 entries. The 109 left
-carry a transmit reset of 29 us at full input rate before the builder
-stalls.
+Delta queue. An entry is freed only when its frame has left, and the core
+side sees the freed pointer advance one entry per transmit cycle, up to 64
+cycles (512 ns) after the frame ends. The queue holds the frame in flight
+(up to 64), the deltas that arrive while it is sent and freed (17.4 us at
+3.74 M/s, 66), and the backlog of a hold released at once (18) with a
+status delta (1). That is 149 of the 256 entries. The 107 left carry a
+transmit reset of 28.6 us at full input rate before the builder stalls.
 
 Figures that disagree
 ---------------------

@@ -1009,5 +1009,5 @@ victim buffer     32 records a run of 119 dirty misses
 read data FIFO    at least   two refills, so a refill read can be issued
                   32 words   while the previous record drains
 delta queue       256        a frame in flight, the next frame and a
-                  deltas     released hold backlog (147), with 109 to spare
+                  deltas     released hold backlog (149), with 107 to spare
 ================= ========== ==============================================

@@ -331,7 +331,6 @@ module tx_mac (
     always @(posedge clk_tx)
         if (clear) begin
             freed_ptr <= 9'd0;
-            freed_gray <= 9'd0;
             dseq_done <= 32'd0;
             status_epoch_done <= 16'd0;
             reset_pending <= 1'b1;
@@ -342,7 +341,6 @@ module tx_mac (
             event_valid <= 1'b0;
             if (frame_end && !tx_rst) begin
                 freed_ptr <= read_ptr;
-                freed_gray <= read_ptr ^ (read_ptr >> 1);
                 dseq_done <= dseq_next;
                 if (frame_status_sent)
                     status_epoch_done <= frame_status_epoch;
@@ -355,6 +353,23 @@ module tx_mac (
                 event_valid <= 1'b1;
                 event_data <= {1'b1, 14'd0};
             end
+        end
+
+    // freed pointer towards the core
+    // A frame frees up to 64 entries at once, and a Gray code read across clocks is exact
+    // only for steps of one, so the crossing copy follows freed_ptr one entry per cycle.
+    // The jump to 0 at a clear falls inside the core reset, which holds the queue's write
+    // side until this side has left the clear.
+    reg  [8:0] freed_step = 9'd0;
+    wire [8:0] freed_step_next = freed_step + 9'd1;
+
+    always @(posedge clk_tx)
+        if (clear) begin
+            freed_step <= 9'd0;
+            freed_gray <= 9'd0;
+        end else if (freed_step != freed_ptr) begin
+            freed_step <= freed_step_next;
+            freed_gray <= freed_step_next ^ (freed_step_next >> 1);
         end
 
 `ifndef SYNTHESIS

@@ -93,8 +93,9 @@ Frame and message counts
 
 Bytes are counted from the first byte after the SFD (byte 0), so the
 Ethernet, IPv4 and UDP headers take bytes 0 to 41 and message ``k`` takes
-bytes ``42 + 32k`` to ``73 + 32k``. Every frame that the MAC receives counts
-in exactly one frame counter of its line, the first row that matches:
+bytes ``42 + 32k`` to ``73 + 32k``. Every frame that the MAC receives with
+at least 6 bytes after the SFD counts in exactly one frame counter of its
+line, the first row below that matches. A shorter fragment counts in none.
 
 ================== ============================================================
 Counter            Frame

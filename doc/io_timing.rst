@@ -197,16 +197,18 @@ register, and ``IDDRX1F`` presents it on ``Q0`` one edge later.
 Bus turnaround
 ~~~~~~~~~~~~~~
 
-With no idle cycle the data bus changes direction while one side may still
-drive it. After a read, the SRAM may drive until S5 after the clock edge that
-ends its data, which at ``a = 4.17 ns`` is 0.5 ns after the FPGA starts
-driving the data of a write issued in the next cycle. Before a read, the SRAM
-may start driving S6 after the clock that takes the last write data, while
-the FPGA holds that data until 2.5 ns after that clock. The spill engine must
-therefore insert one deselect cycle (``ce_n`` high) whenever the bus changes
-direction. Refills and write-backs come in bursts of 16 words, so this costs
-at most two cycles in 34 and stays inside the 70 % efficiency of the SRAM
-bandwidth budget.
+After a read, the SRAM may drive until S5 after the clock edge that ends its
+data. At ``a = 4.17 ns`` that is 0.5 ns into the data of a write that
+follows with one deselect cycle. A read issued at the edge after a write
+drives ``dq`` from S6 after the edge that follows the one taking the write
+data, about 5.7 ns after the FPGA has released it. The spill engine inserts
+two deselect cycles (``ce_n`` high) after a read before a write, which
+leaves 6.2 ns between the two drivers. From a write to a read no cycle is
+needed, because the read drives the bus an edge after the one that takes
+the last write data. A refill reads its 16 words without a break, so the
+bus turns from read to write at most once per refill. A miss with a refill
+and a write-back then costs at most two cycles in 34, which stays inside
+the 70 % efficiency of the SRAM bandwidth budget.
 
 USB FIFO bridge
 ---------------

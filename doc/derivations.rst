@@ -87,11 +87,11 @@ total                                           347 ns
 =============================================== ==========
 
 So a miss adds about 0.35 us and the miss limit is 1.5 + 0.35 = 1.85 us.
-Refill reads go ahead of write-backs but do not interrupt a write-back
-burst, so a refill may first wait for one burst of 16 words, 152 ns at
-105 M words/s. A miss then takes 1,057 + 347 + 152 = 1,556 ns, inside the
-limit. Refills never queue behind each other, because one takes 152 ns of
-SRAM time and misses are at least 256 ns apart.
+Refill reads go ahead of write-backs and are issued between the words of
+a write-back burst, so a refill waits for no write-back. A miss then takes
+1,057 + 347 = 1,404 ns, inside the limit. Refills never queue behind each
+other, because one takes 152 ns of SRAM time and misses are at least 256 ns
+apart.
 
 SRAM bandwidth
 --------------
@@ -264,7 +264,7 @@ and 97 for misses every 256 ns with no frame boundary, a rate that a framed
 line cannot reach.
 
 During such a run at most 3 miss entries are live, and each miss meets the
-1.85 us limit with the 152 ns wait behind a write-back burst counted.
+1.85 us limit.
 
 Victim buffer read port
 -----------------------
@@ -528,10 +528,9 @@ holds ``floor(T / 4096)`` or ``ceil(T / 4096)`` multiples, so the age is
 within one unit of the time between the slots. Within the stated load and
 with the default hold time, the time from an operation's arrival stamp to
 its slot is at most its frame up to the end of the message (12.1 us for
-the last of 46 messages), about 0.3 us to the slot, a refill behind a
-write-back burst (0.5 us) and the hold time (4.0 us), 16.9 us in all. The
-age therefore differs from the distance of the two arrival times by less
-than 1.6 units.
+the last of 46 messages), about 0.3 us to the slot, a refill (0.35 us)
+and the hold time (4.0 us), 16.8 us in all. The age therefore differs from
+the distance of the two arrival times by less than 1.6 units.
 
 Old values of updated
 ~~~~~~~~~~~~~~~~~~~~~
@@ -673,21 +672,21 @@ Queue depths
 ------------
 
 Line FIFO. The line that has passed a hole is held for up to the hold time
-of 4.0 us, and a directory stall can add 0.5 us (a refill of 0.35 us behind
-a write-back burst of 0.15 us). 4.5 us is 18 message times. After a core
-reset the directory and valid map clear for 512 core cycles, 5.85 us or 23
-message times. With one message in the crossing the FIFO needs at least 24
-messages. Each 1 us of hold time beyond the default costs 4 more.
+of 4.0 us, and a directory stall can add a refill of 0.35 us. 4.35 us is
+17 message times. After a core reset the directory and valid map clear for
+512 core cycles, 5.85 us or 23 message times. With one message in the
+crossing the FIFO needs at least 24 messages. Each 1 us of hold time beyond
+the default costs 4 more.
 
 Miss entries. An entry is live from its miss to its last replay, at most
-0.35 us of refill, 0.15 us behind a write-back and 0.07 us of replay. Misses
-come at most every 256 ns from the line, or every 18 core cycles (206 ns)
-while the core drains a backlog, so at most 3 entries are live. The 8
-entries also cover four misses to one set at once.
+0.35 us of refill and 0.07 us of replay. Misses come at most every 256 ns
+from the line, or every 18 core cycles (206 ns) while the core drains a
+backlog, so at most 3 entries are live. The 8 entries also cover four
+misses to one set at once.
 
 Park queue. The operation that missed is parked, and messages of the same
-series arriving during its refill, at most 0.5 us / 256 ns = 2, park behind
-it. That makes 3, and the fourth place takes a book read.
+series arriving during its 0.35 us refill, at most 2 at one every 256 ns,
+park behind it. That makes 3, and the fourth place takes a book read.
 
 Victim buffer. 32 records, one 512x36 block, carry the run of 119 derived
 above.

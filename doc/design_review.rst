@@ -371,7 +371,7 @@ and ``make model`` at the commit named in the README.
        1.046 us. A delta offered at the commit, before its flags are
        registered, leaves with the flags of the delta before it.
      - low
-     - Hit budget 1,057 ns (443 ns of margin) and a miss 1,556 ns in the
+     - Hit budget 1,057 ns (443 ns of margin) and a miss 1,404 ns in the
        Derivations and the Performance table. The delta is offered to the
        builder only with its flags.
      - latency (passed at d47c3b0, worst hit 1,207 ns against 1,500 ns),

@@ -746,7 +746,8 @@ The victim buffer holds 32 records. An entry is taken when the spill engine
 accepts a miss with a dirty victim and is freed when that write-back
 completes. Write-backs are issued in the order their entries were taken. A
 refill reads, and a write-back writes, words 0 to 15 of one record. A
-refill read waits at most for the write-back burst in progress.
+refill read does not wait for a write-back in progress, which resumes after
+it.
 
 Where two operations meet on one series, way, set or victim buffer entry,
 the outcome is as follows.
@@ -1000,12 +1001,12 @@ overflow, and the messages lost are counted as overflows.
 ================= ========== ==============================================
 Queue             Depth      Must cover
 ================= ========== ==============================================
-line FIFO         at least   the hold time and a directory stall (18
+line FIFO         at least   the hold time and a directory stall (17
                   24         messages), and the 512-cycle clear after a
                   messages   core reset (23 messages), plus one crossing
 miss entries      8          at most 3 live at the peak rate
 park queue        4          the missed operation and 2 more for its series
-                  operations during a refill behind a write-back
+                  operations during a refill
 victim buffer     32 records a run of 119 dirty misses
 read data FIFO    at least   two refills, so a refill read can be issued
                   32 words   while the previous record drains

@@ -176,7 +176,7 @@ and ``make model`` at the commit named in the README.
        snapshot has made a series fresh again.
      - medium
      - A snapshot end that makes a series fresh sends a snapshot complete
-       delta with the stale flag clear.
+       delta, stale only when the epoch changes while it is queued.
      - snapshot_gap (passed)
    * - S6
      - A host book read has no defined path into the cache, and read word by

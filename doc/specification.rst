@@ -298,8 +298,8 @@ snapshot start All levels become invalid, ``snap_open`` is set, ``fresh`` is
                ``snapshot start`` delta is always sent.
 snapshot end   If ``snap_open`` is set and ``snap_epoch`` equals the
                operation's epoch, ``fresh`` is set and a ``snapshot
-               complete`` delta is sent with the stale flag clear. In every
-               case ``snap_open`` is cleared.
+               complete`` delta is sent, stale only by the send-time rule
+               of Delta. In every case ``snap_open`` is cleared.
 read           Nothing changes. The record, its stale state and the ``U`` of
                the slot are copied to the host book buffer in the same slot.
 sweep          ``updated`` is cleared when it is not zero and ``D(u, t)`` is

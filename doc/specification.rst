@@ -859,10 +859,13 @@ rx_clk[i]    A frame whose preamble starts in the first receive clock cycle
              already in progress is ignored.
 clk_core     The directory and the valid map clear for 512 core cycles
              (directory ``STATUS`` bit 8 and spill ``STATUS`` bit 10 are set
-             meanwhile). Messages wait in the line FIFOs, which take messages
-             again once both of their sides are out of reset, and the first
-             message forwarded sets ``E``. A register access is served once
-             the host block sees the core out of reset.
+             meanwhile). The line FIFOs take messages again once both of
+             their sides are out of reset. Messages wait for the directory,
+             which takes operations when the clear ends, in the line FIFOs
+             and in the arbiter and decoder registers, while the first
+             message or heartbeat judged, during the clear as well, sets
+             ``E``. A register access is served once the host block sees
+             the core out of reset.
 clk_sram     The outstanding requests are issued again in order with the next
              generation before any new request. A miss accepted in the first
              core cycle after the reset is served after them.

@@ -74,7 +74,9 @@ The receive filter accepts a frame when all of these hold:
 A frame that fails the filter is dropped whole before any of its messages is
 released and counted as filtered. The MAC releases each message of an
 accepted frame as soon as its 32nd byte is received and its CRC is checked,
-without waiting for the frame check sequence. The frame check sequence is
+and hands it to the line FIFO 9 receive clock edges after its last byte,
+without waiting for the frame check sequence. A message whose receive clock
+stops sooner waits until the clock returns. The frame check sequence is
 still checked at the end of the frame and counted. A frame whose data valid
 falls before its last message ends, or that carries a receive error, loses
 the messages not yet released and is counted as truncated or as an FCS error.

@@ -74,7 +74,9 @@ The receive filter accepts a frame when all of these hold:
 A frame that fails the filter is dropped whole before any of its messages is
 released and counted as filtered. The MAC releases each message of an
 accepted frame as soon as its 32nd byte is received and its CRC is checked,
-without waiting for the frame check sequence. The frame check sequence is
+and hands it to the line FIFO 9 receive clock edges after its last byte,
+without waiting for the frame check sequence. A message whose receive clock
+stops sooner waits until the clock returns. The frame check sequence is
 still checked at the end of the frame and counted. A frame whose data valid
 falls before its last message ends, or that carries a receive error, loses
 the messages not yet released and is counted as truncated or as an FCS error.
@@ -93,8 +95,9 @@ Frame and message counts
 
 Bytes are counted from the first byte after the SFD (byte 0), so the
 Ethernet, IPv4 and UDP headers take bytes 0 to 41 and message ``k`` takes
-bytes ``42 + 32k`` to ``73 + 32k``. Every frame that the MAC receives counts
-in exactly one frame counter of its line, the first row that matches:
+bytes ``42 + 32k`` to ``73 + 32k``. Every frame that the MAC receives with
+at least 6 bytes after the SFD counts in exactly one frame counter of its
+line, the first row below that matches. A shorter fragment counts in none.
 
 ================== ============================================================
 Counter            Frame
@@ -297,8 +300,8 @@ snapshot start All levels become invalid, ``snap_open`` is set, ``fresh`` is
                ``snapshot start`` delta is always sent.
 snapshot end   If ``snap_open`` is set and ``snap_epoch`` equals the
                operation's epoch, ``fresh`` is set and a ``snapshot
-               complete`` delta is sent with the stale flag clear. In every
-               case ``snap_open`` is cleared.
+               complete`` delta is sent, stale only by the send-time rule
+               of Delta. In every case ``snap_open`` is cleared.
 read           Nothing changes. The record, its stale state and the ``U`` of
                the slot are copied to the host book buffer in the same slot.
 sweep          ``updated`` is cleared when it is not zero and ``D(u, t)`` is
@@ -745,7 +748,8 @@ The victim buffer holds 32 records. An entry is taken when the spill engine
 accepts a miss with a dirty victim and is freed when that write-back
 completes. Write-backs are issued in the order their entries were taken. A
 refill reads, and a write-back writes, words 0 to 15 of one record. A
-refill read waits at most for the write-back burst in progress.
+refill read does not wait for a write-back in progress, which resumes after
+it.
 
 Where two operations meet on one series, way, set or victim buffer entry,
 the outcome is as follows.
@@ -857,10 +861,13 @@ rx_clk[i]    A frame whose preamble starts in the first receive clock cycle
              already in progress is ignored.
 clk_core     The directory and the valid map clear for 512 core cycles
              (directory ``STATUS`` bit 8 and spill ``STATUS`` bit 10 are set
-             meanwhile). Messages wait in the line FIFOs, which take messages
-             again once both of their sides are out of reset, and the first
-             message forwarded sets ``E``. A register access is served once
-             the host block sees the core out of reset.
+             meanwhile). The line FIFOs take messages again once both of
+             their sides are out of reset. Messages wait for the directory,
+             which takes operations when the clear ends, in the line FIFOs
+             and in the arbiter and decoder registers, while the first
+             message or heartbeat judged, during the clear as well, sets
+             ``E``. A register access is served once the host block sees
+             the core out of reset.
 clk_sram     The outstanding requests are issued again in order with the next
              generation before any new request. A miss accepted in the first
              core cycle after the reset is served after them.
@@ -999,12 +1006,12 @@ overflow, and the messages lost are counted as overflows.
 ================= ========== ==============================================
 Queue             Depth      Must cover
 ================= ========== ==============================================
-line FIFO         at least   the hold time and a directory stall (18
+line FIFO         at least   the hold time and a directory stall (17
                   24         messages), and the 512-cycle clear after a
                   messages   core reset (23 messages), plus one crossing
 miss entries      8          at most 3 live at the peak rate
 park queue        4          the missed operation and 2 more for its series
-                  operations during a refill behind a write-back
+                  operations during a refill
 victim buffer     32 records a run of 119 dirty misses
 read data FIFO    at least   two refills, so a refill read can be issued
                   32 words   while the previous record drains

@@ -97,42 +97,9 @@ run_case() {
 }
 
 # entry results and the closing count
-# an entry listed in tests/known_misses.txt that fails is reported as a known miss; one that passes
-# fails the run, so the list cannot go stale
+# a listed known miss counts only when its checker failed on exactly the limits that the list waives
 summary() {
-    local passed=0 failed=0 known=0 dir name text reason
-    for dir in "$@"; do
-        name=$(basename "$dir")
-        if [ -r "$dir/result" ]; then
-            text=$(cat "$dir/result")
-        else
-            text="failed no result"
-        fi
-        reason=$(sed -n "s/^$name  *//p" tests/known_misses.txt 2>/dev/null)
-        case $text in
-            passed*)
-                if [ -n "$reason" ]; then
-                    failed=$((failed + 1))
-                    echo "FAILED $name: passes but is listed in tests/known_misses.txt"
-                else
-                    passed=$((passed + 1))
-                    echo "passed $name${text#passed}"
-                fi
-                ;;
-            *)
-                if [ -n "$reason" ]; then
-                    known=$((known + 1))
-                    echo "KNOWN MISS $name: $reason (${text#failed })"
-                else
-                    failed=$((failed + 1))
-                    echo "FAILED $name: ${text#failed }"
-                fi
-                ;;
-        esac
-    done
-    [ $known -gt 0 ] && echo "$known known misses, listed in tests/known_misses.txt and the README"
-    echo "$passed passed, $failed failed"
-    [ $failed -eq 0 ]
+    python3 scripts/case_summary.py tests/known_misses.txt "$@"
 }
 
 build_verilator() {

@@ -84,13 +84,17 @@ run_case() {
     fi
     local expected=""
     [ -r "$case_dir/expected.json" ] && expected="--expected $case_dir/expected.json"
-    if ! python3 scripts/check_case.py "$case_dir" "$run/observed.txt" $expected > "$run/check.log" 2>&1; then
-        note "$run" "failed checker: $(grep -m 1 -E 'mismatch|check_case' "$run/check.log")"
-        return
-    fi
+    python3 scripts/check_case.py "$case_dir" "$run/observed.txt" $expected > "$run/check.log" 2>&1
+    local checked=$?
+
+    # The segment table is judged even when the checker fails, so that a known miss waives no part of it.
     if grep -q '"segments"' "$case_dir/case.json" &&
             ! python3 scripts/segment_summary.py "$case_dir" "$run/observed.txt" > "$run/segments.txt" 2>&1; then
         note "$run" "failed segment summary: $(grep -m 1 'segment_summary' "$run/segments.txt")"
+        return
+    fi
+    if [ $checked -ne 0 ]; then
+        note "$run" "failed checker: $(grep -m 1 -E 'mismatch|check_case' "$run/check.log")"
         return
     fi
     note "$run" "passed $simulated us simulated at $speed us/s"

@@ -451,6 +451,17 @@ time and speed in ``speed``.
 ``TOP_CASES`` narrows the list and ``TOP_MAKE_JOBS`` (default 2) sets the
 compile jobs.
 
+A failing case that is listed in ``tests/known_misses.txt`` is reported as a
+known miss, and the run goes on to pass, only when its simulation ended with
+``tb_top: PASS`` and every mismatch in ``check.log`` is one of the limits
+that the list waives for the case. The list gives the case name on a line
+of its own, then one indented ``waive`` line per limit (register,
+``at least`` or ``at most``, value), then an indented ``reason`` line. The run
+fails if the case passes, if a waived limit is met, if ``check.log`` holds
+a line that cannot be parsed or fewer mismatches than the checker counted,
+or if the list itself cannot be parsed. ``scripts/case_summary.py`` does
+the judging.
+
 The netlist run reads ``build/synth/kob_top.json``, writes it out as Verilog
 with Yosys and simulates it under Verilator with the Yosys ECP5 cells
 (``common_sim.vh`` and ``ccu2c_sim.vh`` of ``/usr/local/share/yosys/ecp5``,

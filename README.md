@@ -188,7 +188,10 @@ built or a known weakness.
    fills and the directory never stalls on it. The buffer-full stall is
    shown at the top level by victim_full, with the SRAM domain held in
    reset during a run of dirty misses (VB_HIGH_WATER reads 32 and
-   STALL_CYCLES at least 744, nothing lost).
+   STALL_CYCLES at least 744, nothing lost). `tests/known_misses.txt`
+   waives only the two limits of partition 0 that cannot be met
+   (VB_HIGH_WATER at least 32 and STALL_CYCLES at least 1), so every other
+   check of the case still fails CI.
 6. The gap status delta reaches the pins at most 1,064 ns after
    confirmation in the CI cases (arbiter_meet at 558a4f5), 895 ns in the
    gap case. The checker holds it to a 2 us design budget, and the

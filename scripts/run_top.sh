@@ -84,55 +84,26 @@ run_case() {
     fi
     local expected=""
     [ -r "$case_dir/expected.json" ] && expected="--expected $case_dir/expected.json"
-    if ! python3 scripts/check_case.py "$case_dir" "$run/observed.txt" $expected > "$run/check.log" 2>&1; then
-        note "$run" "failed checker: $(grep -m 1 -E 'mismatch|check_case' "$run/check.log")"
-        return
-    fi
+    python3 scripts/check_case.py "$case_dir" "$run/observed.txt" $expected > "$run/check.log" 2>&1
+    local checked=$?
+
+    # The segment table is judged even when the checker fails, so that a known miss waives no part of it.
     if grep -q '"segments"' "$case_dir/case.json" &&
             ! python3 scripts/segment_summary.py "$case_dir" "$run/observed.txt" > "$run/segments.txt" 2>&1; then
         note "$run" "failed segment summary: $(grep -m 1 'segment_summary' "$run/segments.txt")"
+        return
+    fi
+    if [ $checked -ne 0 ]; then
+        note "$run" "failed checker: $(grep -m 1 -E 'mismatch|check_case' "$run/check.log")"
         return
     fi
     note "$run" "passed $simulated us simulated at $speed us/s"
 }
 
 # entry results and the closing count
-# an entry listed in tests/known_misses.txt that fails is reported as a known miss; one that passes
-# fails the run, so the list cannot go stale
+# a listed known miss counts only when its checker failed on exactly the limits that the list waives
 summary() {
-    local passed=0 failed=0 known=0 dir name text reason
-    for dir in "$@"; do
-        name=$(basename "$dir")
-        if [ -r "$dir/result" ]; then
-            text=$(cat "$dir/result")
-        else
-            text="failed no result"
-        fi
-        reason=$(sed -n "s/^$name  *//p" tests/known_misses.txt 2>/dev/null)
-        case $text in
-            passed*)
-                if [ -n "$reason" ]; then
-                    failed=$((failed + 1))
-                    echo "FAILED $name: passes but is listed in tests/known_misses.txt"
-                else
-                    passed=$((passed + 1))
-                    echo "passed $name${text#passed}"
-                fi
-                ;;
-            *)
-                if [ -n "$reason" ]; then
-                    known=$((known + 1))
-                    echo "KNOWN MISS $name: $reason (${text#failed })"
-                else
-                    failed=$((failed + 1))
-                    echo "FAILED $name: ${text#failed }"
-                fi
-                ;;
-        esac
-    done
-    [ $known -gt 0 ] && echo "$known known misses, listed in tests/known_misses.txt and the README"
-    echo "$passed passed, $failed failed"
-    [ $failed -eq 0 ]
+    python3 scripts/case_summary.py tests/known_misses.txt "$@"
 }
 
 build_verilator() {

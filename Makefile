@@ -28,6 +28,7 @@ test-model:
 
 test-pins:
 	python3 -m pytest -q tests/test_pins.py tests/test_floorplan.py tests/test_report_pnr.py tests/test_check_resets.py \
+	    tests/test_check_reset_use.py \
 	    tests/test_check_bram.py tests/test_io_config.py tests/test_unit_utilization.py tests/test_hold_slack.py \
 	    tests/test_release_summary.py tests/test_check_tools.py tests/test_case_settings.py
 
@@ -44,11 +45,13 @@ build/stamps/bram_read: FORCE
 	@mkdir -p $(@D)
 	@echo $(BRAM_READ) | cmp -s - $@ || echo $(BRAM_READ) > $@
 
-build/synth/kob_top.json: $(RTL) scripts/synth.sh scripts/bram_map.v scripts/check_bram.py build/stamps/bram_read
+build/synth/kob_top.json: $(RTL) scripts/synth.sh scripts/bram_map.v scripts/check_bram.py scripts/check_reset_use.py \
+    build/stamps/bram_read
 	$(STAGE) synth --in $(RTL) scripts/synth.sh scripts/bram_map.v --out $@ build/synth/bram_read.txt -- \
 	    scripts/synth.sh $(BRAM_READ)
 	python3 scripts/report_synth.py build/synth/stat.txt
 	python3 scripts/check_resets.py build/synth/kob_top.json
+	python3 scripts/check_reset_use.py build/synth/kob_top.json
 	python3 scripts/check_bram.py --read-order $(BRAM_READ) build/synth/kob_top.json
 
 pack: build/synth/kob_top.json $(LPF)

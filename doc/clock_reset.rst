@@ -308,6 +308,41 @@ and the core, SRAM and transmit domains stay in reset while their PLL is
 unlocked. Nothing in another domain waits for it: the crossings see the
 stopped side as held in reset.
 
+Resets used as data
+~~~~~~~~~~~~~~~~~~~
+
+A reset synchronizer asserts its output at an instant that has no relation
+to its clock, so two flip-flops that sample the output through logic can see
+its first edge in different cycles. The same holds for a flip-flop that such
+an output clears asynchronously, such as the output flags of ``cdc_fifo``.
+Logic outside that reset must take either signal through one register on its
+own clock (``sync_bit`` or a plain register) and use only that register.
+
+``scripts/check_reset_use.py`` checks the synthesized netlist for this in
+``make synth``. It starts from the last flip-flop of every asynchronously set
+chain (``reset_sync``, ``reset_copy``) and from every flip-flop that one of
+them clears asynchronously, and follows each through logic to the flip-flops
+and RAMs it reaches. A flip-flop is reset by a chain output when that output
+at 1 drives its LSR active, or its CE active and its D to a constant. A
+reached flip-flop passes in these cases:
+
+- the path ends on an asynchronous set or reset pin,
+- the path is a plain wire into D (a synchronizer stage),
+- the flip-flop is reset with the source, which means that every leaf of the
+  source's asynchronous assertion cone (the button, the PLL locks, the host's
+  request flip-flops) also asserts one of its resets,
+- no reset clears the flip-flop, and everything reset that its state reaches,
+  through logic, RAMs and further unreset registers of its own clock, is
+  reset with the source.
+
+All copies of one domain reset have the same leaves, so they count as one
+reset. That is why data registers whose load is gated by the core reset
+pass, while a register loaded under a line clear and read by the arbiter
+fails. A flag cleared by a chain is checked only against flip-flops of its
+own clock. The follow stops at other clocks, at the DDR registers and at
+pins, and a registered copy of a reset counts as data, so the flip-flops it
+resets are followed like unreset registers.
+
 Host domain reset
 ~~~~~~~~~~~~~~~~~
 

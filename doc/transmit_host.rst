@@ -631,7 +631,8 @@ Verification
 ------------
 
 ``tb/unit/tx/run.sh`` and ``tb/unit/host/run.sh`` lint the units, run each
-testbench under Icarus and Verilator and exit non-zero on any failure. The
+testbench under Icarus and Verilator (``tb_freed_pointer`` under Icarus
+only) and exit non-zero on any failure. The
 transmit testbench logs pushes, epoch changes, resets, register reads and
 every frame seen at the pins, and ``check_tx.py`` decodes the frames and
 checks them.
@@ -675,6 +676,35 @@ core reset                              queue cleared, counters zero in the
                                         reset
 registers                               reset values, header writes used by
                                         the next frame, every counter
+======================================= ======================================
+
+A zero-delay simulation samples every bit of a Gray pointer at the same
+instant, so it cannot show a crossing that changes several bits at once.
+``tb_freed_pointer`` drives ``tx_port`` with ``tb/models/gray_sync_skew.v``
+compiled in place of ``gray_sync``. The model delays each bit of
+``src_gray`` on its way to ``stage1`` by its own random amount, drawn again
+at every change, of up to 8 ns. That is the lesser of the two clock periods
+and the bound that ``scripts/report_pnr.py`` sets on every routed crossing,
+so a pointer that steps by one per transmit cycle is never seen as a mix of
+two steps. The testbench runs normal traffic at random loads, then eight
+rounds in which the transmit domain is held in reset until the queue holds
+256 deltas and six frames leave while the queue is refilled. It runs under
+Icarus for seeds 1, 2 and 3, each with its own transmit clock phase.
+
+======================================= ======================================
+Check                                   Rule
+======================================= ======================================
+freed pointer                           every new value of ``freed_core`` lies
+                                        between the last value seen and the
+                                        transmit side's present value,
+                                        modulo 512, at every core edge
+queued deltas                           ``write_ptr - freed_core``, ``STATUS``
+                                        bits 8:0 and ``QUEUE_HIGH_WATER`` at
+                                        most 256, every core cycle and as
+                                        read over the register bus
+traffic                                 at least 10 frames, 10 changes of
+                                        ``freed_core`` and 4 register reads
+                                        per round
 ======================================= ======================================
 
 The host testbench has a model of the bridge, a core register responder with

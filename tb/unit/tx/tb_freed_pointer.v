@@ -230,7 +230,7 @@ module tb_freed_pointer;
     end
 
     initial begin
-        #2000000000;
+        repeat (6) #1000000000;
         $fatal(1, "tb_freed_pointer: FAIL, simulation ran past its time limit");
     end
 

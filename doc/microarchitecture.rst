@@ -15,7 +15,8 @@ Library (rtl/lib)
 Module       Use
 ============ ===============================================================
 sync_bit     two-flop level synchronizer (``STAGES`` parameter)
-reset_sync   reset with asynchronous assert and synchronous release
+reset_sync   reset with asynchronous assert and synchronous release, or with
+             the assert also on the clock (``SYNC_ASSERT``)
 pulse_sync   toggle synchronizer for single-cycle events
 gray_sync    Gray-coded counter value into another domain
 cdc_fifo     dual-clock FIFO with Gray pointers, cleared from both sides
@@ -24,7 +25,12 @@ cdc_fifo     dual-clock FIFO with Gray pointers, cleared from both sides
 ``cdc_fifo`` resets each side with the OR of both sides' resets, asserted
 asynchronously and released into that side's clock, so a reset on either
 side clears both pointers before the other side can see a pointer jump, and
-neither port is ready until both sides are out of reset.
+neither port is ready until both sides are out of reset. A side whose users
+are not reset with the other side (``WR_SYNC_CLEAR``, ``RD_SYNC_CLEAR``)
+takes that side's reset at the next edge of its own clock, and its own reset
+at once, as a synchronous clear, so its users see its flags change at one
+edge. It is held before a pointer value torn by the other side's clear
+leaves the two-stage synchronizer.
 
 Partition units
 ---------------

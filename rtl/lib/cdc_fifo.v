@@ -1,6 +1,8 @@
 module cdc_fifo #(
     parameter WIDTH = 32,
-    parameter ADDR_W = 4
+    parameter ADDR_W = 4,
+    parameter WR_SYNC_CLEAR = 0,
+    parameter RD_SYNC_CLEAR = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -19,10 +21,37 @@ module cdc_fifo #(
     localparam DEPTH = 1 << ADDR_W;
 
     // either side's reset clears both sides: asserted at once, released per clock
+    // A side whose users are not reset with the other side (*_SYNC_CLEAR) takes that side's
+    // reset at the next edge of its own clock and clears synchronously, so they see its flags
+    // change at one edge. The other side's pointer is cleared at once and passes two
+    // synchronizer stages, so a value torn by that clear could act at the third edge at the
+    // earliest, when this side is already held.
     wire rst_any = wr_rst | rd_rst;
-    wire wr_clear, rd_clear;
-    reset_sync wr_reset (.clk(wr_clk), .rst_async(rst_any), .rst(wr_clear));
-    reset_sync rd_reset (.clk(rd_clk), .rst_async(rst_any), .rst(rd_clear));
+
+    // side 0 writes, side 1 reads
+    localparam [1:0] SYNC_CLEAR = {RD_SYNC_CLEAR != 0, WR_SYNC_CLEAR != 0};
+    wire [1:0] side_clk = {rd_clk, wr_clk};
+    wire [1:0] side_rst = {rd_rst, wr_rst};
+    wire [1:0] side_clear;
+
+    genvar side;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : side_reset
+            if (SYNC_CLEAR[side]) begin : split
+                wire own, other;
+                reset_sync own_sync (.clk(side_clk[side]), .rst_async(side_rst[side]), .rst(own));
+                reset_sync #(.SYNC_ASSERT(1)) other_sync (
+                    .clk(side_clk[side]), .rst_async(side_rst[1 - side]), .rst(other)
+                );
+                assign side_clear[side] = own | other;
+            end else begin : joint
+                reset_sync any_sync (.clk(side_clk[side]), .rst_async(rst_any), .rst(side_clear[side]));
+            end
+        end
+    endgenerate
+
+    wire wr_clear = side_clear[0];
+    wire rd_clear = side_clear[1];
 
     reg [WIDTH-1:0] mem [0:DEPTH-1];
     reg [ADDR_W:0] rd_gray = 0;
@@ -46,8 +75,9 @@ module cdc_fifo #(
     reg [ADDR_W:0] rd_bin_w = 0;
     assign wr_level = wr_bin - rd_bin_w;
 
-    // The clear sets wr_full and resets out_valid asynchronously, so neither port flag takes
-    // the clear as a term of its own. That keeps the shared clear net off both data paths.
+    // The clear sets wr_full and resets out_valid through the flip-flops' own set and reset,
+    // so neither port flag takes the clear as a term of its own. That keeps the shared clear
+    // net off both data paths.
     reg wr_full = 1'b1;
     assign wr_ready = !wr_full;
     wire wr_fire = wr_valid && wr_ready;
@@ -57,15 +87,19 @@ module cdc_fifo #(
         if (wr_fire)
             mem[wr_bin[ADDR_W-1:0]] <= wr_data;
 
-    always @(posedge wr_clk or posedge wr_clear)
-        if (wr_clear) begin
+    task clear_write;
+        begin
             wr_bin <= 0;
             wr_gray <= 0;
             rd_gray_w1 <= 0;
             rd_gray_w2 <= 0;
             rd_bin_w <= 0;
             wr_full <= 1'b1;
-        end else begin
+        end
+    endtask
+
+    task step_write;
+        begin
             wr_full <= wr_fire ? (wr_level == DEPTH - 1) : (wr_level == DEPTH);
             rd_gray_w1 <= rd_gray;
             rd_gray_w2 <= rd_gray_w1;
@@ -75,6 +109,23 @@ module cdc_fifo #(
                 wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
             end
         end
+    endtask
+
+    generate
+        if (WR_SYNC_CLEAR) begin : write_sync
+            always @(posedge wr_clk)
+                if (wr_clear)
+                    clear_write;
+                else
+                    step_write;
+        end else begin : write_async
+            always @(posedge wr_clk or posedge wr_clear)
+                if (wr_clear)
+                    clear_write;
+                else
+                    step_write;
+        end
+    endgenerate
 
     // read side, registered output stage
     reg [ADDR_W:0] rd_bin = 0;
@@ -92,14 +143,18 @@ module cdc_fifo #(
         if (rd_fire)
             out_data <= mem[rd_bin[ADDR_W-1:0]];
 
-    always @(posedge rd_clk or posedge rd_clear)
-        if (rd_clear) begin
+    task clear_read;
+        begin
             rd_bin <= 0;
             rd_gray <= 0;
             wr_gray_r1 <= 0;
             wr_gray_r2 <= 0;
             out_valid <= 1'b0;
-        end else begin
+        end
+    endtask
+
+    task step_read;
+        begin
             wr_gray_r1 <= wr_gray;
             wr_gray_r2 <= wr_gray_r1;
             if (rd_fire) begin
@@ -109,6 +164,23 @@ module cdc_fifo #(
             if (out_take)
                 out_valid <= have_data;
         end
+    endtask
+
+    generate
+        if (RD_SYNC_CLEAR) begin : read_sync
+            always @(posedge rd_clk)
+                if (rd_clear)
+                    clear_read;
+                else
+                    step_read;
+        end else begin : read_async
+            always @(posedge rd_clk or posedge rd_clear)
+                if (rd_clear)
+                    clear_read;
+                else
+                    step_read;
+        end
+    endgenerate
 
     assign rd_valid = out_valid;
     assign rd_data = out_data;

@@ -308,6 +308,35 @@ and the core, SRAM and transmit domains stay in reset while their PLL is
 unlocked. Nothing in another domain waits for it: the crossings see the
 stopped side as held in reset.
 
+Resets sampled outside their domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An asynchronously asserted reset rises between clock edges, so of the
+flip-flops that sample it through logic of different lengths, some can see
+it at one edge and the rest a cycle later. Inside its own domain that does
+no harm, because every flip-flop is then held in reset. Where logic that the
+reset does not clear samples it, the reset is taken through a ``reset_sync``
+whose last stage has no asynchronous set (``SYNC_ASSERT``). It rises at the
+first edge of the sampling clock after its source, it is released three
+edges after the source goes away (``sram_down`` five), and every flip-flop
+sees the assertion at the same edge.
+
+============================== ========= ======= ====================================
+Signal                         Clock     Reset   Sampled outside that reset by
+============================== ========= ======= ====================================
+``sram_down``                  clk_core  SRAM    spill engine: issue, reissue and
+                                                 completion terms
+core side of an SRAM FIFO      clk_core  SRAM    spill engine: ready, valid and data
+============================== ========= ======= ====================================
+
+The core reset resets every user of these signals as well, so the FIFO
+clears take it at once, as a synchronous clear from its first edge. The
+other side of each of these FIFOs keeps its asynchronous clear, because its
+clock may stop while the core must see the FIFO empty, and the logic behind
+it is reset by the same sources. A pointer cleared at once on that side
+passes two synchronizer stages before the core side can use it, so the
+registered clear, one edge later, holds the core side first.
+
 Host domain reset
 ~~~~~~~~~~~~~~~~~
 

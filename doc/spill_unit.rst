@@ -341,13 +341,17 @@ Generation and reissue
 
 ``sram_down`` is the SRAM reset taken into ``clk_core`` by a five-stage
 reset synchronizer, two stages longer than the clear inside ``cdc_fifo``, so
-the engine sees the reset for as long as the FIFOs are held empty. In its
-first cycle the engine flips the generation, restores the credit, drops a
-partly assembled SRAM refill and a write-back push in progress, and moves the
-issue pointers of the read list and of the buffer back to their heads. Every
-request sent and not completed is then sent again in its original order under
-the new generation, reads and write-backs each in their own order. A refill
-that has already been assembled is delivered and not read again.
+the engine sees the reset for as long as the FIFOs are held empty. The SRAM
+reset does not reset the engine, so ``sram_down`` and the FIFOs' core sides
+take it at a core edge (Clocks and resets, Resets sampled outside their
+domain), and every register of the engine sees the same first cycle of the
+reset. In its first cycle the engine flips the generation, restores the
+credit, drops a partly assembled SRAM refill and a write-back push in
+progress, and moves the issue pointers of the read list and of the buffer
+back to their heads. Every request sent and not completed is then sent again
+in its original order under the new generation, reads and write-backs each
+in their own order. A refill that has already been assembled is delivered
+and not read again.
 
 A miss can be taken during and after the reset. Its SRAM read joins the read
 list behind the reissued reads, and its write-back joins the buffer behind the
@@ -495,7 +499,8 @@ Testbench       Checks
 tb_spill_sram   crossings, controller and pads against a behavioural core side:
                 every refill equals the last completed write-back, completions
                 return in order with their tags, read data never overflows its
-                FIFO, SRAM and core resets in mid-traffic
+                FIFO, SRAM and core resets in mid-traffic, and ``sram_down``
+                and every core-side flag change only at a core edge
 tb_spill_engine the engine alone: completions and read data held across two SRAM
                 resets are dropped, the requests outstanding at each reset are
                 sent again under the next generation, a miss taken in the first

@@ -47,7 +47,9 @@ module spill_sram #(
     // reset crossings
     // sram_down is two stages longer than the clear inside cdc_fifo, so the core sees
     // the SRAM reset for at least as long as the FIFOs are held empty
-    reset_sync #(.STAGES(5)) sram_reset_core (.clk(clk_core), .rst_async(sram_rst), .rst(sram_down));
+    // The engine is not reset with the SRAM, so sram_down and the FIFOs' core sides take
+    // the reset at a core edge, and every register of the engine sees it at the same edge.
+    reset_sync #(.STAGES(5), .SYNC_ASSERT(1)) sram_reset_core (.clk(clk_core), .rst_async(sram_rst), .rst(sram_down));
 
     wire core_reset_sram;
     reset_sync core_reset_to_sram (.clk(clk_sram), .rst_async(core_rst), .rst(core_reset_sram));
@@ -75,21 +77,21 @@ module spill_sram #(
     wire        sram_write_data_valid, sram_write_data_ready;
     wire [35:0] sram_write_data;
 
-    cdc_fifo #(.WIDTH(22), .ADDR_W(2)) read_cmd_fifo (
+    cdc_fifo #(.WIDTH(22), .ADDR_W(2), .WR_SYNC_CLEAR(1)) read_cmd_fifo (
         .wr_clk(clk_core), .wr_rst(core_rst),
         .wr_valid(read_cmd_valid), .wr_ready(read_cmd_ready), .wr_data(read_cmd), .wr_level(unused_read_cmd_level),
         .rd_clk(clk_sram), .rd_rst(sram_rst),
         .rd_valid(sram_read_cmd_valid), .rd_ready(sram_read_cmd_ready), .rd_data(sram_read_cmd)
     );
 
-    cdc_fifo #(.WIDTH(22), .ADDR_W(2)) write_cmd_fifo (
+    cdc_fifo #(.WIDTH(22), .ADDR_W(2), .WR_SYNC_CLEAR(1)) write_cmd_fifo (
         .wr_clk(clk_core), .wr_rst(core_rst),
         .wr_valid(write_cmd_valid), .wr_ready(write_cmd_ready), .wr_data(write_cmd), .wr_level(unused_write_cmd_level),
         .rd_clk(clk_sram), .rd_rst(sram_rst),
         .rd_valid(sram_write_cmd_valid), .rd_ready(sram_write_cmd_ready), .rd_data(sram_write_cmd)
     );
 
-    cdc_fifo #(.WIDTH(36), .ADDR_W(WRITE_DATA_ADDR_W)) write_data_fifo (
+    cdc_fifo #(.WIDTH(36), .ADDR_W(WRITE_DATA_ADDR_W), .WR_SYNC_CLEAR(1)) write_data_fifo (
         .wr_clk(clk_core), .wr_rst(core_rst),
         .wr_valid(write_data_valid), .wr_ready(write_data_ready), .wr_data(write_data), .wr_level(unused_write_data_level),
         .rd_clk(clk_sram), .rd_rst(sram_rst),
@@ -119,7 +121,7 @@ module spill_sram #(
     end
 
     // the core only issues a read when this FIFO has room for all of its words
-    cdc_fifo #(.WIDTH(78), .ADDR_W(READ_DATA_ADDR_W)) read_data_fifo (
+    cdc_fifo #(.WIDTH(78), .ADDR_W(READ_DATA_ADDR_W), .RD_SYNC_CLEAR(1)) read_data_fifo (
         .wr_clk(clk_sram), .wr_rst(sram_rst),
         .wr_valid(sram_read_valid && pair_half), .wr_ready(unused_read_data_ready),
         .wr_data({sram_read_tag, sram_read_word, pair_low}), .wr_level(unused_read_data_level),
@@ -127,7 +129,7 @@ module spill_sram #(
         .rd_valid(read_data_valid), .rd_ready(read_data_ready), .rd_data(read_data)
     );
 
-    cdc_fifo #(.WIDTH(6), .ADDR_W(3)) write_done_fifo (
+    cdc_fifo #(.WIDTH(6), .ADDR_W(3), .RD_SYNC_CLEAR(1)) write_done_fifo (
         .wr_clk(clk_sram), .wr_rst(sram_rst),
         .wr_valid(sram_write_done), .wr_ready(unused_write_done_ready), .wr_data(sram_write_done_tag),
         .wr_level(sram_done_level),

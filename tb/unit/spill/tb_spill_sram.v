@@ -324,6 +324,17 @@ module tb_spill_sram;
         write_data <= wd_data;
     end
 
+    // checks on the core side
+    // the engine is not reset with the SRAM, so every flag it samples changes only at a core edge
+    time core_edge = 0;
+    always @(posedge clk_core)
+        core_edge = $time;
+
+    always @(sram_down or read_cmd_ready or write_cmd_ready or write_data_ready or read_data_valid
+             or write_done_valid)
+        if ($time != core_edge)
+            report("core-side flag changed between core edges");
+
     // checks on the SRAM side
     always @(posedge clk_sram)
         if (dut.read_data_fifo.wr_valid && !dut.read_data_fifo.wr_ready && !dut.sram_rst && !core_rst

@@ -327,15 +327,20 @@ Signal                         Clock     Reset   Sampled outside that reset by
 ``sram_down``                  clk_core  SRAM    spill engine: issue, reissue and
                                                  completion terms
 core side of an SRAM FIFO      clk_core  SRAM    spill engine: ready, valid and data
+core side of a line FIFO       clk_core  receive line buffer
+``core_clear`` of a line       clk_core  receive arbiter (through the reassembly)
+                                                 and line counters (through the
+                                                 event synchronizers)
+``rx_in_reset``                clk_core  receive ``line_up`` and line ``STATUS``
 ============================== ========= ======= ====================================
 
 The core reset resets every user of these signals as well, so the FIFO
-clears take it at once, as a synchronous clear from its first edge. The
-other side of each of these FIFOs keeps its asynchronous clear, because its
-clock may stop while the core must see the FIFO empty, and the logic behind
-it is reset by the same sources. A pointer cleared at once on that side
-passes two synchronizer stages before the core side can use it, so the
-registered clear, one edge later, holds the core side first.
+clears and ``core_clear`` take it at once, as a synchronous clear from its
+first edge. The other side of each of these FIFOs keeps its asynchronous
+clear, because its clock may stop while the core must see the FIFO empty,
+and the logic behind it is reset by the same sources. A pointer cleared at
+once on that side passes two synchronizer stages before the core side can
+use it, so the registered clear, one edge later, holds the core side first.
 
 Host domain reset
 ~~~~~~~~~~~~~~~~~

@@ -132,12 +132,13 @@ cycles of a reset can be lost.
 ``rx_clk`` toggles bit 2 of a free-running counter, which crosses with
 ``sync_bit``. The clock is alive while that bit has changed within the last
 64 core cycles. ``line_up`` is CONTROL.enable, clock alive and the receive
-reset (through ``reset_sync``) released, registered. It falls 67 to 69 core
-cycles after the receive clock stops, and the arbiter takes it through a
-register of its own, so the line is down for the arbiter one cycle later.
-The register keeps the route from the line box out of the arbiter's
-confirm logic, which held the worst clk_core path of the committed seed in
-the release 2.1 run at 5e648d5 (runs/17-release-2.1.md).
+reset (through a ``reset_sync`` asserted on the core clock) released,
+registered. It falls 67 to 69 core cycles after the receive clock stops, and
+the arbiter takes it through a register of its own, so the line is down for
+the arbiter one cycle later. The register keeps the route from the line box
+out of the arbiter's confirm logic, which held the worst clk_core path of
+the committed seed in the release 2.1 run at 5e648d5
+(runs/17-release-2.1.md).
 
 CONTROL.enable reaches ``rx_clk`` through ``sync_bit`` and the filter
 registers are used there as quasi-static values. A frame whose SFD arrives
@@ -148,7 +149,10 @@ discards them.
 Either reset clears both sides of the line FIFO, the line buffer, the
 reassembly and a whole message waiting at ``msg_valid``. The word counters
 on both sides are reset by local ``reset_sync`` copies of the FIFO's own
-clears, so the framing restarts with the pointers. The receive reset alone
+clears, so the framing restarts with the pointers. On the core side the
+receive reset reaches the clear at a core edge, because the arbiter and the
+counters are not reset with the line, so a message at ``msg_valid`` is
+either cleared or left whole, never loaded in part. The receive reset alone
 restarts the MAC, which follows the preamble through the reset, so a frame
 in the first cycle after the reset is received even when its SFD is the
 first byte. A receive reset inside a frame discards the rest of it
@@ -286,7 +290,9 @@ RX_ER in a message, the FCS and the header, overflow of a held line, receive
 resets in mid-frame, with the line backed up and just before a frame, a core
 reset in mid-frame with a register read in its first cycle, disable with new
 filter settings, and a stopped receive clock. Every message is compared
-whole with its arrival time, and every counter after each case.
+whole with its arrival time, and every counter after each case. The receive
+reset must reach ``rx_in_reset`` and the line FIFO's core side only at core
+edges.
 
 ``tb/unit/arbiter/run.sh`` lints ``arbiter`` and ``decoder`` and runs
 ``tb_arbiter`` and ``tb_decoder`` under both simulators. The arbiter cases

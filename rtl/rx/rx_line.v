@@ -39,14 +39,19 @@ module rx_line #(
 
     // local copies of the line fifo's own clears, from the same sources, so
     // the word framing on each side restarts together with the pointers
+    // The arbiter and the counters are not reset with the line, so the core
+    // side takes the receive reset at a core edge, and a message at msg_valid
+    // is cleared or left whole, never loaded in part.
     wire rx_clear;
     wire core_clear;
+    wire core_in_reset;
     wire rx_in_reset;
     wire mac_rst;
     reset_sync mac_reset_sync (.clk(rx_clk), .rst_async(rx_rst), .rst(mac_rst));
     reset_sync rx_clear_sync (.clk(rx_clk), .rst_async(rx_rst | core_rst), .rst(rx_clear));
-    reset_sync core_clear_sync (.clk(clk_core), .rst_async(rx_rst | core_rst), .rst(core_clear));
-    reset_sync rx_reset_sync (.clk(clk_core), .rst_async(rx_rst), .rst(rx_in_reset));
+    reset_sync core_reset_sync (.clk(clk_core), .rst_async(core_rst), .rst(core_in_reset));
+    reset_sync #(.SYNC_ASSERT(1)) rx_reset_sync (.clk(clk_core), .rst_async(rx_rst), .rst(rx_in_reset));
+    assign core_clear = core_in_reset | rx_in_reset;
 
     // receive clock domain
     wire [7:0] rx_byte;
@@ -123,7 +128,7 @@ module rx_line #(
     wire        fifo_rd_ready;
     wire [71:0] fifo_rd_data;
 
-    cdc_fifo #(.WIDTH(72), .ADDR_W(FIFO_ADDR_W)) line_fifo (
+    cdc_fifo #(.WIDTH(72), .ADDR_W(FIFO_ADDR_W), .RD_SYNC_CLEAR(1)) line_fifo (
         .wr_clk(rx_clk), .wr_rst(rx_rst),
         .wr_valid(writing), .wr_ready(fifo_wr_ready), .wr_data(fifo_wr_data),
         .wr_level(fifo_wr_level),

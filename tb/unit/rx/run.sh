@@ -13,7 +13,7 @@ rx="$rtl/rx/rgmii_rx_ddr.v $rtl/rx/rx_frame.v $rtl/rx/line_buffer.v $rtl/rx/line
 tb="$root/tb/unit/rx/tb_rx_line.v $root/tb/models/ecp5_sim.v"
 
 echo "lint rx_line"
-verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -I"$rtl/lib" \
+verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -I"$rtl/lib" "$root/tb/unit/rx/lint.vlt" \
     "$root/tb/models/ecp5_sim.v" $lib "$rtl/lib/cdc_fifo.v" $rx --top-module rx_line || status=1
 
 iverilog -g2012 -I"$rtl/lib" -o tb_rx_line.vvp $tb $lib "$rtl/lib/cdc_fifo.v" $rx || status=1

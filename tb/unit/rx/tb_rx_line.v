@@ -330,6 +330,18 @@ module tb_rx_line;
             expect_message(m, 1'b0);
     endtask
 
+    // the receive reset reaches the core side, which the arbiter and the counters
+    // read outside that reset, only at a core edge
+    time core_edge = 0;
+    always @(posedge clk_core)
+        core_edge = $time;
+
+    always @(dut.rx_in_reset or dut.line_fifo.side_reset[1].split.other_sync.last)
+        if ($time != core_edge) begin
+            $display("ERROR: receive reset seen on the core side between core edges at %0t", $time);
+            errors = errors + 1;
+        end
+
     integer offset;
     always @(posedge clk_core) begin
         if (core_rst && msg_valid) begin

@@ -308,15 +308,39 @@ and the core, SRAM and transmit domains stay in reset while their PLL is
 unlocked. Nothing in another domain waits for it: the crossings see the
 stopped side as held in reset.
 
-Resets used as data
-~~~~~~~~~~~~~~~~~~~
+Resets sampled outside their domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset synchronizer asserts its output at an instant that has no relation
-to its clock, so two flip-flops that sample the output through logic can see
-its first edge in different cycles. The same holds for a flip-flop that such
-an output clears asynchronously, such as the output flags of ``cdc_fifo``.
-Logic outside that reset must take either signal through one register on its
-own clock (``sync_bit`` or a plain register) and use only that register.
+An asynchronously asserted reset rises between clock edges, so of the
+flip-flops that sample it through logic of different lengths, some can see
+it at one edge and the rest a cycle later. Inside its own domain that does
+no harm, because every flip-flop is then held in reset. Where logic that the
+reset does not clear samples it, the reset is taken through a ``reset_sync``
+whose last stage has no asynchronous set (``SYNC_ASSERT``). It rises at the
+first edge of the sampling clock after its source, it is released three
+edges after the source goes away (``sram_down`` five), and every flip-flop
+sees the assertion at the same edge.
+
+============================== ========= ======= ====================================
+Signal                         Clock     Reset   Sampled outside that reset by
+============================== ========= ======= ====================================
+``sram_down``                  clk_core  SRAM    spill engine: issue, reissue and
+                                                 completion terms
+core side of an SRAM FIFO      clk_core  SRAM    spill engine: ready, valid and data
+core side of a line FIFO       clk_core  receive line buffer
+``core_clear`` of a line       clk_core  receive arbiter (through the reassembly)
+                                                 and line counters (through the
+                                                 event synchronizers)
+``rx_in_reset``                clk_core  receive ``line_up`` and line ``STATUS``
+============================== ========= ======= ====================================
+
+The core reset resets every user of these signals as well, so the FIFO
+clears and ``core_clear`` take it at once, as a synchronous clear from its
+first edge. The other side of each of these FIFOs keeps its asynchronous
+clear, because its clock may stop while the core must see the FIFO empty,
+and the logic behind it is reset by the same sources. A pointer cleared at
+once on that side passes two synchronizer stages before the core side can
+use it, so the registered clear, one edge later, holds the core side first.
 
 ``scripts/check_reset_use.py`` checks the synthesized netlist for this in
 ``make synth``. It starts from the last flip-flop of every asynchronously set

@@ -30,7 +30,16 @@ module tx_mac (
     output wire             rgmii_tx_ctl
 );
 
-    wire restart = tx_rst | clear;
+    // transmit reset, registered once
+    // The port's reset copy rises between edges. The output register and the commit of a
+    // frame take it from this one register, so a frame is committed exactly when its last
+    // byte has entered the output register.
+    reg reset_seen = 1'b1;
+
+    always @(posedge clk_tx)
+        reset_seen <= tx_rst;
+
+    wire restart = reset_seen | clear;
 
     // epoch from the core
     wire epoch_toggle_tx;
@@ -316,7 +325,7 @@ module tx_mac (
     always @(posedge clk_tx)
         if (clear)
             reference_epoch <= 16'd0;
-        else if (tx_rst)
+        else if (reset_seen)
             reference_epoch <= status_epoch_done;
         else if (slot_load && status_due)
             reference_epoch <= epoch_now;
@@ -339,7 +348,7 @@ module tx_mac (
             event_data <= 15'd0;
         end else begin
             event_valid <= 1'b0;
-            if (frame_end && !tx_rst) begin
+            if (frame_end && !reset_seen) begin
                 freed_ptr <= read_ptr;
                 dseq_done <= dseq_next;
                 if (frame_status_sent)
@@ -349,7 +358,7 @@ module tx_mac (
                 ident <= ident + 16'd1;
                 event_valid <= 1'b1;
                 event_data <= {1'b0, slot_total, status_count};
-            end else if (tx_rst && frame_active) begin
+            end else if (reset_seen && frame_active) begin
                 event_valid <= 1'b1;
                 event_data <= {1'b1, 14'd0};
             end

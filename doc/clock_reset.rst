@@ -332,7 +332,13 @@ core side of a line FIFO       clk_core  receive line buffer
                                                  and line counters (through the
                                                  event synchronizers)
 ``rx_in_reset``                clk_core  receive ``line_up`` and line ``STATUS``
+transmit reset copy            clk_tx    transmit transmit MAC: frame commit and
+                                                 reference epoch
 ============================== ========= ======= ====================================
+
+The transmit MAC takes its reset copy through one plain register instead,
+used by the output register as well, so a frame is committed exactly when
+its last byte has entered the output register.
 
 The core reset resets every user of these signals as well, so the FIFO
 clears and ``core_clear`` take it at once, as a synchronous clear from its

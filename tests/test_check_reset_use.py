@@ -32,9 +32,9 @@ def check(netlist):
 
 # top, parameter, value, exit code, words every finding line list
 CASES_TABLE = [
-    ("sram_down", "MENDED", 0, 1, ["down_sync.chain[4]", "generation", "issued"]),
+    ("sram_down", "MENDED", 0, 1, ["down_sync.last", "generation", "issued"]),
     ("sram_down", "MENDED", 1, 0, []),
-    ("line_clear", "MENDED", 0, 1, ["clear_sync.chain[2]", "msg_data", "last (reset by arbiter_copy"]),
+    ("line_clear", "MENDED", 0, 1, ["clear_sync.last", "msg_data", "last (reset by arbiter_copy"]),
     ("line_clear", "MENDED", 1, 0, []),
     ("whole_domain", "OTHER_ROOT", 0, 0, []),
     ("whole_domain", "OTHER_ROOT", 1, 1, ["first_copy", "data", "sum (reset by second_copy"]),

@@ -196,8 +196,37 @@ Partition  Columns of blocks 0 to 5
 ========== ===================================================================
 
 The script finds them as ``partitionN.tx.queue.blocks[K].ram.ram`` and
-stops nextpnr unless it finds all 12. The valid map, the victim buffer and
-the directory stay free within the partition region.
+stops nextpnr unless it finds all 12.
+
+Valid map block RAMs
+--------------------
+
+The 11 block RAMs of each partition's valid map are placed on fixed sites
+at the outer edge of the die, beside the SRAM controller: eight in row 46
+and three in the free sites of row 70 between the level cache's blocks.
+Partition 1 takes the mirror image of partition 0's sites (column x to
+124 - x). Left to the placer, partition 1's blocks went to the middle of
+the die, in columns 64 to 89 of rows 46 and 70, and the valid map's logic,
+about 2,300 logic cells per partition that read, merge and write all 384
+bits of a map word, settled around them and into partition 1's level cache
+band (rows 60 to 92). Of the four seeds that failed to route at commit
+41f4a22, three had most of their overused wires in that band and one around
+the valid map's logic (runs/19-valid-map-sites.md).
+
+========== ===================================================================
+Partition  Sites of blocks 0 to 10 (column, row)
+========== ===================================================================
+0          (4, 46), (6, 46), (8, 46), (10, 46), (13, 46), (15, 46), (17, 46),
+           (19, 46), (4, 70), (10, 70), (17, 70)
+1          (120, 46), (118, 46), (116, 46), (114, 46), (111, 46), (109, 46),
+           (107, 46), (105, 46), (120, 70), (114, 70), (107, 70)
+========== ===================================================================
+
+Every block holds 36 bits of the same 512 map words, so the order of the
+blocks over the sites does not matter. The script finds them as
+``partitionN.spill.engine.valid_map.map.0.K`` and stops nextpnr unless it
+finds all 22. The victim buffer and the directory stay free within the
+partition region.
 
 Utilization by unit
 -------------------

@@ -76,6 +76,18 @@ QUEUE_COLUMNS = {
     "partition1": (91, 93, 96, 98, 100, 102),
 }
 
+# block RAMs of the spill engine's valid map, block k at site k of its list: eight in row 46 and three in
+# row 70 at the outer edge beside the SRAM controller, clear of the level cache's and delta queue's sites,
+# partition 1 the mirror of partition 0 (x to 124 - x). Left to the placer, partition 1's blocks landed in
+# the middle of the device, and the valid map's logic (about 2,300 cells) around them crowded the level
+# cache band, where router2's overuse then lay.
+VALID_BLOCK = re.compile(r"^(partition[01])\.spill\.engine\.valid_map\.map\.0\.(\d+)$")
+VALID_SITES = {
+    "partition0": ((4, 46), (6, 46), (8, 46), (10, 46), (13, 46), (15, 46), (17, 46), (19, 46),
+                   (4, 70), (10, 70), (17, 70)),
+}
+VALID_SITES["partition1"] = tuple((124 - x, y) for x, y in VALID_SITES["partition0"])
+
 # The decode of the register request, named after bus_req by synthesis, feeds the request copies of
 # units in several boxes, so it is left free. In the partition's default region the annealer displaced it
 # up to 11 tiles towards the copies in the line boxes.
@@ -338,6 +350,7 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
     if pin_cache:
         pinned.update(cache_sites([name for name, _ in cells], sites))
         pinned.update(queue_sites([name for name, _ in cells], sites))
+        pinned.update(valid_sites([name for name, _ in cells], sites))
 
     # regions are made only once every check has passed, so a failed run constrains nothing
     for region, rectangle in regions.items():
@@ -350,7 +363,7 @@ def apply(context, placement=PLACEMENT, regions=REGIONS, pin_cache=True):
             cell.setAttr("BEL", str(pinned[name]))
 
     report(members, counts, capacity, placement, regions)
-    print(f"floorplan: {len(pinned)} level cache and delta queue block RAMs on fixed sites")
+    print(f"floorplan: {len(pinned)} level cache, delta queue and valid map block RAMs on fixed sites")
     sys.stdout.flush()
 
 
@@ -389,6 +402,14 @@ def queue_sites(names, sites):
         partition, block = match.group(1), int(match.group(2))
         return column_site(QUEUE_COLUMNS[partition], block, QUEUE_ROW), "block", block
     return fixed_sites(names, sites, QUEUE_BLOCK, place, "delta queue", 2 * len(QUEUE_COLUMNS["partition0"]))
+
+
+def valid_sites(names, sites):
+    def place(match):
+        partition, block = match.group(1), int(match.group(2))
+        listed = VALID_SITES[partition]
+        return (listed[block] if block < len(listed) else None), "block", block
+    return fixed_sites(names, sites, VALID_BLOCK, place, "valid map", 2 * len(VALID_SITES["partition0"]))
 
 
 # check of a placed netlist written by nextpnr --write

@@ -31,9 +31,34 @@ module fp_unit #(parameter MEMORY = 1) (input wire clk, input wire [35:0] d, out
     end
 endmodule
 
+module fp_valid_map (input wire clk, input wire [35:0] d, output reg [35:0] q);
+    reg [383:0] map [0:511];
+    reg [8:0] address;
+    reg [383:0] word;
+    integer i;
+    reg [35:0] fold;
+    always @* begin
+        fold = 36'd0;
+        for (i = 0; i < 384; i = i + 1)
+            fold[i % 36] = fold[i % 36] ^ word[i];
+    end
+    always @(posedge clk) begin
+        address <= address + 9'd1;
+        map[address] <= {11{d}} ^ {word[382:0], word[383]};
+        word <= map[address ^ 9'h15A];
+        q <= fold;
+    end
+endmodule
+
+module fp_engine (input wire clk, input wire [35:0] d, output wire [35:0] q);
+    wire [35:0] flags, core;
+    fp_valid_map valid_map (.clk(clk), .d(d), .q(flags));
+    fp_unit #(.MEMORY(0)) logic (.clk(clk), .d(d ^ flags), .q(q));
+endmodule
+
 module fp_spill (input wire clk, input wire [35:0] d, output wire [35:0] q);
     wire [35:0] middle;
-    fp_unit engine (.clk(clk), .d(d), .q(middle));
+    fp_engine engine (.clk(clk), .d(d), .q(middle));
     fp_unit sram (.clk(clk), .d(middle), .q(q));
 endmodule
 
@@ -515,7 +540,7 @@ def test_nextpnr_places_cells_in_their_regions(tmp_path):
     code, text, placed = place(tmp_path, synthesize(tmp_path))
     assert code == 0, text
     assert "floorplan: partition0 -> left" in text and "floorplan: timer -> top" in text
-    assert "floorplan: 76 level cache and delta queue block RAMs on fixed sites" in text
+    assert "floorplan: 98 level cache, delta queue and valid map block RAMs on fixed sites" in text
     netlist = json.loads(placed.read_text())
     cells = next(module for module in netlist["modules"].values())["cells"]
     blocks = {name: cell["attributes"]["NEXTPNR_BEL"].rsplit("/", 1)[0] for name, cell in cells.items()
@@ -528,6 +553,11 @@ def test_nextpnr_places_cells_in_their_regions(tmp_path):
     assert len(queue) == 12
     assert queue["partition0.tx.queue.blocks[0].ram.ram"] == "X22/Y46"
     assert queue["partition1.tx.queue.blocks[5].ram.ram"] == "X102/Y46"
+    valid = {name: cell["attributes"]["NEXTPNR_BEL"].rsplit("/", 1)[0] for name, cell in cells.items()
+             if floorplan.VALID_BLOCK.match(name)}
+    assert len(valid) == 22
+    assert valid["partition0.spill.engine.valid_map.map.0.0"] == "X4/Y46"
+    assert valid["partition1.spill.engine.valid_map.map.0.10"] == "X107/Y70"
     placed_cells, displaced, faults = floorplan.check_placement(netlist)
     assert not faults, faults[:10]
     assert placed_cells["left"] and placed_cells["right"] and placed_cells["top"]
@@ -552,3 +582,29 @@ def test_queue_blocks_must_all_be_found():
         floorplan.queue_sites(names[1:], ebr_sites())
     with pytest.raises(floorplan.FloorplanError, match="has no site for block 6"):
         floorplan.queue_sites(names + ["partition1.tx.queue.blocks[6].ram.ram"], ebr_sites())
+
+
+def test_valid_map_blocks_must_all_be_found():
+    names = [f"partition{p}.spill.engine.valid_map.map.0.{k}" for p in (0, 1) for k in range(11)]
+    pinned = floorplan.valid_sites(names + ["partition0.spill.engine.buffer.ram.0.0"], ebr_sites())
+    assert len(pinned) == 22
+    assert pinned["partition0.spill.engine.valid_map.map.0.0"] == "X4/Y46/EBR0"
+    assert pinned["partition0.spill.engine.valid_map.map.0.8"] == "X4/Y70/EBR0"
+    assert pinned["partition1.spill.engine.valid_map.map.0.7"] == "X105/Y46/EBR0"
+    assert pinned["partition1.spill.engine.valid_map.map.0.10"] == "X107/Y70/EBR0"
+    with pytest.raises(floorplan.FloorplanError, match="21 valid map block RAMs found, expected 22"):
+        floorplan.valid_sites(names[1:], ebr_sites())
+    with pytest.raises(floorplan.FloorplanError, match="has no site for block 11"):
+        floorplan.valid_sites(names + ["partition1.spill.engine.valid_map.map.0.11"], ebr_sites())
+    with pytest.raises(floorplan.FloorplanError, match="no block RAM at X4/Y70"):
+        floorplan.valid_sites(names, ebr_sites(rows=(22, 46, 82)))
+
+
+def test_fixed_sites_are_distinct():
+    listed = [(x, y) for partition in ("partition0", "partition1") for x, y in floorplan.VALID_SITES[partition]]
+    listed += [(x, row) for partition in ("partition0", "partition1") for x in floorplan.CACHE_COLUMNS[partition]
+               for row in floorplan.CACHE_ROWS]
+    listed += [(x, floorplan.QUEUE_ROW) for partition in ("partition0", "partition1")
+               for x in floorplan.QUEUE_COLUMNS[partition]]
+    assert len(listed) == 98 and len(set(listed)) == 98
+    assert set(listed) <= set(ebr_sites())

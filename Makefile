@@ -30,7 +30,8 @@ test-pins:
 	python3 -m pytest -q tests/test_pins.py tests/test_floorplan.py tests/test_report_pnr.py tests/test_check_resets.py \
 	    tests/test_check_reset_use.py \
 	    tests/test_check_bram.py tests/test_io_config.py tests/test_unit_utilization.py tests/test_hold_slack.py \
-	    tests/test_release_summary.py tests/test_check_tools.py tests/test_case_settings.py tests/test_case_summary.py
+	    tests/test_release_summary.py tests/test_check_tools.py tests/test_case_settings.py tests/test_case_summary.py \
+	    tests/test_dirty_run.py
 
 test-units:
 	scripts/run_units.sh

@@ -189,7 +189,7 @@ per message, and its 132 places are gone after about 490 misses in all.
 An SRAM refill with a dirty victim is outside the stated load in the same
 way. At the Specification's 105 M words/s the SRAM falls behind by 4.3
 cycles per message (16 %). The victim buffer first takes the write-backs
-that fall behind, for the 119 misses that Run of dirty misses derives, and
+that fall behind, for the 117 misses that Run of dirty misses derives, and
 then the line FIFO gains 0.16 messages per message, so it overflows after
 about 820 more misses, some 940 in all. The SRAM controller of the design
 gives 139 M words/s (Results in the spill unit document), 4.3 M
@@ -251,17 +251,18 @@ cannot start before its victim has been written into the buffer (16 core
 cycles, 183 ns) and its command has crossed (27 ns, assumed). Its entry is
 freed 60 ns (assumed) after the last word has been written.
 
-Counting whole records event by event gives the exact figure. In that
-count each miss arrives at its message's time within the frames, the SRAM
-takes 152.4 ns per record and starts a waiting refill before a waiting
-write-back without ever interrupting one, a write-back is ready 210 ns
-after its miss, and its entry is freed 60 ns after it ends. The buffer then
-holds 32 records from the 117th miss of the run and would need a 33rd at
-the 120th. The longest run that the
-32-record buffer carries without a stall is therefore 119 misses. For
-comparison, the same count gives 127 at the average spacing of 267.5 ns,
-and 97 for misses every 256 ns with no frame boundary, a rate that a framed
-line cannot reach.
+Counting word by word gives the exact figure (``scripts/dirty_run.py``,
+run by ``tests/test_dirty_run.py``). In that count each miss arrives at its
+message's time within the frames, the SRAM moves a word every 9.525 ns
+(152.4 ns per record) and issues a waiting refill's words before the next
+word of a write-back, as the controller does, a write-back is ready 210 ns
+after its miss, and its entry is freed 60 ns after its last word. The
+buffer then holds 32 records from the 114th miss of the run and would need
+a 33rd at the 118th. The longest run that the 32-record buffer carries
+without a stall is therefore 117 misses. For comparison, the same count
+gives 124 at the average spacing of 267.5 ns, and 95 for misses every
+256 ns with no frame boundary, a rate that a framed line cannot reach. With
+write-back bursts never interrupted, the count gives 119, 127 and 97.
 
 During such a run at most 3 miss entries are live, and each miss meets the
 1.85 us limit.
@@ -688,7 +689,7 @@ Park queue. The operation that missed is parked, and messages of the same
 series arriving during its 0.35 us refill, at most 2 at one every 256 ns,
 park behind it. That makes 3, and the fourth place takes a book read.
 
-Victim buffer. 32 records, one 512x36 block, carry the run of 119 derived
+Victim buffer. 32 records, one 512x36 block, carry the run of 117 derived
 above.
 
 Read data FIFO. A refill's 16 words arrive at 150 MHz and drain at 87.5
@@ -717,7 +718,7 @@ arithmetic above, and the specification keeps the arithmetic.
 =============================== =================== =========================
 Figure                          Architecture        Specification
 =============================== =================== =========================
-run of dirty misses carried by  about 130           119, because a run can
+run of dirty misses carried by  about 130           117, because a run can
 the victim buffer                                   end late in a frame and
                                                     records are freed whole
 spacing of misses in a run      every 267 ns        every 256 ns inside a

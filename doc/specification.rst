@@ -986,14 +986,14 @@ of the status delta                              1.1 us (5.1 us by default)
 A/B skew covered by the default hold time        3.0 us
 output capacity with 64-delta frames             3.78 M deltas/s
 SRAM capacity at 105 M words/s                   3.28 M misses/s
-longest run of consecutive dirty misses that the 119, at the peak rate,
+longest run of consecutive dirty misses that the 117, at the peak rate,
 victim buffer carries without a stall            starting with the first
                                                  message of a frame
 ================================================ ============================
 
 An idle consumer port is one with no frame in flight and its interframe gap
 passed when the delta is built. Latency is measured from the copy of the
-message that the arbiter forwarded. Every delta of a run of 119 consecutive
+message that the arbiter forwarded. Every delta of a run of 117 consecutive
 dirty misses must meet the miss latency and no record may be lost. A longer
 run may stall the directory, which must then lose nothing. The status delta
 bound holds at the status delta's own bytes. A consumer that waits for the
@@ -1012,7 +1012,7 @@ line FIFO         at least   the hold time and a directory stall (17
 miss entries      8          at most 3 live at the peak rate
 park queue        4          the missed operation and 2 more for its series
                   operations during a refill
-victim buffer     32 records a run of 119 dirty misses
+victim buffer     32 records a run of 117 dirty misses
 read data FIFO    at least   two refills, so a refill read can be issued
                   32 words   while the previous record drains
 delta queue       256        a frame in flight, the next frame and a

@@ -595,7 +595,8 @@ snapshot_gap      a snapshot losing a level message to a gap and staying stale,
 evict_touch       a dirty least recently used series evicted by a miss in its set
                   and touched by the very next operation, in four patterns per
                   partition, then its book read back
-dirty_run         119 consecutive dirty misses with SRAM refills at the peak
+dirty_run         119 consecutive dirty misses, two more than the 117 of
+                  the specification, with SRAM refills at the peak
                   rate from the first message of a frame, each delta within
                   the miss latency of 1.85 us by the service measure, then six
                   single misses on an idle port within 1.85 us at the pins

@@ -154,6 +154,12 @@ each domain clk_host    two-flop synchronizers (``sync_bit``)            PLL loc
 ``clk_sram_rd`` crosses no data: it clocks only the ``ODDRX1F`` of each
 forwarded SRAM clock, whose inputs are constant.
 
+The Gray time base changes one bit per ``clk_tx`` cycle, except when the
+time base is reset (board reset, loss of PLL A's lock) and returns to zero
+in one step. A ``gray_sync`` that samples that step may give one value that
+mixes the old and the new bits for one cycle of its own clock: the receive
+time of one message or one read of ``TIME``.
+
 Bit 12 of the time base crosses alone. It leaves a ``time_base`` register
 and holds for 4,096 ``clk_tx`` cycles (32.8 us), so a two-flop synchronizer
 neither misses nor repeats a change. Its synchronizer and the register that

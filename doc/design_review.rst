@@ -17,7 +17,9 @@ per-series age before their RTL was written, and each names the commit at
 which its tests were run. Rows W1 to W14 came from two reviews of the age
 mechanism for any running time, the wrap of ``U`` with the age sweep, the
 void pass, the refill check and the era notes, before its RTL was written,
-the second of the plan as the first had amended it. Elsewhere a test shows the result of ``make ci``
+the second of the plan as the first had amended it. Rows C1 to C3 came
+from a reading of the clock crossings of release 2.1's RTL against the
+specification, and row T1 from a reading of the CI case summary. Elsewhere a test shows the result of ``make ci``
 and ``make model`` at the commit named in the README.
 
 .. list-table::
@@ -867,3 +869,53 @@ and ``make model`` at the commit named in the README.
        mark at a sweep (decision 24 of the protocol models document).
      - ``make model`` (fault P22 restores the RTL's rule and fails the
        check of one sweep)
+   * - C1
+     - The spill engine, reset only by the core, used ``sram_down`` as
+       data, the output of a ``reset_sync`` set asynchronously by the SRAM
+       reset. Rising between core edges, it could reach ``down_seen`` before
+       an edge and ``generation``, ``read_issue``, ``vb_sent`` and
+       ``credits`` after it, so an SRAM reset alone skipped the reissue:
+       reads and write-backs were lost and the directory stalled, or a
+       later read's data filled a lost read's entry.
+     - high
+     - ``sram_down`` is asserted on a core edge (``reset_sync``
+       ``SYNC_ASSERT``), and the core-side halves of the SRAM FIFOs take
+       the reset as a synchronous clear.
+     - ``scripts/check_reset_use.py`` in ``make synth`` (148 findings on
+       the RTL of 41f4a22, none since), ``tests/test_check_reset_use.py``
+       (sram_down), ``tb_spill_sram`` edge checks and the resets case
+   * - C2
+     - A receive reset alone cleared ``line_assembly`` through
+       ``core_clear``, set asynchronously, while the arbiter, not reset by
+       it, read its registers: ``msg_valid`` could be set over a record that
+       mixed two messages, which was forwarded with the other line's clean
+       copy counted as a duplicate.
+     - high
+     - ``rx_in_reset`` is asserted on a core edge, ``core_clear`` is the
+       core reset or ``rx_in_reset``, and the line FIFO's core side clears
+       synchronously.
+     - ``scripts/check_reset_use.py`` in ``make synth``,
+       ``tests/test_check_reset_use.py`` (line_clear), ``tb_rx_line`` edge
+       checks and the resets case
+   * - C3
+     - The delta queue's freed pointer moved by a whole frame, up to 64
+       entries, and crossed as a Gray code, so the core side could sample a
+       mix of old and new bits and show more than 256 queued deltas in
+       ``STATUS`` and ``QUEUE_HIGH_WATER``.
+     - medium
+     - The crossing pointer follows ``freed_ptr`` one entry per transmit
+       cycle, so each step changes one bit; a frame's entries are freed
+       within 64 cycles of its end (Delta queue in doc/derivations.rst).
+     - ``tb_freed_pointer`` with ``tb/models/gray_sync_skew.v``, each bit
+       delayed by up to 8 ns (fails on the RTL of 41f4a22, 3 seeds), and
+       ``tb_tx_port``
+   * - T1
+     - The known miss of dirty_overrun was matched by the case's name
+       alone, so a wrong delta, a lost record or a time-out of the case
+       counted as the known miss and CI passed.
+     - medium
+     - ``tests/known_misses.txt`` lists the two limits that are waived, and
+       ``scripts/case_summary.py`` accepts the case only when its failures
+       are exactly those.
+     - ``tests/test_case_summary.py`` (a delta mismatch and a time-out of
+       dirty_overrun fail the summary)

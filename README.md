@@ -180,8 +180,11 @@ built or a known weakness.
    release 2.1 run, which covers an assumed 0.45 ns clock skew on every
    clock (0.407 ns within one tile, where the clock skew is taken as zero). No data sheet skew figure
    was available, and neither the clock tree's delay nor a fast corner can
-   be checked with the installed tools (doc/clock_reset.rst). The static
-   placer never resolves block RAM overlap on this design, so the flow
+   be checked with the installed tools (doc/clock_reset.rst). With the
+   level cache and delta queue block RAMs pinned, the static placer
+   legalizes the image with less wire than the heap placer (about 275,000
+   against 340,000 to 360,000 at 41f4a22), but router2 diverged on its
+   placements of seeds 1 and 5 (runs/19-valid-map-sites.md), so the flow
    uses the heap placer.
 5. dirty_overrun fails its buffer-full expectations. The SRAM controller
    drains a run of dirty misses at line rate, so the victim buffer never
@@ -327,3 +330,21 @@ built or a known weakness.
     seen failing only on a copy that drives the refill load during
     commits, because the cases never place a refill next to a commit. A
     `BOOK_STATUS` read in the exact cycle of a copy is not tested.
+18. At a board reset or a loss of PLL A's lock the time base returns to
+    zero in one step, so many bits of its Gray code change at once. A
+    `gray_sync` that samples the step can give one torn value for a cycle
+    of its own clock: the receive time of one message or one read of
+    `TIME` (doc/clock_reset.rst). No test shows it, because a simulation
+    gives every bit the same instant.
+19. The reset checks have limits. `scripts/check_reset_use.py` follows a
+    reset synchronizer's output through logic of its own clock only, and
+    stops at other clocks, DDR registers and pins (doc/clock_reset.rst).
+    The order in which a FIFO's two sides see a domain reset, the side
+    that stays asynchronous cleared before the registered clear of the
+    core side, holds if the asynchronous clear reaches every flip-flop of
+    its side within a core cycle; no routed report checks that delay.
+    `tb_freed_pointer` delays each bit of the freed pointer by up to 8 ns,
+    the lesser clock period and the bound that `scripts/report_pnr.py` sets
+    on routed crossings, not by a whole core period: a pointer that steps
+    by one every 8 ns transmit cycle can be seen torn under a skew of a
+    whole 11.43 ns core period.

@@ -71,9 +71,10 @@ and ``make model`` at the commit named in the README.
      - high
      - A victim buffer of 32 records, a directory stall when it is full, a
        refill read issued only with room for all 16 words, and a stated
-       longest run of 119 dirty misses.
-     - dirty_run (passed: every delta of the run within 1,434 ns of the
-       1,850 ns miss limit by the service measure, nothing lost),
+       longest run of 117 dirty misses.
+     - dirty_run (119 misses, passed at 72ecca8: every delta of the run
+       within 1,504 ns of the 1,850 ns miss limit by the service measure,
+       nothing lost),
        dirty_overrun (known miss: the buffer never fills at line rate, see
        the README), victim_full (passed at commit 1541818: the buffer fills
        to 32 and the directory stalls while the SRAM domain is held in
@@ -863,7 +864,7 @@ and ``make model`` at the commit named in the README.
        due close together after a held commit both go ahead of a head whose
        stall has ended.
      - low
-     - None in release 2.1. The stream waits a few cycles more and no
+     - None. The stream waits a few cycles more and no
        bound of the age is at risk. The specification states a wait of two
        sweeps at most, and the models check the rule that would clear the
        mark at a sweep (decision 24 of the protocol models document).

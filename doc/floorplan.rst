@@ -206,12 +206,13 @@ at the outer edge of the die, beside the SRAM controller: eight in row 46
 and three in the free sites of row 70 between the level cache's blocks.
 Partition 1 takes the mirror image of partition 0's sites (column x to
 124 - x). Left to the placer, partition 1's blocks went to the middle of
-the die, in columns 64 to 89 of rows 46 and 70, and the valid map's logic,
-about 2,300 logic cells per partition that read, merge and write all 384
-bits of a map word, settled around them and into partition 1's level cache
-band (rows 60 to 92). Of the four seeds that failed to route at commit
-41f4a22, three had most of their overused wires in that band and one around
-the valid map's logic (runs/19-valid-map-sites.md).
+the die on some seeds, in columns 64 to 93 of rows 46 and 70, and the valid
+map's logic, the cells that read, merge and write all 384 bits of a map
+word, settled around them and into partition 1's level cache band (rows 60
+to 92). Of the four seeds that failed to route at commit 41f4a22, three had
+most of their overused wires in that band and one around the valid map's
+logic. With the blocks pinned, all five seeds tried on the release 2.2
+netlist routed (runs/19-valid-map-sites.md).
 
 ========== ===================================================================
 Partition  Sites of blocks 0 to 10 (column, row)
@@ -379,6 +380,33 @@ check, the modular age and four counters, and the directory by a fifth,
 for the forced way of a sweep. No other unit grows by a tenth. The
 estimate's counts are neither padded nor cut to match.
 
+Release 2.2
+~~~~~~~~~~~
+
+The same script on seed 3 of the release 2.2 run (``make release`` at
+commit 72ecca8, runs/19-valid-map-sites.md) gives the table below, with each
+unit's growth against release 2.1.
+
+=============================================== ====== ================ ====== ================ ========== ================
+Unit                                            LUTs   Growth           FFs    Growth           Block RAMs Growth
+=============================================== ====== ================ ====== ================ ========== ================
+RGMII receive MAC and UDP filter                6,684  +15 (0.2 %)      7,928  -4 (0.1 %)       8          0
+A/B line arbiter and gap detector               2,597  +1 (0.0 %)       1,590  0                0          0
+Message decoder                                 606    +2 (0.3 %)       862    0                0          0
+Series directory and set allocator              420    -47 (10.1 %)     298    0                4          0
+Level cache and book update                     11,814 -29 (0.2 %)      8,793  0                64         0
+Spill and refill engine with SRAM controller    10,769 +63 (0.6 %)      8,010  +1 (0.0 %)       24         0
+Delta builder and RGMII transmit MAC            3,328  +17 (0.5 %)      3,634  +19 (0.5 %)      12         0
+Host bridge, register bus, timestamps, counters 2,502  +23 (0.9 %)      1,844  -2 (0.1 %)       0          0
+Clocks, resets and constant drivers             83     -5               97     +8               0          0
+Total                                           38,803 +40 (0.1 %)      33,056 +22 (0.1 %)      112        0
+=============================================== ====== ================ ====== ================ ========== ================
+
+Only the receive lines, the spill unit, the transmit MAC and the
+library's synchronizer and FIFO changed, each by under 1 %. The other units'
+RTL did not change, so their figures, the directory's 47 fewer LUTs (a
+tenth) among them, show the variation of synthesis and packing alone.
+
 Growth for the flags and age
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -499,16 +527,16 @@ the nextpnr-ecp5 command of the full image, for example::
         --pre-place scripts/floorplan.py --write build/pnr/routed.json ...
 
 The script prints the cells matched by each instance path and a table of
-cells and sites per region and cell type::
+cells and sites per region and cell type, here from the release 2.2 run::
 
-    floorplan: partition0 -> left, 30434 cells
-    floorplan: 1133 cells joined the region of their slice
-    floorplan: 12 cells left free because their slice spans two regions, 692 because they have no connection
+    floorplan: partition0 -> left, 14159 cells
+    floorplan: 1357 cells joined the region of their slice
+    floorplan: 199 cells left free because their slice spans two regions, 692 because they have no connection
     floorplan: 13 register request decode cells left free
-    floorplan: 106 logic cells left free because all their loads lie in other regions
-    floorplan: 76 level cache and delta queue block RAMs on fixed sites
+    floorplan: 126 logic cells left free because all their loads lie in other regions
+    floorplan: 98 level cache, delta queue and valid map block RAMs on fixed sites
     floorplan: region  type          cells  sites   fill
-    floorplan: left    TRELLIS_COMB   16112  42160   38.2%
+    floorplan: left    TRELLIS_COMB    7987  32736   24.4%
 
 It stops nextpnr with an error, before any region is created, when:
 
@@ -611,6 +639,6 @@ static placer never reached legalisation, with or without the floorplan:
 the block RAM overlap of its analytic phase stayed at 26.2 % from about
 iteration 600 to iteration 1,972.
 
-Other seeds, the static placer on the full image, sub-regions for the
-receive MACs and SRAM controllers, and hold and clock-crossing checks under
-the floorplan were not run.
+This comparison used one seed and no unit boxes. The runs that followed,
+with other seeds, the unit boxes, the pinned block RAMs, the static placer,
+and hold and clock-crossing checks, are recorded in runs/.

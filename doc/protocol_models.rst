@@ -648,7 +648,7 @@ Age sweep and era notes
 24. A pick of a sweep clears the mark that the head stalled at its last
     decision, so a second sweep cannot pass a head that is no longer
     stalled before the head has been decided again (finding 3, fault P22).
-    The RTL of release 2.1 does not take this decision. It keeps the mark
+    The RTL does not take this decision. It keeps the mark
     until the head is decided again, which fault P22 restores, and the
     specification states the bound that follows, two sweeps.
 25. A void pass takes every way, pending or not, and never waits for a

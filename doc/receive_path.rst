@@ -137,8 +137,8 @@ registered. It falls 67 to 69 core cycles after the receive clock stops, and
 the arbiter takes it through a register of its own, so the line is down for
 the arbiter one cycle later. The register keeps the route from the line box
 out of the arbiter's confirm logic, which held the worst clk_core path of
-the committed seed in the release 2.1 run at 5e648d5
-(runs/17-release-2.1.md).
+the committed seed in the first release 2.1 run at 5e648d5
+(runs/17-release-attempt.md).
 
 CONTROL.enable reaches ``rx_clk`` through ``sync_bit`` and the filter
 registers are used there as quasi-static values. A frame whose SFD arrives

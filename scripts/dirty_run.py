@@ -1,18 +1,13 @@
 #!/usr/bin/env python3
-"""Longest run of dirty misses that the victim buffer carries without a stall, counted event by event.
-
-Each miss of the run asks for a refill of 16 words and puts its dirty victim into the buffer. The SRAM
-moves one word every WORD_NS and serves a waiting refill before a waiting write-back. With --whole, a
-write-back burst is never interrupted (refills wait for its end); by default a refill is issued between
-the words of a write-back, as the controller does. A write-back is ready WB_READY_NS after its miss,
-and its entry is freed FREE_NS after its last word. A miss that finds BUFFER records held stalls.
-"""
+"""Longest run of dirty misses that the victim buffer carries without a stall."""
 import argparse
 import sys
 
+# SRAM at 105 M words/s, refills ahead of write-backs
 WORDS = 16
 RECORD_NS = 152.4
 WORD_NS = RECORD_NS / WORDS
+# a write-back is ready this long after its miss, and its entry is freed this long after its last word
 WB_READY_NS = 210.0
 FREE_NS = 60.0
 BUFFER = 32

@@ -65,92 +65,80 @@ each bitstream is recorded beside it in `bram_read.txt`.
 
 ## Status
 
-Release 2.1 keeps every age exact however long a partition runs. The
-update clock `U` wraps from 2^30 - 1 to 1, and an age sweep of the level
-cache, a void pass after a long held commit, a refill check and era notes
-on every record outside the cache clear each stored value before it can
-alias (doc/specification.rst, Old values of updated). The release also
-makes the block RAM read order a build option (`BRAM_READ`), adds a
-bring-up sequence (doc/bring_up.rst), takes the time base's reset
-asynchronously, and tests losses of lock with stopped and drifting PLL
-outputs. The figures below come from its release run, `make release` from
-a fresh clone at commit 892de70 into an empty build folder
-(runs/18-release-2.1.md), unless another commit or run is named. A first
-release run at 5e648d5 passed every stage but missed clk_core by 1.1 MHz on
-the committed seed (runs/17-release-attempt.md), and 892de70 registers the
-arbiter's line status to fix that path. Pins, I/O standards and clocks are
-those of release 1.1.
+Release 2.2 takes every reset that is asserted asynchronously into the
+clock of the logic that samples it, at one edge for every flip-flop: the
+SRAM reset into the spill engine, each receive reset into its line's core
+side, and the transmit reset into the transmit MAC's frame commit. The core
+sides of the SRAM and line FIFOs clear synchronously, and the delta queue's
+freed pointer crosses one entry per transmit cycle (doc/clock_reset.rst).
+`make synth` checks the netlist for any reset used as data outside its own
+reset (`scripts/check_reset_use.py`). The CI summary waives only the two
+limits of dirty_overrun that cannot be met, and the valid map's block RAMs
+are pinned to the outer edge of the die (doc/floorplan.rst). The figures
+below come from its release run, `make release` from a fresh clone at
+commit 72ecca8 into an empty build folder (runs/19-valid-map-sites.md),
+unless another commit or run is named. Later commits change documents,
+tests and scripts outside the image only. Pins, I/O standards and clocks
+are those of release 1.1.
 
 | Target of the requirements | Figure | Run |
 |---|---|---|
-| 1 Gb/s per partition, nothing dropped, bursts with one miss in two | long run of 27,532 us of full frames on all four lines with bursts at 0.500 misses per message and warm stretches at 0.31 to 0.35: all 202,770 deltas match the model, flags and ages included, every FIFO overflow counter and LOST read zero and no stall cycles at all segment boundaries, the warm-up included, victim buffer high water 3 and 4, forward lag 187 ns worst | release run, make long |
-| first touches after a core reset at full rate | first_touch: a core reset, then 4,140 first updates per partition in full frames on all four lines, the cache filling and every later miss evicting a dirty victim: every delta and book read matches, every overflow counter and LOST zero, forward lag 205 ns worst, every delta within 1,276 ns by the service measure. Consecutive first-touch misses are taken at 14.66 cycles with no victim and 16.00 with a dirty victim, against 22.4 per message | make ci at 892de70 (CI case), tb/unit/spill/run.sh at 4508b51 |
-| worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty; no overflow, forward lag 188 ns worst | make ci at 892de70 (CI case) |
-| a hit at an idle port within 1.5 us, a miss within one refill more | 1,211 ns worst in the latency and first_touch cases; 1,504 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure | make ci at 892de70 (CI cases) |
-| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet, held_reset, snapshot_gap, board_reset and lock_loss pass, and so do lock_loss_a_stop, lock_loss_a_drift, lock_loss_a_halt, lock_loss_b_stop and lock_loss_b_drift, with the PLL outputs stopped or drifting during a loss of lock, those of lock_loss_a_halt from the instant the lock falls; gap status at the pins at most 1,053 ns after confirmation (arbiter_meet) | make ci at 892de70 (CI cases) |
-| crossed-book and locked-book flags and a per-series age in every delta, exact for a board that runs a week | the checker compares every field of every delta with the reference model, the flags exactly and the age against its bound at the ports, in every case. update_wrap moves `U` through three wraps by jumps and touches series one, two and three wraps after their last delta from the level cache, the victim buffer, an SRAM read in flight and the SRAM, with small ages across each wrap; book_flags, age_spill, age_wrap and age_saturate pass; the cache unit testbenches (69 of 69 runs) check every flag and age, the sweep, the void pass, the refill check and the victim's era note, and `tb_spill_era` the era notes and the era pass | make ci at 892de70 |
-| every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test, or none where no test reaches it; reset_access, arbiter_meet, held_reset and book_race at the top level, book_reset and writeback_reset across a core reset, three in the arbiter's unit testbench (known issue 14), the age meetings in the cache and spill unit testbenches | make ci at 892de70 |
-| every clock met, hold too, on the committed seed and one of three others, all four reported | not met: the committed seed 3 meets every clock with no hold violation listed and every crossing inside its bound, clk_core 94.90 MHz (87.5), clk_sram 190.37 (150), clk_tx 161.55 (125), receive clocks 127.29 to 155.81 (125), usb_clk 99.21 (60), but seeds 5, 1 and 4 did not route within the hour. In the first release run at 5e648d5 seeds 5 and 1 were clean (clk_core 92.53 and 90.50) and seed 3 missed clk_core at 86.38 MHz (known issue 1) | release run, make pnr-seeds |
-| every port on its pin and I/O standard; the bitstream packs | pin check passes, with every pin, I/O standard and clock of release 1.1; every routed seed's bitstream packs, and the drive and slew of all 196 outputs read back from seed 3's bitstream as configured | make ci at 892de70; release run and `scripts/io_config.py` on its seed 3 |
-| every clock crossing listed, synchronized and bounded in the routed delays | every crossing of seed 3 inside its bound; nearest its bound clk_core to clk_sram, 4.83 ns of 6.67 | release run |
+| 1 Gb/s per partition, nothing dropped, bursts with one miss in two | long run of 27,532 us of full frames on all four lines with bursts at 0.500 misses per message and warm stretches at 0.31 to 0.35: all 202,770 deltas match the model, flags and ages included, every FIFO overflow counter and LOST read zero and no stall cycles at all segment boundaries, the warm-up included, victim buffer high water 4 and 4, forward lag 187 ns worst | release run, make long |
+| first touches after a core reset at full rate | first_touch: a core reset, then 4,140 first updates per partition in full frames on all four lines, the cache filling and every later miss evicting a dirty victim: every delta and book read matches, every overflow counter and LOST zero, forward lag 205 ns worst, every delta within 1,276 ns by the service measure. Consecutive first-touch misses are taken at 14.66 cycles with no victim and 16.00 with a dirty victim, against 22.4 per message | make ci at 72ecca8 (CI case and tb/unit/spill/run.sh) |
+| worst pattern inside the stated load for the victim buffer's read port | victim_port: 1,012 misses in 2,024 messages per partition, every victim dirty; no overflow, forward lag 188 ns worst | make ci at 72ecca8 (CI case) |
+| a hit at an idle port within 1.5 us, a miss within one refill more | 1,211 ns worst in the latency and first_touch cases; 1,504 ns of 1,850 for the 119 dirty misses of dirty_run by the service measure, two more than the 117 that the victim buffer carries by the specification's count | make ci at 72ecca8 (CI cases) |
+| losing a line or its clock costs no message; a gap marks the books stale within 10 us | gap, clock_loss, idle_corrupt, heartbeat_wrap, arbiter_meet, held_reset, snapshot_gap, board_reset and lock_loss pass, and so do lock_loss_a_stop, lock_loss_a_drift, lock_loss_a_halt, lock_loss_b_stop and lock_loss_b_drift, with the PLL outputs stopped or drifting during a loss of lock, those of lock_loss_a_halt from the instant the lock falls; gap status at the pins at most 1,053 ns after confirmation (arbiter_meet) | make ci at 72ecca8 (CI cases) |
+| crossed-book and locked-book flags and a per-series age in every delta, exact for a board that runs a week | the checker compares every field of every delta with the reference model, the flags exactly and the age against its bound at the ports, in every case. update_wrap moves `U` through three wraps by jumps and touches series one, two and three wraps after their last delta from the level cache, the victim buffer, an SRAM read in flight and the SRAM, with small ages across each wrap; book_flags, age_spill, age_wrap and age_saturate pass; the cache unit testbenches (69 of 69 runs) check every flag and age, the sweep, the void pass, the refill check and the victim's era note, and `tb_spill_era` the era notes and the era pass | make ci at 72ecca8 |
+| every meeting of requests has its outcome and a test | every meeting of doc/interface.rst names its test, or none where no test reaches it; reset_access, arbiter_meet, held_reset and book_race at the top level, book_reset and writeback_reset across a core reset, three in the arbiter's unit testbench (known issue 14), the age meetings in the cache and spill unit testbenches | make ci at 72ecca8 |
+| every clock met, hold too, on the committed seed and one of three others, all four reported | met: the committed seed 3 and seeds 5 and 4 meet every clock with no hold violation listed and every crossing inside its bound, clk_core 89.89, 88.22 and 87.75 MHz (87.5), clk_sram 188.61, 187.23 and 172.86 (150), clk_tx 171.32, 166.72 and 151.35 (125), receive clocks 141.62 to 180.67 (125), usb_clk 102.43, 101.53 and 94.27 (60); seed 1 routed and misses clk_core at 87.21 MHz. Seed 2, placed and routed beside the run on the same netlist and floorplan, meets every clock, clk_core 91.11 MHz | release run, make pnr-seeds; `scripts/pnr.sh 2` |
+| every port on its pin and I/O standard; the bitstream packs | pin check passes, with every pin, I/O standard and clock of release 1.1; every routed seed's bitstream packs, and the drive and slew of all 196 outputs read back from the bitstreams of seeds 3, 5 and 4 as configured | make ci at 72ecca8; release run and `make pnr-figures` on its seeds 3, 5 and 4 |
+| every clock crossing listed, synchronized and bounded in the routed delays | every crossing of every routed seed inside its bound; nearest its bound on seed 3 clk_core to clk_sram, 5.86 ns of 6.67, and on seed 4 clk_core to usb_clk, 8.67 ns of 11.43 | release run |
 | each external interface has a timing budget, assumed figures marked | doc/io_timing.rst; RGMII transmit margin 0.15 ns on assumed figures | |
-| the testbench covers 90 % of the RTL's lines | 96.0 % (2,381 of 2,481 lines) | release run, make coverage |
+| the testbench covers 90 % of the RTL's lines | 96.0 % (2,415 of 2,515 lines) | release run, make coverage |
 | the smoke test passes on the synthesized netlist | basic passes on the netlist, with the block RAM model in the netlist's order | release run, make gate |
 | a short four-state run shows no unknown control output after reset | resets passes under Icarus | release run, make icarus |
-| protocol models | both models pass in ten configurations, the five new ones checking the age sweep, the void pass, the refill check and the era notes; the largest (miss_eras) 3,750,918 states, the longest (miss_victims) 159 s beside other runs | make model at 56b1803; the release run repeats them at 892de70 with the same result |
-| CI lints, tests against the model, synthesizes and packs, near twenty minutes | `.ci/run` passes from a fresh clone with an empty HOME and a bare PATH in 7 min 48 s with its stages side by side (10 min 39 s at 892de70 beside the release run): the tool check, lint, 185 model tests, checker self-test 72 of 72, 199 pin, floorplan, block RAM, report and flow-script tests, 8 of 8 unit testbenches, 13 testbench self-tests and 34 of 35 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at f7eb015 and 892de70 |
-| the 51,000-LUT image | 29,299 LUT4, 3,024 CCU2C, 346 distributed RAM, 33,055 FF, 112 EBR, 2 PLL in synthesis (36,731 LUT equivalent); growth per unit against release 2.0 in doc/floorplan.rst | release run, make synth |
+| protocol models | both models pass in ten configurations, the five new ones checking the age sweep, the void pass, the refill check and the era notes; the largest (miss_eras) 3,750,918 states, the longest (pipeline_sweeps) 116 s beside other runs | release run, make model |
+| CI lints, tests against the model, synthesizes and packs, near twenty minutes | `.ci/run` passes from a fresh clone with an empty HOME and a bare PATH in 9 min 45 s with its stages side by side, beside the release run and three place-and-route runs: the tool check, lint, 185 model tests, checker self-test 72 of 72, 238 pin, floorplan, block RAM, reset-use, report, summary and flow-script tests, 8 of 8 unit testbenches, 13 testbench self-tests and 34 of 35 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at 72ecca8 |
+| the 51,000-LUT image | 29,311 LUT4, 3,034 CCU2C, 346 distributed RAM, 33,077 FF, 112 EBR, 2 PLL in synthesis (36,763 LUT equivalent); 38,803 logic cells placed on seed 3; utilization by unit in doc/floorplan.rst | release run, make synth |
 
 Out-of-context timing, heap placer (`make ooc`, `scripts/ooc_units.sh`), each clock against a target about a third above its own:
 
-| Unit | Clock | Target | Seeds 1 to 3 | RTL of |
-|---|---|---|---|---|
-| cache_unit | clk_core | 117 MHz | 147.6, 144.3, 143.7 MHz | 5e648d5 |
-| spill_unit | clk_core | 117 MHz | 130.5, 132.1, 134.6 MHz | 5e648d5 |
-| spill_unit | clk_sram | 200 MHz | 254.5, 236.6, 257.6 MHz | 5e648d5 |
-| rx_line | rx_clk | 167 MHz | 206.7, 221.3, 226.4 MHz | 5e648d5 |
-| rx_line | clk_core | 117 MHz | 166.4, 155.4, 154.5 MHz | 5e648d5 |
-| arbiter | clk_core | 117 MHz | 166.1, 157.9, 166.6 MHz | 892de70 |
-| decoder | clk_core | 117 MHz | 266.3, 293.3, 293.4 MHz | 5e648d5 |
-| tx_port | clk_tx | 167 MHz | 208.3, 196.3, 215.7 MHz | 5e648d5 |
-| tx_port | clk_core | 117 MHz | 172.7, 153.2, 167.0 MHz | 5e648d5 |
-| host_unit | clk_host | 80 MHz | 150.3, 152.7, 147.0 MHz | 5e648d5 |
-| host_unit | clk_core | 117 MHz | 296.6, 253.0, 326.7 MHz | 5e648d5 |
-| time_base | clk | 167 MHz | 281.9, 279.4, 274.5 MHz | 5e648d5 |
+| Unit | Clock | Target | Seeds 1 to 3 |
+|---|---|---|---|
+| cache_unit | clk_core | 117 MHz | 147.6, 144.3, 143.7 MHz |
+| spill_unit | clk_core | 117 MHz | 131.8, 129.0, 132.0 MHz |
+| spill_unit | clk_sram | 200 MHz | 210.6, 255.6, 242.0 MHz |
+| rx_line | rx_clk | 167 MHz | 205.4, 215.0, 206.4 MHz |
+| rx_line | clk_core | 117 MHz | 159.4, 167.0, 165.6 MHz |
+| arbiter | clk_core | 117 MHz | 166.1, 157.9, 166.6 MHz |
+| decoder | clk_core | 117 MHz | 266.3, 293.3, 293.4 MHz |
+| tx_port | clk_tx | 167 MHz | 200.4, 202.6, 201.5 MHz |
+| tx_port | clk_core | 117 MHz | 150.2, 161.4, 156.2 MHz |
+| host_unit | clk_host | 80 MHz | 150.3, 152.7, 147.0 MHz |
+| host_unit | clk_core | 117 MHz | 296.6, 253.0, 326.7 MHz |
+| time_base | clk | 167 MHz | 281.9, 279.4, 274.5 MHz |
 
-The table was made by `make ooc` at 54d41b9, whose RTL is that of 5e648d5,
-and the arbiter row again at 892de70, which changes only the arbiter. No
-other unit changed between 5e648d5 and 892de70.
+The table was made by `make ooc` at d50aa7d, whose RTL is that of 72ecca8.
 
 ## Known issues
 
 Each entry is a missed target, a failing or waived test, a part not yet
 built or a known weakness.
 
-1. The release criterion is not met at release 2.1. In its release run
-   at 892de70 the committed seed 3 meets every clock (clk_core 94.90 MHz,
-   8.5 % of margin), but seeds 5, 1 and 4 were stopped at the hour with
-   their overuse growing and their arcs failing timing
-   (runs/18-release-2.1.md). In the first release run at 5e648d5 seeds 5
-   and 1 were clean (clk_core 92.53 and 90.50 MHz) and seed 3 missed
-   clk_core at 86.38 MHz on a path from a line's `line_up` through the
-   arbiter's confirm logic, 10.10 ns of its 11.58 ns routing
-   (runs/17-release-attempt.md). Registering the line status in the arbiter
-   fixed that path, and the placement it moved left the other seeds
-   unrouted. Neither run mapped where the overuse of the failing seeds
-   lies. Two release attempts and four closure runs of the age mechanism
-   (runs/16-age-closure.md) have been made; the best figure is run D of
-   runs/16, seeds 3, 5 and 1 clean at 88.27, 93.11 and 91.55 MHz on the
-   netlist before the victim note. The image takes 38,763 logic cells
-   against 34,812 at release 2.0, the spill engine's valid map 11 block
-   RAMs per partition, and the worst paths of every clean seed are
-   routing-dominated (8 to 10 ns of 11.4). At release 2.0 seed 4's overuse
-   lay in partition 0's receive line box (runs/16-age-closure.md), and at
-   release 1.0 in the level cache bands (runs/10-congestion-cause.md).
-   router2 meets clk_core only with timing-driven ripup
-   (runs/07-timing-driven-ripup.md), and on a placement whose arcs keep
-   failing timing the ripup holds the congested wires and the overuse
-   grows.
+1. The release criterion is met at release 2.2 with little clk_core
+   margin. In its release run at 72ecca8 the committed seed 3 and seeds 5
+   and 4 meet every clock at clk_core 89.89, 88.22 and 87.75 MHz (2.7, 0.8
+   and 0.3 % of margin), and seed 1 routes but misses clk_core at
+   87.21 MHz (runs/19-valid-map-sites.md). The worst paths are
+   routing-dominated, 9.2 to 10.3 ns of routing in 11.1 to 11.5 ns: on
+   seed 3 from the spill engine's victim buffer tail to the reset of its
+   write-back word register, on seed 1 from a level cache price to the
+   book update. Release 2.0 had 4.4 to 7.1 % on its three clean seeds, and
+   release 2.1 met the criterion on no run. Release 2.2 pins the valid
+   map's block RAMs at the outer edge. On the same netlist without the
+   pinning, seeds 3 and 4 are clean (clk_core 89.23 and 88.96 MHz) and
+   seeds 5 and 1 did not route within the hour; with it, all five seeds
+   tried routed.
 2. The heap placer never legalizes a cell that it solves further outside
    its region than half the region's size, and then spins until the
    one-hour limit of `scripts/pnr.sh`. It did so for the arbiter's
@@ -167,18 +155,21 @@ built or a known weakness.
    after the refinement displaced some by 10 tiles, and the request's own
    decode, which feeds copies in several boxes, is left free, after the
    annealer displaced it by 11 tiles (runs/11-spread-cache-sites.md). So
-   are the logic cells whose loads all lie in other regions (119 at
-   892de70), which the annealer left up to 14 tiles outside their boxes
+   are the logic cells whose loads all lie in other regions (126 at
+   72ecca8), which the annealer left up to 14 tiles outside their boxes
    (runs/14-flags-age-closure.md). The arbiter's line A pop, fed only from
-   line A, was once moved 16 tiles out of its box. Leaving such cells free
+   line A, was once moved 16 tiles out of its box, and 14 tiles in a trial
+   of the valid map's pinned sites on the netlist of 41f4a22
+   (runs/19-valid-map-sites.md). Leaving such cells free
    as well freed 227 cells and was dropped after two seeds of run B in
    runs/16-age-closure.md did not converge.
 4. nextpnr models no delay on the ECP5 global clock network, so its hold
    check, which lists no violation, leaves out clock skew, and it reports
    no hold slack. From its detailed net timing, `scripts/hold_slack.py`
-   finds at least 0.466 ns of hold slack between tiles on seed 3 of the
-   release 2.1 run, which covers an assumed 0.45 ns clock skew on every
-   clock (0.407 ns within one tile, where the clock skew is taken as zero). No data sheet skew figure
+   finds at least 0.463 ns of hold slack between tiles on seeds 3, 5 and 4
+   of the release 2.2 run, which covers an assumed 0.45 ns clock skew on
+   every clock (0.407 ns within one tile, where the clock skew is taken as
+   zero). No data sheet skew figure
    was available, and neither the clock tree's delay nor a fast corner can
    be checked with the installed tools (doc/clock_reset.rst). With the
    level cache and delta queue block RAMs pinned, the static placer
@@ -195,8 +186,8 @@ built or a known weakness.
    waives only the two limits of partition 0 that cannot be met
    (VB_HIGH_WATER at least 32 and STALL_CYCLES at least 1), so every other
    check of the case still fails CI.
-6. The gap status delta reaches the pins at most 1,064 ns after
-   confirmation in the CI cases (arbiter_meet at 558a4f5), 895 ns in the
+6. The gap status delta reaches the pins at most 1,053 ns after
+   confirmation in the CI cases (arbiter_meet at 72ecca8), 892 ns in the
    gap case. The checker holds it to a 2 us design budget, and the
    requirement allows 10 us. A consumer that waits for the frame check
    sequence of a 64-delta frame can see the status up to 17.3 us after
@@ -218,7 +209,7 @@ built or a known weakness.
    (doc/derivations.rst, Old values of updated).
 9. Runs of first-touch misses are taken at 14.66 core cycles per miss with
    no victim and 16.00 with a dirty victim, against 22.4 cycles per
-   message at full rate (`tb/unit/spill/run.sh` in make ci at 558a4f5), and
+   message at full rate (`tb/unit/spill/run.sh` in make ci at 72ecca8), and
    first_touch passes in CI: 4,140 first updates per partition in full
    frames after a core reset, every delta matched, every overflow counter
    and LOST zero, every message forwarded within 512 ns and every delta

@@ -98,7 +98,7 @@ are those of release 1.1.
 | the smoke test passes on the synthesized netlist | basic passes on the netlist, with the block RAM model in the netlist's order | release run, make gate |
 | a short four-state run shows no unknown control output after reset | resets passes under Icarus | release run, make icarus |
 | protocol models | both models pass in ten configurations, the five new ones checking the age sweep, the void pass, the refill check and the era notes; the largest (miss_eras) 3,750,918 states, the longest (pipeline_sweeps) 116 s beside other runs | release run, make model |
-| CI lints, tests against the model, synthesizes and packs, near twenty minutes | `.ci/run` passes from a fresh clone with an empty HOME and a bare PATH in 9 min 45 s with its stages side by side, beside the release run and three place-and-route runs: the tool check, lint, 185 model tests, checker self-test 72 of 72, 238 pin, floorplan, block RAM, reset-use, report, summary and flow-script tests, 8 of 8 unit testbenches, 13 testbench self-tests and 34 of 35 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at 72ecca8 |
+| CI lints, tests against the model, synthesizes and packs, near twenty minutes | `.ci/run` passes from a fresh clone with an empty HOME and a bare PATH in 8 min 07 s with its stages side by side (9 min 45 s at 72ecca8 beside the release run and three place-and-route runs): the tool check, lint, 185 model tests, checker self-test 72 of 72, 242 pin, floorplan, block RAM, reset-use, report, summary, dirty-run count and flow-script tests, 8 of 8 unit testbenches, 13 testbench self-tests and 34 of 35 CI cases (dirty_overrun is a known miss), synthesis and packing, 3 of 3 planted faults caught | .ci/run at b5dd193 and 72ecca8 |
 | the 51,000-LUT image | 29,311 LUT4, 3,034 CCU2C, 346 distributed RAM, 33,077 FF, 112 EBR, 2 PLL in synthesis (36,763 LUT equivalent); 38,803 logic cells placed on seed 3; utilization by unit in doc/floorplan.rst | release run, make synth |
 
 Out-of-context timing, heap placer (`make ooc`, `scripts/ooc_units.sh`), each clock against a target about a third above its own:

@@ -12,6 +12,12 @@ WB_READY_NS = 210.0
 FREE_NS = 60.0
 BUFFER = 32
 
+# 46 messages of 256 ns in each frame of 12,304 ns
+FRAME_MESSAGES = 46
+FRAME_NS = 12304.0
+MESSAGE_NS = 256.0
+AVERAGE_NS = 267.5
+
 SPACINGS = {
     "frames": "a miss every 256 ns inside frames of 46 messages, 528 ns more at each frame boundary",
     "average": "a miss every 267.5 ns",
@@ -21,10 +27,10 @@ SPACINGS = {
 
 def arrival(k, spacing):
     if spacing == "frames":
-        return (k // 46) * 12304.0 + (k % 46) * 256.0
+        return (k // FRAME_MESSAGES) * FRAME_NS + (k % FRAME_MESSAGES) * MESSAGE_NS
     if spacing == "average":
-        return k * 267.5
-    return k * 256.0
+        return k * AVERAGE_NS
+    return k * MESSAGE_NS
 
 
 def longest_run(spacing, whole, limit=10000):
@@ -60,10 +66,11 @@ def longest_run(spacing, whole, limit=10000):
             else:
                 break
         # one word slot
-        if refill_left == 0 and refills and (not whole or not wb_busy):
+        refill_may_go = not whole or not wb_busy
+        if refill_left == 0 and refills and refill_may_go:
             refills.pop(0)
             refill_left = WORDS
-        if refill_left and (not whole or not wb_busy):
+        if refill_left and refill_may_go:
             refill_left -= 1
             now += WORD_NS
             continue

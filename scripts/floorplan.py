@@ -79,8 +79,8 @@ QUEUE_COLUMNS = {
 # block RAMs of the spill engine's valid map, block k at site k of its list: eight in row 46 and three in
 # row 70 at the outer edge beside the SRAM controller, clear of the level cache's and delta queue's sites,
 # partition 1 the mirror of partition 0 (x to 124 - x). Left to the placer, partition 1's blocks landed in
-# the middle of the device, and the valid map's logic (about 2,300 cells) around them crowded the level
-# cache band, where router2's overuse then lay.
+# the middle of the device on some seeds, and the valid map's logic (about 1,660 logic cells) around them
+# crowded the level cache band, where router2's overuse then lay.
 VALID_BLOCK = re.compile(r"^(partition[01])\.spill\.engine\.valid_map\.map\.0\.(\d+)$")
 VALID_SITES = {
     "partition0": ((4, 46), (6, 46), (8, 46), (10, 46), (13, 46), (15, 46), (17, 46), (19, 46),

@@ -51,7 +51,7 @@ module fp_valid_map (input wire clk, input wire [35:0] d, output reg [35:0] q);
 endmodule
 
 module fp_engine (input wire clk, input wire [35:0] d, output wire [35:0] q);
-    wire [35:0] flags, core;
+    wire [35:0] flags;
     fp_valid_map valid_map (.clk(clk), .d(d), .q(flags));
     fp_unit #(.MEMORY(0)) logic (.clk(clk), .d(d ^ flags), .q(q));
 endmodule
